@@ -86,12 +86,19 @@ def read_netlist(path):
         fail("%s has %d top modules, expected one" % (path, len(tops)))
     module = tops[0]
     names = collections.defaultdict(list)
+    instances_of_file = collections.defaultdict(collections.Counter)
     for name, net in module["netnames"].items():
         hdlname = net.get("attributes", {}).get("hdlname")
         for index, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
                 names[bit].append((name, hdlname, index))
-    return module["cells"], names
+    # the cells of a file used by one instance mostly carry its path, so a
+    # prefix held by most of them stands for the file
+    for name, cell in module["cells"].items():
+        source = cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+        if source and "." in name:
+            instances_of_file[source][name.rpartition(".")[0]] += 1
+    return module["cells"], names, instances_of_file
 
 
 # per cell type: launching clock pin and its outputs, captured inputs and their clock
@@ -181,7 +188,7 @@ def main():
         netlist_path = os.path.join(arguments.build, "flowref_top.json")
         if not os.path.exists(netlist_path):
             fail("missing %s, run flow/synth_top.sh first" % netlist_path)
-        cells, names = read_netlist(netlist_path)
+        cells, names, instances_of_file = read_netlist(netlist_path)
         label = "synthesized netlist, no delays"
     else:
         if seed is None:
@@ -198,7 +205,7 @@ def main():
         for path in (sdf_path, routed_path):
             if not os.path.exists(path):
                 fail("missing %s (nextpnr --sdf and --write of the seed %s run)" % (path, seed))
-        cells, names = read_netlist(routed_path)
+        cells, names, instances_of_file = read_netlist(routed_path)
         label = "seed %s" % seed
 
     def domain_of(cell, pin):
@@ -226,7 +233,12 @@ def main():
         origin = [part for part in sources(cell).split("|") if part.startswith("rtl/") or "/rtl/" in part]
         location = re.match(r"(.+?):(\d+)", os.path.basename(origin[0])) if origin else None
         if location:
-            return "%s.%s:%s" % (cell.rpartition(".")[0], location.group(1), location.group(2))
+            # the cell name may come from a net of another module
+            instances = instances_of_file.get(origin[0].split(":")[0])
+            instance = cell.rpartition(".")[0]
+            if instances and 2 * instances.most_common(1)[0][1] > sum(instances.values()):
+                instance = instances.most_common(1)[0][0]
+            return "%s.%s:%s" % (instance, location.group(1), location.group(2))
         return cell
 
     def sources(cell):

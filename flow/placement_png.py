@@ -5,10 +5,12 @@ import struct
 import sys
 import zlib
 
-if len(sys.argv) != 3:
-    sys.exit("usage: placement_png.py <routed.json> <out.png>")
+arguments = [argument for argument in sys.argv[1:] if argument != "--units"]
+by_unit = "--units" in sys.argv[1:]
+if len(arguments) != 2:
+    sys.exit("usage: placement_png.py [--units] <routed.json> <out.png>")
 
-with open(sys.argv[1]) as handle:
+with open(arguments[0]) as handle:
     design = json.load(handle)
 
 # cell classes and colours
@@ -16,8 +18,26 @@ colours = {
     "network_u": (40, 110, 220),
     "network_v": (220, 90, 40),
     "prefix_select": (40, 160, 60),
+    "core": (150, 200, 240),
+    "dma": (240, 170, 40),
+    "memory": (150, 60, 170),
+    "display": (210, 40, 60),
+    "trace": (120, 80, 40),
+    "host": (230, 210, 60),
     "other": (150, 150, 150),
 }
+# whole design: top-level instance to class
+units = [
+    ("u_refine_core", "core"),
+    ("u_core_stream_crossings", "core"),
+    ("u_dma_engine", "dma"),
+    ("u_mem_system", "memory"),
+    ("u_display", "display"),
+    ("u_trace", "trace"),
+    ("u_host_bridge", "host"),
+    ("u_register_interconnect", "host"),
+    ("u_system_registers", "host"),
+]
 background = (255, 255, 255)
 device_edge = (200, 200, 200)
 network = re.compile(r"component_([uv])\.(key|weight|center|stage)\[")
@@ -30,6 +50,10 @@ def classify(name):
         return "network_" + match.group(1)
     if prefix.search(name):
         return "prefix_select"
+    if by_unit:
+        for instance, group in units:
+            if "." + instance + "." in "." + name:
+                return group
     return "other"
 
 
@@ -81,6 +105,6 @@ png = b"\x89PNG\r\n\x1a\n"
 png += chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
 png += chunk(b"IDAT", zlib.compress(raw, 9))
 png += chunk(b"IEND", b"")
-with open(sys.argv[2], "wb") as handle:
+with open(arguments[1], "wb") as handle:
     handle.write(png)
 print(f"placement_png: {len(points)} cells in {len(density)} tiles")
