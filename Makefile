@@ -26,8 +26,11 @@ unit-tests: model-lib
 top-tests: model-lib
 	tests/top/run.sh --view both
 
+# the crossing structure of the synthesized netlist, without delays
 synth:
 	flow/synth_top.sh $(BUILD)/synth
+	flow/crossing_report.py --netlist $(BUILD)/synth > $(BUILD)/synth/crossings.txt || { tail -5 $(BUILD)/synth/crossings.txt; exit 1; }
+	grep "crossing registers" $(BUILD)/synth/crossings.txt
 
 mutation:
 	tests/mutation/run.py

@@ -39,7 +39,8 @@ Make targets
      - ``tests/top/run.sh --view both``
      - ``make test``
    * - synth
-     - ``flow/synth_top.sh``
+     - ``flow/synth_top.sh``, then ``flow/crossing_report.py --netlist`` on
+       its netlist
      - ``make test``
    * - mutation
      - ``tests/mutation/run.py``
