@@ -355,12 +355,19 @@ Results
 -------
 
 ``flow/crossing_report.py --netlist`` classifies the crossings of a
-synthesized netlist without delays. On a synthesis of ``flowref_top`` with
-the display and trace units in place it finds 95 crossing registers with 997
-bits, and every one of them matches a structure of this chapter. Without the
-handshake table below, 18 of them are unlisted, and they are exactly the
-registers that the table names. The routed delays of a full place and route
-have not been reported, so no bound of this chapter has been checked yet.
+synthesized netlist without delays, and ``make test`` runs it on the netlist
+of its own synthesis. On commit bd10efd it finds 91 crossing registers with
+997 bits, and every one of them matches a structure of this chapter. Without
+the handshake table below, the registers that the table names are unlisted.
+With the core to sys row of ``u_core_control`` given the wrong capturing
+domain, the 33 bits of the acknowledge capture are unlisted and the report
+fails.
+
+A register whose output net has no name of its own is named by its source
+file and line, under the instance path that most cells of that file carry.
+Synthesis had named the acknowledge capture of ``core_control`` after a net
+of ``u_system_registers``, and the report failed it as unlisted until this
+rule was added. The routed delays are reported with the release runs.
 
 Handshake registers
 -------------------
