@@ -15,6 +15,7 @@ public:
         double nominal_period_ps;
         double ppm = 0;
         double ppm_target = 0;
+        double speedup = 1;
         double next_edge_ps = 0;
         bool level = false;
         uint64_t rising_edges = 0;
@@ -54,12 +55,15 @@ public:
                 clock.rising_edges++;
             if (clock.level && drift_ppm_ > 0 && clock.rising_edges % 1024 == 0)
                 wander(clock);
-            clock.next_edge_ps += 0.5 * clock.nominal_period_ps * (1.0 + 1e-6 * clock.ppm);
+            clock.next_edge_ps += 0.5 * clock.nominal_period_ps * (1.0 + 1e-6 * clock.ppm) / clock.speedup;
             toggled.push_back(int(i));
         }
         now_ps_ = now;
         return now;
     }
+
+    // shortens the period by factor from the next edge on
+    void set_speedup(int index, double factor) { clocks_[size_t(index)].speedup = factor; }
 
     const Clock& clock(int index) const { return clocks_[size_t(index)]; }
     double now_ps() const { return now_ps_; }

@@ -23,9 +23,14 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: compare_views.py RESULTS_A RESULTS_B")
-    first, second = (read(path) for path in sys.argv[1:])
+    arguments = sys.argv[1:]
+    required = "output_checksum"
+    if len(arguments) == 4 and arguments[0] == "--require":
+        required = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        sys.exit("usage: compare_views.py [--require KEY] RESULTS_A RESULTS_B")
+    first, second = (read(path) for path in arguments)
     keys = sorted(set(first) | set(second))
     differences = 0
     for key in keys:
@@ -36,9 +41,10 @@ def main():
         if left != right:
             print(f"views differ in {key}: {left} against {right}")
             differences += 1
-    if "output_checksum" not in first:
-        print("no output checksum in the results")
-        differences += 1
+    for results in (first, second):
+        if required not in results:
+            print(f"no {required} in the results")
+            differences += 1
     print(f"views compared: {len(keys)} entries, {differences} differ")
     return 1 if differences else 0
 

@@ -1,9 +1,11 @@
 #!/bin/bash
-# usage: tests/top/run.sh [--view asic|fpga|both] [--standin] [--full-size] [testbench options]
+# usage: tests/top/run.sh [--view asic|fpga|both] [--standin] [--full-size] [--build DIR] [testbench options]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 views=fpga
 standin=0
+out=$root/build/tests
+model=$root/build/model
 test_options=(--width 64 --height 24 --pairs 2 --band-rows 8 --seed 1 --stall 0.2 --drift 100)
 control_options=(--width 64 --height 24 --pairs 1 --band-rows 8 --seed 1 --stall 0.2 --drift 100)
 extra=()
@@ -11,6 +13,7 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --view) views=$2; shift 2 ;;
         --standin) standin=1; shift ;;
+        --build) out=$(mkdir -p "$2" && cd "$2" && pwd); model=$out/model; shift 2 ;;
         --full-size) test_options=(--width 640 --height 400 --pairs 2 --band-rows 0 --seed 1 --backdoor); shift ;;
         *) extra+=("$1"); shift ;;
     esac
@@ -59,16 +62,16 @@ finish() {
     exit $?
 }
 
-mkdir -p "$root/build/tests/top"
-if ! make -C "$root/model" BUILD="$root/build/model" >"$root/build/tests/top/model-build.log" 2>&1; then
-    cat "$root/build/tests/top/model-build.log"
+mkdir -p "$out/top"
+if ! make -C "$root/model" BUILD="$model" >"$out/top/model-build.log" 2>&1; then
+    cat "$out/top/model-build.log"
     echo "model library build failed"
     failed=$((failed + 1))
     finish
 fi
 
 # sdram model self-check
-checks=$root/build/tests/top/model_checks
+checks=$out/top/model_checks
 if g++ -O2 -std=c++17 -Wall -Wextra -Werror -I"$root/tests/common" -I"$root/tests/top" \
         "$root/tests/top/model_checks.cpp" "$root/tests/top/sdram_model.cpp" -o "$checks"; then
     "$checks" >"$checks.log" 2>&1
@@ -84,7 +87,7 @@ for view in $views; do
 
     # memory system alone against the sdram model
     if [ $standin -eq 0 ]; then
-        bringup=$root/build/tests/mem-bringup-$view
+        bringup=$out/mem-bringup-$view
         mkdir -p "$bringup"
         mapfile -t sources < <("$root/flow/filelist.sh" "$view" lib "cells/$view" mem)
         if verilator --cc --exe --build -j 2 --top-module mem_system -Mdir "$bringup/obj" \
@@ -103,11 +106,11 @@ for view in $views; do
         fi
     fi
     if [ $standin -eq 1 ]; then
-        build=$root/build/tests/top-standin
+        build=$out/top-standin
         sources=("$root/tests/top/standin/flowref_system.sv")
         sequence=standin
     else
-        build=$root/build/tests/top-$view
+        build=$out/top-$view
         if [ ! -f "$root/rtl/top/flowref_system.sv" ]; then
             echo "$view view: rtl/top/flowref_system.sv is missing"
             failed=$((failed + 1))
@@ -118,7 +121,7 @@ for view in $views; do
         sequence=full
     fi
     mkdir -p "$build"
-    rm -f "$build/results.txt"
+    rm -f "$build/results.txt" "$build/control_results.txt"
 
     # A reset held low from time zero reaches flops under a closed clock gate
     # only through its initial edge, so the build keeps initial edges.
@@ -126,7 +129,7 @@ for view in $views; do
     if ! verilator --cc --exe --build -j 2 --top-module flowref_system -Mdir "$build/obj" \
             -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique --x-initial-edge \
             -CFLAGS "-O1 -std=c++17 -I$root/tests/common -I$root/tests/top -I$root/model/include" \
-            -LDFLAGS "$root/build/model/libflowref_model.a" \
+            -LDFLAGS "$model/libflowref_model.a" \
             -o "$build/system_test" "${sources[@]}" \
             "$root/tests/top/system_test.cpp" "$root/tests/top/sdram_model.cpp" \
             "$root/tests/top/usb_fifo_device.cpp" "$root/tests/top/host_driver.cpp" \
@@ -145,7 +148,7 @@ for view in $views; do
     # resets, clock control and errors on one pair
     if [ $standin -eq 0 ]; then
         "$build/system_test" "${control_options[@]}" --view "$view" --sequence control \
-            "${extra[@]}" +verilator+rand+reset+2 >"$build/control_test.log" 2>&1
+            --results "$build/control_results.txt" "${extra[@]}" +verilator+rand+reset+2 >"$build/control_test.log" 2>&1
         cat "$build/control_test.log"
         tally_listed "$build/control_test.log" "$view view control" top-control
     fi
@@ -153,8 +156,14 @@ done
 
 # both views must agree on outputs, cycle counts and register reads
 if [ "$views" = "asic fpga" ] && [ $standin -eq 0 ]; then
-    if python3 "$root/tests/top/compare_views.py" "$root/build/tests/top-asic/results.txt" \
-            "$root/build/tests/top-fpga/results.txt"; then
+    if python3 "$root/tests/top/compare_views.py" "$out/top-asic/results.txt" \
+            "$out/top-fpga/results.txt"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    if python3 "$root/tests/top/compare_views.py" --require display_checksum "$out/top-asic/control_results.txt" \
+            "$out/top-fpga/control_results.txt"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))

@@ -3,6 +3,8 @@
 #include "verilated.h"
 
 #include "clocks.hpp"
+#include "display_monitor.hpp"
+#include "flowref/color.hpp"
 #include "flowref/model.hpp"
 #include "host_driver.hpp"
 #include "sdram_model.hpp"
@@ -24,6 +26,7 @@ struct Options {
     int height = 24;
     int pairs = 2;
     int band_rows = 8;
+    int display_lines = 400;
     uint32_t seed = 1;
     double stall = 0;
     double drift = 0;
@@ -38,7 +41,7 @@ struct Options {
 
 static void usage()
 {
-    std::printf("options: --width N --height N --pairs N --band-rows N --seed N --stall SHARE --drift PPM\n"
+    std::printf("options: --width N --height N --pairs N --band-rows N --display-lines N --seed N --stall SHARE --drift PPM\n"
                 "         --view asic|fpga --sequence full|control|standin --results FILE --scene DIR --settings FILE\n"
                 "         --backdoor --limit-ms N\n");
     std::exit(2);
@@ -60,6 +63,7 @@ static Options parse(int argc, char** argv)
         else if (name == "--height") options.height = std::stoi(value());
         else if (name == "--pairs") options.pairs = std::stoi(value());
         else if (name == "--band-rows") options.band_rows = std::stoi(value());
+        else if (name == "--display-lines") options.display_lines = std::stoi(value());
         else if (name == "--seed") options.seed = uint32_t(std::stoul(value()));
         else if (name == "--stall") options.stall = std::stod(value());
         else if (name == "--drift") options.drift = std::stod(value());
@@ -74,8 +78,9 @@ static Options parse(int argc, char** argv)
     }
     bool size_ok = options.width % 2 == 0 && options.width >= 16 && options.width <= 640 && options.height >= 8 &&
                    options.height <= 400;
-    if (!size_ok || options.pairs < 1 || options.pairs > 8 || options.band_rows < 0) {
-        std::printf("bad frame size, pair count or band rows\n");
+    if (!size_ok || options.pairs < 1 || options.pairs > 8 || options.band_rows < 0 || options.display_lines < 2 ||
+        options.display_lines > 800) {
+        std::printf("bad frame size, pair count, band rows or display lines\n");
         std::exit(2);
     }
     return options;
@@ -136,6 +141,9 @@ public:
 
     bool failed() const { return !sdram_.errors().empty() || !usb_.errors().empty() || !host.errors().empty(); }
 
+    // the raster moves on quickly while nothing is shown, because a frame at 71 MHz costs minutes
+    void pix_speedup(double factor) { clocks_.set_speedup(pix_, factor); }
+
     void report_errors() const
     {
         for (const auto& error : sdram_.errors())
@@ -150,6 +158,7 @@ public:
     uint64_t core_edges() const { return clocks_.clock(core_).rising_edges; }
     SdramModel& sdram() { return sdram_; }
     UsbFifoDevice& usb() { return usb_; }
+    DisplayMonitor& display() { return display_; }
 
     // the counter flop itself, so a step can be measured while the core register file is closed
     bool cycle_counter(uint32_t& value) const { return probe_counter(*top_->rootp, value, 0); }
@@ -169,6 +178,7 @@ private:
 
         bool mem_rise = false;
         bool usb_rise = false;
+        bool pix_rise = false;
         SdramPins sdram_pins;
         UsbPins usb_pins;
         for (int index : toggled_) {
@@ -181,6 +191,7 @@ private:
                 usb_rise = true;
                 usb_pins = sample_usb();
             }
+            pix_rise |= index == pix_ && level;
         }
 
         top.clk_mem = clocks_.clock(mem_).level;
@@ -189,6 +200,15 @@ private:
         top.clk_pix = clocks_.clock(pix_).level;
         top.clk_usb = clocks_.clock(usb_clock_).level;
         top.eval();
+
+        if (pix_rise) {
+            VideoPins video;
+            video.de = top.video_de;
+            video.hsync = top.video_hsync;
+            video.vsync = top.video_vsync;
+            video.rgb = uint32_t(top.video_r) << 16 | uint32_t(top.video_g) << 8 | top.video_b;
+            display_.sample(video);
+        }
 
         if (mem_rise) {
             sdram_.rising_edge(sdram_pins, now);
@@ -255,6 +275,7 @@ private:
     ClockSet clocks_;
     SdramModel sdram_;
     UsbFifoDevice usb_;
+    DisplayMonitor display_;
     std::vector<int> toggled_;
     int mem_ = 0, sys_ = 0, core_ = 0, pix_ = 0, usb_clock_ = 0;
 };
@@ -294,7 +315,20 @@ constexpr uint32_t core_run = 0x0000'0020;
 constexpr uint32_t core_step = 0x0000'0024;
 constexpr uint32_t core_state = 0x0000'0028;
 constexpr uint32_t sdram_status = 0x0002'0000;
+constexpr uint32_t sdram_refresh_count = 0x0002'0004;
+constexpr uint32_t sdram_read_bursts = 0x0002'000C;
+constexpr uint32_t sdram_write_bursts = 0x0002'0010;
 constexpr uint32_t sdram_error_tokens = 0x0002'0014;
+constexpr uint32_t display_control = 0x0003'0000;
+constexpr uint32_t display_status = 0x0003'0004;
+constexpr uint32_t underrun_count = 0x0003'0008;
+constexpr uint32_t display_frame_tag = 0x0003'000C;
+constexpr uint32_t color_scale = 0x0003'0010;
+constexpr uint32_t underrun_color = 0x0003'0014;
+constexpr uint32_t frame_requests = 0x0003'0018;
+constexpr uint32_t trace_control = 0x0004'0000;
+constexpr uint32_t trace_status = 0x0004'0004;
+constexpr uint32_t entry_count = 0x0004'0020;
 constexpr uint32_t dma = 0x0001'0000;
 constexpr uint32_t core = 0x0010'0000;
 constexpr uint32_t unmapped = 0x0008'0000;
@@ -535,6 +569,9 @@ private:
     uint32_t frame_address(int slot) const { return uint32_t(slot) * 0x10'0000u; }
     uint32_t list_address(int channel) const { return 0x0500'0000u + uint32_t(channel) * 0x1'0000u; }
 
+    // channel 6 takes its frames from here, and channel 4 names it in its frame tags
+    uint32_t display_list_address() const { return list_address(6); }
+
     // lists for channels 0 to 5, one descriptor per row band
     void build_lists()
     {
@@ -564,7 +601,7 @@ private:
                     descriptor.write_address = channel < 4 ? 0 : data;
                     descriptor.length = uint32_t(rows * width * 4);
                     descriptor.next = where + 32;
-                    descriptor.frame_tag = 0x100u * uint32_t(channel) + uint32_t(pair);
+                    descriptor.frame_tag = channel == 4 ? display_list_address() : 0x100u * uint32_t(channel) + uint32_t(pair);
                     descriptor.control = control::owned;
                     if (row == 0)
                         descriptor.control |= control::start_of_frame;
@@ -1181,6 +1218,7 @@ private:
             rearm(settings);
             start_pairs();
             CHECK(wait_until([&] { return outputs_done() >= 1; }, 2000));
+            bench_.display().unlock();
             host_.write(address::reset_pulse, 8);
             CHECK(wait_reset_clear(8));
         });
@@ -1260,6 +1298,287 @@ private:
             CHECK(fetch(frame_address(80), pattern.size(), back));
             CHECK(back == pattern);
         });
+
+        display_and_sys_reset(settings, clip);
+    }
+
+    // the first source lines come from rows of the pair 0 forward field, the rest from one filler buffer
+    void load_display_list()
+    {
+        const uint32_t line_bytes = 2560;
+        int shown = (options_.display_lines + 1) / 2;
+        uint32_t where = display_list_address();
+        flowref::Frame image;
+        auto add = [&](uint32_t read_address, uint32_t length, uint32_t control_word) {
+            uint32_t words[8] = {read_address, 0, length, where + 32, 0, 0, 0x600, control_word};
+            image.insert(image.end(), words, words + 8);
+            where += 32;
+        };
+        display_lines_.clear();
+        for (int line = 0; line < shown; line++) {
+            uint32_t read_address = frame_address(16) + uint32_t(line * options_.width * 4);
+            uint32_t control_word = control::owned;
+            if (line == 0)
+                control_word |= control::start_of_frame;
+            if (line == 399)
+                control_word |= control::end_of_frame;
+            add(read_address, line_bytes, control_word);
+            display_lines_.push_back(read_address);
+        }
+        if (shown < 400)
+            add(frame_address(96), line_bytes * uint32_t(400 - shown), control::owned | control::end_of_frame);
+        load(display_list_address(), image);
+        display_image_ = image;
+    }
+
+    // captured lines against the color coding of the words channel 6 read
+    int display_errors(uint32_t scale)
+    {
+        const std::vector<uint32_t>& pixels = bench_.display().pixels();
+        const int columns = DisplayMonitor::active_columns;
+        if (pixels.size() != size_t(options_.display_lines) * columns)
+            return -1;
+        int wrong = 0;
+        for (int line = 0; line < options_.display_lines; line++) {
+            for (int x = 0; x < columns; x++) {
+                uint32_t word = bench_.sdram().peek(display_lines_[size_t(line / 2)] + 4 * uint32_t(x / 2));
+                uint32_t expected = flowref::flow_color(word, scale);
+                uint32_t actual = pixels[size_t(line) * columns + size_t(x)];
+                if (actual != expected && wrong < 4)
+                    std::printf("display line %d column %d: 0x%06x, expected 0x%06x from flow word 0x%08x\n", line, x,
+                                actual, expected, word);
+                wrong += actual != expected;
+            }
+        }
+        return wrong;
+    }
+
+    void report_video()
+    {
+        for (const std::string& message : bench_.display().messages())
+            std::printf("%s\n", message.c_str());
+    }
+
+    void display_and_sys_reset(const flowref::Settings& settings, const Clip& clip)
+    {
+        const double line_us = DisplayMonitor::columns / 71.0;
+        const uint32_t scale = 0xC0;
+
+        // a band of lines after a vertical blanking, channel 6 started by RUN
+        tally::run("display", [&] {
+            rearm(settings);
+            load_display_list();
+            host_.write(address::color_scale, scale);
+            CHECK_EQUAL(host_.read(address::color_scale), scale);
+            host_.write(address::channel(6, address::dma_next), display_list_address());
+            host_.write(address::channel(6, address::dma_control), 1);
+            host_.write(address::trace_control, 1);
+
+            const int start_line = 770;
+            bench_.pix_speedup(64);
+            bool reached = bench_.run_until(
+                [&] { return bench_.display().locked() && bench_.display().line() == start_line; }, 1000);
+            bench_.pix_speedup(1);
+            CHECK(reached);
+            if (!reached)
+                return;
+
+            host_.write(address::display_control, 1);
+            int line = bench_.display().line();
+            CHECK(line >= start_line && line < 790);
+            bench_.display().capture(0, options_.display_lines);
+            CHECK(wait_until([&] { return bench_.display().captured(); },
+                             (DisplayMonitor::lines - start_line + options_.display_lines + 4) * line_us));
+            CHECK_EQUAL(display_errors(scale), 0);
+            CHECK_EQUAL(bench_.display().errors(), 0u);
+            report_video();
+            uint64_t checksum = 0xCBF29CE484222325ull;
+            for (uint32_t pixel : bench_.display().pixels())
+                checksum = (checksum ^ pixel) * 0x100000001B3ull;
+            char text[32];
+            std::snprintf(text, sizeof text, "0x%016" PRIx64, checksum);
+            results_.add("display_checksum", text);
+
+            CHECK_EQUAL(host_.read(address::frame_requests), 1u);
+            CHECK_EQUAL(host_.read(address::underrun_count), 0u);
+            CHECK_EQUAL(host_.read(address::display_status), 2u);
+            CHECK_EQUAL(host_.read(address::display_frame_tag), 0u);
+            CHECK_EQUAL(host_.read(address::channel(6, address::dma_status)) & 2u, 0u);
+            std::printf("display: %d lines compared from line 0, raster locked since line 803\n",
+                        options_.display_lines);
+        });
+
+        // sys reset alone with the pair, the display and a trace recording running
+        uint32_t frame_count = 0, cycles = 0;
+        tally::run("sys reset", [&] {
+            host_.write(address::sys_scratch, 0x3C5AA5C3u);
+            start_pairs();
+            CHECK(wait_until([&] { return outputs_done() >= 1; }, 2000));
+            CHECK_EQUAL(host_.read(address::display_control), 1u);
+            CHECK(host_.read(address::entry_count) > 0);
+            CHECK_EQUAL(host_.read(address::trace_status) & 1u, 1u);
+            frame_count = host_.read(address::core + address::frame_count);
+            cycles = host_.read(address::core + address::cycle_counter);
+            uint64_t refreshes = bench_.sdram().counts().refreshes;
+            uint32_t refresh_register = host_.read(address::sdram_refresh_count);
+
+            // The accesses follow the reset request closely enough to wait in the interconnect until the reset
+            // ends, so the first one meets the first cycle out of reset. A held write that a block took while
+            // still in reset would be cleared and read back as the reset value.
+            struct Held { bool write; uint32_t address, value; };
+            const uint32_t push_length = 0x40;
+            const Held held[] = {{true, address::color_scale, 0x0123},
+                                 {true, address::channel(7, address::push_length), push_length},
+                                 {false, address::display_control, 0},
+                                 {false, address::entry_count, 0},
+                                 {false, address::channel(6, address::dma_control), 0},
+                                 {false, address::sdram_read_bursts, 0},
+                                 {false, address::color_scale, 0x0123},
+                                 {false, address::channel(7, address::push_length), push_length}};
+            std::vector<uint8_t> batch{0x01, 0x10, 0x00, 0x00, 0x00, 0x02, 0x00, 0x00, 0x00};
+            size_t length = 2;
+            for (const Held& access : held) {
+                batch.push_back(access.write ? 0x01 : 0x02);
+                for (int i = 0; i < 4; i++)
+                    batch.push_back(uint8_t(access.address >> (8 * i)));
+                if (access.write)
+                    for (int i = 0; i < 4; i++)
+                        batch.push_back(uint8_t(access.value >> (8 * i)));
+                length += access.write ? 2 : 6;
+            }
+            size_t total = batch.size();
+            bench_.usb().set_stall_share(0);
+            bench_.usb().send(batch);
+            CHECK(wait_until([&] { return bench_.usb().pending() <= total - 9; }, 50));
+            double request_us = bench_.now_us();
+            CHECK(wait_until([&] { return bench_.usb().pending() <= total - 18; }, 50));
+            double held_us = bench_.now_us();
+            auto& replies = bench_.usb().received();
+            CHECK(wait_until([&] { return replies.size() >= length; }, 100));
+            bench_.usb().set_stall_share(options_.stall);
+            std::printf("sys reset: first held access taken %.3f us after the reset request\n", held_us - request_us);
+            CHECK(held_us - request_us < 0.8);
+            CHECK_EQUAL(replies.size(), length);
+            if (replies.size() == length) {
+                CHECK_EQUAL(replies[0], 0x81);
+                CHECK_EQUAL(replies[1], 0);
+                size_t at = 2;
+                for (const Held& access : held) {
+                    uint32_t value = access.value;
+                    if (!access.write)
+                        value = uint32_t(replies[at + 2]) | uint32_t(replies[at + 3]) << 8 |
+                                uint32_t(replies[at + 4]) << 16 | uint32_t(replies[at + 5]) << 24;
+                    if (replies[at] != (access.write ? 0x81 : 0x82) || replies[at + 1] != 0 || value != access.value)
+                        std::printf("held %s 0x%08x: reply 0x%02x, status %u, 0x%08x\n", access.write ? "write" : "read",
+                                    access.address, replies[at], replies[at + 1], value);
+                    CHECK_EQUAL(replies[at], access.write ? 0x81 : 0x82);
+                    CHECK_EQUAL(replies[at + 1], 0);
+                    CHECK_EQUAL(value, access.value);
+                    at += access.write ? 2 : 6;
+                }
+            }
+            replies.clear();
+            CHECK(wait_reset_clear(2));
+
+            // dma at reset values, lists untouched and still owned
+            int wrong = 0;
+            for (int channel = 0; channel < 8; channel++) {
+                std::vector<uint32_t> offsets{address::dma_control, address::dma_status, address::dma_next,
+                                              address::dma_frame_head, address::dma_desc_count, address::dma_byte_count,
+                                              address::dma_last_status, address::dma_frame_tag};
+                if (channel == 7)
+                    offsets.insert(offsets.end(), {address::push_read, address::push_write, address::push_length,
+                                                   address::push_status, address::push_actual});
+                for (uint32_t offset : offsets) {
+                    uint32_t value = host_.read(address::channel(channel, offset));
+                    uint32_t expected = channel == 7 && offset == address::push_length ? push_length : 0;
+                    if (value != expected && wrong < 8)
+                        std::printf("channel %d register 0x%02x: 0x%08x after the sys reset\n", channel, offset, value);
+                    wrong += value != expected;
+                }
+            }
+            CHECK_EQUAL(wrong, 0);
+            int changed = 0, released = 0;
+            for (int channel = 0; channel < 6; channel++) {
+                for (const Descriptor& descriptor : lists_[channel]) {
+                    uint32_t expected[8] = {descriptor.read_address, descriptor.write_address, descriptor.length,
+                                            descriptor.next, 0, 0, descriptor.frame_tag, descriptor.control};
+                    for (uint32_t word : {0u, 1u, 2u, 3u, 6u})
+                        changed += bench_.sdram().peek(descriptor.address + 4 * word) != expected[word];
+                    released += bench_.sdram().peek(descriptor.address + 0x1C) != descriptor.control;
+                }
+            }
+            CHECK_EQUAL(changed, 0);
+            CHECK_EQUAL(released, 0);
+
+            // sdram contents kept and refresh going on
+            size_t pixels = size_t(options_.width) * options_.height;
+            int clip_changed = 0;
+            for (int frame = 0; frame <= options_.pairs; frame++)
+                for (size_t i = 0; i < pixels; i++)
+                    clip_changed += bench_.sdram().peek(frame_address(frame) + 4 * uint32_t(i)) != clip.guides[size_t(frame)][i];
+            for (int pair = 0; pair < options_.pairs; pair++)
+                for (size_t i = 0; i < pixels; i++) {
+                    clip_changed += bench_.sdram().peek(frame_address(16 + pair) + 4 * uint32_t(i)) != clip.fwd[size_t(pair)][i];
+                    clip_changed += bench_.sdram().peek(frame_address(32 + pair) + 4 * uint32_t(i)) != clip.bwd[size_t(pair)][i];
+                }
+            for (size_t i = 0; i < display_image_.size(); i++)
+                if (i % 8 < 4)
+                    clip_changed += bench_.sdram().peek(display_list_address() + 4 * uint32_t(i)) != display_image_[i];
+            CHECK_EQUAL(clip_changed, 0);
+            CHECK_EQUAL(host_.read(address::sdram_status), 1u);
+            CHECK_EQUAL(host_.read(address::sdram_write_bursts), 0u);
+            CHECK_EQUAL(host_.read(address::sdram_error_tokens), 0u);
+
+            // black lines with the raster unchanged
+            CHECK_EQUAL(host_.read(address::display_control), 0u);
+            CHECK_EQUAL(host_.read(address::underrun_color), 0x404040u);
+            CHECK_EQUAL(host_.read(address::frame_requests), 0u);
+            CHECK_EQUAL(host_.read(address::underrun_count), 0u);
+            CHECK_EQUAL(host_.read(address::display_frame_tag), 0u);
+            int next_line = (bench_.display().line() + 1) % DisplayMonitor::lines;
+            CHECK(wait_until([&] { return bench_.display().line() == next_line; }, 2 * line_us));
+            bench_.display().clear_counts();
+            CHECK(wait_until([&] { return bench_.display().active_pixels() >= 4u * DisplayMonitor::active_columns; },
+                             30 * line_us));
+            CHECK_EQUAL(bench_.display().lit_pixels(), 0u);
+            CHECK_EQUAL(host_.read(address::display_status), 0u);
+            CHECK_EQUAL(bench_.display().errors(), 0u);
+            report_video();
+
+            // trace emptied, system registers and the core kept
+            CHECK_EQUAL(host_.read(address::entry_count), 0u);
+            CHECK_EQUAL(host_.read(address::trace_status), 0u);
+            CHECK_EQUAL(host_.read(address::sys_scratch), 0x3C5AA5C3u);
+            CHECK_EQUAL(host_.read(address::core_run), 1u);
+            CHECK_EQUAL(host_.read(address::core_state), 1u);
+            CHECK_EQUAL(host_.read(address::reset_status), 0u);
+            CHECK_EQUAL(host_.read(address::core + address::core_control), 1u);
+            CHECK_EQUAL(host_.read(address::core + address::width), uint32_t(settings.width));
+            CHECK_EQUAL(host_.read(address::core + address::height), uint32_t(settings.height));
+            CHECK_EQUAL(host_.read(address::core + address::threshold), uint32_t(settings.threshold));
+            CHECK_EQUAL(host_.read(address::core + address::fail_factor), uint32_t(settings.fail_factor));
+            CHECK_EQUAL(host_.read(address::core + address::core_status) & 1u, 1u);
+            CHECK_EQUAL(host_.read(address::core + address::frame_count), frame_count);
+            CHECK(host_.read(address::core + address::cycle_counter) > cycles);
+
+            CHECK(bench_.sdram().counts().refreshes >= refreshes + 2);
+            CHECK(host_.read(address::sdram_refresh_count) >= refresh_register + 2);
+            CHECK(bench_.sdram().counts().most_refreshes_owed <= 8);
+        });
+
+        tally::run("sys reset recovery", [&] {
+            host_.write(address::reset_pulse, 4);
+            CHECK(wait_reset_clear(4));
+            program_registers(settings);
+            clear_outputs();
+            start_pairs();
+            CHECK(wait_outputs());
+            bench_.run_for(20);
+            CHECK_EQUAL(host_.read(address::core + address::frame_count), uint32_t(options_.pairs));
+            CHECK_EQUAL(unfinished_descriptors(), 0);
+            CHECK_EQUAL(refined_errors(settings, clip), 0);
+        });
     }
 
     Options options_;
@@ -1267,6 +1586,8 @@ private:
     HostDriver& host_;
     Results results_;
     std::vector<Descriptor> lists_[6];
+    std::vector<uint32_t> display_lines_;
+    flowref::Frame display_image_;
     uint32_t pushed_ = 0;
 };
 

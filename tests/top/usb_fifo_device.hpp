@@ -33,6 +33,7 @@ public:
     void send(const std::vector<uint8_t>& bytes) { to_fpga_.insert(to_fpga_.end(), bytes.begin(), bytes.end()); }
     std::deque<uint8_t>& received() { return from_fpga_; }
     size_t pending() const { return to_fpga_.size(); }
+    void set_stall_share(double share) { stall_share_ = share; }
 
     const std::vector<std::string>& errors() const { return errors_; }
     uint64_t bytes_in() const { return bytes_in_; }
