@@ -59,9 +59,48 @@ The core takes one step in every cycle in which the words the step needs are
 queued and both output queues have room (the step schedule is in the
 specification). Each stream has a queue of four words. The decision to
 advance is made one cycle ahead from the queue levels as they will be after
-the current cycle, then registered and copied once for each section, so the
-core takes exactly one step per cycle whenever its streams are not stalled.
-An input word can be taken in the cycle after it is offered at the earliest.
+the current cycle, then registered, so the core takes exactly one step per
+cycle whenever its streams are not stalled. An input word can be taken in the
+cycle after it is offered at the earliest.
+
+The registered decision feeds the next decision through the queue levels,
+which makes a loop of one cycle. The decision is therefore registered in
+several copies, each read by one group of logic, and the decision logic reads
+only flops of its own. These are loaded with the same values as the
+originals in every cycle, so they change no cycle of the core. A simulation
+assertion compares every copy with its original.
+
+.. list-table:: Decision copies
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Copy
+     - Flops
+     - Read by
+   * - loop
+     - step and advance, with own copies of started, at_row_end,
+       at_last_row, the write and check flags of the current and next row,
+       the six queue levels, the drain flag and the output and last flags of
+       the last token stage
+     - the decision logic only
+   * - queues
+     - step and advance
+     - queue pops and output pushes
+   * - statistics
+     - step and advance, drain flag
+     - frame accounting, frame_active
+   * - position
+     - step
+     - step sequencer and the frame copies of the registers
+   * - tokens
+     - step
+     - the new token and the center reads of the stores
+   * - sections
+     - advance, 13 copies
+     - clock-gate enables (see Sections and clock gates)
+
+Without the copies one decision flop drives several hundred enables, and the
+placer can pull its logic far from the queue levels that close the loop.
 
 The pipeline advances as a whole. A step is followed through the sections by
 the number of advances since it was taken.

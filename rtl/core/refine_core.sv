@@ -137,13 +137,26 @@ module refine_core (
     .gclk       (run_clk)
   );
 
-  logic decision;
-  logic decision_step;
-  logic advance;
-  logic step_taken;
+  // decision copies
+  // every consumer group reads its own registered copy, so that the step
+  // decision loop below drives nothing outside its own flops. the first
+  // ADVANCE_GROUPS groups also take the advance.
+  localparam int LOOP           = 0;
+  localparam int QUEUES         = 1;
+  localparam int STATISTICS     = 2;
+  localparam int POSITION       = 3;
+  localparam int TOKENS         = 4;
+  localparam int ADVANCE_GROUPS = 3;
+  localparam int GROUPS         = 5;
 
-  assign advance    = core_clock_enable && decision;
-  assign step_taken = advance && decision_step;
+  logic [ADVANCE_GROUPS-1:0] decision;
+  logic [GROUPS-1:0]         decision_step;
+  logic [ADVANCE_GROUPS-1:0] advance;
+  logic [GROUPS-1:0]         step_taken;
+
+  // a step is always an advance, so the step copy alone gives step_taken
+  assign advance    = {ADVANCE_GROUPS{core_clock_enable}} & decision;
+  assign step_taken = {GROUPS{core_clock_enable}} & decision_step;
 
   // stream queues
   logic                  forward_push, backward_push, guide0_push, guide1_push;
@@ -222,71 +235,14 @@ module refine_core (
   token_t      token [1:TOKEN_DEPTH];
   token_t      token_now;
 
-  logic need_flow, need_guide, need_flow_next, need_guide_next;
-  logic starts_now, starts_next, last_now;
+  logic       row_end_next, last_row_next;
+  row_flags_t first_flags, second_flags, following_flags;
 
-  assign need_flow       = !started || current_flags.write;
-  assign need_guide      = started && current_flags.check;
-  assign starts_now      = !started;
-  assign last_now        = started && at_row_end && at_last_row;
-  assign starts_next     = last_now;
-  assign need_flow_next  = !started || last_now || (at_row_end ? next_flags.write : current_flags.write);
-  assign need_guide_next = started && !last_now && (at_row_end ? next_flags.check : current_flags.check);
-
-  assign flow_pop  = step_taken && need_flow;
-  assign guide_pop = step_taken && need_guide;
-
-  // one cycle ahead, from the queue levels as they will be after this cycle.
-  // the decision is registered and copied so that it can reach every lane.
-  logic [QUEUE_LOG2:0] forward_level_next, backward_level_next, guide0_level_next, guide1_level_next;
-  logic [QUEUE_LOG2:0] forward_out_level_next, backward_out_level_next;
-  logic need_flow_after, need_guide_after, starts_after, drain_after;
-  logic inputs_after, outputs_after, step_after, bubble_after;
-
-  assign forward_level_next  = forward_level + (QUEUE_LOG2+1)'(forward_push) - (QUEUE_LOG2+1)'(flow_pop);
-  assign backward_level_next = backward_level + (QUEUE_LOG2+1)'(backward_push) - (QUEUE_LOG2+1)'(flow_pop);
-  assign guide0_level_next   = guide0_level + (QUEUE_LOG2+1)'(guide0_push) - (QUEUE_LOG2+1)'(guide_pop);
-  assign guide1_level_next   = guide1_level + (QUEUE_LOG2+1)'(guide1_push) - (QUEUE_LOG2+1)'(guide_pop);
-  assign forward_out_level_next  = forward_out_level + (QUEUE_LOG2+1)'(output_push) - (QUEUE_LOG2+1)'(forward_pop);
-  assign backward_out_level_next = backward_out_level + (QUEUE_LOG2+1)'(output_push) - (QUEUE_LOG2+1)'(backward_pop);
-
-  assign need_flow_after  = step_taken ? need_flow_next : need_flow;
-  assign need_guide_after = step_taken ? need_guide_next : need_guide;
-  assign starts_after     = step_taken ? starts_next : starts_now;
-  assign drain_after      = (drain_pending || (step_taken && last_now))
-                            && !(advance && token[TOKEN_DEPTH].last);
-  assign inputs_after     = (!need_flow_after || (forward_level_next != 0 && backward_level_next != 0))
-                            && (!need_guide_after || (guide0_level_next != 0 && guide1_level_next != 0));
-  assign outputs_after    = forward_out_level_next < QUEUE_FULL && backward_out_level_next < QUEUE_FULL;
-  assign step_after       = inputs_after && outputs_after && (!starts_after || frame_enable);
-  assign bubble_after     = !step_after && starts_after && drain_after && outputs_after;
-
-  logic [COPIES-1:0] advance_copy;
-  logic [COPIES-1:0] section_enable;
-
-  always_ff @(posedge run_clk or negedge rst_core_n)
-    if (!rst_core_n) begin
-      decision      <= 1'b0;
-      decision_step <= 1'b0;
-      drain_pending <= 1'b0;
-    end else if (core_clock_enable) begin
-      decision      <= step_after || bubble_after;
-      decision_step <= step_after;
-      drain_pending <= drain_after;
-    end
-
-  // keep goes on each process, because synthesis merges equal flops and a
-  // keep on the signal alone does not stop it.
-  for (genvar copy = 0; copy < COPIES; copy++) begin : copies
-    (* keep *)
-    always_ff @(posedge run_clk or negedge rst_core_n)
-      if (!rst_core_n)
-        advance_copy[copy] <= 1'b0;
-      else if (core_clock_enable)
-        advance_copy[copy] <= step_after || bubble_after;
-  end
-
-  assign section_enable = {COPIES{core_clock_enable}} & advance_copy;
+  assign row_end_next    = column + 10'd1 == frame_width - 10'd1;
+  assign last_row_next   = 10'(row) + 10'd1 == 10'(frame_height) + 10'd10;
+  assign first_flags     = row_flags(10'd0, register_height);
+  assign second_flags    = row_flags(10'd1, register_height);
+  assign following_flags = row_flags(10'(row) + 10'd2, frame_height);
 
   always_ff @(posedge run_clk or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -296,7 +252,7 @@ module refine_core (
       slot        <= 5'd0;
       at_row_end  <= 1'b0;
       at_last_row <= 1'b0;
-    end else if (step_taken) begin
+    end else if (step_taken[POSITION]) begin
       if (!started) begin
         started           <= 1'b1;
         row               <= 9'd0;
@@ -311,27 +267,187 @@ module refine_core (
         column      <= 10'd0;
         slot        <= slot == 5'd17 ? 5'd0 : slot + 5'd1;
         at_row_end  <= 1'b0;
-        at_last_row <= 10'(row) + 10'd1 == 10'(frame_height) + 10'd10;
+        at_last_row <= last_row_next;
       end else begin
         column     <= column + 10'd1;
-        at_row_end <= column + 10'd1 == frame_width - 10'd1;
+        at_row_end <= row_end_next;
       end
     end
 
   always_ff @(posedge run_clk)
-    if (step_taken) begin
+    if (step_taken[POSITION]) begin
       if (!started) begin
         frame_width       <= register_width;
         frame_height      <= register_height;
         frame_threshold   <= register_threshold;
         frame_fail_factor <= register_fail_factor;
-        current_flags     <= row_flags(10'd0, register_height);
-        next_flags        <= row_flags(10'd1, register_height);
+        current_flags     <= first_flags;
+        next_flags        <= second_flags;
       end else if (at_row_end) begin
         current_flags <= next_flags;
-        next_flags    <= row_flags(10'(row) + 10'd2, frame_height);
+        next_flags    <= following_flags;
       end
     end
+
+  logic need_flow, need_guide, last_now;
+
+  assign need_flow  = !started || current_flags.write;
+  assign need_guide = started && current_flags.check;
+  assign last_now   = started && at_row_end && at_last_row;
+  assign flow_pop   = step_taken[QUEUES] && need_flow;
+  assign guide_pop  = step_taken[QUEUES] && need_guide;
+
+  // step decision loop
+  // one cycle ahead, from the queue levels as they will be after this cycle.
+  // the loop keeps its own copies of the position flags, queue levels, drain
+  // flag and last token flags, loaded with the same values as the originals,
+  // so that every flop it reads sits in one small cluster.
+  logic loop_started, loop_at_row_end, loop_at_last_row;
+  logic loop_current_write, loop_current_check, loop_next_write, loop_next_check;
+  logic loop_output_word, loop_last, loop_drain_pending;
+  logic [QUEUE_LOG2:0] loop_forward_level, loop_backward_level, loop_guide0_level, loop_guide1_level;
+  logic [QUEUE_LOG2:0] loop_forward_out_level, loop_backward_out_level;
+
+  (* keep *)
+  always_ff @(posedge run_clk or negedge rst_core_n)
+    if (!rst_core_n) begin
+      loop_started     <= 1'b0;
+      loop_at_row_end  <= 1'b0;
+      loop_at_last_row <= 1'b0;
+    end else if (step_taken[LOOP]) begin
+      loop_started     <= !(loop_started && loop_at_row_end && loop_at_last_row);
+      loop_at_row_end  <= loop_started && !loop_at_row_end && row_end_next;
+      loop_at_last_row <= loop_started && (loop_at_row_end ? last_row_next : loop_at_last_row);
+    end
+
+  (* keep *)
+  always_ff @(posedge run_clk)
+    if (step_taken[LOOP]) begin
+      if (!loop_started) begin
+        {loop_current_write, loop_current_check} <= {first_flags.write, first_flags.check};
+        {loop_next_write, loop_next_check}       <= {second_flags.write, second_flags.check};
+      end else if (loop_at_row_end) begin
+        {loop_current_write, loop_current_check} <= {loop_next_write, loop_next_check};
+        {loop_next_write, loop_next_check}       <= {following_flags.write, following_flags.check};
+      end
+    end
+
+  (* keep *)
+  always_ff @(posedge run_clk or negedge rst_core_n)
+    if (!rst_core_n) begin
+      loop_output_word <= 1'b0;
+      loop_last        <= 1'b0;
+    end else if (advance[LOOP]) begin
+      loop_output_word <= token[TOKEN_DEPTH - 1].output_word;
+      loop_last        <= token[TOKEN_DEPTH - 1].last;
+    end
+
+  logic loop_forward_push, loop_backward_push, loop_guide0_push, loop_guide1_push;
+  logic loop_flow_pop, loop_guide_pop, loop_output_push, loop_forward_pop, loop_backward_pop;
+  logic loop_need_flow, loop_need_guide, loop_last_now;
+
+  assign loop_forward_push  = fwd_in_valid && ports_open && loop_forward_level < QUEUE_FULL;
+  assign loop_backward_push = bwd_in_valid && ports_open && loop_backward_level < QUEUE_FULL;
+  assign loop_guide0_push   = guide0_in_valid && ports_open && loop_guide0_level < QUEUE_FULL;
+  assign loop_guide1_push   = guide1_in_valid && ports_open && loop_guide1_level < QUEUE_FULL;
+  assign loop_forward_pop   = fwd_out_ready && ports_open && loop_forward_out_level != 0;
+  assign loop_backward_pop  = bwd_out_ready && ports_open && loop_backward_out_level != 0;
+
+  assign loop_need_flow   = !loop_started || loop_current_write;
+  assign loop_need_guide  = loop_started && loop_current_check;
+  assign loop_last_now    = loop_started && loop_at_row_end && loop_at_last_row;
+  assign loop_flow_pop    = step_taken[LOOP] && loop_need_flow;
+  assign loop_guide_pop   = step_taken[LOOP] && loop_need_guide;
+  assign loop_output_push = advance[LOOP] && loop_output_word;
+
+  logic [QUEUE_LOG2:0] forward_level_next, backward_level_next, guide0_level_next, guide1_level_next;
+  logic [QUEUE_LOG2:0] forward_out_level_next, backward_out_level_next;
+  logic need_flow_next, need_guide_next;
+  logic need_flow_after, need_guide_after, starts_after, drain_after;
+  logic inputs_after, outputs_after, step_after, bubble_after;
+
+  assign forward_level_next  = loop_forward_level + (QUEUE_LOG2+1)'(loop_forward_push) - (QUEUE_LOG2+1)'(loop_flow_pop);
+  assign backward_level_next = loop_backward_level + (QUEUE_LOG2+1)'(loop_backward_push) - (QUEUE_LOG2+1)'(loop_flow_pop);
+  assign guide0_level_next   = loop_guide0_level + (QUEUE_LOG2+1)'(loop_guide0_push) - (QUEUE_LOG2+1)'(loop_guide_pop);
+  assign guide1_level_next   = loop_guide1_level + (QUEUE_LOG2+1)'(loop_guide1_push) - (QUEUE_LOG2+1)'(loop_guide_pop);
+  assign forward_out_level_next  = loop_forward_out_level + (QUEUE_LOG2+1)'(loop_output_push)
+                                   - (QUEUE_LOG2+1)'(loop_forward_pop);
+  assign backward_out_level_next = loop_backward_out_level + (QUEUE_LOG2+1)'(loop_output_push)
+                                   - (QUEUE_LOG2+1)'(loop_backward_pop);
+
+  assign need_flow_next   = !loop_started || loop_last_now || (loop_at_row_end ? loop_next_write : loop_current_write);
+  assign need_guide_next  = loop_started && !loop_last_now && (loop_at_row_end ? loop_next_check : loop_current_check);
+  assign need_flow_after  = step_taken[LOOP] ? need_flow_next : loop_need_flow;
+  assign need_guide_after = step_taken[LOOP] ? need_guide_next : loop_need_guide;
+  assign starts_after     = step_taken[LOOP] ? loop_last_now : !loop_started;
+  assign drain_after      = (loop_drain_pending || (step_taken[LOOP] && loop_last_now))
+                            && !(advance[LOOP] && loop_last);
+  assign inputs_after     = (!need_flow_after || (forward_level_next != 0 && backward_level_next != 0))
+                            && (!need_guide_after || (guide0_level_next != 0 && guide1_level_next != 0));
+  assign outputs_after    = forward_out_level_next < QUEUE_FULL && backward_out_level_next < QUEUE_FULL;
+  assign step_after       = inputs_after && outputs_after && (!starts_after || frame_enable);
+  assign bubble_after     = !step_after && starts_after && drain_after && outputs_after;
+
+  (* keep *)
+  always_ff @(posedge run_clk or negedge rst_core_n)
+    if (!rst_core_n) begin
+      loop_forward_level      <= '0;
+      loop_backward_level     <= '0;
+      loop_guide0_level       <= '0;
+      loop_guide1_level       <= '0;
+      loop_forward_out_level  <= '0;
+      loop_backward_out_level <= '0;
+      loop_drain_pending      <= 1'b0;
+    end else if (core_clock_enable) begin
+      loop_forward_level      <= forward_level_next;
+      loop_backward_level     <= backward_level_next;
+      loop_guide0_level       <= guide0_level_next;
+      loop_guide1_level       <= guide1_level_next;
+      loop_forward_out_level  <= forward_out_level_next;
+      loop_backward_out_level <= backward_out_level_next;
+      loop_drain_pending      <= drain_after;
+    end
+
+  // keep goes on each process, because synthesis merges equal flops and a
+  // keep on the signal alone does not stop it.
+  for (genvar group = 0; group < GROUPS; group++) begin : decisions
+    (* keep *)
+    always_ff @(posedge run_clk or negedge rst_core_n)
+      if (!rst_core_n)
+        decision_step[group] <= 1'b0;
+      else if (core_clock_enable)
+        decision_step[group] <= step_after;
+
+    if (group < ADVANCE_GROUPS) begin : advances
+      (* keep *)
+      always_ff @(posedge run_clk or negedge rst_core_n)
+        if (!rst_core_n)
+          decision[group] <= 1'b0;
+        else if (core_clock_enable)
+          decision[group] <= step_after || bubble_after;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge run_clk or negedge rst_core_n)
+    if (!rst_core_n)
+      drain_pending <= 1'b0;
+    else if (core_clock_enable)
+      drain_pending <= drain_after;
+
+  logic [COPIES-1:0] advance_copy;
+  logic [COPIES-1:0] section_enable;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+    (* keep *)
+    always_ff @(posedge run_clk or negedge rst_core_n)
+      if (!rst_core_n)
+        advance_copy[copy] <= 1'b0;
+      else if (core_clock_enable)
+        advance_copy[copy] <= step_after || bubble_after;
+  end
+
+  assign section_enable = {COPIES{core_clock_enable}} & advance_copy;
 
   // token of the step taken in this cycle
   row_flags_t  flags_now;
@@ -340,18 +456,18 @@ module refine_core (
   logic [9:0]  column_now;
   logic [4:0]  slot_now;
 
-  assign flags_now  = started ? current_flags : row_flags(10'd0, register_height);
+  assign flags_now  = started ? current_flags : first_flags;
   assign width_now  = started ? frame_width : register_width;
   assign row_now    = started ? row : 9'd0;
   assign column_now = started ? column : 10'd0;
   assign slot_now   = started ? slot : 5'd0;
 
   always_comb begin
-    token_now.step        = decision_step;
-    token_now.write       = decision_step && flags_now.write;
-    token_now.check       = decision_step && flags_now.check;
-    token_now.output_word = decision_step && flags_now.output_word;
-    token_now.last        = decision_step && last_now;
+    token_now.step        = decision_step[TOKENS];
+    token_now.write       = decision_step[TOKENS] && flags_now.write;
+    token_now.check       = decision_step[TOKENS] && flags_now.check;
+    token_now.output_word = decision_step[TOKENS] && flags_now.output_word;
+    token_now.last        = decision_step[TOKENS] && last_now;
     token_now.rows_in_frame = flags_now.rows_in_frame;
     for (int k = 0; k < 5; k++)
       token_now.columns_in_frame[k] = 11'(column_now) + 11'(k) >= 11'd2
@@ -590,7 +706,7 @@ module refine_core (
   end
 
   // output words
-  assign output_push     = advance && token[TOKEN_DEPTH].output_word;
+  assign output_push     = advance[QUEUES] && token[TOKEN_DEPTH].output_word;
   assign forward_result  = {median_u[0], median_v[0], result_pass[0], 1'b0};
   assign backward_result = {median_u[1], median_v[1], result_pass[1], 1'b0};
 
@@ -601,7 +717,7 @@ module refine_core (
   logic [31:0] drain_stall;
   logic        last_push;
 
-  assign last_push    = advance && token[TOKEN_DEPTH].last;
+  assign last_push    = advance[STATISTICS] && token[TOKEN_DEPTH].last;
   assign frame_active = started || drain_pending;
 
   always_ff @(posedge run_clk or negedge rst_core_n)
@@ -619,24 +735,24 @@ module refine_core (
     end else if (core_clock_enable) begin
       cycle_counter <= cycle_counter + 32'd1;
 
-      if (step_taken && !started) begin
+      if (step_taken[STATISTICS] && !started) begin
         frame_start <= cycle_counter;
         frame_stall <= 32'd0;
-      end else if (started && !step_taken) begin
+      end else if (started && !step_taken[STATISTICS]) begin
         frame_stall <= frame_stall + 32'd1;
       end
 
-      if (step_taken && last_now) begin
+      if (step_taken[STATISTICS] && last_now) begin
         drain_start <= frame_start;
         drain_stall <= frame_stall;
-      end else if (drain_pending && !step_taken) begin
+      end else if (drain_pending && !step_taken[STATISTICS]) begin
         drain_stall <= drain_stall + 32'd1;
       end
 
       if (last_push) begin
         frame_count  <= frame_count + 32'd1;
         frame_cycles <= cycle_counter - drain_start + 32'd1;
-        stall_cycles <= drain_stall + 32'(!step_taken);
+        stall_cycles <= drain_stall + 32'(!step_taken[STATISTICS]);
       end
 
       input_stall  <= started && !inputs_after;
@@ -659,11 +775,40 @@ module refine_core (
   assign step_possible = (!need_flow || (forward_level != 0 && backward_level != 0))
                          && (!need_guide || (guide0_level != 0 && guide1_level != 0))
                          && forward_out_level < QUEUE_FULL && backward_out_level < QUEUE_FULL
-                         && (!starts_now || enable_used);
+                         && (started || enable_used);
 
   always_ff @(posedge run_clk)
-    if (core_clock_enable && core_awake && step_possible != step_taken)
-      $error("%m: step possible %0d but step taken %0d", step_possible, step_taken);
+    if (core_clock_enable && core_awake && step_possible != step_taken[QUEUES])
+      $error("%m: step possible %0d but step taken %0d", step_possible, step_taken[QUEUES]);
+
+  // loop copies against their originals
+  logic copies_agree;
+
+  assign copies_agree = decision_step == {GROUPS{decision_step[LOOP]}}
+                        && decision == {ADVANCE_GROUPS{decision[LOOP]}}
+                        && advance_copy == {COPIES{decision[LOOP]}}
+                        && {loop_started, loop_at_row_end, loop_at_last_row} == {started, at_row_end, at_last_row}
+                        && (!started || {loop_current_write, loop_current_check, loop_next_write, loop_next_check}
+                                        == {current_flags.write, current_flags.check, next_flags.write, next_flags.check})
+                        && {loop_output_word, loop_last} == {token[TOKEN_DEPTH].output_word, token[TOKEN_DEPTH].last}
+                        && loop_drain_pending == drain_pending
+                        && {loop_forward_level, loop_backward_level, loop_guide0_level, loop_guide1_level}
+                           == {forward_level, backward_level, guide0_level, guide1_level}
+                        && {loop_forward_out_level, loop_backward_out_level} == {forward_out_level, backward_out_level};
+
+  // checked only once a reset has been seen, because before it every copy
+  // holds its own random start value
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge run_clk or negedge rst_core_n)
+    if (!rst_core_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge run_clk)
+    if (reset_seen && !copies_agree)
+      $error("%m: a copy of the step decision loop differs from its original");
 `endif
 
 endmodule
