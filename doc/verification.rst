@@ -297,6 +297,26 @@ without D driven and a read with nothing queued are errors. The host driver
 sends one packet at a time and checks every reply byte against the USB packet
 protocol.
 
+Display monitor
+~~~~~~~~~~~~~~~
+
+The monitor samples DE, HSYNC, VSYNC and RGB on every rising edge of clk_pix
+and counts lines and columns at the pins, so the three-cycle pipeline of the
+display needs no correction. It locks on the first falling edge of VSYNC as
+line 803, column 0, and from then on every sample must match the raster of
+the chapter Display: DE high exactly for columns 0 to 1279 of lines 0 to 799,
+HSYNC high for columns 1328 to 1359, VSYNC low for lines 803 to 808, and RGB
+zero wherever DE is low. It stays locked through every later reset except a
+pix reset, before which the sequence unlocks it. It can capture the active
+pixels of a band of display lines and count the lit pixels of a stretch.
+
+A frame at 71 MHz costs about as much simulation as the rest of the control
+sequence, so the testbench runs clk_pix 64 times faster while the display is
+disabled and the monitor waits for line 770. Every other clock keeps its rate.
+While the display is disabled the pix side only runs its raster, and a line
+still lasts about 20 sys cycles at that rate, so every level that crosses to
+sys is seen. The band is shown and checked at 71 MHz.
+
 Sequence
 ~~~~~~~~
 
@@ -329,11 +349,13 @@ exercised in RTL. ``--scene DIR`` replaces pair 0 with generator frames.
    64 KB, through stream-in packets of channel 7.
 
 ``--results FILE`` writes one ``key value`` line per recorded register read,
-FRAME_CYCLES, a checksum of all refined words and the simulated time.
+FRAME_CYCLES, a checksum of all refined words and the simulated time. The
+control sequence writes its own file with a checksum of the displayed band.
 ``tests/top/compare_views.py`` fails on any difference between the two views
-other than the view name, on an unparsed line and on a file without a
-checksum. ``tests/top/mem_bringup.cpp`` runs ``mem_system`` alone against the
-SDRAM model first.
+other than the view name, on an unparsed line and on a file without its
+checksum (``--require KEY`` names it for the control file).
+``tests/top/mem_bringup.cpp`` runs ``mem_system`` alone against the SDRAM
+model first.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -353,6 +375,12 @@ SDRAM model first.
    * - ``tests/top/run.sh --standin``
      - the sequence against ``tests/top/standin/flowref_system.sv``, a small
        stand-in that checks the testbench itself
+   * - ``tests/top/run.sh --build DIR``
+     - any of the above with its builds and logs in DIR instead of
+       ``build/tests``, so that two working trees can run it at once
+   * - ``tests/top/run.sh --display-lines 800``
+     - the control sequence with the whole active frame compared instead of
+       the 400-line band (2 to 800 lines, an even count)
 
 Control sequence
 ~~~~~~~~~~~~~~~~
@@ -434,6 +462,69 @@ written back.
      - HALTED with code 2 and then 1, DMA_NEXT at the failing descriptor,
        DMA_LAST_STATUS and the status word in memory 0x22 and 0x12, HALTED
        clear after CLEAR_ERROR, the words read back unchanged
+   * - display
+     - a new pair prepared, the display list loaded, COLOR_SCALE 0xC0,
+       channel 6 started on the list by RUN, the trace armed, the raster
+       moved on to line 770, ENABLE set
+     - ENABLE set before line 790, display lines 0 to 399 of the next frame
+       equal to ``flow_color`` of the words of their source lines in every
+       pixel, no raster error, FRAME_REQUESTS 1, UNDERRUN_COUNT 0,
+       DISPLAY_STATUS 2, FRAME_TAG 0, channel 6 not halted
+   * - sys reset
+     - the pair started with the display and the trace running, then in
+       one batch without USB stalls RESET_PULSE bit 1 followed by writes of
+       COLOR_SCALE and PUSH_LENGTH and reads of display, trace, DMA and
+       SDRAM registers
+     - the first held access taken within 0.8 us of the request, every
+       reply status 0 with reset values and the two held writes read back,
+       every register of the eight channels at its reset value, every
+       descriptor of channels 0 to 5 unchanged and owned, clip and display
+       list unchanged in SDRAM, SDRAM_STATUS 1, SDRAM_WRITE_BURSTS and
+       SDRAM_ERROR_TOKENS 0, display registers at reset values, four black
+       lines from the next line with the raster unchanged, ENTRY_COUNT and
+       TRACE_STATUS 0, SYS_SCRATCH, CORE_RUN and the core registers kept,
+       FRAME_ACTIVE of the core set, FRAME_COUNT unchanged, CYCLE_COUNTER
+       advanced, two more refreshes in the model and in
+       SDRAM_REFRESH_COUNT, at most eight owed
+   * - sys reset recovery
+     - RESET_PULSE bit 2, core registers and ENABLE written, output buffers
+       refilled with 0xDEADBEEF, channels 0 to 5 started on the lists they
+       held
+     - complete pair, FRAME_COUNT 1
+
+The display list describes 400 source lines of 2,560 bytes. Source line n of
+the first 200 is read from row n of the forward field of pair 0, so at 64x24
+it runs on into the unwritten SDRAM beyond the field, and one descriptor
+reads the other 200 lines from a filler buffer. Channel 4 names this list in its frame
+tags. The frame shown is the one started by RUN, because the first line 0 at
+the head of the line FIFO is shown from the next display line 0.
+
+The sys reset request and the accesses behind it go out as one batch. The
+accesses reach the bus while the 64-cycle reset is still running, so the
+interconnect holds the first of them until the reset ends and it meets the
+first cycle out of reset. A held write that a block had taken during its
+reset would read back as the reset value.
+
+The three checks were each seen to fail on a changed copy of the testbench,
+built in the FPGA view and run on the control sequence alone.
+
+.. list-table:: Planted faults of the display and sys reset checks
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result
+   * - expected colors coded with COLOR_SCALE 0x100 instead of 0xC0
+     - display fails, 49,980 of 512,000 pixels differ
+   * - HSYNC expected from column 1327
+     - display and sys reset fail on 1,243 and 1,253 raster errors
+   * - RESET_PULSE written with 0 instead of bit 1
+     - sys reset fails 15 checks (registers, ownership, display, trace,
+       core), sys reset recovery fails 4
+   * - no core reset before the channels restart
+     - sys reset recovery fails, 2,855 refined words differ
+   * - one view's display checksum changed
+     - ``compare_views.py --require display_checksum`` exits 1
 
 The step is measured on the cycle counter flop of the core through the
 Verilated model, because a core register access is refused while the core is
@@ -452,15 +543,27 @@ clean pairs check found that channels 4 and 5 kept taking stale output words
 after a sys reset while the core was behind them, and the DMA now drops them
 at the core reset (review row R20).
 
+With the display, sys reset and sys reset recovery checks the control
+sequence passes 513 checks in each view on the RTL of commit 07d3289, and the
+views agree on the 11 entries of its results file. The first held access is
+taken 0.150 us after the reset request. The three checks simulate about
+10.2 ms more and lengthened ``tests/top/run.sh --view both`` from 2 min 28 s
+to 4 min 9 s on a shared machine.
+
 Which channel a warm restart cuts depends on the clock phases. On seed 1 it
 cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
 a run whose restart cuts channel 5 fails it as above.
 
-The testbench does not cover a sys reset alone as a checked outcome, RESET_HOLD
-of pix, the display output or a trace readout. The control sequence checks
-that core reads around the end of a core reset are refused and then served in
-order, not the exact cycle of the first served read. The full-size run writes the
-clip through the backdoor, so it does not exercise the channel 7 load path.
+The testbench does not cover RESET_HOLD of pix, a trace readout, the display
+following a frame completed by channel 4 (FRAME_TAG is checked only at its
+reset value), the display after ENABLE is set again following the sys reset,
+underruns at the top level, or the first falling edge of VSYNC after a pix
+reset. The control sequence checks that core reads around the end of a core
+reset are refused and then served in order, not the exact cycle of the first
+served read. The held accesses of the sys reset are shown to arrive inside the
+reset by the time their bytes are taken at the USB pins, not by a cycle count
+inside the design. The full-size run writes the clip through the backdoor, so
+it does not exercise the channel 7 load path.
 
 Release runs
 ------------
