@@ -237,6 +237,8 @@ module dma_channel
   logic [21:0]  slot_address     [4];
   logic [3:0]   slot_code        [4];
   logic [23:0]  slot_actual      [4];
+  logic         slot_counted     [4];
+  logic [23:0]  retire_actual;
   logic [3:0]   slot_outstanding [4];
   logic         slot_discard     [4];
   logic         slot_write       [4];
@@ -485,7 +487,7 @@ module dma_channel
     if (supply_data)
       mp_wr_data = in_fifo_data;
     else if (supply_write_back)
-      mp_wr_data = {status_word(slot_code[retire_slot]), 5'd0, slot_actual[retire_slot], 3'd0};
+      mp_wr_data = {status_word(slot_code[retire_slot]), 5'd0, retire_actual, 3'd0};
     else if (supply_walk)
       mp_wr_data = walk_release;
     else
@@ -628,19 +630,26 @@ module dma_channel
 
   // read completions and write tokens never meet in one channel, since
   // channel 7 changes direction only with no data burst in flight
-  logic       read_counted;
-  logic       write_counted;
-  logic       actual_add;
-  logic [1:0] actual_slot;
-  logic [5:0] actual_words;
+  logic        read_counted;
+  logic        write_counted;
+  logic        actual_add;
+  logic [2:0]  actual_key;
+  logic [5:0]  actual_words;
+  logic [23:0] actual_sum;
+  logic [23:0] actual_total;
+  logic [2:0]  actual_last;
+  logic        actual_open;
 
-  assign read_counted  = READS && data_word && !read_tag.push && mp_rd_last && !burst_failed && !mp_rd_error
-                         && !data_drop;
-  assign write_counted = mp_wd_valid && write_tag_valid && write_tag.kind == TAG_DATA && !write_tag.push
-                         && !mp_wd_error;
+  assign read_counted  = READS && data_word && mp_rd_last && !burst_failed && !mp_rd_error && !data_drop;
+  assign write_counted = mp_wd_valid && write_tag_valid && write_tag.kind == TAG_DATA && !mp_wd_error;
   assign actual_add    = read_counted || write_counted;
-  assign actual_slot   = read_counted ? read_tag.slot : write_tag.slot;
+  assign actual_key    = read_counted ? {read_tag.push, read_tag.slot} : {write_tag.push, write_tag.slot};
   assign actual_words  = read_counted ? read_tag.words : write_tag.words;
+
+  // bursts complete in dispatch order, so one running sum serves the slot or
+  // pushed descriptor whose bursts are completing, and each slot keeps a copy
+  assign actual_sum    = (actual_open && actual_last == actual_key ? actual_total : 24'd0) + 24'(actual_words);
+  assign retire_actual = slot_counted[retire_slot] ? slot_actual[retire_slot] : 24'd0;
 
   // counts of written-back and pushed descriptors, kept by the engine
   logic token_write_back;
@@ -651,7 +660,7 @@ module dma_channel
                             && !current_push && count_ready;
   assign count_token      = token_write_back;
   assign count_valid      = token_write_back || push_done;
-  assign count_words      = token_write_back ? slot_actual[retire_slot] : push_actual_words;
+  assign count_words      = token_write_back ? retire_actual : push_actual_words;
   assign count_code       = token_write_back ? slot_code[retire_slot] : push_code;
 
   logic loading_data;
@@ -673,6 +682,7 @@ module dma_channel
         slot_address[i]     <= '0;
         slot_code[i]        <= '0;
         slot_actual[i]      <= '0;
+        slot_counted[i]     <= 1'b0;
         slot_outstanding[i] <= '0;
         slot_discard[i]     <= 1'b0;
         slot_write[i]       <= 1'b0;
@@ -748,6 +758,9 @@ module dma_channel
       push_issued       <= 1'b0;
       push_outstanding  <= '0;
       push_actual_words <= '0;
+      actual_total      <= '0;
+      actual_last       <= '0;
+      actual_open       <= 1'b0;
       push_code         <= '0;
       push_status       <= '0;
       push_actual       <= '0;
@@ -765,8 +778,22 @@ module dma_channel
 
       for (int i = 0; i < 4; i++)
         slot_outstanding[i] <= slot_outstanding[i] + outstanding_add[i] - outstanding_sub[i];
-      if (actual_add)
-        slot_actual[actual_slot] <= slot_actual[actual_slot] + 24'(actual_words);
+      // a new owner of the summed slot starts from zero
+      if (alloc_now && actual_last == {1'b0, alloc_pointer})
+        actual_open <= 1'b0;
+      if (write_push_control && actual_last[2])
+        actual_open <= 1'b0;
+      if (actual_add) begin
+        actual_total <= actual_sum;
+        actual_last  <= actual_key;
+        actual_open  <= 1'b1;
+        if (actual_key[2]) begin
+          push_actual_words <= actual_sum;
+        end else begin
+          slot_actual[actual_key[1:0]]  <= actual_sum;
+          slot_counted[actual_key[1:0]] <= 1'b1;
+        end
+      end
 
       // register writes
       if (write_control) begin
@@ -919,7 +946,7 @@ module dma_channel
           slot_state[alloc_pointer]   <= SLOT_QUEUED;
           slot_address[alloc_pointer] <= fetch_pointer;
           slot_code[alloc_pointer]    <= fetched_code;
-          slot_actual[alloc_pointer]  <= '0;
+          slot_counted[alloc_pointer] <= 1'b0;
           slot_discard[alloc_pointer] <= 1'b0;
           slot_write[alloc_pointer]   <= fetched_to_memory;
           slot_release[alloc_pointer] <= HOST || (DISPLAY && !display_mode);
@@ -1030,8 +1057,6 @@ module dma_channel
             push_code <= CODE_MEMORY_ERROR;
           if (mp_rd_last) begin
             push_outstanding <= push_outstanding - 4'd1 + (loading_data && current_push ? 4'd1 : 4'd0);
-            if (!burst_failed && !mp_rd_error)
-              push_actual_words <= push_actual_words + 24'(read_tag.words);
           end
         end else begin
           if (mp_rd_error && slot_code[read_tag.slot] == CODE_NONE && !slot_discard[read_tag.slot]) begin
@@ -1055,8 +1080,6 @@ module dma_channel
             if (write_tag.push) begin
               if (mp_wd_error)
                 push_code <= CODE_MEMORY_ERROR;
-              else
-                push_actual_words <= push_actual_words + 24'(write_tag.words);
               push_outstanding <= push_outstanding - 4'd1 + (loading_data && current_push ? 4'd1 : 4'd0);
             end else if (mp_wd_error) begin
               if (slot_code[write_tag.slot] == CODE_NONE && !slot_discard[write_tag.slot]) begin
