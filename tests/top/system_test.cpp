@@ -1332,14 +1332,14 @@ private:
     }
 
     // captured lines against the color coding of the words channel 6 read
-    int display_errors(uint32_t scale)
+    int display_errors(int lines, uint32_t scale)
     {
         const std::vector<uint32_t>& pixels = bench_.display().pixels();
         const int columns = DisplayMonitor::active_columns;
-        if (pixels.size() != size_t(options_.display_lines) * columns)
+        if (pixels.size() != size_t(lines) * columns)
             return -1;
         int wrong = 0;
-        for (int line = 0; line < options_.display_lines; line++) {
+        for (int line = 0; line < lines; line++) {
             for (int x = 0; x < columns; x++) {
                 uint32_t word = bench_.sdram().peek(display_lines_[size_t(line / 2)] + 4 * uint32_t(x / 2));
                 uint32_t expected = flowref::flow_color(word, scale);
@@ -1365,14 +1365,13 @@ private:
         const uint32_t scale = 0xC0;
 
         // a band of lines after a vertical blanking, channel 6 started by RUN
-        tally::run("display", [&] {
-            rearm(settings);
+        // channel 6 on the display list from RUN, the raster moved on, then ENABLE and a band from line 0
+        auto show_band = [&](int lines) {
             load_display_list();
             host_.write(address::color_scale, scale);
             CHECK_EQUAL(host_.read(address::color_scale), scale);
             host_.write(address::channel(6, address::dma_next), display_list_address());
             host_.write(address::channel(6, address::dma_control), 1);
-            host_.write(address::trace_control, 1);
 
             const int start_line = 770;
             bench_.pix_speedup(64);
@@ -1386,12 +1385,18 @@ private:
             host_.write(address::display_control, 1);
             int line = bench_.display().line();
             CHECK(line >= start_line && line < 790);
-            bench_.display().capture(0, options_.display_lines);
+            bench_.display().capture(0, lines);
             CHECK(wait_until([&] { return bench_.display().captured(); },
-                             (DisplayMonitor::lines - start_line + options_.display_lines + 4) * line_us));
-            CHECK_EQUAL(display_errors(scale), 0);
+                             (DisplayMonitor::lines - start_line + lines + 4) * line_us));
+            CHECK_EQUAL(display_errors(lines, scale), 0);
             CHECK_EQUAL(bench_.display().errors(), 0u);
             report_video();
+        };
+
+        tally::run("display", [&] {
+            rearm(settings);
+            host_.write(address::trace_control, 1);
+            show_band(options_.display_lines);
             uint64_t checksum = 0xCBF29CE484222325ull;
             for (uint32_t pixel : bench_.display().pixels())
                 checksum = (checksum ^ pixel) * 0x100000001B3ull;
@@ -1399,7 +1404,9 @@ private:
             std::snprintf(text, sizeof text, "0x%016" PRIx64, checksum);
             results_.add("display_checksum", text);
 
-            CHECK_EQUAL(host_.read(address::frame_requests), 1u);
+            // a band of the whole frame ends as the next blanking starts, and its pulse comes before the read
+            uint32_t requests = options_.display_lines == DisplayMonitor::active_lines ? 2 : 1;
+            CHECK_EQUAL(host_.read(address::frame_requests), requests);
             CHECK_EQUAL(host_.read(address::underrun_count), 0u);
             CHECK_EQUAL(host_.read(address::display_status), 2u);
             CHECK_EQUAL(host_.read(address::display_frame_tag), 0u);
@@ -1479,6 +1486,7 @@ private:
             }
             replies.clear();
             CHECK(wait_reset_clear(2));
+            pushed_ = 0;
 
             // dma at reset values, lists untouched and still owned
             int wrong = 0;
@@ -1578,6 +1586,16 @@ private:
             CHECK_EQUAL(host_.read(address::core + address::frame_count), uint32_t(options_.pairs));
             CHECK_EQUAL(unfinished_descriptors(), 0);
             CHECK_EQUAL(refined_errors(settings, clip), 0);
+        });
+
+        // the blanking after ENABLE is set again latches the tag of the frame channel 4 completed
+        tally::run("display after sys reset", [&] {
+            show_band(8);
+            CHECK_EQUAL(host_.read(address::channel(4, address::dma_frame_tag)), display_list_address());
+            CHECK_EQUAL(host_.read(address::display_frame_tag), display_list_address());
+            CHECK_EQUAL(host_.read(address::frame_requests), 1u);
+            CHECK_EQUAL(host_.read(address::underrun_count), 0u);
+            CHECK_EQUAL(host_.read(address::display_status), 2u);
         });
     }
 
