@@ -380,7 +380,7 @@ model first.
        ``build/tests``, so that two working trees can run it at once
    * - ``tests/top/run.sh --display-lines 800``
      - the control sequence with the whole active frame compared instead of
-       the 400-line band (2 to 800 lines, an even count)
+       the 400-line band (any count from 2 to 800)
 
 Control sequence
 ~~~~~~~~~~~~~~~~
@@ -491,13 +491,21 @@ written back.
        refilled with 0xDEADBEEF, channels 0 to 5 started on the lists they
        held
      - complete pair, FRAME_COUNT 1
+   * - display after sys reset
+     - the display list loaded again, channel 6 started by RUN, the raster
+       moved on to line 770, ENABLE set
+     - display lines 0 to 7 as in the display check, DMA_FRAME_TAG of
+       channel 4 and FRAME_TAG both the display list address,
+       FRAME_REQUESTS 1, UNDERRUN_COUNT 0, DISPLAY_STATUS 2
 
 The display list describes 400 source lines of 2,560 bytes. Source line n of
 the first 200 is read from row n of the forward field of pair 0, so at 64x24
 it runs on into the unwritten SDRAM beyond the field, and one descriptor
 reads the other 200 lines from a filler buffer. Channel 4 names this list in its frame
 tags. The frame shown is the one started by RUN, because the first line 0 at
-the head of the line FIFO is shown from the next display line 0.
+the head of the line FIFO is shown from the next display line 0. The list is
+loaded again before each band, because channel 6 clears OWNED in a list
+started by RUN.
 
 The sys reset request and the accesses behind it go out as one batch. The
 accesses reach the bus while the 64-cycle reset is still running, so the
@@ -505,7 +513,7 @@ interconnect holds the first of them until the reset ends and it meets the
 first cycle out of reset. A held write that a block had taken during its
 reset would read back as the reset value.
 
-The three checks were each seen to fail on a changed copy of the testbench,
+The four checks were each seen to fail on a changed copy of the testbench,
 built in the FPGA view and run on the control sequence alone.
 
 .. list-table:: Planted faults of the display and sys reset checks
@@ -515,7 +523,8 @@ built in the FPGA view and run on the control sequence alone.
    * - Change
      - Result
    * - expected colors coded with COLOR_SCALE 0x100 instead of 0xC0
-     - display fails, 49,980 of 512,000 pixels differ
+     - display fails, 49,980 of 512,000 pixels differ, and display after
+       sys reset fails
    * - HSYNC expected from column 1327
      - display and sys reset fail on 1,243 and 1,253 raster errors
    * - RESET_PULSE written with 0 instead of bit 1
@@ -523,6 +532,9 @@ built in the FPGA view and run on the control sequence alone.
        core), sys reset recovery fails 4
    * - no core reset before the channels restart
      - sys reset recovery fails, 2,855 refined words differ
+   * - channel 4 frame tags left at 0x400 plus the pair
+     - display after sys reset fails, DMA_FRAME_TAG and FRAME_TAG read
+       0x400
    * - one view's display checksum changed
      - ``compare_views.py --require display_checksum`` exits 1
 
@@ -543,22 +555,28 @@ clean pairs check found that channels 4 and 5 kept taking stale output words
 after a sys reset while the core was behind them, and the DMA now drops them
 at the core reset (review row R20).
 
-With the display, sys reset and sys reset recovery checks the control
-sequence passes 513 checks in each view on the RTL of commit 07d3289, and the
-views agree on the 11 entries of its results file. The first held access is
-taken 0.150 us after the reset request. The three checks simulate about
-10.2 ms more and lengthened ``tests/top/run.sh --view both`` from 2 min 28 s
-to 4 min 9 s on a shared machine.
+With the four display and sys reset checks the control sequence passes 529
+checks in each view on the RTL of commit 0c40d6e, and the views agree on the
+11 entries of its results file. The first held access is taken 0.150 us
+after the reset request. The checks lengthened ``tests/top/run.sh --view
+both`` from 2 min 28 s to 4 min 38 s on a shared machine. In the FPGA view
+the control sequence passed on seed 3 (529 checks) and on seed 4 before the
+display after sys reset check was added (513 checks). With
+``--display-lines 800`` the ASIC view compares the whole active frame and
+passes 529 checks, and its control sequence takes 131 s instead of about
+90 s. On seeds 2 and 5 the FPGA view stops at time
+zero, before any reset is released, on the simulation assertion of
+``flow_store`` that a write and a center read meet in one bank, and the ASIC
+view of the short test passes on seed 2.
 
 Which channel a warm restart cuts depends on the clock phases. On seed 1 it
 cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
 a run whose restart cuts channel 5 fails it as above.
 
-The testbench does not cover RESET_HOLD of pix, a trace readout, the display
-following a frame completed by channel 4 (FRAME_TAG is checked only at its
-reset value), the display after ENABLE is set again following the sys reset,
-underruns at the top level, or the first falling edge of VSYNC after a pix
-reset. The control sequence checks that core reads around the end of a core
+The testbench does not cover RESET_HOLD of pix, a trace readout, channel 6
+entering a display list from a latched frame tag (the band ends before the
+frame started by RUN does), underruns at the top level, or the first falling
+edge of VSYNC after a pix reset. The control sequence checks that core reads around the end of a core
 reset are refused and then served in order, not the exact cycle of the first
 served read. The held accesses of the sys reset are shown to arrive inside the
 reset by the time their bytes are taken at the USB pins, not by a cycle count

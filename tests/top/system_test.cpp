@@ -1364,7 +1364,6 @@ private:
         const double line_us = DisplayMonitor::columns / 71.0;
         const uint32_t scale = 0xC0;
 
-        // a band of lines after a vertical blanking, channel 6 started by RUN
         // channel 6 on the display list from RUN, the raster moved on, then ENABLE and a band from line 0
         auto show_band = [&](int lines) {
             load_display_list();
