@@ -556,8 +556,8 @@ after a sys reset while the core was behind them, and the DMA now drops them
 at the core reset (review row R20).
 
 With the four display and sys reset checks the control sequence passes 529
-checks in each view on the RTL of commit 0c40d6e, and the views agree on the
-11 entries of its results file. The first held access is taken 0.150 us
+checks in each view on commit 4786bdb, and the views agree on the 11 entries
+of its results file. The first held access is taken 0.150 us
 after the reset request. The checks lengthened ``tests/top/run.sh --view
 both`` from 2 min 28 s to 4 min 38 s on a shared machine. In the FPGA view
 the control sequence passed on seed 3 (529 checks) and on seed 4 before the
