@@ -154,7 +154,8 @@ module flow_store (
       center_access_column <= center_column;
     end
 
-  logic checking;
+  // starts clear, because flops hold random values until the first reset
+  logic checking = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
