@@ -86,15 +86,13 @@ module dma_channel
   localparam bit WRITES     = CORE_WRITE || HOST;
   localparam int DEPTH      = 1 << FIFO_LOG2;
 
-  typedef enum logic [2:0] {
-    SLOT_FREE,
-    SLOT_QUEUED,
-    SLOT_RUNNING,
-    SLOT_ISSUED,
-    SLOT_WRITE_BACK,
-    SLOT_RELEASE,
-    SLOT_RELEASING
-  } slot_state_t;
+  // phase of the retire slot once its bursts are issued
+  typedef enum logic [1:0] {
+    RETIRE_ISSUED,
+    RETIRE_WRITE_BACK,
+    RETIRE_RELEASE,
+    RETIRE_RELEASING
+  } retire_phase_t;
 
   typedef enum logic [2:0] {
     FETCH_IDLE,
@@ -186,6 +184,8 @@ module dma_channel
 
   tag_t       read_tag;
   tag_t       write_tag;
+  tag_t       read_tag_stored;
+  tag_t       write_tag_stored;
   logic       read_tag_valid;
   logic       write_tag_valid;
   logic       read_tag_push;
@@ -198,6 +198,32 @@ module dma_channel
   logic [3:0] unused_read_level;
   logic [3:0] unused_write_level;
 
+  // fields a channel never uses are dropped from its tags
+  always_comb begin
+    read_tag  = read_tag_stored;
+    write_tag = write_tag_stored;
+    if (!READS) begin
+      read_tag.kind  = TAG_FETCH;
+      read_tag.push  = 1'b0;
+      read_tag.slot  = '0;
+      read_tag.words = '0;
+    end
+    if (!WRITES) begin
+      write_tag.kind[1] = 1'b1;
+      write_tag.push    = 1'b0;
+      write_tag.slot    = '0;
+      write_tag.words   = '0;
+    end
+    if (!HOST) begin
+      read_tag.push  = 1'b0;
+      write_tag.push = 1'b0;
+    end
+    if (!FRAMES) begin
+      read_tag.walk  = 1'b0;
+      write_tag.walk = 1'b0;
+    end
+  end
+
   sync_fifo #(.WIDTH($bits(tag_t)), .DEPTH_LOG2(3)) u_read_tags (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -206,7 +232,7 @@ module dma_channel
     .wr_data  (command_tag),
     .rd_valid (read_tag_valid),
     .rd_ready (read_tag_pop),
-    .rd_data  (read_tag),
+    .rd_data  (read_tag_stored),
     .level    (unused_read_level)
   );
 
@@ -218,7 +244,7 @@ module dma_channel
     .wr_data  (command_tag),
     .rd_valid (write_tag_valid),
     .rd_ready (write_tag_pop),
-    .rd_data  (write_tag),
+    .rd_data  (write_tag_stored),
     .level    (unused_write_level)
   );
 
@@ -233,7 +259,7 @@ module dma_channel
   logic         abort_halt;
   logic         aborting;
 
-  slot_state_t  slot_state       [4];
+  retire_phase_t retire_phase;
   logic [21:0]  slot_address     [4];
   logic [3:0]   slot_code        [4];
   logic [23:0]  slot_actual      [4];
@@ -243,13 +269,13 @@ module dma_channel
   logic         slot_discard     [4];
   logic         slot_write       [4];
   logic         slot_release     [4];
-  logic [1:0]   alloc_pointer;
-  logic [1:0]   dispatch_pointer;
-  logic [1:0]   retire_pointer;
+  logic [2:0]   alloc_pointer;
+  logic [2:0]   dispatch_pointer;
+  logic [2:0]   retire_pointer;
 
   logic         dispatch_loaded;
   logic [23:0]  dispatch_data;
-  logic [23:0]  dispatch_words;
+  logic [24:0]  dispatch_end;
   logic         retire_loaded;
   logic [21:0]  retire_address;
   logic [31:0]  retire_tag;
@@ -294,7 +320,7 @@ module dma_channel
   logic [1:0]   current_slot;
   logic         current_write;
   logic [23:0]  current_address;
-  logic [23:0]  current_left;
+  logic [24:0]  current_end;
   logic         current_started;
   logic         last_write;
   logic [3:0]   data_in_flight;
@@ -309,7 +335,6 @@ module dma_channel
   logic [5:0]   supply_left;
   logic         supply_data;
   logic         supply_write_back;
-  logic         supply_walk;
 
   logic [31:0]  push_read;
   logic [31:0]  push_write;
@@ -326,17 +351,29 @@ module dma_channel
 
   // queue occupancy
 
+  // slots are taken, dispatched and freed in pointer order, so the slots from
+  // retire to dispatch are running or issued, and those up to alloc are queued
   logic [2:0] queue_count;
   logic       queue_full;
+  logic       retire_occupied;
+  logic       retire_issued;
+  logic       dispatch_queued;
+  logic [3:0] slot_occupied;
+  logic [3:0] slot_running;
 
-  always_comb begin
-    queue_count = '0;
-    for (int i = 0; i < 4; i++)
-      if (slot_state[i] != SLOT_FREE)
-        queue_count = queue_count + 3'd1;
-  end
+  assign queue_count     = alloc_pointer - retire_pointer;
+  assign queue_full      = queue_count[2];
+  assign retire_occupied = queue_count != 3'd0;
+  assign dispatch_queued = dispatch_pointer != alloc_pointer;
+  assign retire_issued   = retire_occupied && dispatch_pointer != retire_pointer
+                           && !slot_running[retire_pointer[1:0]] && retire_phase == RETIRE_ISSUED;
 
-  assign queue_full = slot_state[alloc_pointer] != SLOT_FREE;
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      slot_occupied[i] = 3'(2'(i) - retire_pointer[1:0]) < queue_count;
+      slot_running[i]  = current_active && !current_push && current_slot == 2'(i);
+    end
+
   assign aborting   = abort_core || abort_stop || abort_halt;
 
   // stop rule over every held descriptor
@@ -352,7 +389,7 @@ module dma_channel
         held = 1'b1;
     end else if (!display_mode) begin
       for (int i = 0; i < 4; i++)
-        if (slot_state[i] != SLOT_FREE && slot_address[i] == fetch_pointer)
+        if (slot_occupied[i] && slot_address[i] == fetch_pointer)
           held = 1'b1;
     end
     if (refetch_head)
@@ -384,8 +421,18 @@ module dma_channel
   logic [FIFO_LOG2+2:0] read_space_needed;
   logic [FIFO_LOG2+1:0] write_committed;
 
+  // the buffer is kept as its end word address, so a burst ends at the next
+  // 256-byte block or at the end, and every burst after the first is aligned
+  logic [19:0] next_block;
+  logic        in_last_block;
+  logic        burst_last;
+
+  assign next_block         = {1'b0, current_address[23:5]} + 20'd1;
+  assign in_last_block      = current_end[24:5] == {1'b0, current_address[23:5]};
+  assign burst_last         = in_last_block || (current_end[24:5] == next_block && current_end[4:0] == 5'd0);
   assign words_to_block_end = 6'd32 - {1'b0, current_address[4:0]};
-  assign burst_words = current_left < 24'(words_to_block_end) ? current_left[5:0] : words_to_block_end;
+  assign burst_words        = in_last_block ? {1'b0, current_end[4:0]} - {1'b0, current_address[4:0]}
+                                            : words_to_block_end;
   assign read_space_needed = {1'b0, out_level} + {1'b0, reserved} + (FIFO_LOG2+3)'(burst_words);
   assign write_committed = supply_data ? (FIFO_LOG2+2)'(supply_left) : '0;
 
@@ -408,11 +455,13 @@ module dma_channel
   logic        request_data;
   logic        load_command;
   logic [1:0]  retire_slot;
+  logic [1:0]  dispatch_slot;
+  assign dispatch_slot = dispatch_pointer[1:0];
 
-  assign retire_slot = retire_pointer;
-  assign request_write_back = slot_state[retire_slot] == SLOT_ISSUED && slot_outstanding[retire_slot] == 4'd0
+  assign retire_slot = retire_pointer[1:0];
+  assign request_write_back = retire_issued && slot_outstanding[retire_slot] == 4'd0
                               && !slot_discard[retire_slot] && retire_loaded && write_tag_room;
-  assign request_release    = slot_state[retire_slot] == SLOT_RELEASE && retire_loaded && write_tag_room;
+  assign request_release    = !FRAMES && retire_phase == RETIRE_RELEASE && retire_loaded && write_tag_room;
   assign request_walk_read  = FRAMES && walk_state == WALK_READ && read_tag_room;
   assign request_walk_clear = FRAMES && walk_state == WALK_CLEAR && write_tag_room;
   assign request_fetch      = fetch_allowed && read_tag_room;
@@ -483,12 +532,13 @@ module dma_channel
 
   // descriptor words are formed while they leave, from fields that stay put
   // until their write-done token returns
+  // channels 0 to 5 return ownership only through the release walk
   always_comb
-    if (supply_data)
+    if (WRITES && supply_data)
       mp_wr_data = in_fifo_data;
     else if (supply_write_back)
       mp_wr_data = {status_word(slot_code[retire_slot]), 5'd0, retire_actual, 3'd0};
-    else if (supply_walk)
+    else if (FRAMES)
       mp_wr_data = walk_release;
     else
       mp_wr_data = {24'd0, retire_control, 1'b0, retire_tag};
@@ -554,7 +604,7 @@ module dma_channel
 
   assign fetch_word    = mp_rd_valid && read_tag.kind == TAG_FETCH && !read_tag.walk;
   assign alloc_valid   = alloc_now;
-  assign alloc_slot    = alloc_pointer;
+  assign alloc_slot    = alloc_pointer[1:0];
   assign alloc_address = fetch_pointer;
 
   // descriptor table lookups, one at a time
@@ -568,13 +618,13 @@ module dma_channel
         table_request = 1'b1;
         table_row     = {halt_lookup_slot, 1'b1};
         request_kind  = LOOKUP_HALT;
-      end else if (slot_state[retire_pointer] != SLOT_FREE && !retire_loaded) begin
+      end else if (retire_occupied && !retire_loaded) begin
         table_request = 1'b1;
-        table_row     = {retire_pointer, 1'b1};
+        table_row     = {retire_slot, 1'b1};
         request_kind  = LOOKUP_RETIRE;
-      end else if (slot_state[dispatch_pointer] == SLOT_QUEUED && !dispatch_loaded) begin
+      end else if (dispatch_queued && !dispatch_loaded) begin
         table_request = 1'b1;
-        table_row     = {dispatch_pointer, 1'b0};
+        table_row     = {dispatch_pointer[1:0], 1'b0};
         request_kind  = LOOKUP_DISPATCH;
       end
     end
@@ -582,6 +632,8 @@ module dma_channel
 
   logic [31:0] push_address;
   logic [3:0]  push_check;
+  logic [23:0] push_start;
+  assign push_start   = push_to_memory ? push_write[26:3] : push_read[26:3];
   assign push_address = reg_wdata[TO_MEMORY] ? push_write : push_read;
   assign push_check   = descriptor_code(push_address, push_length, 1'b0);
 
@@ -651,6 +703,11 @@ module dma_channel
   assign actual_sum    = (actual_open && actual_last == actual_key ? actual_total : 24'd0) + 24'(actual_words);
   assign retire_actual = slot_counted[retire_slot] ? slot_actual[retire_slot] : 24'd0;
 
+  // slot sums sit in distributed ram, read only at the retire slot
+  always_ff @(posedge clk)
+    if (actual_add && !actual_key[2])
+      slot_actual[actual_key[1:0]] <= actual_sum;
+
   // counts of written-back and pushed descriptors, kept by the engine
   logic token_write_back;
   logic push_done;
@@ -678,16 +735,15 @@ module dma_channel
       abort_stop        <= 1'b0;
       abort_halt        <= 1'b0;
       for (int i = 0; i < 4; i++) begin
-        slot_state[i]       <= SLOT_FREE;
         slot_address[i]     <= '0;
         slot_code[i]        <= '0;
-        slot_actual[i]      <= '0;
         slot_counted[i]     <= 1'b0;
         slot_outstanding[i] <= '0;
         slot_discard[i]     <= 1'b0;
         slot_write[i]       <= 1'b0;
         slot_release[i]     <= 1'b0;
       end
+      retire_phase      <= RETIRE_ISSUED;
       alloc_pointer     <= '0;
       dispatch_pointer  <= '0;
       retire_pointer    <= '0;
@@ -709,7 +765,7 @@ module dma_channel
       frame_request_tag <= '0;
       dispatch_loaded   <= 1'b0;
       dispatch_data     <= '0;
-      dispatch_words    <= '0;
+      dispatch_end      <= '0;
       retire_loaded     <= 1'b0;
       retire_address    <= '0;
       retire_tag        <= '0;
@@ -734,7 +790,7 @@ module dma_channel
       current_slot      <= '0;
       current_write     <= 1'b0;
       current_address   <= '0;
-      current_left      <= '0;
+      current_end       <= '0;
       current_started   <= 1'b0;
       last_write        <= 1'b0;
       data_in_flight    <= '0;
@@ -748,7 +804,6 @@ module dma_channel
       supply_left       <= '0;
       supply_data       <= 1'b0;
       supply_write_back <= 1'b0;
-      supply_walk       <= 1'b0;
       push_read         <= '0;
       push_write        <= '0;
       push_length       <= '0;
@@ -779,7 +834,7 @@ module dma_channel
       for (int i = 0; i < 4; i++)
         slot_outstanding[i] <= slot_outstanding[i] + outstanding_add[i] - outstanding_sub[i];
       // a new owner of the summed slot starts from zero
-      if (alloc_now && actual_last == {1'b0, alloc_pointer})
+      if (alloc_now && actual_last == {1'b0, alloc_pointer[1:0]})
         actual_open <= 1'b0;
       if (write_push_control && actual_last[2])
         actual_open <= 1'b0;
@@ -790,7 +845,6 @@ module dma_channel
         if (actual_key[2]) begin
           push_actual_words <= actual_sum;
         end else begin
-          slot_actual[actual_key[1:0]]  <= actual_sum;
           slot_counted[actual_key[1:0]] <= 1'b1;
         end
       end
@@ -856,7 +910,6 @@ module dma_channel
           supply_left <= 6'(command_length) + 6'd1;
           supply_data <= command_tag_q.kind == TAG_DATA;
           supply_write_back <= command_tag_q.kind == TAG_WRITE_BACK;
-          supply_walk       <= command_tag_q.walk;
         end
       end
       if (supply_moves)
@@ -943,14 +996,13 @@ module dma_channel
           unowned_wait <= 1'b1;
         end else begin
           unowned_wait <= 1'b0;
-          slot_state[alloc_pointer]   <= SLOT_QUEUED;
-          slot_address[alloc_pointer] <= fetch_pointer;
-          slot_code[alloc_pointer]    <= fetched_code;
-          slot_counted[alloc_pointer] <= 1'b0;
-          slot_discard[alloc_pointer] <= 1'b0;
-          slot_write[alloc_pointer]   <= fetched_to_memory;
-          slot_release[alloc_pointer] <= HOST || (DISPLAY && !display_mode);
-          alloc_pointer <= alloc_pointer + 2'd1;
+          slot_address[alloc_slot] <= fetch_pointer;
+          slot_code[alloc_slot]    <= fetched_code;
+          slot_counted[alloc_slot] <= 1'b0;
+          slot_discard[alloc_slot] <= 1'b0;
+          slot_write[alloc_slot]   <= fetched_to_memory;
+          slot_release[alloc_slot] <= HOST || (DISPLAY && !display_mode);
+          alloc_pointer <= alloc_pointer + 3'd1;
 
           if (FRAMES) begin
             if (refetch_head)
@@ -980,45 +1032,40 @@ module dma_channel
           current_active  <= 1'b1;
           current_push    <= 1'b1;
           current_write   <= push_to_memory;
-          current_address <= push_to_memory ? push_write[26:3] : push_read[26:3];
-          current_left    <= push_length[26:3];
+          current_address <= push_start;
+          current_end     <= 25'(push_start) + 25'(push_length[26:3]);
           current_started <= 1'b0;
           last_write      <= push_to_memory;
           push_pending    <= 1'b0;
-        end else if (!aborting && run && slot_state[dispatch_pointer] == SLOT_QUEUED && dispatch_loaded
-                     && (!HOST || slot_write[dispatch_pointer] == last_write || data_in_flight == 4'd0)) begin
-          dispatch_pointer <= dispatch_pointer + 2'd1;
+        end else if (!aborting && run && dispatch_queued && dispatch_loaded
+                     && (!HOST || slot_write[dispatch_slot] == last_write || data_in_flight == 4'd0)) begin
+          dispatch_pointer <= dispatch_pointer + 3'd1;
           dispatch_loaded  <= 1'b0;
-          last_write       <= slot_write[dispatch_pointer];
-          if (slot_code[dispatch_pointer] != CODE_NONE) begin
-            slot_state[dispatch_pointer] <= SLOT_ISSUED;
+          last_write       <= slot_write[dispatch_slot];
+          if (slot_code[dispatch_slot] != CODE_NONE) begin
             halt_now      = 1'b1;
-            halt_slot     = dispatch_pointer;
+            halt_slot     = dispatch_slot;
             halt_has_slot = 1'b1;
           end else begin
-            slot_state[dispatch_pointer] <= SLOT_RUNNING;
             current_active  <= 1'b1;
             current_push    <= 1'b0;
-            current_slot    <= dispatch_pointer;
-            current_write   <= slot_write[dispatch_pointer];
+            current_slot    <= dispatch_slot;
+            current_write   <= slot_write[dispatch_slot];
             current_address <= dispatch_data;
-            current_left    <= dispatch_words;
+            current_end     <= dispatch_end;
             current_started <= 1'b0;
           end
         end
       end
 
       if (loading_data) begin
-        current_address <= current_address + 24'(burst_words);
-        current_left    <= current_left - 24'(burst_words);
+        current_address <= {next_block[18:0], 5'd0};
         current_started <= 1'b1;
         in_flight_next  = in_flight_next + 4'd1;
-        if (current_left == 24'(burst_words)) begin
+        if (burst_last) begin
           current_active <= 1'b0;
           if (current_push)
             push_issued <= 1'b1;
-          else
-            slot_state[current_slot] <= SLOT_ISSUED;
         end
         if (current_push)
           push_outstanding <= push_outstanding + 4'd1;
@@ -1027,19 +1074,15 @@ module dma_channel
       // abort at a burst boundary
       if (aborting && current_active && !current_push && !loading_data) begin
         current_active <= 1'b0;
-        slot_state[current_slot] <= SLOT_ISSUED;
         if (!current_started)
           slot_discard[current_slot] <= 1'b1;
         else if (slot_code[current_slot] == CODE_NONE)
           slot_code[current_slot] <= CODE_ABORTED;
       end
       if (aborting) begin
-        for (int i = 0; i < 4; i++)
-          if (slot_state[i] == SLOT_QUEUED)
-            slot_state[i] <= SLOT_FREE;
         alloc_pointer   <= dispatch_pointer;
         dispatch_loaded <= 1'b0;
-        if (slot_state[retire_pointer] == SLOT_QUEUED)
+        if (retire_occupied && dispatch_pointer == retire_pointer)
           retire_loaded <= 1'b0;
       end
 
@@ -1100,12 +1143,10 @@ module dma_channel
                 completed_next = completed_next + 3'd1;
               end
             end
-            if (slot_release[retire_slot]) begin
-              slot_state[retire_slot] <= SLOT_RELEASE;
-            end else begin
-              slot_state[retire_slot] <= SLOT_FREE;
+            if (slot_release[retire_slot])
+              retire_phase <= RETIRE_RELEASE;
+            else
               retire_step = 1'b1;
-            end
           end
           TAG_RELEASE: begin
             if (write_tag.walk) begin
@@ -1120,7 +1161,6 @@ module dma_channel
                 walk_state   <= WALK_READ;
               end
             end else begin
-              slot_state[retire_slot] <= SLOT_FREE;
               retire_step = 1'b1;
             end
           end
@@ -1134,19 +1174,16 @@ module dma_channel
         push_status <= status_word(push_code)[7:0];
         push_actual <= {5'd0, push_actual_words, 3'd0};
       end
-      if (HOST && current_push && loading_data && current_left == 24'(burst_words))
+      if (HOST && current_push && loading_data && burst_last)
         current_push <= 1'b0;
 
       // retire stage
-      if (slot_state[retire_slot] == SLOT_ISSUED && slot_outstanding[retire_slot] == 4'd0
-          && slot_discard[retire_slot]) begin
-        slot_state[retire_slot] <= SLOT_FREE;
+      if (retire_issued && slot_outstanding[retire_slot] == 4'd0 && slot_discard[retire_slot])
         retire_step = 1'b1;
-      end
       if (load_command && request_write_back)
-        slot_state[retire_slot] <= SLOT_WRITE_BACK;
+        retire_phase <= RETIRE_WRITE_BACK;
       else if (load_command && request_release)
-        slot_state[retire_slot] <= SLOT_RELEASING;
+        retire_phase <= RETIRE_RELEASING;
 
       // release walk of channels 0 to 5
       if (FRAMES) begin
@@ -1170,8 +1207,7 @@ module dma_channel
           halt_lookup      <= 1'b1;
           halt_lookup_slot <= halt_slot;
           for (int i = 0; i < 4; i++)
-            if (2'(i) != halt_slot && (slot_state[i] == SLOT_RUNNING
-                || (slot_state[i] == SLOT_ISSUED && slot_outstanding[i] != 4'd0)))
+            if (2'(i) != halt_slot && (slot_running[i] || slot_outstanding[i] != 4'd0))
               slot_discard[i] <= 1'b1;
         end
         fetch_state <= FETCH_STOP;
@@ -1223,13 +1259,13 @@ module dma_channel
         lookup_waiting <= 1'b0;
         case (lookup_kind)
           LOOKUP_DISPATCH:
-            if (lookup_slot == dispatch_pointer && slot_state[dispatch_pointer] == SLOT_QUEUED) begin
+            if (lookup_slot == dispatch_slot && dispatch_queued) begin
               dispatch_loaded <= 1'b1;
               dispatch_data   <= table_data[23:0];
-              dispatch_words  <= table_data[47:24];
+              dispatch_end    <= table_data[48:24];
             end
           LOOKUP_RETIRE:
-            if (lookup_slot == retire_pointer && slot_state[retire_pointer] != SLOT_FREE) begin
+            if (lookup_slot == retire_slot && retire_occupied) begin
               retire_loaded  <= 1'b1;
               retire_tag     <= table_data[31:0];
               retire_control <= table_data[38:32];
@@ -1245,7 +1281,8 @@ module dma_channel
       if (write_next || start_run)
         halt_lookup <= 1'b0;
       if (retire_step) begin
-        retire_pointer <= retire_pointer + 2'd1;
+        retire_pointer <= retire_pointer + 3'd1;
+        retire_phase   <= RETIRE_ISSUED;
         retire_loaded  <= 1'b0;
       end
 
@@ -1261,12 +1298,9 @@ module dma_channel
   logic busy;
   // a descriptor that is written back no longer counts, although its release may follow
   logic written_back_all;
-  always_comb begin
-    written_back_all = !current_active;
-    for (int i = 0; i < 4; i++)
-      if (slot_state[i] != SLOT_FREE && slot_state[i] != SLOT_RELEASE && slot_state[i] != SLOT_RELEASING)
-        written_back_all = 1'b0;
-  end
+  // only the retire slot can wait for its release
+  assign written_back_all = !current_active
+                            && (queue_count == 3'd0 || (queue_count == 3'd1 && retire_phase[1]));
 
   assign waiting = (unowned_wait && fetch_state != FETCH_IDLE && fetch_state != FETCH_STOP)
                    || (fetch_state == FETCH_END && written_back_all);

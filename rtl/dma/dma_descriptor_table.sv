@@ -81,18 +81,23 @@ module dma_descriptor_table
   logic        display;
   logic        next_used;
   logic [31:0] fetch_address;
+  logic [32:0] fetch_last;
+  logic        unused_last;
 
   assign core_write      = fetch_channel == 3'd4 || fetch_channel == 3'd5;
   assign display         = fetch_channel == 3'd6;
   assign check_to_memory = core_write || (fetch_channel == 3'd7 && fetch_control[TO_MEMORY]);
   assign next_used       = !fetch_control[END_OF_CHAIN] && !(display && fetch_control[END_OF_FRAME]);
   assign fetch_address   = check_to_memory ? fetch_write : fetch_read;
+  // the same sum as in the check, so that synthesis shares the adder
+  assign fetch_last      = {1'b0, fetch_address} + {1'b0, fetch_length};
+  assign unused_last     = &{1'b0, fetch_last[32:28], fetch_last[2:0]};
   assign check_code      = descriptor_code(fetch_address, fetch_length, next_used
                                            && (fetch_next[31:27] != 5'd0 || fetch_next[4:0] != 5'd0));
   assign check_control   = fetch_control;
   assign check_next      = fetch_next[26:5];
 
-  // rows are {channel, slot, half}, with the buffer in half 0 and the descriptor
+  // rows are {channel, slot, half}, with the buffer start and end in half 0 and the descriptor
   // address, tag and control bits 7:1 for the write-back and release in half 1
 
   logic        alloc;
@@ -138,7 +143,7 @@ module dma_descriptor_table
   assign write_enable = alloc || second_pending;
   assign write_row    = second_pending ? {3'd0, second_row} : {3'd0, fetch_channel, alloc_row_slot, 1'b0};
   assign write_data   = second_pending ? {11'd0, second_address, fetch_control[7:1], fetch_tag}
-                                       : {24'd0, fetch_length[26:3], fetch_address[26:3]};
+                                       : {23'd0, fetch_last[27:3], fetch_address[26:3]};
 
   // reads, one channel a cycle in turn, with the row registered before the ram
 
