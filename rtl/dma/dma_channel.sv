@@ -13,6 +13,7 @@ module dma_channel
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
   output logic        reg_refused,
+  output logic [7:0]  reg_status,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -265,7 +266,7 @@ module dma_channel
   logic [23:0]  slot_actual      [4];
   logic         slot_counted     [4];
   logic [23:0]  retire_actual;
-  logic [3:0]   slot_outstanding [4];
+  logic [2:0]   slot_outstanding [4];
   logic         slot_discard     [4];
   logic         slot_write       [4];
   logic         slot_release     [4];
@@ -319,6 +320,7 @@ module dma_channel
   logic         current_push;
   logic [1:0]   current_slot;
   logic         current_write;
+  logic         transfer_write;
   logic [23:0]  current_address;
   logic [24:0]  current_end;
   logic         current_started;
@@ -415,6 +417,9 @@ module dma_channel
 
   // next burst
 
+  // only channel 7 moves data in both directions
+  assign transfer_write = HOST ? current_write : CORE_WRITE;
+
   logic [5:0]  burst_words;
   logic        burst_ready;
   logic [5:0]  words_to_block_end;
@@ -438,7 +443,7 @@ module dma_channel
 
   always_comb begin
     burst_ready = current_active && !(aborting && !current_push) && data_in_flight < 4'd7;
-    if (current_write)
+    if (transfer_write)
       burst_ready = burst_ready && in_primed && !in_discard
                     && (FIFO_LOG2+2)'(in_level) >= write_committed + (FIFO_LOG2+2)'(burst_words);
     else
@@ -459,13 +464,13 @@ module dma_channel
   assign dispatch_slot = dispatch_pointer[1:0];
 
   assign retire_slot = retire_pointer[1:0];
-  assign request_write_back = retire_issued && slot_outstanding[retire_slot] == 4'd0
+  assign request_write_back = retire_issued && slot_outstanding[retire_slot] == 3'd0
                               && !slot_discard[retire_slot] && retire_loaded && write_tag_room;
   assign request_release    = !FRAMES && retire_phase == RETIRE_RELEASE && retire_loaded && write_tag_room;
   assign request_walk_read  = FRAMES && walk_state == WALK_READ && read_tag_room;
   assign request_walk_clear = FRAMES && walk_state == WALK_CLEAR && write_tag_room;
   assign request_fetch      = fetch_allowed && read_tag_room;
-  assign request_data       = burst_ready && (current_write ? write_tag_room : read_tag_room);
+  assign request_data       = burst_ready && (transfer_write ? write_tag_room : read_tag_room);
   assign load_command       = !command_valid && (request_write_back || request_release || request_walk_read
                               || request_walk_clear || request_fetch || request_data);
 
@@ -506,7 +511,7 @@ module dma_channel
       next_tag.kind   = TAG_FETCH;
       next_tag.words  = 6'd4;
     end else begin
-      next_write      = current_write;
+      next_write      = transfer_write;
       next_address    = current_address;
       next_length     = 5'(burst_words - 6'd1);
       next_tag.kind   = TAG_DATA;
@@ -663,8 +668,8 @@ module dma_channel
 
   // sequential part
 
-  logic [3:0] outstanding_add [4];
-  logic [3:0] outstanding_sub [4];
+  logic [2:0] outstanding_add [4];
+  logic [2:0] outstanding_sub [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -673,11 +678,11 @@ module dma_channel
     end
     if (load_command && !request_write_back && !request_release && !request_walk_read
         && !request_walk_clear && !request_fetch && !current_push)
-      outstanding_add[current_slot] = 4'd1;
+      outstanding_add[current_slot] = 3'd1;
     if (mp_rd_valid && mp_rd_last && read_tag.kind == TAG_DATA && !read_tag.push)
-      outstanding_sub[read_tag.slot] = outstanding_sub[read_tag.slot] + 4'd1;
+      outstanding_sub[read_tag.slot] = outstanding_sub[read_tag.slot] + 3'd1;
     if (mp_wd_valid && write_tag.kind == TAG_DATA && !write_tag.push)
-      outstanding_sub[write_tag.slot] = outstanding_sub[write_tag.slot] + 4'd1;
+      outstanding_sub[write_tag.slot] = outstanding_sub[write_tag.slot] + 3'd1;
   end
 
   // read completions and write tokens never meet in one channel, since
@@ -1088,7 +1093,7 @@ module dma_channel
 
       // read data
       if (READS && data_word) begin
-        reserved <= reserved - (FIFO_LOG2+2)'(1) + (loading_data && !current_write ? (FIFO_LOG2+2)'(burst_words) : '0);
+        reserved <= reserved - (FIFO_LOG2+2)'(1) + (loading_data && !transfer_write ? (FIFO_LOG2+2)'(burst_words) : '0);
         if (mp_rd_last) begin
           in_flight_next = in_flight_next - 4'd1;
           burst_failed   <= 1'b0;
@@ -1111,7 +1116,7 @@ module dma_channel
             slot_code[read_tag.slot] <= CODE_ABORTED;
           end
         end
-      end else if (loading_data && !current_write) begin
+      end else if (loading_data && !transfer_write) begin
         reserved <= reserved + (FIFO_LOG2+2)'(burst_words);
       end
 
@@ -1178,7 +1183,7 @@ module dma_channel
         current_push <= 1'b0;
 
       // retire stage
-      if (retire_issued && slot_outstanding[retire_slot] == 4'd0 && slot_discard[retire_slot])
+      if (retire_issued && slot_outstanding[retire_slot] == 3'd0 && slot_discard[retire_slot])
         retire_step = 1'b1;
       if (load_command && request_write_back)
         retire_phase <= RETIRE_WRITE_BACK;
@@ -1207,7 +1212,7 @@ module dma_channel
           halt_lookup      <= 1'b1;
           halt_lookup_slot <= halt_slot;
           for (int i = 0; i < 4; i++)
-            if (2'(i) != halt_slot && (slot_running[i] || slot_outstanding[i] != 4'd0))
+            if (2'(i) != halt_slot && (slot_running[i] || slot_outstanding[i] != 3'd0))
               slot_discard[i] <= 1'b1;
         end
         fetch_state <= FETCH_STOP;
@@ -1306,18 +1311,22 @@ module dma_channel
                    || (fetch_state == FETCH_END && written_back_all);
   assign busy    = !written_back_all || push_busy;
 
+  // the engine reads the common registers from reg_status, frame_tag and
+  // alloc_address, so only the push registers of channel 7 are read here
+  assign reg_status = {error_code, waiting, halted, busy, run};
+
   always_comb begin
     reg_rdata   = '0;
     reg_refused = 1'b0;
     case (reg_index)
-      REG_CONTROL:      reg_rdata = {31'd0, run};
-      REG_STATUS:       reg_rdata = {16'd0, 4'd0, error_code, 5'd0, waiting, halted, busy};
-      REG_NEXT:         reg_rdata = {5'd0, fetch_pointer, 5'd0};
-      REG_FRAME_HEAD:   reg_rdata = '0;
+      REG_CONTROL,
+      REG_STATUS,
+      REG_NEXT,
+      REG_FRAME_HEAD,
       REG_DESC_COUNT,
       REG_BYTE_COUNT,
-      REG_LAST_STATUS:  reg_rdata = '0;
-      REG_FRAME_TAG:    reg_rdata = frame_tag_value;
+      REG_LAST_STATUS,
+      REG_FRAME_TAG:    reg_rdata = '0;
       REG_PUSH_READ:    reg_rdata = push_read;
       REG_PUSH_WRITE:   reg_rdata = push_write;
       REG_PUSH_LENGTH:  reg_rdata = push_length;

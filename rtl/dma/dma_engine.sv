@@ -56,7 +56,11 @@ module dma_engine
   logic [7:0]  reg_write;
   logic [31:0] reg_rdata   [8];
   logic        reg_refused [8];
+  logic [7:0]  reg_status  [8];
   logic [31:0] shared_rdata;
+  logic [21:0] turn_pointer;
+  logic [21:0] fetch_pointers [8];
+  logic [31:0] frame_tags     [8];
   logic        count_pending;
   logic        clearing;
   logic [2:0]  turn_channel;
@@ -86,7 +90,7 @@ module dma_engine
         access_busy <= 1'b1;
         cfg_error   <= !window_ok || reg_refused[access_channel];
         cfg_rdata   <= window_ok && !cfg_write && !reg_refused[access_channel]
-                       ? reg_rdata[access_channel] | shared_rdata : '0;
+                       ? shared_rdata : '0;
       end else if (cfg_done) begin
         access_busy <= 1'b0;
       end
@@ -164,13 +168,27 @@ module dma_engine
         clearing <= 1'b0;
     end
 
+  // fields are selected by channel first, and channels 0 to 5 are read in
+  // their frame-start turn, so their fetch pointer is the one of the turn
+  logic [7:0]  access_status;
+  logic [21:0] access_next;
+  logic [31:0] access_tag;
+
+  assign access_status = reg_status[access_channel];
+  assign access_tag    = frame_tags[access_channel];
+  assign access_next   = access_channel > 3'd5 ? fetch_pointers[access_channel] : turn_pointer;
+
   always_comb
     case (cfg_addr[7:2])
+      REG_CONTROL:     shared_rdata = {31'd0, access_status[0]};
+      REG_STATUS:      shared_rdata = {20'd0, access_status[7:4], 5'd0, access_status[3:1]};
+      REG_NEXT:        shared_rdata = {5'd0, access_next, 5'd0};
+      REG_FRAME_TAG:   shared_rdata = access_tag;
       REG_DESC_COUNT:  shared_rdata = count_old[31:0];
       REG_BYTE_COUNT:  shared_rdata = {count_old[60:32], 3'd0};
       REG_LAST_STATUS: shared_rdata = count_old[65] ? status_word(count_old[64:61]) : '0;
       REG_FRAME_HEAD:  shared_rdata = access_channel > 3'd5 ? '0 : {5'd0, frame_head, 5'd0};
-      default:         shared_rdata = '0;
+      default:         shared_rdata = reg_rdata[7];
     endcase
 
   // frame pairs of channels 4 and 5
@@ -251,7 +269,8 @@ module dma_engine
   assign host_wr_ready   = in_ready[7];
 
   logic unused_channel_outputs;
-  assign unused_channel_outputs = &{1'b0, frame_done[7:6], frame_done[3:0], frame_tag[7:5], frame_tag[3:0],
+  assign unused_channel_outputs = &{1'b0, frame_done[7:6], frame_done[3:0], reg_rdata[0], reg_rdata[1], reg_rdata[2],
+                                    reg_rdata[3], reg_rdata[4], reg_rdata[5], reg_rdata[6],
                                     drained[7:6], core_abort[7:6], out_valid[5:4], out_data[5:4], in_ready[6], in_ready[3:0]};
 
   // descriptors, checked and stored once for all channels
@@ -321,12 +340,19 @@ module dma_engine
     .fetch_held       (fetch_held),
     .frame_oldest     (frame_oldest),
     .frame_entry      (frame_entry),
-    .frame_head       (frame_head)
+    .frame_head       (frame_head),
+    .turn_pointer     (turn_pointer)
   );
 
   logic unused_frames;
   assign unused_frames = &{1'b0, start_write[7:6], start_slot[7:6], frame_base[7:6], frame_count[7:6],
                            frame_events[7:6]};
+
+  always_comb
+    for (int channel = 0; channel < 8; channel++) begin
+      fetch_pointers[channel] = alloc_address[channel];
+      frame_tags[channel]     = frame_tag[channel];
+    end
 
   for (genvar channel = 0; channel < 8; channel++) begin : g_channel
     dma_channel #(.CHANNEL(channel)) u_channel (
@@ -338,6 +364,7 @@ module dma_engine
       .reg_wdata       (cfg_wdata),
       .reg_rdata       (reg_rdata[channel]),
       .reg_refused     (reg_refused[channel]),
+      .reg_status      (reg_status[channel]),
       .out_valid       (out_valid[channel]),
       .out_ready       (out_ready[channel]),
       .out_data        (out_data[channel]),

@@ -17,7 +17,8 @@ module dma_frame_starts (
   output logic             fetch_held,
   output logic [21:0]      frame_oldest,
   output logic [21:0]      frame_entry,
-  output logic [21:0]      frame_head
+  output logic [21:0]      frame_head,
+  output logic [21:0]      turn_pointer
 );
 
   // channels take turns, one a cycle
@@ -96,6 +97,7 @@ module dma_frame_starts (
   assign frame_oldest = entry[base];
   assign frame_entry  = entry[head_slot];
   assign frame_head   = count > events ? frame_entry : pointer;
+  assign turn_pointer = pointer;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
