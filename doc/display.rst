@@ -481,6 +481,7 @@ on every display pixel, the line handed back after its first display line, an
 underrun shown but not counted, the clearing edge of a pix reset counted, and
 the first toggle value after a sys reset counted.
 
-Not verified: the unit inside ``flowref_system`` with the real DMA channel 6
-and the top-level monitor, the crossing bounds in a routed full design, a
-four-state run, and a real display.
+The top-level testbench runs the unit inside ``flowref_system`` with the
+real channel 6 (the verification chapter gives its checks). Not verified:
+underruns and a held pix reset at the top level, the crossing bounds in a
+routed full design, and a real display.

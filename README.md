@@ -70,8 +70,21 @@ What is met, with the commit or run record each figure comes from:
 - Out of context: median select 77.5 to 88.8 MHz (three seeds, speed grade 6)
   and 107.5 MHz (speed grade 8) against 67 MHz (`runs/median-ooc.rst`); stores
   and checks 91.1 MHz against 67 MHz (`runs/check-ooc.rst`); the whole
-  refinement core placed alone at 73% of the device, 93.71 MHz on seed 1 and
-  64.14 MHz on seed 2 against 67 MHz (`runs/core-ooc.rst`).
+  refinement core placed alone at 73% of the device, 95.94, 91.35 and
+  95.41 MHz on seeds 1 to 3 against 67 MHz after the step decision loop got
+  its own flop copies (commit 92259d3, `runs/core-ooc.rst`).
+- Top-level control sequence, both views (commit 0c40d6e): core stop and exact
+  step, 1 ms core reset with rewind, mem warm restart, pix and usb resets,
+  channel 7 errors, a sys reset alone in mid-traffic with accesses held across
+  its end and every kept and cleared outcome checked, a recovered bit-exact
+  pair, and channel 6 with the display (400 lines compared at the pins with
+  the model's color coding, raster timing checked on every pix cycle). 529
+  checks per view pass and the views agree.
+- The four-state run (Icarus) shows no unknown output after reset (135,794
+  output samples, commit 89c5083), and fails with its planted controller
+  state (186,225 unknown).
+- The crossing report on the synthesized netlist lists every crossing (91
+  registers, 997 bits, commit bd10efd) and runs in `make test`.
 - `make model` passes: 11 Murphi configurations (commit de024ff).
 - The netlist smoke test passes on the synthesized netlist and agrees with the
   RTL in all 65 compared entries (`doc/release.rst`, commit 3f0670a).
@@ -85,15 +98,13 @@ What is open is listed below.
 | Device fit | The whole design packs to 83,630 LUT positions of 83,640 (CI run on a clean clone of commit 31f6558), which is too full to place and route, so no place and route of the top level has run yet. The refinement core takes about 55,600 and the DMA about 14,200. Three reductions are recorded (12-bit to 8-bit weights with a lighter sorter pipeline, DMA FIFOs and descriptor table in EBR, shared DMA count and frame-start stores, `runs/synth-fit-2.rst`); the next is a shared DMA descriptor processor, estimated at about 4,500 LUTs. |
 | Place and route, all clocks and hold, seeds | Not run, because the design does not fit yet. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 14,183 against 7,200, with 20 EBRs against 12 (`runs/dma-area.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
-| Core step decision timing | The one-cycle step decision loop routes across the die on some placements: 64.14 MHz on seed 2 of the core alone against the 67 MHz margin target (`runs/core-ooc.rst`). Deciding two cycles ahead would break the loop; not done. |
 | DMA margin | The DMA alone reaches 71.33 MHz out of context against the 83 MHz margin target (seed 1, `runs/dma-area.rst`). |
 | SDRAM controller margin | Out of context it reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz). Two attempts are recorded in `runs/mem-ooc.rst`; it meets 125 MHz. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
-| Top-level reset and control tests | The control sequence of the top-level testbench (core stop and exact step, 1 ms core reset with rewind, mem warm restart, pix and usb resets, channel 7 errors) passes 390 checks in each view (commit 2847eb8). It found that channels 4 and 5 kept taking stale output words after a sys reset while the core was behind them; they now drop them at the core reset. A sys reset alone is not yet a checked outcome. |
-| Display in the top-level test | Channel 6 and the display are not exercised by the top-level testbench; the display smoke test checks every pixel against the model's color coding. |
+| Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset and a trace readout. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
 | Trace sources | DMA descriptor events, refresh, display underrun and FIFO levels are not yet connected to the trace unit; crossing stalls and core control events are. |
-| Release runs | Line coverage is 86.5% against the 90% bar (FPGA view only, `doc/release.rst`); the four-state run and the routed crossing report have not passed on the whole design yet; the seed table needs a design that fits. |
+| Release runs | Line coverage is 86.5% against the 90% bar (FPGA view only, `doc/release.rst`); the routed crossing report has not passed on the whole design yet; the seed table needs a design that fits. |
 | Murphi coverage of the latest DMA | The models were not rerun against the DMA's turn-based frame-start checks and rewinds spread over six cycles; the counterexample test `core_reset_while_frame_pair_completes` named in `doc/dma.rst` is not written. |
