@@ -1355,4 +1355,21 @@ module dma_channel
   logic unused_table;
   assign unused_table = &{1'b0, table_data[71:61]};
 
+`ifndef SYNTHESIS
+  // the running sum needs every burst of one descriptor to complete before a
+  // burst of the next one is counted
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checking && actual_add && actual_open && actual_last != actual_key
+        && (actual_last[2] ? push_outstanding != 4'd0 : slot_outstanding[actual_last[1:0]] != 3'd0))
+      $error("dma_channel %0d: a burst completed ahead of the running descriptor", CHANNEL);
+`endif
+
 endmodule
