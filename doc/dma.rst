@@ -245,6 +245,15 @@ otherwise) and finds the first of these errors.
 A descriptor that fails is queued with its code, the prefetcher stops, and the
 descriptor halts the channel when it reaches the dispatcher.
 
+Queue slots are taken, dispatched and freed in order. A channel keeps an
+allocate, a dispatch and a retire pointer, one bit wider than the slot index,
+and only the slot at the retire pointer has a state of its own (issued,
+writing back, waiting for its release, releasing). The slots from the retire
+pointer up to the dispatch pointer are running, if the dispatcher works on
+one of them, or issued, and the slots from the dispatch pointer up to the
+allocate pointer are queued. A stop, a halt or a core reset drops the queued
+slots by setting the allocate pointer to the dispatch pointer.
+
 Stop rule
 ~~~~~~~~~
 
@@ -280,8 +289,9 @@ in the next.
      - Bits
      - Contents
    * - 0
-     - 47:0
-     - word count, then buffer address (bits 26:3)
+     - 48:0
+     - end word address (buffer address plus length, bits 27:3), then buffer
+       address (bits 26:3)
    * - 1
      - 60:0
      - descriptor address (bits 26:5), control bits 7:1, frame tag
@@ -319,6 +329,12 @@ cycle from the cycle after the grant. At most seven data bursts are in flight
 per channel. On channel 7 a descriptor whose direction differs from the
 previous one starts only when every data burst of the channel has completed.
 
+The running descriptor is held as its next word address and its end word
+address. A burst ends at the end when both lie in one 256-byte block,
+otherwise at the block boundary, and the next burst starts at the following
+block. The end is computed once in the descriptor table, from the same sum
+that the descriptor check uses, and for a pushed descriptor when it starts.
+
 A stream FIFO holds 64 words in one 512x72 block RAM. Both read stages of the
 RAM move together, and the output register holds the head word while the
 consumer waits. A word written while the head waits cannot enter the empty
@@ -345,6 +361,18 @@ status in bits 63:32). Descriptors are written back in queue order. On channel
 word at offset 0x18 (frame tag, then the control word with OWNED clear). The
 status word is 0x1 on success and 0x2 with the code in bits 7:4 on error.
 Actual bytes count the bursts that completed without error.
+
+Data bursts of a channel complete in the order in which they were dispatched,
+because read data return in command order, write-done tokens return in
+write-command order and channel 7 changes direction only with no data burst
+in flight. One adder and one running sum per channel therefore count the
+descriptor whose bursts are completing, and every sum is also written into
+the slot's row of a four-entry distributed RAM, which the write-back reads at
+the retire slot. A flag per slot, cleared when the slot is queued, marks a
+row that has been written, so a descriptor without a counted burst reports
+zero. The pushed descriptor of channel 7 uses the same adder. Simulation
+asserts that no counted burst completes while the previous descriptor of the
+running sum still has a burst outstanding.
 
 Frames on channels 0 to 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,30 +616,30 @@ which failed 2, 4 and 3 checks.
      - 378 checks passed on every seed
    * - Unit testbench, ASIC view, seed 3
      - 378 checks passed
-   * - Unit testbench, 9 planted faults
+   * - Unit testbench, 9 planted faults, FPGA view and ASIC view seed 3
      - all caught
    * - Smoke testbench
      - 44 checks passed, plant caught (2 checks fail)
-   * - System test, FPGA view, short frames
-     - 352 checks passed
+   * - System test (``tests/top/run.sh --view both``), short frames
+     - 1,725 checks passed, views agree
    * - Out-of-context place and route at 83 MHz, seed 1
-     - 71.33 MHz
+     - 74.55 MHz
    * - Verilator ``--lint-only -Wall``, yosys ``read_slang``
-     - clean
+     - no finding in ``rtl/dma``
 
 Resources
 ---------
 
 ``synth_ecp5 -nowidelut`` of ``dma_engine`` alone (FPGA view cells) gives
-12,467 LUT4, 858 CCU2C, 87 TRELLIS_DPR16X4, 5,438 flip-flops and 20 PDPW16KD.
-Counted as LUT positions (LUT4 plus two per carry cell) this is 14,183,
-against 7,200 LUTs and 12 EBRs in the resource plan, so the engine still
-misses its budget by about 7,000 LUTs and 8 EBRs. Placed out of context
-(``flow/ooc.sh``, seed 1) it takes 15,289 TRELLIS_COMB and reaches 71.3 MHz,
-above the 62.5 MHz sys clock but below the 83 MHz that would give a third
-in hand. The critical path is the burst-size arithmetic of a channel, from
-the remaining words through the 256-byte boundary select into the address
-adder.
+9,608 LUT4, 655 CCU2C, 123 TRELLIS_DPR16X4, 4,751 flip-flops and 20 PDPW16KD.
+Counted as LUT positions (LUT4 plus two per carry cell) this is 10,918,
+against 7,200 LUTs and 12 EBRs in the resource plan, so the engine misses its
+budget by about 3,700 LUT positions and 8 EBRs. Placed out of context
+(``flow/ooc.sh``, seed 1) it takes 12,066 TRELLIS_COMB and reaches 74.5 MHz,
+above the 62.5 MHz sys clock and below the 83 MHz that would give a third in
+hand. The critical path (13.4 ns, 10.0 ns of it routing) runs from a carry
+chain of channel 0 through the shared frame-pair decision into the command
+selection of channels 1 and 4.
 
 .. list-table:: Parts synthesized alone
    :header-rows: 1
@@ -623,31 +651,31 @@ adder.
      - Flip-flops
      - EBR
    * - each of channels 0 to 3
-     - 1,439
-     - 117
-     - 6
-     - 644
+     - 944
+     - 70
+     - 10
+     - 529
      - 2
    * - each of channels 4 and 5
-     - 1,384
-     - 108
-     - 5
-     - 640
+     - 956
+     - 64
+     - 10
+     - 522
      - 2
    * - channel 6
-     - 1,242
-     - 93
-     - 6
-     - 655
+     - 885
+     - 70
+     - 10
+     - 575
      - 2
    * - channel 7
-     - 1,646
-     - 160
-     - 6
-     - 786
+     - 1,293
+     - 126
+     - 12
+     - 713
      - 4
    * - descriptor table
-     - 728
+     - 729
      - 20
      - 0
      - 220
@@ -659,18 +687,19 @@ adder.
      - 10
      - 0
 
-The count store takes the remaining 17 DPR16X4. Each stream FIFO takes two
-EBRs for 64 words, because the 64-bit word needs the 72-bit port of a
-PDPW16KD pair and every FIFO needs a read and a write port of its own. Nine
-FIFOs therefore take 18 EBRs.
+A channel holds its tag FIFOs and its slot sums in distributed RAM, and the
+count store takes the remaining 17 DPR16X4. Placed, a DPR16X4 costs about six
+TRELLIS_COMB, half of the multiplexers it replaces in the slot sums. Each
+stream FIFO takes two EBRs for 64 words, because the 64-bit word needs the
+72-bit port of a PDPW16KD pair and every FIFO needs a read and a write port
+of its own. Nine FIFOs therefore take 18 EBRs.
 
 The rest is the control of each channel, repeated eight times: the
-prefetcher and slot state machines, the lookups, the burst address and credit
-arithmetic, the actual-bytes count of each slot, the command multiplexer, the
-write-word multiplexer, the release walk and the tag FIFOs. No single part of
-it is large. Removing the release walk or the actual-bytes count from a
-channel saves under 100 LUT positions each. The memory side grants one command
-and returns one word or token per cycle for all channels together, so this
+prefetcher, the slot pointers and their per-slot codes and burst counts, the
+lookups, the burst address and credit arithmetic, the command multiplexer,
+the write-word multiplexer, the release walk and the frame counts. No single
+part of it is above about 100 LUTs. The memory side grants one command and
+returns one word or token per cycle for all channels together, so this
 control could serve the channels in turn from per-channel state in block RAM,
 with only the burst engines (address, credits and stream FIFO pointers) left
 in each channel. That engine has not been built and would need the Murphi

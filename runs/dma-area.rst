@@ -288,3 +288,225 @@ models were not run again, and neither models the frame-start turns or the
 rewinds spread over six cycles. The smoke mutants of the stop rule and of
 channel 6 were not rebuilt. The whole design was not synthesized or packed
 again.
+
+Running sums and slots in pointer order
+=======================================
+
+The third pass started from commit 07d3289. The figures of this section come
+from one script, ``read_slang`` of ``rtl/lib`` and ``rtl/cells/fpga``, then
+``dma_pkg.sv`` and the other DMA files in name order, with ``synth_ecp5 -nowidelut -top dma_engine``. Read in
+the order of ``flow/filelist.sh`` the same sources give results within about
+50 LUT positions of these (14,202 instead of 14,253 before the first step),
+which is the spread of ``abc`` with input order.
+
+Cause
+-----
+
+Channel 0 was synthesized alone with one feature removed at a time, and its
+LUTs were attributed to the registers that their cones feed. The largest
+groups were the slot states (97 LUTs), the fetch pointer multiplexer (122),
+the command address (78), the per-slot actual-bytes sums with their write
+decoders and read multiplexers (removing the sums saved 93 LUT positions) and
+the write-word multiplexer (109). Every channel also carried tag fields and
+write-word sources that its role never uses, because channels 0 to 3 and 6
+never write data, channels 4 and 5 never read it, and only channels 6 and 7
+return ownership at once. Removing the release walk saved 242 LUT positions
+in channel 0, but a shared walker would keep most of that logic in every
+channel for its command and write word, so it was not built.
+
+Changes
+-------
+
+Data bursts of a channel complete in dispatch order, so one running sum and
+one adder count the descriptor whose bursts are completing, including a
+pushed descriptor of channel 7, and each slot keeps a copy of its sum. The
+copies then moved into a four-entry distributed RAM per channel, written by
+the running sum and read only at the retire slot, with a flag per slot for a
+descriptor that has no counted burst.
+
+Tags and write words lost the fields that a channel's role cannot produce,
+and channels 0 to 5 no longer take the release word of channels 6 and 7.
+
+The running descriptor is held as its next and end word address instead of
+an address and a word count. The end is written into half 0 of the table
+from the sum that the descriptor check already forms, a burst runs to the
+block boundary or to the end, and the next address is the following block,
+so the dispatcher has no subtractor and no 24-bit compare.
+
+Slots are taken, dispatched and freed in pointer order, so the seven-state
+register of every slot gave way to pointers one bit wider than the slot index
+and a four-state phase of the retire slot. A slot between the retire and
+dispatch pointers is running if the dispatcher works on it and issued
+otherwise, and the slots up to the allocate pointer are queued.
+
+The engine now reads DMA_CONTROL, DMA_STATUS, DMA_NEXT and DMA_FRAME_TAG from
+the channel outputs, selected by channel before the register index, and takes
+the fetch pointer of channels 0 to 5 from the frame-start store, whose turn
+an access to these channels waits for anyway. Per-slot counts of outstanding
+bursts are three bits wide, since at most seven data bursts are in flight, and
+the direction of a transfer is a constant on every channel but channel 7.
+
+A simulation assertion in every channel stops the run when a counted burst
+completes while the previous descriptor of the running sum still has a burst
+outstanding.
+
+.. list-table:: ``dma_engine`` alone, third pass
+   :header-rows: 1
+
+   * - Step
+     - LUT4
+     - CCU2C
+     - LUT positions
+     - DPR16X4
+     - Flip-flops
+     - EBR
+   * - before
+     - 12,527
+     - 863
+     - 14,253
+     - 87
+     - 5,440
+     - 20
+   * - one running sum
+     - 11,372
+     - 834
+     - 13,040
+     - 87
+     - 5,695
+     - 20
+   * - tags and write words by role
+     - 10,705
+     - 834
+     - 12,373
+     - 75
+     - 5,647
+     - 20
+   * - slot sums in distributed RAM
+     - 10,271
+     - 834
+     - 11,939
+     - 123
+     - 4,879
+     - 20
+   * - end word address
+     - 10,552
+     - 668
+     - 11,888
+     - 123
+     - 4,895
+     - 20
+   * - slot states from pointers
+     - 9,749
+     - 663
+     - 11,075
+     - 123
+     - 4,839
+     - 20
+   * - register reads by field, 3-bit burst counts, fixed direction
+     - 9,608
+     - 655
+     - 10,918
+     - 123
+     - 4,751
+     - 20
+
+The distributed RAM was checked against flip-flops by placing both. With the
+slot sums in flip-flops the engine took 12,544 TRELLIS_COMB, and in
+distributed RAM 12,260, so the 48 added DPR16X4 cost about six TRELLIS_COMB
+each against twelve LUT4 removed.
+
+Timing
+------
+
+``flow/ooc.sh`` was run at 83 MHz on seed 1. Every run misses 83 MHz and
+passes the 62.5 MHz sys clock.
+
+.. list-table:: Out of context, 83 MHz, seed 1
+   :header-rows: 1
+
+   * - State
+     - Fmax
+     - TRELLIS_COMB
+     - TRELLIS_FF
+   * - second pass (7b8369d)
+     - 71.33 MHz
+     - 15,289
+     - 5,438
+   * - tags and write words by role
+     - 73.24 MHz
+     - 13,482
+     - 5,647
+   * - slot states from pointers
+     - 73.01 MHz
+     - 12,260
+     - 4,839
+   * - same, slot sums in flip-flops
+     - 71.67 MHz
+     - 12,544
+     - 5,607
+   * - register reads by field
+     - 74.55 MHz
+     - 12,066
+     - 4,751
+
+The last run reads::
+
+    ERROR: Max frequency for clock 'clk_sys': 74.55 MHz (FAIL at 83.00 MHz)
+
+Its critical path (13.4 ns, 10.0 ns of it routing) runs from a carry chain
+of channel 0 through the shared frame-pair decision into the command
+selection of channels 1 and 4. In the run before it the path ran from the
+frame-start turn counter through the register access decode into the count
+store (13.7 ns). The burst-size path of the second pass no longer limits.
+
+Whole design
+------------
+
+``flow/synth_top.sh`` on a clean export of bde474a, the last change that
+reaches synthesis, packed the design to::
+
+    LUT4 and carry       80419 of   83640   96%
+    flip-flops           53202 of   83640   64%
+    EBR                    151 of     208   73%
+
+against 83,630 LUT positions recorded before this pass, with other units
+also changed in between, so 3,221 LUT positions are free for placement. It was not placed or routed.
+
+Checks
+------
+
+After each commit the unit testbench passed 378 checks on seeds 1 to 10 in
+the FPGA view and on seed 3 in the ASIC view, ``--plants`` caught all nine
+faults in the FPGA view and on seed 3 in the ASIC view, and the smoke
+testbench passed 44 checks with its plant failing 2. ``tests/top/run.sh
+--view both`` passed 1,693 checks on the first commit and 1,725 on the later
+ones, with both views agreeing. It was run on a clean export of the commit
+under test with the DMA sources in place, because the top-level scripts
+changed in the working tree during the runs. ``flow/lint.sh`` was clean up
+to the second commit. From 147aff4 on it fails on a file outside the DMA::
+
+    %Warning-PROCASSINIT: rtl/core/flow_store.sv:158:20: Procedural assignment
+    to declaration with initial value: 'checking'
+
+With that file taken from the commit before 147aff4 the lint is clean, and no
+run reported a line in ``rtl/dma``. The first version of the end-address step
+failed the lint on a ``supply_walk`` register that no longer had a reader and
+on unused bits of the check function, and both were removed before its
+commit.
+
+The new assertion stopped the unit testbench on seed 1 on a copy of the
+channel that counts every read completion for the inverted slot index::
+
+    dma_channel 2: a burst completed ahead of the running descriptor
+
+Not done
+--------
+
+The target was not reached. The engine is at 10,918 LUT positions and 20 EBRs
+against 7,200 and 12. The shared descriptor processor, which the channel
+control would need to come near 7,200, was again not started. The Murphi
+models were not run again, because the queue pointers, the retire phase and
+the running sum keep the tables and stalls of ``murphi/dma_pipeline.m`` and
+no cycle was added, but equal cycle behaviour was not proven. Out-of-context
+timing was run on seed 1 only, and the whole design was packed but not
+placed.
