@@ -155,7 +155,9 @@ module flow_store (
     end
 
   // starts clear, because flops hold random values until the first reset
-  logic checking = 1'b0;
+  logic checking;
+
+  initial checking = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)

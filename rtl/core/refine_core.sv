@@ -760,6 +760,16 @@ module refine_core (
     end
 
 `ifndef SYNTHESIS
+  // checked only once a reset has been seen, because before it every flop
+  // holds its own random start value
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge run_clk or negedge rst_core_n)
+    if (!rst_core_n)
+      reset_seen <= 1'b1;
+
   // throughput: a step is taken in exactly the cycles in which every word it
   // needs is queued and both output queues have room.
   logic enable_used;
@@ -778,7 +788,7 @@ module refine_core (
                          && (started || enable_used);
 
   always_ff @(posedge run_clk)
-    if (core_clock_enable && core_awake && step_possible != step_taken[QUEUES])
+    if (reset_seen && core_clock_enable && core_awake && step_possible != step_taken[QUEUES])
       $error("%m: step possible %0d but step taken %0d", step_possible, step_taken[QUEUES]);
 
   // loop copies against their originals
@@ -795,16 +805,6 @@ module refine_core (
                         && {loop_forward_level, loop_backward_level, loop_guide0_level, loop_guide1_level}
                            == {forward_level, backward_level, guide0_level, guide1_level}
                         && {loop_forward_out_level, loop_backward_out_level} == {forward_out_level, backward_out_level};
-
-  // checked only once a reset has been seen, because before it every copy
-  // holds its own random start value
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always_ff @(posedge run_clk or negedge rst_core_n)
-    if (!rst_core_n)
-      reset_seen <= 1'b1;
 
   always_ff @(posedge run_clk)
     if (reset_seen && !copies_agree)

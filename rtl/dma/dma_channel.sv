@@ -1357,8 +1357,11 @@ module dma_channel
 
 `ifndef SYNTHESIS
   // the running sum needs every burst of one descriptor to complete before a
-  // burst of the next one is counted
+  // burst of the next one is counted. checking starts clear, because flops
+  // hold random values until the first reset
   logic checking;
+
+  initial checking = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)

@@ -209,8 +209,11 @@ module dma_descriptor_table
 
 `ifndef SYNTHESIS
   // read data and allocations come one channel at a time on the shared return
-  // path, and a slot is looked up only from the cycle after it is queued
+  // path, and a slot is looked up only from the cycle after it is queued.
+  // checking starts clear, because flops hold random values until the first reset
   logic checking;
+
+  initial checking = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
