@@ -132,9 +132,11 @@ Line coverage
 
 ``tests/top/coverage.sh`` builds the top-level testbench with
 ``--coverage-line`` in both views and runs the short-frame sequence with
-seeds 1 and 2. The harness does not write coverage data, so the script binds
-a small module into ``flowref_system`` whose final block writes it through a
-DPI call. The four data files are merged with ``verilator_coverage``, and the
+seeds 1 and 2 and the control sequence with seed 1. It builds with initial
+edges kept, as the top-level run script does, so that resets reach the flops
+under closed clock gates of the ASIC view. The harness does not write coverage
+data, so the script binds a small module into ``flowref_system`` whose final
+block writes it through a DPI call. The six data files are merged with ``verilator_coverage``, and the
 lines of ``rtl/`` that carry a coverage point are counted per directory and
 in total. The bar is 90% of those lines. A run that fails, a view that does
 not build and a run without coverage data fail the script. The ten least
@@ -357,6 +359,72 @@ display unit (64.6%), the trace unit (66.8%) and the flow color coder
 (70.4%). The top-level sequence does not yet reset single domains or read
 the display and trace registers, which accounts for most of the gap. The
 unit testbenches are not part of the figure.
+
+Run coverage B, on the RTL and testbench of commit 3e5f14b with the control
+sequence added to the script, meets the bar at 94.5%. All six runs pass (126
+checks for each short-frame run and 529 for each control run) and write
+coverage data. The time-zero stops of run A were fixed in the flow store
+check, which now arms only after a reset.
+
+.. list-table:: Coverage B, lines with a coverage point
+   :header-rows: 1
+
+   * - Directory
+     - Lines
+     - Covered
+     - Percent
+   * - rtl/cells/asic
+     - 55
+     - 47
+     - 85.5
+   * - rtl/cells/fpga
+     - 5
+     - 5
+     - 100.0
+   * - rtl/core
+     - 598
+     - 585
+     - 97.8
+   * - rtl/display
+     - 328
+     - 283
+     - 86.3
+   * - rtl/dma
+     - 855
+     - 818
+     - 95.7
+   * - rtl/host
+     - 243
+     - 231
+     - 95.1
+   * - rtl/lib
+     - 78
+     - 78
+     - 100.0
+   * - rtl/mem
+     - 440
+     - 440
+     - 100.0
+   * - rtl/sys
+     - 194
+     - 184
+     - 94.8
+   * - rtl/top
+     - 26
+     - 26
+     - 100.0
+   * - rtl/trace
+     - 271
+     - 226
+     - 83.4
+   * - total
+     - 3,093
+     - 2,923
+     - 94.5
+
+The least covered files are the flow color coder (71.3%), the read paths of
+the two true dual-port RAM cells in the ASIC view (80.0%) and the trace unit
+(83.4%), whose DMA, refresh, underrun and level sources are not connected.
 
 Out-of-context units
 ~~~~~~~~~~~~~~~~~~~~

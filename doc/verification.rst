@@ -691,8 +691,9 @@ Results
      - 11 configurations pass (at most 113 s each), 11 planted bugs caught
    * - ``tests/four_state/run.sh`` and ``--plant``
      - passes, and fails with the planted controller state
-   * - ``tests/top/coverage.sh`` on commit 10fbe7a
-     - 86.5% of the lines, below the 90% bar. Only the FPGA view completed.
+   * - ``tests/top/coverage.sh``
+     - 94.5% of the lines in both views, above the 90% bar (RTL of commit
+       3e5f14b)
    * - whole-design synthesis and pack
      - does not fit. The first run packed 97,497 LUT positions against the
        83,640 of the device, and a later pack 94,115.

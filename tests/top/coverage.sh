@@ -36,7 +36,8 @@ extern "C" void coverage_write()
 CPP
 
 short_frames=(--width 64 --height 24 --pairs 2 --band-rows 8 --stall 0.2 --drift 100)
-seeds=(1 2)
+control=(--width 64 --height 24 --pairs 1 --band-rows 8 --stall 0.2 --drift 100 --sequence control --seed 1)
+seeds=(1 2 control)
 failed=0
 data=()
 
@@ -48,7 +49,7 @@ for view in $views; do
 
   echo "coverage: building the $view view with line coverage"
   verilator --cc --exe --build -j 2 --top-module flowref_system -Mdir "$work/obj" \
-    --coverage-line -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique \
+    --coverage-line -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique --x-initial-edge \
     -CFLAGS "-O1 -std=c++17 -I$root/tests/common -I$root/tests/top -I$root/model/include" \
     -LDFLAGS "$build/model/libflowref_model.a" \
     -o "$work/system_test" "$root"/sim/*.sv "${sources[@]}" "$build/coverage_writer.sv" \
@@ -65,8 +66,10 @@ for view in $views; do
     run=$work/seed$seed
     mkdir -p "$run"
     rm -f "$run/coverage.dat"
-    echo "coverage: $view view, short frames, seed $seed"
-    (cd "$run" && "$work/system_test" "${short_frames[@]}" --seed "$seed" --view "$view" \
+    echo "coverage: $view view, short frames, run $seed"
+    options=("${short_frames[@]}" --seed "$seed")
+    [ "$seed" = control ] && options=("${control[@]}")
+    (cd "$run" && "$work/system_test" "${options[@]}" --view "$view" \
       +verilator+rand+reset+2 >system_test.log 2>&1) || true
     result=$(tail -n 1 "$run/system_test.log")
     echo "  $result"

@@ -83,6 +83,9 @@ What is met, with the commit or run record each figure comes from:
 - The four-state run (Icarus) shows no unknown output after reset (135,794
   output samples, commit 89c5083), and fails with its planted controller
   state (186,225 unknown).
+- Line coverage of `rtl/` by the top-level testbench is 94.5% in both views
+  against the 90% bar (short frames on two seeds and the control sequence,
+  RTL of commit 3e5f14b, `doc/release.rst`).
 - The crossing report on the synthesized netlist lists every crossing (91
   registers, 997 bits, commit bd10efd) and runs in `make test`.
 - `make model` passes: 11 Murphi configurations (commit de024ff).
@@ -106,5 +109,5 @@ What is open is listed below.
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
 | Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset and a trace readout. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
 | Trace sources | DMA descriptor events, refresh, display underrun and FIFO levels are not yet connected to the trace unit; crossing stalls and core control events are. |
-| Release runs | Line coverage is 86.5% against the 90% bar (FPGA view only, `doc/release.rst`); the routed crossing report has not passed on the whole design yet; the seed table needs a design that fits. |
+| Release runs | The routed crossing report has not passed on the whole design yet, and the seed table needs a design that meets its clocks. |
 | Murphi coverage of the latest DMA | The models were not rerun against the DMA's turn-based frame-start checks and rewinds spread over six cycles; the counterexample test `core_reset_while_frame_pair_completes` named in `doc/dma.rst` is not written. |
