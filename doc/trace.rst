@@ -297,46 +297,51 @@ writes codes 0x40, 0xF0 and 0xF1 itself.
      - Event and payload
    * - 0x01
      - DESCRIPTOR_FETCH
-     - the prefetcher has read a descriptor. Descriptor address bits 26:3.
+     - the prefetcher queues a descriptor that it owns. Descriptor address
+       bits 26:3.
    * - 0x02
      - DISPATCH
-     - the dispatcher starts a descriptor. Descriptor address bits 26:3.
+     - the dispatcher starts the data bursts of a descriptor. Descriptor
+       address bits 26:3.
    * - 0x03
      - COMPLETE
-     - the last data word of a descriptor has moved. Actual bytes bits 26:3.
+     - every burst of the descriptor in the retire stage has completed.
+       Actual bytes bits 26:3.
    * - 0x04
      - WRITE_BACK
-     - the write-back of a descriptor is issued. Descriptor address bits
-       26:3.
+     - the write-back command of a descriptor is issued. Descriptor address
+       bits 26:3.
    * - 0x05
      - DMA_ERROR
-     - a descriptor ends with error status. Error code in bits 3:0.
+     - the channel records an error code in DMA_STATUS. Error code in bits
+       3:0.
    * - 0x10 + c
      - STALL_START
      - crossing c starts to stall, 0 in the payload
    * - 0x20 + c
      - STALL_END
-     - crossing c stops stalling. Stall length in sys cycles, saturating at
-       0xFF_FFFF.
+     - crossing c stops stalling. Sys cycles since the STALL_START entry of
+       crossing c, saturating at 0xFF_FFFF.
    * - 0x30
      - REFRESH
-     - the SDRAM controller issues an AUTO REFRESH. Refreshes owed in bits
-       3:0.
+     - the SDRAM controller issues an AUTO REFRESH. Refreshes owed in the
+       cycle it is issued, in bits 3:0.
    * - 0x31
      - DISPLAY_UNDERRUN
-     - the display shows the underrun color. Display line in bits 9:0.
+     - a display line is shown in the underrun color. Display line (0 to
+       799) in bits 9:0.
    * - 0x38
      - CORE_RUN
-     - the core clock enable is applied high
+     - the core clock enable is applied high, 0 in the payload
    * - 0x39
      - CORE_STOP
-     - the core clock enable is applied low
+     - the core clock enable is applied low, 0 in the payload
    * - 0x3A
      - CORE_STEP
      - a step starts. Step count in bits 23:0.
    * - 0x3B
      - CORE_RESET
-     - the core enters a reset
+     - the core enters a reset, 0 in the payload
    * - 0x40
      - LEVEL_SAMPLE
      - written by the unit. Level in bits 15:0.
@@ -347,45 +352,92 @@ writes codes 0x40, 0xF0 and 0xF1 itself.
      - HOST_TRIGGER
      - written by the unit on FORCE, 0 in the payload
 
+Connections
+-----------
+
 A crossing stalls while its writing side presents a word that is not taken.
-Crossings are numbered as below. The number is the low nibble of the stall
-codes.
+Two crossings never refuse a word in normal operation, so their stall is
+taken where they hold the writer back instead. The USB receive crossing
+stalls while the port leaves a byte that the device offers (RXF_N low)
+because the crossing has no room for it. The display line handshake stalls
+while the enabled line writer waits for a free buffer half, or holds a line
+token that the crossing does not take. Crossings are numbered as below, and
+the number is the low nibble of the stall codes.
 
 .. list-table:: Crossings and sources
    :header-rows: 1
-   :widths: 10 50 10 30
+   :widths: 10 42 10 10 28
 
    * - Crossing
      - Crossing
+     - Stall seen in
      - Source
      - Other events of the source
    * - 0 to 3
      - core stream inputs: forward flow, backward flow, guide t, guide t+1
+     - sys
      - 8 to 11
      -
    * - 4, 5
      - core stream outputs: refined forward, refined backward
+     - sys
      - 12, 13
      -
-   * - 6 to 8
-     - speed bridge command, write data and read data
+   * - 6, 7
+     - speed bridge command and write data
+     - sys
      - 14
-     - REFRESH
-   * - 9, 10
-     - USB receive and transmit
+     - REFRESH (mem)
+   * - 8
+     - speed bridge read data
+     - mem
+     - 14
+     -
+   * - 9
+     - USB receive
+     - usb
      - 15
-     - DISPLAY_UNDERRUN, core control
+     - DISPLAY_UNDERRUN (pix), core control (sys)
+   * - 10
+     - USB transmit
+     - sys
+     - 15
+     -
    * - 11
      - display line handshake
+     - sys
      - 15
      -
 
-Sources 0 to 7 are DMA channels 0 to 7 with codes 0x01 to 0x05, and level
-input j is the stream FIFO level of DMA channel j. A source carries at most
-one event per cycle. Where a block can raise two events on one source in the
-same cycle, such as a channel that completes one descriptor while it fetches
-another, the connection must hold the second for a cycle or give it a source
-of its own, because the unit cannot count an event it never saw.
+Sources 0 to 7 are DMA channels 0 to 7 with codes 0x01 to 0x05. A
+descriptor pushed through the registers of channel 7 raises no event. Level
+input j is the stream FIFO level of DMA channel j in 64-bit words, with the
+memory-to-stream FIFO in bits 7:0 and the stream-to-memory FIFO in bits
+15:8. Only channel 7 has both FIFOs, and the half of a missing FIFO reads
+zero.
+
+A source carries at most one event per cycle. Events that a block raises on
+one source in the same cycle are held and presented in the following cycles,
+one per cycle, in this order:
+
+* DMA channel: DESCRIPTOR_FETCH, DISPATCH, COMPLETE, WRITE_BACK, DMA_ERROR.
+  A channel presents an event one cycle after it occurs (DISPATCH two) or
+  later while an earlier event of the channel waits.
+* Sources 8 to 15: stalls in order of crossing number, then REFRESH or
+  DISPLAY_UNDERRUN, then CORE_RESET, CORE_STEP, and CORE_RUN or CORE_STOP.
+
+A stall, and the run state of the core, is presented as it stands when its
+turn comes. A stall that starts and ends while other events of its source
+wait is therefore not recorded, and STALL_START and STALL_END of one crossing
+always alternate, starting with STALL_START.
+
+An event of the mem, pix or usb domain reaches the unit through
+``sync_level``, a few sys cycles after it occurs. REFRESH and
+DISPLAY_UNDERRUN each flip a toggle that carries every event, because they
+come at most once per 72 ns and once per display line. A stall level of
+crossing 8 or 9 is sampled, so a stall or a gap between stalls shorter than
+one sys cycle can be missed, and the stall length is exact to one sys cycle.
+The Clock crossings chapter gives the structures and their rates.
 
 Sizes
 -----
@@ -488,5 +540,8 @@ copies of the unit with one planted fault each and requires each to fail.
        path running from the head mask through the slot arbitration into
        the RAM write enables.
 
-The unit is not yet connected in the system, so no event source, the
-top-level testbench and the full-design lint have not exercised it.
+In the system, sources 0 to 13 and 15 and the eight level inputs are
+connected. Source 14 and the stalls of crossings 9 and 10 are not connected
+yet and stay low, because the unit testbenches of the memory system and the
+host bridge connect those blocks by name (``.*``) and must first take the new
+event ports.
