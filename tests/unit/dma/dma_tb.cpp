@@ -1,4 +1,5 @@
 #include "Vdma_engine.h"
+#include "Vdma_engine___024root.h"
 #include "verilated.h"
 
 #include "tally.hpp"
@@ -169,6 +170,10 @@ public:
     double command_stall = 0.2;
     std::function<int(int port, uint32_t address, int length)> read_error;   // word index to flag, or -1
     std::function<bool(int port, uint32_t address, int length)> write_error;
+    // a held token lets the tokens of other ports pass, while each port keeps its own order
+    std::function<bool(int port, uint32_t address)> hold_token;
+    int token_port = -1;
+    uint32_t token_address = 0;
 
     // what the monitors saw
     struct Command {
@@ -209,6 +214,11 @@ public:
 
     void set_sys_reset(bool asserted) { top_->rst_sys_n = !asserted; }
     void set_core_reset(bool asserted) { top_->core_in_reset = asserted; }
+
+    // engine state read by the race checks
+    uint8_t core_abort() const { return top_->rootp->dma_engine__DOT__core_abort; }
+    bool restart() const { return top_->rootp->dma_engine__DOT__restart; }
+    int turn_channel() const { return top_->rootp->dma_engine__DOT__turn_channel; }
 
     void cycle()
     {
@@ -392,6 +402,7 @@ private:
     struct Returned {
         bool read = false;
         bool token = false;
+        size_t token_index = 0;
     };
 
     bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(random_) < p; }
@@ -430,11 +441,24 @@ private:
             top.mp_rd_error = burst.returned == burst.error_word ? uint8_t(1u << burst.port) : 0;
             returned.read = true;
         }
-        if (!tokens_.empty() && tokens_.front().ready <= cycle_ && top.rst_sys_n) {
-            Token& token = tokens_.front();
+        token_port = -1;
+        uint8_t passed_ports = 0;
+        for (size_t i = 0; i < tokens_.size() && top.rst_sys_n; i++) {
+            Token& token = tokens_[i];
+            if (token.ready > cycle_)
+                break;
+            uint32_t address = commands[token.command].address;
+            if (hold_token && (bit(passed_ports, token.port) || hold_token(token.port, address))) {
+                passed_ports |= uint8_t(1u << token.port);
+                continue;
+            }
             top.mp_wd_valid = uint8_t(1u << token.port);
             top.mp_wd_error = token.error ? uint8_t(1u << token.port) : 0;
             returned.token = true;
+            returned.token_index = i;
+            token_port = token.port;
+            token_address = address;
+            break;
         }
         return returned;
     }
@@ -449,8 +473,9 @@ private:
                 reads_.pop_front();
         }
         if (returned.token) {
-            commands[tokens_.front().command].token = !(plants_.token && tokens_.front().port == 4);
-            tokens_.pop_front();
+            const Token& token = tokens_[returned.token_index];
+            commands[token.command].token = !(plants_.token && token.port == 4);
+            tokens_.erase(tokens_.begin() + long(returned.token_index));
         }
     }
 
@@ -1524,6 +1549,143 @@ int main(int argc, char** argv)
         bench->run_until([&] { return bench->received[0].size() >= expected.size(); }, 20000);
         CHECK(bench->received[0] == expected);
         report_stream(bench->received[0], expected, "after back-to-back core resets");
+        check_monitors(*bench, *lists);
+    });
+
+    // the last ownership token of a frame pair's release walk returns in the cycle in which its channel
+    // rewinds, on all six channels, and every channel must go back to the frame that is still owned
+    tally::run("core_reset_while_frame_pair_completes", [&] {
+        bench = std::make_unique<Bench>(seed + 4, plants);
+        lists = std::make_unique<Lists>(*bench, seed + 4, plants);
+        const uint32_t frame_bytes = 8 * 64;
+        const uint32_t frame_words = frame_bytes / 8;
+        std::vector<uint32_t> frames[channels];
+        std::vector<uint64_t> sent[channels];
+        std::map<uint32_t, int> walk_end;
+        for (int c = 0; c < 6; c++) {
+            frames[c] = lists->chain(c, {{frame_bytes, owned | start_of_frame | end_of_frame},
+                                         {frame_bytes, owned | start_of_frame | end_of_frame},
+                                         {frame_bytes, owned | start_of_frame | end_of_frame | end_of_chain}},
+                                     false, 0x8000 + 0x100 * uint32_t(c));
+            lists->allow_chain(c, frames[c]);
+            for (int f = 0; f < 3; f++)
+                lists->set_frame(frames[c][size_t(f)], f);
+            walk_end[frames[c][0] + 0x18] = c;
+            if (c >= 4)
+                sent[c] = lists->random_words(3 * frame_words);
+        }
+
+        // the ownership tokens of frame 0 wait until the core reset is over, and then each returns in
+        // the turn of its channel, once the engine lets the channels restart
+        bool reset_over = false;
+        bench->hold_token = [&](int port, uint32_t address) {
+            if (!walk_end.count(address))
+                return false;
+            if (!reset_over)
+                return true;
+            if (!bit(bench->core_abort(), port))
+                return false;
+            return !(bench->restart() && !bench->top().core_in_reset && bench->turn_channel() == port);
+        };
+
+        // channels 0 to 3 finish all three frames before the output of frame 0 arrives
+        for (int c = 0; c < 6; c++)
+            lists->start(c, frames[c][0]);
+        bool read_all = bench->run_until([&] {
+            for (int c = 0; c < 4; c++)
+                if (bench->received[c].size() < 3 * frame_words)
+                    return false;
+            return true;
+        }, 200000);
+        for (int c = 0; c < 4; c++)
+            read_all = read_all && lists->wait_count(c, 3, 20000);
+        for (int c : {4, 5})
+            bench->to_send[c].assign(sent[c].begin(), sent[c].begin() + frame_words);
+        bool walks_waiting = bench->run_until([&] {
+            for (const auto& entry : walk_end)
+                if (!lists->releases.count(entry.first - 0x18))
+                    return false;
+            return true;
+        }, 200000);
+        CHECK(read_all && walks_waiting);
+
+        // core reset while the six tokens are held
+        for (int c = 0; c < 4; c++)
+            bench->received[c].clear();
+        bench->set_core_reset(true);
+        bench->run(64);
+        bench->set_core_reset(false);
+        reset_over = true;
+        uint64_t rewind_cycle = bench->now();
+        int coincidences = 0;
+        uint8_t aborting = bench->core_abort();
+        bool rewound = bench->run_until([&] {
+            uint8_t now = bench->core_abort();
+            for (int c = 0; c < 6; c++) {
+                bool fell = bit(aborting, c) && !bit(now, c);
+                auto end = walk_end.find(bench->token_address);
+                if (fell && bench->token_port == c && end != walk_end.end() && end->second == c)
+                    coincidences++;
+            }
+            aborting = now;
+            return (now & 0x3F) == 0;
+        }, 2000);
+        std::printf("core reset ends at cycle %llu, %d of 6 channels rewind with their last ownership token\n",
+                    (unsigned long long)rewind_cycle, coincidences);
+        CHECK(rewound);
+        CHECK_EQUAL(coincidences, 6);
+        bench->hold_token = nullptr;
+
+        // the first descriptor read after the rewind is the frame head, frame 1
+        bench->run(400);
+        for (int c = 0; c < 6; c++) {
+            uint32_t first = 0;
+            for (const auto& command : bench->all_commands())
+                if (command.cycle >= rewind_cycle && command.port == c && !command.write &&
+                    command.address >= descriptor_region) {
+                    first = command.address;
+                    break;
+                }
+            CHECK_EQUAL(first, frames[c][1]);
+            CHECK_EQUAL(bench->reg_read(c, dma_frame_head), frames[c][1]);
+        }
+
+        // frames 1 and 2 then run on every channel and come back to the host
+        for (int c : {4, 5})
+            bench->to_send[c].assign(sent[c].begin() + frame_words, sent[c].end());
+        bool finished = bench->run_until([&] {
+            for (int c = 0; c < 6; c++)
+                if (!(lists->status(frames[c][2]) & status_done))
+                    return false;
+            return bench->to_send[4].empty() && bench->to_send[5].empty();
+        }, 200000);
+        CHECK(finished);
+        bench->run(3000);
+        for (int c = 0; c < 4; c++) {
+            auto expected = lists->stream_of({frames[c][1], frames[c][2]});
+            CHECK(bench->received[c] == expected);
+            report_stream(bench->received[c], expected, ("after the rewind, channel " + std::to_string(c)).c_str());
+        }
+        for (int c : {4, 5}) {
+            std::vector<uint64_t> stored;
+            for (uint32_t address : frames[c]) {
+                Descriptor d = lists->read_descriptor(address);
+                auto part = lists->data_of(d.write, d.length);
+                stored.insert(stored.end(), part.begin(), part.end());
+                lists->check_done(address, "after the rewind");
+            }
+            CHECK(stored == sent[c]);
+        }
+        for (int c = 0; c < 6; c++) {
+            int still_owned = 0;
+            for (uint32_t address : frames[c])
+                still_owned += lists->owned_bit(address);
+            CHECK_EQUAL(still_owned, 0);
+            if (still_owned)
+                std::printf("channel %d keeps %d descriptors owned: DMA_STATUS 0x%x, DMA_FRAME_HEAD 0x%08x, "
+                            "DMA_DESC_COUNT %u\n", c, still_owned, bench->reg_read(c, dma_status),
+                            bench->reg_read(c, dma_frame_head), bench->reg_read(c, dma_desc_count));
+        }
         check_monitors(*bench, *lists);
     });
 

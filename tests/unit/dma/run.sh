@@ -1,27 +1,29 @@
 #!/bin/bash
-# usage: tests/unit/dma/run.sh [--view asic|fpga] [--plants] [testbench options]
+# usage: tests/unit/dma/run.sh [--view asic|fpga] [--build DIR] [--plants] [testbench options]
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 view=fpga
 plants=0
+build=
 extra=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --view) view=$2; shift 2 ;;
         --plants) plants=1; shift ;;
+        --build) build=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
         *) extra+=("$1"); shift ;;
     esac
 done
 case "$view" in asic|fpga) ;; *) echo "unknown view $view"; echo "0 passed, 1 failed"; exit 1 ;; esac
 
-build=$root/build/tests/unit-dma-$view
+[ -n "$build" ] || build=$root/build/tests/unit-dma-$view
 mkdir -p "$build"
 
 mapfile -t sources < <("$root/flow/filelist.sh" "$view" lib "cells/$view" dma)
 if ! verilator --cc --exe --build -j 2 --top-module dma_engine -Mdir "$build/obj" \
         -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique \
         -CFLAGS "-O2 -std=c++17 -I$root/tests/common " \
-        -o "$build/dma_tb" "$root"/sim/*.sv "${sources[@]}" \
+        -o "$build/dma_tb" "$root/tests/unit/dma/dma_tb.vlt" "$root"/sim/*.sv "${sources[@]}" \
         "$root/tests/unit/dma/dma_tb.cpp" \
         >"$build/verilator.log" 2>&1; then
     grep -E '%Error|error:' "$build/verilator.log" | head -10
@@ -71,5 +73,43 @@ for plant in stream burst token status waiting release gap range hold; do
         failed=$((failed + 1))
     fi
 done
+
+# the rewind of the ring of frame starts indexes the head with the count after a walk that ends at the
+# same edge but with the base before it, so it restarts one frame early
+plant=rewind
+plant_rtl=$build/plant-$plant
+mkdir -p "$plant_rtl"
+sed 's/^  assign frame_events = events;$/  assign frame_events = events - 3'"'"'(mp_wd_valid \&\& write_tag_valid \&\& write_tag.kind == TAG_RELEASE \&\& write_tag.walk \&\& walk_end);/' \
+    "$root/rtl/dma/dma_channel.sv" >"$plant_rtl/dma_channel.sv"
+plant_sources=()
+for source in "${sources[@]}"; do
+    case "$source" in */rtl/dma/dma_channel.sv) source=$plant_rtl/dma_channel.sv ;; esac
+    plant_sources+=("$source")
+done
+if ! grep -q 'frame_events = events - ' "$plant_rtl/dma_channel.sv"; then
+    echo "plant $plant: line not found in rtl/dma/dma_channel.sv"
+    failed=$((failed + 1))
+elif ! verilator --cc --exe --build -j 2 --top-module dma_engine -Mdir "$plant_rtl/obj" \
+        -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique \
+        -CFLAGS "-O2 -std=c++17 -I$root/tests/common " \
+        -o "$plant_rtl/dma_tb" "$root/tests/unit/dma/dma_tb.vlt" "$root"/sim/*.sv "${plant_sources[@]}" \
+        "$root/tests/unit/dma/dma_tb.cpp" \
+        >"$plant_rtl/verilator.log" 2>&1; then
+    echo "plant $plant: build failed, see $plant_rtl/verilator.log"
+    failed=$((failed + 1))
+else
+    "$plant_rtl/dma_tb" "${extra[@]}" +verilator+rand+reset+2 >"$build/plant-$plant.log" 2>&1
+    status=$?
+    fresh=$(failures "$build/plant-$plant.log" | comm -23 - "$build/plant-none.failures")
+    if [ $status -ne 0 ] && tail -n 1 "$build/plant-$plant.log" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$' \
+            && [ -n "$fresh" ]; then
+        echo "plant $plant: caught by $(echo "$fresh" | head -n 1)"
+        passed=$((passed + 1))
+    else
+        echo "plant $plant: missed (exit $status), see $build/plant-$plant.log"
+        failed=$((failed + 1))
+    fi
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,6 @@
+`verilator_config
+
+// signals that the race check of the rewind reads
+public_flat_rw -module "dma_engine" -var "core_abort"
+public_flat_rw -module "dma_engine" -var "restart"
+public_flat_rw -module "dma_engine" -var "turn_channel"
