@@ -350,24 +350,37 @@ reset and a loss of PLL A lock restart these crossings.
      - ``sync_level``. The underrun toggle changes at most once per display
        line and passes one sys flop more than the reset level.
      - 14.08 ns
+   * - display line of an underrun, 10 bits, into ``underrun_line``
+     - pix
+     - sys
+     - held payload. It is loaded with the underrun toggle, held for at
+       least one display line (1,440 pix cycles, 20.3 us) and captured when
+       the toggle edge is counted, three sys cycles after the toggle leaves
+       ``u_status_sync``.
+     - 14.08 ns
 
 Results
 -------
 
 ``flow/crossing_report.py --netlist`` classifies the crossings of a
 synthesized netlist without delays, and ``make test`` runs it on the netlist
-of its own synthesis. On commit bd10efd it finds 91 crossing registers with
-997 bits, and every one of them matches a structure of this chapter. Without
-the handshake table below, the registers that the table names are unlisted.
-With the core to sys row of ``u_core_control`` given the wrong capturing
-domain, the 33 bits of the acknowledge capture are unlisted and the report
-fails.
+of its own synthesis. With the trace sources connected it finds 93 crossing
+registers with 1,017 bits, and every one of them matches a structure of this
+chapter. Without the handshake table below, the registers that the table
+names are unlisted. With the core to sys row of ``u_core_control`` given the
+wrong capturing domain, the 33 bits of the acknowledge capture are unlisted
+and the report fails, and without the pix to sys row of ``u_display`` the 10
+bits of the underrun line capture are unlisted and it fails.
 
 A register whose output net has no name of its own is named by its source
 file and line, under the instance path that most cells of that file carry.
 Synthesis had named the acknowledge capture of ``core_control`` after a net
 of ``u_system_registers``, and the report failed it as unlisted until this
-rule was added. The routed delays are reported with the release runs.
+rule was added. The rule still depends on how synthesis names nets. On the
+tree just before the trace sources were connected (5ba2c49), the report
+failed 31 bits of the acknowledge capture named under
+``u_reset_control`` and 2 bits of the request capture named under
+``u_refine_core``. The routed delays are reported with the release runs.
 
 Handshake registers
 -------------------
@@ -409,3 +422,7 @@ given. Its bound is the shorter of the two periods.
      - sys
      - pix
      - ``color_transfer`` into ``underrun_color_pix``
+   * - ``u_display``
+     - pix
+     - sys
+     - display line of an underrun into ``underrun_line``, for the trace

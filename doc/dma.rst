@@ -98,10 +98,28 @@ Ports
    * - ``mp_*[7:0]``
      - in, out
      - memory ports of the specification, indexed by channel
+   * - ``trace_valid/code/payload[7:0]``
+     - out
+     - one trace event per channel and cycle, code 1 to 5 (3 bits) and
+       24-bit payload as the trace chapter defines them
+   * - ``stream_level[7:0]``
+     - out
+     - 16 bits per channel, memory-to-stream FIFO level in bits 7:0 and
+       stream-to-memory FIFO level in bits 15:8, in 64-bit words
 
 Stream words are 64 bits with the earlier pixel in bits 31:0. ``core_rd_valid``
 is low and ``core_wr_ready`` is low while ``core_in_reset`` is high and until
 the channels have rewound.
+
+Each channel raises its trace events from state that it already holds.
+DESCRIPTOR_FETCH is raised when an owned descriptor is queued, DISPATCH in
+the first cycle of its transfer, COMPLETE when the retire stage finds every
+burst of the descriptor back, WRITE_BACK when its write-back command is
+loaded, and DMA_ERROR in the cycle after an error code is recorded. A flag
+per kind holds an event until the channel presents it, one per cycle in that
+order, and the address payloads are read from the descriptor address of the
+slot. A simulation assertion stops the testbench when a kind is raised again
+while its flag still waits, since that event would be lost.
 
 Registers
 ---------

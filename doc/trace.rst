@@ -539,6 +539,17 @@ copies of the unit with one planted fault each and requires each to fail.
        queue RAM written in the push cycle, seed 1 reached 83.13 MHz, the
        path running from the head mask through the slot arbitration into
        the RAM write enables.
+   * - ``flow/synth_top.sh``, whole design with sources 0 to 13, 15 and
+       the levels connected
+     - 82,347 of 83,640 LUT positions and 54,976 flops, against 80,419 and
+       53,202 with only sources 8 to 14 connected
+   * - ``flow/crossing_report.py --netlist`` on that synthesis
+     - 93 crossing registers, 1,017 bits, all listed
+
+The connection was checked by the full-design lint, the unit tests of the
+blocks that raise events and the top-level testbench, which passes 1,725
+checks across both views without reading the trace. The DMA channel
+assertion on a lost event kind did not fire in any of them.
 
 In the system, sources 0 to 13 and 15 and the eight level inputs are
 connected. Source 14 and the stalls of crossings 9 and 10 are not connected

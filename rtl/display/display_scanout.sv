@@ -20,7 +20,8 @@ module display_scanout (
 
   output logic        vertical_blank,
   output logic        frame_active,
-  output logic        underrun_toggle
+  output logic        underrun_toggle,
+  output logic [9:0]  underrun_line
 );
 
   localparam int H_ACTIVE     = 1280;
@@ -92,6 +93,7 @@ module display_scanout (
       needed          <= '0;
       frame_active    <= 1'b0;
       underrun_toggle <= 1'b0;
+      underrun_line   <= '0;
     end else if (!enable) begin
       mode         <= MODE_BLACK;
       needed       <= '0;
@@ -104,7 +106,10 @@ module display_scanout (
           mode         <= head_matches ? MODE_SHOW : MODE_BLACK;
         end else if (next_line < 10'(V_ACTIVE) && frame_active) begin
           mode <= head_matches ? MODE_SHOW : MODE_UNDERRUN;
-          if (!head_matches) underrun_toggle <= !underrun_toggle;
+          if (!head_matches) begin
+            underrun_toggle <= !underrun_toggle;
+            underrun_line   <= next_line;
+          end
         end else begin
           mode <= MODE_BLACK;
         end

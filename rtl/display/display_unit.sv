@@ -23,7 +23,11 @@ module display_unit (
   output logic [7:0]  video_b,
   output logic        video_hsync,
   output logic        video_vsync,
-  output logic        video_de
+  output logic        video_de,
+
+  output logic        underrun_event,
+  output logic [9:0]  underrun_line,
+  output logic        line_stalled
 );
 
   localparam int SOURCE_WIDTH = 640;
@@ -33,7 +37,6 @@ module display_unit (
   logic [15:0] color_scale;
   logic [23:0] underrun_color;
   logic        frame_active_sys;
-  logic        underrun_event;
 
   display_registers u_registers (
     .clk_sys           (clk_sys),
@@ -111,8 +114,9 @@ module display_unit (
   logic       token_valid;
   logic       token_ready;
 
-  assign line_room   = token_ready;
-  assign token_valid = writer_state == WRITER_COMMIT;
+  assign line_room    = token_ready;
+  assign token_valid  = writer_state == WRITER_COMMIT;
+  assign line_stalled = (writer_state == WRITER_WAIT && enable && !line_room) || (token_valid && !token_ready);
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
@@ -263,6 +267,7 @@ module display_unit (
   logic vertical_blank;
   logic frame_active;
   logic underrun_toggle;
+  logic [9:0] underrun_line_pix;
 
   display_scanout u_scanout (
     .clk_pix         (clk_pix),
@@ -282,7 +287,8 @@ module display_unit (
     .video_de        (video_de),
     .vertical_blank  (vertical_blank),
     .frame_active    (frame_active),
-    .underrun_toggle (underrun_toggle)
+    .underrun_toggle (underrun_toggle),
+    .underrun_line   (underrun_line_pix)
   );
 
   // pix status toward sys
@@ -314,6 +320,9 @@ module display_unit (
   // more than the reset level, so the reset is always seen first and the
   // clearing edge is never counted. The first cycles after a sys reset only
   // pick up the toggle, because its synchronizer starts from zero.
+  logic underrun_counted;
+  assign underrun_counted = settle_count == 3'd7 && pix_running_sys && underrun_toggle_late != underrun_seen;
+
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       underrun_toggle_late <= 1'b0;
@@ -324,8 +333,16 @@ module display_unit (
       underrun_toggle_late <= underrun_toggle_sys;
       if (settle_count != 3'd7) settle_count <= settle_count + 1'b1;
       underrun_seen  <= underrun_toggle_late;
-      underrun_event <= settle_count == 3'd7 && pix_running_sys && underrun_toggle_late != underrun_seen;
+      underrun_event <= underrun_counted;
     end
+
+  // the pix side loads the line with its toggle and holds it for a whole
+  // display line, so it has settled long before the toggle is seen here
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n)
+      underrun_line <= '0;
+    else if (underrun_counted)
+      underrun_line <= underrun_line_pix;
 
   logic unused;
   assign unused = ^{token_level, line_level};

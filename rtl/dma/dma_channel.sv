@@ -76,7 +76,12 @@ module dma_channel
   input  logic        mp_rd_last,
   input  logic        mp_rd_error,
   input  logic        mp_wd_valid,
-  input  logic        mp_wd_error
+  input  logic        mp_wd_error,
+
+  output logic        trace_valid,
+  output logic [2:0]  trace_code,
+  output logic [23:0] trace_payload,
+  output logic [15:0] stream_level
 );
 
   localparam bit FRAMES     = CHANNEL < 6;
@@ -254,6 +259,7 @@ module dma_channel
   logic         run;
   logic         halted;
   logic [3:0]   error_code;
+  logic         error_recorded;
   logic [31:0]  frame_tag_value;
   logic         abort_core;
   logic         abort_stop;
@@ -734,6 +740,7 @@ module dma_channel
       run               <= 1'b0;
       halted            <= 1'b0;
       error_code        <= '0;
+      error_recorded    <= 1'b0;
       frame_tag_value   <= '0;
       frame_done        <= 1'b0;
       abort_core        <= 1'b0;
@@ -834,7 +841,8 @@ module dma_channel
       automatic logic [3:0] in_flight_next   = data_in_flight;
       automatic logic       retire_step      = 1'b0;
 
-      frame_done <= 1'b0;
+      frame_done     <= 1'b0;
+      error_recorded <= 1'b0;
 
       for (int i = 0; i < 4; i++)
         slot_outstanding[i] <= slot_outstanding[i] + outstanding_add[i] - outstanding_sub[i];
@@ -939,6 +947,7 @@ module dma_channel
         fetch_state <= FETCH_STOP;
         halt_now    = 1'b1;
         error_code  <= CODE_BAD_NEXT;
+        error_recorded <= 1'b1;
       end
       // display lists are entered afresh at the frame requested by each vertical blank
       if (DISPLAY) begin
@@ -995,6 +1004,7 @@ module dma_channel
           fetch_state <= FETCH_STOP;
           halt_now    = 1'b1;
           error_code  <= CODE_MEMORY_ERROR;
+          error_recorded <= 1'b1;
         end else if (!fetched_owned) begin
           fetch_state  <= FETCH_POLL;
           poll_timer   <= 8'hFF;
@@ -1139,8 +1149,10 @@ module dma_channel
             end
           end
           TAG_WRITE_BACK: begin
-            if (slot_code[retire_slot] != CODE_NONE && slot_code[retire_slot] != CODE_ABORTED)
-              error_code <= slot_code[retire_slot];
+            if (slot_code[retire_slot] != CODE_NONE && slot_code[retire_slot] != CODE_ABORTED) begin
+              error_code     <= slot_code[retire_slot];
+              error_recorded <= 1'b1;
+            end
             if (retire_control[END_OF_FRAME] && slot_code[retire_slot] == CODE_NONE) begin
               frame_tag_value <= retire_tag;
               if (FRAMES) begin
@@ -1297,6 +1309,81 @@ module dma_channel
       data_in_flight <= in_flight_next;
     end
 
+  // trace events
+
+  localparam int FETCH_EVENT      = 0;
+  localparam int DISPATCH_EVENT   = 1;
+  localparam int COMPLETE_EVENT   = 2;
+  localparam int WRITE_BACK_EVENT = 3;
+  localparam int ERROR_EVENT      = 4;
+
+  logic [4:0] event_raise;
+  logic [4:0] event_pending;
+  logic [4:0] event_served;
+  logic [2:0] event_kind;
+  logic [1:0] fetch_event_slot;
+  logic [1:0] dispatch_event_slot;
+  logic [1:0] event_slot;
+  logic       transfer_seen;
+  logic       complete_level;
+  logic       complete_seen;
+
+  assign complete_level = retire_issued && slot_outstanding[retire_slot] == 3'd0 && !slot_discard[retire_slot];
+
+  assign event_raise[FETCH_EVENT]      = alloc_now;
+  assign event_raise[DISPATCH_EVENT]   = current_active && !current_push && !transfer_seen;
+  assign event_raise[COMPLETE_EVENT]   = complete_level && !complete_seen;
+  assign event_raise[WRITE_BACK_EVENT] = load_command && request_write_back;
+  assign event_raise[ERROR_EVENT]      = error_recorded;
+
+  always_comb begin
+    event_served = '0;
+    event_kind   = '0;
+    for (int kind = 4; kind >= 0; kind--)
+      if (event_pending[kind]) begin
+        event_served = 5'(1 << kind);
+        event_kind   = 3'(kind);
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      event_pending       <= '0;
+      fetch_event_slot    <= '0;
+      dispatch_event_slot <= '0;
+      transfer_seen       <= 1'b0;
+      complete_seen       <= 1'b0;
+    end else begin
+      event_pending <= (event_pending & ~event_served) | event_raise;
+      if (event_raise[FETCH_EVENT])
+        fetch_event_slot <= alloc_pointer[1:0];
+      if (event_raise[DISPATCH_EVENT])
+        dispatch_event_slot <= current_slot;
+      transfer_seen <= current_active && !current_push;
+      complete_seen <= complete_level;
+    end
+
+  // slot addresses stay until the slot is taken again, which is many cycles
+  // after any event of the slot has been presented
+  always_comb
+    case (event_kind)
+      3'(FETCH_EVENT):    event_slot = fetch_event_slot;
+      3'(DISPATCH_EVENT): event_slot = dispatch_event_slot;
+      default:            event_slot = retire_slot;
+    endcase
+
+  assign trace_valid = |event_pending;
+  assign trace_code  = event_kind + 3'd1;
+
+  always_comb
+    case (event_kind)
+      3'(COMPLETE_EVENT): trace_payload = retire_actual;
+      3'(ERROR_EVENT):    trace_payload = {20'd0, error_code};
+      default:            trace_payload = {slot_address[event_slot], 2'd0};
+    endcase
+
+  assign stream_level = {8'(in_level), 8'(out_level)};
+
   // register reads
 
   logic waiting;
@@ -1373,6 +1460,10 @@ module dma_channel
     if (checking && actual_add && actual_open && actual_last != actual_key
         && (actual_last[2] ? push_outstanding != 4'd0 : slot_outstanding[actual_last[1:0]] != 3'd0))
       $error("dma_channel %0d: a burst completed ahead of the running descriptor", CHANNEL);
+
+  always_ff @(posedge clk)
+    if (checking && |(event_raise & event_pending & ~event_served))
+      $error("dma_channel %0d: trace event raised while the last one of its kind still waits", CHANNEL);
 `endif
 
 endmodule

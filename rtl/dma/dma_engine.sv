@@ -44,7 +44,12 @@ module dma_engine
   input  logic [7:0]        mp_rd_last,
   input  logic [7:0]        mp_rd_error,
   input  logic [7:0]        mp_wd_valid,
-  input  logic [7:0]        mp_wd_error
+  input  logic [7:0]        mp_wd_error,
+
+  output logic [7:0]        trace_valid,
+  output logic [7:0][2:0]   trace_code,
+  output logic [7:0][23:0]  trace_payload,
+  output logic [7:0][15:0]  stream_level
 );
 
   // register access
@@ -422,7 +427,11 @@ module dma_engine
       .mp_rd_last      (mp_rd_last[channel]),
       .mp_rd_error     (mp_rd_error[channel]),
       .mp_wd_valid     (mp_wd_valid[channel]),
-      .mp_wd_error     (mp_wd_error[channel])
+      .mp_wd_error     (mp_wd_error[channel]),
+      .trace_valid     (trace_valid[channel]),
+      .trace_code      (trace_code[channel]),
+      .trace_payload   (trace_payload[channel]),
+      .stream_level    (stream_level[channel])
     );
   end
 

@@ -357,6 +357,10 @@ module flowref_system (
   logic [7:0]       mp_rd_error;
   logic [7:0]       mp_wd_valid;
   logic [7:0]       mp_wd_error;
+  logic [7:0]       dma_event_valid;
+  logic [7:0][2:0]  dma_event_code;
+  logic [7:0][23:0] dma_event_payload;
+  logic [7:0][15:0] dma_stream_level;
 
   dma_engine u_dma_engine (
     .clk_sys           (clk_sys),
@@ -399,7 +403,11 @@ module flowref_system (
     .mp_rd_last        (mp_rd_last),
     .mp_rd_error       (mp_rd_error),
     .mp_wd_valid       (mp_wd_valid),
-    .mp_wd_error       (mp_wd_error)
+    .mp_wd_error       (mp_wd_error),
+    .trace_valid       (dma_event_valid),
+    .trace_code        (dma_event_code),
+    .trace_payload     (dma_event_payload),
+    .stream_level      (dma_stream_level)
   );
 
   mem_system u_mem_system (
@@ -443,6 +451,10 @@ module flowref_system (
   );
 
   // display
+  logic       display_underrun;
+  logic [9:0] display_underrun_line;
+  logic       display_line_stalled;
+
   display_unit u_display (
     .clk_sys           (clk_sys),
     .rst_sys_n         (rst_sys_n),
@@ -465,56 +477,128 @@ module flowref_system (
     .video_b           (video_b),
     .video_hsync       (video_hsync),
     .video_vsync       (video_vsync),
-    .video_de          (video_de)
+    .video_de          (video_de),
+    .underrun_event    (display_underrun),
+    .underrun_line     (display_underrun_line),
+    .line_stalled      (display_line_stalled)
   );
 
-  // trace events: sources 8 to 13 are the core crossings, 14 core control
+  // trace events
   localparam int TRACE_SOURCES = 16;
   localparam int TRACE_LEVELS  = 8;
+  localparam int CROSSINGS     = 12;
 
   logic [TRACE_SOURCES-1:0]       trace_valid;
   logic [TRACE_SOURCES-1:0][7:0]  trace_code;
   logic [TRACE_SOURCES-1:0][23:0] trace_payload;
-  logic [5:0]                     crossing_stalled;
-  logic [5:0]                     crossing_stalled_last;
-  logic [2:0]                     control_state;
-  logic [2:0]                     control_state_last;
 
-  assign crossing_stalled = {core_wr_valid & ~core_wr_ready, core_rd_valid & ~core_rd_ready};
-  assign control_state    = {core_reset_status, core_stepping, core_running};
+  // stall state of each crossing as last presented, and cycles since its start
+  logic [CROSSINGS-1:0]       crossing_stalled;
+  logic [CROSSINGS-1:0]       crossing_reported;
+  logic [CROSSINGS-1:0]       crossing_served;
+  logic [CROSSINGS-1:0][23:0] stall_cycles;
+
+  // crossings 6 to 10 wait for the event ports of the memory system and the
+  // host bridge
+  assign crossing_stalled = {display_line_stalled, 5'd0, core_wr_valid & ~core_wr_ready,
+                             core_rd_valid & ~core_rd_ready};
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
-      crossing_stalled_last <= '0;
-      control_state_last    <= '0;
+      crossing_reported <= '0;
+      stall_cycles      <= '0;
     end else begin
-      crossing_stalled_last <= crossing_stalled;
-      control_state_last    <= control_state;
+      for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+        if (crossing_served[crossing])
+          crossing_reported[crossing] <= crossing_stalled[crossing];
+        if (crossing_served[crossing] && crossing_stalled[crossing])
+          stall_cycles[crossing] <= 24'd1;
+        else if (stall_cycles[crossing] != '1)
+          stall_cycles[crossing] <= stall_cycles[crossing] + 24'd1;
+      end
+    end
+
+  // core control and underrun events wait for their turn on source 15
+  logic       reset_last;
+  logic       stepping_last;
+  logic       running_reported;
+  logic       underrun_pending;
+  logic       reset_pending;
+  logic       step_pending;
+  logic [23:0] step_traced;
+  logic       underrun_served;
+  logic       reset_served;
+  logic       step_served;
+  logic       run_served;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      reset_last         <= 1'b0;
+      stepping_last      <= 1'b0;
+      running_reported   <= 1'b0;
+      underrun_pending   <= 1'b0;
+      reset_pending      <= 1'b0;
+      step_pending       <= 1'b0;
+      step_traced        <= '0;
+    end else begin
+      reset_last         <= core_reset_status;
+      stepping_last      <= core_stepping;
+      if (run_served)
+        running_reported <= core_running;
+      underrun_pending <= (underrun_pending && !underrun_served) || display_underrun;
+      reset_pending    <= (reset_pending && !reset_served) || (core_reset_status && !reset_last);
+      step_pending     <= (step_pending && !step_served) || (core_stepping && !stepping_last);
+      if (core_stepping && !stepping_last)
+        step_traced <= step_cycles;
     end
 
   always_comb begin
-    trace_valid   = '0;
-    trace_code    = '0;
-    trace_payload = '0;
+    trace_valid     = '0;
+    trace_code      = '0;
+    trace_payload   = '0;
+    crossing_served = '0;
+    underrun_served = 1'b0;
+    reset_served    = 1'b0;
+    step_served     = 1'b0;
+    run_served      = 1'b0;
 
-    for (int crossing = 0; crossing < 6; crossing++) begin
-      trace_valid[8 + crossing]   = crossing_stalled[crossing] != crossing_stalled_last[crossing];
-      trace_code[8 + crossing]    = (crossing_stalled[crossing] ? trace_pkg::STALL_START : trace_pkg::STALL_END)
-                                    | 8'(crossing);
-      trace_payload[8 + crossing] = 24'(crossing);
+    for (int channel = 0; channel < 8; channel++) begin
+      trace_valid[channel]   = dma_event_valid[channel];
+      trace_code[channel]    = 8'(dma_event_code[channel]);
+      trace_payload[channel] = dma_event_payload[channel];
     end
 
-    // one control event per cycle, reset first
-    trace_payload[14] = 24'(control_state);
-    if (control_state[2] != control_state_last[2]) begin
-      trace_valid[14] = 1'b1;
-      trace_code[14]  = trace_pkg::CORE_RESET;
-    end else if (control_state[1] && !control_state_last[1]) begin
-      trace_valid[14] = 1'b1;
-      trace_code[14]  = trace_pkg::CORE_STEP;
-    end else if (control_state[0] != control_state_last[0]) begin
-      trace_valid[14] = 1'b1;
-      trace_code[14]  = control_state[0] ? trace_pkg::CORE_RUN : trace_pkg::CORE_STOP;
+    // lowest crossing first where several share a source
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      automatic int source = crossing < 6 ? 8 + crossing : (crossing < 9 ? 14 : 15);
+      if (crossing_stalled[crossing] != crossing_reported[crossing] && !trace_valid[source]) begin
+        trace_valid[source]       = 1'b1;
+        crossing_served[crossing] = 1'b1;
+        trace_code[source]        = (crossing_stalled[crossing] ? trace_pkg::STALL_START : trace_pkg::STALL_END)
+                                    | 8'(crossing);
+        trace_payload[source]     = crossing_stalled[crossing] ? 24'd0 : stall_cycles[crossing];
+      end
+    end
+
+    if (!trace_valid[15]) begin
+      trace_valid[15] = 1'b1;
+      if (underrun_pending) begin
+        underrun_served   = 1'b1;
+        trace_code[15]    = trace_pkg::DISPLAY_UNDERRUN;
+        trace_payload[15] = 24'(display_underrun_line);
+      end else if (reset_pending) begin
+        reset_served   = 1'b1;
+        trace_code[15] = trace_pkg::CORE_RESET;
+      end else if (step_pending) begin
+        step_served       = 1'b1;
+        trace_code[15]    = trace_pkg::CORE_STEP;
+        trace_payload[15] = step_traced;
+      end else if (core_running != running_reported) begin
+        run_served     = 1'b1;
+        trace_code[15] = core_running ? trace_pkg::CORE_RUN : trace_pkg::CORE_STOP;
+      end else begin
+        trace_valid[15] = 1'b0;
+      end
     end
   end
 
@@ -534,7 +618,7 @@ module flowref_system (
     .event_valid   (trace_valid),
     .event_code    (trace_code),
     .event_payload (trace_payload),
-    .level_value   ('0),
+    .level_value   (dma_stream_level),
     .trace_trigger (trace_trigger)
   );
 
