@@ -329,14 +329,18 @@ exercised in RTL. ``--scene DIR`` replaces pair 0 with generator frames.
 1. SYS_ID, SYS_VERSION and SYS_SCRATCH are read and written, an unmapped read
    must end with status 1 and opcode 0x5A must be refused.
 2. The SDRAM model must see initialization complete within 200 us.
-3. The guides and flow fields are loaded through pushed descriptors of
-   channel 7 and stream-out packets. PUSH_STATUS must show no error and
-   PUSH_ACTUAL the full length.
+3. The guides are loaded through pushed descriptors of channel 7 and
+   stream-out packets. PUSH_STATUS must show no error and PUSH_ACTUAL the full
+   length. The flow fields follow through a list of one descriptor per field
+   on channel 7, fed by one stream-out packet, and every descriptor of the
+   list must show DONE, its full length and OWNED clear. The clip load runs
+   under the first trace recording below.
 4. Descriptor lists for channels 0 to 5 are loaded the same way, one
    descriptor per band of ``--band-rows`` rows, ending on an unowned spare.
 5. CORE_RUN is set, CORE_ID read, WIDTH, HEIGHT, THRESHOLD, FAIL_FACTOR and
    range entries 0 to 765 written and read back, and ENABLE set.
-6. Channels 4 and 5, then 0 to 3 are started. Until both output lists are
+6. The second trace recording is armed, then channels 4 and 5, then 0 to 3
+   are started. Until both output lists are
    complete the descriptors are read through the backdoor between register
    polls. A descriptor without OWNED must show DONE with its pair complete on
    both outputs, and no descriptor may show ERROR.
@@ -349,11 +353,15 @@ exercised in RTL. ``--scene DIR`` replaces pair 0 with generator frames.
    64 KB, through stream-in packets of channel 7.
 
 ``--results FILE`` writes one ``key value`` line per recorded register read,
-FRAME_CYCLES, a checksum of all refined words and the simulated time. The
+FRAME_CYCLES, a checksum of all refined words, the entry count, status and a
+checksum of every entry of each trace recording, and the simulated time. The
 control sequence writes its own file with a checksum of the displayed band.
 ``tests/top/compare_views.py`` fails on any difference between the two views
-other than the view name, on an unparsed line and on a file without its
-checksum (``--require KEY`` names it for the control file).
+other than the view name, on an unparsed line and on a file without one of
+the keys named by ``--require KEY`` (repeatable, ``output_checksum`` when
+none is given). ``run.sh`` requires ``output_checksum``,
+``trace_clip_checksum`` and ``trace_pairs_checksum`` of the full sequence and
+``display_checksum`` of the control sequence.
 ``tests/top/mem_bringup.cpp`` runs ``mem_system`` alone against the SDRAM
 model first.
 
@@ -381,6 +389,115 @@ model first.
    * - ``tests/top/run.sh --display-lines 800``
      - the control sequence with the whole active frame compared instead of
        the 400-line band (any count from 2 to 800)
+
+Trace readout
+~~~~~~~~~~~~~
+
+The full sequence makes two trace recordings, reads each back through the
+trace registers once it has ended and checks it against the traffic the
+testbench drove and the refreshes the SDRAM model saw. A recording is read by
+writing READ_INDEX with 0 and reading READ_DATA0, READ_DATA1 and READ_DATA2
+for ENTRY_COUNT entries, 128 entries to a batch of read packets sent back to
+back with the USB stalls turned off. READ_INDEX must then read ENTRY_COUNT
+modulo 4,096. The ARM write is sent as raw bytes, and the sys edges at which
+its last byte is taken and its reply arrives bound the cycle before timestamp 0.
+
+.. list-table:: Trace recordings of the full sequence
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Recording
+     - Settings
+     - Traffic
+   * - clip
+     - MATCH_ENABLE clear, PRETRIGGER_DEPTH 512, SAMPLE_INTERVAL 128,
+       TRIGGER_HOLD 200, armed before the clip load
+     - guides through pushed descriptors, two FORCE writes, then the flow
+       fields through the channel 7 list
+   * - pairs
+     - TRIGGER_CODE 0x0102 (DISPATCH of channel 1), TRIGGER_MASK 0xFFFF,
+       PRETRIGGER_DEPTH 2048, SAMPLE_INTERVAL 64, TRIGGER_HOLD 0, ARM with
+       MATCH_ENABLE just before the channels start
+     - the frame pairs, then idle until the recording ends
+
+.. list-table:: Trace checks
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Expected
+   * - trace clip recording
+     - configuration registers read back, a write of PRETRIGGER_DEPTH while
+       ARMED refused and the register unchanged, TRACE_STATUS 0x0E after the
+       hold, ENTRY_COUNT 4,096, TRIGGER_INDEX 512, exactly two host trigger
+       entries with the first at index 512, trace_trigger high for exactly
+       200 sys cycles with one rising edge, and the last entry later than the
+       end of the channel 7 list
+   * - trace pairs recording
+     - TRACE_STATUS 0x16, TRIGGER_INDEX below 2,048 and ENTRY_COUNT equal to
+       TRIGGER_INDEX + 2,048, the trigger entry the first entry of source 1
+       and code 0x02, trace_trigger high from the end of the recording, then
+       after CLEAR TRACE_STATUS 0x06, trace_trigger low and ENTRY_COUNT kept
+   * - trace order
+     - every source and code pair one of the trace chapter, DMA_ERROR
+       payloads below 16, level payloads below 2^16, host trigger payloads
+       zero, timestamps never decreasing
+   * - trace dma events
+     - per channel and code, the payloads in list order (descriptor address
+       bits 26:3, for COMPLETE the length bits 26:3), every descriptor of a
+       list that ran inside the window present, and each descriptor's
+       DESCRIPTOR_FETCH, DISPATCH, COMPLETE and WRITE_BACK in that order. The
+       clip recording must hold the four events of each descriptor of the
+       channel 7 list and nothing from the pushed descriptors or channels 0
+       to 6, and the pairs recording nothing from channels 6 and 7.
+   * - trace stalls
+     - per crossing, STALL_START and STALL_END alternate, STALL_START carries
+       0, STALL_END carries the timestamp difference to its STALL_START
+       (saturating at 0xFF_FFFF), and the first STALL_END of a recording from
+       ARM without its start carries more than its own timestamp
+   * - trace refresh
+     - REFRESH entries (source 14, code 0x30) matched in order to the AUTO
+       REFRESH commands of the SDRAM model with one common offset, each at
+       most 16 sys cycles after the command, every command well inside the
+       window recorded, and payloads from 1 to 8
+   * - trace levels
+     - at every multiple of SAMPLE_INTERVAL inside the window the eight level
+       inputs in input order, no sample elsewhere, a FIFO half that the
+       channel does not have at zero, each half at most 64 words, channels
+       that carried no traffic at zero in every sample, and every channel that
+       did (0 to 5 in the pairs, 7 in the clip load) above zero in at least
+       one
+   * - trace lost events
+     - the events that the other checks find missing at most LOST_EVENTS
+
+The core crossings stall in alternate sys cycles while a pair streams, so four
+sources present an event in most cycles and the queue drops events, as the
+trace chapter allows. The checks therefore count the fewest lost events that
+explain the record: one per descriptor event skipped in list order or missing
+from a list inside the window, one per repeated STALL_START or STALL_END, two
+per stall length that does not match its start, one per missing level sample
+and one per missing refresh. They fail on any such gap when LOST_EVENTS is
+zero, and trace lost events fails when the count exceeds LOST_EVENTS. The
+order of COMPLETE against the other codes of a descriptor is checked only
+without losses, because the lengths of one list are equal and do not place a
+completion by themselves.
+
+The trace chapter leaves the following free, and the testbench takes them as
+stated. A refresh reaches the unit a few sys cycles after it is issued, and
+the testbench allows 16. A refresh that the model saw before the reply of the
+ARM write or within 16 sys cycles of the last entry need not be recorded. The owed count of a REFRESH
+payload is read as including the refresh issued, which the SDRAM_REFRESH_OWED_MAX
+register of the memory chapter also does. The ARM cycle is known only between
+the two sys edges above, so refresh timestamps are compared with that margin.
+
+The trace checks leave out DMA_ERROR entries (the list error check of the
+control sequence runs without a recording), DISPLAY_UNDERRUN (no underrun at
+the top level), the core control events of source 15, the wrap marker
+(68.7 s after ARM) and the cycle at which trace_trigger rises. Stalls of the
+speed bridge, USB and display line crossings are held to the same rules as
+those of the core, but neither recording is made to provoke them.
+The full-size run pokes the flow fields through the backdoor, so its clip
+recording holds no channel 7 list.
 
 Control sequence
 ~~~~~~~~~~~~~~~~
@@ -546,9 +663,10 @@ usb reset is sent as raw bytes, because its own reply may be cut, and the
 recovery follows the chapter Interface.
 
 ``run.sh`` counts the control sequence in its closing line. A check listed in
-``tests/known_misses.txt`` as ``top-control-`` followed by the check name
-with spaces as hyphens is printed as KNOWN MISS with its reason and its
-failures are not counted. A listed check that passes fails the run.
+``tests/known_misses.txt`` as ``top-control-`` (control sequence) or
+``top-full-`` (full sequence) followed by the check name with spaces as
+hyphens is printed as KNOWN MISS with its reason and its failures are not
+counted. A listed check that passes fails the run.
 
 No check of the control sequence is listed as a known miss. The output stop
 clean pairs check found that channels 4 and 5 kept taking stale output words
@@ -573,7 +691,7 @@ Which channel a warm restart cuts depends on the clock phases. On seed 1 it
 cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
 a run whose restart cuts channel 5 fails it as above.
 
-The testbench does not cover RESET_HOLD of pix, a trace readout, channel 6
+The testbench does not cover RESET_HOLD of pix, channel 6
 entering a display list from a latched frame tag (the band ends before the
 frame started by RUN does), underruns at the top level, or the first falling
 edge of VSYNC after a pix reset. The control sequence checks that core reads around the end of a core

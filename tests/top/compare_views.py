@@ -24,12 +24,13 @@ def read(path):
 
 def main():
     arguments = sys.argv[1:]
-    required = "output_checksum"
-    if len(arguments) == 4 and arguments[0] == "--require":
-        required = arguments[1]
+    required = []
+    while len(arguments) > 2 and arguments[0] == "--require":
+        required.append(arguments[1])
         arguments = arguments[2:]
-    if len(arguments) != 2:
-        sys.exit("usage: compare_views.py [--require KEY] RESULTS_A RESULTS_B")
+    if len(arguments) != 2 or arguments[0].startswith("--"):
+        sys.exit("usage: compare_views.py [--require KEY]... RESULTS_A RESULTS_B")
+    required = required or ["output_checksum"]
     first, second = (read(path) for path in arguments)
     keys = sorted(set(first) | set(second))
     differences = 0
@@ -41,10 +42,11 @@ def main():
         if left != right:
             print(f"views differ in {key}: {left} against {right}")
             differences += 1
-    for results in (first, second):
-        if required not in results:
-            print(f"no {required} in the results")
-            differences += 1
+    for key in required:
+        for results in (first, second):
+            if key not in results:
+                print(f"no {key} in the results")
+                differences += 1
     print(f"views compared: {len(keys)} entries, {differences} differ")
     return 1 if differences else 0
 

@@ -143,7 +143,11 @@ for view in $views; do
     "$build/system_test" "${test_options[@]}" --view "$view" --sequence $sequence \
         --results "$build/results.txt" "${extra[@]}" +verilator+rand+reset+2 >"$build/system_test.log" 2>&1
     cat "$build/system_test.log"
-    tally "$build/system_test.log" "$view view"
+    if [ $standin -eq 0 ]; then
+        tally_listed "$build/system_test.log" "$view view" top-full
+    else
+        tally "$build/system_test.log" "$view view"
+    fi
 
     # resets, clock control and errors on one pair
     if [ $standin -eq 0 ]; then
@@ -156,8 +160,8 @@ done
 
 # both views must agree on outputs, cycle counts and register reads
 if [ "$views" = "asic fpga" ] && [ $standin -eq 0 ]; then
-    if python3 "$root/tests/top/compare_views.py" "$out/top-asic/results.txt" \
-            "$out/top-fpga/results.txt"; then
+    if python3 "$root/tests/top/compare_views.py" --require output_checksum --require trace_clip_checksum \
+            --require trace_pairs_checksum "$out/top-asic/results.txt" "$out/top-fpga/results.txt"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))

@@ -9,6 +9,7 @@
 #include "host_driver.hpp"
 #include "sdram_model.hpp"
 #include "tally.hpp"
+#include "trace_checks.hpp"
 #include "usb_fifo_device.hpp"
 
 #include <cinttypes>
@@ -16,6 +17,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <fstream>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -160,6 +162,17 @@ public:
     UsbFifoDevice& usb() { return usb_; }
     DisplayMonitor& display() { return display_; }
 
+    uint64_t sys_edges() const { return clocks_.clock(sys_).rising_edges; }
+
+    // sys edge count at each AUTO REFRESH the sdram model accepted
+    const std::vector<uint64_t>& refresh_edges() const { return refresh_edges_; }
+
+    // sys cycles with trace_trigger high, and its rising edges, since the last clear
+    uint64_t trigger_high_cycles() const { return trigger_high_cycles_; }
+    uint64_t trigger_rises() const { return trigger_rises_; }
+    bool trigger_pin() const { return trigger_level_; }
+    void clear_trigger_counts() { trigger_high_cycles_ = trigger_rises_ = 0; }
+
     // the counter flop itself, so a step can be measured while the core register file is closed
     bool cycle_counter(uint32_t& value) const { return probe_counter(*top_->rootp, value, 0); }
 
@@ -179,6 +192,7 @@ private:
         bool mem_rise = false;
         bool usb_rise = false;
         bool pix_rise = false;
+        bool sys_rise = false;
         SdramPins sdram_pins;
         UsbPins usb_pins;
         for (int index : toggled_) {
@@ -192,6 +206,7 @@ private:
                 usb_pins = sample_usb();
             }
             pix_rise |= index == pix_ && level;
+            sys_rise |= index == sys_ && level;
         }
 
         top.clk_mem = clocks_.clock(mem_).level;
@@ -200,6 +215,12 @@ private:
         top.clk_pix = clocks_.clock(pix_).level;
         top.clk_usb = clocks_.clock(usb_clock_).level;
         top.eval();
+
+        if (sys_rise) {
+            trigger_rises_ += top.trace_trigger && !trigger_level_;
+            trigger_level_ = top.trace_trigger;
+            trigger_high_cycles_ += trigger_level_;
+        }
 
         if (pix_rise) {
             VideoPins video;
@@ -213,6 +234,8 @@ private:
         if (mem_rise) {
             sdram_.rising_edge(sdram_pins, now);
             top.sdram_dq_in = sdram_.dq_in();
+            while (refresh_edges_.size() < sdram_.counts().refreshes)
+                refresh_edges_.push_back(clocks_.clock(sys_).rising_edges);
         }
         if (usb_rise) {
             usb_.rising_edge(usb_pins);
@@ -277,6 +300,9 @@ private:
     UsbFifoDevice usb_;
     DisplayMonitor display_;
     std::vector<int> toggled_;
+    std::vector<uint64_t> refresh_edges_;
+    uint64_t trigger_high_cycles_ = 0, trigger_rises_ = 0;
+    bool trigger_level_ = false;
     int mem_ = 0, sys_ = 0, core_ = 0, pix_ = 0, usb_clock_ = 0;
 };
 
@@ -328,7 +354,18 @@ constexpr uint32_t underrun_color = 0x0003'0014;
 constexpr uint32_t frame_requests = 0x0003'0018;
 constexpr uint32_t trace_control = 0x0004'0000;
 constexpr uint32_t trace_status = 0x0004'0004;
+constexpr uint32_t trigger_code = 0x0004'0008;
+constexpr uint32_t trigger_mask = 0x0004'000C;
+constexpr uint32_t pretrigger_depth = 0x0004'0010;
+constexpr uint32_t sample_interval = 0x0004'0014;
+constexpr uint32_t trigger_hold = 0x0004'0018;
+constexpr uint32_t lost_events = 0x0004'001C;
 constexpr uint32_t entry_count = 0x0004'0020;
+constexpr uint32_t trigger_index = 0x0004'0024;
+constexpr uint32_t read_index = 0x0004'0028;
+constexpr uint32_t read_data0 = 0x0004'002C;
+constexpr uint32_t read_data1 = 0x0004'0030;
+constexpr uint32_t read_data2 = 0x0004'0034;
 constexpr uint32_t dma = 0x0001'0000;
 constexpr uint32_t core = 0x0010'0000;
 constexpr uint32_t unmapped = 0x0008'0000;
@@ -650,6 +687,143 @@ private:
         host_.write(address::core + address::core_control, 1);
     }
 
+    struct Recording {
+        std::vector<TraceEntry> entries;
+        uint32_t status = 0, count = 0, trigger = 0, lost = 0, depth = 0, interval = 0;
+        uint64_t armed_lo = 0, armed_hi = 0, checksum = 0;
+        bool read = false;
+    };
+
+    void configure_trace(uint32_t trigger_code, uint32_t depth, uint32_t interval, uint32_t hold, Recording& recording)
+    {
+        recording = Recording();
+        recording.depth = depth;
+        recording.interval = interval;
+        const std::pair<uint32_t, uint32_t> settings[] = {{address::trigger_code, trigger_code},
+                                                          {address::trigger_mask, 0xFFFF},
+                                                          {address::pretrigger_depth, depth},
+                                                          {address::sample_interval, interval},
+                                                          {address::trigger_hold, hold}};
+        for (const auto& setting : settings)
+            CHECK_EQUAL(host_.write_register(setting.first, setting.second), 0);
+        for (const auto& setting : settings)
+            CHECK_EQUAL(host_.read(setting.first), setting.second);
+    }
+
+    // sent raw, so the sys edges at its last byte and at its reply bound the cycle before timestamp 0
+    void arm_trace(uint32_t control_word, Recording& recording)
+    {
+        auto& replies = bench_.usb().received();
+        CHECK(replies.empty());
+        std::vector<uint8_t> packet{0x01};
+        for (uint32_t value : {address::trace_control, control_word})
+            for (int i = 0; i < 4; i++)
+                packet.push_back(uint8_t(value >> (8 * i)));
+        bench_.usb().send(packet);
+        CHECK(wait_until([&] { return bench_.usb().pending() == 0; }, 100));
+        recording.armed_lo = bench_.sys_edges();
+        CHECK(wait_until([&] { return replies.size() >= 2; }, 100));
+        recording.armed_hi = bench_.sys_edges();
+        CHECK_EQUAL(replies.size(), size_t(2));
+        if (replies.size() == 2) {
+            CHECK_EQUAL(replies[0], 0x81);
+            CHECK_EQUAL(replies[1], 0);
+        }
+        replies.clear();
+    }
+
+    bool wait_trace_done(double timeout_us)
+    {
+        return wait_until([&] { return (host_.read(address::trace_status) & 4) != 0; }, timeout_us);
+    }
+
+    // every entry from logical index 0, three reads each, sent in batches without USB stalls
+    void read_trace(Recording& recording)
+    {
+        recording.status = host_.read(address::trace_status);
+        recording.count = host_.read(address::entry_count);
+        recording.trigger = host_.read(address::trigger_index);
+        recording.lost = host_.read(address::lost_events);
+        recording.entries.clear();
+        CHECK(recording.count <= 4096);
+        if (recording.count > 4096)
+            return;
+        host_.write(address::read_index, 0);
+
+        bench_.usb().set_stall_share(0);
+        auto& replies = bench_.usb().received();
+        const uint32_t batch = 128;
+        bool ok = true;
+        for (uint32_t at = 0; at < recording.count && ok; at += batch) {
+            uint32_t entries = std::min(batch, recording.count - at);
+            std::vector<uint8_t> bytes;
+            for (uint32_t i = 0; i < entries; i++)
+                for (uint32_t where : {address::read_data0, address::read_data1, address::read_data2}) {
+                    bytes.push_back(0x02);
+                    for (int k = 0; k < 4; k++)
+                        bytes.push_back(uint8_t(where >> (8 * k)));
+                }
+            bench_.usb().send(bytes);
+            size_t length = 18 * size_t(entries);
+            ok = wait_until([&] { return replies.size() >= length; }, 50 + entries);
+            ok = ok && replies.size() == length;
+            for (uint32_t i = 0; i < entries && ok; i++) {
+                uint32_t words[3];
+                for (int k = 0; k < 3; k++) {
+                    size_t base = 18 * size_t(i) + 6 * size_t(k);
+                    ok &= replies[base] == 0x82 && replies[base + 1] == 0;
+                    words[k] = uint32_t(replies[base + 2]) | uint32_t(replies[base + 3]) << 8 |
+                               uint32_t(replies[base + 4]) << 16 | uint32_t(replies[base + 5]) << 24;
+                }
+                ok &= words[2] < 0x100;
+                TraceEntry entry;
+                entry.code = words[0] >> 24;
+                entry.payload = words[0] & 0xFFFFFF;
+                entry.timestamp = words[1];
+                entry.source = words[2] & 0xFF;
+                recording.entries.push_back(entry);
+            }
+            replies.clear();
+        }
+        bench_.usb().set_stall_share(options_.stall);
+        CHECK(ok);
+        CHECK_EQUAL(host_.read(address::read_index), recording.count % 4096);
+        recording.read = ok;
+
+        uint64_t checksum = 0xCBF29CE484222325ull;
+        for (const TraceEntry& entry : recording.entries)
+            for (uint32_t word : {entry.source, entry.timestamp, entry.code << 24 | entry.payload})
+                checksum = (checksum ^ word) * 0x100000001B3ull;
+        recording.checksum = checksum;
+    }
+
+    void report_recording(const char* name, const Recording& recording)
+    {
+        std::map<std::string, int> kinds;
+        for (const TraceEntry& entry : recording.entries) {
+            std::string kind = "level";
+            if (entry.source < 8)
+                kind = "dma";
+            else if (entry.source < 16)
+                kind = entry.code < 0x30 ? "stall" : entry.code == trace::refresh ? "refresh" : "control";
+            else if (entry.source == trace::marker_source)
+                kind = "marker";
+            kinds[kind]++;
+        }
+        std::printf("%s: TRACE_STATUS 0x%02x, ENTRY_COUNT %u, TRIGGER_INDEX %u, LOST_EVENTS %u, last timestamp %u,",
+                    name, recording.status, recording.count, recording.trigger, recording.lost,
+                    recording.entries.empty() ? 0u : recording.entries.back().timestamp);
+        for (const auto& kind : kinds)
+            std::printf(" %s %d", kind.first.c_str(), kind.second);
+        std::printf("\n");
+        char text[32];
+        std::snprintf(text, sizeof text, "0x%016" PRIx64, recording.checksum);
+        std::string key = std::string("trace_") + name;
+        results_.add(key + "_checksum", text);
+        results_.add(key + "_entries", uint64_t(recording.count));
+        results_.add(key + "_status", hex(recording.status));
+    }
+
     void record_register(uint32_t where, uint32_t value)
     {
         results_.add("register " + hex(where), hex(value));
@@ -714,22 +888,94 @@ private:
             CHECK(bench_.run_until([&] { return bench_.sdram().initialized(); }, 200));
         });
 
+        // the clip load runs under a recording that a host trigger stops part-way, after the ring has wrapped
+        const uint32_t clip_depth = 512, clip_interval = 128, clip_hold = 200;
+        tally::run("trace clip recording", [&] {
+            configure_trace(0, clip_depth, clip_interval, clip_hold, clip_trace_);
+            bench_.clear_trigger_counts();
+            arm_trace(1, clip_trace_);
+            CHECK_EQUAL(host_.read(address::trace_status), 1u);
+            CHECK_EQUAL(host_.write_register(address::pretrigger_depth, 7), 1);
+            CHECK_EQUAL(host_.read(address::pretrigger_depth), clip_depth);
+        });
+
+        // guides through pushed descriptors, flow fields through a list on channel 7 after the host trigger
+        uint64_t list_done_edge = 0;
         tally::run("clip load", [&] {
             for (int frame = 0; frame <= options_.pairs; frame++)
                 load(frame_address(frame), clip.guides[size_t(frame)]);
+            host_.write(address::trace_control, 2);
+            host_.write(address::trace_control, 2);
+            std::vector<std::pair<uint32_t, const flowref::Frame*>> fields;
             for (int pair = 0; pair < options_.pairs; pair++) {
-                load(frame_address(16 + pair), clip.fwd[size_t(pair)]);
-                load(frame_address(32 + pair), clip.bwd[size_t(pair)]);
+                fields.push_back({frame_address(16 + pair), &clip.fwd[size_t(pair)]});
+                fields.push_back({frame_address(32 + pair), &clip.bwd[size_t(pair)]});
             }
+            if (options_.backdoor) {
+                for (const auto& field : fields)
+                    load(field.first, *field.second);
+            } else {
+                load_list(fields);
+            }
+            list_done_edge = bench_.sys_edges();
             build_lists();
             size_t pixels = size_t(options_.width) * options_.height;
             int wrong = 0;
-            for (size_t i = 0; i < pixels; i++)
-                wrong += bench_.sdram().peek(frame_address(16) + 4 * uint32_t(i)) != clip.fwd[0][i];
+            for (int pair = 0; pair < options_.pairs; pair++)
+                for (size_t i = 0; i < pixels; i++) {
+                    wrong += bench_.sdram().peek(frame_address(16 + pair) + 4 * uint32_t(i)) != clip.fwd[size_t(pair)][i];
+                    wrong += bench_.sdram().peek(frame_address(32 + pair) + 4 * uint32_t(i)) != clip.bwd[size_t(pair)][i];
+                }
             CHECK_EQUAL(wrong, 0);
         });
 
+        // the second FORCE adds an entry that is not a trigger
+        tally::run("trace clip recording", [&] {
+            bool done = wait_trace_done(3000);
+            CHECK(done);
+            if (!done)
+                host_.write(address::trace_control, 4);
+            bench_.run_for(clip_hold / 62.5 + 1);
+            read_trace(clip_trace_);
+            report_recording("clip", clip_trace_);
+            const Recording& recording = clip_trace_;
+            CHECK_EQUAL(recording.status, 0x0Eu);
+            CHECK_EQUAL(recording.count, 4096u);
+            CHECK_EQUAL(recording.trigger, clip_depth);
+            CHECK_EQUAL(bench_.trigger_rises(), uint64_t(1));
+            CHECK_EQUAL(bench_.trigger_high_cycles(), uint64_t(clip_hold));
+            std::vector<size_t> forced;
+            for (size_t i = 0; i < recording.entries.size(); i++)
+                if (recording.entries[i].source == trace::marker_source && recording.entries[i].code == trace::host_trigger)
+                    forced.push_back(i);
+            CHECK_EQUAL(forced.size(), size_t(2));
+            if (!forced.empty())
+                CHECK_EQUAL(forced.front(), size_t(clip_depth));
+
+            // the list runs after the trigger entry and ends before the last entry
+            clip_lists_.clear();
+            if (!options_.backdoor) {
+                trace::ChannelList list = channel_list(7, list7_);
+                list.from_start = true;
+                list.whole = !recording.entries.empty() &&
+                             recording.entries.back().timestamp > list_done_edge - recording.armed_lo;
+                CHECK(list.whole);
+                clip_lists_.push_back(list);
+            }
+        });
+
         tally::run("core setup", [&] { program_core(settings); });
+
+        // the first dispatch of channel 1 comes early, so the recording keeps everything from ARM
+        const uint32_t pairs_depth = 2048, pairs_interval = 64;
+        const uint32_t pairs_trigger = 1u << 8 | trace::dispatch;
+        tally::run("trace pairs recording", [&] {
+            configure_trace(pairs_trigger, pairs_depth, pairs_interval, 0, pairs_trace_);
+            bench_.clear_trigger_counts();
+            arm_trace(0x101, pairs_trace_);
+            CHECK_EQUAL(host_.read(address::trace_status), 1u);
+            CHECK_EQUAL(host_.read(address::trace_control), 0x100u);
+        });
 
         size_t per_list = lists_[4].size();
         double start_us = bench_.now_us();
@@ -753,6 +999,57 @@ private:
             CHECK_EQUAL(violations, 0);
         });
         std::printf("frame pairs took %.1f us\n", bench_.now_us() - start_us);
+
+        // the core crossings stall in most cycles while the pair runs, so the recording ends early and loses events
+        tally::run("trace pairs recording", [&] {
+            uint64_t done_edge = 0;
+            CHECK(wait_until(
+                [&] {
+                    for (int channel = 0; channel < 6; channel++)
+                        for (const Descriptor& descriptor : lists_[channel])
+                            if (!(bench_.sdram().peek(descriptor.address + 0x14) & 1))
+                                return false;
+                    done_edge = bench_.sys_edges();
+                    return true;
+                },
+                100));
+            bool done = wait_trace_done(2000);
+            CHECK(done);
+            CHECK(bench_.trigger_pin());
+
+            // readout is exact only once the recording has ended
+            if (!done)
+                host_.write(address::trace_control, 4);
+            read_trace(pairs_trace_);
+            report_recording("pairs", pairs_trace_);
+            const Recording& recording = pairs_trace_;
+            bool wrapped = recording.status & 8;
+            CHECK_EQUAL(recording.status, 0x16u);
+            CHECK(recording.trigger < pairs_depth);
+            CHECK_EQUAL(recording.count, recording.trigger + 4096 - pairs_depth);
+            size_t first = recording.entries.size();
+            for (size_t i = 0; i < recording.entries.size() && first == recording.entries.size(); i++)
+                if ((recording.entries[i].source << 8 | recording.entries[i].code) == pairs_trigger)
+                    first = i;
+            CHECK_EQUAL(first, size_t(recording.trigger));
+
+            pairs_lists_.clear();
+            for (uint32_t channel = 0; channel < 6; channel++) {
+                trace::ChannelList list = channel_list(channel, lists_[channel]);
+                list.from_start = !wrapped;
+                list.whole = !recording.entries.empty() &&
+                             recording.entries.back().timestamp > done_edge - recording.armed_lo;
+                pairs_lists_.push_back(list);
+            }
+
+            // CLEAR lowers the output and keeps the recording
+            host_.write(address::trace_control, 4);
+            CHECK_EQUAL(host_.read(address::trace_status), recording.status & ~0x10u);
+            CHECK(!bench_.trigger_pin());
+            CHECK_EQUAL(host_.read(address::entry_count), recording.count);
+            CHECK_EQUAL(bench_.trigger_rises(), uint64_t(1));
+        });
+        check_recordings();
 
         tally::run("core registers", [&] {
             for (uint32_t offset : {address::frame_count, address::frame_cycles, address::stall_cycles,
@@ -833,6 +1130,160 @@ private:
             char text[32];
             std::snprintf(text, sizeof text, "0x%016" PRIx64, checksum);
             results_.add("output_checksum", text);
+        });
+    }
+
+    trace::ChannelList channel_list(uint32_t channel, const std::vector<Descriptor>& descriptors)
+    {
+        trace::ChannelList list;
+        list.channel = channel;
+        for (const Descriptor& descriptor : descriptors) {
+            list.addresses.push_back(descriptor.address);
+            list.lengths.push_back(descriptor.length);
+        }
+        return list;
+    }
+
+    // frames written by a list on channel 7 fed from one stream-out packet
+    void load_list(const std::vector<std::pair<uint32_t, const flowref::Frame*>>& frames)
+    {
+        uint32_t where = list_address(7);
+        list7_.clear();
+        std::vector<uint64_t> words;
+        flowref::Frame image;
+        for (size_t k = 0; k < frames.size(); k++) {
+            const flowref::Frame& frame = *frames[k].second;
+            Descriptor descriptor{};
+            descriptor.address = where;
+            descriptor.write_address = frames[k].first;
+            descriptor.length = uint32_t((frame.size() + 1) / 2 * 8);
+            descriptor.next = where + 32;
+            descriptor.frame_tag = 0x700u + uint32_t(k);
+            descriptor.control = control::owned | control::to_memory;
+            if (k + 1 == frames.size())
+                descriptor.control |= control::end_of_chain;
+            uint32_t fields[8] = {0, descriptor.write_address, descriptor.length, descriptor.next, 0, 0,
+                                  descriptor.frame_tag, descriptor.control};
+            image.insert(image.end(), fields, fields + 8);
+            list7_.push_back(descriptor);
+            where += 32;
+            size_t base = words.size();
+            words.resize(base + (frame.size() + 1) / 2, 0);
+            for (size_t i = 0; i < frame.size(); i++)
+                words[base + i / 2] |= uint64_t(frame[i]) << (32 * (i % 2));
+        }
+        load(list_address(7), image);
+
+        host_.write(address::channel(7, address::dma_next), list_address(7));
+        host_.write(address::channel(7, address::dma_control), 1);
+        CHECK_EQUAL(host_.stream_out(words), 0);
+        bool done = wait_until(
+            [&] {
+                for (const Descriptor& descriptor : list7_)
+                    if ((bench_.sdram().peek(descriptor.address + 0x14) & 3) != 1)
+                        return false;
+                return true;
+            },
+            200);
+        CHECK(done);
+        host_.write(address::channel(7, address::dma_control), 0);
+        pushed_ += uint32_t(list7_.size());
+        CHECK_EQUAL(host_.read(address::channel(7, address::dma_desc_count)), pushed_);
+        for (const Descriptor& descriptor : list7_) {
+            CHECK_EQUAL(bench_.sdram().peek(descriptor.address + 0x10), descriptor.length);
+            CHECK_EQUAL(bench_.sdram().peek(descriptor.address + 0x1C) & control::owned, 0u);
+        }
+    }
+
+    // the rules of the trace chapter on both recordings of the full sequence
+    void check_recordings()
+    {
+        struct Case {
+            const char* name;
+            const Recording* recording;
+            const std::vector<trace::ChannelList>* lists;
+            uint32_t moving, idle;
+        };
+        // channels 0 to 5 stream during the pairs, channel 7 writes during the clip load
+        const Case cases[] = {{"clip", &clip_trace_, &clip_lists_, options_.backdoor ? 0u : 0x80u, 0x7F},
+                              {"pairs", &pairs_trace_, &pairs_lists_, 0x3F, 0xC0}};
+        int needed[2] = {0, 0};
+        auto window = [](const Recording& recording) { return trace::window_of(recording.entries, !(recording.status & 8)); };
+
+        tally::run("trace order", [&] {
+            for (const Case& item : cases) {
+                trace::Faults faults(std::string("trace order, ") + item.name);
+                trace::check_codes(item.recording->entries, faults);
+                CHECK(item.recording->read);
+                CHECK_EQUAL(faults.count(), 0);
+            }
+        });
+
+        tally::run("trace dma events", [&] {
+            for (size_t k = 0; k < 2; k++) {
+                const Case& item = cases[k];
+                trace::Faults faults(std::string("trace dma events, ") + item.name);
+                int before = needed[k];
+                int events = trace::check_dma(item.recording->entries, *item.lists, item.recording->lost, needed[k], faults);
+                std::printf("trace dma events, %s: %d recorded, at least %d lost\n", item.name, events, needed[k] - before);
+                CHECK(item.recording->read);
+                CHECK_EQUAL(faults.count(), 0);
+            }
+        });
+
+        tally::run("trace stalls", [&] {
+            for (size_t k = 0; k < 2; k++) {
+                const Case& item = cases[k];
+                trace::Faults faults(std::string("trace stalls, ") + item.name);
+                int before = needed[k];
+                std::vector<int> stalls = trace::check_stalls(item.recording->entries, window(*item.recording),
+                                                              item.recording->lost, needed[k], faults);
+                std::printf("trace stalls, %s: starts per crossing", item.name);
+                for (int count : stalls)
+                    std::printf(" %d", count);
+                std::printf(", at least %d lost\n", needed[k] - before);
+                CHECK(item.recording->read);
+                CHECK_EQUAL(faults.count(), 0);
+            }
+        });
+
+        tally::run("trace refresh", [&] {
+            for (size_t k = 0; k < 2; k++) {
+                const Case& item = cases[k];
+                trace::Faults faults(std::string("trace refresh, ") + item.name);
+                trace::RefreshTiming timing;
+                timing.model_edges = &bench_.refresh_edges();
+                timing.armed_lo = item.recording->armed_lo;
+                timing.armed_hi = item.recording->armed_hi;
+                int before = needed[k];
+                int found = trace::check_refresh(item.recording->entries, window(*item.recording), timing,
+                                                 item.recording->lost, needed[k], faults);
+                std::printf("trace refresh, %s: %d recorded, at least %d lost\n", item.name, found, needed[k] - before);
+                CHECK(item.recording->read);
+                CHECK_EQUAL(faults.count(), 0);
+            }
+        });
+
+        tally::run("trace levels", [&] {
+            for (size_t k = 0; k < 2; k++) {
+                const Case& item = cases[k];
+                trace::Faults faults(std::string("trace levels, ") + item.name);
+                int before = needed[k];
+                int samples = trace::check_levels(item.recording->entries, item.recording->interval, window(*item.recording),
+                                                  item.moving, item.idle, item.recording->lost, needed[k], faults);
+                std::printf("trace levels, %s: %d samples, at least %d lost\n", item.name, samples, needed[k] - before);
+                CHECK(item.recording->read);
+                CHECK_EQUAL(faults.count(), 0);
+            }
+        });
+
+        // every event missing from a recording must be counted
+        tally::run("trace lost events", [&] {
+            for (size_t k = 0; k < 2; k++) {
+                std::printf("trace lost events, %s: LOST_EVENTS %u, at least %d missing\n", cases[k].name,
+                            cases[k].recording->lost, needed[k]);
+                CHECK(uint64_t(needed[k]) <= cases[k].recording->lost);
+            }
         });
     }
 
@@ -1606,6 +2057,9 @@ private:
     std::vector<uint32_t> display_lines_;
     flowref::Frame display_image_;
     uint32_t pushed_ = 0;
+    Recording clip_trace_, pairs_trace_;
+    std::vector<Descriptor> list7_;
+    std::vector<trace::ChannelList> clip_lists_, pairs_lists_;
 };
 
 int main(int argc, char** argv)
