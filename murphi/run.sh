@@ -1,18 +1,18 @@
 #!/bin/sh
-# usage: murphi/run.sh [--planted]
+# usage: murphi/run.sh [--planted] [--build DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/murphi
-mkdir -p "$build"
-
 mode=check
-if [ "${1:-}" = "--planted" ]; then
-  mode=planted
-elif [ $# -gt 0 ]; then
-  echo "usage: $0 [--planted]" >&2
-  exit 2
-fi
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --planted) mode=planted; shift ;;
+    --build) build=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
+    *) echo "usage: $0 [--planted] [--build DIR]" >&2; exit 2 ;;
+  esac
+done
+mkdir -p "$build"
 
 for tool in rumur gcc timeout; do
   if ! command -v $tool >/dev/null; then
@@ -84,6 +84,9 @@ model() {
   fi
 }
 
+# the pipeline of channels 4 and 5 at the sizes that finish within five minutes
+frames="KIND=1 SLOTS=2 TURNS=3 GRANT_DELAY=0 MEMORY_DEPTH=2 TAG_DEPTH=2"
+
 if [ $mode = check ]; then
   model dma_messages KIND=0 SHAPES=1
   model dma_messages KIND=0 SHAPES=2
@@ -95,7 +98,14 @@ if [ $mode = check ]; then
   model dma_messages KIND=2
   model dma_messages KIND=3
   model dma_messages KIND=3 SLOTS=4 SHAPES=3
-  model dma_pipeline
+  model dma_pipeline KIND=3 PROGRESS_CHECK=0
+  model dma_pipeline KIND=3 SLOTS=2 GRANT_DELAY=0
+  # channels 4 and 5 as the RTL stands, then with each of its two faults taken out
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=3 WALK_ORDER=1 ABORT_DROP=1
+  model dma_pipeline $frames SHAPES=4 WALK_ORDER=1 ABORT_DROP=1
 else
   model dma_messages KIND=1 BUG=1 SHAPES=1
   model dma_messages KIND=3 BUG=1
@@ -106,8 +116,11 @@ else
   model dma_messages KIND=3 STOP_RULE=1 SLOTS=4 SHAPES=3
   model dma_messages KIND=0 REWIND_CHECK=0 SHAPES=1
   model dma_messages KIND=0 LIST_RULE=0 SHAPES=3
-  model dma_pipeline BUG=1
-  model dma_pipeline BUG=2
+  model dma_pipeline KIND=3 BUG=1 PROGRESS_CHECK=0
+  model dma_pipeline KIND=3 BUG=2 SHAPES=4 PROGRESS_CHECK=0
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=3
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=4
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=5
 fi
 
 if [ $failures -ne 0 ]; then
