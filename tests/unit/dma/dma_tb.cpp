@@ -219,6 +219,20 @@ public:
     uint8_t core_abort() const { return top_->rootp->dma_engine__DOT__core_abort; }
     bool restart() const { return top_->rootp->dma_engine__DOT__restart; }
     int turn_channel() const { return top_->rootp->dma_engine__DOT__turn_channel; }
+    // the table answers channel 0 in the next cycle, and whether the lookup is for its retire slot
+    bool retire_answer_next() const
+    {
+        const auto* root = top_->rootp;
+        return root->dma_engine__DOT__u_descriptor_table__DOT__array_valid &&
+               root->dma_engine__DOT__u_descriptor_table__DOT__array_channel == 0 &&
+               root->dma_engine__DOT__g_channel__BRA__0__KET____DOT__u_channel__DOT__lookup_kind == 1;
+    }
+    bool answer_now() const
+    {
+        const auto* root = top_->rootp;
+        return root->dma_engine__DOT__u_descriptor_table__DOT__data_valid &&
+               root->dma_engine__DOT__u_descriptor_table__DOT__data_channel == 0;
+    }
 
     void cycle()
     {
@@ -1686,6 +1700,57 @@ int main(int argc, char** argv)
                             "DMA_DESC_COUNT %u\n", c, still_owned, bench->reg_read(c, dma_status),
                             bench->reg_read(c, dma_frame_head), bench->reg_read(c, dma_desc_count));
         }
+        check_monitors(*bench, *lists);
+    });
+
+    // a core reset whose abort begins in the cycle in which the table answers the retire lookup of a
+    // slot that the abort drops; the frame head queued into that slot after the rewind must be written
+    // back to its own address
+    tally::run("core_reset_while_retire_lookup_answers", [&] {
+        bench = std::make_unique<Bench>(seed + 5, plants);
+        lists = std::make_unique<Lists>(*bench, seed + 5, plants);
+        auto frame = lists->chain(0, {{8 * 64, owned | start_of_frame},
+                                      {8 * 64, start_of_frame},
+                                      {8 * 64, owned | end_of_frame | end_of_chain}},
+                                  false, 0x9000);
+        lists->allow_chain(0, frame);
+        for (uint32_t address : frame)
+            lists->set_frame(address, 0);
+        bench->poke32(frame[1] + 0x1C, start_of_frame);
+        lists->start(0, frame[0]);
+
+        // the first descriptor runs alone, and the second is queued once it is owned
+        bool first_back = bench->run_until([&] { return (lists->status(frame[0]) & status_done) != 0; }, 20000);
+        bench->run(50);
+        bench->poke32(frame[1] + 0x1C, owned);
+        bool answered = bench->run_until([&] { return bench->retire_answer_next(); }, 2000);
+        bench->set_core_reset(true);
+        bench->run(1);
+        bool coincides = answered && (bench->core_abort() & 1) && bench->answer_now();
+        std::printf("abort %s the retire lookup answer of channel 0\n", coincides ? "begins with" : "misses");
+        CHECK(first_back && coincides);
+        bench->run(63);
+        bench->received[0].clear();
+        bench->set_core_reset(false);
+        uint64_t rewind_cycle = bench->now();
+
+        // after the rewind the head is queued in the dropped slot and must keep its own address
+        bool finished = bench->run_until([&] { return (lists->status(frame[2]) & status_done) != 0; }, 40000);
+        CHECK(finished);
+        uint32_t first_write_back = 0;
+        for (const auto& command : bench->all_commands())
+            if (command.cycle >= rewind_cycle && command.port == 0 && command.write &&
+                command.address >= descriptor_region && command.address % 32 == 0x10) {
+                first_write_back = command.address - 0x10;
+                break;
+            }
+        CHECK_EQUAL(first_write_back, frame[0]);
+        auto expected = lists->stream_of(frame);
+        bench->run_until([&] { return bench->received[0].size() >= expected.size(); }, 20000);
+        CHECK(bench->received[0] == expected);
+        report_stream(bench->received[0], expected, "after the retire lookup race");
+        for (uint32_t address : frame)
+            lists->check_done(address, "after the retire lookup race");
         check_monitors(*bench, *lists);
     });
 
