@@ -547,9 +547,15 @@ copies of the unit with one planted fault each and requires each to fail.
      - 93 crossing registers, 1,017 bits, all listed
 
 The connection was checked by the full-design lint, the unit tests of the
-blocks that raise events and the top-level testbench, which passes 1,725
-checks across both views without reading the trace. The DMA channel
-assertion on a lost event kind did not fire in any of them.
+blocks that raise events and the top-level testbench. The testbench with its
+trace readout (commit 7b4b7f3) passes 1,883 checks across both views on this
+connection. Its descriptor event, stall, level and view comparison checks
+pass, the refresh and lost event checks fail as listed misses because source
+14 is not connected, and the run fails on the three listed misses that now
+pass (pairs recording, DMA events and levels). In the pairs recording of
+seed 1, LOST_EVENTS reaches 2,119, most of them stalls of the core input
+crossings, which start and end at the word rate of the core. The DMA channel
+assertion on a lost event kind did not fire in any run.
 
 In the system, sources 0 to 13 and 15 and the eight level inputs are
 connected. Source 14 and the stalls of crossings 9 and 10 are not connected
