@@ -372,9 +372,10 @@ model first.
    * - Command
      - Runs
    * - ``tests/top/run.sh``
-     - SDRAM model checks, memory bring-up, the short test in the FPGA
-       view (64x24, two pairs, 8-row bands, seed 1, 20% USB stalls, 100 ppm
-       drift) and the control sequence on one pair of the same size
+     - SDRAM model checks, trace record checks, memory bring-up, the short
+       test in the FPGA view (64x24, two pairs, 8-row bands, seed 1, 20% USB
+       stalls, 100 ppm drift) and the control sequence on one pair of the
+       same size
    * - ``tests/top/run.sh --view both``
      - the same in both views, then the view comparison
    * - ``tests/top/run.sh --full-size``
@@ -489,6 +490,93 @@ ARM write or within 16 sys cycles of the last entry need not be recorded. The ow
 payload is read as including the refresh issued, which the SDRAM_REFRESH_OWED_MAX
 register of the memory chapter also does. The ARM cycle is known only between
 the two sys edges above, so refresh timestamps are compared with that margin.
+
+The record checks live in ``tests/top/trace_checks.hpp``.
+``tests/top/trace_checks_test.cpp`` runs them on a synthetic recording from
+ARM, built by the rules of the trace chapter with level samples, a stall, two
+descriptors and refreshes around both ends of the window, and on 14 changed
+copies of it. Each copy has its own expected number of faults and of lost
+events (30 checks).
+
+.. list-table:: Trace recordings on commit fd85a39, seed 1, both views
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - clip
+     - pairs
+   * - TRACE_STATUS after the recording
+     - 0x0E
+     - 0x16
+   * - ENTRY_COUNT and TRIGGER_INDEX
+     - 4,096 and 512
+     - 2,173 and 125
+   * - LOST_EVENTS
+     - 0
+     - 2,119
+   * - timestamp of the last entry
+     - 81,920
+     - 3,264
+   * - descriptor events
+     - 16 (channel 7 list)
+     - 52
+   * - STALL_START entries of crossings 0 to 3
+     - none
+     - 335, 216, 128 and 95
+   * - level samples
+     - 4,078
+     - 411
+   * - REFRESH entries, and model refreshes inside the window
+     - 0 and 133
+     - 0 and 1
+   * - fewest lost events that explain the record
+     - 133
+     - 977
+
+On that commit the trace checks pass in both views except trace refresh and
+trace lost events, which are listed as known misses. Source 14 is not
+connected, so no REFRESH entry is recorded, and the 133 refreshes missing
+from the clip recording exceed its LOST_EVENTS of 0. The views agree on the
+71 entries of the full results file, trace checksums included.
+
+Each trace check was seen to fail on a copy of the design with one change,
+built in the FPGA view on the RTL of commit fd85a39 and run on the full
+sequence alone, and the view comparison on changed results files.
+
+.. list-table:: Planted faults of the trace checks
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result
+   * - DMA event payloads plus one in ``flowref_system``
+     - trace dma events fails, 20 faults in the clip recording and 52 in
+       the pairs recording
+   * - DMA event codes with bit 3 set in ``flowref_system``
+     - trace order and trace dma events fail
+   * - stall length counter started at 2 instead of 1
+     - trace stalls fails, 455 lengths one cycle long in the pairs recording
+   * - level inputs rotated by one channel
+     - trace levels fails, idle channels moving and halves outside their
+       FIFO (639 and 71 faults)
+   * - post-trigger count of ``trace_unit`` one short
+     - trace clip recording fails (TRIGGER_INDEX and the host trigger entry
+       at 513) and trace pairs recording fails (ENTRY_COUNT 2,172 of 2,173)
+   * - TRIGGER_HOLD loaded one high
+     - trace clip recording fails (201 cycles high) and trace pairs
+       recording fails (the output drops after one cycle)
+   * - LOST_EVENTS blind to sources 8 to 15
+     - trace lost events fails in both recordings
+   * - trace_clip_checksum of one view changed, or trace_pairs_checksum
+       missing from both
+     - ``compare_views.py`` exits 1
+   * - missing level samples not counted in ``trace_checks.hpp``
+     - the synthetic sample missing and sample off the interval cases fail
+
+Trace refresh fails on the design itself, because source 14 is not
+connected, and the synthetic cases show it passing on refreshes presented
+as the chapter describes and failing on a missing, a late and a zero-owed
+refresh.
 
 The trace checks leave out DMA_ERROR entries (the list error check of the
 control sequence runs without a recording), DISPLAY_UNDERRUN (no underrun at

@@ -82,6 +82,18 @@ else
     failed=$((failed + 1))
 fi
 
+# trace record checks on synthetic recordings
+checks=$out/top/trace_checks_test
+if g++ -O1 -std=c++17 -Wall -Wextra -Werror -I"$root/tests/common" -I"$root/tests/top" \
+        "$root/tests/top/trace_checks_test.cpp" -o "$checks"; then
+    "$checks" >"$checks.log" 2>&1
+    tail -n 1 "$checks.log"
+    tally "$checks.log" "trace record checks"
+else
+    echo "trace record checks: build failed"
+    failed=$((failed + 1))
+fi
+
 for view in $views; do
     case "$view" in asic|fpga) ;; *) echo "unknown view $view"; failed=$((failed + 1)); continue ;; esac
 

@@ -305,6 +305,8 @@ inline int check_dma(const std::vector<TraceEntry>& entries, const std::vector<C
                 faults.add("event of a channel without a list at " + describe(entries, i));
             else if (entries[i].code == dma_error)
                 faults.add("DMA_ERROR at " + describe(entries, i));
+            else if (entries[i].code < fetch || entries[i].code > write_back)
+                faults.add("code outside the DMA codes at " + describe(entries, i));
             else
                 kinds[entries[i].code].push_back(i);
         }
