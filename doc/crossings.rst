@@ -372,15 +372,15 @@ wrong capturing domain, the 33 bits of the acknowledge capture are unlisted
 and the report fails, and without the pix to sys row of ``u_display`` the 10
 bits of the underrun line capture are unlisted and it fails.
 
-A register whose output net has no name of its own is named by its source
-file and line, under the instance path that most cells of that file carry.
-Synthesis had named the acknowledge capture of ``core_control`` after a net
-of ``u_system_registers``, and the report failed it as unlisted until this
-rule was added. The rule still depends on how synthesis names nets. On the
-tree just before the trace sources were connected (5ba2c49), the report
-failed 31 bits of the acknowledge capture named under
-``u_reset_control`` and 2 bits of the request capture named under
-``u_refine_core``. The routed delays are reported with the release runs.
+Synthesis names a flop after any net of its cone, so a capture flop of one
+module can carry the name of another (the acknowledge capture of
+``core_control`` has been named after nets of ``u_system_registers``,
+``u_reset_control`` and ``u_refine_core`` in successive runs). A handshake
+row therefore also accepts a capture flop whose source file is the module of
+its instance, found as the file of most cells named directly under that
+instance path, provided the domains match. A register without a net name of
+its own is reported by its source file and line. The routed delays are
+reported with the release runs.
 
 Handshake registers
 -------------------

@@ -353,6 +353,22 @@ def main():
     if not found:
         fail("no crossing found, which cannot be right for this design")
 
+    # synthesis names a flop after any net of its cone, so a handshake row
+    # also takes the flops whose source file is the module of its instance,
+    # found as the file of most cells named directly under that instance
+    def source_file(cell):
+        parts = [part for part in sources(cell).split("|") if part.startswith("rtl/") or "/rtl/" in part]
+        return os.path.basename(parts[0].split(":")[0]) if parts else ""
+
+    row_files = {}
+    for path, _, _ in handshakes or []:
+        prefix = "u_system." + path + "."
+        files = collections.Counter(source_file(cell) for cell in cells
+                                    if cell.startswith(prefix) and "." not in cell[len(prefix):])
+        files.pop("", None)
+        if files:
+            row_files[path] = files.most_common(1)[0][0]
+
     # classify and bound
     groups = collections.OrderedDict()
     failures = []
@@ -369,8 +385,9 @@ def main():
             kind, bound = "reset_sync assertion", period_capture
         elif pin != "LSR" and "rtl/lib/sync_level.sv" in capture_src and register.endswith(".capture"):
             kind, bound = "sync_level", fastest
-        elif pin != "LSR" and handshakes and any(("." + register + ".").find("." + path + ".") >= 0 and
-                                                 (source_domain, capture_domain) == (start, end)
+        elif pin != "LSR" and handshakes and any((("." + register + ".").find("." + path + ".") >= 0
+                                                  or source_file(capture) == row_files.get(path))
+                                                 and (source_domain, capture_domain) == (start, end)
                                                  for path, start, end in handshakes):
             kind, bound = "handshake register", fastest
         else:
