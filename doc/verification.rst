@@ -476,9 +476,11 @@ sources present an event in most cycles and the queue drops events, as the
 trace chapter allows. The checks therefore count the fewest lost events that
 explain the record: one per descriptor event skipped in list order or missing
 from a list inside the window, one per repeated STALL_START or STALL_END, two
-per stall length that does not match its start, one per missing level sample
-and one per missing refresh. They fail on any such gap when LOST_EVENTS is
-zero, and trace lost events fails when the count exceeds LOST_EVENTS. The
+per stall length at least two cycles short of its start (a lost end and a
+lost start take two cycles), one per missing level sample and one per missing
+refresh. A stall length that is too long or one cycle short is a fault in any
+case. The checks fail on any gap when LOST_EVENTS is zero, and trace lost
+events fails when the count exceeds LOST_EVENTS. The
 order of COMPLETE against the other codes of a descriptor is checked only
 without losses, because the lengths of one list are equal and do not place a
 completion by themselves.
@@ -486,10 +488,12 @@ completion by themselves.
 The trace chapter leaves the following free, and the testbench takes them as
 stated. A refresh reaches the unit a few sys cycles after it is issued, and
 the testbench allows 16. A refresh that the model saw before the reply of the
-ARM write or within 16 sys cycles of the last entry need not be recorded. The owed count of a REFRESH
-payload is read as including the refresh issued, which the SDRAM_REFRESH_OWED_MAX
-register of the memory chapter also does. The ARM cycle is known only between
-the two sys edges above, so refresh timestamps are compared with that margin.
+ARM write or within 16 sys cycles of the last entry need not be recorded. The
+owed count of a REFRESH payload is read as including the refresh issued, as
+SDRAM_REFRESH_OWED_MAX of the memory chapter counts it. The ARM cycle is known
+only between the two sys edges above, so refresh timestamps are compared with
+that margin. That a channel with traffic shows a level above zero in some
+sample is the testbench's own expectation, not a rule of the chapter.
 
 The record checks live in ``tests/top/trace_checks.hpp``.
 ``tests/top/trace_checks_test.cpp`` runs them on a synthetic recording from
@@ -539,6 +543,13 @@ connected, so no REFRESH entry is recorded, and the 133 refreshes missing
 from the clip recording exceed its LOST_EVENTS of 0. The views agree on the
 71 entries of the full results file, trace checksums included.
 
+The two readouts and the wait for the end of each recording lengthen the
+full sequence from 3.1 ms to 9.0 ms of simulated time. Run back to back on
+a shared machine, the full sequence took 36.7 s in the FPGA view and 33.6 s
+in the ASIC view, against 12.8 s in each on the RTL of commit 70ac171 before
+the trace checks, and ``tests/top/run.sh --view both`` took 5 min 18 s
+against 4 min 22 s.
+
 Each trace check was seen to fail on a copy of the design with one change,
 built in the FPGA view on the RTL of commit fd85a39 and run on the full
 sequence alone, and the view comparison on changed results files.
@@ -553,7 +564,8 @@ sequence alone, and the view comparison on changed results files.
      - trace dma events fails, 20 faults in the clip recording and 52 in
        the pairs recording
    * - DMA event codes with bit 3 set in ``flowref_system``
-     - trace order and trace dma events fail
+     - trace order fails on the 16 channel 7 entries of the clip recording,
+       trace dma events fails, and the pairs recording never triggers
    * - stall length counter started at 2 instead of 1
      - trace stalls fails, 455 lengths one cycle long in the pairs recording
    * - level inputs rotated by one channel
@@ -585,7 +597,8 @@ the top level), the core control events of source 15, the wrap marker
 speed bridge, USB and display line crossings are held to the same rules as
 those of the core, but neither recording is made to provoke them.
 The full-size run pokes the flow fields through the backdoor, so its clip
-recording holds no channel 7 list.
+recording holds no channel 7 list, and it has not been run with the trace
+checks.
 
 Control sequence
 ~~~~~~~~~~~~~~~~
