@@ -515,10 +515,12 @@ Model checking
 --------------
 
 The descriptor protocol was model-checked in Murphi with rumur before the RTL
-was written. ``murphi/run.sh`` builds both models into ``build/murphi`` and
-exits non-zero on any error, deadlock, failed liveness property or run past
-five minutes. ``murphi/run.sh --planted`` runs each planted bug and exits
-non-zero unless every one is caught.
+was written, and the pipeline model was rebuilt from the RTL once the
+frame-start checks took turns. ``murphi/run.sh`` builds both models into
+``build/murphi`` (or the folder given with ``--build``) and exits non-zero on
+any error, failed liveness property or run past five minutes.
+``murphi/run.sh --planted`` runs each planted bug and exits non-zero unless
+every one is caught.
 
 ``murphi/dma_messages.m`` models one channel and its surroundings at message
 level. Commands, read data and write-done tokens travel in bounded in-order
@@ -535,14 +537,37 @@ ownership, stale copies, list order, stream order, status against the landed
 data and the rewind target, and two liveness properties require write-backs
 to keep coming.
 
-``murphi/dma_pipeline.m`` steps the channel 7 pipeline one sys cycle per rule:
-command register, arbiter ready, a three-deep in-order memory, return
-registers, both tag FIFOs and the four-slot queue table with its allocation,
-dispatch and retire pointers. Decisions use only registered state, with no
-bypass. It checks the same properties and deadlock. It leaves out the
-frame-start table, the release walk and core reset, which only the message
-model covers. The message model leaves out channel 5 as a second channel, and
-on channels 4 and 5 the ring of three, which ran past five minutes.
+``murphi/dma_pipeline.m`` steps one channel one sys cycle per rule, with
+every table that the RTL reads and writes later: the command register, a
+two- or three-deep in-order memory, the registered read and write-done
+returns, both tag FIFOs, the queue slots in pointer order with the retire
+phase, the descriptor table rows with one lookup in flight and its answer
+three cycles after the grant, the running sum with the slot copies, and for
+channels 4 and 5 the frame-start ring with its base, count, frame pairs and
+completed frames, the turn, the registered compare with its settle guard,
+the release walk and the core-reset abort with its rewind in the turn of the
+channel. Decisions use only registered state, and the only stalls and
+bypasses are those of the RTL. The constant ``KIND`` selects channel 7 or
+channels 4 and 5. The environment chooses in every cycle whether the arbiter
+takes the command, memory serves, write data are buffered, the table grants
+a lookup, a frame pair completes, the core is in reset and the other five
+channels have drained. Assertions check ownership, stale copies, list order,
+the actual bytes and status written back against the landed bursts, the
+descriptor address of every write-back against its slot, the rewind target
+against the frame head, releases against frame pairs and that the walk only
+waits for a command it has issued. One liveness property requires
+write-backs to keep coming.
+
+The pipeline of channels 4 and 5 runs with two queue slots, a turn every
+third cycle, an at-once table grant and a two-deep memory, each configuration
+on one list shape, and the liveness property only on the self loop. The ring
+of three is left out on channels 4 and 5 in both models, because it runs past
+five minutes (more than 20 million states in the pipeline model). The
+pipeline model leaves out channels 0 to 3 (read data, the stream FIFO and
+its credits), stopping, the halt after an error and the pushed descriptor of
+channel 7. Channel 7 runs with four slots and delayed grants for safety, and
+with two slots and at-once grants for liveness. The message model leaves out
+channel 5 as a second channel.
 
 .. list-table:: Findings and decisions
    :header-rows: 1
@@ -574,6 +599,18 @@ on channels 4 and 5 the ring of three, which ran past five minutes.
      - the queue table is compared after its write, with no pipeline stage
    * - More commands in flight than tag entries overrun the tag FIFO
      - load the command register only when its tag FIFO has room
+   * - The rewind read the frame-start entry with the count after a walk
+       that ended at the same edge and restarted one frame early
+     - index the head with the base and count before that edge
+   * - A release walk in WALK_READ or WALK_CLEAR moves on when the command
+       register loads a write-back in the same cycle, so the walk waits for
+       a command that was never issued and its frame is never released
+     - open, the walk must step only when its own request is loaded
+   * - A lookup that answers in the first cycle of an abort loads the slot
+       that the abort drops, so the next descriptor queued in that slot
+       runs with the dropped descriptor's buffer or is written back to its
+       address
+     - open, the abort must drop a lookup that answers in that cycle
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1
@@ -593,21 +630,44 @@ on channels 4 and 5 the ring of three, which ran past five minutes.
    * - write-back before write-done (``BUG=1``, both models)
      - unit testbench, memory errors, and its write-back monitor
      - yes
-   * - restart before the other channels drain (``BUG=2``)
+   * - restart before the other channels drain (``BUG=2``), and the rewind
+       with the count after the walk (pipeline ``BUG=3``)
      - ``core_reset_while_frame_pair_completes``
-     - no, not yet written
+     - yes
    * - held-slot compare one cycle late (pipeline ``BUG=2``)
      - ``self_loop_channel7`` (smoke)
      - yes
    * - link into the middle of a held frame (``LIST_RULE=0``)
      - none, a rule for the host
      - no
+   * - walk step beside a write-back (pipeline ``WALK_ORDER=0``)
+     - ``core_reset_while_frame_pair_completes`` on seed 2, where it fails
+     - yes, fails
+   * - lookup answer in the first abort cycle (pipeline ``ABORT_DROP=0``)
+     - ``core_reset_while_retire_lookup_answers``
+     - yes, fails
 
 Verification
 ------------
 
 ``tests/unit/dma/run.sh`` runs the unit testbench, which drives ``dma_engine``
-from a memory responder with random latency and error injection.
+from a memory responder with random latency and error injection. Two cases
+time a core reset against engine state, which ``tests/unit/dma/dma_tb.vlt``
+makes visible to the testbench.
+``core_reset_while_frame_pair_completes`` holds the last ownership token of
+the frame-0 release walk of every channel 0 to 5 until the turn in which that
+channel rewinds, so all six rewinds fall in the cycle of their token (the
+testbench counts them and requires six), and then checks that every channel
+fetches frame 1 first, reports it as DMA_FRAME_HEAD, streams or stores frames
+1 and 2 and returns all three frames (41 checks). A held token lets the
+tokens of other ports pass, while each port keeps its own order.
+``core_reset_while_retire_lookup_answers`` raises ``core_in_reset`` so that
+the abort of channel 0 begins in the cycle in which the table answers the
+retire lookup of a slot that the abort drops, and checks that the frame head
+queued into that slot after the rewind is written back to its own address
+(14 checks). ``--plants`` also builds a copy of ``dma_channel.sv`` that
+indexes the rewind with the count after a walk that ends at the same edge,
+which must fail a check.
 ``tests/unit/dma_smoke/run.sh`` runs the four smoke cases with a simple
 in-order responder and exits non-zero on any failed check. Three come from
 the Murphi models (Model checking). The fourth, ``display_frames_on_vblank``,
@@ -626,16 +686,24 @@ which failed 2, 4 and 3 checks.
 
    * - Run
      - Result
-   * - Murphi, 11 configurations
-     - all pass, 122,900 to 5,536,932 states, at most 113 s each
-   * - Murphi, 11 planted bugs
+   * - Murphi, 17 configurations
+     - 15 pass, 102,822 to 5,536,932 states, at most 224 s each. The two
+       pipeline runs of channels 4 and 5 with the RTL as it stands fail on
+       the walk and on the lookup answer in the first abort cycle (Findings
+       and decisions). The lead-in with two bursts per descriptor ran past
+       five minutes and runs with one.
+   * - Murphi, 14 planted bugs
      - all caught
    * - Unit testbench, FPGA view, seeds 1 to 10
-     - 378 checks passed on every seed
+     - 432 of 433 checks pass, and 431 on seed 2.
+       ``core_reset_while_retire_lookup_answers`` fails on every seed and
+       ``core_reset_while_frame_pair_completes`` on seed 2, both on the two
+       open faults. The other 378 checks pass on every seed.
    * - Unit testbench, ASIC view, seed 3
-     - 378 checks passed
-   * - Unit testbench, 9 planted faults, FPGA view and ASIC view seed 3
-     - all caught
+     - 432 of 433 checks pass, the same miss
+   * - Unit testbench, 10 planted faults, FPGA view seed 1
+     - all caught, the rewind plant by 23 checks of
+       ``core_reset_while_frame_pair_completes``
    * - Smoke testbench
      - 44 checks passed, plant caught (2 checks fail)
    * - System test (``tests/top/run.sh --view both``), short frames

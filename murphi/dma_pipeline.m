@@ -1,6 +1,6 @@
 const
   -- channel kind: 1 core write (channels 4 and 5, with frame starts, release walk
-  -- and core reset), 3 host (channel 7, with pushed-free lists and its own releases)
+  -- and core reset), 3 host (channel 7, lists with ownership returned at once)
   KIND: 3;
 
   -- planted bug: 0 none, 1 write-back before the write-done tokens,

@@ -104,7 +104,7 @@ if [ $mode = check ]; then
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1
-  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=3 WALK_ORDER=1 ABORT_DROP=1
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=3 WALK_ORDER=1 ABORT_DROP=1 BURSTS=1
   model dma_pipeline $frames SHAPES=4 WALK_ORDER=1 ABORT_DROP=1
 else
   model dma_messages KIND=1 BUG=1 SHAPES=1
