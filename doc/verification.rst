@@ -582,6 +582,9 @@ sequence alone, and the view comparison on changed results files.
    * - trace_clip_checksum of one view changed, or trace_pairs_checksum
        missing from both
      - ``compare_views.py`` exits 1
+   * - DMA event payloads plus one, control sequence
+     - trace dma errors fails, every event of the failing descriptors
+       outside them (10 faults)
    * - missing level samples not counted in ``trace_checks.hpp``
      - the synthetic sample missing and sample off the interval cases fail
 
@@ -590,9 +593,17 @@ connected, and the synthetic cases show it passing on refreshes presented
 as the chapter describes and failing on a missing, a late and a zero-owed
 refresh.
 
-The trace checks leave out DMA_ERROR entries (the list error check of the
-control sequence runs without a recording), DISPLAY_UNDERRUN (no underrun at
-the top level), the core control events of source 15, the wrap marker
+With trace dma errors the control sequence passes 554 checks in each view,
+and the views agree on the 14 entries of its results file, the checksum of
+that recording included. ``tests/top/run.sh --view both`` passes 1,963 checks
+with the two misses listed and took 5 min 20 s.
+
+Each failing list descriptor of the control sequence raised DESCRIPTOR_FETCH,
+COMPLETE with 0 actual bytes, WRITE_BACK and DMA_ERROR, in that order, and no
+DISPATCH. The chapters do not say whether a descriptor without bursts raises
+COMPLETE or DISPATCH, so the trace dma errors check accepts either.
+
+The trace checks leave out DISPLAY_UNDERRUN (no underrun at the top level), the core control events of source 15, the wrap marker
 (68.7 s after ARM) and the cycle at which trace_trigger rises. Stalls of the
 speed bridge, USB and display line crossings are held to the same rules as
 those of the core, but neither recording is made to provoke them.
@@ -680,6 +691,15 @@ written back.
      - HALTED with code 2 and then 1, DMA_NEXT at the failing descriptor,
        DMA_LAST_STATUS and the status word in memory 0x22 and 0x12, HALTED
        clear after CLEAR_ERROR, the words read back unchanged
+   * - trace dma errors
+     - a recording armed with FORCE (PRETRIGGER_DEPTH 0, no samples) before
+       the push error check and ended by CLEAR after the list error check,
+       then read back
+     - TRACE_STATUS 0x02, TRIGGER_INDEX 0, LOST_EVENTS 0, the host trigger
+       entry first at timestamp 0, nothing from the pushed descriptors or
+       channels 0 to 6, and for each failing list descriptor one
+       DESCRIPTOR_FETCH and one WRITE_BACK with its address, one DMA_ERROR
+       with its code and any DISPATCH with its address
    * - display
      - a new pair prepared, the display list loaded, COLOR_SCALE 0xC0,
        channel 6 started on the list by RUN, the trace armed, the raster

@@ -1699,6 +1699,13 @@ private:
             CHECK_EQUAL(refined_errors(settings, clip), 0);
         });
 
+        // the error checks run under a recording from a host trigger at ARM, with the core and display idle
+        Recording errors_trace;
+        tally::run("trace dma errors", [&] {
+            configure_trace(0, 0, 0, 0, errors_trace);
+            arm_trace(3, errors_trace);
+        });
+
         // channel 7 errors and their clearing
         tally::run("push error", [&] {
             struct Case { uint32_t read_address, length, code; };
@@ -1748,6 +1755,65 @@ private:
             load(frame_address(80), pattern);
             CHECK(fetch(frame_address(80), pattern.size(), back));
             CHECK(back == pattern);
+        });
+
+        // pushed descriptors raise no event, and each failing list descriptor is fetched, fails and is written back
+        tally::run("trace dma errors", [&] {
+            host_.write(address::trace_control, 4);
+            read_trace(errors_trace);
+            report_recording("errors", errors_trace);
+            const Recording& recording = errors_trace;
+            CHECK_EQUAL(recording.status, 0x02u);
+            CHECK_EQUAL(recording.trigger, 0u);
+            CHECK_EQUAL(recording.lost, 0u);
+            trace::Faults faults("trace dma errors");
+            trace::check_codes(recording.entries, faults);
+            CHECK(!recording.entries.empty());
+            if (!recording.entries.empty()) {
+                const TraceEntry& first = recording.entries.front();
+                CHECK(first.source == trace::marker_source && first.code == trace::host_trigger && first.timestamp == 0);
+            }
+
+            const uint32_t codes[] = {2, 1};
+            std::vector<std::vector<const TraceEntry*>> descriptors(2);
+            int descriptor = -1;
+            for (size_t i = 0; i < recording.entries.size(); i++) {
+                const TraceEntry& entry = recording.entries[i];
+                if (entry.source >= 8)
+                    continue;
+                uint32_t where = list_address(7) + 64 * uint32_t(descriptor + 1);
+                if (entry.source == 7 && entry.code == trace::fetch && descriptor < 1 && entry.payload == where >> 3)
+                    descriptor++;
+                if (entry.source != 7 || descriptor < 0)
+                    faults.add("event outside the failing list descriptors at " + trace::describe(recording.entries, i));
+                else
+                    descriptors[size_t(descriptor)].push_back(&entry);
+            }
+            for (size_t k = 0; k < 2; k++) {
+                uint32_t address = (list_address(7) + 64 * uint32_t(k)) >> 3;
+                int fetches = 0, errors = 0, write_backs = 0;
+                for (const TraceEntry* entry : descriptors[k]) {
+                    bool ok = true;
+                    if (entry->code == trace::fetch || entry->code == trace::dispatch || entry->code == trace::write_back)
+                        ok = entry->payload == address;
+                    else if (entry->code == trace::dma_error)
+                        ok = entry->payload == codes[k];
+                    fetches += entry->code == trace::fetch;
+                    errors += entry->code == trace::dma_error;
+                    write_backs += entry->code == trace::write_back;
+                    if (!ok)
+                        faults.add("failing descriptor " + std::to_string(k) + ": code " + std::to_string(entry->code) +
+                                   " with payload " + hex(entry->payload));
+                }
+                std::printf("trace dma errors: failing descriptor %zu raised codes", k);
+                for (const TraceEntry* entry : descriptors[k])
+                    std::printf(" %u", entry->code);
+                std::printf("\n");
+                if (fetches != 1 || errors != 1 || write_backs != 1)
+                    faults.add("failing descriptor " + std::to_string(k) + ": " + std::to_string(fetches) + " fetches, " +
+                               std::to_string(errors) + " errors and " + std::to_string(write_backs) + " write-backs");
+            }
+            CHECK_EQUAL(faults.count(), 0);
         });
 
         display_and_sys_reset(settings, clip);
