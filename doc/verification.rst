@@ -593,6 +593,13 @@ connected, and the synthetic cases show it passing on refreshes presented
 as the chapter describes and failing on a missing, a late and a zero-owed
 refresh.
 
+The full sequence was also run in the FPGA view on seeds 2 and 3, where the
+same two checks fail. On seed 3 the clip recording loses one channel 7
+event that is presented in the cycle after another while level samples are
+queued ahead of it (LOST_EVENTS 1), so trace refresh counts its 134 missing
+refreshes against LOST_EVENTS instead of failing, and trace lost events
+fails on them.
+
 With trace dma errors the control sequence passes 554 checks in each view,
 and the views agree on the 14 entries of its results file, the checksum of
 that recording included. ``tests/top/run.sh --view both`` passes 1,963 checks
