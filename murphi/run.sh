@@ -100,9 +100,7 @@ if [ $mode = check ]; then
   model dma_messages KIND=3 SLOTS=4 SHAPES=3
   model dma_pipeline KIND=3 PROGRESS_CHECK=0
   model dma_pipeline KIND=3 SLOTS=2 GRANT_DELAY=0
-  # channels 4 and 5 as the RTL stands, then with each of its two faults taken out
-  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1
-  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1
+  # channels 4 and 5 as the RTL stands, with the walk order and abort drop fixes
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=3 WALK_ORDER=1 ABORT_DROP=1 BURSTS=1
   model dma_pipeline $frames SHAPES=4 WALK_ORDER=1 ABORT_DROP=1
@@ -118,6 +116,9 @@ else
   model dma_messages KIND=0 LIST_RULE=0 SHAPES=3
   model dma_pipeline KIND=3 BUG=1 PROGRESS_CHECK=0
   model dma_pipeline KIND=3 BUG=2 SHAPES=4 PROGRESS_CHECK=0
+  # the two faults that the first run of the rebuilt model found in the RTL
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=3
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=4
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=5

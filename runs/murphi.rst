@@ -325,5 +325,18 @@ property runs only on the self loop. The model leaves
 out channels 0 to 3 with their read data, stream FIFO and credits, stopping,
 the halt after an error, a memory error on channels 4 and 5, the pushed
 descriptor of channel 7 and register accesses. Channel 7 with four slots is
-checked for safety only. The two RTL faults above have no fix yet, so the
-check run of the RTL as it stands fails.
+checked for safety only.
+
+Fixes
+-----
+
+Both faults were then fixed in ``dma_channel.sv`` as the switches model
+them. The walk steps only when its own command is the one loaded, and a
+table answer that meets an abort is dropped with its slot and asked for again
+(dispatch answers in every abort cycle, retire answers when the abort drops
+the retire slot). ``murphi/run.sh`` now checks channels 4 and 5 with both
+switches set, as the RTL stands, and runs the two configurations without them
+among the planted bugs, where they must fail. The unit testbench passed 433
+checks on seeds 1 to 10 in the FPGA view and on seed 3 in the ASIC view, with
+both counterexample tests passing, its three plants caught, and the smoke
+testbench passed 44 checks.

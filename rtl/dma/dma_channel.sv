@@ -1211,9 +1211,10 @@ module dma_channel
           walk_state   <= WALK_READ;
           walk_pointer <= frame_oldest;
         end
-        if (load_command && request_walk_read)
+        // the walk steps only when its own command is the one loaded
+        if (load_command && request_walk_read && !request_write_back && !request_release)
           walk_state <= WALK_READING;
-        else if (load_command && request_walk_clear)
+        else if (load_command && request_walk_clear && !request_write_back && !request_release)
           walk_state <= WALK_CLEARING;
       end
 
@@ -1275,14 +1276,16 @@ module dma_channel
       if (table_response) begin
         lookup_waiting <= 1'b0;
         case (lookup_kind)
+          // an answer that meets an abort is dropped with its slot and asked for again
           LOOKUP_DISPATCH:
-            if (lookup_slot == dispatch_slot && dispatch_queued) begin
+            if (lookup_slot == dispatch_slot && dispatch_queued && !aborting) begin
               dispatch_loaded <= 1'b1;
               dispatch_data   <= table_data[23:0];
               dispatch_end    <= table_data[48:24];
             end
           LOOKUP_RETIRE:
-            if (lookup_slot == retire_slot && retire_occupied) begin
+            if (lookup_slot == retire_slot && retire_occupied
+                && !(aborting && dispatch_pointer == retire_pointer)) begin
               retire_loaded  <= 1'b1;
               retire_tag     <= table_data[31:0];
               retire_control <= table_data[38:32];
