@@ -261,6 +261,14 @@ in 45 s on four threads. The run ended with ``murphi: 3 failing``, the two
 faults and the lead-in, which was then cut to one burst per descriptor and run
 alone.
 
+The whole script was then run again with the cut lead-in and ended with
+``murphi: 2 failing``, the two faults. Under a machine load of about 16 the
+lead-in took 302 s from generation to verdict (its verifier within the 300 s
+limit), the ring of two 214 s, and the failing ring of two stopped after
+282,706 states, since the number of states explored before an error varies
+between runs on two threads. The lead-in is therefore at the five-minute
+limit when the machine is busy.
+
 The ten message model configurations passed with the state counts of the
 first section, in 5 to 75 s each.
 
