@@ -605,12 +605,13 @@ channel 5 as a second channel.
    * - A release walk in WALK_READ or WALK_CLEAR moves on when the command
        register loads a write-back in the same cycle, so the walk waits for
        a command that was never issued and its frame is never released
-     - open, the walk must step only when its own request is loaded
+     - the walk steps only when its own request is loaded
    * - A lookup that answers in the first cycle of an abort loads the slot
        that the abort drops, so the next descriptor queued in that slot
        runs with the dropped descriptor's buffer or is written back to its
        address
-     - open, the abort must drop a lookup that answers in that cycle
+     - the abort drops a lookup that answers in that cycle, and the slot is
+       looked up again
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1
@@ -641,11 +642,11 @@ channel 5 as a second channel.
      - none, a rule for the host
      - no
    * - walk step beside a write-back (pipeline ``WALK_ORDER=0``)
-     - ``core_reset_while_frame_pair_completes`` on seed 2, where it fails
-     - yes, fails
+     - ``core_reset_while_frame_pair_completes`` on seed 2
+     - yes
    * - lookup answer in the first abort cycle (pipeline ``ABORT_DROP=0``)
      - ``core_reset_while_retire_lookup_answers``
-     - yes, fails
+     - yes
 
 Verification
 ------------
@@ -687,20 +688,19 @@ which failed 2, 4 and 3 checks.
    * - Run
      - Result
    * - Murphi, 17 configurations
-     - 15 pass, 102,822 to 5,536,932 states, at most 224 s each. The two
-       pipeline runs of channels 4 and 5 with the RTL as it stands fail on
-       the walk and on the lookup answer in the first abort cycle (Findings
-       and decisions). The lead-in with two bursts per descriptor ran past
-       five minutes and runs with one.
-   * - Murphi, 14 planted bugs
+     - before the walk and abort fixes, 15 pass, 102,822 to 5,536,932
+       states, at most 302 s each, and the two runs of channels 4 and 5
+       without the fixes fail. Those two now run among the planted bugs. The
+       lead-in with two bursts per descriptor ran past five minutes and runs
+       with one.
+   * - Murphi, 16 planted bugs
      - all caught
    * - Unit testbench, FPGA view, seeds 1 to 10
-     - 432 of 433 checks pass, and 431 on seed 2.
-       ``core_reset_while_retire_lookup_answers`` fails on every seed and
-       ``core_reset_while_frame_pair_completes`` on seed 2, both on the two
-       open faults. The other 378 checks pass on every seed.
+     - before the fixes 432 of 433 checks passed (431 on seed 2), the misses
+       being the two counterexample tests. With the fixes 433 pass on seeds 1
+       and 2.
    * - Unit testbench, ASIC view, seed 3
-     - 432 of 433 checks pass, the same miss
+     - before the fixes 432 of 433 checks passed
    * - Unit testbench, 10 planted faults, FPGA view seed 1
      - all caught, the rewind plant by 23 checks of
        ``core_reset_while_frame_pair_completes``

@@ -10,13 +10,13 @@ const
   -- 5 lookup response taken without the slot compare
   BUG: 0;
 
-  -- 0 the walk steps on any load of the command register, as the RTL does,
-  -- 1 only when its own request is loaded
-  WALK_ORDER: 0;
+  -- 0 the walk steps on any load of the command register, as the RTL did before
+  -- the fix, 1 only when its own request is loaded
+  WALK_ORDER: 1;
 
   -- 0 a lookup that returns in the first cycle of an abort still loads the slot that the
-  -- abort drops, as the RTL does, 1 the abort drops the lookup too
-  ABORT_DROP: 0;
+  -- abort drops, as the RTL did before the fix, 1 the abort drops the lookup too
+  ABORT_DROP: 1;
 
   -- 1 lets other channels delay every lookup grant, 0 grants at once
   GRANT_DELAY: 1;

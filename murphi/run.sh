@@ -117,8 +117,8 @@ else
   model dma_pipeline KIND=3 BUG=1 PROGRESS_CHECK=0
   model dma_pipeline KIND=3 BUG=2 SHAPES=4 PROGRESS_CHECK=0
   # the two faults that the first run of the rebuilt model found in the RTL
-  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1
-  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=0 ABORT_DROP=0
+  model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=0
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=3
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=4
   model dma_pipeline $frames PROGRESS_CHECK=0 SHAPES=1 WALK_ORDER=1 ABORT_DROP=1 BUG=5

@@ -348,3 +348,11 @@ among the planted bugs, where they must fail. The unit testbench passed 433
 checks on seeds 1 to 10 in the FPGA view and on seed 3 in the ASIC view, with
 both counterexample tests passing, its three plants caught, and the smoke
 testbench passed 44 checks.
+
+The defaults of ``WALK_ORDER`` and ``ABORT_DROP`` became 1, the RTL as it now
+stands, and the two planted runs name both switches. ``murphi/run.sh
+--planted`` then ended with ``murphi: all planted runs as required``, all 16
+caught, the walk fault after 10,630 states and the abort fault after 279,506.
+The unit testbench on the fixed RTL passed 433 checks on seeds 1 and 2, with
+all six rewinds on their token and the abort on the retire answer. The check
+run was not repeated after the fix, since its configurations did not change.
