@@ -38,6 +38,9 @@ Structures
      - Two flops, ``capture`` and ``settled``, on the destination clock.
        It carries single-bit levels and gray-coded values that change at
        most once per source cycle, and each bit is synchronized on its own.
+       A wider value may pass beside a toggle when it is loaded with the
+       toggle, held for at least three destination cycles and read one
+       cycle after the toggle edge.
      - into ``capture``, the shorter of the two periods
    * - ``reset_sync``
      - Asserts its output asynchronously and releases it after three flops
@@ -269,6 +272,15 @@ takes, so the crossing never limits the core.
      - sys
      - ``sync_level`` of a gray code
      - 8.0 ns
+   * - refresh toggle, read data stall level and refreshes owed at a
+       refresh (two 4-bit halves), ``trace_sync``
+     - mem
+     - sys
+     - ``sync_level``. The toggle flips once per AUTO REFRESH, at most
+       once per T_RFC (9 mem cycles, 72 ns, 4.5 sys cycles). The half
+       named by the new toggle value is loaded with the toggle, not written
+       again for 144 ns, and read one sys cycle after the toggle edge.
+     - 8.0 ns
 
 The sys side of the bridge is reset by ``rst_sys_n`` and the mem side by
 ``rst_mem_n`` only, so a warm restart of the controller leaves every bridge
@@ -305,6 +317,12 @@ FIFO holds fewer than 13 tokens.
      - sys
      - usb
      - ``reset_sync`` on the usb clock, then ``sync_level``
+     - 16.0 ns
+   * - receive stall level for the trace, ``u_receive_stall_sync``
+     - usb
+     - sys
+     - ``sync_level`` of a usb flop. The level is sampled, so a stall or a
+       gap shorter than one sys cycle can be missed.
      - 16.0 ns
 
 The sys side of the host bridge is reset by ``rst_control_n``, so only a usb

@@ -322,8 +322,10 @@ flight. The table grants one lookup a cycle, in turn from the channel after
 the last one granted, registers the row before the RAM, and returns the data
 three cycles after the grant. A slot is looked up only from the cycle after it
 is queued, so no row is read in the cycle of its second write. A lookup that
-returns for a slot that
-has meanwhile been freed or passed is dropped. A halt looks up the failing
+returns for a slot that has meanwhile been freed or passed is dropped, and so
+is an answer that arrives in an abort cycle for a slot that the abort drops
+(every dispatch answer, and a retire answer when the retire slot is also the
+dispatch slot). The slot is then looked up again. A halt looks up the failing
 descriptor's address for DMA_NEXT the same way, and HALTED waits for it.
 The descriptor addresses that the stop rule compares on channels 6 and 7 stay
 in flip-flops written with the slot, so the compare still sees a slot in the

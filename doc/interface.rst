@@ -560,8 +560,8 @@ while a recording runs (TRACE_STATUS bit 0).
      - bits 71:64 of the fetched entry (source), then READ_INDEX advances
 
 The entry layout, the trigger rule and the stop rule are in the chapter Trace
-buffer. The system connects these event sources. Sources 0 to 7 and 15 and
-all eight level inputs are tied off, so level samples carry zero.
+buffer, whose table Crossings and sources also gives the domain in which each
+stall is seen and the order in which events of one source are presented.
 
 .. list-table:: Trace sources of flowref_system
    :header-rows: 1
@@ -570,23 +570,30 @@ all eight level inputs are tied off, so level samples carry zero.
    * - Source
      - Event
      - Codes and payload
-   * - 8 to 11
-     - sys side of the core input crossings 0 to 3 (forward flow, backward
-       flow, guide t, guide t+1) starts or stops stalling
-     - 0x10 + c on the start, 0x20 + c on the end, payload c
-   * - 12, 13
-     - sys side of the core output crossings 4 and 5 starts or stops
-       stalling
-     - as above
+   * - 0 to 7
+     - DMA channel 0 to 7 fetches, dispatches, completes or writes back a
+       descriptor of a list, or ends one with an error
+     - 0x01 fetch, 0x02 dispatch and 0x04 write-back with the descriptor
+       address bits 26:3, 0x03 complete with the actual bytes bits 26:3,
+       0x05 error with the error code in bits 3:0. A descriptor pushed
+       through the registers of channel 7 raises no event.
+   * - 8 to 13
+     - sys side of the core stream crossings 0 to 5 starts or stops stalling
+     - 0x10 + c on the start with payload 0, 0x20 + c on the end with the
+       sys cycles since the start entry, at most 0xFF_FFFF
    * - 14
-     - core control changes state
-     - 0x3B when RESET_STATUS bit 2 changes, 0x3A when a step starts, 0x38
-       and 0x39 when the applied run level rises and falls. The payload
-       holds CORE_STATUS bits 2:0 after the change. One event per cycle,
-       reset first.
-
-A crossing stalls while the DMA side offers a word that is not taken (inputs)
-or the crossing offers a word that channel 4 or 5 does not take (outputs).
+     - speed bridge crossings 6 to 8 stall, or the SDRAM controller issues
+       an AUTO REFRESH
+     - stalls as above, REFRESH (0x30) with the refreshes owed in bits 3:0
+   * - 15
+     - USB crossings 9 and 10 and the display line handshake 11 stall, the
+       display underruns, or core control changes state
+     - stalls as above, DISPLAY_UNDERRUN (0x31) with the display line, 0x3B reset,
+       0x3A step with the step count, 0x38 and 0x39 run and stop with
+       payload 0
+   * - level j
+     - stream FIFO level of DMA channel j, sampled at the programmed interval
+     - memory-to-stream FIFO in bits 7:0, stream-to-memory FIFO in bits 15:8
 
 Core registers
 --------------

@@ -539,12 +539,14 @@ copies of the unit with one planted fault each and requires each to fail.
        queue RAM written in the push cycle, seed 1 reached 83.13 MHz, the
        path running from the head mask through the slot arbitration into
        the RAM write enables.
-   * - ``flow/synth_top.sh``, whole design with sources 0 to 13, 15 and
-       the levels connected
-     - 82,347 of 83,640 LUT positions and 54,976 flops, against 80,419 and
+   * - ``flow/synth_top.sh``, whole design with every source and level
+       connected
+     - 82,850 of 83,640 LUT positions and 55,202 flops, against 80,419 and
        53,202 with only sources 8 to 14 connected
    * - ``flow/crossing_report.py --netlist`` on that synthesis
-     - 93 crossing registers, 1,017 bits, all listed
+     - 97 crossing registers, 1,028 bits. The 2 bits of the register
+       request capture of ``u_core_control`` are named under
+       ``u_refine_core`` and fail as unlisted, as on 5ba2c49.
 
 The connection was checked by the full-design lint, the unit tests of the
 blocks that raise events and the top-level testbench. The testbench with its
@@ -557,8 +559,4 @@ seed 1, LOST_EVENTS reaches 2,119, most of them stalls of the core input
 crossings, which start and end at the word rate of the core. The DMA channel
 assertion on a lost event kind did not fire in any run.
 
-In the system, sources 0 to 13 and 15 and the eight level inputs are
-connected. Source 14 and the stalls of crossings 9 and 10 are not connected
-yet and stay low, because the unit testbenches of the memory system and the
-host bridge connect those blocks by name (``.*``) and must first take the new
-event ports.
+In the system, every source and level input of this chapter is connected.

@@ -27,7 +27,10 @@ module host_bridge (
   output logic [63:0] host_wr_data,
   input  logic        host_rd_valid,
   output logic        host_rd_ready,
-  input  logic [63:0] host_rd_data
+  input  logic [63:0] host_rd_data,
+
+  output logic        receive_stalled,
+  output logic        transmit_stalled
 );
 
   localparam int BYTE_FIFO_DEPTH_LOG2 = 5;
@@ -51,6 +54,7 @@ module host_bridge (
   logic                            tx_pop_valid;
   logic                            tx_pop_ready;
   logic [7:0]                      tx_pop_data;
+  logic                            rx_stalled_usb;
 
   usb_fifo_port #(.RX_DEPTH_LOG2(BYTE_FIFO_DEPTH_LOG2)) u_usb_fifo_port (
     .clk_usb   (clk_usb),
@@ -69,7 +73,8 @@ module host_bridge (
     .rx_level  (rx_push_level),
     .tx_valid  (tx_pop_valid),
     .tx_ready  (tx_pop_ready),
-    .tx_data   (tx_pop_data)
+    .tx_data   (tx_pop_data),
+    .rx_stalled (rx_stalled_usb)
   );
 
   // byte crossings
@@ -141,5 +146,10 @@ module host_bridge (
     .host_rd_ready (host_rd_ready),
     .host_rd_data  (host_rd_data)
   );
+
+  // stalls for the trace
+  sync_level u_receive_stall_sync (.clk(clk_sys), .rst_n(rst_sys_n), .d(rx_stalled_usb), .q(receive_stalled));
+
+  assign transmit_stalled = tx_push_valid && !tx_push_ready;
 
 endmodule

@@ -21,7 +21,9 @@ module usb_fifo_port #(
 
   input  logic                     tx_valid,
   output logic                     tx_ready,
-  input  logic [7:0]               tx_data
+  input  logic [7:0]               tx_data,
+
+  output logic                     rx_stalled
 );
 
   localparam int RX_DEPTH    = 1 << RX_DEPTH_LOG2;
@@ -230,5 +232,10 @@ module usb_fifo_port #(
         commit_pointer <= commit_next;
       end
     end
+
+  // the device offers a byte that the crossing has no room for
+  always_ff @(posedge clk_usb or negedge rst_usb_n)
+    if (!rst_usb_n) rx_stalled <= 1'b0;
+    else            rx_stalled <= !rxf_n_sampled && !rx_room;
 
 endmodule

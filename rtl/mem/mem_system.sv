@@ -42,7 +42,11 @@ module mem_system #(
   output logic [3:0]        sdram_dqm,
   output logic [31:0]       sdram_dq_out,
   output logic [31:0]       sdram_dq_oe,
-  input  logic [31:0]       sdram_dq_in
+  input  logic [31:0]       sdram_dq_in,
+
+  output logic [2:0]        bridge_stalled,
+  output logic              refresh_event,
+  output logic [3:0]        refresh_owed
 );
   // sys side of the bridge
   logic        sys_cmd_valid;
@@ -84,6 +88,7 @@ module mem_system #(
   logic        mem_rd_last;
   logic        mem_rd_error;
   logic [10:0] mem_rd_free;
+  logic        mem_rd_ready;
   logic        mem_done_valid;
   logic [2:0]  mem_done_id;
   logic        mem_done_error;
@@ -106,6 +111,8 @@ module mem_system #(
   logic        restarting;
   logic [31:0] refresh_count_gray;
   logic [3:0]  refresh_owed_max_gray;
+  logic        refresh_toggle;
+  logic [1:0][3:0] refresh_owed_held;
 
   mem_arbiter arbiter (
     .clk_sys, .rst_sys_n,
@@ -141,7 +148,7 @@ module mem_system #(
     .sys_done_valid, .sys_done_id, .sys_done_error,
     .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len, .mem_cmd_id,
     .mem_wr_valid, .mem_wr_ready, .mem_wr_data, .mem_wr_level, .mem_wr_flush,
-    .mem_rd_valid, .mem_rd_data, .mem_rd_id, .mem_rd_last, .mem_rd_error, .mem_rd_free,
+    .mem_rd_valid, .mem_rd_data, .mem_rd_id, .mem_rd_last, .mem_rd_error, .mem_rd_free, .mem_rd_ready,
     .mem_done_valid, .mem_done_id, .mem_done_error, .mem_done_level
   );
 
@@ -172,7 +179,8 @@ module mem_system #(
     .done_error  (mem_done_error),
     .done_level  (mem_done_level),
     .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_out, .dq_oe, .dq_in,
-    .initialized, .restarting, .refresh_count_gray, .refresh_owed_max_gray
+    .initialized, .restarting, .refresh_count_gray, .refresh_owed_max_gray,
+    .refresh_toggle, .refresh_owed_held
   );
 
   sdram_phy #(
@@ -190,4 +198,45 @@ module mem_system #(
     .initialized, .restarting, .refresh_count_gray, .refresh_owed_max_gray,
     .read_granted, .write_granted, .error_returned
   );
+
+  // trace: read data stall, refresh toggle and owed counts toward sys
+  logic            read_stalled_mem;
+  logic            read_stalled_sys;
+  logic            refresh_toggle_sys;
+  logic [1:0][3:0] refresh_owed_sys;
+  logic            refresh_seen;
+  logic            refresh_edge;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) read_stalled_mem <= 1'b0;
+    else            read_stalled_mem <= mem_rd_valid && !mem_rd_ready;
+
+  sync_level #(.WIDTH(10)) trace_sync (
+    .clk   (clk_sys),
+    .rst_n (rst_sys_n),
+    .d     ({refresh_owed_held, refresh_toggle, read_stalled_mem}),
+    .q     ({refresh_owed_sys, refresh_toggle_sys, read_stalled_sys})
+  );
+
+  assign bridge_stalled = {read_stalled_sys, sys_wr_valid && !sys_wr_ready, sys_cmd_valid && !sys_cmd_ready};
+
+  // An owed half is read one cycle after its toggle edge, so every bit has
+  // settled even where it was captured a cycle later than the toggle. The
+  // half is not written again for two refresh times. rst_mem_n comes only
+  // from the button or a loss of PLL A lock, which reset sys too, so the
+  // clearing of the toggle is never taken for a refresh.
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      refresh_seen  <= 1'b0;
+      refresh_edge  <= 1'b0;
+      refresh_event <= 1'b0;
+      refresh_owed  <= '0;
+    end else begin
+      refresh_seen  <= refresh_toggle_sys;
+      refresh_edge  <= refresh_toggle_sys != refresh_seen;
+      refresh_event <= refresh_edge;
+      if (refresh_edge)
+        refresh_owed <= refresh_owed_sys[refresh_seen];
+    end
+
 endmodule

@@ -47,7 +47,10 @@ module sdram_controller #(
   output logic        initialized,
   output logic        restarting,
   output logic [31:0] refresh_count_gray,
-  output logic [3:0]  refresh_owed_max_gray
+  output logic [3:0]  refresh_owed_max_gray,
+
+  output logic        refresh_toggle,
+  output logic [1:0][3:0] refresh_owed_held
 );
   // timing in mem cycles at 125 MHz
   localparam int T_RCD = 3;
@@ -583,4 +586,16 @@ module sdram_controller #(
       rdata <= {dq_in_q, low_half};
     dq_out <= slot_odd ? wdata[63:32] : wdata[31:0];
   end
+
+  // refresh toggle for the trace. The owed count goes to the half named by
+  // the new toggle value, so each half holds still for two refresh times
+  // while the sys side reads it.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      refresh_toggle    <= 1'b0;
+      refresh_owed_held <= '0;
+    end else if (issue_refresh) begin
+      refresh_toggle                     <= !refresh_toggle;
+      refresh_owed_held[!refresh_toggle] <= owed;
+    end
 endmodule

@@ -39,6 +39,7 @@ module speed_bridge (
   input  logic        mem_rd_last,
   input  logic        mem_rd_error,
   output logic [10:0] mem_rd_free,
+  output logic        mem_rd_ready,
   input  logic        mem_done_valid,
   input  logic [2:0]  mem_done_id,
   input  logic        mem_done_error,
@@ -47,7 +48,6 @@ module speed_bridge (
   logic [4:0]  unused_command_level;
   logic [4:0]  unused_command_count;
   logic [10:0] unused_write_free;
-  logic        unused_read_ready;
   logic [10:0] unused_read_level;
   logic        unused_read_reset;
   logic        unused_done_ready;
@@ -91,7 +91,7 @@ module speed_bridge (
     .wr_clk        (clk_mem),
     .wr_rst_n      (rst_mem_n),
     .wr_valid      (mem_rd_valid),
-    .wr_ready      (unused_read_ready),
+    .wr_ready      (mem_rd_ready),
     .wr_data       ({mem_rd_error, mem_rd_last, mem_rd_id, mem_rd_data}),
     .wr_free       (mem_rd_free),
     .rd_clk        (clk_sys),

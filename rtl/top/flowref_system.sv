@@ -105,6 +105,8 @@ module flowref_system (
   logic        display_cfg_error, trace_cfg_error, core_cfg_error;
 
   // channel 7 streams
+  logic        usb_receive_stalled;
+  logic        usb_transmit_stalled;
   logic        host_wr_valid;
   logic        host_wr_ready;
   logic [63:0] host_wr_data;
@@ -140,7 +142,9 @@ module flowref_system (
     .host_wr_data  (host_wr_data),
     .host_rd_valid (host_rd_valid),
     .host_rd_ready (host_rd_ready),
-    .host_rd_data  (host_rd_data)
+    .host_rd_data  (host_rd_data),
+    .receive_stalled  (usb_receive_stalled),
+    .transmit_stalled (usb_transmit_stalled)
   );
 
   register_interconnect u_register_interconnect (
@@ -410,6 +414,10 @@ module flowref_system (
     .stream_level      (dma_stream_level)
   );
 
+  logic [2:0] bridge_stalled;
+  logic       refresh_event;
+  logic [3:0] refresh_owed;
+
   mem_system u_mem_system (
     .clk_sys      (clk_sys),
     .rst_sys_n    (rst_sys_n),
@@ -447,7 +455,10 @@ module flowref_system (
     .sdram_dqm    (sdram_dqm),
     .sdram_dq_out (sdram_dq_out),
     .sdram_dq_oe  (sdram_dq_oe),
-    .sdram_dq_in  (sdram_dq_in)
+    .sdram_dq_in  (sdram_dq_in),
+    .bridge_stalled (bridge_stalled),
+    .refresh_event  (refresh_event),
+    .refresh_owed   (refresh_owed)
   );
 
   // display
@@ -498,10 +509,8 @@ module flowref_system (
   logic [CROSSINGS-1:0]       crossing_served;
   logic [CROSSINGS-1:0][23:0] stall_cycles;
 
-  // crossings 6 to 10 wait for the event ports of the memory system and the
-  // host bridge
-  assign crossing_stalled = {display_line_stalled, 5'd0, core_wr_valid & ~core_wr_ready,
-                             core_rd_valid & ~core_rd_ready};
+  assign crossing_stalled = {display_line_stalled, usb_transmit_stalled, usb_receive_stalled, bridge_stalled,
+                             core_wr_valid & ~core_wr_ready, core_rd_valid & ~core_rd_ready};
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
@@ -518,10 +527,12 @@ module flowref_system (
       end
     end
 
-  // core control and underrun events wait for their turn on source 15
+  // refresh, underrun and core control events wait for their turn
   logic       reset_last;
   logic       stepping_last;
   logic       running_reported;
+  logic       refresh_pending;
+  logic       refresh_served;
   logic       underrun_pending;
   logic       reset_pending;
   logic       step_pending;
@@ -536,6 +547,7 @@ module flowref_system (
       reset_last         <= 1'b0;
       stepping_last      <= 1'b0;
       running_reported   <= 1'b0;
+      refresh_pending    <= 1'b0;
       underrun_pending   <= 1'b0;
       reset_pending      <= 1'b0;
       step_pending       <= 1'b0;
@@ -545,6 +557,7 @@ module flowref_system (
       stepping_last      <= core_stepping;
       if (run_served)
         running_reported <= core_running;
+      refresh_pending  <= (refresh_pending && !refresh_served) || refresh_event;
       underrun_pending <= (underrun_pending && !underrun_served) || display_underrun;
       reset_pending    <= (reset_pending && !reset_served) || (core_reset_status && !reset_last);
       step_pending     <= (step_pending && !step_served) || (core_stepping && !stepping_last);
@@ -557,6 +570,7 @@ module flowref_system (
     trace_code      = '0;
     trace_payload   = '0;
     crossing_served = '0;
+    refresh_served  = 1'b0;
     underrun_served = 1'b0;
     reset_served    = 1'b0;
     step_served     = 1'b0;
@@ -578,6 +592,13 @@ module flowref_system (
                                     | 8'(crossing);
         trace_payload[source]     = crossing_stalled[crossing] ? 24'd0 : stall_cycles[crossing];
       end
+    end
+
+    if (!trace_valid[14] && refresh_pending) begin
+      trace_valid[14]   = 1'b1;
+      refresh_served    = 1'b1;
+      trace_code[14]    = trace_pkg::REFRESH;
+      trace_payload[14] = 24'(refresh_owed);
     end
 
     if (!trace_valid[15]) begin

@@ -104,6 +104,8 @@ module host_check;
   logic        host_rd_valid, host_rd_ready;
   logic [63:0] host_rd_data;
 
+  logic        receive_stalled, transmit_stalled;
+
   host_bridge dut (.*);
 
   logic        system_cfg_valid, dma_cfg_valid, sdram_cfg_valid, display_cfg_valid, trace_cfg_valid, core_cfg_valid;

@@ -47,6 +47,10 @@ module mem_smoke_tb;
   logic [31:0] sdram_dq_oe;
   logic [31:0] sdram_dq_in;
 
+  logic [2:0]  bridge_stalled;
+  logic        refresh_event;
+  logic [3:0]  refresh_owed;
+
   mem_system #(
     .INIT_CYCLES      (INIT_CYCLES),
     .REFRESH_INTERVAL (REFRESH_INTERVAL)

@@ -45,6 +45,9 @@ module sdram_ooc (
   logic [3:0]  dqm;
   logic [31:0] dq_out, dq_in;
 
+  logic        refresh_toggle;
+  logic [1:0][3:0] refresh_owed_held;
+
   sdram_controller controller (.*);
 
   sdram_phy phy (.*);
