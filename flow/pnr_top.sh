@@ -15,11 +15,13 @@ done
 
 echo "pnr_top: nextpnr-ecp5 place and route, seed $seed"
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$build/flowref_top.json" \
   --lpf "$lpf" \
-  --placer static \
+  --placer "${PLACER:-static}" \
+  --router "${ROUTER:-router1}" \
   --seed "$seed" \
+  --pre-route "$root/flow/placement_dump.py" \
   --report "$run/report.json" \
   --sdf "$run/flowref_top.sdf" \
   --write "$run/routed.json" \
