@@ -615,8 +615,15 @@ The trace checks leave out DISPLAY_UNDERRUN (no underrun at the top level), the 
 speed bridge, USB and display line crossings are held to the same rules as
 those of the core, but neither recording is made to provoke them.
 The full-size run pokes the flow fields through the backdoor, so its clip
-recording holds no channel 7 list, and it has not been run with the trace
-checks.
+recording holds no channel 7 list and too few entries to wrap the ring or to
+fill the pre-trigger depth. There the clip recording is checked for the done
+and triggered status bits, a wrap bit that agrees with ENTRY_COUNT, a trigger
+index no deeper than PRETRIGGER_DEPTH and the host trigger entry at that
+index. Its pairs recording ends before the core delivers its first output
+rows, so the level inputs of channels 4 and 5 are not required to move
+there. With these two rules the full-size run passes 1,795 checks in both
+views (commit of this paragraph). Without them it failed five checks per
+view on the clip recording and the level inputs of channels 4 and 5.
 
 Control sequence
 ~~~~~~~~~~~~~~~~

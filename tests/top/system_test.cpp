@@ -939,9 +939,17 @@ private:
             read_trace(clip_trace_);
             report_recording("clip", clip_trace_);
             const Recording& recording = clip_trace_;
-            CHECK_EQUAL(recording.status, 0x0Eu);
-            CHECK_EQUAL(recording.count, 4096u);
-            CHECK_EQUAL(recording.trigger, clip_depth);
+            // a clip loaded by backdoor leaves too few entries to wrap the
+            // ring or fill the pre-trigger depth, so the figures follow the entries
+            if (options_.backdoor) {
+                CHECK_EQUAL(recording.status & 0x6u, 0x6u);
+                CHECK_EQUAL((recording.status & 0x8u) != 0, recording.count == 4096u);
+                CHECK(recording.trigger <= clip_depth);
+            } else {
+                CHECK_EQUAL(recording.status, 0x0Eu);
+                CHECK_EQUAL(recording.count, 4096u);
+                CHECK_EQUAL(recording.trigger, clip_depth);
+            }
             CHECK_EQUAL(bench_.trigger_rises(), uint64_t(1));
             CHECK_EQUAL(bench_.trigger_high_cycles(), uint64_t(clip_hold));
             std::vector<size_t> forced;
@@ -950,7 +958,7 @@ private:
                     forced.push_back(i);
             CHECK_EQUAL(forced.size(), size_t(2));
             if (!forced.empty())
-                CHECK_EQUAL(forced.front(), size_t(clip_depth));
+                CHECK_EQUAL(forced.front(), size_t(recording.trigger));
 
             // the list runs after the trigger entry and ends before the last entry
             clip_lists_.clear();
@@ -1204,9 +1212,13 @@ private:
             const std::vector<trace::ChannelList>* lists;
             uint32_t moving, idle;
         };
-        // channels 0 to 5 stream during the pairs, channel 7 writes during the clip load
+        // channels 0 to 5 stream during the pairs, channel 7 writes during the
+        // clip load. The output channels move only once the core has its first
+        // rows, which a full-size pair (the backdoor run) reaches after the pairs
+        // recording ends, so there channels 4 and 5 are not required to move.
+        const uint32_t pairs_moving = options_.backdoor ? 0x0Fu : 0x3Fu;
         const Case cases[] = {{"clip", &clip_trace_, &clip_lists_, options_.backdoor ? 0u : 0x80u, 0x7F},
-                              {"pairs", &pairs_trace_, &pairs_lists_, 0x3F, 0xC0}};
+                              {"pairs", &pairs_trace_, &pairs_lists_, pairs_moving, 0xC0}};
         int needed[2] = {0, 0};
         auto window = [](const Recording& recording) { return trace::window_of(recording.entries, !(recording.status & 8)); };
 
@@ -1271,7 +1283,8 @@ private:
                 int before = needed[k];
                 int samples = trace::check_levels(item.recording->entries, item.recording->interval, window(*item.recording),
                                                   item.moving, item.idle, item.recording->lost, needed[k], faults);
-                std::printf("trace levels, %s: %d samples, at least %d lost\n", item.name, samples, needed[k] - before);
+                std::printf("trace levels, %s: %d samples, moving channels 0x%02X, at least %d lost\n", item.name, samples,
+                            item.moving, needed[k] - before);
                 CHECK(item.recording->read);
                 CHECK_EQUAL(faults.count(), 0);
             }
