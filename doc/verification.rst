@@ -622,7 +622,7 @@ index no deeper than PRETRIGGER_DEPTH and the host trigger entry at that
 index. Its pairs recording ends before the core delivers its first output
 rows, so the level inputs of channels 4 and 5 are not required to move
 there. With these two rules the full-size run passes 1,795 checks in both
-views (commit of this paragraph). Without them it failed five checks per
+views (commit 24b21b0, RTL of 16b95a3). Without them it failed five checks per
 view on the clip recording and the level inputs of channels 4 and 5.
 
 Control sequence

@@ -16,14 +16,14 @@ with open(arguments[0]) as handle:
 # cell classes and colours
 colours = {
     "network_u": (40, 110, 220),
-    "network_v": (220, 90, 40),
+    "network_v": (200, 30, 30),
     "prefix_select": (40, 160, 60),
     "core": (150, 200, 240),
-    "dma": (240, 170, 40),
-    "memory": (150, 60, 170),
-    "display": (210, 40, 60),
-    "trace": (120, 80, 40),
-    "host": (230, 210, 60),
+    "dma": (255, 180, 0),
+    "memory": (120, 40, 180),
+    "display": (230, 0, 180),
+    "trace": (100, 60, 30),
+    "host": (0, 170, 170),
     "other": (150, 150, 150),
 }
 # whole design: top-level instance to class
