@@ -264,6 +264,17 @@ Results
 The runs below were made from the commit named in each table. A clean export
 of the commit (``git archive``) was used unless the table says otherwise.
 
+Full-size frame pairs
+~~~~~~~~~~~~~~~~~~~~~
+
+Run top-full A, commit 16b95a3, failed five checks in each view, all of them
+trace checks that assumed a clip loaded over USB and output data inside the
+pairs recording. The refined fields were bit-exact. The verification chapter
+gives the rules that replaced them for the backdoor run. Run top-full B, on
+the working tree of commit 24b21b0, passes in both views with 1,795 checks,
+the views agree on 71 and 14 entries, and the two frame pairs take 26.4 ms of
+simulated time. It ran for 9.7 minutes beside other jobs.
+
 Four-state run
 ~~~~~~~~~~~~~~
 
@@ -291,6 +302,10 @@ Four-state run
      - Fails. sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n and
        sdram_dq_oe are X from the first mem edge after the release, 186,225
        of 395,744 samples are unknown, and no PRECHARGE comes within 300 us.
+   * - four-state D
+     - 16b95a3
+     - Passes with the same figures as B (135,794 samples, none unknown),
+       with the trace sources and the DMA fixes in place.
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -484,6 +499,12 @@ routed, so the Fmax and hold table has no entry yet. The table itself
 was checked on report files made up for three seeds, where a seed below
 125 MHz on clk_mem and a seed with three hold violations each fail.
 
+Runs pnr C, D and E, on commits bd10efd, 7ebd050 and 16b95a3, are recorded
+in the run record of the whole-design place and route. The design packed to
+83,630, 80,419 and 82,855 LUT positions of 83,640 and placed on every seed,
+but no seed finished routing, so the Fmax and hold table is still empty and
+``flow/pnr_seeds.sh`` has not passed.
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 
@@ -550,6 +571,11 @@ reaches 31 registers of ``u_host_bridge.u_packet_engine`` and 2 of
 ``u_dma_engine.count_row`` on the sys clock, and neither instance is in the
 table.
 
+Run crossings C, the synthesis of ``make test`` on a clean clone of commit
+9ab9bae, recognizes all 97 crossing registers with 1,028 bits. The core
+acknowledge capture is matched to its handshake row through its source file,
+since synthesis names those flops after nets of other instances.
+
 The routed mode was checked on two small designs of its own, placed out of
 context with ``--sdf`` and ``--write``. A design with a ``sync_level`` of four
 bits from sys to core and a four-bit register that samples the sys counter
@@ -573,13 +599,14 @@ whole short-frame sequence passes on it (126 checks), and its results file
 agrees with that of the RTL in all 65 entries, among them the output
 checksum, FRAME_CYCLES 4,167, STALL_CYCLES 1,927 and CYCLE_COUNTER 45,003.
 
+Run netlist B, commit 16b95a3, passes as well. The short-frame sequence
+passes 207 checks on the netlist, and all 71 entries of its results file
+agree with those of the RTL.
+
 Not run
 -------
 
-The full-size run in both views (top-full) and the occlusion figures were not
-run for this chapter. Place and route did not complete on any seed, so the
-Fmax and hold table and the routed crossing report have not run on the
-whole design. ``flow/pnr_top.sh`` does not yet pass ``--sdf`` and
-``--write`` to nextpnr, and the routed report fails on the missing files
-until it does. The unit testbenches do not contribute to the coverage
-figure.
+The occlusion figures were not run again for this chapter. Place and route
+did not complete on any seed, so the Fmax and hold table, the routed crossing
+report and the bitstream pack have not run on the whole design. The unit
+testbenches do not contribute to the coverage figure.
