@@ -85,6 +85,8 @@ What is met, with the commit or run record each figure comes from:
 - The four-state run (Icarus) shows no unknown output after reset (135,794
   output samples, commit 16b95a3), and fails with its planted controller
   state.
+- The netlist smoke test passes on the synthesized netlist of 16b95a3 (207
+  checks, all 71 compared entries agree with the RTL, `doc/release.rst`).
 - Line coverage of `rtl/` by the top-level testbench is 94.5% in both views
   against the 90% bar (short frames on two seeds and the control sequence,
   RTL of commit 3e5f14b, `doc/release.rst`).
