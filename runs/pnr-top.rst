@@ -151,17 +151,41 @@ model of unrouted nets. These are not routed figures.
      - 104.33
 
 clk_sys and clk_mem miss on every seed, clk_core on some, and clk_usb is
-close on two. The estimates were not broken down into paths, because
-nextpnr 0.11 prints its critical paths only after routing. What the
-placements show is read from the placed cells. The SDRAM controller (867
-cells) spreads over x 3 to 97 and the speed bridge over x 3 to 97 (10th to
-90th percentile on 16b95a3 seed 1), while every SDRAM pin is on the left
-edge (x 0, y 11 to 89), so 125 MHz paths between the controller, its I/O
-registers and the bridge cross most of the die. The DMA (16,697 cells)
-spreads over x 4 to 58 and y 4 to 59. Out of context the controller reaches
-151 to 157 MHz and the DMA 74.55 MHz (``mem-ooc.rst``, ``dma-area.rst``),
-so the spread, not the logic depth, takes the margin. With the die 96 to
-99.99% full the placer has no free area near either unit.
+close on two. nextpnr 0.11 prints its critical paths only after routing, and
+a run with ``--no-route`` writes none to its report either. The paths below
+were therefore read from the placed netlists of seed 2 on 16b95a3, written by
+``--no-route --write`` with and without the region below, by following the longest register-to-register cone
+of each clock with a delay that grows with the distance between placed
+cells. Its delays are rough, so only the structure and the placement of each
+path are stated here.
+
+* clk_sys: the command valid of a DMA channel goes through the round-robin
+  grant of the memory arbiter and the ready of the speed bridge, and comes
+  back in the same cycle as the push of the channel's tag FIFO, which feeds
+  the completion logic and the carry chain of the running actual-bytes sum.
+  In the two placements read (with and without the region below) the
+  arbiter cells of the path sat at x 9 to 35 beside the bridge and the
+  channel cells at x 37 to 66, so the path crosses a large part of the die
+  twice. This matches
+  the out-of-context DMA, whose path through the burst arithmetic already
+  leaves little margin (74.55 MHz against 83). The fix is a register slice
+  between the channels and the arbiter, so that no grant returns in the
+  cycle of its request.
+* clk_mem: the write side of the speed bridge's read-data FIFO forms its
+  level from the pointers in two carry chains and drives the write enable of
+  its two block RAMs from it, 20 rows away at y 46. The fix is a write ready
+  formed a cycle ahead from a registered level with one word of slack.
+* clk_core: not read. The core alone reaches 91 to 96 MHz out of context
+  (``core-ooc.rst``), so its misses come from placement in a full device.
+
+A floorplan region (x 1 to 18) for the SDRAM controller, its PHY and the
+speed bridge was tried on seed 2 of 16b95a3, because those units spread to x
+50 (seed 2) and x 97 (seed 1, 90th percentile) while their pins are on the
+left edge. The controller then stayed within x 2 to 16. The clk_mem estimate
+rose from 85.61 to 91.73 MHz, but clk_sys fell from 52.60 to 48.11 MHz and
+clk_core from 69.46 to 56.75 MHz, because the arbiter followed the bridge
+while the DMA channels did not. The region was dropped, since the clk_mem
+path is set by logic depth and not by the spread.
 
 Routing
 -------
@@ -213,5 +237,5 @@ Not done
 No seed completed routing, so the routed Fmax of every clock, the worst hold
 slack, the seed table of ``flow/pnr_seeds.sh``, the routed crossing report
 and the bitstream do not exist for the whole design. The Fmax figures above
-are placement estimates. The critical paths were not read, since nextpnr
-does not report them before routing.
+are placement estimates, and the paths were read from placed cells, not from
+a timing report. Neither fix of the paths above is made yet.
