@@ -154,10 +154,10 @@ clk_sys and clk_mem miss on every seed, clk_core on some, and clk_usb is
 close on two. nextpnr 0.11 prints its critical paths only after routing, and
 a run with ``--no-route`` writes none to its report either. The paths below
 were therefore read from the placed netlists of seed 2 on 16b95a3, written by
-``--no-route --write`` with and without the region below, by following the longest register-to-register cone
-of each clock with a delay that grows with the distance between placed
-cells. Its delays are rough, so only the structure and the placement of each
-path are stated here.
+``--no-route --write`` with and without the region below, by following the
+longest register-to-register cone of each clock with a delay that grows with
+the distance between placed cells. Its delays are rough, so only the
+structure and the placement of each path are stated here.
 
 * clk_sys: the command valid of a DMA channel goes through the round-robin
   grant of the memory arbiter and the ready of the speed bridge, and comes
@@ -166,9 +166,8 @@ path are stated here.
   In the two placements read (with and without the region below) the
   arbiter cells of the path sat at x 9 to 35 beside the bridge and the
   channel cells at x 37 to 66, so the path crosses a large part of the die
-  twice. This matches
-  the out-of-context DMA, whose path through the burst arithmetic already
-  leaves little margin (74.55 MHz against 83). The fix is a register slice
+  twice. The DMA alone already leaves little margin on its burst
+  arithmetic (74.55 MHz against 83 out of context). The fix is a register slice
   between the channels and the arbiter, so that no grant returns in the
   cycle of its request.
 * clk_mem: the write side of the speed bridge's read-data FIFO forms its
@@ -179,13 +178,39 @@ path are stated here.
   (``core-ooc.rst``), so its misses come from placement in a full device.
 
 A floorplan region (x 1 to 18) for the SDRAM controller, its PHY and the
-speed bridge was tried on seed 2 of 16b95a3, because those units spread to x
-50 (seed 2) and x 97 (seed 1, 90th percentile) while their pins are on the
-left edge. The controller then stayed within x 2 to 16. The clk_mem estimate
-rose from 85.61 to 91.73 MHz, but clk_sys fell from 52.60 to 48.11 MHz and
-clk_core from 69.46 to 56.75 MHz, because the arbiter followed the bridge
-while the DMA channels did not. The region was dropped, since the clk_mem
-path is set by logic depth and not by the spread.
+speed bridge (``flow/floorplan.py``) was then tried on seeds 1 and 2 of
+16b95a3, because those units spread to x 97 (seed 1, 90th percentile) and x
+50 (seed 2) while their pins are on the left edge. The controller then
+stayed within x 2 to 17.
+
+.. list-table:: Estimates after placement on 16b95a3 without and with the region, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_mem
+     - clk_sys
+     - clk_core
+     - clk_usb
+     - clk_pix
+   * - 1
+     - 56.83 to 77.77
+     - 41.92 to 53.66
+     - 56.81 to 66.34
+     - 75.80 to 81.18
+     - 125.22 to 142.86
+   * - 2
+     - 85.61 to 91.73
+     - 52.60 to 48.11
+     - 69.46 to 56.75
+     - 67.58 to 69.68
+     - 104.33 to 107.03
+
+clk_mem rose on both seeds. On seed 2 clk_sys and clk_core fell, because the
+arbiter followed the bridge to the left edge while the DMA channels that it
+answers in the same cycle stayed near the middle. The region stays in the
+flow, since the clock with the largest deficit gains on both seeds, but two
+seeds do not settle its effect on the others, and the clk_mem path is set by
+logic depth as well as by the spread.
 
 Routing
 -------
@@ -215,11 +240,23 @@ Routing
      - 15 iterations
      - 59,226 overused wires
    * - 7ebd050, 3, static, router1
-     - 4,575 s
-     - 60,363
+     - 7,774 s
+     - 42,760
    * - 7ebd050, 4, static, router1
-     - 4,682 s
-     - 82,960
+     - 7,862 s
+     - 62,479
+   * - 16b95a3, 1, static, router1
+     - 3,534 s
+     - 122,348
+   * - 16b95a3, 2, static, router1
+     - 3,350 s
+     - 86,730
+   * - 16b95a3, 1, static with the region, router1
+     - 1,579 s
+     - 234,943
+   * - 16b95a3, 2, static with the region, router1
+     - 1,864 s
+     - 186,921
 
 router1 rips up about half of each batch of 1,000 arcs in its late phase
 and the count still to route falls by a few hundred a minute on the best
