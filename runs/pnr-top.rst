@@ -243,20 +243,20 @@ Routing
      - 7,774 s
      - 42,760
    * - 7ebd050, 4, static, router1
-     - 7,862 s
-     - 62,479
+     - 7,878 s
+     - 62,450
    * - 16b95a3, 1, static, router1
-     - 3,534 s
-     - 122,348
+     - 3,559 s
+     - 121,674
    * - 16b95a3, 2, static, router1
-     - 3,350 s
-     - 86,730
+     - 3,369 s
+     - 86,054
    * - 16b95a3, 1, static with the region, router1
-     - 1,579 s
-     - 234,943
+     - 1,597 s
+     - 234,355
    * - 16b95a3, 2, static with the region, router1
-     - 1,864 s
-     - 186,921
+     - 1,880 s
+     - 186,413
 
 router1 rips up about half of each batch of 1,000 arcs in its late phase
 and the count still to route falls by a few hundred a minute on the best
