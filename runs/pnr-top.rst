@@ -258,6 +258,10 @@ Routing
      - 1,880 s
      - 186,413
 
+Seeds 5 and 6 on 7ebd050 used the HeAP placer and were stopped before or
+early in routing, because their estimates (seed 6 in the table above) and
+their wire length were worse than those of the static placer.
+
 router1 rips up about half of each batch of 1,000 arcs in its late phase
 and the count still to route falls by a few hundred a minute on the best
 seed. router2 diverged after its tenth iteration. The cause is the fill.

@@ -102,7 +102,7 @@ What is open is listed below.
 
 | Item | State and cause |
 |---|---|
-| Place and route | No seed finished routing. At 96% to 99.99% of the LUT positions (commits bd10efd, 7ebd050, 16b95a3) router1 was stopped on ten seeds with 34,129 to 234,355 arcs still to route after 27 to 156 minutes of routing (the best, bd10efd seed 1, after 156 minutes), and router2 diverged on two (`runs/pnr-top.rst`). So there is no routed Fmax, hold slack, seed table, routed crossing report or bitstream for the whole design. |
+| Place and route | No seed finished routing. At 96% to 99.99% of the LUT positions (commits bd10efd, 7ebd050, 16b95a3) router1 was stopped in ten runs with 34,129 to 234,355 arcs still to route after 27 to 156 minutes of routing (the best, bd10efd seed 1, after 156 minutes), and router2 diverged on two (`runs/pnr-top.rst`). So there is no routed Fmax, hold slack, seed table, routed crossing report or bitstream for the whole design. |
 | Clock estimates after placement | clk_sys (42 to 53 MHz against 62.5) and clk_mem (57 to 97 MHz against 125) miss on every placed seed, and clk_core (45 to 69 MHz against 50) on some. Read from the placed cells: the DMA command valid goes through the memory arbiter's grant and back into the channel's tag push and actual-bytes sum in one cycle, across much of the die, and the read-data FIFO of the speed bridge drives its block RAM write enable from a level formed in two carry chains. A register slice before the arbiter and a write ready formed a cycle ahead would remove them; neither is made (`runs/pnr-top.rst`). A floorplan region for the memory system (`flow/floorplan.py`) raised the clk_mem estimate on both seeds tried, and lowered clk_sys and clk_core on one of them (`runs/pnr-top.rst`). |
 | Device fill | 82,855 of 83,640 LUT positions (99%) at 16b95a3. The four median networks take about 43,500, which is why the design is this full. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions (`runs/dma-area.rst`); the two weight generators about 6,500 against 4,000 (cells named after them in the netlist of 7ebd050); the trace 2,333 against 2,000. The estimates are not changed. |
