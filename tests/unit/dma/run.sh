@@ -19,13 +19,20 @@ case "$view" in asic|fpga) ;; *) echo "unknown view $view"; echo "0 passed, 1 fa
 [ -n "$build" ] || build=$root/build/tests/unit-dma-$view
 mkdir -p "$build"
 
-mapfile -t sources < <("$root/flow/filelist.sh" "$view" lib "cells/$view" dma)
-if ! verilator --cc --exe --build -j 2 --top-module dma_engine -Mdir "$build/obj" \
+# bench DIR SOURCES...: the testbench built into DIR
+bench() {
+    local dir=$1
+    shift
+    verilator --cc --exe --build -j 2 --top-module dma_engine -Mdir "$dir/obj" \
         -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique \
         -CFLAGS "-O2 -std=c++17 -I$root/tests/common " \
-        -o "$build/dma_tb" "$root/tests/unit/dma/dma_tb.vlt" "$root"/sim/*.sv "${sources[@]}" \
+        -o "$dir/dma_tb" "$root/tests/unit/dma/dma_tb.vlt" "$root"/sim/*.sv "$@" \
         "$root/tests/unit/dma/dma_tb.cpp" \
-        >"$build/verilator.log" 2>&1; then
+        >"$dir/verilator.log" 2>&1
+}
+
+mapfile -t sources < <("$root/flow/filelist.sh" "$view" lib "cells/$view" dma)
+if ! bench "$build" "${sources[@]}"; then
     grep -E '%Error|error:' "$build/verilator.log" | head -10
     echo "build failed, see $build/verilator.log"
     echo "0 passed, 1 failed"
@@ -59,19 +66,25 @@ fi
 echo "unplanted run: $(tail -n 1 "$build/plant-none.log")"
 failures() { grep -E '^FAIL' "$1" | sed -E 's/^FAIL ([^:]*):.*\(([^()]*)\)$/\1 \2/' | sort -u; }
 failures "$build/plant-none.log" >"$build/plant-none.failures"
+
+# judge PLANT STATUS: caught when the run fails with its result line and a check the unplanted run passes
+judge() {
+    local fresh
+    fresh=$(failures "$build/plant-$1.log" | comm -23 - "$build/plant-none.failures")
+    if [ "$2" -ne 0 ] && tail -n 1 "$build/plant-$1.log" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$' \
+            && [ -n "$fresh" ]; then
+        echo "plant $1: caught by $(echo "$fresh" | head -n 1)"
+        passed=$((passed + 1))
+    else
+        echo "plant $1: missed (exit $2), see $build/plant-$1.log"
+        failed=$((failed + 1))
+    fi
+}
+
 for plant in stream burst token status waiting release gap range hold; do
     "$build/dma_tb" --plant $plant "${extra[@]}" +verilator+rand+reset+2 \
         >"$build/plant-$plant.log" 2>&1
-    status=$?
-    fresh=$(failures "$build/plant-$plant.log" | comm -23 - "$build/plant-none.failures")
-    if [ $status -ne 0 ] && tail -n 1 "$build/plant-$plant.log" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$' \
-            && [ -n "$fresh" ]; then
-        echo "plant $plant: caught by $(echo "$fresh" | head -n 1)"
-        passed=$((passed + 1))
-    else
-        echo "plant $plant: missed (exit $status), see $build/plant-$plant.log"
-        failed=$((failed + 1))
-    fi
+    judge $plant $?
 done
 
 # the rewind of the ring of frame starts indexes the head with the count after a walk that ends at the
@@ -89,26 +102,12 @@ done
 if ! grep -q 'frame_events = events - ' "$plant_rtl/dma_channel.sv"; then
     echo "plant $plant: line not found in rtl/dma/dma_channel.sv"
     failed=$((failed + 1))
-elif ! verilator --cc --exe --build -j 2 --top-module dma_engine -Mdir "$plant_rtl/obj" \
-        -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique \
-        -CFLAGS "-O2 -std=c++17 -I$root/tests/common " \
-        -o "$plant_rtl/dma_tb" "$root/tests/unit/dma/dma_tb.vlt" "$root"/sim/*.sv "${plant_sources[@]}" \
-        "$root/tests/unit/dma/dma_tb.cpp" \
-        >"$plant_rtl/verilator.log" 2>&1; then
+elif ! bench "$plant_rtl" "${plant_sources[@]}"; then
     echo "plant $plant: build failed, see $plant_rtl/verilator.log"
     failed=$((failed + 1))
 else
     "$plant_rtl/dma_tb" "${extra[@]}" +verilator+rand+reset+2 >"$build/plant-$plant.log" 2>&1
-    status=$?
-    fresh=$(failures "$build/plant-$plant.log" | comm -23 - "$build/plant-none.failures")
-    if [ $status -ne 0 ] && tail -n 1 "$build/plant-$plant.log" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$' \
-            && [ -n "$fresh" ]; then
-        echo "plant $plant: caught by $(echo "$fresh" | head -n 1)"
-        passed=$((passed + 1))
-    else
-        echo "plant $plant: missed (exit $status), see $build/plant-$plant.log"
-        failed=$((failed + 1))
-    fi
+    judge $plant $?
 fi
 
 echo "$passed passed, $failed failed"
