@@ -14,7 +14,15 @@ mkdir -p "$build"
 
 # synthesis
 # OOC_SLANG_ARGS passes extra read_slang options, such as -G NAME=VALUE
-yosys -q -l "$build/yosys.log" -p "read_slang ${OOC_SLANG_ARGS:-} $*; synth_ecp5 -nowidelut -top $top -json $build/$top.json; tee -q -o $build/stat.json stat -json"
+flow=$(cd "$(dirname "$0")" && pwd)
+yosys -q -l "$build/yosys.log" -p "
+  read_slang ${OOC_SLANG_ARGS:-} $*
+  synth_ecp5 -nowidelut -top $top -run begin:map_gates
+  techmap -map $flow/ecp5_carry_map.v
+  synth_ecp5 -nowidelut -top $top -run map_gates: -json $build/${top}_synth.json
+  tee -q -o $build/stat.json stat -json
+"
+python3 "$flow/carry_trim.py" "$build/${top}_synth.json" "$build/$top.json"
 
 # place and route
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \

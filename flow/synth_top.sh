@@ -19,9 +19,12 @@ echo "synth_top: yosys synth_ecp5, ${#files[@]} files"
 yosys -q -l "$build/synth.log" -p "
   read_verilog -lib +/ecp5/cells_bb.v
   read_slang --top flowref_top ${files[*]}
-  synth_ecp5 $synth_options -top flowref_top -json $build/flowref_top.json
+  synth_ecp5 $synth_options -top flowref_top -run begin:map_gates
+  techmap -map $root/flow/ecp5_carry_map.v
+  synth_ecp5 $synth_options -top flowref_top -run map_gates: -json $build/flowref_top_synth.json
   tee -o $build/synth_stat.txt stat
 " >/dev/null 2>&1 || { grep -B2 -A4 -i error "$build/synth.log" | head -30 >&2; echo "synth_top: yosys FAILED" >&2; exit 1; }
+python3 "$root/flow/carry_trim.py" "$build/flowref_top_synth.json" "$build/flowref_top.json"
 
 echo "synth_top: nextpnr-ecp5 pack"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
