@@ -20,10 +20,18 @@ echo "netlist: yosys synth_ecp5 of flowref_system, ${#files[@]} files"
 yosys -q -l "$build/synth.log" -p "
   read_verilog -lib +/ecp5/cells_bb.v
   read_slang --top flowref_system ${files[*]}
-  synth_ecp5 -nowidelut -top flowref_system
+  synth_ecp5 -nowidelut -top flowref_system -run begin:map_gates
+  techmap -map $root/flow/ecp5_carry_map.v
+  synth_ecp5 -nowidelut -top flowref_system -run map_gates: -json $build/flowref_system_synth.json
   tee -o $build/synth_stat.txt stat
-  write_verilog -noattr $build/flowref_system_netlist.v
 " >/dev/null 2>&1 || { grep -i -A3 error "$build/synth.log" | head -20 >&2; echo "netlist: synthesis FAILED" >&2; exit 1; }
+
+# the netlist that nextpnr is given, with its open carry ports
+python3 "$root/flow/carry_trim.py" "$build/flowref_system_synth.json" "$build/flowref_system.json"
+yosys -q -l "$build/write.log" -p "
+  read_json $build/flowref_system.json
+  write_verilog -noattr $build/flowref_system_netlist.v
+" >/dev/null 2>&1 || { tail -20 "$build/write.log" >&2; echo "netlist: netlist writing FAILED" >&2; exit 1; }
 
 make -C "$root/model" BUILD="$build/model" >"$build/model-build.log" 2>&1 || {
   tail -20 "$build/model-build.log" >&2; echo "netlist: model library build FAILED" >&2; exit 1; }
