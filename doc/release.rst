@@ -144,6 +144,35 @@ covered files are listed, and so are files without any coverage point, which
 hold no process or are not part of ``flowref_system`` (``flowref_top``, the
 out-of-context wrappers and the synthesis declarations of primitives).
 
+Synthesis for place and route
+-----------------------------
+
+``flow/synth_top.sh`` (and ``flow/ooc.sh`` for a unit) runs ``synth_ecp5
+-nowidelut`` in two parts, with ``flow/ecp5_carry_map.v`` applied to the
+adders between them, and then passes the netlist through
+``flow/carry_trim.py`` before nextpnr reads it. Both steps work around the
+packer of nextpnr-ecp5 0.11.1, which adds a whole carry slice (two LUT
+positions) ahead of every chain whose CIN is tied to a constant and another
+behind every chain whose last carry out is connected, even to a net that
+nothing reads. In the netlist of 16b95a3 that was 1,625 feed-in and 1,630
+feed-out slices, 6,510 LUT positions, including four in each of the 612
+compare cells of the median networks.
+
+The mapping file takes every adder with a constant carry in and a constant
+operand inversion. The first half of its chain head has a zero LUT4, so that
+its carry out is the carry of bit 0 formed from the two operand bits alone,
+and the carry arriving from the slice below is ignored. Sum bit 0 is a
+separate XOR, which synthesis folds into the logic that reads it. When the
+width is odd, the spare top half passes the final carry out as its sum. The
+trim step then opens every carry out that no cell reads and the CIN of every
+chain head built this way. With the RTL of 16b95a3 (run at da23822) the
+packed design fell from 82,855 to 77,085 LUT positions, and 312 positions of
+feed slices are left for adders whose carry in is a signal.
+
+``tests/unit/carry_map/run.sh`` proves the mapping and the trim equal to the
+adders they replace, and the netlist smoke test simulates the trimmed
+netlist with the open carry inputs at random values.
+
 Place and route on four seeds
 -----------------------------
 
