@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# usage: tests/unit/color_distance/run.sh <build-dir> [PLANT=init|swap|asic_swap]
+# usage: tests/unit/color_distance/run.sh [build-dir] [PLANT=init|swap|asic_swap]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-usage="usage: $0 <build-dir> [PLANT=init|swap|asic_swap]"
+usage="usage: $0 [build-dir] [PLANT=init|swap|asic_swap]"
 
 build=
 plant=${PLANT:-}
@@ -14,7 +14,7 @@ for argument in "$@"; do
     *) build=$argument ;;
   esac
 done
-[ -n "$build" ] || { echo "$usage"; exit 2; }
+build=${build:-$root/build/color_distance/unit}
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
