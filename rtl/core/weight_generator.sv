@@ -59,6 +59,16 @@ module weight_generator
       color[candidate] = guide_window[candidate / 5][candidate % 5];
     end
 
+  logic [23:0][9:0] distance;
+
+  for (genvar lookup = 0; lookup < 24; lookup++) begin : distances
+    cell_color_distance color_distance (
+      .color_a (color[lookup_candidate(lookup)]),
+      .color_b (color[CENTER]),
+      .distance(distance[lookup])
+    );
+  end
+
   logic [23:0][9:0] distance_16;
   logic [24:0]      in_frame_16;
   logic [24:0][30:0] entry_16;
@@ -66,20 +76,7 @@ module weight_generator
 
   always_ff @(posedge clk)
     if (enable) begin
-      for (int lookup = 0; lookup < 24; lookup++) begin
-        logic [23:0] candidate_color;
-        logic [9:0]  distance;
-        candidate_color = color[lookup_candidate(lookup)];
-        distance = 10'd0;
-        for (int channel = 0; channel < 3; channel++) begin
-          logic [8:0] difference;
-          logic [7:0] magnitude;
-          difference = 9'(candidate_color[channel * 8 +: 8]) - 9'(color[CENTER][channel * 8 +: 8]);
-          magnitude  = difference[8] ? 8'(-difference) : difference[7:0];
-          distance   = distance + 10'(magnitude);
-        end
-        distance_16[lookup] <= distance;
-      end
+      distance_16    <= distance;
       in_frame_16    <= in_frame;
       fail_factor_16 <= fail_factor;
       for (int candidate = 0; candidate < 25; candidate++)
