@@ -162,6 +162,19 @@ leaves out are given in the unit chapters.
        stalls, 100,000 random sets and the exact half-sum and zero-total
        cases
      - the select inside the core
+   * - carry_map
+     - ``flow/ecp5_carry_map.v`` proved equal to the yosys ``$alu`` on 504
+       cells (widths 5 to 24, 28, 32 and 33, both carry-in and inversion
+       values, signed and unsigned operands narrower and wider than the sum)
+       with each open chain-head carry in as a free input. Cells of four
+       bits or less, or with a signal carry in or inversion, stay unmapped.
+       ``flow/carry_trim.py`` held to its rule on 18 small netlists. Five
+       small designs taken through synthesis and the trim, proved equal to
+       their RTL, and packed with no feed slice beyond those a signal carry
+       in or a carry out read by logic needs. ``PLANT=init`` and
+       ``PLANT=trim`` must fail.
+     - mixed-signedness adders (yosys makes none), chains longer than a
+       row, whole-design netlists (see the netlist smoke test)
    * - median_smoke
      - 200,000 windows against the model at ENABLE_COPIES 1 and 6, fixed
        latency of 13 advances

@@ -44,9 +44,9 @@ for module in design["modules"].values():
         # carry in, yet a constant CIN still costs a feed-in slice
         init0 = int(str(cell["parameters"]["INIT0"]), 2)
         head = connections.get("CIN", ["x"])[0] in ("0", "1")
-        tied = all(connections.get(port, ["1"])[0] == "1" for port in ("C0", "D0"))
+        tied = all(connections.get(port) == ["1"] for port in ("C0", "D0"))
         if head and tied and init0 >> 12 == 0 and cell["parameters"].get("INJECT1_0") == "NO" \
-                and not any(readers.get(bit, 0) for bit in connections["S0"] if isinstance(bit, int)):
+                and not any(readers.get(bit, 0) for bit in connections.get("S0", []) if isinstance(bit, int)):
             connections["CIN"] = ["x"]
             opened_ins += 1
 
