@@ -21,6 +21,7 @@ PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 
   --placer "${PLACER:-static}" \
   --router "${ROUTER:-router1}" \
   --seed "$seed" \
+  ${PNR_OPTIONS:-} \
   --pre-place "$root/flow/floorplan.py" \
   --pre-route "$root/flow/placement_dump.py" \
   --report "$run/report.json" \
