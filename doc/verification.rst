@@ -175,6 +175,15 @@ leaves out are given in the unit chapters.
        ``PLANT=trim`` must fail.
      - mixed-signedness adders (yosys makes none), chains longer than a
        row, whole-design netlists (see the netlist smoke test)
+   * - color_distance
+     - ``cell_color_distance`` in both views against the testbench's own
+       reference: every pair of one channel at six corner settings of the
+       others, 1,048,576 random inputs and the corners (2,228,356 vectors a
+       view). SAT proofs over all 2^48 inputs of the ASIC view, the FPGA
+       view with the yosys CCU2C model and its netlist after synthesis and
+       the carry trim, with every open carry in free. ``PLANT=init``,
+       ``PLANT=swap`` and ``PLANT=asic_swap`` must fail.
+     - unknown values (Verilator is two-state)
    * - median_smoke
      - 200,000 windows against the model at ENABLE_COPIES 1 and 6, fixed
        latency of 13 advances
