@@ -232,6 +232,15 @@ serves register reads, so that the range table can be read back while a frame
 runs. A range table write while frame_active is set ends with an error and
 changes nothing. The range table is not cleared by reset.
 
+The color distance D of each of the 24 outer candidates is formed by a
+``cell_color_distance`` against the center color and registered one advance
+before its range lookup. The ASIC view of the cell is behavioural. The FPGA
+view is one chain of 28 CCU2C (56 LUT positions, no LUT4), against about 100
+positions for the behavioural form, in which each channel's subtraction,
+negation and sum become separate adders. The chain is described under Cells.
+One weight generator placed out of context takes 2,199 LUT positions and
+reaches 121.2 MHz.
+
 The weight generator forms the 8-bit base weight w0 = (S * RANGE[D]) >> 4 of
 every candidate with shifts and adds, so the spatial factor needs no
 multiplier. A candidate whose own check failed takes (w0 * FAIL_FACTOR) >> 4
@@ -337,15 +346,64 @@ Cells
    * - cell_ram_sdp_512x72
      - behavioural, as above
      - two PDPW16KD, 512x36, output register
+   * - cell_color_distance
+     - behavioural, combinational
+     - one chain of 28 CCU2C, combinational
 
 The gated clock of the ASIC view is a continuous assignment, so gated flops
 trigger in the same time step as ungated ones and sample the same values. The
 ASIC RAM views return X for a read by a port that writes in the same cycle
 and for a read of an address that the other port writes in the same cycle.
-The FPGA view holds port and parameter lists of DP16KD and PDPW16KD for
-synthesis (under ``SYNTHESIS``). Simulation of the FPGA view uses the
-behavioural models in ``sim/ecp5_ram_models.sv``, which stop with $fatal on
-any parameter value they do not model.
+The FPGA view holds port and parameter lists of DP16KD, PDPW16KD and CCU2C
+for synthesis (under ``SYNTHESIS``), so synthesis maps them onto the library
+primitives. Simulation of the FPGA view uses the behavioural models in
+``sim/ecp5_ram_models.sv`` and the CCU2C model in ``rtl/cells/fpga/CCU2C.sv``,
+which stop with $fatal on any parameter value they do not model. The CCU2C
+model covers INJECT1_0 and INJECT1_1 set to NO only.
+
+``cell_color_distance`` computes D = |dR| + |dG| + |dB| of its two 24-bit
+colors (``color_a`` and ``color_b``, channel c in bits 8c + 7 to 8c) as the
+10-bit ``distance`` (0 to 765). For each channel the FPGA view forms t = a +
+~b with carry out p, which is 1 when a > b, so that |a - b| = x + p with x = t
+xor {8{~p}}. The pair of channels 0 and 1 is added as r = y0 + y1 + ~p0 over
+nine bits with y = t xor {8{p}}, so that ~r = x0 + x1 + p0. A half with four
+data inputs takes its generate LUT2 from INIT[3:0], which is also the quarter
+of its LUT4 where C and D are low, and only y makes the propagate A xor B xor
+C xor D correct there.
+
+.. list-table:: Halves of the cell_color_distance chain
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Halves
+     - Function
+   * - 0
+     - chain head, carry 0
+   * - 1-8, 10-17, 19-26
+     - t of channels 0, 1 and 2, bits 0 to 7
+   * - 9, 18, 27
+     - sum p0, p1 and p2, carry out 0, 0 and ~p0
+   * - 28-35
+     - r, bits 0 to 7
+   * - 36
+     - sum r[8], carry out t2[0] and p2, which is the carry out of bit 0 of
+       x2 + p2
+   * - 37-43
+     - x2 + p2, bits 1 to 7
+   * - 44
+     - carry out p1
+   * - 45-53
+     - D = ~r + (x2 + p2) + p1, bits 0 to 8, where bit 0 of x2 + p2 is
+       ~t2[0]
+   * - 54
+     - sum D[9]
+   * - 55
+     - unused
+
+Halves 0, 9, 18, 27, 36, 44 and 54 have a zero LUT4 (C and D high), so each
+passes its carry in as its sum and starts the next adder with its LUT2 alone,
+ignoring the carry from below. The head of the chain has CIN tied low, which
+``flow/carry_trim.py`` opens before nextpnr.
 
 Assertions
 ----------
