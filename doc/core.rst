@@ -432,13 +432,13 @@ Resources
      - 48
      - 24
      - 91.1
-   * - whole core, synthesis only
-     - 55,433
+   * - whole core, synthesis only (commit 9c0ce0e)
+     - 53,499
      - 105
      - 72
      - not placed
 
-LUTs count a carry cell as two. The whole core also holds 44,272 flops, of
+LUTs count a carry cell as two. The whole core also holds 44,303 flops, of
 which 28,060 are in the two median selects. The EBRs of the whole core are 48
 for the stores, 32 for the window and guide buffers, 24 for the range table
 copies and one for the read-back copy. The multipliers are 12 in each check

@@ -185,6 +185,12 @@ the committed seed and at least one other meet every clock with no hold
 violation. nextpnr 0.11 prints hold paths only when one fails, so a seed
 without hold violations shows "none failing" instead of a slack figure.
 
+``flow/pnr_top.sh`` takes its placer and router from ``PLACER`` (default
+static) and ``ROUTER`` (default router1) and further nextpnr options from
+``PNR_OPTIONS``. ``FLOORPLAN`` names the pre-place script, by default
+``flow/floorplan.py`` with the SDRAM region, and left empty it places without
+a region.
+
 Out-of-context units
 --------------------
 

@@ -6,6 +6,8 @@ seed=${1:-1}
 build=${2:-$root/build/top}
 run=$build/pnr_seed$seed
 lpf=${LPF:-$root/constraints/flowref.lpf}
+# FLOORPLAN= (empty) places without the SDRAM region
+floorplan=${FLOORPLAN-$root/flow/floorplan.py}
 mkdir -p "$run"
 
 for tool in nextpnr-ecp5 ecppack python3; do
@@ -22,7 +24,7 @@ PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 
   --router "${ROUTER:-router1}" \
   --seed "$seed" \
   ${PNR_OPTIONS:-} \
-  --pre-place "$root/flow/floorplan.py" \
+  ${floorplan:+--pre-place "$floorplan"} \
   --pre-route "$root/flow/placement_dump.py" \
   --report "$run/report.json" \
   --sdf "$run/flowref_top.sdf" \
