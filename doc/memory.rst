@@ -97,15 +97,36 @@ of the owning port is set.
 Arbiter
 -------
 
-Port 6 (display) is granted whenever it requests. The other seven ports are
-served round robin, starting after the last port granted. A grant moves the
-command into the bridge in the cycle in which ``mp_cmd_ready`` is high. After
-a write grant the arbiter takes the write data from the granted port, one
-word per cycle while the bridge accepts it, and grants nothing else until the
-last word has moved. A read grant takes one cycle. Read data, last and error
-flags and write-done tokens come back with their requester id and are passed
-to that port one cycle after they leave the bridge, in command order. The
-return path is never stalled.
+Port 6 (display) has priority, and the other seven ports are served round
+robin, starting after the last port granted. The grant is decided one cycle
+ahead and registered together with the command, so ``mp_cmd_ready`` and the
+command to the bridge both come from flops and no path runs from a
+requester's valid to any requester's ready. A granted command is taken in the
+cycle after the decision, with ``mp_cmd_ready`` high, and enters the command
+FIFO of the bridge in that same cycle. A command is therefore taken at the
+earliest one cycle after its valid rises. A requester must hold
+``mp_cmd_valid`` and its command unchanged until ``mp_cmd_ready`` is high.
+The port whose command is being taken is left out of the decision in that
+cycle, because its valid is still high.
+
+No other port is taken in a cycle in which the display valid is high and was
+already high in the cycle before. To keep this rule for a display command
+that follows the previous one at once, no grant is decided in the cycle in
+which a display command is taken. Compared with a grant in the cycle of the
+request, every display command waits one sys cycle longer. A 320-word display
+line takes ten or eleven bursts of up to 32 words, so the display loses about
+a dozen sys cycles per line, plus one per descriptor fetch, against the 1,980
+by which channel 6 may fall behind (chapter Display, Line selection).
+
+No grant is decided while the command FIFO lacks room (see Speed bridge) or
+while a write burst holds the write data path in the next cycle. After a write
+command is taken, the arbiter takes the write data from that port from the
+next cycle on, one word per cycle while the bridge accepts it, and the next
+grant can be decided in the cycle in which the last word moves. Read commands
+of different ports can be taken in consecutive cycles. Read data, last and
+error flags and write-done tokens come back with their requester id and are
+passed to that port one cycle after they leave the bridge, in command order.
+The return path is never stalled.
 
 Speed bridge
 ------------
@@ -144,6 +165,25 @@ side fetches ahead into a four-word output buffer so that it delivers one
 word per cycle despite the two-cycle RAM latency, and it releases a RAM word
 to the writer only after the word has left the RAM. Both sides are reset
 together through ``reset_sync`` when either reset is asserted.
+
+On the write side, ``wr_ready`` and ``wr_free`` are registered from the level
+of the cycle before, which keeps the level's carry chains away from the RAM
+write enable. A word written in that cycle is not yet counted, so both keep
+one word in reserve. ``wr_ready`` is low in the cycle after the level has
+reached 1,023 words, and ``wr_free`` reads 1,023 minus that level, one word
+less than is free. Words written in consecutive cycles still fill all 1,024
+words.
+
+The arbiter does not use the ready of the command FIFO. It decides a grant
+only while a registered room flag is set, which holds when the write level of
+the command FIFO was at most 13 of 16 in the cycle before. Three commands can
+enter after that level was read and before it counts them: the one entering
+in that cycle, the one entering in the cycle the flag is used, and the one
+granted then. 13 is therefore the highest level at which the FIFO cannot
+overflow. While the FIFO is closed by a reset its level reads 16 and the flag
+stays clear. The stall of the command crossing reported to the trace buffer
+is a registered flag, set in the cycle after a grant was held back for lack of
+room.
 
 The bridge never drops a word. The controller issues a read only while the
 read data FIFO has room for three full bursts beyond the words still owed, so
@@ -457,7 +497,7 @@ and 7 after a write (tWR first). A refresh costs about 18 slots every 975
 cycles (1.8 %) when issued singly and about 10 slots per refresh when eight
 are issued together. The worst case, every burst changing direction and row in
 the same bank, gives 64 / 71 x 0.982 = 88.5 %. The smoke test measures
-90.9 % at the SDRAM pins with six read streams and two write streams of
+91.7 % at the SDRAM pins with six read streams and two write streams of
 256-byte bursts, which includes arbitration and crossing effects. The target
 is about 85 %.
 
@@ -472,25 +512,30 @@ Verification status
    * - ``tests/unit/mem_smoke/run.sh``: random traffic on eight ports, a
        64-cycle restart and a 40 us restart hold in mid-traffic, stream
        efficiency, registers, against a pin-level responder with command
-       timing, refresh interval, contention and mode checks
-     - pass; 448 read and 173 write bursts, 8753 words checked, 2 read
-       bursts cut and reported, at most 8 refreshes owed, 90.9 % efficiency
+       timing, refresh interval, contention and mode checks. As in the
+       SDRAM, a READ that continues a read burst lets that burst finish its
+       last three 32-bit words on the bus.
+     - pass; 444 read and 170 write bursts, 8689 words checked, 1 read
+       burst cut and reported, at most 8 refreshes owed, 91.7 % efficiency
    * - the same testbench with the capture latency one cycle short, and with
        the read-to-write turnaround check removed
-     - both fail (7 data mismatches, 276 contention errors)
+     - both fail (7 data mismatches, 249 contention errors)
    * - controller out of context at 167 MHz, seeds 1 to 4
      - 153.3, 151.5, 157.4 and 156.2 MHz, target missed (see the run
        record); 125 MHz met on every seed. A decision split over two cycles
        with the same command schedule reached 147.1 to 151.6 MHz and was not
        kept
    * - ``tests/unit/mem/run.sh``, independent unit testbench
-     - fails, 12 passed and 3 failed (read data mismatches, DQ contention
-       with the SDRAM driving read data)
+     - pass, 15 checks on seeds 1 and 2 and in the ASIC view, and all seven
+       planted faults caught. Seed 3 fails the refresh check, whose SDRAM
+       model reports a WRITE on the pins at mem edge 3 (0.017 us), while the
+       reset is still held. The design without the registered grant fails
+       it in the same way.
    * - packing of ODDRX1F, OFS1P3BX as TSREG, DELAYG and IFS1P3DX into one
        IOLOGIC per DQ pin, with the pad buffer's T driven through two
        inversions
      - shown on a two-pin place and route; the full pin set is checked only
        in the top-level place and route
-   * - verification against the SDRAM model with timing checks of the
-       top-level testbench
-     - not run
+   * - memory bring-up of ``tests/top/run.sh``, the memory system alone
+       against the SDRAM model with timing checks
+     - pass, 187 checks in each view

@@ -34,6 +34,7 @@ module bridge_fifo #(
   logic [10:0] wr_gray;
   logic [10:0] rd_gray_at_wr;
   logic [10:0] rd_pointer_at_wr;
+  logic [10:0] wr_used;
   logic [10:0] wr_gray_at_rd;
   logic [10:0] wr_pointer_at_rd;
   logic [10:0] fetch_pointer;
@@ -97,8 +98,20 @@ module bridge_fifo #(
   );
 
   assign rd_pointer_at_wr = from_gray(rd_gray_at_wr);
-  assign wr_free = wr_side_rst_n ? 11'd1024 - (wr_pointer - rd_pointer_at_wr) : 11'd0;
-  assign wr_ready = wr_free != 11'd0;
+  assign wr_used = wr_pointer - rd_pointer_at_wr;
+
+  // Ready and free space are registered from the level of the cycle before,
+  // which keeps the level's carry chain off the RAM write enable. A word
+  // pushed in that cycle is not in the level yet, so both hold one word back.
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n)
+    if (!wr_side_rst_n) begin
+      wr_ready <= 1'b0;
+      wr_free <= '0;
+    end else begin
+      wr_ready <= !wr_used[10] && wr_used[9:0] != 10'h3FF;
+      wr_free <= wr_used[10] ? 11'd0 : {1'b0, ~wr_used[9:0]};
+    end
+
   assign push = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n)
@@ -162,4 +175,22 @@ module bridge_fifo #(
   always_ff @(posedge rd_clk)
     if (landing)
       buffer[tail] <= ram_rdata[WIDTH-1:0];
+
+`ifndef SYNTHESIS
+  // checking starts clear, because flops hold random values until the first
+  // reset
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n)
+    if (!wr_side_rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge wr_clk)
+    if (checking && push && wr_used[10])
+      $error("bridge_fifo: word pushed into a full FIFO");
+`endif
 endmodule

@@ -19,6 +19,7 @@ module mem_arbiter (
 
   output logic              cmd_valid,
   input  logic              cmd_ready,
+  input  logic              cmd_room,
   output logic              cmd_write,
   output logic [23:0]       cmd_addr,
   output logic [4:0]        cmd_len,
@@ -37,82 +38,170 @@ module mem_arbiter (
 
   output logic              read_granted,
   output logic              write_granted,
-  output logic              error_returned
+  output logic              error_returned,
+  output logic              command_stalled
 );
   localparam int DISPLAY = 6;
 
+  logic [7:0] requests;
+  logic [7:0] taken;
   logic       writing;
   logic [2:0] write_owner;
   logic [4:0] write_left;
   logic [2:0] round_robin;
   logic       grant_any;
   logic [2:0] grant;
-  logic       granted;
   logic       word_moves;
+  logic       write_ends;
+  logic       busy_next;
+  logic       issue;
 
-  // display first, then the others from the round-robin pointer
+  // The choice is registered with its command and taken a cycle later, so no
+  // path runs from a requester's valid to any requester's ready. A port whose
+  // command is taken in this cycle still shows its valid and is left out.
+  assign requests = mp_cmd_valid & ~taken;
+
+  // ready is also gated by the reset level, because the flops only clear at
+  // the first clock edge of a reset that is low from time zero
+  assign mp_cmd_ready = taken & {8{rst_sys_n}};
+
+  // display first, then the first other port at or after the round-robin
+  // pointer, else the first other port from 0
+  logic [7:0] others;
+  logic [7:0] upper;
+  logic [7:0] upper_first;
+  logic [7:0] lower_first;
+  logic [7:0] chosen;
+
   always_comb begin
-    grant_any = 1'b0;
-    grant = 3'(DISPLAY);
-    if (mp_cmd_valid[DISPLAY]) begin
-      grant_any = 1'b1;
-    end else begin
-      for (int step = 0; step < 8; step++) begin
-        automatic logic [2:0] port = round_robin + 3'(step);
-        if (!grant_any && port != 3'(DISPLAY) && mp_cmd_valid[port]) begin
-          grant_any = 1'b1;
-          grant = port;
-        end
+    others = requests;
+    others[DISPLAY] = 1'b0;
+    for (int port = 0; port < 8; port++)
+      upper[port] = others[port] && 3'(port) >= round_robin;
+
+    for (int port = 0; port < 8; port++) begin
+      upper_first[port] = upper[port];
+      lower_first[port] = others[port];
+      for (int earlier = 0; earlier < port; earlier++) begin
+        if (upper[earlier]) upper_first[port] = 1'b0;
+        if (others[earlier]) lower_first[port] = 1'b0;
       end
     end
+
+    if (requests[DISPLAY])
+      chosen = 8'(1) << DISPLAY;
+    else if (|upper)
+      chosen = upper_first;
+    else
+      chosen = lower_first;
+
+    grant_any = |requests;
+    grant = '0;
+    for (int port = 0; port < 8; port++)
+      if (chosen[port])
+        grant = grant | 3'(port);
   end
 
-  assign granted = !writing && grant_any && cmd_ready;
-  assign cmd_valid = !writing && grant_any;
-  assign cmd_write = mp_cmd_write[grant];
-  assign cmd_addr = mp_cmd_addr[grant];
-  assign cmd_len = mp_cmd_len[grant];
-  assign cmd_id = grant;
+  // command fields of the chosen port
+  logic        chosen_write;
+  logic [23:0] chosen_addr;
+  logic [4:0]  chosen_len;
 
   always_comb begin
-    mp_cmd_ready = '0;
-    mp_cmd_ready[grant] = granted;
+    chosen_write = 1'b0;
+    chosen_addr = '0;
+    chosen_len = '0;
+    for (int port = 0; port < 8; port++) begin
+      chosen_write = chosen_write | (chosen[port] & mp_cmd_write[port]);
+      chosen_addr = chosen_addr | ({24{chosen[port]}} & mp_cmd_addr[port]);
+      chosen_len = chosen_len | ({5{chosen[port]}} & mp_cmd_len[port]);
+    end
   end
 
   // write data straight from the granted requester
   assign wr_valid = writing && mp_wr_valid[write_owner];
   assign wr_data = mp_wr_data[write_owner];
   assign word_moves = wr_valid && wr_ready;
+  assign write_ends = word_moves && write_left == 5'd0;
 
   always_comb begin
     mp_wr_ready = '0;
     mp_wr_ready[write_owner] = writing && wr_ready;
   end
 
+  // Nothing is chosen while a write burst owns the bridge in the next cycle,
+  // nor while a display command is taken. The display can follow with a new
+  // command at once, and that command must not wait behind another port.
+  assign busy_next = (cmd_valid && cmd_write) || (writing && !write_ends);
+  assign issue = grant_any && cmd_room && !busy_next && !taken[DISPLAY];
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      cmd_valid <= 1'b0;
+      taken <= '0;
+      cmd_id <= '0;
+      cmd_write <= 1'b0;
+      round_robin <= '0;
+      command_stalled <= 1'b0;
+    end else begin
+      cmd_valid <= issue;
+      taken <= issue ? chosen : 8'd0;
+      command_stalled <= grant_any && !cmd_room && !busy_next;
+      if (issue) begin
+        cmd_id <= grant;
+        cmd_write <= chosen_write;
+        if (grant != 3'(DISPLAY))
+          round_robin <= grant + 3'd1;
+      end
+    end
+
+  always_ff @(posedge clk_sys)
+    if (issue) begin
+      cmd_addr <= chosen_addr;
+      cmd_len <= chosen_len;
+    end
+
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       writing <= 1'b0;
       write_owner <= '0;
       write_left <= '0;
-      round_robin <= '0;
-    end else begin
-      if (granted) begin
-        if (grant != 3'(DISPLAY))
-          round_robin <= grant + 3'd1;
-        if (mp_cmd_write[grant]) begin
-          writing <= 1'b1;
-          write_owner <= grant;
-          write_left <= mp_cmd_len[grant];
-        end
-      end else if (word_moves) begin
-        write_left <= write_left - 5'd1;
-        if (write_left == 5'd0)
-          writing <= 1'b0;
-      end
+    end else if (cmd_valid && cmd_write) begin
+      writing <= 1'b1;
+      write_owner <= cmd_id;
+      write_left <= cmd_len;
+    end else if (word_moves) begin
+      write_left <= write_left - 5'd1;
+      if (write_left == 5'd0)
+        writing <= 1'b0;
     end
 
-  assign read_granted = granted && !cmd_write;
-  assign write_granted = granted && cmd_write;
+  assign read_granted = cmd_valid && !cmd_write;
+  assign write_granted = cmd_valid && cmd_write;
+
+`ifndef SYNTHESIS
+  // a granted requester must still present the command that was registered.
+  // checking starts clear, because flops hold random values until the first
+  // reset
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge clk_sys)
+    if (checking && cmd_valid) begin
+      if (!mp_cmd_valid[cmd_id] || mp_cmd_write[cmd_id] != cmd_write
+          || mp_cmd_addr[cmd_id] != cmd_addr || mp_cmd_len[cmd_id] != cmd_len)
+        $error("mem_arbiter: port %0d changed its command before it was taken", cmd_id);
+      if (!cmd_ready)
+        $error("mem_arbiter: command of port %0d issued without room in the bridge", cmd_id);
+    end
+`endif
 
   // returns, routed by requester id
   always_ff @(posedge clk_sys or negedge rst_sys_n)

@@ -51,6 +51,7 @@ module mem_system #(
   // sys side of the bridge
   logic        sys_cmd_valid;
   logic        sys_cmd_ready;
+  logic        sys_cmd_room;
   logic        sys_cmd_write;
   logic [23:0] sys_cmd_addr;
   logic [4:0]  sys_cmd_len;
@@ -69,6 +70,7 @@ module mem_system #(
   logic        read_granted;
   logic        write_granted;
   logic        error_returned;
+  logic        command_stalled;
 
   // mem side of the bridge
   logic        mem_cmd_valid;
@@ -122,6 +124,7 @@ module mem_system #(
     .mp_wd_valid, .mp_wd_error,
     .cmd_valid   (sys_cmd_valid),
     .cmd_ready   (sys_cmd_ready),
+    .cmd_room    (sys_cmd_room),
     .cmd_write   (sys_cmd_write),
     .cmd_addr    (sys_cmd_addr),
     .cmd_len     (sys_cmd_len),
@@ -137,12 +140,12 @@ module mem_system #(
     .done_valid  (sys_done_valid),
     .done_id     (sys_done_id),
     .done_error  (sys_done_error),
-    .read_granted, .write_granted, .error_returned
+    .read_granted, .write_granted, .error_returned, .command_stalled
   );
 
   speed_bridge bridge (
     .clk_sys, .rst_sys_n, .clk_mem, .rst_mem_n,
-    .sys_cmd_valid, .sys_cmd_ready, .sys_cmd_write, .sys_cmd_addr, .sys_cmd_len, .sys_cmd_id,
+    .sys_cmd_valid, .sys_cmd_ready, .sys_cmd_room, .sys_cmd_write, .sys_cmd_addr, .sys_cmd_len, .sys_cmd_id,
     .sys_wr_valid, .sys_wr_ready, .sys_wr_data,
     .sys_rd_valid, .sys_rd_data, .sys_rd_id, .sys_rd_last, .sys_rd_error,
     .sys_done_valid, .sys_done_id, .sys_done_error,
@@ -218,7 +221,7 @@ module mem_system #(
     .q     ({refresh_owed_sys, refresh_toggle_sys, read_stalled_sys})
   );
 
-  assign bridge_stalled = {read_stalled_sys, sys_wr_valid && !sys_wr_ready, sys_cmd_valid && !sys_cmd_ready};
+  assign bridge_stalled = {read_stalled_sys, sys_wr_valid && !sys_wr_ready, command_stalled};
 
   // An owed half is read one cycle after its toggle edge, so every bit has
   // settled even where it was captured a cycle later than the toggle. The

@@ -6,6 +6,7 @@ module speed_bridge (
 
   input  logic        sys_cmd_valid,
   output logic        sys_cmd_ready,
+  output logic        sys_cmd_room,
   input  logic        sys_cmd_write,
   input  logic [23:0] sys_cmd_addr,
   input  logic [4:0]  sys_cmd_len,
@@ -45,7 +46,7 @@ module speed_bridge (
   input  logic        mem_done_error,
   output logic [4:0]  mem_done_level
 );
-  logic [4:0]  unused_command_level;
+  logic [4:0]  command_level;
   logic [4:0]  unused_command_count;
   logic [10:0] unused_write_free;
   logic [10:0] unused_read_level;
@@ -60,7 +61,7 @@ module speed_bridge (
     .wr_valid (sys_cmd_valid),
     .wr_ready (sys_cmd_ready),
     .wr_data  ({sys_cmd_write, sys_cmd_addr, sys_cmd_len, sys_cmd_id}),
-    .wr_level (unused_command_level),
+    .wr_level (command_level),
     .rd_clk   (clk_mem),
     .rd_rst_n (rst_mem_n),
     .rd_valid (mem_cmd_valid),
@@ -68,6 +69,13 @@ module speed_bridge (
     .rd_data  ({mem_cmd_write, mem_cmd_addr, mem_cmd_len, mem_cmd_id}),
     .rd_level (unused_command_count)
   );
+
+  // The flag is formed from a level a cycle old and used to choose a command
+  // that enters a cycle later, so three commands can enter that the level
+  // has not counted. A closed FIFO reports its full depth and shows no room.
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) sys_cmd_room <= 1'b0;
+    else            sys_cmd_room <= command_level <= 5'd13;
 
   // write data
   bridge_fifo #(.WIDTH(64)) write_fifo (

@@ -64,6 +64,9 @@ module sdram_responder #(
   longint      read_stop;
   longint      busy_until;
 
+  // words an interrupted read burst still puts on the bus, by edge
+  index_t      tail_word [longint];
+
   function automatic index_t cell_index(int bank, int row, int column);
     return (index_t'(row) << 12) | (index_t'(bank) << 10) | index_t'(column);
   endfunction
@@ -212,6 +215,13 @@ module sdram_responder #(
             write_column = int'(sdram_a[9:0]);
             write_start = edges;
           end else begin
+            // a READ ends the burst in progress CAS - 1 edges later, and its
+            // own data follows seamlessly
+            if (read_active)
+              for (longint slot = edges; slot <= read_stop; slot++)
+                if (slot >= read_start)
+                  tail_word[slot] = cell_index(read_bank, read_row,
+                                               (read_column + int'(slot - read_start)) % 1024);
             read_active = 1;
             read_bank = bank;
             read_row = bank_row[bank];
@@ -240,7 +250,12 @@ module sdram_responder #(
     end
 
     // read data for the capture at the next edge
-    if (read_active && edges >= read_start && edges <= read_stop) begin
+    if (tail_word.exists(edges)) begin
+      sdram_dq_in <= memory.exists(tail_word[edges]) ? memory[tail_word[edges]] : fill(tail_word[edges]);
+      tail_word.delete(edges);
+      busy_until = edges + 1;
+      data_words++;
+    end else if (read_active && edges >= read_start && edges <= read_stop) begin
       automatic int column = (read_column + int'(edges - read_start)) % 1024;
       automatic index_t index = cell_index(read_bank, read_row, column);
       sdram_dq_in <= memory.exists(index) ? memory[index] : fill(index);
