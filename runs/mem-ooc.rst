@@ -162,3 +162,58 @@ schedule, which is why it was not taken here.
 failed: read data mismatches in the drain and efficiency checks, and DQ
 driven by the FPGA while the SDRAM drives read data, reported by the SDRAM
 model at mem edges 532907 and 535729. The cause was not found.
+
+Memory system with the registered grant
+---------------------------------------
+
+In the whole-design placement of 16b95a3 the clk_sys path ran from a DMA
+channel's command valid through the arbiter's grant and back into the
+channel's ready in one cycle, and the clk_mem path ran from the level of the
+read-data FIFO into its block RAM write enable (``pnr-top.rst``). The arbiter
+now registers its grant with the command, and the bridge FIFO forms its write
+ready from the level of the cycle before (chapter Memory system, Arbiter and
+Speed bridge).
+
+The whole memory system was then timed alone by
+``tests/unit/mem_smoke/system_ooc.sh`` at a third above both clocks (83.33
+and 166.67 MHz), speed grade 8. A stand-in with fabric flops
+(``sdram_phy_fabric.sv``) replaces the phy, whose I/O registers need pads.
+The same script was run on the RTL before the change.
+
+.. list-table:: Memory system out of context, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_sys before
+     - clk_sys after
+     - clk_mem before
+     - clk_mem after
+   * - 1
+     - 84.65
+     - 129.95
+     - 107.86
+     - 121.77
+   * - 2
+     - 90.29
+     - 130.16
+     - 99.58
+     - 134.79
+   * - 3
+     - 88.45
+     - 127.36
+     - 99.55
+     - 128.39
+
+::
+
+  clock clk_mem: 121.77 MHz achieved, 166.69 MHz constraint
+  clock clk_sys: 129.95 MHz achieved, 83.33 MHz constraint
+  LUT4 1447, CCU2C 190 (380 LUT positions), LUT total 1827, FF 1351
+
+Both targeted paths are gone. clk_sys now has half again its margin. clk_mem
+gained 14 to 35 MHz but stays below the 166.67 MHz margin target on every
+seed and below 125 MHz on seed 1. Its worst path now runs from the write
+pointer of the write-data FIFO through the read-side level and the
+controller's write-room compare, two carry chains in one cycle, which this
+change does not touch. The figures are not comparable with the controller
+alone above, which was run at nextpnr's default speed grade.
