@@ -18,7 +18,7 @@ in `runs/`.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 5.5 minutes with `-j6` on 15 cores (clean clone of 9ab9bae) |
+| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 7.2 minutes with `-j6` on 15 cores while ten place and route runs shared the machine (clean clone of 61e1387) |
 | `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; its place and route has not finished routing on any seed (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
 
@@ -57,10 +57,11 @@ What is met, with the commit or run record each figure comes from:
   restart, pix and usb resets, channel 7 errors, a sys reset alone in
   mid-traffic with every kept and cleared outcome, a recovered bit-exact pair
   and channel 6 with the display (400 lines compared at the pins with the
-  model's color coding). 1,967 checks pass, and the views agree on outputs,
-  cycle counts per frame, register reads including the free-running core
-  counter, display and trace checksums (71 and 14 compared entries, commit
-  24b21b0). CI ran on a clean clone of 9ab9bae in 5.5 minutes.
+  model's color coding). 1,965 checks pass with one listed miss (a trace
+  event lost in the control sequence, below), and the views agree on
+  outputs, cycle counts per frame, register reads including the free-running
+  core counter, display and trace checksums (71 and 14 compared entries, CI
+  on a clean clone of 61e1387).
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
   refined fields bit-exact in both views, views agree, 1,795 checks (commit
@@ -70,7 +71,10 @@ What is met, with the commit or run record each figure comes from:
   designers pass: median select (285,882 checks), core in both views (43,627),
   DMA (433 on seeds 1 to 10 and the ASIC view, with the two counterexample
   tests of the pipeline model), memory system (15), host bridge (492),
-  display (1,016), trace (188); smoke tests of every unit pass.
+  display (1,016), trace (188); smoke tests of every unit pass. The carry
+  mapping of synthesis is proved equal to the adders it replaces (1,074
+  checks with 509 SAT proofs) and the color distance cell's FPGA view to its
+  ASIC view (7 checks with three SAT proofs, CI on 61e1387).
 - `make model` passes 15 Murphi configurations of the descriptor protocol and
   its planted run catches 16 bugs, including the two RTL faults that the
   rebuilt pipeline model found and that are fixed (commit cb2cca4,
@@ -93,8 +97,13 @@ What is met, with the commit or run record each figure comes from:
 - The crossing report on the synthesized netlist lists every crossing (97
   registers, 1,028 bits, CI on 9ab9bae) and runs in `make test`.
 - Every port has its pin and LVCMOS33 (`flow/pin_plan.py --check`).
-- The whole design places on every seed tried (82,855 of 83,640 LUT positions
-  at 16b95a3, `runs/pnr-top.rst`).
+- The whole design packs into 74,572 of 83,640 LUT positions (89%, CI on
+  61e1387), after carry chains without feed slices and the color distance
+  wrapper cell (`doc/release.rst`, `doc/core.rst`), and places on every seed
+  tried with the static placer (`runs/pnr-top.rst`).
+- The memory system out of context (`runs/mem-ooc.rst`): with the registered
+  arbiter grant and the early bridge write ready, clk_sys reaches 127 to 130
+  MHz against 83.33 (a third above 62.5) on seeds 1 to 3.
 
 What is open is listed below.
 
@@ -104,10 +113,12 @@ What is open is listed below.
 |---|---|
 | Place and route | No seed finished routing. At 96% to 99.99% of the LUT positions (commits bd10efd, 7ebd050, 16b95a3) router1 was stopped in ten runs with 34,129 to 234,355 arcs still to route after 27 to 156 minutes of routing (the best, bd10efd seed 1, after 156 minutes), and router2 diverged on two (`runs/pnr-top.rst`). So there is no routed Fmax, hold slack, seed table, routed crossing report or bitstream for the whole design. |
 | Clock estimates after placement | clk_sys (42 to 53 MHz against 62.5) and clk_mem (57 to 97 MHz against 125) miss on every placed seed, and clk_core (45 to 69 MHz against 50) on some. Read from the placed cells: the DMA command valid goes through the memory arbiter's grant and back into the channel's tag push and actual-bytes sum in one cycle, across much of the die, and the read-data FIFO of the speed bridge drives its block RAM write enable from a level formed in two carry chains. A register slice before the arbiter and a write ready formed a cycle ahead would remove them; neither is made (`runs/pnr-top.rst`). A floorplan region for the memory system (`flow/floorplan.py`) raised the clk_mem estimate on both seeds tried, and lowered clk_sys and clk_core on one of them (`runs/pnr-top.rst`). |
-| Device fill | 82,855 of 83,640 LUT positions (99%) at 16b95a3. The four median networks take about 43,500, which is why the design is this full. |
-| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions (`runs/dma-area.rst`); the two weight generators about 6,500 against 4,000 (cells named after them in the netlist of 7ebd050); the trace 2,333 against 2,000. The estimates are not changed. |
+| Device fill | 74,572 of 83,640 LUT positions (89%, 61e1387). The four median networks take about 43,500, more than half of the device. |
+| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
 | DMA margin | The DMA alone reaches 74.55 MHz out of context against the 83 MHz margin target (seed 1, `runs/dma-area.rst`). |
-| SDRAM controller margin | Out of context it reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz). Two attempts are recorded in `runs/mem-ooc.rst`; it meets 125 MHz. |
+| SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 121.77 to 134.79 MHz on clk_mem, below 125 MHz on seed 1 (`runs/mem-ooc.rst`). Its worst path runs from the write-data FIFO's pointer through its read-side level into the controller's write-room compare. Two attempts on the controller and one on the memory system are recorded. |
+| Trace loss in the control sequence | The errors recording of the top-level control sequence loses one event (LOST_EVENTS 1) in both views since the registered memory grant (listed miss `top-control-trace-dma-errors`). A USB transmit stall that starts and ends in alternate cycles meets a REFRESH event written first, as the trace chapter allows. The design before the change lost one event in the same way on seeds 2 and 3. |
+| Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
