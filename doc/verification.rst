@@ -943,43 +943,51 @@ Results
 
    * - Check
      - Result
-   * - ``flow/lint.sh`` on commit 8765abc
+   * - ``make test`` on a clean clone of 61e1387 (``.ci/run``)
+     - passes in 7.2 minutes
+   * - ``flow/lint.sh``, same run
      - clean in both views, Verilator ``-Wall`` and yosys ``read_slang``
-   * - ``tests/model/run.sh`` on commit a4bd381
+   * - ``tests/model/run.sh``, same run
      - 132 passed, 0 failed
+   * - unit testbenches, same run
+     - median 285,882 passed, core 43,627, dma 433, mem 15, host 492,
+       carry_map 1,074, color_distance 7, median_smoke 200,000, dma_smoke
+       44, display_smoke 1,016, trace_smoke 188, and core_smoke, mem_smoke,
+       host_smoke and sys_smoke pass
+   * - ``tests/top/run.sh --view both``, same run
+     - 1,965 passed, 0 failed, with the listed miss
+       ``top-control-trace-dma-errors`` in the control sequence of both
+       views. The views agree on 71 and 14 compared entries.
+   * - ``tests/mutation/run.py``, same run
+     - 5 passed, 0 failed
+   * - whole-design synthesis and pack, same run
+     - 74,572 of 83,640 LUT positions (89%)
+   * - ``flow/crossing_report.py --netlist``, same run
+     - 97 crossing registers, 1,028 bits, all listed
    * - ``tests/cases/occlusion_figures.py`` on commit a4bd381
      - every scene and direction meets both bars. The lowest occluded share
        is 90.88% (nested_depth forward) and the highest visible share 4.94%
        (vertical_reach backward).
-   * - unit testbenches, from their chapters and logs
-     - median 285,882 passed, median_smoke 200,000 per configuration, core
-       43,627 passed with the views agreeing on 619 entries, dma 378 passed
-       on seeds 1 to 20 with 9 plants caught, dma_smoke 26 passed, mem 15
-       passed, mem_smoke pass, host 492 passed, host_smoke pass, display_smoke
-       1,016 passed, trace_smoke 188 passed per seed, sys_smoke pass
-   * - ``tests/top/run.sh --view both``, commit ab6a8c6
-     - both views pass the short test (126 checks in each) and agree on 65
-       compared entries
-   * - ``flow/crossing_report.py --netlist``
-     - 95 crossing registers, 997 bits, all listed
-   * - ``murphi/run.sh`` and ``--planted``
-     - 11 configurations pass (at most 113 s each), 11 planted bugs caught
-   * - ``tests/four_state/run.sh`` and ``--plant``
+   * - ``tests/top/run.sh --view both --full-size``, commit 24b21b0 (RTL of
+       16b95a3)
+     - 1,795 checks pass, both refined fields bit-exact in both views
+   * - ``murphi/run.sh`` and ``--planted``, commit cb2cca4
+     - 15 configurations pass, 16 planted bugs caught
+   * - ``tests/four_state/run.sh`` and ``--plant``, RTL of 16b95a3
      - passes, and fails with the planted controller state
+   * - ``tests/netlist/run.sh``, netlist of 16b95a3
+     - 207 checks pass
    * - ``tests/top/coverage.sh``
      - 94.5% of the lines in both views, above the 90% bar (RTL of commit
        3e5f14b)
-   * - whole-design synthesis and pack
-     - does not fit. The first run packed 97,497 LUT positions against the
-       83,640 of the device, and a later pack 94,115.
 
 Not run
 -------
 
-The following have not been run, or not to completion, on the current
-design: the unit testbenches after commit a4bd381, which rebuilt the DMA
-descriptor path, ``make unit-tests`` as one target, ``make mutation`` on its
-five rows, the full-size top-level run, the netlist smoke test
-(``tests/netlist`` is not committed), place and route on any seed, since the
-design does not fit, and with it the routed crossing report, every I/O
-timing budget against routed delays, and the coverage bar in both views.
+The full-size top-level run, the four-state run, the netlist smoke test and
+the coverage run have not been repeated on the RTL after 16b95a3, which
+changed the weight generator's color distance (a wrapper cell), the memory
+arbiter and the bridge FIFO's write ready. The place and route of the whole
+design and the routed crossing report are recorded in the whole-design place
+and route record, and every I/O timing budget is checked against assumed
+device figures only.
