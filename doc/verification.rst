@@ -968,9 +968,10 @@ Results
      - every scene and direction meets both bars. The lowest occluded share
        is 90.88% (nested_depth forward) and the highest visible share 4.94%
        (vertical_reach backward).
-   * - ``tests/top/run.sh --view both --full-size``, commit 24b21b0 (RTL of
-       16b95a3)
-     - 1,795 checks pass, both refined fields bit-exact in both views
+   * - ``tests/top/run.sh --view both --full-size``, clean clone of 38da9fd
+     - 1,793 checks pass, both refined fields bit-exact in both views, with
+       the listed miss ``top-control-trace-dma-errors`` in the control
+       sequence
    * - ``murphi/run.sh`` and ``--planted``, commit cb2cca4
      - 15 configurations pass, 16 planted bugs caught
    * - ``tests/four_state/run.sh`` and ``--plant``, RTL of 16b95a3
@@ -984,8 +985,7 @@ Results
 Not run
 -------
 
-The full-size top-level run, the four-state run, the netlist smoke test and
-the coverage run have not been repeated on the RTL after 16b95a3, which
+The four-state run, the netlist smoke test and the coverage run have not been repeated on the RTL after 16b95a3, which
 changed the weight generator's color distance (a wrapper cell), the memory
 arbiter and the bridge FIFO's write ready. The place and route of the whole
 design and the routed crossing report are recorded in the whole-design place

@@ -64,8 +64,9 @@ What is met, with the commit or run record each figure comes from:
   on a clean clone of 61e1387).
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
-  refined fields bit-exact in both views, views agree, 1,795 checks (commit
-  24b21b0, RTL of 16b95a3). A frame pair takes 13.2 ms of simulated time (75
+  refined fields bit-exact in both views, views agree, 1,793 checks with the
+  same listed trace miss in its control sequence (clean clone of 38da9fd, 9
+  minutes). A frame pair takes 13.2 ms of simulated time (75
   frame pairs per second of capacity against the 30 required, display idle).
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
