@@ -281,7 +281,8 @@ Run times
      - 24 s (elaboration 7 s, simulation of 104 us in 15 s), 46 s for the
        planted run, which goes on to its 300 us limit
    * - coverage
-     - 2 min for both views and two seeds
+     - 6 min for both views, two seeds and the control sequence (coverage C,
+       with ten place and route runs sharing the machine)
    * - netlist-smoke
      - 30 min (synthesis 7 min, netlist model build 10 min, sequence on
        the netlist 13 min, RTL build, run and comparison 2 min)
@@ -475,6 +476,16 @@ check, which now arms only after a reset.
 The least covered files are the flow color coder (71.3%), the read paths of
 the two true dual-port RAM cells in the ASIC view (80.0%) and the trace unit
 (83.4%), whose DMA, refresh, underrun and level sources are not connected.
+
+Run coverage C, on a clean clone of 38da9fd, meets the bar at 95.2% (3,146
+of 3,305 lines). The short-frame runs pass. The control runs pass with the
+listed miss ``top-control-trace-dma-errors``, which the script now accepts
+under the same rule as ``tests/top/run.sh``: a failed check passes only while
+it is listed in ``tests/known_misses.txt``. The rule's commands, run on the
+control log of this run with an empty list, report the miss as unlisted. The FPGA view of the color distance cell shows 0 of
+22 lines, because those lines are its ``half_init`` function, which is
+evaluated only at elaboration for the cell's INIT parameters. The memory
+system is now at 100% of 518 lines and the trace unit at 98.5%.
 
 Out-of-context units
 ~~~~~~~~~~~~~~~~~~~~

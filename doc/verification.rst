@@ -974,18 +974,18 @@ Results
        sequence
    * - ``murphi/run.sh`` and ``--planted``, commit cb2cca4
      - 15 configurations pass, 16 planted bugs caught
-   * - ``tests/four_state/run.sh`` and ``--plant``, RTL of 16b95a3
-     - passes, and fails with the planted controller state
+   * - ``tests/four_state/run.sh`` and ``--plant``, clean clone of 38da9fd
+     - passes (135,794 output samples, none unknown), and fails with the
+       planted controller state
    * - ``tests/netlist/run.sh``, netlist of 16b95a3
      - 207 checks pass
-   * - ``tests/top/coverage.sh``
-     - 94.5% of the lines in both views, above the 90% bar (RTL of commit
-       3e5f14b)
+   * - ``tests/top/coverage.sh``, clean clone of 38da9fd
+     - 95.2% of the lines in both views, above the 90% bar
 
 Not run
 -------
 
-The four-state run, the netlist smoke test and the coverage run have not been repeated on the RTL after 16b95a3, which
+The netlist smoke test has not been repeated on the RTL after 16b95a3, which
 changed the weight generator's color distance (a wrapper cell), the memory
 arbiter and the bridge FIFO's write ready. The place and route of the whole
 design and the routed crossing report are recorded in the whole-design place

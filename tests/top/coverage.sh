@@ -73,9 +73,23 @@ for view in $views; do
       +verilator+rand+reset+2 >system_test.log 2>&1) || true
     result=$(tail -n 1 "$run/system_test.log")
     echo "  $result"
-    if ! echo "$result" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
-      echo "coverage: $view view seed $seed did not pass, see $run/system_test.log" >&2
+    if ! echo "$result" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$'; then
+      echo "coverage: $view view seed $seed did not finish, see $run/system_test.log" >&2
       failed=$((failed + 1))
+    else
+      # as in run.sh, failed checks of the control sequence pass only while
+      # they are listed in known_misses.txt
+      prefix=top-full
+      [ "$seed" = control ] && prefix=top-control
+      missed=$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' "$run/system_test.log" | tr ' ' '-' | sed "s/^/$prefix-/" | sort -u)
+      unlisted=$(comm -23 <(echo "$missed" | sed '/^$/d') <(grep -oE "^$prefix-[^ ]+" "$root/tests/known_misses.txt" | sort -u))
+      count=$(echo "$result" | sed -E 's/^[0-9]+ passed, ([0-9]+) failed$/\1/')
+      if [ "$count" -gt 0 ] && [ -z "$unlisted" ]; then
+        echo "  known misses: $(echo $missed)"
+      elif [ "$count" -gt 0 ]; then
+        echo "coverage: $view view seed $seed did not pass (unlisted: $(echo $unlisted)), see $run/system_test.log" >&2
+        failed=$((failed + 1))
+      fi
     fi
     if [ -s "$run/coverage.dat" ]; then
       data+=("$run/coverage.dat")

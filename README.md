@@ -88,13 +88,14 @@ What is met, with the commit or run record each figure comes from:
   95.41 MHz on seeds 1 to 3 against 67 MHz (commit 92259d3,
   `runs/core-ooc.rst`).
 - The four-state run (Icarus) shows no unknown output after reset (135,794
-  output samples, commit 16b95a3), and fails with its planted controller
-  state.
+  output samples, clean clone of 38da9fd), and fails with its planted
+  controller state (186,225 unknown of 395,744 samples, same clone).
 - The netlist smoke test passes on the synthesized netlist of 16b95a3 (207
   checks, all 71 compared entries agree with the RTL, `doc/release.rst`).
-- Line coverage of `rtl/` by the top-level testbench is 94.5% in both views
+- Line coverage of `rtl/` by the top-level testbench is 95.2% in both views
   against the 90% bar (short frames on two seeds and the control sequence,
-  RTL of commit 3e5f14b, `doc/release.rst`).
+  clean clone of 38da9fd with the coverage script of the next commit,
+  `doc/release.rst`).
 - The crossing report on the synthesized netlist lists every crossing (97
   registers, 1,028 bits, CI on 9ab9bae) and runs in `make test`.
 - Every port has its pin and LVCMOS33 (`flow/pin_plan.py --check`).
