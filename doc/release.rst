@@ -649,6 +649,12 @@ Run netlist B, commit 16b95a3, passes as well. The short-frame sequence
 passes 207 checks on the netlist, and all 71 entries of its results file
 agree with those of the RTL.
 
+Run netlist C, on a clean clone of 38da9fd, synthesizes with the carry
+mapping and the carry trim, writes the netlist back from the trimmed
+netlist and passes as well: 207 checks on the netlist, 71 entries agreeing
+with the RTL, FRAME_CYCLES 4,171 and STALL_CYCLES 1,931. It took 30 minutes
+with other runs sharing the machine.
+
 Not run
 -------
 

@@ -977,7 +977,7 @@ Results
    * - ``tests/four_state/run.sh`` and ``--plant``, clean clone of 38da9fd
      - passes (135,794 output samples, none unknown), and fails with the
        planted controller state
-   * - ``tests/netlist/run.sh``, netlist of 16b95a3
+   * - ``tests/netlist/run.sh``, clean clone of 38da9fd
      - 207 checks pass
    * - ``tests/top/coverage.sh``, clean clone of 38da9fd
      - 95.2% of the lines in both views, above the 90% bar
@@ -985,9 +985,6 @@ Results
 Not run
 -------
 
-The netlist smoke test has not been repeated on the RTL after 16b95a3, which
-changed the weight generator's color distance (a wrapper cell), the memory
-arbiter and the bridge FIFO's write ready. The place and route of the whole
-design and the routed crossing report are recorded in the whole-design place
-and route record, and every I/O timing budget is checked against assumed
-device figures only.
+The place and route of the whole design and the routed crossing report are
+recorded in the whole-design place and route record, and every I/O timing
+budget is checked against assumed device figures only.

@@ -90,8 +90,9 @@ What is met, with the commit or run record each figure comes from:
 - The four-state run (Icarus) shows no unknown output after reset (135,794
   output samples, clean clone of 38da9fd), and fails with its planted
   controller state (186,225 unknown of 395,744 samples, same clone).
-- The netlist smoke test passes on the synthesized netlist of 16b95a3 (207
-  checks, all 71 compared entries agree with the RTL, `doc/release.rst`).
+- The netlist smoke test passes on the synthesized and carry-trimmed
+  netlist (207 checks, all 71 compared entries agree with the RTL, clean
+  clone of 38da9fd, `doc/release.rst`).
 - Line coverage of `rtl/` by the top-level testbench is 95.2% in both views
   against the 90% bar (short frames on two seeds and the control sequence,
   clean clone of 38da9fd with the coverage script of the next commit,
