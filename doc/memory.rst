@@ -174,6 +174,17 @@ reached 1,023 words, and ``wr_free`` reads 1,023 minus that level, one word
 less than is free. Words written in consecutive cycles still fill all 1,024
 words.
 
+On the read side, a word is fetched as soon as the synchronized gray write
+pointer differs from a gray copy of the fetch pointer, so no decode lies on
+the way to ``rd_valid``. ``rd_level`` is formed from a register that holds
+the write pointer decoded in the cycle before, which keeps the gray decode out
+of the level's carry chain. The level can therefore leave out the words that
+arrived in the last cycle, but it never counts a word that the read side
+cannot deliver. Simulation checks that it never falls below the words held
+in the output buffer. Only the level of the write data FIFO is used, and the
+SDRAM controller sees a new write word one mem cycle after the fetch logic
+does.
+
 The arbiter does not use the ready of the command FIFO. It decides a grant
 only while a registered room flag is set, which holds when the write level of
 the command FIFO was at most 13 of 16 in the cycle before. Three commands can
@@ -189,8 +200,15 @@ The bridge never drops a word. The controller issues a read only while the
 read data FIFO has room for three full bursts beyond the words still owed, so
 the never-stalled sys side cannot be overrun. It issues a write only when the
 write data FIFO already holds the whole burst, and only while the write-done
-FIFO holds fewer than 13 tokens. Every other limit shows up as back-pressure
-on ``mp_cmd_ready`` or ``mp_wr_ready``.
+FIFO held fewer than 13 tokens two cycles before. Every other limit shows up
+as back-pressure on ``mp_cmd_ready`` or ``mp_wr_ready``.
+
+The write-done level passes a register in the bridge before the controller
+forms its room flag from it, so a write is issued on a level two cycles old.
+Tokens are at least two cycles apart, so that level misses at most three
+tokens: one pushed in those two cycles, the token of the burst still on the
+bus and that of the burst being issued. At most 15 of the 16 entries are then
+in use.
 
 SDRAM controller
 ----------------

@@ -217,3 +217,88 @@ pointer of the write-data FIFO through the read-side level and the
 controller's write-room compare, two carry chains in one cycle, which this
 change does not touch. The figures are not comparable with the controller
 alone above, which was run at nextpnr's default speed grade.
+
+Write data level into the write-room flag
+-----------------------------------------
+
+The worst clk_mem path of the run above starts at the synchronized gray write
+pointer of the write data FIFO. It passes four LUT levels of gray decode, the
+subtraction that forms ``rd_level`` and the controller's compare with the
+burst length before it reaches the write-room flag::
+
+  ERROR: Max frequency for clock 'clk_mem': 121.77 MHz (FAIL at 166.69 MHz)
+  Info:                               rtl/mem/sdram_controller.sv:216.50-216.85
+  Info: 3.05 ns logic, 5.16 ns routing
+
+The read side of ``bridge_fifo`` now decodes the write pointer into a register
+and forms ``rd_level`` from that register and its own pop pointer, so the
+level leaves out at most the words of the last cycle. The fetch compares the
+gray pointer with a gray copy of the fetch pointer and delivers data in the
+same cycle as before. Only the level of the write data FIFO is used. A
+simulation check that the level never falls below the words in the output
+buffer stopped the mem smoke test when a fault subtracting those words was
+planted.
+
+With this change alone clk_mem reached 128.60, 135.89 and 139.51 MHz on
+seeds 1 to 3. The worst paths then ran from the command decision through the
+half select of the write data register, and on seed 3 from the write-done
+FIFO's level into its room flag. The half select now follows ``burst_word``
+alone, which is even in every slot where a column command can start, and the
+write-done level passes a register in the bridge (chapter Memory system,
+Speed bridge).
+
+.. list-table:: Memory system out of context, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_sys before
+     - clk_sys after
+     - clk_mem before
+     - clk_mem, level register only
+     - clk_mem after
+   * - 1
+     - 129.95
+     - 138.52
+     - 121.77
+     - 128.60
+     - 156.30
+   * - 2
+     - 130.16
+     - 142.67
+     - 134.79
+     - 135.89
+     - 142.80
+   * - 3
+     - 127.36
+     - 126.58
+     - 128.39
+     - 139.51
+     - 144.86
+
+::
+
+  clock clk_mem: 142.80 MHz achieved, 166.69 MHz constraint
+  clock clk_sys: 142.67 MHz achieved, 83.33 MHz constraint
+  LUT4 1433, CCU2C 190 (380 LUT positions), LUT total 1813, FF 1387
+
+clk_mem now meets 125 MHz on every seed and still misses 166.67 MHz. On
+seeds 1 and 3 the worst path runs from the read pointer of the command FIFO
+through its storage, the choice of burst length and the length plus one into
+the write-room compare (6.40 and 6.90 ns). On seed 2 it runs from the
+synchronized write pointer of the command FIFO through its valid and the load
+handshake into the registered flags of the lookahead burst, eight LUT levels
+in 7.00 ns.
+
+The mem smoke test keeps 91.7 % bus efficiency. Its command log has the same
+READ, WRITE, ACTIVE, PRECHARGE and REFRESH commands as before, some WRITE
+commands one cycle later and one BURST TERMINATE more. The half select and
+the write-done register leave that log unchanged.
+``tests/unit/mem/run.sh`` reports the same efficiency figures (98.9, 94.1 and
+91.4 %) and catches all seven plants. The top-level run of both views passes
+1,965 checks with the one listed miss of the control sequence, and
+FRAME_CYCLES and STALL_CYCLES drop by 8 core cycles in each view (4,171 to
+4,163 and 1,931 to 1,923). The crossing report of the synthesized netlist
+(``make synth``) lists 1,028 crossing bits, every one of them in a listed
+structure, as many as on the unchanged RTL. Only the grouping of the bits
+into named registers differs (95 against 97). The whole design was not placed
+and routed.

@@ -38,6 +38,7 @@ module bridge_fifo #(
   logic [10:0] wr_gray_at_rd;
   logic [10:0] wr_pointer_at_rd;
   logic [10:0] fetch_pointer;
+  logic [10:0] fetch_gray;
   logic [10:0] landed_pointer;
   logic [10:0] pop_pointer;
   logic [10:0] rd_gray;
@@ -129,20 +130,24 @@ module bridge_fifo #(
     .clk (rd_clk), .rst_n (rd_side_rst_n), .d (wr_gray), .q (wr_gray_at_rd)
   );
 
-  assign wr_pointer_at_rd = from_gray(wr_gray_at_rd);
-  assign fetch = rd_side_rst_n && fetch_pointer != wr_pointer_at_rd
+  // Fetch compares gray codes and stays exact. The level is taken from the
+  // write pointer decoded a cycle earlier, which keeps the gray decode out of
+  // the reader's compare. An older pointer only shows fewer words.
+  assign fetch = rd_side_rst_n && fetch_gray != wr_gray_at_rd
                  && 3'(held) + 3'(in_flight) < 3'(BUFFER);
   assign ram_raddr = fetch_pointer[9:0];
   assign rd_valid = held != 3'd0;
   assign rd_data = buffer[head];
   assign pop = rd_valid && rd_ready;
-  assign rd_level = rd_side_rst_n ? wr_pointer_at_rd - pop_pointer : 11'd0;
+  assign rd_level = wr_pointer_at_rd - pop_pointer;
 
   assign landing = stage_valid[1];
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n)
     if (!rd_side_rst_n) begin
+      wr_pointer_at_rd <= '0;
       fetch_pointer <= '0;
+      fetch_gray <= '0;
       landed_pointer <= '0;
       pop_pointer <= '0;
       rd_gray <= '0;
@@ -156,8 +161,12 @@ module bridge_fifo #(
       in_flight <= in_flight + 2'(fetch) - 2'(landing);
       held <= held + 3'(landing) - 3'(pop);
 
-      if (fetch)
+      wr_pointer_at_rd <= from_gray(wr_gray_at_rd);
+
+      if (fetch) begin
         fetch_pointer <= fetch_pointer + 11'd1;
+        fetch_gray <= to_gray(fetch_pointer + 11'd1);
+      end
 
       // a RAM word is released to the writer only once it has been read out
       if (landing) begin
@@ -192,5 +201,19 @@ module bridge_fifo #(
   always_ff @(posedge wr_clk)
     if (checking && push && wr_used[10])
       $error("bridge_fifo: word pushed into a full FIFO");
+
+  logic rd_checking;
+
+  initial rd_checking = 1'b0;
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n)
+    if (!rd_side_rst_n)
+      rd_checking <= 1'b0;
+    else
+      rd_checking <= 1'b1;
+
+  always_ff @(posedge rd_clk)
+    if (rd_checking && rd_level < 11'(held))
+      $error("bridge_fifo: level below the words held");
 `endif
 endmodule

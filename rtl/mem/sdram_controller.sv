@@ -350,9 +350,11 @@ module sdram_controller #(
     endcase
   end
 
-  // data slot of the coming cycle
+  // Data slot of the coming cycle. The half follows burst_word alone, which
+  // is even in every slot where a column command can go out, so the command
+  // decision stays off the write data and read slot paths.
   always_comb begin
-    slot_odd = !issue_column && burst_word[0];
+    slot_odd = burst_word[0];
     drive_word = 1'b0;
     pop_word = 1'b0;
     slot_cut = burst_cut || cut_now || underrun;

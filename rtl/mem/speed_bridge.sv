@@ -53,6 +53,7 @@ module speed_bridge (
   logic        unused_read_reset;
   logic        unused_done_ready;
   logic [4:0]  unused_done_count;
+  logic [4:0]  done_level;
 
   // commands
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) command_fifo (
@@ -118,7 +119,7 @@ module speed_bridge (
     .wr_valid (mem_done_valid),
     .wr_ready (unused_done_ready),
     .wr_data  ({mem_done_error, mem_done_id}),
-    .wr_level (mem_done_level),
+    .wr_level (done_level),
     .rd_clk   (clk_sys),
     .rd_rst_n (rst_sys_n),
     .rd_valid (sys_done_valid),
@@ -126,4 +127,12 @@ module speed_bridge (
     .rd_data  ({sys_done_error, sys_done_id}),
     .rd_level (unused_done_count)
   );
+
+  // The controller sees the done level a cycle late, so that the gray decode
+  // and subtraction of the FIFO get a cycle of their own. Tokens are at least
+  // two cycles apart, so this adds at most one uncounted token, which the
+  // controller's limit of 13 leaves room for.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) mem_done_level <= 5'd16;
+    else            mem_done_level <= done_level;
 endmodule
