@@ -287,7 +287,8 @@ The sys side of the bridge is reset by ``rst_sys_n`` and the mem side by
 FIFO intact. The read data and write-done FIFOs are never stalled on the sys
 side. The controller issues a read only while the read data FIFO has room for
 three full bursts beyond the words owed, and a write only while the write-done
-FIFO holds fewer than 13 tokens.
+FIFO held fewer than 13 tokens two cycles before (chapter Memory system,
+Speed bridge).
 
 .. list-table:: Host bridge (``u_host_bridge``)
    :header-rows: 1

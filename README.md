@@ -105,8 +105,9 @@ What is met, with the commit or run record each figure comes from:
   wrapper cell (`doc/release.rst`, `doc/core.rst`), and places on every seed
   tried with the static placer (`runs/pnr-top.rst`).
 - The memory system out of context (`runs/mem-ooc.rst`): with the registered
-  arbiter grant and the early bridge write ready, clk_sys reaches 127 to 130
-  MHz against 83.33 (a third above 62.5) on seeds 1 to 3.
+  arbiter grant, the early bridge write ready and the registered FIFO levels,
+  clk_sys reaches 126.58 to 142.67 MHz against 83.33 (a third above 62.5) and
+  clk_mem 142.80 to 156.30 MHz against 125 on seeds 1 to 3 (commit 868c2c5).
 
 What is open is listed below.
 
@@ -119,7 +120,7 @@ What is open is listed below.
 | Device fill | 74,572 of 83,640 LUT positions (89%, 61e1387). The four median networks take about 43,500, more than half of the device. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
 | DMA margin | The DMA alone reaches 74.55 MHz out of context against the 83 MHz margin target (seed 1, `runs/dma-area.rst`). |
-| SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 121.77 to 134.79 MHz on clk_mem, below 125 MHz on seed 1 (`runs/mem-ooc.rst`). Its worst path runs from the write-data FIFO's pointer through its read-side level into the controller's write-room compare. Two attempts on the controller and one on the memory system are recorded. |
+| SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
 | Trace loss in the control sequence | The errors recording of the top-level control sequence loses one event (LOST_EVENTS 1) in both views since the registered memory grant (listed miss `top-control-trace-dma-errors`). A USB transmit stall that starts and ends in alternate cycles meets a REFRESH event written first, as the trace chapter allows. The design before the change lost one event in the same way on seeds 2 and 3. |
 | Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
