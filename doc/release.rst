@@ -191,6 +191,18 @@ static) and ``ROUTER`` (default router1) and further nextpnr options from
 ``flow/floorplan.py`` with the SDRAM region, and left empty it places without
 a region.
 
+With ``ROUTE_TIMING=0`` the run is split in two nextpnr processes. The first
+places with timing weights and writes the placed design, and the second
+routes it with ``--no-tmdriv``. router1 scales the rip-up cost of an arc by
+one minus its criticality, down to a twentieth, so while clocks miss, the
+critical arcs take each other's wires over and over. The second process
+loads no derived PLL constraints, so ``flow/route_clocks.py`` sets the five
+clocks again on their global nets at their targets before routing, and fails
+when a global net is missing. Timing analysis and the table below are the
+same in both modes. ``REPORT_ONLY=1`` makes the table again from the log and
+report of a finished run. A run whose nextpnr exits with an error after
+routing, which it does when a clock misses, still gets its table, and fails.
+
 Out-of-context units
 --------------------
 

@@ -15,27 +15,68 @@ for tool in nextpnr-ecp5 ecppack python3; do
 done
 [ -s "$build/flowref_top.json" ] || { echo "pnr_top: no $build/flowref_top.json, run flow/synth_top.sh first" >&2; exit 1; }
 
-echo "pnr_top: nextpnr-ecp5 place and route, seed $seed"
+# REPORT_ONLY=1 makes the table again from the log and report of a finished run
 status=0
-PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json "$build/flowref_top.json" \
-  --lpf "$lpf" \
-  --placer "${PLACER:-static}" \
-  --router "${ROUTER:-router1}" \
-  --seed "$seed" \
-  ${PNR_OPTIONS:-} \
-  ${floorplan:+--pre-place "$floorplan"} \
-  --pre-route "$root/flow/placement_dump.py" \
-  --report "$run/report.json" \
-  --sdf "$run/flowref_top.sdf" \
-  --write "$run/routed.json" \
-  --textcfg "$run/flowref_top.config" \
-  -l "$run/pnr.log" >/dev/null 2>&1 || status=$?
+if [ "${REPORT_ONLY:-0}" = 1 ]; then
+  [ -s "$run/pnr.log" ] || { echo "pnr_top: no $run/pnr.log to report" >&2; exit 1; }
+  grep -q "Program finished normally" "$run/pnr.log" || status=1
+elif [ "${ROUTE_TIMING:-1}" = 1 ]; then
+  echo "pnr_top: nextpnr-ecp5 place and route, seed $seed"
+  PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --json "$build/flowref_top.json" \
+    --lpf "$lpf" \
+    --placer "${PLACER:-static}" \
+    --router "${ROUTER:-router1}" \
+    --seed "$seed" \
+    ${PNR_OPTIONS:-} \
+    ${floorplan:+--pre-place "$floorplan"} \
+    --pre-route "$root/flow/placement_dump.py" \
+    --report "$run/report.json" \
+    --sdf "$run/flowref_top.sdf" \
+    --write "$run/routed.json" \
+    --textcfg "$run/flowref_top.config" \
+    -l "$run/pnr.log" >/dev/null 2>&1 || status=$?
+else
+  # Placement stays timing-driven, and routing runs in a second nextpnr
+  # without it. router1 scales its rip-up cost by one minus the criticality,
+  # down to a twentieth, so while clocks miss, many critical arcs rip up
+  # each other and the last congested arcs take hours.
+  echo "pnr_top: nextpnr-ecp5 place, then route without timing weights, seed $seed"
+  PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --json "$build/flowref_top.json" \
+    --lpf "$lpf" \
+    --placer "${PLACER:-static}" \
+    --seed "$seed" \
+    ${PNR_OPTIONS:-} \
+    ${floorplan:+--pre-place "$floorplan"} \
+    --pre-route "$root/flow/placement_dump.py" \
+    --no-route \
+    --write "$run/placed_design.json" \
+    -l "$run/place.log" >/dev/null 2>&1 || status=$?
+  [ $status -eq 0 ] || { grep -E "ERROR" "$run/place.log" | head -5 >&2; echo "pnr_top: placement FAILED" >&2; exit 1; }
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --json "$run/placed_design.json" \
+    --lpf "$lpf" \
+    --no-pack --no-place --no-tmdriv \
+    --router "${ROUTER:-router1}" \
+    --seed "$seed" \
+    --pre-route "$root/flow/route_clocks.py" \
+    --report "$run/report.json" \
+    --sdf "$run/flowref_top.sdf" \
+    --write "$run/routed.json" \
+    --textcfg "$run/flowref_top.config" \
+    -l "$run/pnr.log" >/dev/null 2>&1 || status=$?
+fi
 
+# nextpnr exits with an error when a clock misses, after it has routed and
+# written its report, so the table below is still made and then fails
 if [ $status -ne 0 ]; then
   grep -E "ERROR|FAIL" "$run/pnr.log" | head -20 >&2 || true
-  echo "pnr_top: nextpnr FAILED (exit $status)" >&2
-  exit 1
+  if ! grep -q "Routing complete" "$run/pnr.log" || [ ! -s "$run/report.json" ]; then
+    echo "pnr_top: nextpnr FAILED (exit $status)" >&2
+    exit 1
+  fi
+  echo "pnr_top: nextpnr exit $status after routing, timing table follows" >&2
 fi
 
 python3 - "$run/report.json" "$run/pnr.log" "$run/flowref_top.config" <<'PY' | tee "$run/summary.txt"
