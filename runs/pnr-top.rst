@@ -5,10 +5,12 @@ The top level (``flowref_top``, FPGA view) was placed and routed with
 ``flow/pnr_top.sh`` on nextpnr-ecp5 0.11.1 (LFE5U-85F, CABGA381, speed grade
 8, the constraints of ``constraints/flowref.lpf``, no allow-fail or
 allow-unconstrained option), one nextpnr per seed and one core each, side by
-side. Three netlists were run as the design grew back into the device after
-the DMA reductions and the trace connection. Every seed placed. No seed
-finished routing in the time it was given, so no routed Fmax, hold slack or
-routed crossing delay exists yet, and no bitstream was written.
+side. The first three netlists (bd10efd, 7ebd050, 16b95a3, 96 to 99.99% of
+the LUT positions) placed on every seed but never finished routing. After the
+carry mapping and the color distance cell brought the design down to 89%,
+seed 3 of commit 9c0ce0e routed completely, and its routed figures are given
+under Routed run below. clk_mem and clk_sys miss, the other three clocks and
+hold are met, and every crossing is within its bound.
 
 Utilization
 -----------
@@ -272,11 +274,274 @@ their own area. The requirement's estimate for the sorter units is 26,000
 LUTs, and the median select chapter shows that a 153-cell network of 15-bit
 keys needs about 9,500 LUT positions of cells alone.
 
+Commits 9c0ce0e and e9aefec
+---------------------------
+
+The carry mapping of synthesis (``flow/ecp5_carry_map.v`` with
+``flow/carry_trim.py``) removed the feed-in and feed-out slices that nextpnr
+adds to carry chains with a constant carry in, and the color distance cell
+took the weight generators from about 3,300 to 2,200 LUT positions each. The
+design at 9c0ce0e packs into 74,723 LUT positions (89%), 55,198 flip-flops
+(66%), 151 EBR, 76 multipliers, 107 I/O pins and 86 I/O registers. e9aefec
+adds the registered arbiter grant and the early write ready of the bridge
+FIFO (74,572 LUT positions). A run on da23822 (92%) was ended by a machine
+stop while routing, and its logs were lost.
+
+.. list-table:: Fmax estimate after placement, MHz, without the SDRAM region unless named
+   :header-rows: 1
+
+   * - Commit, seed
+     - clk_mem (125)
+     - clk_sys (62.5)
+     - clk_core (50)
+     - clk_usb (60)
+     - clk_pix (71)
+   * - 9c0ce0e, 1 (region)
+     - 103.32
+     - 40.35
+     - 52.13
+     - 88.97
+     - 84.05
+   * - 9c0ce0e, 2 (region)
+     - 102.22
+     - 38.22
+     - 46.94
+     - 93.62
+     - 103.46
+   * - 9c0ce0e, 3
+     - 83.35
+     - 46.02
+     - 66.42
+     - 85.21
+     - 163.00
+   * - 9c0ce0e, 4
+     - 93.34
+     - 54.15
+     - 44.23
+     - 87.38
+     - 156.35
+   * - 9c0ce0e, 7 (region)
+     - 102.66
+     - 45.06
+     - 48.91
+     - 83.02
+     - 96.64
+   * - 9c0ce0e, 8
+     - 95.39
+     - 53.09
+     - 52.83
+     - 69.14
+     - 81.09
+   * - 9c0ce0e, 10
+     - 91.10
+     - 51.01
+     - 48.19
+     - 75.13
+     - 128.32
+   * - e9aefec, 3
+     - 101.57
+     - 42.69
+     - 57.73
+     - 72.57
+     - 109.05
+   * - e9aefec, 11
+     - 81.55
+     - 49.32
+     - 59.17
+     - 65.20
+     - 109.05
+   * - e9aefec, 12 (region)
+     - 74.50
+     - 43.65
+     - 61.00
+     - 52.40
+     - 148.10
+
+Seed 5 (``--no-tmdriv`` for placement as well) stayed in the analytic
+placement for 20 minutes with a rising penalty and was stopped. Seed 6 with
+router2 had 61,482 overused wires at its seventh iteration, up from 58,758
+at the fifth, and was stopped. Seed 9 with the HeAP placer failed to
+legalize (``Unable to find legal placement for cell ...weights.entry_16... of
+type 'TRELLIS_FF' after 10001 attempts``). The placements with the region
+(seeds 1, 2, 7, 12) routed slowest and were stopped first.
+
+.. list-table:: Routing with router1, arcs still to route, when pnr F finished
+   :header-rows: 1
+
+   * - Commit, seed
+     - At 1,000 s
+     - At 3,600 s
+     - Last reading
+   * - 9c0ce0e, 3
+     - 97,479
+     - 36,762
+     - routed after 9,214 s
+   * - 9c0ce0e, 8
+     - 138,965
+     - 73,833
+     - 35,087 at 8,329 s
+   * - 9c0ce0e, 10
+     - 133,610
+     - 73,462
+     - 48,397 at 7,090 s
+   * - 9c0ce0e, 7 (region)
+     - 144,489
+     - 78,014
+     - 52,552 at 8,481 s
+   * - 9c0ce0e, 4
+     - 147,175
+     - 97,275
+     - 61,379 at 9,188 s
+   * - 9c0ce0e, 1 (region)
+     - 197,248
+     - 147,226
+     - stopped, 143,318 at 3,838 s
+   * - 9c0ce0e, 2 (region)
+     - 197,717
+     - 158,623
+     - stopped, 152,811 at 3,948 s
+   * - e9aefec, 11
+     - 144,742
+     - 70,863
+     - 51,957 at 6,564 s
+   * - e9aefec, 3
+     - 201,336
+     - stopped
+     - 135,721 at 3,419 s
+   * - e9aefec, 12 (region)
+     - 201,264
+     - stopped
+     - 138,228 at 3,440 s
+
+The count still to route falls fast for the first hour and then by a few
+hundred a minute, because router1 rips up about half of every batch of 1,000
+arcs in the congested median networks. On seed 3 the rate rose again in the
+last 40 minutes, from 13,135 arcs to none.
+
+router1 lowers the rip-up cost of an arc by its criticality, down to a
+twentieth, and with two clocks failing most arcs of those domains are
+critical. The placement of seed 3 was therefore written again and routed in
+a second nextpnr with ``--no-tmdriv`` (``ROUTE_TIMING=0`` of
+``flow/pnr_top.sh``, the same placement, estimates equal to the last digit).
+After 2,106 s it had 50,418 arcs still to route against 53,439 for the
+timing-driven router at the same time, a small gain. Split runs of e9aefec
+(seeds 13 and 14) and 868c2c5 (seeds 3, 15 and 16) were started the same
+way.
+
+Routed run
+----------
+
+Run pnr F, seed 3 of 9c0ce0e, without the SDRAM region, placed in about 22
+minutes and routed in 9,214 s (2 h 34 min). No other seed has finished yet
+(see Not done).
+
+::
+
+  Info:          TRELLIS_FF:   55198/  83640    65%
+  Info:        TRELLIS_COMB:   74723/  83640    89%
+  Info:        TRELLIS_RAMW:     298/  10455     2%
+  Info:              DP16KD:     151/    208    72%
+  Info:          MULT18X18D:      76/    156    48%
+  Info:          TRELLIS_IO:     107/    365    29%
+  Info:             IOLOGIC:      86/    224    38%
+  Info:             EHXPLLL:       3/      4    75%
+  Info:                DCCA:       6/     56    10%
+  Info:    1597456 |   575762    1011236 |  205   250 |         0|       3.99    9214.39|
+  Info: Routing complete.
+  ERROR: Max frequency for clock  '$glbnet$clk_mem': 91.77 MHz (FAIL at 125.00 MHz)
+  Info: Max frequency for clock '$glbnet$clk_core': 83.73 MHz (PASS at 50.00 MHz)
+  Info: Max frequency for clock  '$glbnet$clk_usb': 87.46 MHz (PASS at 60.00 MHz)
+  Info: Max frequency for clock  '$glbnet$clk_pix': 145.10 MHz (PASS at 71.00 MHz)
+  ERROR: Max frequency for clock  '$glbnet$clk_sys': 58.19 MHz (FAIL at 62.50 MHz)
+
+.. list-table:: Routed clocks of pnr F
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Fmax (MHz)
+     - Worst path (ns)
+     - Result
+   * - clk_mem
+     - 125.00
+     - 91.77
+     - 10.90
+     - fails
+   * - clk_sys
+     - 62.50
+     - 58.19
+     - 17.18
+     - fails
+   * - clk_core
+     - 50.00
+     - 83.73
+     - 11.94
+     - met
+   * - clk_pix
+     - 71.00
+     - 145.10
+     - 6.89
+     - met
+   * - clk_usb
+     - 60.00
+     - 87.46
+     - 11.43
+     - met
+
+nextpnr reported no hold violation, and ``flow/pnr_top.sh`` found none in the
+log. It prints hold paths only when one fails, so no worst hold slack figure
+exists beyond that none is negative. The routed crossing report
+(``flow/crossing_report.py <build> --seed 3``) finds 95 crossing registers
+with 1,114 bits, 87 within their bound and 8 listed asynchronous inputs. The
+longest bounded crossing is the sys-to-mem reset request into the read FIFO's
+reset, 6.75 ns against 8.00 ns. The bitstream was not packed, because
+``flow/pnr_top.sh`` packs it only when every clock is met.
+
+``pnr-9c0ce0e-placement.png`` is the placement of pnr F, read from its
+routed netlist, with the colours of the 16b95a3 picture. The median networks
+(blue and red) and the rest of the core take most of the lower two thirds of
+the die, the DMA (amber) the upper left and the memory system (purple) the
+left edge beside the SDRAM pins.
+
+The two misses were read from the routed critical paths:
+
+* clk_mem, 10.90 ns (3.08 ns logic, 7.69 ns routing). The level of the
+  speed bridge's read-data FIFO is formed from its pointers in two carry
+  chains and drives the write enable of the FIFO's block RAM
+  (``bridge.read_fifo.gen_ram[1].ram.ram_low.WEA``), within x 3 to 13 and y
+  17 to 35. This is the path that the placed reading of 16b95a3 found. The
+  write ready formed a cycle ahead from a registered level (e9aefec) removes
+  it, and the memory system alone then reaches 121.77 to 134.79 MHz, and
+  142.80 to 156.30 MHz after the registered read-side levels of 868c2c5
+  (``mem-ooc.rst``). No routed whole-design run of those commits has
+  finished.
+* clk_sys, 17.18 ns (2.74 ns logic, 14.47 ns routing, ten LUT levels). A
+  register write address of the register interconnect
+  (``u_register_interconnect.offset``, net ``core_cfg_addr[9]``) goes through
+  the DMA engine's register decode (``access``) and the descriptor table and
+  frame-start selects of channels 2 and 5 into
+  ``u_frame_starts.write_channel``. The cells sit between x 28 and 67, and
+  the path crosses that span four times with hops of 1.6 to 2.0 ns each. The
+  arbiter path of the placed reading is no longer the worst. The fix is a
+  register stage on the DMA's register port, so that the address and write
+  strobe are decoded from flops near the channels. It is not made yet.
+
+The met clocks have the following worst paths. clk_core runs from
+``core_clock_enable`` of the core control (x 78, y 38) to the core's input
+crossings and stream state at x 48 to 56, y 63 to 77, with 9.39 ns of its
+11.94 ns in routing. clk_usb runs from the received-byte counter of the USB
+FIFO port to the output register of ``usb_wr_n``, and clk_pix stays inside
+the display scanout.
+
+The asynchronous button reset reaches the reset synchronizers of all five
+domains in 4.71 to 9.98 ns. These are the listed asynchronous assertions,
+whose release is synchronized in each domain.
+
 Not done
 --------
 
-No seed completed routing, so the routed Fmax of every clock, the worst hold
-slack, the seed table of ``flow/pnr_seeds.sh``, the routed crossing report
-and the bitstream do not exist for the whole design. The Fmax figures above
-are placement estimates, and the paths were read from placed cells, not from
-a timing report. Neither fix of the paths above is made yet.
+Only one seed of one netlist has routed, so the seed table of
+``flow/pnr_seeds.sh`` (the committed seed and three others) has not been
+made, and no routed figure exists for the memory fixes of e9aefec and
+868c2c5. clk_mem and clk_sys are not met, so no bitstream was packed. The
+register stage for the clk_sys path is not made.
