@@ -61,9 +61,9 @@ connection of the DMA, memory, USB and display sources then added 2,436,
 most of it logic of the trace unit that synthesis had removed while those
 inputs were tied off.
 
-``pnr-16b95a3-placement.png`` is the placement of seed 1 on 16b95a3, read
-from the placement that ``flow/placement_dump.py`` writes before routing.
-Each tile takes the colour of the unit that holds most of its cells: the
+The placements were drawn by ``flow/placement_png.py --units``, from the
+placement that ``flow/placement_dump.py`` writes before routing or from the
+routed netlist. Each tile takes the colour of the unit that holds most of its cells: the
 median networks of the forward direction (blue) and the backward direction
 (red), their prefix sums and selects (green), the rest of the core (light
 blue), the DMA (amber), the memory system (purple), the trace (brown), the
@@ -498,7 +498,7 @@ reset, 6.75 ns against 8.00 ns. The bitstream was not packed, because
 ``flow/pnr_top.sh`` packs it only when every clock is met.
 
 ``pnr-9c0ce0e-placement.png`` is the placement of pnr F, read from its
-routed netlist, with the colours of the 16b95a3 picture. The median networks
+routed netlist, with the colours given under Utilization. The median networks
 (blue and red) and the rest of the core take most of the lower two thirds of
 the die, the DMA (amber) the upper left and the memory system (purple) the
 left edge beside the SDRAM pins.
