@@ -302,7 +302,8 @@ Run times
      - 8 to 12 min with one nextpnr at a time, of which 7 min is the median
        select
    * - pnr
-     - 6 min synthesis and pack, placement not completed (see below)
+     - 7 to 8 min synthesis and pack, 15 to 22 min placement and 2 h 34 min
+       routing on the one seed that finished (pnr F)
    * - crossings
      - 7 s in the structural mode
 
@@ -560,8 +561,45 @@ was checked on report files made up for three seeds, where a seed below
 Runs pnr C, D and E, on commits bd10efd, 7ebd050 and 16b95a3, are recorded
 in the run record of the whole-design place and route. The design packed to
 83,630, 80,419 and 82,855 LUT positions of 83,640 and placed on every seed,
-but no seed finished routing, so the Fmax and hold table is still empty and
-``flow/pnr_seeds.sh`` has not passed.
+but no seed finished routing.
+
+Run pnr F, seed 3 of commit 9c0ce0e at 89% of the LUT positions, routed in
+2 h 34 min after 22 minutes of synthesis and placement. Its table from
+``flow/pnr_top.sh``:
+
+.. list-table:: pnr F, 9c0ce0e seed 3
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Fmax (MHz)
+     - Result
+   * - clk_mem
+     - 125.00
+     - 91.77
+     - FAIL
+   * - clk_sys
+     - 62.50
+     - 58.19
+     - FAIL
+   * - clk_core
+     - 50.00
+     - 83.73
+     - PASS
+   * - clk_pix
+     - 71.00
+     - 145.10
+     - PASS
+   * - clk_usb
+     - 60.00
+     - 87.46
+     - PASS
+
+No hold violation is reported, and every crossing path is within the period
+of its destination clock. The causes of the two misses are read in the run
+record of the whole-design place and route. Other seeds of 9c0ce0e, e9aefec
+and 868c2c5 were still routing when this was written, so the table of
+``flow/pnr_seeds.sh`` has no four seeds and the script has not passed.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -647,6 +685,15 @@ pointers that cross through ``sync_level``, which are reported. The write
 time of a LUT RAM is not in the nextpnr timing model and is not part of the
 storage delay.
 
+Run crossings D is the routed mode on pnr F (``flow/crossing_report.py
+<build> --seed 3``). It finds 95 crossing registers with 1,114 bits. 87 are
+within their bound and 8 are listed asynchronous inputs, the button reset
+and PLL lock into the reset synchronizers. The tightest is the reset
+assertion of the read FIFO's write side, from the sys reset to the mem clock,
+at 6.75 ns against 8.00 ns. The structural
+count on the same netlist is 97 registers with 1,028 bits, because routing
+and packing merge and rename some capture flops.
+
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
@@ -670,7 +717,7 @@ with other runs sharing the machine.
 Not run
 -------
 
-The occlusion figures were not run again for this chapter. Place and route
-did not complete on any seed, so the Fmax and hold table, the routed crossing
-report and the bitstream pack have not run on the whole design. The unit
-testbenches do not contribute to the coverage figure.
+The occlusion figures were not run again for this chapter. Only one seed has
+routed, so the four-seed table of ``flow/pnr_seeds.sh`` and the bitstream
+pack have not run on the whole design. The unit testbenches do not
+contribute to the coverage figure.

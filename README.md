@@ -19,7 +19,7 @@ in `runs/`.
 | Command | What it runs | Time |
 |---|---|---|
 | `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 7.2 minutes with `-j6` on 15 cores while ten place and route runs shared the machine (clean clone of 61e1387) |
-| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; its place and route has not finished routing on any seed (`runs/pnr-top.rst`) |
+| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
@@ -104,6 +104,13 @@ What is met, with the commit or run record each figure comes from:
   61e1387), after carry chains without feed slices and the color distance
   wrapper cell (`doc/release.rst`, `doc/core.rst`), and places on every seed
   tried with the static placer (`runs/pnr-top.rst`).
+- The whole design is placed and routed on seed 3 of commit 9c0ce0e
+  (`runs/pnr-top.rst`): 74,723 LUT positions (89%), 55,198 flip-flops (65%),
+  151 EBR, 76 multipliers, 107 I/O pins, 86 I/O registers and 3 PLLs. clk_core
+  reaches 83.73 MHz (50 required), clk_pix 145.10 MHz (71) and clk_usb
+  87.46 MHz (60); nextpnr reports no hold violation; the routed crossing
+  report finds all 95 crossing registers (1,114 bits) within their bounds or
+  listed as asynchronous. clk_mem and clk_sys miss (known issues).
 - The memory system out of context (`runs/mem-ooc.rst`): with the registered
   arbiter grant, the early bridge write ready and the registered FIFO levels,
   clk_sys reaches 126.58 to 142.67 MHz against 83.33 (a third above 62.5) and
@@ -115,8 +122,8 @@ What is open is listed below.
 
 | Item | State and cause |
 |---|---|
-| Place and route | No seed finished routing. At 96% to 99.99% of the LUT positions (commits bd10efd, 7ebd050, 16b95a3) router1 was stopped in ten runs with 34,129 to 234,355 arcs still to route after 27 to 156 minutes of routing (the best, bd10efd seed 1, after 156 minutes), and router2 diverged on two (`runs/pnr-top.rst`). So there is no routed Fmax, hold slack, seed table, routed crossing report or bitstream for the whole design. |
-| Clock estimates after placement | clk_sys (42 to 53 MHz against 62.5) and clk_mem (57 to 97 MHz against 125) miss on every placed seed, and clk_core (45 to 69 MHz against 50) on some. Read from the placed cells: the DMA command valid goes through the memory arbiter's grant and back into the channel's tag push and actual-bytes sum in one cycle, across much of the die, and the read-data FIFO of the speed bridge drives its block RAM write enable from a level formed in two carry chains. A register slice before the arbiter and a write ready formed a cycle ahead would remove them; neither is made (`runs/pnr-top.rst`). A floorplan region for the memory system (`flow/floorplan.py`) raised the clk_mem estimate on both seeds tried, and lowered clk_sys and clk_core on one of them (`runs/pnr-top.rst`). |
+| Place and route | One seed has routed: seed 3 of 9c0ce0e, at 89% of the LUT positions, in 2 h 34 min of routing. No other seed or commit has finished (router1 leaves 35,000 to 60,000 arcs after more than two hours on the others), so the seed table of four seeds is not made and no bitstream is packed. The three netlists at 96% to 99.99% (bd10efd, 7ebd050, 16b95a3) never finished routing (`runs/pnr-top.rst`). |
+| Routed clock misses | On the routed seed, clk_mem reaches 91.77 MHz against 125 and clk_sys 58.19 MHz against 62.5. The clk_mem path is the level of the bridge read FIFO driving its block RAM write enable, removed in e9aefec and 868c2c5, whose memory system alone reaches 142.80 to 156.30 MHz on clk_mem; no routed whole-design run of those commits has finished. The clk_sys path runs from a register bus write address through the DMA's register decode and the channel selects of the descriptor table into the frame-start write, 14.47 of its 17.18 ns in routing across x 28 to 67; a register stage on the DMA register port would remove it and is not made (`runs/pnr-top.rst`). |
 | Device fill | 74,572 of 83,640 LUT positions (89%, 61e1387). The four median networks take about 43,500, more than half of the device. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
 | DMA margin | The DMA alone reaches 74.55 MHz out of context against the 83 MHz margin target (seed 1, `runs/dma-area.rst`). |
