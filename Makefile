@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD ?= build
-SEEDS ?= 1 2 3 4
+SEEDS ?= 3 1 2 4
 
 .PHONY: test release model lint model-lib model-tests unit-tests top-tests synth mutation \
         occlusion top-full ooc pnr coverage netlist-smoke four-state crossings clean

@@ -187,9 +187,10 @@ without hold violations shows "none failing" instead of a slack figure.
 
 ``flow/pnr_top.sh`` takes its placer and router from ``PLACER`` (default
 static) and ``ROUTER`` (default router1) and further nextpnr options from
-``PNR_OPTIONS``. ``FLOORPLAN`` names the pre-place script, by default
-``flow/floorplan.py`` with the SDRAM region, and left empty it places without
-a region.
+``PNR_OPTIONS``. ``FLOORPLAN`` names a pre-place script, such as
+``flow/floorplan.py`` with the SDRAM region, and by default none is run.
+``make pnr`` runs seeds 3, 1, 2 and 4, and seed 3 is the committed seed,
+because it is the one that has routed.
 
 With ``ROUTE_TIMING=0`` the run is split in two nextpnr processes. The first
 places with timing weights and writes the placed design, and the second

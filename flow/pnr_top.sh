@@ -6,8 +6,8 @@ seed=${1:-1}
 build=${2:-$root/build/top}
 run=$build/pnr_seed$seed
 lpf=${LPF:-$root/constraints/flowref.lpf}
-# FLOORPLAN= (empty) places without the SDRAM region
-floorplan=${FLOORPLAN-$root/flow/floorplan.py}
+# FLOORPLAN=flow/floorplan.py places the SDRAM logic in its region
+floorplan=${FLOORPLAN:-}
 mkdir -p "$run"
 
 for tool in nextpnr-ecp5 ecppack python3; do
