@@ -387,11 +387,11 @@ type 'TRELLIS_FF' after 10001 attempts``). The placements with the region
    * - 9c0ce0e, 7 (region)
      - 144,489
      - 78,014
-     - 52,552 at 8,481 s
+     - stopped, 52,568 at 8,519 s
    * - 9c0ce0e, 4
      - 147,175
      - 97,275
-     - 61,379 at 9,188 s
+     - stopped, 61,421 at 9,283 s
    * - 9c0ce0e, 1 (region)
      - 197,248
      - 147,226
@@ -424,7 +424,8 @@ critical. The placement of seed 3 was therefore written again and routed in
 a second nextpnr with ``--no-tmdriv`` (``ROUTE_TIMING=0`` of
 ``flow/pnr_top.sh``, the same placement, estimates equal to the last digit).
 After 2,106 s it had 50,418 arcs still to route against 53,439 for the
-timing-driven router at the same time, a small gain. Split runs of e9aefec
+timing-driven router at the same time, a small gain, and it was stopped
+there because the same placement had already routed. Split runs of e9aefec
 (seeds 13 and 14) and 868c2c5 (seeds 3, 15 and 16) were started the same
 way.
 
