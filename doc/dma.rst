@@ -124,16 +124,28 @@ while its flag still waits, since that event would be lost.
 Registers
 ---------
 
-Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. An access is
-executed in a cycle without a count update (see Counts), and an access to
-channels 0 to 5 also waits for the turn of its channel in the frame-start
-store, which comes every six cycles. The engine raises ``cfg_done`` in the
-cycle after the access is executed. After a sys reset, accesses wait eight
-cycles while the count store is cleared. An access ends with
-an error response for an offset outside the table, a push register on channels
-0 to 6, a write to a read-only register, a read of PUSH_CONTROL, a write of
-DMA_NEXT while RUN is set and a write of PUSH_CONTROL while a pushed descriptor
-is busy. A refused write changes nothing.
+Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. The engine
+registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at its
+port, together with a one-hot channel select and the window check, and
+decodes every access from these flops. The offset bus of the interconnect,
+which all six slaves share, therefore ends at a flop and does not reach into
+the channels. An access is executed at the earliest in the cycle after the
+request arrives, in a cycle without a count update (see Counts), and an
+access to channels 0 to 5 also waits for the turn of its channel in the
+frame-start store, which comes every six cycles. The engine raises
+``cfg_done`` in the cycle after the access is executed, so an access ends
+two cycles after it arrives at the earliest.
+
+Because the interconnect holds ``cfg_valid`` through the cycle of
+``cfg_done``, the registered request is cleared in that cycle to avoid a
+second access. A request that the interconnect abandons at its time-out is
+still executed when its access falls in the last cycle of ``cfg_valid`` or in
+the cycle after it, and the interconnect ignores the late ``cfg_done``. After
+a sys reset, accesses wait eight cycles while the count store is cleared. An
+access ends with an error response for an offset outside the table, a push
+register on channels 0 to 6, a write to a read-only register, a read of
+PUSH_CONTROL, a write of DMA_NEXT while RUN is set and a write of PUSH_CONTROL
+while a pushed descriptor is busy. A refused write changes nothing.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -709,9 +721,10 @@ which failed 2, 4 and 3 checks.
    * - Smoke testbench
      - 44 checks passed, plant caught (2 checks fail)
    * - System test (``tests/top/run.sh --view both``), short frames
-     - 1,725 checks passed, views agree
-   * - Out-of-context place and route at 83 MHz, seed 1
-     - 74.55 MHz
+     - 1,965 checks passed, views agree, the listed miss
+       top-control-trace-dma-errors in each view
+   * - Out-of-context place and route at 83.33 MHz, seeds 1 to 3
+     - 77.37, 75.27 and 75.95 MHz
    * - Verilator ``--lint-only -Wall``, yosys ``read_slang``
      - no finding in ``rtl/dma``
 
@@ -723,11 +736,12 @@ Resources
 Counted as LUT positions (LUT4 plus two per carry cell) this is 10,918,
 against 7,200 LUTs and 12 EBRs in the resource plan, so the engine misses its
 budget by about 3,700 LUT positions and 8 EBRs. Placed out of context
-(``flow/ooc.sh``, seed 1) it takes 12,066 TRELLIS_COMB and reaches 74.5 MHz,
-above the 62.5 MHz sys clock and below the 83 MHz that would give a third in
-hand. The critical path (13.4 ns, 10.0 ns of it routing) runs from a carry
-chain of channel 0 through the shared frame-pair decision into the command
-selection of channels 1 and 4.
+(``flow/ooc.sh``, seeds 1 to 3) it takes 12,554 TRELLIS_COMB and reaches 75.3
+to 77.4 MHz, above the 62.5 MHz sys clock and below the 83.33 MHz that would
+give a third in hand. The critical paths take 12.9 to 13.3 ns, about 9 to
+10 ns of it routing, and run through the descriptor check into a channel, from
+the input FIFO of channel 4 into the fetch pointer of channel 3, or through the
+burst size and write credit compare of channel 7.
 
 .. list-table:: Parts synthesized alone
    :header-rows: 1

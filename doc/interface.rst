@@ -278,9 +278,11 @@ host bridge and can lose its own reply.
 DMA registers
 -------------
 
-Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. Every access ends
-in the cycle after it arrives. The descriptor layout is in the specification
-section Descriptors and the channel behaviour in the chapter DMA engine.
+Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. An access ends
+two cycles after it arrives at the earliest and can wait longer, as the
+chapter DMA engine (section Registers) describes. The descriptor layout is in
+the specification section Descriptors and the channel behaviour in the
+chapter DMA engine.
 
 .. list-table:: DMA channel registers (offsets from 0x0001_0000 + 0x100 * n)
    :header-rows: 1

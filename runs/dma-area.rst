@@ -510,3 +510,131 @@ the running sum keep the tables and stalls of ``murphi/dma_pipeline.m`` and
 no cycle was added, but equal cycle behaviour was not proven. Out-of-context
 timing was run on seed 1 only, and the whole design was packed but not
 placed.
+
+Register port stage
+===================
+
+Cause
+-----
+
+The first routed run of the whole design (seed 3 of 9c0ce0e) missed clk_sys
+at 58.19 MHz. Its worst path took 17.18 ns, 14.47 ns of it routing, over ten
+LUT levels. It started at the offset register of the register interconnect,
+ran over the offset bus that all six slaves share (net core_cfg_addr[9]) into
+the register decode of the engine, and from there through the write decode of
+channels 2 and 5 into the frame-start store. Its cells lay between x 28 and
+x 67, and the path crossed that span four times.
+
+Change
+------
+
+The engine now registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` at its port, with a one-hot channel select and the window check
+decoded ahead of the flops, and decodes every access from them. A channel's
+register write is gated by its own refusal instead of the refusal selected by
+channel number. The interconnect holds ``cfg_valid`` through the cycle of
+``cfg_done``, so the staged valid is cleared in that cycle. A copy without the
+clear repeated each access once and failed 30 of 433 checks of the unit
+testbench on seed 1. The busy flag of the old decode always equalled
+``cfg_done`` and was removed.
+
+An access now ends two cycles after it arrives at the earliest instead of one.
+The 4096-cycle time-out of the interconnect is far above that. A request
+abandoned at the time-out could already be executed in its last held cycle,
+and now also in the cycle after it, with a ``cfg_done`` that the interconnect
+ignores. In the system test, FRAME_CYCLES went from 4,163 to 4,190 and
+STALL_CYCLES from 1,923 to 1,950 in both views, and the frame pairs took
+178.9 us instead of 178.0 us. The figures before the change come from the
+same test run on an export of the unchanged commit.
+
+Timing
+------
+
+``flow/ooc.sh`` was run at 83.33 MHz, a third above the 62.5 MHz sys clock,
+on seeds 1 to 3 before and after the change, with the sources read as in the
+third pass. In this flow the ports are not timed, so the offset bus path
+itself is not seen out of context. Two more runs on seed 1 drove the
+``cfg_*`` ports from flops added to a copy of the engine, standing in for the
+interconnect.
+
+.. list-table:: ``dma_engine`` alone, 83.33 MHz
+   :header-rows: 1
+
+   * - Run
+     - Fmax before
+     - Fmax after
+   * - seed 1
+     - 76.49 MHz
+     - 77.37 MHz
+   * - seed 2
+     - 72.58 MHz
+     - 75.27 MHz
+   * - seed 3
+     - 74.54 MHz
+     - 75.95 MHz
+   * - seed 1, ``cfg_*`` from flops
+     - 70.76 MHz
+     - 75.83 MHz
+
+.. list-table:: Resources out of context
+   :header-rows: 1
+
+   * - State
+     - LUT positions
+     - TRELLIS_COMB
+     - Flip-flops
+   * - before
+     - 11,821
+     - 12,589
+     - 5,375
+   * - after
+     - 11,786
+     - 12,554
+     - 5,426
+
+The summaries of seed 1 read::
+
+    before  clock clk_sys: 76.49 MHz achieved, 83.33 MHz constraint
+            LUT4 10505, CCU2C 658 (1316 LUT positions), LUT total 11821, FF 5375
+    after   clock clk_sys: 77.37 MHz achieved, 83.33 MHz constraint
+            LUT4 10470, CCU2C 658 (1316 LUT positions), LUT total 11786, FF 5426
+
+Before the change the worst path of seeds 1 and 2 ran from the fetch flops of
+the descriptor table through the descriptor check and its end-address carry
+chain into the fetch pointer of channel 2 or 7 (13.07 and 13.78 ns). On seed 3
+it ran from a flop of channel 0 through the register decode (cells named
+after ``cfg_write``) and the write decode of channel 1 into its fetch pointer::
+
+    Info:   clk-to-q  0.40  0.40 Source g_channel[0].u_channel.write_control_TRELLIS_FF_CE.Q
+    Info:                          Sink g_channel[1].u_channel.fetch_pointer_TRELLIS_FF_Q_14.DI
+    Info: 3.10 ns logic, 10.32 ns routing
+
+After it the worst path of seed 1 stays in channel 7, from the burst size
+through the write credit compare into the burst registers (12.93 ns, 8.90 ns
+routing). That of seed 2 runs from the input FIFO level of channel 4 into the
+fetch pointer of channel 3 (13.29 ns, 9.85 ns routing), and that of seed 3
+again through the descriptor check into a channel flop that feeds the write
+word (13.17 ns, 10.01 ns routing). No worst path after the change, and none of
+the runs with the stand-in flops, passes through a cell named after ``cfg_*``
+or the staged request.
+
+Checks
+------
+
+``flow/lint.sh`` reported both views clean. The unit testbench passed 433
+checks on seeds 1 to 10 in the FPGA view and on seed 3 in the ASIC view, and
+``--plants`` caught all ten planted faults. The smoke testbench passed 44
+checks and its plant failed 2. The host unit testbench passed 492 checks, and
+the host and sys smoke tests passed. ``tests/top/run.sh --view both`` passed
+1,965 checks with both views agreeing, as before the change, and the one
+failure in each view is the listed miss top-control-trace-dma-errors.
+
+Not done
+--------
+
+The whole design was not placed or routed again, so the effect on the routed
+clk_sys path is not measured. The out-of-context runs cannot show it, and
+their spread over seeds (72.6 to 77.4 MHz) is larger than any difference
+between before and after. The
+Murphi models were not run again, since they do not model the register
+port. Every out-of-context run still misses 83.33 MHz.

@@ -55,8 +55,7 @@ module dma_engine
   // register access
 
   logic        access;
-  logic        access_busy;
-  logic        window_ok;
+  logic        access_turn;
   logic [2:0]  access_channel;
   logic [7:0]  reg_write;
   logic [31:0] reg_rdata   [8];
@@ -71,33 +70,55 @@ module dma_engine
   logic [2:0]  turn_channel;
   logic [21:0] frame_head;
 
-  assign window_ok      = cfg_addr[15:11] == 5'd0 && cfg_addr[1:0] == 2'd0;
-  assign access_channel = cfg_addr[10:8];
-  // channels 0 to 5 are accessed in their frame-start turn
-  assign access         = cfg_valid && !access_busy && !cfg_done && !count_pending && !clearing
-                          && (access_channel > 3'd5 || access_channel == turn_channel);
+  // staged request
+  logic        request_valid;
+  logic        request_write;
+  logic [5:0]  request_index;
+  logic [31:0] request_wdata;
+  logic [7:0]  request_channel;
+  logic        request_window_ok;
 
-  always_comb begin
-    reg_write = '0;
-    if (access && cfg_write && window_ok && !reg_refused[access_channel])
-      reg_write[access_channel] = 1'b1;
-  end
+  // the interconnect holds cfg_valid through the cycle of cfg_done, so the
+  // staged copy is cleared there to avoid a second access
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      request_valid     <= 1'b0;
+      request_write     <= 1'b0;
+      request_index     <= '0;
+      request_wdata     <= '0;
+      access_channel    <= '0;
+      request_channel   <= '0;
+      request_window_ok <= 1'b0;
+    end else begin
+      request_valid     <= cfg_valid && !cfg_done;
+      request_write     <= cfg_write;
+      request_index     <= cfg_addr[7:2];
+      request_wdata     <= cfg_wdata;
+      access_channel    <= cfg_addr[10:8];
+      request_channel   <= 8'(1) << cfg_addr[10:8];
+      request_window_ok <= cfg_addr[15:11] == 5'd0 && cfg_addr[1:0] == 2'd0;
+    end
+
+  // channels 0 to 5 are accessed in their frame-start turn
+  assign access_turn = access_channel > 3'd5 || access_channel == turn_channel;
+  assign access      = request_valid && !cfg_done && !count_pending && !clearing && access_turn;
+
+  always_comb
+    for (int channel = 0; channel < 8; channel++)
+      reg_write[channel] = access && request_write && request_window_ok && request_channel[channel]
+                           && !reg_refused[channel];
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
-      access_busy <= 1'b0;
-      cfg_done    <= 1'b0;
-      cfg_rdata   <= '0;
-      cfg_error   <= 1'b0;
+      cfg_done  <= 1'b0;
+      cfg_rdata <= '0;
+      cfg_error <= 1'b0;
     end else begin
       cfg_done <= access;
       if (access) begin
-        access_busy <= 1'b1;
-        cfg_error   <= !window_ok || reg_refused[access_channel];
-        cfg_rdata   <= window_ok && !cfg_write && !reg_refused[access_channel]
-                       ? shared_rdata : '0;
-      end else if (cfg_done) begin
-        access_busy <= 1'b0;
+        cfg_error <= !request_window_ok || reg_refused[access_channel];
+        cfg_rdata <= request_window_ok && !request_write && !reg_refused[access_channel]
+                     ? shared_rdata : '0;
       end
     end
 
@@ -184,7 +205,7 @@ module dma_engine
   assign access_next   = access_channel > 3'd5 ? fetch_pointers[access_channel] : turn_pointer;
 
   always_comb
-    case (cfg_addr[7:2])
+    case (request_index)
       REG_CONTROL:     shared_rdata = {31'd0, access_status[0]};
       REG_STATUS:      shared_rdata = {20'd0, access_status[7:4], 5'd0, access_status[3:1]};
       REG_NEXT:        shared_rdata = {5'd0, access_next, 5'd0};
@@ -364,9 +385,9 @@ module dma_engine
       .clk             (clk_sys),
       .rst_n           (rst_sys_n),
       .reg_write       (reg_write[channel]),
-      .reg_writing     (cfg_write),
-      .reg_index       (cfg_addr[7:2]),
-      .reg_wdata       (cfg_wdata),
+      .reg_writing     (request_write),
+      .reg_index       (request_index),
+      .reg_wdata       (request_wdata),
       .reg_rdata       (reg_rdata[channel]),
       .reg_refused     (reg_refused[channel]),
       .reg_status      (reg_status[channel]),
