@@ -499,7 +499,9 @@ it is listed in ``tests/known_misses.txt``. The rule's commands, run on the
 control log of this run with an empty list, report the miss as unlisted. The FPGA view of the color distance cell shows 0 of
 22 lines, because those lines are its ``half_init`` function, which is
 evaluated only at elaboration for the cell's INIT parameters. The memory
-system is now at 100% of 518 lines and the trace unit at 98.5%.
+system is now at 100% of 518 lines and the trace unit at 98.5%. Run coverage
+D, on a clean clone of 085e91a with the memory and DMA register changes, gives
+95.2% again (3,172 of 3,331 lines) with the same listed miss.
 
 Out-of-context units
 ~~~~~~~~~~~~~~~~~~~~

@@ -968,19 +968,19 @@ Results
      - every scene and direction meets both bars. The lowest occluded share
        is 90.88% (nested_depth forward) and the highest visible share 4.94%
        (vertical_reach backward).
-   * - ``tests/top/run.sh --view both --full-size``, clean clone of 38da9fd
+   * - ``tests/top/run.sh --view both --full-size``, clean clone of 085e91a
      - 1,793 checks pass, both refined fields bit-exact in both views, with
        the listed miss ``top-control-trace-dma-errors`` in the control
        sequence
    * - ``murphi/run.sh`` and ``--planted``, commit cb2cca4
      - 15 configurations pass, 16 planted bugs caught
-   * - ``tests/four_state/run.sh`` and ``--plant``, clean clone of 38da9fd
+   * - ``tests/four_state/run.sh`` and ``--plant``, clean clone of 085e91a
      - passes (135,794 output samples, none unknown), and fails with the
        planted controller state
    * - ``tests/netlist/run.sh``, clean clone of 38da9fd
      - 207 checks pass
-   * - ``tests/top/coverage.sh``, clean clone of 38da9fd
-     - 95.2% of the lines in both views, above the 90% bar
+   * - ``tests/top/coverage.sh``, clean clone of 085e91a
+     - 95.2% of the lines in both views (3,172 of 3,331), above the 90% bar
 
 Not run
 -------

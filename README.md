@@ -65,7 +65,7 @@ What is met, with the commit or run record each figure comes from:
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
   refined fields bit-exact in both views, views agree, 1,793 checks with the
-  same listed trace miss in its control sequence (clean clone of 38da9fd, 9
+  same listed trace miss in its control sequence (clean clone of 085e91a, 9
   minutes). A frame pair takes 13.2 ms of simulated time (75
   frame pairs per second of capacity against the 30 required, display idle).
 - Unit testbenches written from the specification by engineers other than the
@@ -88,15 +88,14 @@ What is met, with the commit or run record each figure comes from:
   95.41 MHz on seeds 1 to 3 against 67 MHz (commit 92259d3,
   `runs/core-ooc.rst`).
 - The four-state run (Icarus) shows no unknown output after reset (135,794
-  output samples, clean clone of 38da9fd), and fails with its planted
+  output samples, clean clone of 085e91a), and fails with its planted
   controller state (186,225 unknown of 395,744 samples, same clone).
 - The netlist smoke test passes on the synthesized and carry-trimmed
   netlist (207 checks, all 71 compared entries agree with the RTL, clean
   clone of 38da9fd, `doc/release.rst`).
 - Line coverage of `rtl/` by the top-level testbench is 95.2% in both views
-  against the 90% bar (short frames on two seeds and the control sequence,
-  clean clone of 38da9fd with the coverage script of the next commit,
-  `doc/release.rst`).
+  against the 90% bar (3,172 of 3,331 lines, short frames on two seeds and
+  the control sequence, clean clone of 085e91a, `doc/release.rst`).
 - The crossing report on the synthesized netlist lists every crossing (97
   registers, 1,028 bits, CI on 9ab9bae) and runs in `make test`.
 - Every port has its pin and LVCMOS33 (`flow/pin_plan.py --check`).
