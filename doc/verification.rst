@@ -943,8 +943,8 @@ Results
 
    * - Check
      - Result
-   * - ``make test`` on a clean clone of 61e1387 (``.ci/run``)
-     - passes in 7.2 minutes
+   * - ``make test`` on a clean clone of 4b8e0c1 (``.ci/run``)
+     - passes in 6.3 minutes
    * - ``flow/lint.sh``, same run
      - clean in both views, Verilator ``-Wall`` and yosys ``read_slang``
    * - ``tests/model/run.sh``, same run
@@ -961,9 +961,9 @@ Results
    * - ``tests/mutation/run.py``, same run
      - 5 passed, 0 failed
    * - whole-design synthesis and pack, same run
-     - 74,572 of 83,640 LUT positions (89%)
+     - 74,559 of 83,640 LUT positions (89%)
    * - ``flow/crossing_report.py --netlist``, same run
-     - 97 crossing registers, 1,028 bits, all listed
+     - 94 crossing registers, 1,028 bits, all listed
    * - ``tests/cases/occlusion_figures.py`` on commit a4bd381
      - every scene and direction meets both bars. The lowest occluded share
        is 90.88% (nested_depth forward) and the highest visible share 4.94%

@@ -18,7 +18,7 @@ in `runs/`.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 7.2 minutes with `-j6` on 15 cores while ten place and route runs shared the machine (clean clone of 61e1387) |
+| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 6.3 minutes with `-j6` on 15 cores while six place and route runs shared the machine (clean clone of 4b8e0c1) |
 | `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
 
@@ -61,7 +61,7 @@ What is met, with the commit or run record each figure comes from:
   event lost in the control sequence, below), and the views agree on
   outputs, cycle counts per frame, register reads including the free-running
   core counter, display and trace checksums (71 and 14 compared entries, CI
-  on a clean clone of 61e1387).
+  on a clean clone of 4b8e0c1).
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
   refined fields bit-exact in both views, views agree, 1,793 checks with the
@@ -75,7 +75,7 @@ What is met, with the commit or run record each figure comes from:
   display (1,016), trace (188); smoke tests of every unit pass. The carry
   mapping of synthesis is proved equal to the adders it replaces (1,074
   checks with 509 SAT proofs) and the color distance cell's FPGA view to its
-  ASIC view (7 checks with three SAT proofs, CI on 61e1387).
+  ASIC view (7 checks with three SAT proofs, CI on 4b8e0c1).
 - `make model` passes 15 Murphi configurations of the descriptor protocol and
   its planted run catches 16 bugs, including the two RTL faults that the
   rebuilt pipeline model found and that are fixed (commit cb2cca4,
@@ -96,11 +96,11 @@ What is met, with the commit or run record each figure comes from:
 - Line coverage of `rtl/` by the top-level testbench is 95.2% in both views
   against the 90% bar (3,172 of 3,331 lines, short frames on two seeds and
   the control sequence, clean clone of 085e91a, `doc/release.rst`).
-- The crossing report on the synthesized netlist lists every crossing (97
-  registers, 1,028 bits, CI on 9ab9bae) and runs in `make test`.
+- The crossing report on the synthesized netlist lists every crossing (94
+  registers, 1,028 bits, CI on 4b8e0c1) and runs in `make test`.
 - Every port has its pin and LVCMOS33 (`flow/pin_plan.py --check`).
-- The whole design packs into 74,572 of 83,640 LUT positions (89%, CI on
-  61e1387), after carry chains without feed slices and the color distance
+- The whole design packs into 74,559 of 83,640 LUT positions (89%, CI on
+  4b8e0c1), after carry chains without feed slices and the color distance
   wrapper cell (`doc/release.rst`, `doc/core.rst`), and places on every seed
   tried with the static placer (`runs/pnr-top.rst`).
 - The whole design is placed and routed on seed 3 of commit 9c0ce0e
@@ -123,7 +123,7 @@ What is open is listed below.
 |---|---|
 | Place and route | One seed has routed: seed 3 of 9c0ce0e, at 89% of the LUT positions, in 2 h 34 min of routing. No other seed or commit has finished (router1 leaves 35,000 to 60,000 arcs after more than two hours on the others), so the seed table of four seeds is not made and no bitstream is packed. The three netlists at 96% to 99.99% (bd10efd, 7ebd050, 16b95a3) never finished routing (`runs/pnr-top.rst`). |
 | Routed clock misses | On the routed seed, clk_mem reaches 91.77 MHz against 125 and clk_sys 58.19 MHz against 62.5. The clk_mem path is the level of the bridge read FIFO driving its block RAM write enable, removed in e9aefec and 868c2c5, whose memory system alone reaches 142.80 to 156.30 MHz on clk_mem; no routed whole-design run of those commits has finished. The clk_sys path runs from a register bus write address through the DMA's register decode and the channel selects of the descriptor table into the frame-start write, 14.47 of its 17.18 ns in routing across x 28 to 67. The DMA now registers its register request at the port (7b8cb55), which ends that path at a flop; its effect on the routed clk_sys is not measured, because no whole-design run of that commit has been made (`runs/pnr-top.rst`, `runs/dma-area.rst`). |
-| Device fill | 74,572 of 83,640 LUT positions (89%, 61e1387). The four median networks take about 43,500, more than half of the device. |
+| Device fill | 74,559 of 83,640 LUT positions (89%, 4b8e0c1). The four median networks take about 43,500, more than half of the device. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
 | Abandoned register access | A DMA register request that the interconnect abandons at its 4096-cycle time-out can still be executed in its last held cycle and, since the register stage, in the cycle after it, while the host receives an error. The host bridge chapter requires that an abandoned request never completes. No case that makes a DMA access wait that long is known, but none is ruled out (`doc/dma.rst`). |
