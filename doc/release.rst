@@ -715,7 +715,9 @@ Run netlist C, on a clean clone of 38da9fd, synthesizes with the carry
 mapping and the carry trim, writes the netlist back from the trimmed
 netlist and passes as well: 207 checks on the netlist, 71 entries agreeing
 with the RTL, FRAME_CYCLES 4,171 and STALL_CYCLES 1,931. It took 30 minutes
-with other runs sharing the machine.
+with other runs sharing the machine. Run netlist D, on a clean clone of
+085e91a with the memory and DMA register changes, passes in the same way (207
+checks, 71 entries agreeing).
 
 Not run
 -------

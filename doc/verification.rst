@@ -977,7 +977,7 @@ Results
    * - ``tests/four_state/run.sh`` and ``--plant``, clean clone of 085e91a
      - passes (135,794 output samples, none unknown), and fails with the
        planted controller state
-   * - ``tests/netlist/run.sh``, clean clone of 38da9fd
+   * - ``tests/netlist/run.sh``, clean clone of 085e91a
      - 207 checks pass
    * - ``tests/top/coverage.sh``, clean clone of 085e91a
      - 95.2% of the lines in both views (3,172 of 3,331), above the 90% bar

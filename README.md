@@ -92,7 +92,7 @@ What is met, with the commit or run record each figure comes from:
   controller state (186,225 unknown of 395,744 samples, same clone).
 - The netlist smoke test passes on the synthesized and carry-trimmed
   netlist (207 checks, all 71 compared entries agree with the RTL, clean
-  clone of 38da9fd, `doc/release.rst`).
+  clone of 085e91a, `doc/release.rst`).
 - Line coverage of `rtl/` by the top-level testbench is 95.2% in both views
   against the 90% bar (3,172 of 3,331 lines, short frames on two seeds and
   the control sequence, clean clone of 085e91a, `doc/release.rst`).
