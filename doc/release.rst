@@ -601,8 +601,9 @@ Run pnr F, seed 3 of commit 9c0ce0e at 89% of the LUT positions, routed in
 No hold violation is reported, and every crossing path is within the period
 of its destination clock. The causes of the two misses are read in the run
 record of the whole-design place and route. Other seeds of 9c0ce0e, e9aefec
-and 868c2c5 were still routing when this was written, so the table of
-``flow/pnr_seeds.sh`` has no four seeds and the script has not passed.
+and 868c2c5 were stopped after up to four hours of routing with 15,000 to
+37,000 arcs left, so the table of ``flow/pnr_seeds.sh`` has no four seeds
+and the script has not passed.
 
 Clock crossings
 ~~~~~~~~~~~~~~~

@@ -365,13 +365,13 @@ legalize (``Unable to find legal placement for cell ...weights.entry_16... of
 type 'TRELLIS_FF' after 10001 attempts``). The placements with the region
 (seeds 1, 2, 7, 12) routed slowest and were stopped first.
 
-.. list-table:: Routing with router1, arcs still to route, when pnr F finished
+.. list-table:: Routing with router1, arcs still to route (split runs route with ``--no-tmdriv``)
    :header-rows: 1
 
    * - Commit, seed
      - At 1,000 s
      - At 3,600 s
-     - Last reading
+     - Last reading, then stopped
    * - 9c0ce0e, 3
      - 97,479
      - 36,762
@@ -379,39 +379,59 @@ type 'TRELLIS_FF' after 10001 attempts``). The placements with the region
    * - 9c0ce0e, 8
      - 138,965
      - 73,833
-     - 35,087 at 8,329 s
+     - 15,212 at 15,187 s
    * - 9c0ce0e, 10
      - 133,610
      - 73,462
-     - 48,397 at 7,090 s
+     - 27,854 at 13,952 s
    * - 9c0ce0e, 7 (region)
      - 144,489
      - 78,014
-     - stopped, 52,568 at 8,519 s
+     - 52,568 at 8,519 s
    * - 9c0ce0e, 4
      - 147,175
      - 97,275
-     - stopped, 61,421 at 9,283 s
+     - 61,421 at 9,283 s
    * - 9c0ce0e, 1 (region)
      - 197,248
      - 147,226
-     - stopped, 143,318 at 3,838 s
+     - 143,318 at 3,838 s
    * - 9c0ce0e, 2 (region)
      - 197,717
      - 158,623
-     - stopped, 152,811 at 3,948 s
+     - 152,811 at 3,948 s
    * - e9aefec, 11
      - 144,742
      - 70,863
-     - 51,957 at 6,564 s
+     - 34,797 at 13,397 s
+   * - e9aefec, 13 (split)
+     - 127,324
+     - 62,664
+     - 29,735 at 9,116 s
+   * - e9aefec, 14 (split)
+     - 173,816
+     - 87,469
+     - 76,395 at 5,071 s
    * - e9aefec, 3
      - 201,336
-     - stopped
+     - stopped before
      - 135,721 at 3,419 s
    * - e9aefec, 12 (region)
      - 201,264
-     - stopped
+     - stopped before
      - 138,228 at 3,440 s
+   * - 868c2c5, 15 (split)
+     - 107,677
+     - 55,684
+     - 36,603 at 7,091 s
+   * - 868c2c5, 16 (split)
+     - 161,125
+     - 61,474
+     - 36,308 at 7,417 s
+   * - 868c2c5, 3 (split)
+     - 155,757
+     - stopped before
+     - 82,522 at 2,828 s
 
 The count still to route falls fast for the first hour and then by a few
 hundred a minute, because router1 rips up about half of every batch of 1,000
@@ -425,9 +445,11 @@ a second nextpnr with ``--no-tmdriv`` (``ROUTE_TIMING=0`` of
 ``flow/pnr_top.sh``, the same placement, estimates equal to the last digit).
 After 2,106 s it had 50,418 arcs still to route against 53,439 for the
 timing-driven router at the same time, a small gain, and it was stopped
-there because the same placement had already routed. Split runs of e9aefec
-(seeds 13 and 14) and 868c2c5 (seeds 3, 15 and 16) were started the same
-way.
+there because the same placement had already routed. The split runs of
+e9aefec and 868c2c5 in the table did no better than the timing-driven ones.
+Every run except pnr F was stopped, the last ones after four hours of
+routing with 15,000 to 37,000 arcs left, because the work had to be handed
+in.
 
 Routed run
 ----------
@@ -544,5 +566,7 @@ Not done
 Only one seed of one netlist has routed, so the seed table of
 ``flow/pnr_seeds.sh`` (the committed seed and three others) has not been
 made, and no routed figure exists for the memory fixes of e9aefec and
-868c2c5. clk_mem and clk_sys are not met, so no bitstream was packed. The
-register stage for the clk_sys path is not made.
+868c2c5 or the DMA register stage of 7b8cb55. clk_mem and clk_sys are not
+met, so no bitstream was packed. nextpnr gives no worst hold slack figure
+when no hold path fails, so the hold result is only that none is negative
+in its model.
