@@ -600,4 +600,23 @@ module sdram_controller #(
       refresh_toggle                     <= !refresh_toggle;
       refresh_owed_held[!refresh_toggle] <= owed;
     end
+
+`ifndef SYNTHESIS
+  // checking starts clear, because flops hold random values until the first
+  // reset
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  // the data slot half follows burst_word alone, which needs this
+  always_ff @(posedge clk_mem)
+    if (checking && issue_column && burst_word[0])
+      $error("sdram_controller: column command in an odd data slot");
+`endif
 endmodule
