@@ -318,13 +318,23 @@ Any other access ends with an error response in the cycle after it arrives.
 An address at or above 0x2000 in the window or not a multiple of four also
 ends with an error. A stop is applied only when no core access is in flight.
 The register bus carries one access at a time, so the stop write can only
-arrive after the access in flight has ended. The same rule covers an access
-that the interconnect abandoned after its time-out. The core keeps its clock
-until it has flipped the acknowledge toggle, so the toggles stay paired and
-the next access is never answered with a stale acknowledge. A stopped core
-therefore never holds the bus for the 4096-cycle time-out. An abandoned access
-is completed on the core side and its response is dropped, and a new access
-waits for it.
+arrive after the access in flight has ended. The core keeps its clock until
+it has flipped the acknowledge toggle, so the toggles stay paired and the
+next access is never answered with a stale acknowledge.
+
+An issued access cannot be withdrawn, because the register file executes it
+on the core side before the acknowledge returns. Its answer is bounded
+instead. The request toggle is taken at the next register tick (at most two
+core cycles) and passes two synchronizer ticks, the access executes at the
+following tick, the read data settle for two more, and the acknowledge
+toggle flips one tick later, six ticks or 12 core cycles (240 ns) in all,
+plus two to three sys cycles of synchronizer and the cfg_done cycle. With the
+two core cycles of alignment this is 20 to 22 sys cycles, so a core access
+never reaches the 4096-cycle time-out of the interconnect. A simulation
+assertion in ``core_control`` stops the testbench when an access stays in
+flight for 64 sys cycles, three times the bound. Should the interconnect
+abandon a core access all the same, the access would still complete on the
+core side with its answer dropped, and the next access would wait for it.
 
 A core reset ends a pending access with an error response at once and clears
 both toggles, the request toggle in sys once the core is seen in reset and the

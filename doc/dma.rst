@@ -140,7 +140,12 @@ Because the interconnect holds ``cfg_valid`` through the cycle of
 ``cfg_done``, the registered request is cleared in that cycle to avoid a
 second access. A request that the interconnect abandons at its time-out is
 still executed when its access falls in the last cycle of ``cfg_valid`` or in
-the cycle after it, and the interconnect ignores the late ``cfg_done``. After
+the cycle after it, and its ``cfg_done`` then comes in one of the two cycles
+after ``cfg_valid`` fell, in which the interconnect still takes it as the
+response. The registered request follows ``cfg_valid`` of the cycle before,
+so no access is executed later. The chapter Interface (section Register
+slave port) states this as the rule of every slave port, and a rebuilt
+register port must keep it. After
 a sys reset, accesses wait eight cycles while the count store is cleared. An
 access ends with an error response for an offset outside the table, a push
 register on channels 0 to 6, a write to a read-only register, a read of

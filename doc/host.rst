@@ -70,10 +70,13 @@ Ports
      - channel 7, memory to host
 
 Every output pin comes from an ``OFS1P3BX`` that presets to the idle level
-(strobes high, bus released) while rst_usb_n is low. D, RXF_N and TXE_N pass
-a ``DELAYG`` of 127 steps into an ``IFS1P3DX``. Each data pad has its own
-enable register (usb_d_oe is eight bits wide), which holds the inverted
-enable, so that the pad's T input sees it through two cancelling inversions.
+(strobes high, bus released) while rst_usb_n is low. D and RXF_N pass a
+``DELAYG`` of 127 steps into an ``IFS1P3DX``. TXE_N has no delay and is
+captured on the falling edge of clk_usb by the input register of its I/O
+cell (CLKIMUX inverted), which presets to high while rst_usb_n is low. Each
+data pad has its own enable register (usb_d_oe is eight bits wide), which
+holds the inverted enable, so that the pad's T input sees it through two
+cancelling inversions.
 
 USB FIFO port
 -------------
@@ -107,10 +110,11 @@ the last edge and counts a byte exactly where the specification moves one.
        full cycle before the bridge drives it.
    * - Write
      - The bus is driven, and WR_N is low on every edge for which a byte is
-       staged. The burst ends when the staging buffer is empty, or when a
-       read is waiting and either TXE_N was high at the last edge or 64
-       bytes have been presented. The port leaves one edge after WR_N rose,
-       when no byte is in flight.
+       staged (see Transmit rule). The burst ends when the staging buffer is
+       empty, or when a read is waiting and either TXE_N was high at the last
+       edge or WR_N has been low on 64 edges. The port leaves at an edge at
+       which WR_N is already high and no byte is staged or the burst has
+       ended.
    * - Write end
      - The bus stays driven for one more cycle with WR_N high, then the port
        returns to idle, which releases the bus one cycle before OE_N can fall.
@@ -120,29 +124,59 @@ byte sampled at the last edge, the byte under the strobe already loaded, and
 the byte that the decision itself admits. A byte therefore never arrives at a
 full crossing. The smoke test fails when the rule is relaxed to two bytes.
 
+Transmit rule
+~~~~~~~~~~~~~
+
 Reply bytes pass from the transmit crossing into an eight-entry staging
-buffer with a commit pointer at the first byte the device has not taken.
-TXE_N reaches the fabric through its input register, so the port learns
-whether the device took a byte two edges after it presented it. A byte is
-therefore presented for one edge only, and the next byte is presented only
-once the outcome of the one before it is known. A refused byte is presented
-again. The device takes every byte once and in order for any pattern of
-TXE_N, including a refusal of a single edge, at a byte every two clocks
-(30 MB/s) toward the host. Toward the FPGA the port moves a byte per clock.
+buffer with a commit pointer at the first byte that the device has not
+taken. While WR_N is low, the byte under it is always the byte at the commit
+pointer. The device drives TXE_N after each rising edge of CLKOUT for the
+next one, and the port captures it on the falling edge in between, so at
+each rising edge the port knows whether the device takes the byte under
+WR_N at that edge. The rule at a rising edge with WR_N low is as follows.
 
-A refused byte is retried after a gap of one or two clocks chosen by a
-three-bit LFSR. With a fixed gap, a refusal pattern with the same period as
-the retries (one edge in three refused) refuses every retry and stops the
-reply stream for good.
+.. list-table:: Transmit rule at a rising edge with WR_N low and byte n under it
+   :header-rows: 1
+   :widths: 20 40 40
 
-Presenting a byte per clock would need TXE_N in the fabric ahead of the
-output registers, without its input register, to decide before each edge
-whether the byte under WR_N moves. That version reached a byte per clock
-but missed the TXE_N setup by 1.68 ns on the assumed figures below (four LUT
-levels between the pad and the output registers), so the registered port is
-kept. Replaying refused bytes from a registered TXE_N cannot keep the order:
-the byte for edge k + 1 is loaded before the refusal at edge k is known, so
-after a refusal of edge k alone the device takes byte n + 1 ahead of byte n.
+   * - TXE_N
+     - Device
+     - Port, for the next edge
+   * - low
+     - takes byte n
+     - advances the commit pointer and presents byte n + 1 if it is staged
+       and the burst goes on, otherwise raises WR_N
+   * - high
+     - refuses byte n
+     - keeps byte n under WR_N, unless the burst ends, in which case byte
+       n waits at the commit pointer for the next burst
+
+The device thus takes every byte exactly once and in order for any pattern
+of TXE_N, including refusals of single edges and of every other edge, and
+while TXE_N stays low a burst moves a byte per clock (60 MB/s) in both
+directions.
+
+A rising-edge input register for TXE_N cannot give this rate. The byte for
+edge k + 1 is then loaded into the output registers before the outcome of
+edge k is known. When the device refuses edge k and takes edge k + 1, it
+receives byte n + 1 ahead of byte n if the port presented n + 1, or byte n
+twice if it presented n again after a taken edge k, so only one byte may be
+in flight and the rate is a byte every two clocks. Taking TXE_N into the
+fabric without an input register misses its setup (``runs/usb-rate.rst``).
+
+The path from the falling-edge TXE_N register to the output registers of D
+and WR_N, the commit pointer and two fabric copies has half a cycle. Both
+outcomes of each edge are prepared a cycle ahead, and TXE_N selects between
+them in the last LUT level. The staging buffer is held twice, one copy read
+at the commit pointer and one at the byte after it, because synthesis merges
+two reads of one copy into a single read whose address depends on TXE_N.
+nextpnr times an I/O register on the rising edge whatever its clock
+polarity, so it gives this path a full cycle. ``flow/half_cycle_check.py``
+times it instead, after routing, from the routed net delays with bounds for
+the cells (clock to output 0.5 ns, each LUT 0.5 ns, setup 0.3 ns), and
+fails when any path from a falling-edge input register exceeds half the
+period. ``flow/usb_port_ooc.sh`` places and routes the port alone at its
+pins and runs it at 80 MHz, a third above the usb clock.
 
 Timing budget
 -------------
@@ -188,6 +222,10 @@ available while this chapter was written, so they are assumed as well.
    * - PLL phase error and board skew, each
      - 0.5 ns
      - assumed
+   * - falling edge of clk_usb after its rising edge
+     - 8.33 ns
+     - assumed, PLL C output of even divider with 50 % duty cycle, error
+       within the phase error
 
 .. list-table:: Budget at 60 MHz
    :header-rows: 1
@@ -196,12 +234,18 @@ available while this chapter was written, so they are assumed as well.
    * - Path
      - Arithmetic
      - Slack
-   * - D, RXF_N and TXE_N to FPGA, setup
+   * - D and RXF_N to FPGA, setup
      - 16.67 - 7.15 - 0.5 - 0.5 - 0 - 3.493
      - 5.03 ns
-   * - D, RXF_N and TXE_N to FPGA, hold
+   * - D and RXF_N to FPGA, hold
      - 1.0 - 0.5 - 0.5 + 2.858 - 2.7
      - 0.16 ns
+   * - TXE_N to FPGA, setup at the falling edge
+     - 8.33 - 7.15 - 0.5 - 0.5 - 0
+     - 0.18 ns
+   * - TXE_N to FPGA, hold at the falling edge
+     - 8.33 + 1.0 - 0.5 - 0.5 - 2.7
+     - 5.63 ns
    * - FPGA to device, setup
      - 16.67 - 5.4 - 0.5 - 0.5 - 8.0
      - 2.27 ns
@@ -210,10 +254,14 @@ available while this chapter was written, so they are assumed as well.
      - 0 ns
 
 DELAYG is set to its largest value, which is only just enough for the input
-hold on these figures. The output hold rests on the assumed minimum clock to
-pad. A DELAYG on pin T3 (WRITEN in the configuration bank) cannot be written
-by ecppack, which reports that the tile has no DELAY.DEL_VALUE word, so no
-input of the port may be placed on T3. WR_N, an output, is placed there.
+hold on these figures. TXE_N has the smallest setup margin of the budget,
+because the device may drive it as late as 7.15 ns and the falling edge comes
+at 8.33 ns. A later usb clock phase would widen it but take the same amount
+from the hold of D and RXF_N, which the delay cannot extend further. The
+output hold rests on the assumed minimum clock to pad. A DELAYG on pin T3
+(WRITEN in the configuration bank) cannot be written by ecppack, which reports
+that the tile has no DELAY.DEL_VALUE word, so no input of the port may be
+placed on T3. WR_N, an output, is placed there.
 
 Packet engine
 -------------
@@ -267,11 +315,17 @@ cfg_write, cfg_addr (the offset in the window) and cfg_wdata until the block
 pulses cfg_done. The response carries cfg_error and, for a read without
 error, cfg_rdata. Read data are zero for writes and errors.
 
-When cfg_done has not come after 4096 sys cycles with cfg_valid high, the
-interconnect drops cfg_valid and responds with an error. A block must then
-treat the request as abandoned and must not complete it later, because a
-late cfg_done would otherwise end its next request. Every request gets
-exactly one response, and rb_req_ready is low while rst_sys_n is low.
+When cfg_done has not come in the 4096 sys cycles with cfg_valid high, the
+interconnect lowers cfg_valid, which abandons the request, and keeps
+listening to cfg_done of that block for two more cycles. A cfg_done in
+either of them is the response, with the block's cfg_error and cfg_rdata,
+because the block executed the request. Otherwise the response is an error
+in the third cycle after cfg_valid fell, and the block must leave no effect
+of the request and never answer it. When an answer and the abandon meet,
+the answer therefore wins and the host sees what the block did. The chapter
+Interface (section Register slave port) gives the rule that every block
+follows and how each block meets it. Every request gets exactly one
+response, and rb_req_ready is low while rst_sys_n is low.
 
 Resets
 ------

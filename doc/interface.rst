@@ -126,12 +126,19 @@ to fabric logic.
      - usb
      - OFS1P3BX, DELAYG and IFS1P3DX
      - FIFO data, with a tristate register per pin and 127 input delay steps
-   * - usb_rxf_n, usb_txe_n
-     - 1 each
+   * - usb_rxf_n
+     - 1
      - in
      - usb
      - DELAYG and IFS1P3DX
-     - receive data available, transmit space available
+     - receive data available
+   * - usb_txe_n
+     - 1
+     - in
+     - usb
+     - input register on the falling edge
+     - transmit space available, captured half a cycle after the device
+       drives it
    * - usb_rd_n, usb_wr_n, usb_oe_n
      - 1 each
      - out
@@ -186,9 +193,135 @@ The register bus carries one access at a time and every access gets exactly
 one response. An error response has zero read data, and a refused write
 changes nothing. An access ends with an error when its address lies outside
 every window or is not a multiple of four, when its offset is unmapped in its
-window, when it writes a read-only register, when its block does not answer
-within 4096 sys cycles, and in the cases that each table below gives. A read
-of a write-only register returns zero without an error.
+window, when it writes a read-only register, when its block is abandoned
+after the time-out (see Register slave port), and in the cases that each
+table below gives. A read of a write-only register returns zero without an
+error.
+
+Register slave port
+-------------------
+
+``register_interconnect`` reaches each block through one slave port. All
+signals are in the sys domain. cfg_write, cfg_addr and cfg_wdata are shared
+by the six ports, and only the port of the addressed block sees cfg_valid.
+
+.. list-table:: Slave port signals
+   :header-rows: 1
+   :widths: 18 8 14 60
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - cfg_valid
+     - 1
+     - to block
+     - request open, from the cycle after the interconnect takes it
+   * - cfg_write
+     - 1
+     - to block
+     - write when high, read when low
+   * - cfg_addr
+     - 16
+     - to block
+     - byte offset in the window, a multiple of four
+   * - cfg_wdata
+     - 32
+     - to block
+     - write data
+   * - cfg_done
+     - 1
+     - from block
+     - the request has been executed, high for one cycle
+   * - cfg_error
+     - 1
+     - from block
+     - the request was refused, valid with cfg_done
+   * - cfg_rdata
+     - 32
+     - from block
+     - read data, valid with cfg_done
+
+Cycle 1 is the first cycle of a request with cfg_valid high. The port obeys
+the following rules.
+
+1. cfg_valid stays high, with cfg_write, cfg_addr and cfg_wdata unchanged,
+   up to and including the cycle in which cfg_done is high, or up to and
+   including cycle 4096 when cfg_done has not come by then. It is low in
+   the cycle after either.
+2. A block raises cfg_done for exactly one cycle per request. Every effect
+   of the request on the block (a register or count written, a command
+   pulsed, a descriptor queued, a read that moves an index or latches an
+   entry) takes place at the clock edge that raises cfg_done, and at no
+   other edge.
+3. A block that sees cfg_valid fall without having raised cfg_done has been
+   abandoned. It may still raise cfg_done in cycle 4097 or 4098, because it
+   may execute a request in the cycle after cfg_valid falls. From cycle 4099
+   on it must not raise cfg_done for the request, and the request must have
+   had no effect.
+4. A block whose effects take place at an edge other than that of cfg_done,
+   such as the core register file behind its crossing, must raise cfg_done
+   within a bound well below 4096 cycles, so that it is never abandoned.
+
+The interconnect takes the first cfg_done of the addressed block in cycles 1
+to 4098 as the response, and answers with an error in cycle 4099 when none
+has come. A block that meets the rules therefore never executes a request
+whose response is an error, and a response without an error always means
+that the request took effect.
+
+.. list-table:: Where the time-out and an answer meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cfg_done of the block
+     - Response on the register bus
+   * - in cycle 1 to 4096
+     - the block's cfg_error and cfg_rdata, in the cycle after cfg_done
+   * - in cycle 4097 or 4098, after cfg_valid fell
+     - the block's cfg_error and cfg_rdata, in the cycle after cfg_done.
+       The answer wins over the time-out.
+   * - none by cycle 4098
+     - error with zero read data in cycle 4099, and the request has no
+       effect
+   * - for an abandoned request in cycle 4099 or later
+     - not allowed. It would be taken as the answer to a later request to
+       the same block.
+
+.. list-table:: How each block meets the rules
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Block
+     - Execution and answer
+   * - system registers
+     - executes in cycle 1 and answers in cycle 2. It shares the control
+       reset with the interconnect, so it is never held.
+   * - DMA
+     - registers the request at its port and executes it at the earliest in
+       cycle 2, in a cycle without a count update and, for channels 0 to 5,
+       in the channel's frame-start turn. It answers in the cycle after
+       execution. Its register stage lets it execute in cycle 4097 and
+       answer in cycle 4098, and never later, because the stage holds no
+       request once cfg_valid has been low for a cycle.
+   * - SDRAM controller
+     - answers in the cycle after cfg_valid rises and has no effects,
+       since every register is read-only.
+   * - display
+     - executes in the first cycle of cfg_valid in which it is out of reset
+       and answers in the next.
+   * - trace buffer
+     - like the display, except for a read of READ_DATA0, which fetches the
+       entry for three cycles and latches it with cfg_done. The fetch stops
+       without an answer or a latched entry when cfg_valid falls.
+   * - core
+     - rule 4. The request crosses to the core register file, which
+       executes it on its own clock, and the answer returns within 64 sys
+       cycles (chapter Clocks and resets, section Core control). A
+       simulation assertion in ``core_control`` stops the testbench when an
+       access stays in flight for 64 cycles.
+
+A block of the DMA, SDRAM, display or trace window in a sys reset does not
+answer, and the request is served after the reset or abandoned as above.
 
 System registers
 ----------------
@@ -782,7 +915,10 @@ block.
        sys reset
      - Held by the interconnect and served in the cycles after the reset
        ends, because the 64-cycle reset is shorter than the time-out. A write
-       taken in the cycle before the reset is applied again after it.
+       taken in the cycle before the reset is applied again after it. A
+       reset held longer by RESET_HOLD ends the access with an error and no
+       effect, unless the block executes it by cycle 4097 (see Register
+       slave port).
    * - Warm restart and a burst on the SDRAM bus
      - The burst is cut. Every missing read word carries mp_rd_error and a
        cut write returns its token with mp_wd_error, so the descriptor ends

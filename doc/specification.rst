@@ -259,10 +259,11 @@ engine, and carries one access at a time. Addresses are byte addresses of
 
 Every request gets exactly one response. An unmapped address, a write to a
 read-only register, an access to the core window while the core is stopped
-or in reset, and an access that gets no response within 4096 sys cycles end
-with an error response. The interconnect stays out of a host sys reset, so an
-access to a sys-domain block in reset waits and is served after the reset,
-unless the time-out ends it first.
+or in reset, and an access that its block has not answered within 4096 sys
+cycles or the two cycles after them end with an error response. An access
+that ends with an error has no effect. The interconnect stays out of a host
+sys reset, so an access to a sys-domain block in reset waits and is served
+after the reset, unless the time-out ends it first.
 
 .. list-table:: Address map
    :header-rows: 1

@@ -174,7 +174,11 @@ trigger entry. A complete recording with at least P entries before the
 trigger has ENTRY_COUNT 4,096 and TRIGGER_INDEX P.
 
 A read of READ_DATA0 fetches the entry at READ_INDEX from the buffer and
-returns bits 31:0. It ends four cycles after it arrives. READ_DATA1 and
+returns bits 31:0. It ends four cycles after it arrives, and the entry is
+latched for READ_DATA1 and READ_DATA2 in the cycle that ends it. A fetch
+whose request is withdrawn (cfg_valid low) stops without an answer and
+latches nothing, as the chapter Interface (section Register slave port)
+requires of an abandoned request. READ_DATA1 and
 READ_DATA2 return bits 63:32 and 71:64 of the entry last fetched, and a read
 of READ_DATA2 advances READ_INDEX by one, modulo 4,096. An entry is read as
 READ_DATA0, READ_DATA1 and READ_DATA2 in that order, and a recording is read
