@@ -83,37 +83,45 @@ module register_interconnect (
 
   // request held toward the selected block
   logic [BLOCKS-1:0] selected;
+  logic [BLOCKS-1:0] answering;
   logic              write;
   logic [15:0]       offset;
   logic [31:0]       wdata;
   logic [11:0]       timer;
   logic              busy;
-  logic              selected_done;
-  logic              selected_error;
-  logic [31:0]       selected_rdata;
+  logic              abandoned;
+  logic              answer_done;
+  logic              answer_error;
+  logic [31:0]       answer_rdata;
 
   assign rb_req_ready = rst_sys_n && !busy && !rb_rsp_valid;
 
   always_comb begin
-    selected_done  = 1'b0;
-    selected_error = 1'b0;
-    selected_rdata = '0;
+    answer_done  = 1'b0;
+    answer_error = 1'b0;
+    answer_rdata = '0;
     for (int i = 0; i < BLOCKS; i++)
-      if (selected[i]) begin
-        selected_done  = done[i];
-        selected_error = error[i];
-        selected_rdata = rdata[i];
+      if (answering[i]) begin
+        answer_done  = done[i];
+        answer_error = error[i];
+        answer_rdata = rdata[i];
       end
   end
 
+  // After the time-out cfg_valid is low for two cycles in which cfg_done of
+  // the block is still taken as its response, because a block may execute a
+  // request in the cycle after cfg_valid falls and answer in the next. Only a
+  // request not answered by then ends with the time-out error.
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       selected     <= '0;
+      answering    <= '0;
       write        <= 1'b0;
       offset       <= '0;
       wdata        <= '0;
       timer        <= '0;
       busy         <= 1'b0;
+      abandoned    <= 1'b0;
       rb_rsp_valid <= 1'b0;
       rb_rsp_rdata <= '0;
       rb_rsp_error <= 1'b0;
@@ -121,28 +129,36 @@ module register_interconnect (
       rb_rsp_valid <= 1'b0;
 
       if (rb_req_valid && rb_req_ready) begin
-        write  <= rb_req_write;
-        offset <= rb_req_addr[15:0];
-        wdata  <= rb_req_wdata;
-        timer  <= '0;
+        write     <= rb_req_write;
+        offset    <= rb_req_addr[15:0];
+        wdata     <= rb_req_wdata;
+        timer     <= '0;
+        abandoned <= 1'b0;
         if (rb_req_addr[1:0] != 2'b00 || hit == '0) begin
           rb_rsp_valid <= 1'b1;
           rb_rsp_rdata <= '0;
           rb_rsp_error <= 1'b1;
         end else begin
-          selected <= hit;
-          busy     <= 1'b1;
+          selected  <= hit;
+          answering <= hit;
+          busy      <= 1'b1;
         end
       end
 
       if (busy) begin
         timer <= timer + 1'b1;
-        if (selected_done || timer == 12'(TIMEOUT_LIMIT - 1)) begin
+        if (answer_done || (abandoned && timer == 12'(1))) begin
           selected     <= '0;
+          answering    <= '0;
           busy         <= 1'b0;
+          abandoned    <= 1'b0;
           rb_rsp_valid <= 1'b1;
-          rb_rsp_error <= !selected_done || selected_error;
-          rb_rsp_rdata <= (selected_done && !selected_error && !write) ? selected_rdata : '0;
+          rb_rsp_error <= !answer_done || answer_error;
+          rb_rsp_rdata <= (answer_done && !answer_error && !write) ? answer_rdata : '0;
+        end else if (!abandoned && timer == 12'(TIMEOUT_LIMIT - 1)) begin
+          selected  <= '0;
+          abandoned <= 1'b1;
+          timer     <= '0;
         end
       end
     end

@@ -34,8 +34,6 @@ module usb_fifo_port #(
   logic [7:0] d_in_sampled;
   logic       rxf_n_delayed;
   logic       rxf_n_sampled;
-  logic       txe_n_delayed;
-  logic       txe_n_sampled;
 
   logic [7:0] d_out_next;
   logic       d_oe_next;
@@ -64,9 +62,17 @@ module usb_fifo_port #(
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) rxf_delay (.A(usb_rxf_n), .Z(rxf_n_delayed));
   (* syn_useioff *)
   IFS1P3DX rxf_input (.SCLK(clk_usb), .SP(1'b1), .CD(!rst_usb_n), .D(rxf_n_delayed), .Q(rxf_n_sampled));
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) txe_delay (.A(usb_txe_n), .Z(txe_n_delayed));
-  (* syn_useioff *)
-  IFS1P3DX txe_input (.SCLK(clk_usb), .SP(1'b1), .CD(!rst_usb_n), .D(txe_n_delayed), .Q(txe_n_sampled));
+
+  // TXE_N is captured on the falling edge, without an input delay, so that by
+  // each rising edge the port knows whether the byte under WR_N moves there.
+  // Only the transmit choice below may use it, because nextpnr times this
+  // register as if it ran on the rising edge; flow/usb_port_ooc.sh checks the
+  // half-cycle paths.
+  (* syn_useioff *) logic txe_n_fall;
+
+  always_ff @(negedge clk_usb or negedge rst_usb_n)
+    if (!rst_usb_n) txe_n_fall <= 1'b1;
+    else            txe_n_fall <= usb_txe_n;
   (* syn_useioff *)
   OFS1P3BX rd_output (.SCLK(clk_usb), .SP(1'b1), .PD(!rst_usb_n), .D(rd_n_next), .Q(usb_rd_n));
   (* syn_useioff *)
@@ -102,38 +108,40 @@ module usb_fifo_port #(
   assign rx_room = rx_level <= (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 3);
 
   // transmit staging ring
-  logic [7:0] staging [8];
+  // The ring is held twice, one copy read at the commit pointer and one at the
+  // byte after it. With a single copy, synthesis merges the two reads into one
+  // whose address depends on TXE_N, which puts the RAM read into the
+  // half-cycle path.
+  logic [7:0] staging_kept [8];
+  logic [7:0] staging_following [8];
   logic [3:0] fill_pointer;
   logic [3:0] commit_pointer;
-  logic [3:0] commit_next;
-
-  logic       stage_loaded_valid;
-  logic       stage_seen_valid;
-  logic       tx_moved;
-  logic       present;
+  logic [3:0] commit_following;
+  logic [7:0] byte_kept;
+  logic [7:0] byte_following;
 
   assign tx_ready = !flush && (fill_pointer - commit_pointer) != 4'd8;
 
   always_ff @(posedge clk_usb)
-    if (tx_valid && tx_ready) staging[fill_pointer[2:0]] <= tx_data;
+    if (tx_valid && tx_ready) begin
+      staging_kept[fill_pointer[2:0]]      <= tx_data;
+      staging_following[fill_pointer[2:0]] <= tx_data;
+    end
 
-  // outcome of the byte that the device saw at the last edge
-  assign tx_moved    = stage_seen_valid && !txe_n_sampled;
-  assign commit_next = commit_pointer + 4'(tx_moved);
+  assign commit_following = commit_pointer + 4'd1;
+  assign byte_kept        = staging_kept[commit_pointer[2:0]];
+  assign byte_following   = staging_following[commit_following[2:0]];
 
-  // A refused byte is retried after a pseudo-random gap of one or two
-  // clocks, so that a periodic refusal pattern cannot lock onto the retries.
-  logic [2:0] retry_lfsr;
-  logic       retry_hold;
+  // the byte under WR_N is always the one at the commit pointer
+  logic wr_n_loaded;
+  logic txe_n_seen;
+  logic taken;
 
   always_ff @(posedge clk_usb or negedge rst_usb_n)
-    if (!rst_usb_n) begin
-      retry_lfsr <= 3'b001;
-      retry_hold <= 1'b0;
-    end else begin
-      retry_lfsr <= {retry_lfsr[1:0], retry_lfsr[2] ^ retry_lfsr[1]};
-      retry_hold <= stage_seen_valid && txe_n_sampled && retry_lfsr[0];
-    end
+    if (!rst_usb_n) txe_n_seen <= 1'b1;
+    else            txe_n_seen <= txe_n_fall;
+
+  assign taken = !wr_n_loaded && !txe_n_fall;
 
   // mode
   typedef enum logic [2:0] {
@@ -151,32 +159,35 @@ module usb_fifo_port #(
   logic        tx_wanted;
   logic        rx_wanted;
   logic        write_stop;
+  (* keep *) logic present_kept;
+  (* keep *) logic present_following;
+  logic        present;
 
   assign tx_pending = !flush && fill_pointer != commit_pointer;
-  assign tx_wanted  = tx_pending && !txe_n_sampled;
+  assign tx_wanted  = tx_pending && !txe_n_seen;
   assign rx_wanted  = !rxf_n_sampled && rx_room;
-  assign write_stop = flush || fill_pointer == commit_next ||
-                      (rx_wanted && (txe_n_sampled || burst_count >= 7'(BURST_LIMIT)));
+  assign write_stop = flush || (rx_wanted && (txe_n_seen || burst_count >= 7'(BURST_LIMIT)));
+
+  // Both outcomes of the edge now ending are prepared a full cycle ahead, and
+  // taken picks one in the last LUT level, which leaves half a cycle from the
+  // TXE_N register.
+  assign present_kept      = state == PORT_WRITE && !write_stop && tx_pending;
+  assign present_following = state == PORT_WRITE && !write_stop && fill_pointer != commit_following;
+  assign present           = taken ? present_following : present_kept;
 
   always_comb begin
-    d_out_next = staging[commit_next[2:0]];
+    d_out_next = taken ? byte_following : byte_kept;
     d_oe_next  = 1'b0;
     rd_n_next  = 1'b1;
-    wr_n_next  = 1'b1;
+    wr_n_next  = !present;
     oe_n_next  = 1'b1;
-    present    = 1'b0;
     case (state)
       PORT_READ_OPEN: oe_n_next = 1'b0;
       PORT_READ: begin
         oe_n_next = 1'b0;
         rd_n_next = !rx_wanted;
       end
-      PORT_WRITE: begin
-        d_oe_next = 1'b1;
-        present   = !write_stop && !stage_loaded_valid && !txe_n_sampled && !retry_hold;
-        wr_n_next = !present;
-      end
-      PORT_WRITE_END: d_oe_next = 1'b1;
+      PORT_WRITE, PORT_WRITE_END: d_oe_next = 1'b1;
       default: ;
     endcase
   end
@@ -202,8 +213,8 @@ module usb_fifo_port #(
         end
         PORT_TURN: state <= tx_wanted ? PORT_WRITE : PORT_IDLE;
         PORT_WRITE: begin
-          if (present && burst_count != 7'(BURST_LIMIT)) burst_count <= burst_count + 1'b1;
-          if (write_stop && !stage_loaded_valid && !stage_seen_valid) begin
+          if (!wr_n_loaded && burst_count != 7'(BURST_LIMIT)) burst_count <= burst_count + 1'b1;
+          if (wr_n_loaded && !present_kept) begin
             state       <= PORT_WRITE_END;
             burst_count <= '0;
           end
@@ -212,24 +223,22 @@ module usb_fifo_port #(
       endcase
     end
 
-  // TXE_N may refuse a byte at any edge and accept the next one, so a byte
-  // is presented only once the outcome of the one before it is known. This
-  // keeps the order at one byte every two clocks toward the host.
+  // A refused byte stays under WR_N for the next edge, and a taken one is
+  // followed by the next byte at once, so the device takes every byte once
+  // and in order at up to a byte per clock.
   always_ff @(posedge clk_usb or negedge rst_usb_n)
     if (!rst_usb_n) begin
-      fill_pointer       <= '0;
-      commit_pointer     <= '0;
-      stage_loaded_valid <= 1'b0;
-      stage_seen_valid   <= 1'b0;
+      fill_pointer   <= '0;
+      commit_pointer <= '0;
+      wr_n_loaded    <= 1'b1;
     end else begin
-      stage_loaded_valid <= present;
-      stage_seen_valid   <= stage_loaded_valid && !flush;
+      wr_n_loaded <= wr_n_next;
       if (flush) begin
         fill_pointer   <= '0;
         commit_pointer <= '0;
       end else begin
         if (tx_valid && tx_ready) fill_pointer <= fill_pointer + 1'b1;
-        commit_pointer <= commit_next;
+        if (taken) commit_pointer <= commit_following;
       end
     end
 

@@ -161,6 +161,33 @@ module core_control (
     end
   end
 
+`ifndef SYNTHESIS
+  // An issued access cannot be withdrawn from the core, so it must be
+  // acknowledged well inside the time-out of the interconnect. checking starts
+  // clear, because flops hold random values until the first reset.
+  localparam int IN_FLIGHT_LIMIT = 64;
+
+  logic checking;
+  int   in_flight_cycles;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk_sys or negedge rst_control_n)
+    if (!rst_control_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge clk_sys)
+    if (!checking || !in_flight) begin
+      in_flight_cycles <= 0;
+    end else begin
+      in_flight_cycles <= in_flight_cycles + 1;
+      if (in_flight_cycles == IN_FLIGHT_LIMIT)
+        $error("core_control: core access in flight for %0d sys cycles", IN_FLIGHT_LIMIT);
+    end
+`endif
+
   // core side
   sync_level #(.WIDTH(2)) u_core_sync (
     .clk   (clk_core),

@@ -505,6 +505,8 @@ module trace_unit #(
         cfg_rdata <= (!cfg_write && mapped) ? read_value : 32'h0;
         if (!cfg_write && cfg_addr == ADDR_READ_DATA2)
           read_index <= read_index + 1'b1;
+      end else if (fetching && !cfg_valid) begin
+        fetching <= 1'b0;
       end else if (fetching) begin
         fetch_count <= fetch_count + 1'b1;
         if (fetch_count == 2'd2) begin
