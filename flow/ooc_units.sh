@@ -20,7 +20,7 @@ mapfile -t check_files < <("$root/flow/filelist.sh" fpga lib cells/fpga core)
 copies=$(sed -n 's/.*localparam int MEDIAN_COPIES *= *\([0-9]\+\).*/\1/p' "$core/refine_core.sv" | head -1)
 [ -n "$copies" ] || { echo "ooc_units: MEDIAN_COPIES not found in refine_core.sv" >&2; exit 1; }
 
-echo "ooc_units: median select ($copies enable copies), check with its bank stores, sdram controller; seed $seed"
+echo "ooc_units: median select ($copies enable copies), check with its bank stores, sdram controller, usb fifo port; seed $seed"
 
 # one nextpnr per core, at most OOC_JOBS at once
 launch() {
@@ -41,6 +41,7 @@ launch median env OOC_SLANG_ARGS="-G ENABLE_COPIES=$copies" "$root/flow/ooc.sh" 
   "${median_files[@]}"
 launch check "$root/flow/ooc.sh" check_ooc "$build/check" 67 "$seed" "${check_files[@]}"
 launch sdram "$root/tests/unit/mem_smoke/ooc.sh" 167 "$seed" "$build/sdram"
+launch usb "$root/flow/usb_port_ooc.sh" "$build/usb" 80 "$seed"
 wait
 
 status=0
@@ -56,6 +57,7 @@ units = [
     ("median select", "median", 13000, "one of two sorter units, 26,000 LUTs for both", 67.0),
     ("check and bank stores", "check", 4400, "both round-trip checks", 67.0),
     ("sdram controller", "sdram", 1800, "controller and speed bridge", 167.0),
+    ("usb fifo port", "usb", 1500, "host bridge and register bus", 80.0),
 ]
 
 failures = []
@@ -92,14 +94,28 @@ for label, name, lut_target, lut_note, fmax_target in units:
         label, lut4, carry, luts, lut_target, ebr, multipliers, achieved, fmax_target,
         "met" if not problems else "FAIL " + ", ".join(problems)))
 
+# the usb port also has its half-cycle paths from the falling-edge TXE_N register
+half_cycle = os.path.join(build, "usb", "half_cycle.txt")
+try:
+    lines = open(half_cycle).read().splitlines()
+except OSError:
+    lines = []
+worst = [line for line in lines if line.startswith("worst path") or line.startswith("endpoints")]
+if not worst:
+    failures.append("usb fifo port: no half-cycle result")
+for line in worst:
+    print("usb fifo port, half cycle at 80 MHz: " + line)
+failures += ["usb fifo port: " + line[6:] for line in lines if line.startswith("FAIL: ")]
+
 print("LUTs count a CCU2C as two LUT positions. LUT targets: median select half of the")
-print("sorter row, check both round-trip checks, sdram the controller and speed bridge row.")
+print("sorter row, check both round-trip checks, sdram the controller and speed bridge row,")
+print("usb fifo port the host bridge and register bus row.")
 for failure in failures:
     print("FAIL: " + failure)
 sys.exit(1 if failures else 0)
 PY
 cat "$build/summary.txt"
-for unit in median check sdram; do
+for unit in median check sdram usb; do
   echo "$unit: exit $(cat "$build/$unit.status" 2>/dev/null || echo none), log $build/$unit.out"
 done
 [ $status -eq 0 ] || { echo "ooc_units: FAILED" >&2; exit 1; }

@@ -22,7 +22,8 @@ if [ "${REPORT_ONLY:-0}" = 1 ]; then
   grep -q "Program finished normally" "$run/pnr.log" || status=1
 elif [ "${ROUTE_TIMING:-1}" = 1 ]; then
   echo "pnr_top: nextpnr-ecp5 place and route, seed $seed"
-  PLACEMENT_DUMP=$run/placed.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  PLACEMENT_DUMP=$run/placed.json HALF_CYCLE_MHZ=60 HALF_CYCLE_REPORT=$run/half_cycle.txt \
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$build/flowref_top.json" \
     --lpf "$lpf" \
     --placer "${PLACER:-static}" \
@@ -31,6 +32,7 @@ elif [ "${ROUTE_TIMING:-1}" = 1 ]; then
     ${PNR_OPTIONS:-} \
     ${floorplan:+--pre-place "$floorplan"} \
     --pre-route "$root/flow/placement_dump.py" \
+    --post-route "$root/flow/half_cycle_check.py" \
     --report "$run/report.json" \
     --sdf "$run/flowref_top.sdf" \
     --write "$run/routed.json" \
@@ -54,6 +56,7 @@ else
     --write "$run/placed_design.json" \
     -l "$run/place.log" >/dev/null 2>&1 || status=$?
   [ $status -eq 0 ] || { grep -E "ERROR" "$run/place.log" | head -5 >&2; echo "pnr_top: placement FAILED" >&2; exit 1; }
+  HALF_CYCLE_MHZ=60 HALF_CYCLE_REPORT=$run/half_cycle.txt \
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$run/placed_design.json" \
     --lpf "$lpf" \
@@ -61,6 +64,7 @@ else
     --router "${ROUTER:-router1}" \
     --seed "$seed" \
     --pre-route "$root/flow/route_clocks.py" \
+    --post-route "$root/flow/half_cycle_check.py" \
     --report "$run/report.json" \
     --sdf "$run/flowref_top.sdf" \
     --write "$run/routed.json" \
@@ -79,12 +83,12 @@ if [ $status -ne 0 ]; then
   echo "pnr_top: nextpnr exit $status after routing, timing table follows" >&2
 fi
 
-python3 - "$run/report.json" "$run/pnr.log" "$run/flowref_top.config" <<'PY' | tee "$run/summary.txt"
+python3 - "$run/report.json" "$run/pnr.log" "$run/flowref_top.config" "$run/half_cycle.txt" <<'PY' | tee "$run/summary.txt"
 import json
 import re
 import sys
 
-report_path, log_path, config_path = sys.argv[1:4]
+report_path, log_path, config_path, half_cycle_path = sys.argv[1:5]
 clocks = {"clk_mem": 125.0, "clk_sys": 62.5, "clk_core": 50.0, "clk_pix": 71.0, "clk_usb": 60.0}
 failures = []
 
@@ -137,6 +141,19 @@ for start, end, delay in re.findall(r"Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns
         print("  %-20s -> %-20s %7s ns  bound %6.2f ns  %s" % (start, end, delay, bound, verdict))
     else:
         print("  %-20s -> %-20s %7s ns  (pin path)" % (start, end, delay))
+
+# nextpnr times the falling-edge TXE_N register as if it ran on the rising edge
+try:
+    half_cycle = open(half_cycle_path).read().splitlines()
+except OSError:
+    half_cycle = []
+if not any(line.startswith("worst path") for line in half_cycle):
+    failures.append("no half-cycle result from flow/half_cycle_check.py")
+for line in half_cycle:
+    if line.startswith("FAIL: "):
+        failures.append(line[6:])
+    elif not line.startswith("  through"):
+        print("half cycle: " + line)
 
 config = open(config_path).read()
 for port in ("MASTER_SPI_PORT", "SLAVE_SPI_PORT", "SLAVE_PARALLEL_PORT"):
