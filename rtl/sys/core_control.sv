@@ -1,4 +1,6 @@
-module core_control (
+module core_control #(
+  parameter int IN_FLIGHT_LIMIT = 64
+) (
   input  logic        clk_sys,
   input  logic        rst_control_n,
   input  logic        clk_core,
@@ -165,8 +167,6 @@ module core_control (
   // An issued access cannot be withdrawn from the core, so it must be
   // acknowledged well inside the time-out of the interconnect. checking starts
   // clear, because flops hold random values until the first reset.
-  localparam int IN_FLIGHT_LIMIT = 64;
-
   logic checking;
   int   in_flight_cycles;
 

@@ -44,7 +44,8 @@ module sys_smoke_tb;
   logic [12:2] reg_req_addr;
   logic [31:0] reg_req_wdata, reg_ack_rdata;
 
-  core_control u_core_control (
+  // the stand-in core below answers after up to 200 core cycles, slower than the register file
+  core_control #(.IN_FLIGHT_LIMIT(512)) u_core_control (
     .clk_sys, .rst_control_n, .clk_core, .rst_core_n,
     .core_run, .step_start, .step_cycles, .step_ready,
     .running (core_running), .stepping (core_stepping),
