@@ -44,13 +44,25 @@ void UsbFifoDevice::rising_edge(const UsbPins& pins)
             fail("WR_N low without D driven");
         from_fpga_.push_back(pins.d_out);
         bytes_out_++;
+    } else if (!pins.wr_n) {
+        refused_bytes_++;
     }
 }
 
 void UsbFifoDevice::after_edge(const UsbPins& pins)
 {
     rxf_n_ = to_fpga_.empty() || stall(receive_stall_);
-    txe_n_ = stall(transmit_stall_);
+    std::uniform_real_distribution<double> chance(0.0, 1.0);
+    switch (refusal_) {
+    case Refusal::single_edges:
+        txe_n_ = chance(random_) < refusal_share_;
+        break;
+    case Refusal::alternate_edges:
+        txe_n_ = edge_ % 2 == 0;
+        break;
+    default:
+        txe_n_ = stall(transmit_stall_);
+    }
 
     // D changes every edge the device is not driving it, so a byte taken early shows up
     if (!pins.oe_n && !to_fpga_.empty())

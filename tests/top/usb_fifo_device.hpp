@@ -35,6 +35,16 @@ public:
     size_t pending() const { return to_fpga_.size(); }
     void set_stall_share(double share) { stall_share_ = share; }
 
+    // TXE_N from a fixed rule instead of the stall runs: high on independent
+    // edges with the given share, or on every other edge
+    enum class Refusal { runs, single_edges, alternate_edges };
+    void set_refusal(Refusal kind, double share = 0.0)
+    {
+        refusal_ = kind;
+        refusal_share_ = share;
+    }
+    uint64_t refused_bytes() const { return refused_bytes_; }
+
     const std::vector<std::string>& errors() const { return errors_; }
     uint64_t bytes_in() const { return bytes_in_; }
     uint64_t bytes_out() const { return bytes_out_; }
@@ -47,6 +57,9 @@ private:
     double stall_share_;
     int receive_stall_ = 0;
     int transmit_stall_ = 0;
+    Refusal refusal_ = Refusal::runs;
+    double refusal_share_ = 0.0;
+    uint64_t refused_bytes_ = 0;
 
     std::deque<uint8_t> to_fpga_;
     std::deque<uint8_t> from_fpga_;

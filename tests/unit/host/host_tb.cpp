@@ -597,6 +597,44 @@ int main(int argc, char** argv)
         bench.source_gap = 0.3;
     });
 
+    // TXE_N refuses single edges, on every other edge or on independent edges, and each stream
+    // must reach the host with every byte once and in order
+    tally::run("stream in under single-edge refusals", [&] {
+        struct Pattern {
+            UsbFifoDevice::Refusal kind;
+            double share;
+            const char* name;
+        };
+        const Pattern patterns[] = {{UsbFifoDevice::Refusal::alternate_edges, 0.0, "every other edge"},
+                                    {UsbFifoDevice::Refusal::single_edges, 0.1, "independent edges, 10%"},
+                                    {UsbFifoDevice::Refusal::single_edges, 0.5, "independent edges, 50%"},
+                                    {UsbFifoDevice::Refusal::single_edges, 0.9, "independent edges, 90%"}};
+        for (const Pattern& pattern : patterns) {
+            settle(bench);
+            std::vector<uint64_t> words(300);
+            for (auto& word : words)
+                word = (uint64_t(random()) << 32) | random();
+            bench.source.assign(words.begin(), words.end());
+            bench.source_gap = 0.0;
+            bench.usb().set_refusal(pattern.kind, pattern.share);
+            uint64_t refused = bench.usb().refused_bytes();
+            uint64_t moved = bench.usb().bytes_out();
+            std::vector<uint64_t> back;
+            CHECK(host.stream_in(uint32_t(words.size()), back));
+            CHECK(back == words);
+            bench.run_us(5);
+            CHECK(bench.usb().received().empty());
+            CHECK_EQUAL(bench.usb().bytes_out() - moved, uint64_t(8 * words.size() + 1));
+            CHECK(bench.usb().refused_bytes() - refused >= 100);
+            std::printf("stream in, TXE_N high on %s: %llu bytes taken, %llu presented and refused\n", pattern.name,
+                        (unsigned long long)(bench.usb().bytes_out() - moved),
+                        (unsigned long long)(bench.usb().refused_bytes() - refused));
+            bench.usb().set_refusal(UsbFifoDevice::Refusal::runs);
+            bench.source.clear();
+        }
+        bench.source_gap = 0.3;
+    });
+
     tally::run("byte order on the pins", [&] {
         settle(bench);
         bench.source.assign({0x8877665544332211ull});

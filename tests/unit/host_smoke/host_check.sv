@@ -486,7 +486,7 @@ module host_check;
       while (tx_moves < stream_bytes_before + 4097) begin @(posedge clk_usb); stream_cycles++; end
     join
     $display("stream in: %0d bytes in %0d usb cycles", tx_moves - stream_bytes_before, stream_cycles);
-    if (stream_cycles > 2 * 4097 * 105 / 100) fail("stream in below a byte every two clocks");
+    if (stream_cycles > 4097 * 105 / 100) fail("stream in below a byte per clock");
 
     // byte order toward the host under many refusal patterns
     refusals = 0;
@@ -495,7 +495,7 @@ module host_check;
       for (int trial = 0; trial < 6; trial++) begin
         txe_kind = kind;
         txe_share = $urandom_range(70, 5);
-        txe_period = $urandom_range(6, 2);
+        txe_period = trial == 0 ? 2 : $urandom_range(6, 2);
         start_phase();
         packet_stream_in($urandom_range(40, 8));
         wait_replies(100000, $sformatf("refusal pattern %0d share %0d period %0d", kind, txe_share, txe_period));

@@ -29,13 +29,14 @@ PY
 }
 
 status=0
-# two bytes in flight, so a single-edge refusal reorders them
-plant in_flight "present   = !write_stop && !stage_loaded_valid && !txe_n_sampled && !retry_hold;" \
-  "present   = !write_stop && !txe_n_sampled && !retry_hold;" || status=1
+# TXE_N of the edge before decides whether the byte under WR_N moved, so a single-edge refusal
+# repeats one byte and drops another
+plant late_txe "assign taken = !wr_n_loaded && !txe_n_fall;" \
+  "assign taken = !wr_n_loaded && !txe_n_seen;" || status=1
 # receive room that ignores the bytes already under the strobe
 plant room "assign rx_room = rx_level <= (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 3);" \
   "assign rx_room = rx_level <= (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 1);" || status=1
-# retries without the random gap lock onto a periodic refusal pattern
-plant lock "retry_hold <= stage_seen_valid && txe_n_sampled && retry_lfsr[0];" \
-  "retry_hold <= 1'b0;" || status=1
+# every presented byte is counted as taken, so refused ones are lost
+plant refused_lost "if (taken) commit_pointer <= commit_following;" \
+  "if (!wr_n_loaded) commit_pointer <= commit_following;" || status=1
 exit $status
