@@ -378,10 +378,10 @@ reset. ``host_check`` connects ``host_bridge`` and ``register_interconnect``
 to a model of the device, six register slaves and channel 7, and compares
 every reply byte and stream word with values computed from the packets. It
 also checks the pin rules above, bus contention, the idle cycle before the
-bridge drives, the 4096-cycle time-out and that no slave sees its request
-change while it is open.
+bridge drives, the 4096-cycle time-out, that no slave sees its request
+change while it is open, and a transmit rate of a byte per clock.
 
-.. list-table:: Results of run.sh
+.. list-table:: Results of run.sh (commit 932fb7c)
    :header-rows: 1
    :widths: 50 50
 
@@ -392,32 +392,54 @@ change while it is open.
    * - host_check, seeds 1 to 4
      - all pass, 0 errors
    * - stream out, 512 words, full rate
-     - 4101 bytes in 4119 usb cycles
+     - 4101 bytes in 4117 to 4118 usb cycles
    * - stream in, 512 words, full rate
-     - 4097 bytes in 8193 usb cycles
+     - 4097 bytes in 4097 usb cycles
    * - stream in under 18 refusal patterns per seed (independent edges,
-       one edge in every two to six, runs of one to three edges)
-     - every byte in order, 469 to 818 single-edge refusals per seed
+       every other edge, one edge in every two to six, runs of one to
+       three edges)
+     - every byte in order, 813 to 1235 single-edge refusals per seed
    * - time-out
-     - error response after 4096 cycles
+     - cfg_valid high for 4096 cycles
 
-The device model refuses single edges and longer periods with TXE_N. The
-independent testbench in ``tests/unit/host`` (492 checks) also passes.
+The independent testbench in ``tests/unit/host`` passes (512 checks, commit
+932fb7c). It also streams 300 words toward the host while the device model
+raises TXE_N on every other edge (2401 bytes taken, 2401 presented and
+refused) and on independent edges with a share of 10 %, 50 % and 90 %, and
+checks that every byte arrives once and in order. That test fails when the
+port decides from the TXE_N of the edge before.
 ``tests/unit/host_smoke/plants.sh`` runs the smoke test on three changed
-copies of the port and fails unless each is caught: two bytes in flight
-(reordered reply bytes under single-edge refusals), a receive room rule that
-ignores the bytes under the strobe (lost bytes), and retries without the
-random gap (the reply stream stops under a refusal of one edge in three).
+copies of the port and fails unless each is caught: TXE_N of the edge before
+(reply bytes repeated and lost), a receive room rule that ignores the bytes
+under the strobe (lost bytes), and a refused byte counted as taken (lost
+bytes). The registered port before commit d233eb6 fails the rate check.
+
+``tests/unit/register_bus/run.sh`` connects ``register_interconnect`` to the
+DMA, display and trace register ports and holds each access from its block,
+by a sys reset of the block or by withholding cfg_valid, until 24 cycles
+before to 3 cycles after the time-out. Every error response must leave no
+effect (DMA_NEXT and COLOR_SCALE unchanged, no pushed descriptor and no
+change of DMA_DESC_COUNT, READ_INDEX unchanged), every response without an
+error must have one, some answers must come after cfg_valid fell, and no
+block may raise cfg_done outside its request. It passes with 1094 checks
+(commit 932fb7c). On the interconnect before commit d233eb6 the DMA, display
+and trace writes took effect under an error response, and ``--plants``
+catches an interconnect that does not listen after the time-out and a trace
+fetch that outlives its request.
 
 Each check was seen to fail on a changed copy of the design: receive room of
 one or two bytes (wrong reply bytes), no turn cycle (no idle cycle before the
 bridge drives), a time-out of 4095 cycles, an earlier transmit path that sent
-a byte per clock and replayed after a refusal (reordered reply bytes), a read side that leaves its restart
-without seeing the request low, no flush while the request is down, and a
-``sync_fifo`` whose wr_ready ignores the level. A write side that withdraws an
-unacknowledged request failed one of six runs at a clock ratio of 7 to 30.
+a byte per clock and replayed after a refusal (reordered reply bytes), a read
+side that leaves its restart without seeing the request low, no flush while
+the request is down, and a ``sync_fifo`` whose wr_ready ignores the level. A
+write side that withdraws an unacknowledged request failed one of six runs at
+a clock ratio of 7 to 30.
 
 Not verified: the I/O timing budget with confirmed figures and routed delays
-in the full design,
-the crossing bounds in a routed design, the device model against a real
-FT232H, and the bridge inside the full system testbench.
+in the full design, the half-cycle paths from TXE_N in a routed whole design
+(``make pnr`` checks them, but no whole-design run of commit 9be0bd4 or later
+has been made), the crossing bounds in a routed design, the device model
+against a real FT232H, and the bridge inside the full system testbench. The
+register bus testbench leaves out the system, SDRAM and core ports, which
+answer within a bound and are never held to the time-out.

@@ -226,13 +226,23 @@ leaves out are given in the unit chapters.
    * - host
      - ``host_bridge`` and ``register_interconnect`` with the USB device
        model and host driver of the top level: register packets, refused
-       and unmapped accesses, a silent slave, unknown opcodes, streams, and
-       usb and sys resets inside packets
+       and unmapped accesses, a silent slave, unknown opcodes, streams,
+       streams toward the host with TXE_N high on every other edge and on
+       independent edges, and usb and sys resets inside packets
      - the real DMA channel 7
+   * - register_bus
+     - ``register_interconnect`` with the real DMA, display and trace
+       register ports. Each access is held from its block, by a sys reset
+       or by withholding cfg_valid, until 24 cycles before to 3 cycles after
+       the time-out: an error response must leave no effect, an answer after
+       cfg_valid fell must be reported, and no block may raise cfg_done
+       outside its request. ``--plants`` runs two planted faults.
+     - the system, SDRAM and core ports
    * - host_smoke
      - ``async_fifo`` and ``sync_fifo`` with random resets of either side on
        seven clock pairs, and the bridge against a device model with
-       single-edge refusals. ``plants.sh`` runs three planted faults.
+       single-edge refusals and a transmit rate of a byte per clock.
+       ``plants.sh`` runs three planted faults.
      - the real register slaves
    * - sys_smoke
      - reset control, system registers, core control and the core stream
@@ -314,7 +324,8 @@ USB device model and host driver
 The device model follows the synchronous FIFO mode on the rising edge of
 clk_usb. D carries random data whenever the device does not drive it. With
 ``--stall SHARE`` it raises RXF_N and TXE_N in runs of up to 40 edges for
-about that share of the time. The FPGA driving D while OE_N is low, WR_N low
+about that share of the time. A testbench can instead raise TXE_N on every
+other edge or on independent edges with a given share. The FPGA driving D while OE_N is low, WR_N low
 without D driven and a read with nothing queued are errors. The host driver
 sends one packet at a time and checks every reply byte against the USB packet
 protocol.

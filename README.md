@@ -126,12 +126,12 @@ What is open is listed below.
 | Device fill | 74,559 of 83,640 LUT positions (89%, 4b8e0c1). The four median networks take about 43,500, more than half of the device. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
-| Abandoned register access | A DMA register request that the interconnect abandons at its 4096-cycle time-out can still be executed in its last held cycle and, since the register stage, in the cycle after it, while the host receives an error. The host bridge chapter requires that an abandoned request never completes. No case that makes a DMA access wait that long is known, but none is ruled out (`doc/dma.rst`). |
+| Abandoned register access | Fixed in d233eb6. After its 4096-cycle time-out the interconnect still takes cfg_done in the two cycles after cfg_valid falls as the response, and every slave port must leave no effect of a request that it has not answered by then (`doc/interface.rst`, section Register slave port). `tests/unit/register_bus` holds DMA, display and trace accesses to the time-out: on the previous interconnect DMA_NEXT and PUSH_CONTROL writes, and display and trace writes, took effect under an error response, and now an error response leaves no register written and no count changed (1094 checks, 932fb7c). The core port meets the rule only through its bounded answer (at most 18 sys cycles seen in the control sequence, asserted at 64 in simulation), and a rebuilt DMA register port must keep the rule. |
 | SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
-| Trace loss in the control sequence | The errors recording of the top-level control sequence loses one event (LOST_EVENTS 1) in both views since the registered memory grant (listed miss `top-control-trace-dma-errors`). A USB transmit stall that starts and ends in alternate cycles meets a REFRESH event written first, as the trace chapter allows. The design before the change lost one event in the same way on seeds 2 and 3. |
+| Trace loss in the control sequence | No longer seen since the USB transmit change of d233eb6 (LOST_EVENTS 0 on seed 1 in both views and on seeds 2 and 3 in the FPGA view), so the listed miss `top-control-trace-dma-errors` is removed. The loss came from a USB transmit stall that started and ended in alternate cycles and met a REFRESH event written first. The trace chapter still allows such a loss, so other traffic can cause one. |
 | Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
-| USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
+| USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
 | Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
