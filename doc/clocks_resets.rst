@@ -324,17 +324,20 @@ next access is never answered with a stale acknowledge.
 
 An issued access cannot be withdrawn, because the register file executes it
 on the core side before the acknowledge returns. Its answer is bounded
-instead. The request toggle is taken at the next register tick (at most two
-core cycles) and passes two synchronizer ticks, the access executes at the
-following tick, the read data settle for two more, and the acknowledge
-toggle flips one tick later, six ticks or 12 core cycles (240 ns) in all,
-plus two to three sys cycles of synchronizer and the cfg_done cycle. With the
-two core cycles of alignment this is 20 to 22 sys cycles, so a core access
-never reaches the 4096-cycle time-out of the interconnect. A simulation
-assertion in ``core_control`` stops the testbench when an access stays in
-flight for 64 sys cycles, three times the bound. Should the interconnect
-abandon a core access all the same, the access would still complete on the
-core side with its answer dropped, and the next access would wait for it.
+instead. The request toggle is sampled at the next register tick, at most
+two core cycles after it flips, and has passed the synchronizer one tick
+later. The access executes at the tick after that, its read data settle for
+two ticks, and the acknowledge toggle flips at the next one, at most 240 ns
+after the issue. Two sys flops and the cfg_done cycle add up to 64 ns, so
+cfg_done comes at most 19 sys cycles after the issue, a few more when the
+access follows the start of a run so closely that the run level is still
+crossing to the core. The short top-level run and its control sequence saw
+at most 18 (FPGA view, seed 1, commit d233eb6). A core access therefore never reaches the
+4096-cycle time-out of the interconnect. A simulation assertion in
+``core_control`` stops the testbench when an access stays in flight for 64
+sys cycles. Should the interconnect abandon a core access all the same, the
+access would still complete on the core side with its answer dropped, and
+the next access would wait for it.
 
 A core reset ends a pending access with an error response at once and clears
 both toggles, the request toggle in sys once the core is seen in reset and the

@@ -314,11 +314,12 @@ that the request took effect.
        entry for three cycles and latches it with cfg_done. The fetch stops
        without an answer or a latched entry when cfg_valid falls.
    * - core
-     - rule 4. The request crosses to the core register file, which
-       executes it on its own clock, and the answer returns within 64 sys
-       cycles (chapter Clocks and resets, section Core control). A
-       simulation assertion in ``core_control`` stops the testbench when an
-       access stays in flight for 64 cycles.
+     - rule 4. An access that is refused answers in cycle 2. An issued one
+       crosses to the core register file, which executes it on its own
+       clock, and the answer returns about 20 sys cycles later (chapter
+       Clocks and resets, section Core control). A simulation assertion in
+       ``core_control`` stops the testbench when an access stays in flight
+       for 64 cycles.
 
 A block of the DMA, SDRAM, display or trace window in a sys reset does not
 answer, and the request is served after the reset or abandoned as above.

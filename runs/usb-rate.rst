@@ -126,12 +126,12 @@ The check failed on a copy whose ring is read twice from one copy (9.968 ns,
 3.718 ns over at 80 MHz, seed 1) and on the registered port (no falling-edge
 register).
 
-.. list-table:: Transmit rate and port timing, registered port (c4eca2d) and falling-edge TXE_N (9be0bd4)
+.. list-table:: Transmit rate and port timing, registered port (c4eca2d) and falling-edge TXE_N (tests at 932fb7c, port alone at 9be0bd4, same port RTL)
    :header-rows: 1
 
    * - Figure
-     - c4eca2d
-     - 9be0bd4
+     - registered
+     - falling edge
    * - stream in, 512 words, TXE_N low (``tests/unit/host_smoke/run.sh``, seeds 1 to 4)
      - 4097 bytes in 8193 cycles, 0.50 byte per clock
      - 4097 bytes in 4097 cycles, 1.00 byte per clock
