@@ -318,13 +318,26 @@ Any other access ends with an error response in the cycle after it arrives.
 An address at or above 0x2000 in the window or not a multiple of four also
 ends with an error. A stop is applied only when no core access is in flight.
 The register bus carries one access at a time, so the stop write can only
-arrive after the access in flight has ended. The same rule covers an access
-that the interconnect abandoned after its time-out. The core keeps its clock
-until it has flipped the acknowledge toggle, so the toggles stay paired and
-the next access is never answered with a stale acknowledge. A stopped core
-therefore never holds the bus for the 4096-cycle time-out. An abandoned access
-is completed on the core side and its response is dropped, and a new access
-waits for it.
+arrive after the access in flight has ended. The core keeps its clock until
+it has flipped the acknowledge toggle, so the toggles stay paired and the
+next access is never answered with a stale acknowledge.
+
+An issued access cannot be withdrawn, because the register file executes it
+on the core side before the acknowledge returns. Its answer is bounded
+instead. The request toggle is sampled at the next register tick, at most
+two core cycles after it flips, and has passed the synchronizer one tick
+later. The access executes at the tick after that, its read data settle for
+two ticks, and the acknowledge toggle flips at the next one, at most 240 ns
+after the issue. Two sys flops and the cfg_done cycle add up to 64 ns, so
+cfg_done comes at most 19 sys cycles after the issue, a few more when the
+access follows the start of a run so closely that the run level is still
+crossing to the core. The short top-level run and its control sequence saw
+at most 18 (FPGA view, seed 1, commit d233eb6). A core access therefore never reaches the
+4096-cycle time-out of the interconnect. A simulation assertion in
+``core_control`` stops the testbench when an access stays in flight for 64
+sys cycles. Should the interconnect abandon a core access all the same, the
+access would still complete on the core side with its answer dropped, and
+the next access would wait for it.
 
 A core reset ends a pending access with an error response at once and clears
 both toggles, the request toggle in sys once the core is seen in reset and the
