@@ -560,10 +560,18 @@ while a recording runs (TRACE_STATUS bit 0).
      - R
      - 0
      - bits 71:64 of the fetched entry (source), then READ_INDEX advances
+   * - 0x38
+     - STALL_MINIMUM
+     - RW
+     - 0x20
+     - bits 15:0, a stall is recorded only once it has lasted longer than
+       this many sys cycles. Refused while ARMED.
 
 The entry layout, the trigger rule and the stop rule are in the chapter Trace
 buffer, whose table Crossings and sources also gives the domain in which each
-stall is seen and the order in which events of one source are presented.
+stall is seen and the order in which events of one source are presented. Its
+section Stall events gives the cycle in which a stall event is presented and
+its payload.
 
 .. list-table:: Trace sources of flowref_system
    :header-rows: 1
@@ -581,8 +589,9 @@ stall is seen and the order in which events of one source are presented.
        through the registers of channel 7 raises no event.
    * - 8 to 13
      - sys side of the core stream crossings 0 to 5 starts or stops stalling
-     - 0x10 + c on the start with payload 0, 0x20 + c on the end with the
-       sys cycles since the start entry, at most 0xFF_FFFF
+     - 0x10 + c once the stall has lasted longer than STALL_MINIMUM, 0x20 +
+       c when it ends, each with the sys cycles since the first cycle of the
+       stall, at most 0xFF_FFFF
    * - 14
      - speed bridge crossings 6 to 8 stall, or the SDRAM controller issues
        an AUTO REFRESH

@@ -9,7 +9,9 @@ by ``rst_sys_n``. The buffer holds 4,096 entries of 72 bits in eight
 ``cell_ram_sdp_512x72`` cells, which are 16 EBRs in the FPGA view. The host
 configures the unit and reads the buffer through the register window at
 0x0004_0000. The trace never stalls its sources. An event that cannot be
-queued is counted and dropped.
+queued is counted and dropped. Stall events are formed outside the unit by
+``trace_stalls``, which records a stall only once it has lasted longer than
+the STALL_MINIMUM register of the unit.
 
 .. list-table:: trace_unit ports
    :header-rows: 1
@@ -52,6 +54,10 @@ queued is counted and dropped.
      - out
      - high from the end of a recording until the hold time ends, CLEAR or
        ARM, driven from a flop
+   * - stall_minimum
+     - 16
+     - out
+     - the STALL_MINIMUM register, for ``trace_stalls``
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -276,6 +282,12 @@ nothing. Bits not listed read as zero and are ignored on write.
      - R
      - 0
      - bits 7:0 SOURCE of the fetched entry, then READ_INDEX advances
+   * - 0x38
+     - STALL_MINIMUM
+     - RW
+     - 0x20
+     - bits 15:0, sys cycles a stall must exceed to be recorded (Stall
+       events). Refused while ARMED.
 
 TRIGGER_CODE, TRIGGER_MASK and MATCH_ENABLE are applied to entries as they
 are written, so a change during a recording affects the entries written from
@@ -317,11 +329,12 @@ writes codes 0x40, 0xF0 and 0xF1 itself.
        3:0.
    * - 0x10 + c
      - STALL_START
-     - crossing c starts to stall, 0 in the payload
+     - crossing c has stalled for more than STALL_MINIMUM sys cycles. Sys
+       cycles since the first cycle of the stall.
    * - 0x20 + c
      - STALL_END
-     - crossing c stops stalling. Sys cycles since the STALL_START entry of
-       crossing c, saturating at 0xFF_FFFF.
+     - crossing c stops stalling after a STALL_START. Sys cycles since the
+       first cycle of the stall, saturating at 0xFF_FFFF.
    * - 0x30
      - REFRESH
      - the SDRAM controller issues an AUTO REFRESH. Refreshes owed in the
@@ -426,9 +439,8 @@ one per cycle, in this order:
 * Sources 8 to 15: stalls in order of crossing number, then REFRESH or
   DISPLAY_UNDERRUN, then CORE_RESET, CORE_STEP, and CORE_RUN or CORE_STOP.
 
-A stall, and the run state of the core, is presented as it stands when its
-turn comes. A stall that starts and ends while other events of its source
-wait is therefore not recorded, and STALL_START and STALL_END of one crossing
+A stall request and the run state of the core are presented as they stand
+when their turn comes. STALL_START and STALL_END of one crossing therefore
 always alternate, starting with STALL_START.
 
 An event of the mem, pix or usb domain reaches the unit through
@@ -438,6 +450,128 @@ come at most once per 72 ns and once per display line. A stall level of
 crossing 8 or 9 is sampled, so a stall or a gap between stalls shorter than
 one sys cycle can be missed, and the stall length is exact to one sys cycle.
 The Clock crossings chapter gives the structures and their rates.
+
+Stall events
+------------
+
+Short stalls are the normal flow control of most crossings. A core input, for
+example, stalls in the first sys cycle of every 64-bit word because the word
+is split into two pixels. ``trace_stalls`` therefore turns the stall level of
+a crossing into events only for a stall that lasts longer than M sys cycles,
+where M is the value of STALL_MINIMUM.
+
+For each crossing the former keeps a length count and an OPEN flag. The
+length count of a cycle is the number of sys cycles since the first cycle of
+the current stall, so it is 0 in that first cycle. OPEN is set while a
+STALL_START of the crossing has been presented and its STALL_END has not. In
+every sys cycle the following rules apply:
+
+* With OPEN clear, the crossing requests a STALL_START when it stalls in the
+  cycle and its length count is M or more.
+* With OPEN set, the crossing requests a STALL_END when it does not stall in
+  the cycle.
+* Either event carries the length count of the cycle in which it is
+  presented, which saturates at 0xFF_FFFF.
+* A request is presented when its turn on the source comes (Connections). A
+  presented STALL_START sets OPEN and a presented STALL_END clears it.
+* The length count is cleared for the next cycle when OPEN is clear and the
+  crossing does not stall, and when a STALL_END is presented. Otherwise it
+  counts up by one, also while a STALL_END waits for its turn.
+
+A crossing with a source of its own (crossings 0 to 5) never waits for its
+turn. A stall of L cycles whose first cycle has timestamp T is then recorded
+when L is larger than M, as a STALL_START with timestamp T + M and payload M
+and a STALL_END with timestamp T + L and payload L. With an empty queue each
+entry is written to the buffer three cycles after it is presented. A stall of
+M cycles or fewer raises no event, and nothing is counted in LOST_EVENTS for
+it. With M = 0 every stall is recorded from its first cycle.
+
+On a shared source (crossings 6 to 11) a request can wait behind other events.
+A STALL_START presented late carries the larger count of its own cycle. A
+STALL_END that waits while the crossing stalls again is not presented, and
+the two stalls and the gap between them are recorded as one stall. A stall
+that ends before its STALL_START is presented raises no event. In every case
+the timestamp of a stall entry minus its payload is the first cycle of the
+stall.
+
+The former does not learn whether the unit records an event. A presented
+event that the unit loses is counted in LOST_EVENTS and OPEN follows it all
+the same, so a lost STALL_START leaves its STALL_END alone in the buffer.
+Events presented while no recording runs are neither recorded nor counted,
+so a recording can begin with the STALL_END of a stall that began before ARM,
+with a payload larger than its timestamp plus M.
+
+The length count is independent of the timestamp. A stall that spans a wrap
+marker ends with a STALL_END whose payload is larger than its timestamp, and
+the reader adds 2^32 cycles per marker as for every other entry.
+
+STALL_MINIMUM is refused while a recording runs. A written value applies from
+the cycle in which cfg_done of the write is high, also to a stall in progress.
+``rst_sys_n`` clears every length count and OPEN flag.
+
+.. list-table:: trace_stalls ports
+   :header-rows: 1
+   :widths: 24 16 8 52
+
+   * - Signal
+     - Width
+     - Dir
+     - Use
+   * - clk_sys, rst_sys_n
+     - 1
+     - in
+     - clock, and reset asserted asynchronously and released synchronously
+   * - stall_level
+     - CROSSINGS
+     - in
+     - the crossing stalls in this cycle
+   * - stall_minimum
+     - 16
+     - in
+     - M, from ``trace_unit``
+   * - stall_served
+     - CROSSINGS
+     - in
+     - the request of the crossing is presented in this cycle. High only
+       with stall_request.
+   * - stall_request
+     - CROSSINGS
+     - out
+     - the crossing has a STALL_START or STALL_END to present
+   * - stall_code
+     - CROSSINGS x 8
+     - out
+     - 0x10 + c for a STALL_START, 0x20 + c for a STALL_END
+   * - stall_payload
+     - CROSSINGS x 24
+     - out
+     - the length count of the cycle
+
+The parameter CROSSINGS is at most 16. In ``flowref_system`` it is 12, and
+stall_served is high when stall_request is high and no earlier event of the
+source is presented in the cycle.
+
+The reset value of STALL_MINIMUM is 32, set by two bounds. First, it lies
+above the stalls of normal flow control. A core input stalls in the first
+cycle of every word and, while its FIFO is full, until the pointer
+synchronizer shows room, which it does in four of five sys cycles (50 against
+62.5 MHz). In the short top-level run of commit c4eca2d, measured with a
+monitor on the stall levels that was not kept, 6,018 of the 6,132 stalls of
+the core inputs during the frame pairs lasted 5 cycles or less, 55 lasted 6
+to 32 cycles and 59 longer. In the same run the USB transmit crossing stalled
+for 1 or 2 cycles per byte apart from the stalls of the USB device, and the
+USB receive crossing for 8 to 10 cycles at a time while the host sent
+commands faster than the bridge executed them.
+
+Second, M is at least SLOTS - 1 = 25. At most 25 entries of other slots can
+be queued ahead of an entry and the queue writes one per cycle, so an event
+presented 26 or more cycles after the previous event of its source always
+finds its slot free. The STALL_START of a stall is presented at least M + 1
+cycles after the STALL_END of the previous stall of the same crossing, so a
+crossing with its own source never loses a STALL_START. Its STALL_END follows
+the STALL_START by L - M cycles and can still be lost when L - M is 25 or
+less and the STALL_START waits behind other entries. 32 is the power of two
+above both bounds.
 
 Sizes
 -----
