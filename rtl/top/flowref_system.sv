@@ -503,29 +503,29 @@ module flowref_system (
   logic [TRACE_SOURCES-1:0][7:0]  trace_code;
   logic [TRACE_SOURCES-1:0][23:0] trace_payload;
 
-  // stall state of each crossing as last presented, and cycles since its start
+  // stalls
   logic [CROSSINGS-1:0]       crossing_stalled;
-  logic [CROSSINGS-1:0]       crossing_reported;
   logic [CROSSINGS-1:0]       crossing_served;
-  logic [CROSSINGS-1:0][23:0] stall_cycles;
+  logic [CROSSINGS-1:0]       stall_request;
+  logic [CROSSINGS-1:0][7:0]  stall_code;
+  logic [CROSSINGS-1:0][23:0] stall_payload;
+  logic [15:0]                stall_minimum;
 
   assign crossing_stalled = {display_line_stalled, usb_transmit_stalled, usb_receive_stalled, bridge_stalled,
                              core_wr_valid & ~core_wr_ready, core_rd_valid & ~core_rd_ready};
 
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
-      crossing_reported <= '0;
-      stall_cycles      <= '0;
-    end else begin
-      for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
-        if (crossing_served[crossing])
-          crossing_reported[crossing] <= crossing_stalled[crossing];
-        if (crossing_served[crossing] && crossing_stalled[crossing])
-          stall_cycles[crossing] <= 24'd1;
-        else if (stall_cycles[crossing] != '1)
-          stall_cycles[crossing] <= stall_cycles[crossing] + 24'd1;
-      end
-    end
+  trace_stalls #(
+    .CROSSINGS (CROSSINGS)
+  ) u_trace_stalls (
+    .clk_sys       (clk_sys),
+    .rst_sys_n     (rst_sys_n),
+    .stall_level   (crossing_stalled),
+    .stall_minimum (stall_minimum),
+    .stall_served  (crossing_served),
+    .stall_request (stall_request),
+    .stall_code    (stall_code),
+    .stall_payload (stall_payload)
+  );
 
   // refresh, underrun and core control events wait for their turn
   logic       reset_last;
@@ -585,12 +585,11 @@ module flowref_system (
     // lowest crossing first where several share a source
     for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
       automatic int source = crossing < 6 ? 8 + crossing : (crossing < 9 ? 14 : 15);
-      if (crossing_stalled[crossing] != crossing_reported[crossing] && !trace_valid[source]) begin
+      if (stall_request[crossing] && !trace_valid[source]) begin
         trace_valid[source]       = 1'b1;
         crossing_served[crossing] = 1'b1;
-        trace_code[source]        = (crossing_stalled[crossing] ? trace_pkg::STALL_START : trace_pkg::STALL_END)
-                                    | 8'(crossing);
-        trace_payload[source]     = crossing_stalled[crossing] ? 24'd0 : stall_cycles[crossing];
+        trace_code[source]        = stall_code[crossing];
+        trace_payload[source]     = stall_payload[crossing];
       end
     end
 
@@ -640,7 +639,8 @@ module flowref_system (
     .event_code    (trace_code),
     .event_payload (trace_payload),
     .level_value   (dma_stream_level),
-    .trace_trigger (trace_trigger)
+    .trace_trigger (trace_trigger),
+    .stall_minimum (stall_minimum)
   );
 
   logic unused;

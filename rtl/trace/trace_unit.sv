@@ -19,7 +19,8 @@ module trace_unit #(
   input  logic [SOURCES-1:0][23:0] event_payload,
   input  logic [LEVELS-1:0][15:0]  level_value,
 
-  output logic                     trace_trigger
+  output logic                     trace_trigger,
+  output logic [15:0]              stall_minimum
 );
 
   localparam int DEPTH       = 4096;
@@ -46,6 +47,10 @@ module trace_unit #(
   localparam logic [15:0] ADDR_READ_DATA0       = 16'h002C;
   localparam logic [15:0] ADDR_READ_DATA1       = 16'h0030;
   localparam logic [15:0] ADDR_READ_DATA2       = 16'h0034;
+  localparam logic [15:0] ADDR_STALL_MINIMUM    = 16'h0038;
+
+  // above the longest wait of an entry in its slot (SLOTS - 1 cycles)
+  localparam logic [15:0] STALL_MINIMUM_RESET = 16'd32;
 
   // control
   logic        recording;
@@ -439,6 +444,10 @@ module trace_unit #(
         read_value = {8'h0, trigger_hold};
         refused    = recording;
       end
+      ADDR_STALL_MINIMUM: begin
+        read_value = {16'h0, stall_minimum};
+        refused    = recording;
+      end
       ADDR_LOST_EVENTS: begin
         read_value = lost_events;
         read_only  = 1'b1;
@@ -483,6 +492,7 @@ module trace_unit #(
       pretrigger_depth <= '0;
       sample_interval  <= '0;
       trigger_hold     <= '0;
+      stall_minimum    <= STALL_MINIMUM_RESET;
       read_index       <= '0;
       read_address     <= '0;
       read_entry       <= '0;
@@ -528,6 +538,7 @@ module trace_unit #(
           ADDR_PRETRIGGER_DEPTH: pretrigger_depth <= cfg_wdata[11:0];
           ADDR_SAMPLE_INTERVAL:  sample_interval  <= cfg_wdata[23:0];
           ADDR_TRIGGER_HOLD:     trigger_hold     <= cfg_wdata[23:0];
+          ADDR_STALL_MINIMUM:    stall_minimum    <= cfg_wdata[15:0];
           ADDR_READ_INDEX:       read_index       <= cfg_wdata[11:0];
           default: ;
         endcase

@@ -113,6 +113,7 @@ if [ $plants -eq 1 ]; then
     "sample_count <= sample_tick ? sample_interval : sample_count - 1'b1;"
   plant fetch "if (fetch_count == 2'd2) begin" "if (fetch_count == 2'd1) begin"
   plant order "head_mask <= next_mask;" "head_mask <= load;"
+  plant minimum "stall_minimum    <= STALL_MINIMUM_RESET;" "stall_minimum    <= 16'd0;"
 fi
 
 echo "$passed passed, $failed failed"

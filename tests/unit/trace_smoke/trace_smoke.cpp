@@ -43,7 +43,10 @@ enum Offset : uint16_t {
     READ_DATA0 = 0x2C,
     READ_DATA1 = 0x30,
     READ_DATA2 = 0x34,
+    STALL_MINIMUM = 0x38,
 };
+
+constexpr uint32_t STALL_MINIMUM_RESET = 32;
 
 constexpr uint32_t ARM = 1u << 0;
 constexpr uint32_t FORCE = 1u << 1;
@@ -189,7 +192,7 @@ public:
     bool refused(const Write& write) const
     {
         bool configuration = write.offset == PRETRIGGER_DEPTH || write.offset == SAMPLE_INTERVAL ||
-                             write.offset == TRIGGER_HOLD;
+                             write.offset == TRIGGER_HOLD || write.offset == STALL_MINIMUM;
         bool writable = write.offset == TRACE_CONTROL || write.offset == TRIGGER_CODE ||
                         write.offset == TRIGGER_MASK || write.offset == READ_INDEX || configuration;
         return !writable || (configuration && recording);
@@ -217,6 +220,7 @@ public:
     bool triggered = false;
     bool done = false;
     bool pin = false;
+    uint32_t stall_minimum = STALL_MINIMUM_RESET;
     uint64_t lost = 0;
     std::vector<Entry> written;
 
@@ -260,6 +264,7 @@ private:
         case PRETRIGGER_DEPTH: pretrigger_depth = write.data & 0xFFF; break;
         case SAMPLE_INTERVAL: sample_interval = write.data & 0xFFFFFF; break;
         case TRIGGER_HOLD: trigger_hold = write.data & 0xFFFFFF; break;
+        case STALL_MINIMUM: stall_minimum = write.data & 0xFFFF; break;
         default: break;
         }
     }
@@ -358,6 +363,9 @@ public:
         if (bool(dut->trace_trigger) != reference.pin && pin_mismatches++ < 4)
             std::printf("FAIL %s: trace_trigger %d at cycle %llu, expected %d\n", tally::counts().test.c_str(),
                         int(dut->trace_trigger), (unsigned long long)cycle, int(reference.pin));
+        if (dut->stall_minimum != reference.stall_minimum && pin_mismatches++ < 4)
+            std::printf("FAIL %s: stall_minimum %u at cycle %llu, expected %u\n", tally::counts().test.c_str(),
+                        unsigned(dut->stall_minimum), (unsigned long long)cycle, reference.stall_minimum);
     }
 
     void run(uint64_t cycles)
@@ -646,6 +654,9 @@ void long_sparse(Bench& bench)
 void clear_and_refusals(Bench& bench)
 {
     configure(bench, 0x0000, 0xFFFF, 300, 50, 0);
+    CHECK_EQUAL(bench.read(STALL_MINIMUM), STALL_MINIMUM_RESET);
+    bench.checked_write(STALL_MINIMUM, 0xFFFF1234);
+    CHECK_EQUAL(bench.read(STALL_MINIMUM), 0x1234u);
     bench.traffic = {};
     bench.traffic.rate = 0.05;
     bench.checked_write(TRACE_CONTROL, ARM);
@@ -654,13 +665,15 @@ void clear_and_refusals(Bench& bench)
     bench.checked_write(PRETRIGGER_DEPTH, 12);
     bench.checked_write(SAMPLE_INTERVAL, 5);
     bench.checked_write(TRIGGER_HOLD, 9);
+    bench.checked_write(STALL_MINIMUM, 7);
     bench.checked_write(TRACE_STATUS, 1);
     bench.checked_write(ENTRY_COUNT, 1);
     bench.checked_write(READ_DATA0, 1);
     CHECK_EQUAL(bench.read(PRETRIGGER_DEPTH), 300u);
     CHECK_EQUAL(bench.read(SAMPLE_INTERVAL), 50u);
+    CHECK_EQUAL(bench.read(STALL_MINIMUM), 0x1234u);
     bool error = false;
-    CHECK_EQUAL(bench.access(false, 0x0038, 0, &error), 0u);
+    CHECK_EQUAL(bench.access(false, 0x003C, 0, &error), 0u);
     CHECK(error);
     bench.access(true, 0xFFFC, 1, &error);
     CHECK(error);
@@ -701,6 +714,7 @@ void reset_in_recording(Bench& bench)
     CHECK_EQUAL(count, 0u);
     CHECK_EQUAL(bench.read(PRETRIGGER_DEPTH), 0u);
     CHECK_EQUAL(bench.read(TRACE_CONTROL), 0u);
+    CHECK_EQUAL(bench.read(STALL_MINIMUM), STALL_MINIMUM_RESET);
 
     // a full recording after the reset
     bench.traffic.avoid_source = 5;

@@ -1,0 +1,46 @@
+module trace_stalls #(
+  parameter int CROSSINGS = 12
+) (
+  input  logic                       clk_sys,
+  input  logic                       rst_sys_n,
+
+  input  logic [CROSSINGS-1:0]       stall_level,
+  input  logic [15:0]                stall_minimum,
+  input  logic [CROSSINGS-1:0]       stall_served,
+
+  output logic [CROSSINGS-1:0]       stall_request,
+  output logic [CROSSINGS-1:0][7:0]  stall_code,
+  output logic [CROSSINGS-1:0][23:0] stall_payload
+);
+
+  logic [CROSSINGS-1:0]       open;
+  logic [CROSSINGS-1:0][23:0] length;
+  logic [CROSSINGS-1:0]       long_enough;
+
+  always_comb
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      long_enough[crossing]   = length[crossing][23:16] != 8'd0 || length[crossing][15:0] >= stall_minimum;
+      stall_request[crossing] = open[crossing] ? !stall_level[crossing] : stall_level[crossing] && long_enough[crossing];
+      stall_code[crossing]    = (open[crossing] ? trace_pkg::STALL_END : trace_pkg::STALL_START) | 8'(crossing);
+      stall_payload[crossing] = length[crossing];
+    end
+
+  // the count runs on while an end waits for its turn, so a stall that
+  // resumes meanwhile is reported as one with its gap
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      open   <= '0;
+      length <= '0;
+    end else begin
+      for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+        if (stall_served[crossing])
+          open[crossing] <= !open[crossing];
+
+        if ((!open[crossing] && !stall_level[crossing]) || (open[crossing] && stall_served[crossing]))
+          length[crossing] <= '0;
+        else if (length[crossing] != '1)
+          length[crossing] <= length[crossing] + 24'd1;
+      end
+    end
+
+endmodule
