@@ -179,7 +179,7 @@ if [ "$views" = "asic fpga" ] && [ $standin -eq 0 ]; then
         failed=$((failed + 1))
     fi
     if python3 "$root/tests/top/compare_views.py" --require display_checksum --require trace_errors_checksum \
-            "$out/top-asic/control_results.txt" "$out/top-fpga/control_results.txt"; then
+            --require trace_default_checksum "$out/top-asic/control_results.txt" "$out/top-fpga/control_results.txt"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))

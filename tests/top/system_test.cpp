@@ -366,6 +366,7 @@ constexpr uint32_t read_index = 0x0004'0028;
 constexpr uint32_t read_data0 = 0x0004'002C;
 constexpr uint32_t read_data1 = 0x0004'0030;
 constexpr uint32_t read_data2 = 0x0004'0034;
+constexpr uint32_t stall_minimum = 0x0004'0038;
 constexpr uint32_t dma = 0x0001'0000;
 constexpr uint32_t core = 0x0010'0000;
 constexpr uint32_t unmapped = 0x0008'0000;
@@ -687,9 +688,11 @@ private:
         host_.write(address::core + address::core_control, 1);
     }
 
+    static constexpr uint32_t stall_minimum_reset = 32;
+
     struct Recording {
         std::vector<TraceEntry> entries;
-        uint32_t status = 0, count = 0, trigger = 0, lost = 0, depth = 0, interval = 0;
+        uint32_t status = 0, count = 0, trigger = 0, lost = 0, depth = 0, interval = 0, minimum = 0;
         uint64_t armed_lo = 0, armed_hi = 0, checksum = 0;
         bool read = false;
     };
@@ -708,6 +711,8 @@ private:
             CHECK_EQUAL(host_.write_register(setting.first, setting.second), 0);
         for (const auto& setting : settings)
             CHECK_EQUAL(host_.read(setting.first), setting.second);
+        recording.minimum = host_.read(address::stall_minimum);
+        CHECK_EQUAL(recording.minimum, stall_minimum_reset);
     }
 
     // sent raw, so the sys edges at its last byte and at its reply bound the cycle before timestamp 0
@@ -730,6 +735,56 @@ private:
             CHECK_EQUAL(replies[1], 0);
         }
         replies.clear();
+    }
+
+    void arm_default_trace(Recording& recording)
+    {
+        recording = Recording();
+        for (uint32_t where : {address::trigger_code, address::trigger_mask, address::pretrigger_depth,
+                               address::sample_interval, address::trigger_hold})
+            CHECK_EQUAL(host_.read(where), 0u);
+        CHECK_EQUAL(host_.read(address::trace_control), 0u);
+        recording.minimum = host_.read(address::stall_minimum);
+        CHECK_EQUAL(recording.minimum, stall_minimum_reset);
+        arm_trace(1, recording);
+    }
+
+    // a frame pair at the reset settings loses no event, and its record follows the chapter's rules
+    void check_default_trace(Recording& recording)
+    {
+        host_.write(address::trace_control, 4);
+        read_trace(recording);
+        report_recording("default", recording);
+        CHECK_EQUAL(recording.status, 0x00u);
+        CHECK_EQUAL(recording.lost, 0u);
+
+        std::vector<trace::ChannelList> lists;
+        for (uint32_t channel = 0; channel < 6; channel++) {
+            trace::ChannelList list = channel_list(channel, lists_[channel]);
+            list.from_start = list.whole = true;
+            lists.push_back(list);
+        }
+        trace::Window window = trace::window_of(recording.entries, !(recording.status & 8));
+        trace::RefreshTiming timing;
+        timing.model_edges = &bench_.refresh_edges();
+        timing.armed_lo = recording.armed_lo;
+        timing.armed_hi = recording.armed_hi;
+        trace::Faults faults("trace default recording");
+        int needed = 0;
+        trace::check_codes(recording.entries, faults);
+        int events = trace::check_dma(recording.entries, lists, recording.lost, needed, faults);
+        std::vector<int> stalls = trace::check_stalls(recording.entries, window, recording.minimum, recording.lost,
+                                                      needed, faults);
+        int refreshes = trace::check_refresh(recording.entries, window, timing, recording.lost, needed, faults);
+        std::printf("trace default recording: %d descriptor events, %d refreshes, starts per crossing", events,
+                    refreshes);
+        for (int count : stalls)
+            std::printf(" %d", count);
+        std::printf(", at least %d lost\n", needed);
+        CHECK(recording.read);
+        CHECK(events > 0);
+        CHECK_EQUAL(faults.count(), 0);
+        CHECK_EQUAL(needed, 0);
     }
 
     bool wait_trace_done(double timeout_us)
@@ -1249,7 +1304,8 @@ private:
                 trace::Faults faults(std::string("trace stalls, ") + item.name);
                 int before = needed[k];
                 std::vector<int> stalls = trace::check_stalls(item.recording->entries, window(*item.recording),
-                                                              item.recording->lost, needed[k], faults);
+                                                              item.recording->minimum, item.recording->lost, needed[k],
+                                                              faults);
                 std::printf("trace stalls, %s: starts per crossing", item.name);
                 for (int count : stalls)
                     std::printf(" %d", count);
@@ -1651,14 +1707,18 @@ private:
             CHECK_EQUAL(tokens > 0, cut > 0);
         });
 
+        // the pair runs under a recording with every trace setting at its reset value
+        Recording default_trace;
         tally::run("mem reset clean pairs", [&] {
             rearm(settings);
+            arm_default_trace(default_trace);
             start_pairs();
             CHECK(wait_outputs());
             bench_.run_for(20);
             CHECK_EQUAL(unfinished_descriptors(), 0);
             CHECK_EQUAL(refined_errors(settings, clip), 0);
         });
+        tally::run("trace default recording", [&] { check_default_trace(default_trace); });
 
         // channel 5 stopped behind the core
         tally::run("output stop clean pairs", [&] {

@@ -98,15 +98,19 @@ inline void check_codes(const std::vector<TraceEntry>& entries, Faults& faults)
     }
 }
 
-// STALL_START and STALL_END alternate per crossing, the end carrying the cycles since its start. A break in
-// the alternation needs at least one lost event and a short length at least two, and they count against
-// LOST_EVENTS.
-inline std::vector<int> check_stalls(const std::vector<TraceEntry>& entries, const Window& window, uint32_t lost,
-                                     int& needed, Faults& faults)
+// STALL_START and STALL_END alternate per crossing. Both carry the cycles since the first cycle of the stall, so
+// timestamp minus payload is the same for the two, and the end carries more than the minimum. A start carries the
+// minimum exactly on a crossing with a source of its own and at least the minimum where it can wait for its turn.
+// A break in the alternation needs at least one lost event. A lost end and start between two entries place the
+// end's first cycle at least the start's payload plus two cycles after the start's, and count two.
+inline std::vector<int> check_stalls(const std::vector<TraceEntry>& entries, const Window& window, uint32_t minimum,
+                                     uint32_t lost, int& needed, Faults& faults)
 {
     std::vector<int> stalls(crossings, 0);
     for (uint32_t crossing = 0; crossing < crossings; crossing++) {
+        bool own_source = crossing_source(crossing) < 14;
         int last = -1;
+        int64_t first = 0;
         uint32_t started = 0;
         for (size_t i = 0; i < entries.size(); i++) {
             const TraceEntry& entry = entries[i];
@@ -118,31 +122,36 @@ inline std::vector<int> check_stalls(const std::vector<TraceEntry>& entries, con
                     if (lost == 0)
                         faults.add("second STALL_START without an end at " + describe(entries, i));
                 }
-                if (entry.payload != 0)
-                    faults.add("STALL_START payload not zero at " + describe(entries, i));
-                started = entry.timestamp;
+                if (entry.payload < minimum || (own_source && entry.payload != minimum))
+                    faults.add("STALL_START payload off the minimum of " + std::to_string(minimum) + " at " +
+                               describe(entries, i));
+                first = int64_t(entry.timestamp) - entry.payload;
+                started = entry.payload;
                 last = 1;
                 stalls[crossing]++;
             } else if (entry.code == (stall_end | crossing)) {
-                if (entry.payload == 0)
-                    faults.add("zero stall length at " + describe(entries, i));
+                if (entry.payload <= minimum)
+                    faults.add("stall no longer than the minimum of " + std::to_string(minimum) + " at " +
+                               describe(entries, i));
+                int64_t end_first = int64_t(entry.timestamp) - entry.payload;
+                bool saturated = entry.payload == 0xFFFFFF;
                 if (last == 0) {
                     needed++;
                     if (lost == 0)
                         faults.add("second STALL_END without a start at " + describe(entries, i));
-                } else if (last == 1) {
-                    // a lost end and start in between take two cycles, so only a length two or more short can hide them
-                    uint32_t expected = std::min<uint32_t>(entry.timestamp - started, 0xFFFFFF);
-                    if (entry.payload != expected) {
+                } else if (last == 1 && (saturated ? int64_t(entry.timestamp) - first < 0xFFFFFF : end_first != first)) {
+                    char text[64];
+                    std::snprintf(text, sizeof text, ", first cycle %lld against %lld", (long long)end_first,
+                                  (long long)first);
+                    if (!saturated && end_first >= first + started + 2) {
                         needed += 2;
-                        if (lost == 0 || entry.payload + 2 > expected) {
-                            char text[48];
-                            std::snprintf(text, sizeof text, ", expected %u", expected);
+                        if (lost == 0)
                             faults.add("stall length at " + describe(entries, i) + text);
-                        }
+                    } else {
+                        faults.add("stall length at " + describe(entries, i) + text);
                     }
-                } else if (window.from_arm && entry.payload <= entry.timestamp) {
-                    // the first end of a recording from ARM closes a stall that began before timestamp 0
+                } else if (last == -1 && window.from_arm && int64_t(entry.payload) <= int64_t(entry.timestamp) + minimum) {
+                    // the first end of a recording from ARM closes a stall whose start came before timestamp 0
                     needed++;
                     if (lost == 0)
                         faults.add("stall open at ARM too short at " + describe(entries, i));
@@ -245,10 +254,11 @@ inline int check_refresh(const std::vector<TraceEntry>& entries, const Window& w
         std::vector<size_t> matched{start};
         int64_t least = offset(start, 0), most = least;
         for (size_t k = 1; k < found.size(); k++) {
+            // model refreshes too early for this entry are the ones whose entries were lost
             size_t m = matched.back() + 1;
-            while (m < model.size() && offset(m, k) > high)
+            while (m < model.size() && offset(m, k) < low - allowance)
                 m++;
-            if (m >= model.size() || offset(m, k) < low - allowance)
+            if (m >= model.size() || offset(m, k) > high)
                 break;
             matched.push_back(m);
             least = std::min(least, offset(m, k));
