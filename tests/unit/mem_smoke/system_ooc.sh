@@ -12,7 +12,8 @@ done
 
 # The I/O registers of the phy cannot be placed without pads, so a stand-in
 # with fabric flops takes its place. Both clocks get a third of margin.
-files=("$root"/rtl/lib/*.sv "$root"/rtl/cells/fpga/DP16KD.sv "$root"/rtl/cells/fpga/cell_ram_tdp_1024x36.sv)
+files=("$root"/rtl/lib/*.sv "$root"/rtl/cells/fpga/DP16KD.sv "$root"/rtl/cells/fpga/cell_ram_tdp_1024x18.sv
+       "$root"/rtl/cells/fpga/cell_ram_tdp_1024x36.sv)
 for file in "$root"/rtl/mem/*.sv; do
   case $(basename "$file") in
     sdram_phy.sv|DELAYG.sv|IFS1P3DX.sv|OFS1P3BX.sv) ;;
