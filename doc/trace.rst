@@ -507,7 +507,12 @@ the reader adds 2^32 cycles per marker as for every other entry.
 
 STALL_MINIMUM is refused while a recording runs. A written value applies from
 the cycle in which cfg_done of the write is high, also to a stall in progress.
-``rst_sys_n`` clears every length count and OPEN flag.
+``rst_sys_n`` clears every OPEN flag. The length counts have no reset, so
+that their clear and enable fit the flops (264 LUT positions fewer for the
+12 crossings). With OPEN clear, a count is cleared by the first cycle in
+which its crossing does not stall. A count is therefore undefined after
+power-up until that cycle, and a stall that lasts through a reset is measured
+from its own first cycle.
 
 .. list-table:: trace_stalls ports
    :header-rows: 1

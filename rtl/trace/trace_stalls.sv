@@ -25,22 +25,20 @@ module trace_stalls #(
       stall_payload[crossing] = length[crossing];
     end
 
-  // the count runs on while an end waits for its turn, so a stall that
-  // resumes meanwhile is reported as one with its gap
   always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
-      open   <= '0;
-      length <= '0;
-    end else begin
-      for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
-        if (stall_served[crossing])
-          open[crossing] <= !open[crossing];
+    if (!rst_sys_n)
+      open <= '0;
+    else
+      open <= open ^ stall_served;
 
-        if ((!open[crossing] && !stall_level[crossing]) || (open[crossing] && stall_served[crossing]))
-          length[crossing] <= '0;
-        else if (length[crossing] != '1)
-          length[crossing] <= length[crossing] + 24'd1;
-      end
-    end
+  // The counts have no reset, so that their clear and enable map onto the
+  // set/reset and enable pins of the flops. With OPEN clear, one cycle without
+  // a stall clears a count, and it runs on while an end waits for its turn.
+  always_ff @(posedge clk_sys)
+    for (int crossing = 0; crossing < CROSSINGS; crossing++)
+      if ((!open[crossing] && !stall_level[crossing]) || (open[crossing] && stall_served[crossing]))
+        length[crossing] <= '0;
+      else if (length[crossing] != '1)
+        length[crossing] <= length[crossing] + 24'd1;
 
 endmodule
