@@ -1841,6 +1841,14 @@ private:
             CHECK_EQUAL(recording.lost, 0u);
             trace::Faults faults("trace dma errors");
             trace::check_codes(recording.entries, faults);
+            int needed = 0;
+            std::vector<int> stalls = trace::check_stalls(recording.entries, trace::window_of(recording.entries, true),
+                                                          recording.minimum, recording.lost, needed, faults);
+            std::printf("trace dma errors: stall starts per crossing");
+            for (int count : stalls)
+                std::printf(" %d", count);
+            std::printf("\n");
+            CHECK_EQUAL(needed, 0);
             CHECK(!recording.entries.empty());
             if (!recording.entries.empty()) {
                 const TraceEntry& first = recording.entries.front();
