@@ -339,7 +339,7 @@ Cells
      - phase flop, reg_clk = clk
    * - cell_ram_tdp_1024x36
      - behavioural, two enabled cycles of read latency
-     - two DP16KD, 1024x18, output register
+     - two cell_ram_tdp_1024x18, bits 17:0 and 35:18
    * - cell_ram_tdp_1024x18
      - behavioural, as above
      - one DP16KD, 1024x18, output register

@@ -492,7 +492,7 @@ STALL_END that waits while the crossing stalls again is not presented, and
 the two stalls and the gap between them are recorded as one stall. A stall
 that ends before its STALL_START is presented raises no event. In every case
 the timestamp of a stall entry minus its payload is the first cycle of the
-stall.
+stall, unless the payload has saturated.
 
 The former does not learn whether the unit records an event. A presented
 event that the unit loses is counted in LOST_EVENTS and OPEN follows it all
@@ -588,20 +588,35 @@ least one slot that is still occupied, so at most 25 bundles wait behind the
 one being written and the queue cannot overflow. The slot contents and the
 bundle at the head are in flops.
 
-.. list-table:: Out-of-context resources (FPGA view, seed 1)
+.. list-table:: Out-of-context resources (FPGA view, ``flow/ooc.sh`` at 83 MHz, seed 1, commit fc56591)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - Item
-     - Figure
+     - trace_unit
+     - trace_stalls (12 crossings)
    * - LUT4 and carry positions
-     - 2,041 and 292 (2,333, against 2,000 estimated)
+     - 2,064 and 292 (2,356)
+     - 193 and 480 (673)
    * - Flops
-     - 2,027
+     - 2,043
+     - 300
    * - EBR
      - 16 PDPW16KD
+     - none
    * - Distributed RAM
      - 30 TRELLIS_DPR16X4
+     - none
+   * - Fmax
+     - 115.67 MHz
+     - 263.64 MHz
+
+Together the two take 3,029 LUT positions against the 2,000 estimated for
+trace capture and trigger. On commit c4eca2d, before STALL_MINIMUM,
+``trace_unit`` took 2,325 LUT positions and 2,027 flops (120.16 MHz), and the
+stall logic then inside ``flowref_system``, synthesized alone in the same way,
+997 LUT positions and 300 flops. The earlier estimate of 2,333 counted
+``trace_unit`` alone.
 
 Reset
 -----
@@ -621,8 +636,11 @@ and runs the same testbench on each. The testbench drives random events,
 samples and register accesses, keeps a cycle model of the recording rules
 built around one queue in arrival order, checks trace_trigger in every cycle
 and compares TRACE_STATUS, ENTRY_COUNT, TRIGGER_INDEX, LOST_EVENTS and every
-entry with it after each recording. ``run.sh --plants`` also builds five
-copies of the unit with one planted fault each and requires each to fail.
+entry with it after each recording. It also checks STALL_MINIMUM, its
+refusal while ARMED, its reset value and the stall_minimum output in every
+cycle. ``run.sh --plants`` also builds six copies of the unit with one
+planted fault each and requires each to fail. ``trace_stalls`` has no unit
+testbench of its own. Its rule is checked at the top level.
 
 .. list-table:: Smoke test cases
    :header-rows: 1
@@ -663,12 +681,13 @@ copies of the unit with one planted fault each and requires each to fail.
 
    * - Run
      - Result
-   * - smoke test, seeds 1 to 3
-     - 188 passed, 0 failed on each seed (94 checks per view)
+   * - smoke test, seeds 1 to 3, commit fc56591
+     - 196 passed, 0 failed on each seed (98 checks per view)
    * - planted faults: slot not reused in its serving cycle, post-trigger
        count one short, sample interval one long, buffer read a cycle
-       early, queue head taken from the newest bundle
-     - all five caught
+       early, queue head taken from the newest bundle, STALL_MINIMUM reset
+       to 0
+     - all six caught
    * - verilator --lint-only -Wall, both views
      - clean
    * - yosys read_slang and hierarchy -check
@@ -686,6 +705,11 @@ copies of the unit with one planted fault each and requires each to fail.
      - 97 crossing registers, 1,028 bits. The 2 bits of the register
        request capture of ``u_core_control`` are named under
        ``u_refine_core`` and fail as unlisted, as on 5ba2c49.
+   * - ``make synth`` on commit fc56591, with ``trace_stalls`` and
+       STALL_MINIMUM
+     - 74,721 of 83,640 LUT positions, 55,357 flops and 151 EBR, against
+       74,559, 55,341 and 151 on c4eca2d. The crossing report lists all 97
+       crossing registers (1,028 bits).
 
 The connection was checked by the full-design lint, the unit tests of the
 blocks that raise events and the top-level testbench. The testbench with its
@@ -693,9 +717,48 @@ trace readout (commit 7b4b7f3) passes 1,883 checks across both views on this
 connection. Its descriptor event, stall, level and view comparison checks
 pass, the refresh and lost event checks fail as listed misses because source
 14 is not connected, and the run fails on the three listed misses that now
-pass (pairs recording, DMA events and levels). In the pairs recording of
-seed 1, LOST_EVENTS reaches 2,119, most of them stalls of the core input
-crossings, which start and end at the word rate of the core. The DMA channel
+pass (pairs recording, DMA events and levels). The DMA channel
 assertion on a lost event kind did not fire in any run.
+
+Before STALL_MINIMUM every stall was recorded, and the core inputs, which
+stall in the first cycle of every word, flooded the queue. The figures below
+are from the short top-level run (seed 1), the same in both views.
+
+.. list-table:: Lost events in the short top-level run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Recording
+     - c4eca2d
+     - fc56591
+     - fc56591, minimum forced to 0
+   * - pairs (SAMPLE_INTERVAL 64)
+     - 2,145
+     - 7
+     - 2,064
+   * - clip (SAMPLE_INTERVAL 128)
+     - 0
+     - 1
+     - 1
+   * - control sequence, errors recording
+     - 1
+     - 0
+     - 1
+   * - control sequence, one pair at the reset settings
+     - not made
+     - 0
+     - 2,895
+
+With the minimum at its reset value the pairs recording holds 122 stall
+entries instead of 1,696 and runs to its stop after the pairs, at timestamp
+14,784 instead of 3,284. Its remaining 7 losses (5 descriptor events and 2
+REFRESH) and the one of the clip recording come from level samples. The eight
+samples of a sample cycle occupy the queue for eight cycles, and a source
+that presents two events in consecutive cycles behind them loses the second.
+The same pairs recording without samples lost none (a run with
+SAMPLE_INTERVAL 0, not kept). The loss of the clip recording is of the
+same kind. Its traffic meets the sample cycles differently than on c4eca2d,
+because the testbench now reads STALL_MINIMUM before each ARM. The minimum forced to 0 was a copy with
+``stall_minimum`` of ``trace_stalls`` tied to 0, FPGA view only.
 
 In the system, every source and level input of this chapter is connected.

@@ -383,7 +383,8 @@ other than the view name, on an unparsed line and on a file without one of
 the keys named by ``--require KEY`` (repeatable, ``output_checksum`` when
 none is given). ``run.sh`` requires ``output_checksum``,
 ``trace_clip_checksum`` and ``trace_pairs_checksum`` of the full sequence and
-``display_checksum`` of the control sequence.
+``display_checksum``, ``trace_errors_checksum`` and ``trace_default_checksum``
+of the control sequence.
 ``tests/top/mem_bringup.cpp`` runs ``mem_system`` alone against the SDRAM
 model first.
 
@@ -475,9 +476,12 @@ its last byte is taken and its reply arrives bound the cycle before timestamp 0.
        to 6, and the pairs recording nothing from channels 6 and 7.
    * - trace stalls
      - per crossing, STALL_START and STALL_END alternate, STALL_START carries
-       0, STALL_END carries the timestamp difference to its STALL_START
-       (saturating at 0xFF_FFFF), and the first STALL_END of a recording from
-       ARM without its start carries more than its own timestamp
+       STALL_MINIMUM (read at configuration, exactly on crossings 0 to 5 and
+       at least elsewhere), STALL_END carries more than STALL_MINIMUM, both
+       give the same first cycle as timestamp minus payload (an end at
+       0xFF_FFFF at least that far from it), and the first STALL_END of a
+       recording from ARM without its start carries more than its own
+       timestamp plus STALL_MINIMUM
    * - trace refresh
      - REFRESH entries (source 14, code 0x30) matched in order to the AUTO
        REFRESH commands of the SDRAM model with one common offset, each at
@@ -493,17 +497,17 @@ its last byte is taken and its reply arrives bound the cycle before timestamp 0.
    * - trace lost events
      - the events that the other checks find missing at most LOST_EVENTS
 
-The core crossings stall in alternate sys cycles while a pair streams, so four
-sources present an event in most cycles and the queue drops events, as the
-trace chapter allows. The checks therefore count the fewest lost events that
-explain the record: one per descriptor event skipped in list order or missing
-from a list inside the window, one per repeated STALL_START or STALL_END, two
-per stall length at least two cycles short of its start (a lost end and a
-lost start take two cycles), one per missing level sample and one per missing
-refresh. A stall length that is too long or one cycle short is a fault in any
-case. The checks fail on any gap when LOST_EVENTS is zero, and trace lost
-events fails when the count exceeds LOST_EVENTS. The
-order of COMPLETE against the other codes of a descriptor is checked only
+A recording can lose events, as the trace chapter allows, so the checks
+count the fewest lost events that explain the record: one per descriptor
+event skipped in list order or missing from a list inside the window, one per
+repeated STALL_START or STALL_END, two per STALL_END whose first cycle lies at
+least the payload of its STALL_START plus two cycles after that of the start
+(room for a lost end and a lost start), one per missing level sample and one
+per missing refresh. A first cycle that moves by less is a fault in any case.
+The checks fail on any gap when LOST_EVENTS is zero, and trace lost events
+fails when the count exceeds LOST_EVENTS. REFRESH entries are matched in
+order, and a model refresh that is too early for the next entry is taken as
+lost. The order of COMPLETE against the other codes of a descriptor is checked only
 without losses, because the lengths of one list are equal and do not place a
 completion by themselves.
 
@@ -520,9 +524,9 @@ sample is the testbench's own expectation, not a rule of the chapter.
 The record checks live in ``tests/top/trace_checks.hpp``.
 ``tests/top/trace_checks_test.cpp`` runs them on a synthetic recording from
 ARM, built by the rules of the trace chapter with level samples, a stall, two
-descriptors and refreshes around both ends of the window, and on 14 changed
+descriptors and refreshes around both ends of the window, and on 21 changed
 copies of it. Each copy has its own expected number of faults and of lost
-events (30 checks).
+events (42 checks).
 
 .. list-table:: Trace recordings on commit fd85a39, seed 1, both views
    :header-rows: 1
@@ -635,7 +639,12 @@ COMPLETE or DISPATCH, so the trace dma errors check accepts either.
 The trace checks leave out DISPLAY_UNDERRUN (no underrun at the top level), the core control events of source 15, the wrap marker
 (68.7 s after ARM) and the cycle at which trace_trigger rises. Stalls of the
 speed bridge, USB and display line crossings are held to the same rules as
-those of the core, but neither recording is made to provoke them.
+those of the core, but no recording is made to provoke them. On commit
+9d72fa3 only one of them stalled beyond STALL_MINIMUM in a checked
+recording, a USB transmit stall of 42 cycles in the errors recording. The
+rules of ``trace_stalls`` for shared sources (a late STALL_START, two stalls
+merged across a waiting STALL_END) are therefore not exercised at the top
+level, and the unit has no testbench of its own.
 The full-size run pokes the flow fields through the backdoor, so its clip
 recording holds no channel 7 list and too few entries to wrap the ring or to
 fill the pre-trigger depth. There the clip recording is checked for the done
@@ -646,6 +655,22 @@ rows, so the level inputs of channels 4 and 5 are not required to move
 there. With these two rules the full-size run passes 1,795 checks in both
 views (commit 24b21b0, RTL of 16b95a3). Without them it failed five checks per
 view on the clip recording and the level inputs of channels 4 and 5.
+
+With STALL_MINIMUM at its reset value (commit fc56591, ``make -j4 test``) the
+short run passes 2,029 checks in both views with no listed miss, and the
+views agree on 71 and 17 entries. The pair recorded at the reset settings in
+the control sequence holds 142 entries (72 descriptor events, 14 REFRESH and
+56 stall entries) with LOST_EVENTS 0, and the errors recording now also has
+LOST_EVENTS 0, so ``top-control-trace-dma-errors`` left the list of known
+misses. The lost events of every recording before and after the change are
+tabled in the trace chapter (Verification). With ``stall_minimum`` of
+``trace_stalls`` tied to 0 in a copy of the design (FPGA view), trace default
+recording failed with LOST_EVENTS 2,895 and 3,225 faults, and trace stalls
+failed in the full sequence. The stall rules applied to the errors recording
+as well (commit 9d72fa3) raise the count to 2,031 checks, and with the same
+plant they failed on its 213 stalls of the USB transmit crossing.
+``tests/top/run.sh --view both`` took 5 min 56 s on 9d72fa3 and 5 min 36 s
+on c4eca2d, both on a shared machine.
 
 Control sequence
 ~~~~~~~~~~~~~~~~
@@ -700,8 +725,15 @@ written back.
        SDRAM_ERROR_TOKENS not zero exactly when some descriptor did, guides
        and input fields unchanged in SDRAM
    * - mem reset clean pairs
-     - a new pair after the mem reset
+     - a new pair after the mem reset, run under a trace recording armed
+       with every trace register at its reset value
      - complete pair
+   * - trace default recording
+     - CLEAR after that pair, then the recording read back
+     - the trace registers at their reset values before ARM (STALL_MINIMUM
+       32), TRACE_STATUS 0, LOST_EVENTS 0, the checks trace order, trace dma
+       events (lists of channels 0 to 5 whole), trace stalls and trace
+       refresh without a fault or a missing event
    * - output stop clean pairs
      - RUN of channel 5 cleared mid-traffic, 100 us wait, then a new pair
      - channel 5 not BUSY, then a complete pair
@@ -732,7 +764,8 @@ written back.
        the push error check and ended by CLEAR after the list error check,
        then read back
      - TRACE_STATUS 0x02, TRIGGER_INDEX 0, LOST_EVENTS 0, the host trigger
-       entry first at timestamp 0, nothing from the pushed descriptors or
+       entry first at timestamp 0, the stall rules of trace stalls without a
+       fault or a missing event, nothing from the pushed descriptors or
        channels 0 to 6, and for each failing list descriptor one
        DESCRIPTOR_FETCH and one WRITE_BACK with its address, one DMA_ERROR
        with its code and any DISPATCH with its address
