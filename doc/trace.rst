@@ -9,7 +9,9 @@ by ``rst_sys_n``. The buffer holds 4,096 entries of 72 bits in eight
 ``cell_ram_sdp_512x72`` cells, which are 16 EBRs in the FPGA view. The host
 configures the unit and reads the buffer through the register window at
 0x0004_0000. The trace never stalls its sources. An event that cannot be
-queued is counted and dropped.
+queued is counted and dropped. Stall events are formed outside the unit by
+``trace_stalls``, which records a stall only once it has lasted longer than
+the STALL_MINIMUM register of the unit.
 
 .. list-table:: trace_unit ports
    :header-rows: 1
@@ -52,6 +54,10 @@ queued is counted and dropped.
      - out
      - high from the end of a recording until the hold time ends, CLEAR or
        ARM, driven from a flop
+   * - stall_minimum
+     - 16
+     - out
+     - the STALL_MINIMUM register, for ``trace_stalls``
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -280,6 +286,12 @@ nothing. Bits not listed read as zero and are ignored on write.
      - R
      - 0
      - bits 7:0 SOURCE of the fetched entry, then READ_INDEX advances
+   * - 0x38
+     - STALL_MINIMUM
+     - RW
+     - 0x20
+     - bits 15:0, sys cycles a stall must exceed to be recorded (Stall
+       events). Refused while ARMED.
 
 TRIGGER_CODE, TRIGGER_MASK and MATCH_ENABLE are applied to entries as they
 are written, so a change during a recording affects the entries written from
@@ -321,11 +333,12 @@ writes codes 0x40, 0xF0 and 0xF1 itself.
        3:0.
    * - 0x10 + c
      - STALL_START
-     - crossing c starts to stall, 0 in the payload
+     - crossing c has stalled for more than STALL_MINIMUM sys cycles. Sys
+       cycles since the first cycle of the stall.
    * - 0x20 + c
      - STALL_END
-     - crossing c stops stalling. Sys cycles since the STALL_START entry of
-       crossing c, saturating at 0xFF_FFFF.
+     - crossing c stops stalling after a STALL_START. Sys cycles since the
+       first cycle of the stall, saturating at 0xFF_FFFF.
    * - 0x30
      - REFRESH
      - the SDRAM controller issues an AUTO REFRESH. Refreshes owed in the
@@ -430,9 +443,8 @@ one per cycle, in this order:
 * Sources 8 to 15: stalls in order of crossing number, then REFRESH or
   DISPLAY_UNDERRUN, then CORE_RESET, CORE_STEP, and CORE_RUN or CORE_STOP.
 
-A stall, and the run state of the core, is presented as it stands when its
-turn comes. A stall that starts and ends while other events of its source
-wait is therefore not recorded, and STALL_START and STALL_END of one crossing
+A stall request and the run state of the core are presented as they stand
+when their turn comes. STALL_START and STALL_END of one crossing therefore
 always alternate, starting with STALL_START.
 
 An event of the mem, pix or usb domain reaches the unit through
@@ -442,6 +454,133 @@ come at most once per 72 ns and once per display line. A stall level of
 crossing 8 or 9 is sampled, so a stall or a gap between stalls shorter than
 one sys cycle can be missed, and the stall length is exact to one sys cycle.
 The Clock crossings chapter gives the structures and their rates.
+
+Stall events
+------------
+
+Short stalls are the normal flow control of most crossings. A core input, for
+example, stalls in the first sys cycle of every 64-bit word because the word
+is split into two pixels. ``trace_stalls`` therefore turns the stall level of
+a crossing into events only for a stall that lasts longer than M sys cycles,
+where M is the value of STALL_MINIMUM.
+
+For each crossing the former keeps a length count and an OPEN flag. The
+length count of a cycle is the number of sys cycles since the first cycle of
+the current stall, so it is 0 in that first cycle. OPEN is set while a
+STALL_START of the crossing has been presented and its STALL_END has not. In
+every sys cycle the following rules apply:
+
+* With OPEN clear, the crossing requests a STALL_START when it stalls in the
+  cycle and its length count is M or more.
+* With OPEN set, the crossing requests a STALL_END when it does not stall in
+  the cycle.
+* Either event carries the length count of the cycle in which it is
+  presented, which saturates at 0xFF_FFFF.
+* A request is presented when its turn on the source comes (Connections). A
+  presented STALL_START sets OPEN and a presented STALL_END clears it.
+* The length count is cleared for the next cycle when OPEN is clear and the
+  crossing does not stall, and when a STALL_END is presented. Otherwise it
+  counts up by one, also while a STALL_END waits for its turn.
+
+A crossing with a source of its own (crossings 0 to 5) never waits for its
+turn. A stall of L cycles whose first cycle has timestamp T is then recorded
+when L is larger than M, as a STALL_START with timestamp T + M and payload M
+and a STALL_END with timestamp T + L and payload L. With an empty queue each
+entry is written to the buffer three cycles after it is presented. A stall of
+M cycles or fewer raises no event, and nothing is counted in LOST_EVENTS for
+it. With M = 0 every stall is recorded from its first cycle.
+
+On a shared source (crossings 6 to 11) a request can wait behind other events.
+A STALL_START presented late carries the larger count of its own cycle. A
+STALL_END that waits while the crossing stalls again is not presented, and
+the two stalls and the gap between them are recorded as one stall. A stall
+that ends before its STALL_START is presented raises no event. In every case
+the timestamp of a stall entry minus its payload is the first cycle of the
+stall, unless the payload has saturated.
+
+The former does not learn whether the unit records an event. A presented
+event that the unit loses is counted in LOST_EVENTS and OPEN follows it all
+the same, so a lost STALL_START leaves its STALL_END alone in the buffer.
+Events presented while no recording runs are neither recorded nor counted,
+so a recording can begin with the STALL_END of a stall that began before ARM,
+with a payload larger than its timestamp plus M.
+
+The length count is independent of the timestamp. A stall that spans a wrap
+marker ends with a STALL_END whose payload is larger than its timestamp, and
+the reader adds 2^32 cycles per marker as for every other entry.
+
+STALL_MINIMUM is refused while a recording runs. A written value applies from
+the cycle in which cfg_done of the write is high, also to a stall in progress.
+``rst_sys_n`` clears every OPEN flag. The length counts have no reset, so
+that their clear and enable fit the flops (264 LUT positions fewer for the
+12 crossings). With OPEN clear, a count is cleared by the first cycle in
+which its crossing does not stall. A count is therefore undefined after
+power-up until that cycle, and a stall that lasts through a reset is measured
+from its own first cycle.
+
+.. list-table:: trace_stalls ports
+   :header-rows: 1
+   :widths: 24 16 8 52
+
+   * - Signal
+     - Width
+     - Dir
+     - Use
+   * - clk_sys, rst_sys_n
+     - 1
+     - in
+     - clock, and reset asserted asynchronously and released synchronously
+   * - stall_level
+     - CROSSINGS
+     - in
+     - the crossing stalls in this cycle
+   * - stall_minimum
+     - 16
+     - in
+     - M, from ``trace_unit``
+   * - stall_served
+     - CROSSINGS
+     - in
+     - the request of the crossing is presented in this cycle. High only
+       with stall_request.
+   * - stall_request
+     - CROSSINGS
+     - out
+     - the crossing has a STALL_START or STALL_END to present
+   * - stall_code
+     - CROSSINGS x 8
+     - out
+     - 0x10 + c for a STALL_START, 0x20 + c for a STALL_END
+   * - stall_payload
+     - CROSSINGS x 24
+     - out
+     - the length count of the cycle
+
+The parameter CROSSINGS is at most 16. In ``flowref_system`` it is 12, and
+stall_served is high when stall_request is high and no earlier event of the
+source is presented in the cycle.
+
+The reset value of STALL_MINIMUM is 32, set by two bounds. First, it lies
+above the stalls of normal flow control. A core input stalls in the first
+cycle of every word and, while its FIFO is full, until the pointer
+synchronizer shows room, which it does in four of five sys cycles (50 against
+62.5 MHz). In the short top-level run of commit c4eca2d, measured with a
+monitor on the stall levels that was not kept, 6,018 of the 6,132 stalls of
+the core inputs during the frame pairs lasted 5 cycles or less, 55 lasted 6
+to 32 cycles and 59 longer. In the same run the USB transmit crossing stalled
+for 1 or 2 cycles per byte apart from the stalls of the USB device, and the
+USB receive crossing for 8 to 10 cycles at a time while the host sent
+commands faster than the bridge executed them.
+
+Second, M is at least SLOTS - 1 = 25. At most 25 entries of other slots can
+be queued ahead of an entry and the queue writes one per cycle, so an event
+presented 26 or more cycles after the previous event of its source always
+finds its slot free. The STALL_START of a stall is presented at least M + 1
+cycles after the STALL_END of the previous stall of the same crossing, so a
+crossing with its own source never loses a STALL_START. Its STALL_END follows
+the STALL_START by L - M cycles and can still be lost when L - M is 25 or
+less and the STALL_START waits behind other entries. 32 is the power of two
+above both bounds.
 
 Sizes
 -----
@@ -453,20 +592,35 @@ least one slot that is still occupied, so at most 25 bundles wait behind the
 one being written and the queue cannot overflow. The slot contents and the
 bundle at the head are in flops.
 
-.. list-table:: Out-of-context resources (FPGA view, seed 1)
+.. list-table:: Out-of-context resources (FPGA view, ``flow/ooc.sh`` at 83 MHz, seed 1, commit fc56591)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - Item
-     - Figure
+     - trace_unit
+     - trace_stalls (12 crossings)
    * - LUT4 and carry positions
-     - 2,041 and 292 (2,333, against 2,000 estimated)
+     - 2,064 and 292 (2,356)
+     - 193 and 480 (673)
    * - Flops
-     - 2,027
+     - 2,043
+     - 300
    * - EBR
      - 16 PDPW16KD
+     - none
    * - Distributed RAM
      - 30 TRELLIS_DPR16X4
+     - none
+   * - Fmax
+     - 115.67 MHz
+     - 263.64 MHz
+
+Together the two take 3,029 LUT positions against the 2,000 estimated for
+trace capture and trigger. On commit c4eca2d, before STALL_MINIMUM,
+``trace_unit`` took 2,325 LUT positions and 2,027 flops (120.16 MHz), and the
+stall logic then inside ``flowref_system``, synthesized alone in the same way,
+997 LUT positions and 300 flops. The earlier estimate of 2,333 counted
+``trace_unit`` alone.
 
 Reset
 -----
@@ -486,8 +640,11 @@ and runs the same testbench on each. The testbench drives random events,
 samples and register accesses, keeps a cycle model of the recording rules
 built around one queue in arrival order, checks trace_trigger in every cycle
 and compares TRACE_STATUS, ENTRY_COUNT, TRIGGER_INDEX, LOST_EVENTS and every
-entry with it after each recording. ``run.sh --plants`` also builds five
-copies of the unit with one planted fault each and requires each to fail.
+entry with it after each recording. It also checks STALL_MINIMUM, its
+refusal while ARMED, its reset value and the stall_minimum output in every
+cycle. ``run.sh --plants`` also builds six copies of the unit with one
+planted fault each and requires each to fail. ``trace_stalls`` has no unit
+testbench of its own. Its rule is checked at the top level.
 
 .. list-table:: Smoke test cases
    :header-rows: 1
@@ -528,12 +685,13 @@ copies of the unit with one planted fault each and requires each to fail.
 
    * - Run
      - Result
-   * - smoke test, seeds 1 to 3
-     - 188 passed, 0 failed on each seed (94 checks per view)
+   * - smoke test, seeds 1 to 3, commit fc56591
+     - 196 passed, 0 failed on each seed (98 checks per view)
    * - planted faults: slot not reused in its serving cycle, post-trigger
        count one short, sample interval one long, buffer read a cycle
-       early, queue head taken from the newest bundle
-     - all five caught
+       early, queue head taken from the newest bundle, STALL_MINIMUM reset
+       to 0
+     - all six caught
    * - verilator --lint-only -Wall, both views
      - clean
    * - yosys read_slang and hierarchy -check
@@ -551,6 +709,11 @@ copies of the unit with one planted fault each and requires each to fail.
      - 97 crossing registers, 1,028 bits. The 2 bits of the register
        request capture of ``u_core_control`` are named under
        ``u_refine_core`` and fail as unlisted, as on 5ba2c49.
+   * - ``make synth`` on commit fc56591, with ``trace_stalls`` and
+       STALL_MINIMUM
+     - 74,721 of 83,640 LUT positions, 55,357 flops and 151 EBR, against
+       74,559, 55,341 and 151 on c4eca2d. The crossing report lists all 97
+       crossing registers (1,028 bits).
 
 The connection was checked by the full-design lint, the unit tests of the
 blocks that raise events and the top-level testbench. The testbench with its
@@ -558,9 +721,48 @@ trace readout (commit 7b4b7f3) passes 1,883 checks across both views on this
 connection. Its descriptor event, stall, level and view comparison checks
 pass, the refresh and lost event checks fail as listed misses because source
 14 is not connected, and the run fails on the three listed misses that now
-pass (pairs recording, DMA events and levels). In the pairs recording of
-seed 1, LOST_EVENTS reaches 2,119, most of them stalls of the core input
-crossings, which start and end at the word rate of the core. The DMA channel
+pass (pairs recording, DMA events and levels). The DMA channel
 assertion on a lost event kind did not fire in any run.
+
+Before STALL_MINIMUM every stall was recorded, and the core inputs, which
+stall in the first cycle of every word, flooded the queue. The figures below
+are from the short top-level run (seed 1), the same in both views.
+
+.. list-table:: Lost events in the short top-level run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Recording
+     - c4eca2d
+     - fc56591
+     - fc56591, minimum forced to 0
+   * - pairs (SAMPLE_INTERVAL 64)
+     - 2,145
+     - 7
+     - 2,064
+   * - clip (SAMPLE_INTERVAL 128)
+     - 0
+     - 1
+     - 1
+   * - control sequence, errors recording
+     - 1
+     - 0
+     - 1
+   * - control sequence, one pair at the reset settings
+     - not made
+     - 0
+     - 2,895
+
+With the minimum at its reset value the pairs recording holds 122 stall
+entries instead of 1,696 and runs to its stop after the pairs, at timestamp
+14,784 instead of 3,284. Its remaining 7 losses (5 descriptor events and 2
+REFRESH) and the one of the clip recording come from level samples. The eight
+samples of a sample cycle occupy the queue for eight cycles, and a source
+that presents two events in consecutive cycles behind them loses the second.
+The same pairs recording without samples lost none (a run with
+SAMPLE_INTERVAL 0, not kept). The loss of the clip recording is of the
+same kind. Its traffic meets the sample cycles differently than on c4eca2d,
+because the testbench now reads STALL_MINIMUM before each ARM. The minimum forced to 0 was a copy with
+``stall_minimum`` of ``trace_stalls`` tied to 0, FPGA view only.
 
 In the system, every source and level input of this chapter is connected.
