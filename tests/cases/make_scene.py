@@ -150,7 +150,7 @@ def estimate(truth, occluded, occluder_flow, rng):
 
     outlier = rng.random(shape[:2]) < OUTLIER_RATE
     wild = truth + rng.uniform(-OUTLIER_SPAN, OUTLIER_SPAN, size=shape)
-    return np.where(outlier[..., None], wild, estimated)
+    return np.where(outlier[..., None], wild, estimated), takes_occluder & occluded, outlier
 
 
 def flow_words(field):
@@ -164,7 +164,7 @@ def write_words(path, words):
     path.write_bytes(np.ascontiguousarray(words, dtype="<u4").tobytes())
 
 
-def generate(scene_path, out_dir, width, height, seed_override):
+def build_scene(scene_path, width, height, seed_override=None):
     seed, layers = load_scene(scene_path, width, height)
     if seed_override is not None:
         seed = seed_override
@@ -187,18 +187,35 @@ def generate(scene_path, out_dir, width, height, seed_override):
     occluder_flow_fwd = padded_motions[occluder_fwd]
     occluder_flow_bwd = -padded_motions[occluder_bwd]
 
-    est_fwd = estimate(true_fwd, occ_fwd, occluder_flow_fwd, np.random.default_rng([seed, 1000]))
-    est_bwd = estimate(true_bwd, occ_bwd, occluder_flow_bwd, np.random.default_rng([seed, 1001]))
+    est_fwd, filled_fwd, outlier_fwd = estimate(true_fwd, occ_fwd, occluder_flow_fwd,
+                                                np.random.default_rng([seed, 1000]))
+    est_bwd, filled_bwd, outlier_bwd = estimate(true_bwd, occ_bwd, occluder_flow_bwd,
+                                                np.random.default_rng([seed, 1001]))
 
+    return {
+        "guide0": render_guide(layers, textures, labels0, x, y, 0),
+        "guide1": render_guide(layers, textures, labels1, x, y, 1),
+        "layers": layers,
+        "labels": (labels0, labels1),
+        "true": (true_fwd, true_bwd),
+        "estimated": (est_fwd, est_bwd),
+        "occluded": (occ_fwd, occ_bwd),
+        "occluder": (occluder_fwd, occluder_bwd),
+        "filled": (filled_fwd, filled_bwd),
+        "outlier": (outlier_fwd, outlier_bwd),
+    }
+
+
+def write_scene(scene, out_dir):
     out_dir.mkdir(parents=True, exist_ok=True)
-    write_words(out_dir / "guide0.bin", render_guide(layers, textures, labels0, x, y, 0))
-    write_words(out_dir / "guide1.bin", render_guide(layers, textures, labels1, x, y, 1))
-    write_words(out_dir / "fwd.bin", flow_words(est_fwd))
-    write_words(out_dir / "bwd.bin", flow_words(est_bwd))
-    write_words(out_dir / "true_fwd.bin", flow_words(true_fwd))
-    write_words(out_dir / "true_bwd.bin", flow_words(true_bwd))
-    (out_dir / "occ_fwd.bin").write_bytes(occ_fwd.astype(np.uint8).tobytes())
-    (out_dir / "occ_bwd.bin").write_bytes(occ_bwd.astype(np.uint8).tobytes())
+    write_words(out_dir / "guide0.bin", scene["guide0"])
+    write_words(out_dir / "guide1.bin", scene["guide1"])
+    write_words(out_dir / "fwd.bin", flow_words(scene["estimated"][0]))
+    write_words(out_dir / "bwd.bin", flow_words(scene["estimated"][1]))
+    write_words(out_dir / "true_fwd.bin", flow_words(scene["true"][0]))
+    write_words(out_dir / "true_bwd.bin", flow_words(scene["true"][1]))
+    (out_dir / "occ_fwd.bin").write_bytes(scene["occluded"][0].astype(np.uint8).tobytes())
+    (out_dir / "occ_bwd.bin").write_bytes(scene["occluded"][1].astype(np.uint8).tobytes())
 
 
 def main():
@@ -213,7 +230,7 @@ def main():
     if args.width % 2 or not 16 <= args.width <= FULL_WIDTH or not 8 <= args.height <= FULL_HEIGHT:
         parser.error("width must be even and 16 to 640, height 8 to 400")
     try:
-        generate(args.scene, args.out_dir, args.width, args.height, args.seed)
+        write_scene(build_scene(args.scene, args.width, args.height, args.seed), args.out_dir)
     except KeyError as error:
         print(f"make_scene: {args.scene}: missing key {error}", file=sys.stderr)
         return 1
