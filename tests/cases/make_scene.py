@@ -114,6 +114,7 @@ def render_guide(layers, textures, labels, x, y, time):
 def occlusion(layers, labels, x, y, sign, width, height):
     # sign +1 maps frame t to t+1, -1 maps t+1 back to t
     occluded = np.zeros(labels.shape, dtype=bool)
+    unmatched = np.zeros(labels.shape, dtype=bool)
     occluder = np.zeros(labels.shape, dtype=np.int32)
     target_time = 1 if sign > 0 else 0
     for index, layer in enumerate(layers):
@@ -121,12 +122,15 @@ def occlusion(layers, labels, x, y, sign, width, height):
         target_x = x[inside] + sign * layer["motion"][0]
         target_y = y[inside] + sign * layer["motion"][1]
         outside = (target_x < 0) | (target_x > width - 1) | (target_y < 0) | (target_y > height - 1)
+        # a target on the outer half of an edge pixel is still imaged, so the estimator finds it
+        lost = (target_x < -0.5) | (target_x > width - 0.5) | (target_y < -0.5) | (target_y > height - 0.5)
         cover = np.full(target_x.shape, -1, dtype=np.int32)
         for upper in range(index + 1, len(layers)):
             cover[covers(layers[upper], target_x, target_y, target_time)] = upper
         occluded[inside] = outside | (cover >= 0)
+        unmatched[inside] = lost | (cover >= 0)
         occluder[inside] = cover
-    return occluded, occluder
+    return occluded, unmatched, occluder
 
 
 def box_mean(field):
@@ -139,18 +143,18 @@ def box_mean(field):
     return total / 9.0
 
 
-def estimate(truth, occluded, occluder_flow, rng):
+def estimate(truth, unmatched, occluder_flow, rng):
     shape = truth.shape
     estimated = box_mean(truth) + rng.normal(0.0, VISIBLE_SIGMA, size=shape)
 
     takes_occluder = (rng.random(shape[:2]) < OCCLUDER_SHARE) & ~np.isnan(occluder_flow[..., 0])
     filled = np.where(takes_occluder[..., None], occluder_flow, truth)
     filled = filled + rng.normal(0.0, OCCLUDED_SIGMA, size=shape)
-    estimated = np.where(occluded[..., None], filled, estimated)
+    estimated = np.where(unmatched[..., None], filled, estimated)
 
     outlier = rng.random(shape[:2]) < OUTLIER_RATE
     wild = truth + rng.uniform(-OUTLIER_SPAN, OUTLIER_SPAN, size=shape)
-    return np.where(outlier[..., None], wild, estimated), takes_occluder & occluded, outlier
+    return np.where(outlier[..., None], wild, estimated), takes_occluder & unmatched, outlier
 
 
 def flow_words(field):
@@ -181,15 +185,15 @@ def build_scene(scene_path, width, height, seed_override=None):
     true_fwd = motions[labels0]
     true_bwd = -motions[labels1]
 
-    occ_fwd, occluder_fwd = occlusion(layers, labels0, x, y, +1, width, height)
-    occ_bwd, occluder_bwd = occlusion(layers, labels1, x, y, -1, width, height)
+    occ_fwd, unmatched_fwd, occluder_fwd = occlusion(layers, labels0, x, y, +1, width, height)
+    occ_bwd, unmatched_bwd, occluder_bwd = occlusion(layers, labels1, x, y, -1, width, height)
     padded_motions = np.vstack([motions, [np.nan, np.nan]])
     occluder_flow_fwd = padded_motions[occluder_fwd]
     occluder_flow_bwd = -padded_motions[occluder_bwd]
 
-    est_fwd, filled_fwd, outlier_fwd = estimate(true_fwd, occ_fwd, occluder_flow_fwd,
+    est_fwd, filled_fwd, outlier_fwd = estimate(true_fwd, unmatched_fwd, occluder_flow_fwd,
                                                 np.random.default_rng([seed, 1000]))
-    est_bwd, filled_bwd, outlier_bwd = estimate(true_bwd, occ_bwd, occluder_flow_bwd,
+    est_bwd, filled_bwd, outlier_bwd = estimate(true_bwd, unmatched_bwd, occluder_flow_bwd,
                                                 np.random.default_rng([seed, 1001]))
 
     return {
