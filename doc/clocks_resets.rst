@@ -264,7 +264,7 @@ Single-domain resets
    * - core
      - rst_core_n for 64 core cycles or while held. The core and its register
        file return to their reset values (ENABLE 0, WIDTH 640, HEIGHT 400,
-       THRESHOLD 27, FAIL_FACTOR 2), a step in progress ends and the six
+       THRESHOLD 29, FAIL_FACTOR 2), a step in progress ends and the six
        stream crossings are flushed. While core_in_reset is high, channels 0
        to 5 stop at a burst boundary, write back the running descriptor with
        code 5 and drop the read data still returning. They then rewind

@@ -281,7 +281,7 @@ clock is stopped is served when it runs again.
    * - RANGE[i] write while a frame is active
      - error, the table keeps its value
    * - reset values
-     - ENABLE 0, WIDTH 640, HEIGHT 400, THRESHOLD 27, FAIL_FACTOR 2
+     - ENABLE 0, WIDTH 640, HEIGHT 400, THRESHOLD 29, FAIL_FACTOR 2
 
 Read data are zero for writes and for errors.
 

@@ -642,7 +642,7 @@ Otherwise they end with an error in the cycle after they arrive.
    * - 0x014
      - THRESHOLD
      - RW
-     - 27
+     - 29
      - bits 15:0, check threshold in 1/16 pixel
    * - 0x018
      - FAIL_FACTOR

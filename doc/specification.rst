@@ -396,7 +396,7 @@ or in reset.
    * - 0x014
      - THRESHOLD
      - RW
-     - check threshold, 16 bits, 1/16 pixel (reset 27)
+     - check threshold, 16 bits, 1/16 pixel (reset 29)
    * - 0x018
      - FAIL_FACTOR
      - RW

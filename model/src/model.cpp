@@ -78,7 +78,7 @@ long parse_integer(const std::string& text, long low, long high, const std::stri
 Settings default_settings()
 {
     Settings settings;
-    settings.threshold = 27;
+    settings.threshold = 29;
     settings.fail_factor = 2;
     for (int distance = 0; distance < 1024; ++distance)
         settings.range[distance] = static_cast<uint8_t>(255 * 2304 / (2304 + distance * distance));

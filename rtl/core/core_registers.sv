@@ -122,7 +122,7 @@ module core_registers (
       frame_enable   <= 1'b0;
       width          <= 10'd640;
       height         <= 9'd400;
-      threshold      <= 16'd27;
+      threshold      <= 16'd29;
       fail_factor    <= 4'd2;
       range_write    <= 1'b0;
     end else if (tick) begin

@@ -662,6 +662,8 @@ static void test_settings_file()
     flowref::Settings defaults = flowref::default_settings();
     CHECK_EQUAL(defaults.width, 640);
     CHECK_EQUAL(defaults.height, 400);
+    CHECK_EQUAL(defaults.threshold, 29);
+    CHECK_EQUAL(defaults.fail_factor, 2);
 
     const char* bad[] = {
         "colour 5\n",

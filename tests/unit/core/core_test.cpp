@@ -438,7 +438,7 @@ void Bench::check_reset_values(const std::string& when)
     expect_read(CORE_ID, CORE_ID_VALUE, "CORE_ID " + when);
     expect_read(WIDTH, 640, "WIDTH " + when);
     expect_read(HEIGHT, 400, "HEIGHT " + when);
-    expect_read(THRESHOLD, 27, "THRESHOLD " + when);
+    expect_read(THRESHOLD, 29, "THRESHOLD " + when);
     expect_read(FAIL_FACTOR, 2, "FAIL_FACTOR " + when);
     expect_read(FRAME_COUNT, 0, "FRAME_COUNT " + when);
     uint32_t status = read(CORE_STATUS, "CORE_STATUS " + when);
