@@ -81,6 +81,30 @@ def listed_misses():
     return listed
 
 
+def measure(threshold, offsets, width, height, build, jobs):
+    build = build.resolve()
+    model_build = build / "model"
+    work = build / "scenes"
+    work.mkdir(parents=True, exist_ok=True)
+    tool = model_build / "flowref_model"
+    settings = work / "settings.txt"
+    scenes = sorted(SCENES.glob("*.json"))
+    if not scenes:
+        raise RunError(f"no scene descriptions in {SCENES}")
+
+    run(["make", "-s", "-C", ROOT / "model", f"BUILD={model_build}"])
+    command = [tool, "--write-settings", settings, "--width", width, "--height", height]
+    if threshold is not None:
+        command += ["--threshold", threshold]
+    run(command)
+    with ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        futures = [(scene, offset, pool.submit(run_scene, scene, offset, tool, settings, work, width, height))
+                   for offset in offsets for scene in scenes]
+        results = [(scene.stem, offset, future.result()) for scene, offset, future in futures]
+    values = dict(line.split()[:2] for line in settings.read_text().splitlines()[:4])
+    return values, results
+
+
 def main():
     parser = argparse.ArgumentParser(description="Occlusion figures of the model on every scene.")
     parser.add_argument("--threshold", type=int, help="check threshold in 1/16 pixel (default: model default)")
@@ -94,33 +118,13 @@ def main():
     args = parser.parse_args()
 
     offsets = args.seed_offset or (DESIGN_OFFSETS if args.design else HELD_OUT_OFFSETS)
-    build = args.build.resolve()
-    model_build = build / "model"
-    work = build / "scenes"
-    work.mkdir(parents=True, exist_ok=True)
-    tool = model_build / "flowref_model"
-    settings = work / "settings.txt"
-    scenes = sorted(SCENES.glob("*.json"))
-
     try:
-        if not scenes:
-            raise RunError(f"no scene descriptions in {SCENES}")
         listed = listed_misses()
-        run(["make", "-s", "-C", ROOT / "model", f"BUILD={model_build}"])
-        command = [tool, "--write-settings", settings, "--width", args.width, "--height", args.height]
-        if args.threshold is not None:
-            command += ["--threshold", args.threshold]
-        run(command)
-        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            futures = [(scene, offset, pool.submit(run_scene, scene, offset, tool, settings, work,
-                                                   args.width, args.height))
-                       for offset in offsets for scene in scenes]
-            results = [(scene.stem, offset, future.result()) for scene, offset, future in futures]
+        values, results = measure(args.threshold, offsets, args.width, args.height, args.build, args.jobs)
     except (RunError, OSError) as error:
         print(f"occlusion_figures: {error}", file=sys.stderr)
         return 1
 
-    values = dict(line.split()[:2] for line in settings.read_text().splitlines()[:4])
     print(f"size {values['width']}x{values['height']}, threshold {values['threshold']}, "
           f"fail_factor {values['fail_factor']}, default range table")
     print(f"seed offsets {' '.join(str(offset) for offset in offsets)}")
