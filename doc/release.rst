@@ -16,7 +16,7 @@ error and on a run that ends without its result line.
      - Checks
    * - occlusion
      - ``tests/cases/occlusion_figures.py``
-     - model occlusion figures on the scene set
+     - model occlusion figures on the scene set, twelve held-out seeds
    * - top-full
      - ``tests/top/run.sh --view both --full-size``
      - 640x400 frame pairs in both views against the model

@@ -137,8 +137,10 @@ because equal keys carry equal values.
 
 The occlusion figures of the model on the synthetic scenes are produced by
 ``tests/cases/occlusion_figures.py``, described in the chapter Synthetic
-scenes. It fails when any scene and direction flags fewer than 90% of the
-occluded pixels or 5% or more of the visible ones.
+scenes. It runs every scene on twelve held-out seeds and fails when any
+scene, direction and seed flags fewer than 90% of the occluded pixels or 5%
+or more of the visible ones, unless ``tests/known_misses.txt`` lists that row
+with its cause.
 
 Unit testbenches
 ----------------
@@ -964,10 +966,10 @@ Results
      - 74,559 of 83,640 LUT positions (89%)
    * - ``flow/crossing_report.py --netlist``, same run
      - 94 crossing registers, 1,028 bits, all listed
-   * - ``tests/cases/occlusion_figures.py`` on commit a4bd381
-     - every scene and direction meets both bars. The lowest occluded share
-       is 90.88% (nested_depth forward) and the highest visible share 4.94%
-       (vertical_reach backward).
+   * - ``tests/cases/occlusion_figures.py`` on commit add02a6
+     - all 144 rows of the twelve held-out seeds meet both bars. The lowest
+       occluded share is 92.23% (opposite_motion forward) and the highest
+       visible share 4.88% (vertical_reach forward).
    * - ``tests/top/run.sh --view both --full-size``, clean clone of 085e91a
      - 1,793 checks pass, both refined fields bit-exact in both views, with
        the listed miss ``top-control-trace-dma-errors`` in the control

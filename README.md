@@ -46,9 +46,11 @@ What is met, with the commit or run record each figure comes from:
 
 - The bit-exact model passes its 132 tests (`tests/model`), written from the
   specification against an independent reference.
-- Occlusion figures at 640x400 on six scenes with the default threshold of 27
-  (1/16 pixel): at least 90.88% of true occlusions and at most 4.94% of
-  visible pixels flagged in every scene and direction (`runs/occlusion.rst`).
+- Occlusion figures at 640x400 on six scenes with the default threshold of 29
+  (1/16 pixel), on twelve held-out seeds that had no part in choosing the
+  noise model or the threshold: at least 92.23% of true occlusions and at most
+  4.88% of visible pixels flagged in every scene, direction and seed (commit
+  add02a6, `runs/occlusion.rst`).
 - Top-level testbench, short frames (64x24, two frame pairs, 20% USB stalls,
   100 ppm clock drift), both views: registers and descriptors written over
   USB, clip loaded through channel 7, both refined fields bit-exact with the
@@ -132,7 +134,7 @@ What is open is listed below.
 | Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
-| Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
+| Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
 | Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
 | Trace losses | During a frame pair the core input crossings start and stop stalling at the core's word rate, which floods the trace queue (2,119 lost events counted in one recording of the short run). The unit counts every loss in LOST_EVENTS, as its chapter specifies. |
