@@ -16,7 +16,8 @@ def margins(results):
             occluded.setdefault((scene, direction), []).append(row["occluded_share"])
             visible.setdefault((scene, direction), []).append(row["visible_share"])
 
-    # margin of a row in standard deviations of its seed-to-seed spread
+    # margin of a row in standard deviations of its seed-to-seed spread; the floor
+    # keeps a row that never varies, such as one at 100%, from dividing by zero
     def spread(values):
         return max(statistics.stdev(values), 0.01)
 
