@@ -339,6 +339,63 @@ While the display is disabled the pix side only runs its raster, and a line
 still lasts about 20 sys cycles at that rate, so every level that crosses to
 sys is seen. The band is shown and checked at 71 MHz.
 
+Testbench files
+~~~~~~~~~~~~~~~
+
+The harness is shared by every sequence. ``bench.cpp`` holds the options,
+the clocks, the board resets and the pin-level models around the Verilated
+``flowref_system``, and ``registers.hpp`` the register map.
+``sequence.cpp`` holds the class ``Sequence`` with the steps that sequences
+share: board reset and identification, SDRAM initialization, the clip and
+its loading, the descriptor lists, core setup, resets of the datapath before
+a new pair, the checks of a finished pair, trace readout and the display
+band. Each sequence is one file in ``tests/top/sequences`` with a class
+derived from ``Sequence`` and a ``RegisterSequence`` object that names it.
+``tests/top/sources.sh`` lists the C++ sources, so ``run.sh``,
+``coverage.sh`` and ``tests/netlist/run.sh`` build every file in that folder.
+
+.. list-table:: Sequences
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Sequence
+     - Content
+   * - full
+     - clip load and frame pairs under two trace recordings, every output
+       against the model (section Sequence below)
+   * - control
+     - core run, step and resets in mid-traffic, channel 7 errors, the
+       display and a sys reset, one pair at a time (section Control
+       sequence)
+   * - standin
+     - identification, a stream loop and SDRAM bring-up against
+       ``tests/top/standin/flowref_system.sv``
+
+A sequence is added as follows.
+
+1. Create ``tests/top/sequences/NAME.cpp`` with a class derived from
+   ``Sequence`` that implements ``body()``. ``body()`` usually begins with
+   ``prepare_clip()`` and ``start_up()`` and puts its checks in
+   ``tally::run`` blocks whose names are unique within the sequence. NAME
+   uses lower-case letters, digits and underscores.
+2. Register it with a file-scope ``RegisterSequence`` object that gives
+   NAME, the results keys that both views must hold and agree on (at least
+   one for a sequence with a short or full-size run), and one options
+   string per kind of run: ``short`` (``run.sh``, part of CI),
+   ``full-size`` (``run.sh --full-size``), ``coverage`` (an extra run of
+   ``coverage.sh``, which also runs every short run) and ``standin``. A
+   sequence runs only in the kinds it names.
+3. Write its results with ``results_.add`` and list its known misses in
+   ``tests/known_misses.txt`` as ``top-NAME-`` followed by the check name
+   with spaces as hyphens.
+4. Describe it in this chapter with its checks and what it leaves out.
+
+No other file changes. ``system_test --list KIND`` prints one line per
+registered sequence with a run of that kind (name, compared keys, options),
+and the scripts run exactly those lines. ``tests/top/known_misses.py``
+settles the log of one run against ``tests/known_misses.txt`` for both
+scripts.
+
 Sequence
 ~~~~~~~~
 
@@ -381,9 +438,10 @@ control sequence writes its own file with a checksum of the displayed band.
 ``tests/top/compare_views.py`` fails on any difference between the two views
 other than the view name, on an unparsed line and on a file without one of
 the keys named by ``--require KEY`` (repeatable, ``output_checksum`` when
-none is given). ``run.sh`` requires ``output_checksum``,
-``trace_clip_checksum`` and ``trace_pairs_checksum`` of the full sequence and
-``display_checksum`` of the control sequence.
+none is given). ``run.sh`` requires the keys that each sequence registers:
+``output_checksum``, ``trace_clip_checksum`` and ``trace_pairs_checksum`` of
+the full sequence and ``display_checksum`` and ``trace_errors_checksum`` of
+the control sequence.
 ``tests/top/mem_bringup.cpp`` runs ``mem_system`` alone against the SDRAM
 model first.
 
@@ -819,11 +877,13 @@ phases. A build without that flop (the netlist run) fails the step checks. The
 usb reset is sent as raw bytes, because its own reply may be cut, and the
 recovery follows the chapter Interface.
 
-``run.sh`` counts the control sequence in its closing line. A check listed in
-``tests/known_misses.txt`` as ``top-control-`` (control sequence) or
-``top-full-`` (full sequence) followed by the check name with spaces as
-hyphens is printed as KNOWN MISS with its reason and its failures are not
-counted. A listed check that passes fails the run.
+``run.sh`` counts every sequence in its closing line. A check listed in
+``tests/known_misses.txt`` as ``top-`` and the sequence name (for example
+``top-control-``) followed by the check name with spaces as hyphens is
+printed as KNOWN MISS with its reason and its failures are not counted. A
+listed check that passes fails the run of ``run.sh``. ``coverage.sh`` applies
+the same list through the same script but does not fail on a listed check
+that passes, because it also runs other seeds.
 
 No check of the control sequence is listed as a known miss. The output stop
 clean pairs check found that channels 4 and 5 kept taking stale output words

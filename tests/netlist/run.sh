@@ -14,6 +14,7 @@ cells=$(yosys-config --datdir)/ecp5
 [ -f "$cells/cells_sim.v" ] || { echo "netlist: $cells/cells_sim.v not found" >&2; exit 1; }
 
 mapfile -t files < <("$root/flow/filelist.sh" fpga)
+mapfile -t testbench < <("$root/tests/top/sources.sh")
 
 # synthesis of the system without pll and pads
 echo "netlist: yosys synth_ecp5 of flowref_system, ${#files[@]} files"
@@ -52,8 +53,7 @@ verilator --cc --exe --build -j 2 --top-module flowref_system -Mdir "$build/obj"
   -o "$build/system_test" \
   "$root/sim/ecp5_ram_models.sv" "$root/sim/ecp5_io_models.sv" "$root/tests/netlist/ecp5_dsp_models.sv" \
   "$cells/cells_sim.v" "$build/flowref_system_netlist.v" \
-  "$root/tests/top/system_test.cpp" "$root/tests/top/sdram_model.cpp" \
-  "$root/tests/top/usb_fifo_device.cpp" "$root/tests/top/host_driver.cpp" \
+  "${testbench[@]}" \
   >"$build/verilator.log" 2>&1 || {
   grep -E '%Error|error:' "$build/verilator.log" | head -20 >&2
   echo "netlist: build FAILED, see $build/verilator.log" >&2
@@ -89,8 +89,7 @@ verilator --cc --exe --build -j 2 --top-module flowref_system -Mdir "$build/rtl/
   -CFLAGS "-O1 -std=c++17 -I$root/tests/common -I$root/tests/top -I$root/model/include" \
   -LDFLAGS "$build/model/libflowref_model.a" \
   -o "$build/rtl/system_test" "$root"/sim/*.sv "${files[@]}" \
-  "$root/tests/top/system_test.cpp" "$root/tests/top/sdram_model.cpp" \
-  "$root/tests/top/usb_fifo_device.cpp" "$root/tests/top/host_driver.cpp" \
+  "${testbench[@]}" \
   >"$build/rtl/verilator.log" 2>&1 || {
   grep -E '%Error|error:' "$build/rtl/verilator.log" | head -20 >&2
   echo "netlist: rtl build FAILED, see $build/rtl/verilator.log" >&2

@@ -35,9 +35,7 @@ extern "C" void coverage_write()
 }
 CPP
 
-short_frames=(--width 64 --height 24 --pairs 2 --band-rows 8 --stall 0.2 --drift 100)
-control=(--width 64 --height 24 --pairs 1 --band-rows 8 --stall 0.2 --drift 100 --sequence control --seed 1)
-seeds=(1 2 control)
+mapfile -t testbench < <("$root/tests/top/sources.sh")
 failed=0
 data=()
 
@@ -53,8 +51,7 @@ for view in $views; do
     -CFLAGS "-O1 -std=c++17 -I$root/tests/common -I$root/tests/top -I$root/model/include" \
     -LDFLAGS "$build/model/libflowref_model.a" \
     -o "$work/system_test" "$root"/sim/*.sv "${sources[@]}" "$build/coverage_writer.sv" \
-    "$root/tests/top/system_test.cpp" "$root/tests/top/sdram_model.cpp" \
-    "$root/tests/top/usb_fifo_device.cpp" "$root/tests/top/host_driver.cpp" "$build/coverage_writer.cpp" \
+    "${testbench[@]}" "$build/coverage_writer.cpp" \
     >"$work/verilator.log" 2>&1 || {
     grep -E '%Error|error:' "$work/verilator.log" | head -20 >&2
     echo "coverage: $view view build FAILED, see $work/verilator.log" >&2
@@ -62,42 +59,35 @@ for view in $views; do
     continue
   }
 
-  for seed in "${seeds[@]}"; do
-    run=$work/seed$seed
+  # the short run of every sequence and its extra coverage runs
+  "$work/system_test" --list short >"$work/runs.txt" || { echo "coverage: $view view lists no runs" >&2; exit 1; }
+  "$work/system_test" --list coverage | sed 's/^/coverage-/' >>"$work/runs.txt" || {
+    echo "coverage: $view view lists no runs" >&2; exit 1; }
+
+  while read -r label keys options; do
+    name=${label#coverage-}
+    run=$work/$label
     mkdir -p "$run"
     rm -f "$run/coverage.dat"
-    echo "coverage: $view view, short frames, run $seed"
-    options=("${short_frames[@]}" --seed "$seed")
-    [ "$seed" = control ] && options=("${control[@]}")
-    (cd "$run" && "$work/system_test" "${options[@]}" --view "$view" \
-      +verilator+rand+reset+2 >system_test.log 2>&1) || true
-    result=$(tail -n 1 "$run/system_test.log")
-    echo "  $result"
-    if ! echo "$result" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$'; then
-      echo "coverage: $view view seed $seed did not finish, see $run/system_test.log" >&2
+    echo "coverage: $view view, $label"
+    read -ra arguments <<<"$options"
+    (cd "$run" && "$work/system_test" "${arguments[@]}" --sequence "$name" --view "$view" \
+      +verilator+rand+reset+2 >system_test.log 2>&1 </dev/null) || true
+    echo "  $(tail -n 1 "$run/system_test.log")"
+    python3 "$root/tests/top/known_misses.py" --lenient --prefix "top-$name" --label "  $view view $label" \
+      "$run/system_test.log" >"$run/settled.log" || true
+    head -n -1 "$run/settled.log"
+    if ! tail -n 1 "$run/settled.log" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
+      echo "coverage: $view view $label did not pass, see $run/system_test.log" >&2
       failed=$((failed + 1))
-    else
-      # as in run.sh, failed checks of the control sequence pass only while
-      # they are listed in known_misses.txt
-      prefix=top-full
-      [ "$seed" = control ] && prefix=top-control
-      missed=$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' "$run/system_test.log" | tr ' ' '-' | sed "s/^/$prefix-/" | sort -u)
-      unlisted=$(comm -23 <(echo "$missed" | sed '/^$/d') <(grep -oE "^$prefix-[^ ]+" "$root/tests/known_misses.txt" | sort -u))
-      count=$(echo "$result" | sed -E 's/^[0-9]+ passed, ([0-9]+) failed$/\1/')
-      if [ "$count" -gt 0 ] && [ -z "$unlisted" ]; then
-        echo "  known misses: $(echo $missed)"
-      elif [ "$count" -gt 0 ]; then
-        echo "coverage: $view view seed $seed did not pass (unlisted: $(echo $unlisted)), see $run/system_test.log" >&2
-        failed=$((failed + 1))
-      fi
     fi
     if [ -s "$run/coverage.dat" ]; then
       data+=("$run/coverage.dat")
     else
-      echo "coverage: $view view seed $seed wrote no coverage data" >&2
+      echo "coverage: $view view $label wrote no coverage data" >&2
       failed=$((failed + 1))
     fi
-  done
+  done <"$work/runs.txt"
 done
 
 [ ${#data[@]} -gt 0 ] || { echo "coverage: no coverage data produced" >&2; exit 1; }

@@ -6,15 +6,14 @@ views=fpga
 standin=0
 out=$root/build/tests
 model=$root/build/model
-test_options=(--width 64 --height 24 --pairs 2 --band-rows 8 --seed 1 --stall 0.2 --drift 100)
-control_options=(--width 64 --height 24 --pairs 1 --band-rows 8 --seed 1 --stall 0.2 --drift 100)
+kind=short
 extra=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --view) views=$2; shift 2 ;;
-        --standin) standin=1; shift ;;
+        --standin) standin=1; kind=standin; shift ;;
         --build) out=$(mkdir -p "$2" && cd "$2" && pwd); model=$out/model; shift 2 ;;
-        --full-size) test_options=(--width 640 --height 400 --pairs 2 --band-rows 0 --seed 1 --backdoor); shift ;;
+        --full-size) kind=full-size; shift ;;
         *) extra+=("$1"); shift ;;
     esac
 done
@@ -35,25 +34,6 @@ tally() {
         failed=$((failed + 1))
         return 1
     fi
-}
-
-# like tally, but failures of checks listed in known_misses.txt are reported as known misses,
-# and a listed check that passes is a failure
-tally_listed() {
-    local listed name reason count
-    tally "$1" "$2" || return 0
-    listed=$(grep -E "^$3-" "$root/tests/known_misses.txt")
-    while read -r name reason; do
-        [ -n "$name" ] || continue
-        count=$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' "$1" | tr ' ' '-' | sed "s/^/$3-/" | grep -cx "$name")
-        if [ "$count" -gt 0 ]; then
-            echo "$2: KNOWN MISS $name ($count failed checks): $reason"
-            failed=$((failed - count))
-        else
-            echo "$2: $name is listed as a known miss but passed"
-            failed=$((failed + 1))
-        fi
-    done <<<"$listed"
 }
 
 finish() {
@@ -94,6 +74,9 @@ else
     failed=$((failed + 1))
 fi
 
+mapfile -t testbench < <("$root/tests/top/sources.sh")
+compared=()
+
 for view in $views; do
     case "$view" in asic|fpga) ;; *) echo "unknown view $view"; failed=$((failed + 1)); continue ;; esac
 
@@ -120,7 +103,6 @@ for view in $views; do
     if [ $standin -eq 1 ]; then
         build=$out/top-standin
         sources=("$root/tests/top/standin/flowref_system.sv")
-        sequence=standin
     else
         build=$out/top-$view
         if [ ! -f "$root/rtl/top/flowref_system.sv" ]; then
@@ -130,10 +112,9 @@ for view in $views; do
         fi
         mapfile -t sources < <("$root/flow/filelist.sh" "$view")
         sources=("$root"/sim/*.sv "${sources[@]}")
-        sequence=full
     fi
     mkdir -p "$build"
-    rm -f "$build/results.txt" "$build/control_results.txt"
+    rm -f "$build"/*-results.txt "$build"/*-test.log
 
     # A reset held low from time zero reaches flops under a closed clock gate
     # only through its initial edge, so the build keeps initial edges.
@@ -142,9 +123,7 @@ for view in $views; do
             -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique --x-initial-edge \
             -CFLAGS "-O1 -std=c++17 -I$root/tests/common -I$root/tests/top -I$root/model/include" \
             -LDFLAGS "$model/libflowref_model.a" \
-            -o "$build/system_test" "${sources[@]}" \
-            "$root/tests/top/system_test.cpp" "$root/tests/top/sdram_model.cpp" \
-            "$root/tests/top/usb_fifo_device.cpp" "$root/tests/top/host_driver.cpp" \
+            -o "$build/system_test" "${sources[@]}" "${testbench[@]}" \
             >"$build/verilator.log" 2>&1; then
         grep -E '%Error|error:' "$build/verilator.log" | head -20
         echo "$view view: build failed, see $build/verilator.log"
@@ -152,38 +131,45 @@ for view in $views; do
         continue
     fi
 
-    "$build/system_test" "${test_options[@]}" --view "$view" --sequence $sequence \
-        --results "$build/results.txt" "${extra[@]}" +verilator+rand+reset+2 >"$build/system_test.log" 2>&1
-    cat "$build/system_test.log"
-    if [ $standin -eq 0 ]; then
-        tally_listed "$build/system_test.log" "$view view" top-full
-    else
-        tally "$build/system_test.log" "$view view"
+    # every sequence that has a run of this kind
+    if ! "$build/system_test" --list $kind >"$build/runs.txt" || [ ! -s "$build/runs.txt" ]; then
+        echo "$view view: no $kind run listed by the testbench"
+        failed=$((failed + 1))
+        continue
     fi
-
-    # resets, clock control and errors on one pair
-    if [ $standin -eq 0 ]; then
-        "$build/system_test" "${control_options[@]}" --view "$view" --sequence control \
-            --results "$build/control_results.txt" "${extra[@]}" +verilator+rand+reset+2 >"$build/control_test.log" 2>&1
-        cat "$build/control_test.log"
-        tally_listed "$build/control_test.log" "$view view control" top-control
-    fi
+    while read -r name keys options; do
+        log=$build/$name-test.log
+        read -ra arguments <<<"$options"
+        "$build/system_test" "${arguments[@]}" --view "$view" --sequence "$name" \
+            --results "$build/$name-results.txt" "${extra[@]}" +verilator+rand+reset+2 >"$log" 2>&1 </dev/null
+        cat "$log"
+        python3 "$root/tests/top/known_misses.py" --prefix "top-$name" --label "$view view $name" "$log" >"$log.settled"
+        head -n -1 "$log.settled"
+        tally "$log.settled" "$view view $name"
+        [ "$view" = fpga ] && compared+=("$name $keys")
+    done <"$build/runs.txt"
 done
 
 # both views must agree on outputs, cycle counts and register reads
 if [ "$views" = "asic fpga" ] && [ $standin -eq 0 ]; then
-    if python3 "$root/tests/top/compare_views.py" --require output_checksum --require trace_clip_checksum \
-            --require trace_pairs_checksum "$out/top-asic/results.txt" "$out/top-fpga/results.txt"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
-    if python3 "$root/tests/top/compare_views.py" --require display_checksum --require trace_errors_checksum \
-            "$out/top-asic/control_results.txt" "$out/top-fpga/control_results.txt"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
+    for entry in "${compared[@]}"; do
+        read -r name keys <<<"$entry"
+        if [ "$keys" = - ]; then
+            echo "$name: the sequence names no results key to compare"
+            failed=$((failed + 1))
+            continue
+        fi
+        required=()
+        for key in ${keys//,/ }; do
+            required+=(--require "$key")
+        done
+        if python3 "$root/tests/top/compare_views.py" "${required[@]}" \
+                "$out/top-asic/$name-results.txt" "$out/top-fpga/$name-results.txt"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+        fi
+    done
 fi
 
 finish
