@@ -304,7 +304,13 @@ apart.
 Initialization
 ~~~~~~~~~~~~~~
 
-After ``rst_mem_n`` is released, CKE goes high and the pins show COMMAND
+While ``rst_mem_n`` is low, CKE is low and the pins show COMMAND INHIBIT
+with DQM high and DQ released, from the first rising edge of ``clk_mem`` on.
+The controller's command flops and the phy's holding registers are cleared
+asynchronously, so the value that either held at power-up never reaches the
+pins. Before that first edge the ODDRX1F cells still hold their
+configuration value 0, which keeps CKE low, and the OFS1P3BX drive enable
+starts released. After ``rst_mem_n`` is released, CKE goes high and the pins show COMMAND
 INHIBIT with DQM high for ``INIT_CYCLES`` cycles (100 us). The controller
 then issues PRECHARGE ALL, eight AUTO REFRESH commands tRFC apart and LOAD
 MODE REGISTER, sets ``INITIALIZED`` and starts the refresh timer. No command

@@ -189,7 +189,7 @@ module mem_system #(
   sdram_phy #(
     .INPUT_DELAY_TAPS (INPUT_DELAY_TAPS)
   ) phy (
-    .clk_mem,
+    .clk_mem, .rst_mem_n,
     .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_out, .dq_oe, .dq_in,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in

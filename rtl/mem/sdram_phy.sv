@@ -2,6 +2,7 @@ module sdram_phy #(
   parameter int INPUT_DELAY_TAPS = 110
 ) (
   input  logic        clk_mem,
+  input  logic        rst_mem_n,
 
   input  logic        cke,
   input  logic        cs_n,
@@ -29,6 +30,9 @@ module sdram_phy #(
 );
   localparam int OUTPUTS = 1 + 4 + 2 + 13 + 4 + 32;
 
+  // CKE low, COMMAND INHIBIT, DQM high
+  localparam logic [OUTPUTS-1:0] IDLE = {1'b0, 4'b1111, 2'd0, 13'd0, 4'hF, 32'd0};
+
   logic [OUTPUTS-1:0] launch;
   logic [OUTPUTS-1:0] launch_held;
   logic [OUTPUTS-1:0] pins;
@@ -38,10 +42,17 @@ module sdram_phy #(
 
   assign launch = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm, dq_out};
 
-  always_ff @(posedge clk_mem) begin
-    launch_held <= launch;
-    dq_oe_held <= dq_oe;
-  end
+  // The holding registers feed the rising half of every ODDRX1F, so they
+  // clear with the controller. Otherwise their power-up value reaches the
+  // pins in the first half cycle of clk_mem while rst_mem_n is still low.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      launch_held <= IDLE;
+      dq_oe_held <= 1'b0;
+    end else begin
+      launch_held <= launch;
+      dq_oe_held <= dq_oe;
+    end
 
   // Every output leaves on the falling edge through an ODDRX1F whose rising
   // half repeats the previous value. The half-cycle shift centres commands

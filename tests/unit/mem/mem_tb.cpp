@@ -64,6 +64,8 @@ public:
         mem_ = clocks_.add("mem", 125.0);
         sys_ = clocks_.add("sys", 62.5);
         Vmem_system& top = *top_;
+        top.clk_mem = 0;
+        top.clk_sys = 0;
         top.rst_sys_n = 0;
         top.rst_mem_n = 0;
         top.mem_restart = 0;
@@ -96,16 +98,7 @@ public:
             for (int index : toggled_) {
                 if (index == mem_ && clocks_.clock(index).level) {
                     mem_rise = true;
-                    pins.cke = top.sdram_cke;
-                    pins.cs_n = top.sdram_cs_n;
-                    pins.ras_n = top.sdram_ras_n;
-                    pins.cas_n = top.sdram_cas_n;
-                    pins.we_n = top.sdram_we_n;
-                    pins.ba = top.sdram_ba;
-                    pins.a = top.sdram_a;
-                    pins.dqm = top.sdram_dqm;
-                    pins.dq_out = top.sdram_dq_out;
-                    pins.dq_oe = top.sdram_dq_oe;
+                    pins = read_pins();
                 }
                 if (index == sys_ && clocks_.clock(index).level)
                     sys_rise = true;
@@ -113,6 +106,10 @@ public:
             top.clk_mem = clocks_.clock(mem_).level;
             top.clk_sys = clocks_.clock(sys_).level;
             top.eval();
+            if (mem_rise && !top.rst_mem_n) {
+                check_reset_pins(pins, mem_edges() > 1);
+                check_reset_pins(read_pins(), true);
+            }
             if (mem_rise) {
                 if (trace_ && !pins.cs_n && !(pins.ras_n && pins.cas_n && pins.we_n))
                     std::printf("  edge %llu: ras %d cas %d we %d ba %u a 0x%04x dqm %x oe %x\n",
@@ -133,7 +130,43 @@ public:
         }
     }
 
+    uint64_t reset_samples() const { return reset_samples_; }
+    uint64_t reset_faults() const { return reset_faults_; }
+
 private:
+    SdramPins read_pins() const
+    {
+        const Vmem_system& top = *top_;
+        SdramPins pins;
+        pins.cke = top.sdram_cke;
+        pins.cs_n = top.sdram_cs_n;
+        pins.ras_n = top.sdram_ras_n;
+        pins.cas_n = top.sdram_cas_n;
+        pins.we_n = top.sdram_we_n;
+        pins.ba = top.sdram_ba;
+        pins.a = top.sdram_a;
+        pins.dqm = top.sdram_dqm;
+        pins.dq_out = top.sdram_dq_out;
+        pins.dq_oe = top.sdram_dq_oe;
+        return pins;
+    }
+
+    // CKE is low for the whole reset. The ODDRX1F cells start at 0, so the
+    // rest of the idle pattern is required only once clk_mem has clocked them.
+    void check_reset_pins(const SdramPins& pins, bool clocked)
+    {
+        reset_samples_++;
+        bool idle = !pins.cke;
+        if (clocked)
+            idle = idle && pins.cs_n && pins.ras_n && pins.cas_n && pins.we_n && pins.dqm == 0xF && pins.dq_oe == 0;
+        if (idle)
+            return;
+        if (reset_faults_++ < 4)
+            std::printf("mem edge %llu, reset held: cke %d cs_n %d ras_n %d cas_n %d we_n %d dqm %x oe %08x\n",
+                        (unsigned long long)mem_edges(), pins.cke, pins.cs_n, pins.ras_n, pins.cas_n, pins.we_n,
+                        pins.dqm, pins.dq_oe);
+    }
+
     VerilatedContext context_;
     std::unique_ptr<Vmem_system> top_;
     ClockSet clocks_;
@@ -141,6 +174,8 @@ private:
     std::vector<int> toggled_;
     int mem_ = 0, sys_ = 0;
     int restart_left_ = 0;
+    uint64_t reset_samples_ = 0;
+    uint64_t reset_faults_ = 0;
     bool trace_ = getenv("MEM_TB_TRACE") != nullptr;
 };
 
@@ -606,6 +641,8 @@ int main(int argc, char** argv)
         for (int cycle = 0; cycle < 20000 && !bench.sdram().initialized(); cycle++)
             traffic.step();
         CHECK(bench.sdram().initialized());
+        CHECK(bench.reset_samples() > 200);
+        CHECK_EQUAL(bench.reset_faults(), uint64_t(0));
     });
     double ready_us = bench.now_us();
 

@@ -19,7 +19,7 @@ mkdir -p "$build"
 
 mapfile -t sources < <("$root/flow/filelist.sh" "$view" lib "cells/$view" mem)
 if ! verilator --cc --exe --build -j 2 --top-module mem_system -Mdir "$build/obj" \
-        -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique \
+        -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique --x-initial-edge \
         -CFLAGS "-O2 -std=c++17 -I$root/tests/common -I$root/tests/top" \
         -o "$build/mem_tb" "$root"/sim/*.sv "${sources[@]}" \
         "$root/tests/unit/mem/mem_tb.cpp" "$root/tests/top/sdram_model.cpp" \
