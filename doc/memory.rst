@@ -550,11 +550,19 @@ Verification status
        with the same command schedule reached 147.1 to 151.6 MHz and was not
        kept
    * - ``tests/unit/mem/run.sh``, independent unit testbench
-     - pass, 15 checks on seeds 1 and 2 and in the ASIC view, and all seven
-       planted faults caught. Seed 3 fails the refresh check, whose SDRAM
-       model reports a WRITE on the pins at mem edge 3 (0.017 us), while the
-       reset is still held. The design without the registered grant fails
-       it in the same way.
+     - pass, 17 checks on each of seeds 1 to 10 in both views, and all seven
+       planted faults caught (commit 33a1b25). The testbench checks the pins
+       in both halves of every clk_mem cycle of the power-up reset
+   * - the same testbench on commit c4eca2d, before the holding registers
+       were reset and before the testbench started its clocks low with
+       initial edges kept
+     - seed 3 failed with a WRITE on the pins at mem edge 3 (0.017 us) while
+       the reset was held, seed 7 with an AUTO REFRESH there, and seed 6
+       with read words and write-done tokens on every port in the first sys
+       cycle, whose edge the random initial level of clk_sys had hidden. With the testbench fixed and the old phy,
+       the reset pin check failed on all ten seeds in both views (the
+       holding registers' power-up value on the pins in the first half
+       cycle, CKE high and DQ driven among them)
    * - packing of ODDRX1F, OFS1P3BX as TSREG, DELAYG and IFS1P3DX into one
        IOLOGIC per DQ pin, with the pad buffer's T driven through two
        inversions

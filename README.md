@@ -71,7 +71,9 @@ What is met, with the commit or run record each figure comes from:
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
   DMA (433 on seeds 1 to 10 and the ASIC view, with the two counterexample
-  tests of the pipeline model), memory system (15), host bridge (492),
+  tests of the pipeline model), memory system (17 on seeds 1 to 10 in both
+  views, commit 33a1b25, with the SDRAM pins checked through the power-up
+  reset), host bridge (492),
   display (1,016), trace (188); smoke tests of every unit pass. The carry
   mapping of synthesis is proved equal to the adders it replaces (1,074
   checks with 509 SAT proofs) and the color distance cell's FPGA view to its
@@ -129,7 +131,6 @@ What is open is listed below.
 | Abandoned register access | A DMA register request that the interconnect abandons at its 4096-cycle time-out can still be executed in its last held cycle and, since the register stage, in the cycle after it, while the host receives an error. The host bridge chapter requires that an abandoned request never completes. No case that makes a DMA access wait that long is known, but none is ruled out (`doc/dma.rst`). |
 | SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
 | Trace loss in the control sequence | The errors recording of the top-level control sequence loses one event (LOST_EVENTS 1) in both views since the registered memory grant (listed miss `top-control-trace-dma-errors`). A USB transmit stall that starts and ends in alternate cycles meets a REFRESH event written first, as the trace chapter allows. The design before the change lost one event in the same way on seeds 2 and 3. |
-| Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
