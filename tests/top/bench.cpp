@@ -146,6 +146,8 @@ void Bench::step()
         trigger_rises_ += top.trace_trigger && !trigger_level_;
         trigger_level_ = top.trace_trigger;
         trigger_high_cycles_ += trigger_level_;
+        if (sys_watcher)
+            sys_watcher();
     }
 
     if (pix_rise) {
@@ -155,6 +157,8 @@ void Bench::step()
         video.vsync = top.video_vsync;
         video.rgb = uint32_t(top.video_r) << 16 | uint32_t(top.video_g) << 8 | top.video_b;
         display_.sample(video);
+        if (pix_watcher)
+            pix_watcher(video);
     }
 
     if (mem_rise) {

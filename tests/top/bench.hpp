@@ -79,6 +79,13 @@ public:
     // the counter flop itself, so a step can be measured while the core register file is closed
     bool cycle_counter(uint32_t& value) const { return probe_counter(*top_->rootp, value, 0); }
 
+    // design state that no pin shows, for checks that name an internal signal
+    Vflowref_system___024root& root() { return *top_->rootp; }
+
+    // called after each rising edge of clk_pix with the video pins, and after each rising edge of clk_sys
+    std::function<void(const VideoPins&)> pix_watcher;
+    std::function<void()> sys_watcher;
+
     HostDriver host;
 
 private:
