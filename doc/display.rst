@@ -482,6 +482,7 @@ underrun shown but not counted, the clearing edge of a pix reset counted, and
 the first toggle value after a sys reset counted.
 
 The top-level testbench runs the unit inside ``flowref_system`` with the
-real channel 6 (the verification chapter gives its checks). Not verified:
-underruns and a held pix reset at the top level, the crossing bounds in a
-routed full design, and a real display.
+real channel 6 (the verification chapter gives its checks), including an
+underrun, a held pix reset and the entry of channel 6 into a list from a
+latched frame tag. Not verified: the crossing bounds in a routed full design
+and a real display.

@@ -560,3 +560,7 @@ crossings, which start and end at the word rate of the core. The DMA channel
 assertion on a lost event kind did not fire in any run.
 
 In the system, every source and level input of this chapter is connected.
+The display sequence of the top-level testbench checks DISPLAY_UNDERRUN, the
+core control events, a wrap marker and the cycle at which trace_trigger
+rises. A step recorded without CORE_RUN and CORE_STOP, and a second CORE_STEP
+after a core reset, are listed there as known misses.

@@ -353,6 +353,10 @@ band. Each sequence is one file in ``tests/top/sequences`` with a class
 derived from ``Sequence`` and a ``RegisterSequence`` object that names it.
 ``tests/top/sources.sh`` lists the C++ sources, so ``run.sh``,
 ``coverage.sh`` and ``tests/netlist/run.sh`` build every file in that folder.
+A sequence that watches the pins cycle by cycle sets the bench's
+``pix_watcher`` (called after every rising edge of clk_pix with the video
+pins) or ``sys_watcher`` (after every rising edge of clk_sys), and reaches
+state that no pin shows through ``root()``, the Verilated model.
 
 .. list-table:: Sequences
    :header-rows: 1
@@ -367,6 +371,11 @@ derived from ``Sequence`` and a ``RegisterSequence`` object that names it.
      - core run, step and resets in mid-traffic, channel 7 errors, the
        display and a sys reset, one pair at a time (section Control
        sequence)
+   * - display
+     - core control events, channel 6 entering a display list from a
+       latched frame tag, an underrun, a held pix reset and the first VSYNC
+       after it, the trace wrap marker and the rise of trace_trigger (section
+       Display sequence)
    * - standin
      - identification, a stream loop and SDRAM bring-up against
        ``tests/top/standin/flowref_system.sv``
@@ -454,8 +463,8 @@ model first.
    * - ``tests/top/run.sh``
      - SDRAM model checks, trace record checks, memory bring-up, the short
        test in the FPGA view (64x24, two pairs, 8-row bands, seed 1, 20% USB
-       stalls, 100 ppm drift) and the control sequence on one pair of the
-       same size
+       stalls, 100 ppm drift), the control sequence on one pair of the
+       same size and the display sequence on two pairs
    * - ``tests/top/run.sh --view both``
      - the same in both views, then the view comparison
    * - ``tests/top/run.sh --full-size``
@@ -690,8 +699,10 @@ COMPLETE with 0 actual bytes, WRITE_BACK and DMA_ERROR, in that order, and no
 DISPATCH. The chapters do not say whether a descriptor without bursts raises
 COMPLETE or DISPATCH, so the trace dma errors check accepts either.
 
-The trace checks leave out DISPLAY_UNDERRUN (no underrun at the top level), the core control events of source 15, the wrap marker
-(68.7 s after ARM) and the cycle at which trace_trigger rises. Stalls of the
+The trace checks of the full and control sequences leave out
+DISPLAY_UNDERRUN, the core control events of source 15, the wrap marker and
+the cycle at which trace_trigger rises, which the display sequence checks.
+Stalls of the
 speed bridge, USB and display line crossings are held to the same rules as
 those of the core, but neither recording is made to provoke them.
 The full-size run pokes the flow fields through the backdoor, so its clip
@@ -908,15 +919,187 @@ Which channel a warm restart cuts depends on the clock phases. On seed 1 it
 cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
 a run whose restart cuts channel 5 fails it as above.
 
-The testbench does not cover RESET_HOLD of pix, channel 6
-entering a display list from a latched frame tag (the band ends before the
-frame started by RUN does), underruns at the top level, or the first falling
+In the control sequence the band ends before the frame started by RUN does,
+so channel 6 never enters a list from a latched frame tag there. The display
+sequence covers that, underruns, RESET_HOLD of pix and the first falling
 edge of VSYNC after a pix reset. The control sequence checks that core reads around the end of a core
 reset are refused and then served in order, not the exact cycle of the first
 served read. The held accesses of the sys reset are shown to arrive inside the
 reset by the time their bytes are taken at the USB pins, not by a cycle count
 inside the design. The full-size run writes the clip through the backdoor, so
 it does not exercise the channel 7 load path.
+
+Display sequence
+~~~~~~~~~~~~~~~~
+
+``--sequence display`` runs two pairs of the short-run size after the clip
+load and core setup of the shared steps. Channel 6 shows frames of 400
+source lines of 2,560 bytes, coded with COLOR_SCALE 0xC0, from three display
+lists. The run list R, started by RUN, reads its first 200 source lines from
+rows of the forward field of pair 0 and the other 200 from a filler buffer,
+like the display list of the control sequence. The tag lists T0 and T1 read
+their first four source lines from rows of the refined forward field of
+pair 0 and of pair 1 and the rest from their own filler buffers. The
+END_OF_FRAME descriptors of channel 4 carry the address of T0 for pair 0 and
+of T1 for pair 1. The checks run in the order of the table.
+
+.. list-table:: Checks of the display sequence
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - Action
+     - Expected
+   * - trace core stop
+     - a recording from ARM to CLEAR around CORE_RUN cleared, with the core
+       idle
+     - exactly one CORE_STOP from source 15 with payload 0
+   * - trace core step
+     - the same around CORE_STEP written with 1,000
+     - CORE_STEP with payload 1,000, then CORE_RUN and CORE_STOP 1,000 core
+       cycles apart (within 3), and no other code from 0x38 to 0x3B
+   * - trace core reset
+     - the same around RESET_PULSE bit 2
+     - exactly one CORE_RESET with payload 0
+   * - trace core run
+     - the same around CORE_RUN set, then the core registers written again
+     - exactly one CORE_RUN with payload 0
+   * - pair with a display tag
+     - both pairs started, CORE_RUN cleared once channel 4 has written back
+       the END_OF_FRAME descriptor of pair 0
+     - DMA_FRAME_TAG of channel 4 is T0, and pair 1 is not complete
+   * - display underrun
+     - a recording armed and its timestamp set 2,048 cycles before the
+       wrap; channel 6 started on R by RUN, the raster moved to line 770 and
+       ENABLE set; RESET_HOLD bit 0 (a warm restart of the SDRAM controller)
+       from display line 796 to line 16 of the next frame; the recording
+       ended by CLEAR at line 64; CORE_RUN set again, so that pair 1
+       completes while that frame is shown
+     - SDRAM_STATUS bit 1 during the hold; FRAME_TAG T0 and FRAME_REQUESTS
+       1 after the first pulse; DMA_FRAME_TAG T1 before line 790 and both
+       pairs complete and bit-exact; every display line of the frame equal
+       to ``flow_color`` of its source line in R or wholly in UNDERRUN_COLOR
+       (0x40_4040), at least one such line and none before line 4;
+       UNDERRUN_COUNT equal to their number; DISPLAY_STATUS 3, then 2 after
+       a write of 1; SDRAM_ERROR_TOKENS 0; no raster error
+   * - display list from the latched tag
+     - lines 0 to 7 of the next frame captured
+     - FRAME_TAG T1 and FRAME_REQUESTS 2 in the blanking before it; every
+       pixel equal to ``flow_color`` of its source line in T0, where the
+       colors expected from R and from T1 differ; UNDERRUN_COUNT unchanged;
+       channel 6 not halted
+   * - pix reset held
+     - RESET_HOLD bit 3 for 300 us with the display running, then cleared,
+       and the raster run at 64 times its rate up to the first VSYNC
+     - RESET_HOLD 8 and RESET_STATUS bit 3 set during the hold and clear
+       after it; DE and HSYNC low, VSYNC high and black in every pix cycle
+       in reset; UNDERRUN_COUNT unchanged; no raster error once the monitor
+       has locked again
+   * - first vsync after pix reset
+     - the pix cycles counted from the first one with ``rst_pix_n`` high
+     - VSYNC low first after 1,156,323 cycles, DE high first after 3 and
+       HSYNC after 1,331, DE high in 1,024,000 cycles before that VSYNC and
+       no lit pixel among them (the black first frame)
+   * - trace underrun events
+     - the recording of the display underrun check, read once the display
+       is disabled
+     - one DISPLAY_UNDERRUN entry from source 15 for each underrun line at
+       the pins, in display order, with the line in its payload; entries n
+       lines apart are n x 1,267.6 sys cycles apart within 4; missing
+       entries at most LOST_EVENTS; no underrun line after the CLEAR
+   * - trace wrap marker
+     - the same recording
+     - exactly one entry from source 0xFF, with code 0xF0, payload 1 and
+       timestamp 0; with 2^32 added to every entry after it, timestamps
+       never decrease; at least one entry in the 2,048 cycles before it
+   * - trace trigger rise
+     - a recording with PRETRIGGER_DEPTH 4,095 and TRIGGER_HOLD 0 armed
+       with FORCE, which stops at its host trigger entry and leaves
+       trace_trigger high, then a second one armed the same way
+     - TRACE_STATUS 0x16 after each; the second recording ends at its host
+       trigger entry, with timestamp 0; trace_trigger low for exactly
+       w + 1 sys cycles, where w is the cycle in which the last entry was
+       written, each entry being written at least three cycles after its
+       timestamp and one cycle after the entry before
+
+The checks take the following from the chapters. The first vertical
+blanking pulse after ENABLE comes while channel 6 is still inside R. By the
+chapter DMA engine (Display channel) and the chapter Interface (display list
+switch while channel 6 fetches), channel 6 keeps that pulse and enters the
+list latched with it, T0, at the END_OF_FRAME of R, so T0 is the second
+frame shown. By then the second pulse has latched T1, and FRAME_TAG, which
+the chapter Display defines as ``display_frame_tag`` latched with the last
+pulse, reads T1. The same register description also calls FRAME_TAG the tag
+of the frame shown after that blanking interval, which does not hold after a
+start from RUN, where every frame is shown one pulse after its tag was
+latched. The check follows the DMA and Interface chapters, and the sentence
+of the Display chapter remains open.
+
+The warm restart starts in the vertical blanking, when the line buffer and
+the FIFO of channel 6 are full and channel 6 has no burst on the SDRAM bus
+that the restart could cut. SDRAM_ERROR_TOKENS 0 confirms this. The step
+check takes CORE_RUN and CORE_STOP from the core clock enable as the chapter
+Clocks and resets (Core control) defines it, high for the N cycles of a
+step. The trigger check takes timestamp 0 from the pin: ARM lowers
+trace_trigger in the cycle after its cfg_done, which is the cycle of
+timestamp 0.
+
+Two values are reached through the Verilated model. The timestamp flop of
+the trace unit is set to 2^32 - 2,048 right after ARM, because the wrap
+otherwise comes 68.7 s after it. The release of ``rst_pix_n`` is read from
+the output flop of the pix domain reset in ``reset_control``, under a name
+that Verilator generates. A build without these members, such as the
+netlist, compiles and fails the two checks. After the pix reset the raster
+runs at 64 times its rate with the display enabled, which leaves the black
+first frame as it is but is not the rate of the specification, so nothing
+after that frame is checked.
+
+Two checks are listed as known misses. trace core step fails because a step
+is recorded as CORE_STEP without CORE_RUN and CORE_STOP, the run-state
+events of source 15 following the applied run level of CORE_STATUS bit 0.
+trace core reset fails because the core reset after that step is followed
+six cycles later by a second CORE_STEP with the old count. The list gives
+the causes as read in the RTL. Stall events are not checked here, and the
+display sequence runs on seed 1 only.
+
+On commit 53c864f (``make -j4 test``) the display sequence passes 313
+checks in each view with the two listed misses, and the views agree on the
+32 entries of its results file. 17 display lines (4 to 20) are shown in the
+underrun color and each has its DISPLAY_UNDERRUN entry, the first VSYNC
+comes 1,156,323 pix cycles after the release, trace_trigger is low for 4
+sys cycles around a recording of one entry, and the marker is entry 7 of
+563. The sequence simulates 21.7 ms, of which one frame at 71 MHz takes
+16.7 ms. On a machine shared with place and route runs it took 3.1 min in
+the ASIC view and 2.0 min in the FPGA view, and ``tests/top/run.sh --view
+both`` took 15.4 min.
+
+.. list-table:: Planted faults of the display sequence (FPGA view, seed 1)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result
+   * - UNDERRUN_COUNT advanced by two per underrun line
+     - display underrun fails (34 counted for 17 lines)
+   * - channel 6 entering the original DMA_NEXT at every pulse
+     - display list from the latched tag fails, 9,664 pixels of list R
+   * - the raster counters leaving a pix reset at column 1
+     - first vsync after pix reset fails (VSYNC after 1,156,322 cycles,
+       HSYNC after 1,330)
+   * - VSYNC low during a pix reset
+     - pix reset held fails (21,572 cycles not idle), and the raster checks
+       fail from start-up on
+   * - the display line in the DISPLAY_UNDERRUN payload plus one
+     - trace underrun events fails
+   * - the wrap marker payload plus one
+     - trace wrap marker fails (payload 2)
+   * - trace_trigger rising one cycle after the recording stops
+     - trace trigger rise fails (low for 5 cycles, expected 4)
+   * - CORE_RUN and CORE_STOP swapped in the source 15 events
+     - trace core stop and trace core run fail
+   * - the frame tags of channel 4 left at the address of R
+     - pair with a display tag fails (DMA_FRAME_TAG reads R), and the two
+       display checks after it
 
 Release runs
 ------------

@@ -62,6 +62,16 @@ What is met, with the commit or run record each figure comes from:
   outputs, cycle counts per frame, register reads including the free-running
   core counter, display and trace checksums (71 and 14 compared entries, CI
   on a clean clone of 4b8e0c1).
+- The top-level display sequence (commit 53c864f, both views): channel 6
+  enters the list named by channel 4's latched frame tag while pairs
+  complete, a warm restart held across the start of a frame starves the
+  display (17 lines in the underrun color, each counted and traced), a
+  300 us pix reset leaves idle pins and a black frame with the first VSYNC
+  1,156,323 pix cycles after the release, and the trace records core control
+  events, a wrap marker and raises trace_trigger in the specified cycle. 313
+  checks pass per view with two listed misses (below), and the views agree
+  on 32 entries. With it `tests/top/run.sh --view both` took 15.4 minutes
+  and `make -j4 test` passed on a machine shared with place and route runs.
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
   refined fields bit-exact in both views, views agree, 1,793 checks with the
@@ -135,6 +145,8 @@ What is open is listed below.
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
-| Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
+| Top-level test gaps | The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. The display sequence runs on seed 1 only, checks no stall events, and after its pix reset runs the raster at 64 times its rate, so the frame shown after the black one is not checked at the top level. It reaches the trace timestamp (set near the wrap) and the pix reset flop through the Verilated model, so those two checks fail on a netlist. |
+| Core control trace events | A step is recorded as CORE_STEP without the CORE_RUN and CORE_STOP that the trace and clocks chapters give for the clock enable it raises, and a core reset after a step is followed by a second CORE_STEP with the old count (listed misses `top-display-trace-core-step` and `top-display-trace-core-reset`, causes in `tests/known_misses.txt`). |
+| Display FRAME_TAG description | The display chapter calls FRAME_TAG the tag of the frame shown after the blanking that latched it. After a start from RUN, channel 6 keeps the first pulse and every frame is shown one pulse after its tag was latched, as the DMA and interface chapters give and the display sequence shows, so that sentence does not hold. The chapter is not changed. |
 | Trace losses | During a frame pair the core input crossings start and stop stalling at the core's word rate, which floods the trace queue (2,119 lost events counted in one recording of the short run). The unit counts every loss in LOST_EVENTS, as its chapter specifies. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
