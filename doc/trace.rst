@@ -766,3 +766,7 @@ because the testbench now reads STALL_MINIMUM before each ARM. The minimum force
 ``stall_minimum`` of ``trace_stalls`` tied to 0, FPGA view only.
 
 In the system, every source and level input of this chapter is connected.
+The display sequence of the top-level testbench checks DISPLAY_UNDERRUN, the
+core control events, a wrap marker and the cycle at which trace_trigger
+rises. A step recorded without CORE_RUN and CORE_STOP, and a second CORE_STEP
+after a core reset, are listed there as known misses.

@@ -65,6 +65,16 @@ What is met, with the commit or run record each figure comes from:
   free-running core counter, display and trace checksums (71 and 17 compared
   entries, `tests/top/run.sh --view both` on 9d72fa3; `make -j4 test` passed
   on fc56591 with 2,029 of them).
+- The top-level display sequence (commit 53c864f, both views): channel 6
+  enters the list named by channel 4's latched frame tag while pairs
+  complete, a warm restart held across the start of a frame starves the
+  display (17 lines in the underrun color, each counted and traced), a
+  300 us pix reset leaves idle pins and a black frame with the first VSYNC
+  1,156,323 pix cycles after the release, and the trace records core control
+  events, a wrap marker and raises trace_trigger in the specified cycle. 313
+  checks pass per view with two listed misses (below), and the views agree
+  on 32 entries. With it `tests/top/run.sh --view both` took 15.4 minutes
+  and `make -j4 test` passed on a machine shared with place and route runs.
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
   refined fields bit-exact in both views, views agree, 1,793 checks with the
@@ -74,7 +84,9 @@ What is met, with the commit or run record each figure comes from:
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
   DMA (433 on seeds 1 to 10 and the ASIC view, with the two counterexample
-  tests of the pipeline model), memory system (15), host bridge (492),
+  tests of the pipeline model), memory system (17 on seeds 1 to 10 in both
+  views, commit 33a1b25, with the SDRAM pins checked through the power-up
+  reset), host bridge (492),
   display (1,016), trace (196); smoke tests of every unit pass. The carry
   mapping of synthesis is proved equal to the adders it replaces (1,074
   checks with 509 SAT proofs) and the color distance cell's FPGA view to its
@@ -131,12 +143,13 @@ What is open is listed below.
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
 | Abandoned register access | Fixed in d233eb6. After its 4096-cycle time-out the interconnect still takes cfg_done in the two cycles after cfg_valid falls as the response, and every slave port must leave no effect of a request that it has not answered by then (`doc/interface.rst`, section Register slave port). `tests/unit/register_bus` holds DMA, display and trace accesses to the time-out: on the previous interconnect DMA_NEXT and PUSH_CONTROL writes, and display and trace writes, took effect under an error response, and now an error response leaves no register written and no count changed (1094 checks, 932fb7c). The core port meets the rule only through its bounded answer (at most 18 sys cycles seen in the control sequence, asserted at 64 in simulation), and a rebuilt DMA register port must keep the rule. |
 | SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
-| Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
-| Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
+| Top-level test gaps | The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. The display sequence runs on seed 1 only, checks no stall events, and after its pix reset runs the raster at 64 times its rate, so the frame shown after the black one is not checked at the top level. It reaches the trace timestamp (set near the wrap) and the pix reset flop through the Verilated model, so those two checks fail on a netlist. |
 | Trace losses | A stall is recorded only once it lasts longer than STALL_MINIMUM (reset value 32 sys cycles), so a frame pair of the short run recorded at the reset settings loses no event in either view (fc56591), where the pairs recording lost 2,145 events on c4eca2d. Level samples still cost events: the eight samples of a sample cycle hold the queue for eight cycles, and a source that presents two events in consecutive cycles behind them loses the second. The pairs recording of the short run (SAMPLE_INTERVAL 64) loses 7 events (5 descriptor events and 2 REFRESH) and the clip recording (SAMPLE_INTERVAL 128) one. A STALL_END can also be lost when its stall lasts 1 to 25 cycles beyond the minimum and its STALL_START waits behind other entries. The unit counts every loss in LOST_EVENTS, as its chapter specifies (`doc/trace.rst`). |
 | Stall event former | `trace_stalls` has no unit testbench; its rule is checked at the top level only. There a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so a late STALL_START and two stalls merged across a waiting STALL_END are not exercised (`doc/verification.rst`). |
+| Core control trace events | A step is recorded as CORE_STEP without the CORE_RUN and CORE_STOP that the trace and clocks chapters give for the clock enable it raises, and a core reset after a step is followed by a second CORE_STEP with the old count (listed misses `top-display-trace-core-step` and `top-display-trace-core-reset`, causes in `tests/known_misses.txt`). |
+| Display FRAME_TAG description | The display chapter calls FRAME_TAG the tag of the frame shown after the blanking that latched it. After a start from RUN, channel 6 keeps the first pulse and every frame is shown one pulse after its tag was latched, as the DMA and interface chapters give and the display sequence shows, so that sentence does not hold. The chapter is not changed. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
