@@ -78,6 +78,13 @@ Bench::Bench(const Options& options)
     top.usb_rxf_n = 1;
     top.usb_txe_n = 1;
     top.eval();
+
+    port_event_hook() = [this](const std::string& port, bool entered) {
+        if (port == "line tokens" && !entered)
+            display_.released();
+        if (port_action_)
+            port_action_(port, entered);
+    };
 }
 
 bool Bench::run_until(const std::function<bool()>& done, double timeout_us)
@@ -160,8 +167,10 @@ void Bench::step()
     if (mem_rise) {
         sdram_.rising_edge(sdram_pins, now);
         top.sdram_dq_in = sdram_.dq_in();
-        while (refresh_edges_.size() < sdram_.counts().refreshes)
+        while (refresh_edges_.size() < sdram_.counts().refreshes) {
             refresh_edges_.push_back(clocks_.clock(sys_).rising_edges);
+            refresh_times_us_.push_back(now * 1e-6);
+        }
     }
     if (usb_rise) {
         usb_.rising_edge(usb_pins);

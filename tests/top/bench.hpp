@@ -7,6 +7,7 @@
 #include "clocks.hpp"
 #include "display_monitor.hpp"
 #include "host_driver.hpp"
+#include "reset_ports.hpp"
 #include "sdram_model.hpp"
 #include "usb_fifo_device.hpp"
 
@@ -42,7 +43,11 @@ Options parse_options(int argc, char** argv);
 class Bench : public Runner {
 public:
     explicit Bench(const Options& options);
-    ~Bench() override { top_->final(); }
+    ~Bench() override
+    {
+        port_event_hook() = nullptr;
+        top_->final();
+    }
 
     bool run_until(const std::function<bool()>& done, double timeout_us) override;
 
@@ -67,14 +72,18 @@ public:
 
     uint64_t sys_edges() const { return clocks_.clock(sys_).rising_edges; }
 
-    // sys edge count at each AUTO REFRESH the sdram model accepted
+    // sys edge count and time at each AUTO REFRESH the sdram model accepted
     const std::vector<uint64_t>& refresh_edges() const { return refresh_edges_; }
+    const std::vector<double>& refresh_times_us() const { return refresh_times_us_; }
 
     // sys cycles with trace_trigger high, and its rising edges, since the last clear
     uint64_t trigger_high_cycles() const { return trigger_high_cycles_; }
     uint64_t trigger_rises() const { return trigger_rises_; }
     bool trigger_pin() const { return trigger_level_; }
     void clear_trigger_counts() { trigger_high_cycles_ = trigger_rises_ = 0; }
+
+    // a sequence's own reaction to reset entries and releases seen by reset_ports.sv
+    void on_port_event(std::function<void(const std::string&, bool)> action) { port_action_ = std::move(action); }
 
     // the counter flop itself, so a step can be measured while the core register file is closed
     bool cycle_counter(uint32_t& value) const { return probe_counter(*top_->rootp, value, 0); }
@@ -110,6 +119,8 @@ private:
     DisplayMonitor display_;
     std::vector<int> toggled_;
     std::vector<uint64_t> refresh_edges_;
+    std::vector<double> refresh_times_us_;
+    std::function<void(const std::string&, bool)> port_action_;
     uint64_t trigger_high_cycles_ = 0, trigger_rises_ = 0;
     bool trigger_level_ = false;
     int mem_ = 0, sys_ = 0, core_ = 0, pix_ = 0, usb_clock_ = 0;

@@ -50,7 +50,7 @@ for view in $views; do
     --coverage-line -Wno-fatal -Wno-lint -Wno-style --no-timing --x-assign unique --x-initial unique --x-initial-edge \
     -CFLAGS "-O1 -std=c++17 -I$root/tests/common -I$root/tests/top -I$root/model/include" \
     -LDFLAGS "$build/model/libflowref_model.a" \
-    -o "$work/system_test" "$root"/sim/*.sv "${sources[@]}" "$build/coverage_writer.sv" \
+    -o "$work/system_test" "$root"/sim/*.sv "${sources[@]}" "$root/tests/top/reset_ports.sv" "$build/coverage_writer.sv" \
     "${testbench[@]}" "$build/coverage_writer.cpp" \
     >"$work/verilator.log" 2>&1 || {
     grep -E '%Error|error:' "$work/verilator.log" | head -20 >&2

@@ -21,8 +21,18 @@ public:
     static constexpr int active_columns = 1280;
     static constexpr int active_lines = 800;
 
+    // UNDERRUN_COLOR at its reset value, which no coded pixel takes
+    static constexpr uint32_t underrun_color = 0x404040;
+
     void sample(const VideoPins& pins)
     {
+        bool idle = !pins.de && !pins.hsync && pins.vsync && pins.rgb == 0;
+        if (resetting_) {
+            idle_run_ = idle ? idle_run_ + 1 : 0;
+            previous_vsync_ = pins.vsync;
+            return;
+        }
+
         // the first falling edge of VSYNC starts line 803
         if (!locked_ && previous_vsync_ && !pins.vsync) {
             locked_ = true;
@@ -42,6 +52,7 @@ public:
         if (active) {
             active_pixels_++;
             lit_pixels_ += pins.rgb != 0;
+            underrun_pixels_ += pins.rgb == underrun_color;
         }
         if (capture_ == Capture::armed && line_ == capture_first_ && column_ == 0)
             capture_ = Capture::running;
@@ -60,6 +71,31 @@ public:
     // a pix reset restarts the raster, so the monitor waits for the next VSYNC
     void unlock() { locked_ = false; }
 
+    // From a pix reset request on, samples only count toward the idle run
+    // that the reset must show, and the release relocks the raster. The
+    // release is reported one pix edge after rst_pix_n rises, and the pins
+    // show line 0, column 0 three edges after the release, which puts the
+    // first falling edge of VSYNC 1,156,323 edges after it.
+    void expect_reset()
+    {
+        resetting_ = true;
+        idle_run_ = 0;
+    }
+
+    void released()
+    {
+        if (!resetting_)
+            return;
+        resetting_ = false;
+        idle_before_release_ = idle_run_;
+        locked_ = true;
+        line_ = lines - 1;
+        column_ = columns - 2;
+    }
+
+    bool resetting() const { return resetting_; }
+    uint64_t idle_before_release() const { return idle_before_release_; }
+
     // active pixels of display lines first to first + count - 1, from the next time the raster reaches first
     void capture(int first, int count)
     {
@@ -74,6 +110,7 @@ public:
     {
         active_pixels_ = 0;
         lit_pixels_ = 0;
+        underrun_pixels_ = 0;
     }
 
     bool locked() const { return locked_; }
@@ -83,6 +120,7 @@ public:
     const std::vector<uint32_t>& pixels() const { return captured_; }
     uint64_t active_pixels() const { return active_pixels_; }
     uint64_t lit_pixels() const { return lit_pixels_; }
+    uint64_t underrun_pixels() const { return underrun_pixels_; }
     uint64_t errors() const { return errors_; }
     const std::vector<std::string>& messages() const { return messages_; }
 
@@ -110,6 +148,10 @@ private:
     std::vector<uint32_t> captured_;
     uint64_t active_pixels_ = 0;
     uint64_t lit_pixels_ = 0;
+    uint64_t underrun_pixels_ = 0;
+    bool resetting_ = false;
+    uint64_t idle_run_ = 0;
+    uint64_t idle_before_release_ = 0;
     uint64_t errors_ = 0;
     std::vector<std::string> messages_;
 };

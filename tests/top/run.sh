@@ -111,7 +111,7 @@ for view in $views; do
             continue
         fi
         mapfile -t sources < <("$root/flow/filelist.sh" "$view")
-        sources=("$root"/sim/*.sv "${sources[@]}")
+        sources=("$root"/sim/*.sv "${sources[@]}" "$root/tests/top/reset_ports.sv")
     fi
     mkdir -p "$build"
     rm -f "$build"/*-results.txt "$build"/*-test.log

@@ -49,7 +49,7 @@ void UsbFifoDevice::rising_edge(const UsbPins& pins)
 
 void UsbFifoDevice::after_edge(const UsbPins& pins)
 {
-    rxf_n_ = to_fpga_.empty() || stall(receive_stall_);
+    rxf_n_ = to_fpga_.empty() || stall(receive_stall_) || hold_receive_;
     txe_n_ = stall(transmit_stall_);
 
     // D changes every edge the device is not driving it, so a byte taken early shows up

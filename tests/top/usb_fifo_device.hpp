@@ -35,6 +35,9 @@ public:
     size_t pending() const { return to_fpga_.size(); }
     void set_stall_share(double share) { stall_share_ = share; }
 
+    // RXF_N stays high while held, whatever is queued
+    void hold_receive(bool hold) { hold_receive_ = hold; }
+
     const std::vector<std::string>& errors() const { return errors_; }
     uint64_t bytes_in() const { return bytes_in_; }
     uint64_t bytes_out() const { return bytes_out_; }
@@ -47,6 +50,7 @@ private:
     double stall_share_;
     int receive_stall_ = 0;
     int transmit_stall_ = 0;
+    bool hold_receive_ = false;
 
     std::deque<uint8_t> to_fpga_;
     std::deque<uint8_t> from_fpga_;
