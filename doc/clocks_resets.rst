@@ -295,6 +295,65 @@ rst_control_n and a full SDRAM initialization with its 100 us wait. A loss of
 PLL B lock resets pix alone and a loss of PLL C lock usb alone. The button
 resets every domain.
 
+First cycle after a reset
+-------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives what each port that another domain feeds does in the first cycle after
+the reset or stop ends, which the reset sequence of the top-level testbench
+counts in the design.
+
+.. list-table:: Ports in the first cycle after a reset
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Port
+     - First cycle
+   * - sys
+     - register windows of the DMA, SDRAM controller, display and trace
+       buffer
+     - An access that the interconnect held through the reset is presented
+       and taken. The SDRAM, display and trace registers end it in the next
+       cycle. The DMA ends it nine cycles later, after it has cleared its
+       count store in the eight cycles that follow the reset.
+   * - sys
+     - SDRAM registers
+     - SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX come
+       through synchronizers that rst_sys_n clears, so they read 0 for two
+       cycles before they show the controller again. This is a known issue.
+   * - core
+     - core window of core control
+     - Open from the first cycle after RESET_STATUS bit 2 clears.
+   * - core
+     - core stream ports
+     - Closed in the first enabled cycle after rst_core_n rises and open from
+       the second, because the ports open on a flop set by the first enabled
+       cycle. Nothing can be waiting, because the crossings are flushed and
+       their sys side stays closed until core_in_reset falls.
+   * - core stop or step
+     - core stream ports
+     - Open in the first cycle with core_clock_enable high. A word waiting at
+       an input whose queue has room, and an output word whose crossing has
+       room, move in that cycle.
+   * - mem
+     - burst waiting in the controller
+     - The restart ends when the controller enters its run state after the
+       mode register load. The waiting burst issues its first command in
+       that cycle, one cycle before RESTARTING clears, and no command of it
+       issues during the restart.
+   * - pix
+     - line crossing
+     - Closed and empty, because a pix reset flushes it. The raster restarts
+       at line 0, column 0, and the pins show that position three pix cycles
+       after the release.
+   * - usb
+     - USB FIFO receive pins
+     - A byte that the device offers through the reset is not read during it.
+       After the release the receive crossing opens once its session
+       handshake has completed, OE_N falls and RD_N follows one edge later.
+       The first byte moves 12 usb cycles after the release.
+
 Core control
 ------------
 

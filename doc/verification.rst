@@ -367,6 +367,10 @@ derived from ``Sequence`` and a ``RegisterSequence`` object that names it.
      - core run, step and resets in mid-traffic, channel 7 errors, the
        display and a sys reset, one pair at a time (section Control
        sequence)
+   * - resets
+     - each reset alone, the core clock stop and step, in mid-traffic with
+       the display running, and the first cycle after each (section Reset
+       sequence)
    * - standin
      - identification, a stream loop and SDRAM bring-up against
        ``tests/top/standin/flowref_system.sv``
@@ -454,8 +458,8 @@ model first.
    * - ``tests/top/run.sh``
      - SDRAM model checks, trace record checks, memory bring-up, the short
        test in the FPGA view (64x24, two pairs, 8-row bands, seed 1, 20% USB
-       stalls, 100 ppm drift) and the control sequence on one pair of the
-       same size
+       stalls, 100 ppm drift) and the control and reset sequences on one
+       pair of the same size
    * - ``tests/top/run.sh --view both``
      - the same in both views, then the view comparison
    * - ``tests/top/run.sh --full-size``
@@ -908,15 +912,273 @@ Which channel a warm restart cuts depends on the clock phases. On seed 1 it
 cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
 a run whose restart cuts channel 5 fails it as above.
 
-The testbench does not cover RESET_HOLD of pix, channel 6
-entering a display list from a latched frame tag (the band ends before the
-frame started by RUN does), underruns at the top level, or the first falling
-edge of VSYNC after a pix reset. The control sequence checks that core reads around the end of a core
-reset are refused and then served in order, not the exact cycle of the first
-served read. The held accesses of the sys reset are shown to arrive inside the
-reset by the time their bytes are taken at the USB pins, not by a cycle count
-inside the design. The full-size run writes the clip through the backdoor, so
-it does not exercise the channel 7 load path.
+The control sequence does not cover channel 6 entering a display list from
+a latched frame tag (the band ends before the frame started by RUN does). It
+checks that core reads around the end of a core reset are refused and then
+served in order, and shows the held accesses of the sys reset arriving inside
+the reset by the time their bytes are taken at the USB pins. The reset
+sequence below counts the first cycle after each reset inside the design and
+adds the held pix reset and the first falling edge of VSYNC after a pix
+reset. The full-size run writes the clip through the backdoor, so it does not
+exercise the channel 7 load path.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``--sequence resets`` applies each reset alone, and the core clock stop and
+gated step, in mid-traffic of a pair while the display runs, and checks the
+outcome that the chapter Clocks and resets (Single-domain resets and First
+cycle after a reset) gives for it. It loads the clip and programs the core as
+steps 1 to 5 of the full sequence, on one pair. The display is started once:
+channel 6 runs the display list from RUN, the raster is moved on at 64 times
+its rate to ten lines before line 0, ENABLE is set and display lines 0 to 3
+are compared with the color coding of their source words. It then runs at
+71 MHz and shows the same list at every refresh, so channel 6 streams
+through every check up to the sys reset. Each pair is prepared without a sys
+reset: RUN of channels 0 to 5 cleared, a core reset, the core registers and
+ENABLE written, fresh lists and output buffers filled with 0xDEADBEEF.
+
+Every check watches the system from the first channel 4 write-back of its pair
+until the pair is complete, and for at least 100 us.
+
+.. list-table:: Watch over every reset check
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Expected
+   * - display sync
+     - no raster error of the display monitor, so DE, HSYNC and VSYNC stay on
+       the raster of the chapter Display through the reset
+   * - underruns
+     - no active pixel in UNDERRUN_COLOR (0x40_4040) at the pins,
+       UNDERRUN_COUNT 0 and DISPLAY_STATUS bit 0 clear
+   * - display traffic
+     - where the display is shown, lit pixels, DMA_DESC_COUNT of channel 6
+       advanced and channel 6 not halted
+   * - refresh
+     - at least the refreshes due in the window less eight, and no gap
+       between AUTO REFRESH commands of the SDRAM model longer than nine
+       intervals of 7.8125 us, the most that eight postponed refreshes allow
+   * - DMA
+     - the pair complete (every descriptor of channels 0 to 5 DONE with its
+       length and OWNED clear) and both refined fields equal to the model
+
+The first cycle after each reset is counted inside the design by
+``tests/top/reset_ports.sv``, which ``run.sh`` and ``coverage.sh`` add to the
+RTL builds. It binds a checker to one port of each domain. For every release
+of the reset or stop it records whether the port was open in the first cycle,
+whether a transfer was waiting there, after how many cycles the waiting
+transfer was taken, and how many transfers the port took while the reset was
+asserted, and passes the record to the testbench through DPI. A release is the
+first cycle in which the condition in the table is low after a cycle in which
+it was high.
+
+.. list-table:: Ports counted in the first cycle
+   :header-rows: 1
+   :widths: 16 28 26 30
+
+   * - Port
+     - Released when low
+     - Waiting, and taken
+     - Expected in the first cycle
+   * - dma registers, sdram registers, display registers, trace registers
+     - ``!rst_sys_n``
+     - ``*_cfg_valid``, ``*_cfg_done``
+     - the access held by the interconnect waiting, ended 9 cycles later by
+       the DMA and 1 cycle later by the others
+   * - core registers (``core_control``)
+     - RESET_STATUS bit 2
+     - a new core window access, issued to the core
+     - open (``access_allowed``)
+   * - core inputs, core outputs (``refine_core``)
+     - ``!(core_clock_enable && rst_core_n)``
+     - a word at an input with room in its queue, or an output word with room
+       in its crossing, moved
+     - after a stop or step, open and a waiting word taken in that cycle.
+       After a core reset, closed and nothing waiting.
+   * - waiting burst (``sdram_controller``)
+     - ``restart_pending || mem_restart``
+     - the lookahead burst, its ACTIVE, PRECHARGE, READ or WRITE issued
+     - open (run state) and the burst taken in that cycle
+   * - line tokens (``display_unit``)
+     - ``!rst_pix_n``
+     - a line token, released by the pix side
+     - closed and nothing waiting, because the crossing is flushed
+   * - usb receive (``usb_fifo_port``)
+     - ``!rst_usb_n``
+     - RXF_N low, a byte moved at the pins
+     - a byte waiting and taken after 2 to 16 cycles, as the receive crossing
+       opens after its session handshake and OE_N leads RD_N by one edge
+
+.. list-table:: Checks of the reset sequence
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Check
+     - Action
+     - Expected
+   * - display start
+     - the display started as above
+     - display lines 0 to 3 equal to ``flow_color`` of their source words,
+       DISPLAY_STATUS FRAME_ACTIVE set
+   * - core stop
+     - CORE_RUN cleared mid-traffic, 40 us stopped
+     - the counter flop of the core holds, no stream port releases
+   * - core step
+     - CORE_STEP 500 while stopped
+     - the counter flop advanced by exactly 500, stream ports open in the
+       first enabled cycle with nothing taken while gated
+   * - core run
+     - CORE_RUN set again
+     - stream ports open in the first enabled cycle, then the watch
+   * - core reset
+     - RESET_PULSE bit 2 mid-traffic
+     - WIDTH 640 and ENABLE clear, the first descriptor of every channel
+       still owned, the core window open in the first cycle after RESET_STATUS
+       bit 2 clears, stream ports closed in the first enabled cycle with
+       nothing waiting, then after the registers are written the watch
+   * - mem reset
+     - RESET_PULSE bit 0 mid-traffic
+     - the waiting burst taken in the first run-state cycle and none issued
+       during the restart, SDRAM_STATUS 1 afterwards, SDRAM_ERROR_TOKENS not
+       zero exactly when a channel halted, then the watch without the DMA
+       figure
+   * - mem reset resume
+     - the pair of the mem reset runs on
+     - no channel halted and the pair complete
+   * - usb reset
+     - RESET_PULSE bit 4 as a raw packet without USB stalls, then a read of
+       SYS_ID held in the device (RXF_N high) until the usb domain enters
+       reset
+     - the read packet parsed from its first byte (reply 0x82, 0,
+       0x464C_5250), its first byte waiting at the release and taken as above
+       with nothing taken during the reset, RESET_STATUS bit 4 clear, then
+       the watch
+   * - sys reset
+     - RESET_PULSE bit 1 and a write of PUSH_LENGTH of channel 7 in one batch
+       mid-traffic, then a core reset, the core registers and ENABLE
+       written, output buffers refilled and channels 0 to 5 started on the
+       lists they held
+     - the DMA write waiting in the first cycle and ended 9 cycles later,
+       nothing waiting at the other three blocks, DMA registers at their
+       reset values except PUSH_LENGTH, every descriptor unchanged and owned,
+       DISPLAY_CONTROL 0, ENTRY_COUNT 0, SDRAM_STATUS 1, no lit pixel after
+       the reset, then the watch with the display black
+   * - sys reset first sdram access
+     - RESET_PULSE bit 1 and a read of SDRAM_STATUS in one batch
+     - the read waiting in the first cycle, ended one cycle later, status 0
+       and value 1
+   * - sys reset first access
+     - the same with a read of ENTRY_COUNT, then with a write of COLOR_SCALE
+     - each waiting in the first cycle and ended one cycle later with
+       status 0, ENTRY_COUNT 0, COLOR_SCALE read back
+   * - display after sys reset
+     - the display started again
+     - as display start
+   * - pix reset
+     - RESET_PULSE bit 3 mid-traffic, then the raster moved on at 64 times
+       its rate to line 810
+     - at least 64 idle pix cycles at the pins (DE and HSYNC low, VSYNC high,
+       black) before the release, the line crossing closed and empty, the
+       raster restarting at line 0, column 0 three edges after the release,
+       so that the first falling edge of VSYNC comes 1,156,323 edges after
+       it, and no lit pixel in that frame, then the watch with the display
+       black
+   * - pix reset hold
+     - RESET_HOLD bit 3 for 20 us, then cleared, raster to line 20
+     - RESET_STATUS bit 3 set during the hold, at least 1,420 idle pix
+       cycles, then as pix reset
+
+The display monitor stops checking the raster when a pix reset is requested,
+counts the idle samples, and relocks when the checker of the line tokens
+reports the release, one pix edge after ``rst_pix_n`` rises. Its raster
+checks from then on hold the design to the restart position of the chapter
+Display.
+
+The results file holds ``resets_checksum``, a checksum of every first-cycle
+record in check order, which both views must agree on.
+
+.. list-table:: First-cycle records and watches of the reset sequence, commit c3ca593, seed 1, both views
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Release
+     - Record
+   * - core step, core run
+     - stream ports open, an input word taken in the first enabled cycle,
+       an output word also at the run
+   * - core reset
+     - core window open in the first cycle, stream ports closed with
+       nothing waiting
+   * - mem reset
+     - the waiting burst taken in the first run-state cycle, nothing during
+       the restart. The restart cut a read burst of channel 1, which halted
+       with code 4 and one error token.
+   * - usb reset
+     - a byte waiting at the release, OE_N high, the byte taken 12 cycles
+       later, nothing during the reset
+   * - sys reset
+     - the held DMA write ended 9 cycles after the first cycle, the reads of
+       SDRAM_STATUS and ENTRY_COUNT and the write of COLOR_SCALE 1 cycle
+       after it, SDRAM_STATUS read as 0
+   * - pix reset, pix reset hold
+     - 65 and 1,577 idle pix cycles before the release, the line crossing
+       closed and empty, no raster error after the relock
+   * - every watch
+     - no raster error and no underrun pixel, at least as many refreshes as
+       due, the longest gap between refreshes 62.0 us (sys reset)
+
+The two views print the same records and agree on ``resets_checksum``. On
+that commit the reset sequence passes 523 checks and fails two in each view,
+mem reset resume and sys reset first sdram access, which are listed in
+``tests/known_misses.txt`` and described in the README. ``tests/top/run.sh
+--view both`` then passes 3,012 checks and took 8 min 55 s from clean
+builds on a shared machine, against 6 min 28 s on commit 155df94, before the
+sequence was added, and 5 min 45 s on commit c4eca2d. The sequence alone took
+40 s in the ASIC view and 65 s in the FPGA view.
+
+Each check of the reset sequence was seen to fail on a copy of the tree with
+one change, built in the FPGA view and run on the reset sequence alone. The
+two listed misses below failed in every run and are left out of the table.
+
+.. list-table:: Planted faults of the reset sequence
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - Result
+   * - ``access_allowed`` of core control also waits for a flop of
+       RESET_STATUS bit 2
+     - core reset fails, the core window closed in its first cycle
+   * - ``core_awake`` of the core follows the clock enable
+     - core step and core run fail, the stream ports closed and the waiting
+       word taken one cycle late
+   * - the controller clears its restart flag only in the run state
+     - mem reset fails, the waiting burst issued during the restart and two
+       cycles late by the record
+   * - the USB read starts without room in the receive crossing
+     - usb reset fails, the read packet lost
+   * - the DMA clears its count store in seven cycles
+     - sys reset fails, the held access ended after 8 cycles and a register
+       not at its reset value
+   * - the display registers end the first access after a sys reset one
+       cycle late
+     - sys reset first access fails, the write ended after 2 cycles
+   * - the raster restarts at column 1
+     - pix reset and pix reset hold fail on 3,223 and 93 raster errors
+   * - domain resets of 62 cycles instead of 64
+     - pix reset fails on the idle run before the release
+   * - display line 12 decided as an underrun
+     - core run fails on 1,280 underrun pixels, and the later watches on
+       UNDERRUN_COUNT 1 and DISPLAY_STATUS bit 0
+   * - the first color of the hue wheel with red and blue swapped
+     - display start and display after sys reset fail, 8 pixels differ
+   * - the core clock enable held high
+     - core stop, core step and core run fail, the counter moving while
+       stopped and no release recorded
+   * - every other AUTO REFRESH left out of the testbench record
+     - sys reset and pix reset fail on the count of refreshes
 
 Release runs
 ------------
@@ -1024,6 +1286,12 @@ Results
      - 74,559 of 83,640 LUT positions (89%)
    * - ``flow/crossing_report.py --netlist``, same run
      - 94 crossing registers, 1,028 bits, all listed
+   * - ``tests/top/run.sh --view both`` on commit c3ca593, with the reset
+       sequence
+     - 3,012 passed, 0 failed, with the listed misses
+       ``top-control-trace-dma-errors``, ``top-resets-mem-reset-resume`` and
+       ``top-resets-sys-reset-first-sdram-access`` in both views. The views
+       agree on 71, 14 and 11 compared entries.
    * - ``tests/cases/occlusion_figures.py`` on commit a4bd381
      - every scene and direction meets both bars. The lowest occluded share
        is 90.88% (nested_depth forward) and the highest visible share 4.94%

@@ -134,6 +134,8 @@ What is open is listed below.
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
-| Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
+| Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns caused by traffic (the reset sequence checks that none occurs and counts underrun pixels at the pins, but provokes none), the writer finishing a frame cut by a pix reset and the next frame being shown after it (display smoke test only), the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. Each reset runs once, on seed 1, at the point in the pair that the seed gives. |
+| Mem reset and the DMA | A warm restart that cuts a burst on the SDRAM bus ends its descriptor with code 4 and halts the channel, as the clocks and resets chapter specifies, so the pair stops until the host restarts the channels and the DMA does not resume from its descriptors (listed miss `top-resets-mem-reset-resume`, a read burst of channel 1 on seed 1). A cut burst of channel 6 would halt the display channel and underrun the display, against the requirement that the display never underruns; this follows from the specification and was not run. Finishing or retrying a cut burst needs a change in the SDRAM controller or the DMA, which is not made. |
+| SDRAM status after a sys reset | An access held through a sys reset reads SDRAM_STATUS 0 in the first cycle after the reset, because the synchronizers that bring the controller's status and refresh figures to sys are cleared by rst_sys_n (listed miss `top-resets-sys-reset-first-sdram-access`). SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX pass synchronizers cleared the same way (read from the RTL, not run). Resetting them with the power-up reset instead would remove it; the change is in `rtl/mem` and is not made. |
 | Trace losses | During a frame pair the core input crossings start and stop stalling at the core's word rate, which floods the trace queue (2,119 lost events counted in one recording of the short run). The unit counts every loss in LOST_EVENTS, as its chapter specifies. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
