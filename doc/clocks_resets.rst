@@ -352,7 +352,8 @@ counts in the design.
      - A byte that the device offers through the reset is not read during it.
        After the release the receive crossing opens once its session
        handshake has completed, OE_N falls and RD_N follows one edge later.
-       The first byte moves 12 usb cycles after the release.
+       The handshake crosses to sys and back, so the first byte moves within
+       16 usb cycles of the release.
 
 Core control
 ------------

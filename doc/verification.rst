@@ -1286,6 +1286,8 @@ Results
      - 74,559 of 83,640 LUT positions (89%)
    * - ``flow/crossing_report.py --netlist``, same run
      - 94 crossing registers, 1,028 bits, all listed
+   * - ``make -j4 test`` on commit 655a797, in the working tree
+     - passes in 11.8 minutes on a shared machine
    * - ``tests/top/run.sh --view both`` on commit c3ca593, with the reset
        sequence
      - 3,012 passed, 0 failed, with the listed misses
