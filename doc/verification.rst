@@ -1311,6 +1311,9 @@ Results
      - 207 checks pass
    * - ``tests/top/coverage.sh``, clean clone of 085e91a
      - 95.2% of the lines in both views (3,172 of 3,331), above the 90% bar
+   * - ``tests/top/coverage.sh`` on commit d6e77a3, in the working tree,
+       with the reset sequence and its bound checkers
+     - 95.2% of the lines in both views (3,179 of 3,338), above the 90% bar
 
 Not run
 -------
