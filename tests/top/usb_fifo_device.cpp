@@ -51,7 +51,7 @@ void UsbFifoDevice::rising_edge(const UsbPins& pins)
 
 void UsbFifoDevice::after_edge(const UsbPins& pins)
 {
-    rxf_n_ = to_fpga_.empty() || stall(receive_stall_);
+    rxf_n_ = to_fpga_.empty() || stall(receive_stall_) || hold_receive_;
     std::uniform_real_distribution<double> chance(0.0, 1.0);
     switch (refusal_) {
     case Refusal::single_edges:

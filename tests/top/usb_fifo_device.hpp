@@ -44,6 +44,8 @@ public:
         refusal_share_ = share;
     }
     uint64_t refused_bytes() const { return refused_bytes_; }
+    // RXF_N stays high while held, whatever is queued
+    void hold_receive(bool hold) { hold_receive_ = hold; }
 
     const std::vector<std::string>& errors() const { return errors_; }
     uint64_t bytes_in() const { return bytes_in_; }
@@ -60,6 +62,7 @@ private:
     Refusal refusal_ = Refusal::runs;
     double refusal_share_ = 0.0;
     uint64_t refused_bytes_ = 0;
+    bool hold_receive_ = false;
 
     std::deque<uint8_t> to_fpga_;
     std::deque<uint8_t> from_fpga_;

@@ -147,9 +147,11 @@ What is open is listed below.
 | USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
-| Top-level test gaps | The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. The display sequence runs on seed 1 only, checks no stall events, and after its pix reset runs the raster at 64 times its rate, so the frame shown after the black one is not checked at the top level. It reaches the trace timestamp (set near the wrap) and the pix reset flop through the Verilated model, so those two checks fail on a netlist. |
+| Top-level test gaps | The display and reset sequences run on seed 1 only. The display sequence checks no stall events and, after its pix reset, runs the raster at 64 times its rate, so the frame after the black one is not checked. The reset sequence checks that no underrun occurs but provokes none, and each reset runs once. |
 | Trace losses | A stall is recorded only once it lasts longer than STALL_MINIMUM (reset value 32 sys cycles), so a frame pair of the short run recorded at the reset settings loses no event in either view (fc56591), where the pairs recording lost 2,145 events on c4eca2d. Level samples still cost events: the eight samples of a sample cycle hold the queue for eight cycles, and a source that presents two events in consecutive cycles behind them loses the second. The pairs recording of the short run (SAMPLE_INTERVAL 64) loses 7 events (5 descriptor events and 2 REFRESH) and the clip recording (SAMPLE_INTERVAL 128) one. A STALL_END can also be lost when its stall lasts 1 to 25 cycles beyond the minimum and its STALL_START waits behind other entries. The unit counts every loss in LOST_EVENTS, as its chapter specifies (`doc/trace.rst`). |
 | Stall event former | `trace_stalls` has no unit testbench; its rule is checked at the top level only. There a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so a late STALL_START and two stalls merged across a waiting STALL_END are not exercised (`doc/verification.rst`). |
 | Core control trace events | A step is recorded as CORE_STEP without the CORE_RUN and CORE_STOP that the trace and clocks chapters give for the clock enable it raises, and a core reset after a step is followed by a second CORE_STEP with the old count (listed misses `top-display-trace-core-step` and `top-display-trace-core-reset`, causes in `tests/known_misses.txt`). |
 | Display FRAME_TAG description | The display chapter calls FRAME_TAG the tag of the frame shown after the blanking that latched it. After a start from RUN, channel 6 keeps the first pulse and every frame is shown one pulse after its tag was latched, as the DMA and interface chapters give and the display sequence shows, so that sentence does not hold. The chapter is not changed. |
+| Mem reset and the DMA | A warm restart that cuts a burst on the SDRAM bus ends its descriptor with code 4 and halts the channel, as the clocks and resets chapter specifies, so the pair stops until the host restarts the channels and the DMA does not resume from its descriptors (listed miss `top-resets-mem-reset-resume`, a read burst of channel 1 on seed 1). A cut burst of channel 6 would halt the display channel and underrun the display, against the requirement that the display never underruns; this follows from the specification and was not run. Finishing or retrying a cut burst needs a change in the SDRAM controller or the DMA, which is not made. |
+| SDRAM status after a sys reset | An access held through a sys reset reads SDRAM_STATUS 0 in the first cycle after the reset, because the synchronizers that bring the controller's status and refresh figures to sys are cleared by rst_sys_n (listed miss `top-resets-sys-reset-first-sdram-access`). SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX pass synchronizers cleared the same way (read from the RTL, not run). Resetting them with the power-up reset instead would remove it; the change is in `rtl/mem` and is not made. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
