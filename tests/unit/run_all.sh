@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 units=("$@")
-[ ${#units[@]} -gt 0 ] || units=(median core dma mem host register_bus carry_map color_distance median_smoke core_smoke dma_smoke mem_smoke host_smoke sys_smoke display_smoke trace_smoke trace_stalls usb_transmit)
+[ ${#units[@]} -gt 0 ] || units=(median core dma mem host register_bus carry_map color_distance median_smoke core_smoke dma_smoke mem_smoke host_smoke sys_smoke display_smoke trace_smoke trace_stalls usb_transmit register_timeout)
 
 passed=0
 failed=0
