@@ -408,13 +408,18 @@ public:
 
     void arm() { write(TRACE_CONTROL, ARM); }
 
-    // stall levels low, other traffic stopped and the queue drained
-    void quiesce()
+    void stop_random()
     {
         for (int c = 0; c < CROSSINGS; c++) {
             profiles[c].active = false;
             segments[c].clear();
         }
+    }
+
+    // stall levels low, other traffic stopped and the queue drained
+    void quiesce()
+    {
+        stop_random();
         dma_rate = 0.0;
         other_rate = 0.0;
         std::fill(std::begin(serve_share), std::end(serve_share), 1.0);
@@ -826,10 +831,9 @@ void unit_reset(Bench& bench)
     }
 
     // a stall through the reset is measured from its own first cycle
-    for (int c = 0; c < CROSSINGS; c++) {
-        bench.profiles[c].active = false;
-        bench.serve_share[c] = 1.0;
-    }
+    bench.stop_random();
+    for (double& share : bench.serve_share)
+        share = 1.0;
     bench.run(40);
     size_t before[CROSSINGS];
     for (int c = 0; c < CROSSINGS; c++) {
