@@ -56,10 +56,10 @@ if [ $plants -eq 0 ]; then
 fi
 
 # each plant changes what the former sees and must fail the testbench:
-# 1 M - 1 in place of M, 2 the stall level a cycle late
+# 1 M - 1 in place of M, 2 the stall level a cycle late, 4 M a cycle late
 passed=0
 failed=0
-for plant in 1 2; do
+for plant in 1 2 4; do
   run "$build/plant-$plant.log" "$seed" --plant=$plant
   status=$?
   if [ $status -eq 1 ]; then

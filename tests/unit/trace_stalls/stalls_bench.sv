@@ -27,8 +27,8 @@ module stalls_bench #(
   output logic [31:0]           cfg_rdata,
   output logic                  cfg_error,
 
-  // 1: the former sees M - 1, 2: the former sees the stall level a cycle late
-  input  logic [1:0]            plant,
+  // 1: the former sees M - 1, 2: the stall level a cycle late, 4: M a cycle late
+  input  logic [2:0]            plant,
 
   output logic [11:0]           stall_request,
   output logic [11:0][7:0]      stall_code,
@@ -39,15 +39,22 @@ module stalls_bench #(
 );
 
   logic [15:0]        minimum;
+  logic [15:0]        minimum_late;
   logic [15:0]        former_minimum;
   logic [11:0]        level_late;
   logic [11:0]        former_level;
 
   assign minimum = system_mode ? stall_minimum : minimum_input;
-  assign former_minimum = plant[0] && minimum != 16'd0 ? minimum - 16'd1 : minimum;
-
-  always_ff @(posedge clk_sys)
+  always_ff @(posedge clk_sys) begin
     level_late <= stall_level;
+    minimum_late <= minimum;
+  end
+
+  always_comb begin
+    former_minimum = plant[2] ? minimum_late : minimum;
+    if (plant[0] && former_minimum != 16'd0)
+      former_minimum = former_minimum - 16'd1;
+  end
   assign former_level = plant[1] ? level_late : stall_level;
 
   trace_stalls #(.CROSSINGS (12)) u_stalls (

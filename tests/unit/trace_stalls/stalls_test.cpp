@@ -1192,6 +1192,39 @@ void system_wrap(Bench& bench)
     bench.write(STALL_MINIMUM, MINIMUM_RESET);
 }
 
+// STALL_MINIMUM written below the count of a stall in progress: the
+// STALL_START comes in the cycle of cfg_done of the write
+void system_minimum_write(Bench& bench)
+{
+    bench.after_minimum_change = true;
+    bench.write(STALL_MINIMUM, 1000);
+    uint64_t first = bench.now + 2;
+    bench.script_until(3, false, first);
+    bench.script_until(3, true, first + 400);
+    bench.script_until(3, false, first + 500);
+    bench.script_until(8, false, first + 10);
+    bench.script_until(8, true, first + 400);
+    bench.script_until(8, false, first + 500);
+    bench.run(2 + 200);
+    size_t before[2] = {bench.stall_log[3].size(), bench.stall_log[8].size()};
+    bench.write(STALL_MINIMUM, 150);
+    uint64_t done = bench.access_cycle;
+    CHECK_EQUAL(bench.stall_log[3].size() - before[0], size_t(1));
+    CHECK_EQUAL(bench.stall_log[8].size() - before[1], size_t(1));
+    if (bench.stall_log[3].size() - before[0] == 1 && bench.stall_log[8].size() - before[1] == 1) {
+        const Entry& own = bench.stall_log[3].back();
+        const Entry& shared = bench.stall_log[8].back();
+        CHECK_EQUAL(own.cycle, done);
+        CHECK_EQUAL(own.payload, uint32_t(done - first));
+        CHECK_EQUAL(shared.cycle, done);
+        CHECK_EQUAL(shared.payload, uint32_t(done - first - 10));
+    }
+    bench.run_scripts();
+    bench.quiesce();
+    bench.settle_checks();
+    bench.write(STALL_MINIMUM, MINIMUM_RESET);
+}
+
 // a sys reset in mid-stall, after the STALL_STARTs: each stall is measured
 // from its own first cycle after the reset, which also returns M to 32.
 // Crossing c stalls from F + 2c, so that no two requests meet on a source.
@@ -1269,6 +1302,7 @@ int main(int argc, char** argv)
         {"system loss", true, system_loss, false},
         {"system random", true, system_random, false},
         {"system wrap", true, system_wrap, false},
+        {"system minimum write", true, system_minimum_write, false},
         {"system reset", true, system_reset, false},
     };
     int index = 0;
