@@ -427,6 +427,97 @@ and trace writes took effect under an error response, and ``--plants``
 catches an interconnect that does not listen after the time-out and a trace
 fetch that outlives its request.
 
+``tests/unit/usb_transmit/run.sh`` checks the transmit rule on
+``usb_fifo_port`` alone (FPGA view) against a device model written from the
+section Transmit rule, with only the port list of the RTL read. The device
+takes D at a rising edge at which WR_N and TXE_N are both low, moves a byte
+to the port at one at which RD_N and RXF_N are both low, and drives TXE_N,
+RXF_N and D after each rising edge for the next one. It is taken to drive D
+while OE_N is low and in the cycle after an edge at which OE_N was low, which
+covers a device that drives from the pin and one that drives from the edge.
+The transmit source holds each byte until it is taken, and the receive
+crossing is modelled with 32 entries and a level seen three usb cycles late.
+
+Each run has three device seeds of 16 phases: no refusals, every other edge
+refused (in both phases), one edge in 3, 4, 5 and 7, independent refusals at
+10, 50 and 90 %, runs of one to three refused edges, gaps in the source under
+two of these patterns, and reads interleaved with the writes, which end the
+bursts while a byte waits at the commit pointer. Every byte must reach the
+device once and in order, every received byte must reach the crossing in
+order and never into a full one, D must be driven by the port alone under
+WR_N and never by both sides, and RD_N and WR_N must never be low together.
+With a continuous source and no reads, WR_N must be low on every edge from
+the first byte taken to the last, and without refusals N bytes take N edges.
+
+.. list-table:: Results of the transmit check (commit a53e1a0, seed 1)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Phase
+     - Result
+   * - all phases, seeds 1 to 3
+     - 318 passed, 0 failed on each seed
+   * - no refusals, 4,096 bytes
+     - 4,096 edges from the first byte to the last, WR_N low on all of them
+   * - every other edge, 3,000 bytes
+     - 5,999 edges, 3,000 refusals under WR_N
+   * - independent refusals at 90 %, 1,500 bytes
+     - 15,092 edges, 13,610 refusals under WR_N
+   * - reads with independent refusals at 30 %, 3,000 bytes each way
+     - 5,820 of 10,167 edges without WR_N, every byte in order
+   * - port fed TXE_N through a rising-edge register (``--plants``)
+     - caught, 120 failed checks. From the first refusal phase on, bytes
+       arrive repeated and lost.
+
+The check leaves out usb resets and flush during a transmit, the limit of 64
+edges per burst, the receive room rule at its bound and the ASIC view.
+
+``tests/unit/register_timeout/run.sh`` tests ``register_interconnect`` alone,
+written from the chapter Interface (section Register slave port) with only
+its port list read. A scripted block on each of the six ports raises
+cfg_done in a chosen cycle of the request whether cfg_valid is high or not,
+takes effect at that edge unless it answers with cfg_error, and drives random
+cfg_rdata and cfg_error in every other cycle. Every block answers in cycles
+1, 2, 3, 100, 4094, 4095, 4096, 4097 and 4098 and never, for a read and a
+write with and without error, and each of these requests is followed by one
+to the same block that answers within three cycles, presented in the
+response cycle or the cycle after it. Blocks that break rule 3 and answer in
+cycle 4099, 4100 or 4101 are followed at once by a request to another block.
+Unmapped and misaligned addresses are mixed in.
+
+The test checks the response cycle, its error and its read data (zero for
+writes and errors), that cfg_valid is high on the addressed port alone from
+the cycle after the request is taken to the answer or cycle 4096 with the
+request unchanged, that every access gets exactly one response and no
+response comes without one, that rb_req_ready is low in reset and while a
+request is open, and that the next request is taken no later than the cycle
+after the response. For every block that keeps the rules, an error response
+must mean that it did not execute the request and every other response that
+it did.
+
+.. list-table:: Results of the time-out test (commit a53e1a0)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - ``run.sh``, seeds 1 to 3
+     - 2,743 passed, 0 failed on each seed
+   * - answer in cycle 1 to 4096, 4097 or 4098
+     - the block's answer in the next cycle
+   * - no answer, or an answer in cycle 4099 to 4101
+     - error with zero read data in cycle 4099, and the late answer taken
+       for no other request
+   * - request after a response
+     - taken in the cycle after the response
+   * - interconnect that hears cfg_done only with cfg_valid high
+       (``--plants``)
+     - caught, 84 failed checks. Answers in cycles 4097 and 4098 get an
+       error in cycle 4099 although the block executed the request.
+
+The test leaves out a reset of the interconnect during a request and a block
+that raises cfg_done twice or outside a request.
+
 Each check was seen to fail on a changed copy of the design: receive room of
 one or two bytes (wrong reply bytes), no turn cycle (no idle cycle before the
 bridge drives), a time-out of 4095 cycles, an earlier transmit path that sent

@@ -643,8 +643,113 @@ and compares TRACE_STATUS, ENTRY_COUNT, TRIGGER_INDEX, LOST_EVENTS and every
 entry with it after each recording. It also checks STALL_MINIMUM, its
 refusal while ARMED, its reset value and the stall_minimum output in every
 cycle. ``run.sh --plants`` also builds six copies of the unit with one
-planted fault each and requires each to fail. ``trace_stalls`` has no unit
-testbench of its own. Its rule is checked at the top level.
+planted fault each and requires each to fail.
+
+``tests/unit/trace_stalls/run.sh`` tests ``trace_stalls`` with 12 crossings
+against a reference former written from the section Stall events, with only
+the port lists of the RTL read. The testbench runs in two modes. With the
+former alone, stall_served comes from the testbench, so any crossing can be
+made to wait, and the request, code and payload of every crossing are
+compared with the reference in every cycle. With the former joined to
+``trace_unit`` (FPGA view, 16-bit timestamp), the testbench arbitrates the
+sources as in the table Crossings and sources: crossings 0 to 5 on sources 8
+to 13, and on sources 14 and 15 the stalls in crossing order ahead of a
+REFRESH or DISPLAY_UNDERRUN. The recordings are then read back through the
+registers.
+
+Every presented stall event is also held to rules that need no reference.
+Its cycle minus its payload is the first cycle of a stall unless the payload
+is 0xFF_FFFF, STALL_START and STALL_END of a crossing alternate, a
+STALL_START comes only during a stall with a count of M or more and a
+STALL_END only outside one. In the system a crossing with its own source
+presents its STALL_START at a payload of exactly M and its STALL_END in the
+first cycle without a stall. Every recording must hold the presented
+events (stalls, DMA events, the other events of sources 14 and 15, level
+samples and wrap markers) in their order, less exactly LOST_EVENTS of them.
+
+.. list-table:: Stall former test cases
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Content
+   * - unit random own
+     - random stalls on all crossings, 30 % of them of M - 1, M or M + 1
+       cycles, every request served at once, M changed among 0, 1, 2, 3, 7,
+       25, 32 and 100 every 2,000 to 8,000 cycles
+   * - unit random waits
+     - the same with each crossing served with a chance of 100, 90, 50, 10 or
+       2 % per cycle, changed every 1,000 to 6,000 cycles
+   * - unit boundaries
+     - stalls of M - 1, M and M + 1 cycles on every crossing for M of 0, 1, 2,
+       7, 32, 1,000 and 65,535, with the cycle and payload of each event
+   * - unit merge and late
+     - a STALL_END held over a gap of 3 cycles and a second stall (one
+       STALL_END, payload 19), a STALL_START held 7 cycles (payload 11) and
+       one held past the end of its stall (no event)
+   * - unit minimum change
+     - M lowered from 100 to 30 at a count of 40 (STALL_START at once,
+       payload 40), and raised above the count of a waiting STALL_START (no
+       event)
+   * - unit saturation
+     - a stall of 2^24 + 40 cycles served at once (STALL_END 0xFF_FFFF), one
+       whose STALL_START is held 2^24 + 28 cycles (both payloads 0xFF_FFFF),
+       then a stall of 50 cycles measured from zero
+   * - unit reset
+     - 200 sys resets of 1 to 20 cycles with the crossings in every state,
+       then a stall of 40 cycles through a reset of 6 (a second STALL_START
+       after the reset, counted from the first cycle of the stall)
+   * - unit power up
+     - every crossing stalling from power-up through the reset, then random
+       stalls. Each crossing is checked from its first cycle without a stall.
+   * - system boundaries
+     - STALL_MINIMUM read back as 32, then M of 32 and 0 with stalls of
+       M - 1, M and M + 1 cycles on every crossing, every entry compared
+   * - system arm
+     - a STALL_START in the cfg_done cycle of ARM (not recorded, not lost),
+       one in the next cycle (timestamp 0) and the STALL_END of a stall
+       begun before ARM (payload larger than its timestamp plus M)
+   * - system shared
+     - M of 0 with crossings 6 and 9 holding their sources for 58 cycles: a
+       late STALL_START of crossing 7 (payload 55), a STALL_END of crossing
+       10 held over a second stall (one stall of 63 cycles), and stalls of
+       crossings 8 and 11 that end before their turn (no event)
+   * - system loss
+     - six own sources with stalls of M + 1 in the same cycles (five
+       STALL_ENDs lost, LOST_EVENTS 5, the following stalls recorded whole),
+       then M of 0 and stalls of one cycle on six sources, which leaves
+       STALL_ENDs without their STALL_STARTs
+   * - system random
+     - six recordings of 8,000 to 150,000 cycles with M of 32, 25, 64, 3, 0
+       and 7, random stalls, DMA events, other events and level samples. No
+       STALL_START of an own source may be lost while M is 25 or more.
+   * - system wrap
+     - a stall of 3,000 cycles across the third wrap marker (payload 3,000 at
+       timestamp 2,000) and markers with payloads 1 to 3
+   * - system minimum write
+     - STALL_MINIMUM lowered from 1,000 to 150 during stalls of an own and a
+       shared source (both STALL_STARTs in the cfg_done cycle of the write)
+   * - system reset
+     - a sys reset of 3 cycles after the STALL_STARTs of stalls on all
+       crossings, then M of 100 (each STALL_START again, 100 cycles after the
+       first cycle of its stall)
+
+.. list-table:: Results of the stall former test (commit a53e1a0)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - ``run.sh``, seeds 1 to 3
+     - 1,167 passed, 0 failed on each seed, in 22 s with a fresh build
+   * - ``run.sh --plants``, seed 1. The former sees M - 1, the stall level a
+       cycle late, or M a cycle late.
+     - all three caught, with 295, 286 and 32 failed checks
+
+The test does not cover CROSSINGS other than 12, a 32-bit timestamp, the ASIC
+view of ``trace_unit`` or the arbitration inside ``flowref_system``, which is
+checked only at the top level. Saturation is checked at the outputs of the
+former and not in a recording.
 
 .. list-table:: Smoke test cases
    :header-rows: 1

@@ -4,7 +4,9 @@ Verification
 The bit-exact model is tested against hand-computed values and a small
 independent reference. Each RTL unit has a smoke testbench by its designer
 and, for the median select, core, DMA, memory system and host bridge, a unit
-testbench written from the specification by someone else. The whole system
+testbench written from the specification by someone else. The stall event
+former, the USB transmit rule and the register time-out also have tests
+written from their chapters with only the port lists of the RTL read. The whole system
 is tested by a self-checking Verilator testbench that drives
 ``flowref_system`` through its pins, loads a clip over the USB FIFO and
 compares every refined word with the model. Release runs add full-size
@@ -262,6 +264,28 @@ leaves out are given in the unit chapters.
        view with a 16-bit one against a cycle model of the recording rules,
        nine cases. ``--plants`` runs five planted faults.
      - the event sources of the system
+   * - trace_stalls
+     - ``trace_stalls`` against a reference former in every cycle, alone
+       with stall_served from the testbench and joined to ``trace_unit``
+       with the source arbitration of the chapter Trace buffer: boundary
+       lengths, late and merged requests, saturation, resets, ARM, lost
+       events, wrap markers and random recordings, 16 cases and 1,167
+       checks. ``--plants`` runs three planted faults.
+     - CROSSINGS other than 12, a 32-bit timestamp, the arbitration inside
+       ``flowref_system``
+   * - usb_transmit
+     - ``usb_fifo_port`` against a device model of the synchronous FIFO:
+       every byte once and in order under 16 refusal, gap and read patterns
+       on three seeds, a byte per clock with TXE_N low, 318 checks.
+       ``--plants`` feeds TXE_N through a rising-edge register.
+     - usb resets and flush, the ASIC view
+   * - register_timeout
+     - ``register_interconnect`` with scripted blocks answering in cycles 1
+       to 4098, never, and 4099 to 4101, each request followed at once by
+       another: response cycle and data, the cfg_valid window, and no effect
+       under an error response, 2,743 checks. ``--plants`` makes the
+       interconnect deaf once cfg_valid falls.
+     - a reset during a request, the real blocks
 
 Top-level testbench
 -------------------
@@ -655,7 +679,8 @@ those of the core, but no recording is made to provoke them. On commit
 recording, a USB transmit stall of 42 cycles in the errors recording. The
 rules of ``trace_stalls`` for shared sources (a late STALL_START, two stalls
 merged across a waiting STALL_END) are therefore not exercised at the top
-level, and the unit has no testbench of its own.
+level. The unit testbench ``tests/unit/trace_stalls`` exercises them with an
+arbitration of its own written from the chapter Trace buffer.
 The full-size run pokes the flow fields through the backdoor, so its clip
 recording holds no channel 7 list and too few entries to wrap the ring or to
 fill the pre-trigger depth. There the clip recording is checked for the done
@@ -1004,6 +1029,10 @@ Results
        views. The views agree on 71 and 14 compared entries.
    * - ``tests/mutation/run.py``, same run
      - 5 passed, 0 failed
+   * - ``tests/unit/trace_stalls``, ``usb_transmit`` and
+       ``register_timeout``, commit a53e1a0, seeds 1 to 3
+     - 1,167, 318 and 2,743 passed, 0 failed. ``--plants`` catches 3, 1
+       and 1 planted faults.
    * - whole-design synthesis and pack, same run
      - 74,559 of 83,640 LUT positions (89%)
    * - ``flow/crossing_report.py --netlist``, same run

@@ -136,5 +136,5 @@ What is open is listed below.
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
 | Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
 | Trace losses | A stall is recorded only once it lasts longer than STALL_MINIMUM (reset value 32 sys cycles), so a frame pair of the short run recorded at the reset settings loses no event in either view (fc56591), where the pairs recording lost 2,145 events on c4eca2d. Level samples still cost events: the eight samples of a sample cycle hold the queue for eight cycles, and a source that presents two events in consecutive cycles behind them loses the second. The pairs recording of the short run (SAMPLE_INTERVAL 64) loses 7 events (5 descriptor events and 2 REFRESH) and the clip recording (SAMPLE_INTERVAL 128) one. A STALL_END can also be lost when its stall lasts 1 to 25 cycles beyond the minimum and its STALL_START waits behind other entries. The unit counts every loss in LOST_EVENTS, as its chapter specifies (`doc/trace.rst`). |
-| Stall event former | `trace_stalls` has no unit testbench; its rule is checked at the top level only. There a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so a late STALL_START and two stalls merged across a waiting STALL_END are not exercised (`doc/verification.rst`). |
+| Stall event former | `tests/unit/trace_stalls` holds `trace_stalls` to its rules, late STALL_STARTs and stalls merged across a waiting STALL_END included, with a source arbitration of its own written from the chapter (1,167 checks, a53e1a0). At the top level a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so the arbitration inside `flowref_system` is not exercised for late or merged requests (`doc/verification.rst`). |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
