@@ -560,6 +560,112 @@ The asynchronous button reset reaches the reset synchronizers of all five
 domains in 4.71 to 9.98 ns. These are the listed asynchronous assertions,
 whose release is synchronized in each domain.
 
+Commit c4eca2d: where routing is congested
+------------------------------------------
+
+Commit c4eca2d carries the memory fixes of e9aefec and 868c2c5 and the DMA
+register stage of 7b8cb55, and packs into 74,559 LUT positions (89%). It was
+placed on seeds 3, 1, 2 and 13 for router1, and on seed 5 for router2 with
+``--router2-heatmap`` and three threads, to read where the routing demand
+exceeds the wires. Seed 13 places each median network in its own quarter of
+the die (``flow/floorplan_networks.py``), the two networks of one direction
+side by side.
+
+router2 on seed 5 fell from 120,449 overused wires at its first iteration to
+51,599 at its sixth and was then stopped, as on the earlier netlists. Its
+heatmaps were mapped onto the placement by the unit that holds most cells of
+each tile (``flow/heatmap_png.py`` draws a heatmap, the mapping was a
+one-off script).
+
+.. list-table:: Overuse at router2 iteration 6, seed 5 of c4eca2d, by the unit of each tile
+   :header-rows: 1
+
+   * - Unit
+     - Tiles
+     - Share of tiles
+     - Share of overuse
+     - Overuse per tile
+   * - median networks
+     - 6,114
+     - 57%
+     - 34.3%
+     - 5.7
+   * - rest of the core
+     - 1,910
+     - 18%
+     - 18.4%
+     - 9.7
+   * - DMA
+     - 1,566
+     - 15%
+     - 36.3%
+     - 23.4
+   * - memory system
+     - 302
+     - 3%
+     - 4.1%
+     - 13.9
+   * - host bridge and registers
+     - 153
+     - 1%
+     - 2.2%
+     - 14.7
+   * - trace
+     - 321
+     - 3%
+     - 2.3%
+     - 7.3
+
+The DMA is the congested unit. It holds 15% of the tiles and 36% of the
+overuse, four times the overuse per tile of the median networks, and the
+heatmap shows one hot area where the DMA was placed (x 35 to 75, y 65 to 90)
+and no other. Counted by net, the DMA channels and the count and frame-start
+stores give about 25,000 of the overuse over 7,800 nets, and the arbiter of
+the memory system 3,300 over 781 nets. The per-channel descriptor control,
+which fans the register bus, the descriptor table and the count store out to
+eight channels, is what the shared descriptor processor of the DMA chapter
+replaces. The median networks, which the earlier records blamed, carry
+the most overuse in total but the least per tile.
+
+.. list-table:: Fmax estimate after placement, c4eca2d, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_mem (125)
+     - clk_sys (62.5)
+     - clk_core (50)
+     - clk_usb (60)
+     - clk_pix (71)
+     - Wire length estimate
+   * - 1
+     - 78.83
+     - 48.56
+     - 56.28
+     - 70.84
+     - 140.27
+     - 760,762
+   * - 2
+     - 100.13
+     - 52.85
+     - 67.71
+     - 83.28
+     - 104.80
+     - 698,252
+   * - 3
+     - 82.84
+     - 58.52
+     - 51.88
+     - 58.83
+     - 134.52
+     - 696,697
+   * - 13 (network quarters)
+     - 100.43
+     - 56.28
+     - 49.60
+     - 89.32
+     - 149.37
+     - 685,306
+
 Not done
 --------
 
