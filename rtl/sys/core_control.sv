@@ -12,6 +12,7 @@ module core_control #(
   output logic        step_ready,
   output logic        running,
   output logic        stepping,
+  output logic        enabled,
   input  logic        core_reset_status,
   input  logic        core_reset_seen,
 
@@ -90,6 +91,7 @@ module core_control #(
 
   assign stepping   = step_toggle != step_ack_sys;
   assign running    = run_applied;
+  assign enabled    = run_applied;
   assign step_ready = !core_run && !run_applied && !stepping && !core_reset_status && link_rst_n;
 
   // core register access

@@ -209,6 +209,7 @@ module flowref_system (
   logic        step_ready;
   logic        core_running;
   logic        core_stepping;
+  logic        core_enabled;
 
   system_registers u_system_registers (
     .clk_sys       (clk_sys),
@@ -254,6 +255,7 @@ module flowref_system (
     .step_ready        (step_ready),
     .running           (core_running),
     .stepping          (core_stepping),
+    .enabled           (core_enabled),
     .core_reset_status (core_reset_status),
     .core_reset_seen   (core_reset_seen),
     .cfg_valid         (core_cfg_valid),
@@ -528,53 +530,45 @@ module flowref_system (
   );
 
   // refresh, underrun and core control events wait for their turn
-  logic       reset_last;
-  logic       stepping_last;
-  logic       running_reported;
-  logic       refresh_pending;
-  logic       refresh_served;
-  logic       underrun_pending;
-  logic       reset_pending;
-  logic       step_pending;
-  logic [23:0] step_traced;
-  logic       underrun_served;
-  logic       reset_served;
-  logic       step_served;
-  logic       run_served;
+  logic        refresh_pending;
+  logic        refresh_served;
+  logic        underrun_pending;
+  logic        underrun_served;
+  logic        core_event_request;
+  logic        core_event_served;
+  logic [7:0]  core_event_code;
+  logic [23:0] core_event_payload;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
-      reset_last         <= 1'b0;
-      stepping_last      <= 1'b0;
-      running_reported   <= 1'b0;
-      refresh_pending    <= 1'b0;
-      underrun_pending   <= 1'b0;
-      reset_pending      <= 1'b0;
-      step_pending       <= 1'b0;
-      step_traced        <= '0;
+      refresh_pending  <= 1'b0;
+      underrun_pending <= 1'b0;
     end else begin
-      reset_last         <= core_reset_status;
-      stepping_last      <= core_stepping;
-      if (run_served)
-        running_reported <= core_running;
       refresh_pending  <= (refresh_pending && !refresh_served) || refresh_event;
       underrun_pending <= (underrun_pending && !underrun_served) || display_underrun;
-      reset_pending    <= (reset_pending && !reset_served) || (core_reset_status && !reset_last);
-      step_pending     <= (step_pending && !step_served) || (core_stepping && !stepping_last);
-      if (core_stepping && !stepping_last)
-        step_traced <= step_cycles;
     end
 
+  core_events u_core_events (
+    .clk_sys           (clk_sys),
+    .rst_sys_n         (rst_sys_n),
+    .core_reset_status (core_reset_status),
+    .stepping          (core_stepping),
+    .step_cycles       (step_cycles),
+    .enabled           (core_enabled),
+    .event_taken       (core_event_served),
+    .event_request     (core_event_request),
+    .event_code        (core_event_code),
+    .event_payload     (core_event_payload)
+  );
+
   always_comb begin
-    trace_valid     = '0;
-    trace_code      = '0;
-    trace_payload   = '0;
-    crossing_served = '0;
-    refresh_served  = 1'b0;
-    underrun_served = 1'b0;
-    reset_served    = 1'b0;
-    step_served     = 1'b0;
-    run_served      = 1'b0;
+    trace_valid       = '0;
+    trace_code        = '0;
+    trace_payload     = '0;
+    crossing_served   = '0;
+    refresh_served    = 1'b0;
+    underrun_served   = 1'b0;
+    core_event_served = 1'b0;
 
     for (int channel = 0; channel < 8; channel++) begin
       trace_valid[channel]   = dma_event_valid[channel];
@@ -606,16 +600,10 @@ module flowref_system (
         underrun_served   = 1'b1;
         trace_code[15]    = trace_pkg::DISPLAY_UNDERRUN;
         trace_payload[15] = 24'(display_underrun_line);
-      end else if (reset_pending) begin
-        reset_served   = 1'b1;
-        trace_code[15] = trace_pkg::CORE_RESET;
-      end else if (step_pending) begin
-        step_served       = 1'b1;
-        trace_code[15]    = trace_pkg::CORE_STEP;
-        trace_payload[15] = step_traced;
-      end else if (core_running != running_reported) begin
-        run_served     = 1'b1;
-        trace_code[15] = core_running ? trace_pkg::CORE_RUN : trace_pkg::CORE_STOP;
+      end else if (core_event_request) begin
+        core_event_served = 1'b1;
+        trace_code[15]    = core_event_code;
+        trace_payload[15] = core_event_payload;
       end else begin
         trace_valid[15] = 1'b0;
       end
