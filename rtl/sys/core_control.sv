@@ -89,10 +89,20 @@ module core_control #(
       step_toggle <= !step_toggle;
   end
 
-  assign stepping   = step_toggle != step_ack_sys;
+  // the core reset clears the acknowledge toggle some cycles before the sys
+  // toggle is cleared, so the pair is compared only outside a core reset
+  assign stepping   = step_toggle != step_ack_sys && !core_reset_status;
   assign running    = run_applied;
-  assign enabled    = run_applied;
   assign step_ready = !core_run && !run_applied && !stepping && !core_reset_status && link_rst_n;
+
+  // the applied clock enable for the trace. Its high and low phases last at
+  // least one core cycle, longer than a sys cycle, so every phase is seen.
+  sync_level #(.WIDTH(1)) u_enable_sync (
+    .clk   (clk_sys),
+    .rst_n (rst_control_n),
+    .d     (core_clock_enable),
+    .q     (enabled)
+  );
 
   // core register access
   assign access_allowed = core_run && run_applied && !core_reset_status && link_rst_n;

@@ -9,9 +9,9 @@ mkdir -p "$build"
 
 verilator --binary --timing --timescale 1ps/1ps -j 2 -Wall -Wno-fatal --top-module sys_smoke_tb \
   --Mdir "$build/obj" -o sys_smoke \
-  "$root/rtl/lib/sync_level.sv" "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/async_fifo.sv" \
+  "$root/rtl/trace/trace_pkg.sv" "$root/rtl/lib/sync_level.sv" "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/async_fifo.sv" \
   "$rtl/domain_reset.sv" "$rtl/reset_control.sv" "$rtl/system_registers.sv" \
-  "$rtl/core_control.sv" "$rtl/core_stream_crossings.sv" \
+  "$rtl/core_control.sv" "$rtl/core_events.sv" "$rtl/core_stream_crossings.sv" \
   "$here/sys_smoke_tb.sv" >"$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 "$build/obj/sys_smoke" | tee "$build/run.log"

@@ -24,7 +24,7 @@ module sys_smoke_tb;
   logic        sys_valid = 0, sys_write = 0, sys_done, sys_error;
   logic [15:0] sys_addr = 0;
   logic [31:0] sys_wdata = 0, sys_rdata;
-  logic        core_run, step_start, step_ready, core_running, core_stepping;
+  logic        core_run, step_start, step_ready, core_running, core_stepping, core_enabled;
   logic [23:0] step_cycles;
   logic [3:0]  led;
 
@@ -48,12 +48,22 @@ module sys_smoke_tb;
   core_control #(.IN_FLIGHT_LIMIT(512)) u_core_control (
     .clk_sys, .rst_control_n, .clk_core, .rst_core_n,
     .core_run, .step_start, .step_cycles, .step_ready,
-    .running (core_running), .stepping (core_stepping),
+    .running (core_running), .stepping (core_stepping), .enabled (core_enabled),
     .core_reset_status, .core_reset_seen,
     .cfg_valid (core_valid), .cfg_write (core_write), .cfg_addr (core_addr), .cfg_wdata (core_wdata),
     .cfg_done (core_done), .cfg_rdata (core_rdata), .cfg_error (core_error),
     .core_clock_enable, .reg_req_toggle, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_ack_toggle, .reg_ack_rdata, .reg_ack_error
+  );
+
+  // core control events, each taken in the cycle it is presented
+  logic        event_request;
+  logic [7:0]  event_code;
+  logic [23:0] event_payload;
+
+  core_events u_core_events (
+    .clk_sys, .rst_sys_n, .core_reset_status, .stepping (core_stepping), .step_cycles,
+    .enabled (core_enabled), .event_taken (1'b1), .event_request, .event_code, .event_payload
   );
 
   logic [3:0]       dma_rd_valid = 0, dma_rd_ready;
@@ -177,6 +187,38 @@ module sys_smoke_tb;
   always @(negedge rst_core_n) if (rst_control_n && !core_in_reset) core_reset_outside_bracket = 1;
   always @(posedge rst_core_n) #1 if (rst_control_n && !core_in_reset) core_reset_outside_bracket = 1;
 
+  // event log and step monitor
+  typedef struct {
+    logic [7:0]  code;
+    logic [23:0] payload;
+    realtime     at;
+  } core_event_t;
+
+  core_event_t events [$];
+  int          step_starts, stepping_rises;
+  logic        stepping_last = 0;
+
+  always @(posedge clk_sys) begin
+    if (event_request)
+      events.push_back('{event_code, event_payload, $realtime});
+    if (step_start)
+      step_starts++;
+    if (core_stepping && !stepping_last)
+      stepping_rises++;
+    stepping_last <= core_stepping;
+  end
+
+  function automatic string event_list();
+    string text = "";
+    foreach (events[i])
+      text = {text, $sformatf(" %02h:%0d", events[i].code, events[i].payload)};
+    return text;
+  endfunction
+
+  task automatic expect_events(input string expected, input string what);
+    expect_true(event_list() == expected, $sformatf("%s gave events%s, expected%s", what, event_list(), expected));
+  endtask
+
   task automatic wait_status_clear(input int bit_index);
     logic [31:0] status;
     int          tries = 0;
@@ -283,16 +325,36 @@ module sys_smoke_tb;
     sys_write_expect(16'h24, 32'h0, 1);
     sys_write_expect(16'h24, 32'h0100_0000, 1);
     enable_start = enable_cycles;
+    events.delete();
     sys_write_expect(16'h24, 32'd100, 0);
     repeat (140) @(posedge clk_core);
     expect_true(enable_cycles - enable_start == 100, $sformatf("step of 100 gave %0d cycles", enable_cycles - enable_start));
     sys_read(16'h28, rdata);
     expect_true(rdata == 0, "CORE_STATUS idle after the step");
+
+    // the step raises and lowers the clock enable, seen within a sys cycle
+    expect_events(" 3a:100 38:0 39:0", "step of 100");
+    if (events.size() == 3) begin
+      $display("step of 100: clock enable seen high for %0t ps", events[2].at - events[1].at);
+      expect_true(events[2].at - events[1].at >= 1984ns && events[2].at - events[1].at <= 2016ns,
+                  $sformatf("enable seen high for %0t ps in a step of 100", events[2].at - events[1].at));
+    end
+
+    // core reset after the step, core idle
+    events.delete();
+    sys_write_expect(16'h10, 32'h4, 0);
+    wait_status_clear(2);
+    repeat (20) @(posedge clk_sys);
+    expect_events(" 3b:0", "core reset after a step");
+    sys_read(16'h28, rdata);
+    expect_true(rdata == 0, "CORE_STATUS idle after the core reset");
     sys_write_expect(16'h20, 32'h1, 0);
     sys_write_expect(16'h24, 32'd5, 1);
 
     // core reset pulse: exactly 64 cycles, bracketed by core_in_reset
     core_reset_cycles = 0;
+    repeat (10) @(posedge clk_sys);
+    events.delete();
     sys_write_expect(16'h10, 32'h4, 0);
     wait_status_clear(2);
     expect_true(core_reset_cycles == 64, $sformatf("core reset pulse of %0d cycles", core_reset_cycles));
@@ -302,6 +364,7 @@ module sys_smoke_tb;
     core_access(0, 16'h0010, 0, rdata, error);
     expect_true(!error && rdata == 32'hC0DE_0010, "core access right after reset");
     stream_words(8);
+    expect_events(" 3b:0 39:0 38:0", "core reset while running");
 
     // a core reset ends an access in flight with an error
     ack_delay = 200;
@@ -356,6 +419,9 @@ module sys_smoke_tb;
 
     sys_write_expect(16'h30, 32'h5, 0);
     expect_true(led == 4'h5, "LEDS");
+
+    expect_true(stepping_rises == step_starts,
+                $sformatf("CORE_STATUS stepping rose %0d times for %0d steps", stepping_rises, step_starts));
 
     if (failures == 0)
       $display("sys_smoke: PASS");
