@@ -312,6 +312,14 @@ no step is in progress and the core is out of reset, and only for N from 1
 to 2^24 - 1. Any other write to CORE_STEP ends with an error and changes
 nothing.
 
+The sys side follows core_clock_enable through a two-flop synchronizer, and
+the trace takes CORE_RUN and CORE_STOP from that copy. A step of N cycles is
+therefore traced as CORE_STEP, then CORE_RUN and CORE_STOP N core cycles
+apart, and a core reset of a running core as CORE_RESET, CORE_STOP and,
+after the release, CORE_RUN. CORE_STATUS bit 0 keeps the applied run level,
+which a step leaves low. The register tells the host what it has asked for,
+and the trace shows when the core was clocked.
+
 Core register accesses (window 0x0010_0000) are issued to the core only while
 CORE_RUN is set, the run level has been applied and the core is out of reset.
 Any other access ends with an error response in the cycle after it arrives.
@@ -342,3 +350,10 @@ the next access would wait for it.
 A core reset ends a pending access with an error response at once and clears
 both toggles, the request toggle in sys once the core is seen in reset and the
 acknowledge toggle in the core with rst_core_n.
+
+The step toggles are cleared in the same way. After an odd number of steps
+both are set, and in a core reset the step acknowledge is cleared a few sys
+cycles before the step toggle. The stepping flag (CORE_STATUS bit 1)
+therefore compares the two toggles only while RESET_STATUS bit 2 is clear,
+to avoid reporting and tracing a step that never starts. A step in progress
+ends for the host when the reset is requested.

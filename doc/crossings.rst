@@ -174,6 +174,12 @@ sees the same edge.
      - sys
      - ``sync_level``
      - Tmin (16.0 ns)
+   * - clock enable ``core_clock_enable`` into ``enabled``, for the trace,
+       ``u_enable_sync``
+     - core
+     - sys
+     - ``sync_level``
+     - Tmin (16.0 ns)
    * - register request toggle ``reg_req_toggle`` into
        ``u_refine_core.registers.request_meta``
      - sys
@@ -199,7 +205,10 @@ sees the same edge.
 
 ``core_clock_enable`` is a flop on the core clock, high while the
 synchronized run level is high or the step counter is not zero. The core
-clock itself always runs.
+clock itself always runs. Its copy in sys is a level whose high and low
+phases each last at least one core cycle (20 ns), longer than a sys cycle,
+so the trace sees every phase. Only a power-up, button or PLL A reset could
+cut a phase short, and it resets the sys side as well.
 
 .. list-table:: Core streams (``u_core_stream_crossings``)
    :header-rows: 1
@@ -383,10 +392,13 @@ Results
 
 ``flow/crossing_report.py --netlist`` classifies the crossings of a
 synthesized netlist without delays, and ``make test`` runs it on the netlist
-of its own synthesis. With the trace sources connected it finds 93 crossing
-registers with 1,017 bits, and every one of them matches a structure of this
-chapter. Without the handshake table below, the registers that the table
-names are unlisted. With the core to sys row of ``u_core_control`` given the
+of its own synthesis. On commit 15c7864 it finds 96 crossing registers with
+1,031 bits, and every one of them matches a structure of this chapter. The
+synchronizer of the clock enable adds one of them with one bit. The count
+of registers moves between commits because synthesis groups some capture
+flops under other names (97 registers with 1,030 bits on commit cd521d7).
+Without the handshake table below, the registers that the table names are
+unlisted. With the core to sys row of ``u_core_control`` given the
 wrong capturing domain, the 33 bits of the acknowledge capture are unlisted
 and the report fails, and without the pix to sys row of ``u_display`` the 10
 bits of the underrun line capture are unlisted and it fails.

@@ -395,8 +395,8 @@ Every access ends in the cycle after it arrives.
      - CORE_STATUS
      - R
      - 0
-     - bit 0 running (the run level applied), bit 1 stepping, bit 2 in reset
-       (RESET_STATUS bit 2)
+     - bit 0 running (the run level applied), bit 1 stepping (clear while
+       bit 2 is set), bit 2 in reset (RESET_STATUS bit 2)
    * - 0x30
      - LEDS
      - RW

@@ -349,10 +349,12 @@ writes codes 0x40, 0xF0 and 0xF1 itself.
        799) in bits 9:0.
    * - 0x38
      - CORE_RUN
-     - the core clock enable is applied high, 0 in the payload
+     - the core clock enable is seen high, by a run or a step, 0 in the
+       payload
    * - 0x39
      - CORE_STOP
-     - the core clock enable is applied low, 0 in the payload
+     - the core clock enable is seen low, by a stop, the end of a step or a
+       core reset, 0 in the payload
    * - 0x3A
      - CORE_STEP
      - a step starts. Step count in bits 23:0.
@@ -445,7 +447,16 @@ one per cycle, in this order:
 
 A stall request and the run state of the core are presented as they stand
 when their turn comes. STALL_START and STALL_END of one crossing therefore
-always alternate, starting with STALL_START.
+always alternate, starting with STALL_START, and so do CORE_RUN and
+CORE_STOP.
+
+The run state is core_clock_enable as the sys domain sees it, not the run
+level of CORE_STATUS bit 0, because a reader takes CORE_RUN and CORE_STOP as
+the times at which the core was clocked. CORE_STEP is raised when the write
+to CORE_STEP is accepted, and the CORE_RUN and CORE_STOP of the step follow
+it N core cycles apart, to within one sys cycle. A core reset of a
+running core is recorded as CORE_RESET, CORE_STOP and, once the core runs
+again, CORE_RUN. A core reset never raises CORE_STEP.
 
 An event of the mem, pix or usb domain reaches the unit through
 ``sync_level``, a few sys cycles after it occurs. REFRESH and
@@ -768,5 +779,5 @@ because the testbench now reads STALL_MINIMUM before each ARM. The minimum force
 In the system, every source and level input of this chapter is connected.
 The display sequence of the top-level testbench checks DISPLAY_UNDERRUN, the
 core control events, a wrap marker and the cycle at which trace_trigger
-rises. A step recorded without CORE_RUN and CORE_STOP, and a second CORE_STEP
-after a core reset, are listed there as known misses.
+rises. The unit testbench ``sys_smoke`` checks the core control events of a
+step, of a core reset after it and of a core reset of a running core.

@@ -252,7 +252,9 @@ leaves out are given in the unit chapters.
        during an access, a step of exactly N cycles, core resets with
        ``core_in_reset`` around them, an access in the first cycle after a
        reset, holds, the mem restart level, the other pulses and loss of
-       lock. A second testbench checks the PLL simulation model.
+       lock. The core control trace events of ``core_events`` are checked
+       for the step, a core reset after it and a core reset while running.
+       A second testbench checks the PLL simulation model.
      - the real core
    * - display_smoke
      - ``display_unit`` in both views against a channel 6 model and a raster
@@ -1099,24 +1101,32 @@ runs at 64 times its rate with the display enabled, which leaves the black
 first frame as it is but is not the rate of the specification, so nothing
 after that frame is checked.
 
-Two checks are listed as known misses. trace core step fails because a step
-is recorded as CORE_STEP without CORE_RUN and CORE_STOP, the run-state
-events of source 15 following the applied run level of CORE_STATUS bit 0.
-trace core reset fails because the core reset after that step is followed
-six cycles later by a second CORE_STEP with the old count. The list gives
-the causes as read in the RTL. Stall events are not checked here, and the
-display sequence runs on seed 1 only.
+Stall events are not checked here, and the display sequence runs on seed 1
+only.
 
-On commit 53c864f (``make -j4 test``) the display sequence passes 313
-checks in each view with the two listed misses, and the views agree on the
-32 entries of its results file. 17 display lines (4 to 20) are shown in the
-underrun color and each has its DISPLAY_UNDERRUN entry, the first VSYNC
-comes 1,156,323 pix cycles after the release, trace_trigger is low for 4
-sys cycles around a recording of one entry, and the marker is entry 7 of
-563. The sequence simulates 21.7 ms, of which one frame at 71 MHz takes
-16.7 ms. On a machine shared with place and route runs it took 3.1 min in
-the ASIC view and 2.0 min in the FPGA view, and ``tests/top/run.sh --view
-both`` took 15.4 min.
+On commit 53c864f the trace core step and trace core reset checks failed
+and were listed as known misses. The step was recorded as CORE_STEP alone,
+because the run-state events followed the applied run level of CORE_STATUS
+bit 0, and the core reset after it was followed six cycles later by a second
+CORE_STEP with the old count, because the stepping flag compared a cleared
+acknowledge toggle with a step toggle not yet cleared. Commit 15c7864 takes
+the run-state events from the core clock enable and compares the step
+toggles only outside a core reset (Clocks and resets chapter, Core control),
+and the two checks leave the list.
+
+On commit 15c7864 (``tests/top/run.sh --view both``) the display sequence
+passes 323 checks in each view with no listed miss, and the views agree on
+the 32 entries of its results file. The step is recorded as CORE_STEP at
+timestamp 31, CORE_RUN at 35 and CORE_STOP at 1,285, which is 1,000.0 core
+cycles of clock enable, and the core reset after it as CORE_RESET alone.
+17 display lines (4 to 20) are shown in the underrun color and each has its
+DISPLAY_UNDERRUN entry, the first VSYNC comes 1,156,323 pix cycles after the
+release, trace_trigger is low for 4 sys cycles around a recording of one
+entry, and the marker is entry 9 of 565. The sequence simulates 21.6 ms, of
+which one frame at 71 MHz takes 16.7 ms. Its run times are those of
+commit 53c864f. On a machine shared with place and route runs it took
+3.1 min in the ASIC view and 2.0 min in the FPGA view, and
+``tests/top/run.sh --view both`` took 15.4 min.
 
 .. list-table:: Planted faults of the display sequence (FPGA view, seed 1)
    :header-rows: 1
@@ -1142,6 +1152,10 @@ both`` took 15.4 min.
      - trace trigger rise fails (low for 5 cycles, expected 4)
    * - CORE_RUN and CORE_STOP swapped in the source 15 events
      - trace core stop and trace core run fail
+   * - the run-state events taken from the run level, and the step toggles
+       compared during a core reset (the design of commit cd521d7)
+     - trace core step fails (CORE_STEP alone) and trace core reset fails
+       (CORE_RESET, then CORE_STEP with payload 1,000)
    * - the frame tags of channel 4 left at the address of R
      - pair with a display tag fails (DMA_FRAME_TAG reads R), and the two
        display checks after it

@@ -65,16 +65,18 @@ What is met, with the commit or run record each figure comes from:
   free-running core counter, display and trace checksums (71 and 17 compared
   entries, `tests/top/run.sh --view both` on 9d72fa3; `make -j4 test` passed
   on fc56591 with 2,029 of them).
-- The top-level display sequence (commit 53c864f, both views): channel 6
+- The top-level display sequence (commit 15c7864, both views): channel 6
   enters the list named by channel 4's latched frame tag while pairs
   complete, a warm restart held across the start of a frame starves the
   display (17 lines in the underrun color, each counted and traced), a
   300 us pix reset leaves idle pins and a black frame with the first VSYNC
   1,156,323 pix cycles after the release, and the trace records core control
-  events, a wrap marker and raises trace_trigger in the specified cycle. 313
-  checks pass per view with two listed misses (below), and the views agree
-  on 32 entries. With it `tests/top/run.sh --view both` took 15.4 minutes
-  and `make -j4 test` passed on a machine shared with place and route runs.
+  events, a wrap marker and raises trace_trigger in the specified cycle. A
+  step of 1,000 is traced as CORE_STEP, then CORE_RUN and CORE_STOP 1,000.0
+  core cycles apart, and a core reset after it as CORE_RESET alone. 323
+  checks pass per view with no listed miss, and the views agree on 32
+  entries. On commit 53c864f `tests/top/run.sh --view both` took 15.4
+  minutes with it on a machine shared with place and route runs.
 - Top-level testbench at full size (640x400, two frame pairs, frames loaded by
   backdoor into the SDRAM model, registers and descriptors over USB): both
   refined fields bit-exact in both views, views agree, 1,793 checks with the
@@ -150,6 +152,5 @@ What is open is listed below.
 | Top-level test gaps | The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. The display sequence runs on seed 1 only, checks no stall events, and after its pix reset runs the raster at 64 times its rate, so the frame shown after the black one is not checked at the top level. It reaches the trace timestamp (set near the wrap) and the pix reset flop through the Verilated model, so those two checks fail on a netlist. |
 | Trace losses | A stall is recorded only once it lasts longer than STALL_MINIMUM (reset value 32 sys cycles), so a frame pair of the short run recorded at the reset settings loses no event in either view (fc56591), where the pairs recording lost 2,145 events on c4eca2d. Level samples still cost events: the eight samples of a sample cycle hold the queue for eight cycles, and a source that presents two events in consecutive cycles behind them loses the second. The pairs recording of the short run (SAMPLE_INTERVAL 64) loses 7 events (5 descriptor events and 2 REFRESH) and the clip recording (SAMPLE_INTERVAL 128) one. A STALL_END can also be lost when its stall lasts 1 to 25 cycles beyond the minimum and its STALL_START waits behind other entries. The unit counts every loss in LOST_EVENTS, as its chapter specifies (`doc/trace.rst`). |
 | Stall event former | `trace_stalls` has no unit testbench; its rule is checked at the top level only. There a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so a late STALL_START and two stalls merged across a waiting STALL_END are not exercised (`doc/verification.rst`). |
-| Core control trace events | A step is recorded as CORE_STEP without the CORE_RUN and CORE_STOP that the trace and clocks chapters give for the clock enable it raises, and a core reset after a step is followed by a second CORE_STEP with the old count (listed misses `top-display-trace-core-step` and `top-display-trace-core-reset`, causes in `tests/known_misses.txt`). |
 | Display FRAME_TAG description | The display chapter calls FRAME_TAG the tag of the frame shown after the blanking that latched it. After a start from RUN, channel 6 keeps the first pulse and every frame is shown one pulse after its tag was latched, as the DMA and interface chapters give and the display sequence shows, so that sentence does not hold. The chapter is not changed. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
