@@ -156,7 +156,8 @@ Reset sources
      - sys
      - power-up, button, PLL A lock
      - reset control, system registers, core control, host bridge sys side,
-       register interconnect
+       register interconnect, synchronizers of the SDRAM status and refresh
+       figures
    * - rst_sys_n
      - sys
      - as rst_control_n, and host sys reset
@@ -239,12 +240,14 @@ Single-domain resets
      - Kept, and what the host sees
    * - mem
      - mem_restart for 64 mem cycles or while held. The controller cuts the
-       burst on the bus, returns an error token for it, precharges, issues
-       each refresh as it falls due, and after the request drops issues the
-       refreshes still owed, reloads the mode register and resumes.
+       burst on the bus at a 64-bit word boundary, precharges, issues each
+       refresh as it falls due, and after the request drops issues the
+       refreshes still owed, reloads the mode register and runs the rest of
+       the cut burst before the burst that was waiting.
      - SDRAM contents, every bridge FIFO, the burst waiting in the
-       controller, the DMA and every descriptor. A descriptor whose burst
-       was cut ends with code 4 and halts its channel. SDRAM_STATUS bit 1 is
+       controller, the DMA and every descriptor. Every word of a cut burst
+       is transferred exactly once and without an error flag, so the DMA
+       sees only a delay and every channel runs on. SDRAM_STATUS bit 1 is
        set. The 100 us initialization wait is not repeated.
    * - sys
      - rst_sys_n for 64 sys cycles. Every DMA channel and register, the
@@ -319,9 +322,9 @@ counts in the design.
        count store in the eight cycles that follow the reset.
    * - sys
      - SDRAM registers
-     - SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX come
-       through synchronizers that rst_sys_n clears, so they read 0 for two
-       cycles before they show the controller again. This is a known issue.
+     - SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX read the
+       controller's state, because their synchronizers are cleared only by
+       rst_control_n and keep sampling through a host sys reset.
    * - core
      - core window of core control
      - Open from the first cycle after RESET_STATUS bit 2 clears.
@@ -339,9 +342,11 @@ counts in the design.
    * - mem
      - burst waiting in the controller
      - The restart ends when the controller enters its run state after the
-       mode register load. The waiting burst issues its first command in
-       that cycle, one cycle before RESTARTING clears, and no command of it
-       issues during the restart.
+       mode register load. The burst in the lookahead register issues its
+       first command in that cycle, one cycle before RESTARTING clears, and
+       no command of it issues during the restart. After a cut this is the
+       remainder of the cut burst, and the burst that was waiting follows
+       it.
    * - pix
      - line crossing
      - Closed and empty, because a pix reset flushes it. The raster restarts

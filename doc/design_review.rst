@@ -77,10 +77,11 @@ when it breaks a target or a test without losing data.
        SDRAM about 170 us without refresh.
      - high
      - A host mem reset is a warm restart of the controller alone: queued
-       commands stay, a burst cut on the bus returns an error token, owed
-       refreshes go first, and only power-up waits the full delay.
-     - tests/unit/mem "warm restart in mid-traffic", "whole memory" and
-       "refresh" with the SDRAM model's timing checks.
+       commands stay, a burst cut on the bus finishes after the restart,
+       owed refreshes go first, and only power-up waits the full delay.
+     - tests/unit/mem "warm restart in mid-traffic", "restart at every burst
+       slot", "whole memory" and "refresh" with the SDRAM model's timing
+       checks.
    * - R7
      - A target at exactly +8.0 rows fails while -8.0 passes, because the
        zero-weight tap row y + 9 is counted. The same happens on the last

@@ -515,7 +515,10 @@ SDRAM controller registers
 
 Every register is read-only and every access ends in the cycle after it
 arrives. The status bits cross from the mem domain through a two-flop
-synchronizer and the refresh figures as gray codes.
+synchronizer and the refresh figures as gray codes. A host sys reset clears
+the three traffic counters only, so SDRAM_STATUS, SDRAM_REFRESH_COUNT and
+SDRAM_REFRESH_OWED_MAX show the controller's state in the first cycle after
+it.
 
 .. list-table:: SDRAM controller registers (offsets from 0x0002_0000)
    :header-rows: 1
@@ -550,7 +553,9 @@ synchronizer and the refresh figures as gray codes.
    * - 0x14
      - SDRAM_ERROR_TOKENS
      - 0
-     - bursts cut by a warm restart, read bursts counted at their last word
+     - bursts returned with an error, read bursts counted at their last
+       word. Only a write burst that runs out of data through a sys reset
+       returns one.
 
 Display registers
 -----------------
@@ -930,10 +935,12 @@ block.
        effect, unless the block executes it by cycle 4097 (see Register
        slave port).
    * - Warm restart and a burst on the SDRAM bus
-     - The burst is cut. Every missing read word carries mp_rd_error and a
-       cut write returns its token with mp_wd_error, so the descriptor ends
-       with code 4 and its channel halts. A burst still waiting in the
-       controller runs after the restart.
+     - The burst is cut at a 64-bit word boundary and its remainder runs
+       after the restart, ahead of the burst still waiting in the
+       controller. A read returns every word once, in order and without
+       mp_rd_error, and a write writes every word once and returns one token
+       without mp_wd_error, so the descriptor completes as without the
+       restart.
    * - Core reset and a channel 0 to 5 burst in flight
      - Read data returned for the reset channels is accepted and dropped. A
        write burst leaves only from a sys-side FIFO that holds all of it, so

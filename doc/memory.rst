@@ -57,6 +57,11 @@ power-up wait), ``REFRESH_INTERVAL`` (975 cycles) and ``INPUT_DELAY_TAPS``
      - in
      - sys
      - sys clock and reset, asynchronous assertion
+   * - ``rst_control_n``
+     - in
+     - sys
+     - sys reset of power-up, button and PLL A lock, without the host sys
+       reset
    * - ``clk_mem``, ``rst_mem_n``
      - in
      - mem
@@ -92,7 +97,10 @@ power-up wait), ``REFRESH_INTERVAL`` (975 cycles) and ``INPUT_DELAY_TAPS``
 
 ``mp_rd_data``, ``mp_rd_last``, ``mp_rd_error`` and ``mp_wd_error`` carry the
 same value to every port, and only the ``mp_rd_valid`` or ``mp_wd_valid`` bit
-of the owning port is set.
+of the owning port is set. The controller never sets ``mp_rd_error``, because
+no reset of its own domain loses read data. The flag is kept in the port and
+in the read data FIFO for the requesters, which treat it as a failed
+transfer.
 
 Arbiter
 -------
@@ -236,8 +244,9 @@ column slots (2 to 64) in one row. The READ or WRITE is issued once, and the
 full-page burst is ended in slot ``N`` after it by one of three commands: the
 next burst's READ or WRITE (a seamless continuation), a PRECHARGE of the same
 bank (reads only), or BURST TERMINATE. The low half of each 64-bit word goes
-first. DQM stays low except during initialization and in the slots of a cut
-write.
+first. DQM stays low except during initialization, in the BURST TERMINATE
+slot of a write cut by a warm restart and in the slots of a write that runs
+out of data.
 
 Timing
 ~~~~~~
@@ -320,20 +329,44 @@ Warm restart
 ~~~~~~~~~~~~
 
 ``mem_restart`` restarts the controller alone. The I/O registers, the bridge
-FIFOs, the lookahead register and the refresh counters keep their state. In
-the cycle after the request is seen, a burst that still has data slots left
-on the bus is cut with BURST TERMINATE, and the slots after the cut carry DQM
-high. The cut burst still counts out its slots, so a cut read returns all
-``len + 1`` words with ``mp_rd_error`` set from the first missing word through
-the last, and a cut write consumes the rest of its data and returns its token
-with ``mp_wd_error``. A burst that was only waiting in the lookahead register
-is not cut and runs after the restart. The controller then issues PRECHARGE
-ALL and stays idle while ``mem_restart`` is high, issuing each refresh as it
-falls due. When the request drops it issues every refresh still owed, reloads
-the mode register and resumes with the lookahead burst. A restart never
-changes a pin in the middle of a command, because the I/O registers have no
-reset path from it. During the power-up sequence a restart only delays LOAD
-MODE REGISTER until the request drops.
+FIFOs, the lookahead register and the refresh counters keep their state. A
+restart loses no transfer and reports none with an error, so a requester only
+sees its burst finish later.
+
+Data slots are numbered from 0, the slot of the READ or WRITE command, to
+``N - 1``. From the cycle after the request is seen, a burst that still has
+data slots left on the bus is cut with BURST TERMINATE in its first remaining
+slot with an even number, so every 64-bit word has either gone over the bus
+whole or not at all. The slot of the BURST TERMINATE carries DQM high. A burst
+whose last data slot comes first ends as usual and is not cut, so a burst of
+one word is never cut. The words before the cut have been read or written
+exactly once. A cut read returns them without an error flag and without the
+last flag. A cut write has taken only those words from the write data FIFO
+and returns no write-done token yet.
+
+The remainder of a cut burst keeps the burst's direction, id, bank and row,
+and starts at the column of the cut slot with the words that are left. It
+runs after the restart as a burst of its own, ahead of the burst waiting in
+the lookahead register. A read remainder returns the rest of the words in
+order, with the last flag on the final word. A write remainder takes the rest
+of the words from the write data FIFO and returns the burst's only write-done
+token. Neither carries an error flag.
+
+Once the bus is free the controller issues PRECHARGE ALL and stays idle while
+``mem_restart`` is high, issuing each refresh as it falls due. While idle, it
+moves the waiting burst into a holding register and loads the remainder into
+the lookahead register. From the cut until the waiting burst is back in the
+lookahead register, no command is taken from the command FIFO. When the
+request drops the controller issues every refresh still owed, reloads the
+mode register and resumes. The remainder then gets its ACTIVE and its READ or
+WRITE like any other burst, and the waiting burst returns to the lookahead
+register in the cycle after that READ or WRITE. Should the remainder have
+opened the waiting burst's row, that row is precharged and activated again,
+which costs about six slots once per restart. A burst that was only waiting
+is never cut. A restart never changes a pin in
+the middle of a command, because the I/O registers have no reset path from
+it. During the power-up sequence a restart only delays LOAD MODE REGISTER
+until the request drops.
 
 .. list-table:: Reset outcomes
    :header-rows: 1
@@ -346,12 +379,16 @@ MODE REGISTER until the request drops.
        sequence follows, 100 us wait included.
    * - ``mem_restart``
      - Warm restart as above. SDRAM contents, queued bursts and the refresh
-       schedule are kept. Only bursts on the bus end with error tokens.
+       schedule are kept. A burst cut on the bus finishes after the restart,
+       and no burst ends with an error.
    * - ``rst_sys_n``
-     - Arbiter, register counters and all four bridge FIFOs are cleared. The
-       controller drops its lookahead burst when it sees the write data FIFO
-       flushed. A write burst that runs out of data is masked and ended. Read
-       data of a burst in flight is dropped at the FIFO.
+     - Arbiter, traffic counters and all four bridge FIFOs are cleared. The
+       controller drops its lookahead burst, and during a warm restart also
+       the remainder of a cut burst and the held burst, when it sees the
+       write data FIFO flushed. A write burst that runs out of data is masked
+       to its end and returns its token with ``mp_wd_error``. Read data of a
+       burst in flight is dropped at the FIFO. SDRAM_STATUS and the refresh
+       figures keep their values.
 
 Registers
 ---------
@@ -393,12 +430,18 @@ register is read-only. Writes and reads of other offsets end with
    * - 0x14
      - SDRAM_ERROR_TOKENS
      - 0
-     - cut bursts reported since ``rst_sys_n`` (read bursts counted at their
-       last word)
+     - bursts returned with an error since ``rst_sys_n`` (read bursts
+       counted at their last word). Only a write that runs out of data
+       through a sys reset returns one.
 
 The status bits cross to sys through ``sync_level``. The two refresh figures
 are gray-coded in the mem domain and converted back after ``sync_level``,
-which is safe because each changes by at most one per mem cycle.
+which is safe because each changes by at most one per mem cycle. These three
+synchronizers are cleared by ``rst_control_n``, the sys reset of power-up,
+the button and PLL A lock, which also asserts ``rst_mem_n``. A host sys
+reset leaves them sampling, so the first access after it reads the
+controller's state. The reset value 0 of the first three registers is
+therefore seen only after power-up, the button or a loss of lock.
 
 Interface timing
 ----------------

@@ -343,7 +343,8 @@ commands, read data and write-done tokens.
    * - mp_rd_error
      - 1
      - memory to requester
-     - the word was not read correctly (burst cut by a reset)
+     - the word was not read correctly (never set by the present memory
+       system)
    * - mp_wd_valid
      - 1
      - memory to requester
@@ -351,7 +352,7 @@ commands, read data and write-done tokens.
    * - mp_wd_error
      - 1
      - memory to requester
-     - the write burst was cut
+     - the write burst ran out of data in a sys reset and was masked
 
 A burst never crosses a 4 KB boundary. A requester issues a read only when it
 can take the whole burst and every burst it has in flight without stalling,
