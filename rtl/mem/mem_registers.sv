@@ -1,6 +1,7 @@
 module mem_registers (
   input  logic        clk_sys,
   input  logic        rst_sys_n,
+  input  logic        rst_control_n,
 
   input  logic        cfg_valid,
   input  logic        cfg_write,
@@ -30,15 +31,16 @@ module mem_registers (
   logic [31:0] read_value;
   logic        mapped;
 
-  // mem-domain status
+  // Controller status on the power-up reset of sys, which also resets the
+  // controller, so a host sys reset never clears what the controller shows.
   sync_level #(.WIDTH(2)) status_sync (
-    .clk (clk_sys), .rst_n (rst_sys_n), .d ({restarting, initialized}), .q (status)
+    .clk (clk_sys), .rst_n (rst_control_n), .d ({restarting, initialized}), .q (status)
   );
   sync_level #(.WIDTH(32)) refresh_sync (
-    .clk (clk_sys), .rst_n (rst_sys_n), .d (refresh_count_gray), .q (refresh_gray_sys)
+    .clk (clk_sys), .rst_n (rst_control_n), .d (refresh_count_gray), .q (refresh_gray_sys)
   );
   sync_level #(.WIDTH(4)) owed_sync (
-    .clk (clk_sys), .rst_n (rst_sys_n), .d (refresh_owed_max_gray), .q (owed_gray_sys)
+    .clk (clk_sys), .rst_n (rst_control_n), .d (refresh_owed_max_gray), .q (owed_gray_sys)
   );
 
   for (genvar i = 0; i < 32; i++) begin : gen_refresh_binary

@@ -5,6 +5,7 @@ module mem_system #(
 ) (
   input  logic              clk_sys,
   input  logic              rst_sys_n,
+  input  logic              rst_control_n,
   input  logic              clk_mem,
   input  logic              rst_mem_n,
   input  logic              mem_restart,
@@ -196,7 +197,7 @@ module mem_system #(
   );
 
   mem_registers registers (
-    .clk_sys, .rst_sys_n,
+    .clk_sys, .rst_sys_n, .rst_control_n,
     .cfg_valid, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_done, .cfg_rdata, .cfg_error,
     .initialized, .restarting, .refresh_count_gray, .refresh_owed_max_gray,
     .read_granted, .write_granted, .error_returned

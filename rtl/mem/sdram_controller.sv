@@ -109,6 +109,15 @@ module sdram_controller #(
   logic [4:0]  next_len;
   logic [2:0]  next_id;
 
+  // burst waiting behind the remainder of a cut burst
+  logic        held_valid;
+  logic        held_write;
+  logic [1:0]  held_bank;
+  logic [12:0] held_row;
+  logic [9:0]  held_column;
+  logic [4:0]  held_len;
+  logic [2:0]  held_id;
+
   // bank state
   logic [3:0]       bank_open;
   logic [3:0][12:0] bank_row;
@@ -123,20 +132,22 @@ module sdram_controller #(
   logic        burst_write;
   logic        burst_cut;
   logic [1:0]  burst_bank;
+  logic [12:0] burst_row;
+  logic [9:0]  burst_column;
+  logic [4:0]  burst_len;
   logic [2:0]  burst_id;
   logic [5:0]  burst_remaining;
   logic [5:0]  burst_word;
   logic [11:0] read_outstanding;
+  logic        resume_pending;
 
   // read return
   logic [READ_LATENCY-1:0] slot_valid;
   logic [READ_LATENCY-1:0] slot_high;
   logic [READ_LATENCY-1:0] slot_last;
-  logic [READ_LATENCY-1:0] slot_error;
   logic [READ_LATENCY-1:0][2:0] slot_id;
   logic [31:0] dq_in_q;
   logic [31:0] low_half;
-  logic        low_error;
 
   // decision for the coming slot
   command_t    command;
@@ -166,6 +177,8 @@ module sdram_controller #(
   logic        tick;
   logic [6:0]  next_words;
   logic        loading;
+  logic        resume_load;
+  logic        held_return;
   logic [4:0]  room_len;
   logic [1:0]  room_bank;
   logic        next_open;
@@ -180,8 +193,13 @@ module sdram_controller #(
 
   assign next_words = {1'b0, next_len, 1'b0} + 7'd2;
   assign loading = cmd_valid && cmd_ready;
-  assign room_len = next_valid ? next_len : cmd_len;
-  assign room_bank = next_valid ? next_bank : cmd_addr[10:9];
+
+  // remainder of a cut burst in, waiting burst aside, and back after the remainder's column command
+  assign resume_load = resume_pending && state == ST_REFRESH && !wdata_flush;
+  assign held_return = held_valid && !next_valid && !wdata_flush;
+
+  assign room_len = next_valid ? next_len : held_valid ? held_len : cmd_len;
+  assign room_bank = next_valid ? next_bank : held_valid ? held_bank : cmd_addr[10:9];
 
   // Readiness of the lookahead command is kept in registers to keep the
   // decision shallow. Each flag is conservative by the cycle it lags: the
@@ -199,9 +217,12 @@ module sdram_controller #(
       next_rp_done <= 1'b0;
       refresh_forced <= 1'b0;
     end else begin
-      if (issue_pre_all) begin
+      if (issue_pre_all || resume_load) begin
         next_hit <= 1'b0;
         next_open <= 1'b0;
+      end else if (held_return) begin
+        next_hit <= 1'b0;
+        next_open <= bank_open[held_bank];
       end else if (loading) begin
         next_hit <= bank_open[cmd_addr[10:9]] && bank_row[cmd_addr[10:9]] == cmd_addr[23:11];
         next_open <= bank_open[cmd_addr[10:9]];
@@ -275,7 +296,7 @@ module sdram_controller #(
       end
 
       ST_RUN, ST_DRAIN: begin
-        if (burst_open && data_slot && !burst_cut && stopping) begin
+        if (burst_open && data_slot && !burst_cut && stopping && !burst_word[0]) begin
           command = CMD_STOP;
           ends_burst = 1'b1;
           cut_now = 1'b1;
@@ -291,7 +312,7 @@ module sdram_controller #(
             ends_burst = 1'b1;
           end else begin
             command = CMD_STOP;
-              ends_burst = 1'b1;
+            ends_burst = 1'b1;
           end
         end else if (!stopping && !burst_open && !data_slot && column_ready) begin
           command = next_write ? CMD_WRITE : CMD_READ;
@@ -368,8 +389,12 @@ module sdram_controller #(
   end
 
   assign wdata_ready = pop_word;
-  assign cmd_ready = !next_valid && (state == ST_RUN || state == ST_DRAIN
-                     || state == ST_PRECHARGE || state == ST_REFRESH || state == ST_MODE_WAIT);
+
+  // no reset of the mem domain loses read data
+  assign rdata_error = 1'b0;
+  assign cmd_ready = !next_valid && !held_valid && !resume_pending
+                     && (state == ST_RUN || state == ST_DRAIN || state == ST_PRECHARGE
+                         || state == ST_REFRESH || state == ST_MODE_WAIT);
 
   assign tick = initialized && refresh_timer == 10'd0;
 
@@ -393,6 +418,13 @@ module sdram_controller #(
       next_column <= '0;
       next_len <= '0;
       next_id <= '0;
+      held_valid <= 1'b0;
+      held_write <= 1'b0;
+      held_bank <= '0;
+      held_row <= '0;
+      held_column <= '0;
+      held_len <= '0;
+      held_id <= '0;
       bank_open <= '0;
       bank_row <= '0;
       rcd_wait <= '0;
@@ -404,11 +436,15 @@ module sdram_controller #(
       burst_write <= 1'b0;
       burst_cut <= 1'b0;
       burst_bank <= '0;
+      burst_row <= '0;
+      burst_column <= '0;
+      burst_len <= '0;
       burst_id <= '0;
       burst_remaining <= '0;
       data_slot <= 1'b0;
       burst_word <= '0;
       read_outstanding <= '0;
+      resume_pending <= 1'b0;
       done_valid <= 1'b0;
       done_id <= '0;
       done_error <= 1'b0;
@@ -424,13 +460,10 @@ module sdram_controller #(
       slot_valid <= '0;
       slot_high <= '0;
       slot_last <= '0;
-      slot_error <= '0;
       slot_id <= '0;
-      low_error <= 1'b0;
       rdata_valid <= 1'b0;
       rdata_id <= '0;
       rdata_last <= 1'b0;
-      rdata_error <= 1'b0;
       restarting <= 1'b0;
       refresh_count_gray <= '0;
       refresh_owed_max_gray <= '0;
@@ -510,7 +543,23 @@ module sdram_controller #(
       end
 
       // lookahead register
-      if (loading) begin
+      if (resume_load) begin
+        next_valid <= 1'b1;
+        next_write <= burst_write;
+        next_row <= burst_row;
+        next_bank <= burst_bank;
+        next_column <= burst_column + 10'(burst_word);
+        next_len <= burst_len - 5'(burst_word[5:1]);
+        next_id <= burst_id;
+      end else if (held_return) begin
+        next_valid <= 1'b1;
+        next_write <= held_write;
+        next_row <= held_row;
+        next_bank <= held_bank;
+        next_column <= held_column;
+        next_len <= held_len;
+        next_id <= held_id;
+      end else if (loading) begin
         next_valid <= 1'b1;
         next_write <= cmd_write;
         next_row <= cmd_addr[23:11];
@@ -522,6 +571,28 @@ module sdram_controller #(
         next_valid <= 1'b0;
       end
 
+      // the waiting burst steps aside for the remainder
+      if (wdata_flush) begin
+        held_valid <= 1'b0;
+      end else if (resume_load) begin
+        held_valid <= next_valid;
+        held_write <= next_write;
+        held_row <= next_row;
+        held_bank <= next_bank;
+        held_column <= next_column;
+        held_len <= next_len;
+        held_id <= next_id;
+      end else if (held_return) begin
+        held_valid <= 1'b0;
+      end
+
+      if (wdata_flush)
+        resume_pending <= 1'b0;
+      else if (cut_now)
+        resume_pending <= 1'b1;
+      else if (resume_load)
+        resume_pending <= 1'b0;
+
       // burst progress
       done_valid <= 1'b0;
       if (issue_column) begin
@@ -529,6 +600,9 @@ module sdram_controller #(
         burst_write <= next_write;
         burst_cut <= 1'b0;
         burst_bank <= next_bank;
+        burst_row <= next_row;
+        burst_column <= next_column;
+        burst_len <= next_len;
         burst_id <= next_id;
         burst_remaining <= 6'(next_words - 7'd1);
         data_slot <= 1'b1;
@@ -536,9 +610,13 @@ module sdram_controller #(
       end else begin
         if (ends_burst)
           burst_open <= 1'b0;
-        if (cut_now || underrun)
+        if (underrun)
           burst_cut <= 1'b1;
-        if (data_slot) begin
+
+        // A restart cut leaves the burst's position in place for its remainder.
+        if (cut_now)
+          data_slot <= 1'b0;
+        else if (data_slot) begin
           burst_remaining <= burst_remaining - 6'd1;
           data_slot <= burst_remaining != 6'd1;
           burst_word <= burst_word + 6'd1;
@@ -559,23 +637,17 @@ module sdram_controller #(
       // read slots wait for the capture
       read_outstanding <= read_outstanding + 12'(slot_valid[0] && slot_high[0]) - 12'(rdata_valid);
       slot_valid <= {slot_valid[READ_LATENCY-2:0],
-                     (issue_column && !next_write) || (data_slot && !burst_write)};
+                     (issue_column && !next_write) || (data_slot && !burst_write && !cut_now)};
       slot_high <= {slot_high[READ_LATENCY-2:0], slot_odd};
       slot_last <= {slot_last[READ_LATENCY-2:0],
                     issue_column ? 1'b0 : burst_remaining == 6'd1};
-      slot_error <= {slot_error[READ_LATENCY-2:0], !issue_column && slot_cut};
       slot_id <= {slot_id[READ_LATENCY-2:0], issue_column ? next_id : burst_id};
 
       rdata_valid <= 1'b0;
-      if (slot_valid[READ_LATENCY-1]) begin
-        if (!slot_high[READ_LATENCY-1]) begin
-          low_error <= slot_error[READ_LATENCY-1];
-        end else begin
-          rdata_valid <= 1'b1;
-          rdata_id <= slot_id[READ_LATENCY-1];
-          rdata_last <= slot_last[READ_LATENCY-1];
-          rdata_error <= low_error || slot_error[READ_LATENCY-1];
-        end
+      if (slot_valid[READ_LATENCY-1] && slot_high[READ_LATENCY-1]) begin
+        rdata_valid <= 1'b1;
+        rdata_id <= slot_id[READ_LATENCY-1];
+        rdata_last <= slot_last[READ_LATENCY-1];
       end
     end
 

@@ -421,6 +421,7 @@ module flowref_system (
   mem_system u_mem_system (
     .clk_sys      (clk_sys),
     .rst_sys_n    (rst_sys_n),
+    .rst_control_n (rst_control_n),
     .clk_mem      (clk_mem),
     .rst_mem_n    (rst_mem_n),
     .mem_restart  (mem_restart),

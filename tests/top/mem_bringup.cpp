@@ -22,6 +22,7 @@ public:
         sys_ = clocks_.add("sys", 62.5);
         Vmem_system& top = *top_;
         top.rst_sys_n = 0;
+        top.rst_control_n = 0;
         top.rst_mem_n = 0;
         top.mem_restart = 0;
         top.cfg_valid = 0;
@@ -42,7 +43,7 @@ public:
         for (;;) {
             double now = clocks_.advance(toggled_);
             Vmem_system& top = *top_;
-            top.rst_sys_n = top.rst_mem_n = now > 1e6;
+            top.rst_control_n = top.rst_sys_n = top.rst_mem_n = now > 1e6;
             bool mem_rise = false;
             bool sys_rise = false;
             SdramPins pins;

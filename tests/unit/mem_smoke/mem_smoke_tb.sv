@@ -8,7 +8,10 @@ module mem_smoke_tb;
   logic clk_sys = 0;
   logic rst_mem_n = 0;
   logic rst_sys_n = 0;
+  logic rst_control_n;
   logic mem_restart = 0;
+
+  assign rst_control_n = rst_sys_n;
 
   always #4 clk_mem = ~clk_mem;
   initial begin
@@ -151,6 +154,12 @@ module mem_smoke_tb;
   longint      edges_before;
   real         efficiency;
   int          cuts_before;
+  int          restart_cuts = 0;
+
+  // bursts cut on the bus by a restart, counted inside the controller
+  always @(posedge clk_mem)
+    if (dut.controller.cut_now)
+      restart_cuts++;
 
   initial begin
     repeat (5) @(posedge clk_sys);
@@ -186,9 +195,11 @@ module mem_smoke_tb;
     mem_restart <= 0;
     #10us;
     wait_idle("restart");
-    check(total(cut_reads) + total(cut_writes) > 0, "no burst was cut by the restarts");
-    $display("mem_smoke: restarts cut %0d read and %0d write bursts",
-             total(cut_reads), total(cut_writes));
+    check(restart_cuts > 0, "no burst was cut by the restarts");
+    check(total(cut_reads) + total(cut_writes) == 0,
+          $sformatf("%0d read and %0d write bursts reported with an error", total(cut_reads), total(cut_writes)));
+    $display("mem_smoke: restarts cut %0d bursts, %0d read and %0d write bursts reported with an error",
+             restart_cuts, total(cut_reads), total(cut_writes));
 
     // contents survive the restarts
     strict = 0;
