@@ -140,6 +140,8 @@ void SdramModel::rising_edge(const SdramPins& pins, double time_ps)
             *cell = (*cell & keep) | (pins.dq_out & written);
             if (written)
                 bank_[size_t(write_.bank)].last_write_edge = edge_;
+            else
+                counts_.masked_write_words++;
             counts_.write_words++;
             if (index + 1 == write_.length)
                 write_.active = false;

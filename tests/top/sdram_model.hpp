@@ -63,7 +63,7 @@ public:
 
     struct Counts {
         uint64_t activates = 0, reads = 0, writes = 0, precharges = 0, refreshes = 0, mode_loads = 0;
-        uint64_t read_words = 0, write_words = 0;
+        uint64_t read_words = 0, write_words = 0, masked_write_words = 0;
         int most_refreshes_owed = 0;
     };
     const Counts& counts() const { return counts_; }

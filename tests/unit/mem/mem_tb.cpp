@@ -87,6 +87,26 @@ public:
     // a restart level held for a number of mem cycles, changed only right after a mem edge
     void request_restart() { restart_left_ = restart_mem_cycles; }
 
+    // a restart that starts a given number of mem edges after the next ACTIVE at the pins
+    void arm_restart(int edges_after_active)
+    {
+        armed_delay_ = edges_after_active;
+        armed_countdown_ = -1;
+        restart_edge_ = 0;
+        pin_log_.clear();
+        logging_ = true;
+    }
+    void stop_log() { logging_ = false; }
+
+    struct PinCommand {
+        uint64_t edge;
+        char kind;  // A active, R read, W write, T burst terminate, P precharge, F refresh, M mode
+        unsigned bank;
+        unsigned address;
+    };
+    const std::vector<PinCommand>& pin_log() const { return pin_log_; }
+    uint64_t restart_edge() const { return restart_edge_; }
+
     void sys_cycle()
     {
         for (;;) {
@@ -118,6 +138,7 @@ public:
                                 !pins.we_n, pins.ba, pins.a, pins.dqm, pins.dq_oe);
                 sdram_.rising_edge(pins, now);
                 top.sdram_dq_in = sdram_.dq_in();
+                log_command(pins);
                 if (restart_left_ > 0) {
                     top.mem_restart = 1;
                     restart_left_--;
@@ -135,6 +156,27 @@ public:
     uint64_t reset_faults() const { return reset_faults_; }
 
 private:
+    void log_command(const SdramPins& pins)
+    {
+        if (!logging_)
+            return;
+        static const char kinds[8] = {'M', 'F', 'P', 'A', 'W', 'R', 'T', 'N'};
+        char kind = pins.cs_n ? 'N' : kinds[(!pins.ras_n ? 0 : 4) + (pins.cas_n ? 2 : 0) + (pins.we_n ? 1 : 0)];
+        if (kind != 'N')
+            pin_log_.push_back({mem_edges(), kind, pins.ba, pins.a});
+        if (armed_delay_ < 0)
+            return;
+        if (kind == 'A' && armed_countdown_ < 0)
+            armed_countdown_ = armed_delay_;
+        if (armed_countdown_ == 0) {
+            restart_left_ = restart_mem_cycles;
+            restart_edge_ = mem_edges();
+            armed_delay_ = -1;
+        } else if (armed_countdown_ > 0) {
+            armed_countdown_--;
+        }
+    }
+
     SdramPins read_pins() const
     {
         const Vmem_system& top = *top_;
@@ -175,6 +217,11 @@ private:
     std::vector<int> toggled_;
     int mem_ = 0, sys_ = 0;
     int restart_left_ = 0;
+    int armed_delay_ = -1;
+    int armed_countdown_ = -1;
+    bool logging_ = false;
+    uint64_t restart_edge_ = 0;
+    std::vector<PinCommand> pin_log_;
     uint64_t reset_samples_ = 0;
     uint64_t reset_faults_ = 0;
     bool trace_ = getenv("MEM_TB_TRACE") != nullptr;
@@ -312,6 +359,25 @@ public:
     }
 
     void force_command(int port) { force_port_ = port; }
+
+    // one burst of a given shape, with fresh write data
+    void inject(int port, bool write, uint32_t address, int length)
+    {
+        Requester& requester = requesters_[port];
+        Burst& burst = requester.next;
+        burst = Burst();
+        burst.write = write;
+        burst.address = address;
+        burst.length = length;
+        if (write)
+            for (int i = 0; i < length; i++)
+                burst.data.push_back(random_());
+        requester.command = true;
+        requester.waiting_since = cycle;
+        requester.others_granted = 0;
+    }
+
+    size_t mismatch_count() const { return mismatches_.size(); }
 
     bool idle() const
     {
@@ -695,6 +761,164 @@ int main(int argc, char** argv)
             std::printf("%d commands never completed\n", traffic.outstanding());
         CHECK_EQUAL(traffic.arbitration_faults(), uint64_t(0));
         traffic.judge_mismatches();
+    });
+
+    // One burst of 32 words at a time and one restart, started a chosen number of mem edges after the burst's
+    // ACTIVE at the pins. A write's data arrives after its ACTIVE, so the gap to its WRITE is measured on a
+    // trial whose restart comes late and then followed from trial to trial. Offsets count from the READ or
+    // WRITE at the pins. A restart set right after pin edge READ + s - 3 is seen while the controller decides
+    // data slot s, from slot 1 at offset -2 to the last slot at offset slots - 4. A restart seen in the cycle
+    // that would issue the READ or WRITE (offset -3) holds it back, which the pins show like any earlier one.
+    tally::run("restart at every burst slot", [&] {
+        const int length = 32;
+        const int slots = 2 * length;
+        const uint32_t column = 40;
+        int trial = 0;
+        for (bool write : {false, true}) {
+            const char* name = write ? "write" : "read";
+            std::set<int> offsets, cut_slots;
+            int faults = 0, before = 0, after = 0;
+
+            struct Outcome {
+                bool complete = false;
+                bool cut = false;
+                bool column_first = false;
+                int offset = 0;
+                int spacing = 0;
+            };
+            auto run_trial = [&](int delay) {
+                Outcome outcome;
+                auto fault = [&](const std::string& text) {
+                    if (faults++ < 4)
+                        std::printf("%s, restart %d edges after ACTIVE: %s\n", name, delay, text.c_str());
+                };
+                uint32_t bank = uint32_t(trial) % 4;
+                uint32_t address = (4000 + uint32_t(trial)) << 11 | bank << 9 | column;
+                uint32_t byte_address = address * 8;
+                trial++;
+                SdramModel::Counts counts = bench.sdram().counts();
+                Traffic::Figures figures = traffic.figures();
+                size_t mismatches = traffic.mismatch_count();
+                uint64_t order_faults = traffic.order_faults();
+
+                bench.arm_restart(delay);
+                traffic.inject(1, write, address, length);
+                for (int cycle = 0; cycle < 5000; cycle++) {
+                    traffic.step();
+                    if (traffic.idle() && bench.restart_edge() != 0 && !bench.restart_active())
+                        break;
+                }
+                for (int cycle = 0; cycle < 60; cycle++)
+                    traffic.step();
+                bench.stop_log();
+
+                if (!traffic.idle() || bench.restart_edge() == 0) {
+                    fault("burst or restart never completed");
+                    return outcome;
+                }
+                if (traffic.mismatch_count() != mismatches)
+                    fault("read data differs from the SDRAM model");
+                if (traffic.figures().read_errors != figures.read_errors ||
+                    traffic.figures().write_errors != figures.write_errors)
+                    fault("burst reported with an error");
+                if (traffic.order_faults() != order_faults)
+                    fault("read order, last flag or write-done token wrong");
+
+                const SdramModel::Counts& now = bench.sdram().counts();
+                uint64_t words = write ? (now.write_words - now.masked_write_words) -
+                                             (counts.write_words - counts.masked_write_words)
+                                       : now.read_words - counts.read_words;
+                if (words != uint64_t(slots))
+                    fault(std::to_string(words) + " words on the bus instead of " + std::to_string(slots));
+                if (write)
+                    for (int i = -1; i <= slots; i++) {
+                        uint32_t at = byte_address + uint32_t(4 * i);
+                        if (bench.sdram().peek(at) != traffic.shadow(at).value) {
+                            fault("SDRAM word " + std::to_string(i) + " not as written");
+                            break;
+                        }
+                    }
+
+                // the burst's ACTIVE and column commands, and the cut between the columns
+                std::vector<MemoryBench::PinCommand> columns;
+                uint64_t active = 0, terminate = 0;
+                bool restarted = false;
+                for (const auto& command : bench.pin_log()) {
+                    if (command.kind == 'A' && active == 0)
+                        active = command.edge;
+                    if (command.kind == 'M' && columns.empty())
+                        restarted = true;
+                    if ((command.kind == 'R' || command.kind == 'W') && command.bank == bank)
+                        columns.push_back(command);
+                    if (command.kind == 'T' && columns.size() == 1 && terminate == 0)
+                        terminate = command.edge;
+                }
+                if (getenv("MEM_TB_PINS")) {
+                    std::printf("trial %d delay %d restart at %llu:", trial, delay, (unsigned long long)bench.restart_edge());
+                    for (const auto& command : bench.pin_log())
+                        std::printf(" %c%llu", command.kind, (unsigned long long)command.edge);
+                    std::printf("\n");
+                }
+                if (columns.empty() || columns.size() > 2) {
+                    fault(std::to_string(columns.size()) + " column commands");
+                    return outcome;
+                }
+                if ((columns[0].address & 0x3FF) != 2 * column)
+                    fault("first column command at the wrong column");
+                outcome.complete = true;
+                outcome.offset = int(int64_t(bench.restart_edge()) - int64_t(columns[0].edge));
+                outcome.column_first = !restarted;
+                outcome.spacing = int(columns[0].edge - active);
+                if (columns.size() == 2) {
+                    int slot = terminate ? int(terminate - columns[0].edge) : -1;
+                    outcome.cut = true;
+                    cut_slots.insert(slot);
+                    if (slot % 2 != 0 || slot < 2 || slot > slots - 2)
+                        fault("cut in data slot " + std::to_string(slot));
+                    if ((columns[1].address & 0x3FF) != 2 * column + uint32_t(slot))
+                        fault("remainder at the wrong column");
+                    if (slot != outcome.offset + 4 - (outcome.offset & 1))
+                        fault("cut in data slot " + std::to_string(slot) + " for offset " +
+                              std::to_string(outcome.offset));
+                } else if (outcome.column_first && outcome.offset < slots - 4) {
+                    fault("restart at offset " + std::to_string(outcome.offset) + " cut nothing");
+                }
+                if (outcome.column_first) {
+                    offsets.insert(outcome.offset);
+                    after += outcome.offset > slots - 4;
+                } else {
+                    before++;
+                }
+                return outcome;
+            };
+
+            // a late restart gives the gap from ACTIVE to the column command
+            Outcome late = run_trial(400);
+            int spacing = late.complete ? late.spacing : 3;
+            for (int pass = 0; pass < 3; pass++)
+                for (int offset = -4; offset <= slots + 2; offset++) {
+                    if (pass > 0 && (offsets.count(offset) || offset < -2 || offset > slots - 4))
+                        continue;
+                    Outcome outcome = run_trial(std::max(0, spacing + offset));
+                    if (outcome.complete && outcome.column_first)
+                        spacing = std::max(0, spacing + offset) - outcome.offset;
+                }
+
+            int missing = 0;
+            for (int offset = -2; offset <= slots - 4; offset++)
+                missing += !offsets.count(offset);
+            std::printf("%s: %d restarts before the %s, %zu offsets from %d to %d after it with %zu cut slots from "
+                        "%d to %d, %d after the last data slot, %d faults\n",
+                        name, before, write ? "WRITE" : "READ", offsets.size(),
+                        offsets.empty() ? 0 : *offsets.begin(), offsets.empty() ? 0 : *offsets.rbegin(),
+                        cut_slots.size(), cut_slots.empty() ? 0 : *cut_slots.begin(),
+                        cut_slots.empty() ? 0 : *cut_slots.rbegin(), after, faults);
+            CHECK_EQUAL(faults, 0);
+            CHECK_EQUAL(missing, 0);
+            CHECK(before > 0);
+            CHECK(after > 0);
+            CHECK_EQUAL(cut_slots.size(), size_t(slots / 2 - 1));
+        }
     });
 
     tally::run("whole memory", [&] { traffic.check_whole_memory(); });
