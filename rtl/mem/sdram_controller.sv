@@ -198,7 +198,9 @@ module sdram_controller #(
   assign resume_load = resume_pending && state == ST_REFRESH && !wdata_flush;
   assign held_return = held_valid && !next_valid && !wdata_flush;
 
-  assign room_len = next_valid ? next_len : held_valid ? held_len : cmd_len;
+  // The held burst returns with its row hit clear, so its write room is not
+  // looked at before its ACTIVE and the length select can leave it out.
+  assign room_len = next_valid ? next_len : cmd_len;
   assign room_bank = next_valid ? next_bank : held_valid ? held_bank : cmd_addr[10:9];
 
   // Readiness of the lookahead command is kept in registers to keep the
