@@ -303,7 +303,7 @@ void ResetSequence::body()
         CHECK(wait_until([&] { return host_.read(address::sdram_status) == 1; }, 100));
         expect_release("waiting burst", true, -1, 0);
 
-        // a burst cut on the bus ends its descriptor with code 4 and halts the channel
+        // a burst cut on the bus finishes after the restart, so no channel halts
         bool done = wait_until(
             [&] {
                 for (int channel = 0; channel < 7; channel++)
@@ -325,12 +325,13 @@ void ResetSequence::body()
         }
         uint32_t tokens = host_.read(address::sdram_error_tokens);
         std::printf("mem reset: %d channels halted, %u error tokens\n", halted, tokens);
-        CHECK_EQUAL(tokens > 0, halted > 0);
+        CHECK_EQUAL(tokens, 0u);
+        CHECK_EQUAL(halted, 0);
         mem_halted = halted;
         end_watch(true);
     });
 
-    // the pair runs on only when the restart cut no burst, because a cut halts its channel
+    // the pair of the mem reset runs on
     tally::run("mem reset resume", [&] {
         CHECK_EQUAL(mem_halted, 0);
         if (mem_halted == 0)
@@ -421,7 +422,7 @@ void ResetSequence::body()
         end_watch(false);
     });
 
-    // SDRAM_STATUS comes from the mem domain through a synchronizer, and the controller is not reset
+    // SDRAM_STATUS comes through a synchronizer that a sys reset leaves running
     tally::run("sys reset first sdram access", [&] {
         held_access(false, address::sdram_status, 1, "sdram registers", 1);
     });
