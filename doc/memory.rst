@@ -334,39 +334,39 @@ restart loses no transfer and reports none with an error, so a requester only
 sees its burst finish later.
 
 Data slots are numbered from 0, the slot of the READ or WRITE command, to
-``N - 1``. From the cycle after the request is seen, a burst that still has
-data slots left on the bus is cut with BURST TERMINATE in its first remaining
-slot with an even number, so every 64-bit word has either gone over the bus
-whole or not at all. The slot of the BURST TERMINATE carries DQM high. A burst
-whose last data slot comes first ends as usual and is not cut, so a burst of
-one word is never cut. The words before the cut have been read or written
-exactly once. A cut read returns them without an error flag and without the
-last flag. A cut write has taken only those words from the write data FIFO
-and returns no write-done token yet.
+``N - 1``. From the cycle after the request is seen, a burst that still has data
+slots left on the bus is cut with BURST TERMINATE in its first remaining slot
+with an even number, so every 64-bit word has either gone over the bus whole
+or not at all. In a write, the slot of the BURST TERMINATE carries DQM high. A
+burst whose last data slot comes first ends as usual and is not cut, so a
+burst of one word is never cut. The words before the cut have been read or
+written exactly once. A cut read returns them without an error flag and
+without the last flag. A cut write has taken only those words from the write
+data FIFO and returns no write-done token yet.
 
 The remainder of a cut burst keeps the burst's direction, id, bank and row,
-and starts at the column of the cut slot with the words that are left. It
-runs after the restart as a burst of its own, ahead of the burst waiting in
-the lookahead register. A read remainder returns the rest of the words in
-order, with the last flag on the final word. A write remainder takes the rest
-of the words from the write data FIFO and returns the burst's only write-done
-token. Neither carries an error flag.
+and starts at the column of the cut slot with the words that are left. It runs
+after the restart as a burst of its own, ahead of the burst waiting in the
+lookahead register. A read remainder returns the rest of the words in order,
+with the last flag on the final word. A write remainder takes the rest of the
+words from the write data FIFO and returns the burst's only write-done token.
+Neither carries an error flag.
 
 Once the bus is free the controller issues PRECHARGE ALL and stays idle while
 ``mem_restart`` is high, issuing each refresh as it falls due. While idle, it
 moves the waiting burst into a holding register and loads the remainder into
-the lookahead register. From the cut until the waiting burst is back in the
-lookahead register, no command is taken from the command FIFO. When the
-request drops the controller issues every refresh still owed, reloads the
-mode register and resumes. The remainder then gets its ACTIVE and its READ or
-WRITE like any other burst, and the waiting burst returns to the lookahead
-register in the cycle after that READ or WRITE. Should the remainder have
-opened the waiting burst's row, that row is precharged and activated again,
-which costs about six slots once per restart. A burst that was only waiting
-is never cut. A restart never changes a pin in
-the middle of a command, because the I/O registers have no reset path from
-it. During the power-up sequence a restart only delays LOAD MODE REGISTER
-until the request drops.
+the lookahead register. From the cut until the remainder has issued its READ
+or WRITE and the waiting burst, if there is one, is back in the lookahead
+register, no command is taken from the command FIFO. When the request drops
+the controller issues every refresh still owed, reloads the mode register and
+resumes. The remainder then gets its ACTIVE and its READ or WRITE like any
+other burst, and the waiting burst returns to the lookahead register in the
+cycle after that READ or WRITE. Should the remainder have opened the waiting
+burst's row, that row is precharged and activated again, which costs about six
+slots once per restart. A burst that was only waiting is never cut. A restart
+never changes a pin in the middle of a command, because the I/O registers have
+no reset path from it. During the power-up sequence a restart only delays LOAD
+MODE REGISTER until the request drops.
 
 .. list-table:: Reset outcomes
    :header-rows: 1
@@ -582,20 +582,35 @@ Verification status
        timing, refresh interval, contention and mode checks. As in the
        SDRAM, a READ that continues a read burst lets that burst finish its
        last three 32-bit words on the bus.
-     - pass; 444 read and 170 write bursts, 8689 words checked, 1 read
-       burst cut and reported, at most 8 refreshes owed, 91.7 % efficiency
+     - pass; 441 read and 172 write bursts, 8638 words checked, 1 burst
+       cut by a restart and none reported with an error, at most 8
+       refreshes owed, 91.8 % efficiency (commit 2ac17cf)
    * - the same testbench with the capture latency one cycle short, and with
        the read-to-write turnaround check removed
      - both fail (7 data mismatches, 249 contention errors)
-   * - controller out of context at 167 MHz, seeds 1 to 4
-     - 153.3, 151.5, 157.4 and 156.2 MHz, target missed (see the run
-       record); 125 MHz met on every seed. A decision split over two cycles
-       with the same command schedule reached 147.1 to 151.6 MHz and was not
-       kept
+   * - controller out of context at 167 MHz, seeds 1 to 3
+     - 155.2, 146.9 and 150.6 MHz on commit 2ac17cf, target missed (see the
+       run record); 125 MHz met on every seed. A decision split over two
+       cycles with the same command schedule reached 147.1 to 151.6 MHz on
+       an earlier controller and was not kept
+   * - memory system out of context, clk_mem at 166.67 MHz, seeds 1 to 3
+     - 145.1, 144.1 and 149.6 MHz on commit 2ac17cf, against 144.5, 147.4
+       and 151.0 MHz before the resumable restart (commit 9f8835d)
    * - ``tests/unit/mem/run.sh``, independent unit testbench
-     - pass, 17 checks on each of seeds 1 to 10 in both views, and all seven
-       planted faults caught (commit 33a1b25). The testbench checks the pins
+     - pass, 27 checks on each of seeds 1 to 10 in both views, and all seven
+       planted faults caught (commit 2ac17cf). The testbench checks the pins
        in both halves of every clk_mem cycle of the power-up reset
+   * - restart at every burst slot of the same testbench: a 32-word read and
+       a 32-word write, each with a restart started on every mem edge from
+       before its READ or WRITE to past its last data slot, checked word by
+       word against the SDRAM model, one write-done token, no error flag and
+       64 unmasked words on the bus
+     - pass on seeds 1 to 10 in both views, the cut in every even slot from
+       2 to 62 and the remainder at the cut column (commit 2ac17cf). On the
+       controller of commit 9f8835d it fails with 251 and 259 faults. It also
+       fails with the remainder at the burst's first column (124 faults), and
+       with a cut allowed in an odd slot, on the controller's assertion
+       against a column command in an odd slot
    * - the same testbench on commit c4eca2d, before the holding registers
        were reset and before the testbench started its clocks low with
        initial edges kept

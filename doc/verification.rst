@@ -964,9 +964,9 @@ zero, before any reset is released, on the simulation assertion of
 ``flow_store`` that a write and a center read meet in one bank, and the ASIC
 view of the short test passes on seed 2.
 
-Which channel a warm restart cuts depends on the clock phases. On seed 1 it
-cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
-a run whose restart cuts channel 5 fails it as above.
+Which burst a warm restart cuts depends on the clock phases. A cut burst
+finishes after the restart without an error, so no channel halts and the mem
+reset clean pairs check does not depend on which channel was cut.
 
 The control sequence does not cover channel 6 entering a display list from
 a latched frame tag (the band ends before the frame started by RUN does), which the
@@ -1099,9 +1099,8 @@ it was high.
    * - mem reset
      - RESET_PULSE bit 0 mid-traffic
      - the waiting burst taken in the first run-state cycle and none issued
-       during the restart, SDRAM_STATUS 1 afterwards, SDRAM_ERROR_TOKENS not
-       zero exactly when a channel halted, then the watch without the DMA
-       figure
+       during the restart, SDRAM_STATUS 1 afterwards, SDRAM_ERROR_TOKENS 0
+       and no channel halted, then the watch without the DMA figure
    * - mem reset resume
      - the pair of the mem reset runs on
      - no channel halted and the pair complete
@@ -1195,6 +1194,18 @@ mem reset resume and sys reset first sdram access, which are listed in
 builds on a shared machine, against 6 min 28 s on commit 155df94, before the
 sequence was added, and 5 min 45 s on commit c4eca2d. The sequence alone took
 40 s in the ASIC view and 65 s in the FPGA view.
+
+With the resumable warm restart and the SDRAM status synchronizers on
+rst_control_n (chapter Memory system), the reset sequence passes 529 checks
+in each view on commit 4acdbf6 with no listed miss, and the views agree on
+``resets_checksum``. The mem reset check now requires SDRAM_ERROR_TOKENS 0
+and no halted channel, which the run on c3ca593 above fails. The restart cut
+a write burst of channel 4 in data slot 10 of 64, which finished after the
+restart, and the pair ran on. The read of SDRAM_STATUS held through the sys
+reset returns 1. A copy of the tree that printed every cut showed that cut in
+the ASIC view, and a read burst of channel 0 cut in slot 6 by the 50 us hold
+of the control sequence. ``tests/top/run.sh --view both`` passes 3,729
+checks in 13 min 54 s on a machine shared with place and route runs.
 
 Each check of the reset sequence was seen to fail on a copy of the tree with
 one change, built in the FPGA view and run on the reset sequence alone. The

@@ -302,3 +302,107 @@ FRAME_CYCLES and STALL_CYCLES drop by 8 core cycles in each view (4,171 to
 structure, as many as on the unchanged RTL. Only the grouping of the bits
 into named registers differs (95 against 97). The whole design was not placed
 and routed.
+
+Resumable warm restart
+----------------------
+
+A warm restart used to cut the burst on the bus and count out its missing
+slots with the error flag set, so the DMA ended that descriptor with code 4
+and halted the channel. The controller now cuts only in an even data slot,
+keeps the cut burst's position, and runs the remainder after the restart from
+the lookahead register while the waiting burst sits in a holding register
+(chapter Memory system, Warm restart). The remainder is formed in the idle
+cycles of the restart, so the column, address and command selects are
+unchanged. The read error pipeline of the capture path is gone.
+
+Both scripts were run on seeds 1 to 3, one nextpnr per core, on 9f8835d
+before the change, on 845543a with the first version, and on the RTL of
+2ac17cf. On 845543a the memory system lost about 10 MHz of clk_mem on every
+seed. Its worst path ran from the read pointer of the command FIFO through
+its storage and the burst length into the write-room compare, where the
+length select had gained the held burst::
+
+  clock clk_mem: 134.39 MHz achieved, 166.69 MHz constraint
+  Info: 2.67 ns logic, 4.77 ns routing
+
+The held burst returns with its row hit clear, so no WRITE can use the
+write-room flag before the held burst's ACTIVE, and 2ac17cf takes the length
+from the lookahead or the command FIFO only, as before.
+
+.. list-table:: Out of context at a third above each clock, MHz
+   :header-rows: 1
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - LUT positions
+     - FF
+   * - controller, 9f8835d
+     - 139.28
+     - 143.68
+     - 144.28
+     - 506
+     - 533
+   * - controller, 845543a
+     - 135.03
+     - 140.51
+     - 149.08
+     - 606
+     - 593
+   * - controller, 2ac17cf
+     - 155.18
+     - 146.89
+     - 150.58
+     - 603
+     - 593
+   * - memory system clk_mem, 9f8835d
+     - 144.45
+     - 147.41
+     - 150.97
+     - 1,841
+     - 1,387
+   * - memory system clk_mem, 845543a
+     - 134.39
+     - 138.22
+     - 139.55
+     - 1,953
+     - 1,447
+   * - memory system clk_mem, 2ac17cf
+     - 145.05
+     - 144.05
+     - 149.59
+     - 1,937
+     - 1,447
+   * - memory system clk_sys, 9f8835d
+     - 138.10
+     - 135.76
+     - 133.74
+     -
+     -
+   * - memory system clk_sys, 2ac17cf
+     - 135.87
+     - 129.10
+     - 131.86
+     -
+     -
+
+The controller alone (``tests/unit/mem_smoke/ooc.sh``, nextpnr's default
+speed grade) gained on every seed, and the memory system
+(``tests/unit/mem_smoke/system_ooc.sh``, speed grade 8) is within 3.4 MHz of
+9f8835d on each seed, 146.2 against 147.6 MHz on average. No restart register
+is on a worst path of 2ac17cf. Those run from the command FIFO's pointers
+through its valid or storage into the load of the lookahead register and the
+write-room flag, and on seed 1 into the read-stall flag of the trace::
+
+  clock clk_mem: 145.05 MHz achieved, 166.69 MHz constraint
+  Info: 2.36 ns logic, 4.53 ns routing
+
+clk_sys lost 1.9 to 6.7 MHz, where the only change is the reset of three
+synchronizers, and keeps more than twice its 62.5 MHz. The load of the
+lookahead register now also waits for the holding register
+and a pending remainder, which adds two inputs to the command FIFO handshake.
+The 166.67 MHz aim is missed as before, and 125 MHz is met on every seed with
+at least 15 % to spare. The figures of the controller alone differ from the
+record above on the same script (151.5 to 157.4 MHz), because the controller
+has changed since. The whole design was not placed and routed.

@@ -84,9 +84,10 @@ What is met, with the commit or run record each figure comes from:
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
   DMA (433 on seeds 1 to 10 and the ASIC view, with the two counterexample
-  tests of the pipeline model), memory system (17 on seeds 1 to 10 in both
-  views, commit 33a1b25, with the SDRAM pins checked through the power-up
-  reset), host bridge (492),
+  tests of the pipeline model), memory system (27 on seeds 1 to 10 in both
+  views, commit 2ac17cf, with the SDRAM pins checked through the power-up
+  reset; its check of a restart at every burst slot was added with the
+  resumable restart), host bridge (492),
   display (1,016), trace (196); smoke tests of every unit pass. The carry
   mapping of synthesis is proved equal to the adders it replaces (1,074
   checks with 509 SAT proofs) and the color distance cell's FPGA view to its
@@ -142,7 +143,7 @@ What is open is listed below.
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 3,029 against 2,000 (2,356 for `trace_unit` and 673 for the stall event former `trace_stalls` out of context, commit fc56591, `doc/trace.rst`; the earlier 2,333 counted `trace_unit` alone). The estimates are not changed. |
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
 | Abandoned register access | Fixed in d233eb6. After its 4096-cycle time-out the interconnect still takes cfg_done in the two cycles after cfg_valid falls as the response, and every slave port must leave no effect of a request that it has not answered by then (`doc/interface.rst`, section Register slave port). `tests/unit/register_bus` holds DMA, display and trace accesses to the time-out: on the previous interconnect DMA_NEXT and PUSH_CONTROL writes, and display and trace writes, took effect under an error response, and now an error response leaves no register written and no count changed (1094 checks, 932fb7c). The core port meets the rule only through its bounded answer (at most 18 sys cycles seen in the control sequence, asserted at 64 in simulation), and a rebuilt DMA register port must keep the rule. |
-| SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
+| SDRAM controller margin | Out of context the controller alone reaches 146.89 to 155.18 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 144.05 to 149.59 MHz on clk_mem (seeds 1 to 3, commit 2ac17cf, `runs/mem-ooc.rst`), against 144.45 to 150.97 MHz before the resumable restart. Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
@@ -152,6 +153,6 @@ What is open is listed below.
 | Stall event former | `trace_stalls` has no unit testbench; its rule is checked at the top level only. There a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so a late STALL_START and two stalls merged across a waiting STALL_END are not exercised (`doc/verification.rst`). |
 | Core control trace events | A step is recorded as CORE_STEP without the CORE_RUN and CORE_STOP that the trace and clocks chapters give for the clock enable it raises, and a core reset after a step is followed by a second CORE_STEP with the old count (listed misses `top-display-trace-core-step` and `top-display-trace-core-reset`, causes in `tests/known_misses.txt`). |
 | Display FRAME_TAG description | The display chapter calls FRAME_TAG the tag of the frame shown after the blanking that latched it. After a start from RUN, channel 6 keeps the first pulse and every frame is shown one pulse after its tag was latched, as the DMA and interface chapters give and the display sequence shows, so that sentence does not hold. The chapter is not changed. |
-| Mem reset and the DMA | A warm restart that cuts a burst on the SDRAM bus ends its descriptor with code 4 and halts the channel, as the clocks and resets chapter specifies, so the pair stops until the host restarts the channels and the DMA does not resume from its descriptors (listed miss `top-resets-mem-reset-resume`, a read burst of channel 1 on seed 1). A cut burst of channel 6 would halt the display channel and underrun the display, against the requirement that the display never underruns; this follows from the specification and was not run. Finishing or retrying a cut burst needs a change in the SDRAM controller or the DMA, which is not made. |
-| SDRAM status after a sys reset | An access held through a sys reset reads SDRAM_STATUS 0 in the first cycle after the reset, because the synchronizers that bring the controller's status and refresh figures to sys are cleared by rst_sys_n (listed miss `top-resets-sys-reset-first-sdram-access`). SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX pass synchronizers cleared the same way (read from the RTL, not run). Resetting them with the power-up reset instead would remove it; the change is in `rtl/mem` and is not made. |
+| Mem reset and the DMA | Fixed in 845543a: a warm restart cuts a burst on the SDRAM bus only at a 64-bit word boundary and runs its remainder after the restart, ahead of the waiting burst, so every word moves once without an error flag and the DMA sees only a delay (`doc/memory.rst`, Warm restart). The reset sequence passes with the mem reset resume check in both views (4acdbf6, a write burst of channel 4 cut in slot 10), and `tests/unit/mem` restarts a 32-word read and write at every slot on seeds 1 to 10 in both views. A restart held longer than the display line buffer lasts still underruns the display, as the display sequence shows, because no burst moves while the restart is held. On seed 1 the restarts of the top-level runs cut a read burst of channel 0 (control sequence) and a write burst of channel 4 (reset sequence), and no display burst. |
+| SDRAM status after a sys reset | Fixed in 845543a: the synchronizers of SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX are cleared by rst_control_n (power-up, button, PLL A lock) instead of rst_sys_n, so an access held through a host sys reset reads SDRAM_STATUS 1 in the first cycle after it (reset sequence, both views, 4acdbf6). The two refresh registers are not read in that cycle by any test. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
