@@ -1208,8 +1208,10 @@ of the control sequence. ``tests/top/run.sh --view both`` passes 3,729
 checks in 13 min 54 s on a machine shared with place and route runs.
 
 Each check of the reset sequence was seen to fail on a copy of the tree with
-one change, built in the FPGA view and run on the reset sequence alone. The
-two listed misses below failed in every run and are left out of the table.
+one change, built in the FPGA view and run on the reset sequence alone, on
+commit c3ca593. Its two checks then listed as misses, mem reset resume and
+sys reset first sdram access, failed in every run and are left out of the
+table. Both fail on the controller and registers of that commit.
 
 .. list-table:: Planted faults of the reset sequence
    :header-rows: 1

@@ -194,7 +194,7 @@ module sdram_controller #(
   assign next_words = {1'b0, next_len, 1'b0} + 7'd2;
   assign loading = cmd_valid && cmd_ready;
 
-  // remainder of a cut burst in, waiting burst aside, and back after the remainder's column command
+  // remainder of a cut burst in, waiting burst aside and back
   assign resume_load = resume_pending && state == ST_REFRESH && !wdata_flush;
   assign held_return = held_valid && !next_valid && !wdata_flush;
 
