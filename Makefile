@@ -2,10 +2,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD ?= build
+# the committed seed first, then three others
 SEEDS ?= 3 1 2 4
+# full-length rate runs, named here once they have a target
+RATES ?=
 
 .PHONY: test release model lint model-lib model-tests unit-tests top-tests synth mutation \
-        occlusion top-full ooc pnr coverage netlist-smoke four-state crossings clean
+        occlusion top-full ooc pnr bitstream coverage netlist-smoke four-state crossings clean
 
 test: lint model-tests unit-tests top-tests synth mutation
 	@echo "make test: all checks passed"
@@ -38,8 +41,10 @@ mutation:
 model:
 	murphi/run.sh
 
-release: occlusion top-full ooc pnr coverage netlist-smoke four-state crossings
-	@echo "make release: all full-size runs passed"
+# the bitstream and the routed crossing report read the seed that pnr chose
+release: occlusion top-full ooc pnr coverage netlist-smoke four-state $(RATES)
+	$(MAKE) bitstream crossings
+	@echo "make release: all full-size runs passed$(if $(RATES),, except the rate runs, which have no target yet)"
 
 occlusion: model-lib
 	tests/cases/occlusion_figures.py --build $(BUILD)/occlusion
@@ -52,6 +57,9 @@ ooc:
 
 pnr:
 	flow/pnr_seeds.sh $(BUILD)/pnr $(SEEDS)
+
+bitstream:
+	flow/pack_bitstream.sh $(BUILD)/pnr
 
 coverage: model-lib
 	tests/top/coverage.sh $(BUILD)/coverage

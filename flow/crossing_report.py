@@ -6,7 +6,9 @@ import os
 import re
 import sys
 
-FREQUENCIES = {"mem": 125.0, "mem_out": 125.0, "sys": 62.5, "core": 50.0, "pix": 71.0, "usb": 60.0, "ref": 25.0}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_targets
+
 CLOCK_PIN = re.compile(r"^(CLK|CLKA|CLKB|CLKW|CLKR|WCK|SCLK|ECLK|CLK[0-3])$")
 CLOCK_NET = re.compile(r"(?:^|[.$])(clk_(?:mem_out|mem|sys|core|pix|usb|ref)|usb_clkout)$")
 ASYNC = "async"
@@ -137,6 +139,22 @@ def structural_graph(cells):
     return launches, captures, arcs
 
 
+def domain_frequencies(lpf_path):
+    try:
+        constraints = clock_targets.read(lpf_path, kinds=("NET", "PORT"))
+    except clock_targets.TargetError as error:
+        fail(str(error))
+    frequencies = {}
+    for name, megahertz in constraints.items():
+        match = CLOCK_NET.search(name)
+        if not match:
+            continue
+        domain = "usb" if match.group(1) == "usb_clkout" else match.group(1).replace("clk_", "")
+        if frequencies.setdefault(domain, megahertz) != megahertz:
+            fail("%s gives the %s domain two frequencies" % (lpf_path, domain))
+    return frequencies
+
+
 def crossings_doc(path):
     # rows of the handshake register table: capturing instance, from, to
     if not os.path.exists(path):
@@ -144,7 +162,7 @@ def crossings_doc(path):
     text = open(path).read()
     section = re.search(r"^Handshake registers\n-+\n(.*?)(?=^\S.*\n[-=~]+\n|\Z)", text, re.M | re.S)
     if not section:
-        return None
+        fail("%s has no Handshake registers table" % path)
     rows = re.findall(r"^   \* - ``([^`]+)``\n     - (\w+)\n     - (\w+)\n", section.group(1), re.M)
     if not rows:
         fail("the Handshake registers table of %s has no row in the form path, from, to" % path)
@@ -175,14 +193,17 @@ def longest_arrivals(successors, indegree, arrivals):
 def main():
     parser = argparse.ArgumentParser(description="routed delay of every clock crossing")
     parser.add_argument("build", help="place-and-route build directory of flow/pnr_seeds.sh")
-    parser.add_argument("--seed", help="seed to report (default: the committed seed, the first of seeds.txt)")
+    parser.add_argument("--seed", help="seed to report (default: the seed of release_seed.txt, which is packed)")
     parser.add_argument("--netlist", action="store_true",
                         help="structure only, from the synthesized flowref_top.json, without delays")
     parser.add_argument("--doc", help="crossing chapter with the handshake register table")
+    parser.add_argument("--lpf", help="constraints with the FREQUENCY of every clock")
     arguments = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     handshakes = crossings_doc(arguments.doc or os.path.join(root, "doc", "crossings.rst"))
+    lpf_path = arguments.lpf or os.path.join(root, "constraints", "flowref.lpf")
+    frequencies = domain_frequencies(lpf_path)
     seed = arguments.seed
     if arguments.netlist:
         netlist_path = os.path.join(arguments.build, "flowref_top.json")
@@ -192,13 +213,12 @@ def main():
         label = "synthesized netlist, no delays"
     else:
         if seed is None:
-            seeds_file = os.path.join(arguments.build, "seeds.txt")
-            if not os.path.exists(seeds_file):
-                fail("missing %s, run flow/pnr_seeds.sh first" % seeds_file)
-            seeds = open(seeds_file).read().split()
-            if not seeds:
-                fail("%s is empty" % seeds_file)
-            seed = seeds[0]
+            seed_file = os.path.join(arguments.build, "release_seed.txt")
+            if not os.path.exists(seed_file):
+                fail("missing %s, so no seed meets every clock; give --seed to report another" % seed_file)
+            seed = open(seed_file).read().strip()
+            if not seed:
+                fail("%s is empty" % seed_file)
         run = os.path.join(arguments.build, "pnr_seed" + seed)
         sdf_path = os.path.join(run, "flowref_top.sdf")
         routed_path = os.path.join(run, "routed.json")
@@ -376,8 +396,10 @@ def main():
         register = register_name(capture)
         launch_register = register_name(launch)
         capture_src = sources(capture)
-        period_capture = 1000.0 / FREQUENCIES[capture_domain]
-        fastest = min([period_capture] + ([1000.0 / FREQUENCIES[source_domain]] if source_domain in FREQUENCIES else []))
+        if capture_domain not in frequencies:
+            fail("%s has no FREQUENCY for the %s domain" % (lpf_path, capture_domain))
+        period_capture = 1000.0 / frequencies[capture_domain]
+        fastest = min([period_capture] + ([1000.0 / frequencies[source_domain]] if source_domain in frequencies else []))
         if klass == "storage":
             kind, bound = "async_fifo storage", 2 * period_capture
             register = launch_register.partition(".storage")[0] + ".storage"
@@ -426,8 +448,6 @@ def main():
         ", ".join("%d %s" % (n, v) for v, n in sorted(counts.items()))))
     if not arguments.netlist:
         print("delay is the launching clock to the capturing pin plus setup, worst routed corner, in ns")
-    if handshakes is None:
-        print("doc/crossings.rst has no Handshake registers table")
     for failure in failures:
         print("FAIL: " + failure)
     sys.exit(1 if failures else 0)

@@ -1,7 +1,13 @@
 # the second nextpnr of a split run reads a placed design, whose PLL outputs
-# carry no derived constraint, so the five clocks are set again on their
-# global nets at the targets of the pin and clock plan
-targets = {"clk_mem": 125.0, "clk_sys": 62.5, "clk_core": 50.0, "clk_pix": 71.0, "clk_usb": 60.0}
+# carry no derived constraint, so every clock of the LPF (ROUTE_CLOCKS_LPF) is
+# set again on its global net
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_targets
+
+targets = clock_targets.read(os.environ["ROUTE_CLOCKS_LPF"])
 
 for name, frequency in targets.items():
     net = "$glbnet$" + name

@@ -26,6 +26,10 @@ yosys -q -l "$build/synth.log" -p "
 " >/dev/null 2>&1 || { grep -B2 -A4 -i error "$build/synth.log" | head -30 >&2; echo "synth_top: yosys FAILED" >&2; exit 1; }
 python3 "$root/flow/carry_trim.py" "$build/flowref_top_synth.json" "$build/flowref_top.json"
 
+echo "synth_top: clock constraints against the PLL settings"
+python3 "$root/flow/clock_targets.py" "$lpf" --netlist "$build/flowref_top.json" || {
+  echo "synth_top: a FREQUENCY constraint differs from the clock its PLL makes" >&2; exit 1; }
+
 echo "synth_top: nextpnr-ecp5 pack"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$build/flowref_top.json" \
