@@ -36,7 +36,9 @@ launch() {
   ) &
 }
 
+# results of an earlier run must not stand in for a unit that fails to build
 rm -f "$build"/*.status
+rm -rf "$build"/{median,check,sdram,usb}
 launch median env OOC_SLANG_ARGS="-G ENABLE_COPIES=$copies" "$root/flow/ooc.sh" median_ooc "$build/median" 67 "$seed" \
   "${median_files[@]}"
 launch check "$root/flow/ooc.sh" check_ooc "$build/check" 67 "$seed" "${check_files[@]}"
@@ -88,6 +90,14 @@ for label, name, lut_target, lut_note, fmax_target in units:
         problems.append("LUTs over")
     if achieved < fmax_target:
         problems.append("Fmax under")
+    try:
+        status = int(open(os.path.join(build, name + ".status")).read())
+    except (OSError, ValueError):
+        status = None
+    if status is None:
+        problems.append("no exit status")
+    elif status != 0 and not problems:
+        problems.append("script exit %d" % status)
     if problems:
         failures.append("%s: %s" % (label, ", ".join(problems)))
     print("%-22s %8d %8d %8d %7d %5d %5d %10.2f %10.2f  %s" % (

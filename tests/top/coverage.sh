@@ -60,7 +60,8 @@ for view in $views; do
   }
 
   # the short run of every sequence and its extra coverage runs
-  "$work/system_test" --list short >"$work/runs.txt" || { echo "coverage: $view view lists no runs" >&2; exit 1; }
+  "$work/system_test" --list short >"$work/runs.txt" && [ -s "$work/runs.txt" ] || {
+    echo "coverage: $view view lists no runs" >&2; exit 1; }
   "$work/system_test" --list coverage | sed 's/^/coverage-/' >>"$work/runs.txt" || {
     echo "coverage: $view view lists no runs" >&2; exit 1; }
 

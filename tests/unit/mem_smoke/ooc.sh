@@ -15,7 +15,8 @@ done
 # controller is timed alone and the phy is checked in the top-level run.
 yosys -q -l "$build/yosys.log" -p "read_slang $root/rtl/mem/sdram_controller.sv; synth_ecp5 -nowidelut -top sdram_controller -json $build/sdram_controller.json; tee -q -o $build/stat.json stat -json"
 
-nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer static \
+rm -f "$build/report.json" "$build/routed.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --freq "$freq" --seed "$seed" --threads 1 \
   --json "$build/sdram_controller.json" --write "$build/routed.json" \
   --report "$build/report.json" --log "$build/nextpnr.log" --quiet || true
