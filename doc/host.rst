@@ -261,7 +261,10 @@ from the hold of D and RXF_N, which the delay cannot extend further. The
 output hold rests on the assumed minimum clock to pad. A DELAYG on pin T3
 (WRITEN in the configuration bank) cannot be written by ecppack, which reports
 that the tile has no DELAY.DEL_VALUE word, so no input of the port may be
-placed on T3. WR_N, an output, is placed there.
+placed on T3. WR_N, an output, is placed there. The tile has no IOLOGIC words
+at all, and nextpnr writes a DEL_VALUE word for every I/O register, so the
+output register of WR_N on T3 stops the pack in the same way (listed miss
+``bitstream-pack``, chapter Release runs).
 
 Packet engine
 -------------

@@ -545,8 +545,10 @@ Verification status
        the read-to-write turnaround check removed
      - both fail (7 data mismatches, 249 contention errors)
    * - controller out of context at 167 MHz, seeds 1 to 4
-     - 153.3, 151.5, 157.4 and 156.2 MHz, target missed (see the run
-       record); 125 MHz met on every seed. A decision split over two cycles
+     - 153.3, 151.5, 157.4 and 156.2 MHz at speed grade 6, nextpnr's
+       default, because the script passed no speed grade (see the run
+       record); 125 MHz met on every seed. At speed grade 8 the controller
+       of 9f8835d reaches 188.93, 192.98, 201.49 and 173.19 MHz. A decision split over two cycles
        with the same command schedule reached 147.1 to 151.6 MHz and was not
        kept
    * - ``tests/unit/mem/run.sh``, independent unit testbench

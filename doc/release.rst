@@ -5,7 +5,16 @@ A release is built from a clean checkout with ``make release``. The target
 runs the full-size checks that are too long for CI, each as one script with
 its own build directory under ``build/``. Every script exits non-zero on a
 failed check, on a missing tool, input file or report section, on a build
-error and on a run that ends without its result line.
+error and on a run that ends without its result line. A script that
+tabulates results removes those of an earlier run before it starts, so that
+a part which fails to build cannot be judged on old files.
+
+The bitstream and the routed crossing report follow place and route, because
+both take the seed that ``flow/pnr_seeds.sh`` names. ``make release`` runs
+them in a second make once every other part has passed. The full-length rate
+runs have no make target yet. ``RATES`` names that target for the release
+once it exists, and until then the release does not show the stated rates
+and says so in its last line.
 
 .. list-table:: Parts of make release
    :header-rows: 1
@@ -23,10 +32,14 @@ error and on a run that ends without its result line.
    * - ooc
      - ``flow/ooc_units.sh``
      - out-of-context LUTs and Fmax of the median select, the check with
-       its bank stores and the SDRAM controller
+       its bank stores, the SDRAM controller and the USB FIFO port
    * - pnr
      - ``flow/pnr_seeds.sh``
-     - place and route of the whole design on seeds 1 to 4
+     - place and route of the whole design on the seeds of ``SEEDS``
+       (3, then 1, 2 and 4), Fmax of every clock and hold
+   * - bitstream
+     - ``flow/pack_bitstream.sh``
+     - ecppack of the seed named by pnr, which must meet every clock
    * - coverage
      - ``tests/top/coverage.sh``
      - line coverage of ``rtl/`` by the top-level testbench
@@ -38,7 +51,8 @@ error and on a run that ends without its result line.
      - no unknown control output after reset, in Icarus
    * - crossings
      - ``flow/crossing_report.py``
-     - every clock crossing classified and its routed delay bounded
+     - every clock crossing of the packed seed classified and its routed
+       delay bounded
 
 Four-state run
 --------------
@@ -176,40 +190,81 @@ netlist with the open carry inputs at random values.
 Place and route on four seeds
 -----------------------------
 
-``flow/pnr_seeds.sh <build-dir> <seeds>`` synthesizes once with
-``flow/synth_top.sh`` and runs ``flow/pnr_top.sh`` for every seed, one
-nextpnr per seed and at most ``PNR_JOBS`` at once (default all). The first
-seed is the committed one. The table gives the Fmax of each of the five
-clocks and the worst hold slack of every seed, and the script fails unless
-the committed seed and at least one other meet every clock with no hold
-violation. nextpnr 0.11 prints hold paths only when one fails, so a seed
-without hold violations shows "none failing" instead of a slack figure.
+The clock targets have one source, the ``FREQUENCY`` constraints of
+``constraints/flowref.lpf``, which ``flow/pin_plan.py`` generates from its
+clock plan and checks with ``--check``. nextpnr reads them with the rest of
+the LPF, and ``flow/clock_targets.py`` reads them for the scripts below.
+After synthesis, ``flow/synth_top.sh`` computes the output frequency of every
+PLL of the netlist from its dividers and the ``FREQUENCY PORT`` of its input,
+and fails when a ``FREQUENCY NET`` differs from the clock its PLL makes. A
+constraint can therefore be lowered only together with the PLL settings.
+
+``flow/pnr_seeds.sh <build-dir> <seeds>`` takes exactly four seeds, the
+committed one first. It synthesizes once with ``flow/synth_top.sh`` and runs
+``flow/pnr_top.sh`` for every seed, one nextpnr per seed with ``--threads 1``
+and at most ``PNR_JOBS`` at once (default all four). ``make pnr`` runs seeds
+3, 1, 2 and 4, and seed 3 is the committed seed, because it is the one that
+has routed. ``flow/pnr_summary.py`` judges every seed from its files and
+makes the table, with the Fmax of every clock of the LPF and the hold result
+of each seed.
+
+A seed meets every clock when all of the following hold.
+
+* Every ``FREQUENCY NET`` clock has an Fmax above its target in the nextpnr
+  report, and was routed against that target (the periods agree to 1 ps).
+  A clock that nextpnr lists as having no interior paths shows "none" and
+  passes, which is the case of clk_mem_out, whose only loads are the output
+  registers of the SDRAM clock pins. Any other clock missing from the report,
+  and any clock of the report without a constraint, fails.
+* The routed part of the log (after "Routing complete.") has the Fmax
+  section, the critical path reports and the cross-domain delays, and every
+  delay into a clock is below its period.
+* No hold path fails. nextpnr prints hold violations with the critical path
+  reports, after routing, and only when one fails, so a seed without a
+  violation has no hold slack figure. The table says "no hold violation
+  reported" only when the routed log holds the critical path reports, so
+  that the hold check is known to have run. Otherwise it says "not checked"
+  and the seed fails. A violation shows its count and the worst slack, which
+  is the sum of the logic and routing delays of the first path listed.
+* The half-cycle check of the falling-edge TXE_N register passes at the
+  clk_usb target, and the bitstream configuration has the SPI and parallel
+  configuration ports disabled.
+
+The script passes when the committed seed and at least one of the three
+others meet every clock. It writes the chosen seed to ``release_seed.txt``,
+the committed seed when it meets every clock, else the first other seed that
+does, and no file when none does. ``flow/pack_bitstream.sh`` packs that seed
+with ecppack into ``flowref_top.bit`` of the build directory after judging
+it again, and fails plainly when no seed meets every clock. The bitstream is
+never committed.
 
 ``flow/pnr_top.sh`` takes its placer and router from ``PLACER`` (default
 static) and ``ROUTER`` (default router1) and further nextpnr options from
 ``PNR_OPTIONS``. ``FLOORPLAN`` names a pre-place script, such as
 ``flow/floorplan.py`` with the SDRAM region, and by default none is run.
-``make pnr`` runs seeds 3, 1, 2 and 4, and seed 3 is the committed seed,
-because it is the one that has routed.
 
 With ``ROUTE_TIMING=0`` the run is split in two nextpnr processes. The first
 places with timing weights and writes the placed design, and the second
 routes it with ``--no-tmdriv``. router1 scales the rip-up cost of an arc by
 one minus its criticality, down to a twentieth, so while clocks miss, the
 critical arcs take each other's wires over and over. The second process
-loads no derived PLL constraints, so ``flow/route_clocks.py`` sets the five
-clocks again on their global nets at their targets before routing, and fails
-when a global net is missing. Timing analysis and the table below are the
+loads no derived PLL constraints, so ``flow/route_clocks.py`` sets every
+``FREQUENCY NET`` of the LPF again on its global net before routing, and
+fails when a global net is missing. Timing analysis and the table are the
 same in both modes. ``REPORT_ONLY=1`` makes the table again from the log and
-report of a finished run. A run whose nextpnr exits with an error after
-routing, which it does when a clock misses, still gets its table, and fails.
+report of a finished run, for one seed with ``flow/pnr_top.sh`` and for all
+four, without synthesis, with ``flow/pnr_seeds.sh``. A run whose nextpnr
+exits with an error after routing, which it does when a clock misses, still
+gets its table, and fails.
 
 Out-of-context units
 --------------------
 
 ``flow/ooc_units.sh <build-dir> [seed]`` runs the out-of-context timing of
-three units with the scripts and wrappers of their designers and tabulates
-synthesis LUTs (a CCU2C counts as two) and Fmax against fixed targets.
+four units with the scripts and wrappers of their designers and tabulates
+synthesis LUTs (a CCU2C counts as two) and Fmax against fixed targets, all at
+speed grade 8. A unit whose script exits non-zero fails even when its row is
+met.
 
 .. list-table:: Out-of-context targets
    :header-rows: 1
@@ -230,6 +285,10 @@ synthesis LUTs (a CCU2C counts as two) and Fmax against fixed targets.
      - ``tests/unit/mem_smoke/ooc.sh``
      - 1,800 (the SDRAM controller and speed bridge row)
      - 167 MHz
+   * - USB FIFO port
+     - ``flow/usb_port_ooc.sh``, placed at its pins
+     - 1,500 (the host bridge and register bus row)
+     - 80 MHz, and the half-cycle paths from TXE_N
 
 Clock crossing report
 ---------------------
@@ -237,9 +296,10 @@ Clock crossing report
 nextpnr times two clocks as unrelated and reports only the worst path of
 each clock pair, so ``flow/crossing_report.py`` finds every crossing itself.
 It reads the routed netlist (``routed.json``, nextpnr ``--write``) and the
-SDF (``flowref_top.sdf``, nextpnr ``--sdf``) of the committed seed. Every
-flop and RAM output is a launch point in the domain of its clock net, and
-the PLL lock outputs and the reset button are asynchronous launch points.
+SDF (``flowref_top.sdf``, nextpnr ``--sdf``) of the seed in
+``release_seed.txt``, which is the packed one, or of the seed given with
+``--seed``. Every flop and RAM output is a launch point in the domain of its
+clock net, and the PLL lock outputs and the reset button are asynchronous launch points.
 The longest arrival from each launching domain is carried forward through
 the combinational cells and routing delays of the SDF to every input that
 has a setup check. An input reached from a domain other than that of its own
@@ -247,7 +307,8 @@ clock is a crossing, and its delay is the arrival plus the setup time, each
 taken as the largest of the three SDF values.
 
 Each crossing is classified by its capturing cell, or by its launching cell
-for FIFO storage. The bounds are given below, where T is a clock period.
+for FIFO storage. The bounds are given below, where T is a clock period,
+taken from the ``FREQUENCY`` constraints of the LPF.
 
 .. list-table:: Accepted crossings
    :header-rows: 1
@@ -276,7 +337,8 @@ Any other crossing is unlisted and fails the report, and so does a delay at
 or above its bound. Paths from the asynchronous sources are listed without a
 bound. The handshake table is a list-table whose rows give the instance path
 relative to ``flowref_system`` in double back quotes, then the launching and
-the capturing domain (mem, sys, core, pix or usb), each in its own cell.
+the capturing domain (mem, sys, core, pix or usb), each in its own cell. A
+crossing chapter without that table fails the report.
 
 ``flow/crossing_report.py --netlist <build-dir>`` runs the same
 classification on the synthesized ``flowref_top.json`` without delays. It
@@ -543,8 +605,52 @@ Out-of-context units
      - Fmax under 167 MHz
 
 Both misses are known to their units. The sorter cannot reach the
-requirement's LUT figure, as the median select chapter derives, and the SDRAM
-controller meets its 125 MHz clock but not the 167 MHz target.
+requirement's LUT figure, as the median select chapter derives. The SDRAM
+controller figure of ooc A was timed at speed grade 6, because its script
+passed no ``--speed`` and nextpnr defaults to the slowest grade.
+
+Run ooc B, on the RTL of 9f8835d with the scripts of 1d0d5cd (speed grade 8
+for every unit), seed 1, fails on the LUTs of the median select alone.
+
+.. list-table:: ooc B, RTL of 9f8835d, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - LUTs
+     - EBR
+     - Multipliers
+     - Fmax (MHz)
+     - Result
+   * - median select
+     - 21,806
+     - 0
+     - 0
+     - 107.84
+     - LUTs over 13,000
+   * - check and bank stores
+     - 3,407
+     - 48
+     - 24
+     - 137.31
+     - met
+   * - SDRAM controller
+     - 506
+     - 0
+     - 0
+     - 188.93
+     - met
+   * - USB FIFO port
+     - 91
+     - 0
+     - 0
+     - 185.43
+     - met, half-cycle slack 2.78 ns at 80 MHz
+
+The SDRAM controller alone reaches 188.93, 192.98, 201.49 and 173.19 MHz on
+seeds 1 to 4 at speed grade 8, and 139.28 MHz on seed 1 at grade 6 with the
+same netlist. The median select LUT figure has no entry in
+``tests/known_misses.txt``, so ``make ooc`` and with it ``make release`` fail
+on it.
 
 Place and route
 ~~~~~~~~~~~~~~~
@@ -604,6 +710,56 @@ record of the whole-design place and route. Other seeds of 9c0ce0e, e9aefec
 and 868c2c5 were stopped after up to four hours of routing with 15,000 to
 37,000 arcs left, so the table of ``flow/pnr_seeds.sh`` has no four seeds
 and the script has not passed.
+
+The scripts of 66b7e5f were run with ``REPORT_ONLY=1`` on a copy of the files
+of pnr F. The table gives the same Fmax figures, "no interior path" for
+clk_mem_out and "no hold violation reported", and fails on clk_mem and clk_sys
+and on the missing half-cycle result, because pnr F predates the half-cycle
+check. With clk_mem lowered to 90 MHz in a copy of the LPF the table fails
+with ``clk_mem was routed against 125.00 MHz, the LPF asks 90.00 MHz``, and
+``flow/clock_targets.py`` fails on the same LPF against the netlist of
+9c0ce0e (``u_pll_a CLKOP makes 125 MHz``). The seed table was checked on four
+copies of the pnr F files, three of them with clk_mem and clk_sys raised
+above their targets in the report.
+
+.. list-table:: Seed table checks on copies of pnr F (scripts of 66b7e5f)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Files
+     - Result
+   * - seed 3 met, seed 1 as routed, seed 2 with two hold violations added
+       to its log in the form nextpnr prints them, seed 4 met
+     - passes, seed 2 shows "2, worst -0.14 ns", seed 3 is named for the
+       bitstream
+   * - the same with the critical path reports of seed 3 renamed
+     - fails, seed 3 "not checked", seed 4 named for the bitstream
+   * - seed 3 met, seed 4 without its half-cycle result
+     - fails, no other seed meets every clock
+   * - seed 3 at 49.90 MHz on clk_core as well
+     - fails, no seed named, ``flow/pack_bitstream.sh`` refuses to pack
+   * - three seeds given
+     - usage error
+
+ecppack, given the configuration of pnr F, aborts with ``no word named
+'IOLOGICA.DELAY.DEL_VALUE'``. The word belongs to tile SPICB0 at pin T3,
+which carries usb_wr_n with its output register in the I/O cell, and the
+Trellis database has no IOLOGIC words for that tile (with the word removed,
+ecppack stops on ``IOLOGICA.SRMODE``). A test design of six counters on the
+three PLLs of ``flowref_top`` with the project LPF packs when a fabric flop
+drives T3 and fails in the same way when the flop is an I/O register. The
+miss is listed as ``bitstream-pack``, and no bitstream of the whole design
+can be packed until usb_wr_n leaves T3 or its register leaves the I/O cell.
+
+The same test design was routed by ``flow/pnr_top.sh`` in both modes. Every
+clock met its target, route_clocks.py set all six clocks from the LPF in the
+split mode, and with clk_core raised to 600 MHz in a copy of the LPF the
+table failed with ``clk_core at 491.88 MHz against 600.00 MHz``. The
+placements of the SDRAM controller (1,085 cells) and of the check with its
+bank stores (6,255 cells) out of context were equal cell for cell with
+``--threads 1`` and ``--threads 8`` on seed 1. Whether the whole design
+places the same with one thread as pnr F did with nextpnr's default of eight
+was not run.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -724,6 +880,8 @@ Not run
 -------
 
 The occlusion figures were not run again for this chapter. Only one seed has
-routed, so the four-seed table of ``flow/pnr_seeds.sh`` and the bitstream
-pack have not run on the whole design. The unit testbenches do not
+routed, so the four-seed table of ``flow/pnr_seeds.sh`` has not run on the
+whole design, and the bitstream pack was run only by hand on pnr F, where it
+fails. ``make release`` has not been run from a clean checkout as a whole.
+The full-length rate runs are not part of it yet. The unit testbenches do not
 contribute to the coverage figure.

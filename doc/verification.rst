@@ -58,7 +58,10 @@ Make targets
      - ``flow/ooc_units.sh``
      - ``make release``
    * - pnr
-     - ``flow/pnr_seeds.sh`` on seeds 1 to 4, seed 1 committed
+     - ``flow/pnr_seeds.sh`` on seeds 3, 1, 2 and 4, seed 3 committed
+     - ``make release``
+   * - bitstream
+     - ``flow/pack_bitstream.sh`` on the seed that pnr names
      - ``make release``
    * - coverage
      - ``tests/top/coverage.sh``
@@ -70,7 +73,7 @@ Make targets
      - ``tests/four_state/run.sh``
      - ``make release``
    * - crossings
-     - ``flow/crossing_report.py`` on the place-and-route build
+     - ``flow/crossing_report.py`` on the seed that pnr names
      - ``make release``
 
 Builds go to ``build/`` (``BUILD`` in the Makefile). Several unit scripts
@@ -1420,13 +1423,16 @@ Release runs
    * - Script
      - Checked
    * - ``flow/ooc_units.sh``
-     - LUTs and Fmax of the median select, the check with its bank stores
-       and the SDRAM controller, each placed and routed alone, against fixed
-       targets
+     - LUTs and Fmax of the median select, the check with its bank stores,
+       the SDRAM controller and the USB FIFO port, each placed and routed
+       alone, against fixed targets
    * - ``flow/pnr_seeds.sh``
-     - synthesis once, then place and route of ``flowref_top`` per seed. It
-       fails unless the committed seed and at least one other meet every
-       clock with no hold violation.
+     - synthesis once, then place and route of ``flowref_top`` on the
+       committed seed and three others. It fails unless the committed seed
+       and at least one other meet every clock of the LPF with no hold
+       violation, and names the seed to pack.
+   * - ``flow/pack_bitstream.sh``
+     - ecppack of the named seed, which fails when no seed meets every clock
    * - ``tests/top/coverage.sh``
      - line coverage of ``rtl/`` by the short test in both views on seeds 1
        and 2, against a bar of 90% of the lines with a coverage point

@@ -517,8 +517,11 @@ exists beyond that none is negative. The routed crossing report
 (``flow/crossing_report.py <build> --seed 3``) finds 95 crossing registers
 with 1,114 bits, 87 within their bound and 8 listed asynchronous inputs. The
 longest bounded crossing is the sys-to-mem reset request into the read FIFO's
-reset, 6.75 ns against 8.00 ns. The bitstream was not packed, because
-``flow/pnr_top.sh`` packs it only when every clock is met.
+reset, 6.75 ns against 8.00 ns. The bitstream was not packed by the flow,
+because it packs only a seed that meets every clock. ecppack run by hand on
+the configuration aborts (``no word named 'IOLOGICA.DELAY.DEL_VALUE'``),
+because the output register of usb_wr_n sits in the I/O cell of pin T3, whose
+tile has no IOLOGIC in the Trellis database (listed miss ``bitstream-pack``).
 
 ``pnr-9c0ce0e-placement.png`` is the placement of pnr F, read from its
 routed netlist, with the colours given under Utilization. The median networks

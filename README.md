@@ -19,7 +19,7 @@ in `runs/`.
 | Command | What it runs | Time |
 |---|---|---|
 | `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 6.3 minutes with `-j6` on 15 cores while six place and route runs shared the machine (clean clone of 4b8e0c1) |
-| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
+| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, then the bitstream and the routed crossing report of the seed that meets every clock; the full-length rate runs have no target yet | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
@@ -136,13 +136,14 @@ What is open is listed below.
 
 | Item | State and cause |
 |---|---|
-| Place and route | One seed has routed: seed 3 of 9c0ce0e, at 89% of the LUT positions, in 2 h 34 min of routing. No other seed or commit finished: the last runs of 9c0ce0e, e9aefec and 868c2c5 were stopped with 15,000 to 37,000 arcs left after two to four hours of routing, so the seed table of four seeds is not made, no bitstream is packed and no routed figure exists for the memory and DMA fixes. nextpnr reports no hold slack figure when no hold path fails. The three netlists at 96% to 99.99% (bd10efd, 7ebd050, 16b95a3) never finished routing (`runs/pnr-top.rst`). |
+| Place and route | One seed has routed: seed 3 of 9c0ce0e, at 89% of the LUT positions, in 2 h 34 min of routing. No other seed or commit finished: the last runs of 9c0ce0e, e9aefec and 868c2c5 were stopped with 15,000 to 37,000 arcs left after two to four hours of routing, so the seed table of four seeds is not made and no routed figure exists for the memory and DMA fixes. nextpnr reports no hold slack figure when no hold path fails. The three netlists at 96% to 99.99% (bd10efd, 7ebd050, 16b95a3) never finished routing (`runs/pnr-top.rst`). |
 | Routed clock misses | On the routed seed, clk_mem reaches 91.77 MHz against 125 and clk_sys 58.19 MHz against 62.5. The clk_mem path is the level of the bridge read FIFO driving its block RAM write enable, removed in e9aefec and 868c2c5, whose memory system alone reaches 142.80 to 156.30 MHz on clk_mem; no routed whole-design run of those commits has finished. The clk_sys path runs from a register bus write address through the DMA's register decode and the channel selects of the descriptor table into the frame-start write, 14.47 of its 17.18 ns in routing across x 28 to 67. The DMA now registers its register request at the port (7b8cb55), which ends that path at a flop; its effect on the routed clk_sys is not measured, because no whole-design run of that commit has been made (`runs/pnr-top.rst`, `runs/dma-area.rst`). |
+| Bitstream pack | ecppack aborts on the routed configuration of seed 3 of 9c0ce0e (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`). Pin T3 carries usb_wr_n with its output register in the I/O cell, and the Trellis database has no IOLOGIC for the tile of T3 (SPICB0), so no bitstream of the whole design packs until usb_wr_n moves or its register leaves the I/O cell (listed miss `bitstream-pack`, `doc/release.rst`). |
 | Device fill | 74,721 of 83,640 LUT positions (89%, fc56591). The four median networks take about 43,500, more than half of the device. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 3,029 against 2,000 (2,356 for `trace_unit` and 673 for the stall event former `trace_stalls` out of context, commit fc56591, `doc/trace.rst`; the earlier 2,333 counted `trace_unit` alone). The estimates are not changed. |
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
 | Abandoned register access | Fixed in d233eb6. After its 4096-cycle time-out the interconnect still takes cfg_done in the two cycles after cfg_valid falls as the response, and every slave port must leave no effect of a request that it has not answered by then (`doc/interface.rst`, section Register slave port). `tests/unit/register_bus` holds DMA, display and trace accesses to the time-out: on the previous interconnect DMA_NEXT and PUSH_CONTROL writes, and display and trace writes, took effect under an error response, and now an error response leaves no register written and no count changed (1094 checks, 932fb7c). The core port meets the rule only through its bounded answer (at most 18 sys cycles seen in the control sequence, asserted at 64 in simulation), and a rebuilt DMA register port must keep the rule. |
-| SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
+| SDRAM controller margin | Out of context the controller alone reaches 173.19 to 201.49 MHz against the 167 MHz margin target (a third above 125 MHz) on seeds 1 to 4 at speed grade 8 (RTL of 9f8835d, `doc/release.rst`); the earlier 151 to 157 MHz were timed at nextpnr's default grade 6. The whole memory system reaches 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
 | USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
