@@ -588,14 +588,18 @@ Verification status
    * - the same testbench with the capture latency one cycle short, and with
        the read-to-write turnaround check removed
      - both fail (7 data mismatches, 249 contention errors)
-   * - controller out of context at 167 MHz, seeds 1 to 3
-     - 155.2, 146.9 and 150.6 MHz on commit 2ac17cf, target missed (see the
+   * - controller out of context at 167 MHz, seeds 1 to 4
+     - 188.93, 192.98, 201.49 and 173.19 MHz at speed grade 8 on the
+       controller of 9f8835d. The earlier figures (151.5 to 157.4 MHz, and
+       146.9 to 155.2 MHz on commit 2ac17cf) were made at speed grade 6,
+       nextpnr's default, because the script passed no speed grade (see the
        run record); 125 MHz met on every seed. A decision split over two
-       cycles with the same command schedule reached 147.1 to 151.6 MHz on
-       an earlier controller and was not kept
+       cycles with the same command schedule reached 147.1 to 151.6 MHz at
+       grade 6 and was not kept
    * - memory system out of context, clk_mem at 166.67 MHz, seeds 1 to 3
      - 145.1, 144.1 and 149.6 MHz on commit 2ac17cf, against 144.5, 147.4
-       and 151.0 MHz before the resumable restart (commit 9f8835d)
+       and 151.0 MHz before the resumable restart (commit 9f8835d), speed
+       grade 8
    * - ``tests/unit/mem/run.sh``, independent unit testbench
      - pass, 27 checks on each of seeds 1 to 10 in both views, and all seven
        planted faults caught (commit 2ac17cf). The testbench checks the pins
