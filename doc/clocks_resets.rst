@@ -127,12 +127,53 @@ video clock leaves through ODDRX1F with D0 = 0 and D1 = 1 on pix, which
 inverts it, so the sink samples each pixel half-way between the edges of
 the OFS1P3DX video output registers. All three clock outputs and every SDRAM,
 USB and video signal use I/O cell registers, so their pad timing does not
-depend on placement.
+depend on placement. The budgets of these outputs are in the chapters Memory
+system (Interface timing), Host bridge (Timing budget) and Display (Output
+timing).
 
 The LPF constrains clk_ref at 25 MHz and usb_clkout at 60 MHz, and repeats
 the PLL outputs at the frequencies that nextpnr derives from them, so that a
 changed divider shows up as a disagreement in the log. mem_out drives no
 fabric flop and has no Fmax of its own.
+
+Clock and reset inputs
+----------------------
+
+No register samples a clock or reset input against another clock, so their
+budgets are limits on the source rather than setup and hold windows. The
+oscillator and reset circuit are not chosen, and the ECP5 PLL limits could
+not be read from the public material available, so every figure below is
+assumed. The PLL limits must be confirmed in ECP5 and ECP5-5G Family Data
+Sheet, section sysCLOCK PLL Timing.
+
+.. list-table:: Input budgets
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Input
+     - Requirement on the source
+     - Design side
+   * - clk_ref (B11)
+     - 25 MHz within +-100 ppm, LVCMOS33, with jitter inside the PLL input
+       limit (assumed). At +-100 ppm the frame rate stays within 59.90 to
+       59.92 Hz and the refresh interval of 975 mem cycles below 7.801 us.
+     - Primary clock pin to the CLKI of PLL A and PLL B. Phase detector
+       25 MHz and VCO 500 MHz in PLL A, 5 MHz and 710 MHz in PLL B, inside
+       the assumed limits of 3.125 MHz at least at the phase detector and
+       400 to 800 MHz for the VCO.
+   * - usb_clkout (P3)
+     - 60 MHz from the USB FIFO device, whose edges the host bridge budget
+       times (chapter Host bridge, section Timing budget).
+     - Dedicated input of PLL C, phase detector 60 MHz, VCO 600 MHz. A loss
+       of lock resets the usb domain alone.
+   * - button_reset_n (A6)
+     - Low for at least 1 us per press and free of bounce (assumed, a
+       debounced board signal with a pull-up).
+     - Asserts every domain reset asynchronously through the ``reset_sync``
+       of each domain, which releases it on the third rising edge of the
+       domain clock after the input rises. A pulse much shorter than a clock
+       period can clear only part of a synchronizer and give a reset of one
+       cycle, hence the minimum width.
 
 Crossings
 ---------

@@ -382,6 +382,100 @@ Resets
      - Registers, the writer position in the stream and UNDERRUN_COUNT. The
        clearing of the underrun toggle is not counted.
 
+Output timing
+-------------
+
+The 27 video signals (R, G, B, HSYNC, VSYNC and DE) leave through OFS1P3DX
+registers on ``clk_pix`` in the I/O cells of bank 2, so they change together
+on the rising edge of the pixel clock, whatever the placement. The forwarded
+clock ``video_clk`` comes from an ODDRX1F on ``clk_pix`` with D0 = 0 and
+D1 = 1. It falls with the data change and rises half a pix period later, and
+the receiver samples on that rising edge. Every video pin is LVCMOS33. The
+LPF sets no DRIVE or SLEWRATE, so the outputs use the defaults of 8 mA and
+slow slew, which ecpunpack reads back from a bitstream packed with these
+pins. All 28 registers pack into IOLOGIC cells: the routed run pnr F
+(9c0ce0e, seed 3) has 86 IOLOGIC, which are the 58 of the SDRAM and these 28,
+and the USB registers of bank 8 sit in SIOLOGIC cells.
+
+The timing database of Project Trellis gives one figure per I/O type, which
+does not change with drive or slew rate. The budget below therefore holds
+for a short connection to a receiver on the carrier board, such as a DVI
+transmitter. A panel on a cable needs its own budget with the rise times at
+its load.
+
+.. list-table:: Figures used (ns)
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - Item
+     - Min
+     - Max
+     - Source
+   * - OFS1P3DX clock to output
+     - 1.018
+     - 1.018
+     - Project Trellis ECP5 timing database, speed grade 8, IOLOGIC
+       MODE=OREG
+   * - ODDRX1F clock to output
+     - 0.739
+     - 0.743
+     - same, IOLOGIC MODE=ODDRX1F
+   * - LVCMOS33 output buffer
+     - 1.819
+     - 2.193
+     - same, PIO IOTYPE=LVCMOS33, PADDO to PAD
+   * - half period of ``clk_pix`` at the I/O cells, duty-cycle error and
+       jitter
+     - 6.742
+     - 7.342
+     - assumed, 7.042 +- 0.3
+   * - period jitter of ``clk_pix``
+     - -0.15
+     - 0.15
+     - assumed
+   * - ``clk_pix`` skew between the I/O cells of bank 2
+     - -0.2
+     - 0.2
+     - assumed
+   * - board trace to the receiver, any signal
+     - 0.4
+     - 0.8
+     - assumed
+   * - receiver setup and hold at the rising clock edge
+     - 2.0
+     - 2.0
+     - assumed, no receiver part chosen
+
+Times are measured from the rising edge of ``clk_pix`` at the I/O cells that
+launches a pixel. The data reach the receiver between 3.237 ns and
+4.011 ns (clock to output, buffer and trace). The rising edge of
+``video_clk`` that samples them arrives between 9.500 ns and 11.278 ns (the
+half period with its error, the skew, the ODDRX1F, the buffer and the trace),
+so at the connector the clock edge follows the data change by 5.49 to
+8.04 ns, against half a period of 7.04 ns. The next pixel arrives from
+14.085 - 0.15 + 3.237 = 17.172 ns on.
+
+.. list-table:: Windows and margins at 71.000 MHz (ns)
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Window
+     - Arithmetic
+     - Available
+     - Margin
+   * - setup
+     - 9.500 - 4.011
+     - 5.49
+     - 3.49
+   * - hold
+     - 17.172 - 11.278
+     - 5.89
+     - 3.89
+
+A receiver that needs no more than 5.49 ns of setup and 5.89 ns of hold
+works on these figures. DE and both syncs follow the same path as the color,
+so the receiver sees them in the same pixel as the data that they frame.
+
 Resources and timing
 --------------------
 
@@ -484,4 +578,5 @@ the first toggle value after a sys reset counted.
 The top-level testbench runs the unit inside ``flowref_system`` with the
 real channel 6 (the verification chapter gives its checks). Not verified:
 underruns and a held pix reset at the top level, the crossing bounds in a
-routed full design, and a real display.
+routed full design, the output timing budget with a chosen receiver and
+routed clock skew, and a real display.

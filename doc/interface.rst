@@ -146,6 +146,15 @@ buffers of sdram_dq and usb_d and the OFS1P3DX video output registers, which
 delay every video signal by one pix cycle. The video timing is given in the
 chapter Display.
 
+Every interface that is timed against a clock has a budget with its assumed
+figures marked: the SDRAM in the chapter Memory system (Interface timing),
+the USB FIFO in the chapter Host bridge (Timing budget), the video output in
+the chapter Display (Output timing), and clk_ref, usb_clkout and
+button_reset_n in the chapter Clocks and resets (Clock and reset inputs).
+led and trace_trigger leave from fabric flops on sys without an I/O register.
+They are for lamps and an oscilloscope, so their pad delay is not budgeted and
+can change with placement.
+
 Address map
 -----------
 
@@ -696,6 +705,13 @@ block.
 
    * - Requests
      - Outcome
+   * - Received and transmitted bytes on the USB FIFO data bus
+     - A read starts first from idle. While a reply byte waits, a read
+       burst ends after 64 bytes or when no read is possible, and while a
+       read waits, a write burst ends after 64 bytes or when TXE_N is high.
+       Neither direction waits for more than 64 bytes and a turnaround, and
+       the bytes of each direction keep their order (chapter Host bridge,
+       section USB FIFO port).
    * - Host write to a descriptor that a prefetcher is reading
      - The order is free. The 4-word fetch sees each host burst entirely or
        not at all, so a descriptor written by one pushed descriptor whose
@@ -726,6 +742,14 @@ block.
      - The channel stops at the next burst boundary. The running descriptor
        is written back with code 5 after its issued bursts complete. Queued
        descriptors are dropped and stay owned in memory.
+   * - Several channels requesting SDRAM bursts
+     - The arbiter grants one burst at a time, channel 6 first and the
+       others round robin from the one after the last granted. A burst is
+       never interleaved with another, and the data of each is unaffected.
+   * - A refresh falling due while bursts wait
+     - Refreshes are owed and issued when no command waits, or all eight at
+       once when eight are owed, after the burst in progress ends. Bursts
+       only wait, and their data are unaffected.
    * - Two channels on one SDRAM bank
      - Served one burst at a time in grant order, each opening its row. The
        controller prepares the next burst only in another bank, so a row
@@ -743,6 +767,10 @@ block.
        display, waiting for a pulse when none has come since the last
        switch. A frame completed by channel 4 while channel 6 fetches
        changes only a later frame.
+   * - A vertical blanking pulse and a frame completed by channel 4 in the
+       same sys cycle
+     - FRAME_TAG and channel 6 both take the tag as it stood before the
+       completion, so the completed frame is chosen at the next pulse.
    * - Channel 4 writing a buffer that channel 6 shows
      - Not prevented. Channel 4 starts the next frame as soon as the last
        one is complete, while channel 6 may still read the previous buffer
@@ -775,6 +803,14 @@ block.
    * - RESET_PULSE for a domain already in a host reset
      - Merges with it when the domain is seen in reset at the write,
        otherwise a second reset follows the first.
+   * - Several bits in one RESET_PULSE write
+     - Each domain is reset through its own handshake. The resets overlap,
+       start in no fixed order and each has the outcome of that domain reset
+       alone (chapter Clocks and resets).
+   * - RESET_HOLD set for a domain in a pulse reset
+     - The reset is held while the bit is set, or, when the pulse had
+       already been released, a second reset follows once the domain is seen
+       out of reset. RESET_STATUS stays 1 throughout.
    * - RESET_HOLD cleared before the reset has begun
      - The domain still gets a reset of 64 cycles and RESET_STATUS stays set
        until it ends.
@@ -797,6 +833,10 @@ block.
      - Allowed. Each READ_DATA0 fetches the entry at the position the index
        has at that moment, while new entries move the ring under it, so the
        readout is exact only once DONE is set or after CLEAR.
+   * - Trace events of several sources in one cycle
+     - Every event whose slot is free is kept and written one per cycle, in
+       the order given in the chapter Trace buffer (Recording). An event
+       whose slot is still full is lost and counted in LOST_EVENTS.
    * - TRIGGER_CODE, TRIGGER_MASK or MATCH_ENABLE written during a recording
      - Applies to entries written from the cycle in which the write ends.
    * - COLOR_SCALE written during a frame
@@ -806,6 +846,17 @@ block.
      - Crosses to the pix domain under a request and acknowledge. A second
        write waits until the first has crossed, and the last value written
        is always applied.
+   * - DISPLAY_STATUS write of 1 to UNDERRUN in the cycle of a new
+       underrun
+     - The underrun wins. UNDERRUN stays set and UNDERRUN_COUNT counts the
+       line.
+   * - UNDERRUN_COLOR and a pix reset
+     - The pix side returns to 0x40_4040 and takes the transfer register
+       again only when the request toggle is 1, that is after an odd number
+       of transfers since the sys reset. After an even number the lines of
+       an underrun show 0x40_4040 while the register reads the written value,
+       until a write of a different value. This is a known weakness of the
+       crossing.
    * - DISPLAY_CONTROL ENABLE cleared during a line
      - The rest of that line and every later line are black with the syncs
        running. No word is taken from channel 6 while ENABLE is clear.

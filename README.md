@@ -130,7 +130,8 @@ What is open is listed below.
 | SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
 | Trace loss in the control sequence | The errors recording of the top-level control sequence loses one event (LOST_EVENTS 1) in both views since the registered memory grant (listed miss `top-control-trace-dma-errors`). A USB transmit stall that starts and ends in alternate cycles meets a REFRESH event written first, as the trace chapter allows. The design before the change lost one event in the same way on seeds 2 and 3. |
 | Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
-| Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
+| Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in `doc/memory.rst`, `doc/host.rst`, `doc/display.rst` and `doc/clocks_resets.rst`; the budgets rest on them. No video receiver is chosen, and the video budget holds only for a short connection on the carrier board. |
+| Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1. After an even number of transfers since the sys reset, underrun lines show 0x40_4040 while the register reads the written value, until a different value is written (`doc/interface.rst`, found by reading the RTL, not by a test). |
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
