@@ -656,6 +656,48 @@ captures the first word of a read burst on the fifth mem clock edge after
 the edge that launched the READ command from the output register, and word
 i on edge 5 + i.
 
+Clip layout
+~~~~~~~~~~~
+
+The host places a clip of up to 24 frame pairs in SDRAM in slots of 1 MB, one
+frame per slot, so every frame starts on a row boundary and leaves 24,576
+bytes of its slot unused. Pair p takes guides p and p + 1, forward and
+backward flow p, and writes refined forward and backward flow p. The hardware
+does not depend on this layout, but the full-length runs use it and the rate
+figures are measured on it.
+
+.. list-table:: Clip layout in SDRAM
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Addresses
+     - Slots
+     - Contents
+   * - 0x0000_0000 to 0x018F_FFFF
+     - 0 to 24
+     - guide g in slot g
+   * - 0x0190_0000 to 0x030F_FFFF
+     - 25 to 48
+     - forward flow p in slot 25 + p
+   * - 0x0310_0000 to 0x048F_FFFF
+     - 49 to 72
+     - backward flow p in slot 49 + p
+   * - 0x0490_0000 to 0x060F_FFFF
+     - 73 to 96
+     - refined forward flow p in slot 73 + p
+   * - 0x0610_0000 to 0x078F_FFFF
+     - 97 to 120
+     - refined backward flow p in slot 97 + p
+   * - 0x0790_0000 to 0x07EF_FFFF
+     - 121 to 126
+     - free
+   * - 0x07F0_0000 to 0x07FF_FFFF
+     - 127
+     - descriptor lists, 128 KB for channel c from 0x07F0_0000 + 0x2_0000 * c.
+       The display list of refined forward flow p is one descriptor at
+       0x07FC_0000 + 32 * p, which channel 4 names as the frame tag of that
+       frame.
+
 System module
 ~~~~~~~~~~~~~
 
