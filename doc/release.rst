@@ -19,7 +19,9 @@ error and on a run that ends without its result line.
      - model occlusion figures on the scene set
    * - top-full
      - ``tests/top/run.sh --view both --full-size``
-     - 640x400 frame pairs in both views against the model
+     - 640x400 frame pairs in both views against the model, and the rates
+       sequence: three pairs back to back under the running display, one of
+       them loaded over USB, with the time per pair and the SDRAM load
    * - ooc
      - ``flow/ooc_units.sh``
      - out-of-context LUTs and Fmax of the median select, the check with

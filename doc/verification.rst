@@ -370,6 +370,10 @@ derived from ``Sequence`` and a ``RegisterSequence`` object that names it.
    * - standin
      - identification, a stream loop and SDRAM bring-up against
        ``tests/top/standin/flowref_system.sv``
+   * - rates
+     - the last three pairs of a 24-pair clip back to back at 640x400 while
+       the display runs, with the time per pair and the SDRAM load (section
+       Rates sequence), full-size runs only
 
 A sequence is added as follows.
 
@@ -460,7 +464,7 @@ model first.
      - the same in both views, then the view comparison
    * - ``tests/top/run.sh --full-size``
      - 640x400, two pairs, whole-frame descriptors, clip and lists written
-       through the backdoor
+       through the backdoor, then the rates sequence
    * - ``tests/top/run.sh --standin``
      - the sequence against ``tests/top/standin/flowref_system.sv``, a small
        stand-in that checks the testbench itself
@@ -915,8 +919,86 @@ edge of VSYNC after a pix reset. The control sequence checks that core reads aro
 reset are refused and then served in order, not the exact cycle of the first
 served read. The held accesses of the sys reset are shown to arrive inside the
 reset by the time their bytes are taken at the USB pins, not by a cycle count
-inside the design. The full-size run writes the clip through the backdoor, so
-it does not exercise the channel 7 load path.
+inside the design. The full sequence at full size writes the clip through the backdoor. At
+full size the channel 7 load path is exercised only by the rates sequence,
+which loads one pair over USB.
+
+Rates sequence
+~~~~~~~~~~~~~~
+
+``--sequence rates`` shows the rates of the requirements at full size. The
+clip has 24 pairs placed as the specification gives (section Clip layout),
+and the last ``--pairs`` pairs (three in its full-size run) are processed,
+so the top pair of the layout is among them. The refined forward field of the
+pair before the first is placed by backdoor as the result of an earlier pair.
+
+1. The layout is checked: every frame and list region lies inside the
+   128 MB, starts on a row and overlaps no other, the highest frame is the
+   refined backward field of the top pair, and the top pair is processed.
+2. Every frame of the clip except those of the top pair is written through
+   the backdoor. The top pair's two guides and two flow fields (4,096,000
+   bytes) go through the USB FIFO port in stream-out packets to pushed
+   descriptors of channel 7, without USB stalls, and are read back through
+   the backdoor.
+3. The lists of channels 0 to 5 (one descriptor per frame) and the display
+   lists (one descriptor per refined forward field, linked to itself) are
+   written over USB, and the core is programmed as in step 5 of Sequence.
+4. Channel 6 is started on the earlier field, and the display is enabled at
+   display line 770. From then on the pix clock runs at 71 MHz.
+5. Channels 4, 5, 0, 1, 2 and 3 are started on their lists. A pair is done
+   when the descriptors of both its outputs show DONE. The display monitor
+   captures every frame from line 0, and each is compared pixel by pixel
+   with the color coding of every refined forward field that may be on
+   screen (the model's fields, and the earlier field). The run ends when
+   the top pair's field has been shown whole.
+6. The checks below are made, and both refined fields of every processed
+   pair are compared with the model.
+
+.. list-table:: Checks of the rates sequence
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Passes when
+   * - clip layout
+     - step 1 holds
+   * - top pair over usb
+     - every word of the four frames reads back as sent
+   * - time per frame pair
+     - each pair is done at most 33.3 ms after the one before, the first
+       after the start of the channels
+   * - display under load
+     - every captured frame equals one refined forward field in every
+       pixel, frames follow one refresh (16,692 us) apart in pair order, at
+       least one more frame than pairs is shown and the last is the top
+       pair's, UNDERRUN_COUNT and the UNDERRUN flag stay 0, and the monitor
+       finds no sync or blanking fault
+   * - sdram load
+     - the load at 30 pairs per second and 59.91 Hz is at most 350 MB/s, and
+       at least 70% of the busy mem cycles carry a data word
+   * - refined fields
+     - both fields of every processed pair match the model, and every
+       descriptor of channels 0 to 5 shows DONE, its full length and OWNED
+       clear
+
+The SDRAM figures are taken from the start of the channels to the end of the
+last pair. Data words are counted at the SDRAM model's pins. A mem cycle is
+busy when the controller holds a burst or a lookahead burst, or runs refresh
+or precharge maintenance (its ``burst_open``, ``next_valid``, ``state`` and
+``maintenance_wait``, read from the Verilated model). A build without these
+signals fails the check. The display takes one frame of 1,024,000 bytes per
+refresh, so its share of the window is the window times 59.91 frames per
+second, and each pair accounts for an equal part of the rest. The load at 30
+pairs per second is then 30 times the bytes of a pair plus 59.91 frames of
+the display. The busy share at that load is the load divided by the data
+rate of the busy cycles.
+
+The views must agree on ``output_checksum``, the shown sequence of fields
+(``display_sequence``), ``frame_cycles`` and the number of data words in the
+window (``sdram_words``). The sequence has no short run, because a pair at
+640x400 with the display running takes about 15 ms of simulated time. It
+does not cover USB stalls, clock drift, the trace buffer, or a pair loaded
+over USB while others run.
 
 Release runs
 ------------

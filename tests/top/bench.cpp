@@ -157,6 +157,12 @@ void Bench::step()
         display_.sample(video);
     }
 
+    if (mem_rise && mem_meter_on_) {
+        bool busy = false;
+        mem_meter_.probed &= probe_busy(*top_->rootp, busy, 0);
+        mem_meter_.cycles++;
+        mem_meter_.busy += busy;
+    }
     if (mem_rise) {
         sdram_.rising_edge(sdram_pins, now);
         top.sdram_dq_in = sdram_.dq_in();

@@ -79,6 +79,15 @@ public:
     // the counter flop itself, so a step can be measured while the core register file is closed
     bool cycle_counter(uint32_t& value) const { return probe_counter(*top_->rootp, value, 0); }
 
+    // mem cycles while the meter runs, and those in which the SDRAM controller holds a burst or a
+    // lookahead burst or runs refresh or precharge maintenance
+    struct MemMeter {
+        uint64_t cycles = 0, busy = 0;
+        bool probed = true;
+    };
+    void run_mem_meter(bool on) { mem_meter_on_ = on; }
+    const MemMeter& mem_meter() const { return mem_meter_; }
+
     HostDriver host;
 
 private:
@@ -101,6 +110,26 @@ private:
         return false;
     }
 
+    template <typename Root>
+    static auto probe_busy(const Root& root, bool& busy, int)
+        -> decltype(root.flowref_system__DOT__u_mem_system__DOT__controller__DOT__burst_open, bool())
+    {
+        busy = root.flowref_system__DOT__u_mem_system__DOT__controller__DOT__burst_open ||
+               root.flowref_system__DOT__u_mem_system__DOT__controller__DOT__next_valid ||
+               root.flowref_system__DOT__u_mem_system__DOT__controller__DOT__state != controller_running ||
+               root.flowref_system__DOT__u_mem_system__DOT__controller__DOT__maintenance_wait != 0;
+        return true;
+    }
+    template <typename Root>
+    static bool probe_busy(const Root&, bool& busy, long)
+    {
+        busy = false;
+        return false;
+    }
+
+    // ST_RUN of sdram_controller
+    static constexpr int controller_running = 1;
+
     Options options_;
     VerilatedContext context_;
     std::unique_ptr<Vflowref_system> top_;
@@ -113,6 +142,8 @@ private:
     uint64_t trigger_high_cycles_ = 0, trigger_rises_ = 0;
     bool trigger_level_ = false;
     int mem_ = 0, sys_ = 0, core_ = 0, pix_ = 0, usb_clock_ = 0;
+    bool mem_meter_on_ = false;
+    MemMeter mem_meter_;
 };
 
 struct Results {
