@@ -292,6 +292,10 @@ Run times
 
    * - Part
      - Time
+   * - top-full
+     - 36 min for both views, of which about 14 min per view is the rates
+       sequence (top-full C, with five place and route runs sharing the
+       machine)
    * - four-state
      - 24 s (elaboration 7 s, simulation of 104 us in 15 s), 46 s for the
        planted run, which goes on to its 300 us limit
@@ -326,6 +330,37 @@ gives the rules that replaced them for the backdoor run. Run top-full B, on
 the working tree of commit 24b21b0, passes in both views with 1,795 checks,
 the views agree on 71 and 14 entries, and the two frame pairs take 26.4 ms of
 simulated time. It ran for 9.7 minutes beside other jobs.
+
+Full-length rates
+~~~~~~~~~~~~~~~~~
+
+Run top-full C, a clean export of commit f159001, passes in both views with
+1,986 checks and the listed trace miss of the control sequence, in 36
+minutes. Its rates sequence gave the same figures in both views.
+
+.. list-table:: Rates sequence of top-full C
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Result
+   * - time per frame pair, pairs 21 to 23 back to back
+     - 15.22, 15.14 and 15.14 ms (at most 33.3 ms)
+   * - display during the pairs
+     - five whole frames one refresh apart, each equal to the color coding
+       of a refined forward field, no underrun
+   * - SDRAM while the pairs run
+     - 466.9 MB/s, data in 93.4% of the mem cycles, busy in 100.0%
+   * - SDRAM load at 30 pairs per second with the display
+     - 245.9 MB/s, 49.2% of the peak, busy 52.6% of the time (240 of
+       350 MB/s in the requirements)
+   * - top pair of the clip layout over USB
+     - 4,096,000 bytes at 60.0 MB/s, intact
+   * - refined fields
+     - bit-exact with the model
+
+The run record of the full-length rate run gives the planted faults that
+each check failed on and what the run leaves out.
 
 Four-state run
 ~~~~~~~~~~~~~~

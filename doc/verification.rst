@@ -912,9 +912,10 @@ Which channel a warm restart cuts depends on the clock phases. On seed 1 it
 cuts a read burst of channel 0, so the mem reset clean pairs check passes, and
 a run whose restart cuts channel 5 fails it as above.
 
-The testbench does not cover RESET_HOLD of pix, channel 6
+The control sequence does not cover RESET_HOLD of pix, channel 6
 entering a display list from a latched frame tag (the band ends before the
-frame started by RUN does), underruns at the top level, or the first falling
+frame started by RUN does, and the rates sequence covers it), underruns at
+the top level, or the first falling
 edge of VSYNC after a pix reset. The control sequence checks that core reads around the end of a core
 reset are refused and then served in order, not the exact cycle of the first
 served read. The held accesses of the sys reset are shown to arrive inside the

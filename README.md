@@ -19,7 +19,7 @@ in `runs/`.
 | Command | What it runs | Time |
 |---|---|---|
 | `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 6.3 minutes with `-j6` on 15 cores while six place and route runs shared the machine (clean clone of 4b8e0c1) |
-| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
+| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
@@ -68,6 +68,15 @@ What is met, with the commit or run record each figure comes from:
   same listed trace miss in its control sequence (clean clone of 085e91a, 9
   minutes). A frame pair takes 13.2 ms of simulated time (75
   frame pairs per second of capacity against the 30 required, display idle).
+- Full-length rate run in both views (clean export of f159001,
+  `runs/rates.rst`): pairs 21 to 23 of a 24-pair clip in the specification's
+  clip layout run back to back while the display scans out 1280x800 at 71 MHz.
+  Each pair takes 15.1 to 15.2 ms (33.3 ms allowed), the display shows five
+  whole frames one refresh apart with no underrun, the top pair is loaded
+  over USB at full size (60.0 MB/s), and both refined fields are bit-exact.
+  The SDRAM carries data in 93.4% of its cycles while the pairs run, and 30
+  pairs per second with the display load it with 245.9 MB/s (busy 52.6% of
+  the time) against the requirements' 240 MB/s of 350 MB/s.
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
   DMA (433 on seeds 1 to 10 and the ASIC view, with the two counterexample
@@ -134,7 +143,7 @@ What is open is listed below.
 | Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1. After an even number of transfers since the sys reset, underrun lines show 0x40_4040 while the register reads the written value, until a different value is written (`doc/interface.rst`, found by reading the RTL, not by a test). |
 | USB host-bound rate | A byte every two clocks (30 MB/s) toward the host, because TXE_N comes through an input register (`runs/usb-rate.rst`). Host to FPGA runs at a byte per clock. |
 | Occlusion margins | The bars are met with less than one point of margin. With the scene seeds offset by 2, one scene misses the occluded bar (89.27%) at every threshold (`runs/occlusion.rst`). |
-| Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
-| Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
+| Full-size test data path | The full sequence at full size loads frames by backdoor. At full size only the rate run loads a pair over USB (4,096,000 bytes), before the pairs start and without USB stalls; the rest of its clip is placed by backdoor (`runs/rates.rst`). |
+| Top-level test gaps | Not covered at the top level: display underruns (the rate run checks that there are none), a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
 | Trace losses | During a frame pair the core input crossings start and stop stalling at the core's word rate, which floods the trace queue (2,119 lost events counted in one recording of the short run). The unit counts every loss in LOST_EVENTS, as its chapter specifies. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
