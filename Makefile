@@ -4,8 +4,6 @@ SHELL := /bin/bash
 BUILD ?= build
 # the committed seed first, then three others
 SEEDS ?= 3 1 2 4
-# full-length rate runs, named here once they have a target
-RATES ?=
 
 .PHONY: test release model lint model-lib model-tests unit-tests top-tests synth mutation \
         occlusion top-full ooc pnr bitstream coverage netlist-smoke four-state crossings clean
@@ -42,13 +40,14 @@ model:
 	murphi/run.sh
 
 # the bitstream and the routed crossing report read the seed that pnr chose
-release: occlusion top-full ooc pnr coverage netlist-smoke four-state $(RATES)
+release: occlusion top-full ooc pnr coverage netlist-smoke four-state
 	$(MAKE) bitstream crossings
-	@echo "make release: all full-size runs passed$(if $(RATES),, except the rate runs, which have no target yet)"
+	@echo "make release: all full-size runs passed"
 
 occlusion: model-lib
 	tests/cases/occlusion_figures.py --build $(BUILD)/occlusion
 
+# the full-size run of every sequence, the full-length rate run among them
 top-full: model-lib
 	tests/top/run.sh --view both --full-size
 

@@ -19,7 +19,7 @@ in `runs/`.
 | Command | What it runs | Time |
 |---|---|---|
 | `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 6.3 minutes with `-j6` on 15 cores while six place and route runs shared the machine (clean clone of 4b8e0c1) |
-| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, then the bitstream and the routed crossing report of the seed that meets every clock; the full-length rate runs have no target yet | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
+| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, then the bitstream and the routed crossing report of the seed that meets every clock; the full-length rate runs have no target yet | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
@@ -83,6 +83,15 @@ What is met, with the commit or run record each figure comes from:
   same listed trace miss in its control sequence (clean clone of 085e91a, 9
   minutes). A frame pair takes 13.2 ms of simulated time (75
   frame pairs per second of capacity against the 30 required, display idle).
+- Full-length rate run in both views (clean export of f159001,
+  `runs/rates.rst`): pairs 21 to 23 of a 24-pair clip in the specification's
+  clip layout run back to back while the display scans out 1280x800 at 71 MHz.
+  Each pair takes 15.1 to 15.2 ms (33.3 ms allowed), the display shows five
+  whole frames one refresh apart with no underrun, the top pair is loaded
+  over USB at full size (60.0 MB/s), and both refined fields are bit-exact.
+  The SDRAM carries data in 93.4% of its cycles while the pairs run, and 30
+  pairs per second with the display load it with 245.9 MB/s (busy 52.6% of
+  the time) against the requirements' 240 MB/s of 350 MB/s.
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
   DMA (433 on seeds 1 to 10 and the ASIC view, with the two counterexample
@@ -147,10 +156,11 @@ What is open is listed below.
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
 | Abandoned register access | Fixed in d233eb6. After its 4096-cycle time-out the interconnect still takes cfg_done in the two cycles after cfg_valid falls as the response, and every slave port must leave no effect of a request that it has not answered by then (`doc/interface.rst`, section Register slave port). `tests/unit/register_bus` holds DMA, display and trace accesses to the time-out: on the previous interconnect DMA_NEXT and PUSH_CONTROL writes, and display and trace writes, took effect under an error response, and now an error response leaves no register written and no count changed (1094 checks, 932fb7c). The core port meets the rule only through its bounded answer (at most 18 sys cycles seen in the control sequence, asserted at 64 in simulation), and a rebuilt DMA register port must keep the rule. |
 | SDRAM controller margin | Out of context the controller alone reaches 173.19 to 201.49 MHz at speed grade 8 against the 167 MHz margin target (a third above 125 MHz) on seeds 1 to 4 (controller of 9f8835d, `doc/release.rst`); the earlier 151 to 157 MHz, and 146.89 to 155.18 MHz after the resumable restart (2ac17cf), were made at speed grade 6 because the script passed no speed grade. The whole memory system reaches 144.05 to 149.59 MHz on clk_mem at grade 8 (seeds 1 to 3, commit 2ac17cf, `runs/mem-ooc.rst`), short of the 166.67 MHz aim. |
-| Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures and the -75 grade SDRAM figures are assumed and marked as such in `doc/memory.rst` and `doc/host.rst`; the budgets rest on them. |
+| Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in `doc/memory.rst`, `doc/host.rst`, `doc/display.rst` and `doc/clocks_resets.rst`; the budgets rest on them. No video receiver is chosen, and the video budget holds only for a short connection on the carrier board. |
+| Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1. After an even number of transfers since the sys reset, underrun lines show 0x40_4040 while the register reads the written value, until a different value is written (`doc/interface.rst`, found by reading the RTL, not by a test). |
 | USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
-| Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
+| Full-size test data path | The full sequence at full size loads frames by backdoor. At full size only the rate run loads a pair over USB (4,096,000 bytes), before the pairs start and without USB stalls; the rest of its clip is placed by backdoor (`runs/rates.rst`). |
 | Top-level test gaps | The display and reset sequences run on seed 1 only. The display sequence checks no stall events and, after its pix reset, runs the raster at 64 times its rate, so the frame after the black one is not checked. The reset sequence checks that no underrun occurs but provokes none, and each reset runs once. |
 | Trace losses | A stall is recorded only once it lasts longer than STALL_MINIMUM (reset value 32 sys cycles), so a frame pair of the short run recorded at the reset settings loses no event in either view (fc56591), where the pairs recording lost 2,145 events on c4eca2d. Level samples still cost events: the eight samples of a sample cycle hold the queue for eight cycles, and a source that presents two events in consecutive cycles behind them loses the second. The pairs recording of the short run (SAMPLE_INTERVAL 64) loses 7 events (5 descriptor events and 2 REFRESH) and the clip recording (SAMPLE_INTERVAL 128) one. A STALL_END can also be lost when its stall lasts 1 to 25 cycles beyond the minimum and its STALL_START waits behind other entries. The unit counts every loss in LOST_EVENTS, as its chapter specifies (`doc/trace.rst`). |
 | Stall event former | `tests/unit/trace_stalls` holds `trace_stalls` to its rules, late STALL_STARTs and stalls merged across a waiting STALL_END included, with a source arbitration of its own written from the chapter (1,167 checks, a53e1a0). At the top level a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so the arbitration inside `flowref_system` is not exercised for late or merged requests (`doc/verification.rst`). |
