@@ -12,9 +12,8 @@ a part which fails to build cannot be judged on old files.
 The bitstream and the routed crossing report follow place and route, because
 both take the seed that ``flow/pnr_seeds.sh`` names. ``make release`` runs
 them in a second make once every other part has passed. The full-length rate
-runs have no make target yet. ``RATES`` names that target for the release
-once it exists, and until then the release does not show the stated rates
-and says so in its last line.
+run is the full-size run of the rates sequence, so ``make top-full`` runs it
+with the other sequences.
 
 .. list-table:: Parts of make release
    :header-rows: 1
