@@ -2,16 +2,21 @@ DMA engine
 ==========
 
 The DMA engine moves every stream of the prototype between SDRAM and its
-consumer or producer. It has eight channels in the sys domain, each with its
-own memory port to the arbiter. A channel follows a linked list of 32-byte
-descriptors (layout in the Descriptors section of the specification). Its
-prefetcher reads descriptors into a queue of four, its dispatcher splits each
-descriptor into bursts, its read or write master moves the data through a
-stream FIFO in block RAM, and its write-back stores the actual bytes and the
-status of every descriptor and returns ownership to the host. One descriptor
-table serves all eight channels. It checks every fetched descriptor and keeps
-the fields that a channel needs only at dispatch and at write-back, so that a
-queue slot in the channel holds little more than its state.
+consumer or producer. It has eight channels in the sys domain. Each channel
+keeps a master of its own, which holds its stream FIFO, its burst engine, its
+command register and its memory port to the arbiter. The descriptor control of
+all eight channels is one shared descriptor processor. It fetches descriptors,
+queues and dispatches them, writes back actual bytes and status, returns
+ownership and walks released frames for every channel, from per-channel state
+kept in tables. The processor visits the channels in a fixed rotation, one
+channel a cycle, and runs at most one action for the channel that it visits.
+
+This chapter is the design of the shared processor. It replaces the
+per-channel control of commit 7b8cb55, in which every channel had its own
+prefetcher, queue, dispatcher, write-back and release walk. Until the new RTL
+is written, ``rtl/dma`` holds that design, and its measured figures are kept
+under Baseline. Every figure of the shared processor in this chapter is an
+estimate.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -41,20 +46,45 @@ queue slot in the channel holds little more than its state.
    :header-rows: 1
 
    * - Module
+     - Change
      - Contents
    * - ``dma_engine``
-     - register decode, count store, frame-pair counting, restart after a core reset, descriptor table,
-       frame-start store, eight channels
-   * - ``dma_channel``
-     - one channel, parameter ``CHANNEL`` (0 to 7) and ``FIFO_LOG2`` (6)
+     - changed
+     - register port with withdrawal, frame-pair counting, restart after a
+       core reset, display request latch, trace output, instances
+   * - ``dma_processor``
+     - new
+     - rotation, pipeline S0 to S4, action choice and execution, state table
+       and count table
+   * - ``dma_master``
+     - new, replaces ``dma_channel``
+     - one channel's stream FIFOs, burst engine with credits, command
+       register with descriptor mailbox, tag FIFOs, write words, return
+       steering, core-reset flush. Parameter ``CHANNEL`` (0 to 7) and
+       ``FIFO_LOG2`` (6)
+   * - ``dma_completion``
+     - new
+     - completion tables of the read and write sides with one adder each
    * - ``dma_descriptor_table``
-     - descriptor capture and check, table of queued descriptors in one ``cell_ram_sdp_512x72``
-   * - ``dma_frame_starts``
-     - frame-start tables of channels 0 to 5 in distributed RAM, read for one channel a cycle
+     - changed
+     - descriptor capture and check as before, three rows per queue slot and
+       one walk row per channel in one ``cell_ram_sdp_512x72``. The lookup
+       grant is removed and the read port belongs to the processor.
+   * - ``dma_held_store``
+     - renamed from ``dma_frame_starts``, changed
+     - four banks of eight rows in distributed RAM. Rows 0 to 5 hold frame
+       starts, rows 6 and 7 the queue slot addresses of channels 6 and 7. The
+       turn counter moves to the processor.
    * - ``dma_stream_fifo``
+     - kept
      - stream FIFO of 64-bit words in one ``cell_ram_sdp_512x72``
    * - ``dma_pkg``
-     - control bits, error codes, register indices, command tags, descriptor check
+     - changed
+     - control bits, error codes, register indices, descriptor check, action
+       codes, row layouts
+   * - ``dma_channel``
+     - removed
+     -
 
 Ports
 -----
@@ -68,9 +98,16 @@ Ports
    * - ``clk_sys``, ``rst_sys_n``
      - in
      - sys clock and reset, asynchronous assertion
-   * - ``cfg_*``
-     - in, out
-     - register slave port, window 0x0001_0000, 0x800 bytes
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
+     - in
+     - register request, window 0x0001_0000, 0x800 bytes
+   * - ``cfg_abandon``
+     - in
+     - new. High in the cycle in which the interconnect gives up the request
+       at its time-out (Register port)
+   * - ``cfg_done``, ``cfg_rdata[31:0]``, ``cfg_error``
+     - out
+     - one-cycle response
    * - ``core_rd_valid/ready/data[3:0]``
      - out, in, out
      - channels 0 to 3 toward the core stream crossings
@@ -91,17 +128,20 @@ Ports
      - synchronized core reset, the same level that resets the sys side of the core crossings
    * - ``display_frame_tag``
      - out
-     - frame tag of the last end-of-frame descriptor written back by channel 4
+     - frame tag of the last end-of-frame descriptor written back without
+       error by channel 4, from a flop of its own
    * - ``display_vblank``
      - in
      - one-cycle pulse from the display at the start of vertical blanking
    * - ``mp_*[7:0]``
      - in, out
-     - memory ports of the specification, indexed by channel
+     - memory ports of the specification, indexed by channel, one per master
    * - ``trace_valid/code/payload[7:0]``
      - out
      - one trace event per channel and cycle, code 1 to 5 (3 bits) and
-       24-bit payload as the trace chapter defines them
+       24-bit payload as the trace chapter defines them. At most one bit of
+       ``trace_valid`` is high in a cycle, and the eight code and payload
+       buses carry the same value.
    * - ``stream_level[7:0]``
      - out
      - 16 bits per channel, memory-to-stream FIFO level in bits 7:0 and
@@ -111,41 +151,15 @@ Stream words are 64 bits with the earlier pixel in bits 31:0. ``core_rd_valid``
 is low and ``core_wr_ready`` is low while ``core_in_reset`` is high and until
 the channels have rewound.
 
-Each channel raises its trace events from state that it already holds.
-DESCRIPTOR_FETCH is raised when an owned descriptor is queued, DISPATCH in
-the first cycle of its transfer, COMPLETE when the retire stage finds every
-burst of the descriptor back, WRITE_BACK when its write-back command is
-loaded, and DMA_ERROR in the cycle after an error code is recorded. A flag
-per kind holds an event until the channel presents it, one per cycle in that
-order, and the address payloads are read from the descriptor address of the
-slot. A simulation assertion stops the testbench when a kind is raised again
-while its flag still waits, since that event would be lost.
-
 Registers
 ---------
 
-Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. The engine
-registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at its
-port, together with a one-hot channel select and the window check, and
-decodes every access from these flops. The offset bus of the interconnect,
-which all six slaves share, therefore ends at a flop and does not reach into
-the channels. An access is executed at the earliest in the cycle after the
-request arrives, in a cycle without a count update (see Counts), and an
-access to channels 0 to 5 also waits for the turn of its channel in the
-frame-start store, which comes every six cycles. The engine raises
-``cfg_done`` in the cycle after the access is executed, so an access ends
-two cycles after it arrives at the earliest.
-
-Because the interconnect holds ``cfg_valid`` through the cycle of
-``cfg_done``, the registered request is cleared in that cycle to avoid a
-second access. A request that the interconnect abandons at its time-out is
-still executed when its access falls in the last cycle of ``cfg_valid`` or in
-the cycle after it, and the interconnect ignores the late ``cfg_done``. After
-a sys reset, accesses wait eight cycles while the count store is cleared. An
-access ends with an error response for an offset outside the table, a push
-register on channels 0 to 6, a write to a read-only register, a read of
-PUSH_CONTROL, a write of DMA_NEXT while RUN is set and a write of PUSH_CONTROL
-while a pushed descriptor is busy. A refused write changes nothing.
+Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. The register map
+and the refusals are unchanged. An access ends with an error response for an
+offset outside the table, a push register on channels 0 to 6, a write to a
+read-only register, a read of PUSH_CONTROL, a write of DMA_NEXT while RUN is
+set and a write of PUSH_CONTROL while a pushed descriptor is busy. A refused
+write changes nothing.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -161,7 +175,7 @@ while a pushed descriptor is busy. A refused write changes nothing.
      - 0
      - bit 0 RUN, bit 1 CLEAR_ERROR (reads as 0). Setting RUN starts the list
        at DMA_NEXT. Writing RUN while it is set makes a waiting channel fetch
-       again at once. Clearing RUN stops the channel (see Stopping).
+       again at its next visit. Clearing RUN stops the channel (see Stopping).
    * - 0x04
      - DMA_STATUS
      - R
@@ -224,36 +238,729 @@ write-back, or a pushed descriptor is busy. A descriptor that has been written
 back no longer counts, although its ownership write may still follow. WAITING
 is set from the first fetch that finds a descriptor not owned until a fetch
 finds it owned, and at the end of a chain once every descriptor is written
-back.
+back. Every register of a channel is read from the state row, the count row
+and the master status of that channel as they stand in one visit, so a read
+never sees a write-back token in BUSY without its counts, or the reverse.
 
-Counts
+Register port
+~~~~~~~~~~~~~
+
+The engine registers ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at its port
+together with a one-hot channel select and the window check, as in the
+per-channel design, so the offset bus of the interconnect ends at a flop. The
+staged request runs as the register action of its channel (Actions), which
+has the highest priority in that channel's visit, except that a channel does
+not take register actions in two consecutive visits while another action is
+enabled. It reads its fields in S1
+and commits in S3, where it writes the state table, the count table or the
+push registers and forms ``cfg_rdata`` and ``cfg_error``. ``cfg_done`` follows
+in S4 from a flop.
+
+A request can be withdrawn up to the cycle in which it commits. The staged
+request carries a live bit, which is cleared in every cycle in which
+``cfg_valid`` is low or ``cfg_abandon`` is high, and the register action
+commits only when the live bit is still set and, in the commit cycle itself,
+``cfg_valid`` is high and ``cfg_abandon`` low. A register action that fails
+this test is squashed in S3. It writes nothing, raises no ``cfg_done`` and
+drops the staged request, so a late ``cfg_done`` never ends the next request.
+A served flag, set at the commit and cleared in the first cycle with
+``cfg_valid`` low, keeps a request from being staged again while the
+interconnect holds ``cfg_valid`` through the cycle of ``cfg_done``. A request
+is therefore executed at most once, and never after the interconnect has
+abandoned it. The port relies on ``cfg_valid`` being low for at least one
+cycle between two requests, which the interconnect of the host chapter
+(Register interconnect) gives today and its abandon handshake must keep.
+
+.. list-table:: Register access latency, from the first cycle a of ``cfg_valid``
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - request staged at the edge that ends cycle a
+     - visible from a + 1
+   * - S0 of the channel's visit, which samples the staged request
+     - a + 1 to a + 8, or the next visit (to a + 16) when the previous
+       visit of the channel ran a register action
+   * - S3, commit
+     - S0 + 3
+   * - ``cfg_done``
+     - S0 + 4, so a + 5 to a + 20
+   * - after a sys reset, the clearing pass takes cycles 0 to 31 and the
+       first visit of channel c samples in cycle 32 + c
+     - ``cfg_done`` at 43 at the latest for a request present in cycle 0
+
+The pipeline never stalls and the register action gives way at most once,
+so the bound of 20 cycles (43 after a sys reset) holds in every state of the
+engine, well below the 4,096-cycle time-out. The DMA window therefore
+times out only after a fault. A property check (sby) of ``dma_engine`` will
+prove the bound and that no table or register flop changes for a request
+after a cycle with ``cfg_valid`` low or ``cfg_abandon`` high.
+
+Descriptor processor
+--------------------
+
+Rotation and pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+A 3-bit turn counter advances in every cycle, and channel c enters S0 in
+every cycle in which the counter equals c. A channel is therefore visited
+exactly every eight cycles, whatever the other channels do. After a sys reset
+the first 32 cycles form a clearing pass, in which S3 writes the reset row of
+every channel and the completion unit clears its rows, and no action is
+chosen.
+
+.. list-table:: Pipeline of the visit of channel c, entered at cycle t
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S0
+     - t
+     - Reads the state row and the count row of c (distributed RAM,
+       asynchronous read) and the four held-store entries of c. Samples the
+       input flags of c, the master status of c, ``core_in_reset``, the
+       frame-pair number, the display request latch (channel 6), the push
+       flags (channel 7) and the staged register request if it is for c. All
+       of it is registered into S1.
+   * - S1
+     - t + 1
+     - Takes a pending frame pair and steps the poll count (background
+       updates). Compares the fetch pointer with the held entries. Forms the
+       enable of every action and chooses the first in priority order.
+       Presents the descriptor-table address of the chosen action to the
+       table RAM and reads the completion rows of the retire slot
+       (asynchronous), registering them into S2.
+   * - S2
+     - t + 2
+     - The table RAM reads its array. The row and the choice move on, and the
+       sums that do not depend on the table row are formed (counts plus one,
+       byte count plus actual, pointer steps, frame-ring steps).
+   * - S3
+     - t + 3
+     - The table row leaves the RAM output register. The action is squashed
+       if a live condition forbids it (Squash). Otherwise the new state row,
+       count row and held-store entry are written at the edge that ends
+       cycle t + 3, consumed input flags are cleared, and the outputs toward
+       the master, the trace and the register port are registered.
+   * - S4
+     - t + 4
+     - The master of c loads its dispatch, mailbox, write word and control
+       levels from the shared buses. The trace event is presented on source
+       c. ``cfg_done`` is raised for a register action.
+
+The next S0 of channel c is at t + 8 and reads rows written at the end of
+t + 3.
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline has no stall. Every stage advances in every cycle. An action
+that could not finish is not chosen (its enable includes every resource it
+needs, such as an empty mailbox or a free queue slot), or it is squashed in
+S3 and leaves every table unchanged, and a later visit chooses it again.
+
+The pipeline has no bypass either, because none is needed. The state table,
+the count table, the held store, the descriptor-table rows of a channel's
+slots and the completion rows of a channel are read for channel c only in
+the visit of c and written by the processor only in S3 of a visit of c. Two
+visits of c are eight cycles apart and a visit reads in S0 and S1 and writes
+at the end of S3, so every read sees every write of the previous visit (four
+cycles in hand) and no visit overlaps the next one of its channel. Rows of
+different channels are disjoint. Writes from outside the pipeline are ordered
+by flags.
+
+* The descriptor capture writes the rows of the allocate slot of channel c
+  and raises the fetch-return flag of c at the edge after its last row write.
+  S0 samples the flag, S1 reads the row a cycle later. The allocate slot is
+  free while its fetch is in flight (Descriptor table).
+* The completion unit writes the completion rows. A row changes only while
+  its slot has bursts in flight, and the retire actions that read it require
+  the master's completed count to have passed the slot, after which the row
+  no longer changes. A retire action that reads the row one visit early sees
+  the slot as not complete and waits.
+* The masters set token flags and status levels. An action that a level
+  allows stays allowed until S4, because only the processor's own outputs can
+  take the level back (a master leaves idle only on a dispatch, and a mailbox
+  fills only from the processor).
+
+Simulation assertions will check that the turn sequence is exact, that a row
+of channel c is written by the processor only in S3 of a visit of c, and that
+at most one trace event is presented in a cycle.
+
+Input flags
+~~~~~~~~~~~
+
+Events that reach a channel between its visits are held in flags and latches
+outside the tables. A flag is set when its event occurs and cleared in S3 of
+the visit that consumed it, and only if that visit saw it set in S0. Setting
+wins over clearing in the same cycle.
+
+.. list-table:: Flags and latches per channel
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+     - Consumed by
+     - At most one event at a time because
+   * - fetch returned (with the read error bit)
+     - descriptor capture, after the last row write
+     - fetch return action
+     - one fetch in flight per channel
+   * - walk returned
+     - descriptor capture, after the walk row write
+     - walk return action
+     - one walk read in flight
+   * - retire token
+     - master, write-done token of a write-back or ownership write
+     - token action
+     - one retire-side descriptor write in flight
+   * - walk token
+     - master, write-done token of a walk ownership write
+     - token action
+     - one walk write in flight
+   * - push done (channel 7)
+     - master 7, last burst of the pushed descriptor back
+     - push complete action
+     - one pushed descriptor busy
+   * - display request (channel 6), with its frame tag
+     - ``display_vblank``
+     - display frame action, or a register write that sets RUN
+     - a second pulse replaces the tag, as specified
+   * - frame-pair number (3 bits, one for all)
+     - each frame pair
+     - background update, one pair a visit
+     - pairs come at most once per visit of channel 5, since each needs an
+       end-of-frame token action of channel 5 (Frames on channels 0 to 5)
+
+The master status is a set of levels sampled in S0: idle (no descriptor in
+the burst engine), mailbox empty, data bursts in flight, completed count
+(3 bits, descriptors whose last burst has completed, modulo 8), locally
+halted, drained and the direction of the last data burst (channel 7).
+
+Actions
+~~~~~~~
+
+S1 chooses the first enabled action in this order. Each action raises at
+most one trace event, so the engine presents at most one DMA event a cycle,
+on the source of the visited channel, and two events of one channel are at
+least eight cycles apart.
+
+.. list-table:: Actions in priority order
+   :header-rows: 1
+   :widths: 4 14 30 22 18 12
+
+   * - Order
+     - Action
+     - Enabled in S1 when
+     - Table row read (S1 to S3)
+     - Effect in S3
+     - Event
+   * - 1
+     - register
+     - a live staged request for the channel
+     - none
+     - register write or read, refusals, RUN set or cleared
+     - none
+   * - 2
+     - abort
+     - channel 0 to 5 with RUN set and ``core_in_reset`` high and not yet
+       aborting, or the master is locally halted and the channel is not
+       yet halting
+     - none
+     - abort flags, queued slots dropped, fetch in flight marked stale, the
+       master's stop level set
+     - none
+   * - 3
+     - rewind
+     - aborting on a core reset, drained, and the engine's restart level set
+     - none (the frame head comes from the held store)
+     - fetch pointer, ring count, abort cleared, master released
+     - none
+   * - 4
+     - dispatch
+     - master idle, a queued slot at the dispatch pointer, RUN set, not
+       aborting or halting, no pushed descriptor waiting (channel 7), and
+       on channel 7 the slot's direction equals the master's or no data
+       burst is in flight
+     - row 0 of the dispatch slot
+     - master loaded with start, end, slot, generation and direction. A slot
+       whose check code is set starts the halt instead.
+     - DISPATCH
+   * - 5
+     - fetch return
+     - fetch-returned flag
+     - row 2 of the allocate slot
+     - descriptor queued, or poll, or dropped as stale, or halt with code 4
+     - DESCRIPTOR_FETCH when queued, DMA_ERROR on a read error
+   * - 6
+     - fetch issue
+     - fetch state READY, RUN set, not aborting or halted, no fetch in
+       flight, mailbox empty, a free slot, the frame-start ring not full
+       (channels 0 to 5), fetch pointer not held
+     - none
+     - mailbox loaded with a 4-word read of the fetch pointer, or halt with
+       code 3 for a bad DMA_NEXT
+     - DMA_ERROR for a bad DMA_NEXT
+   * - 7
+     - token
+     - retire token or walk token flag
+     - row 1 of the retire slot, or the walk row
+     - counts and last status, error code, frame tag and frame counts, then
+       release phase or retire step, or the walk step
+     - DMA_ERROR when an error code is recorded
+   * - 8
+     - retire
+     - retire slot occupied and issued, and one of: completed count past the
+       slot (complete), phase COMPLETE and mailbox empty (write-back), phase
+       RELEASE and mailbox empty (release), discarded slot with no burst in
+       flight (drop)
+     - row 1 of the retire slot for write-back and release
+     - phase step, mailbox and write word, or retire step for a dropped slot
+     - COMPLETE, or WRITE_BACK, or none
+   * - 9
+     - walk
+     - walk idle with a released frame written back (start), walk READ and
+       mailbox empty (read issue), walk-returned flag and mailbox empty
+       (clear issue)
+     - the walk row for a clear issue
+     - walk state and pointer, mailbox and write word
+     - none
+   * - 10
+     - control
+     - display frame entry (channel 6), halt final, stop final, push
+       complete (channel 7)
+     - row 0 of the halt slot for halt final
+     - fetch pointer and state, HALTED, PUSH_STATUS and PUSH_ACTUAL with the
+       counts
+     - none
+
+A visit in which no action is enabled still writes its row, with only the
+background updates.
+
+Squash
 ~~~~~~
 
-DMA_DESC_COUNT, DMA_BYTE_COUNT and DMA_LAST_STATUS of all eight channels are
-kept in one store of eight rows in distributed RAM, with one incrementer and
-one adder. A row is updated in the cycle after the write-back token, or for a
-pushed descriptor in the cycle after it completes. Write-back tokens return
-one a cycle, so at most one row changes in a cycle. A pushed descriptor that
-completes in the cycle of a write-back token of any channel waits for the next
-cycle without one, together with its PUSH_STATUS and PUSH_ACTUAL. A register
-read uses the read port of the store, so it waits for a cycle without an
-update. A read in the cycle of a token sees neither the token in BUSY nor its
-counts, and a read two cycles later sees both. After a sys reset the rows are
-cleared, one a cycle.
+Some conditions change between S1 and S3 without an action of the channel.
+S3 therefore tests them again from live signals and squashes the action,
+leaving every table, flag and output as it was.
+
+.. list-table:: Live conditions tested in S3
+   :header-rows: 1
+
+   * - Action
+     - Squashed when
+   * - register
+     - the live bit is clear, ``cfg_valid`` is low or ``cfg_abandon`` is
+       high (Register port)
+   * - dispatch and fetch issue of channels 0 to 5
+     - ``core_in_reset`` is high, so no work is handed to a master that has
+       started to abort
+   * - dispatch
+     - the master has halted locally on a read or write error since S0
+
+A squashed action is chosen again at a later visit if it is still enabled.
+The abort action of the next visit then drops what the squashed dispatch
+would have started.
+
+Scheduling and fairness
+~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no arbitration between channels. The rotation gives each channel one
+visit every eight cycles, so a channel waits at most seven cycles for its
+turn, and eight channels that all have work in one cycle are served in the
+next eight cycles in rotation order. The register port, the frame-pair
+number, the core reset and the display request do not take slots of their
+own. Each reaches a channel through its flags and is served in that
+channel's visit.
+
+Within a channel the priority order bounds every wait. A channel does not
+take register actions in two consecutive visits while another action is
+enabled (a bit of the state row records the last one), so register actions
+take at most every other visit of a channel whatever the host sends. Every
+other higher action consumes a unit of a finite budget that only a lower
+action or a memory return can refill. The table
+gives the resulting bounds, in visits of the channel after the action is
+first enabled.
+
+.. list-table:: Worst wait of an enabled action
+   :header-rows: 1
+
+   * - Action
+     - Higher actions that can come first
+     - Visits
+     - Cycles
+   * - register
+     - one action of another class after a register action
+     - 2
+     - 16
+   * - dispatch
+     - one register access (abort and rewind disable dispatch)
+     - 2
+     - 16
+   * - fetch return
+     - registers, one abort, one rewind, up to four dispatches (the queue
+       depth)
+     - 13
+     - 104
+   * - fetch issue
+     - registers, the above and one fetch return
+     - 15
+     - 120
+   * - token
+     - registers, the above and one fetch issue
+     - 17
+     - 136
+   * - retire
+     - registers, the above and two tokens
+     - 21
+     - 168
+   * - walk and control
+     - registers, the above and three retire steps for each of four slots
+     - 45
+     - 360
+
+Only the dispatch bound touches the streams. The lower bounds delay the
+return of ownership, the release walk and the restart after a halt, and the
+Murphi pipeline model must confirm that no action starves (Model checking).
+
+Tables
+------
+
+Channel state table
+~~~~~~~~~~~~~~~~~~~
+
+One row of 120 bits per channel in distributed RAM (30 ``TRELLIS_DPR16X4``,
+8 of 16 rows used), read asynchronously in S0 and written at the end of S3,
+one read and one write a cycle. Distributed RAM was chosen over a pair of
+``cell_ram_sdp_512x72`` because it needs no address two cycles ahead and adds
+no EBR. The EBR pair would save about 180 LUT positions placed and is the
+fallback if the resource estimate is missed.
+
+.. list-table:: State row
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - run, halted
+     - 2
+     - DMA_CONTROL RUN and DMA_STATUS HALTED
+   * - error code
+     - 4
+     - last error code of DMA_STATUS
+   * - abort core, abort stop, abort halt
+     - 3
+     - the abort in progress and its cause
+   * - fetch state
+     - 3
+     - IDLE, READY, BUSY, POLL, END, STOP, FRAME
+   * - fetch pointer
+     - 22
+     - DMA_NEXT bits 26:5
+   * - fetch pointer bad, refetch head, frame start next, unowned wait,
+       fetch stale, display mode
+     - 6
+     - as in the per-channel design
+   * - poll count
+     - 5
+     - visits left until the next poll (32 visits, 256 cycles)
+   * - allocate, dispatch, retire pointers
+     - 9
+     - queue pointers, one bit wider than the slot index
+   * - retire phase
+     - 3
+     - ISSUED, COMPLETE, WRITE_BACK, RELEASE, RELEASING
+   * - slot check codes
+     - 8
+     - 2 bits per slot, codes 0 to 3 of the descriptor check
+   * - slot direction, slot release, slot generation
+     - 12
+     - per slot, TO_MEMORY (channel 7), ownership returned at once
+       (channels 6 and 7), generation bit of the completion rows
+   * - halt slot, halt pending
+     - 3
+     - the slot whose error halts the channel
+   * - last register
+     - 1
+     - the previous visit ran a register action
+   * - walk state
+     - 3
+     - IDLE, READ, READING, CLEAR, CLEARING
+   * - walk pointer
+     - 22
+     - descriptor that the release walk is clearing
+   * - frame base, start count, events, completed
+     - 11
+     - frame-start ring of channels 0 to 5
+   * - frame pair taken
+     - 3
+     - last frame-pair number taken by the channel
+
+Channel 7 keeps the push registers in flops of its own (PUSH_READ_ADDRESS,
+PUSH_WRITE_ADDRESS, PUSH_LENGTH, PUSH_STATUS, PUSH_ACTUAL, busy and pending),
+as in the per-channel design, with the push check beside them. Channel 6
+keeps its list head (DMA_NEXT at RUN, the list entered while channel 4 has no
+frame tag) in 22 flops beside the display request latch.
+
+Count table
+~~~~~~~~~~~
+
+One row of 98 bits per channel in distributed RAM (25 ``TRELLIS_DPR16X4``):
+DMA_DESC_COUNT (32 bits), DMA_BYTE_COUNT bits 31:3 (29), DMA_LAST_STATUS as a
+written bit and a code (5) and DMA_FRAME_TAG (32). It is read in S0 and
+written in S3 by the token action, the push complete action and the clearing
+pass, with one incrementer and one adder. It replaces the count store and
+the frame-tag flops of the channels. Channel 4's frame tag is also kept in
+the flop that drives ``display_frame_tag``.
+
+Descriptor table
+~~~~~~~~~~~~~~~~
+
+The capture and check of ``dma_descriptor_table`` stay as they are. The
+capture registers words 0, 1 and 3 of every descriptor read from the channel
+that returns them, and the check runs on these flops in the cycle after the
+last word. Its result and the row contents are registered there (row
+staging), so the next descriptor read may overwrite the capture from that
+cycle on. The staged rows are written in the next three cycles. Descriptor
+reads are four-word bursts on one in-order return path, so the last words of
+two reads are at least four cycles apart and their row writes never overlap.
+
+.. list-table:: Rows, address {channel, slot, row}
+   :header-rows: 1
+
+   * - Row
+     - Bits
+     - Contents
+     - Written
+     - Read by
+   * - 0
+     - 72
+     - buffer start (word address bits 26:3, 24 bits), buffer end (bits 27:3,
+       25 bits), TO_MEMORY, descriptor address (bits 26:5, 22 bits)
+     - last word + 3
+     - dispatch, halt final
+   * - 1
+     - 61
+     - descriptor address, control bits 7:1, frame tag
+     - last word + 4
+     - write-back, release, token
+   * - 2
+     - 33
+     - next pointer (22 bits), control bits 5:0, check code, read error
+     - last word + 2
+     - fetch return
+   * - 3 of slot 0
+     - 62
+     - walk row of channels 0 to 5: next pointer, END_OF_FRAME, control bits
+       7:1 and frame tag of the descriptor being released
+     - last word + 2 of a walk read
+     - walk clear issue, walk token
+
+The fetch-returned flag is set at the edge after the row 1 write and the
+walk-returned flag after the walk row write. The table is one
+``cell_ram_sdp_512x72`` (2 EBR) with 128 of 512 rows used. Its write port
+belongs to the capture and its read port to S1, one row a cycle.
+
+A fetch is issued only into the slot at the allocate pointer, which is free,
+and the slot index travels in the read tag. The allocate pointer moves only
+when the fetch return action queues this descriptor, and an abort moves it
+back to the dispatch pointer, which is not below it, so the slot stays free
+while its fetch is in flight and the capture writes the rows even when the
+descriptor is later dropped. A fetch that returns after an abort is stale and
+its rows are never read.
+
+Held store
+~~~~~~~~~~
+
+The store of ``dma_frame_starts`` grows to eight rows and becomes
+``dma_held_store``. Entry n of every channel sits in bank n, so the four
+entries of a channel are read in one cycle. On channels 0 to 5 the entries
+are the frame-start ring (valid from the base for the start count), on
+channel 7 and on channel 6 outside display mode they are the descriptor
+addresses of the four queue slots (valid for the occupied slots), and on
+channel 6 in display mode no entry is valid. S0 reads the four entries of the
+visited channel, S1 compares them with the fetch pointer (and, on channels 0
+to 5, the walk pointer while a walk runs), and the fetch return action writes
+one entry in S3. The store is four banks of 22 bits in 24
+``TRELLIS_DPR16X4``, as before. The compare always sees the entries and the
+fetch pointer as the last visit left them, so the settle guard of the
+per-channel design is not needed.
+
+Completion tables
+~~~~~~~~~~~~~~~~~
+
+``dma_completion`` counts the actual words of every descriptor while its
+bursts complete. It takes the read returns of all channels (at most one read
+word a cycle on the shared return path) and the write-done tokens (at most
+one a cycle), each with the tag that the master pops for it. Stage C1
+registers the channel, slot, generation, word count, error and drop bits of a
+completed burst. Stage C2 reads the row {channel, slot} asynchronously, adds
+the words unless the burst failed or was dropped, and writes the row back in
+the same cycle, so two bursts of one slot in consecutive cycles add up
+without a bypass. The master steps its completed count for a descriptor at
+the edge at which C2 writes the row of its last burst, so a visit that sees
+the count also reads the final row.
+
+.. list-table:: Completion rows
+   :header-rows: 1
+
+   * - Table
+     - Rows
+     - Row
+     - Cells
+   * - read side
+     - 32 (channels 0 to 7, four slots)
+     - generation, error, dropped, actual words (24 bits), 27 bits
+     - two copies of 14 ``TRELLIS_DPR16X4``
+   * - write side
+     - 12 (channels 4, 5 and 7, four slots)
+     - the same
+     - two copies of 7 ``TRELLIS_DPR16X4``
+
+Both copies of a table are written by C2. One copy is read by C2 and the
+other by S1 of the processor, because a ``TRELLIS_DPR16X4`` has one read
+port. A row whose generation differs from the slot's generation in the state
+row belongs to an earlier descriptor and counts as zero, so the rows need no
+clearing when a slot is queued. The queue action flips the slot's generation
+and the dispatch hands it to the master, which puts it into every burst tag.
+The clearing pass after a sys reset writes every row with generation zero
+and the reset row gives every slot generation zero, so the first descriptor
+of a slot starts from generation one. A pushed descriptor of channel 7 is
+counted in master 7, as in the per-channel design.
+
+Queue and fetched fields
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel keeps a queue of four slots, taken, dispatched and freed in
+pointer order. The slots from the retire pointer up to the dispatch pointer
+are running or issued, and those up to the allocate pointer are queued. The
+fields of a fetched descriptor live in rows 0 to 2 of its slot in the
+descriptor table. Only the check code, the direction, the release mode and
+the generation of each slot are kept in the state row, because dispatch and
+retire decide on them in S1.
+
+.. list-table:: Storage per cycle
+   :header-rows: 1
+
+   * - Table
+     - Depth x width
+     - Cell
+     - Reads a cycle
+     - Writes a cycle
+   * - state
+     - 8 x 120
+     - 30 ``TRELLIS_DPR16X4``
+     - 1 (S0)
+     - 1 (S3)
+   * - count
+     - 8 x 98
+     - 25 ``TRELLIS_DPR16X4``
+     - 1 (S0)
+     - 1 (S3)
+   * - descriptor
+     - 128 x 72 (of 512)
+     - ``cell_ram_sdp_512x72``, 2 EBR
+     - 1 (S1, data in S3)
+     - 1 (capture)
+   * - held store
+     - 4 banks x 8 x 22
+     - 24 ``TRELLIS_DPR16X4``
+     - 4 (S0, one per bank)
+     - 1 (S3)
+   * - completion, read side
+     - 32 x 27, two copies
+     - 28 ``TRELLIS_DPR16X4``
+     - 2 (C2, S1)
+     - 1 (C2)
+   * - completion, write side
+     - 12 x 27, two copies
+     - 14 ``TRELLIS_DPR16X4``
+     - 2 (C2, S1)
+     - 1 (C2)
+   * - stream FIFOs
+     - 9 x 64 x 64
+     - ``cell_ram_sdp_512x72``, 18 EBR
+     - 1 each
+     - 1 each
+   * - tag FIFOs
+     - 16 x 8 x 12
+     - 48 ``TRELLIS_DPR16X4``
+     - 1 each
+     - 1 each
+
+Masters
+-------
+
+A master is what stays of a channel. It holds the stream FIFO (two on
+channel 7) unchanged, the burst engine, the read and write tag FIFOs, the
+command register, a one-entry descriptor mailbox and a 64-bit descriptor word
+register.
+
+The burst engine keeps the running descriptor as its next word address and
+its end word address, as in the per-channel design. A burst ends at the end
+when both lie in one 256-byte block, otherwise at the block boundary, so no
+burst crosses a 4 KB row. A read burst is issued only when the FIFO level plus
+the words of every read burst in flight plus the new burst fit the 64-word
+FIFO. A write burst is issued only when the FIFO holds the whole burst beyond
+the words owed to bursts already issued. At most seven data bursts are in
+flight. The burst size and both credit compares are registered one cycle
+ahead of the command register load. Between the compare and the load the
+read-side sum of level and reserved words can only fall and the write-side
+level beyond the owed words can only rise, except at a load, and the cycle
+after a load never loads. A compare one cycle old therefore never grants a
+burst that the current values refuse. The flushes of a core reset lower
+these figures too, but no burst is loaded while they run. A simulation assertion checks that no
+word enters a full stream FIFO and that no write burst waits for data.
+
+The master tags the last burst of each descriptor. When that burst completes,
+or when an abort has stopped the descriptor and no data burst is in flight,
+the master steps its completed count, which the processor compares with its
+retire pointer. Read words of channels 0 to 3 are dropped while
+``core_in_reset`` is high or the master's stop level for a core abort is set,
+and after a local halt the words of slots other than the failing one are
+dropped. A read or write error stops the master at the next burst boundary
+without waiting for the processor's visit, as in the per-channel design.
+
+The command register presents one command at a time and loads only when
+empty and when the tag FIFO of its kind has room. The mailbox comes first,
+then a data burst, so a descriptor command waits for at most one data burst.
+The mailbox is loaded only by the processor in S4, and the write word with it
+for a descriptor write (write-back, ownership or walk ownership). Channels 0
+to 3 and 6 send only descriptor words, so their write data is the word
+register. Channels 4, 5 and 7 select between the word register and the stream
+FIFO. The shared buses from the processor carry the dispatch fields, the
+mailbox command and the write word to all eight masters, which load them with
+a per-channel enable and no multiplexer.
+
+Channels 4 and 5 keep the flush of the per-channel design. From the first
+cycle of ``core_in_reset`` until the sys-side FIFO is empty and
+``core_in_reset`` is low, the master accepts no stream word, starts no write
+burst and does not report itself drained. Bursts already issued complete from
+the FIFO and the rest of the FIFO is dropped.
+
+Channel 7 keeps its pushed descriptor in the master. A pushed descriptor runs
+at the next descriptor boundary, ahead of queued list descriptors and whether
+or not RUN is set, counted by a local running sum. The processor does not
+dispatch to master 7 while a pushed descriptor waits. Both are decided on
+channel 7 only, and PUSH_CONTROL is written by a register action of channel
+7, so the two never meet in one cycle.
 
 Normal operation
 ----------------
 
-Prefetcher
-~~~~~~~~~~
+Prefetch
+~~~~~~~~
 
-The prefetcher reads a descriptor with one 4-word burst and has at most one
-fetch in flight. It fetches only when a queue slot is free. A descriptor whose
-OWNED bit is clear is not queued, and the prefetcher reads it again every 256
-cycles until it is owned. An owned descriptor is checked and queued. The
-prefetcher then follows the next pointer, or stops at END_OF_CHAIN. The check
-is made once for all channels in the descriptor table, from the words it
-captured on the way in.
+A fetch is a 4-word read of the descriptor at the fetch pointer into the
+allocate slot. It is issued by the fetch issue action when a slot is free and
+the stop rule allows it. The fetch return action then reads row 2 of the slot.
+A descriptor whose OWNED bit is clear is not queued, the channel enters POLL
+and fetches again after 32 visits (256 cycles). An owned descriptor is
+queued with its check code, the held store gets its entry, and the fetch
+pointer follows the next pointer, or the channel stops at END_OF_CHAIN (or at
+an error code, or on channel 6 at END_OF_FRAME).
 
 The check uses the address of the direction the descriptor runs in (write
 address for channels 4 and 5 and for TO_MEMORY on channel 7, read address
@@ -273,203 +980,104 @@ otherwise) and finds the first of these errors.
        ends the chain (or, on channel 6, ends the frame)
 
 A descriptor that fails is queued with its code, the prefetcher stops, and the
-descriptor halts the channel when it reaches the dispatcher.
-
-Queue slots are taken, dispatched and freed in order. A channel keeps an
-allocate, a dispatch and a retire pointer, one bit wider than the slot index,
-and only the slot at the retire pointer has a state of its own (issued,
-writing back, waiting for its release, releasing). The slots from the retire
-pointer up to the dispatch pointer are running, if the dispatcher works on
-one of them, or issued, and the slots from the dispatch pointer up to the
-allocate pointer are queued. A stop, a halt or a core reset drops the queued
-slots by setting the allocate pointer to the dispatch pointer.
+descriptor halts the channel at its dispatch.
 
 Stop rule
 ~~~~~~~~~
 
-A queue slot stays occupied from the fetch of a descriptor until its ownership
-is returned. The prefetcher does not fetch a descriptor that it still holds. On
-channel 7, and on channel 6 before its first frame boundary, the held
-descriptors are the addresses in the four queue slots. On channels 0 to 5 they
-are the first descriptor of every frame in the frame-start table and the
-descriptor that the release walk is clearing. A held descriptor is read again
-only after the write-done token of its ownership write has returned, so a
-short ring of one-frame descriptors (A and B, double-buffered) never holds A
-twice. The rule applies to every fetch, including the first fetch after a
-rewind, except the refetch of the retained frame head itself.
+A queue slot stays occupied from the fetch of a descriptor until its
+ownership is returned. The prefetcher does not fetch a descriptor that it
+still holds. On channel 7, and on channel 6 before its first frame boundary,
+the held descriptors are the addresses in the four queue slots. On channels 0
+to 5 they are the first descriptor of every frame in the frame-start ring and
+the descriptor that the release walk is clearing. A held descriptor is read
+again only after the write-done token of its ownership write has returned.
+The rule applies to every fetch, including the first fetch after a rewind,
+except the refetch of the retained frame head itself. On channels 0 to 5 only
+frame starts are compared, so a list may close a loop only from an
+END_OF_FRAME descriptor into a descriptor that starts a frame on every pass.
 
-On channels 0 to 5 only frame starts are compared. A list may therefore close
-a loop only from an END_OF_FRAME descriptor into a descriptor that starts a
-frame on every pass. A link into the middle of a frame that is still held is
-not detected.
+Dispatch and write-back
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Descriptor table
-~~~~~~~~~~~~~~~~
+The dispatch action hands the slot at the dispatch pointer to an idle master,
+from row 0 of the slot. On channel 7 a descriptor whose direction differs
+from the previous one is dispatched only when no data burst of the channel is
+in flight. Data bursts of a channel complete in dispatch order.
 
-The table captures words 0, 1 and 3 of every fetch (not of the release walk)
-from the channel that returns them, checks the descriptor and hands the result
-to that channel in the cycle after the last word. When the channel queues the
-descriptor, the table writes two rows for its slot, one in that cycle and one
-in the next.
+Once the master's completed count has passed the retire slot, the retire
+action raises COMPLETE with the actual bytes from the completion row. At a
+later visit it issues the write-back, one word at descriptor offset 0x10
+(actual bytes in bits 31:0, status in bits 63:32), and raises WRITE_BACK. The
+status word is 0x1 on success and 0x2 with the code in bits 7:4 on error. The
+code is the check code, else code 4 when a burst failed, else code 5 when the
+descriptor was aborted or lost read data to an abort. Actual bytes count the
+bursts that completed without error and were not dropped. A write-back is
+issued only after every write-done token of the descriptor has returned,
+because the write side counts a burst at its token. Descriptors are written
+back in queue order.
 
-.. list-table:: Table rows, address {channel, slot, half}
-   :header-rows: 1
-
-   * - Half
-     - Bits
-     - Contents
-   * - 0
-     - 48:0
-     - end word address (buffer address plus length, bits 27:3), then buffer
-       address (bits 26:3)
-   * - 1
-     - 60:0
-     - descriptor address (bits 26:5), control bits 7:1, frame tag
-
-A channel looks up half 0 of the slot at its dispatch pointer once the slot is
-queued, and half 1 of the slot at its retire pointer once the slot is
-occupied. The dispatcher starts a descriptor only after its lookup, and the
-write-back and ownership writes wait for theirs. A channel has one lookup in
-flight. The table grants one lookup a cycle, in turn from the channel after
-the last one granted, registers the row before the RAM, and returns the data
-three cycles after the grant. A slot is looked up only from the cycle after it
-is queued, so no row is read in the cycle of its second write. A lookup that
-returns for a slot that has meanwhile been freed or passed is dropped, and so
-is an answer that arrives in an abort cycle for a slot that the abort drops
-(every dispatch answer, and a retire answer when the retire slot is also the
-dispatch slot). The slot is then looked up again. A halt looks up the failing
-descriptor's address for DMA_NEXT the same way, and HALTED waits for it.
-The descriptor addresses that the stop rule compares on channels 6 and 7 stay
-in flip-flops written with the slot, so the compare still sees a slot in the
-cycle after it is queued.
-
-The table relies on the single return path of the memory system. Descriptor
-words of two channels never arrive in one cycle, so two channels never queue
-a descriptor within four cycles of each other. Simulation asserts both, and
-that no row is read in the cycle of its write.
-
-Dispatcher and masters
-~~~~~~~~~~~~~~~~~~~~~~
-
-The dispatcher takes queued descriptors in order and splits each into bursts
-of at most 32 words that never cross a 256-byte boundary, so no burst crosses
-a 4 KB row. A read burst is issued only when the stream FIFO level plus the
-words of every read burst in flight plus the new burst fit the 64-word FIFO. A
-write burst is issued only when the FIFO holds the whole burst beyond the
-words owed to bursts already issued, so the write data follow at one word per
-cycle from the cycle after the grant. At most seven data bursts are in flight
-per channel. On channel 7 a descriptor whose direction differs from the
-previous one starts only when every data burst of the channel has completed.
-
-The running descriptor is held as its next word address and its end word
-address. A burst ends at the end when both lie in one 256-byte block,
-otherwise at the block boundary, and the next burst starts at the following
-block. The end is computed once in the descriptor table, from the same sum
-that the descriptor check uses, and for a pushed descriptor when it starts.
-
-A stream FIFO holds 64 words in one 512x72 block RAM. Both read stages of the
-RAM move together, and the output register holds the head word while the
-consumer waits. A word written while the head waits cannot enter the empty
-stage behind it, so an idle write FIFO in that state reads its head again
-(two cycles). A write burst is therefore issued only when the head and the
-word after it, if there is one, sit in the read stages, which keeps the write
-data free of gaps.
-
-Every channel presents one command at a time from a command register, which
-loads only when empty and only when the tag FIFO of its kind (read or write,
-eight entries each) has room. The tags return read data and write-done tokens
-to their descriptors in command order. When several requests are ready the
-command register takes, in this order, a write-back, an ownership write, a
-release-walk read, a release-walk ownership write, a fetch and a data burst.
-
-Write-back
-~~~~~~~~~~
-
-A descriptor is written back after the last of its data bursts has completed,
-which for a write burst means that its write-done token has returned. The
-write-back is one word at descriptor offset 0x10 (actual bytes in bits 31:0,
-status in bits 63:32). Descriptors are written back in queue order. On channel
-7, and on channel 6 outside display lists, ownership follows at once as one
-word at offset 0x18 (frame tag, then the control word with OWNED clear). The
-status word is 0x1 on success and 0x2 with the code in bits 7:4 on error.
-Actual bytes count the bursts that completed without error.
-
-Data bursts of a channel complete in the order in which they were dispatched,
-because read data return in command order, write-done tokens return in
-write-command order and channel 7 changes direction only with no data burst
-in flight. One adder and one running sum per channel therefore count the
-descriptor whose bursts are completing, and every sum is also written into
-the slot's row of a four-entry distributed RAM, which the write-back reads at
-the retire slot. A flag per slot, cleared when the slot is queued, marks a
-row that has been written, so a descriptor without a counted burst reports
-zero. The pushed descriptor of channel 7 uses the same adder. Simulation
-asserts that no counted burst completes while the previous descriptor of the
-running sum still has a burst outstanding.
+The token action of the write-back updates the count row, records an error
+code other than 5 in DMA_STATUS, and for an END_OF_FRAME descriptor without
+error stores the frame tag. On channel 7, and on channel 6 outside display
+lists, the slot then goes to RELEASE, and the retire action writes the word
+at offset 0x18 (frame tag, then the control word with OWNED clear) from row 1.
+Its token retires the slot. On channels 0 to 5, and on channel 6 in display
+lists, the write-back token retires the slot at once.
 
 Frames on channels 0 to 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of channels 0 to 5 records the first descriptor of every frame it enters
-in a frame-start table of four entries. The first descriptor after RUN and
-every descriptor after an END_OF_FRAME descriptor start a frame. The
-prefetcher waits while the table is full. The engine counts end-of-frame
-write-backs of channels 4 and 5 and signals a frame pair once both have
-completed a frame. Every channel then releases its oldest frame as soon as it
-has itself written back that frame's end-of-frame descriptor. The release
-walk reads each descriptor of the frame again (4 words), writes its ownership
-word at offset 0x18 and waits for the write-done token before the next, up to
-the END_OF_FRAME descriptor. DMA_FRAME_HEAD is the first descriptor of the
-oldest frame not covered by a frame pair.
+Each of channels 0 to 5 records the first descriptor of every frame in its
+frame-start ring of four entries in the held store. The first descriptor
+after RUN and every descriptor after an END_OF_FRAME descriptor start a
+frame. The fetch issue action waits while the ring is full.
 
-The six tables share one store (``dma_frame_starts``). Each table is a ring
-from a base index held by its channel, and entry n of every channel sits in
-bank n, so that all four entries of one channel are read in one cycle. The
-channels take turns, one a cycle. In its turn a channel compares its fetch
-pointer with its valid entries (Stop rule), starts a release walk or rewinds.
-The compare is registered, and the fetch it allows is issued in the cycle
-after the turn. That cycle is skipped when the edge before it may have moved
-the fetch pointer or added a frame start (a fetch return, a register write,
-a lookup return or a rewind), and the channel waits for its next turn. A
-frame start is written in the cycle after its last descriptor word, from the
-address that the descriptor table stores with the slot, and the store is
-read without a register, so the next compare already sees it. The compare
-with the descriptor that the release walk is clearing stays in the channel.
-Simulation asserts that two channels never write a frame start in one
-cycle.
+The token actions of channels 4 and 5 count their end-of-frame write-backs
+in two engine counters, and the engine signals a frame pair once both have
+completed a frame, by stepping the 3-bit frame-pair number. A frame that only
+one of them completed before a core reset is discarded at the rewind. Each
+channel takes one pending pair in each visit as a background update and
+counts it as an event if it has started that frame. A channel releases its
+oldest frame once that frame is covered by a pair and the channel has
+written back its END_OF_FRAME descriptor. The release walk reads each
+descriptor of the frame again (4 words, into the walk row), writes its
+ownership word at offset 0x18 and waits for the write-done token before the
+next, up to the END_OF_FRAME descriptor. DMA_FRAME_HEAD is the first
+descriptor of the oldest frame not covered by a pair.
 
 Display channel
 ~~~~~~~~~~~~~~~
 
 Channel 6 runs the list at DMA_NEXT as an ordinary list, at once and without
 waiting for the display, until its first END_OF_FRAME descriptor without
-END_OF_CHAIN. From then on the prefetcher stops at every frame boundary and
-fetches nothing until a ``display_vblank`` pulse has arrived. It then enters
-the display list that starts at the frame tag of channel 4 latched with that
-pulse (``display_frame_tag``), or the list at the original DMA_NEXT while
-channel 4 had not completed a frame since reset. One pulse starts one frame. A
-pulse that arrives while the prefetcher is still inside a frame is kept, and
-the next frame starts at the boundary. A second pulse before then replaces
-the latched tag and does not start a further frame. Setting RUN drops a kept
-pulse.
+END_OF_CHAIN. From then on the fetch return action stops at every frame
+boundary (state FRAME). A ``display_vblank`` pulse sets the display request
+latch with the frame tag of channel 4, or marks it without tag while channel
+4 has not completed a frame since reset. At its next visit in state FRAME
+the display frame action enters the list at the tag (or at the list head)
+and clears the latch. One pulse starts one frame. A pulse that arrives while
+the channel is inside a frame is kept, and a second pulse before the
+boundary replaces the tag and starts no further frame. A register write that
+sets RUN clears the latch, also against a pulse in its commit cycle.
 
 In display lists ownership is neither tested nor cleared and no descriptor is
 held, so the same frame can be shown at every refresh while the core is
 stopped. Status is still written back. The frame tags of channel 4 must
-therefore be descriptor addresses of display lists. A frame boundary of the
-display stream falls at the end of the last word of the END_OF_FRAME
-descriptor. The display counts words to find its lines, so every display list
-and the list started by RUN must describe exactly 128,000 words (400 lines of
-320 words). The engine does not check this.
+therefore be descriptor addresses of display lists. The display counts words
+to find its lines, so every display list and the list started by RUN must
+describe exactly 128,000 words (400 lines of 320 words). The engine does not
+check this.
 
 Pushed descriptors
 ~~~~~~~~~~~~~~~~~~
 
 A write of PUSH_CONTROL on channel 7 checks the pushed fields like a fetched
 descriptor. A pushed descriptor that fails sets PUSH_STATUS at once and does
-not run. Otherwise it runs at the next descriptor boundary, ahead of queued
-list descriptors and whether or not RUN is set. It has no memory image, so it
-is neither held nor written back. PUSH_STATUS, PUSH_ACTUAL, DMA_DESC_COUNT and
-DMA_BYTE_COUNT are updated once its last burst has completed.
+not run. It has no memory image, so it is neither held nor written back and
+raises no trace event. Its last burst sets the push-done flag, and the push
+complete action updates PUSH_STATUS, PUSH_ACTUAL, DMA_DESC_COUNT and
+DMA_BYTE_COUNT together.
 
 Special cases
 -------------
@@ -480,270 +1088,720 @@ Errors and halt
 A descriptor that fails its check, a read word with ``mp_rd_error`` and a
 write-done token with ``mp_wd_error`` end the descriptor with the error code
 and halt the channel. A failing fetch, or a bad DMA_NEXT pointer, halts the
-channel without a write-back. The dispatcher stops at the next burst boundary.
-Bursts already issued complete, descriptors after the failing one are dropped
-without a write-back (their read data are dropped too), and the failing
-descriptor is written back and, on channel 7, returned. HALTED is then set and
-DMA_NEXT holds the failing descriptor. CLEAR_ERROR leaves the halt, and the
-channel fetches again at DMA_NEXT if RUN is set.
+channel without a write-back and records code 4 or 3 at once. For a data
+error the master stops at the next burst boundary and drops the read data of
+later slots at once, and the abort action of the next visit sets the halt,
+drops the queued slots and marks every slot after the failing one as
+discarded. Bursts already issued complete, discarded slots are retired
+without a write-back, and the failing descriptor is written back and, on
+channel 7, returned. Once the channel has drained, the halt final action
+reads row 0 of the failing slot, sets DMA_NEXT to its descriptor address and
+sets HALTED. CLEAR_ERROR leaves the halt, and the channel fetches again at
+DMA_NEXT if RUN is set.
 
 Stopping
 ~~~~~~~~
 
-Clearing RUN stops the dispatcher at the next burst boundary. The running
-descriptor is written back with code 5 once its issued bursts complete, queued
-descriptors are dropped, and a fetch in flight is dropped when it returns. The
-descriptors that were dropped stay owned by hardware in memory.
+A register write that clears RUN sets the stop abort in its own action. The
+master stops at the next burst boundary, the running descriptor is written
+back with code 5 once its issued bursts complete, queued descriptors are
+dropped and stay owned by hardware in memory, and a fetch in flight is
+dropped when it returns. The stop final action ends the abort once the
+channel has drained.
 
 Core reset
 ~~~~~~~~~~
 
-While ``core_in_reset`` is high, channels 0 to 5 abort at a burst boundary. The
-running descriptor is written back with code 5 after its issued bursts
-complete. Read data returned meanwhile are accepted and dropped, a descriptor
-that loses read data this way is also written back with code 5, and the
-stream FIFOs of channels 0 to 3 are emptied.
-Channels 4 and 5 finish every write burst already issued from their sys-side
-FIFO and then drop the words left in it, so the crossing FIFO can be flushed at
-once. Ownership writes of the release walk go on.
+While ``core_in_reset`` is high, masters 0 to 5 load no new data burst, the
+stream side goes quiet as given under Ports, read data are accepted and
+dropped, and the FIFOs of channels 0 to 3 are emptied. Within eight cycles
+(sixteen when a register access takes a visit) each channel's abort action
+records the core abort, drops its queued slots
+and marks the fetch in flight stale. The running descriptor is written back
+with code 5 after its issued bursts complete, and so is a descriptor that
+lost read data. Ownership writes of the release walk go on.
 
-The drop also applies to a channel 4 or 5 that is not running. A stopped
-channel keeps accepting words from its crossing, and after a sys reset these
-can be the late output of a frame pair that the core had not finished. Such
-words would otherwise open the next frame. From the first cycle of
-``core_in_reset`` until its sys-side FIFO is empty and ``core_in_reset`` is
-low, the channel accepts no stream word, starts no write burst and does not
-report itself drained.
+The engine sets its restart level when ``core_in_reset`` is low, channels 0 to
+5 are all drained (a drained bit per channel, written in S3), every channel
+has taken the latest frame-pair number, and no end-of-frame token of channel
+4 or 5 waits for its action. A frame pair completed by the last write-backs
+of the drain therefore moves the frame heads first. The one-sided frame
+counts are cleared when the level rises. Each of channels 0 to 5 then runs
+its rewind action at its next visit, so the six rewinds fall within eight
+cycles (sixteen when a register access takes a visit). A channel that rewinds
+goes back to its frame head, the held-store entry at the frame base plus its
+event count, which is still owned, and fetches it even though it is held. If
+the frame head has not been fetched yet, the channel continues at its fetch
+pointer and the stop rule still applies.
 
-The six channels restart once ``core_in_reset`` is low, all six have drained
-and no frame pair is pending or being signalled, so that a frame pair
-completed by the last write-backs of the drain moves the frame head first.
-Each channel then rewinds in its turn, so the six rewinds fall within six
-cycles. A channel that rewinds goes back to its frame head, which is still
-owned, and fetches it even though it is held. If the frame head has not been
-fetched yet, the channel continues at its fetch pointer and the stop rule
-still applies. A frame that only one of channels 4 and 5 completed before the
-reset is discarded from the frame-pair count and run again by both.
+Sys reset
+~~~~~~~~~
+
+``rst_sys_n`` clears every flop of the engine: the rotation, the pipeline
+stages, the masters with their FIFO pointers, the flags, the capture and the
+push registers. The arbiter and the bridge FIFOs are cleared in the same
+reset, so no return for an earlier command reaches the engine afterwards. The
+distributed-RAM tables keep their contents through the reset, so the clearing
+pass rewrites them. Every channel comes back with RUN clear, and descriptors
+that were queued stay owned in memory. ``core_in_reset`` is high while the
+sys datapath is in reset, so channels 4 and 5 flush as after a core reset.
+
+Rates
+-----
+
+The engine must carry the traffic of a full-size run: 640x400 frames of
+1,024,000 bytes, four read and two written per frame pair at 30 frame pairs a
+second, and one read frame per refresh for the display at 59.91 Hz. The
+figures below assume one descriptor per row of 2,560 bytes, which is ten
+256-byte bursts.
+
+.. list-table:: Rates at full size (sys clock 62.5 MHz)
+   :header-rows: 1
+
+   * - Channel
+     - MB/s
+     - Words a cycle
+     - Descriptors a second
+     - Cycles a descriptor
+     - Bursts a second
+   * - each of 0 to 5
+     - 30.72
+     - 0.061
+     - 12,000
+     - 5,208
+     - 120,000
+   * - 6
+     - 61.35
+     - 0.123
+     - 23,964
+     - 2,608
+     - 239,640
+   * - 7
+     - set by the USB bridge, no rate while the core runs
+     -
+     -
+     -
+     -
+   * - all
+     - 245.7
+     - 0.49
+     - 95,964
+     - 651
+     - 959,640
+
+A descriptor of channels 0 to 5 needs at most nine actions (fetch issue,
+fetch return, dispatch, complete, write-back, write-back token and, shared
+over the frame, about three walk steps), and one of channels 6 and 7 at most
+eight (with the release and its token in place of the walk). A channel
+therefore needs at most 72 cycles of visits for a descriptor. The full-size
+load is therefore 6 x 12,000 x 9 + 23,964 x 8 = 839,712 actions a second
+against 62.5 million visits, 1.3% of the pipeline. Per channel it is 108,000
+actions against 7.81 million visits (1.4%) on channels 0 to 5 and 191,712
+(2.5%) on channel 6.
+
+Even when every action of a descriptor takes a visit of its own, the
+processor limits a channel only for short descriptors. Channels 0 to 5 keep their full-size rate
+down to 0.061 x 72 = 4.4 words (40 bytes) a descriptor, and the core's
+unstalled rate of 0.4 words a cycle per stream down to 29 words (232 bytes).
+Channel 6 keeps its rate down to 0.123 x 64 = 7.9 words (64 bytes). These are
+list rules for the host, and the engine does not check them.
+
+The masters issue the data bursts themselves, one command a cycle at most as
+before, so the burst rate (one in 65 cycles on average at full size) does
+not pass through the processor.
+
+The worst wait of a channel for the pipeline matters to the stream only at a
+descriptor boundary. A master goes idle in the cycle after it loads its last
+burst. Its next visit samples the idle level at most eight cycles later, a
+register access can take that visit, and the dispatch then reaches the master
+in S4. The next descriptor's first burst is therefore loaded at most 21
+cycles after the last burst of the previous one (13 without a register
+access), against one cycle in the per-channel design.
+
+.. list-table:: Stream FIFO cover at a descriptor boundary
+   :header-rows: 1
+
+   * - Channel
+     - Consumption
+     - Cover
+   * - 6
+     - 0.5 words a cycle while the display writer codes a line, 0.123 on
+       average
+     - The 64-word FIFO lasts 128 cycles at the writer's rate, against 21
+       cycles of dispatch and about 50 cycles of arbiter wait and read
+       latency for the display, which the arbiter serves first. A line also
+       has 1,980 sys cycles of slack (Display, Writer).
+   * - 0 to 3
+     - up to 0.4 words a cycle while the core runs unstalled
+     - The 21 cycles cost at most 8.4 words. The core stalls rather than
+       loses data, at most 21 cycles per 800-cycle row, 2.6% of its running
+       time. A frame pair moves 6.1 MB, which takes 16 ms at the 381 MB/s
+       left beside the display by the worst-case 88.5% of the Memory system
+       chapter (Efficiency), within its 33.3 ms.
+   * - 4, 5
+     - up to 0.4 words a cycle from the core
+     - 8.4 words during the gap, in a 64-word FIFO that starts a burst at
+       32 words, so the core is not stalled by the gap.
+   * - 7
+     - USB rate
+     - not rate-bound
+
+Worked cases
+------------
+
+A ring of two descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 7 runs the ring A, B, A. Both descriptors are owned, neither ends the
+chain, and each describes one 256-byte read buffer.
+
+#. The host writes DMA_NEXT with A and DMA_CONTROL with RUN. Each is a
+   register action of channel 7. The second sets RUN and fetch state READY.
+#. Next visit: fetch issue. No slot is occupied, so A is not held. The
+   mailbox gets a 4-word read of A with slot 0 in its tag.
+#. The master moves the mailbox into the command register, the arbiter grants
+   it, and the four words return. The capture writes rows 2, 0 and 1 of
+   slot 0 of channel 7 in the second to fourth cycle after the last word and sets the
+   fetch-returned flag.
+#. Next visit: fetch return. Row 2 shows A owned with code 0. Slot 0 is
+   queued, bank 0 of row 7 of the held store gets A, the generation of slot 0
+   flips to 1, and the fetch pointer becomes B. DESCRIPTOR_FETCH A.
+#. Next visit: dispatch of slot 0 from row 0. DISPATCH A. The master issues
+   one 32-word burst tagged as the last of slot 0, generation 1.
+#. Next visits: fetch issue of B (not held), then its fetch return queues B in
+   slot 1 with entry B in bank 1. DESCRIPTOR_FETCH B. The fetch pointer
+   becomes A.
+#. Fetch issue is now disabled, because A matches the occupied slot 0 in
+   bank 0. The channel is not polling. The compare is made again at every
+   visit. B is dispatched when the master is idle.
+#. The burst of A completes. C2 adds 32 words to row {7, 0} (generation 1)
+   and the master's completed count steps to 1.
+#. Next visit: retire, complete. COMPLETE with 256 bytes. Later visit:
+   write-back of the word {status 0x1, actual 256} at A + 0x10. WRITE_BACK A.
+#. Its token: the token action adds one descriptor and 256 bytes to the count
+   row and sets phase RELEASE. Next visit: the retire action writes the
+   ownership word at A + 0x18 from row 1. Its token retires slot 0, which
+   ends the hold on A.
+#. Next visit: fetch issue of A. If the host has not yet set OWNED again, the
+   return finds it clear, sets WAITING and polls every 32 visits.
+
+On channels 0 to 5 the same ring of two one-frame descriptors keeps A held as
+a frame start until the release walk has cleared it after its frame pair and
+the walk token has returned, so A is never queued twice.
+
+A core reset in mid-frame with rewind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels 0 to 5 run rings of frames F0 and F1. Frame pair F0 is complete and
+its walk is running on channel 0. ``core_in_reset`` rises in cycle r while
+every channel is at row 200 of F1.
+
+#. From cycle r the masters 0 to 5 load no data burst. A burst already in a
+   command register stays until granted, because a presented command cannot
+   be withdrawn. Read words for channels 0 to 3 are dropped from then on, and
+   the C1 stage marks their bursts as dropped. Channels 4 and 5 finish their
+   issued write bursts and then drop their FIFO.
+#. A dispatch or fetch issue of channels 0 to 5 that reaches S3 in or after
+   cycle r is squashed.
+#. In cycles r to r + 7 each channel's abort action sets the core abort, sets
+   the allocate pointer to the dispatch pointer and marks a fetch in flight
+   stale.
+#. Issued bursts complete. The running descriptor's completed count steps
+   when its last burst in flight completes, its completion row shows the
+   dropped words, and the retire and token actions write it back with code 5.
+   Channel 0's walk of F0 goes on.
+#. Each channel reports drained once its master is drained and no slot,
+   fetch or descriptor write is outstanding.
+#. ``core_in_reset`` falls. When every channel has taken the latest
+   frame-pair number, the restart level rises and the one-sided frame counts
+   are cleared.
+#. At its next visit each channel runs the rewind action. The fetch pointer
+   becomes the held-store entry at the frame base plus the event count (the
+   first descriptor of F1), refetch head is set, the ring count becomes the
+   event count plus one, the core abort and the master's stop level are
+   cleared. The six rewinds fall within eight cycles.
+#. The fetch issue of F1's head passes the hold test through refetch head,
+   and all six streams start F1 again from row 0.
+
+Channel 6 display lists at vertical blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 6 was started by RUN on list L, 400 row descriptors whose last is
+END_OF_FRAME without END_OF_CHAIN. Channel 4 has completed a frame with tag D1,
+the address of a display list.
+
+#. L runs as an ordinary list with ownership returned at once. The fetch
+   return action of its END_OF_FRAME descriptor sets display mode and fetch
+   state FRAME and fetches nothing further.
+#. ``display_vblank`` pulses in cycle v. The display request latch takes D1
+   from the ``display_frame_tag`` flop.
+#. At the first visit of channel 6 after v with the frame of L fetched, the
+   display frame action sets the fetch pointer to D1 and state READY and
+   clears the latch. This is at most 8 cycles after v, 16 if a register
+   access takes the visit.
+#. D1 is fetched without OWNED test and without hold, its descriptors are
+   written back but not returned, and the fetch return of its END_OF_FRAME
+   descriptor sets state FRAME again.
+#. A pulse that arrives while D1 is still being fetched stays in the latch
+   and starts the next frame at the boundary. A second pulse in that time
+   replaces the tag. The display shows the new frame from its next line 0,
+   at least 23 blanking lines (about 29,000 sys cycles) after the pulse.
+
+An abort meeting a table lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup is now part of the action that needs it (S1 to S3), and an abort is
+an action of the same channel, so the two never overlap.
+
+#. The visit of channel 0 with S0 at t chooses dispatch of slot 2 and
+   presents row {0, 2, 0} to the table in t + 1.
+#. ``core_in_reset`` rises in t + 2.
+#. In t + 3 the row leaves the RAM, and S3 squashes the dispatch because
+   ``core_in_reset`` is high. Slot 2 stays queued, nothing reaches the master
+   and no DISPATCH is raised.
+#. The visit at t + 8 chooses the abort action, which drops slot 2 with the
+   other queued slots.
+
+A write-back or release of a completed retire slot in S3 when the abort
+begins is not squashed. Its descriptor is complete and its fields belong to
+it, and the abort does not drop a slot between the retire and dispatch
+pointers. The fault in which a lookup answer arriving in the first abort
+cycle loaded a dropped slot cannot arise, because no answer arrives outside
+its own action. The same holds for a local halt of the master, which S3 of a
+dispatch tests live.
+
+A sys reset alone
+~~~~~~~~~~~~~~~~~
+
+#. ``rst_sys_n`` falls while channels 0 to 6 run. The engine, the arbiter and
+   the bridge FIFOs are cleared, so no return of an earlier command arrives
+   later. ``core_in_reset`` is high.
+#. The reset is released in cycle 0. In cycles 0 to 31 the rotation runs the
+   clearing pass, which writes the reset row of each channel into the state
+   and count tables and generation zero into the 32 completion rows.
+#. A register access held by the interconnect through the reset is staged in
+   cycle 1 and commits at its channel's first visit from cycle 32, with
+   ``cfg_done`` by cycle 43.
+#. Every channel has RUN clear. Queued descriptors stay owned in memory.
+   Channels 4 and 5 take no stream word until their FIFO is empty and
+   ``core_in_reset`` is low, so late output of the interrupted frame pair
+   never opens a frame.
+
+All eight channels requesting in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle t0 all eight masters go idle with a queued descriptor each, all
+eight have a fetch returned, and a register access to channel 3 is staged.
+The turn counter shows 5 in cycle t0 + 1.
+
+.. list-table:: Visits
+   :header-rows: 1
+
+   * - S0
+     - Channel
+     - Action
+     - Event presented
+   * - t0 + 1 to t0 + 3
+     - 5, 6, 7
+     - dispatch
+     - DISPATCH on sources 5, 6, 7 in t0 + 5 to t0 + 7
+   * - t0 + 4 to t0 + 6
+     - 0, 1, 2
+     - dispatch
+     - t0 + 8 to t0 + 10
+   * - t0 + 7
+     - 3
+     - register
+     - none, ``cfg_done`` in t0 + 11
+   * - t0 + 8
+     - 4
+     - dispatch
+     - t0 + 12
+   * - t0 + 9 to t0 + 16
+     - 5, 6, 7, 0, 1, 2, 3, 4
+     - fetch return (dispatch on channel 3)
+     - DESCRIPTOR_FETCH, DISPATCH on 3
+
+The held-store writes of the fetch returns fall in eight different cycles,
+one channel each, and the trace sources see one event a cycle in all. On the
+memory side the eight command registers present their first bursts and the
+arbiter serves the display first and the others round robin, as before.
+
+Resources
+---------
+
+The estimate counts LUT positions as LUT4 plus two per carry cell, as
+``synth_ecp5 -nowidelut`` reports them, with distributed RAM cells apart. It
+starts from the measured parts of the per-channel design (DMA engine area,
+third pass, and the part table under Baseline) and from a count of the logic
+that each block keeps.
+
+.. list-table:: Estimate
+   :header-rows: 1
+   :widths: 26 10 8 8 6 42
+
+   * - Block
+     - LUT positions
+     - DPR16X4
+     - FF
+     - EBR
+     - Derivation
+   * - master, each of 0 to 3 and 6
+     - 260
+     - 6
+     - 260
+     - 2
+     - burst address and end compares 120, credits and command select 60,
+       tag FIFO pointers 25, return steering 20, FIFO pointers 35
+   * - master, each of 4 and 5
+     - 330
+     - 6
+     - 330
+     - 2
+     - the same with the write credit and a 64-bit word select
+   * - master 7
+     - 430
+     - 6
+     - 480
+     - 4
+     - both FIFOs and credits, direction, pushed descriptor and its sum
+   * - processor, rotation and pipeline
+     - 1,500
+     - 55
+     - 900
+     - 0
+     - one time-shared copy of the control of a channel (about 750 in the
+       per-channel design once the master parts are removed), doubled for
+       the channel kinds decided at run time and the row merge in S3.
+       State and count tables as cells
+   * - register port and read select
+     - 150
+     - 0
+     - 110
+     - 0
+     - staging, live bit, decode, a 32-bit select over the row fields
+   * - descriptor capture, check and table
+     - 750
+     - 0
+     - 450
+     - 2
+     - 770 measured, less the lookup grant, plus the row staging
+   * - held store
+     - 320
+     - 24
+     - 10
+     - 0
+     - 393 measured, less the pointer select of the turn, plus the slot
+       valid mask
+   * - completion unit
+     - 150
+     - 42
+     - 60
+     - 0
+     - two 24-bit adders, the tag select, generation compare, clearing
+   * - push check and registers
+     - 150
+     - 0
+     - 180
+     - 0
+     - descriptor check of the pushed fields and the push register reads
+   * - frame pairs, restart, display latch, trace output
+     - 100
+     - 0
+     - 80
+     - 0
+     - counters, restart level, latch, one shared event bus
+   * - engine
+     - 5,510
+     - 169
+     - 4,230
+     - 20
+     -
+
+The processor is the least certain line (900 to 2,100), so the engine is
+expected at 4,900 to 6,100 LUT positions against 10,918 measured at bde474a.
+Placed, the 46 distributed RAM cells added to the 123 of bde474a cost about
+280 ``TRELLIS_COMB`` more (about six each, as measured in the third pass). The
+whole design,
+at 74,559 LUT positions on 4b8e0c1 (89%), would come to about 69,200 (83%),
+68,500 to 69,800 over the range. Against the requirement's estimate of 7,200
+LUTs the engine is expected to pass.
+
+The engine keeps 20 EBR against the estimate of 12. The nine stream FIFOs
+take 18, because a 64-bit word needs the 72-bit port of a PDPW16KD pair and
+every FIFO needs its own read and write port. Two FIFOs of one pair of
+channels could share a pair of EBRs with their reads taken in alternate
+cycles (0.5 words a cycle each against the core's 0.4), which would bring the
+engine to 12. Each channel would then need a second 64-bit output register
+and a 64-bit select to keep its rate, about 400 LUT positions for six
+channels, and LUTs are the resource that limits the design (151 of 208 EBR
+were in use at bde474a). That step is not part of this plan and the EBR
+estimate stays missed.
+
+Timing
+------
+
+The aim is 83.33 MHz out of context, 12.0 ns, a third above the 62.5 MHz of
+``clk_sys``. In the per-channel design the worst paths took 12.9 to 13.3 ns,
+9 to 10 ns of it routing, because each ran from a shared structure into the
+control of channels spread over the die. In the shared design the control of
+all channels is one compact block, and every path that leaves it ends at a
+flop loaded by enable.
+
+.. list-table:: Expected critical paths
+   :header-rows: 1
+
+   * - Path
+     - Logic
+     - Expected
+   * - S1 choice: S1 row flops, enables, priority, table read address
+     - about 6 LUT levels, local
+     - 8 to 9 ns
+   * - S3 execution: EBR output register, selection of the new row by action,
+       distributed RAM write data
+     - about 5 LUT levels. Sums come from S2, so no carry chain.
+     - 9 to 10 ns, the worst expected
+   * - S4 delivery: S3 output flops to the enables and data of the master
+       registers
+     - one LUT level, routing across the die
+     - 6 to 8 ns
+   * - burst engine: registered burst size and credit result to the command
+       register
+     - about 3 LUT levels
+     - 6 ns
+   * - capture, descriptor check (33-bit sum and compare), row staging
+     - carry chain and 3 LUT levels
+     - 8 to 9 ns
+   * - completion C2: C1 flops, row read, generation select, 24-bit sum, row
+       write
+     - 2 LUT levels and a carry chain
+     - 7 to 8 ns
+   * - register withdrawal: ``cfg_valid`` and ``cfg_abandon`` from the
+       interconnect flops to the commit enables
+     - 1 to 2 LUT levels, routing from the interconnect
+     - 6 to 8 ns
+
+If S3 misses, the selection of the new row moves into S2 for every field that
+does not depend on the table row, which leaves S3 a two-way select. The
+pipeline has four cycles in hand before the next visit, so a fifth stage
+would not need a bypass either.
+
+Changes of behaviour
+--------------------
+
+Every register, descriptor format, check, error code, ownership rule, frame
+rule and trace event stays as specified. These points change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Per-channel design
+     - Shared processor
+     - Reason
+   * - register access latency
+     - 2 cycles at the earliest, longer for the frame-start turn and count
+       updates
+     - 5 to 20 cycles, 43 after a sys reset
+     - served in the channel's visit
+   * - abandoned register request
+     - executed when its access fell in the last cycle of ``cfg_valid`` or
+       the cycle after
+     - never executed once ``cfg_valid`` falls or ``cfg_abandon`` rises
+     - the host chapter forbids a late completion
+   * - port
+     - no abandon input
+     - ``cfg_abandon`` added
+     - withdrawal
+   * - trace timing
+     - one cycle after the event (DISPATCH two), later while an earlier event
+       of the channel waits
+     - in S4 of the action that raises it, events of one channel at least
+       eight cycles apart, and at most one DMA event in a cycle
+     - one event per action
+   * - poll interval
+     - 256 cycles after the fetch found OWNED clear
+     - 256 cycles after the fetch return action that found it
+     - counted in visits
+   * - rewinds after a core reset
+     - within six cycles
+     - within eight cycles, sixteen with a register access
+     - rotation of eight
+   * - descriptor boundary
+     - next burst one cycle after the last
+     - up to 21 cycles
+     - dispatch is an action
+   * - cycle counts per frame
+     - as measured at 7b8cb55
+     - longer by the boundary gaps
+     - the above
+
+The DMA latency sentence of the interface chapter (DMA registers) and the
+presentation rule of the trace chapter (Connections) will change with the RTL.
+
+Open points
+-----------
+
+* The abandon handshake of the interconnect is not yet fixed. The port
+  assumes that ``cfg_valid`` is low in the cycle after an abandon and for at
+  least one cycle between requests.
+* A write-done error on a write-back or ownership write is ignored, as in
+  the per-channel design, so the descriptor keeps its old status or its
+  OWNED bit. The specification does not say what should happen.
+* A read error on a release-walk read is ignored, as in the per-channel
+  design, and the ownership word is built from the words as read. The
+  specification does not say what should happen.
+* The wait bounds of the actions below dispatch are derived, not proven, and
+  rely on the Murphi pipeline model to show that no action starves.
+* The minimum descriptor lengths under Rates are list rules that the engine
+  does not check.
+* The EBR count stays above the estimate (Resources).
+* A link into the middle of a held frame on channels 0 to 5 stays a list rule
+  for the host, as before.
+* Every resource and timing figure of the shared design is an estimate until
+  the RTL is synthesized and placed.
 
 Model checking
 --------------
 
-The descriptor protocol was model-checked in Murphi with rumur before the RTL
-was written, and the pipeline model was rebuilt from the RTL once the
-frame-start checks took turns. ``murphi/run.sh`` builds both models into
-``build/murphi`` (or the folder given with ``--build``) and exits non-zero on
-any error, failed liveness property or run past five minutes.
-``murphi/run.sh --planted`` runs each planted bug and exits non-zero unless
-every one is caught.
+The message model (``murphi/dma_messages.m``) checks the protocol at the
+level of commands, read data and write-done tokens, which this design does not
+change, and stays valid. The pipeline model (``murphi/dma_pipeline.m``)
+models the per-channel pipeline cycle by cycle and must be rebuilt before the
+RTL of the processor is written. The new model steps the rotation with the
+five stages, one action a visit in the stated priority, the squash rules,
+the flags with their set and clear, the state row, the descriptor-table rows
+with the capture writing them, the held store, the completion rows with
+their generations and the master's completed count, and the restart level.
+It needs two channels of the kind under test to make their visits collide in
+the pipeline, the other six turns empty, and only the stalls and bypasses
+stated here, which is none of either. Its liveness properties must cover
+every action class.
 
-``murphi/dma_messages.m`` models one channel and its surroundings at message
-level. Commands, read data and write-done tokens travel in bounded in-order
-queues, and a message that the receiving state does not expect is an error.
-The constant ``KIND`` selects channels 0 to 3, 4 and 5, 6 or 7. The lists are a
-ring of two, a ring of three, a lead-in into a ring of two and a chain, with
-every placement of END_OF_FRAME. Three descriptors, two bursts each, two queue
-slots (four for the lead-in on channel 7), three port entries and a read FIFO
-of two bursts are the smallest sizes at which requests collide. The host
-re-arms returned descriptors with a new generation, memory may cut one write
-burst, the core may reset at any time, and for channels 4 and 5 the other
-output channel either completes a frame or loses it. Assertions check
-ownership, stale copies, list order, stream order, status against the landed
-data and the rewind target, and two liveness properties require write-backs
-to keep coming.
-
-``murphi/dma_pipeline.m`` steps one channel one sys cycle per rule, with
-every table that the RTL reads and writes later: the command register, a
-two- or three-deep in-order memory, the registered read and write-done
-returns, both tag FIFOs, the queue slots in pointer order with the retire
-phase, the descriptor table rows with one lookup in flight and its answer
-three cycles after the grant, the running sum with the slot copies, and for
-channels 4 and 5 the frame-start ring with its base, count, frame pairs and
-completed frames, the turn, the registered compare with its settle guard,
-the release walk and the core-reset abort with its rewind in the turn of the
-channel. Decisions use only registered state, and the only stalls and
-bypasses are those of the RTL. The constant ``KIND`` selects channel 7 or
-channels 4 and 5. The environment chooses in every cycle whether the arbiter
-takes the command, memory serves, write data are buffered, the table grants
-a lookup, a frame pair completes, the core is in reset and the other five
-channels have drained. Assertions check ownership, stale copies, list order,
-the actual bytes and status written back against the landed bursts, the
-descriptor address of every write-back against its slot, the rewind target
-against the frame head, releases against frame pairs and that the walk only
-waits for a command it has issued. One liveness property requires
-write-backs to keep coming.
-
-The pipeline of channels 4 and 5 runs with two queue slots, a turn every
-third cycle, an at-once table grant and a two-deep memory, each configuration
-on one list shape, and the liveness property only on the self loop. The ring
-of three is left out on channels 4 and 5 in both models, because it runs past
-five minutes (more than 20 million states in the pipeline model). The
-pipeline model leaves out channels 0 to 3 (read data, the stream FIFO and
-its credits), stopping, the halt after an error and the pushed descriptor of
-channel 7. Channel 7 runs with four slots and delayed grants for safety, and
-with two slots and at-once grants for liveness. The message model leaves out
-channel 5 as a second channel.
-
-.. list-table:: Findings and decisions
+.. list-table:: Findings of the per-channel models and their place here
    :header-rows: 1
 
    * - Finding
      - Decision
+     - In the shared design
    * - Stopping only at the oldest held descriptor lets a lead-in list (A into
-       the ring B, C) queue B twice once A, B and C are held (channel 7 with
-       four slots, channels 0 to 5 with frames A and B, C)
+       the ring B, C) queue B twice once A, B and C are held
      - compare the fetch pointer with every held descriptor
+     - the held store for all eight channels
    * - A ring of one frame rewinds onto a descriptor that the release walk is
        still clearing
      - apply the stop rule to the fetch after a rewind as well
+     - kept, the walk pointer is compared in S1
    * - A link into the middle of a held frame escapes a comparison of frame
        starts
      - list rule for channels 0 to 5 (Stop rule)
+     - kept
    * - A write-back issued before the write-done tokens reports success for a
        cut burst
      - write back after the last token
+     - the write side counts a burst at its token
    * - A channel that restarts before the others have drained rewinds to a
        frame head that moves just after
      - restart the six channels together, after pending frame pairs
+     - the restart level
    * - Channel 5 may lose a frame that channel 4 completed before a core reset
      - clear one-sided frame counts at the rewind
+     - kept
    * - The chain ends with its last frame already released
      - the channel stays at the end of the chain after a rewind
+     - kept
    * - A hold compare that misses the slot written in the previous cycle
        fetches a self-linked descriptor twice
      - the queue table is compared after its write, with no pipeline stage
+     - by construction, the entry is written four cycles before the next
+       compare of its channel
    * - More commands in flight than tag entries overrun the tag FIFO
      - load the command register only when its tag FIFO has room
+     - kept in the master
    * - The rewind read the frame-start entry with the count after a walk
        that ended at the same edge and restarted one frame early
      - index the head with the base and count before that edge
-   * - A release walk in WALK_READ or WALK_CLEAR moves on when the command
-       register loads a write-back in the same cycle, so the walk waits for
-       a command that was never issued and its frame is never released
+     - by construction, the walk end and the rewind are actions of one
+       channel in different visits
+   * - A release walk moves on when the command register loads a write-back
+       in the same cycle
      - the walk steps only when its own request is loaded
+     - by construction, the walk steps in its own action and the mailbox
+       holds one command
    * - A lookup that answers in the first cycle of an abort loads the slot
-       that the abort drops, so the next descriptor queued in that slot
-       runs with the dropped descriptor's buffer or is written back to its
-       address
-     - the abort drops a lookup that answers in that cycle, and the slot is
-       looked up again
+       that the abort drops
+     - the abort drops a lookup that answers in that cycle
+     - by construction (An abort meeting a table lookup)
+
+Verification
+------------
+
+The unit testbench (``tests/unit/dma/run.sh``), the smoke testbench
+(``tests/unit/dma_smoke/run.sh``) and the system test drive the engine at its
+ports and stay. The counterexample tests stay with them. Two cases of the
+unit testbench time a core reset against engine state made visible by
+``tests/unit/dma/dma_tb.vlt``: ``core_reset_while_frame_pair_completes`` and
+``core_reset_while_retire_lookup_answers``. They will be retimed against the
+rotation, the first so that the last walk token of every channel meets its
+rewind visit, the second so that ``core_in_reset`` rises between S1 and S3
+of a dispatch (An abort meeting a table lookup). Their checks on the outcome
+stay. New tests cover a register access withdrawn in each cycle from staging
+to commit, eight channels with work in one cycle, descriptors at the minimum
+lengths of Rates, and a trace recording of all eight channels checked for one
+DMA event a cycle.
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1
 
    * - Counterexample (model switch)
      - Test case
-     - Run on the RTL
    * - ring of two without the stop rule (``STOP_RULE=0``)
      - unit testbench, ring of two frames and rewind to stale copies, ring on channel 7
-     - yes
    * - lead-in with the oldest-only rule (``STOP_RULE=1``)
      - ``lead_in_ring_channel7`` (smoke)
-     - yes
    * - rewind onto a descriptor being released (``REWIND_CHECK=0``)
      - ``rewind_onto_releasing_descriptor`` (smoke)
-     - yes
    * - write-back before write-done (``BUG=1``, both models)
      - unit testbench, memory errors, and its write-back monitor
-     - yes
    * - restart before the other channels drain (``BUG=2``), and the rewind
        with the count after the walk (pipeline ``BUG=3``)
      - ``core_reset_while_frame_pair_completes``
-     - yes
    * - held-slot compare one cycle late (pipeline ``BUG=2``)
      - ``self_loop_channel7`` (smoke)
-     - yes
    * - link into the middle of a held frame (``LIST_RULE=0``)
      - none, a rule for the host
-     - no
    * - walk step beside a write-back (pipeline ``WALK_ORDER=0``)
      - ``core_reset_while_frame_pair_completes`` on seed 2
-     - yes
    * - lookup answer in the first abort cycle (pipeline ``ABORT_DROP=0``)
      - ``core_reset_while_retire_lookup_answers``
-     - yes
 
-Verification
-------------
+Baseline
+--------
 
-``tests/unit/dma/run.sh`` runs the unit testbench, which drives ``dma_engine``
-from a memory responder with random latency and error injection. Two cases
-time a core reset against engine state, which ``tests/unit/dma/dma_tb.vlt``
-makes visible to the testbench.
-``core_reset_while_frame_pair_completes`` holds the last ownership token of
-the frame-0 release walk of every channel 0 to 5 until the turn in which that
-channel rewinds, so all six rewinds fall in the cycle of their token (the
-testbench counts them and requires six), and then checks that every channel
-fetches frame 1 first, reports it as DMA_FRAME_HEAD, streams or stores frames
-1 and 2 and returns all three frames (41 checks). A held token lets the
-tokens of other ports pass, while each port keeps its own order.
-``core_reset_while_retire_lookup_answers`` raises ``core_in_reset`` so that
-the abort of channel 0 begins in the cycle in which the table answers the
-retire lookup of a slot that the abort drops, and checks that the frame head
-queued into that slot after the rewind is written back to its own address
-(14 checks). ``--plants`` also builds a copy of ``dma_channel.sv`` that
-indexes the rewind with the count after a walk that ends at the same edge,
-which must fail a check.
-``tests/unit/dma_smoke/run.sh`` runs the four smoke cases with a simple
-in-order responder and exits non-zero on any failed check. Three come from
-the Murphi models (Model checking). The fourth, ``display_frames_on_vblank``,
-runs a 128,000-word frame from RUN, checks that channel 6 reads nothing for
-2,000 cycles after it, then sends pulses and compares every word of the
-following frames with the list named by the frame tag latched with each pulse,
-including a pulse that arrives inside a frame. Its ``--plant`` option corrupts
-one expected stream of channel 7 and one of channel 6 and must fail. Before
-the counts and frame starts moved into shared stores, the smoke testbench was
-also built against two mutants of the stop rule (oldest held descriptor only,
-and no hold at all) and one of channel 6 that does not wait for the pulse,
-which failed 2, 4 and 3 checks.
+The per-channel design is the reference for every comparison in this
+chapter. Its figures come from the run record DMA engine area.
 
-.. list-table:: Results
+.. list-table:: Per-channel design
    :header-rows: 1
 
-   * - Run
-     - Result
-   * - Murphi, 17 configurations
-     - before the walk and abort fixes, 15 pass, 102,822 to 5,536,932
-       states, at most 302 s each, and the two runs of channels 4 and 5
-       without the fixes fail. Those two now run among the planted bugs. The
-       lead-in with two bursts per descriptor ran past five minutes and runs
-       with one.
-   * - Murphi, 16 planted bugs
-     - all caught
-   * - Unit testbench, FPGA view, seeds 1 to 10
-     - before the fixes 432 of 433 checks passed (431 on seed 2), the misses
-       being the two counterexample tests. With the fixes 433 pass on seeds 1
-       and 2.
-   * - Unit testbench, ASIC view, seed 3
-     - before the fixes 432 of 433 checks passed
-   * - Unit testbench, 10 planted faults, FPGA view seed 1
-     - all caught, the rewind plant by 23 checks of
-       ``core_reset_while_frame_pair_completes``
-   * - Smoke testbench
-     - 44 checks passed, plant caught (2 checks fail)
-   * - System test (``tests/top/run.sh --view both``), short frames
-     - 1,965 checks passed, views agree, the listed miss
-       top-control-trace-dma-errors in each view
-   * - Out-of-context place and route at 83.33 MHz, seeds 1 to 3
-     - 77.37, 75.27 and 75.95 MHz
-   * - Verilator ``--lint-only -Wall``, yosys ``read_slang``
-     - no finding in ``rtl/dma``
+   * - Figure
+     - Value
+     - Commit
+   * - ``synth_ecp5 -nowidelut`` of ``dma_engine`` alone
+     - 9,608 LUT4, 655 CCU2C (10,918 LUT positions), 123 DPR16X4, 4,751 FF,
+       20 EBR
+     - bde474a
+   * - out of context at 83.33 MHz, seeds 1 to 3
+     - 77.37, 75.27 and 75.95 MHz, 11,786 LUT positions, 12,554 TRELLIS_COMB
+     - 7b8cb55
+   * - whole design, packed
+     - 74,559 of 83,640 LUT positions (89%)
+     - 4b8e0c1
+   * - system test, short frames
+     - FRAME_CYCLES 4,190, STALL_CYCLES 1,950, 1,965 checks passed
+     - 7b8cb55
 
-Resources
----------
-
-``synth_ecp5 -nowidelut`` of ``dma_engine`` alone (FPGA view cells) gives
-9,608 LUT4, 655 CCU2C, 123 TRELLIS_DPR16X4, 4,751 flip-flops and 20 PDPW16KD.
-Counted as LUT positions (LUT4 plus two per carry cell) this is 10,918,
-against 7,200 LUTs and 12 EBRs in the resource plan, so the engine misses its
-budget by about 3,700 LUT positions and 8 EBRs. Placed out of context
-(``flow/ooc.sh``, seeds 1 to 3) it takes 12,554 TRELLIS_COMB and reaches 75.3
-to 77.4 MHz, above the 62.5 MHz sys clock and below the 83.33 MHz that would
-give a third in hand. The critical paths take 12.9 to 13.3 ns, about 9 to
-10 ns of it routing, and run through the descriptor check into a channel, from
-the input FIFO of channel 4 into the fetch pointer of channel 3, or through the
-burst size and write credit compare of channel 7.
-
-.. list-table:: Parts synthesized alone
+.. list-table:: Parts synthesized alone (per-channel design)
    :header-rows: 1
 
    * - Part
@@ -788,21 +1846,3 @@ burst size and write credit compare of channel 7.
      - 24
      - 10
      - 0
-
-A channel holds its tag FIFOs and its slot sums in distributed RAM, and the
-count store takes the remaining 17 DPR16X4. Placed, a DPR16X4 costs about six
-TRELLIS_COMB, half of the multiplexers it replaces in the slot sums. Each
-stream FIFO takes two EBRs for 64 words, because the 64-bit word needs the
-72-bit port of a PDPW16KD pair and every FIFO needs a read and a write port
-of its own. Nine FIFOs therefore take 18 EBRs.
-
-The rest is the control of each channel, repeated eight times: the
-prefetcher, the slot pointers and their per-slot codes and burst counts, the
-lookups, the burst address and credit arithmetic, the command multiplexer,
-the write-word multiplexer, the release walk and the frame counts. No single
-part of it is above about 100 LUTs. The memory side grants one command and
-returns one word or token per cycle for all channels together, so this
-control could serve the channels in turn from per-channel state in block RAM,
-with only the burst engines (address, credits and stream FIFO pointers) left
-in each channel. That engine has not been built and would need the Murphi
-pipeline model rebuilt for it.
