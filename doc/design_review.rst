@@ -5,7 +5,9 @@ The architecture was reviewed against the requirements before design work
 started, by working concrete cases through it: rates, buffer depths, clock
 crossings, resources and pins. A second reading of the plan added the cases
 R13 to R17, and the changes made later to fit the device are reviewed as R18
-and R19. R20 was found by the top-level control sequence. Every finding that
+and R19. R20 was found by the top-level control sequence. The shared descriptor
+processor of the DMA engine was reviewed from the requirements and its plan
+alone, which gave R21 to R33. Every finding that
 showed a fault is a row below, with the fix now in the design and the test or
 run that covers it. Severity is high when
 the fault breaks a stated rate, corrupts data or hangs the system, and medium
@@ -217,3 +219,130 @@ when it breaks a target or a test without losing data.
        running or not, except for bursts already requested, and take no
        stream word until the buffer is empty.
      - tests/top control sequence check "output stop clean pairs".
+   * - R21
+     - Channel 0 ran X in slot 1, whose completion row ends at generation 1
+       with 320 words. Y is queued in slot 1 (generation flipped to 0) and
+       dropped by a core abort, which leaves the bit. H queued in slot 1
+       after the rewind flips it back to 1, and its bursts add to X's words,
+       so H is written back with 5,120 bytes for 2,560.
+     - high
+     - The generation flips at dispatch, since only a dispatched descriptor
+       writes the row. The completion unit replaces a row of another
+       generation instead of adding to it, and a dispatched descriptor that
+       issued no burst retires without a write-back (DMA engine, Completion
+       tables).
+     - planned unit case (drop, then reuse of the slot) and the Murphi
+       pipeline model. Not yet written.
+   * - R22
+     - The restart level rises at L and falls again as channel 1's fetch
+       clears its drained bit. Channel 0's rewind visit at L + 8 is taken by
+       a DMA_STATUS read, so at L + 16 the level is low, channel 0 stays
+       core-aborted, the core stalls on it and channels 1 to 5 never drain
+       again.
+     - high
+     - Six restart grants set together at the rise and cleared by each
+       rewind, or all at once by a new core reset. The rewind needs
+       ``core_in_reset`` low. The one-sided frame counts are cleared once
+       per restart.
+     - planned unit case (register reads across the restart) and the Murphi
+       pipeline model. Not yet written.
+   * - R23
+     - A core reset while channels 4 and 5 both run the END_OF_FRAME row of
+       F1 writes both back with code 5. Counting them completes the pair
+       F1, the frame heads move to F2, and the rewind never redoes F1's
+       last rows.
+     - high
+     - Only END_OF_FRAME write-backs with status 0x1 count toward a frame
+       pair or store a frame tag.
+     - ``core_reset_while_frame_pair_completes`` with the reset in the
+       END_OF_FRAME rows. The case is not yet added.
+   * - R24
+     - The display holds line 0 of the list L started by RUN until display
+       line 0, so pulse P1 falls inside L and is kept. D(P1) is entered at
+       L's end and shown after P2, and from then on every frame is shown one
+       refresh after the pulse whose tag selected it, so the display's
+       FRAME_TAG names the wrong frame.
+     - medium
+     - A pulse starts a frame only when channel 6 waits at a frame boundary
+       with every slot retired, and is dropped otherwise. The frame shown
+       after a pulse is then the one its tag names, with about 2,500 sys
+       cycles of margin for the last write-back.
+     - ``display_frames_on_vblank`` (smoke) retimed to this rule. A test
+       against a display model that holds line 0 is not yet written.
+   * - R25
+     - At 40-byte descriptors channel 0 needs one every 72 cycles, but its
+       walk alone takes three visits and two memory round trips of 100 to
+       500 cycles each, so the frame ring fills and fetch stops.
+     - medium
+     - The minimum length comes from the slowest serial chain at a 300-cycle
+       round trip and from the descriptor traffic: 1,024 bytes on channels
+       0 to 6, a list rule for the host.
+     - planned unit case at 1,024-byte descriptors. Not yet written.
+   * - R26
+     - After a rewind the ring count already includes the head H. If H's
+       fetch return appended it again, the ring would hold H twice, the
+       second pair would walk H's frame a second time and DMA_FRAME_HEAD
+       would lag one frame.
+     - medium
+     - The fetch return of the refetched head neither appends to the ring
+       nor rewrites its held entry, and refetch head and frame start next
+       are stated for the rewind.
+     - planned unit case (two frame pairs after a core reset). Not yet
+       written.
+   * - R27
+     - RUN = 0, DMA_NEXT = X and RUN = 1 in one transfer reach the channel
+       long before its stop drains. A stop final that writes the fetch
+       pointer and state overwrites X and READY, and a stop leaves DMA_NEXT
+       past the dropped descriptors.
+     - medium
+     - Stop final changes neither RUN nor the fetch state, and sets DMA_NEXT
+       to the first dropped descriptor only while DMA_NEXT has not been
+       written since. A fetch error halts like a stop, with the same rule.
+     - ring on channel 7 and every ``start`` of the unit testbench (quick
+       restart). DMA_NEXT after a stop: planned unit case, not yet written.
+   * - R28
+     - Channel 2 is in its halt abort when the core is reset, so it records
+       no core abort and is never rewound. After CLEAR_ERROR it resumes
+       mid-frame while the other channels restart F1.
+     - medium
+     - A core reset is recorded beside a halt or stop. The rewind waits for
+       halt final and then moves DMA_NEXT to the frame head, keeping HALTED.
+     - planned unit case (halt, then core reset). Not yet written.
+   * - R29
+     - The plan's timing table leaves out the 8:1 status select from the
+       masters into S0, the live halt into 79 RAM write enables in S3 and
+       the S4 delivery across the die, about 11.5 to 13 ns against 12.0 ns.
+     - medium
+     - A sample register one cycle before S0 and a delivery register beside
+       each master, and the master refuses a dispatch while halted, so S3
+       needs no live halt. The boundary gap grows to 23 cycles.
+     - runs/dma-area.rst, out of context on seeds 1 to 3.
+   * - R30
+     - The EBR miss assumed that two FIFOs sharing a pair need alternating
+       memory-side access, but all returns share one path and one write
+       burst supplies data at a time.
+     - low
+     - The arithmetic is corrected (about 400 LUT positions for 12 EBR).
+       The sharing is not done in this step, and the miss stays listed.
+     - runs/dma-area.rst (EBR count).
+   * - R31
+     - The whole-design estimate left out the 280 ``TRELLIS_COMB`` that the
+       plan derived, 69,200 instead of 69,431.
+     - low
+     - 74,559 - 10,918 + 5,510 + 280 = 69,431 (68,821 to 70,021).
+     - flow/synth_top.sh on the built design.
+   * - R32
+     - The bandwidth check used the memory chapter's 88.5% instead of the
+       requirement's 350 MB/s.
+     - low
+     - 350 - 61.35 = 288.65 MB/s, so 6.144 MB takes 21.3 ms of 33.3 ms.
+     - arithmetic only
+   * - R33
+     - The sys reset case claimed that the flush keeps late core output out
+       of a frame, but the FIFO is empty after the reset, so the flush ends
+       at once. It also claimed that a slot is held until ownership returns,
+       which is false on channels 0 to 5.
+     - low
+     - Only the core reset that the host must send after a sys reset keeps
+       the output out, and the hold rule is restated per channel.
+     - tests/top control sequence ("sys reset recovery").

@@ -319,11 +319,13 @@ chosen.
    * - S0
      - t
      - Reads the state row and the count row of c (distributed RAM,
-       asynchronous read) and the four held-store entries of c. Samples the
-       input flags of c, the master status of c, ``core_in_reset``, the
-       frame-pair number, the display request latch (channel 6), the push
-       flags (channel 7) and the staged register request if it is for c. All
-       of it is registered into S1.
+       asynchronous read) and the four held-store entries of c. Takes the
+       input flags and the master status of c from the sample register,
+       which selected them from the flops of master c in cycle t - 1.
+       Samples ``core_in_reset``, the frame-pair number, the restart grant
+       of c, the display request latch (channel 6), the push flags (channel
+       7) and the staged register request if it is for c. All of it is
+       registered into S1.
    * - S1
      - t + 1
      - Takes a pending frame pair and steps the poll count (background
@@ -346,12 +348,18 @@ chosen.
        the master, the trace and the register port are registered.
    * - S4
      - t + 4
-     - The master of c loads its dispatch, mailbox, write word and control
-       levels from the shared buses. The trace event is presented on source
+     - The delivery register beside master c holds the dispatch, mailbox,
+       write word and control levels. The trace event is presented on source
        c. ``cfg_done`` is raised for a register action.
+   * - S5
+     - t + 5
+     - Master c loads its burst engine, mailbox and word register from its
+       delivery register.
 
 The next S0 of channel c is at t + 8 and reads rows written at the end of
-t + 3.
+t + 3. Only the sample register (t - 1) and the delivery register (t + 4)
+reach the masters, so no path runs from the shared block across the die in
+one cycle without a flop at each end.
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
@@ -380,10 +388,14 @@ by flags.
   the master's completed count to have passed the slot, after which the row
   no longer changes. A retire action that reads the row one visit early sees
   the slot as not complete and waits.
-* The masters set token flags and status levels. An action that a level
-  allows stays allowed until S4, because only the processor's own outputs can
-  take the level back (a master leaves idle only on a dispatch, and a mailbox
-  fills only from the processor).
+* The masters set token flags and status levels in flops of their own, and
+  the sample register copies them one cycle before S0. An action that a
+  level allows stays allowed until S5, because only the processor's own
+  outputs can take the level back (a master leaves idle only on a dispatch,
+  and a mailbox fills only from the processor), so a sample one cycle older
+  is as good as a live one. The one level that a master changes on its own
+  is its local halt, and the master refuses a dispatch while it is halted
+  (Masters), so no squash is needed for it.
 
 Simulation assertions will check that the turn sequence is exact, that a row
 of channel c is written by the processor only in S3 of a visit of c, and that
@@ -394,8 +406,10 @@ Input flags
 
 Events that reach a channel between its visits are held in flags and latches
 outside the tables. A flag is set when its event occurs and cleared in S3 of
-the visit that consumed it, and only if that visit saw it set in S0. Setting
-wins over clearing in the same cycle.
+the visit that consumed it, and only if that visit saw it set in its sample.
+Setting wins over clearing in the same cycle. Each flag has at most one event
+outstanding, so an event that is set after the sample is seen at the next
+visit.
 
 .. list-table:: Flags and latches per channel
    :header-rows: 1
@@ -426,18 +440,24 @@ wins over clearing in the same cycle.
      - one pushed descriptor busy
    * - display request (channel 6), with its frame tag
      - ``display_vblank``
-     - display frame action, or a register write that sets RUN
-     - a second pulse replaces the tag, as specified
+     - the first visit of channel 6 after the pulse that runs no register
+       action, which starts a frame or drops the pulse (Display channel),
+       or a register write that sets RUN
+     - a second pulse before that visit replaces the tag
    * - frame-pair number (3 bits, one for all)
      - each frame pair
      - background update, one pair a visit
      - pairs come at most once per visit of channel 5, since each needs an
        end-of-frame token action of channel 5 (Frames on channels 0 to 5)
 
-The master status is a set of levels sampled in S0: idle (no descriptor in
-the burst engine), mailbox empty, data bursts in flight, completed count
-(3 bits, descriptors whose last burst has completed, modulo 8), locally
-halted, drained and the direction of the last data burst (channel 7).
+The master status is a set of levels held in master flops and sampled one
+cycle before S0: idle (no descriptor in the burst engine), mailbox empty,
+data bursts in flight, completed count (3 bits, descriptors whose last burst
+has completed or that were stopped before their first burst, modulo 8), the
+unstarted mask (one bit per slot, set when a dispatched descriptor was stopped
+or refused before its first burst), locally halted, drained and the direction
+of the last data burst (channel 7).
+
 
 Actions
 ~~~~~~~
@@ -465,18 +485,20 @@ least eight cycles apart.
      - none
    * - 2
      - abort
-     - channel 0 to 5 with RUN set and ``core_in_reset`` high and not yet
-       aborting, or the master is locally halted and the channel is not
-       yet halting
+     - channel 0 to 5 with RUN set, ``core_in_reset`` high and no core abort
+       recorded (also while halted, halting or stopping), or the master
+       locally halted and no halt recorded
      - none
-     - abort flags, queued slots dropped, fetch in flight marked stale, the
-       master's stop level set
+     - core abort or halt recorded, queued slots dropped with the dropped
+       bit set, fetch in flight marked stale, the master's stop level set
      - none
    * - 3
      - rewind
-     - aborting on a core reset, drained, and the engine's restart level set
+     - core abort recorded, the channel's restart grant set,
+       ``core_in_reset`` low, and no halt or stop abort in progress
      - none (the frame head comes from the held store)
-     - fetch pointer, ring count, abort cleared, master released
+     - fetch pointer, refetch head, frame start next, ring count, core abort
+       and restart grant cleared, master released
      - none
    * - 4
      - dispatch
@@ -485,14 +507,17 @@ least eight cycles apart.
        on channel 7 the slot's direction equals the master's or no data
        burst is in flight
      - row 0 of the dispatch slot
-     - master loaded with start, end, slot, generation and direction. A slot
-       whose check code is set starts the halt instead.
+     - slot generation flipped, master loaded with start, end, slot,
+       generation and direction. A slot whose check code is set starts the
+       halt instead and flips nothing.
      - DISPATCH
    * - 5
      - fetch return
      - fetch-returned flag
      - row 2 of the allocate slot
-     - descriptor queued, or poll, or dropped as stale, or halt with code 4
+     - descriptor queued (the held entry written and the ring appended
+       unless it is the refetched head), or poll, or dropped as stale, or
+       halt with code 4
      - DESCRIPTOR_FETCH when queued, DMA_ERROR on a read error
    * - 6
      - fetch issue
@@ -507,15 +532,16 @@ least eight cycles apart.
      - token
      - retire token or walk token flag
      - row 1 of the retire slot, or the walk row
-     - counts and last status, error code, frame tag and frame counts, then
+     - counts and last status, error code, then for an END_OF_FRAME
+       descriptor with status 0x1 only the frame tag and frame counts, then
        release phase or retire step, or the walk step
      - DMA_ERROR when an error code is recorded
    * - 8
      - retire
      - retire slot occupied and issued, and one of: completed count past the
        slot (complete), phase COMPLETE and mailbox empty (write-back), phase
-       RELEASE and mailbox empty (release), discarded slot with no burst in
-       flight (drop)
+       RELEASE and mailbox empty (release), a slot discarded by a halt or
+       unstarted, with the completed count past it (drop)
      - row 1 of the retire slot for write-back and release
      - phase step, mailbox and write word, or retire step for a dropped slot
      - COMPLETE, or WRITE_BACK, or none
@@ -529,11 +555,12 @@ least eight cycles apart.
      - none
    * - 10
      - control
-     - display frame entry (channel 6), halt final, stop final, push
-       complete (channel 7)
-     - row 0 of the halt slot for halt final
-     - fetch pointer and state, HALTED, PUSH_STATUS and PUSH_ACTUAL with the
-       counts
+     - display frame entry (channel 6, Display channel), halt final or stop
+       final once drained, push complete (channel 7)
+     - row 0 of the halt slot for a halt on a data or check error, else row
+       0 of the allocate slot when the dropped bit is set
+     - fetch pointer (Stopping, Errors and halt), HALTED, abort cleared,
+       PUSH_STATUS and PUSH_ACTUAL with the counts
      - none
 
 A visit in which no action is enabled still writes its row, with only the
@@ -557,12 +584,15 @@ leaving every table, flag and output as it was.
    * - dispatch and fetch issue of channels 0 to 5
      - ``core_in_reset`` is high, so no work is handed to a master that has
        started to abort
-   * - dispatch
-     - the master has halted locally on a read or write error since S0
 
 A squashed action is chosen again at a later visit if it is still enabled.
 The abort action of the next visit then drops what the squashed dispatch
-would have started.
+would have started. A local halt of the master is not tested here. A master
+that is halted refuses a dispatch that reaches it, sets the slot in its
+unstarted mask and steps its completed count, and the abort action of the
+next visit records the halt. The slot is then retired without a write-back,
+like a slot that an abort stopped before its first burst.
+
 
 Scheduling and fairness
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,7 +661,7 @@ Tables
 Channel state table
 ~~~~~~~~~~~~~~~~~~~
 
-One row of 120 bits per channel in distributed RAM (30 ``TRELLIS_DPR16X4``,
+One row of 121 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
 8 of 16 rows used), read asynchronously in S0 and written at the end of S3,
 one read and one write a cycle. Distributed RAM was chosen over a pair of
 ``cell_ram_sdp_512x72`` because it needs no address two cycles ahead and adds
@@ -652,7 +682,12 @@ fallback if the resource estimate is missed.
      - last error code of DMA_STATUS
    * - abort core, abort stop, abort halt
      - 3
-     - the abort in progress and its cause
+     - the aborts in progress. A core abort can be recorded beside a stop
+       or a halt.
+   * - dropped
+     - 1
+     - an abort dropped queued slots, so row 0 of the allocate slot names
+       the first descriptor that was not run (Stopping)
    * - fetch state
      - 3
      - IDLE, READY, BUSY, POLL, END, STOP, FRAME
@@ -678,7 +713,8 @@ fallback if the resource estimate is missed.
    * - slot direction, slot release, slot generation
      - 12
      - per slot, TO_MEMORY (channel 7), ownership returned at once
-       (channels 6 and 7), generation bit of the completion rows
+       (channels 6 and 7), generation bit of the completion rows, flipped
+       at each dispatch of the slot
    * - halt slot, halt pending
      - 3
      - the slot whose error halts the channel
@@ -796,12 +832,15 @@ bursts complete. It takes the read returns of all channels (at most one read
 word a cycle on the shared return path) and the write-done tokens (at most
 one a cycle), each with the tag that the master pops for it. Stage C1
 registers the channel, slot, generation, word count, error and drop bits of a
-completed burst. Stage C2 reads the row {channel, slot} asynchronously, adds
-the words unless the burst failed or was dropped, and writes the row back in
-the same cycle, so two bursts of one slot in consecutive cycles add up
-without a bypass. The master steps its completed count for a descriptor at
-the edge at which C2 writes the row of its last burst, so a visit that sees
-the count also reads the final row.
+completed burst. Stage C2 reads the row {channel, slot} asynchronously. When
+the row's generation equals the burst's, it adds the words unless the burst
+failed or was dropped and ORs in the error and drop bits. Otherwise the row
+belongs to an earlier descriptor, and C2 replaces it with the burst's
+generation, bits and words. The row is written back in the same cycle, so two
+bursts of one slot in consecutive cycles add up without a bypass. The master
+steps its completed count for a descriptor at the edge at which C2 writes the
+row of its last burst, so a visit that sees the count also reads the final
+row.
 
 .. list-table:: Completion rows
    :header-rows: 1
@@ -821,14 +860,20 @@ the count also reads the final row.
 
 Both copies of a table are written by C2. One copy is read by C2 and the
 other by S1 of the processor, because a ``TRELLIS_DPR16X4`` has one read
-port. A row whose generation differs from the slot's generation in the state
-row belongs to an earlier descriptor and counts as zero, so the rows need no
-clearing when a slot is queued. The queue action flips the slot's generation
-and the dispatch hands it to the master, which puts it into every burst tag.
-The clearing pass after a sys reset writes every row with generation zero
-and the reset row gives every slot generation zero, so the first descriptor
-of a slot starts from generation one. A pushed descriptor of channel 7 is
-counted in master 7, as in the per-channel design.
+port. The dispatch action flips the slot's generation and hands it to the
+master, which puts it into every burst tag. Only a dispatched descriptor
+writes the row, and the generation flips at nothing else, so a slot queued
+and then dropped by an abort leaves both the generation and the row as they
+were. Every descriptor whose row is read by the retire action has completed
+at least one burst with its own generation, because a dispatched descriptor
+that issued no burst is in the unstarted mask and retires without a
+write-back, and a slot with a check code never reaches the master and is
+written back with zero bytes. Its first burst therefore replaces whatever an
+earlier descriptor left, and the retire action still counts a row whose
+generation differs from the slot's as zero. The clearing pass after a sys
+reset writes every row with generation zero and the reset row gives every
+slot generation zero. A pushed descriptor of channel 7 is counted in master
+7, as in the per-channel design.
 
 Queue and fetched fields
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,8 +895,9 @@ retire decide on them in S1.
      - Reads a cycle
      - Writes a cycle
    * - state
-     - 8 x 120
-     - 30 ``TRELLIS_DPR16X4``
+     - 8 x 121
+     - 31 ``TRELLIS_DPR16X4``
+
      - 1 (S0)
      - 1 (S3)
    * - count
@@ -917,11 +963,24 @@ word enters a full stream FIFO and that no write burst waits for data.
 The master tags the last burst of each descriptor. When that burst completes,
 or when an abort has stopped the descriptor and no data burst is in flight,
 the master steps its completed count, which the processor compares with its
-retire pointer. Read words of channels 0 to 3 are dropped while
-``core_in_reset`` is high or the master's stop level for a core abort is set,
-and after a local halt the words of slots other than the failing one are
-dropped. A read or write error stops the master at the next burst boundary
-without waiting for the processor's visit, as in the per-channel design.
+retire pointer. A descriptor that the master stops before its first burst,
+or a dispatch that reaches it while it is locally halted, steps the count at
+once and sets the slot in the master's discard mask. A local halt on slot s
+also sets every other slot that the master has taken and not yet completed.
+The mask bit of a slot is cleared when the slot is dispatched again. Read
+words of channels 0 to 3 are dropped while ``core_in_reset`` is high or the
+master's stop level for a core abort is set, and the words of slots in the
+discard mask are dropped. A read or write error stops the master at the next
+burst boundary without waiting for the processor's visit, as in the
+per-channel design.
+
+Every status level and token flag of a master comes from a flop of the
+master, and the sample register of the processor selects those of the next
+channel in the rotation one cycle before its S0. The outputs of S3 reach the
+master through a delivery register placed beside it (S4), which the master
+loads from in S5. Both registers keep the long routes between the shared
+block and the masters between two flops with no logic beyond the select.
+
 
 The command register presents one command at a time and loads only when
 empty and when the tag FIFO of its kind has room. The mailbox comes first,
@@ -985,9 +1044,12 @@ descriptor halts the channel at its dispatch.
 Stop rule
 ~~~~~~~~~
 
-A queue slot stays occupied from the fetch of a descriptor until its
-ownership is returned. The prefetcher does not fetch a descriptor that it
-still holds. On channel 7, and on channel 6 before its first frame boundary,
+The prefetcher does not fetch a descriptor that it still holds. On channels
+6 and 7 a queue slot stays occupied, and its descriptor held, from the fetch
+until the write-done token of its ownership write (or, in display lists, of
+its write-back). On channels 0 to 5 the slot is retired at the write-back
+token, and the frame start stays held in the frame-start ring until the
+release walk has cleared it. On channel 7, and on channel 6 before its first frame boundary,
 the held descriptors are the addresses in the four queue slots. On channels 0
 to 5 they are the first descriptor of every frame in the frame-start ring and
 the descriptor that the release walk is clearing. A held descriptor is read
@@ -1033,8 +1095,10 @@ frame-start ring of four entries in the held store. The first descriptor
 after RUN and every descriptor after an END_OF_FRAME descriptor start a
 frame. The fetch issue action waits while the ring is full.
 
-The token actions of channels 4 and 5 count their end-of-frame write-backs
-in two engine counters, and the engine signals a frame pair once both have
+The token actions of channels 4 and 5 count the write-backs of their
+END_OF_FRAME descriptors with status 0x1 in two engine counters. A write-back
+with any error code, code 5 of an abort included, completes no frame and
+stores no frame tag. The engine signals a frame pair once both have
 completed a frame, by stepping the 3-bit frame-pair number. A frame that only
 one of them completed before a core reset is discarded at the rewind. Each
 channel takes one pending pair in each visit as a background update and
@@ -1046,6 +1110,14 @@ ownership word at offset 0x18 and waits for the write-done token before the
 next, up to the END_OF_FRAME descriptor. DMA_FRAME_HEAD is the first
 descriptor of the oldest frame not covered by a pair.
 
+After a rewind the frame head is already in the ring, counted by the ring
+count that the rewind sets (Core reset). Its fetch is marked by refetch head,
+which exempts it from the stop rule. The fetch return that queues it neither
+appends it to the ring nor writes its held entry again, and clears refetch
+head. Frame start next then follows the head's END_OF_FRAME bit, as after any
+queued descriptor. A fetch return of the head that polls or is dropped as
+stale leaves refetch head set, so the next fetch of the head is exempt too.
+
 Display channel
 ~~~~~~~~~~~~~~~
 
@@ -1054,12 +1126,31 @@ waiting for the display, until its first END_OF_FRAME descriptor without
 END_OF_CHAIN. From then on the fetch return action stops at every frame
 boundary (state FRAME). A ``display_vblank`` pulse sets the display request
 latch with the frame tag of channel 4, or marks it without tag while channel
-4 has not completed a frame since reset. At its next visit in state FRAME
-the display frame action enters the list at the tag (or at the list head)
-and clears the latch. One pulse starts one frame. A pulse that arrives while
-the channel is inside a frame is kept, and a second pulse before the
-boundary replaces the tag and starts no further frame. A register write that
-sets RUN clears the latch, also against a pulse in its commit cycle.
+4 has not completed a frame since reset. A second pulse before the latch is
+consumed replaces the tag.
+
+The latch is consumed in S3 of the first visit of channel 6 that samples it
+and runs no register action. If channel 6 is then waiting at a frame
+boundary, that is in state FRAME with RUN set, no abort or halt and every
+queue slot retired, the display frame action enters the list at the tag (or
+at the list head) and the frame starts. Otherwise the pulse is dropped. One
+pulse starts at most one frame, and a frame is started only by a pulse that
+comes after the previous frame has been written back, so the frame requested
+at a pulse is the one shown from the next display line 0, and the display's
+FRAME_TAG names it. A register write that sets RUN clears the latch, also
+against a pulse in its commit cycle.
+
+The display cannot take the last source line of a frame before its display
+line 796 (Display, Line selection), so channel 6 has at least the last two
+display lines before the pulse, about 2,500 sys cycles, for the last bursts,
+the write-back round trip and the retire steps (at most 45 visits, 360
+cycles). If the last write-back is later than the pulse, the pulse is
+dropped, the display shows black for one refresh without counting an
+underrun, and the next pulse starts a frame. Once started, the frame's line 0
+must reach the display within the 23 blanking lines (about 29,000 sys
+cycles). The display frame action runs within 16 cycles of the pulse, and the
+fetch, dispatch and first bursts take a few hundred more.
+
 
 In display lists ownership is neither tested nor cleared and no descriptor is
 held, so the same frame can be shown at every refresh while the core is
@@ -1087,27 +1178,57 @@ Errors and halt
 
 A descriptor that fails its check, a read word with ``mp_rd_error`` and a
 write-done token with ``mp_wd_error`` end the descriptor with the error code
-and halt the channel. A failing fetch, or a bad DMA_NEXT pointer, halts the
-channel without a write-back and records code 4 or 3 at once. For a data
-error the master stops at the next burst boundary and drops the read data of
-later slots at once, and the abort action of the next visit sets the halt,
-drops the queued slots and marks every slot after the failing one as
-discarded. Bursts already issued complete, discarded slots are retired
+and halt the channel. For a data error the master stops at the next burst
+boundary and puts every other slot it has taken into its discard mask, so the
+read data of later slots are dropped at once. The abort action of the next
+visit records the halt with the failing slot (halt pending) and drops the
+queued slots. Bursts already issued complete, discarded slots are retired
 without a write-back, and the failing descriptor is written back and, on
-channel 7, returned. Once the channel has drained, the halt final action
-reads row 0 of the failing slot, sets DMA_NEXT to its descriptor address and
-sets HALTED. CLEAR_ERROR leaves the halt, and the channel fetches again at
-DMA_NEXT if RUN is set.
+channel 7, returned. A check error halts in the same way at the dispatch of
+the failing slot, which is written back with zero bytes.
+
+A failing fetch, or a bad DMA_NEXT pointer, records code 4 or 3 at once in
+the fetch return or fetch issue action and starts the halt in the same action,
+without a slot and without a write-back of the failed descriptor. The master
+stops at the next burst boundary, and the running descriptor and the queued
+ones are treated as in a stop: the running one is written back with code 5
+after its issued bursts complete, and the queued ones are dropped and stay
+owned in memory.
+
+Once the channel has drained, the halt final action sets HALTED and sets
+DMA_NEXT to the first descriptor that was not run: the failing descriptor
+(row 0 of the halt slot) for a data or check error, else the first dropped
+descriptor (row 0 of the allocate slot) when the dropped bit is set, else the
+descriptor of the failed fetch, at which the fetch pointer still stands.
+CLEAR_ERROR leaves the halt, and the channel fetches again at DMA_NEXT if RUN
+is set.
 
 Stopping
 ~~~~~~~~
 
-A register write that clears RUN sets the stop abort in its own action. The
-master stops at the next burst boundary, the running descriptor is written
-back with code 5 once its issued bursts complete, queued descriptors are
-dropped and stay owned by hardware in memory, and a fetch in flight is
-dropped when it returns. The stop final action ends the abort once the
-channel has drained.
+A register write that clears RUN sets the stop abort in its own action,
+drops the queued slots (the allocate pointer goes back to the dispatch
+pointer, and the dropped bit is set when a slot was queued) and marks a fetch
+in flight stale. The master stops at the next burst boundary, the running
+descriptor is written back with code 5 once its issued bursts complete,
+queued descriptors stay owned by hardware in memory, and a fetch in flight
+is dropped when it returns. The fetch pointer only moves at a queued fetch
+return, so while a fetch is in flight it still names that descriptor.
+
+The stop final action ends the abort once the channel has drained. When the
+dropped bit is set it reads row 0 of the allocate slot, which is the first
+dropped slot, and sets DMA_NEXT to that descriptor. No fetch has been issued
+into the slot since the drop, because a channel with an abort in progress
+fetches nothing, so the row is still the dropped descriptor's. DMA_NEXT then
+names the first descriptor that was not run, and RUN resumes there. Stop
+final does not change RUN or the fetch state.
+
+Writes of DMA_NEXT and RUN are taken while the stop is in progress. A write of
+DMA_NEXT (RUN clear) clears the dropped bit and the halt pending bit, so stop
+final and halt final leave the new pointer alone. A write that sets RUN sets
+fetch state READY, and the first fetch waits for stop final. A host that
+sends RUN = 0, DMA_NEXT = X and RUN = 1 in one transfer therefore restarts
+the channel at X once the stop has drained.
 
 Core reset
 ~~~~~~~~~~
@@ -1115,24 +1236,45 @@ Core reset
 While ``core_in_reset`` is high, masters 0 to 5 load no new data burst, the
 stream side goes quiet as given under Ports, read data are accepted and
 dropped, and the FIFOs of channels 0 to 3 are emptied. Within eight cycles
-(sixteen when a register access takes a visit) each channel's abort action
-records the core abort, drops its queued slots
-and marks the fetch in flight stale. The running descriptor is written back
-with code 5 after its issued bursts complete, and so is a descriptor that
-lost read data. Ownership writes of the release walk go on.
+(sixteen when a register access takes a visit) each of channels 0 to 5 with
+RUN set records the core abort in its abort action, drops its queued slots
+and marks the fetch in flight stale. This includes a channel that is halted,
+halting or stopping, whose core abort is recorded beside the halt or stop.
+The running descriptor is written back with code 5 after its issued bursts
+complete, and so is a descriptor that lost read data. Ownership writes of
+the release walk go on.
 
-The engine sets its restart level when ``core_in_reset`` is low, channels 0 to
-5 are all drained (a drained bit per channel, written in S3), every channel
-has taken the latest frame-pair number, and no end-of-frame token of channel
-4 or 5 waits for its action. A frame pair completed by the last write-backs
-of the drain therefore moves the frame heads first. The one-sided frame
-counts are cleared when the level rises. Each of channels 0 to 5 then runs
-its rewind action at its next visit, so the six rewinds fall within eight
-cycles (sixteen when a register access takes a visit). A channel that rewinds
-goes back to its frame head, the held-store entry at the frame base plus its
-event count, which is still owned, and fetches it even though it is held. If
-the frame head has not been fetched yet, the channel continues at its fetch
-pointer and the stop rule still applies.
+The restart is a set of six grant flops in the engine, one per channel, and
+the restart level is their OR. The grants are set together in the cycle in
+which ``core_in_reset`` is low, no grant is set, at least one of channels 0
+to 5 has a core abort recorded, channels 0 to 5 are all drained (a drained
+bit per channel, written in S3), every channel has taken the latest
+frame-pair number, and no end-of-frame token of channel 4 or 5 waits for its
+action. Each channel with a core abort recorded gets its grant, and the
+one-sided frame counts are cleared in the same cycle, once per restart. A
+frame pair completed by the last write-backs of the drain therefore moves the
+frame heads first. A channel's rewind action clears its grant. Every grant
+is cleared while ``core_in_reset`` is high, so a channel that has not rewound
+when the core is reset again waits with the others for the next restart.
+Because the grant is held, a channel whose rewind visit is taken by a
+register access, or by halt final or stop final, still rewinds at a later
+visit, and no channel stays core-aborted while the level is low.
+
+A channel that rewinds goes back to its frame head, the held-store entry at
+the frame base plus its event count, which is still owned, and fetches it
+even though it is held (Frames on channels 0 to 5). If the frame head has
+not been fetched yet, the channel continues at its fetch pointer and the stop
+rule still applies. No queued slot can have been dropped in that case,
+because a frame covered by a pair has been fully dispatched, so the fetch
+pointer names the next descriptor.
+
+The rewind waits until a halt or stop abort of the channel has ended, so halt
+final and stop final never overwrite its fetch pointer. A halted channel is
+rewound like the others: its fetch pointer, and so DMA_NEXT, becomes the
+frame head, HALTED and the error code stay, and the failing descriptor keeps
+its error status in memory. After CLEAR_ERROR it fetches from the frame head
+with the other channels. A channel with RUN clear records no core abort and
+is not rewound.
 
 Sys reset
 ~~~~~~~~~
@@ -1144,7 +1286,14 @@ reset, so no return for an earlier command reaches the engine afterwards. The
 distributed-RAM tables keep their contents through the reset, so the clearing
 pass rewrites them. Every channel comes back with RUN clear, and descriptors
 that were queued stay owned in memory. ``core_in_reset`` is high while the
-sys datapath is in reset, so channels 4 and 5 flush as after a core reset.
+sys datapath is in reset, so channels 4 and 5 take no stream word during it.
+Their FIFOs are empty after the reset, so the flush ends as soon as
+``core_in_reset`` falls, and output that a running core sends later enters
+the FIFOs of channels 4 and 5. Nothing keeps that output out of a frame
+except the core reset that the host must send after a sys reset (Clocks and
+resets), which flushes the FIFOs again and restarts the core at a frame
+start.
+
 
 Rates
 -----
@@ -1199,12 +1348,48 @@ against 62.5 million visits, 1.3% of the pipeline. Per channel it is 108,000
 actions against 7.81 million visits (1.4%) on channels 0 to 5 and 191,712
 (2.5%) on channel 6.
 
-Even when every action of a descriptor takes a visit of its own, the
-processor limits a channel only for short descriptors. Channels 0 to 5 keep their full-size rate
-down to 0.061 x 72 = 4.4 words (40 bytes) a descriptor, and the core's
-unstalled rate of 0.4 words a cycle per stream down to 29 words (232 bytes).
-Channel 6 keeps its rate down to 0.123 x 64 = 7.9 words (64 bytes). These are
-list rules for the host, and the engine does not check them.
+The visits are not what limits short descriptors. Each channel keeps one
+fetch, one retire-side descriptor write and one walk command in flight, so
+its descriptors pass three serial chains, each made of visits and memory
+round trips. A descriptor command's round trip at full load is taken as 300
+sys cycles: the command register, the display burst and up to six 32-word
+bursts ahead of it at the arbiter (about 36 cycles each), the bridge
+crossings and the row opening.
+
+.. list-table:: Serial chains per descriptor at the worst arbiter wait
+   :header-rows: 1
+
+   * - Chain
+     - Steps
+     - Cycles
+   * - fetch
+     - fetch issue, read round trip, fetch return
+     - 2 visits + 300 = 316
+   * - write-back (channels 0 to 5, display lists)
+     - complete, write-back issue, write round trip, token
+     - 3 visits + 300 = 324
+   * - write-back and release (channel 7, list started by RUN on channel 6)
+     - as above, then release issue, write round trip, token
+     - 4 visits + 600 = 632
+   * - release walk (channels 0 to 5)
+     - read issue, read round trip, clear issue, write round trip, walk
+       token
+     - 3 visits + 600 = 624
+
+At 30.72 MB/s (0.49 bytes a cycle) the walk chain of channels 0 to 5 needs
+at least 0.49 x 624 = 307 bytes a descriptor, and the write-back chain of
+display lists at 61.35 MB/s (0.98 bytes a cycle) needs 0.98 x 324 = 318
+bytes. Each descriptor also costs memory traffic of its own: on channels 0 to
+5 a 4-word fetch, a 1-word write-back, a 4-word walk read and a 1-word
+ownership write (80 bytes in four commands), and in display lists a fetch and
+a write-back (40 bytes in two commands). At 1,024 bytes a descriptor this is
+6 x 30,000 x 80 + 59,912 x 40 = 16.8 MB/s, so the whole load is 262.5 MB/s
+against the 350 MB/s of the requirement. The row openings of the short
+commands are not counted in that figure.
+
+The list rule for the host is therefore at least 1,024 bytes a descriptor on
+channels 0 to 6, twice the chain bound. The engine does not check it. The
+full-size lists use one descriptor of 2,560 bytes per row.
 
 The masters issue the data bursts themselves, one command a cycle at most as
 before, so the burst rate (one in 65 cycles on average at full size) does
@@ -1214,9 +1399,9 @@ The worst wait of a channel for the pipeline matters to the stream only at a
 descriptor boundary. A master goes idle in the cycle after it loads its last
 burst. Its next visit samples the idle level at most eight cycles later, a
 register access can take that visit, and the dispatch then reaches the master
-in S4. The next descriptor's first burst is therefore loaded at most 21
-cycles after the last burst of the previous one (13 without a register
-access), against one cycle in the per-channel design.
+through the delivery register in S5. The next descriptor's first burst is
+therefore loaded at most 23 cycles after the last burst of the previous one
+(15 without a register access), against one cycle in the per-channel design.
 
 .. list-table:: Stream FIFO cover at a descriptor boundary
    :header-rows: 1
@@ -1227,21 +1412,22 @@ access), against one cycle in the per-channel design.
    * - 6
      - 0.5 words a cycle while the display writer codes a line, 0.123 on
        average
-     - The 64-word FIFO lasts 128 cycles at the writer's rate, against 21
+     - The 64-word FIFO lasts 128 cycles at the writer's rate, against 23
        cycles of dispatch and about 50 cycles of arbiter wait and read
        latency for the display, which the arbiter serves first. A line also
        has 1,980 sys cycles of slack (Display, Writer).
    * - 0 to 3
      - up to 0.4 words a cycle while the core runs unstalled
-     - The 21 cycles cost at most 8.4 words. The core stalls rather than
-       loses data, at most 21 cycles per 800-cycle row, 2.6% of its running
-       time. A frame pair moves 6.1 MB, which takes 16 ms at the 381 MB/s
-       left beside the display by the worst-case 88.5% of the Memory system
-       chapter (Efficiency), within its 33.3 ms.
+     - The 23 cycles cost at most 9.2 words. The core stalls rather than
+       loses data, at most 23 cycles per 800-cycle row, 2.9% of its running
+       time. A frame pair moves 6.144 MB, which takes 21.3 ms at the
+       288.65 MB/s left beside the display by the requirement's 350 MB/s,
+       within its 33.3 ms.
    * - 4, 5
      - up to 0.4 words a cycle from the core
-     - 8.4 words during the gap, in a 64-word FIFO that starts a burst at
+     - 9.2 words during the gap, in a 64-word FIFO that starts a burst at
        32 words, so the core is not stalled by the gap.
+
    * - 7
      - USB rate
      - not rate-bound
@@ -1264,18 +1450,20 @@ chain, and each describes one 256-byte read buffer.
    slot 0 of channel 7 in the second to fourth cycle after the last word and sets the
    fetch-returned flag.
 #. Next visit: fetch return. Row 2 shows A owned with code 0. Slot 0 is
-   queued, bank 0 of row 7 of the held store gets A, the generation of slot 0
-   flips to 1, and the fetch pointer becomes B. DESCRIPTOR_FETCH A.
-#. Next visit: dispatch of slot 0 from row 0. DISPATCH A. The master issues
-   one 32-word burst tagged as the last of slot 0, generation 1.
+   queued, bank 0 of row 7 of the held store gets A, and the fetch pointer
+   becomes B. DESCRIPTOR_FETCH A.
+#. Next visit: dispatch of slot 0 from row 0. The generation of slot 0 flips
+   to 1. DISPATCH A. The master issues one 32-word burst tagged as the last
+   of slot 0, generation 1.
 #. Next visits: fetch issue of B (not held), then its fetch return queues B in
    slot 1 with entry B in bank 1. DESCRIPTOR_FETCH B. The fetch pointer
    becomes A.
 #. Fetch issue is now disabled, because A matches the occupied slot 0 in
    bank 0. The channel is not polling. The compare is made again at every
    visit. B is dispatched when the master is idle.
-#. The burst of A completes. C2 adds 32 words to row {7, 0} (generation 1)
-   and the master's completed count steps to 1.
+#. The burst of A completes. Row {7, 0} still has generation 0, so C2
+   replaces it with 32 words and generation 1, and the master's completed
+   count steps to 1.
 #. Next visit: retire, complete. COMPLETE with 256 bytes. Later visit:
    write-back of the word {status 0x1, actual 256} at A + 0x10. WRITE_BACK A.
 #. Its token: the token action adds one descriptor and 256 bytes to the count
@@ -1313,15 +1501,17 @@ every channel is at row 200 of F1.
 #. Each channel reports drained once its master is drained and no slot,
    fetch or descriptor write is outstanding.
 #. ``core_in_reset`` falls. When every channel has taken the latest
-   frame-pair number, the restart level rises and the one-sided frame counts
-   are cleared.
+   frame-pair number, the six restart grants are set and the one-sided frame
+   counts are cleared, in one cycle.
 #. At its next visit each channel runs the rewind action. The fetch pointer
    becomes the held-store entry at the frame base plus the event count (the
    first descriptor of F1), refetch head is set, the ring count becomes the
-   event count plus one, the core abort and the master's stop level are
-   cleared. The six rewinds fall within eight cycles.
-#. The fetch issue of F1's head passes the hold test through refetch head,
-   and all six streams start F1 again from row 0.
+   event count plus one, and the core abort, the grant and the master's stop
+   level are cleared. The six rewinds fall within eight cycles, or later for
+   a channel whose visit a register access takes, which keeps its grant.
+#. The fetch issue of F1's head passes the hold test through refetch head.
+   Its fetch return queues it without appending it to the ring, and all six
+   streams start F1 again from row 0.
 
 Channel 6 display lists at vertical blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1330,22 +1520,29 @@ Channel 6 was started by RUN on list L, 400 row descriptors whose last is
 END_OF_FRAME without END_OF_CHAIN. Channel 4 has completed a frame with tag D1,
 the address of a display list.
 
-#. L runs as an ordinary list with ownership returned at once. The fetch
-   return action of its END_OF_FRAME descriptor sets display mode and fetch
-   state FRAME and fetches nothing further.
-#. ``display_vblank`` pulses in cycle v. The display request latch takes D1
-   from the ``display_frame_tag`` flop.
-#. At the first visit of channel 6 after v with the frame of L fetched, the
-   display frame action sets the fetch pointer to D1 and state READY and
-   clears the latch. This is at most 8 cycles after v, 16 if a register
-   access takes the visit.
+#. L runs as an ordinary list with ownership returned at once. The display
+   keeps L's line 0 at the head of its buffer until display line 0, so
+   channel 6 is held inside L when pulse P1 starts the blanking before it.
+   The first visit after P1 finds channel 6 inside a frame and drops P1.
+#. The display shows L. The fetch return of L's END_OF_FRAME descriptor sets
+   display mode and fetch state FRAME and fetches nothing further. L's last
+   slots are written back and retired while the display shows its last
+   lines.
+#. ``display_vblank`` pulses in cycle v (P2). The display request latch takes
+   D1 from the flop of channel 4's frame tag.
+#. At the first visit of channel 6 after v, channel 6 is in state FRAME with
+   every slot retired. The display frame action sets the fetch pointer to D1
+   and state READY and clears the latch. This is at most 8 cycles after v,
+   16 if a register access takes the visit.
 #. D1 is fetched without OWNED test and without hold, its descriptors are
    written back but not returned, and the fetch return of its END_OF_FRAME
-   descriptor sets state FRAME again.
-#. A pulse that arrives while D1 is still being fetched stays in the latch
-   and starts the next frame at the boundary. A second pulse in that time
-   replaces the tag. The display shows the new frame from its next line 0,
-   at least 23 blanking lines (about 29,000 sys cycles) after the pulse.
+   descriptor sets state FRAME again. Its line 0 reaches the display within
+   the 23 blanking lines (about 29,000 sys cycles), so D1 is shown from the
+   display line 0 after P2, and the display's FRAME_TAG, latched with P2,
+   names it.
+#. A pulse that arrives while D1 is still being fetched or run is dropped at
+   the next visit. The next frame starts at the pulse after D1 is written
+   back.
 
 An abort meeting a table lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1367,8 +1564,9 @@ begins is not squashed. Its descriptor is complete and its fields belong to
 it, and the abort does not drop a slot between the retire and dispatch
 pointers. The fault in which a lookup answer arriving in the first abort
 cycle loaded a dropped slot cannot arise, because no answer arrives outside
-its own action. The same holds for a local halt of the master, which S3 of a
-dispatch tests live.
+its own action. A local halt of the master is not tested in S3. The master
+refuses a dispatch that reaches it while halted and puts the slot in its
+discard mask (Squash).
 
 A sys reset alone
 ~~~~~~~~~~~~~~~~~
@@ -1383,9 +1581,13 @@ A sys reset alone
    cycle 1 and commits at its channel's first visit from cycle 32, with
    ``cfg_done`` by cycle 43.
 #. Every channel has RUN clear. Queued descriptors stay owned in memory.
-   Channels 4 and 5 take no stream word until their FIFO is empty and
-   ``core_in_reset`` is low, so late output of the interrupted frame pair
-   never opens a frame.
+   The FIFOs of channels 4 and 5 are empty from the reset and
+   ``core_in_reset`` falls with it, so their flush ends at once, and late
+   output of a running core enters the FIFOs. The core reset that the host
+   sends after a sys reset (Clocks and resets) flushes them again and
+   restarts the core at a frame start, and only that keeps the late output
+   of the interrupted frame pair out of a frame.
+
 
 All eight channels requesting in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1522,21 +1724,23 @@ The processor is the least certain line (900 to 2,100), so the engine is
 expected at 4,900 to 6,100 LUT positions against 10,918 measured at bde474a.
 Placed, the 46 distributed RAM cells added to the 123 of bde474a cost about
 280 ``TRELLIS_COMB`` more (about six each, as measured in the third pass). The
-whole design,
-at 74,559 LUT positions on 4b8e0c1 (89%), would come to about 69,200 (83%),
-68,500 to 69,800 over the range. Against the requirement's estimate of 7,200
-LUTs the engine is expected to pass.
+whole design, at 74,559 LUT positions on 4b8e0c1 (89%), would come to
+74,559 - 10,918 + 5,510 + 280 = 69,431 (83%), 68,821 to 70,021 over the
+range. Against the requirement's estimate of 7,200 LUTs the engine is
+expected to pass.
 
 The engine keeps 20 EBR against the estimate of 12. The nine stream FIFOs
-take 18, because a 64-bit word needs the 72-bit port of a PDPW16KD pair and
-every FIFO needs its own read and write port. Two FIFOs of one pair of
-channels could share a pair of EBRs with their reads taken in alternate
-cycles (0.5 words a cycle each against the core's 0.4), which would bring the
-engine to 12. Each channel would then need a second 64-bit output register
-and a 64-bit select to keep its rate, about 400 LUT positions for six
-channels, and LUTs are the resource that limits the design (151 of 208 EBR
-were in use at bde474a). That step is not part of this plan and the EBR
-estimate stays missed.
+take 18, because a 64-bit word needs the 72-bit port of a PDPW16KD pair. Two
+FIFOs could share one pair. On the memory side no alternation is needed,
+because all read returns share one path at one word a cycle and only one
+write burst supplies data at a time. Only the stream side, at up to 0.4 words
+a cycle per stream, needs its reads arbitrated, with a second 64-bit output
+register and a select per channel, about 400 LUT positions for six channels.
+At about 83% of LUT positions (some 14,000 free) that is affordable, and it
+would bring the engine to 12 EBR. It is not part of this step, because it
+changes every master's FIFO and the credit rules that rest on it, and the
+shared processor is built and measured first. The EBR estimate is missed
+until then and stands in the known issues with this arithmetic.
 
 Timing
 ------
@@ -1545,8 +1749,12 @@ The aim is 83.33 MHz out of context, 12.0 ns, a third above the 62.5 MHz of
 ``clk_sys``. In the per-channel design the worst paths took 12.9 to 13.3 ns,
 9 to 10 ns of it routing, because each ran from a shared structure into the
 control of channels spread over the die. In the shared design the control of
-all channels is one compact block, and every path that leaves it ends at a
-flop loaded by enable.
+all channels is one compact block. The paths between the block and the eight
+masters are the same shape as the worst paths of the per-channel design, so
+each has a flop at both ends and no logic beyond one select: the sample
+register takes the registered status and flags of the next channel one cycle
+before S0, and the delivery register beside each master takes the S3 outputs
+one cycle before the master loads them.
 
 .. list-table:: Expected critical paths
    :header-rows: 1
@@ -1561,10 +1769,23 @@ flop loaded by enable.
        distributed RAM write data
      - about 5 LUT levels. Sums come from S2, so no carry chain.
      - 9 to 10 ns, the worst expected
-   * - S4 delivery: S3 output flops to the enables and data of the master
-       registers
-     - one LUT level, routing across the die
+   * - sample: status and flag flops of eight masters through an 8:1 select
+       to the sample register
+     - 3 LUT levels (``-nowidelut``), routing across the die
+     - 9 to 11 ns
+   * - S4 delivery: S3 output flops to the delivery register beside each
+       master
+     - no logic, routing across the die
      - 6 to 8 ns
+   * - S5 load: delivery register to the enables and data of the master
+       registers
+     - 1 to 2 LUT levels, local
+     - 4 to 5 ns
+   * - S3 flag clears and table writes: S3 flops to the clear of the input
+       flags and the write enables of the tables
+     - 1 to 2 LUT levels. The master's live halt no longer takes part.
+     - 6 to 8 ns
+
    * - burst engine: registered burst size and credit result to the command
        register
      - about 3 LUT levels
@@ -1589,8 +1810,8 @@ would not need a bypass either.
 Changes of behaviour
 --------------------
 
-Every register, descriptor format, check, error code, ownership rule, frame
-rule and trace event stays as specified. These points change.
+Every register, descriptor format, check, error code, ownership rule and
+trace event stays as specified. These points change.
 
 .. list-table::
    :header-rows: 1
@@ -1629,8 +1850,28 @@ rule and trace event stays as specified. These points change.
      - rotation of eight
    * - descriptor boundary
      - next burst one cycle after the last
-     - up to 21 cycles
-     - dispatch is an action
+     - up to 23 cycles
+     - dispatch is an action, with a sample and a delivery register
+   * - display frame start
+     - a pulse during a frame is kept and starts the next frame at the
+       boundary, which is then shown one refresh after the pulse
+     - a pulse starts a frame only when channel 6 waits at a frame boundary
+       with every slot retired, and is dropped otherwise
+     - the frame shown after a blanking interval is the one its tag names
+   * - DMA_NEXT after a stop or a fetch error
+     - the fetch pointer, past dropped queued descriptors
+     - the first descriptor that was not run
+     - resume without skipping descriptors
+   * - core reset on a halted channel
+     - recorded only when not halting, DMA_NEXT kept otherwise
+     - always recorded with RUN set, rewound to the frame head after its
+       halt final
+     - frame positions of channels 0 to 5 stay together
+   * - minimum descriptor length
+     - 40 bytes (channels 0 to 5), 64 bytes (channel 6), from visits
+     - 1,024 bytes on channels 0 to 6, from the serial chains and memory
+       traffic
+     - Rates
    * - cycle counts per frame
      - as measured at 7b8cb55
      - longer by the boundary gaps
@@ -1638,6 +1879,8 @@ rule and trace event stays as specified. These points change.
 
 The DMA latency sentence of the interface chapter (DMA registers) and the
 presentation rule of the trace chapter (Connections) will change with the RTL.
+The interface chapter's outcome for a display list switch follows the
+display frame start above.
 
 Open points
 -----------
@@ -1653,9 +1896,14 @@ Open points
   specification does not say what should happen.
 * The wait bounds of the actions below dispatch are derived, not proven, and
   rely on the Murphi pipeline model to show that no action starves.
-* The minimum descriptor lengths under Rates are list rules that the engine
-  does not check.
+* The minimum descriptor length under Rates is a list rule that the engine
+  does not check. The round trip of 300 cycles behind it is an estimate and
+  the row openings of short commands are not counted.
 * The EBR count stays above the estimate (Resources).
+* A display frame whose last write-back comes after the pulse costs one
+  black refresh (Display channel). The margin of about 2,500 sys cycles is
+  derived, not measured, and no test runs channel 6 against the real display.
+
 * A link into the middle of a held frame on channels 0 to 5 stays a list rule
   for the host, as before.
 * Every resource and timing figure of the shared design is an estimate until
@@ -1676,7 +1924,11 @@ their generations and the master's completed count, and the restart level.
 It needs two channels of the kind under test to make their visits collide in
 the pipeline, the other six turns empty, and only the stalls and bypasses
 stated here, which is none of either. Its liveness properties must cover
-every action class.
+every action class. It must include a slot that is queued, dropped by an
+abort and then reused (R21), the restart grants with a register action taking
+a rewind visit (R22), the write-back with code 5 of an END_OF_FRAME
+descriptor (R23) and a core reset of a halted channel (R28).
+
 
 .. list-table:: Findings of the per-channel models and their place here
    :header-rows: 1
@@ -1747,8 +1999,49 @@ rewind visit, the second so that ``core_in_reset`` rises between S1 and S3
 of a dispatch (An abort meeting a table lookup). Their checks on the outcome
 stay. New tests cover a register access withdrawn in each cycle from staging
 to commit, eight channels with work in one cycle, descriptors at the minimum
-lengths of Rates, and a trace recording of all eight channels checked for one
+length of Rates, and a trace recording of all eight channels checked for one
 DMA event a cycle.
+
+Each fault found in the review of this design (Design review, R21 to R33) gets
+a test at the ports. None of them is written yet.
+
+.. list-table:: Review findings as test cases
+   :header-rows: 1
+
+   * - Finding
+     - Test case
+   * - R21, a dropped slot reused
+     - channel 0 stopped with a slot queued after a completed one, restarted
+       on a list that reuses the slot, and stopped before its first burst.
+       Actual bytes and DMA_BYTE_COUNT of the new descriptor, and 0 bytes
+       for the stopped one.
+   * - R22, a rewind visit taken by a register access
+     - DMA_STATUS of channel 0 read in a loop across the restart. Every
+       channel rewinds and streams its frame from row 0.
+   * - R23, aborted end-of-frame write-backs
+     - ``core_reset_while_frame_pair_completes`` with the reset timed while
+       channels 4 and 5 run their END_OF_FRAME rows. No frame pair, F1
+       redone whole.
+   * - R24, the display frame one refresh late
+     - channel 6 against a display model that holds line 0 until its
+       display line 0. The frame shown after each pulse is the one its tag
+       names.
+   * - R25, short descriptors
+     - lists of 1,024-byte descriptors on channels 0 to 6 at full load, rate
+       met.
+   * - R26, the refetched head
+     - core reset, then two frame pairs. DMA_FRAME_HEAD and the ownership of
+       every descriptor after each pair.
+   * - R27, a quick restart and DMA_NEXT after a stop
+     - RUN = 0, DMA_NEXT = X and RUN = 1 back to back on a busy channel, and
+       DMA_NEXT after a stop with queued descriptors and after a fetch
+       error.
+   * - R28, a core reset on a halted channel
+     - channel 2 halted, then a core reset. DMA_NEXT is the frame head, and
+       after CLEAR_ERROR the channel streams with the others.
+   * - R29 to R33
+     - out-of-context timing and resource runs, no test
+
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1

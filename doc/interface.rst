@@ -725,7 +725,11 @@ block.
    * - RUN cleared while a descriptor runs
      - The channel stops at the next burst boundary. The running descriptor
        is written back with code 5 after its issued bursts complete. Queued
-       descriptors are dropped and stay owned in memory.
+       descriptors are dropped and stay owned in memory. Once the channel
+       has drained, DMA_NEXT names the first descriptor that was not run,
+       unless DMA_NEXT was written in the meantime. DMA_NEXT and RUN can be
+       written while the stop drains, and a channel restarted then fetches
+       from DMA_NEXT once it has drained.
    * - Two channels on one SDRAM bank
      - Served one burst at a time in grant order, each opening its row. The
        controller prepares the next burst only in another bank, so a row
@@ -738,11 +742,13 @@ block.
        free as seen by the host.
    * - Display list switch while channel 6 fetches
      - The frame in progress is fetched to its END_OF_FRAME descriptor from
-       its own list. Channel 6 then enters the list at the frame tag of
-       channel 4 latched with the latest vertical blanking pulse of the
-       display, waiting for a pulse when none has come since the last
-       switch. A frame completed by channel 4 while channel 6 fetches
-       changes only a later frame.
+       its own list and written back. A vertical blanking pulse that comes
+       before that is dropped. The first pulse that finds channel 6 waiting
+       at the frame boundary starts the next frame, at the frame tag of
+       channel 4 latched with that pulse, and that frame is shown from the
+       next display line 0. A frame completed by channel 4 while channel 6
+       fetches changes only a later frame.
+
    * - Channel 4 writing a buffer that channel 6 shows
      - Not prevented. Channel 4 starts the next frame as soon as the last
        one is complete, while channel 6 may still read the previous buffer
