@@ -5,6 +5,7 @@ module dma_engine
   input  logic              rst_sys_n,
 
   input  logic              cfg_valid,
+  input  logic              cfg_abandon,
   input  logic              cfg_write,
   input  logic [15:0]       cfg_addr,
   input  logic [31:0]       cfg_wdata,
@@ -52,214 +53,57 @@ module dma_engine
   output logic [7:0][15:0]  stream_level
 );
 
-  // register access
+  // staged register request
 
-  logic        access;
-  logic        access_turn;
-  logic [2:0]  access_channel;
-  logic [7:0]  reg_write;
-  logic [31:0] reg_rdata   [8];
-  logic        reg_refused [8];
-  logic [7:0]  reg_status  [8];
-  logic [31:0] shared_rdata;
-  logic [21:0] turn_pointer;
-  logic [21:0] fetch_pointers [8];
-  logic [31:0] frame_tags     [8];
-  logic        count_pending;
-  logic        clearing;
-  logic [2:0]  turn_channel;
-  logic [21:0] frame_head;
-
-  // staged request
   logic        request_valid;
   logic        request_write;
   logic [5:0]  request_index;
   logic [31:0] request_wdata;
-  logic [7:0]  request_channel;
+  logic [2:0]  request_channel;
   logic        request_window_ok;
+  logic        commit;
 
-  // the interconnect holds cfg_valid through the cycle of cfg_done, so the
-  // staged copy is cleared there to avoid a second access
+  // the request is staged afresh every cycle, so it lapses in any cycle in which the
+  // interconnect withdraws it; the interconnect holds cfg_valid through the cycle of
+  // cfg_done, so the commit and that cycle clear it to avoid a second access
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       request_valid     <= 1'b0;
       request_write     <= 1'b0;
       request_index     <= '0;
       request_wdata     <= '0;
-      access_channel    <= '0;
       request_channel   <= '0;
       request_window_ok <= 1'b0;
     end else begin
-      request_valid     <= cfg_valid && !cfg_done;
+      request_valid     <= cfg_valid && !cfg_abandon && !cfg_done && !commit;
       request_write     <= cfg_write;
       request_index     <= cfg_addr[7:2];
       request_wdata     <= cfg_wdata;
-      access_channel    <= cfg_addr[10:8];
-      request_channel   <= 8'(1) << cfg_addr[10:8];
+      request_channel   <= cfg_addr[10:8];
       request_window_ok <= cfg_addr[15:11] == 5'd0 && cfg_addr[1:0] == 2'd0;
     end
 
-  // channels 0 to 5 are accessed in their frame-start turn
-  assign access_turn = access_channel > 3'd5 || access_channel == turn_channel;
-  assign access      = request_valid && !cfg_done && !count_pending && !clearing && access_turn;
+  // masters
 
-  always_comb
-    for (int channel = 0; channel < 8; channel++)
-      reg_write[channel] = access && request_write && request_window_ok && request_channel[channel]
-                           && !reg_refused[channel];
-
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
-      cfg_done  <= 1'b0;
-      cfg_rdata <= '0;
-      cfg_error <= 1'b0;
-    end else begin
-      cfg_done <= access;
-      if (access) begin
-        cfg_error <= !request_window_ok || reg_refused[access_channel];
-        cfg_rdata <= request_window_ok && !request_write && !reg_refused[access_channel]
-                     ? shared_rdata : '0;
-      end
-    end
-
-  // descriptor counts, one row per channel
-
-  logic [7:0]       count_valid;
-  logic [7:0]       count_token;
-  logic             count_ready;
-  logic [7:0][23:0] count_words;
-  logic [7:0][3:0]  count_code;
-  logic             count_event;
-  logic [2:0]       count_channel;
-  logic [23:0]      event_words;
-  logic [3:0]       event_code;
-  logic [2:0]       pending_channel;
-  logic [23:0]      pending_words;
-  logic [3:0]       pending_code;
-  logic [2:0]       clear_row;
-  logic [2:0]       count_address;
-  logic [65:0]      count_row [8];
-  logic [65:0]      count_old;
-  logic [65:0]      count_new;
-
-  // a pushed descriptor waits for a cycle without a write-back token
-  assign count_ready = !(|count_token);
-  assign count_event = |count_valid;
-
-  always_comb begin
-    count_channel = '0;
-    event_words   = '0;
-    event_code    = '0;
-    for (int channel = 0; channel < 8; channel++)
-      if (count_valid[channel]) begin
-        count_channel = count_channel | 3'(channel);
-        event_words   = event_words | count_words[channel];
-        event_code    = event_code | count_code[channel];
-      end
-  end
-
-  // an update is applied a cycle after its token, and register accesses wait
-  // in that cycle, so that a read sees counts and flags of one cycle
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
-      count_pending   <= 1'b0;
-      pending_channel <= '0;
-      pending_words   <= '0;
-      pending_code    <= '0;
-    end else begin
-      count_pending   <= count_event;
-      pending_channel <= count_channel;
-      pending_words   <= event_words;
-      pending_code    <= event_code;
-    end
-
-  // rows hold {written, code, byte count bits 31:3, descriptor count} and are
-  // zeroed one a cycle after reset, with register accesses held off meanwhile
-  assign count_address = count_pending ? pending_channel : access_channel;
-  assign count_old     = clearing ? '0 : count_row[count_address];
-  assign count_new     = {count_pending, pending_code, count_old[60:32] + 29'(pending_words),
-                          count_old[31:0] + 32'(count_pending)};
-
-  always_ff @(posedge clk_sys)
-    if (count_pending || clearing)
-      count_row[clearing ? clear_row : pending_channel] <= count_new;
-
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
-      clearing  <= 1'b1;
-      clear_row <= '0;
-    end else if (clearing) begin
-      clear_row <= clear_row + 3'd1;
-      if (clear_row == 3'd7)
-        clearing <= 1'b0;
-    end
-
-  // fields are selected by channel first, and channels 0 to 5 are read in
-  // their frame-start turn, so their fetch pointer is the one of the turn
-  logic [7:0]  access_status;
-  logic [21:0] access_next;
-  logic [31:0] access_tag;
-
-  assign access_status = reg_status[access_channel];
-  assign access_tag    = frame_tags[access_channel];
-  assign access_next   = access_channel > 3'd5 ? fetch_pointers[access_channel] : turn_pointer;
-
-  always_comb
-    case (request_index)
-      REG_CONTROL:     shared_rdata = {31'd0, access_status[0]};
-      REG_STATUS:      shared_rdata = {20'd0, access_status[7:4], 5'd0, access_status[3:1]};
-      REG_NEXT:        shared_rdata = {5'd0, access_next, 5'd0};
-      REG_FRAME_TAG:   shared_rdata = access_tag;
-      REG_DESC_COUNT:  shared_rdata = count_old[31:0];
-      REG_BYTE_COUNT:  shared_rdata = {count_old[60:32], 3'd0};
-      REG_LAST_STATUS: shared_rdata = count_old[65] ? status_word(count_old[64:61]) : '0;
-      REG_FRAME_HEAD:  shared_rdata = access_channel > 3'd5 ? '0 : {5'd0, frame_head, 5'd0};
-      default:         shared_rdata = reg_rdata[7];
-    endcase
-
-  // frame pairs of channels 4 and 5
-
-  logic [7:0]       frame_done;
-  logic [7:0][31:0] frame_tag;
-  logic [7:0]       drained;
-  logic [7:0]       core_abort;
-  logic             rewind;
-  logic [1:0]       frames_forward;
-  logic [1:0]       frames_backward;
-  logic             frame_pair_done;
-  logic             frame_pair_pending;
-  logic             restart;
-  logic             head_tag_valid;
-
-  assign frame_pair_pending = frames_forward != 2'd0 && frames_backward != 2'd0;
-
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) begin
-      frames_forward  <= '0;
-      frames_backward <= '0;
-      frame_pair_done <= 1'b0;
-      head_tag_valid  <= 1'b0;
-    end else begin
-      frame_pair_done <= frame_pair_pending;
-      frames_forward  <= frames_forward + 2'(frame_done[4]) - 2'(frame_pair_pending);
-      frames_backward <= frames_backward + 2'(frame_done[5]) - 2'(frame_pair_pending);
-
-      // a frame that only one output channel finished before a core reset is run again
-      if (rewind) begin
-        frames_forward  <= '0;
-        frames_backward <= '0;
-      end
-      if (frame_done[4])
-        head_tag_valid <= 1'b1;
-    end
-
-  // channels 0 to 5 restart together, once a pending frame pair has been counted
-  assign restart = &drained[5:0] && !frame_pair_pending && !frame_pair_done && frame_done[5:4] == 2'b00;
-  assign rewind  = restart && !core_in_reset && |core_abort[5:0];
-
-  assign display_frame_tag = frame_tag[4];
-
-  // channels
+  master_status_t [7:0] master_status;
+  logic [7:0]           retire_token;
+  logic [7:0]           walk_token;
+  logic [7:0]           push_done;
+  logic [7:0]           work_valid;
+  master_work_t         work;
+  logic [7:0]           stop_level;
+  logic [7:0]           core_level;
+  logic [7:0]           fetch_word;
+  logic [7:0]           walk_word;
+  logic [7:0][1:0]      fetch_slot;
+  logic [7:0][21:0]     fetch_address;
+  logic [7:0]           read_done;
+  logic [7:0]           write_done;
+  logic [7:0][1:0]      done_slot;
+  logic [7:0]           done_generation;
+  logic [7:0][5:0]      done_words;
+  logic [7:0]           done_error;
+  logic [7:0]           done_drop;
 
   logic [7:0]       out_valid;
   logic [7:0]       out_ready;
@@ -295,102 +139,21 @@ module dma_engine
   assign host_wr_ready   = in_ready[7];
 
   logic unused_channel_outputs;
-  assign unused_channel_outputs = &{1'b0, frame_done[7:6], frame_done[3:0], reg_rdata[0], reg_rdata[1], reg_rdata[2],
-                                    reg_rdata[3], reg_rdata[4], reg_rdata[5], reg_rdata[6],
-                                    drained[7:6], core_abort[7:6], out_valid[5:4], out_data[5:4], in_ready[6], in_ready[3:0]};
+  assign unused_channel_outputs = &{1'b0, out_valid[5:4], out_data[5:4], in_ready[6], in_ready[3:0],
+                                    push_done[6:0]};
 
-  // descriptors, checked and stored once for all channels
-
-  logic [7:0]       fetch_word;
-  logic [7:0]       check_control;
-  logic [3:0]       check_code;
-  logic             check_to_memory;
-  logic [21:0]      check_next;
-  logic [7:0]       alloc_valid;
-  logic [7:0][1:0]  alloc_slot;
-  logic [7:0][21:0] alloc_address;
-  logic [21:0]      alloc_descriptor;
-  logic [7:0]       table_request;
-  logic [7:0][2:0]  table_row;
-  logic [7:0]       table_grant;
-  logic [7:0]       table_response;
-  logic [71:0]      table_data;
-
-  dma_descriptor_table u_descriptor_table (
-    .clk             (clk_sys),
-    .rst_n           (rst_sys_n),
-    .fetch_word      (fetch_word),
-    .mp_rd_last      (mp_rd_last),
-    .mp_rd_data      (mp_rd_data),
-    .check_control   (check_control),
-    .check_code      (check_code),
-    .check_to_memory (check_to_memory),
-    .check_next      (check_next),
-    .alloc_valid     (alloc_valid),
-    .alloc_slot      (alloc_slot),
-    .alloc_address   (alloc_address),
-    .alloc_descriptor (alloc_descriptor),
-    .table_request   (table_request),
-    .table_row       (table_row),
-    .table_grant     (table_grant),
-    .table_response  (table_response),
-    .table_data      (table_data)
-  );
-
-  // frame starts of channels 0 to 5
-
-  logic [7:0]       start_write;
-  logic [7:0][1:0]  start_slot;
-  logic [7:0][1:0]  frame_base;
-  logic [7:0][2:0]  frame_count;
-  logic [7:0][2:0]  frame_events;
-  logic [5:0]       frame_turn;
-  logic [5:0]       fetch_turn;
-  logic             fetch_held;
-  logic [21:0]      frame_oldest;
-  logic [21:0]      frame_entry;
-
-  dma_frame_starts u_frame_starts (
-    .clk              (clk_sys),
-    .rst_n            (rst_sys_n),
-    .start_write      (start_write[5:0]),
-    .start_slot       (start_slot[5:0]),
-    .start_descriptor (alloc_descriptor),
-    .fetch_pointer    (alloc_address[5:0]),
-    .frame_base       (frame_base[5:0]),
-    .frame_count      (frame_count[5:0]),
-    .frame_events     (frame_events[5:0]),
-    .frame_turn       (frame_turn),
-    .turn_channel     (turn_channel),
-    .fetch_turn       (fetch_turn),
-    .fetch_held       (fetch_held),
-    .frame_oldest     (frame_oldest),
-    .frame_entry      (frame_entry),
-    .frame_head       (frame_head),
-    .turn_pointer     (turn_pointer)
-  );
-
-  logic unused_frames;
-  assign unused_frames = &{1'b0, start_write[7:6], start_slot[7:6], frame_base[7:6], frame_count[7:6],
-                           frame_events[7:6]};
-
-  always_comb
-    for (int channel = 0; channel < 8; channel++) begin
-      fetch_pointers[channel] = alloc_address[channel];
-      frame_tags[channel]     = frame_tag[channel];
-    end
-
-  for (genvar channel = 0; channel < 8; channel++) begin : g_channel
-    dma_channel #(.CHANNEL(channel)) u_channel (
+  for (genvar channel = 0; channel < 8; channel++) begin : g_master
+    dma_master #(.CHANNEL(channel)) u_master (
       .clk             (clk_sys),
       .rst_n           (rst_sys_n),
-      .reg_write       (reg_write[channel]),
-      .reg_writing     (request_write),
-      .reg_index       (request_index),
-      .reg_wdata       (request_wdata),
-      .reg_rdata       (reg_rdata[channel]),
-      .reg_refused     (reg_refused[channel]),
-      .reg_status      (reg_status[channel]),
+      .work_valid      (work_valid[channel]),
+      .work            (work),
+      .stop_level      (stop_level[channel]),
+      .core_level      (core_level[channel]),
+      .status          (master_status[channel]),
+      .retire_token    (retire_token[channel]),
+      .walk_token      (walk_token[channel]),
+      .push_done       (push_done[channel]),
       .out_valid       (out_valid[channel]),
       .out_ready       (out_ready[channel]),
       .out_data        (out_data[channel]),
@@ -398,43 +161,17 @@ module dma_engine
       .in_ready        (in_ready[channel]),
       .in_data         (in_data[channel]),
       .core_in_reset   (core_in_reset),
-      .restart         (restart),
-      .drained         (drained[channel]),
-      .core_abort      (core_abort[channel]),
-      .frame_pair_done (frame_pair_done),
-      .frame_done      (frame_done[channel]),
-      .frame_tag       (frame_tag[channel]),
-      .count_valid     (count_valid[channel]),
-      .count_token     (count_token[channel]),
-      .count_ready     (count_ready),
-      .count_words     (count_words[channel]),
-      .count_code      (count_code[channel]),
-      .frame_turn      (channel < 6 && frame_turn[channel % 6]),
-      .fetch_turn      (channel < 6 && fetch_turn[channel % 6]),
-      .fetch_held      (fetch_held),
-      .frame_oldest    (frame_oldest),
-      .frame_entry     (frame_entry),
-      .start_write     (start_write[channel]),
-      .start_slot      (start_slot[channel]),
-      .frame_base      (frame_base[channel]),
-      .frame_count     (frame_count[channel]),
-      .frame_events    (frame_events[channel]),
-      .head_tag_valid  (head_tag_valid),
-      .head_tag        (frame_tag[4]),
-      .display_vblank  (display_vblank),
       .fetch_word      (fetch_word[channel]),
-      .check_control   (check_control),
-      .check_code      (check_code),
-      .check_to_memory (check_to_memory),
-      .check_next      (check_next),
-      .alloc_valid     (alloc_valid[channel]),
-      .alloc_slot      (alloc_slot[channel]),
-      .alloc_address   (alloc_address[channel]),
-      .table_request   (table_request[channel]),
-      .table_row       (table_row[channel]),
-      .table_grant     (table_grant[channel]),
-      .table_response  (table_response[channel]),
-      .table_data      (table_data),
+      .walk_word       (walk_word[channel]),
+      .fetch_slot      (fetch_slot[channel]),
+      .fetch_address   (fetch_address[channel]),
+      .read_done       (read_done[channel]),
+      .write_done      (write_done[channel]),
+      .done_slot       (done_slot[channel]),
+      .done_generation (done_generation[channel]),
+      .done_words      (done_words[channel]),
+      .done_error      (done_error[channel]),
+      .done_drop       (done_drop[channel]),
       .mp_cmd_valid    (mp_cmd_valid[channel]),
       .mp_cmd_ready    (mp_cmd_ready[channel]),
       .mp_cmd_write    (mp_cmd_write[channel]),
@@ -449,11 +186,205 @@ module dma_engine
       .mp_rd_error     (mp_rd_error[channel]),
       .mp_wd_valid     (mp_wd_valid[channel]),
       .mp_wd_error     (mp_wd_error[channel]),
-      .trace_valid     (trace_valid[channel]),
-      .trace_code      (trace_code[channel]),
-      .trace_payload   (trace_payload[channel]),
       .stream_level    (stream_level[channel])
     );
   end
+
+  // descriptors, captured and checked once for all channels
+
+  logic [7:0]  fetch_returned;
+  logic [7:0]  walk_returned;
+  logic [6:0]  table_row;
+  logic [71:0] table_data;
+
+  dma_descriptor_table u_descriptor_table (
+    .clk            (clk_sys),
+    .rst_n          (rst_sys_n),
+    .fetch_word     (fetch_word),
+    .walk_word      (walk_word),
+    .fetch_slot     (fetch_slot),
+    .fetch_address  (fetch_address),
+    .mp_rd_last     (mp_rd_last),
+    .mp_rd_error    (mp_rd_error),
+    .mp_rd_data     (mp_rd_data),
+    .fetch_returned (fetch_returned),
+    .walk_returned  (walk_returned),
+    .read_row       (table_row),
+    .read_data      (table_data)
+  );
+
+  // actual words of every descriptor while its bursts complete
+
+  logic        clearing;
+  logic [4:0]  clear_row;
+  logic [2:0]  lookup_channel;
+  logic [1:0]  lookup_slot;
+  logic [26:0] read_row;
+  logic [26:0] write_row;
+
+  dma_completion u_completion (
+    .clk             (clk_sys),
+    .rst_n           (rst_sys_n),
+    .clearing        (clearing),
+    .clear_row       (clear_row),
+    .read_done       (read_done),
+    .write_done      (write_done),
+    .done_slot       (done_slot),
+    .done_generation (done_generation),
+    .done_words      (done_words),
+    .done_error      (done_error),
+    .done_drop       (done_drop),
+    .lookup_channel  (lookup_channel),
+    .lookup_slot     (lookup_slot),
+    .read_row        (read_row),
+    .write_row       (write_row)
+  );
+
+  // frame pairs of channels 4 and 5, and the restart grants of channels 0 to 5
+
+  logic [2:0]  pair_number;
+  logic        pair_step;
+  logic [5:0]  pair_current;
+  logic [5:0]  drained;
+  logic [7:0]  core_abort;
+  logic [1:0]  token_waiting;
+  logic [1:0]  frame_done;
+  logic [1:0]  frames_forward;
+  logic [1:0]  frames_backward;
+  logic [5:0]  grant;
+  logic [5:0]  grant_taken;
+  logic        grant_rise;
+
+  assign pair_step  = frames_forward != 2'd0 && frames_backward != 2'd0;
+
+  // the grants are set once every channel has drained and taken every frame pair, and held
+  // until each channel has rewound, so a rewind visit taken by other work is not lost
+  assign grant_rise = !core_in_reset && grant == 6'd0 && |core_abort[5:0] && &drained
+                      && &pair_current && token_waiting == 2'b00 && frame_done == 2'b00 && !pair_step;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      pair_number     <= '0;
+      frames_forward  <= '0;
+      frames_backward <= '0;
+      grant           <= '0;
+    end else begin
+      pair_number     <= pair_number + 3'(pair_step);
+      frames_forward  <= frames_forward + 2'(frame_done[0]) - 2'(pair_step);
+      frames_backward <= frames_backward + 2'(frame_done[1]) - 2'(pair_step);
+      grant           <= grant & ~grant_taken;
+
+      // a frame that only one output channel finished before a core reset is run again
+      if (grant_rise) begin
+        frames_forward  <= '0;
+        frames_backward <= '0;
+        grant           <= core_abort[5:0];
+      end
+      if (core_in_reset)
+        grant <= '0;
+    end
+
+  // frame tag of channel 4 and the display request latch
+
+  logic        tag_write;
+  logic [31:0] tag_value;
+  logic        head_tag_valid;
+  logic        latch_valid;
+  logic        latch_tag_valid;
+  logic [31:0] latch_tag;
+  logic        latch_taken;
+  logic        latch_cancel;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      display_frame_tag <= '0;
+      head_tag_valid    <= 1'b0;
+      latch_valid       <= 1'b0;
+      latch_tag_valid   <= 1'b0;
+      latch_tag         <= '0;
+    end else begin
+      if (tag_write) begin
+        display_frame_tag <= tag_value;
+        head_tag_valid    <= 1'b1;
+      end
+      if (latch_taken)
+        latch_valid <= 1'b0;
+      if (display_vblank) begin
+        latch_valid     <= 1'b1;
+        latch_tag_valid <= head_tag_valid;
+        latch_tag       <= display_frame_tag;
+      end
+      if (latch_cancel)
+        latch_valid <= 1'b0;
+    end
+
+  // the shared descriptor processor
+
+  logic [7:0]  event_valid;
+  logic [2:0]  event_code;
+  logic [23:0] event_payload;
+
+  dma_processor u_processor (
+    .clk               (clk_sys),
+    .rst_n             (rst_sys_n),
+    .core_in_reset     (core_in_reset),
+    .request_valid     (request_valid),
+    .request_write     (request_write),
+    .request_channel   (request_channel),
+    .request_index     (request_index),
+    .request_wdata     (request_wdata),
+    .request_window_ok (request_window_ok),
+    .cfg_valid         (cfg_valid),
+    .cfg_abandon       (cfg_abandon),
+    .commit            (commit),
+    .cfg_done          (cfg_done),
+    .cfg_rdata         (cfg_rdata),
+    .cfg_error         (cfg_error),
+    .master_status     (master_status),
+    .retire_token      (retire_token),
+    .walk_token        (walk_token),
+    .push_done         (push_done[7]),
+    .fetch_returned    (fetch_returned),
+    .walk_returned     (walk_returned),
+    .work_valid        (work_valid),
+    .work              (work),
+    .stop_level        (stop_level),
+    .core_level        (core_level),
+    .table_row         (table_row),
+    .table_data        (table_data),
+    .clearing          (clearing),
+    .clear_row         (clear_row),
+    .lookup_channel    (lookup_channel),
+    .lookup_slot       (lookup_slot),
+    .read_row          (read_row),
+    .write_row         (write_row),
+    .pair_number       (pair_number),
+    .pair_step         (pair_step),
+    .pair_current      (pair_current),
+    .drained           (drained),
+    .core_abort        (core_abort),
+    .token_waiting     (token_waiting),
+    .frame_done        (frame_done),
+    .tag_write         (tag_write),
+    .tag_value         (tag_value),
+    .grant             (grant),
+    .grant_taken       (grant_taken),
+    .latch_valid       (latch_valid),
+    .latch_tag_valid   (latch_tag_valid),
+    .latch_tag         (latch_tag),
+    .latch_taken       (latch_taken),
+    .latch_cancel      (latch_cancel),
+    .trace_valid       (event_valid),
+    .trace_code        (event_code),
+    .trace_payload     (event_payload)
+  );
+
+  // one event bus for all sources
+  always_comb
+    for (int channel = 0; channel < 8; channel++) begin
+      trace_valid[channel]   = event_valid[channel];
+      trace_code[channel]    = event_code;
+      trace_payload[channel] = event_payload;
+    end
 
 endmodule

@@ -115,6 +115,7 @@ public:
         top.clk_sys = 0;
         top.rst_sys_n = 0;
         top.cfg_valid = 0;
+        top.cfg_abandon = 0;
         top.core_in_reset = 0;
         top.eval();
         for (int i = 0; i < 8; i++)
@@ -217,22 +218,19 @@ public:
 
     // engine state read by the race checks
     uint8_t core_abort() const { return top_->rootp->dma_engine__DOT__core_abort; }
-    bool restart() const { return top_->rootp->dma_engine__DOT__restart; }
-    int turn_channel() const { return top_->rootp->dma_engine__DOT__turn_channel; }
-    // the table answers channel 0 in the next cycle, and whether the lookup is for its retire slot
-    bool retire_answer_next() const
+    // channels whose rewind is in S3 of their visit in this cycle
+    uint8_t rewinding() const { return top_->rootp->dma_engine__DOT__grant_taken; }
+    // a dispatch of the channel chosen in S1, and the same visit in S2 and S3
+    bool dispatch_in(int stage, int channel) const
     {
         const auto* root = top_->rootp;
-        return root->dma_engine__DOT__u_descriptor_table__DOT__array_valid &&
-               root->dma_engine__DOT__u_descriptor_table__DOT__array_channel == 0 &&
-               root->dma_engine__DOT__g_channel__BRA__0__KET____DOT__u_channel__DOT__lookup_kind == 1;
+        int action = stage == 1 ? root->dma_engine__DOT__u_processor__DOT__action1
+                   : stage == 2 ? root->dma_engine__DOT__u_processor__DOT__action2
+                                : root->dma_engine__DOT__u_processor__DOT__action3;
+        int turn = root->dma_engine__DOT__u_processor__DOT__turn;
+        return action == 4 && ((turn - stage) & 7) == channel;
     }
-    bool answer_now() const
-    {
-        const auto* root = top_->rootp;
-        return root->dma_engine__DOT__u_descriptor_table__DOT__data_valid &&
-               root->dma_engine__DOT__u_descriptor_table__DOT__data_channel == 0;
-    }
+    bool squashed() const { return top_->rootp->dma_engine__DOT__u_processor__DOT__squash; }
 
     void cycle()
     {
@@ -1590,7 +1588,7 @@ int main(int argc, char** argv)
         }
 
         // the ownership tokens of frame 0 wait until the core reset is over, and then each returns in
-        // the turn of its channel, once the engine lets the channels restart
+        // the cycle in which its channel's rewind is in S3
         bool reset_over = false;
         bench->hold_token = [&](int port, uint32_t address) {
             if (!walk_end.count(address))
@@ -1599,7 +1597,7 @@ int main(int argc, char** argv)
                 return true;
             if (!bit(bench->core_abort(), port))
                 return false;
-            return !(bench->restart() && !bench->top().core_in_reset && bench->turn_channel() == port);
+            return !bit(bench->rewinding(), port);
         };
 
         // channels 0 to 3 finish all three frames before the output of frame 0 arrives
@@ -1703,9 +1701,9 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    // a core reset whose abort begins in the cycle in which the table answers the retire lookup of a
-    // slot that the abort drops; the frame head queued into that slot after the rewind must be written
-    // back to its own address
+    // a core reset that rises while the dispatch of a slot is between its table read and its
+    // execution, so the dispatch is squashed and the abort drops the slot; the frame head queued into
+    // that slot after the rewind must be written back to its own address
     tally::run("core_reset_while_retire_lookup_answers", [&] {
         bench = std::make_unique<Bench>(seed + 5, plants);
         lists = std::make_unique<Lists>(*bench, seed + 5, plants);
@@ -1723,13 +1721,15 @@ int main(int argc, char** argv)
         bool first_back = bench->run_until([&] { return (lists->status(frame[0]) & status_done) != 0; }, 20000);
         bench->run(50);
         bench->poke32(frame[1] + 0x1C, owned);
-        bool answered = bench->run_until([&] { return bench->retire_answer_next(); }, 2000);
+        bool answered = bench->run_until([&] { return bench->dispatch_in(1, 0); }, 2000);
+        bench->run(1);
+        bool in_flight = bench->dispatch_in(2, 0);
         bench->set_core_reset(true);
         bench->run(1);
-        bool coincides = answered && (bench->core_abort() & 1) && bench->answer_now();
-        std::printf("abort %s the retire lookup answer of channel 0\n", coincides ? "begins with" : "misses");
+        bool coincides = answered && in_flight && bench->dispatch_in(3, 0) && bench->squashed();
+        std::printf("core reset %s the dispatch of channel 0 between S1 and S3\n", coincides ? "meets" : "misses");
         CHECK(first_back && coincides);
-        bench->run(63);
+        bench->run(62);
         bench->received[0].clear();
         bench->set_core_reset(false);
         uint64_t rewind_cycle = bench->now();

@@ -1,11 +1,10 @@
 `verilator_config
 
-// signals that the race check of the rewind reads
+// signals that the race checks read
 public_flat_rw -module "dma_engine" -var "core_abort"
-public_flat_rw -module "dma_engine" -var "restart"
-public_flat_rw -module "dma_engine" -var "turn_channel"
-public_flat_rw -module "dma_descriptor_table" -var "array_valid"
-public_flat_rw -module "dma_descriptor_table" -var "array_channel"
-public_flat_rw -module "dma_descriptor_table" -var "data_valid"
-public_flat_rw -module "dma_descriptor_table" -var "data_channel"
-public_flat_rw -module "dma_channel" -var "lookup_kind"
+public_flat_rw -module "dma_engine" -var "grant_taken"
+public_flat_rw -module "dma_processor" -var "turn"
+public_flat_rw -module "dma_processor" -var "action1"
+public_flat_rw -module "dma_processor" -var "action2"
+public_flat_rw -module "dma_processor" -var "action3"
+public_flat_rw -module "dma_processor" -var "squash"

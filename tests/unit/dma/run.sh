@@ -87,20 +87,20 @@ for plant in stream burst token status waiting release gap range hold; do
     judge $plant $?
 done
 
-# the rewind of the ring of frame starts indexes the head with the count after a walk that ends at the
-# same edge but with the base before it, so it restarts one frame early
+# the rewind takes the frame head from the oldest entry of the ring instead of the entry after the
+# frames covered by a pair, so it restarts one frame early
 plant=rewind
 plant_rtl=$build/plant-$plant
 mkdir -p "$plant_rtl"
-sed 's/^  assign frame_events = events;$/  assign frame_events = events - 3'"'"'(mp_wd_valid \&\& write_tag_valid \&\& write_tag.kind == TAG_RELEASE \&\& write_tag.walk \&\& walk_end);/' \
-    "$root/rtl/dma/dma_channel.sv" >"$plant_rtl/dma_channel.sv"
+sed 's/^            ns.fetch_pointer = s3.held\[ns.frame_base + ns.events\[1:0\]\];$/            ns.fetch_pointer = s3.held[ns.frame_base];/' \
+    "$root/rtl/dma/dma_processor.sv" >"$plant_rtl/dma_processor.sv"
 plant_sources=()
 for source in "${sources[@]}"; do
-    case "$source" in */rtl/dma/dma_channel.sv) source=$plant_rtl/dma_channel.sv ;; esac
+    case "$source" in */rtl/dma/dma_processor.sv) source=$plant_rtl/dma_processor.sv ;; esac
     plant_sources+=("$source")
 done
-if ! grep -q 'frame_events = events - ' "$plant_rtl/dma_channel.sv"; then
-    echo "plant $plant: line not found in rtl/dma/dma_channel.sv"
+if ! grep -q 'ns.fetch_pointer = s3.held\[ns.frame_base\];' "$plant_rtl/dma_processor.sv"; then
+    echo "plant $plant: line not found in rtl/dma/dma_processor.sv"
     failed=$((failed + 1))
 elif ! bench "$plant_rtl" "${plant_sources[@]}"; then
     echo "plant $plant: build failed, see $plant_rtl/verilator.log"

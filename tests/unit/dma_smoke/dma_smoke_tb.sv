@@ -46,7 +46,7 @@ module dma_smoke_tb;
 
   dma_engine dut (
     .clk_sys (clk), .rst_sys_n (rst_n),
-    .cfg_valid, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_done, .cfg_rdata, .cfg_error,
+    .cfg_valid, .cfg_abandon (1'b0), .cfg_write, .cfg_addr, .cfg_wdata, .cfg_done, .cfg_rdata, .cfg_error,
     .core_rd_valid, .core_rd_ready (4'hF), .core_rd_data,
     .core_wr_valid, .core_wr_ready, .core_wr_data,
     .display_valid, .display_ready (1'b1), .display_data,
@@ -325,7 +325,7 @@ module dma_smoke_tb;
       start(channel[i], ring[i]);
     for (int cycle = 0; cycle < 20000; cycle++) begin
       @(negedge clk);
-      if (!reset_done && dut.g_channel[0].u_channel.walk_state != 0) begin
+      if (!reset_done && dut.u_processor.state_table[0].walk_state != 0) begin
         core_in_reset = 1'b1;
         repeat (40) @(negedge clk);
         core_in_reset = 1'b0;
@@ -427,14 +427,18 @@ module dma_smoke_tb;
     check(frame_is(FRAME_WORDS, R) && received[6].size() == 2 * FRAME_WORDS,
           "display_frames_on_vblank: the tag latched with the pulse selects the frame");
 
-    // a pulse during a frame starts the next one at its boundary
+    // a pulse inside a frame is dropped, and the first pulse after the frame starts the next one
     pulse_vblank();
     repeat (1000) @(negedge clk);
     pulse_vblank();
-    wait_words(4 * FRAME_WORDS, 800000);
+    wait_words(3 * FRAME_WORDS, 400000);
     repeat (2000) @(negedge clk);
-    check(frame_is(2 * FRAME_WORDS, S) && frame_is(3 * FRAME_WORDS, S ^ 32'(plant))
-          && received[6].size() == 4 * FRAME_WORDS,
+    check(frame_is(2 * FRAME_WORDS, S) && received[6].size() == 3 * FRAME_WORDS,
+          "display_frames_on_vblank: a pulse inside a frame starts no frame");
+    pulse_vblank();
+    wait_words(4 * FRAME_WORDS, 400000);
+    repeat (2000) @(negedge clk);
+    check(frame_is(3 * FRAME_WORDS, S ^ 32'(plant)) && received[6].size() == 4 * FRAME_WORDS,
           "display_frames_on_vblank: each later pulse brings exactly one frame of the tagged list");
     reg_write(6, 'h00, 0);
   endtask
