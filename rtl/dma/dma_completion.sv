@@ -114,8 +114,18 @@ module dma_completion (
   assign write_row = lookup_write_key < 4'd12 ? write_lookup[lookup_write_key] : '0;
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
   always_ff @(posedge clk)
-    if (rst_n && (!$onehot0(read_done) || !$onehot0(write_done)))
+    if (checking && (!$onehot0(read_done) || !$onehot0(write_done)))
       $error("dma_completion: two bursts of one side complete in one cycle");
 `endif
 

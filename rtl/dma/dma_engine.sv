@@ -255,6 +255,9 @@ module dma_engine
   logic [5:0]  grant_taken;
   logic        grant_rise;
 
+  logic unused_abort;
+  assign unused_abort = &{1'b0, core_abort[7:6]};
+
   assign pair_step  = frames_forward != 2'd0 && frames_backward != 2'd0;
 
   // the grants are set once every channel has drained and taken every frame pair, and held

@@ -115,7 +115,7 @@ module dma_master
     );
   end else begin : g_no_out_fifo
     logic unused_out;
-    assign unused_out     = &{1'b0, out_ready, out_push, out_take};
+    assign unused_out     = &{1'b0, out_ready, out_push, out_take, mp_rd_data};
     assign out_fifo_valid = 1'b0;
     assign out_fifo_data  = '0;
     assign out_level      = '0;

@@ -1075,6 +1075,10 @@ module dma_processor
         list_head <= st.fetch_pointer;
     end
 
+  // row fields that a stage passes on without reading
+  logic unused_fields;
+  assign unused_fields = &{1'b0, st1, ms1, s3, ms};
+
 `ifndef SYNTHESIS
   logic       checking;
   logic [2:0] last_turn;
