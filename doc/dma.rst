@@ -11,12 +11,11 @@ ownership and walks released frames for every channel, from per-channel state
 kept in tables. The processor visits the channels in a fixed rotation, one
 channel a cycle, and runs at most one action for the channel that it visits.
 
-This chapter is the design of the shared processor. It replaces the
+This chapter is the design of the shared processor. It replaced the
 per-channel control of commit 7b8cb55, in which every channel had its own
-prefetcher, queue, dispatcher, write-back and release walk. Until the new RTL
-is written, ``rtl/dma`` holds that design, and its measured figures are kept
-under Baseline. Every figure of the shared processor in this chapter is an
-estimate.
+prefetcher, queue, dispatcher, write-back and release walk, and whose measured
+figures are kept under Baseline. The figures of the shared processor under
+Resources and Timing are estimates where they are not marked as measured.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -54,14 +53,15 @@ estimate.
        core reset, display request latch, trace output, instances
    * - ``dma_processor``
      - new
-     - rotation, pipeline S0 to S4, action choice and execution, state table
-       and count table
+     - rotation, sample register, pipeline S0 to S3, action choice and
+       execution, state table, count table, push registers and the list
+       head of channel 6
    * - ``dma_master``
      - new, replaces ``dma_channel``
-     - one channel's stream FIFOs, burst engine with credits, command
-       register with descriptor mailbox, tag FIFOs, write words, return
-       steering, core-reset flush. Parameter ``CHANNEL`` (0 to 7) and
-       ``FIFO_LOG2`` (6)
+     - one channel's delivery register, stream FIFOs, burst engine with
+       credits, command register with descriptor mailbox, tag FIFOs, write
+       words, return steering, discard and cut masks, completed count,
+       core-reset flush. Parameter ``CHANNEL`` (0 to 7) and ``FIFO_LOG2`` (6)
    * - ``dma_completion``
      - new
      - completion tables of the read and write sides with one adder each
@@ -71,7 +71,7 @@ estimate.
        one walk row per channel in one ``cell_ram_sdp_512x72``. The lookup
        grant is removed and the read port belongs to the processor.
    * - ``dma_held_store``
-     - renamed from ``dma_frame_starts``, changed
+     - replaces ``dma_frame_starts``
      - four banks of eight rows in distributed RAM. Rows 0 to 5 hold frame
        starts, rows 6 and 7 the queue slot addresses of channels 6 and 7. The
        turn counter moves to the processor.
@@ -101,10 +101,6 @@ Ports
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
      - in
      - register request, window 0x0001_0000, 0x800 bytes
-   * - ``cfg_abandon``
-     - in
-     - new. High in the cycle in which the interconnect gives up the request
-       at its time-out (Register port)
    * - ``cfg_done``, ``cfg_rdata[31:0]``, ``cfg_error``
      - out
      - one-cycle response
@@ -251,25 +247,26 @@ per-channel design, so the offset bus of the interconnect ends at a flop. The
 staged request runs as the register action of its channel (Actions), which
 has the highest priority in that channel's visit, except that a channel does
 not take register actions in two consecutive visits while another action is
-enabled. It reads its fields in S1
-and commits in S3, where it writes the state table, the count table or the
-push registers and forms ``cfg_rdata`` and ``cfg_error``. ``cfg_done`` follows
-in S4 from a flop.
+enabled. It reads its fields in S1 and commits in S3, where it writes the
+state table, the count table or the push registers and forms ``cfg_rdata``
+and ``cfg_error``. ``cfg_done`` rises from a flop at the edge that ends S3,
+the edge of every effect of the request, as the slave port rules of the
+interface chapter (Register slave port) require.
 
-A request can be withdrawn up to the cycle in which it commits. The staged
-request carries a live bit, which is cleared in every cycle in which
-``cfg_valid`` is low or ``cfg_abandon`` is high, and the register action
-commits only when the live bit is still set and, in the commit cycle itself,
-``cfg_valid`` is high and ``cfg_abandon`` low. A register action that fails
-this test is squashed in S3. It writes nothing, raises no ``cfg_done`` and
-drops the staged request, so a late ``cfg_done`` never ends the next request.
-A served flag, set at the commit and cleared in the first cycle with
-``cfg_valid`` low, keeps a request from being staged again while the
-interconnect holds ``cfg_valid`` through the cycle of ``cfg_done``. A request
-is therefore executed at most once, and never after the interconnect has
-abandoned it. The port relies on ``cfg_valid`` being low for at least one
-cycle between two requests, which the interconnect of the host chapter
-(Register interconnect) gives today and its abandon handshake must keep.
+The interconnect abandons a request by dropping ``cfg_valid`` after its
+time-out. The staged request is recomputed in every cycle as ``cfg_valid``
+and not ``cfg_done`` and not the commit of that cycle, so it falls in the
+cycle after ``cfg_valid`` falls, and the pipeline carries a live copy that is
+cleared once it has fallen. The register action commits only when the live
+copy is still set and ``cfg_valid`` is high in the commit cycle itself. A
+register action that fails this test is squashed in S3. It writes nothing and
+raises no ``cfg_done``. An abandoned request therefore never takes effect,
+and ``cfg_done`` never comes after the cycle in which ``cfg_valid`` fell,
+which is stricter than the two cycles that the slave port rules allow. A
+request is executed at most once, because the commit and the cycle of
+``cfg_done`` clear the staged request while the interconnect still holds
+``cfg_valid``, and the next request may start in the cycle after
+``cfg_done``.
 
 .. list-table:: Register access latency, from the first cycle a of ``cfg_valid``
    :header-rows: 1
@@ -292,9 +289,8 @@ cycle between two requests, which the interconnect of the host chapter
 The pipeline never stalls and the register action gives way at most once,
 so the bound of 20 cycles (43 after a sys reset) holds in every state of the
 engine, well below the 4,096-cycle time-out. The DMA window therefore
-times out only after a fault. A property check (sby) of ``dma_engine`` will
-prove the bound and that no table or register flop changes for a request
-after a cycle with ``cfg_valid`` low or ``cfg_abandon`` high.
+times out only after a fault. No property check proves the bound yet (Open
+points).
 
 Descriptor processor
 --------------------
@@ -328,24 +324,24 @@ chosen.
        registered into S1.
    * - S1
      - t + 1
-     - Takes a pending frame pair and steps the poll count (background
-       updates). Compares the fetch pointer with the held entries. Forms the
-       enable of every action and chooses the first in priority order.
-       Presents the descriptor-table address of the chosen action to the
-       table RAM and reads the completion rows of the retire slot
-       (asynchronous), registering them into S2.
+     - Compares the fetch pointer with the held entries. Forms the enable of
+       every action and chooses the first in priority order. Presents the
+       descriptor-table address of the chosen action to the table RAM and
+       reads the completion rows of the retire slot (asynchronous),
+       registering them into S2.
    * - S2
      - t + 2
-     - The table RAM reads its array. The row and the choice move on, and the
-       sums that do not depend on the table row are formed (counts plus one,
-       byte count plus actual, pointer steps, frame-ring steps).
+     - The table RAM reads its array. The row and the choice move on.
    * - S3
      - t + 3
-     - The table row leaves the RAM output register. The action is squashed
-       if a live condition forbids it (Squash). Otherwise the new state row,
-       count row and held-store entry are written at the edge that ends
-       cycle t + 3, consumed input flags are cleared, and the outputs toward
-       the master, the trace and the register port are registered.
+     - The table row leaves the RAM output register. A pending frame pair is
+       taken and the poll count stepped (background updates), and the chosen
+       action is executed on top of them. The action is squashed if a live
+       condition forbids it (Squash). Otherwise the new state row, count row
+       and held-store entry are written at the edge that ends cycle t + 3,
+       consumed input flags are cleared, and the outputs toward the master,
+       the trace and the register port are registered.
+
    * - S4
      - t + 4
      - The delivery register beside master c holds the dispatch, mailbox,
@@ -397,9 +393,11 @@ by flags.
   is its local halt, and the master refuses a dispatch while it is halted
   (Masters), so no squash is needed for it.
 
-Simulation assertions will check that the turn sequence is exact, that a row
-of channel c is written by the processor only in S3 of a visit of c, and that
-at most one trace event is presented in a cycle.
+Simulation assertions check that the turn sequence is exact and every stage
+holds the channel that the rotation gives it, that a row of channel c is
+written by the processor only in S3 of a visit of c, and that at most one
+trace event is presented in a cycle. Each stops a unit testbench run when
+planted.
 
 Input flags
 ~~~~~~~~~~~
@@ -579,7 +577,8 @@ leaving every table, flag and output as it was.
    * - Action
      - Squashed when
    * - register
-     - the live bit is clear, ``cfg_valid`` is low or ``cfg_abandon`` is
+     - the live copy of the request is clear or ``cfg_valid`` is low
+
        high (Register port)
    * - dispatch and fetch issue of channels 0 to 5
      - ``core_in_reset`` is high, so no work is handed to a master that has
@@ -661,7 +660,7 @@ Tables
 Channel state table
 ~~~~~~~~~~~~~~~~~~~
 
-One row of 121 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
+One row of 122 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
 8 of 16 rows used), read asynchronously in S0 and written at the end of S3,
 one read and one write a cycle. Distributed RAM was chosen over a pair of
 ``cell_ram_sdp_512x72`` because it needs no address two cycles ahead and adds
@@ -695,8 +694,8 @@ fallback if the resource estimate is missed.
      - 22
      - DMA_NEXT bits 26:5
    * - fetch pointer bad, refetch head, frame start next, unowned wait,
-       fetch stale, display mode
-     - 6
+       fetch in flight, fetch stale, display mode
+     - 7
      - as in the per-channel design
    * - poll count
      - 5
@@ -895,8 +894,9 @@ retire decide on them in S1.
      - Reads a cycle
      - Writes a cycle
    * - state
-     - 8 x 121
+     - 8 x 122
      - 31 ``TRELLIS_DPR16X4``
+
 
      - 1 (S0)
      - 1 (S3)
@@ -1797,8 +1797,8 @@ one cycle before the master loads them.
        write
      - 2 LUT levels and a carry chain
      - 7 to 8 ns
-   * - register withdrawal: ``cfg_valid`` and ``cfg_abandon`` from the
-       interconnect flops to the commit enables
+   * - register withdrawal: ``cfg_valid`` from the interconnect flops to the
+       commit enables
      - 1 to 2 LUT levels, routing from the interconnect
      - 6 to 8 ns
 
@@ -1828,12 +1828,8 @@ trace event stays as specified. These points change.
    * - abandoned register request
      - executed when its access fell in the last cycle of ``cfg_valid`` or
        the cycle after
-     - never executed once ``cfg_valid`` falls or ``cfg_abandon`` rises
-     - the host chapter forbids a late completion
-   * - port
-     - no abandon input
-     - ``cfg_abandon`` added
-     - withdrawal
+     - never executed once ``cfg_valid`` falls
+     - the slave port rules forbid an effect under an error response
    * - trace timing
      - one cycle after the event (DISPATCH two), later while an earlier event
        of the channel waits
@@ -1877,17 +1873,19 @@ trace event stays as specified. These points change.
      - longer by the boundary gaps
      - the above
 
-The DMA latency sentence of the interface chapter (DMA registers) and the
-presentation rule of the trace chapter (Connections) will change with the RTL.
-The interface chapter's outcome for a display list switch follows the
-display frame start above.
+The DMA latency sentence of the interface chapter (DMA registers), its
+outcomes for a stop and a display list switch, and the presentation rule of
+the trace chapter (Connections) follow these changes.
+
 
 Open points
 -----------
 
-* The abandon handshake of the interconnect is not yet fixed. The port
-  assumes that ``cfg_valid`` is low in the cycle after an abandon and for at
-  least one cycle between requests.
+* No property check (sby) proves the register latency bound of 20 cycles or
+  that an abandoned request leaves every table and register unchanged. The
+  unit testbench on this branch does not abandon a request. The register bus
+  testbench of the host chapter does.
+
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its
   OWNED bit. The specification does not say what should happen.

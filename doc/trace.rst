@@ -421,8 +421,11 @@ one source in the same cycle are held and presented in the following cycles,
 one per cycle, in this order:
 
 * DMA channel: DESCRIPTOR_FETCH, DISPATCH, COMPLETE, WRITE_BACK, DMA_ERROR.
-  A channel presents an event one cycle after it occurs (DISPATCH two) or
-  later while an earlier event of the channel waits.
+  Each event is raised by one action of the shared descriptor processor and
+  presented in S4 of that action (DMA engine, Actions), so events of one
+  channel are at least eight cycles apart and no two DMA sources present an
+  event in the same cycle.
+
 * Sources 8 to 15: stalls in order of crossing number, then REFRESH or
   DISPLAY_UNDERRUN, then CORE_RESET, CORE_STEP, and CORE_RUN or CORE_STOP.
 

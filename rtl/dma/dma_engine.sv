@@ -5,7 +5,6 @@ module dma_engine
   input  logic              rst_sys_n,
 
   input  logic              cfg_valid,
-  input  logic              cfg_abandon,
   input  logic              cfg_write,
   input  logic [15:0]       cfg_addr,
   input  logic [31:0]       cfg_wdata,
@@ -63,9 +62,9 @@ module dma_engine
   logic        request_window_ok;
   logic        commit;
 
-  // the request is staged afresh every cycle, so it lapses in any cycle in which the
-  // interconnect withdraws it; the interconnect holds cfg_valid through the cycle of
-  // cfg_done, so the commit and that cycle clear it to avoid a second access
+  // the request is staged afresh every cycle, so it lapses once the interconnect has
+  // dropped cfg_valid at its time-out; cfg_valid is held through the cycle of cfg_done,
+  // so the commit and that cycle clear it to avoid a second access
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       request_valid     <= 1'b0;
@@ -75,7 +74,7 @@ module dma_engine
       request_channel   <= '0;
       request_window_ok <= 1'b0;
     end else begin
-      request_valid     <= cfg_valid && !cfg_abandon && !cfg_done && !commit;
+      request_valid     <= cfg_valid && !cfg_done && !commit;
       request_write     <= cfg_write;
       request_index     <= cfg_addr[7:2];
       request_wdata     <= cfg_wdata;
@@ -338,7 +337,6 @@ module dma_engine
     .request_wdata     (request_wdata),
     .request_window_ok (request_window_ok),
     .cfg_valid         (cfg_valid),
-    .cfg_abandon       (cfg_abandon),
     .commit            (commit),
     .cfg_done          (cfg_done),
     .cfg_rdata         (cfg_rdata),

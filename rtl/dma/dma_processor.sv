@@ -13,7 +13,6 @@ module dma_processor
   input  logic [31:0]           request_wdata,
   input  logic                  request_window_ok,
   input  logic                  cfg_valid,
-  input  logic                  cfg_abandon,
   output logic                  commit,
   output logic                  cfg_done,
   output logic [31:0]           cfg_rdata,
@@ -531,8 +530,9 @@ module dma_processor
   assign push_check     = descriptor_code(push_address, push_length, 1'b0);
   assign push_start     = push_address[26:3];
 
-  // a register action commits only while the interconnect still holds the request
-  assign reg_commit = action3 == ACTION_REGISTER && request_live3 && request_valid && cfg_valid && !cfg_abandon;
+  // a register action commits only while the interconnect still holds the request, so an
+  // abandoned request never takes effect
+  assign reg_commit = action3 == ACTION_REGISTER && request_live3 && request_valid && cfg_valid;
   assign commit     = reg_commit;
 
   logic [71:0] s3_table;

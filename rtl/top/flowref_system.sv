@@ -370,7 +370,6 @@ module flowref_system (
     .clk_sys           (clk_sys),
     .rst_sys_n         (rst_sys_n),
     .cfg_valid         (dma_cfg_valid),
-    .cfg_abandon       (1'b0),
     .cfg_write         (dma_cfg_write),
     .cfg_addr          (dma_cfg_addr),
     .cfg_wdata         (dma_cfg_wdata),

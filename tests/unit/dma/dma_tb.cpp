@@ -115,7 +115,6 @@ public:
         top.clk_sys = 0;
         top.rst_sys_n = 0;
         top.cfg_valid = 0;
-        top.cfg_abandon = 0;
         top.core_in_reset = 0;
         top.eval();
         for (int i = 0; i < 8; i++)

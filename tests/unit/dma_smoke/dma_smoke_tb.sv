@@ -46,7 +46,7 @@ module dma_smoke_tb;
 
   dma_engine dut (
     .clk_sys (clk), .rst_sys_n (rst_n),
-    .cfg_valid, .cfg_abandon (1'b0), .cfg_write, .cfg_addr, .cfg_wdata, .cfg_done, .cfg_rdata, .cfg_error,
+    .cfg_valid, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_done, .cfg_rdata, .cfg_error,
     .core_rd_valid, .core_rd_ready (4'hF), .core_rd_data,
     .core_wr_valid, .core_wr_ready, .core_wr_data,
     .display_valid, .display_ready (1'b1), .display_data,
