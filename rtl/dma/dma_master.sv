@@ -290,24 +290,53 @@ module dma_master
   assign burst_words        = in_last_block ? {1'b0, current_end[4:0]} - {1'b0, current_address[4:0]}
                                             : words_to_block_end;
   assign read_space_needed  = {1'b0, out_level} + {1'b0, reserved} + (FIFO_LOG2+3)'(burst_words);
-  assign write_committed    = supply_data ? (FIFO_LOG2+2)'(supply_left) : '0;
-
-  always_comb begin
-    burst_ready = current_active && !((stop || local_halt) && !current_push) && data_in_flight < 4'd7
-                  && !(FRAMES && core_in_reset);
-    if (transfer_write)
-      burst_ready = burst_ready && in_primed && !in_discard
-                    && (FIFO_LOG2+2)'(in_level) >= write_committed + (FIFO_LOG2+2)'(burst_words);
-    else
-      burst_ready = burst_ready && read_space_needed <= (FIFO_LOG2+3)'(DEPTH);
-  end
-
-  // command register, mailbox first
+  // a write burst owes its words from its load, so the words of one still in the command
+  // register count as owed too
+  assign write_committed    = (supply_data ? (FIFO_LOG2+2)'(supply_left) : '0)
+                              + (command_valid && command_write && command_tag_q.kind == TAG_DATA
+                                 ? (FIFO_LOG2+2)'(command_length) + (FIFO_LOG2+2)'(1) : '0);
 
   logic request_mailbox;
   logic request_data;
   logic load_command;
   logic loading_data;
+
+  // the burst and its credit are decided a cycle ahead of the load. Until the load the
+  // read-side sum of level and reserved words can only fall, the write-side level beyond
+  // the owed words can only rise and fewer bursts can be in flight, so an old grant
+  // still holds; the cycle after a load or a new descriptor decides afresh and never loads
+  logic       credit_ok;
+  logic       burst_granted;
+  logic [5:0] granted_words;
+  logic       granted_last;
+  logic [18:0] granted_block;
+
+  always_comb begin
+    credit_ok = data_in_flight < 4'd7;
+    if (transfer_write)
+      credit_ok = credit_ok && (FIFO_LOG2+2)'(in_level) >= write_committed + (FIFO_LOG2+2)'(burst_words);
+    else
+      credit_ok = credit_ok && read_space_needed <= (FIFO_LOG2+3)'(DEPTH);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      burst_granted <= 1'b0;
+      granted_words <= '0;
+      granted_last  <= 1'b0;
+      granted_block <= '0;
+    end else begin
+      burst_granted <= current_active && credit_ok && !loading_data && !(load && order.dispatch);
+      granted_words <= burst_words;
+      granted_last  <= burst_last;
+      granted_block <= next_block[18:0];
+    end
+
+  assign burst_ready = burst_granted && current_active && !((stop || local_halt) && !current_push)
+                       && !(FRAMES && core_in_reset) && !(transfer_write && (!in_primed || in_discard));
+
+  // command register, mailbox first
+
 
   // a descriptor word stays in the command word register until it has left
   assign request_mailbox = mailbox_valid && (mailbox_write ? write_tag_room : read_tag_room);
@@ -559,17 +588,17 @@ module dma_master
         end else begin
           command_write   <= transfer_write;
           command_address <= current_address;
-          command_length  <= 5'(burst_words - 6'd1);
+          command_length  <= 5'(granted_words - 6'd1);
           command_tag_q   <= '{kind: TAG_DATA, walk: 1'b0, push: current_push, slot: current_slot,
-                               generation: current_generation, words: burst_words};
+                               generation: current_generation, words: granted_words};
         end
       end
 
       if (loading_data) begin
-        current_address <= {next_block[18:0], 5'd0};
+        current_address <= {granted_block, 5'd0};
         current_started <= 1'b1;
         in_flight_next  = in_flight_next + 4'd1;
-        if (burst_last) begin
+        if (granted_last) begin
           current_active <= 1'b0;
           current_push   <= 1'b0;
           if (current_push)
@@ -594,7 +623,7 @@ module dma_master
 
       // read data
       if (READS && data_word) begin
-        reserved <= reserved - (FIFO_LOG2+2)'(1) + (loading_data && !transfer_write ? (FIFO_LOG2+2)'(burst_words) : '0);
+        reserved <= reserved - (FIFO_LOG2+2)'(1) + (loading_data && !transfer_write ? (FIFO_LOG2+2)'(granted_words) : '0);
         if (mp_rd_last) begin
           in_flight_next = in_flight_next - 4'd1;
           burst_failed   <= 1'b0;
@@ -615,7 +644,7 @@ module dma_master
           halt_slot = read_tag.slot;
         end
       end else if (loading_data && !transfer_write) begin
-        reserved <= reserved + (FIFO_LOG2+2)'(burst_words);
+        reserved <= reserved + (FIFO_LOG2+2)'(granted_words);
       end
 
       // write-done tokens of data bursts
@@ -680,5 +709,28 @@ module dma_master
     end
 
   assign stream_level = {8'(in_level), 8'(out_level)};
+
+`ifndef SYNTHESIS
+  // a grant a cycle old must still hold at the load
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge clk) if (checking && loading_data) begin
+    if (transfer_write && (FIFO_LOG2+2)'(in_level) < write_committed + (FIFO_LOG2+2)'(granted_words))
+      $error("dma_master %0d: write burst loaded without its words in the fifo", CHANNEL);
+    if (!transfer_write && {1'b0, out_level} + {1'b0, reserved} + (FIFO_LOG2+3)'(granted_words)
+                           > (FIFO_LOG2+3)'(DEPTH))
+      $error("dma_master %0d: read burst loaded without room in the fifo", CHANNEL);
+    if (granted_words != burst_words || granted_last != burst_last)
+      $error("dma_master %0d: burst loaded with a size decided for another address", CHANNEL);
+  end
+`endif
 
 endmodule
