@@ -62,26 +62,16 @@ module dma_master
   localparam bit WRITES     = CORE_WRITE || HOST;
   localparam int DEPTH      = 1 << FIFO_LOG2;
 
-  // delivery register, placed beside the master
-
+  // work and levels come from the output flops of S4
   logic         load;
   master_work_t order;
   logic         stop;
   logic         core;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      load  <= 1'b0;
-      order <= '0;
-      stop  <= 1'b0;
-      core  <= 1'b0;
-    end else begin
-      load <= work_valid;
-      if (work_valid)
-        order <= work;
-      stop <= stop_level;
-      core <= core_level;
-    end
+  assign load  = work_valid;
+  assign order = work;
+  assign stop  = stop_level;
+  assign core  = core_level;
 
   // stream fifos
 

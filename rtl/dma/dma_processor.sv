@@ -123,7 +123,7 @@ module dma_processor
   logic [3:0][21:0] held_entry;
   logic             held_write;
   logic [1:0]       held_bank;
-  logic [2:0]       s3_channel;
+  logic [2:0]       s4_channel;
   logic [21:0]      held_descriptor;
 
   dma_held_store u_held_store (
@@ -131,7 +131,7 @@ module dma_processor
     .read_channel     (turn),
     .entry            (held_entry),
     .write            (held_write),
-    .write_channel    (s3_channel),
+    .write_channel    (s4_channel),
     .write_bank       (held_bank),
     .write_descriptor (held_descriptor)
   );
@@ -356,15 +356,17 @@ module dma_processor
       action1 = ACTION_NONE;
   end
 
-  // descriptor-table row of the chosen action, read in S2 and delivered in S3
+  // descriptor-table row of the chosen action
+  logic [6:0] table_row1;
+
   always_comb begin
-    table_row = {s1.channel, retire_slot1, 2'd1};
+    table_row1 = {s1.channel, retire_slot1, 2'd1};
     case (action1)
-      ACTION_DISPATCH:     table_row = {s1.channel, dispatch_slot1, 2'd0};
-      ACTION_FETCH_RETURN: table_row = {s1.channel, alloc_slot1, 2'd2};
+      ACTION_DISPATCH:     table_row1 = {s1.channel, dispatch_slot1, 2'd0};
+      ACTION_FETCH_RETURN: table_row1 = {s1.channel, alloc_slot1, 2'd2};
       ACTION_WALK_TOKEN,
-      ACTION_WALK:         table_row = {s1.channel, 2'd0, 2'd3};
-      ACTION_FINAL:        table_row = {s1.channel, st1.halt_pending ? st1.halt_slot : alloc_slot1, 2'd0};
+      ACTION_WALK:         table_row1 = {s1.channel, 2'd0, 2'd3};
+      ACTION_FINAL:        table_row1 = {s1.channel, st1.halt_pending ? st1.halt_slot : alloc_slot1, 2'd0};
       default: ;
     endcase
   end
@@ -372,46 +374,63 @@ module dma_processor
   assign lookup_channel = s1.channel;
   assign lookup_slot    = retire_slot1;
 
-  // S2 and S3
+  // S2 to S4; the table row is addressed from a flop in S2 and read out in S4
 
   visit_t  s2;
   visit_t  s3;
+  visit_t  s4;
   action_t action2;
   action_t action3;
+  action_t action4;
   step_t   step2;
   step_t   step3;
+  step_t   step4;
   logic    request_live2;
   logic    request_live3;
+  logic    request_live4;
   logic [26:0] completion2;
   logic [26:0] completion3;
+  logic [26:0] completion4;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       s2            <= '0;
       s3            <= '0;
+      s4            <= '0;
       action2       <= ACTION_NONE;
       action3       <= ACTION_NONE;
+      action4       <= ACTION_NONE;
       step2         <= STEP_COMPLETE;
       step3         <= STEP_COMPLETE;
+      step4         <= STEP_COMPLETE;
       request_live2 <= 1'b0;
       request_live3 <= 1'b0;
+      request_live4 <= 1'b0;
       completion2   <= '0;
       completion3   <= '0;
+      completion4   <= '0;
+      table_row     <= '0;
     end else begin
       s2            <= s1;
       s3            <= s2;
+      s4            <= s3;
       action2       <= action1;
       action3       <= action2;
+      action4       <= action3;
       step2         <= step1;
       step3         <= step2;
+      step4         <= step3;
       request_live2 <= s1.request && request_valid;
       request_live3 <= request_live2 && request_valid;
+      request_live4 <= request_live3 && request_valid;
       completion2   <= s1.channel == 3'd4 || s1.channel == 3'd5
                        || (s1.channel == 3'd7 && st1.slot_write[retire_slot1]) ? write_row : read_row;
       completion3   <= completion2;
+      completion4   <= completion3;
+      table_row     <= table_row1;
     end
 
-  // S3: execution
+  // S4: execution
 
   state_row_t     st;
   count_row_t     ct;
@@ -430,11 +449,11 @@ module dma_processor
   logic [21:0]    frame_entry;
   logic [21:0]    frame_head;
 
-  assign st            = s3.state;
-  assign ct            = s3.count;
-  assign ms            = s3.status;
-  assign channel       = s3.channel;
-  assign s3_channel    = s3.channel;
+  assign st            = s4.state;
+  assign ct            = s4.count;
+  assign ms            = s4.status;
+  assign channel       = s4.channel;
+  assign s4_channel    = s4.channel;
   assign frames        = channel < 3'd6;
   assign display       = channel == 3'd6;
   assign host          = channel == 3'd7;
@@ -447,7 +466,7 @@ module dma_processor
   assign written_back_all = queue_count == 3'd0
                             || (queue_count == 3'd1 && (st.retire_phase == RETIRE_RELEASE
                                                         || st.retire_phase == RETIRE_RELEASING));
-  assign frame_entry = s3.held[st.frame_base + st.events[1:0]];
+  assign frame_entry = s4.held[st.frame_base + st.events[1:0]];
   assign frame_head  = st.start_count > st.events ? frame_entry : st.fetch_pointer;
 
   // push registers of channel 7
@@ -470,11 +489,11 @@ module dma_processor
   logic [3:0]  check_code;
 
   assign check_code   = {2'd0, st.slot_code[2 * retire_slot +: 2]};
-  assign row_current  = completion3[26] == st.slot_generation[retire_slot];
-  assign actual_words = check_code != CODE_NONE || !row_current ? 24'd0 : completion3[23:0];
+  assign row_current  = completion4[26] == st.slot_generation[retire_slot];
+  assign actual_words = check_code != CODE_NONE || !row_current ? 24'd0 : completion4[23:0];
   assign retire_code  = check_code != CODE_NONE ? check_code
-                      : row_current && completion3[25] ? CODE_MEMORY_ERROR
-                      : (row_current && completion3[24]) || ms.cut[retire_slot] ? CODE_ABORTED
+                      : row_current && completion4[25] ? CODE_MEMORY_ERROR
+                      : (row_current && completion4[24]) || ms.cut[retire_slot] ? CODE_ABORTED
                       : CODE_NONE;
 
   // register access
@@ -484,8 +503,8 @@ module dma_processor
   logic [5:0]  index;
   logic        writing;
 
-  assign index   = s3.request_index;
-  assign writing = s3.request_write;
+  assign index   = s4.request_index;
+  assign writing = s4.request_write;
 
   always_comb begin
     reg_rdata   = '0;
@@ -525,18 +544,18 @@ module dma_processor
   logic [3:0]  push_check;
   logic [23:0] push_start;
   logic        push_to_memory;
-  assign push_to_memory = s3.request_wdata[TO_MEMORY];
+  assign push_to_memory = s4.request_wdata[TO_MEMORY];
   assign push_address   = push_to_memory ? push_write : push_read;
   assign push_check     = descriptor_code(push_address, push_length, 1'b0);
   assign push_start     = push_address[26:3];
 
   // a register action commits only while the interconnect still holds the request, so an
   // abandoned request never takes effect
-  assign reg_commit = action3 == ACTION_REGISTER && request_live3 && request_valid && cfg_valid;
+  assign reg_commit = action4 == ACTION_REGISTER && request_live4 && request_valid && cfg_valid;
   assign commit     = reg_commit;
 
-  logic [71:0] s3_table;
-  assign s3_table = table_data;
+  logic [71:0] s4_table;
+  assign s4_table = table_data;
 
   // the new rows
 
@@ -593,7 +612,7 @@ module dma_processor
     code                   = '0;
 
     // background: a pending frame pair and the poll count
-    if (st.pair_taken != s3.pair_number) begin
+    if (st.pair_taken != s4.pair_number) begin
       ns.pair_taken = st.pair_taken + 3'd1;
       if (frames && st.events < st.start_count)
         ns.events = st.events + 3'd1;
@@ -604,23 +623,23 @@ module dma_processor
       else
         ns.poll_count = st.poll_count - 5'd1;
     end
-    ns.last_register = action3 == ACTION_REGISTER;
+    ns.last_register = action4 == ACTION_REGISTER;
 
-    case (action3)
+    case (action4)
       ACTION_REGISTER: begin
         squash = !reg_commit;
-        if (writing && !reg_refused && s3.request_window_ok) begin
+        if (writing && !reg_refused && s4.request_window_ok) begin
           case (index)
             REG_CONTROL: begin
-              if (s3.request_wdata[1]) begin
+              if (s4.request_wdata[1]) begin
                 ns.halted       = 1'b0;
                 ns.abort_halt   = 1'b0;
                 ns.halt_pending = 1'b0;
                 if (ns.fetch_state == FETCH_STOP)
-                  ns.fetch_state = s3.request_wdata[0] ? FETCH_READY : FETCH_IDLE;
+                  ns.fetch_state = s4.request_wdata[0] ? FETCH_READY : FETCH_IDLE;
               end
-              ns.run = s3.request_wdata[0];
-              if (s3.request_wdata[0] && !st.run) begin
+              ns.run = s4.request_wdata[0];
+              if (s4.request_wdata[0] && !st.run) begin
                 start_run           = 1'b1;
                 ns.fetch_state      = FETCH_READY;
                 ns.refetch_head     = 1'b0;
@@ -631,7 +650,7 @@ module dma_processor
                 ns.completed        = '0;
                 ns.fetch_stale      = st.fetch_stale || st.fetch_outstanding;
               end
-              if (!s3.request_wdata[0] && st.run) begin
+              if (!s4.request_wdata[0] && st.run) begin
                 ns.abort_stop   = 1'b1;
                 ns.fetch_state  = FETCH_IDLE;
                 ns.unowned_wait = 1'b0;
@@ -639,12 +658,12 @@ module dma_processor
                 ns.alloc        = st.dispatch;
                 ns.fetch_stale  = st.fetch_stale || st.fetch_outstanding;
               end
-              if (s3.request_wdata[0] && st.run && ns.fetch_state == FETCH_POLL)
+              if (s4.request_wdata[0] && st.run && ns.fetch_state == FETCH_POLL)
                 ns.fetch_state = FETCH_READY;
             end
             REG_NEXT: begin
-              ns.fetch_pointer = s3.request_wdata[26:5];
-              ns.pointer_bad   = s3.request_wdata[31:27] != 5'd0 || s3.request_wdata[4:0] != 5'd0;
+              ns.fetch_pointer = s4.request_wdata[26:5];
+              ns.pointer_bad   = s4.request_wdata[31:27] != 5'd0 || s4.request_wdata[4:0] != 5'd0;
               ns.dropped       = 1'b0;
               ns.halt_pending  = 1'b0;
             end
@@ -656,7 +675,7 @@ module dma_processor
       end
 
       ACTION_ABORT: begin
-        if (frames && st.run && s3.core_reset && !st.abort_core)
+        if (frames && st.run && s4.core_reset && !st.abort_core)
           ns.abort_core = 1'b1;
         if (ms.halted && !st.abort_halt) begin
           ns              = halted_row(ns);
@@ -673,7 +692,7 @@ module dma_processor
         ns.abort_core = 1'b0;
         if (st.run) begin
           if (ns.start_count > ns.events) begin
-            ns.fetch_pointer = s3.held[ns.frame_base + ns.events[1:0]];
+            ns.fetch_pointer = s4.held[ns.frame_base + ns.events[1:0]];
             ns.pointer_bad   = 1'b0;
             ns.refetch_head  = 1'b1;
             ns.start_count   = ns.events + 3'd1;
@@ -704,11 +723,11 @@ module dma_processor
           ns.slot_generation[dispatch_slot] = !st.slot_generation[dispatch_slot];
           order.dispatch_write      = st.slot_write[dispatch_slot];
           order.dispatch_generation = !st.slot_generation[dispatch_slot];
-          order.dispatch_start      = s3_table[23:0];
-          order.dispatch_end        = s3_table[48:24];
+          order.dispatch_start      = s4_table[23:0];
+          order.dispatch_end        = s4_table[48:24];
           event_valid   = 1'b1;
           event_code    = EVENT_DISPATCH;
-          event_payload = {s3_table[71:50], 2'd0};
+          event_payload = {s4_table[71:50], 2'd0};
         end
       end
 
@@ -720,21 +739,21 @@ module dma_processor
             || st.fetch_state != FETCH_BUSY) begin
           if (st.fetch_state == FETCH_BUSY)
             ns.fetch_state = st.run && !st.abort_halt ? FETCH_READY : FETCH_IDLE;
-        end else if (s3_table[32]) begin
+        end else if (s4_table[32]) begin
           ns            = halted_row(ns);
           ns.error_code = CODE_MEMORY_ERROR;
           event_valid   = 1'b1;
           event_code    = EVENT_ERROR;
           event_payload = 24'(CODE_MEMORY_ERROR);
-        end else if (!s3_table[22 + OWNED] && !st.display_mode) begin
+        end else if (!s4_table[22 + OWNED] && !st.display_mode) begin
           ns.fetch_state  = FETCH_POLL;
           ns.poll_count   = 5'd31;
           ns.unowned_wait = 1'b1;
         end else begin
           ns.unowned_wait                  = 1'b0;
-          ns.slot_code[2 * alloc_slot +: 2] = s3_table[29:28];
+          ns.slot_code[2 * alloc_slot +: 2] = s4_table[29:28];
           ns.slot_write[alloc_slot]        = channel == 3'd4 || channel == 3'd5
-                                             || (host && s3_table[22 + TO_MEMORY]);
+                                             || (host && s4_table[22 + TO_MEMORY]);
           ns.slot_release[alloc_slot]      = host || (display && !st.display_mode);
           ns.alloc                         = st.alloc + 3'd1;
           if (frames) begin
@@ -746,21 +765,21 @@ module dma_processor
               held_bank      = st.frame_base + ns.start_count[1:0];
               ns.start_count = ns.start_count + 3'd1;
             end
-            ns.frame_start_next = s3_table[22 + END_OF_FRAME];
+            ns.frame_start_next = s4_table[22 + END_OF_FRAME];
           end else if (!st.display_mode) begin
             held_write = 1'b1;
             held_bank  = alloc_slot;
           end
-          if (s3_table[31:28] != CODE_NONE)
+          if (s4_table[31:28] != CODE_NONE)
             ns.fetch_state = FETCH_STOP;
-          else if (s3_table[22 + END_OF_CHAIN])
+          else if (s4_table[22 + END_OF_CHAIN])
             ns.fetch_state = FETCH_END;
-          else if (display && s3_table[22 + END_OF_FRAME]) begin
+          else if (display && s4_table[22 + END_OF_FRAME]) begin
             ns.fetch_state  = FETCH_FRAME;
             ns.display_mode = 1'b1;
           end else begin
             ns.fetch_state   = FETCH_READY;
-            ns.fetch_pointer = s3_table[21:0];
+            ns.fetch_pointer = s4_table[21:0];
           end
           event_valid   = 1'b1;
           event_code    = EVENT_FETCH;
@@ -803,8 +822,8 @@ module dma_processor
             event_payload = 24'(code);
           end
           // only a frame written back with status 0x1 counts
-          if (s3_table[32 + END_OF_FRAME - 1] && code == CODE_NONE) begin
-            nc.frame_tag    = s3_table[31:0];
+          if (s4_table[32 + END_OF_FRAME - 1] && code == CODE_NONE) begin
+            nc.frame_tag    = s4_table[31:0];
             frame_completed = 1'b1;
             if (frames)
               ns.completed = ns.completed + 3'd1;
@@ -823,20 +842,20 @@ module dma_processor
 
       ACTION_WALK_TOKEN: begin
         consume_walk_token = 1'b1;
-        if (s3_table[39]) begin
+        if (s4_table[39]) begin
           ns.frame_base  = st.frame_base + 2'd1;
           ns.start_count = ns.start_count - 3'd1;
           ns.events      = ns.events - 3'd1;
           ns.completed   = ns.completed - 3'd1;
           ns.walk_state  = WALK_IDLE;
         end else begin
-          ns.walk_pointer = s3_table[61:40];
+          ns.walk_pointer = s4_table[61:40];
           ns.walk_state   = WALK_READ;
         end
       end
 
       ACTION_RETIRE:
-        case (step3)
+        case (step4)
           STEP_COMPLETE: begin
             ns.retire_phase = RETIRE_COMPLETE;
             event_valid     = 1'b1;
@@ -852,29 +871,29 @@ module dma_processor
             order_valid           = 1'b1;
             order.mailbox         = 1'b1;
             order.mailbox_write   = 1'b1;
-            order.mailbox_address = {s3_table[60:39], 2'd2};
+            order.mailbox_address = {s4_table[60:39], 2'd2};
             order.mailbox_tag     = '{kind: TAG_WRITE_BACK, walk: 1'b0, push: 1'b0, slot: retire_slot,
                                       generation: 1'b0, words: 6'd1};
             order.mailbox_word    = {status_word(retire_code), 5'd0, actual_words, 3'd0};
             event_valid           = 1'b1;
             event_code            = EVENT_WRITE_BACK;
-            event_payload         = {s3_table[60:39], 2'd0};
+            event_payload         = {s4_table[60:39], 2'd0};
           end
           default: begin
             ns.retire_phase       = RETIRE_RELEASING;
             order_valid           = 1'b1;
             order.mailbox         = 1'b1;
             order.mailbox_write   = 1'b1;
-            order.mailbox_address = {s3_table[60:39], 2'd3};
+            order.mailbox_address = {s4_table[60:39], 2'd3};
             order.mailbox_tag     = '{kind: TAG_RELEASE, walk: 1'b0, push: 1'b0, slot: retire_slot,
                                       generation: 1'b0, words: 6'd1};
-            order.mailbox_word    = {24'd0, s3_table[38:32], 1'b0, s3_table[31:0]};
+            order.mailbox_word    = {24'd0, s4_table[38:32], 1'b0, s4_table[31:0]};
           end
         endcase
 
       ACTION_WALK:
         if (st.walk_state == WALK_IDLE) begin
-          ns.walk_pointer = s3.held[st.frame_base];
+          ns.walk_pointer = s4.held[st.frame_base];
           ns.walk_state   = WALK_READ;
         end else if (st.walk_state == WALK_READ) begin
           ns.walk_state         = WALK_READING;
@@ -893,7 +912,7 @@ module dma_processor
           order.mailbox_address = {st.walk_pointer, 2'd3};
           order.mailbox_tag     = '{kind: TAG_RELEASE, walk: 1'b1, push: 1'b0, slot: 2'd0,
                                     generation: 1'b0, words: 6'd1};
-          order.mailbox_word    = {24'd0, s3_table[38:32], 1'b0, s3_table[31:0]};
+          order.mailbox_word    = {24'd0, s4_table[38:32], 1'b0, s4_table[31:0]};
         end
 
       // end of a halt or a stop: DMA_NEXT names the first descriptor not run
@@ -907,7 +926,7 @@ module dma_processor
         ns.abort_halt = 1'b0;
         ns.abort_stop = 1'b0;
         if (st.halt_pending || st.dropped) begin
-          ns.fetch_pointer = s3_table[71:50];
+          ns.fetch_pointer = s4_table[71:50];
           ns.pointer_bad   = 1'b0;
         end
         ns.halt_pending = 1'b0;
@@ -925,14 +944,14 @@ module dma_processor
 
       ACTION_DISPLAY_FRAME: begin
         ns.fetch_state   = FETCH_READY;
-        ns.fetch_pointer = s3.latch_tag_valid ? s3.latch_tag[26:5] : list_head;
-        ns.pointer_bad   = s3.latch_tag_valid && (s3.latch_tag[31:27] != 5'd0 || s3.latch_tag[4:0] != 5'd0);
+        ns.fetch_pointer = s4.latch_tag_valid ? s4.latch_tag[26:5] : list_head;
+        ns.pointer_bad   = s4.latch_tag_valid && (s4.latch_tag[31:27] != 5'd0 || s4.latch_tag[4:0] != 5'd0);
       end
 
       default: ;
     endcase
 
-    if (!s3.valid)
+    if (!s4.valid)
       squash = 1'b1;
     if (squash) begin
       ns                     = st;
@@ -955,7 +974,7 @@ module dma_processor
     count_new = nc;
   end
 
-  assign write_ok            = s3.valid && !squash;
+  assign write_ok            = s4.valid && !squash;
   assign table_write         = write_ok;
   assign table_write_channel = channel;
 
@@ -964,20 +983,20 @@ module dma_processor
     clear_walk_returned  = '0;
     clear_retire_token   = '0;
     clear_walk_token     = '0;
-    clear_fetch_returned[channel] = consume_fetch_returned && s3.flags.fetch_returned;
-    clear_walk_returned[channel]  = consume_walk_returned && s3.flags.walk_returned;
-    clear_retire_token[channel]   = consume_retire_token && s3.flags.retire_token;
-    clear_walk_token[channel]     = consume_walk_token && s3.flags.walk_token;
-    clear_push_done               = consume_push_done && s3.flags.push_done;
+    clear_fetch_returned[channel] = consume_fetch_returned && s4.flags.fetch_returned;
+    clear_walk_returned[channel]  = consume_walk_returned && s4.flags.walk_returned;
+    clear_retire_token[channel]   = consume_retire_token && s4.flags.retire_token;
+    clear_walk_token[channel]     = consume_walk_token && s4.flags.walk_token;
+    clear_push_done               = consume_push_done && s4.flags.push_done;
   end
 
   // the display request is taken by the first visit that runs no register action
-  assign latch_taken  = s3.valid && s3.latch_valid && action3 != ACTION_REGISTER;
+  assign latch_taken  = s4.valid && s4.latch_valid && action4 != ACTION_REGISTER;
   assign latch_cancel = display && start_run;
 
-  assign grant_taken = s3.valid && action3 == ACTION_REWIND && !squash ? 6'(1) << channel : '0;
+  assign grant_taken = s4.valid && action4 == ACTION_REWIND && !squash ? 6'(1) << channel : '0;
 
-  // outputs, registered at the end of S3
+  // outputs, registered at the end of S4, which the masters take directly
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1019,8 +1038,8 @@ module dma_processor
 
       cfg_done <= reg_commit;
       if (reg_commit) begin
-        cfg_error <= !s3.request_window_ok || reg_refused;
-        cfg_rdata <= s3.request_window_ok && !writing && !reg_refused ? reg_rdata : '0;
+        cfg_error <= !s4.request_window_ok || reg_refused;
+        cfg_rdata <= s4.request_window_ok && !writing && !reg_refused ? reg_rdata : '0;
       end
 
       trace_valid <= '0;
@@ -1036,10 +1055,10 @@ module dma_processor
         frame_done[channel[0]] <= 1'b1;
       if (frame_completed && channel == 3'd4) begin
         tag_write <= 1'b1;
-        tag_value <= s3_table[31:0];
+        tag_value <= s4_table[31:0];
       end
 
-      if (s3.valid) begin
+      if (s4.valid) begin
         stop_level[channel] <= state_new.abort_core || state_new.abort_stop || state_new.abort_halt;
         core_level[channel] <= state_new.abort_core;
         core_abort[channel] <= state_new.abort_core;
@@ -1054,10 +1073,10 @@ module dma_processor
         pair_current <= '0;
 
       // push registers and the list head of channel 6
-      if (write_ok && action3 == ACTION_REGISTER && writing && !reg_refused && s3.request_window_ok && host) begin
-        if (index == REG_PUSH_READ)   push_read   <= s3.request_wdata;
-        if (index == REG_PUSH_WRITE)  push_write  <= s3.request_wdata;
-        if (index == REG_PUSH_LENGTH) push_length <= s3.request_wdata;
+      if (write_ok && action4 == ACTION_REGISTER && writing && !reg_refused && s4.request_window_ok && host) begin
+        if (index == REG_PUSH_READ)   push_read   <= s4.request_wdata;
+        if (index == REG_PUSH_WRITE)  push_write  <= s4.request_wdata;
+        if (index == REG_PUSH_LENGTH) push_length <= s4.request_wdata;
         if (index == REG_PUSH_CONTROL) begin
           if (push_check != CODE_NONE) begin
             push_status <= status_word(push_check)[7:0];
@@ -1077,7 +1096,7 @@ module dma_processor
 
   // row fields that a stage passes on without reading
   logic unused_fields;
-  assign unused_fields = &{1'b0, st1, ms1, s3, ms};
+  assign unused_fields = &{1'b0, st1, ms1, s4, ms};
 
 `ifndef SYNTHESIS
   logic       checking;
@@ -1097,12 +1116,13 @@ module dma_processor
   always_ff @(posedge clk) if (checking) begin
     if (turn != last_turn + 3'd1)
       $error("dma_processor: the turn counter skipped from %0d to %0d", last_turn, turn);
-    if (s1.valid && (s1.channel != turn - 3'd1 || s2.channel != turn - 3'd2 || s3.channel != turn - 3'd3))
+    if (s1.valid && (s1.channel != turn - 3'd1 || s2.channel != turn - 3'd2 || s3.channel != turn - 3'd3
+                     || s4.channel != turn - 3'd4))
       $error("dma_processor: a visit left the rotation");
-    if (table_write && !clearing && (!s3.valid || table_write_channel != s3.channel))
-      $error("dma_processor: a row written outside S3 of its channel's visit");
-    if (held_write && !s3.valid)
-      $error("dma_processor: a held entry written outside S3");
+    if (table_write && !clearing && (!s4.valid || table_write_channel != s4.channel))
+      $error("dma_processor: a row written outside S4 of its channel's visit");
+    if (held_write && !s4.valid)
+      $error("dma_processor: a held entry written outside S4");
     if (!$onehot0(trace_valid))
       $error("dma_processor: two trace events in one cycle");
   end

@@ -217,15 +217,16 @@ public:
 
     // engine state read by the race checks
     uint8_t core_abort() const { return top_->rootp->dma_engine__DOT__core_abort; }
-    // channels whose rewind is in S3 of their visit in this cycle
+    // channels whose rewind is in S4, its execution stage, in this cycle
     uint8_t rewinding() const { return top_->rootp->dma_engine__DOT__grant_taken; }
-    // a dispatch of the channel chosen in S1, and the same visit in S2 and S3
+    // a dispatch of the channel chosen in S1, and the same visit in S2 to S4
     bool dispatch_in(int stage, int channel) const
     {
         const auto* root = top_->rootp;
         int action = stage == 1 ? root->dma_engine__DOT__u_processor__DOT__action1
                    : stage == 2 ? root->dma_engine__DOT__u_processor__DOT__action2
-                                : root->dma_engine__DOT__u_processor__DOT__action3;
+                   : stage == 3 ? root->dma_engine__DOT__u_processor__DOT__action3
+                                : root->dma_engine__DOT__u_processor__DOT__action4;
         int turn = root->dma_engine__DOT__u_processor__DOT__turn;
         return action == 4 && ((turn - stage) & 7) == channel;
     }
@@ -1587,7 +1588,7 @@ int main(int argc, char** argv)
         }
 
         // the ownership tokens of frame 0 wait until the core reset is over, and then each returns in
-        // the cycle in which its channel's rewind is in S3
+        // the cycle in which its channel's rewind executes
         bool reset_over = false;
         bench->hold_token = [&](int port, uint32_t address) {
             if (!walk_end.count(address))
@@ -1700,7 +1701,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    // a core reset that rises while the dispatch of a slot is between its table read and its
+    // a core reset that rises while the dispatch of a slot is between its choice and its
     // execution, so the dispatch is squashed and the abort drops the slot; the frame head queued into
     // that slot after the rewind must be written back to its own address
     tally::run("core_reset_while_retire_lookup_answers", [&] {
@@ -1724,11 +1725,11 @@ int main(int argc, char** argv)
         bench->run(1);
         bool in_flight = bench->dispatch_in(2, 0);
         bench->set_core_reset(true);
-        bench->run(1);
-        bool coincides = answered && in_flight && bench->dispatch_in(3, 0) && bench->squashed();
-        std::printf("core reset %s the dispatch of channel 0 between S1 and S3\n", coincides ? "meets" : "misses");
+        bench->run(2);
+        bool coincides = answered && in_flight && bench->dispatch_in(4, 0) && bench->squashed();
+        std::printf("core reset %s the dispatch of channel 0 between S1 and S4\n", coincides ? "meets" : "misses");
         CHECK(first_back && coincides);
-        bench->run(62);
+        bench->run(61);
         bench->received[0].clear();
         bench->set_core_reset(false);
         uint64_t rewind_cycle = bench->now();

@@ -7,4 +7,5 @@ public_flat_rw -module "dma_processor" -var "turn"
 public_flat_rw -module "dma_processor" -var "action1"
 public_flat_rw -module "dma_processor" -var "action2"
 public_flat_rw -module "dma_processor" -var "action3"
+public_flat_rw -module "dma_processor" -var "action4"
 public_flat_rw -module "dma_processor" -var "squash"
