@@ -313,9 +313,10 @@ when it breaks a target or a test without losing data.
        masters into S0, the live halt into 79 RAM write enables in S3 and
        the S4 delivery across the die, about 11.5 to 13 ns against 12.0 ns.
      - medium
-     - A sample register one cycle before S0 and a delivery register beside
-       each master, and the master refuses a dispatch while halted, so S3
-       needs no live halt. The boundary gap grows to 23 cycles.
+     - A sample register one cycle before S0, the table address from a flop
+       with the action executed in S4, the masters loading from the S4
+       output flops, and a master that refuses a dispatch while halted, so
+       no live halt is tested. The boundary gap grows to 25 cycles.
      - runs/dma-area.rst, out of context on seeds 1 to 3.
    * - R30
      - The EBR miss assumed that two FIFOs sharing a pair need alternating

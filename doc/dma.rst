@@ -53,12 +53,12 @@ Resources and Timing are estimates where they are not marked as measured.
        core reset, display request latch, trace output, instances
    * - ``dma_processor``
      - new
-     - rotation, sample register, pipeline S0 to S3, action choice and
+     - rotation, sample register, pipeline S0 to S4, action choice and
        execution, state table, count table, push registers and the list
        head of channel 6
    * - ``dma_master``
      - new, replaces ``dma_channel``
-     - one channel's delivery register, stream FIFOs, burst engine with
+     - one channel's stream FIFOs, burst engine with
        credits, command register with descriptor mailbox, tag FIFOs, write
        words, return steering, discard and cut masks, completed count,
        core-reset flush. Parameter ``CHANNEL`` (0 to 7) and ``FIFO_LOG2`` (6)
@@ -247,9 +247,9 @@ per-channel design, so the offset bus of the interconnect ends at a flop. The
 staged request runs as the register action of its channel (Actions), which
 has the highest priority in that channel's visit, except that a channel does
 not take register actions in two consecutive visits while another action is
-enabled. It reads its fields in S1 and commits in S3, where it writes the
+enabled. It reads its fields in S1 and commits in S4, where it writes the
 state table, the count table or the push registers and forms ``cfg_rdata``
-and ``cfg_error``. ``cfg_done`` rises from a flop at the edge that ends S3,
+and ``cfg_error``. ``cfg_done`` rises from a flop at the edge that ends S4,
 the edge of every effect of the request, as the slave port rules of the
 interface chapter (Register slave port) require.
 
@@ -259,7 +259,7 @@ and not ``cfg_done`` and not the commit of that cycle, so it falls in the
 cycle after ``cfg_valid`` falls, and the pipeline carries a live copy that is
 cleared once it has fallen. The register action commits only when the live
 copy is still set and ``cfg_valid`` is high in the commit cycle itself. A
-register action that fails this test is squashed in S3. It writes nothing and
+register action that fails this test is squashed in S4. It writes nothing and
 raises no ``cfg_done``. An abandoned request therefore never takes effect,
 and ``cfg_done`` never comes after the cycle in which ``cfg_valid`` fell,
 which is stricter than the two cycles that the slave port rules allow. A
@@ -278,16 +278,16 @@ request is executed at most once, because the commit and the cycle of
    * - S0 of the channel's visit, which samples the staged request
      - a + 1 to a + 8, or the next visit (to a + 16) when the previous
        visit of the channel ran a register action
-   * - S3, commit
-     - S0 + 3
+   * - S4, commit
+     - S0 + 4
    * - ``cfg_done``
-     - S0 + 4, so a + 5 to a + 20
+     - S0 + 5, so a + 6 to a + 21
    * - after a sys reset, the clearing pass takes cycles 0 to 31 and the
        first visit of channel c samples in cycle 32 + c
-     - ``cfg_done`` at 43 at the latest for a request present in cycle 0
+     - ``cfg_done`` at 44 at the latest for a request present in cycle 0
 
 The pipeline never stalls and the register action gives way at most once,
-so the bound of 20 cycles (43 after a sys reset) holds in every state of the
+so the bound of 21 cycles (44 after a sys reset) holds in every state of the
 engine, well below the 4,096-cycle time-out. The DMA window therefore
 times out only after a fault. No property check proves the bound yet (Open
 points).
@@ -301,7 +301,7 @@ Rotation and pipeline
 A 3-bit turn counter advances in every cycle, and channel c enters S0 in
 every cycle in which the counter equals c. A channel is therefore visited
 exactly every eight cycles, whatever the other channels do. After a sys reset
-the first 32 cycles form a clearing pass, in which S3 writes the reset row of
+the first 32 cycles form a clearing pass, in which the reset row is written to
 every channel and the completion unit clears its rows, and no action is
 chosen.
 
@@ -325,37 +325,36 @@ chosen.
    * - S1
      - t + 1
      - Compares the fetch pointer with the held entries. Forms the enable of
-       every action and chooses the first in priority order. Presents the
-       descriptor-table address of the chosen action to the table RAM and
-       reads the completion rows of the retire slot (asynchronous),
-       registering them into S2.
+       every action and chooses the first in priority order. Registers the
+       descriptor-table address of the chosen action, and reads the
+       completion rows of the retire slot (asynchronous), registering them
+       into S2.
    * - S2
      - t + 2
-     - The table RAM reads its array. The row and the choice move on.
+     - The address flop drives the table RAM, which registers it.
    * - S3
      - t + 3
+     - The table RAM reads its array. The row and the choice move on.
+   * - S4
+     - t + 4
      - The table row leaves the RAM output register. A pending frame pair is
        taken and the poll count stepped (background updates), and the chosen
        action is executed on top of them. The action is squashed if a live
        condition forbids it (Squash). Otherwise the new state row, count row
-       and held-store entry are written at the edge that ends cycle t + 3,
+       and held-store entry are written at the edge that ends cycle t + 4,
        consumed input flags are cleared, and the outputs toward the master,
        the trace and the register port are registered.
-
-   * - S4
-     - t + 4
-     - The delivery register beside master c holds the dispatch, mailbox,
-       write word and control levels. The trace event is presented on source
-       c. ``cfg_done`` is raised for a register action.
    * - S5
      - t + 5
-     - Master c loads its burst engine, mailbox and word register from its
-       delivery register.
+     - Master c loads its burst engine, mailbox and word register from the
+       S4 output flops, at the edge that ends t + 5. The trace event is
+       presented on source c. ``cfg_done`` is high for a register action.
 
 The next S0 of channel c is at t + 8 and reads rows written at the end of
-t + 3. Only the sample register (t - 1) and the delivery register (t + 4)
-reach the masters, so no path runs from the shared block across the die in
-one cycle without a flop at each end.
+t + 4, three cycles in hand. The sample register (t - 1) and the S4 output
+flops are the only paths between the shared block and the masters, and the
+address flop of S1 the only path into the table RAM, so the long routes
+start or end at a flop with at most the select or load logic beside them.
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
@@ -363,14 +362,14 @@ Stalls and bypasses
 The pipeline has no stall. Every stage advances in every cycle. An action
 that could not finish is not chosen (its enable includes every resource it
 needs, such as an empty mailbox or a free queue slot), or it is squashed in
-S3 and leaves every table unchanged, and a later visit chooses it again.
+S4 and leaves every table unchanged, and a later visit chooses it again.
 
 The pipeline has no bypass either, because none is needed. The state table,
 the count table, the held store, the descriptor-table rows of a channel's
 slots and the completion rows of a channel are read for channel c only in
-the visit of c and written by the processor only in S3 of a visit of c. Two
+the visit of c and written by the processor only in S4 of a visit of c. Two
 visits of c are eight cycles apart and a visit reads in S0 and S1 and writes
-at the end of S3, so every read sees every write of the previous visit (four
+at the end of S4, so every read sees every write of the previous visit (three
 cycles in hand) and no visit overlaps the next one of its channel. Rows of
 different channels are disjoint. Writes from outside the pipeline are ordered
 by flags.
@@ -386,16 +385,18 @@ by flags.
   the slot as not complete and waits.
 * The masters set token flags and status levels in flops of their own, and
   the sample register copies them one cycle before S0. An action that a
-  level allows stays allowed until S5, because only the processor's own
-  outputs can take the level back (a master leaves idle only on a dispatch,
-  and a mailbox fills only from the processor), so a sample one cycle older
-  is as good as a live one. The one level that a master changes on its own
+  level allows stays allowed until the master loads in S5, because only the
+  processor's own outputs can take the level back (a master leaves idle only
+  on a dispatch, and a mailbox fills only from the processor), so a sample
+  one cycle older is as good as a live one. The master's status flops show a
+  load of S5 from t + 7, in time for the sample of the next visit. The one level that a master changes on its own
   is its local halt, and the master refuses a dispatch while it is halted
   (Masters), so no squash is needed for it.
 
 Simulation assertions check that the turn sequence is exact and every stage
 holds the channel that the rotation gives it, that a row of channel c is
-written by the processor only in S3 of a visit of c, and that at most one
+written by the processor only in S4 of a visit of c, and that at most one
+
 trace event is presented in a cycle. Each stops a unit testbench run when
 planted.
 
@@ -403,7 +404,7 @@ Input flags
 ~~~~~~~~~~~
 
 Events that reach a channel between its visits are held in flags and latches
-outside the tables. A flag is set when its event occurs and cleared in S3 of
+outside the tables. A flag is set when its event occurs and cleared in S4 of
 the visit that consumed it, and only if that visit saw it set in its sample.
 Setting wins over clearing in the same cycle. Each flag has at most one event
 outstanding, so an event that is set after the sample is seen at the next
@@ -472,8 +473,8 @@ least eight cycles apart.
    * - Order
      - Action
      - Enabled in S1 when
-     - Table row read (S1 to S3)
-     - Effect in S3
+     - Table row read (S1 to S4)
+     - Effect in S4
      - Event
    * - 1
      - register
@@ -567,11 +568,11 @@ background updates.
 Squash
 ~~~~~~
 
-Some conditions change between S1 and S3 without an action of the channel.
-S3 therefore tests them again from live signals and squashes the action,
+Some conditions change between S1 and S4 without an action of the channel.
+S4 therefore tests them again from live signals and squashes the action,
 leaving every table, flag and output as it was.
 
-.. list-table:: Live conditions tested in S3
+.. list-table:: Live conditions tested in S4
    :header-rows: 1
 
    * - Action
@@ -661,7 +662,7 @@ Channel state table
 ~~~~~~~~~~~~~~~~~~~
 
 One row of 122 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
-8 of 16 rows used), read asynchronously in S0 and written at the end of S3,
+8 of 16 rows used), read asynchronously in S0 and written at the end of S4,
 one read and one write a cycle. Distributed RAM was chosen over a pair of
 ``cell_ram_sdp_512x72`` because it needs no address two cycles ahead and adds
 no EBR. The EBR pair would save about 180 LUT positions placed and is the
@@ -745,7 +746,7 @@ Count table
 One row of 98 bits per channel in distributed RAM (25 ``TRELLIS_DPR16X4``):
 DMA_DESC_COUNT (32 bits), DMA_BYTE_COUNT bits 31:3 (29), DMA_LAST_STATUS as a
 written bit and a code (5) and DMA_FRAME_TAG (32). It is read in S0 and
-written in S3 by the token action, the push complete action and the clearing
+written in S4 by the token action, the push complete action and the clearing
 pass, with one incrementer and one adder. It replaces the count store and
 the frame-tag flops of the channels. Channel 4's frame tag is also kept in
 the flop that drives ``display_frame_tag``.
@@ -818,7 +819,7 @@ addresses of the four queue slots (valid for the occupied slots), and on
 channel 6 in display mode no entry is valid. S0 reads the four entries of the
 visited channel, S1 compares them with the fetch pointer (and, on channels 0
 to 5, the walk pointer while a walk runs), and the fetch return action writes
-one entry in S3. The store is four banks of 22 bits in 24
+one entry in S4. The store is four banks of 22 bits in 24
 ``TRELLIS_DPR16X4``, as before. The compare always sees the entries and the
 fetch pointer as the last visit left them, so the settle guard of the
 per-channel design is not needed.
@@ -899,22 +900,22 @@ retire decide on them in S1.
 
 
      - 1 (S0)
-     - 1 (S3)
+     - 1 (S4)
    * - count
      - 8 x 98
      - 25 ``TRELLIS_DPR16X4``
      - 1 (S0)
-     - 1 (S3)
+     - 1 (S4)
    * - descriptor
      - 128 x 72 (of 512)
      - ``cell_ram_sdp_512x72``, 2 EBR
-     - 1 (S1, data in S3)
+     - 1 (address from S1, data in S4)
      - 1 (capture)
    * - held store
      - 4 banks x 8 x 22
      - 24 ``TRELLIS_DPR16X4``
      - 4 (S0, one per bank)
-     - 1 (S3)
+     - 1 (S4)
    * - completion, read side
      - 32 x 27, two copies
      - 28 ``TRELLIS_DPR16X4``
@@ -976,16 +977,15 @@ per-channel design.
 
 Every status level and token flag of a master comes from a flop of the
 master, and the sample register of the processor selects those of the next
-channel in the rotation one cycle before its S0. The outputs of S3 reach the
-master through a delivery register placed beside it (S4), which the master
-loads from in S5. Both registers keep the long routes between the shared
-block and the masters between two flops with no logic beyond the select.
-
+channel in the rotation one cycle before its S0. The output flops of S4 reach
+every master, which loads from them in S5 with its own enable. The long
+routes between the shared block and the masters therefore start at a flop and
+end at a flop with at most a select or a load enable beside them.
 
 The command register presents one command at a time and loads only when
 empty and when the tag FIFO of its kind has room. The mailbox comes first,
 then a data burst, so a descriptor command waits for at most one data burst.
-The mailbox is loaded only by the processor in S4, and the write word with it
+The mailbox is loaded only by the processor in S5, and the write word with it
 for a descriptor write (write-back, ownership or walk ownership). Channels 0
 to 3 and 6 send only descriptor words, so their write data is the word
 register. Channels 4, 5 and 7 select between the word register and the stream
@@ -1129,7 +1129,7 @@ latch with the frame tag of channel 4, or marks it without tag while channel
 4 has not completed a frame since reset. A second pulse before the latch is
 consumed replaces the tag.
 
-The latch is consumed in S3 of the first visit of channel 6 that samples it
+The latch is consumed in S4 of the first visit of channel 6 that samples it
 and runs no register action. If channel 6 is then waiting at a frame
 boundary, that is in state FRAME with RUN set, no abort or halt and every
 queue slot retired, the display frame action enters the list at the tag (or
@@ -1248,7 +1248,7 @@ The restart is a set of six grant flops in the engine, one per channel, and
 the restart level is their OR. The grants are set together in the cycle in
 which ``core_in_reset`` is low, no grant is set, at least one of channels 0
 to 5 has a core abort recorded, channels 0 to 5 are all drained (a drained
-bit per channel, written in S3), every channel has taken the latest
+bit per channel, written in S4), every channel has taken the latest
 frame-pair number, and no end-of-frame token of channel 4 or 5 waits for its
 action. Each channel with a core abort recorded gets its grant, and the
 one-sided frame counts are cleared in the same cycle, once per restart. A
@@ -1397,11 +1397,13 @@ not pass through the processor.
 
 The worst wait of a channel for the pipeline matters to the stream only at a
 descriptor boundary. A master goes idle in the cycle after it loads its last
-burst. Its next visit samples the idle level at most eight cycles later, a
-register access can take that visit, and the dispatch then reaches the master
-through the delivery register in S5. The next descriptor's first burst is
-therefore loaded at most 23 cycles after the last burst of the previous one
-(15 without a register access), against one cycle in the per-channel design.
+burst (L + 1), its status flop shows it from L + 2, and the sample of its next
+visit takes it at the latest in L + 9, so that visit's S0 is at L + 10 at the
+latest. A register access can take that visit (S0 at L + 18). The master loads
+the dispatch at the end of S5, decides its first burst in the next cycle and
+loads it in the one after. The next descriptor's first burst is therefore
+loaded at most 25 cycles after the last burst of the previous one (17 without
+a register access), against one cycle in the per-channel design.
 
 .. list-table:: Stream FIFO cover at a descriptor boundary
    :header-rows: 1
@@ -1412,20 +1414,20 @@ therefore loaded at most 23 cycles after the last burst of the previous one
    * - 6
      - 0.5 words a cycle while the display writer codes a line, 0.123 on
        average
-     - The 64-word FIFO lasts 128 cycles at the writer's rate, against 23
+     - The 64-word FIFO lasts 128 cycles at the writer's rate, against 25
        cycles of dispatch and about 50 cycles of arbiter wait and read
        latency for the display, which the arbiter serves first. A line also
        has 1,980 sys cycles of slack (Display, Writer).
    * - 0 to 3
      - up to 0.4 words a cycle while the core runs unstalled
-     - The 23 cycles cost at most 9.2 words. The core stalls rather than
-       loses data, at most 23 cycles per 800-cycle row, 2.9% of its running
+     - The 25 cycles cost at most 10 words. The core stalls rather than
+       loses data, at most 25 cycles per 800-cycle row, 3.1% of its running
        time. A frame pair moves 6.144 MB, which takes 21.3 ms at the
        288.65 MB/s left beside the display by the requirement's 350 MB/s,
        within its 33.3 ms.
    * - 4, 5
      - up to 0.4 words a cycle from the core
-     - 9.2 words during the gap, in a 64-word FIFO that starts a burst at
+     - 10 words during the gap, in a 64-word FIFO that starts a burst at
        32 words, so the core is not stalled by the gap.
 
    * - 7
@@ -1489,7 +1491,7 @@ every channel is at row 200 of F1.
    be withdrawn. Read words for channels 0 to 3 are dropped from then on, and
    the C1 stage marks their bursts as dropped. Channels 4 and 5 finish their
    issued write bursts and then drop their FIFO.
-#. A dispatch or fetch issue of channels 0 to 5 that reaches S3 in or after
+#. A dispatch or fetch issue of channels 0 to 5 that reaches S4 in or after
    cycle r is squashed.
 #. In cycles r to r + 7 each channel's abort action sets the core abort, sets
    the allocate pointer to the dispatch pointer and marks a fetch in flight
@@ -1547,24 +1549,24 @@ the address of a display list.
 An abort meeting a table lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup is now part of the action that needs it (S1 to S3), and an abort is
+A lookup is now part of the action that needs it (S1 to S4), and an abort is
 an action of the same channel, so the two never overlap.
 
-#. The visit of channel 0 with S0 at t chooses dispatch of slot 2 and
-   presents row {0, 2, 0} to the table in t + 1.
+#. The visit of channel 0 with S0 at t chooses dispatch of slot 2 in t + 1,
+   and row {0, 2, 0} is presented to the table from a flop in t + 2.
 #. ``core_in_reset`` rises in t + 2.
-#. In t + 3 the row leaves the RAM, and S3 squashes the dispatch because
+#. In t + 4 the row leaves the RAM, and S4 squashes the dispatch because
    ``core_in_reset`` is high. Slot 2 stays queued, nothing reaches the master
    and no DISPATCH is raised.
 #. The visit at t + 8 chooses the abort action, which drops slot 2 with the
    other queued slots.
 
-A write-back or release of a completed retire slot in S3 when the abort
+A write-back or release of a completed retire slot in S4 when the abort
 begins is not squashed. Its descriptor is complete and its fields belong to
 it, and the abort does not drop a slot between the retire and dispatch
 pointers. The fault in which a lookup answer arriving in the first abort
 cycle loaded a dropped slot cannot arise, because no answer arrives outside
-its own action. A local halt of the master is not tested in S3. The master
+its own action. A local halt of the master is not tested in S4. The master
 refuses a dispatch that reaches it while halted and puts the slot in its
 discard mask (Squash).
 
@@ -1579,7 +1581,7 @@ A sys reset alone
    and count tables and generation zero into the 32 completion rows.
 #. A register access held by the interconnect through the reset is staged in
    cycle 1 and commits at its channel's first visit from cycle 32, with
-   ``cfg_done`` by cycle 43.
+   ``cfg_done`` by cycle 44.
 #. Every channel has RUN clear. Queued descriptors stay owned in memory.
    The FIFOs of channels 4 and 5 are empty from the reset and
    ``core_in_reset`` falls with it, so their flush ends at once, and late
@@ -1606,19 +1608,19 @@ The turn counter shows 5 in cycle t0 + 1.
    * - t0 + 1 to t0 + 3
      - 5, 6, 7
      - dispatch
-     - DISPATCH on sources 5, 6, 7 in t0 + 5 to t0 + 7
+     - DISPATCH on sources 5, 6, 7 in t0 + 6 to t0 + 8
    * - t0 + 4 to t0 + 6
      - 0, 1, 2
      - dispatch
-     - t0 + 8 to t0 + 10
+     - t0 + 9 to t0 + 11
    * - t0 + 7
      - 3
      - register
-     - none, ``cfg_done`` in t0 + 11
+     - none, ``cfg_done`` in t0 + 12
    * - t0 + 8
      - 4
      - dispatch
-     - t0 + 12
+     - t0 + 13
    * - t0 + 9 to t0 + 16
      - 5, 6, 7, 0, 1, 2, 3, 4
      - fetch return (dispatch on channel 3)
@@ -1674,7 +1676,7 @@ that each block keeps.
      - 0
      - one time-shared copy of the control of a channel (about 750 in the
        per-channel design once the master parts are removed), doubled for
-       the channel kinds decided at run time and the row merge in S3.
+       the channel kinds decided at run time and the row merge in S4.
        State and count tables as cells
    * - register port and read select
      - 150
@@ -1729,6 +1731,80 @@ whole design, at 74,559 LUT positions on 4b8e0c1 (89%), would come to
 range. Against the requirement's estimate of 7,200 LUTs the engine is
 expected to pass.
 
+The built engine was synthesized in the same way at commit 83593e4, whole
+and part by part (each part alone, so the parts add up to more than the
+whole, whose boundaries synthesis crosses).
+
+.. list-table:: Measured at 83593e4 (``synth_ecp5 -nowidelut``)
+   :header-rows: 1
+   :widths: 30 14 10 10 10 26
+
+   * - Part
+     - LUT positions
+     - DPR16X4
+     - FF
+     - EBR
+     - Estimate
+   * - master, each of 0 to 3
+     - 490
+     - 5
+     - 434
+     - 2
+     - 260
+   * - master, each of 4 and 5
+     - 539
+     - 6
+     - 425
+     - 2
+     - 330
+   * - master 6
+     - 479
+     - 4
+     - 434
+     - 2
+     - 260
+   * - master 7
+     - 837
+     - 8
+     - 571
+     - 4
+     - 430
+   * - processor with the held store, register port and push registers
+     - 2,531
+     - 80
+     - 2,404
+     - 0
+     - 2,220
+   * - descriptor capture, check and table
+     - 821
+     - 0
+     - 381
+     - 2
+     - 750
+   * - completion unit
+     - 335
+     - 42
+     - 28
+     - 0
+     - 150
+   * - engine, whole
+     - 7,649
+     - 166
+     - 6,048
+     - 20
+     - 5,510
+
+The engine comes out at 7,649 LUT positions, above the range of the estimate
+and above the requirement's 7,200, against 11,715 for the per-channel design
+synthesized in the same way (commit c4eca2d). The masters are the largest
+miss. Each keeps a burst engine with both credit sums, two 64-bit word
+registers (mailbox and command word) fed from the S4 output flops, and the
+per-slot completion bookkeeping that the estimate left out. The processor
+carries about 1,700 flip-flops of pipeline stages, because every stage holds
+the whole state and count rows. The whole design packs into 70,797 of 83,640
+LUT positions (85%) at 83593e4, against 74,559 (89%) at c4eca2d and the
+69,431 (83%) estimated.
+
 The engine keeps 20 EBR against the estimate of 12. The nine stream FIFOs
 take 18, because a 64-bit word needs the 72-bit port of a PDPW16KD pair. Two
 FIFOs could share one pair. On the memory side no alternation is needed,
@@ -1749,63 +1825,62 @@ The aim is 83.33 MHz out of context, 12.0 ns, a third above the 62.5 MHz of
 ``clk_sys``. In the per-channel design the worst paths took 12.9 to 13.3 ns,
 9 to 10 ns of it routing, because each ran from a shared structure into the
 control of channels spread over the die. In the shared design the control of
-all channels is one compact block. The paths between the block and the eight
-masters are the same shape as the worst paths of the per-channel design, so
-each has a flop at both ends and no logic beyond one select: the sample
-register takes the registered status and flags of the next channel one cycle
-before S0, and the delivery register beside each master takes the S3 outputs
-one cycle before the master loads them.
+all channels is one block, and every path between it and the masters or the
+table RAM starts and ends at a flop: the sample register takes the status
+and flags of the next channel one cycle before S0, the table address is
+registered in S1, and the masters load from the S4 output flops.
 
-.. list-table:: Expected critical paths
+.. list-table:: Critical paths
    :header-rows: 1
 
    * - Path
      - Logic
-     - Expected
-   * - S1 choice: S1 row flops, enables, priority, table read address
+     - Planned
+     - Measured (run record DMA engine area)
+   * - S1 choice: S1 flops, enables, priority, table address flop
      - about 6 LUT levels, local
      - 8 to 9 ns
-   * - S3 execution: EBR output register, selection of the new row by action,
-       distributed RAM write data
-     - about 5 LUT levels. Sums come from S2, so no carry chain.
-     - 9 to 10 ns, the worst expected
-   * - sample: status and flag flops of eight masters through an 8:1 select
-       to the sample register
+     - worst path of seeds 1 and 3 of 83593e4, 11.5 ns with 8.6 ns of
+       routing
+   * - S4 execution: EBR output register, selection of the new row by
+       action, distributed RAM write data
+     - about 5 LUT levels and the sums
+     - 9 to 10 ns
+     - below the worst path
+   * - sample: status and flag flops of eight masters through an 8:1
+       select to the sample register
      - 3 LUT levels (``-nowidelut``), routing across the die
      - 9 to 11 ns
-   * - S4 delivery: S3 output flops to the delivery register beside each
-       master
-     - no logic, routing across the die
-     - 6 to 8 ns
-   * - S5 load: delivery register to the enables and data of the master
+     - below the worst path
+   * - S5 load: S4 output flops to the enables and data of the master
        registers
-     - 1 to 2 LUT levels, local
-     - 4 to 5 ns
-   * - S3 flag clears and table writes: S3 flops to the clear of the input
-       flags and the write enables of the tables
-     - 1 to 2 LUT levels. The master's live halt no longer takes part.
+     - 1 to 2 LUT levels, routing across the die
      - 6 to 8 ns
-
-   * - burst engine: registered burst size and credit result to the command
-       register
+     - below the worst path
+   * - burst engine: burst size and credit decided a cycle ahead, to the
+       command register
      - about 3 LUT levels
      - 6 ns
+     - the worst path (10.7 to 11.3 ns of routing) before the decision
+       moved a cycle ahead
    * - capture, descriptor check (33-bit sum and compare), row staging
      - carry chain and 3 LUT levels
      - 8 to 9 ns
-   * - completion C2: C1 flops, row read, generation select, 24-bit sum, row
-       write
+     - below the worst path
+   * - completion C2: C1 flops, row read, generation select, 24-bit sum,
+       row write
      - 2 LUT levels and a carry chain
      - 7 to 8 ns
-   * - register withdrawal: ``cfg_valid`` from the interconnect flops to the
-       commit enables
+     - below the worst path
+   * - register withdrawal: ``cfg_valid`` from the interconnect flops to
+       the commit enables
      - 1 to 2 LUT levels, routing from the interconnect
      - 6 to 8 ns
+     - not timed out of context (ports are not timed)
 
-If S3 misses, the selection of the new row moves into S2 for every field that
-does not depend on the table row, which leaves S3 a two-way select. The
-pipeline has four cycles in hand before the next visit, so a fifth stage
-would not need a bypass either.
+Out of context at 83.33 MHz the engine of commit 83593e4 reaches 86.92 MHz on
+seed 1, SEED2_DOC on seed 2 and 87.11 MHz on seed 3, against 77.37, 75.27 and
+SEED3_DOC MHz for the per-channel design.
 
 Changes of behaviour
 --------------------
@@ -1823,7 +1898,7 @@ trace event stays as specified. These points change.
    * - register access latency
      - 2 cycles at the earliest, longer for the frame-start turn and count
        updates
-     - 5 to 20 cycles, 43 after a sys reset
+     - 6 to 21 cycles, 44 after a sys reset
      - served in the channel's visit
    * - abandoned register request
      - executed when its access fell in the last cycle of ``cfg_valid`` or
@@ -1833,7 +1908,7 @@ trace event stays as specified. These points change.
    * - trace timing
      - one cycle after the event (DISPATCH two), later while an earlier event
        of the channel waits
-     - in S4 of the action that raises it, events of one channel at least
+     - in S5 of the action that raises it, events of one channel at least
        eight cycles apart, and at most one DMA event in a cycle
      - one event per action
    * - poll interval
@@ -1846,8 +1921,8 @@ trace event stays as specified. These points change.
      - rotation of eight
    * - descriptor boundary
      - next burst one cycle after the last
-     - up to 23 cycles
-     - dispatch is an action, with a sample and a delivery register
+     - up to 25 cycles
+     - dispatch is an action, with a sample register and execution in S4
    * - display frame start
      - a pulse during a frame is kept and starts the next frame at the
        boundary, which is then shown one refresh after the pulse
@@ -1881,7 +1956,7 @@ the trace chapter (Connections) follow these changes.
 Open points
 -----------
 
-* No property check (sby) proves the register latency bound of 20 cycles or
+* No property check (sby) proves the register latency bound of 21 cycles or
   that an abandoned request leaves every table and register unchanged. The
   unit testbench on this branch does not abandon a request. The register bus
   testbench of the host chapter does.
@@ -1904,8 +1979,11 @@ Open points
 
 * A link into the middle of a held frame on channels 0 to 5 stays a list rule
   for the host, as before.
-* Every resource and timing figure of the shared design is an estimate until
-  the RTL is synthesized and placed.
+* The engine misses its resource estimate (7,649 LUT positions against
+  5,510) and the requirement's 7,200 (Resources).
+* The shared design is measured out of context and packed, but the whole
+  design has not been placed and routed with it, so its effect on the
+  routed ``clk_sys`` is not known.
 
 Model checking
 --------------
@@ -1993,7 +2071,8 @@ unit testbench time a core reset against engine state made visible by
 ``tests/unit/dma/dma_tb.vlt``: ``core_reset_while_frame_pair_completes`` and
 ``core_reset_while_retire_lookup_answers``. They will be retimed against the
 rotation, the first so that the last walk token of every channel meets its
-rewind visit, the second so that ``core_in_reset`` rises between S1 and S3
+rewind visit, the second so that ``core_in_reset`` rises between S1 and S4
+
 of a dispatch (An abort meeting a table lookup). Their checks on the outcome
 stay. New tests cover a register access withdrawn in each cycle from staging
 to commit, eight channels with work in one cycle, descriptors at the minimum

@@ -278,11 +278,10 @@ host bridge and can lose its own reply.
 DMA registers
 -------------
 
-Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. An access ends 5
-to 20 cycles after it arrives, 43 after a sys reset, and a request withdrawn
-or abandoned before it commits is never executed, as the chapter DMA engine
-(section Register port) describes.
- The descriptor layout is in
+Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. An access ends 6
+to 21 cycles after it arrives, 44 after a sys reset, and a request abandoned
+before it commits is never executed, as the chapter DMA engine (section
+Register port) describes. The descriptor layout is in
 the specification section Descriptors and the channel behaviour in the
 chapter DMA engine.
 

@@ -422,7 +422,7 @@ one per cycle, in this order:
 
 * DMA channel: DESCRIPTOR_FETCH, DISPATCH, COMPLETE, WRITE_BACK, DMA_ERROR.
   Each event is raised by one action of the shared descriptor processor and
-  presented in S4 of that action (DMA engine, Actions), so events of one
+  presented in S5 of that action (DMA engine, Actions), so events of one
   channel are at least eight cycles apart and no two DMA sources present an
   event in the same cycle.
 

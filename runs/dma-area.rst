@@ -638,3 +638,147 @@ their spread over seeds (72.6 to 77.4 MHz) is larger than any difference
 between before and after. The
 Murphi models were not run again, since they do not model the register
 port. Every out-of-context run still misses 83.33 MHz.
+
+Shared descriptor processor
+===========================
+
+The register port stage left the engine at 11,786 LUT positions out of
+context and between 75.27 and 77.37 MHz against the 83.33 MHz aim, with the
+worst paths running from shared structures into the control of channels
+spread over the die. The chapter DMA engine plans one descriptor processor
+for all eight channels, reviewed as R21 to R33 of the design review, and
+this pass builds it.
+
+Change
+------
+
+``dma_channel`` is gone. ``dma_processor`` visits one channel a cycle and
+runs at most one action per visit from the channel's row in the state and
+count tables. Eight ``dma_master`` instances keep the stream FIFOs, burst
+engines, tag FIFOs, command registers and mailboxes. ``dma_completion``
+counts actual words in distributed RAM, and ``dma_held_store`` replaces
+``dma_frame_starts``. The register port follows the slave port rules of the
+interface chapter, so the engine keeps its port list.
+
+The first build passed 339 of the 433 unit checks on seed 1. Channels 4 and
+5 dropped the slot of their read tags, so every fetch landed in slot 0 and
+the next fetch return read a stale row with the read error bit set. A pushed
+descriptor never completed, because its running flag stayed set after its
+last burst. With both fixed, the unit testbench passed.
+
+Timing
+------
+
+``flow/ooc.sh`` was run at 83.33 MHz on seeds 1 to 3, one core each, three
+seeds side by side. Two intermediate commits missed, and each miss pointed
+at the next change.
+
+.. list-table:: ``dma_engine`` alone, 83.33 MHz
+   :header-rows: 1
+
+   * - Commit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Worst path
+   * - c4eca2d, per-channel design
+     - 77.37 MHz
+     - 75.27 MHz
+     - SEED3_BEFORE
+     - as recorded for 7b8cb55, whose engine sources are the same
+   * - 1927dbb, first processor
+     - 77.89 MHz
+     - 66.37 MHz
+     - 68.78 MHz
+     - command register of master 5 or 7 through the burst size and credit
+       sums into its load, 10.7 to 11.3 ns of routing
+   * - ea33d40, burst decided a cycle ahead
+     - not finished
+     - 80.51 MHz
+     - 76.94 MHz
+     - S1 flops through the action choice into the address pins of the
+       descriptor-table EBR, 9.5 to 10.1 ns of routing
+   * - 83593e4, table address from a flop, execution in S4
+     - 86.92 MHz
+     - SEED2_AFTER
+     - 87.11 MHz
+     - S1 flops through the action choice into the table address flop,
+       8.6 ns of routing
+
+The summary of seed 3 of 83593e4 reads::
+
+    clock clk_sys: 87.11 MHz achieved, 83.33 MHz constraint
+    LUT4 6504, CCU2C 601 (1202 LUT positions), LUT total 7706, FF 6048
+    placed TRELLIS_COMB 8744 of 83640, TRELLIS_FF 6048
+
+The burst decision a cycle ahead first granted a write burst one cycle
+early. The owed words only counted bursts already accepted, so a burst still
+in the command register was missed and the memory waited for data (the unit
+testbench saw gaps in write bursts of port 5). The words of a write burst in
+the command register now count as owed. Moving execution to S4 removed the
+delivery register of the masters, which now load from the S4 output flops,
+so the boundary gap and the master timing are unchanged by it. Register
+accesses take one cycle more.
+
+Resources
+---------
+
+.. list-table:: ``synth_ecp5 -nowidelut`` of ``dma_engine`` alone
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - LUT positions
+     - DPR16X4
+     - FF
+     - EBR
+   * - c4eca2d
+     - 10,405
+     - 655
+     - 11,715
+     - 123
+     - 5,426
+     - 20
+   * - 83593e4
+     - 6,447
+     - 601
+     - 7,649
+     - 166
+     - 6,048
+     - 20
+
+The engine shrinks by 4,066 LUT positions (35%) but misses both the plan's
+estimate of 5,510 and the requirement's 7,200. The parts and their estimates
+are in the chapter DMA engine (Resources).
+
+Whole design
+------------
+
+``flow/synth_top.sh`` packed the whole design before and after.
+
+.. list-table:: Whole design, packed
+   :header-rows: 1
+
+   * - Commit
+     - LUT positions
+     - Flip-flops
+     - EBR
+   * - c4eca2d
+     - 74,559 of 83,640 (89%)
+     - 55,341
+     - 151
+   * - 83593e4
+     - WHOLE_AFTER
+     - FF_AFTER
+     - EBR_AFTER
+
+Checks
+------
+
+CHECKS_TEXT
+
+Not done
+--------
+
+NOT_DONE_TEXT
