@@ -1840,8 +1840,8 @@ registered in S1, and the masters load from the S4 output flops.
    * - S1 choice: S1 flops, enables, priority, table address flop
      - about 6 LUT levels, local
      - 8 to 9 ns
-     - worst path of seeds 1 and 3 of 83593e4, 11.5 ns with 8.6 ns of
-       routing
+     - worst path of every seed of 83593e4, 11.5 to 11.9 ns with 8.6 to
+       9.0 ns of routing
    * - S4 execution: EBR output register, selection of the new row by
        action, distributed RAM write data
      - about 5 LUT levels and the sums
@@ -1879,8 +1879,8 @@ registered in S1, and the masters load from the S4 output flops.
      - not timed out of context (ports are not timed)
 
 Out of context at 83.33 MHz the engine of commit 83593e4 reaches 86.92 MHz on
-seed 1, SEED2_DOC on seed 2 and 87.11 MHz on seed 3, against 77.37, 75.27 and
-SEED3_DOC MHz for the per-channel design.
+seed 1, 84.27 MHz on seed 2 and 87.11 MHz on seed 3, against 77.37, 75.27 and
+75.95 MHz for the per-channel design (c4eca2d).
 
 Changes of behaviour
 --------------------
@@ -1957,9 +1957,8 @@ Open points
 -----------
 
 * No property check (sby) proves the register latency bound of 21 cycles or
-  that an abandoned request leaves every table and register unchanged. The
-  unit testbench on this branch does not abandon a request. The register bus
-  testbench of the host chapter does.
+  that an abandoned request leaves every table and register unchanged, and
+  the DMA unit and smoke testbenches do not abandon a request.
 
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its
@@ -2069,13 +2068,14 @@ The unit testbench (``tests/unit/dma/run.sh``), the smoke testbench
 ports and stay. The counterexample tests stay with them. Two cases of the
 unit testbench time a core reset against engine state made visible by
 ``tests/unit/dma/dma_tb.vlt``: ``core_reset_while_frame_pair_completes`` and
-``core_reset_while_retire_lookup_answers``. They will be retimed against the
-rotation, the first so that the last walk token of every channel meets its
-rewind visit, the second so that ``core_in_reset`` rises between S1 and S4
-
-of a dispatch (An abort meeting a table lookup). Their checks on the outcome
-stay. New tests cover a register access withdrawn in each cycle from staging
-to commit, eight channels with work in one cycle, descriptors at the minimum
+``core_reset_while_retire_lookup_answers``. They are retimed against the
+rotation, the first so that the last walk token of every channel returns in
+the cycle in which that channel's rewind executes, the second so that
+``core_in_reset`` rises while a dispatch of channel 0 is in S2 and the
+dispatch is squashed in S4 (An abort meeting a table lookup). Their checks on
+the outcome are unchanged. Tests still to be written cover a register access
+withdrawn in each cycle from staging to commit, eight channels with work in
+one cycle, descriptors at the minimum
 length of Rates, and a trace recording of all eight channels checked for one
 DMA event a cycle.
 

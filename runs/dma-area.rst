@@ -684,8 +684,9 @@ at the next change.
    * - c4eca2d, per-channel design
      - 77.37 MHz
      - 75.27 MHz
-     - SEED3_BEFORE
-     - as recorded for 7b8cb55, whose engine sources are the same
+     - 75.95 MHz
+     - as recorded for 7b8cb55, whose engine sources are the same, and the
+       same three figures
    * - 1927dbb, first processor
      - 77.89 MHz
      - 66.37 MHz
@@ -693,17 +694,17 @@ at the next change.
      - command register of master 5 or 7 through the burst size and credit
        sums into its load, 10.7 to 11.3 ns of routing
    * - ea33d40, burst decided a cycle ahead
-     - not finished
+     - stopped before routing ended
      - 80.51 MHz
      - 76.94 MHz
      - S1 flops through the action choice into the address pins of the
        descriptor-table EBR, 9.5 to 10.1 ns of routing
    * - 83593e4, table address from a flop, execution in S4
      - 86.92 MHz
-     - SEED2_AFTER
+     - 84.27 MHz
      - 87.11 MHz
      - S1 flops through the action choice into the table address flop,
-       8.6 ns of routing
+       8.6 to 9.0 ns of routing
 
 The summary of seed 3 of 83593e4 reads::
 
@@ -769,16 +770,59 @@ Whole design
      - 55,341
      - 151
    * - 83593e4
-     - WHOLE_AFTER
-     - FF_AFTER
-     - EBR_AFTER
+     - 70,797 of 83,640 (85%)
+     - 55,963
+     - 151
 
 Checks
 ------
 
-CHECKS_TEXT
+At 83593e4 ``flow/lint.sh`` reported both views clean, and ``make -j2 test``
+passed. The unit testbench passed 433 checks on seeds 1 to 10 in the FPGA
+and in the ASIC view, and ``--plants`` caught all ten planted faults. The
+rewind plant now sets the frame head to the oldest entry of the ring, because
+the line it planted into belonged to ``dma_channel``; run on the tree before
+the plant was moved, it reported its line as not found and failed. Two race
+cases read engine internals and were retimed to the rotation (the walk token
+released in the cycle of its channel's rewind, and the core reset raised while
+a dispatch of channel 0 is in S2), with their outcome checks unchanged. The
+smoke testbench passed 45 checks and its plant failed 2. Its display case
+follows the new display rule and failed when the old latch rule was planted
+back. The simulation assertions on the turn sequence, row writes in the
+visit's S4, one trace event a cycle and a burst grant that still holds at its
+load each stopped a unit testbench run when planted.
+
+``tests/top/run.sh --view both`` passed 1,965 checks, with the views agreeing
+on 71 and 14 compared entries and the listed miss
+top-control-trace-dma-errors failing as before in each view.
+
+.. list-table:: System test, short frames, both views
+   :header-rows: 1
+
+   * - Figure
+     - 7b8cb55
+     - 83593e4
+   * - FRAME_CYCLES
+     - 4,190
+     - 4,170
+   * - STALL_CYCLES
+     - 1,950
+     - 1,930
+
+The frame is 20 cycles shorter, although a descriptor boundary now costs up
+to 25 cycles. Short frames have few descriptors per frame, and the cause of
+the difference was not traced. The figures come from one seed and are not a
+rate measurement.
 
 Not done
 --------
 
-NOT_DONE_TEXT
+The whole design was not placed or routed with the shared processor, so its
+effect on the routed ``clk_sys`` is not measured. The Murphi pipeline model of
+the shared processor does not exist yet, so the wait bounds of the actions and
+the review cases R21 to R28 are not model-checked, and the unit tests of those
+cases are not written. The DMA unit and smoke testbenches do not abandon a
+register request, and no property check proves the register latency bound. The display
+frame rule is tested only against pulses that the smoke testbench raises,
+not against the display. The engine misses the plan's LUT estimate and the
+requirement's 7,200 LUTs, and keeps 20 EBR against 12.

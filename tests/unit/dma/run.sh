@@ -92,14 +92,14 @@ done
 plant=rewind
 plant_rtl=$build/plant-$plant
 mkdir -p "$plant_rtl"
-sed 's/^            ns.fetch_pointer = s3.held\[ns.frame_base + ns.events\[1:0\]\];$/            ns.fetch_pointer = s3.held[ns.frame_base];/' \
+sed 's/^            ns.fetch_pointer = s4.held\[ns.frame_base + ns.events\[1:0\]\];$/            ns.fetch_pointer = s4.held[ns.frame_base];/' \
     "$root/rtl/dma/dma_processor.sv" >"$plant_rtl/dma_processor.sv"
 plant_sources=()
 for source in "${sources[@]}"; do
     case "$source" in */rtl/dma/dma_processor.sv) source=$plant_rtl/dma_processor.sv ;; esac
     plant_sources+=("$source")
 done
-if ! grep -q 'ns.fetch_pointer = s3.held\[ns.frame_base\];' "$plant_rtl/dma_processor.sv"; then
+if ! grep -q 'ns.fetch_pointer = s4.held\[ns.frame_base\];' "$plant_rtl/dma_processor.sv"; then
     echo "plant $plant: line not found in rtl/dma/dma_processor.sv"
     failed=$((failed + 1))
 elif ! bench "$plant_rtl" "${plant_sources[@]}"; then

@@ -123,10 +123,10 @@ What is open is listed below.
 |---|---|
 | Place and route | One seed has routed: seed 3 of 9c0ce0e, at 89% of the LUT positions, in 2 h 34 min of routing. No other seed or commit finished: the last runs of 9c0ce0e, e9aefec and 868c2c5 were stopped with 15,000 to 37,000 arcs left after two to four hours of routing, so the seed table of four seeds is not made, no bitstream is packed and no routed figure exists for the memory and DMA fixes. nextpnr reports no hold slack figure when no hold path fails. The three netlists at 96% to 99.99% (bd10efd, 7ebd050, 16b95a3) never finished routing (`runs/pnr-top.rst`). |
 | Routed clock misses | On the routed seed, clk_mem reaches 91.77 MHz against 125 and clk_sys 58.19 MHz against 62.5. The clk_mem path is the level of the bridge read FIFO driving its block RAM write enable, removed in e9aefec and 868c2c5, whose memory system alone reaches 142.80 to 156.30 MHz on clk_mem; no routed whole-design run of those commits has finished. The clk_sys path runs from a register bus write address through the DMA's register decode and the channel selects of the descriptor table into the frame-start write, 14.47 of its 17.18 ns in routing across x 28 to 67. The DMA now registers its register request at the port (7b8cb55), which ends that path at a flop; its effect on the routed clk_sys is not measured, because no whole-design run of that commit has been made (`runs/pnr-top.rst`, `runs/dma-area.rst`). |
-| Device fill | 74,559 of 83,640 LUT positions (89%, 4b8e0c1). The four median networks take about 43,500, more than half of the device. |
-| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
-| DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
-| Abandoned register access | A DMA register request that the interconnect abandons at its 4096-cycle time-out can still be executed in its last held cycle and, since the register stage, in the cycle after it, while the host receives an error. The host bridge chapter requires that an abandoned request never completes. No case that makes a DMA access wait that long is known, but none is ruled out (`doc/dma.rst`). |
+| Device fill | 70,797 of 83,640 LUT positions (85%, packed at 83593e4 with the shared DMA processor; 74,559, 89%, at c4eca2d). The four median networks take about 43,500, more than half of the device. |
+| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 7,649 against 7,200, with 20 EBRs against 12, after three reductions and the shared descriptor processor (synthesized alone, commit 83593e4; 11,715 for the per-channel design at c4eca2d), and 7,706 in the out-of-context runs of 83593e4 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 2,333 against 2,000. The estimates are not changed. |
+| DMA margin | Met out of context since the shared descriptor processor: the DMA alone reaches 86.92, 84.27 and 87.11 MHz on seeds 1 to 3 against the 83.33 MHz margin target (commit 83593e4), against 75.27 to 77.37 MHz for the per-channel design (c4eca2d). The worst path of every seed runs from the processor's S1 flops through the action choice into the table address flop, 8.6 to 9.0 ns of its 11.5 to 11.9 ns in routing, so the margin is under 0.5 ns on seed 2. The whole design has not been routed with it (`runs/dma-area.rst`). |
+| Abandoned register access | Fixed in the DMA at 83593e4: a register action commits only while cfg_valid is still high, with every effect at the edge that raises cfg_done, so a request that the interconnect abandons at its time-out never takes effect, and an access ends 6 to 21 cycles after it arrives (44 after a sys reset). The DMA unit and smoke testbenches do not abandon a request, and no property check proves the bound (`doc/dma.rst`, Register port). |
 | SDRAM controller margin | Out of context the controller alone reaches 151 to 157 MHz against the 167 MHz margin target (a third above 125 MHz), and the whole memory system 142.80 to 156.30 MHz on clk_mem (seeds 1 to 3, commit 868c2c5, `runs/mem-ooc.rst`). Its worst paths now run from the command FIFO through the burst length into the controller's write-room compare, and from the command FIFO's valid through the load handshake into a row flag; removing them would change the command schedule. Two attempts on the controller and two on the memory system are recorded. |
 | Trace loss in the control sequence | The errors recording of the top-level control sequence loses one event (LOST_EVENTS 1) in both views since the registered memory grant (listed miss `top-control-trace-dma-errors`). A USB transmit stall that starts and ends in alternate cycles meets a REFRESH event written first, as the trace chapter allows. The design before the change lost one event in the same way on seeds 2 and 3. |
 | Memory unit test, seed 3 | `tests/unit/mem/run.sh` passes on seeds 1 and 2 and in the ASIC view, but on seed 3 its SDRAM model reports a WRITE on the pins at mem edge 3, while the reset is held. The design before the registered grant fails the same way. The cause is not found. |
