@@ -2,16 +2,20 @@ DMA engine
 ==========
 
 The DMA engine moves every stream of the prototype between SDRAM and its
-consumer or producer. It has eight channels in the sys domain, each with its
-own memory port to the arbiter. A channel follows a linked list of 32-byte
-descriptors (layout in the Descriptors section of the specification). Its
-prefetcher reads descriptors into a queue of four, its dispatcher splits each
-descriptor into bursts, its read or write master moves the data through a
-stream FIFO in block RAM, and its write-back stores the actual bytes and the
-status of every descriptor and returns ownership to the host. One descriptor
-table serves all eight channels. It checks every fetched descriptor and keeps
-the fields that a channel needs only at dispatch and at write-back, so that a
-queue slot in the channel holds little more than its state.
+consumer or producer. It has eight channels in the sys domain. Each channel
+keeps a master of its own, which holds its stream FIFO, its burst engine, its
+command register and its memory port to the arbiter. The descriptor control of
+all eight channels is one shared descriptor processor. It fetches descriptors,
+queues and dispatches them, writes back actual bytes and status, returns
+ownership and walks released frames for every channel, from per-channel state
+kept in tables. The processor visits the channels in a fixed rotation, one
+channel a cycle, and runs at most one action for the channel that it visits.
+
+This chapter is the design of the shared processor. It replaced the
+per-channel control of commit 7b8cb55, in which every channel had its own
+prefetcher, queue, dispatcher, write-back and release walk, and whose measured
+figures are kept under Baseline. The figures of the shared processor under
+Resources and Timing are estimates where they are not marked as measured.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -41,20 +45,46 @@ queue slot in the channel holds little more than its state.
    :header-rows: 1
 
    * - Module
+     - Change
      - Contents
    * - ``dma_engine``
-     - register decode, count store, frame-pair counting, restart after a core reset, descriptor table,
-       frame-start store, eight channels
-   * - ``dma_channel``
-     - one channel, parameter ``CHANNEL`` (0 to 7) and ``FIFO_LOG2`` (6)
+     - changed
+     - register port with withdrawal, frame-pair counting, restart after a
+       core reset, display request latch, trace output, instances
+   * - ``dma_processor``
+     - new
+     - rotation, sample register, pipeline S0 to S4, action choice and
+       execution, state table, count table, push registers and the list
+       head of channel 6
+   * - ``dma_master``
+     - new, replaces ``dma_channel``
+     - one channel's stream FIFOs, burst engine with
+       credits, command register with descriptor mailbox, tag FIFOs, write
+       words, return steering, discard and cut masks, completed count,
+       core-reset flush. Parameter ``CHANNEL`` (0 to 7) and ``FIFO_LOG2`` (6)
+   * - ``dma_completion``
+     - new
+     - completion tables of the read and write sides with one adder each
    * - ``dma_descriptor_table``
-     - descriptor capture and check, table of queued descriptors in one ``cell_ram_sdp_512x72``
-   * - ``dma_frame_starts``
-     - frame-start tables of channels 0 to 5 in distributed RAM, read for one channel a cycle
+     - changed
+     - descriptor capture and check as before, three rows per queue slot and
+       one walk row per channel in one ``cell_ram_sdp_512x72``. The lookup
+       grant is removed and the read port belongs to the processor.
+   * - ``dma_held_store``
+     - replaces ``dma_frame_starts``
+     - four banks of eight rows in distributed RAM. Rows 0 to 5 hold frame
+       starts, rows 6 and 7 the queue slot addresses of channels 6 and 7. The
+       turn counter moves to the processor.
    * - ``dma_stream_fifo``
+     - kept
      - stream FIFO of 64-bit words in one ``cell_ram_sdp_512x72``
    * - ``dma_pkg``
-     - control bits, error codes, register indices, command tags, descriptor check
+     - changed
+     - control bits, error codes, register indices, descriptor check, action
+       codes, row layouts
+   * - ``dma_channel``
+     - removed
+     -
 
 Ports
 -----
@@ -68,9 +98,12 @@ Ports
    * - ``clk_sys``, ``rst_sys_n``
      - in
      - sys clock and reset, asynchronous assertion
-   * - ``cfg_*``
-     - in, out
-     - register slave port, window 0x0001_0000, 0x800 bytes
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
+     - in
+     - register request, window 0x0001_0000, 0x800 bytes
+   * - ``cfg_done``, ``cfg_rdata[31:0]``, ``cfg_error``
+     - out
+     - one-cycle response
    * - ``core_rd_valid/ready/data[3:0]``
      - out, in, out
      - channels 0 to 3 toward the core stream crossings
@@ -91,17 +124,20 @@ Ports
      - synchronized core reset, the same level that resets the sys side of the core crossings
    * - ``display_frame_tag``
      - out
-     - frame tag of the last end-of-frame descriptor written back by channel 4
+     - frame tag of the last end-of-frame descriptor written back without
+       error by channel 4, from a flop of its own
    * - ``display_vblank``
      - in
      - one-cycle pulse from the display at the start of vertical blanking
    * - ``mp_*[7:0]``
      - in, out
-     - memory ports of the specification, indexed by channel
+     - memory ports of the specification, indexed by channel, one per master
    * - ``trace_valid/code/payload[7:0]``
      - out
      - one trace event per channel and cycle, code 1 to 5 (3 bits) and
-       24-bit payload as the trace chapter defines them
+       24-bit payload as the trace chapter defines them. At most one bit of
+       ``trace_valid`` is high in a cycle, and the eight code and payload
+       buses carry the same value.
    * - ``stream_level[7:0]``
      - out
      - 16 bits per channel, memory-to-stream FIFO level in bits 7:0 and
@@ -111,46 +147,15 @@ Stream words are 64 bits with the earlier pixel in bits 31:0. ``core_rd_valid``
 is low and ``core_wr_ready`` is low while ``core_in_reset`` is high and until
 the channels have rewound.
 
-Each channel raises its trace events from state that it already holds.
-DESCRIPTOR_FETCH is raised when an owned descriptor is queued, DISPATCH in
-the first cycle of its transfer, COMPLETE when the retire stage finds every
-burst of the descriptor back, WRITE_BACK when its write-back command is
-loaded, and DMA_ERROR in the cycle after an error code is recorded. A flag
-per kind holds an event until the channel presents it, one per cycle in that
-order, and the address payloads are read from the descriptor address of the
-slot. A simulation assertion stops the testbench when a kind is raised again
-while its flag still waits, since that event would be lost.
-
 Registers
 ---------
 
-Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. The engine
-registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at its
-port, together with a one-hot channel select and the window check, and
-decodes every access from these flops. The offset bus of the interconnect,
-which all six slaves share, therefore ends at a flop and does not reach into
-the channels. An access is executed at the earliest in the cycle after the
-request arrives, in a cycle without a count update (see Counts), and an
-access to channels 0 to 5 also waits for the turn of its channel in the
-frame-start store, which comes every six cycles. The engine raises
-``cfg_done`` in the cycle after the access is executed, so an access ends
-two cycles after it arrives at the earliest.
-
-Because the interconnect holds ``cfg_valid`` through the cycle of
-``cfg_done``, the registered request is cleared in that cycle to avoid a
-second access. A request that the interconnect abandons at its time-out is
-still executed when its access falls in the last cycle of ``cfg_valid`` or in
-the cycle after it, and its ``cfg_done`` then comes in one of the two cycles
-after ``cfg_valid`` fell, in which the interconnect still takes it as the
-response. The registered request follows ``cfg_valid`` of the cycle before,
-so no access is executed later. The chapter Interface (section Register
-slave port) states this as the rule of every slave port, and a rebuilt
-register port must keep it. After
-a sys reset, accesses wait eight cycles while the count store is cleared. An
-access ends with an error response for an offset outside the table, a push
-register on channels 0 to 6, a write to a read-only register, a read of
-PUSH_CONTROL, a write of DMA_NEXT while RUN is set and a write of PUSH_CONTROL
-while a pushed descriptor is busy. A refused write changes nothing.
+Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. The register map
+and the refusals are unchanged. An access ends with an error response for an
+offset outside the table, a push register on channels 0 to 6, a write to a
+read-only register, a read of PUSH_CONTROL, a write of DMA_NEXT while RUN is
+set and a write of PUSH_CONTROL while a pushed descriptor is busy. A refused
+write changes nothing.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -166,7 +171,7 @@ while a pushed descriptor is busy. A refused write changes nothing.
      - 0
      - bit 0 RUN, bit 1 CLEAR_ERROR (reads as 0). Setting RUN starts the list
        at DMA_NEXT. Writing RUN while it is set makes a waiting channel fetch
-       again at once. Clearing RUN stops the channel (see Stopping).
+       again at its next visit. Clearing RUN stops the channel (see Stopping).
    * - 0x04
      - DMA_STATUS
      - R
@@ -229,36 +234,792 @@ write-back, or a pushed descriptor is busy. A descriptor that has been written
 back no longer counts, although its ownership write may still follow. WAITING
 is set from the first fetch that finds a descriptor not owned until a fetch
 finds it owned, and at the end of a chain once every descriptor is written
-back.
+back. Every register of a channel is read from the state row, the count row
+and the master status of that channel as they stand in one visit, so a read
+never sees a write-back token in BUSY without its counts, or the reverse.
 
-Counts
+Register port
+~~~~~~~~~~~~~
+
+The engine registers ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at its port
+together with a one-hot channel select and the window check, as in the
+per-channel design, so the offset bus of the interconnect ends at a flop. The
+staged request runs as the register action of its channel (Actions), which
+has the highest priority in that channel's visit, except that a channel does
+not take register actions in two consecutive visits while another action is
+enabled. It reads its fields in S1 and commits in S4, where it writes the
+state table, the count table or the push registers and forms ``cfg_rdata``
+and ``cfg_error``. ``cfg_done`` rises from a flop at the edge that ends S4,
+the edge of every effect of the request, as the slave port rules of the
+interface chapter (Register slave port) require.
+
+The interconnect abandons a request by dropping ``cfg_valid`` after its
+time-out. The staged request is recomputed in every cycle as ``cfg_valid``
+and not ``cfg_done`` and not the commit of that cycle, so it falls in the
+cycle after ``cfg_valid`` falls, and the pipeline carries a live copy that is
+cleared once it has fallen. The register action commits only when the live
+copy is still set and ``cfg_valid`` is high in the commit cycle itself. A
+register action that fails this test is squashed in S4. It writes nothing and
+raises no ``cfg_done``. An abandoned request therefore never takes effect,
+and ``cfg_done`` never comes after the cycle in which ``cfg_valid`` fell,
+which is stricter than the two cycles that the slave port rules allow. A
+request is executed at most once, because the commit and the cycle of
+``cfg_done`` clear the staged request while the interconnect still holds
+``cfg_valid``, and the next request may start in the cycle after
+``cfg_done``.
+
+.. list-table:: Register access latency, from the first cycle a of ``cfg_valid``
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - request staged at the edge that ends cycle a
+     - visible from a + 1
+   * - S0 of the channel's visit, which samples the staged request
+     - a + 1 to a + 8, or the next visit (to a + 16) when the previous
+       visit of the channel ran a register action
+   * - S4, commit
+     - S0 + 4
+   * - ``cfg_done``
+     - S0 + 5, so a + 6 to a + 21
+   * - after a sys reset, the clearing pass takes cycles 0 to 31 and the
+       first visit of channel c samples in cycle 32 + c
+     - ``cfg_done`` at 44 at the latest for a request present in cycle 0
+
+The pipeline never stalls and the register action gives way at most once,
+so the bound of 21 cycles (44 after a sys reset) holds in every state of the
+engine, well below the 4,096-cycle time-out. The DMA window therefore
+times out only after a fault. No property check proves the bound yet (Open
+points).
+
+Descriptor processor
+--------------------
+
+Rotation and pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+A 3-bit turn counter advances in every cycle, and channel c enters S0 in
+every cycle in which the counter equals c. A channel is therefore visited
+exactly every eight cycles, whatever the other channels do. After a sys reset
+the first 32 cycles form a clearing pass, in which the reset row is written to
+every channel and the completion unit clears its rows, and no action is
+chosen.
+
+.. list-table:: Pipeline of the visit of channel c, entered at cycle t
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S0
+     - t
+     - Reads the state row and the count row of c (distributed RAM,
+       asynchronous read) and the four held-store entries of c. Takes the
+       input flags and the master status of c from the sample register,
+       which selected them from the flops of master c in cycle t - 1.
+       Samples ``core_in_reset``, the frame-pair number, the restart grant
+       of c, the display request latch (channel 6), the push flags (channel
+       7) and the staged register request if it is for c. All of it is
+       registered into S1.
+   * - S1
+     - t + 1
+     - Compares the fetch pointer with the held entries. Forms the enable of
+       every action and chooses the first in priority order. Registers the
+       descriptor-table address of the chosen action, and reads the
+       completion rows of the retire slot (asynchronous), registering them
+       into S2.
+   * - S2
+     - t + 2
+     - The address flop drives the table RAM, which registers it.
+   * - S3
+     - t + 3
+     - The table RAM reads its array. The row and the choice move on.
+   * - S4
+     - t + 4
+     - The table row leaves the RAM output register. A pending frame pair is
+       taken and the poll count stepped (background updates), and the chosen
+       action is executed on top of them. The action is squashed if a live
+       condition forbids it (Squash). Otherwise the new state row, count row
+       and held-store entry are written at the edge that ends cycle t + 4,
+       consumed input flags are cleared, and the outputs toward the master,
+       the trace and the register port are registered.
+   * - S5
+     - t + 5
+     - Master c loads its burst engine, mailbox and word register from the
+       S4 output flops, at the edge that ends t + 5. The trace event is
+       presented on source c. ``cfg_done`` is high for a register action.
+
+The next S0 of channel c is at t + 8 and reads rows written at the end of
+t + 4, three cycles in hand. The sample register (t - 1) and the S4 output
+flops are the only paths between the shared block and the masters, and the
+address flop of S1 the only path into the table RAM, so the long routes
+start or end at a flop with at most the select or load logic beside them.
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline has no stall. Every stage advances in every cycle. An action
+that could not finish is not chosen (its enable includes every resource it
+needs, such as an empty mailbox or a free queue slot), or it is squashed in
+S4 and leaves every table unchanged, and a later visit chooses it again.
+
+The pipeline has no bypass either, because none is needed. The state table,
+the count table, the held store, the descriptor-table rows of a channel's
+slots and the completion rows of a channel are read for channel c only in
+the visit of c and written by the processor only in S4 of a visit of c. Two
+visits of c are eight cycles apart and a visit reads in S0 and S1 and writes
+at the end of S4, so every read sees every write of the previous visit (three
+cycles in hand) and no visit overlaps the next one of its channel. Rows of
+different channels are disjoint. Writes from outside the pipeline are ordered
+by flags.
+
+* The descriptor capture writes the rows of the allocate slot of channel c
+  and raises the fetch-return flag of c at the edge after its last row write.
+  S0 samples the flag, S1 reads the row a cycle later. The allocate slot is
+  free while its fetch is in flight (Descriptor table).
+* The completion unit writes the completion rows. A row changes only while
+  its slot has bursts in flight, and the retire actions that read it require
+  the master's completed count to have passed the slot, after which the row
+  no longer changes. A retire action that reads the row one visit early sees
+  the slot as not complete and waits.
+* The masters set token flags and status levels in flops of their own, and
+  the sample register copies them one cycle before S0. An action that a
+  level allows stays allowed until the master loads in S5, because only the
+  processor's own outputs can take the level back (a master leaves idle only
+  on a dispatch, and a mailbox fills only from the processor), so a sample
+  one cycle older is as good as a live one. The master's status flops show a
+  load of S5 from t + 7, in time for the sample of the next visit. The one level that a master changes on its own
+  is its local halt, and the master refuses a dispatch while it is halted
+  (Masters), so no squash is needed for it.
+
+Simulation assertions check that the turn sequence is exact and every stage
+holds the channel that the rotation gives it, that a row of channel c is
+written by the processor only in S4 of a visit of c, and that at most one
+
+trace event is presented in a cycle. Each stops a unit testbench run when
+planted.
+
+Input flags
+~~~~~~~~~~~
+
+Events that reach a channel between its visits are held in flags and latches
+outside the tables. A flag is set when its event occurs and cleared in S4 of
+the visit that consumed it, and only if that visit saw it set in its sample.
+Setting wins over clearing in the same cycle. Each flag has at most one event
+outstanding, so an event that is set after the sample is seen at the next
+visit.
+
+.. list-table:: Flags and latches per channel
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+     - Consumed by
+     - At most one event at a time because
+   * - fetch returned (with the read error bit)
+     - descriptor capture, after the last row write
+     - fetch return action
+     - one fetch in flight per channel
+   * - walk returned
+     - descriptor capture, after the walk row write
+     - walk return action
+     - one walk read in flight
+   * - retire token
+     - master, write-done token of a write-back or ownership write
+     - token action
+     - one retire-side descriptor write in flight
+   * - walk token
+     - master, write-done token of a walk ownership write
+     - token action
+     - one walk write in flight
+   * - push done (channel 7)
+     - master 7, last burst of the pushed descriptor back
+     - push complete action
+     - one pushed descriptor busy
+   * - display request (channel 6), with its frame tag
+     - ``display_vblank``
+     - the first visit of channel 6 after the pulse that runs no register
+       action, which starts a frame or drops the pulse (Display channel),
+       or a register write that sets RUN
+     - a second pulse before that visit replaces the tag
+   * - frame-pair number (3 bits, one for all)
+     - each frame pair
+     - background update, one pair a visit
+     - pairs come at most once per visit of channel 5, since each needs an
+       end-of-frame token action of channel 5 (Frames on channels 0 to 5)
+
+The master status is a set of levels held in master flops and sampled one
+cycle before S0: idle (no descriptor in the burst engine), mailbox empty,
+data bursts in flight, completed count (3 bits, descriptors whose last burst
+has completed or that were stopped before their first burst, modulo 8), the
+unstarted mask (one bit per slot, set when a dispatched descriptor was stopped
+or refused before its first burst), locally halted, drained and the direction
+of the last data burst (channel 7).
+
+
+Actions
+~~~~~~~
+
+S1 chooses the first enabled action in this order. Each action raises at
+most one trace event, so the engine presents at most one DMA event a cycle,
+on the source of the visited channel, and two events of one channel are at
+least eight cycles apart.
+
+.. list-table:: Actions in priority order
+   :header-rows: 1
+   :widths: 4 14 30 22 18 12
+
+   * - Order
+     - Action
+     - Enabled in S1 when
+     - Table row read (S1 to S4)
+     - Effect in S4
+     - Event
+   * - 1
+     - register
+     - a live staged request for the channel
+     - none
+     - register write or read, refusals, RUN set or cleared
+     - none
+   * - 2
+     - abort
+     - channel 0 to 5 with RUN set, ``core_in_reset`` high and no core abort
+       recorded (also while halted, halting or stopping), or the master
+       locally halted and no halt recorded
+     - none
+     - core abort or halt recorded, queued slots dropped with the dropped
+       bit set, fetch in flight marked stale, the master's stop level set
+     - none
+   * - 3
+     - rewind
+     - core abort recorded, the channel's restart grant set,
+       ``core_in_reset`` low, and no halt or stop abort in progress
+     - none (the frame head comes from the held store)
+     - fetch pointer, refetch head, frame start next, ring count, core abort
+       and restart grant cleared, master released
+     - none
+   * - 4
+     - dispatch
+     - master idle, a queued slot at the dispatch pointer, RUN set, not
+       aborting or halting, no pushed descriptor waiting (channel 7), and
+       on channel 7 the slot's direction equals the master's or no data
+       burst is in flight
+     - row 0 of the dispatch slot
+     - slot generation flipped, master loaded with start, end, slot,
+       generation and direction. A slot whose check code is set starts the
+       halt instead and flips nothing.
+     - DISPATCH
+   * - 5
+     - fetch return
+     - fetch-returned flag
+     - row 2 of the allocate slot
+     - descriptor queued (the held entry written and the ring appended
+       unless it is the refetched head), or poll, or dropped as stale, or
+       halt with code 4
+     - DESCRIPTOR_FETCH when queued, DMA_ERROR on a read error
+   * - 6
+     - fetch issue
+     - fetch state READY, RUN set, not aborting or halted, no fetch in
+       flight, mailbox empty, a free slot, the frame-start ring not full
+       (channels 0 to 5), fetch pointer not held
+     - none
+     - mailbox loaded with a 4-word read of the fetch pointer, or halt with
+       code 3 for a bad DMA_NEXT
+     - DMA_ERROR for a bad DMA_NEXT
+   * - 7
+     - token
+     - retire token or walk token flag
+     - row 1 of the retire slot, or the walk row
+     - counts and last status, error code, then for an END_OF_FRAME
+       descriptor with status 0x1 only the frame tag and frame counts, then
+       release phase or retire step, or the walk step
+     - DMA_ERROR when an error code is recorded
+   * - 8
+     - retire
+     - retire slot occupied and issued, and one of: completed count past the
+       slot (complete), phase COMPLETE and mailbox empty (write-back), phase
+       RELEASE and mailbox empty (release), a slot discarded by a halt or
+       unstarted, with the completed count past it (drop)
+     - row 1 of the retire slot for write-back and release
+     - phase step, mailbox and write word, or retire step for a dropped slot
+     - COMPLETE, or WRITE_BACK, or none
+   * - 9
+     - walk
+     - walk idle with a released frame written back (start), walk READ and
+       mailbox empty (read issue), walk-returned flag and mailbox empty
+       (clear issue)
+     - the walk row for a clear issue
+     - walk state and pointer, mailbox and write word
+     - none
+   * - 10
+     - control
+     - display frame entry (channel 6, Display channel), halt final or stop
+       final once drained, push complete (channel 7)
+     - row 0 of the halt slot for a halt on a data or check error, else row
+       0 of the allocate slot when the dropped bit is set
+     - fetch pointer (Stopping, Errors and halt), HALTED, abort cleared,
+       PUSH_STATUS and PUSH_ACTUAL with the counts
+     - none
+
+A visit in which no action is enabled still writes its row, with only the
+background updates.
+
+Squash
 ~~~~~~
 
-DMA_DESC_COUNT, DMA_BYTE_COUNT and DMA_LAST_STATUS of all eight channels are
-kept in one store of eight rows in distributed RAM, with one incrementer and
-one adder. A row is updated in the cycle after the write-back token, or for a
-pushed descriptor in the cycle after it completes. Write-back tokens return
-one a cycle, so at most one row changes in a cycle. A pushed descriptor that
-completes in the cycle of a write-back token of any channel waits for the next
-cycle without one, together with its PUSH_STATUS and PUSH_ACTUAL. A register
-read uses the read port of the store, so it waits for a cycle without an
-update. A read in the cycle of a token sees neither the token in BUSY nor its
-counts, and a read two cycles later sees both. After a sys reset the rows are
-cleared, one a cycle.
+Some conditions change between S1 and S4 without an action of the channel.
+S4 therefore tests them again from live signals and squashes the action,
+leaving every table, flag and output as it was.
+
+.. list-table:: Live conditions tested in S4
+   :header-rows: 1
+
+   * - Action
+     - Squashed when
+   * - register
+     - the live copy of the request is clear or ``cfg_valid`` is low
+
+       high (Register port)
+   * - dispatch and fetch issue of channels 0 to 5
+     - ``core_in_reset`` is high, so no work is handed to a master that has
+       started to abort
+
+A squashed action is chosen again at a later visit if it is still enabled.
+The abort action of the next visit then drops what the squashed dispatch
+would have started. A local halt of the master is not tested here. A master
+that is halted refuses a dispatch that reaches it, sets the slot in its
+unstarted mask and steps its completed count, and the abort action of the
+next visit records the halt. The slot is then retired without a write-back,
+like a slot that an abort stopped before its first burst.
+
+
+Scheduling and fairness
+~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no arbitration between channels. The rotation gives each channel one
+visit every eight cycles, so a channel waits at most seven cycles for its
+turn, and eight channels that all have work in one cycle are served in the
+next eight cycles in rotation order. The register port, the frame-pair
+number, the core reset and the display request do not take slots of their
+own. Each reaches a channel through its flags and is served in that
+channel's visit.
+
+Within a channel the priority order bounds every wait. A channel does not
+take register actions in two consecutive visits while another action is
+enabled (a bit of the state row records the last one), so register actions
+take at most every other visit of a channel whatever the host sends. Every
+other higher action consumes a unit of a finite budget that only a lower
+action or a memory return can refill. The table
+gives the resulting bounds, in visits of the channel after the action is
+first enabled.
+
+.. list-table:: Worst wait of an enabled action
+   :header-rows: 1
+
+   * - Action
+     - Higher actions that can come first
+     - Visits
+     - Cycles
+   * - register
+     - one action of another class after a register action
+     - 2
+     - 16
+   * - dispatch
+     - one register access (abort and rewind disable dispatch)
+     - 2
+     - 16
+   * - fetch return
+     - registers, one abort, one rewind, up to four dispatches (the queue
+       depth)
+     - 13
+     - 104
+   * - fetch issue
+     - registers, the above and one fetch return
+     - 15
+     - 120
+   * - token
+     - registers, the above and one fetch issue
+     - 17
+     - 136
+   * - retire
+     - registers, the above and two tokens
+     - 21
+     - 168
+   * - walk and control
+     - registers, the above and three retire steps for each of four slots
+     - 45
+     - 360
+
+Only the dispatch bound touches the streams. The lower bounds delay the
+return of ownership, the release walk and the restart after a halt, and the
+Murphi pipeline model must confirm that no action starves (Model checking).
+
+Tables
+------
+
+Channel state table
+~~~~~~~~~~~~~~~~~~~
+
+One row of 122 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
+8 of 16 rows used), read asynchronously in S0 and written at the end of S4,
+one read and one write a cycle. Distributed RAM was chosen over a pair of
+``cell_ram_sdp_512x72`` because it needs no address two cycles ahead and adds
+no EBR. The EBR pair would save about 180 LUT positions placed and is the
+fallback if the resource estimate is missed.
+
+.. list-table:: State row
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - run, halted
+     - 2
+     - DMA_CONTROL RUN and DMA_STATUS HALTED
+   * - error code
+     - 4
+     - last error code of DMA_STATUS
+   * - abort core, abort stop, abort halt
+     - 3
+     - the aborts in progress. A core abort can be recorded beside a stop
+       or a halt.
+   * - dropped
+     - 1
+     - an abort dropped queued slots, so row 0 of the allocate slot names
+       the first descriptor that was not run (Stopping)
+   * - fetch state
+     - 3
+     - IDLE, READY, BUSY, POLL, END, STOP, FRAME
+   * - fetch pointer
+     - 22
+     - DMA_NEXT bits 26:5
+   * - fetch pointer bad, refetch head, frame start next, unowned wait,
+       fetch in flight, fetch stale, display mode
+     - 7
+     - as in the per-channel design
+   * - poll count
+     - 5
+     - visits left until the next poll (32 visits, 256 cycles)
+   * - allocate, dispatch, retire pointers
+     - 9
+     - queue pointers, one bit wider than the slot index
+   * - retire phase
+     - 3
+     - ISSUED, COMPLETE, WRITE_BACK, RELEASE, RELEASING
+   * - slot check codes
+     - 8
+     - 2 bits per slot, codes 0 to 3 of the descriptor check
+   * - slot direction, slot release, slot generation
+     - 12
+     - per slot, TO_MEMORY (channel 7), ownership returned at once
+       (channels 6 and 7), generation bit of the completion rows, flipped
+       at each dispatch of the slot
+   * - halt slot, halt pending
+     - 3
+     - the slot whose error halts the channel
+   * - last register
+     - 1
+     - the previous visit ran a register action
+   * - walk state
+     - 3
+     - IDLE, READ, READING, CLEAR, CLEARING
+   * - walk pointer
+     - 22
+     - descriptor that the release walk is clearing
+   * - frame base, start count, events, completed
+     - 11
+     - frame-start ring of channels 0 to 5
+   * - frame pair taken
+     - 3
+     - last frame-pair number taken by the channel
+
+Channel 7 keeps the push registers in flops of its own (PUSH_READ_ADDRESS,
+PUSH_WRITE_ADDRESS, PUSH_LENGTH, PUSH_STATUS, PUSH_ACTUAL, busy and pending),
+as in the per-channel design, with the push check beside them. Channel 6
+keeps its list head (DMA_NEXT at RUN, the list entered while channel 4 has no
+frame tag) in 22 flops beside the display request latch.
+
+Count table
+~~~~~~~~~~~
+
+One row of 98 bits per channel in distributed RAM (25 ``TRELLIS_DPR16X4``):
+DMA_DESC_COUNT (32 bits), DMA_BYTE_COUNT bits 31:3 (29), DMA_LAST_STATUS as a
+written bit and a code (5) and DMA_FRAME_TAG (32). It is read in S0 and
+written in S4 by the token action, the push complete action and the clearing
+pass, with one incrementer and one adder. It replaces the count store and
+the frame-tag flops of the channels. Channel 4's frame tag is also kept in
+the flop that drives ``display_frame_tag``.
+
+Descriptor table
+~~~~~~~~~~~~~~~~
+
+The capture and check of ``dma_descriptor_table`` stay as they are. The
+capture registers words 0, 1 and 3 of every descriptor read from the channel
+that returns them, and the check runs on these flops in the cycle after the
+last word. Its result and the row contents are registered there (row
+staging), so the next descriptor read may overwrite the capture from that
+cycle on. The staged rows are written in the next three cycles. Descriptor
+reads are four-word bursts on one in-order return path, so the last words of
+two reads are at least four cycles apart and their row writes never overlap.
+
+.. list-table:: Rows, address {channel, slot, row}
+   :header-rows: 1
+
+   * - Row
+     - Bits
+     - Contents
+     - Written
+     - Read by
+   * - 0
+     - 72
+     - buffer start (word address bits 26:3, 24 bits), buffer end (bits 27:3,
+       25 bits), TO_MEMORY, descriptor address (bits 26:5, 22 bits)
+     - last word + 3
+     - dispatch, halt final
+   * - 1
+     - 61
+     - descriptor address, control bits 7:1, frame tag
+     - last word + 4
+     - write-back, release, token
+   * - 2
+     - 33
+     - next pointer (22 bits), control bits 5:0, check code, read error
+     - last word + 2
+     - fetch return
+   * - 3 of slot 0
+     - 62
+     - walk row of channels 0 to 5: next pointer, END_OF_FRAME, control bits
+       7:1 and frame tag of the descriptor being released
+     - last word + 2 of a walk read
+     - walk clear issue, walk token
+
+The fetch-returned flag is set at the edge after the row 1 write and the
+walk-returned flag after the walk row write. The table is one
+``cell_ram_sdp_512x72`` (2 EBR) with 128 of 512 rows used. Its write port
+belongs to the capture and its read port to S1, one row a cycle.
+
+A fetch is issued only into the slot at the allocate pointer, which is free,
+and the slot index travels in the read tag. The allocate pointer moves only
+when the fetch return action queues this descriptor, and an abort moves it
+back to the dispatch pointer, which is not below it, so the slot stays free
+while its fetch is in flight and the capture writes the rows even when the
+descriptor is later dropped. A fetch that returns after an abort is stale and
+its rows are never read.
+
+Held store
+~~~~~~~~~~
+
+The store of ``dma_frame_starts`` grows to eight rows and becomes
+``dma_held_store``. Entry n of every channel sits in bank n, so the four
+entries of a channel are read in one cycle. On channels 0 to 5 the entries
+are the frame-start ring (valid from the base for the start count), on
+channel 7 and on channel 6 outside display mode they are the descriptor
+addresses of the four queue slots (valid for the occupied slots), and on
+channel 6 in display mode no entry is valid. S0 reads the four entries of the
+visited channel, S1 compares them with the fetch pointer (and, on channels 0
+to 5, the walk pointer while a walk runs), and the fetch return action writes
+one entry in S4. The store is four banks of 22 bits in 24
+``TRELLIS_DPR16X4``, as before. The compare always sees the entries and the
+fetch pointer as the last visit left them, so the settle guard of the
+per-channel design is not needed.
+
+Completion tables
+~~~~~~~~~~~~~~~~~
+
+``dma_completion`` counts the actual words of every descriptor while its
+bursts complete. It takes the read returns of all channels (at most one read
+word a cycle on the shared return path) and the write-done tokens (at most
+one a cycle), each with the tag that the master pops for it. Stage C1
+registers the channel, slot, generation, word count, error and drop bits of a
+completed burst. Stage C2 reads the row {channel, slot} asynchronously. When
+the row's generation equals the burst's, it adds the words unless the burst
+failed or was dropped and ORs in the error and drop bits. Otherwise the row
+belongs to an earlier descriptor, and C2 replaces it with the burst's
+generation, bits and words. The row is written back in the same cycle, so two
+bursts of one slot in consecutive cycles add up without a bypass. The master
+steps its completed count for a descriptor at the edge at which C2 writes the
+row of its last burst, so a visit that sees the count also reads the final
+row.
+
+.. list-table:: Completion rows
+   :header-rows: 1
+
+   * - Table
+     - Rows
+     - Row
+     - Cells
+   * - read side
+     - 32 (channels 0 to 7, four slots)
+     - generation, error, dropped, actual words (24 bits), 27 bits
+     - two copies of 14 ``TRELLIS_DPR16X4``
+   * - write side
+     - 12 (channels 4, 5 and 7, four slots)
+     - the same
+     - two copies of 7 ``TRELLIS_DPR16X4``
+
+Both copies of a table are written by C2. One copy is read by C2 and the
+other by S1 of the processor, because a ``TRELLIS_DPR16X4`` has one read
+port. The dispatch action flips the slot's generation and hands it to the
+master, which puts it into every burst tag. Only a dispatched descriptor
+writes the row, and the generation flips at nothing else, so a slot queued
+and then dropped by an abort leaves both the generation and the row as they
+were. Every descriptor whose row is read by the retire action has completed
+at least one burst with its own generation, because a dispatched descriptor
+that issued no burst is in the unstarted mask and retires without a
+write-back, and a slot with a check code never reaches the master and is
+written back with zero bytes. Its first burst therefore replaces whatever an
+earlier descriptor left, and the retire action still counts a row whose
+generation differs from the slot's as zero. The clearing pass after a sys
+reset writes every row with generation zero and the reset row gives every
+slot generation zero. A pushed descriptor of channel 7 is counted in master
+7, as in the per-channel design.
+
+Queue and fetched fields
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel keeps a queue of four slots, taken, dispatched and freed in
+pointer order. The slots from the retire pointer up to the dispatch pointer
+are running or issued, and those up to the allocate pointer are queued. The
+fields of a fetched descriptor live in rows 0 to 2 of its slot in the
+descriptor table. Only the check code, the direction, the release mode and
+the generation of each slot are kept in the state row, because dispatch and
+retire decide on them in S1.
+
+.. list-table:: Storage per cycle
+   :header-rows: 1
+
+   * - Table
+     - Depth x width
+     - Cell
+     - Reads a cycle
+     - Writes a cycle
+   * - state
+     - 8 x 122
+     - 31 ``TRELLIS_DPR16X4``
+
+
+     - 1 (S0)
+     - 1 (S4)
+   * - count
+     - 8 x 98
+     - 25 ``TRELLIS_DPR16X4``
+     - 1 (S0)
+     - 1 (S4)
+   * - descriptor
+     - 128 x 72 (of 512)
+     - ``cell_ram_sdp_512x72``, 2 EBR
+     - 1 (address from S1, data in S4)
+     - 1 (capture)
+   * - held store
+     - 4 banks x 8 x 22
+     - 24 ``TRELLIS_DPR16X4``
+     - 4 (S0, one per bank)
+     - 1 (S4)
+   * - completion, read side
+     - 32 x 27, two copies
+     - 28 ``TRELLIS_DPR16X4``
+     - 2 (C2, S1)
+     - 1 (C2)
+   * - completion, write side
+     - 12 x 27, two copies
+     - 14 ``TRELLIS_DPR16X4``
+     - 2 (C2, S1)
+     - 1 (C2)
+   * - stream FIFOs
+     - 9 x 64 x 64
+     - ``cell_ram_sdp_512x72``, 18 EBR
+     - 1 each
+     - 1 each
+   * - tag FIFOs
+     - 16 x 8 x 12
+     - 48 ``TRELLIS_DPR16X4``
+     - 1 each
+     - 1 each
+
+Masters
+-------
+
+A master is what stays of a channel. It holds the stream FIFO (two on
+channel 7) unchanged, the burst engine, the read and write tag FIFOs, the
+command register, a one-entry descriptor mailbox and a 64-bit descriptor word
+register.
+
+The burst engine keeps the running descriptor as its next word address and
+its end word address, as in the per-channel design. A burst ends at the end
+when both lie in one 256-byte block, otherwise at the block boundary, so no
+burst crosses a 4 KB row. A read burst is issued only when the FIFO level plus
+the words of every read burst in flight plus the new burst fit the 64-word
+FIFO. A write burst is issued only when the FIFO holds the whole burst beyond
+the words owed to bursts already issued. At most seven data bursts are in
+flight. The burst size and both credit compares are registered one cycle
+ahead of the command register load. Between the compare and the load the
+read-side sum of level and reserved words can only fall and the write-side
+level beyond the owed words can only rise, except at a load, and the cycle
+after a load never loads. A compare one cycle old therefore never grants a
+burst that the current values refuse. The flushes of a core reset lower
+these figures too, but no burst is loaded while they run. A simulation assertion checks that no
+word enters a full stream FIFO and that no write burst waits for data.
+
+The master tags the last burst of each descriptor. When that burst completes,
+or when an abort has stopped the descriptor and no data burst is in flight,
+the master steps its completed count, which the processor compares with its
+retire pointer. A descriptor that the master stops before its first burst,
+or a dispatch that reaches it while it is locally halted, steps the count at
+once and sets the slot in the master's discard mask. A local halt on slot s
+also sets every other slot that the master has taken and not yet completed.
+The mask bit of a slot is cleared when the slot is dispatched again. Read
+words of channels 0 to 3 are dropped while ``core_in_reset`` is high or the
+master's stop level for a core abort is set, and the words of slots in the
+discard mask are dropped. A read or write error stops the master at the next
+burst boundary without waiting for the processor's visit, as in the
+per-channel design.
+
+Every status level and token flag of a master comes from a flop of the
+master, and the sample register of the processor selects those of the next
+channel in the rotation one cycle before its S0. The output flops of S4 reach
+every master, which loads from them in S5 with its own enable. The long
+routes between the shared block and the masters therefore start at a flop and
+end at a flop with at most a select or a load enable beside them.
+
+The command register presents one command at a time and loads only when
+empty and when the tag FIFO of its kind has room. The mailbox comes first,
+then a data burst, so a descriptor command waits for at most one data burst.
+The mailbox is loaded only by the processor in S5, and the write word with it
+for a descriptor write (write-back, ownership or walk ownership). Channels 0
+to 3 and 6 send only descriptor words, so their write data is the word
+register. Channels 4, 5 and 7 select between the word register and the stream
+FIFO. The shared buses from the processor carry the dispatch fields, the
+mailbox command and the write word to all eight masters, which load them with
+a per-channel enable and no multiplexer.
+
+Channels 4 and 5 keep the flush of the per-channel design. From the first
+cycle of ``core_in_reset`` until the sys-side FIFO is empty and
+``core_in_reset`` is low, the master accepts no stream word, starts no write
+burst and does not report itself drained. Bursts already issued complete from
+the FIFO and the rest of the FIFO is dropped.
+
+Channel 7 keeps its pushed descriptor in the master. A pushed descriptor runs
+at the next descriptor boundary, ahead of queued list descriptors and whether
+or not RUN is set, counted by a local running sum. The processor does not
+dispatch to master 7 while a pushed descriptor waits. Both are decided on
+channel 7 only, and PUSH_CONTROL is written by a register action of channel
+7, so the two never meet in one cycle.
 
 Normal operation
 ----------------
 
-Prefetcher
-~~~~~~~~~~
+Prefetch
+~~~~~~~~
 
-The prefetcher reads a descriptor with one 4-word burst and has at most one
-fetch in flight. It fetches only when a queue slot is free. A descriptor whose
-OWNED bit is clear is not queued, and the prefetcher reads it again every 256
-cycles until it is owned. An owned descriptor is checked and queued. The
-prefetcher then follows the next pointer, or stops at END_OF_CHAIN. The check
-is made once for all channels in the descriptor table, from the words it
-captured on the way in.
+A fetch is a 4-word read of the descriptor at the fetch pointer into the
+allocate slot. It is issued by the fetch issue action when a slot is free and
+the stop rule allows it. The fetch return action then reads row 2 of the slot.
+A descriptor whose OWNED bit is clear is not queued, the channel enters POLL
+and fetches again after 32 visits (256 cycles). An owned descriptor is
+queued with its check code, the held store gets its entry, and the fetch
+pointer follows the next pointer, or the channel stops at END_OF_CHAIN (or at
+an error code, or on channel 6 at END_OF_FRAME).
 
 The check uses the address of the direction the descriptor runs in (write
 address for channels 4 and 5 and for TO_MEMORY on channel 7, read address
@@ -278,203 +1039,136 @@ otherwise) and finds the first of these errors.
        ends the chain (or, on channel 6, ends the frame)
 
 A descriptor that fails is queued with its code, the prefetcher stops, and the
-descriptor halts the channel when it reaches the dispatcher.
-
-Queue slots are taken, dispatched and freed in order. A channel keeps an
-allocate, a dispatch and a retire pointer, one bit wider than the slot index,
-and only the slot at the retire pointer has a state of its own (issued,
-writing back, waiting for its release, releasing). The slots from the retire
-pointer up to the dispatch pointer are running, if the dispatcher works on
-one of them, or issued, and the slots from the dispatch pointer up to the
-allocate pointer are queued. A stop, a halt or a core reset drops the queued
-slots by setting the allocate pointer to the dispatch pointer.
+descriptor halts the channel at its dispatch.
 
 Stop rule
 ~~~~~~~~~
 
-A queue slot stays occupied from the fetch of a descriptor until its ownership
-is returned. The prefetcher does not fetch a descriptor that it still holds. On
-channel 7, and on channel 6 before its first frame boundary, the held
-descriptors are the addresses in the four queue slots. On channels 0 to 5 they
-are the first descriptor of every frame in the frame-start table and the
-descriptor that the release walk is clearing. A held descriptor is read again
-only after the write-done token of its ownership write has returned, so a
-short ring of one-frame descriptors (A and B, double-buffered) never holds A
-twice. The rule applies to every fetch, including the first fetch after a
-rewind, except the refetch of the retained frame head itself.
+The prefetcher does not fetch a descriptor that it still holds. On channels
+6 and 7 a queue slot stays occupied, and its descriptor held, from the fetch
+until the write-done token of its ownership write (or, in display lists, of
+its write-back). On channels 0 to 5 the slot is retired at the write-back
+token, and the frame start stays held in the frame-start ring until the
+release walk has cleared it. On channel 7, and on channel 6 before its first frame boundary,
+the held descriptors are the addresses in the four queue slots. On channels 0
+to 5 they are the first descriptor of every frame in the frame-start ring and
+the descriptor that the release walk is clearing. A held descriptor is read
+again only after the write-done token of its ownership write has returned.
+The rule applies to every fetch, including the first fetch after a rewind,
+except the refetch of the retained frame head itself. On channels 0 to 5 only
+frame starts are compared, so a list may close a loop only from an
+END_OF_FRAME descriptor into a descriptor that starts a frame on every pass.
 
-On channels 0 to 5 only frame starts are compared. A list may therefore close
-a loop only from an END_OF_FRAME descriptor into a descriptor that starts a
-frame on every pass. A link into the middle of a frame that is still held is
-not detected.
+Dispatch and write-back
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Descriptor table
-~~~~~~~~~~~~~~~~
+The dispatch action hands the slot at the dispatch pointer to an idle master,
+from row 0 of the slot. On channel 7 a descriptor whose direction differs
+from the previous one is dispatched only when no data burst of the channel is
+in flight. Data bursts of a channel complete in dispatch order.
 
-The table captures words 0, 1 and 3 of every fetch (not of the release walk)
-from the channel that returns them, checks the descriptor and hands the result
-to that channel in the cycle after the last word. When the channel queues the
-descriptor, the table writes two rows for its slot, one in that cycle and one
-in the next.
+Once the master's completed count has passed the retire slot, the retire
+action raises COMPLETE with the actual bytes from the completion row. At a
+later visit it issues the write-back, one word at descriptor offset 0x10
+(actual bytes in bits 31:0, status in bits 63:32), and raises WRITE_BACK. The
+status word is 0x1 on success and 0x2 with the code in bits 7:4 on error. The
+code is the check code, else code 4 when a burst failed, else code 5 when the
+descriptor was aborted or lost read data to an abort. Actual bytes count the
+bursts that completed without error and were not dropped. A write-back is
+issued only after every write-done token of the descriptor has returned,
+because the write side counts a burst at its token. Descriptors are written
+back in queue order.
 
-.. list-table:: Table rows, address {channel, slot, half}
-   :header-rows: 1
-
-   * - Half
-     - Bits
-     - Contents
-   * - 0
-     - 48:0
-     - end word address (buffer address plus length, bits 27:3), then buffer
-       address (bits 26:3)
-   * - 1
-     - 60:0
-     - descriptor address (bits 26:5), control bits 7:1, frame tag
-
-A channel looks up half 0 of the slot at its dispatch pointer once the slot is
-queued, and half 1 of the slot at its retire pointer once the slot is
-occupied. The dispatcher starts a descriptor only after its lookup, and the
-write-back and ownership writes wait for theirs. A channel has one lookup in
-flight. The table grants one lookup a cycle, in turn from the channel after
-the last one granted, registers the row before the RAM, and returns the data
-three cycles after the grant. A slot is looked up only from the cycle after it
-is queued, so no row is read in the cycle of its second write. A lookup that
-returns for a slot that has meanwhile been freed or passed is dropped, and so
-is an answer that arrives in an abort cycle for a slot that the abort drops
-(every dispatch answer, and a retire answer when the retire slot is also the
-dispatch slot). The slot is then looked up again. A halt looks up the failing
-descriptor's address for DMA_NEXT the same way, and HALTED waits for it.
-The descriptor addresses that the stop rule compares on channels 6 and 7 stay
-in flip-flops written with the slot, so the compare still sees a slot in the
-cycle after it is queued.
-
-The table relies on the single return path of the memory system. Descriptor
-words of two channels never arrive in one cycle, so two channels never queue
-a descriptor within four cycles of each other. Simulation asserts both, and
-that no row is read in the cycle of its write.
-
-Dispatcher and masters
-~~~~~~~~~~~~~~~~~~~~~~
-
-The dispatcher takes queued descriptors in order and splits each into bursts
-of at most 32 words that never cross a 256-byte boundary, so no burst crosses
-a 4 KB row. A read burst is issued only when the stream FIFO level plus the
-words of every read burst in flight plus the new burst fit the 64-word FIFO. A
-write burst is issued only when the FIFO holds the whole burst beyond the
-words owed to bursts already issued, so the write data follow at one word per
-cycle from the cycle after the grant. At most seven data bursts are in flight
-per channel. On channel 7 a descriptor whose direction differs from the
-previous one starts only when every data burst of the channel has completed.
-
-The running descriptor is held as its next word address and its end word
-address. A burst ends at the end when both lie in one 256-byte block,
-otherwise at the block boundary, and the next burst starts at the following
-block. The end is computed once in the descriptor table, from the same sum
-that the descriptor check uses, and for a pushed descriptor when it starts.
-
-A stream FIFO holds 64 words in one 512x72 block RAM. Both read stages of the
-RAM move together, and the output register holds the head word while the
-consumer waits. A word written while the head waits cannot enter the empty
-stage behind it, so an idle write FIFO in that state reads its head again
-(two cycles). A write burst is therefore issued only when the head and the
-word after it, if there is one, sit in the read stages, which keeps the write
-data free of gaps.
-
-Every channel presents one command at a time from a command register, which
-loads only when empty and only when the tag FIFO of its kind (read or write,
-eight entries each) has room. The tags return read data and write-done tokens
-to their descriptors in command order. When several requests are ready the
-command register takes, in this order, a write-back, an ownership write, a
-release-walk read, a release-walk ownership write, a fetch and a data burst.
-
-Write-back
-~~~~~~~~~~
-
-A descriptor is written back after the last of its data bursts has completed,
-which for a write burst means that its write-done token has returned. The
-write-back is one word at descriptor offset 0x10 (actual bytes in bits 31:0,
-status in bits 63:32). Descriptors are written back in queue order. On channel
-7, and on channel 6 outside display lists, ownership follows at once as one
-word at offset 0x18 (frame tag, then the control word with OWNED clear). The
-status word is 0x1 on success and 0x2 with the code in bits 7:4 on error.
-Actual bytes count the bursts that completed without error.
-
-Data bursts of a channel complete in the order in which they were dispatched,
-because read data return in command order, write-done tokens return in
-write-command order and channel 7 changes direction only with no data burst
-in flight. One adder and one running sum per channel therefore count the
-descriptor whose bursts are completing, and every sum is also written into
-the slot's row of a four-entry distributed RAM, which the write-back reads at
-the retire slot. A flag per slot, cleared when the slot is queued, marks a
-row that has been written, so a descriptor without a counted burst reports
-zero. The pushed descriptor of channel 7 uses the same adder. Simulation
-asserts that no counted burst completes while the previous descriptor of the
-running sum still has a burst outstanding.
+The token action of the write-back updates the count row, records an error
+code other than 5 in DMA_STATUS, and for an END_OF_FRAME descriptor without
+error stores the frame tag. On channel 7, and on channel 6 outside display
+lists, the slot then goes to RELEASE, and the retire action writes the word
+at offset 0x18 (frame tag, then the control word with OWNED clear) from row 1.
+Its token retires the slot. On channels 0 to 5, and on channel 6 in display
+lists, the write-back token retires the slot at once.
 
 Frames on channels 0 to 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of channels 0 to 5 records the first descriptor of every frame it enters
-in a frame-start table of four entries. The first descriptor after RUN and
-every descriptor after an END_OF_FRAME descriptor start a frame. The
-prefetcher waits while the table is full. The engine counts end-of-frame
-write-backs of channels 4 and 5 and signals a frame pair once both have
-completed a frame. Every channel then releases its oldest frame as soon as it
-has itself written back that frame's end-of-frame descriptor. The release
-walk reads each descriptor of the frame again (4 words), writes its ownership
-word at offset 0x18 and waits for the write-done token before the next, up to
-the END_OF_FRAME descriptor. DMA_FRAME_HEAD is the first descriptor of the
-oldest frame not covered by a frame pair.
+Each of channels 0 to 5 records the first descriptor of every frame in its
+frame-start ring of four entries in the held store. The first descriptor
+after RUN and every descriptor after an END_OF_FRAME descriptor start a
+frame. The fetch issue action waits while the ring is full.
 
-The six tables share one store (``dma_frame_starts``). Each table is a ring
-from a base index held by its channel, and entry n of every channel sits in
-bank n, so that all four entries of one channel are read in one cycle. The
-channels take turns, one a cycle. In its turn a channel compares its fetch
-pointer with its valid entries (Stop rule), starts a release walk or rewinds.
-The compare is registered, and the fetch it allows is issued in the cycle
-after the turn. That cycle is skipped when the edge before it may have moved
-the fetch pointer or added a frame start (a fetch return, a register write,
-a lookup return or a rewind), and the channel waits for its next turn. A
-frame start is written in the cycle after its last descriptor word, from the
-address that the descriptor table stores with the slot, and the store is
-read without a register, so the next compare already sees it. The compare
-with the descriptor that the release walk is clearing stays in the channel.
-Simulation asserts that two channels never write a frame start in one
-cycle.
+The token actions of channels 4 and 5 count the write-backs of their
+END_OF_FRAME descriptors with status 0x1 in two engine counters. A write-back
+with any error code, code 5 of an abort included, completes no frame and
+stores no frame tag. The engine signals a frame pair once both have
+completed a frame, by stepping the 3-bit frame-pair number. A frame that only
+one of them completed before a core reset is discarded at the rewind. Each
+channel takes one pending pair in each visit as a background update and
+counts it as an event if it has started that frame. A channel releases its
+oldest frame once that frame is covered by a pair and the channel has
+written back its END_OF_FRAME descriptor. The release walk reads each
+descriptor of the frame again (4 words, into the walk row), writes its
+ownership word at offset 0x18 and waits for the write-done token before the
+next, up to the END_OF_FRAME descriptor. DMA_FRAME_HEAD is the first
+descriptor of the oldest frame not covered by a pair.
+
+After a rewind the frame head is already in the ring, counted by the ring
+count that the rewind sets (Core reset). Its fetch is marked by refetch head,
+which exempts it from the stop rule. The fetch return that queues it neither
+appends it to the ring nor writes its held entry again, and clears refetch
+head. Frame start next then follows the head's END_OF_FRAME bit, as after any
+queued descriptor. A fetch return of the head that polls or is dropped as
+stale leaves refetch head set, so the next fetch of the head is exempt too.
 
 Display channel
 ~~~~~~~~~~~~~~~
 
 Channel 6 runs the list at DMA_NEXT as an ordinary list, at once and without
 waiting for the display, until its first END_OF_FRAME descriptor without
-END_OF_CHAIN. From then on the prefetcher stops at every frame boundary and
-fetches nothing until a ``display_vblank`` pulse has arrived. It then enters
-the display list that starts at the frame tag of channel 4 latched with that
-pulse (``display_frame_tag``), or the list at the original DMA_NEXT while
-channel 4 had not completed a frame since reset. One pulse starts one frame. A
-pulse that arrives while the prefetcher is still inside a frame is kept, and
-the next frame starts at the boundary. A second pulse before then replaces
-the latched tag and does not start a further frame. Setting RUN drops a kept
-pulse.
+END_OF_CHAIN. From then on the fetch return action stops at every frame
+boundary (state FRAME). A ``display_vblank`` pulse sets the display request
+latch with the frame tag of channel 4, or marks it without tag while channel
+4 has not completed a frame since reset. A second pulse before the latch is
+consumed replaces the tag.
+
+The latch is consumed in S4 of the first visit of channel 6 that samples it
+and runs no register action. If channel 6 is then waiting at a frame
+boundary, that is in state FRAME with RUN set, no abort or halt and every
+queue slot retired, the display frame action enters the list at the tag (or
+at the list head) and the frame starts. Otherwise the pulse is dropped. One
+pulse starts at most one frame, and a frame is started only by a pulse that
+comes after the previous frame has been written back, so the frame requested
+at a pulse is the one shown from the next display line 0, and the display's
+FRAME_TAG names it. A register write that sets RUN clears the latch, also
+against a pulse in its commit cycle.
+
+The display cannot take the last source line of a frame before its display
+line 796 (Display, Line selection), so channel 6 has at least the last two
+display lines before the pulse, about 2,500 sys cycles, for the last bursts,
+the write-back round trip and the retire steps (at most 45 visits, 360
+cycles). If the last write-back is later than the pulse, the pulse is
+dropped, the display shows black for one refresh without counting an
+underrun, and the next pulse starts a frame. Once started, the frame's line 0
+must reach the display within the 23 blanking lines (about 29,000 sys
+cycles). The display frame action runs within 16 cycles of the pulse, and the
+fetch, dispatch and first bursts take a few hundred more.
+
 
 In display lists ownership is neither tested nor cleared and no descriptor is
 held, so the same frame can be shown at every refresh while the core is
 stopped. Status is still written back. The frame tags of channel 4 must
-therefore be descriptor addresses of display lists. A frame boundary of the
-display stream falls at the end of the last word of the END_OF_FRAME
-descriptor. The display counts words to find its lines, so every display list
-and the list started by RUN must describe exactly 128,000 words (400 lines of
-320 words). The engine does not check this.
+therefore be descriptor addresses of display lists. The display counts words
+to find its lines, so every display list and the list started by RUN must
+describe exactly 128,000 words (400 lines of 320 words). The engine does not
+check this.
 
 Pushed descriptors
 ~~~~~~~~~~~~~~~~~~
 
 A write of PUSH_CONTROL on channel 7 checks the pushed fields like a fetched
 descriptor. A pushed descriptor that fails sets PUSH_STATUS at once and does
-not run. Otherwise it runs at the next descriptor boundary, ahead of queued
-list descriptors and whether or not RUN is set. It has no memory image, so it
-is neither held nor written back. PUSH_STATUS, PUSH_ACTUAL, DMA_DESC_COUNT and
-DMA_BYTE_COUNT are updated once its last burst has completed.
+not run. It has no memory image, so it is neither held nor written back and
+raises no trace event. Its last burst sets the push-done flag, and the push
+complete action updates PUSH_STATUS, PUSH_ACTUAL, DMA_DESC_COUNT and
+DMA_BYTE_COUNT together.
 
 Special cases
 -------------
@@ -484,271 +1178,1000 @@ Errors and halt
 
 A descriptor that fails its check, a read word with ``mp_rd_error`` and a
 write-done token with ``mp_wd_error`` end the descriptor with the error code
-and halt the channel. A failing fetch, or a bad DMA_NEXT pointer, halts the
-channel without a write-back. The dispatcher stops at the next burst boundary.
-Bursts already issued complete, descriptors after the failing one are dropped
-without a write-back (their read data are dropped too), and the failing
-descriptor is written back and, on channel 7, returned. HALTED is then set and
-DMA_NEXT holds the failing descriptor. CLEAR_ERROR leaves the halt, and the
-channel fetches again at DMA_NEXT if RUN is set.
+and halt the channel. For a data error the master stops at the next burst
+boundary and puts every other slot it has taken into its discard mask, so the
+read data of later slots are dropped at once. The abort action of the next
+visit records the halt with the failing slot (halt pending) and drops the
+queued slots. Bursts already issued complete, discarded slots are retired
+without a write-back, and the failing descriptor is written back and, on
+channel 7, returned. A check error halts in the same way at the dispatch of
+the failing slot, which is written back with zero bytes.
+
+A failing fetch, or a bad DMA_NEXT pointer, records code 4 or 3 at once in
+the fetch return or fetch issue action and starts the halt in the same action,
+without a slot and without a write-back of the failed descriptor. The master
+stops at the next burst boundary, and the running descriptor and the queued
+ones are treated as in a stop: the running one is written back with code 5
+after its issued bursts complete, and the queued ones are dropped and stay
+owned in memory.
+
+Once the channel has drained, the halt final action sets HALTED and sets
+DMA_NEXT to the first descriptor that was not run: the failing descriptor
+(row 0 of the halt slot) for a data or check error, else the first dropped
+descriptor (row 0 of the allocate slot) when the dropped bit is set, else the
+descriptor of the failed fetch, at which the fetch pointer still stands.
+CLEAR_ERROR leaves the halt, and the channel fetches again at DMA_NEXT if RUN
+is set.
 
 Stopping
 ~~~~~~~~
 
-Clearing RUN stops the dispatcher at the next burst boundary. The running
-descriptor is written back with code 5 once its issued bursts complete, queued
-descriptors are dropped, and a fetch in flight is dropped when it returns. The
-descriptors that were dropped stay owned by hardware in memory.
+A register write that clears RUN sets the stop abort in its own action,
+drops the queued slots (the allocate pointer goes back to the dispatch
+pointer, and the dropped bit is set when a slot was queued) and marks a fetch
+in flight stale. The master stops at the next burst boundary, the running
+descriptor is written back with code 5 once its issued bursts complete,
+queued descriptors stay owned by hardware in memory, and a fetch in flight
+is dropped when it returns. The fetch pointer only moves at a queued fetch
+return, so while a fetch is in flight it still names that descriptor.
+
+The stop final action ends the abort once the channel has drained. When the
+dropped bit is set it reads row 0 of the allocate slot, which is the first
+dropped slot, and sets DMA_NEXT to that descriptor. No fetch has been issued
+into the slot since the drop, because a channel with an abort in progress
+fetches nothing, so the row is still the dropped descriptor's. DMA_NEXT then
+names the first descriptor that was not run, and RUN resumes there. Stop
+final does not change RUN or the fetch state.
+
+Writes of DMA_NEXT and RUN are taken while the stop is in progress. A write of
+DMA_NEXT (RUN clear) clears the dropped bit and the halt pending bit, so stop
+final and halt final leave the new pointer alone. A write that sets RUN sets
+fetch state READY, and the first fetch waits for stop final. A host that
+sends RUN = 0, DMA_NEXT = X and RUN = 1 in one transfer therefore restarts
+the channel at X once the stop has drained.
 
 Core reset
 ~~~~~~~~~~
 
-While ``core_in_reset`` is high, channels 0 to 5 abort at a burst boundary. The
-running descriptor is written back with code 5 after its issued bursts
-complete. Read data returned meanwhile are accepted and dropped, a descriptor
-that loses read data this way is also written back with code 5, and the
-stream FIFOs of channels 0 to 3 are emptied.
-Channels 4 and 5 finish every write burst already issued from their sys-side
-FIFO and then drop the words left in it, so the crossing FIFO can be flushed at
-once. Ownership writes of the release walk go on.
+While ``core_in_reset`` is high, masters 0 to 5 load no new data burst, the
+stream side goes quiet as given under Ports, read data are accepted and
+dropped, and the FIFOs of channels 0 to 3 are emptied. Within eight cycles
+(sixteen when a register access takes a visit) each of channels 0 to 5 with
+RUN set records the core abort in its abort action, drops its queued slots
+and marks the fetch in flight stale. This includes a channel that is halted,
+halting or stopping, whose core abort is recorded beside the halt or stop.
+The running descriptor is written back with code 5 after its issued bursts
+complete, and so is a descriptor that lost read data. Ownership writes of
+the release walk go on.
 
-The drop also applies to a channel 4 or 5 that is not running. A stopped
-channel keeps accepting words from its crossing, and after a sys reset these
-can be the late output of a frame pair that the core had not finished. Such
-words would otherwise open the next frame. From the first cycle of
-``core_in_reset`` until its sys-side FIFO is empty and ``core_in_reset`` is
-low, the channel accepts no stream word, starts no write burst and does not
-report itself drained.
+The restart is a set of six grant flops in the engine, one per channel, and
+the restart level is their OR. The grants are set together in the cycle in
+which ``core_in_reset`` is low, no grant is set, at least one of channels 0
+to 5 has a core abort recorded, channels 0 to 5 are all drained (a drained
+bit per channel, written in S4), every channel has taken the latest
+frame-pair number, and no end-of-frame token of channel 4 or 5 waits for its
+action. Each channel with a core abort recorded gets its grant, and the
+one-sided frame counts are cleared in the same cycle, once per restart. A
+frame pair completed by the last write-backs of the drain therefore moves the
+frame heads first. A channel's rewind action clears its grant. Every grant
+is cleared while ``core_in_reset`` is high, so a channel that has not rewound
+when the core is reset again waits with the others for the next restart.
+Because the grant is held, a channel whose rewind visit is taken by a
+register access, or by halt final or stop final, still rewinds at a later
+visit, and no channel stays core-aborted while the level is low.
 
-The six channels restart once ``core_in_reset`` is low, all six have drained
-and no frame pair is pending or being signalled, so that a frame pair
-completed by the last write-backs of the drain moves the frame head first.
-Each channel then rewinds in its turn, so the six rewinds fall within six
-cycles. A channel that rewinds goes back to its frame head, which is still
-owned, and fetches it even though it is held. If the frame head has not been
-fetched yet, the channel continues at its fetch pointer and the stop rule
-still applies. A frame that only one of channels 4 and 5 completed before the
-reset is discarded from the frame-pair count and run again by both.
+A channel that rewinds goes back to its frame head, the held-store entry at
+the frame base plus its event count, which is still owned, and fetches it
+even though it is held (Frames on channels 0 to 5). If the frame head has
+not been fetched yet, the channel continues at its fetch pointer and the stop
+rule still applies. No queued slot can have been dropped in that case,
+because a frame covered by a pair has been fully dispatched, so the fetch
+pointer names the next descriptor.
+
+The rewind waits until a halt or stop abort of the channel has ended, so halt
+final and stop final never overwrite its fetch pointer. A halted channel is
+rewound like the others: its fetch pointer, and so DMA_NEXT, becomes the
+frame head, HALTED and the error code stay, and the failing descriptor keeps
+its error status in memory. After CLEAR_ERROR it fetches from the frame head
+with the other channels. A channel with RUN clear records no core abort and
+is not rewound.
+
+Sys reset
+~~~~~~~~~
+
+``rst_sys_n`` clears every flop of the engine: the rotation, the pipeline
+stages, the masters with their FIFO pointers, the flags, the capture and the
+push registers. The arbiter and the bridge FIFOs are cleared in the same
+reset, so no return for an earlier command reaches the engine afterwards. The
+distributed-RAM tables keep their contents through the reset, so the clearing
+pass rewrites them. Every channel comes back with RUN clear, and descriptors
+that were queued stay owned in memory. ``core_in_reset`` is high while the
+sys datapath is in reset, so channels 4 and 5 take no stream word during it.
+Their FIFOs are empty after the reset, so the flush ends as soon as
+``core_in_reset`` falls, and output that a running core sends later enters
+the FIFOs of channels 4 and 5. Nothing keeps that output out of a frame
+except the core reset that the host must send after a sys reset (Clocks and
+resets), which flushes the FIFOs again and restarts the core at a frame
+start.
+
+
+Rates
+-----
+
+The engine must carry the traffic of a full-size run: 640x400 frames of
+1,024,000 bytes, four read and two written per frame pair at 30 frame pairs a
+second, and one read frame per refresh for the display at 59.91 Hz. The
+figures below assume one descriptor per row of 2,560 bytes, which is ten
+256-byte bursts.
+
+.. list-table:: Rates at full size (sys clock 62.5 MHz)
+   :header-rows: 1
+
+   * - Channel
+     - MB/s
+     - Words a cycle
+     - Descriptors a second
+     - Cycles a descriptor
+     - Bursts a second
+   * - each of 0 to 5
+     - 30.72
+     - 0.061
+     - 12,000
+     - 5,208
+     - 120,000
+   * - 6
+     - 61.35
+     - 0.123
+     - 23,964
+     - 2,608
+     - 239,640
+   * - 7
+     - set by the USB bridge, no rate while the core runs
+     -
+     -
+     -
+     -
+   * - all
+     - 245.7
+     - 0.49
+     - 95,964
+     - 651
+     - 959,640
+
+A descriptor of channels 0 to 5 needs at most nine actions (fetch issue,
+fetch return, dispatch, complete, write-back, write-back token and, shared
+over the frame, about three walk steps), and one of channels 6 and 7 at most
+eight (with the release and its token in place of the walk). A channel
+therefore needs at most 72 cycles of visits for a descriptor. The full-size
+load is therefore 6 x 12,000 x 9 + 23,964 x 8 = 839,712 actions a second
+against 62.5 million visits, 1.3% of the pipeline. Per channel it is 108,000
+actions against 7.81 million visits (1.4%) on channels 0 to 5 and 191,712
+(2.5%) on channel 6.
+
+The visits are not what limits short descriptors. Each channel keeps one
+fetch, one retire-side descriptor write and one walk command in flight, so
+its descriptors pass three serial chains, each made of visits and memory
+round trips. A descriptor command's round trip at full load is taken as 300
+sys cycles: the command register, the display burst and up to six 32-word
+bursts ahead of it at the arbiter (about 36 cycles each), the bridge
+crossings and the row opening.
+
+.. list-table:: Serial chains per descriptor at the worst arbiter wait
+   :header-rows: 1
+
+   * - Chain
+     - Steps
+     - Cycles
+   * - fetch
+     - fetch issue, read round trip, fetch return
+     - 2 visits + 300 = 316
+   * - write-back (channels 0 to 5, display lists)
+     - complete, write-back issue, write round trip, token
+     - 3 visits + 300 = 324
+   * - write-back and release (channel 7, list started by RUN on channel 6)
+     - as above, then release issue, write round trip, token
+     - 4 visits + 600 = 632
+   * - release walk (channels 0 to 5)
+     - read issue, read round trip, clear issue, write round trip, walk
+       token
+     - 3 visits + 600 = 624
+
+At 30.72 MB/s (0.49 bytes a cycle) the walk chain of channels 0 to 5 needs
+at least 0.49 x 624 = 307 bytes a descriptor, and the write-back chain of
+display lists at 61.35 MB/s (0.98 bytes a cycle) needs 0.98 x 324 = 318
+bytes. Each descriptor also costs memory traffic of its own: on channels 0 to
+5 a 4-word fetch, a 1-word write-back, a 4-word walk read and a 1-word
+ownership write (80 bytes in four commands), and in display lists a fetch and
+a write-back (40 bytes in two commands). At 1,024 bytes a descriptor this is
+6 x 30,000 x 80 + 59,912 x 40 = 16.8 MB/s, so the whole load is 262.5 MB/s
+against the 350 MB/s of the requirement. The row openings of the short
+commands are not counted in that figure.
+
+The list rule for the host is therefore at least 1,024 bytes a descriptor on
+channels 0 to 6, twice the chain bound. The engine does not check it. The
+full-size lists use one descriptor of 2,560 bytes per row.
+
+The masters issue the data bursts themselves, one command a cycle at most as
+before, so the burst rate (one in 65 cycles on average at full size) does
+not pass through the processor.
+
+The worst wait of a channel for the pipeline matters to the stream only at a
+descriptor boundary. A master goes idle in the cycle after it loads its last
+burst (L + 1), its status flop shows it from L + 2, and the sample of its next
+visit takes it at the latest in L + 9, so that visit's S0 is at L + 10 at the
+latest. A register access can take that visit (S0 at L + 18). The master loads
+the dispatch at the end of S5, decides its first burst in the next cycle and
+loads it in the one after. The next descriptor's first burst is therefore
+loaded at most 25 cycles after the last burst of the previous one (17 without
+a register access), against one cycle in the per-channel design.
+
+.. list-table:: Stream FIFO cover at a descriptor boundary
+   :header-rows: 1
+
+   * - Channel
+     - Consumption
+     - Cover
+   * - 6
+     - 0.5 words a cycle while the display writer codes a line, 0.123 on
+       average
+     - The 64-word FIFO lasts 128 cycles at the writer's rate, against 25
+       cycles of dispatch and about 50 cycles of arbiter wait and read
+       latency for the display, which the arbiter serves first. A line also
+       has 1,980 sys cycles of slack (Display, Writer).
+   * - 0 to 3
+     - up to 0.4 words a cycle while the core runs unstalled
+     - The 25 cycles cost at most 10 words. The core stalls rather than
+       loses data, at most 25 cycles per 800-cycle row, 3.1% of its running
+       time. A frame pair moves 6.144 MB, which takes 21.3 ms at the
+       288.65 MB/s left beside the display by the requirement's 350 MB/s,
+       within its 33.3 ms.
+   * - 4, 5
+     - up to 0.4 words a cycle from the core
+     - 10 words during the gap, in a 64-word FIFO that starts a burst at
+       32 words, so the core is not stalled by the gap.
+
+   * - 7
+     - USB rate
+     - not rate-bound
+
+Worked cases
+------------
+
+A ring of two descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 7 runs the ring A, B, A. Both descriptors are owned, neither ends the
+chain, and each describes one 256-byte read buffer.
+
+#. The host writes DMA_NEXT with A and DMA_CONTROL with RUN. Each is a
+   register action of channel 7. The second sets RUN and fetch state READY.
+#. Next visit: fetch issue. No slot is occupied, so A is not held. The
+   mailbox gets a 4-word read of A with slot 0 in its tag.
+#. The master moves the mailbox into the command register, the arbiter grants
+   it, and the four words return. The capture writes rows 2, 0 and 1 of
+   slot 0 of channel 7 in the second to fourth cycle after the last word and sets the
+   fetch-returned flag.
+#. Next visit: fetch return. Row 2 shows A owned with code 0. Slot 0 is
+   queued, bank 0 of row 7 of the held store gets A, and the fetch pointer
+   becomes B. DESCRIPTOR_FETCH A.
+#. Next visit: dispatch of slot 0 from row 0. The generation of slot 0 flips
+   to 1. DISPATCH A. The master issues one 32-word burst tagged as the last
+   of slot 0, generation 1.
+#. Next visits: fetch issue of B (not held), then its fetch return queues B in
+   slot 1 with entry B in bank 1. DESCRIPTOR_FETCH B. The fetch pointer
+   becomes A.
+#. Fetch issue is now disabled, because A matches the occupied slot 0 in
+   bank 0. The channel is not polling. The compare is made again at every
+   visit. B is dispatched when the master is idle.
+#. The burst of A completes. Row {7, 0} still has generation 0, so C2
+   replaces it with 32 words and generation 1, and the master's completed
+   count steps to 1.
+#. Next visit: retire, complete. COMPLETE with 256 bytes. Later visit:
+   write-back of the word {status 0x1, actual 256} at A + 0x10. WRITE_BACK A.
+#. Its token: the token action adds one descriptor and 256 bytes to the count
+   row and sets phase RELEASE. Next visit: the retire action writes the
+   ownership word at A + 0x18 from row 1. Its token retires slot 0, which
+   ends the hold on A.
+#. Next visit: fetch issue of A. If the host has not yet set OWNED again, the
+   return finds it clear, sets WAITING and polls every 32 visits.
+
+On channels 0 to 5 the same ring of two one-frame descriptors keeps A held as
+a frame start until the release walk has cleared it after its frame pair and
+the walk token has returned, so A is never queued twice.
+
+A core reset in mid-frame with rewind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels 0 to 5 run rings of frames F0 and F1. Frame pair F0 is complete and
+its walk is running on channel 0. ``core_in_reset`` rises in cycle r while
+every channel is at row 200 of F1.
+
+#. From cycle r the masters 0 to 5 load no data burst. A burst already in a
+   command register stays until granted, because a presented command cannot
+   be withdrawn. Read words for channels 0 to 3 are dropped from then on, and
+   the C1 stage marks their bursts as dropped. Channels 4 and 5 finish their
+   issued write bursts and then drop their FIFO.
+#. A dispatch or fetch issue of channels 0 to 5 that reaches S4 in or after
+   cycle r is squashed.
+#. In cycles r to r + 7 each channel's abort action sets the core abort, sets
+   the allocate pointer to the dispatch pointer and marks a fetch in flight
+   stale.
+#. Issued bursts complete. The running descriptor's completed count steps
+   when its last burst in flight completes, its completion row shows the
+   dropped words, and the retire and token actions write it back with code 5.
+   Channel 0's walk of F0 goes on.
+#. Each channel reports drained once its master is drained and no slot,
+   fetch or descriptor write is outstanding.
+#. ``core_in_reset`` falls. When every channel has taken the latest
+   frame-pair number, the six restart grants are set and the one-sided frame
+   counts are cleared, in one cycle.
+#. At its next visit each channel runs the rewind action. The fetch pointer
+   becomes the held-store entry at the frame base plus the event count (the
+   first descriptor of F1), refetch head is set, the ring count becomes the
+   event count plus one, and the core abort, the grant and the master's stop
+   level are cleared. The six rewinds fall within eight cycles, or later for
+   a channel whose visit a register access takes, which keeps its grant.
+#. The fetch issue of F1's head passes the hold test through refetch head.
+   Its fetch return queues it without appending it to the ring, and all six
+   streams start F1 again from row 0.
+
+Channel 6 display lists at vertical blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 6 was started by RUN on list L, 400 row descriptors whose last is
+END_OF_FRAME without END_OF_CHAIN. Channel 4 has completed a frame with tag D1,
+the address of a display list.
+
+#. L runs as an ordinary list with ownership returned at once. The display
+   keeps L's line 0 at the head of its buffer until display line 0, so
+   channel 6 is held inside L when pulse P1 starts the blanking before it.
+   The first visit after P1 finds channel 6 inside a frame and drops P1.
+#. The display shows L. The fetch return of L's END_OF_FRAME descriptor sets
+   display mode and fetch state FRAME and fetches nothing further. L's last
+   slots are written back and retired while the display shows its last
+   lines.
+#. ``display_vblank`` pulses in cycle v (P2). The display request latch takes
+   D1 from the flop of channel 4's frame tag.
+#. At the first visit of channel 6 after v, channel 6 is in state FRAME with
+   every slot retired. The display frame action sets the fetch pointer to D1
+   and state READY and clears the latch. This is at most 8 cycles after v,
+   16 if a register access takes the visit.
+#. D1 is fetched without OWNED test and without hold, its descriptors are
+   written back but not returned, and the fetch return of its END_OF_FRAME
+   descriptor sets state FRAME again. Its line 0 reaches the display within
+   the 23 blanking lines (about 29,000 sys cycles), so D1 is shown from the
+   display line 0 after P2, and the display's FRAME_TAG, latched with P2,
+   names it.
+#. A pulse that arrives while D1 is still being fetched or run is dropped at
+   the next visit. The next frame starts at the pulse after D1 is written
+   back.
+
+An abort meeting a table lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup is now part of the action that needs it (S1 to S4), and an abort is
+an action of the same channel, so the two never overlap.
+
+#. The visit of channel 0 with S0 at t chooses dispatch of slot 2 in t + 1,
+   and row {0, 2, 0} is presented to the table from a flop in t + 2.
+#. ``core_in_reset`` rises in t + 2.
+#. In t + 4 the row leaves the RAM, and S4 squashes the dispatch because
+   ``core_in_reset`` is high. Slot 2 stays queued, nothing reaches the master
+   and no DISPATCH is raised.
+#. The visit at t + 8 chooses the abort action, which drops slot 2 with the
+   other queued slots.
+
+A write-back or release of a completed retire slot in S4 when the abort
+begins is not squashed. Its descriptor is complete and its fields belong to
+it, and the abort does not drop a slot between the retire and dispatch
+pointers. The fault in which a lookup answer arriving in the first abort
+cycle loaded a dropped slot cannot arise, because no answer arrives outside
+its own action. A local halt of the master is not tested in S4. The master
+refuses a dispatch that reaches it while halted and puts the slot in its
+discard mask (Squash).
+
+A sys reset alone
+~~~~~~~~~~~~~~~~~
+
+#. ``rst_sys_n`` falls while channels 0 to 6 run. The engine, the arbiter and
+   the bridge FIFOs are cleared, so no return of an earlier command arrives
+   later. ``core_in_reset`` is high.
+#. The reset is released in cycle 0. In cycles 0 to 31 the rotation runs the
+   clearing pass, which writes the reset row of each channel into the state
+   and count tables and generation zero into the 32 completion rows.
+#. A register access held by the interconnect through the reset is staged in
+   cycle 1 and commits at its channel's first visit from cycle 32, with
+   ``cfg_done`` by cycle 44.
+#. Every channel has RUN clear. Queued descriptors stay owned in memory.
+   The FIFOs of channels 4 and 5 are empty from the reset and
+   ``core_in_reset`` falls with it, so their flush ends at once, and late
+   output of a running core enters the FIFOs. The core reset that the host
+   sends after a sys reset (Clocks and resets) flushes them again and
+   restarts the core at a frame start, and only that keeps the late output
+   of the interrupted frame pair out of a frame.
+
+
+All eight channels requesting in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle t0 all eight masters go idle with a queued descriptor each, all
+eight have a fetch returned, and a register access to channel 3 is staged.
+The turn counter shows 5 in cycle t0 + 1.
+
+.. list-table:: Visits
+   :header-rows: 1
+
+   * - S0
+     - Channel
+     - Action
+     - Event presented
+   * - t0 + 1 to t0 + 3
+     - 5, 6, 7
+     - dispatch
+     - DISPATCH on sources 5, 6, 7 in t0 + 6 to t0 + 8
+   * - t0 + 4 to t0 + 6
+     - 0, 1, 2
+     - dispatch
+     - t0 + 9 to t0 + 11
+   * - t0 + 7
+     - 3
+     - register
+     - none, ``cfg_done`` in t0 + 12
+   * - t0 + 8
+     - 4
+     - dispatch
+     - t0 + 13
+   * - t0 + 9 to t0 + 16
+     - 5, 6, 7, 0, 1, 2, 3, 4
+     - fetch return (dispatch on channel 3)
+     - DESCRIPTOR_FETCH, DISPATCH on 3
+
+The held-store writes of the fetch returns fall in eight different cycles,
+one channel each, and the trace sources see one event a cycle in all. On the
+memory side the eight command registers present their first bursts and the
+arbiter serves the display first and the others round robin, as before.
+
+Resources
+---------
+
+The estimate counts LUT positions as LUT4 plus two per carry cell, as
+``synth_ecp5 -nowidelut`` reports them, with distributed RAM cells apart. It
+starts from the measured parts of the per-channel design (DMA engine area,
+third pass, and the part table under Baseline) and from a count of the logic
+that each block keeps.
+
+.. list-table:: Estimate
+   :header-rows: 1
+   :widths: 26 10 8 8 6 42
+
+   * - Block
+     - LUT positions
+     - DPR16X4
+     - FF
+     - EBR
+     - Derivation
+   * - master, each of 0 to 3 and 6
+     - 260
+     - 6
+     - 260
+     - 2
+     - burst address and end compares 120, credits and command select 60,
+       tag FIFO pointers 25, return steering 20, FIFO pointers 35
+   * - master, each of 4 and 5
+     - 330
+     - 6
+     - 330
+     - 2
+     - the same with the write credit and a 64-bit word select
+   * - master 7
+     - 430
+     - 6
+     - 480
+     - 4
+     - both FIFOs and credits, direction, pushed descriptor and its sum
+   * - processor, rotation and pipeline
+     - 1,500
+     - 55
+     - 900
+     - 0
+     - one time-shared copy of the control of a channel (about 750 in the
+       per-channel design once the master parts are removed), doubled for
+       the channel kinds decided at run time and the row merge in S4.
+       State and count tables as cells
+   * - register port and read select
+     - 150
+     - 0
+     - 110
+     - 0
+     - staging, live bit, decode, a 32-bit select over the row fields
+   * - descriptor capture, check and table
+     - 750
+     - 0
+     - 450
+     - 2
+     - 770 measured, less the lookup grant, plus the row staging
+   * - held store
+     - 320
+     - 24
+     - 10
+     - 0
+     - 393 measured, less the pointer select of the turn, plus the slot
+       valid mask
+   * - completion unit
+     - 150
+     - 42
+     - 60
+     - 0
+     - two 24-bit adders, the tag select, generation compare, clearing
+   * - push check and registers
+     - 150
+     - 0
+     - 180
+     - 0
+     - descriptor check of the pushed fields and the push register reads
+   * - frame pairs, restart, display latch, trace output
+     - 100
+     - 0
+     - 80
+     - 0
+     - counters, restart level, latch, one shared event bus
+   * - engine
+     - 5,510
+     - 169
+     - 4,230
+     - 20
+     -
+
+The processor is the least certain line (900 to 2,100), so the engine is
+expected at 4,900 to 6,100 LUT positions against 10,918 measured at bde474a.
+Placed, the 46 distributed RAM cells added to the 123 of bde474a cost about
+280 ``TRELLIS_COMB`` more (about six each, as measured in the third pass). The
+whole design, at 74,559 LUT positions on 4b8e0c1 (89%), would come to
+74,559 - 10,918 + 5,510 + 280 = 69,431 (83%), 68,821 to 70,021 over the
+range. Against the requirement's estimate of 7,200 LUTs the engine is
+expected to pass.
+
+The built engine was synthesized in the same way at commit 83593e4, whole
+and part by part (each part alone, so the parts add up to more than the
+whole, whose boundaries synthesis crosses).
+
+.. list-table:: Measured at 83593e4 (``synth_ecp5 -nowidelut``)
+   :header-rows: 1
+   :widths: 30 14 10 10 10 26
+
+   * - Part
+     - LUT positions
+     - DPR16X4
+     - FF
+     - EBR
+     - Estimate
+   * - master, each of 0 to 3
+     - 490
+     - 5
+     - 434
+     - 2
+     - 260
+   * - master, each of 4 and 5
+     - 539
+     - 6
+     - 425
+     - 2
+     - 330
+   * - master 6
+     - 479
+     - 4
+     - 434
+     - 2
+     - 260
+   * - master 7
+     - 837
+     - 8
+     - 571
+     - 4
+     - 430
+   * - processor with the held store, register port and push registers
+     - 2,531
+     - 80
+     - 2,404
+     - 0
+     - 2,220
+   * - descriptor capture, check and table
+     - 821
+     - 0
+     - 381
+     - 2
+     - 750
+   * - completion unit
+     - 335
+     - 42
+     - 28
+     - 0
+     - 150
+   * - engine, whole
+     - 7,649
+     - 166
+     - 6,048
+     - 20
+     - 5,510
+
+The engine comes out at 7,649 LUT positions, above the range of the estimate
+and above the requirement's 7,200, against 11,715 for the per-channel design
+synthesized in the same way (commit c4eca2d). The masters are the largest
+miss. Each keeps a burst engine with both credit sums, two 64-bit word
+registers (mailbox and command word) fed from the S4 output flops, and the
+per-slot completion bookkeeping that the estimate left out. The processor
+carries about 1,700 flip-flops of pipeline stages, because every stage holds
+the whole state and count rows. The whole design packs into 70,797 of 83,640
+LUT positions (85%) at 83593e4, against 74,559 (89%) at c4eca2d and the
+69,431 (83%) estimated.
+
+The engine keeps 20 EBR against the estimate of 12. The nine stream FIFOs
+take 18, because a 64-bit word needs the 72-bit port of a PDPW16KD pair. Two
+FIFOs could share one pair. On the memory side no alternation is needed,
+because all read returns share one path at one word a cycle and only one
+write burst supplies data at a time. Only the stream side, at up to 0.4 words
+a cycle per stream, needs its reads arbitrated, with a second 64-bit output
+register and a select per channel, about 400 LUT positions for six channels.
+At about 83% of LUT positions (some 14,000 free) that is affordable, and it
+would bring the engine to 12 EBR. It is not part of this step, because it
+changes every master's FIFO and the credit rules that rest on it, and the
+shared processor is built and measured first. The EBR estimate is missed
+until then and stands in the known issues with this arithmetic.
+
+Timing
+------
+
+The aim is 83.33 MHz out of context, 12.0 ns, a third above the 62.5 MHz of
+``clk_sys``. In the per-channel design the worst paths took 12.9 to 13.3 ns,
+9 to 10 ns of it routing, because each ran from a shared structure into the
+control of channels spread over the die. In the shared design the control of
+all channels is one block, and every path between it and the masters or the
+table RAM starts and ends at a flop: the sample register takes the status
+and flags of the next channel one cycle before S0, the table address is
+registered in S1, and the masters load from the S4 output flops.
+
+.. list-table:: Critical paths
+   :header-rows: 1
+
+   * - Path
+     - Logic
+     - Planned
+     - Measured (run record DMA engine area)
+   * - S1 choice: S1 flops, enables, priority, table address flop
+     - about 6 LUT levels, local
+     - 8 to 9 ns
+     - worst path of every seed of 83593e4, 11.5 to 11.9 ns with 8.6 to
+       9.0 ns of routing
+   * - S4 execution: EBR output register, selection of the new row by
+       action, distributed RAM write data
+     - about 5 LUT levels and the sums
+     - 9 to 10 ns
+     - below the worst path
+   * - sample: status and flag flops of eight masters through an 8:1
+       select to the sample register
+     - 3 LUT levels (``-nowidelut``), routing across the die
+     - 9 to 11 ns
+     - below the worst path
+   * - S5 load: S4 output flops to the enables and data of the master
+       registers
+     - 1 to 2 LUT levels, routing across the die
+     - 6 to 8 ns
+     - below the worst path
+   * - burst engine: burst size and credit decided a cycle ahead, to the
+       command register
+     - about 3 LUT levels
+     - 6 ns
+     - the worst path (10.7 to 11.3 ns of routing) before the decision
+       moved a cycle ahead
+   * - capture, descriptor check (33-bit sum and compare), row staging
+     - carry chain and 3 LUT levels
+     - 8 to 9 ns
+     - below the worst path
+   * - completion C2: C1 flops, row read, generation select, 24-bit sum,
+       row write
+     - 2 LUT levels and a carry chain
+     - 7 to 8 ns
+     - below the worst path
+   * - register withdrawal: ``cfg_valid`` from the interconnect flops to
+       the commit enables
+     - 1 to 2 LUT levels, routing from the interconnect
+     - 6 to 8 ns
+     - not timed out of context (ports are not timed)
+
+Out of context at 83.33 MHz the engine of commit 83593e4 reaches 86.92 MHz on
+seed 1, 84.27 MHz on seed 2 and 87.11 MHz on seed 3, against 77.37, 75.27 and
+75.95 MHz for the per-channel design (c4eca2d).
+
+Changes of behaviour
+--------------------
+
+Every register, descriptor format, check, error code, ownership rule and
+trace event stays as specified. These points change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Per-channel design
+     - Shared processor
+     - Reason
+   * - register access latency
+     - 2 cycles at the earliest, longer for the frame-start turn and count
+       updates
+     - 6 to 21 cycles, 44 after a sys reset
+     - served in the channel's visit
+   * - abandoned register request
+     - executed when its access fell in the last cycle of ``cfg_valid`` or
+       the cycle after
+     - never executed once ``cfg_valid`` falls
+     - the slave port rules forbid an effect under an error response
+   * - trace timing
+     - one cycle after the event (DISPATCH two), later while an earlier event
+       of the channel waits
+     - in S5 of the action that raises it, events of one channel at least
+       eight cycles apart, and at most one DMA event in a cycle
+     - one event per action
+   * - poll interval
+     - 256 cycles after the fetch found OWNED clear
+     - 256 cycles after the fetch return action that found it
+     - counted in visits
+   * - rewinds after a core reset
+     - within six cycles
+     - within eight cycles, sixteen with a register access
+     - rotation of eight
+   * - descriptor boundary
+     - next burst one cycle after the last
+     - up to 25 cycles
+     - dispatch is an action, with a sample register and execution in S4
+   * - display frame start
+     - a pulse during a frame is kept and starts the next frame at the
+       boundary, which is then shown one refresh after the pulse
+     - a pulse starts a frame only when channel 6 waits at a frame boundary
+       with every slot retired, and is dropped otherwise
+     - the frame shown after a blanking interval is the one its tag names
+   * - DMA_NEXT after a stop or a fetch error
+     - the fetch pointer, past dropped queued descriptors
+     - the first descriptor that was not run
+     - resume without skipping descriptors
+   * - core reset on a halted channel
+     - recorded only when not halting, DMA_NEXT kept otherwise
+     - always recorded with RUN set, rewound to the frame head after its
+       halt final
+     - frame positions of channels 0 to 5 stay together
+   * - minimum descriptor length
+     - 40 bytes (channels 0 to 5), 64 bytes (channel 6), from visits
+     - 1,024 bytes on channels 0 to 6, from the serial chains and memory
+       traffic
+     - Rates
+   * - cycle counts per frame
+     - as measured at 7b8cb55
+     - longer by the boundary gaps
+     - the above
+
+The DMA latency sentence of the interface chapter (DMA registers), its
+outcomes for a stop and a display list switch, and the presentation rule of
+the trace chapter (Connections) follow these changes.
+
+
+Open points
+-----------
+
+* No property check (sby) proves the register latency bound of 21 cycles or
+  that an abandoned request leaves every table and register unchanged, and
+  the DMA unit and smoke testbenches do not abandon a request.
+
+* A write-done error on a write-back or ownership write is ignored, as in
+  the per-channel design, so the descriptor keeps its old status or its
+  OWNED bit. The specification does not say what should happen.
+* A read error on a release-walk read is ignored, as in the per-channel
+  design, and the ownership word is built from the words as read. The
+  specification does not say what should happen.
+* The wait bounds of the actions below dispatch are derived, not proven, and
+  rely on the Murphi pipeline model to show that no action starves.
+* The minimum descriptor length under Rates is a list rule that the engine
+  does not check. The round trip of 300 cycles behind it is an estimate and
+  the row openings of short commands are not counted.
+* The EBR count stays above the estimate (Resources).
+* A display frame whose last write-back comes after the pulse costs one
+  black refresh (Display channel). The margin of about 2,500 sys cycles is
+  derived, not measured, and no test runs channel 6 against the real display.
+
+* A link into the middle of a held frame on channels 0 to 5 stays a list rule
+  for the host, as before.
+* The engine misses its resource estimate (7,649 LUT positions against
+  5,510) and the requirement's 7,200 (Resources).
+* The shared design is measured out of context and packed, but the whole
+  design has not been placed and routed with it, so its effect on the
+  routed ``clk_sys`` is not known.
 
 Model checking
 --------------
 
-The descriptor protocol was model-checked in Murphi with rumur before the RTL
-was written, and the pipeline model was rebuilt from the RTL once the
-frame-start checks took turns. ``murphi/run.sh`` builds both models into
-``build/murphi`` (or the folder given with ``--build``) and exits non-zero on
-any error, failed liveness property or run past five minutes.
-``murphi/run.sh --planted`` runs each planted bug and exits non-zero unless
-every one is caught.
+The message model (``murphi/dma_messages.m``) checks the protocol at the
+level of commands, read data and write-done tokens, which this design does not
+change, and stays valid. The pipeline model (``murphi/dma_pipeline.m``)
+models the per-channel pipeline cycle by cycle and must be rebuilt before the
+RTL of the processor is written. The new model steps the rotation with the
+five stages, one action a visit in the stated priority, the squash rules,
+the flags with their set and clear, the state row, the descriptor-table rows
+with the capture writing them, the held store, the completion rows with
+their generations and the master's completed count, and the restart level.
+It needs two channels of the kind under test to make their visits collide in
+the pipeline, the other six turns empty, and only the stalls and bypasses
+stated here, which is none of either. Its liveness properties must cover
+every action class. It must include a slot that is queued, dropped by an
+abort and then reused (R21), the restart grants with a register action taking
+a rewind visit (R22), the write-back with code 5 of an END_OF_FRAME
+descriptor (R23) and a core reset of a halted channel (R28).
 
-``murphi/dma_messages.m`` models one channel and its surroundings at message
-level. Commands, read data and write-done tokens travel in bounded in-order
-queues, and a message that the receiving state does not expect is an error.
-The constant ``KIND`` selects channels 0 to 3, 4 and 5, 6 or 7. The lists are a
-ring of two, a ring of three, a lead-in into a ring of two and a chain, with
-every placement of END_OF_FRAME. Three descriptors, two bursts each, two queue
-slots (four for the lead-in on channel 7), three port entries and a read FIFO
-of two bursts are the smallest sizes at which requests collide. The host
-re-arms returned descriptors with a new generation, memory may cut one write
-burst, the core may reset at any time, and for channels 4 and 5 the other
-output channel either completes a frame or loses it. Assertions check
-ownership, stale copies, list order, stream order, status against the landed
-data and the rewind target, and two liveness properties require write-backs
-to keep coming.
 
-``murphi/dma_pipeline.m`` steps one channel one sys cycle per rule, with
-every table that the RTL reads and writes later: the command register, a
-two- or three-deep in-order memory, the registered read and write-done
-returns, both tag FIFOs, the queue slots in pointer order with the retire
-phase, the descriptor table rows with one lookup in flight and its answer
-three cycles after the grant, the running sum with the slot copies, and for
-channels 4 and 5 the frame-start ring with its base, count, frame pairs and
-completed frames, the turn, the registered compare with its settle guard,
-the release walk and the core-reset abort with its rewind in the turn of the
-channel. Decisions use only registered state, and the only stalls and
-bypasses are those of the RTL. The constant ``KIND`` selects channel 7 or
-channels 4 and 5. The environment chooses in every cycle whether the arbiter
-takes the command, memory serves, write data are buffered, the table grants
-a lookup, a frame pair completes, the core is in reset and the other five
-channels have drained. Assertions check ownership, stale copies, list order,
-the actual bytes and status written back against the landed bursts, the
-descriptor address of every write-back against its slot, the rewind target
-against the frame head, releases against frame pairs and that the walk only
-waits for a command it has issued. One liveness property requires
-write-backs to keep coming.
-
-The pipeline of channels 4 and 5 runs with two queue slots, a turn every
-third cycle, an at-once table grant and a two-deep memory, each configuration
-on one list shape, and the liveness property only on the self loop. The ring
-of three is left out on channels 4 and 5 in both models, because it runs past
-five minutes (more than 20 million states in the pipeline model). The
-pipeline model leaves out channels 0 to 3 (read data, the stream FIFO and
-its credits), stopping, the halt after an error and the pushed descriptor of
-channel 7. Channel 7 runs with four slots and delayed grants for safety, and
-with two slots and at-once grants for liveness. The message model leaves out
-channel 5 as a second channel.
-
-.. list-table:: Findings and decisions
+.. list-table:: Findings of the per-channel models and their place here
    :header-rows: 1
 
    * - Finding
      - Decision
+     - In the shared design
    * - Stopping only at the oldest held descriptor lets a lead-in list (A into
-       the ring B, C) queue B twice once A, B and C are held (channel 7 with
-       four slots, channels 0 to 5 with frames A and B, C)
+       the ring B, C) queue B twice once A, B and C are held
      - compare the fetch pointer with every held descriptor
+     - the held store for all eight channels
    * - A ring of one frame rewinds onto a descriptor that the release walk is
        still clearing
      - apply the stop rule to the fetch after a rewind as well
+     - kept, the walk pointer is compared in S1
    * - A link into the middle of a held frame escapes a comparison of frame
        starts
      - list rule for channels 0 to 5 (Stop rule)
+     - kept
    * - A write-back issued before the write-done tokens reports success for a
        cut burst
      - write back after the last token
+     - the write side counts a burst at its token
    * - A channel that restarts before the others have drained rewinds to a
        frame head that moves just after
      - restart the six channels together, after pending frame pairs
+     - the restart level
    * - Channel 5 may lose a frame that channel 4 completed before a core reset
      - clear one-sided frame counts at the rewind
+     - kept
    * - The chain ends with its last frame already released
      - the channel stays at the end of the chain after a rewind
+     - kept
    * - A hold compare that misses the slot written in the previous cycle
        fetches a self-linked descriptor twice
      - the queue table is compared after its write, with no pipeline stage
+     - by construction, the entry is written four cycles before the next
+       compare of its channel
    * - More commands in flight than tag entries overrun the tag FIFO
      - load the command register only when its tag FIFO has room
+     - kept in the master
    * - The rewind read the frame-start entry with the count after a walk
        that ended at the same edge and restarted one frame early
      - index the head with the base and count before that edge
-   * - A release walk in WALK_READ or WALK_CLEAR moves on when the command
-       register loads a write-back in the same cycle, so the walk waits for
-       a command that was never issued and its frame is never released
+     - by construction, the walk end and the rewind are actions of one
+       channel in different visits
+   * - A release walk moves on when the command register loads a write-back
+       in the same cycle
      - the walk steps only when its own request is loaded
+     - by construction, the walk steps in its own action and the mailbox
+       holds one command
    * - A lookup that answers in the first cycle of an abort loads the slot
-       that the abort drops, so the next descriptor queued in that slot
-       runs with the dropped descriptor's buffer or is written back to its
-       address
-     - the abort drops a lookup that answers in that cycle, and the slot is
-       looked up again
+       that the abort drops
+     - the abort drops a lookup that answers in that cycle
+     - by construction (An abort meeting a table lookup)
+
+Verification
+------------
+
+The unit testbench (``tests/unit/dma/run.sh``), the smoke testbench
+(``tests/unit/dma_smoke/run.sh``) and the system test drive the engine at its
+ports and stay. The counterexample tests stay with them. Two cases of the
+unit testbench time a core reset against engine state made visible by
+``tests/unit/dma/dma_tb.vlt``: ``core_reset_while_frame_pair_completes`` and
+``core_reset_while_retire_lookup_answers``. They are retimed against the
+rotation, the first so that the last walk token of every channel returns in
+the cycle in which that channel's rewind executes, the second so that
+``core_in_reset`` rises while a dispatch of channel 0 is in S2 and the
+dispatch is squashed in S4 (An abort meeting a table lookup). Their checks on
+the outcome are unchanged. Tests still to be written cover a register access
+withdrawn in each cycle from staging to commit, eight channels with work in
+one cycle, descriptors at the minimum
+length of Rates, and a trace recording of all eight channels checked for one
+DMA event a cycle.
+
+Each fault found in the review of this design (Design review, R21 to R33) gets
+a test at the ports. None of them is written yet.
+
+.. list-table:: Review findings as test cases
+   :header-rows: 1
+
+   * - Finding
+     - Test case
+   * - R21, a dropped slot reused
+     - channel 0 stopped with a slot queued after a completed one, restarted
+       on a list that reuses the slot, and stopped before its first burst.
+       Actual bytes and DMA_BYTE_COUNT of the new descriptor, and 0 bytes
+       for the stopped one.
+   * - R22, a rewind visit taken by a register access
+     - DMA_STATUS of channel 0 read in a loop across the restart. Every
+       channel rewinds and streams its frame from row 0.
+   * - R23, aborted end-of-frame write-backs
+     - ``core_reset_while_frame_pair_completes`` with the reset timed while
+       channels 4 and 5 run their END_OF_FRAME rows. No frame pair, F1
+       redone whole.
+   * - R24, the display frame one refresh late
+     - channel 6 against a display model that holds line 0 until its
+       display line 0. The frame shown after each pulse is the one its tag
+       names.
+   * - R25, short descriptors
+     - lists of 1,024-byte descriptors on channels 0 to 6 at full load, rate
+       met.
+   * - R26, the refetched head
+     - core reset, then two frame pairs. DMA_FRAME_HEAD and the ownership of
+       every descriptor after each pair.
+   * - R27, a quick restart and DMA_NEXT after a stop
+     - RUN = 0, DMA_NEXT = X and RUN = 1 back to back on a busy channel, and
+       DMA_NEXT after a stop with queued descriptors and after a fetch
+       error.
+   * - R28, a core reset on a halted channel
+     - channel 2 halted, then a core reset. DMA_NEXT is the frame head, and
+       after CLEAR_ERROR the channel streams with the others.
+   * - R29 to R33
+     - out-of-context timing and resource runs, no test
+
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1
 
    * - Counterexample (model switch)
      - Test case
-     - Run on the RTL
    * - ring of two without the stop rule (``STOP_RULE=0``)
      - unit testbench, ring of two frames and rewind to stale copies, ring on channel 7
-     - yes
    * - lead-in with the oldest-only rule (``STOP_RULE=1``)
      - ``lead_in_ring_channel7`` (smoke)
-     - yes
    * - rewind onto a descriptor being released (``REWIND_CHECK=0``)
      - ``rewind_onto_releasing_descriptor`` (smoke)
-     - yes
    * - write-back before write-done (``BUG=1``, both models)
      - unit testbench, memory errors, and its write-back monitor
-     - yes
    * - restart before the other channels drain (``BUG=2``), and the rewind
        with the count after the walk (pipeline ``BUG=3``)
      - ``core_reset_while_frame_pair_completes``
-     - yes
    * - held-slot compare one cycle late (pipeline ``BUG=2``)
      - ``self_loop_channel7`` (smoke)
-     - yes
    * - link into the middle of a held frame (``LIST_RULE=0``)
      - none, a rule for the host
-     - no
    * - walk step beside a write-back (pipeline ``WALK_ORDER=0``)
      - ``core_reset_while_frame_pair_completes`` on seed 2
-     - yes
    * - lookup answer in the first abort cycle (pipeline ``ABORT_DROP=0``)
      - ``core_reset_while_retire_lookup_answers``
-     - yes
 
-Verification
-------------
+Baseline
+--------
 
-``tests/unit/dma/run.sh`` runs the unit testbench, which drives ``dma_engine``
-from a memory responder with random latency and error injection. Two cases
-time a core reset against engine state, which ``tests/unit/dma/dma_tb.vlt``
-makes visible to the testbench.
-``core_reset_while_frame_pair_completes`` holds the last ownership token of
-the frame-0 release walk of every channel 0 to 5 until the turn in which that
-channel rewinds, so all six rewinds fall in the cycle of their token (the
-testbench counts them and requires six), and then checks that every channel
-fetches frame 1 first, reports it as DMA_FRAME_HEAD, streams or stores frames
-1 and 2 and returns all three frames (41 checks). A held token lets the
-tokens of other ports pass, while each port keeps its own order.
-``core_reset_while_retire_lookup_answers`` raises ``core_in_reset`` so that
-the abort of channel 0 begins in the cycle in which the table answers the
-retire lookup of a slot that the abort drops, and checks that the frame head
-queued into that slot after the rewind is written back to its own address
-(14 checks). ``--plants`` also builds a copy of ``dma_channel.sv`` that
-indexes the rewind with the count after a walk that ends at the same edge,
-which must fail a check.
-``tests/unit/dma_smoke/run.sh`` runs the four smoke cases with a simple
-in-order responder and exits non-zero on any failed check. Three come from
-the Murphi models (Model checking). The fourth, ``display_frames_on_vblank``,
-runs a 128,000-word frame from RUN, checks that channel 6 reads nothing for
-2,000 cycles after it, then sends pulses and compares every word of the
-following frames with the list named by the frame tag latched with each pulse,
-including a pulse that arrives inside a frame. Its ``--plant`` option corrupts
-one expected stream of channel 7 and one of channel 6 and must fail. Before
-the counts and frame starts moved into shared stores, the smoke testbench was
-also built against two mutants of the stop rule (oldest held descriptor only,
-and no hold at all) and one of channel 6 that does not wait for the pulse,
-which failed 2, 4 and 3 checks.
+The per-channel design is the reference for every comparison in this
+chapter. Its figures come from the run record DMA engine area.
 
-.. list-table:: Results
+.. list-table:: Per-channel design
    :header-rows: 1
 
-   * - Run
-     - Result
-   * - Murphi, 17 configurations
-     - before the walk and abort fixes, 15 pass, 102,822 to 5,536,932
-       states, at most 302 s each, and the two runs of channels 4 and 5
-       without the fixes fail. Those two now run among the planted bugs. The
-       lead-in with two bursts per descriptor ran past five minutes and runs
-       with one.
-   * - Murphi, 16 planted bugs
-     - all caught
-   * - Unit testbench, FPGA view, seeds 1 to 10
-     - before the fixes 432 of 433 checks passed (431 on seed 2), the misses
-       being the two counterexample tests. With the fixes 433 pass on seeds 1
-       and 2.
-   * - Unit testbench, ASIC view, seed 3
-     - before the fixes 432 of 433 checks passed
-   * - Unit testbench, 10 planted faults, FPGA view seed 1
-     - all caught, the rewind plant by 23 checks of
-       ``core_reset_while_frame_pair_completes``
-   * - Smoke testbench
-     - 44 checks passed, plant caught (2 checks fail)
-   * - System test (``tests/top/run.sh --view both``), short frames
-     - 1,965 checks passed, views agree, the listed miss
-       top-control-trace-dma-errors in each view
-   * - Out-of-context place and route at 83.33 MHz, seeds 1 to 3
-     - 77.37, 75.27 and 75.95 MHz
-   * - Verilator ``--lint-only -Wall``, yosys ``read_slang``
-     - no finding in ``rtl/dma``
+   * - Figure
+     - Value
+     - Commit
+   * - ``synth_ecp5 -nowidelut`` of ``dma_engine`` alone
+     - 9,608 LUT4, 655 CCU2C (10,918 LUT positions), 123 DPR16X4, 4,751 FF,
+       20 EBR
+     - bde474a
+   * - out of context at 83.33 MHz, seeds 1 to 3
+     - 77.37, 75.27 and 75.95 MHz, 11,786 LUT positions, 12,554 TRELLIS_COMB
+     - 7b8cb55
+   * - whole design, packed
+     - 74,559 of 83,640 LUT positions (89%)
+     - 4b8e0c1
+   * - system test, short frames
+     - FRAME_CYCLES 4,190, STALL_CYCLES 1,950, 1,965 checks passed
+     - 7b8cb55
 
-Resources
----------
-
-``synth_ecp5 -nowidelut`` of ``dma_engine`` alone (FPGA view cells) gives
-9,608 LUT4, 655 CCU2C, 123 TRELLIS_DPR16X4, 4,751 flip-flops and 20 PDPW16KD.
-Counted as LUT positions (LUT4 plus two per carry cell) this is 10,918,
-against 7,200 LUTs and 12 EBRs in the resource plan, so the engine misses its
-budget by about 3,700 LUT positions and 8 EBRs. Placed out of context
-(``flow/ooc.sh``, seeds 1 to 3) it takes 12,554 TRELLIS_COMB and reaches 75.3
-to 77.4 MHz, above the 62.5 MHz sys clock and below the 83.33 MHz that would
-give a third in hand. The critical paths take 12.9 to 13.3 ns, about 9 to
-10 ns of it routing, and run through the descriptor check into a channel, from
-the input FIFO of channel 4 into the fetch pointer of channel 3, or through the
-burst size and write credit compare of channel 7.
-
-.. list-table:: Parts synthesized alone
+.. list-table:: Parts synthesized alone (per-channel design)
    :header-rows: 1
 
    * - Part
@@ -793,21 +2216,3 @@ burst size and write credit compare of channel 7.
      - 24
      - 10
      - 0
-
-A channel holds its tag FIFOs and its slot sums in distributed RAM, and the
-count store takes the remaining 17 DPR16X4. Placed, a DPR16X4 costs about six
-TRELLIS_COMB, half of the multiplexers it replaces in the slot sums. Each
-stream FIFO takes two EBRs for 64 words, because the 64-bit word needs the
-72-bit port of a PDPW16KD pair and every FIFO needs a read and a write port
-of its own. Nine FIFOs therefore take 18 EBRs.
-
-The rest is the control of each channel, repeated eight times: the
-prefetcher, the slot pointers and their per-slot codes and burst counts, the
-lookups, the burst address and credit arithmetic, the command multiplexer,
-the write-word multiplexer, the release walk and the frame counts. No single
-part of it is above about 100 LUTs. The memory side grants one command and
-returns one word or token per cycle for all channels together, so this
-control could serve the channels in turn from per-channel state in block RAM,
-with only the burst engines (address, credits and stream FIFO pointers) left
-in each channel. That engine has not been built and would need the Murphi
-pipeline model rebuilt for it.

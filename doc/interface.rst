@@ -421,9 +421,10 @@ host bridge and can lose its own reply.
 DMA registers
 -------------
 
-Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. An access ends
-two cycles after it arrives at the earliest and can wait longer, as the
-chapter DMA engine (section Registers) describes. The descriptor layout is in
+Channel n occupies 0x100 bytes at 0x0001_0000 + 0x100 * n. An access ends 6
+to 21 cycles after it arrives, 44 after a sys reset, and a request abandoned
+before it commits is never executed, as the chapter DMA engine (section
+Register port) describes. The descriptor layout is in
 the specification section Descriptors and the channel behaviour in the
 chapter DMA engine.
 
@@ -889,7 +890,11 @@ block.
    * - RUN cleared while a descriptor runs
      - The channel stops at the next burst boundary. The running descriptor
        is written back with code 5 after its issued bursts complete. Queued
-       descriptors are dropped and stay owned in memory.
+       descriptors are dropped and stay owned in memory. Once the channel
+       has drained, DMA_NEXT names the first descriptor that was not run,
+       unless DMA_NEXT was written in the meantime. DMA_NEXT and RUN can be
+       written while the stop drains, and a channel restarted then fetches
+       from DMA_NEXT once it has drained.
    * - Several channels requesting SDRAM bursts
      - The arbiter grants one burst at a time, channel 6 first and the
        others round robin from the one after the last granted. A burst is
@@ -910,11 +915,13 @@ block.
        free as seen by the host.
    * - Display list switch while channel 6 fetches
      - The frame in progress is fetched to its END_OF_FRAME descriptor from
-       its own list. Channel 6 then enters the list at the frame tag of
-       channel 4 latched with the latest vertical blanking pulse of the
-       display, waiting for a pulse when none has come since the last
-       switch. A frame completed by channel 4 while channel 6 fetches
-       changes only a later frame.
+       its own list and written back. A vertical blanking pulse that comes
+       before that is dropped. The first pulse that finds channel 6 waiting
+       at the frame boundary starts the next frame, at the frame tag of
+       channel 4 latched with that pulse, and that frame is shown from the
+       next display line 0. A frame completed by channel 4 while channel 6
+       fetches changes only a later frame.
+
    * - A vertical blanking pulse and a frame completed by channel 4 in the
        same sys cycle
      - FRAME_TAG and channel 6 both take the tag as it stood before the
