@@ -137,6 +137,7 @@ module dma_channel
 
   logic                 in_primed;
   logic                 in_discard;
+  logic                 out_discard;
   logic                 out_take;
   logic                 in_take;
 
@@ -453,7 +454,7 @@ module dma_channel
       burst_ready = burst_ready && in_primed && !in_discard
                     && (FIFO_LOG2+2)'(in_level) >= write_committed + (FIFO_LOG2+2)'(burst_words);
     else
-      burst_ready = burst_ready && read_space_needed <= (FIFO_LOG2+3)'(DEPTH);
+      burst_ready = burst_ready && !out_discard && read_space_needed <= (FIFO_LOG2+3)'(DEPTH);
   end
 
   // command requests, write-back first
@@ -575,18 +576,30 @@ module dma_channel
   assign in_take  = (supply_left != 6'd0 && supply_data && mp_wr_ready) || in_flush;
   assign in_ready = in_fifo_ready && !(CORE_WRITE && (core_in_reset || abort_core || in_discard));
 
+  // A stopped channel keeps the words it has read, so a core reset empties its
+  // fifo too and drops the read data still returning. No burst starts until
+  // both are gone, because they would otherwise open the next frame.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      out_discard <= 1'b0;
+    else if (FRAMES && READS && core_in_reset)
+      out_discard <= 1'b1;
+    else if (out_level == '0 && data_in_flight == 4'd0)
+      out_discard <= 1'b0;
+
   // read returns
 
   logic  data_word;
   logic  data_drop;
   assign data_word     = mp_rd_valid && read_tag_valid && read_tag.kind == TAG_DATA;
-  assign data_drop     = abort_core || (!read_tag.push && slot_discard[read_tag.slot]);
+  assign data_drop     = abort_core || out_discard || (!read_tag.push && slot_discard[read_tag.slot]);
   assign out_push      = READS && data_word && !data_drop;
   assign read_tag_pop  = mp_rd_valid && mp_rd_last;
   assign write_tag_pop = mp_wd_valid && write_tag_valid;
 
-  assign out_take  = (out_ready && !(FRAMES && (core_in_reset || abort_core))) || (FRAMES && abort_core);
-  assign out_valid = out_fifo_valid && !(FRAMES && (core_in_reset || abort_core));
+  assign out_take  = (out_ready && !(FRAMES && (core_in_reset || abort_core || out_discard)))
+                     || (FRAMES && (abort_core || out_discard));
+  assign out_valid = out_fifo_valid && !(FRAMES && (core_in_reset || abort_core || out_discard));
   assign out_data  = out_fifo_data;
 
   // drain status toward the engine
@@ -1122,7 +1135,7 @@ module dma_channel
             halt_now      = 1'b1;
             halt_slot     = read_tag.slot;
             halt_has_slot = 1'b1;
-          end else if (abort_core && slot_code[read_tag.slot] == CODE_NONE) begin
+          end else if ((abort_core || out_discard) && slot_code[read_tag.slot] == CODE_NONE) begin
             slot_code[read_tag.slot] <= CODE_ABORTED;
           end
         end

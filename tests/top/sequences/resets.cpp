@@ -470,6 +470,14 @@ void ResetSequence::body()
     tally::run("pix reset", [&] { pix_reset(false); });
     tally::run("pix reset hold", [&] { pix_reset(true); });
 
+    // a pair given up in mid-traffic leaves words in the stopped input channels, and the core reset drops them
+    tally::run("pair restart", [&] {
+        next_pair();
+        mid_traffic();
+        next_pair();
+        pair_complete();
+    });
+
     char text[32];
     std::snprintf(text, sizeof text, "0x%016llx", (unsigned long long)checksum_);
     results_.add("resets_checksum", text);
