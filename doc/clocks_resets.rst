@@ -267,8 +267,9 @@ Single-domain resets
        THRESHOLD 29, FAIL_FACTOR 2), a step in progress ends and the six
        stream crossings are flushed. While core_in_reset is high, channels 0
        to 5 stop at a burst boundary, write back the running descriptor with
-       code 5 and drop the read data still returning. They then rewind
-       together to their frame heads.
+       code 5 and drop the read data still returning. Channels 0 to 3 empty
+       their stream FIFOs also when stopped. The running channels then
+       rewind together to their frame heads.
      - CORE_RUN, so a running core runs again after the reset, and the range
        table. A core access in flight ends with an error, and core accesses
        are refused until CORE_STATUS bit 2 clears. The host writes the core

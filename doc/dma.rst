@@ -520,6 +520,14 @@ words would otherwise open the next frame. From the first cycle of
 low, the channel accepts no stream word, starts no write burst and does not
 report itself drained.
 
+Channels 0 to 3 empty their stream FIFOs whether they run or not. A channel
+that the host stopped while the core was behind it keeps the words it has
+read, and these would otherwise open the next frame pair. From the first
+cycle of ``core_in_reset`` until its FIFO is empty, no read data is in flight
+and ``core_in_reset`` is low, the channel presents no stream word, drops the
+read data returning and starts no read burst. A descriptor that loses read
+data this way is written back with code 5.
+
 The six channels restart once ``core_in_reset`` is low, all six have drained
 and no frame pair is pending or being signalled, so that a frame pair
 completed by the last write-backs of the drain moves the frame head first.
@@ -631,6 +639,10 @@ channel 5 as a second channel.
        address
      - the abort drops a lookup that answers in that cycle, and the slot is
        looked up again
+   * - A channel 0 to 3 stopped while the core was behind it keeps its stream
+       words through a core reset, and they open the next frame pair
+     - a core reset empties the stream FIFO of a stopped channel and drops
+       its returning read data
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1
@@ -685,7 +697,10 @@ tokens of other ports pass, while each port keeps its own order.
 the abort of channel 0 begins in the cycle in which the table answers the
 retire lookup of a slot that the abort drops, and checks that the frame head
 queued into that slot after the rewind is written back to its own address
-(14 checks). ``--plants`` also builds a copy of ``dma_channel.sv`` that
+(14 checks). The core reset of stopped channels holds the sinks of channels
+0 to 3 while they read ahead, stops the four channels, raises
+``core_in_reset`` for 100 cycles and then runs a fresh list on each, which
+must stream from its own first word. ``--plants`` also builds a copy of ``dma_channel.sv`` that
 indexes the rewind with the count after a walk that ends at the same edge,
 which must fail a check.
 ``tests/unit/dma_smoke/run.sh`` runs the four smoke cases with a simple
@@ -720,6 +735,11 @@ which failed 2, 4 and 3 checks.
        and 2.
    * - Unit testbench, ASIC view, seed 3
      - before the fixes 432 of 433 checks passed
+   * - Unit testbench, FPGA view, seed 1, commit 8a3b8a4
+     - 452 checks passed, among them the core reset of stopped channels,
+       which failed on each of channels 0 to 3 with the previous
+       ``dma_channel.sv`` (352 to 359 words instead of 300, different from
+       the first word)
    * - Unit testbench, 10 planted faults, FPGA view seed 1
      - all caught, the rewind plant by 23 checks of
        ``core_reset_while_frame_pair_completes``

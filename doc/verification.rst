@@ -1172,6 +1172,12 @@ it was high.
      - RESET_HOLD bit 3 for 20 us, then cleared, raster to line 20
      - RESET_STATUS bit 3 set during the hold, at least 1,420 idle pix
        cycles, then as pix reset
+   * - pair restart
+     - a pair started, and in mid-traffic channels 0 to 5 stopped, the core
+       reset, the core registers, lists and output buffers written again and
+       the channels started
+     - the new pair complete, every descriptor done, both refined fields
+       bit-exact
 
 The display monitor stops checking the raster when a pix reset is requested,
 counts the idle samples, and relocks when the checker of the line tokens
@@ -1221,6 +1227,21 @@ builds on a shared machine, against 6 min 28 s on commit 155df94, before the
 sequence was added, and 5 min 45 s on commit c4eca2d. The sequence alone took
 40 s in the ASIC view and 65 s in the FPGA view.
 
+Once the USB transmit at a byte per clock was merged, the replies came
+sooner and the warm restart of mem reset cut a write burst of channel 4
+instead (commit 9f8835d, seed 1, both views). Channel 4 halted and the core
+stalled, so channels 2 and 3 still held 58 words each in their stream FIFOs
+when usb reset stopped the channels and reset the core. Those FIFOs were
+emptied by a core reset only on a running channel, and the words reached the
+core ahead of the next pair, which differed from the model on 1,081 pixels
+in both fields. The usb reset itself drew no register access. Since commit
+8a3b8a4 a core reset also empties the FIFO of a stopped channel (chapter DMA,
+Core reset), and the pair restart check provokes the case without a halt. On
+that commit the reset sequence passes 589 checks in each view with the same
+two listed misses and the same ``resets_checksum`` in both views, and
+``make -j4 test`` passes, with 3,851 checks of ``tests/top/run.sh --view
+both``.
+
 Each check of the reset sequence was seen to fail on a copy of the tree with
 one change, built in the FPGA view and run on the reset sequence alone. The
 two listed misses below failed in every run and are left out of the table.
@@ -1262,6 +1283,11 @@ two listed misses below failed in every run and are left out of the table.
        stopped and no release recorded
    * - every other AUTO REFRESH left out of the testbench record
      - sys reset and pix reset fail on the count of refreshes
+   * - channels 0 to 3 empty their stream FIFOs on a core reset only while
+       RUN is set (``dma_channel.sv`` before commit 8a3b8a4)
+     - pair restart fails, the pair unfinished with 18 descriptors open and
+       2,847 pixels wrong. On that design usb reset also fails (1,081
+       pixels), see below
 
 Display sequence
 ~~~~~~~~~~~~~~~~
