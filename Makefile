@@ -27,11 +27,13 @@ unit-tests: model-lib
 top-tests: model-lib
 	tests/top/run.sh --view both
 
-# the crossing structure of the synthesized netlist, without delays
+# the crossing structure of the synthesized netlist, without delays, and a
+# bitstream of the design's own I/O cells on every pin of the plan
 synth:
 	flow/synth_top.sh $(BUILD)/synth
 	flow/crossing_report.py --netlist $(BUILD)/synth > $(BUILD)/synth/crossings.txt || { tail -5 $(BUILD)/synth/crossings.txt; exit 1; }
 	grep "crossing registers" $(BUILD)/synth/crossings.txt
+	flow/io_pack.sh $(BUILD)/io_pack $(BUILD)/synth/io_cells.txt
 
 mutation:
 	tests/mutation/run.py

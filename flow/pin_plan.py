@@ -10,7 +10,9 @@ import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DATABASE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+TRELLIS = "/usr/local/share/trellis/database/ECP5"
+DATABASE = os.path.join(TRELLIS, "LFE5U-85F", "iodb.json")
+TILEGRID = os.path.join(TRELLIS, "LFE5U-85F", "tilegrid.json")
 PACKAGE = "CABGA381"
 LPF = os.path.join(ROOT, "constraints", "flowref.lpf")
 PINS_DOC = os.path.join(ROOT, "doc", "pins.rst")
@@ -19,53 +21,70 @@ IO_TYPE = "LVCMOS33"
 TABLE_BEGIN = ".. pin table begin"
 TABLE_END = ".. pin table end"
 
-# interfaces in placement order: (port, width, banks, fixed pins by bit)
+# interfaces in placement order: (port, width, banks, fixed pins by bit, I/O cell use)
 TOP_PINS = [
-    ("clk_ref", 1, (0,), {0: "PCLKT0_0"}),
-    ("button_reset_n", 1, (0,), {}),
-    ("led", 4, (0,), {}),
-    ("trace_trigger", 1, (1,), {}),
+    ("clk_ref", 1, (0,), {0: "PCLKT0_0"}, ""),
+    ("button_reset_n", 1, (0,), {}, ""),
+    ("led", 4, (0,), {}, ""),
+    ("trace_trigger", 1, (1,), {}, ""),
 ]
 
 SDRAM_PINS = [
-    ("sdram_clk", 2, (7, 6), {}),
-    ("sdram_dq", 32, (7, 6), {}),
-    ("sdram_dqm", 4, (7, 6), {}),
-    ("sdram_a", 13, (7, 6), {}),
-    ("sdram_ba", 2, (7, 6), {}),
-    ("sdram_cs_n", 1, (7, 6), {}),
-    ("sdram_ras_n", 1, (7, 6), {}),
-    ("sdram_cas_n", 1, (7, 6), {}),
-    ("sdram_we_n", 1, (7, 6), {}),
-    ("sdram_cke", 1, (7, 6), {}),
+    ("sdram_clk", 2, (7, 6), {}, "oddr"),
+    ("sdram_dq", 32, (7, 6), {}, "oddr treg delay ireg"),
+    ("sdram_dqm", 4, (7, 6), {}, "oddr"),
+    ("sdram_a", 13, (7, 6), {}, "oddr"),
+    ("sdram_ba", 2, (7, 6), {}, "oddr"),
+    ("sdram_cs_n", 1, (7, 6), {}, "oddr"),
+    ("sdram_ras_n", 1, (7, 6), {}, "oddr"),
+    ("sdram_cas_n", 1, (7, 6), {}, "oddr"),
+    ("sdram_we_n", 1, (7, 6), {}, "oddr"),
+    ("sdram_cke", 1, (7, 6), {}, "oddr"),
 ]
 
 VIDEO_PINS = [
-    ("video_clk", 1, (2,), {}),
-    ("video_r", 8, (2, 3), {}),
-    ("video_g", 8, (2, 3), {}),
-    ("video_b", 8, (2, 3), {}),
-    ("video_hsync", 1, (2, 3), {}),
-    ("video_vsync", 1, (2, 3), {}),
-    ("video_de", 1, (2, 3), {}),
+    ("video_clk", 1, (2,), {}, "oddr"),
+    ("video_r", 8, (2, 3), {}, "oreg"),
+    ("video_g", 8, (2, 3), {}, "oreg"),
+    ("video_b", 8, (2, 3), {}, "oreg"),
+    ("video_hsync", 1, (2, 3), {}, "oreg"),
+    ("video_vsync", 1, (2, 3), {}, "oreg"),
+    ("video_de", 1, (2, 3), {}, "oreg"),
 ]
 
 # Bank 8 by configuration function. Signals that the FT232H drives at all
-# times (RXF_N, TXE_N) and the FPGA strobes that must stay high (OE_N, WR_N)
-# sit on pins that SPI configuration neither drives nor reads. RD_N takes the
-# flash select, which is harmless while OE_N is high. The data pins take the
-# rest, because the FT232H drives D only while OE_N is low.
+# times (RXF_N, TXE_N) and the FPGA strobe OE_N, which must stay high, sit on
+# pins that SPI configuration neither drives nor reads. RD_N takes the flash
+# select, which is harmless while OE_N is high. The data pins take the rest,
+# because the FT232H drives D only while OE_N is low.
+# WRITEN (T3) has no I/O cell registers in the bitstream database, and every
+# USB signal is registered in its I/O cell, so WR_N leaves bank 8 for P1 in
+# the bottom corner of bank 6, next to CLKOUT on P3.
 USB_PINS = [
-    ("usb_clkout", 1, (6,), {0: "LLC_GPLL0T_IN"}),
+    ("usb_clkout", 1, (6,), {0: "LLC_GPLL0T_IN"}, ""),
     ("usb_d", 8, (8,), {0: "D0/MOSI/IO0", 1: "D1/MISO/IO1", 2: "D2/IO2", 3: "D3/IO3",
                         4: "HOLDN/DI/BUSY/CSSPIN/CEN", 5: "DOUT/CSON", 6: "D6/IO6",
-                        7: "D7/IO7"}),
-    ("usb_rxf_n", 1, (8,), {0: "D4/MOSI2/IO4"}),
-    ("usb_txe_n", 1, (8,), {0: "D5/MISO2/IO5"}),
-    ("usb_rd_n", 1, (8,), {0: "SN/CSN"}),
-    ("usb_wr_n", 1, (8,), {0: "WRITEN"}),
-    ("usb_oe_n", 1, (8,), {0: "CS1N"}),
+                        7: "D7/IO7"}, "oreg treg delay ireg"),
+    ("usb_rxf_n", 1, (8,), {0: "D4/MOSI2/IO4"}, "delay ireg"),
+    ("usb_txe_n", 1, (8,), {0: "D5/MISO2/IO5"}, "ireg"),
+    ("usb_rd_n", 1, (8,), {0: "SN/CSN"}, "oreg"),
+    ("usb_wr_n", 1, (6,), {0: "P1"}, "oreg"),
+    ("usb_oe_n", 1, (8,), {0: "CS1N"}, "oreg"),
 ]
+
+# I/O cell features, as named in the pin table
+CELL_NAMES = {"oddr": "ODDRX1F", "oreg": "output FF", "treg": "tristate FF", "delay": "DELAYG", "ireg": "input FF"}
+
+# Configuration words that an I/O cell feature needs in the tile of its pin
+# (x is the PIO letter). nextpnr writes a delay word for every I/O cell.
+CELL_WORDS = {
+    "": ("IOLOGICx.MODE", "IOLOGICx.DELAY.DEL_VALUE"),
+    "oddr": ("IOLOGICx.MODE=IDDRX1_ODDRX1", "PIOx.DATAMUX_ODDR"),
+    "oreg": ("IOLOGICx.OUTREG.OUTREGMODE", "PIOx.DATAMUX_OREG"),
+    "treg": ("IOLOGICx.TSREG.OUTREGMODE", "PIOx.TRIMUX_TSREG"),
+    "delay": ("IOLOGICx.DELAY.DEL_VALUE",),
+    "ireg": ("IOLOGICx.FF.INREGMODE",),
+}
 
 INTERFACES = [
     ("Board", TOP_PINS),
@@ -104,6 +123,9 @@ def load_pins():
             "bank": meta["bank"],
             "function": meta.get("function", ""),
             "order": (location["row"], location["col"], location["pio"]),
+            "row": location["row"],
+            "col": location["col"],
+            "pio": location["pio"],
         })
     return pins
 
@@ -113,22 +135,23 @@ def assign(pins):
     for pin in sorted(pins, key=lambda p: p["order"]):
         by_bank[pin["bank"]].append(pin)
     by_function = {p["function"]: p for p in pins if p["function"]}
+    by_ball = {p["pin"]: p for p in pins}
     used = set()
     rows = []
 
     # fixed pins first, so the ordered fill cannot take them
     fixed = {}
     for interface, ports in INTERFACES:
-        for port, width, banks, pinned in ports:
+        for port, width, banks, pinned, cell in ports:
             for bit, function in pinned.items():
-                pin = by_function.get(function)
+                pin = by_function.get(function, by_ball.get(function))
                 if pin is None or pin["bank"] not in banks:
-                    sys.exit("pin_plan: %s[%d] function %s not in banks %s" % (port, bit, function, banks))
+                    sys.exit("pin_plan: %s[%d] pin %s not in banks %s" % (port, bit, function, banks))
                 fixed[(port, bit)] = pin
                 used.add(pin["pin"])
 
     for interface, ports in INTERFACES:
-        for port, width, banks, pinned in ports:
+        for port, width, banks, pinned, cell in ports:
             for bit in range(width):
                 pin = fixed.get((port, bit))
                 if pin is None:
@@ -138,7 +161,7 @@ def assign(pins):
                     pin = free[0]
                     used.add(pin["pin"])
                 name = port if width == 1 else "%s[%d]" % (port, bit)
-                rows.append((interface, name, pin))
+                rows.append((interface, name, pin, cell))
     return rows
 
 
@@ -151,7 +174,7 @@ def lpf_text(rows):
     for kind, name, mhz, source in CLOCKS:
         lines.append('FREQUENCY %s "%s" %s MHz;' % (kind, name, mhz))
     current = None
-    for interface, name, pin in rows:
+    for interface, name, pin, cell in rows:
         if interface != current:
             lines.append("")
             lines.append("# %s" % interface.lower())
@@ -162,8 +185,9 @@ def lpf_text(rows):
 
 
 def table_text(rows):
-    header = ("Interface", "Port", "Pin", "Bank", "Pin function")
-    body = [(i, n, p["pin"], str(p["bank"]), p["function"] or "") for i, n, p in rows]
+    header = ("Interface", "Port", "Pin", "Bank", "Pin function", "I/O cell")
+    body = [(i, n, p["pin"], str(p["bank"]), p["function"] or "", ", ".join(CELL_NAMES[f] for f in c.split()))
+            for i, n, p, c in rows]
     widths = [max(len(r[c]) for r in body + [header]) for c in range(len(header))]
 
     def line(cells):
@@ -222,6 +246,80 @@ def lpf_constraints(text):
     return located, io_types
 
 
+class Tiles:
+    def __init__(self):
+        with open(TILEGRID) as handle:
+            grid = json.load(handle)
+        self.at = collections.defaultdict(list)
+        for name, tile in grid.items():
+            match = re.search(r"R(\d+)C(\d+):", name)
+            if match is None:
+                sys.exit("pin_plan: cannot read the position of tile %s" % name)
+            self.at[(int(match.group(1)), int(match.group(2)))].append((name, tile["type"]))
+        self.last_row = max(row for row, col in self.at)
+        self.last_col = max(col for row, col in self.at)
+        self.words = {}
+
+    # the tile that holds the I/O cell words of a PIO, by the rule of the nextpnr bitstream writer
+    def pic_tile(self, row, col, pio):
+        if row == 0:
+            offset = "AB".index(pio)
+            place, types = (1, col + offset), ("PICT%d" % offset,)
+        elif row == self.last_row:
+            offset = "AB".index(pio)
+            place = (row, col + offset)
+            types = ("PICB0", "EFB0_PICB0", "EFB2_PICB0", "SPICB0") if offset == 0 else ("PICB1", "EFB1_PICB1", "EFB3_PICB1")
+        elif col in (0, self.last_col):
+            side = "L" if col == 0 else "R"
+            if pio in "AB":
+                place, types = (row, col), ("PIC%s0" % side, "PIC%s0_DQS2" % side)
+            else:
+                place, types = (row + 2, col), ("PIC%s2" % side, "PIC%s2_DQS1" % side, "MIB_CIB_LR" + ("" if side == "L" else "_A"))
+        else:
+            sys.exit("pin_plan: R%dC%d is not on the edge of the device" % (row, col))
+        found = [t for t in self.at[place] if t[1] in types]
+        if len(found) != 1:
+            sys.exit("pin_plan: R%dC%d PIO%s has %d tiles of type %s" % (row, col, pio, len(found), "/".join(types)))
+        return found[0]
+
+    # configuration words of a tile type, each with its enum values (None for a bit word)
+    def tile_words(self, tile_type):
+        if tile_type not in self.words:
+            words = {}
+            with open(os.path.join(TRELLIS, "tiledata", tile_type, "bits.db")) as handle:
+                current = None
+                for line in handle:
+                    line = line.strip()
+                    if line.startswith(".config_enum "):
+                        current = line.split()[1]
+                        words[current] = set()
+                    elif line.startswith(".config "):
+                        words[line.split()[1]] = None
+                        current = None
+                    elif line.startswith("."):
+                        current = None
+                    elif line and current is not None:
+                        words[current].add(line.split()[0])
+            self.words[tile_type] = words
+        return self.words[tile_type]
+
+    def missing(self, tile_type, wanted):
+        words = self.tile_words(tile_type)
+        missing = []
+        for word in wanted:
+            name, _, value = word.partition("=")
+            if name not in words or (value and value not in (words[name] or ())):
+                missing.append(word)
+        return missing
+
+
+def cell_words(cell, pio):
+    wanted = []
+    for feature in [""] + cell.split():
+        wanted += [w.replace("IOLOGICx", "IOLOGIC" + pio).replace("PIOx", "PIO" + pio) for w in CELL_WORDS[feature]]
+    return sorted(set(wanted))
+
+
 def check(rows):
     failures = []
     for path, expected in ((LPF, lpf_text(rows)), (PINS_DOC, doc_text(rows))):
@@ -245,20 +343,149 @@ def check(rows):
     sites = collections.Counter(located.values())
     failures += ["site %s is used %d times" % (s, n) for s, n in sites.items() if n > 1]
 
+    # every registered port on a pin whose tile has the words of its I/O cell
+    tiles = Tiles()
+    registered = 0
+    for interface, name, pin, cell in rows:
+        if not cell:
+            continue
+        registered += 1
+        tile, tile_type = tiles.pic_tile(pin["row"], pin["col"], pin["pio"])
+        missing = tiles.missing(tile_type, cell_words(cell, pin["pio"]))
+        if missing:
+            failures.append("%s on %s needs an I/O cell (%s), but tile %s has no %s"
+                            % (name, pin["pin"], cell, tile, ", ".join(missing)))
+
     for failure in failures:
         print("pin_plan: " + failure, file=sys.stderr)
     if failures:
         return 1
-    print("pin_plan: %d ports, each with a pin and IO_TYPE=%s; generated files current" % (len(ports), IO_TYPE))
+    print("pin_plan: %d ports, each with a pin and IO_TYPE=%s; %d I/O cells on pins whose tiles have their words; "
+          "generated files current" % (len(ports), IO_TYPE, registered))
+    return 0
+
+
+# I/O cell features read back from the parameters that the nextpnr packer gives the cell
+def netlist_features(params):
+    features = []
+    if params.get("MODE", "").strip() == "IDDRX1_ODDRX1":
+        features.append("oddr")
+    if "OUTREG.OUTREGMODE" in params:
+        features.append("oreg")
+    if "TSREG.OUTREGMODE" in params:
+        features.append("treg")
+    if int(params.get("DELAY.DEL_VALUE", "0").strip() or "0", 2):
+        features.append("delay")
+    if "FF.INREGMODE" in params:
+        features.append("ireg")
+    return " ".join(features)
+
+
+def config_tiles(path):
+    found = set()
+    tile = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(".tile "):
+                tile = line.split()[1]
+            match = re.match(r"(?:word|enum): IOLOGIC([A-D])\.", line)
+            if match and tile:
+                found.add((tile, match.group(1)))
+    return found
+
+
+def check_netlist(rows, lpf_path, netlist_path, list_path, config_path):
+    with open(lpf_path) as handle:
+        located, io_types = lpf_constraints(handle.read())
+    with open(netlist_path) as handle:
+        netlist = json.load(handle)
+    modules = [m for m in netlist["modules"].values() if m.get("cells")]
+    if len(modules) != 1:
+        sys.exit("pin_plan: %s holds %d modules with cells, expected one" % (netlist_path, len(modules)))
+    by_ball = {p["pin"]: p for p in load_pins()}
+    port_at = {}
+    for port, ball in located.items():
+        if ball not in by_ball:
+            sys.exit("pin_plan: %s places %s on %s, which the package does not have" % (lpf_path, port, ball))
+        pin = by_ball[ball]
+        port_at[(pin["col"], pin["row"], pin["pio"])] = port
+    declared = {name: cell for interface, name, pin, cell in rows}
+
+    tiles = Tiles()
+    failures = []
+    found = {}
+    listing = []
+    predicted = set()
+    for cell_name, cell in modules[0]["cells"].items():
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
+            continue
+        attributes = cell.get("attributes", {})
+        bel = attributes.get("NEXTPNR_BEL", attributes.get("BEL", ""))
+        match = re.fullmatch(r"X(\d+)/Y(\d+)/(?:S?IOLOGIC|PIO)([A-D])", bel)
+        if match is None:
+            failures.append("%s %s has no I/O site (BEL '%s')" % (cell["type"], cell_name, bel))
+            continue
+        col, row, pio = int(match.group(1)), int(match.group(2)), match.group(3)
+        port = port_at.get((col, row, pio))
+        if port is None:
+            failures.append("%s %s at %s is on no pin of %s" % (cell["type"], cell_name, bel, lpf_path))
+            continue
+        params = {k: str(v).strip() for k, v in cell.get("parameters", {}).items()}
+        listing.append("%s %s %s %s" % (port, located[port], cell["type"],
+                                        " ".join("%s=%s" % item for item in sorted(params.items()))))
+        if cell["type"] == "TRELLIS_IO":
+            continue
+        found[port] = netlist_features(params)
+        tile, tile_type = tiles.pic_tile(row, col, pio)
+        predicted.add((tile, pio))
+        wanted = []
+        for name, value in params.items():
+            word = "IOLOGIC%s.%s" % (pio, name)
+            wanted.append(word if name == "DELAY.DEL_VALUE" else "%s=%s" % (word, value))
+        missing = tiles.missing(tile_type, wanted)
+        if missing:
+            failures.append("%s on %s has an I/O cell, but tile %s has no %s"
+                            % (port, located[port], tile, ", ".join(missing)))
+
+    # the tile rule above against the tiles that nextpnr wrote the I/O cells to
+    if config_path:
+        written = config_tiles(config_path)
+        failures += ["nextpnr wrote IOLOGIC%s words to %s, where no I/O cell was expected" % (p, t)
+                     for t, p in sorted(written - predicted)]
+        failures += ["nextpnr wrote no IOLOGIC%s words to %s" % (p, t) for t, p in sorted(predicted - written)]
+
+    # the declared use of every port must be what the packer built
+    for port in sorted(set(found) | {p for p, c in declared.items() if c}):
+        if port not in declared:
+            failures.append("%s has an I/O cell but is not in the pin plan" % port)
+        elif found.get(port, "") != declared[port]:
+            failures.append("%s is planned with I/O cell '%s', the netlist has '%s'"
+                            % (port, declared[port], found.get(port, "")))
+
+    for failure in failures:
+        print("pin_plan: " + failure, file=sys.stderr)
+    if list_path:
+        with open(list_path, "w") as handle:
+            handle.write("\n".join(sorted(listing)) + "\n")
+    if failures:
+        return 1
+    print("pin_plan: %d I/O cells in %s, each as planned and on a tile that has every word it sets%s"
+          % (len(found), os.path.basename(netlist_path), ", tiles as written by nextpnr" if config_path else ""))
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="verify instead of writing")
+    parser.add_argument("--netlist", help="packed or routed nextpnr netlist, whose I/O cells are checked instead")
+    parser.add_argument("--lpf", default=LPF, help="constraints that place the netlist (with --netlist)")
+    parser.add_argument("--io-cells", help="file that receives the I/O cells of the netlist, one per line")
+    parser.add_argument("--config", help="nextpnr text configuration of the routed netlist, to check the tile rule")
     args = parser.parse_args()
 
     rows = assign(load_pins())
+    if args.netlist:
+        return check_netlist(rows, args.lpf, args.netlist, args.io_cells, args.config)
     if args.check:
         return check(rows)
 

@@ -35,8 +35,13 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$build/flowref_top.json" \
   --lpf "$lpf" \
   --pack-only \
+  --write "$build/packed.json" \
   --report "$build/pack.json" \
   -l "$build/pack.log" >/dev/null 2>&1 || { tail -20 "$build/pack.log" >&2; echo "synth_top: pack FAILED" >&2; exit 1; }
+
+# the I/O cells that the packer built, against the plan and the words of their tiles
+rm -f "$build/io_cells.txt"
+python3 "$root/flow/pin_plan.py" --lpf "$lpf" --netlist "$build/packed.json" --io-cells "$build/io_cells.txt"
 
 python3 - "$build/pack.json" "$root/tests/known_misses.txt" <<'PY'
 import json
