@@ -47,12 +47,13 @@ launch usb "$root/flow/usb_port_ooc.sh" "$build/usb" 80 "$seed"
 wait
 
 status=0
-python3 - "$build" <<'PY' >"$build/summary.txt" || status=$?
+python3 - "$build" "$root/tests/known_misses.txt" <<'PY' >"$build/summary.txt" || status=$?
 import json
 import os
+import re
 import sys
 
-build = sys.argv[1]
+build, known_path = sys.argv[1], sys.argv[2]
 
 # lut targets from the requirement rows, fmax targets a third above the unit clock
 units = [
@@ -63,6 +64,21 @@ units = [
 ]
 
 failures = []
+
+# a miss of a bar passes only while ooc-<unit>-<bar> is listed, and a listed bar that is met fails
+listed = {}
+for number, line in enumerate(open(known_path), 1):
+    line = line.strip()
+    if not line or line.startswith("#") or not line.startswith("ooc-"):
+        continue
+    name, _, reason = line.partition(" ")
+    match = re.fullmatch(r"ooc-([a-z]+)-(luts|fmax)", name)
+    if not reason.strip() or match is None or match.group(1) not in [u[1] for u in units]:
+        failures.append("%s:%d: '%s' is not ooc-<unit>-<luts|fmax> with a reason" % (known_path, number, name))
+        continue
+    listed[name] = reason.strip()
+known = []
+
 print("%-22s %8s %8s %8s %7s %5s %5s %10s %10s  %s" % (
     "unit", "LUT4", "CCU2C", "LUTs", "target", "EBR", "MULT", "Fmax", "target", "result"))
 for label, name, lut_target, lut_note, fmax_target in units:
@@ -85,24 +101,33 @@ for label, name, lut_target, lut_note, fmax_target in units:
     ebr = int(cells.get("DP16KD", 0)) + int(cells.get("PDPW16KD", 0))
     multipliers = int(cells.get("MULT18X18D", 0))
     achieved = min(float(entry["achieved"]) for entry in fmax.values())
+    missed = {"luts": luts > lut_target, "fmax": achieved < fmax_target}
     problems = []
-    if luts > lut_target:
-        problems.append("LUTs over")
-    if achieved < fmax_target:
-        problems.append("Fmax under")
+    waived = []
+    for bar, text in (("luts", "LUTs over"), ("fmax", "Fmax under")):
+        entry = "ooc-%s-%s" % (name, bar)
+        if missed[bar] and entry in listed:
+            waived.append(text)
+            known.append("KNOWN MISS %s: %s" % (entry, listed[entry]))
+        elif missed[bar]:
+            problems.append(text)
+        elif entry in listed:
+            problems.append("%s is listed as a known miss but meets its bar" % entry)
     try:
         status = int(open(os.path.join(build, name + ".status")).read())
     except (OSError, ValueError):
         status = None
     if status is None:
         problems.append("no exit status")
-    elif status != 0 and not problems:
+    elif status != 0 and not problems and not waived:
         problems.append("script exit %d" % status)
     if problems:
         failures.append("%s: %s" % (label, ", ".join(problems)))
+    result = ["FAIL " + ", ".join(problems)] if problems else []
+    result += ["KNOWN MISS " + ", ".join(waived)] if waived else []
     print("%-22s %8d %8d %8d %7d %5d %5d %10.2f %10.2f  %s" % (
         label, lut4, carry, luts, lut_target, ebr, multipliers, achieved, fmax_target,
-        "met" if not problems else "FAIL " + ", ".join(problems)))
+        "; ".join(result) or "met"))
 
 # the usb port also has its half-cycle paths from the falling-edge TXE_N register
 half_cycle = os.path.join(build, "usb", "half_cycle.txt")
@@ -120,6 +145,8 @@ failures += ["usb fifo port: " + line[6:] for line in lines if line.startswith("
 print("LUTs count a CCU2C as two LUT positions. LUT targets: median select half of the")
 print("sorter row, check both round-trip checks, sdram the controller and speed bridge row,")
 print("usb fifo port the host bridge and register bus row.")
+for line in known:
+    print(line)
 for failure in failures:
     print("FAIL: " + failure)
 sys.exit(1 if failures else 0)
