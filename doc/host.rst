@@ -258,13 +258,22 @@ hold on these figures. TXE_N has the smallest setup margin of the budget,
 because the device may drive it as late as 7.15 ns and the falling edge comes
 at 8.33 ns. A later usb clock phase would widen it but take the same amount
 from the hold of D and RXF_N, which the delay cannot extend further. The
-output hold rests on the assumed minimum clock to pad. A DELAYG on pin T3
-(WRITEN in the configuration bank) cannot be written by ecppack, which reports
-that the tile has no DELAY.DEL_VALUE word, so no input of the port may be
-placed on T3. WR_N, an output, is placed there. The tile has no IOLOGIC words
-at all, and nextpnr writes a DEL_VALUE word for every I/O register, so the
-output register of WR_N on T3 stops the pack in the same way (listed miss
-``bitstream-pack``, chapter Release runs).
+output hold rests on the assumed minimum clock to pad.
+
+WR_N leaves from the I/O cell of P1 in bank 6, because the tile of T3, the
+last pin of bank 8, has no I/O cell words (chapter Pins and banks, section
+I/O cell words). The other USB pins are in bank 8. Both banks run LVCMOS33 at
+3.3 V, and the Project Trellis timing database has one set of I/O register
+and LVCMOS33 buffer figures for every edge of the die, so the rows above hold
+for WR_N unchanged. The budget takes the clock at every I/O register of the
+port to be aligned with CLKOUT within the PLL phase error, and this now
+spans a register on the left edge as well as those on the bottom edge. The
+skew of the primary clock between the two edges is not in the database,
+and nextpnr gives global clock nets no delay, so it is part of the assumed
+0.5 ns phase error and must be confirmed with the other ECP5 figures. The
+half-cycle path from the TXE_N register to the WR_N register is short
+(U1 at x 6, y 95 to P1 at x 0, y 92) and is checked with the port at these
+pins by ``flow/usb_port_ooc.sh``.
 
 Packet engine
 -------------

@@ -684,9 +684,49 @@ for every unit), seed 1, fails on the LUTs of the median select alone.
 
 The SDRAM controller alone reaches 188.93, 192.98, 201.49 and 173.19 MHz on
 seeds 1 to 4 at speed grade 8, and 139.28 MHz on seed 1 at grade 6 with the
-same netlist. The median select LUT figure has no entry in
-``tests/known_misses.txt``, so ``make ooc`` and with it ``make release`` fail
-on it.
+same netlist. The median select LUT figure had no entry in
+``tests/known_misses.txt``, so ``make ooc`` and with it ``make release``
+failed on it.
+
+``flow/ooc_units.sh`` now reads the list, and the miss is listed as
+``ooc-median-luts`` with the cost of the sorting networks as its cause. A
+listed bar that its unit meets fails, as in the other lists. Run ooc C,
+commit 46865d8, seed 1, passes with the known miss reported in the table and
+with its reason after it.
+
+.. list-table:: ooc C, commit 46865d8, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - LUTs
+     - EBR
+     - Multipliers
+     - Fmax (MHz)
+     - Result
+   * - median select
+     - 21,806
+     - 0
+     - 0
+     - 107.84
+     - known miss, LUTs over 13,000
+   * - check and bank stores
+     - 3,407
+     - 48
+     - 24
+     - 137.31
+     - met
+   * - SDRAM controller
+     - 603
+     - 0
+     - 0
+     - 199.72
+     - met
+   * - USB FIFO port
+     - 91
+     - 0
+     - 0
+     - 208.94
+     - met, half-cycle slack 2.85 ns at 80 MHz, WR_N on P1
 
 Place and route
 ~~~~~~~~~~~~~~~
@@ -783,9 +823,16 @@ which carries usb_wr_n with its output register in the I/O cell, and the
 Trellis database has no IOLOGIC words for that tile (with the word removed,
 ecppack stops on ``IOLOGICA.SRMODE``). A test design of six counters on the
 three PLLs of ``flowref_top`` with the project LPF packs when a fabric flop
-drives T3 and fails in the same way when the flop is an I/O register. The
-miss is listed as ``bitstream-pack``, and no bitstream of the whole design
-can be packed until usb_wr_n leaves T3 or its register leaves the I/O cell.
+drives T3 and fails in the same way when the flop is an I/O register.
+
+WR_N has since moved to P1 in bank 6 (93da5a6, chapter Pins and banks,
+section I/O cell words), and T3 is unused. ``make synth`` now checks every
+I/O cell of the packed whole design against the words of its tile and packs
+a bitstream of the design's own top and pad modules on every pin of the
+plan with ``flow/io_pack.sh``. Its 107 pads and 99 I/O cells are configured
+exactly as in the whole design, and ecppack accepts them (run record I/O
+pack). ``bitstream-pack`` stays listed, because no routed whole design that
+meets every clock has been packed.
 
 The same test design was routed by ``flow/pnr_top.sh`` in both modes. Every
 clock met its target, route_clocks.py set all six clocks from the LPF in the
@@ -918,6 +965,7 @@ Not run
 The occlusion figures were not run again for this chapter. Only one seed has
 routed, so the four-seed table of ``flow/pnr_seeds.sh`` has not run on the
 whole design, and the bitstream pack was run only by hand on pnr F, where it
-fails. ``make release`` has not been run from a clean checkout as a whole.
+fails. Since 93da5a6 the I/O cells of the plan are packed in every ``make
+synth``, but not the routed whole design. ``make release`` has not been run from a clean checkout as a whole.
 The full-length rate runs are not part of it yet. The unit testbenches do not
 contribute to the coverage figure.

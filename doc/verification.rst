@@ -42,7 +42,7 @@ Make targets
      - ``make test``
    * - synth
      - ``flow/synth_top.sh``, then ``flow/crossing_report.py --netlist`` on
-       its netlist
+       its netlist and ``flow/io_pack.sh`` on its I/O cells
      - ``make test``
    * - mutation
      - ``tests/mutation/run.py``
@@ -1558,7 +1558,10 @@ Release runs
    * - ``flow/ooc_units.sh``
      - LUTs and Fmax of the median select, the check with its bank stores,
        the SDRAM controller and the USB FIFO port, each placed and routed
-       alone, against fixed targets
+       alone, against fixed targets. A missed bar passes only while
+       ``tests/known_misses.txt`` lists it as ``ooc-<unit>-luts`` or
+       ``ooc-<unit>-fmax`` (unit median, check, sdram or usb), and a listed
+       bar that is met fails.
    * - ``flow/pnr_seeds.sh``
      - synthesis once, then place and route of ``flowref_top`` on the
        committed seed and three others. It fails unless the committed seed

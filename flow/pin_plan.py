@@ -21,7 +21,7 @@ IO_TYPE = "LVCMOS33"
 TABLE_BEGIN = ".. pin table begin"
 TABLE_END = ".. pin table end"
 
-# interfaces in placement order: (port, width, banks, fixed pins by bit, I/O cell use)
+# interfaces in placement order: (port, width, banks, fixed pin function or ball by bit, I/O cell use)
 TOP_PINS = [
     ("clk_ref", 1, (0,), {0: "PCLKT0_0"}, ""),
     ("button_reset_n", 1, (0,), {}, ""),
@@ -56,10 +56,10 @@ VIDEO_PINS = [
 # times (RXF_N, TXE_N) and the FPGA strobe OE_N, which must stay high, sit on
 # pins that SPI configuration neither drives nor reads. RD_N takes the flash
 # select, which is harmless while OE_N is high. The data pins take the rest,
-# because the FT232H drives D only while OE_N is low.
-# WRITEN (T3) has no I/O cell registers in the bitstream database, and every
-# USB signal is registered in its I/O cell, so WR_N leaves bank 8 for P1 in
-# the bottom corner of bank 6, next to CLKOUT on P3.
+# because the FT232H drives D only while OE_N is low. WRITEN (T3) has no I/O
+# cell words in the bitstream database, and every USB signal is registered in
+# its I/O cell, so WR_N leaves bank 8 for P1 in the bottom corner of bank 6,
+# next to CLKOUT on P3.
 USB_PINS = [
     ("usb_clkout", 1, (6,), {0: "LLC_GPLL0T_IN"}, ""),
     ("usb_d", 8, (8,), {0: "D0/MOSI/IO0", 1: "D1/MISO/IO1", 2: "D2/IO2", 3: "D3/IO3",

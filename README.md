@@ -125,7 +125,11 @@ What is met, with the commit or run record each figure comes from:
   the control sequence, clean clone of 085e91a, `doc/release.rst`).
 - The crossing report on the synthesized netlist lists every crossing (94
   registers, 1,028 bits, CI on 4b8e0c1) and runs in `make test`.
-- Every port has its pin and LVCMOS33 (`flow/pin_plan.py --check`).
+- Every port has its pin and LVCMOS33, and every port registered in its I/O
+  cell sits on a pin whose tile has that cell's configuration words
+  (`flow/pin_plan.py --check`, and on the packed design in `make synth`). A
+  design of the real top and pad modules with all 99 I/O cells on the plan's
+  pins packs with ecppack (commit 93da5a6, `runs/io-pack.rst`).
 - The whole design packs into 74,559 of 83,640 LUT positions (89%, CI on
   4b8e0c1), after carry chains without feed slices and the color distance
   wrapper cell (`doc/release.rst`, `doc/core.rst`), and places on every seed
@@ -150,15 +154,15 @@ What is open is listed below.
 |---|---|
 | Place and route | One seed has routed: seed 3 of 9c0ce0e, at 89% of the LUT positions, in 2 h 34 min of routing. No other seed or commit finished: the last runs of 9c0ce0e, e9aefec and 868c2c5 were stopped with 15,000 to 37,000 arcs left after two to four hours of routing, so the seed table of four seeds is not made and no routed figure exists for the memory and DMA fixes. nextpnr reports no hold slack figure when no hold path fails. The three netlists at 96% to 99.99% (bd10efd, 7ebd050, 16b95a3) never finished routing (`runs/pnr-top.rst`). |
 | Routed clock misses | On the routed seed, clk_mem reaches 91.77 MHz against 125 and clk_sys 58.19 MHz against 62.5. The clk_mem path is the level of the bridge read FIFO driving its block RAM write enable, removed in e9aefec and 868c2c5, whose memory system alone reaches 142.80 to 156.30 MHz on clk_mem; no routed whole-design run of those commits has finished. The clk_sys path runs from a register bus write address through the DMA's register decode and the channel selects of the descriptor table into the frame-start write, 14.47 of its 17.18 ns in routing across x 28 to 67. The DMA now registers its register request at the port (7b8cb55), which ends that path at a flop; its effect on the routed clk_sys is not measured, because no whole-design run of that commit has been made (`runs/pnr-top.rst`, `runs/dma-area.rst`). |
-| Bitstream pack | ecppack aborts on the routed configuration of seed 3 of 9c0ce0e (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`). Pin T3 carries usb_wr_n with its output register in the I/O cell, and the Trellis database has no IOLOGIC for the tile of T3 (SPICB0), so no bitstream of the whole design packs until usb_wr_n moves or its register leaves the I/O cell (listed miss `bitstream-pack`, `doc/release.rst`). |
+| Bitstream pack | No routed whole design that meets every clock has been packed (listed miss `bitstream-pack`). ecppack aborted on the routed configuration of seed 3 of 9c0ce0e (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), because pin T3 carried usb_wr_n with its output register in the I/O cell and the Trellis database has no I/O cell words for that tile. WR_N is now on P1 in bank 6 and T3 is unused (93da5a6); `make synth` packs the design's own top and pad modules with all 107 pads and 99 I/O cells on the plan's pins, configured exactly as in the whole design (`runs/io-pack.rst`). The primary clock skew between the left and bottom edges at the USB registers is assumed (`doc/host.rst`). |
 | Device fill | 74,721 of 83,640 LUT positions (89%, fc56591). The four median networks take about 43,500, more than half of the device. |
-| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 3,029 against 2,000 (2,356 for `trace_unit` and 673 for the stall event former `trace_stalls` out of context, commit fc56591, `doc/trace.rst`; the earlier 2,333 counted `trace_unit` alone). The estimates are not changed. |
+| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`); the DMA 10,918 against 7,200, with 20 EBRs against 12, after three reductions, and 11,786 in the out-of-context runs of commit 7b8cb55 (`runs/dma-area.rst`); the two weight generators about 4,360 against 4,000 (2,181 for one out of context, commit 56799c1, `doc/core.rst`); the trace 3,029 against 2,000 (2,356 for `trace_unit` and 673 for the stall event former `trace_stalls` out of context, commit fc56591, `doc/trace.rst`; the earlier 2,333 counted `trace_unit` alone). The estimates are not changed, and `make ooc` reports the median select as the listed miss `ooc-median-luts`. |
 | DMA margin | The DMA alone reaches 75.27 to 77.37 MHz out of context against the 83.33 MHz margin target (seeds 1 to 3, commit 7b8cb55, `runs/dma-area.rst`). Its worst paths run through the descriptor check, the write credit compare and the input FIFO level into channel flops, with about 9 to 10 ns of 13 ns in routing. |
 | Abandoned register access | Fixed in d233eb6. After its 4096-cycle time-out the interconnect still takes cfg_done in the two cycles after cfg_valid falls as the response, and every slave port must leave no effect of a request that it has not answered by then (`doc/interface.rst`, section Register slave port). `tests/unit/register_bus` holds DMA, display and trace accesses to the time-out: on the previous interconnect DMA_NEXT and PUSH_CONTROL writes, and display and trace writes, took effect under an error response, and now an error response leaves no register written and no count changed (1094 checks, 932fb7c). The core port meets the rule only through its bounded answer (at most 18 sys cycles seen in the control sequence, asserted at 64 in simulation), and a rebuilt DMA register port must keep the rule. |
 | SDRAM controller margin | Out of context the controller alone reaches 173.19 to 201.49 MHz at speed grade 8 against the 167 MHz margin target (a third above 125 MHz) on seeds 1 to 4 (controller of 9f8835d, `doc/release.rst`); the earlier 151 to 157 MHz, and 146.89 to 155.18 MHz after the resumable restart (2ac17cf), were made at speed grade 6 because the script passed no speed grade. The whole memory system reaches 144.05 to 149.59 MHz on clk_mem at grade 8 (seeds 1 to 3, commit 2ac17cf, `runs/mem-ooc.rst`), short of the 166.67 MHz aim. |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in `doc/memory.rst`, `doc/host.rst`, `doc/display.rst` and `doc/clocks_resets.rst`; the budgets rest on them. No video receiver is chosen, and the video budget holds only for a short connection on the carrier board. |
 | Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1. After an even number of transfers since the sys reset, underrun lines show 0x40_4040 while the register reads the written value, until a different value is written (`doc/interface.rst`, found by reading the RTL, not by a test). |
-| USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4) but not yet in a routed whole design. |
+| USB host-bound rate | Fixed in d233eb6: TXE_N is captured on the falling edge, and toward the host the port moves a byte per clock (4097 bytes in 4097 cycles, 8193 before) with every byte once and in order under refusals of single edges and of every other edge (`runs/usb-rate.rst`). Left open: the TXE_N setup is 0.18 ns on the assumed figures, and the half-cycle paths after TXE_N, which nextpnr times as full-cycle paths, are checked out of context (3.47 to 3.57 ns against 6.25 ns at 80 MHz, seeds 1 to 3, 9be0bd4; 3.37 to 3.40 ns with WR_N on P1, 93da5a6) but not yet in a routed whole design. |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels beyond or at the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves. The narrowest occluded margin is 2.23 points (opposite_motion, whose pole moves 1.5 pixels relative to the background, below the 1.8125-pixel threshold). Twelve held-out seeds bound the chance of a miss on other seeds only roughly (`runs/occlusion.rst`). |
 | Full-size test data path | The full sequence at full size loads frames by backdoor. At full size only the rate run loads a pair over USB (4,096,000 bytes), before the pairs start and without USB stalls; the rest of its clip is placed by backdoor (`runs/rates.rst`). |
 | Top-level test gaps | The display and reset sequences run on seed 1 only. The display sequence checks no stall events and, after its pix reset, runs the raster at 64 times its rate, so the frame after the black one is not checked. The reset sequence checks that no underrun occurs but provokes none, and each reset runs once. |
