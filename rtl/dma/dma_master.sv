@@ -85,6 +85,7 @@ module dma_master
   logic [FIFO_LOG2:0] in_level;
   logic               in_primed;
   logic               in_discard;
+  logic               out_discard;
   logic               out_take;
   logic               in_take;
 
@@ -323,7 +324,8 @@ module dma_master
     end
 
   assign burst_ready = burst_granted && current_active && !((stop || local_halt) && !current_push)
-                       && !(FRAMES && core_in_reset) && !(transfer_write && (!in_primed || in_discard));
+                       && !(FRAMES && core_in_reset) && !out_discard
+                       && !(transfer_write && (!in_primed || in_discard));
 
   // command register, mailbox first
 
@@ -363,18 +365,30 @@ module dma_master
   assign in_take  = (supply_left != 6'd0 && supply_data && mp_wr_ready) || in_flush;
   assign in_ready = in_fifo_ready && !(CORE_WRITE && (core_in_reset || core || in_discard));
 
+  // a stopped channel is not core-aborted, so channels 0 to 3 empty their fifo and drop the returning
+  // data on every core reset and start no burst until both are gone, or the words would lead the next frame
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      out_discard <= 1'b0;
+    else if (FRAMES && READS && core_in_reset)
+      out_discard <= 1'b1;
+    else if (out_level == '0 && data_in_flight == 4'd0)
+      out_discard <= 1'b0;
+
   // read returns
 
   logic data_word;
   logic data_drop;
   assign data_word    = mp_rd_valid && read_tag_valid && read_tag.kind == TAG_DATA;
-  assign data_drop    = !read_tag.push && ((FRAMES && (core || core_in_reset)) || slot_discard[read_tag.slot]);
+  assign data_drop    = !read_tag.push
+                        && ((FRAMES && (core || core_in_reset)) || out_discard || slot_discard[read_tag.slot]);
   assign out_push     = READS && data_word && !data_drop;
   assign read_tag_pop = mp_rd_valid && mp_rd_last;
   assign write_tag_pop = mp_wd_valid && write_tag_valid;
 
-  assign out_take  = (out_ready && !(FRAMES && (core_in_reset || core))) || (FRAMES && core);
-  assign out_valid = out_fifo_valid && !(FRAMES && (core_in_reset || core));
+  assign out_take  = (out_ready && !(FRAMES && (core_in_reset || core)) && !out_discard)
+                     || (FRAMES && core) || out_discard;
+  assign out_valid = out_fifo_valid && !(FRAMES && (core_in_reset || core)) && !out_discard;
   assign out_data  = out_fifo_data;
 
   assign fetch_word    = mp_rd_valid && read_tag_valid && read_tag.kind == TAG_FETCH && !read_tag.walk;

@@ -1611,6 +1611,62 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
+    // read data of a stopped channel still returning after a short core reset must be dropped too, so the
+    // memory answers late enough that every channel has reads in flight when the core reset falls
+    tally::run("core reset of stopped channels with reads in flight", [&] {
+        bench = std::make_unique<Bench>(seed + 6, plants);
+        lists = std::make_unique<Lists>(*bench, seed + 6, plants);
+        bench->read_latency_min = 150;
+        bench->read_latency_max = 200;
+        const uint32_t length = 8 * 2000;
+        for (int c = 0; c < 4; c++) {
+            auto head = lists->chain(c, {{length, owned | start_of_frame | end_of_frame | end_of_chain}}, false,
+                                     0x7300 + 0x10 * uint32_t(c));
+            lists->allow_chain(c, head);
+            lists->start(c, head[0]);
+        }
+        bench->run(1500);
+        for (int c = 0; c < 4; c++)
+            bench->reg_write(c, dma_control, 0);
+
+        int in_flight = 0;
+        for (int c = 0; c < 4; c++) {
+            bench->sink_held[c] = true;
+            in_flight += bench->in_flight[c] > 0;
+        }
+        CHECK_EQUAL(in_flight, 4);
+        bench->set_core_reset(true);
+        bench->run(2);
+        bench->set_core_reset(false);
+        bench->run(2000);
+        for (int c = 0; c < 4; c++)
+            CHECK_EQUAL(bench->reg_read(c, dma_status) & status_busy, 0u);
+
+        bench->read_latency_min = 6;
+        bench->read_latency_max = 40;
+        std::vector<uint32_t> fresh[channels];
+        uint32_t counts[channels] = {};
+        for (int c = 0; c < 4; c++) {
+            fresh[c] = lists->chain(c, {{8 * 300, owned | start_of_frame | end_of_frame | end_of_chain}}, false,
+                                    0x7400 + 0x10 * uint32_t(c));
+            lists->allow_chain(c, fresh[c]);
+            counts[c] = bench->reg_read(c, dma_desc_count);
+            bench->sink_held[c] = false;
+            bench->received[c].clear();
+            lists->start(c, fresh[c][0]);
+        }
+        for (int c = 0; c < 4; c++) {
+            CHECK(lists->wait_count(c, counts[c] + 1, 100000));
+            auto expected = lists->stream_of(fresh[c]);
+            bench->run_until([&] { return bench->received[c].size() >= expected.size(); }, 20000);
+            bench->run(200);
+            CHECK(bench->received[c] == expected);
+            report_stream(bench->received[c], expected,
+                          ("after a short core reset, stopped channel " + std::to_string(c)).c_str());
+        }
+        check_monitors(*bench, *lists);
+    });
+
     // the last ownership token of a frame pair's release walk returns in the cycle in which its channel
     // rewinds, on all six channels, and every channel must go back to the frame that is still owned
     tally::run("core_reset_while_frame_pair_completes", [&] {
