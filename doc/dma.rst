@@ -145,7 +145,8 @@ Ports
 
 Stream words are 64 bits with the earlier pixel in bits 31:0. ``core_rd_valid``
 is low and ``core_wr_ready`` is low while ``core_in_reset`` is high and until
-the channels have rewound.
+the channels have rewound. On a stopped channel 0 to 3, ``core_rd_valid``
+stays low until its FIFO is empty (Core reset).
 
 Registers
 ---------
@@ -1235,7 +1236,19 @@ Core reset
 
 While ``core_in_reset`` is high, masters 0 to 5 load no new data burst, the
 stream side goes quiet as given under Ports, read data are accepted and
-dropped, and the FIFOs of channels 0 to 3 are emptied. Within eight cycles
+dropped, and the FIFOs of channels 0 to 3 are emptied.
+
+Masters 0 to 3 empty their stream FIFOs whether RUN is set or not. A channel
+that the host stopped while the core was behind it is not core-aborted, but
+it keeps the words it has read, and these would otherwise open the next
+frame pair. From the first cycle of ``core_in_reset`` until its FIFO is
+empty, no read data is in flight and ``core_in_reset`` is low, such a master
+presents no stream word, drops the read data returning and loads no read
+burst. A descriptor that loses read data this way is written back with code
+5. The discard is a flag of the master alone, so the processor, its rotation
+and the restart conditions are unchanged by it.
+
+Within eight cycles
 (sixteen when a register access takes a visit) each of channels 0 to 5 with
 RUN set records the core abort in its abort action, drops its queued slots
 and marks the fetch in flight stale. This includes a channel that is halted,
@@ -1882,6 +1895,16 @@ Out of context at 83.33 MHz the engine of commit 83593e4 reaches 86.92 MHz on
 seed 1, 84.27 MHz on seed 2 and 87.11 MHz on seed 3, against 77.37, 75.27 and
 75.95 MHz for the per-channel design (c4eca2d).
 
+The discard flag of masters 0 to 3 (Core reset) ends at a flop and gates
+only master logic. With it, commit 23d9710 reaches 88.22, 85.15 and
+85.41 MHz on seeds 1 to 3, against 86.08, 87.45 and 90.74 MHz for commit
+fe2ea12 in the same runs (7,673 against 7,674 LUT positions, 6,052 against
+6,048 flip-flops). The worst path stays inside the processor, from the S1
+flops into the table address flop on seeds 1 and 3 and from a processor flop
+into the state-table write data on seed 2, with 8.6 to 9.0 ns of routing.
+Seed 2 keeps 0.26 ns of margin. Both runs were made side by side, three
+seeds at a time, on a machine shared with other place and route runs.
+
 Changes of behaviour
 --------------------
 
@@ -2073,7 +2096,20 @@ rotation, the first so that the last walk token of every channel returns in
 the cycle in which that channel's rewind executes, the second so that
 ``core_in_reset`` rises while a dispatch of channel 0 is in S2 and the
 dispatch is squashed in S4 (An abort meeting a table lookup). Their checks on
-the outcome are unchanged. Tests still to be written cover a register access
+the outcome are unchanged.
+
+Two cases cover the core reset of stopped channels 0 to 3. In the first, the
+four channels read ahead with their sinks held, are stopped and see a core
+reset of 100 cycles. In the second, the memory answers after 150 to 200
+cycles, so every channel still has reads in flight when it is stopped and
+``core_in_reset`` pulses for two cycles. In both, a fresh list on each
+channel must then stream from its own first word. On commit fe2ea12 the
+first case failed on each of channels 0 to 3 (352 to 359 words received
+instead of 300, wrong from word 0), and so did the second (354 to 364
+words). The second also fails when the discard is made to end with
+``core_in_reset``. No case reaches the burst hold of the discard, because
+a stopped channel loads no burst and a restarted one waits for its stop
+final, which comes after its reads have returned. Tests still to be written cover a register access
 withdrawn in each cycle from staging to commit, eight channels with work in
 one cycle, descriptors at the minimum
 length of Rates, and a trace recording of all eight channels checked for one
