@@ -1261,6 +1261,16 @@ two listed misses and the same ``resets_checksum`` in both views, and
 ``make -j4 test`` passes, with 3,851 checks of ``tests/top/run.sh --view
 both``.
 
+The shared descriptor processor that replaced the per-channel DMA emptied
+the FIFO only of a running channel again, and commit 23d9710 gives the rule
+back to the masters of channels 0 to 3 (DMA engine chapter, Core reset). The
+reset sequence does not tell the two apart: on fe2ea12 (FPGA view) and on
+2cb140d (both views) it passes 593 checks with its pair restart and usb
+reset steps, and fails mem reset resume (two descriptors unfinished) and sys
+reset (delay 44 against 9 for the DMA registers). The display sequence fails
+display list from the latched tag on both commits. The two DMA unit cases
+of stopped channels catch the fault.
+
 Each check of the reset sequence was seen to fail on a copy of the tree with
 one change, built in the FPGA view and run on the reset sequence alone, on
 commit c3ca593. Its two checks then listed as misses, mem reset resume and
