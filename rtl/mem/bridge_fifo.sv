@@ -98,7 +98,13 @@ module bridge_fifo #(
     .clk (wr_clk), .rst_n (wr_side_rst_n), .d (rd_gray), .q (rd_gray_at_wr)
   );
 
-  assign rd_pointer_at_wr = from_gray(rd_gray_at_wr);
+  // The read pointer is decoded into a flop of its own, as on the read side,
+  // so the decode and the level's carry chain are not one path. The level
+  // then lags the reads by a cycle more, which only holds back free space.
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n)
+    if (!wr_side_rst_n) rd_pointer_at_wr <= '0;
+    else                rd_pointer_at_wr <= from_gray(rd_gray_at_wr);
+
   assign wr_used = wr_pointer - rd_pointer_at_wr;
 
   // Ready and free space are registered from the level of the cycle before,
