@@ -523,9 +523,9 @@ the configuration aborts (``no word named 'IOLOGICA.DELAY.DEL_VALUE'``),
 because the output register of usb_wr_n sits in the I/O cell of pin T3, whose
 tile has no IOLOGIC in the Trellis database (listed miss ``bitstream-pack``).
 
-``pnr-9c0ce0e-placement.png`` is the placement of pnr F, read from its
-routed netlist, with the colours given under Utilization. The median networks
-(blue and red) and the rest of the core take most of the lower two thirds of
+The placement of pnr F, read from its routed netlist and drawn with the
+colours given under Utilization (the picture is replaced by that of pnr G),
+showed the median networks (blue and red) and the rest of the core take most of the lower two thirds of
 the die, the DMA (amber) the upper left and the memory system (purple) the
 left edge beside the SDRAM pins.
 
@@ -668,6 +668,110 @@ the most overuse in total but the least per tile.
      - 89.32
      - 149.37
      - 685,306
+
+.. list-table:: Routing of c4eca2d with router1, arcs still to route
+   :header-rows: 1
+
+   * - Seed
+     - At about 1,900 s
+     - Last reading, then stopped
+   * - 3
+     - 145,112
+     - 69,260 at 6,772 s
+   * - 2
+     - 128,135
+     - 21,508 at 10,335 s
+   * - 13 (network quarters)
+     - 143,161
+     - 44,672 at 10,569 s
+   * - 1
+     - 191,481
+     - 180,138 at 4,334 s
+
+The machine carried up to eleven test and synthesis jobs beside these runs,
+so their times are not comparable with the earlier tables. None finished,
+and all were stopped once the rebuilt DMA was placed.
+
+Commit fb5f06b: the shared DMA processor, first routed clk_sys
+---------------------------------------------------------------
+
+Commit fb5f06b replaces the per-channel DMA control by the shared descriptor
+processor of the DMA chapter and packs into 70,988 LUT positions (84%). It
+was placed on seeds 3, 2 and 13 (network quarters) and routed with router1.
+Seed 13 routed in 3,146 s, a third of the time of pnr F, while seeds 3 and 2
+were still at 21,355 and 55,117 arcs after the same time, and its placement
+had the shortest wire length (626,879 against 657,389 and 715,158).
+
+.. list-table:: Routed clocks of seed 13 of fb5f06b (pnr G)
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Fmax (MHz)
+     - Worst path (ns)
+     - Result
+   * - clk_mem
+     - 125.00
+     - 106.26
+     - 9.41
+     - fails
+   * - clk_sys
+     - 62.50
+     - 77.58
+     - 12.89
+     - met
+   * - clk_core
+     - 50.00
+     - 68.62
+     - 14.57
+     - met
+   * - clk_pix
+     - 71.00
+     - 157.06
+     - 6.37
+     - met
+   * - clk_usb
+     - 60.00
+     - 88.56
+     - 11.29
+     - met
+
+::
+
+  Info: 	          TRELLIS_FF:   56044/  83640    67%
+  Info: 	        TRELLIS_COMB:   70988/  83640    84%
+  Info: 	        TRELLIS_RAMW:     343/  10455     3%
+  Info: 	              DP16KD:     151/    208    72%
+  Info: 	          MULT18X18D:      76/    156    48%
+  Info: 	          TRELLIS_IO:     107/    365    29%
+  Info: 	             IOLOGIC:      86/    224    38%
+  Info: 	            SIOLOGIC:      13/    141     9%
+  Info:     867166 |   260693     595945 |    5   156 |         0|       2.19    3146.44|
+  Info: Routing complete.
+
+clk_sys is met for the first time in a routed whole design, with 3.11 ns of
+slack. Its worst path now stays inside the trace unit (offer word to capture
+word, 9.76 of 12.89 ns in routing). nextpnr reported no hold violation, and
+the half-cycle check of the TXE_N paths found 5.52 ns against 8.33 ns. The
+routed crossing report finds 97 crossing registers with 1,123 bits, 89 within
+their bound and 8 listed asynchronous inputs. The tightest bounded crossing
+is the core's range table write from sys, 9.91 ns against 16.00 ns.
+
+clk_mem misses on one path, local to x 42 to 44 and y 17 to 23. The read
+pointer of the read-data bridge FIFO, synchronized into the mem domain, is
+decoded from gray code, subtracted from the write pointer in a carry chain
+and compared for the registered write ready (9.41 ns, 3.08 ns logic in
+fifteen levels). The memory system alone does not show it as its worst path,
+because there the routing of those levels is shorter. Commit 4e44238
+decodes the pointer into a flop of its own, as the read side already did. Its
+run (seeds 13 and 3) was started at 06:13 and is recorded below if it
+finished before the work was handed in.
+
+Seed 13 of fb5f06b used the old pin of WR_N (T3), so its configuration is not
+packed. ``pnr-fb5f06b-placement.png`` is its placement, read from the routed
+netlist. The median networks (blue and red) fill the four quarters, the DMA
+(amber) sits between them in the middle of the die, and the memory system
+(purple) lies beside it toward the SDRAM pins on the left edge.
 
 Not done
 --------
