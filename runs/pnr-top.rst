@@ -525,9 +525,9 @@ tile has no IOLOGIC in the Trellis database (listed miss ``bitstream-pack``).
 
 The placement of pnr F, read from its routed netlist and drawn with the
 colours given under Utilization (the picture is replaced by that of pnr G),
-showed the median networks (blue and red) and the rest of the core take most of the lower two thirds of
-the die, the DMA (amber) the upper left and the memory system (purple) the
-left edge beside the SDRAM pins.
+showed the median networks (blue and red) and the rest of the core in most
+of the lower two thirds of the die, the DMA (amber) in the upper left and the
+memory system (purple) along the left edge beside the SDRAM pins.
 
 The two misses were read from the routed critical paths:
 
