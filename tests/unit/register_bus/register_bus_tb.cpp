@@ -176,6 +176,14 @@ struct Case {
     std::function<bool(Bench&)> took_effect;        // probed after the response
 };
 
+// cycles within which the block must answer a request it was given, 0 where no bound is checked
+uint64_t latency_bound(const Case& test)
+{
+    if (test.block == 1)
+        return test.hold == Hold::reset ? 44 : 21;
+    return 0;
+}
+
 int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
@@ -249,14 +257,17 @@ int main(int argc, char** argv)
         tally::run(test.name, [&] {
             int completed = 0, completed_late = 0, abandoned = 0;
             // the block gets the request from well before the last held cycle to just after it
-            for (int offset = -24; offset <= 3; offset++) {
+            uint64_t bound = latency_bound(test);
+            for (int offset = -48; offset <= 3; offset++) {
                 if (test.prepare)
                     test.prepare(bench);
                 if (test.hold == Hold::reset)
                     bench.set_sys_reset(true);
                 else
                     bench.set_hold(test.block, true);
-                bench.run(4);
+                // The DMA serves a channel once in eight cycles, so the start is moved through every phase of
+                // its rotation to let a request commit in the last held cycle.
+                bench.run(4 + (offset & 7));
                 uint32_t data = test.address == dma_next && test.hold == Hold::gate ? next_value : test.data;
                 uint64_t release = timeout_cycles + uint64_t(int64_t(offset));
                 Response response = bench.access(test.write, test.address, data, [&](uint64_t edges) {
@@ -271,6 +282,13 @@ int main(int argc, char** argv)
                 CHECK(response.held <= timeout_cycles);
                 CHECK(response.cycles <= timeout_cycles + grace_cycles + 1);
                 bool effect = test.took_effect ? test.took_effect(bench) : !response.error;
+                // a request given to the block with its whole bound left must be answered
+                if (bound > 0 && release + bound <= timeout_cycles) {
+                    if (response.error)
+                        std::printf("%s: block given the request after %llu cycles, no answer within %llu\n",
+                                    test.name, (unsigned long long)release, (unsigned long long)bound);
+                    CHECK(!response.error);
+                }
                 if (!response.error) {
                     completed++;
                     if (response.cycles > timeout_cycles + 1)

@@ -99,6 +99,10 @@ plant no_grace rtl/host/register_interconnect.sv \
 plant fetch_on rtl/trace/trace_unit.sv \
     "end else if (fetching && !cfg_valid) begin" \
     "end else if (1'b0) begin"
+# the dma commits a register action whose request has been withdrawn
+plant dma_commit_after_withdrawal rtl/dma/dma_processor.sv \
+    "request_live4 && request_valid && cfg_valid;" \
+    "request_live4;"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
