@@ -428,13 +428,16 @@ bytes). The registered port before commit d233eb6 fails the rate check.
 
 ``tests/unit/register_bus/run.sh`` connects ``register_interconnect`` to the
 DMA, display and trace register ports and holds each access from its block,
-by a sys reset of the block or by withholding cfg_valid, until 24 cycles
-before to 3 cycles after the time-out. Every error response must leave no
+by a sys reset of the block or by withholding cfg_valid, until 48 cycles
+before to 3 cycles after the time-out. The start of each access moves
+through the eight phases of the DMA rotation, so that a DMA request can
+commit in the last cycle of cfg_valid. Every error response must leave no
 effect (DMA_NEXT and COLOR_SCALE unchanged, no pushed descriptor and no
 change of DMA_DESC_COUNT, READ_INDEX unchanged), every response without an
 error must have one, some answers must come after cfg_valid fell, and no
-block may raise cfg_done outside its request. It passes with 1094 checks
-(commit 932fb7c). On the interconnect before commit d233eb6 the DMA, display
+block may raise cfg_done outside its request. A DMA request given to the
+engine with 21 cycles left before the time-out (44 after a sys reset) must be
+answered. It passes with 2114 checks in both views (commit b68b817). On the interconnect before commit d233eb6 the DMA, display
 and trace writes took effect under an error response, and ``--plants``
 catches an interconnect that does not listen after the time-out and a trace
 fetch that outlives its request.

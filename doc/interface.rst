@@ -306,12 +306,12 @@ that the request took effect.
      - executes in cycle 1 and answers in cycle 2. It shares the control
        reset with the interconnect, so it is never held.
    * - DMA
-     - registers the request at its port and executes it at the earliest in
-       cycle 2, in a cycle without a count update and, for channels 0 to 5,
-       in the channel's frame-start turn. It answers in the cycle after
-       execution. Its register stage lets it execute in cycle 4097 and
-       answer in cycle 4098, and never later, because the stage holds no
-       request once cfg_valid has been low for a cycle.
+     - registers the request at its port and executes it in the visit of
+       its channel, only in a cycle in which cfg_valid is still high. It
+       answers in the cycle after execution, 6 to 21 cycles after cfg_valid
+       rises and at most 44 cycles after a sys reset, so in cycle 4097 at the
+       latest, and never executes an abandoned request (chapter DMA engine,
+       section Register port).
    * - SDRAM controller
      - answers in the cycle after cfg_valid rises and has no effects,
        since every register is read-only.

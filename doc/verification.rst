@@ -240,10 +240,11 @@ leaves out are given in the unit chapters.
    * - register_bus
      - ``register_interconnect`` with the real DMA, display and trace
        register ports. Each access is held from its block, by a sys reset
-       or by withholding cfg_valid, until 24 cycles before to 3 cycles after
+       or by withholding cfg_valid, until 48 cycles before to 3 cycles after
        the time-out: an error response must leave no effect, an answer after
-       cfg_valid fell must be reported, and no block may raise cfg_done
-       outside its request. ``--plants`` runs two planted faults.
+       cfg_valid fell must be reported, the DMA must answer within its
+       latency bound, and no block may raise cfg_done outside its request.
+       ``--plants`` runs three planted faults.
      - the system, SDRAM and core ports
    * - host_smoke
      - ``async_fifo`` and ``sync_fifo`` with random resets of either side on
@@ -1077,8 +1078,8 @@ it was high.
    * - dma registers, sdram registers, display registers, trace registers
      - ``!rst_sys_n``
      - ``*_cfg_valid``, ``*_cfg_done``
-     - the access held by the interconnect waiting, ended 9 cycles later by
-       the DMA and 1 cycle later by the others
+     - the access held by the interconnect waiting, ended within 44 cycles
+       by the DMA and 1 cycle later by the others
    * - core registers (``core_control``)
      - RESET_STATUS bit 2
      - a new core window access, issued to the core
@@ -1151,7 +1152,7 @@ it was high.
        mid-traffic, then a core reset, the core registers and ENABLE
        written, output buffers refilled and channels 0 to 5 started on the
        lists they held
-     - the DMA write waiting in the first cycle and ended 9 cycles later,
+     - the DMA write waiting in the first cycle and ended within 44 cycles,
        nothing waiting at the other three blocks, DMA registers at their
        reset values except PUSH_LENGTH, every descriptor unchanged and owned,
        DISPLAY_CONTROL 0, ENTRY_COUNT 0, SDRAM_STATUS 1, no lit pixel after
