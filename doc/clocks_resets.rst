@@ -360,8 +360,10 @@ counts in the design.
        buffer
      - An access that the interconnect held through the reset is presented
        and taken. The SDRAM, display and trace registers end it in the next
-       cycle. The DMA ends it nine cycles later, after it has cleared its
-       count store in the eight cycles that follow the reset.
+       cycle. The DMA ends it within 44 cycles, because its descriptor
+       processor first runs a clearing pass of 32 cycles and then serves the
+       access in the visit of its channel (chapter DMA engine, section
+       Register port).
    * - sys
      - SDRAM registers
      - SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX read the
