@@ -833,10 +833,12 @@ module dma_processor
           else begin
             ns.retire       = st.retire + 3'd1;
             ns.retire_phase = RETIRE_ISSUED;
+            ns.slot_generation[retire_slot] = completion4[26];
           end
         end else begin
           ns.retire       = st.retire + 3'd1;
           ns.retire_phase = RETIRE_ISSUED;
+          ns.slot_generation[retire_slot] = completion4[26];
         end
       end
 
@@ -862,9 +864,13 @@ module dma_processor
             event_code      = EVENT_COMPLETE;
             event_payload   = actual_words;
           end
+          // A slot leaves with the generation of its completion row, because a descriptor
+          // ended before its first burst never writes the row and the next dispatch of the
+          // slot must still start a fresh one.
           STEP_DROP: begin
             ns.retire       = st.retire + 3'd1;
             ns.retire_phase = RETIRE_ISSUED;
+            ns.slot_generation[retire_slot] = completion4[26];
           end
           STEP_WRITE_BACK: begin
             ns.retire_phase       = RETIRE_WRITE_BACK;

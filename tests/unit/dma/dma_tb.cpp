@@ -1667,6 +1667,63 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
+    // A descriptor that a stop ends before its first burst leaves the completion row of its slot as the
+    // previous descriptor in that slot wrote it. A later descriptor in the slot must not add to that row.
+    tally::run("slot reused after a stop before the first burst", [&] {
+        bench = std::make_unique<Bench>(seed + 7, plants);
+        lists = std::make_unique<Lists>(*bench, seed + 7, plants);
+        const uint32_t length = 256;
+        auto shape = [&](int count) {
+            std::vector<std::pair<uint32_t, uint32_t>> result(size_t(count), {length, owned});
+            result.back().second |= end_of_chain;
+            return result;
+        };
+
+        // every slot completes once
+        auto filled = lists->chain(host_channel, shape(4), false, 0x7500);
+        lists->allow_chain(host_channel, filled);
+        uint32_t count = bench->reg_read(host_channel, dma_desc_count);
+        lists->start(host_channel, filled[0]);
+        CHECK(lists->wait_count(host_channel, count + 4, 20000));
+        for (uint32_t address : filled)
+            lists->check_done(address, "slots filled");
+
+        // the stream is held until a dispatched descriptor waits for room, then the channel is stopped
+        bench->sink_held[host_channel] = true;
+        auto stopped = lists->chain(host_channel, shape(12), false, 0x7600);
+        lists->allow_chain(host_channel, stopped);
+        lists->start(host_channel, stopped[0]);
+        bench->run(4000);
+        bench->reg_write(host_channel, dma_control, 0);
+        bench->run(2000);
+        bench->sink_held[host_channel] = false;
+        bench->run(2000);
+        CHECK_EQUAL(bench->reg_read(host_channel, dma_status) & status_busy, 0u);
+        int written = 0;
+        for (uint32_t address : stopped)
+            written += lists->status(address) != 0;
+        std::printf("slot reuse: %d of %zu descriptors written back before the stop\n", written, stopped.size());
+        CHECK(written > 0 && written < int(stopped.size()));
+
+        // a fresh list runs through every slot
+        auto fresh = lists->chain(host_channel, shape(8), false, 0x7700);
+        lists->allow_chain(host_channel, fresh);
+        bench->received[host_channel].clear();
+        count = bench->reg_read(host_channel, dma_desc_count);
+        uint32_t bytes = bench->reg_read(host_channel, dma_byte_count);
+        lists->start(host_channel, fresh[0]);
+        CHECK(lists->wait_count(host_channel, count + 8, 40000));
+        bench->run(500);
+        for (uint32_t address : fresh)
+            lists->check_done(address, "slots reused after the stop");
+        CHECK_EQUAL(bench->reg_read(host_channel, dma_byte_count) - bytes,
+                    plants.status ? 8 * (length - 8) : 8 * length);
+        auto expected = lists->stream_of(fresh);
+        CHECK(bench->received[host_channel] == expected);
+        report_stream(bench->received[host_channel], expected, "slots reused after the stop");
+        check_monitors(*bench, *lists);
+    });
+
     // the last ownership token of a frame pair's release walk returns in the cycle in which its channel
     // rewinds, on all six channels, and every channel must go back to the frame that is still owned
     tally::run("core_reset_while_frame_pair_completes", [&] {
