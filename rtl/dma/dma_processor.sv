@@ -477,6 +477,7 @@ module dma_processor
   logic [31:0] push_actual;
   logic        push_busy;
   logic [21:0] list_head;
+  logic [3:0]  write_generation;
 
   assign busy    = !written_back_all || (host && push_busy);
   assign waiting = (st.unowned_wait && st.fetch_state != FETCH_IDLE && st.fetch_state != FETCH_STOP)
@@ -489,7 +490,8 @@ module dma_processor
   logic [3:0]  check_code;
 
   assign check_code   = {2'd0, st.slot_code[2 * retire_slot +: 2]};
-  assign row_current  = completion4[26] == st.slot_generation[retire_slot];
+  assign row_current  = completion4[26] == (host && st.slot_write[retire_slot] ? write_generation[retire_slot]
+                                                                             : st.slot_generation[retire_slot]);
   assign actual_words = check_code != CODE_NONE || !row_current ? 24'd0 : completion4[23:0];
   assign retire_code  = check_code != CODE_NONE ? check_code
                       : row_current && completion4[25] ? CODE_MEMORY_ERROR
@@ -575,6 +577,9 @@ module dma_processor
   logic         push_start_now;
   logic         push_complete;
   logic         frame_completed;
+  logic         generation_write;
+  logic [1:0]   generation_slot;
+  logic         generation_value;
 
   // halt the channel, with or without a failing slot, and drop its queued descriptors
   function automatic state_row_t halted_row(state_row_t row);
@@ -609,6 +614,9 @@ module dma_processor
     push_start_now         = 1'b0;
     push_complete          = 1'b0;
     frame_completed        = 1'b0;
+    generation_write       = 1'b0;
+    generation_slot        = retire_slot;
+    generation_value       = completion4[26];
     code                   = '0;
 
     // background: a pending frame pair and the poll count
@@ -720,9 +728,16 @@ module dma_processor
           ns.halt_slot    = dispatch_slot;
           ns.halt_pending = 1'b1;
         end else begin
-          ns.slot_generation[dispatch_slot] = !st.slot_generation[dispatch_slot];
+          if (host && st.slot_write[dispatch_slot]) begin
+            generation_write          = 1'b1;
+            generation_slot           = dispatch_slot;
+            generation_value          = !write_generation[dispatch_slot];
+            order.dispatch_generation = !write_generation[dispatch_slot];
+          end else begin
+            ns.slot_generation[dispatch_slot] = !st.slot_generation[dispatch_slot];
+            order.dispatch_generation         = !st.slot_generation[dispatch_slot];
+          end
           order.dispatch_write      = st.slot_write[dispatch_slot];
-          order.dispatch_generation = !st.slot_generation[dispatch_slot];
           order.dispatch_start      = s4_table[23:0];
           order.dispatch_end        = s4_table[48:24];
           event_valid   = 1'b1;
@@ -833,12 +848,18 @@ module dma_processor
           else begin
             ns.retire       = st.retire + 3'd1;
             ns.retire_phase = RETIRE_ISSUED;
-            ns.slot_generation[retire_slot] = completion4[26];
+            if (host && st.slot_write[retire_slot])
+              generation_write = 1'b1;
+            else
+              ns.slot_generation[retire_slot] = completion4[26];
           end
         end else begin
           ns.retire       = st.retire + 3'd1;
           ns.retire_phase = RETIRE_ISSUED;
-          ns.slot_generation[retire_slot] = completion4[26];
+          if (host && st.slot_write[retire_slot])
+            generation_write = 1'b1;
+          else
+            ns.slot_generation[retire_slot] = completion4[26];
         end
       end
 
@@ -866,11 +887,14 @@ module dma_processor
           end
           // A slot leaves with the generation of its completion row, because a descriptor
           // ended before its first burst never writes the row and the next dispatch of the
-          // slot must still start a fresh one.
+          // slot must still start a fresh one. Write rows of channel 7 keep their own.
           STEP_DROP: begin
             ns.retire       = st.retire + 3'd1;
             ns.retire_phase = RETIRE_ISSUED;
-            ns.slot_generation[retire_slot] = completion4[26];
+            if (host && st.slot_write[retire_slot])
+              generation_write = 1'b1;
+            else
+              ns.slot_generation[retire_slot] = completion4[26];
           end
           STEP_WRITE_BACK: begin
             ns.retire_phase       = RETIRE_WRITE_BACK;
@@ -974,6 +998,7 @@ module dma_processor
       push_start_now         = 1'b0;
       push_complete          = 1'b0;
       frame_completed        = 1'b0;
+      generation_write       = 1'b0;
     end
 
     state_new = ns;
@@ -1029,6 +1054,7 @@ module dma_processor
       push_actual   <= '0;
       push_busy     <= 1'b0;
       list_head     <= '0;
+      write_generation <= '0;
     end else begin
       work_valid <= '0;
       if (order_valid || push_start_now) begin
@@ -1098,6 +1124,8 @@ module dma_processor
       end
       if (start_run && display)
         list_head <= st.fetch_pointer;
+      if (generation_write)
+        write_generation[generation_slot] <= generation_value;
     end
 
   // row fields that a stage passes on without reading

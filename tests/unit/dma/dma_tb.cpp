@@ -1724,6 +1724,31 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
+    // each slot of channel 7 takes a write, then a read, then a write again
+    tally::run("channel 7 slots alternating direction", [&] {
+        bench = std::make_unique<Bench>(seed + 8, plants);
+        lists = std::make_unique<Lists>(*bench, seed + 8, plants);
+        const uint32_t length = 256;
+        std::vector<std::pair<uint32_t, uint32_t>> shape;
+        for (int i = 0; i < 12; i++)
+            shape.push_back({length, owned | ((i / 4) % 2 == 0 ? to_memory : 0u) | (i == 11 ? end_of_chain : 0u)});
+        auto head = lists->chain(host_channel, shape, false, 0x7800);
+        lists->allow_chain(host_channel, head);
+        auto words_in = lists->random_words(8 * length / 8);
+        bench->to_send[host_channel].assign(words_in.begin(), words_in.end());
+        bench->received[host_channel].clear();
+        uint32_t count = bench->reg_read(host_channel, dma_desc_count);
+        uint32_t bytes = bench->reg_read(host_channel, dma_byte_count);
+        lists->start(host_channel, head[0]);
+        CHECK(lists->wait_count(host_channel, count + 12, 60000));
+        bench->run(500);
+        for (uint32_t address : head)
+            lists->check_done(address, "channel 7 alternating");
+        CHECK_EQUAL(bench->reg_read(host_channel, dma_byte_count) - bytes,
+                    plants.status ? 12 * (length - 8) : 12 * length);
+        check_monitors(*bench, *lists);
+    });
+
     // the last ownership token of a frame pair's release walk returns in the cycle in which its channel
     // rewinds, on all six channels, and every channel must go back to the frame that is still owned
     tally::run("core_reset_while_frame_pair_completes", [&] {
