@@ -255,9 +255,10 @@ void DisplaySequence::tagged_pair()
     });
 }
 
-// Channel 6 shows the list started by RUN while the first pulse latches T0, and enters T0 at its boundary. The
-// memory is held by a warm restart across the start of that frame, which starves the display, while the trace
-// records the underruns and a timestamp wrap. Pair 1 completes during the frame, so the second pulse latches T1.
+// Channel 6 shows the list started by RUN. The first pulse latches T0 and is dropped, because channel 6 is still
+// fetching that list. The memory is held by a warm restart across the start of the frame, which starves the
+// display, while the trace records the underruns and a timestamp wrap. Pair 1 completes during the frame, so the
+// second pulse latches T1 and finds channel 6 waiting at the frame boundary, and T1 is shown next.
 void DisplaySequence::display_frames()
 {
     bool reached = false;
@@ -358,25 +359,25 @@ void DisplaySequence::display_frames()
         const int columns = DisplayMonitor::active_columns;
         const std::vector<uint32_t>& pixels = bench_.display().pixels();
         CHECK_EQUAL(pixels.size(), size_t(8) * columns);
-        int wrong = 0, apart_run = 0, apart_next = 0;
+        int wrong = 0, apart_run = 0, apart_dropped = 0;
         for (int line = 0; line < 8 && pixels.size() == size_t(8) * columns; line++) {
-            std::vector<uint32_t> expected = expected_line(tag_lists_[0], line);
+            std::vector<uint32_t> expected = expected_line(tag_lists_[1], line);
             std::vector<uint32_t> run = expected_line(run_list_, line);
-            std::vector<uint32_t> next = expected_line(tag_lists_[1], line);
+            std::vector<uint32_t> dropped = expected_line(tag_lists_[0], line);
             for (int x = 0; x < columns; x++) {
                 uint32_t pixel = pixels[size_t(line) * columns + size_t(x)];
                 if (pixel != expected[size_t(x)] && wrong++ < 4)
-                    std::printf("display line %d column %d: 0x%06x, expected 0x%06x from list T0\n", line, x, pixel,
+                    std::printf("display line %d column %d: 0x%06x, expected 0x%06x from list T1\n", line, x, pixel,
                                 expected[size_t(x)]);
                 apart_run += expected[size_t(x)] != run[size_t(x)];
-                apart_next += expected[size_t(x)] != next[size_t(x)];
+                apart_dropped += expected[size_t(x)] != dropped[size_t(x)];
             }
         }
-        std::printf("display list from the latched tag: %d of %d pixels differ from the run list, %d from T1\n",
-                    apart_run, 8 * columns, apart_next);
+        std::printf("display list from the latched tag: %d of %d pixels differ from the run list, %d from T0\n",
+                    apart_run, 8 * columns, apart_dropped);
         CHECK_EQUAL(wrong, 0);
         CHECK(apart_run > 0);
-        CHECK(apart_next > 0);
+        CHECK(apart_dropped > 0);
         CHECK_EQUAL(host_.read(address::underrun_count), uint32_t(underrun_lines_.size()));
         CHECK_EQUAL(host_.read(address::channel(6, address::dma_status)) & 2u, 0u);
         CHECK_EQUAL(bench_.display().errors(), 0u);
