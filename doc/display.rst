@@ -66,7 +66,8 @@ Ports
      - out
      - sys
      - one-cycle pulse at the start of each vertical blanking interval,
-       which starts the fetch of the next frame by channel 6
+       which starts the fetch of the next frame by channel 6 when channel 6
+       waits at a frame boundary
    * - ``video_r``, ``video_g``, ``video_b``
      - out
      - pix
@@ -196,10 +197,13 @@ Disabled display
 
 While ENABLE is clear, ``display_ready`` and ``display_vblank`` stay low and
 every display line is black with the syncs running. When ENABLE is cleared
-during a line, the rest of that line is black. After ENABLE is set, the first
-``display_vblank`` requests a frame, and that frame is shown from the next
-display line 0. Before a frame has been delivered the display stays black and
-no underrun is counted.
+during a line, the rest of that line is black. After ENABLE is set, every
+``display_vblank`` requests a frame. Channel 6 takes the request only while it
+waits at a frame boundary with its previous frame written back, and the frame
+is then shown from the next display line 0. A request that comes while
+channel 6 still fetches a frame, such as the frame of a list started by RUN,
+is dropped (chapter DMA engine, section Display channel). Before a frame has
+been delivered the display stays black and no underrun is counted.
 
 Color coding
 ------------
@@ -294,8 +298,9 @@ error.
      - FRAME_TAG
      - R
      - 0
-     - ``display_frame_tag`` latched with the last ``display_vblank``, the
-       tag of the frame shown after that blanking interval
+     - ``display_frame_tag`` latched with the last ``display_vblank``. It
+       names the frame shown after that blanking interval when channel 6 took
+       the request, and a frame that is not shown when channel 6 dropped it
    * - 0x10
      - COLOR_SCALE
      - RW
@@ -371,7 +376,8 @@ Resets
        pix side blanks within three pix cycles, cutting the line in
        progress. The writer, the coder and the token FIFO are cleared and
        ``display_ready`` is low during the reset. The host sets ENABLE again,
-       and the frame requested by the next ``display_vblank`` is shown.
+       and the frame requested by the next ``display_vblank`` that channel 6
+       takes is shown.
      - Raster timing and sync. A sys reset never changes the syncs.
    * - pix
      - The raster restarts at line 0, column 0. During the reset DE and

@@ -715,7 +715,8 @@ fallback if the resource estimate is missed.
      - 12
      - per slot, TO_MEMORY (channel 7), ownership returned at once
        (channels 6 and 7), generation bit of the completion rows, flipped
-       at each dispatch of the slot
+       at each dispatch of the slot and set to the row's generation when
+       the slot is freed (read rows only on channel 7)
    * - halt slot, halt pending
      - 3
      - the slot whose error halts the channel
@@ -862,19 +863,24 @@ row.
 Both copies of a table are written by C2. One copy is read by C2 and the
 other by S1 of the processor, because a ``TRELLIS_DPR16X4`` has one read
 port. The dispatch action flips the slot's generation and hands it to the
-master, which puts it into every burst tag. Only a dispatched descriptor
-writes the row, and the generation flips at nothing else, so a slot queued
-and then dropped by an abort leaves both the generation and the row as they
-were. Every descriptor whose row is read by the retire action has completed
-at least one burst with its own generation, because a dispatched descriptor
-that issued no burst is in the unstarted mask and retires without a
-write-back, and a slot with a check code never reaches the master and is
-written back with zero bytes. Its first burst therefore replaces whatever an
-earlier descriptor left, and the retire action still counts a row whose
-generation differs from the slot's as zero. The clearing pass after a sys
-reset writes every row with generation zero and the reset row gives every
-slot generation zero. A pushed descriptor of channel 7 is counted in master
-7, as in the per-channel design.
+master, which puts it into every burst tag, so the first burst of the
+descriptor finds a row of the other generation and replaces it. Only a
+dispatched descriptor writes the row. A descriptor that a stop, a halt or a
+core reset ends before its first burst writes nothing, although its
+dispatch flipped the generation. The action that frees a slot therefore sets
+the slot's generation to that of the slot's row, and the next dispatch flips
+it away from the row in every case. A slot queued and then dropped by an
+abort before its dispatch changes neither. The retire action counts a row
+whose generation differs from the slot's as zero.
+
+Channel 7 uses the read row or the write row of a slot by the direction of
+each descriptor. Its write rows have generations of their own, in four flops
+of the processor beside the push registers, which the dispatch, the retire
+lookup and the freeing of a slot use instead of the state row's bit for a
+descriptor with TO_MEMORY. The clearing pass after a sys reset writes every
+row with generation zero, and the reset row and the reset of the four flops
+give every slot generation zero. A pushed descriptor of channel 7 is counted
+in master 7, as in the per-channel design.
 
 Queue and fetched fields
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1980,8 +1986,12 @@ Open points
 -----------
 
 * No property check (sby) proves the register latency bound of 21 cycles or
-  that an abandoned request leaves every table and register unchanged, and
-  the DMA unit and smoke testbenches do not abandon a request.
+  that an abandoned request leaves every table and register unchanged. The
+  DMA unit and smoke testbenches do not abandon a request. The register bus
+  test abandons DMA_NEXT and PUSH_CONTROL writes of channel 7 given to the
+  engine from 48 cycles before the time-out to 3 after it, in every phase of
+  the rotation, and checks the bound on them (Host bridge chapter,
+  Verification), but no other register or channel.
 
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its
@@ -2115,8 +2125,18 @@ one cycle, descriptors at the minimum
 length of Rates, and a trace recording of all eight channels checked for one
 DMA event a cycle.
 
+Two cases cover the completion rows. In the first, channel 7 is stopped while
+a dispatched descriptor waits for stream room, so that it ends before its
+first burst, and a fresh list then runs through every slot. In the second,
+twelve descriptors on channel 7 give each slot a write, a read and a write.
+Every descriptor must be written back with its own length and
+DMA_BYTE_COUNT must grow by their sum. Before commit d179f67 the first case
+failed on seeds 1 to 10 (512 actual bytes of 256), and before commit 295e9fc
+the second failed on seed 1 (four descriptors with 512 of 256).
+
 Each fault found in the review of this design (Design review, R21 to R33) gets
-a test at the ports. None of them is written yet.
+a test at the ports. Only R21 has one so far, the first completion-row case
+above, which stops channel 7 instead of channel 0.
 
 .. list-table:: Review findings as test cases
    :header-rows: 1

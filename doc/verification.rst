@@ -1377,8 +1377,9 @@ of T1 for pair 1. The checks run in the order of the table.
    * - display list from the latched tag
      - lines 0 to 7 of the next frame captured
      - FRAME_TAG T1 and FRAME_REQUESTS 2 in the blanking before it; every
-       pixel equal to ``flow_color`` of its source line in T0, where the
-       colors expected from R and from T1 differ; UNDERRUN_COUNT unchanged;
+       pixel equal to ``flow_color`` of its source line in T1, the list
+       named by the tag of the pulse that started the frame, where the
+       colors expected from R and from T0 differ; UNDERRUN_COUNT unchanged;
        channel 6 not halted
    * - pix reset held
      - RESET_HOLD bit 3 for 300 us with the display running, then cleared,
@@ -1483,6 +1484,9 @@ commit 53c864f. On a machine shared with place and route runs it took
      - display underrun fails (34 counted for 17 lines)
    * - channel 6 entering the original DMA_NEXT at every pulse
      - display list from the latched tag fails, 9,664 pixels of list R
+   * - channel 6 entering its list head at every pulse (shared-processor
+       DMA, commit 5f45e68)
+     - display list from the latched tag fails, all 10,240 pixels wrong
    * - the raster counters leaving a pix reset at column 1
      - first vsync after pix reset fails (VSYNC after 1,156,322 cycles,
        HSYNC after 1,330)
