@@ -885,9 +885,9 @@ module dma_processor
             event_code      = EVENT_COMPLETE;
             event_payload   = actual_words;
           end
-          // A slot leaves with the generation of its completion row, because a descriptor
+          // a slot leaves with the generation of its completion row, because a descriptor
           // ended before its first burst never writes the row and the next dispatch of the
-          // slot must still start a fresh one. Write rows of channel 7 keep their own.
+          // slot must still start a fresh one (write rows of channel 7 keep their own)
           STEP_DROP: begin
             ns.retire       = st.retire + 3'd1;
             ns.retire_phase = RETIRE_ISSUED;

@@ -1667,8 +1667,8 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    // A descriptor that a stop ends before its first burst leaves the completion row of its slot as the
-    // previous descriptor in that slot wrote it. A later descriptor in the slot must not add to that row.
+    // a descriptor that a stop ends before its first burst leaves the completion row of its slot as the
+    // previous descriptor in that slot wrote it, and a later descriptor in the slot must not add to it
     tally::run("slot reused after a stop before the first burst", [&] {
         bench = std::make_unique<Bench>(seed + 7, plants);
         lists = std::make_unique<Lists>(*bench, seed + 7, plants);

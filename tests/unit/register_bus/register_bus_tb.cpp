@@ -265,8 +265,8 @@ int main(int argc, char** argv)
                     bench.set_sys_reset(true);
                 else
                     bench.set_hold(test.block, true);
-                // The DMA serves a channel once in eight cycles, so the start is moved through every phase of
-                // its rotation to let a request commit in the last held cycle.
+                // the dma serves a channel once in eight cycles, so the start moves through every phase of
+                // its rotation to let a request commit in the last held cycle
                 bench.run(4 + (offset & 7));
                 uint32_t data = test.address == dma_next && test.hold == Hold::gate ? next_value : test.data;
                 uint64_t release = timeout_cycles + uint64_t(int64_t(offset));
