@@ -1272,6 +1272,17 @@ reset (delay 44 against 9 for the DMA registers). The display sequence fails
 display list from the latched tag on both commits. The two DMA unit cases
 of stopped channels catch the fault.
 
+The mem reset resume failure came from the DMA, not from the warm restart.
+The core reset step ends a dispatched descriptor of channels 2 and 3 before
+its first burst, and the next use of that slot added its bytes to the
+completion row of the descriptor before (DMA engine chapter, Completion
+tables). The sys reset check now takes the DMA chapter's bound of 44 cycles,
+and display list from the latched tag expects list T1, the frame that the
+second pulse starts under the display pulse rule of the shared processor.
+On commit 734a244 ``make -j4 test`` passes, with 3,867 checks of
+``tests/top/run.sh --view both``, 595 of the reset sequence and 323 of the
+display sequence in each view, and no difference between the views.
+
 Each check of the reset sequence was seen to fail on a copy of the tree with
 one change, built in the FPGA view and run on the reset sequence alone, on
 commit c3ca593. Its two checks then listed as misses, mem reset resume and

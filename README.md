@@ -169,6 +169,6 @@ What is open is listed below.
 | Trace losses | A stall is recorded only once it lasts longer than STALL_MINIMUM (reset value 32 sys cycles), so a frame pair of the short run recorded at the reset settings loses no event in either view (fc56591), where the pairs recording lost 2,145 events on c4eca2d. Level samples still cost events: the eight samples of a sample cycle hold the queue for eight cycles, and a source that presents two events in consecutive cycles behind them loses the second. The pairs recording of the short run (SAMPLE_INTERVAL 64) loses 7 events (5 descriptor events and 2 REFRESH) and the clip recording (SAMPLE_INTERVAL 128) one. A STALL_END can also be lost when its stall lasts 1 to 25 cycles beyond the minimum and its STALL_START waits behind other entries. The unit counts every loss in LOST_EVENTS, as its chapter specifies (`doc/trace.rst`). |
 | Stall event former | `tests/unit/trace_stalls` holds `trace_stalls` to its rules, late STALL_STARTs and stalls merged across a waiting STALL_END included, with a source arbitration of its own written from the chapter (1,167 checks, a53e1a0). At the top level a shared source (speed bridge, USB, display line) stalled beyond STALL_MINIMUM once, a USB transmit stall in the errors recording, so the arbitration inside `flowref_system` is not exercised for late or merged requests (`doc/verification.rst`). |
 | Display FRAME_TAG description | Resolved with the display pulse rule of the shared-processor DMA: a pulse starts a frame only when channel 6 waits at a frame boundary, and that frame is the one its FRAME_TAG names. The display chapter now says that a pulse dropped while channel 6 still fetches, such as the first one after a start from RUN, leaves FRAME_TAG naming a frame that is not shown. The display sequence checks that the frame after the second pulse is list T1, named by its tag (5f45e68). |
-| Mem reset and the DMA | Fixed in 845543a: a warm restart cuts a burst on the SDRAM bus only at a 64-bit word boundary and runs its remainder after the restart, ahead of the waiting burst, so every word moves once without an error flag and the DMA sees only a delay (`doc/memory.rst`, Warm restart). The reset sequence passes with the mem reset resume check in both views (4acdbf6, a write burst of channel 4 cut in slot 10), and `tests/unit/mem` restarts a 32-word read and write at every slot on seeds 1 to 10 in both views. A restart held longer than the display line buffer lasts still underruns the display, as the display sequence shows, because no burst moves while the restart is held. On seed 1 the restarts of the top-level runs cut a read burst of channel 0 (control sequence) and a write burst of channel 4 (reset sequence), and no display burst. |
+| Mem reset and the DMA | Fixed in 845543a: a warm restart cuts a burst on the SDRAM bus only at a 64-bit word boundary and runs its remainder after the restart, ahead of the waiting burst, so every word moves once without an error flag and the DMA sees only a delay (`doc/memory.rst`, Warm restart). The reset sequence passes with the mem reset resume check in both views (4acdbf6, a write burst of channel 4 cut in slot 10), and `tests/unit/mem` restarts a 32-word read and write at every slot on seeds 1 to 10 in both views. A restart held longer than the display line buffer lasts still underruns the display, as the display sequence shows, because no burst moves while the restart is held. On seed 1 the restarts of the top-level runs cut a read burst of channel 0 (control sequence) and a write burst of channel 4 (reset sequence), and no display burst. With the shared-processor DMA the mem reset resume check failed again (two descriptors with 4096 actual bytes of 2048), from a completion-row fault of the DMA after the core reset step, fixed in d179f67. It passes in both views on 734a244. |
 | SDRAM status after a sys reset | Fixed in 845543a: the synchronizers of SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX are cleared by rst_control_n (power-up, button, PLL A lock) instead of rst_sys_n, so an access held through a host sys reset reads SDRAM_STATUS 1 in the first cycle after it (reset sequence, both views, 4acdbf6). The two refresh registers are not read in that cycle by any test. |
 | Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
