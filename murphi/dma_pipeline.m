@@ -1,205 +1,391 @@
 const
-  -- channel kind: 1 core write (channels 4 and 5, with frame starts, release walk
-  -- and core reset), 3 host (channel 7, lists with ownership returned at once)
+  -- channels: 0 channels 0 and 1 (memory to stream, frame pairs from the core),
+  -- 1 channels 4 and 5 (stream to memory, frame pairs from their own write-backs),
+  -- 3 channels 6 and 7 (ownership returned at once, channel 6 outside display mode)
   KIND: 3;
 
-  -- planted bug: 0 none, 1 write-back before the write-done tokens,
-  -- 2 held-descriptor compare misses the slot written in the previous cycle,
-  -- 3 rewind indexes the head with the count after a walk that ends at the same edge,
-  -- 4 fetch in the cycle after a turn without the settle guard,
-  -- 5 lookup response taken without the slot compare
+  -- list shape: 0 every shape, 1 ring of two, 2 ring of three, 3 lead-in, 4 self loop,
+  -- 5 chain of three, 6 chain of two, 7 chain of one
+  SHAPES: 1;
+
+  -- end-of-frame bits of descriptors 0 to 2 as a mask, or 8 for every mask that keeps to the
+  -- list rule (channels 0 to 5)
+  FRAMES_MASK: 8;
+
+  -- channels that run lists: 2 both, 1 the first only (the second keeps RUN clear)
+  ACTIVE: 2;
+
+  -- register traffic of the host, in which one request can be abandoned: 1 stop, DMA_NEXT and
+  -- start in turn, 2 DMA_NEXT writes only
+  REGISTERS: 0;
+
+  -- one cut data burst (channels 6 and 7)
+  ERRORS: 0;
+
+  -- core resets in a run (channels 0 to 5), and 1 to end each as soon as every running
+  -- channel has recorded it, 0 to let it last any longer
+  CORE_RESETS: 1;
+  CORE_SHORT: 1;
+
+  PROGRESS_CHECK: 0;
+  WAIT_CHECK: 1;
+
+  -- 0 is the plan as written, 1 the fix proposed for its counterexample:
+  -- the register action carries its own live bit from S0 to S3
+  LIVE_COPY: 0;
+  -- a queued slot takes the complement of the generation that its completion row holds
+  GENERATION: 0;
+  -- the mailbox counts as full until the word of its descriptor write has been sent
+  WORD_HOLD: 0;
+  -- the restart level also waits while a frame pair is pending in the engine counters
+  PAIR_GUARD: 0;
+
+  -- planted bug: 0 none, 1 held-store entry written one visit late,
+  -- 2 completion row read a cycle before its update (no read of the row being written),
+  -- 3 register commit without the S3 test, 4 complete on the last burst loaded rather
+  -- than completed, 5 state row written at S4 instead of S3
   BUG: 0;
 
-  -- 0 the walk steps on any load of the command register, as the RTL did before
-  -- the fix, 1 only when its own request is loaded
-  WALK_ORDER: 1;
-
-  -- 0 a lookup that returns in the first cycle of an abort still loads the slot that the
-  -- abort drops, as the RTL did before the fix, 1 the abort drops the lookup too
-  ABORT_DROP: 1;
-
-  -- 1 lets other channels delay every lookup grant, 0 grants at once
-  GRANT_DELAY: 1;
-
-  -- 0 leaves out the liveness check, which dominates the run time of large configurations
-  PROGRESS_CHECK: 1;
-
-  -- list shape: 0 every shape, 1 ring of two, 2 ring of three, 3 lead-in, 4 self loop
-  SHAPES: 0;
-
   DESCS: 3;
-  SLOTS: 4;
-  BURSTS: 2;
-  MEMORY_DEPTH: 3;
-  TAG_DEPTH: 3;
-  TURNS: 6;
-  STARTS: 4;
-  LOOKUP_LATENCY: 3;
+  SLOTS: 2;
+  BURSTS: 1;
+  STARTS: 2;
+  HELD: 2;
+  TURNS: 8;
+  MEMORY_DEPTH: 2;
+  IN_FLIGHT: 2;
+  POLL_VISITS: 1;
+  LATENCY: 20;
 
+  -- frames that channel 5 may complete ahead of channel 4 when only channel 4 is modelled
+  PARTNER_AHEAD: 1;
+
+  -- the host writes descriptors only in this turn of the rotation (TURNS for any cycle);
+  -- the memory may serve a fetch at any later cycle, so every order of a host write
+  -- and a fetch is still reached
+  HOST_TURN: 2;
+
+  CORE_READ: 0;
   CORE_WRITE: 1;
-  HOST: 3;
+  LISTS: 3;
 
 type
+  channel_t: 0..1;
   desc_t: 0..DESCS-1;
   slot_t: 0..SLOTS-1;
   pointer_t: 0..2*SLOTS-1;
-  slot_count_t: 0..SLOTS;
+  queue_count_t: 0..SLOTS;
   burst_count_t: 0..BURSTS;
+  words_t: 0..2*BURSTS;
   gen_t: 0..1;
-  turn_t: 0..TURNS-1;
-  start_t: 0..STARTS-1;
+  held_t: 0..HELD-1;
   start_count_t: 0..STARTS;
-  age_t: 0..LOOKUP_LATENCY-1;
+  turn_t: 0..TURNS-1;
+  pair_t: 0..7;
+  poll_t: 0..POLL_VISITS;
+  flight_t: 0..IN_FLIGHT;
+  age_t: 0..LATENCY+1;
+  capture_age_t: 1..4;
+  id_t: 0..1;
+  wait_t: 0..63;
 
-  kind_t: enum { FETCH, WALK_READ, DATA, STATUS, RELEASE, WALK_CLEAR };
-  fetch_state_t: enum { F_READY, F_BUSY, F_POLL };
-  retire_phase_t: enum { R_ISSUED, R_WRITE_BACK, R_RELEASE, R_RELEASING };
-  walk_state_t: enum { W_IDLE, W_READ, W_READING, W_CLEAR, W_CLEARING };
-  lookup_kind_t: enum { L_DISPATCH, L_RETIRE };
+  fetch_state_t: enum { F_IDLE, F_READY, F_BUSY, F_POLL, F_END, F_STOP };
+  phase_t: enum { P_ISSUED, P_COMPLETE, P_WRITE_BACK, P_RELEASE, P_RELEASING };
+  walk_state_t: enum { W_IDLE, W_READ, W_READING, W_CLEARING };
+  action_t: enum { A_NONE, A_REGISTER, A_ABORT, A_REWIND, A_DISPATCH, A_FETCH_RETURN,
+                   A_FETCH_ISSUE, A_RETIRE_TOKEN, A_WALK_TOKEN, A_COMPLETE, A_WRITE_BACK,
+                   A_RELEASE, A_DROP, A_WALK_START, A_WALK_READ, A_WALK_CLEAR,
+                   A_HALT_FINAL, A_STOP_FINAL };
+  kind_t: enum { C_FETCH, C_WALK_READ, C_DATA, C_STATUS, C_RELEASE, C_WALK_CLEAR };
+  code_t: enum { CODE_OK, CODE_MEMORY, CODE_ABORTED };
+  op_t: enum { OP_STOP, OP_NEXT, OP_START };
+  host_state_t: enum { H_RUNNING, H_STOPPED, H_NEXT_SET };
+
+  memory_t: record
+    owned: boolean;
+    gen: gen_t;
+    written: boolean;
+    landed: burst_count_t;
+    cut: boolean;
+    ran: boolean;
+    paired: boolean;
+  end;
+
+  row_t: record
+    run: boolean;
+    halted: boolean;
+    abort_core: boolean;
+    abort_stop: boolean;
+    abort_halt: boolean;
+    fetch_state: fetch_state_t;
+    fetch_pointer: desc_t;
+    fetch_outstanding: boolean;
+    fetch_stale: boolean;
+    refetch_head: boolean;
+    frame_start_next: boolean;
+    poll: poll_t;
+    alloc: pointer_t;
+    dispatch: pointer_t;
+    retire: pointer_t;
+    phase: phase_t;
+    gen: array [slot_t] of gen_t;
+    row_gen: array [slot_t] of gen_t;
+    discard: array [slot_t] of boolean;
+    halt_slot: slot_t;
+    last_register: boolean;
+    walk_state: walk_state_t;
+    walk_pointer: desc_t;
+    base: held_t;
+    starts: start_count_t;
+    events: start_count_t;
+    completed: start_count_t;
+    pair_taken: pair_t;
+  end;
+
+  -- descriptor table rows; desc and gen of rows 0 and 2 are what the capture saw
+  row0_t: record
+    desc: desc_t;
+    gen: gen_t;
+  end;
+  row1_t: record
+    desc: desc_t;
+    eof: boolean;
+  end;
+  row2_t: record
+    desc: desc_t;
+    gen: gen_t;
+    owned: boolean;
+    next: desc_t;
+    eof: boolean;
+    eoc: boolean;
+  end;
+
+  completion_t: record
+    gen: gen_t;
+    words: words_t;
+    failed: boolean;
+    dropped: boolean;
+  end;
+
+  flags_t: record
+    fetch: boolean;
+    walk: boolean;
+    retire: boolean;
+    walk_token: boolean;
+  end;
 
   command_t: record
     kind: kind_t;
     desc: desc_t;
     slot: slot_t;
-    done: boolean;
-    actual: burst_count_t;
-  end;
-
-  return_t: record
-    valid: boolean;
-    kind: kind_t;
-    slot: slot_t;
-    owned: boolean;
     gen: gen_t;
-    eof: boolean;
-    next: desc_t;
-    failed: boolean;
+    last: boolean;
   end;
 
-  tag_t: record
+  word_t: record
     kind: kind_t;
+    desc: desc_t;
+    actual: words_t;
+    code: code_t;
+  end;
+
+  master_t: record
+    active: boolean;
     slot: slot_t;
+    gen: gen_t;
+    desc: desc_t;
+    issued: burst_count_t;
+    stop: boolean;
+    halted: boolean;
+    halt_slot: slot_t;
+    stopped_owed: boolean;
+    aborted: array [slot_t] of boolean;
+    unstarted: array [slot_t] of boolean;
+    in_flight: flight_t;
+    completed: pointer_t;
+    mailbox_valid: boolean;
+    mailbox: command_t;
+    word_valid: boolean;
+    word: word_t;
+    command_valid: boolean;
+    command: command_t;
+  end;
+
+  -- what S0 samples and S1 to S3 carry
+  stage_t: record
+    valid: boolean;
+    m: channel_t;
+    row: row_t;
+    entries: array [held_t] of desc_t;
+    flags: flags_t;
+    core: boolean;
+    restart: boolean;
+    pair: pair_t;
+    idle: boolean;
+    active_slot: slot_t;
+    mailbox_empty: boolean;
+    in_flight: boolean;
+    completed: pointer_t;
+    halted: boolean;
+    halt_slot: slot_t;
+    master_drained: boolean;
+    aborted: array [slot_t] of boolean;
+    unstarted: array [slot_t] of boolean;
+    register_live: boolean;
+    live: boolean;
+    op: op_t;
+    id: id_t;
+    action: action_t;
+    completion: completion_t;
+    row0: row0_t;
+    row1: row1_t;
+    row2: row2_t;
+    walk_next: desc_t;
+    walk_eof: boolean;
+  end;
+
+  output_t: record
+    valid: boolean;
+    m: channel_t;
+    dispatch: boolean;
+    slot: slot_t;
+    gen: gen_t;
+    desc: desc_t;
+    mailbox: boolean;
+    command: command_t;
+    word: word_t;
+    stop_set: boolean;
+    stop_clear: boolean;
+    halt_clear: boolean;
+    done: boolean;
+    row_late: boolean;
+    row: row_t;
+  end;
+
+  capture_t: record
+    valid: boolean;
+    age: capture_age_t;
+    m: channel_t;
+    walk: boolean;
+    slot: slot_t;
+    row: row2_t;
+  end;
+
+  event_t: record
+    valid: boolean;
+    m: channel_t;
+    desc: desc_t;
+    row: completion_t;
+    slot: slot_t;
+    gen: gen_t;
+    words: burst_count_t;
+    failed: boolean;
+    dropped: boolean;
+    last: boolean;
+  end;
+
+  request_t: record
+    m: channel_t;
+    command: command_t;
+  end;
+
+  port_t: record
+    live: boolean;
+    m: channel_t;
+    op: op_t;
+    id: id_t;
   end;
 
 var
-  -- memory contents
-  owned: array [desc_t] of boolean;
-  gen: array [desc_t] of gen_t;
+  -- lists in memory, one per channel, of the same shape
   next: array [desc_t] of desc_t;
   eof: array [desc_t] of boolean;
-  written: array [desc_t] of boolean;
-  landed: array [desc_t] of burst_count_t;
-  cut: array [desc_t] of boolean;
+  eoc: array [desc_t] of boolean;
+  memory: array [channel_t] of array [desc_t] of memory_t;
   errors_left: 0..1;
 
-  -- command register toward the arbiter
-  command_valid: boolean;
-  command: command_t;
+  -- tables of the processor
+  rows: array [channel_t] of row_t;
+  held: array [channel_t] of array [held_t] of desc_t;
+  late_held: output_t;
+  table0: array [channel_t] of array [slot_t] of row0_t;
+  table1: array [channel_t] of array [slot_t] of row1_t;
+  table2: array [channel_t] of array [slot_t] of row2_t;
+  walk_next: array [channel_t] of desc_t;
+  walk_eof: array [channel_t] of boolean;
+  completion: array [channel_t] of array [slot_t] of completion_t;
+  flags: array [channel_t] of flags_t;
 
-  -- commands the memory has accepted, in order
-  pending: array [0..MEMORY_DEPTH-1] of command_t;
-  pending_count: 0..MEMORY_DEPTH;
-
-  -- read words and write-done tokens of this cycle, never stalled
-  read_return: return_t;
-  token_return: return_t;
-
-  -- tag fifos of the channel, in command order
-  read_tags: array [0..TAG_DEPTH-1] of kind_t;
-  read_tag_count: 0..TAG_DEPTH;
-  write_tags: array [0..TAG_DEPTH-1] of tag_t;
-  write_tag_count: 0..TAG_DEPTH;
-
-  -- prefetcher, with the last descriptor word registered before it is queued
-  fetch_state: fetch_state_t;
-  fetch_pointer: desc_t;
-  fetch_outstanding: boolean;
-  fetch_stale: boolean;
-  fetched: boolean;
-  fetched_owned: boolean;
-  fetched_gen: gen_t;
-  fetched_eof: boolean;
-  fetched_next: desc_t;
-
-  -- queue slots in pointer order, and the descriptor table rows of each slot
-  alloc: pointer_t;
-  dispatch: pointer_t;
-  retire: pointer_t;
-  retire_phase: retire_phase_t;
-  last_written: slot_count_t;
-  slot_desc: array [slot_t] of desc_t;
-  slot_gen: array [slot_t] of gen_t;
-  slot_eof: array [slot_t] of boolean;
-  slot_outstanding: array [slot_t] of burst_count_t;
-  slot_failed: array [slot_t] of boolean;
-  slot_aborted: array [slot_t] of boolean;
-  slot_discard: array [slot_t] of boolean;
-
-  -- running sum and the slot copies written from it
-  slot_actual: array [slot_t] of burst_count_t;
-  slot_counted: array [slot_t] of boolean;
-  actual_total: burst_count_t;
-  actual_last: slot_t;
-  actual_open: boolean;
-
-  -- lookups, one in flight, answered LOOKUP_LATENCY cycles after the grant
-  lookup_waiting: boolean;
-  lookup_age: age_t;
-  lookup_kind: lookup_kind_t;
-  lookup_slot: slot_t;
-  lookup_desc: desc_t;
-  lookup_gen: gen_t;
-  lookup_eof: boolean;
-  dispatch_loaded: boolean;
-  dispatch_desc: desc_t;
-  dispatch_gen: gen_t;
-  retire_loaded: boolean;
-  retire_desc: desc_t;
-  retire_eof: boolean;
-
-  -- dispatcher
-  current_active: boolean;
-  current_slot: slot_t;
-  current_desc: desc_t;
-  current_gen: gen_t;
-  current_issued: burst_count_t;
-
-  -- frame starts of channels 0 to 5, read in the turn of the channel
+  -- rotation and pipeline
   turn: turn_t;
-  fetch_turn: boolean;
-  fetch_held: boolean;
-  frame_settled: boolean;
-  entries: array [start_t] of desc_t;
-  start_base: start_t;
-  start_count: start_count_t;
-  events: start_count_t;
-  completed: start_count_t;
-  frame_start_next: boolean;
-  refetch_head: boolean;
+  s1: stage_t;
+  s2: stage_t;
+  s3: stage_t;
+  s4: output_t;
 
-  -- release walk
-  walk_state: walk_state_t;
-  walk_pointer: desc_t;
-  walk_end: boolean;
-  walk_next: desc_t;
+  masters: array [channel_t] of master_t;
 
-  -- core reset and frame pairs
-  abort_core: boolean;
-  in_discard: boolean;
-  frame_done: boolean;
-  pair_done: boolean;
+  -- engine levels
+  drained_bits: array [channel_t] of boolean;
+  taken: array [channel_t] of pair_t;
+  pair_number: pair_t;
+  frame_counts: array [channel_t] of start_count_t;
+  restart_q: boolean;
+  core_in_reset: boolean;
+
+  -- descriptor capture and completion unit
+  capture: capture_t;
+  flag_pending: capture_t;
+  c1: event_t;
+
+  -- arbiter and memory, in grant order
+  pending: array [0..MEMORY_DEPTH-1] of request_t;
+  pending_count: 0..MEMORY_DEPTH;
+  grant_next: channel_t;
+
+  -- register port and interconnect
+  port: port_t;
+  served: boolean;
+  open: boolean;
+  request: port_t;
+  age: age_t;
+  executed: array [id_t] of boolean;
+  next_id: id_t;
+  abandons_left: 0..1;
+  host: array [channel_t] of host_state_t;
 
   -- ghost state
-  owed: start_count_t;
-  frame_head: desc_t;
-  paired: array [desc_t] of boolean;
-  expect: desc_t;
-  ran: array [desc_t] of boolean;
+  expect: array [channel_t] of desc_t;
+  frame_head: array [channel_t] of desc_t;
+  data_frames: array [channel_t] of start_count_t;
+  dispatched: array [channel_t] of array [slot_t] of desc_t;
+  waits: array [channel_t] of array [action_t] of wait_t;
   progress: boolean;
+  partner_drained: boolean;
+  resets_left: 0..CORE_RESETS;
 
 function frames(): boolean;
 begin
-  return KIND = CORE_WRITE;
+  return KIND = CORE_READ | KIND = CORE_WRITE;
+end;
+
+-- with both channels running, channels 6 (reads) and 7 (writes); channel 7 alone otherwise
+function reads(m: channel_t): boolean;
+begin
+  return KIND = CORE_READ | KIND = LISTS & m = 0 & ACTIVE = 2;
+end;
+
+function first_turn(): turn_t;
+begin
+  if KIND = CORE_READ then
+    return 0;
+  elsif KIND = CORE_WRITE then
+    return 4 % TURNS;
+  elsif ACTIVE = 2 then
+    return 6 % TURNS;
+  else
+    return 7 % TURNS;
+  endif;
 end;
 
 function slot_of(p: pointer_t): slot_t;
@@ -212,53 +398,59 @@ begin
   return (p + 1) % (2 * SLOTS);
 end;
 
-function queue_count(): slot_count_t;
+function distance(low: pointer_t; high: pointer_t): pointer_t;
 begin
-  return (alloc + 2 * SLOTS - retire) % (2 * SLOTS);
+  return (high + 2 * SLOTS - low) % (2 * SLOTS);
 end;
 
-function lookup_wanted(): boolean;
+function queue_count(r: row_t): queue_count_t;
 begin
-  return !lookup_waiting & (queue_count() != 0 & !retire_loaded | dispatch != alloc & !dispatch_loaded);
+  return distance(r.retire, r.alloc);
 end;
 
-function occupied(i: slot_t): boolean;
+function occupied(r: row_t; i: slot_t): boolean;
 begin
-  return (i + SLOTS - slot_of(retire)) % SLOTS < queue_count();
+  return (i + SLOTS - slot_of(r.retire)) % SLOTS < queue_count(r);
 end;
 
--- channel 7 compares the slot addresses in flip-flops, written with the slot
-function queue_holds(d: desc_t): boolean;
+function aborting(r: row_t): boolean;
 begin
-  for i: slot_t do
-    if occupied(i) then
-      if slot_desc[i] = d & !(BUG = 2 & last_written = i) then
+  return r.abort_core | r.abort_stop | r.abort_halt;
+end;
+
+function held_entry(i: held_t): held_t;
+begin
+  return i;
+end;
+
+-- the held-store compare of S1
+function holds(s: stage_t; d: desc_t): boolean;
+begin
+  if s.row.refetch_head then
+    return false;
+  endif;
+  if frames() then
+    if s.row.walk_state != W_IDLE then
+      if s.row.walk_pointer = d then
         return true;
       endif;
     endif;
-  endfor;
-  return false;
-end;
-
-function start_holds(d: desc_t): boolean;
-begin
-  for k: start_t do
-    if (k + STARTS - start_base) % STARTS < start_count then
-      if entries[k] = d then
-        return true;
+    for k: held_t do
+      if (k + HELD - s.row.base) % HELD < s.row.starts then
+        if s.entries[k] = d then
+          return true;
+        endif;
       endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function outstanding(): boolean;
-begin
-  for i: slot_t do
-    if slot_outstanding[i] > 0 then
-      return true;
-    endif;
-  endfor;
+    endfor;
+  else
+    for i: slot_t do
+      if occupied(s.row, i) then
+        if s.entries[i] = d then
+          return true;
+        endif;
+      endif;
+    endfor;
+  endif;
   return false;
 end;
 
@@ -273,829 +465,1290 @@ begin
   return next[p];
 end;
 
-procedure mark_paired(d: desc_t);
+procedure mark_paired(m: channel_t; d: desc_t);
 var p: desc_t;
 begin
   p := d;
   while !eof[p] do
-    paired[p] := true;
+    memory[m][p].paired := true;
     p := next[p];
   endwhile;
-  paired[p] := true;
+  memory[m][p].paired := true;
 end;
 
-ruleset shape: 0..3; mask: 0..7 do
-startstate "lists"
-  for d: desc_t do
-    owned[d] := true;
-    gen[d] := 0;
-    written[d] := false;
-    landed[d] := 0;
-    cut[d] := false;
-    ran[d] := false;
-    paired[d] := false;
-    eof[d] := ((mask >> d) & 1) = 1;
-  endfor;
-
-  -- 0 ring of two, 1 ring of three, 2 lead-in to a ring of two, 3 self loop
-  switch shape
-  case 0: next[0] := 1; next[1] := 0; next[2] := 2;
-  case 1: next[0] := 1; next[1] := 2; next[2] := 0;
-  case 2: next[0] := 1; next[1] := 2; next[2] := 1;
-  case 3: next[0] := 0; next[1] := 1; next[2] := 2;
+function action_class(a: action_t): 0..10;
+begin
+  switch a
+  case A_REGISTER: return 1;
+  case A_ABORT: return 2;
+  case A_REWIND: return 3;
+  case A_DISPATCH: return 4;
+  case A_FETCH_RETURN: return 5;
+  case A_FETCH_ISSUE: return 6;
+  case A_RETIRE_TOKEN, A_WALK_TOKEN: return 7;
+  case A_COMPLETE, A_WRITE_BACK, A_RELEASE, A_DROP: return 8;
+  case A_WALK_START, A_WALK_READ, A_WALK_CLEAR: return 9;
+  case A_HALT_FINAL, A_STOP_FINAL: return 10;
+  else return 0;
   endswitch;
-  errors_left := KIND = HOST ? 1 : 0;
+end;
 
-  command_valid := false;
-  undefine command;
-  pending_count := 0;
-  undefine pending;
-  undefine read_return;
-  read_return.valid := false;
-  undefine token_return;
-  token_return.valid := false;
-  read_tag_count := 0;
-  undefine read_tags;
-  write_tag_count := 0;
-  undefine write_tags;
+-- visits in which an enabled action may be passed over, one fewer than the worst wait of
+-- the chapter for SLOTS queue slots: twice the budget of the higher actions other than
+-- register actions, which take at most every other visit
+function wait_bound(a: action_t): wait_t;
+begin
+  switch action_class(a)
+  case 1, 4: return 1;
+  case 5: return 2 * (2 + SLOTS);
+  case 6: return 2 * (3 + SLOTS);
+  case 7: return 2 * (4 + SLOTS);
+  case 8: return 2 * (6 + SLOTS);
+  else return 2 * (6 + 4 * SLOTS);
+  endswitch;
+end;
 
-  fetch_state := F_READY;
-  fetch_pointer := 0;
-  fetch_outstanding := false;
-  fetch_stale := false;
-  fetched := false;
-  undefine fetched_owned;
-  undefine fetched_gen;
-  undefine fetched_eof;
-  undefine fetched_next;
+-- status of the retire slot from its completion row and the master's marks
+function status_code(s: stage_t): code_t;
+var rs: slot_t;
+begin
+  rs := slot_of(s.row.retire);
+  if s.completion.gen = s.row.gen[rs] & s.completion.failed then
+    return CODE_MEMORY;
+  elsif s.aborted[rs] | s.completion.gen = s.row.gen[rs] & s.completion.dropped then
+    return CODE_ABORTED;
+  else
+    return CODE_OK;
+  endif;
+end;
 
-  alloc := 0;
-  dispatch := 0;
-  retire := 0;
-  retire_phase := R_ISSUED;
-  last_written := SLOTS;
-  undefine slot_desc;
-  undefine slot_gen;
-  undefine slot_eof;
-  for i: slot_t do
-    slot_outstanding[i] := 0;
-    slot_failed[i] := false;
-    slot_aborted[i] := false;
-    slot_discard[i] := false;
-    slot_counted[i] := false;
+function actual_words(s: stage_t): words_t;
+var rs: slot_t;
+begin
+  rs := slot_of(s.row.retire);
+  if s.completion.gen = s.row.gen[rs] then
+    return s.completion.words;
+  else
+    return 0;
+  endif;
+end;
+
+-- S1: background updates, enables and the choice in priority order
+procedure choose(var s: stage_t);
+var
+  r: row_t;
+  rs: slot_t;
+  drained: boolean;
+  other: action_t;
+begin
+  r := s.row;
+
+  if frames() & s.pair != r.pair_taken then
+    r.pair_taken := (r.pair_taken + 1) % 8;
+    if r.events < r.starts then
+      r.events := r.events + 1;
+    endif;
+  endif;
+  if r.fetch_state = F_POLL then
+    if r.poll = 0 then
+      r.fetch_state := F_READY;
+    else
+      r.poll := r.poll - 1;
+    endif;
+  endif;
+  s.row := r;
+
+  rs := slot_of(r.retire);
+  drained := s.master_drained & queue_count(r) = 0 & !r.fetch_outstanding;
+  other := A_NONE;
+
+  if frames() & r.run & s.core & !r.abort_core | s.halted & !r.abort_halt & !r.halted then
+    other := A_ABORT;
+  elsif frames() & r.abort_core & drained & s.restart then
+    other := A_REWIND;
+  elsif s.idle & r.dispatch != r.alloc & r.run & !aborting(r) & !r.halted then
+    other := A_DISPATCH;
+  elsif s.flags.fetch then
+    other := A_FETCH_RETURN;
+  elsif r.fetch_state = F_READY & r.run & !aborting(r) & !r.halted & !r.fetch_outstanding
+        & s.mailbox_empty & queue_count(r) < SLOTS
+        & !(frames() & r.frame_start_next & !r.refetch_head & r.starts = STARTS)
+        & !holds(s, r.fetch_pointer) then
+    other := A_FETCH_ISSUE;
+  elsif s.flags.retire then
+    other := A_RETIRE_TOKEN;
+  elsif s.flags.walk_token then
+    other := A_WALK_TOKEN;
+  elsif r.retire != r.dispatch & r.phase = P_ISSUED & (r.discard[rs] | s.unstarted[rs])
+        & !s.in_flight then
+    other := A_DROP;
+  elsif r.retire != r.dispatch & r.phase = P_ISSUED & !(r.discard[rs] | s.unstarted[rs])
+        & (distance(r.retire, s.completed) > 0
+           | BUG = 4 & (s.idle | s.active_slot != rs)) then
+    other := A_COMPLETE;
+  elsif r.retire != r.dispatch & r.phase = P_COMPLETE & s.mailbox_empty then
+    other := A_WRITE_BACK;
+  elsif r.retire != r.dispatch & r.phase = P_RELEASE & s.mailbox_empty then
+    other := A_RELEASE;
+  elsif frames() & r.walk_state = W_IDLE & r.events > 0 & r.completed > 0 & r.starts > 0 then
+    other := A_WALK_START;
+  elsif r.walk_state = W_READ & s.mailbox_empty then
+    other := A_WALK_READ;
+  elsif r.walk_state = W_READING & s.flags.walk & s.mailbox_empty then
+    other := A_WALK_CLEAR;
+  elsif r.abort_halt & drained then
+    other := A_HALT_FINAL;
+  elsif r.abort_stop & drained then
+    other := A_STOP_FINAL;
+  endif;
+
+  if s.register_live & !(r.last_register & other != A_NONE) then
+    s.action := A_REGISTER;
+  else
+    s.action := other;
+  endif;
+end;
+
+-- a visit passes over an enabled action of a lower class; count the visits it waits
+procedure count_waits(s: stage_t);
+var
+  r: row_t;
+  rs: slot_t;
+  drained: boolean;
+  enabled: array [action_t] of boolean;
+begin
+  r := s.row;
+  rs := slot_of(r.retire);
+  drained := s.master_drained & queue_count(r) = 0 & !r.fetch_outstanding;
+  for a: action_t do
+    enabled[a] := false;
   endfor;
-  undefine slot_actual;
-  actual_total := 0;
-  actual_last := 0;
-  actual_open := false;
+  enabled[A_REGISTER] := s.register_live;
+  enabled[A_DISPATCH] := s.idle & r.dispatch != r.alloc & r.run & !aborting(r) & !r.halted;
+  enabled[A_FETCH_RETURN] := s.flags.fetch;
+  enabled[A_FETCH_ISSUE] := r.fetch_state = F_READY & r.run & !aborting(r) & !r.halted
+                            & !r.fetch_outstanding & s.mailbox_empty & queue_count(r) < SLOTS
+                            & !(frames() & r.frame_start_next & !r.refetch_head & r.starts = STARTS)
+                            & !holds(s, r.fetch_pointer);
+  enabled[A_RETIRE_TOKEN] := s.flags.retire;
+  enabled[A_WALK_TOKEN] := s.flags.walk_token;
+  enabled[A_COMPLETE] := r.retire != r.dispatch & r.phase = P_ISSUED & !(r.discard[rs] | s.unstarted[rs])
+                         & distance(r.retire, s.completed) > 0;
+  enabled[A_WRITE_BACK] := r.retire != r.dispatch & r.phase = P_COMPLETE & s.mailbox_empty;
+  enabled[A_RELEASE] := r.retire != r.dispatch & r.phase = P_RELEASE & s.mailbox_empty;
+  enabled[A_WALK_START] := frames() & r.walk_state = W_IDLE & r.events > 0 & r.completed > 0 & r.starts > 0;
+  enabled[A_WALK_READ] := r.walk_state = W_READ & s.mailbox_empty;
+  enabled[A_WALK_CLEAR] := r.walk_state = W_READING & s.flags.walk & s.mailbox_empty;
+  enabled[A_HALT_FINAL] := r.abort_halt & drained;
+  enabled[A_STOP_FINAL] := r.abort_stop & drained;
+  for a: action_t do
+    if a != A_NONE & a != A_ABORT & a != A_REWIND & a != A_DROP then
+      if enabled[a] & a != s.action then
+        if waits[s.m][a] < wait_bound(a) then
+          waits[s.m][a] := waits[s.m][a] + 1;
+        else
+          error "an enabled action waits longer than its bound";
+        endif;
+      else
+        waits[s.m][a] := 0;
+      endif;
+    endif;
+  endfor;
+end;
 
-  lookup_waiting := false;
-  lookup_age := 0;
-  lookup_kind := L_DISPATCH;
-  lookup_slot := 0;
-  undefine lookup_desc;
-  undefine lookup_gen;
-  undefine lookup_eof;
-  dispatch_loaded := false;
-  undefine dispatch_desc;
-  undefine dispatch_gen;
-  retire_loaded := false;
-  undefine retire_desc;
-  undefine retire_eof;
+procedure clear_stage(var s: stage_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
 
-  current_active := false;
-  current_slot := 0;
-  undefine current_desc;
-  undefine current_gen;
-  current_issued := 0;
+procedure clear_output(var o: output_t);
+begin
+  undefine o;
+  o.valid := false;
+end;
+
+function port_word(k: kind_t; d: desc_t; actual: words_t; c: code_t): word_t;
+var w: word_t;
+begin
+  w.kind := k;
+  w.desc := d;
+  w.actual := actual;
+  w.code := c;
+  return w;
+end;
+
+function descriptor_command(k: kind_t; d: desc_t; sl: slot_t): command_t;
+var c: command_t;
+begin
+  undefine c;
+  c.kind := k;
+  c.desc := d;
+  c.slot := sl;
+  return c;
+end;
+
+-- every running channel has taken its core abort, which a core reset of at least a
+-- rotation guarantees
+function recorded(): boolean;
+begin
+  return (rows[0].abort_core | !rows[0].run) & (rows[1].abort_core | !rows[1].run);
+end;
+
+-- the engine counts end-of-frame write-backs of channels 4 and 5 and steps the frame-pair
+-- number at the edge after both counts are above zero; for channels 0 and 1 the first
+-- count stands for that pair
+function pair_pending(): boolean;
+begin
+  if KIND = CORE_WRITE then
+    return frame_counts[0] > 0 & frame_counts[1] > 0;
+  else
+    return frame_counts[0] > 0;
+  endif;
+end;
+
+-- the restart level of the engine, from its flops; the channels not modelled count as drained
+function restart_level(): boolean;
+begin
+  return !core_in_reset & drained_bits[0] & drained_bits[1] & partner_drained
+         & taken[0] = pair_number & taken[1] = pair_number
+         & (PAIR_GUARD = 0 | !pair_pending());
+end;
+
+ruleset shape: 1..7; mask: 0..7 do
+startstate "lists"
+  -- 1 ring of two, 2 ring of three, 3 lead-in to a ring of two, 4 self loop, 5 chain
+  switch shape
+  case 1: next[0] := 1; next[1] := 0; next[2] := 2;
+  case 2: next[0] := 1; next[1] := 2; next[2] := 0;
+  case 3: next[0] := 1; next[1] := 2; next[2] := 1;
+  case 4: next[0] := 0; next[1] := 1; next[2] := 2;
+  case 5: next[0] := 1; next[1] := 2; next[2] := 2;
+  case 6: next[0] := 1; next[1] := 1; next[2] := 2;
+  case 7: next[0] := 0; next[1] := 1; next[2] := 2;
+  endswitch;
+  for d: desc_t do
+    eof[d] := frames() & ((mask >> d) & 1) = 1;
+    eoc[d] := shape = 5 & d = 2 | shape = 6 & d = 1 | shape = 7 & d = 0;
+    for m: channel_t do
+      memory[m][d].owned := true;
+      memory[m][d].gen := 0;
+      memory[m][d].written := false;
+      memory[m][d].landed := 0;
+      memory[m][d].cut := false;
+      memory[m][d].ran := false;
+      memory[m][d].paired := false;
+    endfor;
+  endfor;
+  errors_left := ERRORS;
+
+  -- both channels have DMA_NEXT at descriptor 0 and RUN set
+  for m: channel_t do
+    undefine rows[m];
+    rows[m].run := m < ACTIVE;
+    rows[m].halted := false;
+    rows[m].abort_core := false;
+    rows[m].abort_stop := false;
+    rows[m].abort_halt := false;
+    rows[m].fetch_state := F_READY;
+    rows[m].fetch_pointer := 0;
+    rows[m].fetch_outstanding := false;
+    rows[m].fetch_stale := false;
+    rows[m].refetch_head := false;
+    rows[m].frame_start_next := true;
+    rows[m].poll := 0;
+    rows[m].alloc := 0;
+    rows[m].dispatch := 0;
+    rows[m].retire := 0;
+    rows[m].phase := P_ISSUED;
+    for i: slot_t do
+      rows[m].gen[i] := 0;
+      if GENERATION = 1 then
+        rows[m].row_gen[i] := 0;
+      endif;
+      rows[m].discard[i] := false;
+    endfor;
+    rows[m].halt_slot := 0;
+    rows[m].last_register := false;
+    rows[m].walk_state := W_IDLE;
+    rows[m].base := 0;
+    rows[m].starts := 0;
+    rows[m].events := 0;
+    rows[m].completed := 0;
+    rows[m].pair_taken := 0;
+    -- the clearing pass leaves every held-store entry at an address, here the highest one
+    for k: held_t do
+      held[m][k] := DESCS - 1;
+    endfor;
+    undefine table0[m];
+    undefine table1[m];
+    undefine table2[m];
+    undefine walk_next[m];
+    undefine walk_eof[m];
+    for i: slot_t do
+      completion[m][i].gen := 0;
+      completion[m][i].words := 0;
+      completion[m][i].failed := false;
+      completion[m][i].dropped := false;
+    endfor;
+    flags[m].fetch := false;
+    flags[m].walk := false;
+    flags[m].retire := false;
+    flags[m].walk_token := false;
+
+    undefine masters[m];
+    masters[m].active := false;
+    masters[m].stop := false;
+    masters[m].halted := false;
+    masters[m].stopped_owed := false;
+    for i: slot_t do
+      masters[m].aborted[i] := false;
+      masters[m].unstarted[i] := false;
+    endfor;
+    masters[m].in_flight := 0;
+    masters[m].completed := 0;
+    masters[m].mailbox_valid := false;
+    masters[m].word_valid := false;
+    masters[m].command_valid := false;
+
+    drained_bits[m] := true;
+    taken[m] := 0;
+    frame_counts[m] := 0;
+    host[m] := H_RUNNING;
+    expect[m] := 0;
+    frame_head[m] := 0;
+    data_frames[m] := 0;
+    undefine dispatched[m];
+    for a: action_t do
+      waits[m][a] := 0;
+    endfor;
+  endfor;
+  clear_output(late_held);
 
   turn := 0;
-  fetch_turn := false;
-  fetch_held := false;
-  frame_settled := false;
-  undefine entries;
-  start_base := 0;
-  start_count := 0;
-  events := 0;
-  completed := 0;
-  frame_start_next := true;
-  refetch_head := false;
+  clear_stage(s1);
+  clear_stage(s2);
+  clear_stage(s3);
+  clear_output(s4);
+  pair_number := 0;
+  restart_q := false;
+  core_in_reset := false;
+  undefine capture;
+  capture.valid := false;
+  undefine flag_pending;
+  flag_pending.valid := false;
+  undefine c1;
+  c1.valid := false;
+  undefine pending;
+  pending_count := 0;
+  grant_next := 0;
 
-  walk_state := W_IDLE;
-  undefine walk_pointer;
-  undefine walk_end;
-  undefine walk_next;
-
-  abort_core := false;
-  in_discard := false;
-  frame_done := false;
-  pair_done := false;
-
-  owed := 0;
-  frame_head := 0;
-  expect := 0;
+  undefine port;
+  port.live := false;
+  served := false;
+  open := false;
+  undefine request;
+  undefine age;
+  executed[0] := false;
+  executed[1] := false;
+  next_id := 0;
+  abandons_left := REGISTERS = 0 ? 0 : 1;
   progress := false;
+  partner_drained := true;
+  resets_left := CORE_RESETS;
 end;
 endruleset;
 
-ruleset ready: boolean; serve: boolean; fail: boolean; poll_done: boolean; buffered: boolean;
-        grant: boolean; pair: boolean; core_reset: boolean; restart_others: boolean do
+ruleset serve: boolean; fail: boolean; core: boolean; pair: boolean; settle: boolean;
+        abandon: boolean; ask: 0..2 do
 rule "cycle"
-  -- a cut burst only for a write at the head of the memory
-  (fail -> serve & pending_count > 0 & errors_left > 0 & pending[0].kind = DATA)
-  -- channel 7 has no frame pairs and no core reset
-  & (KIND = HOST -> !pair & !core_reset & !restart_others)
-  -- inputs that cannot matter in this state stay low, so that no successor is generated twice
-  & (ready -> command_valid & pending_count < MEMORY_DEPTH)
-  & (serve -> pending_count > 0)
-  & (poll_done -> fetch_state = F_POLL)
-  & (buffered -> current_active & !abort_core & !in_discard)
-  & (grant -> lookup_wanted())
-  & (GRANT_DELAY = 0 & lookup_wanted() -> grant)
-  & (pair -> owed > 0)
-  & (restart_others -> abort_core & !core_reset)
+  (serve -> pending_count > 0
+              & (pending[0].command.kind = C_FETCH | pending[0].command.kind = C_WALK_READ
+                 -> !capture.valid | capture.age = 4))
+  & (fail -> serve & errors_left > 0 & pending[0].command.kind = C_DATA)
+  -- a core reset lasts until every running channel has recorded it, at least a rotation
+  & (core != core_in_reset -> frames() & (core_in_reset | resets_left > 0)
+                              & (core_in_reset -> recorded()))
+  & (CORE_SHORT = 1 & core_in_reset & recorded() -> !core)
+  -- end-of-frame tokens of channels that are not modelled, in S3 of their visits: channel 5
+  -- beside channel 4 alone, or the token of channel 4 or 5 that completes a pair for channels
+  -- 0 and 1 once the core has read the frame; none comes after the channel has reported
+  -- itself drained during an abort
+  & (pair -> (KIND = CORE_READ & (turn = 7 | turn = 0) & frame_counts[0] = 0
+              & data_frames[0] > 0 & (data_frames[1] > 0 | ACTIVE = 1)
+              | KIND = CORE_WRITE & ACTIVE = 1 & turn = 0 & frame_counts[1] < PARTNER_AHEAD)
+             & !(partner_drained & (rows[0].abort_core | rows[1].abort_core)))
+  -- the channel not modelled reports itself drained in S3 of a visit, possibly the visit of
+  -- its last token
+  & (settle -> !partner_drained & (KIND = CORE_READ & (turn = 7 | turn = 0)
+                                   | KIND = CORE_WRITE & ACTIVE = 1 & turn = 0))
+  & (abandon -> REGISTERS != 0 & open & abandons_left > 0 & !(s4.valid & s4.done))
+  & (ask != 0 -> REGISTERS != 0 & !open & (REGISTERS = 1 -> ask = 1))
 ==>
 var
-  count: slot_count_t;
+  out: output_t;
+  out_next: output_t;
+  n1: stage_t;
+  n2: stage_t;
+  n3: stage_t;
+  s: stage_t;
+  r: row_t;
+  m: channel_t;
+  v: 0..TURNS;
   rs: slot_t;
-  ds: slot_t;
   as: slot_t;
-  retire_occupied: boolean;
-  dispatch_queued: boolean;
-  retire_issued: boolean;
-  aborting: boolean;
-  frame_turn: boolean;
-  held: boolean;
-  fetch_allowed: boolean;
-  burst_ready: boolean;
-  read_room: boolean;
-  write_room: boolean;
-  request_write_back: boolean;
-  request_release: boolean;
-  request_walk_read: boolean;
-  request_walk_clear: boolean;
-  request_fetch: boolean;
-  request_data: boolean;
-  load: boolean;
-  load_command: command_t;
-  loading_data: boolean;
-  lookup_request: boolean;
-  request_kind: lookup_kind_t;
-  request_slot: slot_t;
-  response: boolean;
-  drained: boolean;
-  restart: boolean;
-  accepted: boolean;
-  served: command_t;
-  new_read: return_t;
-  new_token: return_t;
   d: desc_t;
-  s: slot_t;
-  good: boolean;
-  sum: burst_count_t;
-  count_next: start_count_t;
-  events_next: start_count_t;
-  completed_next: start_count_t;
-  base_next: start_t;
-  walk_ends: boolean;
-  target: desc_t;
-  retire_step: boolean;
-  held_now: boolean;
-  settle: boolean;
-  waiting_tag: boolean;
-  eof_written: boolean;
-  fetched_q: boolean;
-  fetch_outstanding_q: boolean;
-  owed_q: start_count_t;
-  wrote_back: boolean;
-  walk_state_q: walk_state_t;
-  fetch_state_q: fetch_state_t;
+  restart: boolean;
+  commit: boolean;
+  squash: boolean;
+  done_now: boolean;
+  pairing: boolean;
+  masters_next: array [channel_t] of master_t;
+  load_data: array [channel_t] of boolean;
+  g: channel_t;
+  served_request: request_t;
+  event: event_t;
+  cap: capture_t;
+  row: completion_t;
+  grant: boolean;
+  dropped: boolean;
+  frame_inc: array [channel_t] of boolean;
+  cm: master_t;
+  nm: master_t;
 begin
-  -- decisions of this cycle, all from registered state
-  count := queue_count();
-  rs := slot_of(retire);
-  ds := slot_of(dispatch);
-  as := slot_of(alloc);
-  retire_occupied := count != 0;
-  dispatch_queued := dispatch != alloc;
-  retire_issued := retire_occupied & dispatch != retire & !(current_active & current_slot = rs)
-                   & retire_phase = R_ISSUED;
-  aborting := abort_core;
-  frame_turn := frames() & turn = 0;
-  read_room := read_tag_count < TAG_DEPTH;
-  fetched_q := fetched;
-  walk_state_q := walk_state;
-  fetch_state_q := fetch_state;
-  fetch_outstanding_q := fetch_outstanding;
-  owed_q := owed;
-  eof_written := false;
-  wrote_back := false;
-  write_room := write_tag_count < TAG_DEPTH;
+  done_now := s4.valid & s4.done;
+  progress := false;
+  out := s4;
+  clear_output(out_next);
+  restart := restart_level();
+  pairing := pair_pending();
 
-  held_now := false;
-  if frame_turn then
-    held_now := start_holds(fetch_pointer);
-  endif;
-
-  if frames() then
-    held := fetch_held;
-    if walk_state != W_IDLE then
-      if walk_pointer = fetch_pointer then
-        held := true;
-      endif;
+  -- S0: the visited channel's rows, flags and levels
+  clear_stage(n1);
+  v := (turn + TURNS - first_turn()) % TURNS;
+  if v < 2 then
+    m := v;
+    n1.valid := true;
+    n1.m := m;
+    n1.row := rows[m];
+    n1.entries := held[m];
+    if late_held.valid & late_held.m = m then
+      held[m][late_held.slot] := late_held.desc;
+      clear_output(late_held);
     endif;
-  else
-    held := queue_holds(fetch_pointer);
-  endif;
-  if refetch_head then
-    held := false;
-  endif;
-
-  fetch_allowed := fetch_state = F_READY & !aborting & !fetched & !fetch_outstanding & count < SLOTS & !held;
-  if frames() then
-    fetch_allowed := fetch_allowed & fetch_turn & (frame_settled | BUG = 4)
-                     & !(frame_start_next & !refetch_head & start_count = STARTS);
-  endif;
-
-  burst_ready := current_active & !aborting & buffered & !in_discard;
-
-  request_write_back := retire_issued & (slot_outstanding[rs] = 0 | BUG = 1) & !slot_discard[rs]
-                        & retire_loaded & write_room;
-  request_release := !frames() & retire_phase = R_RELEASE & retire_loaded & write_room;
-  request_walk_read := frames() & walk_state = W_READ & read_room;
-  request_walk_clear := frames() & walk_state = W_CLEAR & write_room;
-  request_fetch := fetch_allowed & read_room;
-  request_data := burst_ready & write_room;
-  load := !command_valid & (request_write_back | request_release | request_walk_read
-                            | request_walk_clear | request_fetch | request_data);
-
-  undefine load_command;
-  loading_data := false;
-  if load then
-    if request_write_back then
-      load_command.kind := STATUS;
-      load_command.desc := retire_desc;
-      load_command.slot := rs;
-      load_command.done := !slot_failed[rs] & !slot_aborted[rs];
-      load_command.actual := slot_counted[rs] ? slot_actual[rs] : 0;
-      assert retire_desc = slot_desc[rs] "write-back to another descriptor than its slot's";
-    elsif request_release then
-      load_command.kind := RELEASE;
-      load_command.desc := retire_desc;
-      load_command.slot := rs;
-      load_command.done := false;
-      load_command.actual := 0;
-    elsif request_walk_read then
-      load_command.kind := WALK_READ;
-      load_command.desc := walk_pointer;
-      load_command.slot := 0;
-      load_command.done := false;
-      load_command.actual := 0;
-    elsif request_walk_clear then
-      load_command.kind := WALK_CLEAR;
-      load_command.desc := walk_pointer;
-      load_command.slot := 0;
-      load_command.done := false;
-      load_command.actual := 0;
-    elsif request_fetch then
-      load_command.kind := FETCH;
-      load_command.desc := fetch_pointer;
-      load_command.slot := as;
-      load_command.done := false;
-      load_command.actual := 0;
-    else
-      loading_data := true;
-      load_command.kind := DATA;
-      load_command.desc := current_desc;
-      load_command.slot := current_slot;
-      load_command.done := false;
-      load_command.actual := 0;
+    n1.flags := flags[m];
+    n1.core := core_in_reset;
+    n1.restart := restart;
+    n1.pair := pair_number;
+    n1.idle := !masters[m].active;
+    if masters[m].active then
+      n1.active_slot := masters[m].slot;
     endif;
-  endif;
-
-  -- lookup request, retire slot first
-  lookup_request := false;
-  request_kind := L_DISPATCH;
-  request_slot := 0;
-  if !lookup_waiting then
-    if retire_occupied & !retire_loaded then
-      lookup_request := true;
-      request_kind := L_RETIRE;
-      request_slot := rs;
-    elsif dispatch_queued & !dispatch_loaded then
-      lookup_request := true;
-      request_kind := L_DISPATCH;
-      request_slot := ds;
+    n1.mailbox_empty := !masters[m].mailbox_valid & (WORD_HOLD = 0 | !masters[m].word_valid);
+    n1.in_flight := masters[m].in_flight > 0;
+    n1.completed := masters[m].completed;
+    n1.halted := masters[m].halted;
+    if masters[m].halted then
+      n1.halt_slot := masters[m].halt_slot;
     endif;
+    n1.master_drained := !masters[m].active & masters[m].in_flight = 0 & !masters[m].mailbox_valid
+                         & !masters[m].command_valid & !masters[m].stopped_owed;
+    n1.aborted := masters[m].aborted;
+    n1.unstarted := masters[m].unstarted;
+    n1.register_live := port.live & port.m = m;
+    n1.live := n1.register_live;
   endif;
-  response := lookup_waiting & lookup_age = LOOKUP_LATENCY-1;
 
-  drained := count = 0 & !current_active & !outstanding() & !fetch_outstanding & !fetched
-             & !command_valid & !in_discard;
-  -- the engine restarts once every channel has drained and no frame pair is being counted
-  restart := restart_others & drained & !pair & !pair_done & !frame_done;
+  -- S1: choice, completion row of the retire slot, register fields
+  n2 := s1;
+  if s1.valid then
+    choose(n2);
+    if WAIT_CHECK = 1 then
+      count_waits(n2);
+    endif;
+    n2.completion := completion[s1.m][slot_of(s1.row.retire)];
+    if n2.action = A_REGISTER then
+      n2.op := port.op;
+      n2.id := port.id;
+    endif;
+    n2.live := s1.live & open & !abandon;
+  endif;
 
-  -- memory: serve the oldest accepted command into the return registers
-  new_read.valid := false;
-  new_token.valid := false;
-  undefine new_read.kind; undefine new_read.slot; undefine new_read.owned; undefine new_read.gen;
-  undefine new_read.eof; undefine new_read.next; undefine new_read.failed;
-  undefine new_token.kind; undefine new_token.slot; undefine new_token.owned; undefine new_token.gen;
-  undefine new_token.eof; undefine new_token.next; undefine new_token.failed;
-  if serve & pending_count > 0 then
-    served := pending[0];
-    d := served.desc;
-    switch served.kind
-    case FETCH, WALK_READ:
-      if served.kind = WALK_READ then
-        assert owned[d] "walk reached a descriptor hardware does not own";
-      endif;
-      new_read.valid := true;
-      new_read.kind := served.kind;
-      new_read.slot := served.slot;
-      new_read.owned := owned[d];
-      new_read.gen := gen[d];
-      new_read.eof := eof[d];
-      new_read.next := next[d];
-      new_read.failed := false;
-    case DATA:
-      assert owned[d] "write into a buffer hardware does not own";
-      new_token.valid := true;
-      new_token.kind := DATA;
-      new_token.slot := served.slot;
-      new_token.failed := fail;
-      if fail then
-        cut[d] := true;
-        errors_left := 0;
-      else
-        landed[d] := landed[d] + 1;
-      endif;
-    case STATUS:
-      assert owned[d] "status written to a descriptor hardware does not own";
-      if served.done then
-        assert landed[d] = BURSTS & !cut[d] "status done before every burst landed";
-      endif;
-      assert served.actual = landed[d] "actual bytes differ from the bursts that landed";
-      written[d] := true;
-      new_token.valid := true;
-      new_token.kind := STATUS;
-      new_token.slot := served.slot;
-      new_token.failed := false;
-    case RELEASE, WALK_CLEAR:
-      assert owned[d] "release of a descriptor hardware does not own";
-      assert written[d] "release before write-back";
-      if served.kind = WALK_CLEAR then
-        assert paired[d] "release of a frame that no frame pair covers";
-      endif;
-      owned[d] := false;
-      new_token.valid := true;
-      new_token.kind := served.kind;
-      new_token.slot := served.slot;
-      new_token.failed := false;
+  -- S2: the descriptor table reads its array
+  n3 := s2;
+  if s2.valid then
+    m := s2.m;
+    r := s2.row;
+    switch s2.action
+    case A_DISPATCH:
+      n3.row0 := table0[m][slot_of(r.dispatch)];
+    case A_FETCH_RETURN:
+      n3.row2 := table2[m][slot_of(r.alloc)];
+    case A_RETIRE_TOKEN, A_WRITE_BACK, A_RELEASE:
+      n3.row1 := table1[m][slot_of(r.retire)];
+    case A_WALK_TOKEN, A_WALK_CLEAR:
+      n3.walk_next := walk_next[m];
+      n3.walk_eof := walk_eof[m];
+    case A_HALT_FINAL:
+      n3.row0 := table0[m][r.halt_slot];
     endswitch;
-    for i: 0..MEMORY_DEPTH-2 do
+    n3.live := s2.live & open & !abandon;
+  endif;
+
+  -- S3: squash or execute, rows written at the end of this cycle
+  commit := false;
+  squash := false;
+  dropped := false;
+  frame_inc[0] := false;
+  frame_inc[1] := false;
+  if s3.valid then
+    s := s3;
+    m := s.m;
+    r := s.row;
+    rs := slot_of(r.retire);
+    as := slot_of(r.alloc);
+    squash := false;
+    switch s.action
+    case A_REGISTER:
+      if LIVE_COPY = 1 then
+        squash := !(s.live & open & !abandon);
+      else
+        squash := !(port.live & open & !abandon);
+      endif;
+      if BUG = 3 then
+        squash := false;
+      endif;
+      dropped := squash;
+
+      -- a request is abandoned only at the time-out, long after its bound, so a squashed
+      -- register action does not count against the waits of the other actions
+      if squash then
+        for a: action_t do
+          if waits[m][a] > 0 then
+            waits[m][a] := waits[m][a] - 1;
+          endif;
+        endfor;
+      endif;
+    case A_DISPATCH:
+      squash := frames() & core_in_reset | masters[m].halted;
+    case A_FETCH_ISSUE:
+      squash := frames() & core_in_reset;
+    endswitch;
+
+    if !squash then
+      out_next.valid := true;
+      out_next.m := m;
+      out_next.dispatch := false;
+      out_next.mailbox := false;
+      out_next.stop_set := false;
+      out_next.stop_clear := false;
+      out_next.halt_clear := false;
+      out_next.done := false;
+      out_next.row_late := false;
+      r.last_register := s.action = A_REGISTER;
+
+      switch s.action
+      case A_REGISTER:
+        commit := true;
+        out_next.done := true;
+        assert open & request.id = s.id "register request executed for another request";
+        assert !executed[s.id] "register request executed twice";
+        executed[s.id] := true;
+        switch s.op
+        case OP_STOP:
+          if r.run then
+            r.run := false;
+            r.abort_stop := true;
+            r.alloc := r.dispatch;
+            if r.fetch_outstanding then
+              r.fetch_stale := true;
+            endif;
+            out_next.stop_set := true;
+          endif;
+          r.fetch_state := F_IDLE;
+        case OP_NEXT:
+          assert !r.run "DMA_NEXT written while RUN is set";
+          r.fetch_pointer := expect[m];
+        case OP_START:
+          r.run := true;
+          r.halted := false;
+          out_next.halt_clear := true;
+          r.fetch_state := F_READY;
+          r.refetch_head := false;
+          r.frame_start_next := true;
+        endswitch;
+
+      case A_ABORT:
+        if frames() & r.run & s.core & !r.abort_core then
+          r.abort_core := true;
+        else
+          r.abort_halt := true;
+          r.halt_slot := s.halt_slot;
+          -- every dispatched slot after the failing one is discarded
+          for i: slot_t do
+            if (i + SLOTS - s.halt_slot) % SLOTS > 0
+               & (i + SLOTS - slot_of(r.retire)) % SLOTS < distance(r.retire, r.dispatch)
+               & (i + SLOTS - slot_of(r.retire)) % SLOTS > (s.halt_slot + SLOTS - slot_of(r.retire)) % SLOTS then
+              r.discard[i] := true;
+            endif;
+          endfor;
+        endif;
+        r.alloc := r.dispatch;
+        if r.fetch_outstanding then
+          r.fetch_stale := true;
+        endif;
+        out_next.stop_set := frames();
+
+      case A_REWIND:
+        r.abort_core := false;
+        out_next.stop_clear := true;
+        if r.starts > r.events then
+          d := s.entries[(r.base + r.events) % HELD];
+          assert d = frame_head[m] "rewind target is not the frame head";
+          r.fetch_pointer := d;
+          r.refetch_head := true;
+          r.starts := r.events + 1;
+          r.fetch_state := F_READY;
+        else
+          assert r.fetch_state = F_END | r.fetch_pointer = frame_head[m] "rewind target is not the frame head";
+          r.refetch_head := false;
+          r.frame_start_next := true;
+          if r.fetch_state != F_END then
+            r.fetch_state := F_READY;
+          endif;
+        endif;
+        if r.completed > r.events then
+          r.completed := r.events;
+        endif;
+        for p: desc_t do
+          memory[m][p].ran := false;
+        endfor;
+        expect[m] := frame_head[m];
+        data_frames[m] := 0;
+
+      case A_DISPATCH:
+        r.dispatch := step(r.dispatch);
+        out_next.dispatch := true;
+        out_next.slot := slot_of(s.row.dispatch);
+        out_next.gen := r.gen[slot_of(s.row.dispatch)];
+        out_next.desc := s.row0.desc;
+        assert s.row0.gen = memory[m][s.row0.desc].gen | !memory[m][s.row0.desc].owned
+               "dispatch of a stale descriptor copy";
+
+      case A_FETCH_RETURN:
+        r.fetch_outstanding := false;
+        if r.fetch_stale | aborting(r) | r.fetch_state != F_BUSY then
+          r.fetch_stale := false;
+          if r.fetch_state = F_BUSY then
+            r.fetch_state := F_READY;
+          endif;
+        else
+          assert s.row2.desc = r.fetch_pointer "fetch return reads another descriptor's row";
+          if !s.row2.owned then
+            r.fetch_state := F_POLL;
+            r.poll := POLL_VISITS;
+          else
+            assert !occupied(r, as) "queue slot overwritten";
+            if GENERATION = 1 then
+              r.gen[as] := 1 - r.row_gen[as];
+            else
+              r.gen[as] := 1 - r.gen[as];
+            endif;
+            r.discard[as] := false;
+            r.alloc := step(r.alloc);
+            if frames() then
+              if r.refetch_head then
+                r.refetch_head := false;
+              elsif r.frame_start_next then
+                if BUG = 1 then
+                  late_held.valid := true;
+                  late_held.m := m;
+                  late_held.slot := (r.base + r.starts) % HELD;
+                  late_held.desc := r.fetch_pointer;
+                else
+                  held[m][(r.base + r.starts) % HELD] := r.fetch_pointer;
+                endif;
+                r.starts := r.starts + 1;
+              endif;
+              r.frame_start_next := s.row2.eof;
+            else
+              if BUG = 1 then
+                late_held.valid := true;
+                late_held.m := m;
+                late_held.slot := as;
+                late_held.desc := r.fetch_pointer;
+              else
+                held[m][as] := r.fetch_pointer;
+              endif;
+            endif;
+            if s.row2.eoc then
+              r.fetch_state := F_END;
+            else
+              r.fetch_state := F_READY;
+              r.fetch_pointer := s.row2.next;
+            endif;
+          endif;
+        endif;
+        flags[m].fetch := false;
+
+      case A_FETCH_ISSUE:
+        r.fetch_outstanding := true;
+        r.fetch_state := F_BUSY;
+        out_next.mailbox := true;
+        out_next.command := descriptor_command(C_FETCH, r.fetch_pointer, as);
+
+      case A_RETIRE_TOKEN:
+        flags[m].retire := false;
+        if r.phase = P_WRITE_BACK then
+          assert s.row1.desc = dispatched[m][rs] "token of another descriptor";
+          if frames() then
+            if s.row1.eof & status_code(s) = CODE_OK then
+              r.completed := r.completed + 1;
+              frame_inc[m] := KIND = CORE_WRITE;
+            endif;
+            r.retire := step(r.retire);
+            r.phase := P_ISSUED;
+            undefine dispatched[m][rs];
+          else
+            r.phase := P_RELEASE;
+          endif;
+        else
+          assert r.phase = P_RELEASING "retire token in no write phase";
+          r.retire := step(r.retire);
+          r.phase := P_ISSUED;
+          undefine dispatched[m][rs];
+        endif;
+        progress := PROGRESS_CHECK = 1;
+
+      case A_WALK_TOKEN:
+        flags[m].walk_token := false;
+        assert r.walk_state = W_CLEARING "walk token the walk did not expect";
+        if s.walk_eof then
+          r.base := (r.base + 1) % HELD;
+          r.starts := r.starts - 1;
+          r.events := r.events - 1;
+          r.completed := r.completed - 1;
+          r.walk_state := W_IDLE;
+          undefine r.walk_pointer;
+        else
+          r.walk_pointer := s.walk_next;
+          r.walk_state := W_READ;
+        endif;
+
+      case A_COMPLETE:
+        r.phase := P_COMPLETE;
+
+      case A_WRITE_BACK:
+        r.phase := P_WRITE_BACK;
+        out_next.mailbox := true;
+        out_next.command := descriptor_command(C_STATUS, s.row1.desc, rs);
+        out_next.word := port_word(C_STATUS, s.row1.desc, actual_words(s), status_code(s));
+
+      case A_RELEASE:
+        r.phase := P_RELEASING;
+        out_next.mailbox := true;
+        out_next.command := descriptor_command(C_RELEASE, s.row1.desc, rs);
+        out_next.word := port_word(C_RELEASE, s.row1.desc, 0, CODE_OK);
+
+      case A_DROP:
+        r.discard[rs] := false;
+        r.retire := step(r.retire);
+        r.phase := P_ISSUED;
+        undefine dispatched[m][rs];
+
+      case A_WALK_START:
+        r.walk_pointer := s.entries[r.base];
+        r.walk_state := W_READ;
+
+      case A_WALK_READ:
+        r.walk_state := W_READING;
+        out_next.mailbox := true;
+        out_next.command := descriptor_command(C_WALK_READ, r.walk_pointer, 0);
+
+      case A_WALK_CLEAR:
+        flags[m].walk := false;
+        r.walk_state := W_CLEARING;
+        out_next.mailbox := true;
+        out_next.command := descriptor_command(C_WALK_CLEAR, r.walk_pointer, 0);
+        out_next.word := port_word(C_WALK_CLEAR, r.walk_pointer, 0, CODE_OK);
+
+      case A_HALT_FINAL:
+        r.abort_halt := false;
+        r.halted := true;
+        r.fetch_pointer := s.row0.desc;
+        r.fetch_state := F_STOP;
+
+      case A_STOP_FINAL:
+        r.abort_stop := false;
+        out_next.stop_clear := true;
+      endswitch;
+
+      if GENERATION = 1 & (s.action = A_RETIRE_TOKEN | s.action = A_DROP) & r.retire != s.row.retire then
+        r.row_gen[rs] := s.completion.gen;
+      endif;
+
+      if BUG = 5 then
+        out_next.row_late := true;
+        out_next.row := r;
+      else
+        rows[m] := r;
+      endif;
+      drained_bits[m] := !r.abort_core
+                         | s.master_drained & queue_count(r) = 0 & !r.fetch_outstanding;
+      taken[m] := r.pair_taken;
+      if out_next.done | out_next.dispatch | out_next.mailbox | out_next.stop_set
+         | out_next.stop_clear | out_next.halt_clear | out_next.row_late then
+      else
+        clear_output(out_next);
+      endif;
+    endif;
+  endif;
+
+  -- masters: command register, burst boundary, then the S4 loads at the end of the cycle
+  for k: channel_t do
+    cm := masters[k];
+    nm := cm;
+    load_data[k] := false;
+    if !cm.command_valid then
+      if cm.mailbox_valid then
+        nm.command_valid := true;
+        nm.command := cm.mailbox;
+        nm.mailbox_valid := false;
+        undefine nm.mailbox;
+      elsif cm.active & !cm.stop & !cm.halted & !(frames() & core_in_reset)
+            & cm.in_flight < IN_FLIGHT then
+        load_data[k] := true;
+        d := cm.desc;
+        if cm.issued = 0 then
+          assert memory[k][d].owned "data burst of a descriptor hardware does not own";
+          assert !memory[k][d].ran "descriptor run twice in one ownership period";
+          assert d = expect[k] "descriptor out of list order";
+          memory[k][d].ran := true;
+          memory[k][d].landed := 0;
+          memory[k][d].cut := false;
+          expect[k] := next[d];
+        endif;
+        nm.command_valid := true;
+        undefine nm.command;
+        nm.command.kind := C_DATA;
+        nm.command.desc := d;
+        nm.command.slot := cm.slot;
+        nm.command.gen := cm.gen;
+        nm.command.last := cm.issued + 1 = BURSTS;
+        nm.issued := cm.issued + 1;
+        nm.in_flight := cm.in_flight + 1;
+        if cm.issued + 1 = BURSTS then
+          nm.active := false;
+          undefine nm.slot;
+          undefine nm.gen;
+          undefine nm.desc;
+          undefine nm.issued;
+        endif;
+      endif;
+    endif;
+
+    -- an abort or a local halt stops the descriptor at the burst boundary
+    if cm.active & (cm.stop | cm.halted) & !load_data[k] then
+      if cm.issued = 0 then
+        nm.unstarted[cm.slot] := true;
+      else
+        nm.aborted[cm.slot] := true;
+      endif;
+      nm.stopped_owed := true;
+      nm.active := false;
+      undefine nm.slot;
+      undefine nm.gen;
+      undefine nm.desc;
+      undefine nm.issued;
+    endif;
+    masters_next[k] := nm;
+  endfor;
+
+  -- arbiter, which grants at once while the memory has room
+  grant := pending_count < MEMORY_DEPTH & (masters[0].command_valid | masters[1].command_valid);
+  if grant then
+    if masters[0].command_valid & masters[1].command_valid then
+      g := grant_next;
+    elsif masters[0].command_valid then
+      g := 0;
+    else
+      g := 1;
+    endif;
+    grant_next := 1 - g;
+  endif;
+
+  -- memory executes the oldest granted command; its last word or token is on the port this cycle
+  undefine cap;
+  cap.valid := false;
+  undefine event;
+  event.valid := false;
+  if serve then
+    served_request := pending[0];
+    m := served_request.m;
+    d := served_request.command.desc;
+    switch served_request.command.kind
+    case C_FETCH, C_WALK_READ:
+      if served_request.command.kind = C_WALK_READ then
+        assert memory[m][d].owned "walk reached a descriptor hardware does not own";
+      endif;
+      cap.valid := true;
+      cap.age := 1;
+      cap.m := m;
+      cap.walk := served_request.command.kind = C_WALK_READ;
+      cap.slot := served_request.command.slot;
+      cap.row.desc := d;
+      cap.row.gen := memory[m][d].gen;
+      cap.row.owned := memory[m][d].owned;
+      cap.row.next := next[d];
+      cap.row.eof := eof[d];
+      cap.row.eoc := eoc[d];
+    case C_DATA:
+      assert memory[m][d].owned "data burst of a descriptor hardware does not own";
+      event.valid := true;
+      event.m := m;
+      event.desc := d;
+      event.slot := served_request.command.slot;
+      event.gen := served_request.command.gen;
+      event.last := served_request.command.last;
+      event.failed := fail;
+      event.dropped := reads(m)
+                       & (frames() & (core_in_reset | masters[m].stop)
+                          | masters[m].halted & masters[m].halt_slot != event.slot);
+      if BUG = 2 then
+        event.row := completion[m][event.slot];
+      endif;
+      if fail then
+        errors_left := 0;
+        memory[m][d].cut := true;
+        event.words := 0;
+        if !masters_next[m].halted then
+          masters_next[m].halted := true;
+          masters_next[m].halt_slot := event.slot;
+        endif;
+      elsif event.dropped then
+        event.words := 0;
+      else
+        event.words := 1;
+        memory[m][d].landed := memory[m][d].landed + 1;
+      endif;
+    case C_STATUS, C_RELEASE, C_WALK_CLEAR:
+      if !masters[m].word_valid then
+        error "descriptor write without its word";
+      endif;
+      if masters[m].word.kind != served_request.command.kind | masters[m].word.desc != d then
+        error "descriptor word written from another command";
+      endif;
+      assert memory[m][d].owned "descriptor write to a descriptor hardware does not own";
+      masters_next[m].word_valid := false;
+      undefine masters_next[m].word;
+      switch served_request.command.kind
+      case C_STATUS:
+        assert d = dispatched[m][served_request.command.slot] "write-back out of list order";
+        assert masters[m].word.actual = memory[m][d].landed "actual bytes differ from the bursts that landed";
+        if masters[m].word.code = CODE_OK then
+          assert memory[m][d].landed = BURSTS & !memory[m][d].cut "status done before every burst landed";
+        elsif masters[m].word.code = CODE_MEMORY then
+          assert memory[m][d].cut "memory error status without a cut burst";
+        endif;
+        memory[m][d].written := true;
+        flags[m].retire := true;
+      case C_RELEASE:
+        assert d = dispatched[m][served_request.command.slot] "ownership returned out of list order";
+        assert memory[m][d].written "ownership returned before the write-back";
+        memory[m][d].owned := false;
+        flags[m].retire := true;
+      case C_WALK_CLEAR:
+        assert memory[m][d].written "ownership returned before the write-back";
+        assert memory[m][d].paired "release of a frame that no frame pair covers";
+        memory[m][d].owned := false;
+        flags[m].walk_token := true;
+      endswitch;
+    endswitch;
+    for i: 0..MEMORY_DEPTH-1 do
       if i + 1 < pending_count then
         pending[i] := pending[i+1];
       else
         undefine pending[i];
       endif;
     endfor;
-    undefine pending[MEMORY_DEPTH-1];
     pending_count := pending_count - 1;
   endif;
-
-  -- arbiter takes the command register
-  accepted := command_valid & ready & pending_count < MEMORY_DEPTH;
-  if accepted then
-    pending[pending_count] := command;
+  if grant then
+    pending[pending_count].m := g;
+    pending[pending_count].command := masters[g].command;
     pending_count := pending_count + 1;
-    if command.kind = FETCH | command.kind = WALK_READ then
-      assert read_tag_count < TAG_DEPTH "read tag overrun";
-      read_tags[read_tag_count] := command.kind;
-      read_tag_count := read_tag_count + 1;
-    else
-      assert write_tag_count < TAG_DEPTH "write tag overrun";
-      write_tags[write_tag_count].kind := command.kind;
-      write_tags[write_tag_count].slot := command.slot;
-      write_tag_count := write_tag_count + 1;
-    endif;
+    masters_next[g].command_valid := false;
+    undefine masters_next[g].command;
   endif;
 
-  count_next := start_count;
-  events_next := events;
-  completed_next := completed;
-  base_next := start_base;
-  walk_ends := false;
-  retire_step := false;
-  last_written := SLOTS;
-
-  -- the fetched descriptor is queued a cycle after its last word
-  if fetched_q then
-    fetched := false;
-    fetch_outstanding := false;
-    fetch_stale := false;
-    if fetch_stale | aborting | fetch_state != F_BUSY then
-      if fetch_state = F_BUSY then
-        fetch_state := F_READY;
-      endif;
-    elsif !fetched_owned then
-      fetch_state := F_POLL;
+  -- completion unit: C2 adds the burst registered by C1 and writes its row back
+  if c1.valid then
+    m := c1.m;
+    if BUG = 2 then
+      row := c1.row;
     else
-      assert !occupied(as) "queue slot overwritten";
-      slot_desc[as] := fetch_pointer;
-      slot_gen[as] := fetched_gen;
-      slot_eof[as] := fetched_eof;
-      slot_outstanding[as] := 0;
-      slot_failed[as] := false;
-      slot_aborted[as] := false;
-      slot_discard[as] := false;
-      slot_counted[as] := false;
-      undefine slot_actual[as];
-      if actual_last = as then
-        actual_open := false;
-      endif;
-      last_written := as;
-      alloc := step(alloc);
-      if frames() then
-        if refetch_head then
-          refetch_head := false;
-        elsif frame_start_next then
-          entries[(start_base + start_count) % STARTS] := fetch_pointer;
-          count_next := count_next + 1;
-        endif;
-        frame_start_next := fetched_eof;
-      endif;
-      fetch_state := F_READY;
-      fetch_pointer := fetched_next;
+      row := completion[m][c1.slot];
     endif;
-    undefine fetched_owned;
-    undefine fetched_gen;
-    undefine fetched_eof;
-    undefine fetched_next;
+    if row.gen != c1.gen then
+      row.gen := c1.gen;
+      row.words := 0;
+      row.failed := false;
+      row.dropped := false;
+    endif;
+    assert row.words + c1.words <= BURSTS "completion row counts more than its descriptor";
+    row.words := row.words + c1.words;
+    row.failed := row.failed | c1.failed;
+    row.dropped := row.dropped | c1.dropped;
+    completion[m][c1.slot] := row;
+    masters_next[m].in_flight := masters_next[m].in_flight - 1;
+    if c1.last then
+      masters_next[m].completed := step(masters_next[m].completed);
+      if KIND = CORE_READ & eof[c1.desc] & !row.failed & !row.dropped then
+        data_frames[m] := data_frames[m] + 1;
+      endif;
+    endif;
   endif;
-  -- descriptor words of this cycle
-  if read_return.valid then
-    if read_tag_count = 0 | read_tags[0] != read_return.kind then
-      error "descriptor word the channel did not ask for";
+  c1 := event;
+  for k: channel_t do
+    if masters_next[k].stopped_owed & masters_next[k].in_flight = 0 then
+      masters_next[k].stopped_owed := false;
+      masters_next[k].completed := step(masters_next[k].completed);
     endif;
-    if read_return.kind = FETCH then
-      if !fetch_outstanding then
-        error "descriptor the prefetcher did not ask for";
-      endif;
-      fetched := true;
-      fetched_owned := read_return.owned;
-      fetched_gen := read_return.gen;
-      fetched_eof := read_return.eof;
-      fetched_next := read_return.next;
+  endfor;
+
+  -- descriptor capture: row 2 at the last word + 2, row 0 at + 3, row 1 at + 4, then the flag
+  if flag_pending.valid then
+    if flag_pending.walk then
+      flags[flag_pending.m].walk := true;
     else
-      if walk_state != W_READING then
-        error "descriptor the walk did not ask for";
-      endif;
-      walk_end := read_return.eof;
-      walk_next := read_return.next;
-      walk_state := W_CLEAR;
+      flags[flag_pending.m].fetch := true;
     endif;
-    for i: 0..TAG_DEPTH-2 do
-      if i + 1 < read_tag_count then
-        read_tags[i] := read_tags[i+1];
-      else
-        undefine read_tags[i];
+  endif;
+  clear_output(out);
+  undefine flag_pending;
+  flag_pending.valid := false;
+  if capture.valid then
+    m := capture.m;
+    if capture.walk then
+      if capture.age = 2 then
+        walk_next[m] := capture.row.next;
+        walk_eof[m] := capture.row.eof;
+        flag_pending := capture;
+      endif;
+    else
+      switch capture.age
+      case 2:
+        table2[m][capture.slot] := capture.row;
+      case 3:
+        table0[m][capture.slot].desc := capture.row.desc;
+        table0[m][capture.slot].gen := capture.row.gen;
+      case 4:
+        table1[m][capture.slot].desc := capture.row.desc;
+        table1[m][capture.slot].eof := capture.row.eof;
+        flag_pending := capture;
+      endswitch;
+    endif;
+    if capture.age = 4 then
+      undefine capture;
+      capture.valid := false;
+    else
+      capture.age := capture.age + 1;
+    endif;
+  endif;
+  if cap.valid then
+    assert !capture.valid "descriptor capture overwritten";
+    capture := cap;
+  endif;
+
+  -- S4: the master of the visit loads the shared buses at the end of the cycle
+  out := s4;
+  if out.valid then
+    m := out.m;
+    if out.dispatch then
+      assert !masters[m].active "dispatch to a busy master";
+      masters_next[m].active := true;
+      masters_next[m].slot := out.slot;
+      masters_next[m].gen := out.gen;
+      masters_next[m].desc := out.desc;
+      masters_next[m].issued := 0;
+      masters_next[m].aborted[out.slot] := false;
+      masters_next[m].unstarted[out.slot] := false;
+      dispatched[m][out.slot] := out.desc;
+    endif;
+    if out.mailbox then
+      assert !masters[m].mailbox_valid "mailbox overwritten";
+      masters_next[m].mailbox_valid := true;
+      masters_next[m].mailbox := out.command;
+      if out.command.kind != C_FETCH & out.command.kind != C_WALK_READ then
+        masters_next[m].word_valid := true;
+        masters_next[m].word := out.word;
+      endif;
+    endif;
+    if out.stop_set then
+      masters_next[m].stop := true;
+    endif;
+    if out.stop_clear then
+      masters_next[m].stop := false;
+    endif;
+    if out.halt_clear then
+      masters_next[m].halted := false;
+      undefine masters_next[m].halt_slot;
+    endif;
+    if out.row_late then
+      rows[m] := out.row;
+    endif;
+  endif;
+  masters := masters_next;
+  s4 := out_next;
+  s3 := n3;
+  s2 := n2;
+  s1 := n1;
+
+  -- engine: frame pairs, one-sided counts, restart level
+  if pairing then
+    -- only differences of frame-pair numbers matter, so the model keeps the engine's
+    -- number at zero and moves every copy taken from it back by one instead
+    for k: channel_t do
+      rows[k].pair_taken := (rows[k].pair_taken + 7) % 8;
+      taken[k] := (taken[k] + 7) % 8;
+    endfor;
+    if s1.valid then
+      s1.pair := (s1.pair + 7) % 8;
+      s1.row.pair_taken := (s1.row.pair_taken + 7) % 8;
+    endif;
+    if s2.valid then
+      s2.pair := (s2.pair + 7) % 8;
+      s2.row.pair_taken := (s2.row.pair_taken + 7) % 8;
+    endif;
+    if s3.valid then
+      s3.pair := (s3.pair + 7) % 8;
+      s3.row.pair_taken := (s3.row.pair_taken + 7) % 8;
+    endif;
+    if s4.valid then
+      if s4.row_late then
+        s4.row.pair_taken := (s4.row.pair_taken + 7) % 8;
+      endif;
+    endif;
+    for k: channel_t do
+      mark_paired(k, frame_head[k]);
+      frame_head[k] := frame_after(frame_head[k]);
+      if KIND = CORE_READ & k < ACTIVE & data_frames[k] > 0 then
+        data_frames[k] := data_frames[k] - 1;
       endif;
     endfor;
-    undefine read_tags[TAG_DEPTH-1];
-    read_tag_count := read_tag_count - 1;
   endif;
-
-  if fetch_state_q = F_POLL & poll_done then
-    fetch_state := F_READY;
-  endif;
-
-  -- write-done tokens of this cycle
-  if token_return.valid then
-    if write_tag_count = 0 | write_tags[0].kind != token_return.kind
-       | write_tags[0].slot != token_return.slot then
-      error "token the channel did not expect";
+  for k: channel_t do
+    if restart & !restart_q then
+      frame_counts[k] := 0;
+    elsif pairing & frame_counts[k] > 0 then
+      frame_counts[k] := frame_counts[k] - 1;
     endif;
-    s := token_return.slot;
-    switch token_return.kind
-    case DATA:
-      assert occupied(s) & slot_outstanding[s] > 0 "token for a slot without writes";
-      slot_outstanding[s] := slot_outstanding[s] - 1;
-      if token_return.failed then
-        slot_failed[s] := true;
-      else
-        -- bursts complete in dispatch order, so one running sum serves every slot
-        assert !actual_open | actual_last = s | slot_outstanding[actual_last] = 0
-               "a burst completed ahead of the running descriptor";
-        if actual_open & actual_last = s then
-          sum := actual_total + 1;
-        else
-          sum := 1;
-        endif;
-        actual_total := sum;
-        actual_last := s;
-        actual_open := true;
-        slot_actual[s] := sum;
-        slot_counted[s] := true;
-      endif;
-    case STATUS:
-      assert s = rs & retire_phase = R_WRITE_BACK "status token out of order";
-      if frames() then
-        if retire_eof & !slot_failed[s] & !slot_aborted[s] then
-          eof_written := true;
-          completed_next := completed_next + 1;
-          owed := owed + 1;
-        endif;
-        retire_step := true;
-      else
-        retire_phase := R_RELEASE;
-      endif;
-      wrote_back := true;
-    case RELEASE:
-      assert s = rs & retire_phase = R_RELEASING "release token out of order";
-      retire_step := true;
-    case WALK_CLEAR:
-      if walk_state != W_CLEARING then
-        error "release token the walk did not expect";
-      endif;
-      if walk_end then
-        walk_ends := true;
-        base_next := (start_base + 1) % STARTS;
-        count_next := count_next - 1;
-        events_next := events_next - 1;
-        completed_next := completed_next - 1;
-        walk_state := W_IDLE;
-        undefine walk_pointer;
-        undefine walk_end;
-        undefine walk_next;
-      else
-        walk_pointer := walk_next;
-        walk_state := W_READ;
-      endif;
-    endswitch;
-    for i: 0..TAG_DEPTH-2 do
-      if i + 1 < write_tag_count then
-        write_tags[i] := write_tags[i+1];
-      else
-        undefine write_tags[i];
-      endif;
-    endfor;
-    undefine write_tags[TAG_DEPTH-1];
-    write_tag_count := write_tag_count - 1;
-  endif;
-
-  -- command register
-  if accepted then
-    command_valid := false;
-    undefine command;
-  endif;
-  if load then
-    command_valid := true;
-    command := load_command;
-  endif;
-  if load & request_fetch & !request_write_back & !request_release & !request_walk_read
-     & !request_walk_clear then
-    fetch_state := F_BUSY;
-    fetch_outstanding := true;
-  endif;
-
-  -- dispatcher
-  if !current_active & !aborting & dispatch_queued & dispatch_loaded then
-    dispatch := step(dispatch);
-    current_active := true;
-    current_slot := ds;
-    current_desc := dispatch_desc;
-    current_gen := dispatch_gen;
-    current_issued := 0;
-    dispatch_loaded := false;
-    undefine dispatch_desc;
-    undefine dispatch_gen;
-  endif;
-  if loading_data then
-    d := current_desc;
-    if current_issued = 0 then
-      assert owned[d] "dispatch of a descriptor hardware does not own";
-      assert gen[d] = current_gen "dispatch of a stale descriptor copy";
-      assert !ran[d] "descriptor run twice in one ownership period";
-      assert d = expect "descriptor out of list order";
-      ran[d] := true;
-      expect := next[d];
-      landed[d] := 0;
-      cut[d] := false;
+    if frame_inc[k] then
+      assert frame_counts[k] < STARTS "one-sided frame count overflows";
+      frame_counts[k] := frame_counts[k] + 1;
     endif;
-    slot_outstanding[current_slot] := slot_outstanding[current_slot] + 1;
-    current_issued := current_issued + 1;
-    if current_issued = BURSTS then
-      current_active := false;
-      undefine current_desc;
-      undefine current_gen;
-      current_issued := 0;
-    endif;
-  endif;
-
-  -- abort at a burst boundary, dropping the queued slots
-  if aborting & current_active & !loading_data then
-    if current_issued = 0 then
-      slot_discard[current_slot] := true;
+  endfor;
+  if pair then
+    if KIND = CORE_READ then
+      frame_counts[0] := 1;
     else
-      slot_aborted[current_slot] := true;
-    endif;
-    current_active := false;
-    undefine current_desc;
-    undefine current_gen;
-    current_issued := 0;
-  endif;
-  if aborting then
-    alloc := dispatch;
-    dispatch_loaded := false;
-    undefine dispatch_desc;
-    undefine dispatch_gen;
-    if retire_occupied & dispatch = retire then
-      retire_loaded := false;
-      undefine retire_desc;
-      undefine retire_eof;
+      frame_counts[1] := frame_counts[1] + 1;
     endif;
   endif;
-  if aborting & fetch_outstanding_q & !fetched_q then
-    fetch_stale := true;
-  endif;
+  restart_q := restart;
 
-  -- retire
-  if retire_issued & slot_outstanding[rs] = 0 & slot_discard[rs] then
-    retire_step := true;
+  -- the wait bounds allow one abort and one rewind, so they count from each core reset
+  if settle then
+    partner_drained := true;
   endif;
-  if load & request_write_back then
-    retire_phase := R_WRITE_BACK;
-  elsif load & request_release then
-    retire_phase := R_RELEASING;
-  endif;
-
-  -- lookups and the pointer moves that void them
-  if response then
-    lookup_waiting := false;
-    if lookup_kind = L_DISPATCH then
-      if (lookup_slot = ds & dispatch_queued & !(ABORT_DROP = 1 & aborting)) | BUG = 5 then
-        dispatch_loaded := true;
-        dispatch_desc := lookup_desc;
-        dispatch_gen := lookup_gen;
-      endif;
-    else
-      if (lookup_slot = rs & retire_occupied & !(ABORT_DROP = 1 & aborting & dispatch = retire)) | BUG = 5 then
-        retire_loaded := true;
-        retire_desc := lookup_desc;
-        retire_eof := lookup_eof;
-      endif;
-    endif;
-    undefine lookup_desc;
-    undefine lookup_gen;
-    undefine lookup_eof;
-  elsif lookup_waiting then
-    -- the table row is read at the edge after the grant
-    if lookup_age = 0 then
-      lookup_desc := slot_desc[lookup_slot];
-      lookup_gen := slot_gen[lookup_slot];
-      lookup_eof := slot_eof[lookup_slot];
-    endif;
-    lookup_age := lookup_age + 1;
-  endif;
-  if lookup_request & grant then
-    lookup_waiting := true;
-    lookup_age := 0;
-    lookup_kind := request_kind;
-    lookup_slot := request_slot;
-  endif;
-  if retire_step then
-    retire := step(retire);
-    retire_phase := R_ISSUED;
-    retire_loaded := false;
-    undefine retire_desc;
-    undefine retire_eof;
-  endif;
-
-  if frames() then
-    -- frame pairs, counted by the engine a cycle after they are pending
-    if pair_done & events_next < count_next then
-      events_next := events_next + 1;
-    endif;
-    frame_done := eof_written;
-    pair_done := pair & owed_q > 0;
-    if pair & owed_q > 0 then
-      owed := owed - 1;
-      mark_paired(frame_head);
-      frame_head := frame_after(frame_head);
-    endif;
-
-    -- release walk, started in the turn of the channel
-    if walk_state_q = W_IDLE & frame_turn & events > 0 & completed > 0 & start_count > 0 then
-      walk_state := W_READ;
-      walk_pointer := entries[start_base];
-    endif;
-    if load & request_walk_read & (WALK_ORDER = 0 | !request_write_back) then
-      walk_state := W_READING;
-    elsif load & request_walk_clear & (WALK_ORDER = 0 | !request_write_back & !request_walk_read) then
-      walk_state := W_CLEARING;
-    endif;
-
-    -- core reset: abort, and rewind in the turn of the channel once the engine restarts
-    if core_reset then
-      abort_core := true;
-    endif;
-    in_discard := core_reset;
-    if aborting & drained & restart & !core_reset & frame_turn then
-      abort_core := false;
-      if count_next > events_next then
-        if BUG = 3 then
-          target := entries[(start_base + events_next) % STARTS];
-        else
-          target := entries[(start_base + events) % STARTS];
-        endif;
-        assert target = frame_head "rewind target is not the frame head";
-        fetch_pointer := target;
-        refetch_head := true;
-        for k: start_t do
-          if (k + STARTS - base_next) % STARTS > events_next then
-            undefine entries[k];
-          endif;
-        endfor;
-        count_next := events_next + 1;
-        fetch_state := F_READY;
-      else
-        assert fetch_pointer = frame_head "rewind target is not the frame head";
-        refetch_head := false;
-        frame_start_next := true;
-      endif;
-      if completed_next > events_next then
-        completed_next := events_next;
-      endif;
-      -- a frame that only one output channel completed is run again
-      owed := 0;
-      for p: desc_t do
-        ran[p] := false;
+  if core & !core_in_reset then
+    resets_left := resets_left - 1;
+    partner_drained := !(KIND = CORE_READ | ACTIVE = 1);
+    for k: channel_t do
+      for a: action_t do
+        waits[k][a] := 0;
       endfor;
-      expect := frame_head;
-    endif;
-    if walk_ends then
-      undefine entries[start_base];
-    endif;
-
-    -- the compare is registered in the turn and used in the cycle after it, unless
-    -- the edge before that cycle may have moved the pointer or added a frame start
-    settle := !(fetched_q | response | (aborting & restart));
-    fetch_turn := frame_turn;
-    fetch_held := frame_turn & held_now;
-    frame_settled := frame_turn & settle;
-    turn := (turn + 1) % TURNS;
-
-    start_base := base_next;
-    start_count := count_next;
-    events := events_next;
-    completed := completed_next;
-  endif;
-
-  -- a walk waits only for a command that it has issued
-  if frames() & (walk_state = W_READING | walk_state = W_CLEARING) then
-    waiting_tag := false;
-    if command_valid then
-      if command.kind = WALK_READ | command.kind = WALK_CLEAR then
-        waiting_tag := true;
-      endif;
-    endif;
-    for i: 0..MEMORY_DEPTH-1 do
-      if i < pending_count then
-        if pending[i].kind = WALK_READ | pending[i].kind = WALK_CLEAR then
-          waiting_tag := true;
-        endif;
-      endif;
     endfor;
-    if new_read.valid then
-      if new_read.kind = WALK_READ then
-        waiting_tag := true;
-      endif;
+  endif;
+  core_in_reset := core;
+
+  -- register port: the request is staged in every cycle, with its live bit
+  if open then
+    port.m := request.m;
+    port.op := request.op;
+    port.id := request.id;
+    port.live := !abandon & !served & !commit & !dropped;
+  else
+    undefine port;
+    port.live := false;
+  endif;
+  served := commit | served & open;
+
+  -- interconnect and host
+  if done_now then
+    if !open then
+      error "cfg_done with no request open";
     endif;
-    if new_token.valid then
-      if new_token.kind = WALK_CLEAR then
-        waiting_tag := true;
-      endif;
+    assert executed[request.id] "cfg_done for a request that was not executed";
+    if REGISTERS = 2 then
+      assert age <= LATENCY "register access takes longer than its bound";
     endif;
-    assert waiting_tag "walk waits for a command it never issued";
+    m := request.m;
+    if REGISTERS = 1 then
+      switch host[m]
+    case H_RUNNING: host[m] := H_STOPPED;
+    case H_STOPPED: host[m] := H_NEXT_SET;
+    case H_NEXT_SET: host[m] := H_RUNNING;
+      endswitch;
+    endif;
+    open := false;
+    undefine request;
+    undefine age;
+  elsif abandon then
+    assert !executed[request.id] | BUG = 3 "an abandoned request was executed";
+    abandons_left := abandons_left - 1;
+    open := false;
+    undefine request;
+    undefine age;
+  elsif open & REGISTERS = 2 then
+    if age <= LATENCY then
+      age := age + 1;
+    endif;
+  elsif ask != 0 then
+    m := ask - 1;
+    open := true;
+    request.m := m;
+    request.id := next_id;
+    switch host[m]
+    case H_RUNNING: request.op := OP_STOP;
+    case H_STOPPED: request.op := OP_NEXT;
+    case H_NEXT_SET: request.op := OP_START;
+    endswitch;
+    if REGISTERS = 2 then
+      request.op := OP_NEXT;
+    endif;
+    undefine request.live;
+    executed[next_id] := false;
+    next_id := 1 - next_id;
+    if REGISTERS = 2 then
+      age := 0;
+    endif;
   endif;
 
-  read_return := new_read;
-  token_return := new_token;
-  progress := wrote_back;
+  turn := (turn + 1) % TURNS;
 end;
 endruleset;
 
-ruleset d: desc_t do
-  rule "host rearms a returned descriptor"
-    !owned[d]
+ruleset m: channel_t; d: desc_t do
+  rule "host sets OWNED again"
+    !memory[m][d].owned & (HOST_TURN = TURNS | turn = HOST_TURN)
   ==>
   begin
-    owned[d] := true;
-    gen[d] := 1 - gen[d];
-    written[d] := false;
-    paired[d] := false;
-    ran[d] := false;
+    memory[m][d].owned := true;
+    memory[m][d].gen := 1 - memory[m][d].gen;
+    memory[m][d].written := false;
+    memory[m][d].ran := false;
+    memory[m][d].paired := false;
   endrule;
 endruleset;
 
@@ -1104,15 +1757,28 @@ assume "shape of interest"
    | SHAPES = 1 & next[0] = 1 & next[1] = 0
    | SHAPES = 2 & next[1] = 2 & next[2] = 0
    | SHAPES = 3 & next[1] = 2 & next[2] = 1
-   | SHAPES = 4 & next[0] = 0)
-  -- channel 7 ignores END_OF_FRAME, and channels 0 to 5 keep to the list rule
-  & (KIND = HOST & !eof[0] & !eof[1] & !eof[2]
-     | KIND = CORE_WRITE
+   | SHAPES = 4 & next[0] = 0 & !eoc[0]
+   | SHAPES = 5 & eoc[2]
+   | SHAPES = 6 & eoc[1]
+   | SHAPES = 7 & eoc[0])
+  -- end-of-frame bits only on channels 0 to 5, which keep to the list rule of the chapter
+  & (!frames() & !eof[0] & !eof[1] & !eof[2]
+     | frames()
+       & (FRAMES_MASK = 8
+          | eof[0] = ((FRAMES_MASK & 1) = 1) & eof[1] = ((FRAMES_MASK & 2) = 2)
+            & eof[2] = ((FRAMES_MASK & 4) = 4))
        & (next[0] != 0 | eof[0])
-       & (next[1] != 0 | eof[1])
+       & (next[0] != 1 | next[1] != 0 | eof[1] & !eof[2])
        & (next[1] != 2 | next[2] != 0 | eof[2])
        & (next[1] != 2 | next[2] != 1 | eof[2] & eof[0])
-       & (next[0] != 1 | next[1] != 0 | !eof[2])
-       & (next[0] != 0 | !eof[1] & !eof[2]));
+       & (next[0] != 0 | !eof[1] & !eof[2])
+       & (!eoc[2] | eof[2]) & (!eoc[1] | eof[1]) & (!eoc[0] | eof[0]));
 
-liveness "write-backs keep coming" PROGRESS_CHECK = 0 | progress;
+-- a list that has ended and a channel halted without register traffic stay quiet
+function quiet(m: channel_t): boolean;
+begin
+  return !rows[m].run | rows[m].halted
+         | rows[m].fetch_state = F_END & queue_count(rows[m]) = 0 & !rows[m].abort_core;
+end;
+
+liveness "write-backs keep coming" PROGRESS_CHECK = 0 | progress | quiet(0) & quiet(1);
