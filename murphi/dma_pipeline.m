@@ -1,5 +1,6 @@
 const
-  -- channels: 0 channels 0 and 1 (memory to stream, frame pairs from the core),
+  -- channels: 0 channels 0 and 1, or 2 and 3 (memory to stream, frame pairs from channels
+  -- 4 and 5),
   -- 1 channels 4 and 5 (stream to memory, frame pairs from their own write-backs),
   -- 3 channels 6 and 7 (ownership returned at once, channel 6 outside display mode)
   KIND: 3;
@@ -15,11 +16,15 @@ const
   -- channels that run lists: 2 both, 1 the first only (the second keeps RUN clear)
   ACTIVE: 2;
 
-  -- register traffic of the host, in which one request can be abandoned: 1 stop, DMA_NEXT and
-  -- start in turn, 2 DMA_NEXT writes only
+  -- the first of the two memory-to-stream channels modelled: 0 or 2
+  READ_PAIR: 0;
+
+  -- register traffic of the host, in which one request is abandoned at most: 1 stop,
+  -- DMA_NEXT and start in turn to the first channel, 2 DMA_NEXT writes only (to both
+  -- channels when neither runs a list)
   REGISTERS: 0;
 
-  -- one cut data burst (channels 6 and 7)
+  -- one failed data burst
   ERRORS: 0;
 
   -- core resets in a run (channels 0 to 5), and 1 to end each as soon as every running
@@ -31,19 +36,20 @@ const
   WAIT_CHECK: 1;
 
   -- 0 is the plan as written, 1 the fix proposed for its counterexample:
-  -- the register action carries its own live bit from S0 to S3
-  LIVE_COPY: 0;
-  -- a queued slot takes the complement of the generation that its completion row holds
+  -- a retired slot takes the generation that its completion row holds, so that the next
+  -- dispatch of the slot differs from the row
   GENERATION: 0;
-  -- the mailbox counts as full until the word of its descriptor write has been sent
-  WORD_HOLD: 0;
-  -- the restart level also waits while a frame pair is pending in the engine counters
-  PAIR_GUARD: 0;
+  -- the word of a descriptor write moves with its command from the mailbox to the command
+  -- register and the memory, instead of staying in one word register of the master
+  WORD_COPY: 0;
+  -- a squashed action still clears the last-register bit of the state row
+  REGISTER_TURN: 0;
 
-  -- planted bug: 0 none, 1 held-store entry written one visit late,
+  -- planted bug: 0 none, 1 held-store compare without the entry of the last queued slot,
   -- 2 completion row read a cycle before its update (no read of the row being written),
-  -- 3 register commit without the S3 test, 4 complete on the last burst loaded rather
-  -- than completed, 5 state row written at S4 instead of S3
+  -- 3 register commit without the live copy, 4 complete on the last burst loaded rather
+  -- than completed, 5 state row written a stage late, 6 frame-pair number stepped a
+  -- cycle after the restart grants, 7 generation flipped at the queue instead of the dispatch
   BUG: 0;
 
   DESCS: 3;
@@ -55,7 +61,7 @@ const
   MEMORY_DEPTH: 2;
   IN_FLIGHT: 2;
   POLL_VISITS: 1;
-  LATENCY: 20;
+  LATENCY: 21;
 
   -- frames that channel 5 may complete ahead of channel 4 when only channel 4 is modelled
   PARTNER_AHEAD: 1;
@@ -94,8 +100,7 @@ type
   walk_state_t: enum { W_IDLE, W_READ, W_READING, W_CLEARING };
   action_t: enum { A_NONE, A_REGISTER, A_ABORT, A_REWIND, A_DISPATCH, A_FETCH_RETURN,
                    A_FETCH_ISSUE, A_RETIRE_TOKEN, A_WALK_TOKEN, A_COMPLETE, A_WRITE_BACK,
-                   A_RELEASE, A_DROP, A_WALK_START, A_WALK_READ, A_WALK_CLEAR,
-                   A_HALT_FINAL, A_STOP_FINAL };
+                   A_RELEASE, A_DROP, A_WALK_START, A_WALK_READ, A_WALK_CLEAR, A_FINAL };
   kind_t: enum { C_FETCH, C_WALK_READ, C_DATA, C_STATUS, C_RELEASE, C_WALK_CLEAR };
   code_t: enum { CODE_OK, CODE_MEMORY, CODE_ABORTED };
   op_t: enum { OP_STOP, OP_NEXT, OP_START };
@@ -117,6 +122,7 @@ type
     abort_core: boolean;
     abort_stop: boolean;
     abort_halt: boolean;
+    dropped: boolean;
     fetch_state: fetch_state_t;
     fetch_pointer: desc_t;
     fetch_outstanding: boolean;
@@ -129,9 +135,8 @@ type
     retire: pointer_t;
     phase: phase_t;
     gen: array [slot_t] of gen_t;
-    row_gen: array [slot_t] of gen_t;
-    discard: array [slot_t] of boolean;
     halt_slot: slot_t;
+    halt_pending: boolean;
     last_register: boolean;
     walk_state: walk_state_t;
     walk_pointer: desc_t;
@@ -142,7 +147,7 @@ type
     pair_taken: pair_t;
   end;
 
-  -- descriptor table rows; desc and gen of rows 0 and 2 are what the capture saw
+  -- descriptor table rows; desc and gen are what the capture read
   row0_t: record
     desc: desc_t;
     gen: gen_t;
@@ -189,8 +194,23 @@ type
     code: code_t;
   end;
 
+  -- the levels that a master keeps in status flops
+  status_t: record
+    idle: boolean;
+    active_slot: slot_t;
+    mailbox_empty: boolean;
+    in_flight: boolean;
+    completed: pointer_t;
+    halted: boolean;
+    halt_slot: slot_t;
+    drained: boolean;
+    cut: array [slot_t] of boolean;
+    discard: array [slot_t] of boolean;
+  end;
+
   master_t: record
     active: boolean;
+    started: boolean;
     slot: slot_t;
     gen: gen_t;
     desc: desc_t;
@@ -199,39 +219,31 @@ type
     halted: boolean;
     halt_slot: slot_t;
     stopped_owed: boolean;
-    aborted: array [slot_t] of boolean;
-    unstarted: array [slot_t] of boolean;
+    taken: array [slot_t] of boolean;
+    cut: array [slot_t] of boolean;
+    discard: array [slot_t] of boolean;
     in_flight: flight_t;
     completed: pointer_t;
     mailbox_valid: boolean;
     mailbox: command_t;
-    word_valid: boolean;
-    word: word_t;
+    mailbox_word: word_t;
     command_valid: boolean;
     command: command_t;
+    command_word: word_t;
+    word_owed: boolean;
   end;
 
-  -- what S0 samples and S1 to S3 carry
+  -- what S0 samples and S1 to S4 carry
   stage_t: record
     valid: boolean;
     m: channel_t;
     row: row_t;
     entries: array [held_t] of desc_t;
     flags: flags_t;
+    status: status_t;
     core: boolean;
-    restart: boolean;
+    grant: boolean;
     pair: pair_t;
-    idle: boolean;
-    active_slot: slot_t;
-    mailbox_empty: boolean;
-    in_flight: boolean;
-    completed: pointer_t;
-    halted: boolean;
-    halt_slot: slot_t;
-    master_drained: boolean;
-    aborted: array [slot_t] of boolean;
-    unstarted: array [slot_t] of boolean;
-    register_live: boolean;
     live: boolean;
     op: op_t;
     id: id_t;
@@ -287,10 +299,10 @@ type
   request_t: record
     m: channel_t;
     command: command_t;
+    word: word_t;
   end;
 
   port_t: record
-    live: boolean;
     m: channel_t;
     op: op_t;
     id: id_t;
@@ -307,7 +319,6 @@ var
   -- tables of the processor
   rows: array [channel_t] of row_t;
   held: array [channel_t] of array [held_t] of desc_t;
-  late_held: output_t;
   table0: array [channel_t] of array [slot_t] of row0_t;
   table1: array [channel_t] of array [slot_t] of row1_t;
   table2: array [channel_t] of array [slot_t] of row2_t;
@@ -316,21 +327,27 @@ var
   completion: array [channel_t] of array [slot_t] of completion_t;
   flags: array [channel_t] of flags_t;
 
-  -- rotation and pipeline
+  -- rotation, sample register and pipeline
   turn: turn_t;
+  sample_flags: flags_t;
+  sample_status: status_t;
   s1: stage_t;
   s2: stage_t;
   s3: stage_t;
-  s4: output_t;
+  s4: stage_t;
+  s5: output_t;
 
   masters: array [channel_t] of master_t;
+  status_flops: array [channel_t] of status_t;
 
-  -- engine levels
+  -- engine flops
   drained_bits: array [channel_t] of boolean;
+  abort_bits: array [channel_t] of boolean;
   taken: array [channel_t] of pair_t;
+  grants: array [channel_t] of boolean;
   pair_number: pair_t;
+  pair_late: boolean;
   frame_counts: array [channel_t] of start_count_t;
-  restart_q: boolean;
   core_in_reset: boolean;
 
   -- descriptor capture and completion unit
@@ -344,15 +361,20 @@ var
   grant_next: channel_t;
 
   -- register port and interconnect
+  staged: boolean;
   port: port_t;
-  served: boolean;
   open: boolean;
   request: port_t;
+  answer_wait: 0..2;
   age: age_t;
   executed: array [id_t] of boolean;
   next_id: id_t;
   abandons_left: 0..1;
-  host: array [channel_t] of host_state_t;
+  host: host_state_t;
+
+  -- channels that are not modelled
+  partner_drained: boolean;
+  resets_left: 0..CORE_RESETS;
 
   -- ghost state
   expect: array [channel_t] of desc_t;
@@ -361,8 +383,6 @@ var
   dispatched: array [channel_t] of array [slot_t] of desc_t;
   waits: array [channel_t] of array [action_t] of wait_t;
   progress: boolean;
-  partner_drained: boolean;
-  resets_left: 0..CORE_RESETS;
 
 function frames(): boolean;
 begin
@@ -378,13 +398,25 @@ end;
 function first_turn(): turn_t;
 begin
   if KIND = CORE_READ then
-    return 0;
+    return READ_PAIR;
   elsif KIND = CORE_WRITE then
     return 4 % TURNS;
   elsif ACTIVE = 2 then
     return 6 % TURNS;
   else
     return 7 % TURNS;
+  endif;
+end;
+
+-- the modelled channel whose S0 is in turn t, or 2
+function visited(t: turn_t): 0..2;
+var v: 0..TURNS;
+begin
+  v := (t + TURNS - first_turn()) % TURNS;
+  if v < 2 then
+    return v;
+  else
+    return 2;
   endif;
 end;
 
@@ -418,13 +450,9 @@ begin
   return r.abort_core | r.abort_stop | r.abort_halt;
 end;
 
-function held_entry(i: held_t): held_t;
-begin
-  return i;
-end;
-
 -- the held-store compare of S1
 function holds(s: stage_t; d: desc_t): boolean;
+var newest: held_t;
 begin
   if s.row.refetch_head then
     return false;
@@ -437,7 +465,7 @@ begin
     endif;
     for k: held_t do
       if (k + HELD - s.row.base) % HELD < s.row.starts then
-        if s.entries[k] = d then
+        if s.entries[k] = d & !(BUG = 1 & (k + 1) % HELD = (s.row.base + s.row.starts) % HELD) then
           return true;
         endif;
       endif;
@@ -445,7 +473,7 @@ begin
   else
     for i: slot_t do
       if occupied(s.row, i) then
-        if s.entries[i] = d then
+        if s.entries[i] = d & !(BUG = 1 & (i + 1) % SLOTS = slot_of(s.row.alloc)) then
           return true;
         endif;
       endif;
@@ -488,7 +516,7 @@ begin
   case A_RETIRE_TOKEN, A_WALK_TOKEN: return 7;
   case A_COMPLETE, A_WRITE_BACK, A_RELEASE, A_DROP: return 8;
   case A_WALK_START, A_WALK_READ, A_WALK_CLEAR: return 9;
-  case A_HALT_FINAL, A_STOP_FINAL: return 10;
+  case A_FINAL: return 10;
   else return 0;
   endswitch;
 end;
@@ -508,14 +536,14 @@ begin
   endswitch;
 end;
 
--- status of the retire slot from its completion row and the master's marks
+-- status of the retire slot from its completion row and the master's cut mask
 function status_code(s: stage_t): code_t;
 var rs: slot_t;
 begin
   rs := slot_of(s.row.retire);
   if s.completion.gen = s.row.gen[rs] & s.completion.failed then
     return CODE_MEMORY;
-  elsif s.aborted[rs] | s.completion.gen = s.row.gen[rs] & s.completion.dropped then
+  elsif s.status.cut[rs] | s.completion.gen = s.row.gen[rs] & s.completion.dropped then
     return CODE_ABORTED;
   else
     return CODE_OK;
@@ -533,127 +561,35 @@ begin
   endif;
 end;
 
--- S1: background updates, enables and the choice in priority order
-procedure choose(var s: stage_t);
-var
-  r: row_t;
-  rs: slot_t;
-  drained: boolean;
-  other: action_t;
+-- every running channel has taken its core abort, which a core reset of at least a
+-- rotation guarantees
+function recorded(): boolean;
 begin
-  r := s.row;
+  return (rows[0].abort_core | !rows[0].run) & (rows[1].abort_core | !rows[1].run);
+end;
 
-  if frames() & s.pair != r.pair_taken then
-    r.pair_taken := (r.pair_taken + 1) % 8;
-    if r.events < r.starts then
-      r.events := r.events + 1;
-    endif;
-  endif;
-  if r.fetch_state = F_POLL then
-    if r.poll = 0 then
-      r.fetch_state := F_READY;
-    else
-      r.poll := r.poll - 1;
-    endif;
-  endif;
-  s.row := r;
-
-  rs := slot_of(r.retire);
-  drained := s.master_drained & queue_count(r) = 0 & !r.fetch_outstanding;
-  other := A_NONE;
-
-  if frames() & r.run & s.core & !r.abort_core | s.halted & !r.abort_halt & !r.halted then
-    other := A_ABORT;
-  elsif frames() & r.abort_core & drained & s.restart then
-    other := A_REWIND;
-  elsif s.idle & r.dispatch != r.alloc & r.run & !aborting(r) & !r.halted then
-    other := A_DISPATCH;
-  elsif s.flags.fetch then
-    other := A_FETCH_RETURN;
-  elsif r.fetch_state = F_READY & r.run & !aborting(r) & !r.halted & !r.fetch_outstanding
-        & s.mailbox_empty & queue_count(r) < SLOTS
-        & !(frames() & r.frame_start_next & !r.refetch_head & r.starts = STARTS)
-        & !holds(s, r.fetch_pointer) then
-    other := A_FETCH_ISSUE;
-  elsif s.flags.retire then
-    other := A_RETIRE_TOKEN;
-  elsif s.flags.walk_token then
-    other := A_WALK_TOKEN;
-  elsif r.retire != r.dispatch & r.phase = P_ISSUED & (r.discard[rs] | s.unstarted[rs])
-        & !s.in_flight then
-    other := A_DROP;
-  elsif r.retire != r.dispatch & r.phase = P_ISSUED & !(r.discard[rs] | s.unstarted[rs])
-        & (distance(r.retire, s.completed) > 0
-           | BUG = 4 & (s.idle | s.active_slot != rs)) then
-    other := A_COMPLETE;
-  elsif r.retire != r.dispatch & r.phase = P_COMPLETE & s.mailbox_empty then
-    other := A_WRITE_BACK;
-  elsif r.retire != r.dispatch & r.phase = P_RELEASE & s.mailbox_empty then
-    other := A_RELEASE;
-  elsif frames() & r.walk_state = W_IDLE & r.events > 0 & r.completed > 0 & r.starts > 0 then
-    other := A_WALK_START;
-  elsif r.walk_state = W_READ & s.mailbox_empty then
-    other := A_WALK_READ;
-  elsif r.walk_state = W_READING & s.flags.walk & s.mailbox_empty then
-    other := A_WALK_CLEAR;
-  elsif r.abort_halt & drained then
-    other := A_HALT_FINAL;
-  elsif r.abort_stop & drained then
-    other := A_STOP_FINAL;
-  endif;
-
-  if s.register_live & !(r.last_register & other != A_NONE) then
-    s.action := A_REGISTER;
+-- the engine counts end-of-frame write-backs of channels 4 and 5 and steps the frame-pair
+-- number at the edge after both counts are above zero; for channels 0 and 1 the first
+-- count stands for that pair
+function pair_pending(): boolean;
+begin
+  if KIND = CORE_WRITE then
+    return frame_counts[0] > 0 & frame_counts[1] > 0;
   else
-    s.action := other;
+    return frame_counts[0] > 0;
   endif;
 end;
 
--- a visit passes over an enabled action of a lower class; count the visits it waits
-procedure count_waits(s: stage_t);
-var
-  r: row_t;
-  rs: slot_t;
-  drained: boolean;
-  enabled: array [action_t] of boolean;
+-- the grants rise together once every channel has drained and taken every frame pair and
+-- no end-of-frame token of channel 4 or 5 waits; the channels not modelled count as drained
+-- unless the partner of a single channel is still draining
+function grants_rise(): boolean;
 begin
-  r := s.row;
-  rs := slot_of(r.retire);
-  drained := s.master_drained & queue_count(r) = 0 & !r.fetch_outstanding;
-  for a: action_t do
-    enabled[a] := false;
-  endfor;
-  enabled[A_REGISTER] := s.register_live;
-  enabled[A_DISPATCH] := s.idle & r.dispatch != r.alloc & r.run & !aborting(r) & !r.halted;
-  enabled[A_FETCH_RETURN] := s.flags.fetch;
-  enabled[A_FETCH_ISSUE] := r.fetch_state = F_READY & r.run & !aborting(r) & !r.halted
-                            & !r.fetch_outstanding & s.mailbox_empty & queue_count(r) < SLOTS
-                            & !(frames() & r.frame_start_next & !r.refetch_head & r.starts = STARTS)
-                            & !holds(s, r.fetch_pointer);
-  enabled[A_RETIRE_TOKEN] := s.flags.retire;
-  enabled[A_WALK_TOKEN] := s.flags.walk_token;
-  enabled[A_COMPLETE] := r.retire != r.dispatch & r.phase = P_ISSUED & !(r.discard[rs] | s.unstarted[rs])
-                         & distance(r.retire, s.completed) > 0;
-  enabled[A_WRITE_BACK] := r.retire != r.dispatch & r.phase = P_COMPLETE & s.mailbox_empty;
-  enabled[A_RELEASE] := r.retire != r.dispatch & r.phase = P_RELEASE & s.mailbox_empty;
-  enabled[A_WALK_START] := frames() & r.walk_state = W_IDLE & r.events > 0 & r.completed > 0 & r.starts > 0;
-  enabled[A_WALK_READ] := r.walk_state = W_READ & s.mailbox_empty;
-  enabled[A_WALK_CLEAR] := r.walk_state = W_READING & s.flags.walk & s.mailbox_empty;
-  enabled[A_HALT_FINAL] := r.abort_halt & drained;
-  enabled[A_STOP_FINAL] := r.abort_stop & drained;
-  for a: action_t do
-    if a != A_NONE & a != A_ABORT & a != A_REWIND & a != A_DROP then
-      if enabled[a] & a != s.action then
-        if waits[s.m][a] < wait_bound(a) then
-          waits[s.m][a] := waits[s.m][a] + 1;
-        else
-          error "an enabled action waits longer than its bound";
-        endif;
-      else
-        waits[s.m][a] := 0;
-      endif;
-    endif;
-  endfor;
+  return frames() & !core_in_reset & !grants[0] & !grants[1]
+         & (abort_bits[0] | abort_bits[1])
+         & drained_bits[0] & drained_bits[1] & partner_drained
+         & taken[0] = pair_number & taken[1] = pair_number
+         & !(KIND = CORE_WRITE & (flags[0].retire | flags[1].retire));
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -688,36 +624,145 @@ begin
   return c;
 end;
 
--- every running channel has taken its core abort, which a core reset of at least a
--- rotation guarantees
-function recorded(): boolean;
+function master_status(x: master_t): status_t;
+var st: status_t;
 begin
-  return (rows[0].abort_core | !rows[0].run) & (rows[1].abort_core | !rows[1].run);
+  undefine st;
+  st.idle := !x.active;
+  if x.active then
+    st.active_slot := x.slot;
+  endif;
+  st.mailbox_empty := !x.mailbox_valid;
+  st.in_flight := x.in_flight > 0;
+  st.completed := x.completed;
+  st.halted := x.halted;
+  if x.halted then
+    st.halt_slot := x.halt_slot;
+  endif;
+  st.drained := !x.active & x.in_flight = 0 & !x.mailbox_valid & !x.command_valid
+                & !x.stopped_owed & !x.word_owed;
+  st.cut := x.cut;
+  st.discard := x.discard;
+  return st;
 end;
 
--- the engine counts end-of-frame write-backs of channels 4 and 5 and steps the frame-pair
--- number at the edge after both counts are above zero; for channels 0 and 1 the first
--- count stands for that pair
-function pair_pending(): boolean;
+-- S1: enables from the S0 sample and the choice in priority order
+procedure choose(var s: stage_t);
+var
+  r: row_t;
+  rs: slot_t;
+  drained: boolean;
+  issued: boolean;
+  past: boolean;
+  other: action_t;
 begin
-  if KIND = CORE_WRITE then
-    return frame_counts[0] > 0 & frame_counts[1] > 0;
+  r := s.row;
+  rs := slot_of(r.retire);
+  drained := s.status.drained & queue_count(r) = 0 & !r.fetch_outstanding;
+  issued := r.retire != r.dispatch;
+  past := distance(r.retire, s.status.completed) > 0
+          | BUG = 4 & (s.status.idle | s.status.active_slot != rs);
+  other := A_NONE;
+
+  if frames() & r.run & s.core & !r.abort_core | s.status.halted & !r.abort_halt then
+    other := A_ABORT;
+  elsif frames() & r.abort_core & s.grant & !s.core & !r.abort_halt & !r.abort_stop then
+    other := A_REWIND;
+  elsif s.status.idle & r.dispatch != r.alloc & r.run & !aborting(r) & !r.halted then
+    other := A_DISPATCH;
+  elsif s.flags.fetch then
+    other := A_FETCH_RETURN;
+  elsif r.fetch_state = F_READY & r.run & !aborting(r) & !r.halted & !r.fetch_outstanding
+        & s.status.mailbox_empty & queue_count(r) < SLOTS
+        & !(frames() & r.frame_start_next & !r.refetch_head & r.starts = STARTS)
+        & !holds(s, r.fetch_pointer) then
+    other := A_FETCH_ISSUE;
+  elsif s.flags.retire then
+    other := A_RETIRE_TOKEN;
+  elsif s.flags.walk_token then
+    other := A_WALK_TOKEN;
+  elsif issued & r.phase = P_ISSUED & past & s.status.discard[rs] then
+    other := A_DROP;
+  elsif issued & r.phase = P_ISSUED & past then
+    other := A_COMPLETE;
+  elsif issued & r.phase = P_COMPLETE & s.status.mailbox_empty then
+    other := A_WRITE_BACK;
+  elsif issued & r.phase = P_RELEASE & s.status.mailbox_empty then
+    other := A_RELEASE;
+  elsif frames() & r.walk_state = W_IDLE & r.events > 0 & r.completed > 0 & r.starts > 0 then
+    other := A_WALK_START;
+  elsif r.walk_state = W_READ & s.status.mailbox_empty then
+    other := A_WALK_READ;
+  elsif r.walk_state = W_READING & s.flags.walk & s.status.mailbox_empty then
+    other := A_WALK_CLEAR;
+  elsif (r.abort_halt | r.abort_stop) & drained then
+    other := A_FINAL;
+  endif;
+
+  if s.live & !(r.last_register & other != A_NONE) then
+    s.action := A_REGISTER;
   else
-    return frame_counts[0] > 0;
+    s.action := other;
   endif;
 end;
 
--- the restart level of the engine, from its flops; the channels not modelled count as drained
-function restart_level(): boolean;
+-- a visit passes over an enabled action of a lower class; count the visits it waits
+procedure count_waits(s: stage_t);
+var
+  r: row_t;
+  rs: slot_t;
+  issued: boolean;
+  past: boolean;
+  enabled: array [action_t] of boolean;
 begin
-  return !core_in_reset & drained_bits[0] & drained_bits[1] & partner_drained
-         & taken[0] = pair_number & taken[1] = pair_number
-         & (PAIR_GUARD = 0 | !pair_pending());
+  r := s.row;
+  rs := slot_of(r.retire);
+  issued := r.retire != r.dispatch;
+  past := distance(r.retire, s.status.completed) > 0;
+  for a: action_t do
+    enabled[a] := false;
+  endfor;
+  enabled[A_REGISTER] := s.live;
+  enabled[A_DISPATCH] := s.status.idle & r.dispatch != r.alloc & r.run & !aborting(r) & !r.halted;
+  enabled[A_FETCH_RETURN] := s.flags.fetch;
+  enabled[A_FETCH_ISSUE] := r.fetch_state = F_READY & r.run & !aborting(r) & !r.halted
+                            & !r.fetch_outstanding & s.status.mailbox_empty & queue_count(r) < SLOTS
+                            & !(frames() & r.frame_start_next & !r.refetch_head & r.starts = STARTS)
+                            & !holds(s, r.fetch_pointer);
+  enabled[A_RETIRE_TOKEN] := s.flags.retire;
+  enabled[A_WALK_TOKEN] := s.flags.walk_token;
+  enabled[A_COMPLETE] := issued & r.phase = P_ISSUED & past & !s.status.discard[rs];
+  enabled[A_DROP] := issued & r.phase = P_ISSUED & past & s.status.discard[rs];
+  enabled[A_WRITE_BACK] := issued & r.phase = P_COMPLETE & s.status.mailbox_empty;
+  enabled[A_RELEASE] := issued & r.phase = P_RELEASE & s.status.mailbox_empty;
+  enabled[A_WALK_START] := frames() & r.walk_state = W_IDLE & r.events > 0 & r.completed > 0
+                           & r.starts > 0;
+  enabled[A_WALK_READ] := r.walk_state = W_READ & s.status.mailbox_empty;
+  enabled[A_WALK_CLEAR] := r.walk_state = W_READING & s.flags.walk & s.status.mailbox_empty;
+  enabled[A_FINAL] := (r.abort_halt | r.abort_stop)
+                      & s.status.drained & queue_count(r) = 0 & !r.fetch_outstanding;
+  -- an abort or a rewind disables dispatch, so dispatch waits only behind register actions
+  if s.action = A_ABORT | s.action = A_REWIND then
+    enabled[A_DISPATCH] := false;
+  endif;
+  for a: action_t do
+    if a != A_NONE & a != A_ABORT & a != A_REWIND then
+      if enabled[a] & a != s.action then
+        if waits[s.m][a] < wait_bound(a) then
+          waits[s.m][a] := waits[s.m][a] + 1;
+        else
+          error "an enabled action waits longer than its bound";
+        endif;
+      else
+        waits[s.m][a] := 0;
+      endif;
+    endif;
+  endfor;
 end;
 
 ruleset shape: 1..7; mask: 0..7 do
 startstate "lists"
-  -- 1 ring of two, 2 ring of three, 3 lead-in to a ring of two, 4 self loop, 5 chain
+  -- 1 ring of two, 2 ring of three, 3 lead-in to a ring of two, 4 self loop, 5 to 7 chains
   switch shape
   case 1: next[0] := 1; next[1] := 0; next[2] := 2;
   case 2: next[0] := 1; next[1] := 2; next[2] := 0;
@@ -742,7 +787,7 @@ startstate "lists"
   endfor;
   errors_left := ERRORS;
 
-  -- both channels have DMA_NEXT at descriptor 0 and RUN set
+  -- the running channels have DMA_NEXT at descriptor 0 and RUN set
   for m: channel_t do
     undefine rows[m];
     rows[m].run := m < ACTIVE;
@@ -750,6 +795,7 @@ startstate "lists"
     rows[m].abort_core := false;
     rows[m].abort_stop := false;
     rows[m].abort_halt := false;
+    rows[m].dropped := false;
     rows[m].fetch_state := F_READY;
     rows[m].fetch_pointer := 0;
     rows[m].fetch_outstanding := false;
@@ -763,12 +809,9 @@ startstate "lists"
     rows[m].phase := P_ISSUED;
     for i: slot_t do
       rows[m].gen[i] := 0;
-      if GENERATION = 1 then
-        rows[m].row_gen[i] := 0;
-      endif;
-      rows[m].discard[i] := false;
     endfor;
     rows[m].halt_slot := 0;
+    rows[m].halt_pending := false;
     rows[m].last_register := false;
     rows[m].walk_state := W_IDLE;
     rows[m].base := 0;
@@ -802,19 +845,22 @@ startstate "lists"
     masters[m].halted := false;
     masters[m].stopped_owed := false;
     for i: slot_t do
-      masters[m].aborted[i] := false;
-      masters[m].unstarted[i] := false;
+      masters[m].taken[i] := false;
+      masters[m].cut[i] := false;
+      masters[m].discard[i] := false;
     endfor;
     masters[m].in_flight := 0;
     masters[m].completed := 0;
     masters[m].mailbox_valid := false;
-    masters[m].word_valid := false;
     masters[m].command_valid := false;
+    masters[m].word_owed := false;
+    status_flops[m] := master_status(masters[m]);
 
     drained_bits[m] := true;
+    abort_bits[m] := false;
     taken[m] := 0;
+    grants[m] := false;
     frame_counts[m] := 0;
-    host[m] := H_RUNNING;
     expect[m] := 0;
     frame_head[m] := 0;
     data_frames[m] := 0;
@@ -823,15 +869,21 @@ startstate "lists"
       waits[m][a] := 0;
     endfor;
   endfor;
-  clear_output(late_held);
 
   turn := 0;
+  undefine sample_flags;
+  undefine sample_status;
+  if visited(0) < 2 then
+    sample_flags := flags[visited(0)];
+    sample_status := status_flops[visited(0)];
+  endif;
   clear_stage(s1);
   clear_stage(s2);
   clear_stage(s3);
-  clear_output(s4);
+  clear_stage(s4);
+  clear_output(s5);
   pair_number := 0;
-  restart_q := false;
+  pair_late := false;
   core_in_reset := false;
   undefine capture;
   capture.valid := false;
@@ -843,19 +895,20 @@ startstate "lists"
   pending_count := 0;
   grant_next := 0;
 
+  staged := false;
   undefine port;
-  port.live := false;
-  served := false;
   open := false;
   undefine request;
+  answer_wait := 0;
   undefine age;
   executed[0] := false;
   executed[1] := false;
   next_id := 0;
   abandons_left := REGISTERS = 0 ? 0 : 1;
-  progress := false;
+  host := H_RUNNING;
   partner_drained := true;
   resets_left := CORE_RESETS;
+  progress := false;
 end;
 endruleset;
 
@@ -863,27 +916,25 @@ ruleset serve: boolean; fail: boolean; core: boolean; pair: boolean; settle: boo
         abandon: boolean; ask: 0..2 do
 rule "cycle"
   (serve -> pending_count > 0
-              & (pending[0].command.kind = C_FETCH | pending[0].command.kind = C_WALK_READ
-                 -> !capture.valid | capture.age = 4))
+            & (pending[0].command.kind = C_FETCH | pending[0].command.kind = C_WALK_READ
+               -> !capture.valid | capture.age = 4))
   & (fail -> serve & errors_left > 0 & pending[0].command.kind = C_DATA)
   -- a core reset lasts until every running channel has recorded it, at least a rotation
   & (core != core_in_reset -> frames() & (core_in_reset | resets_left > 0)
                               & (core_in_reset -> recorded()))
   & (CORE_SHORT = 1 & core_in_reset & recorded() -> !core)
-  -- end-of-frame tokens of channels that are not modelled, in S3 of their visits: channel 5
+  -- end-of-frame tokens of channels that are not modelled, in S4 of their visits: channel 5
   -- beside channel 4 alone, or the token of channel 4 or 5 that completes a pair for channels
   -- 0 and 1 once the core has read the frame; none comes after the channel has reported
   -- itself drained during an abort
-  & (pair -> (KIND = CORE_READ & (turn = 7 | turn = 0) & frame_counts[0] = 0
+  & (pair -> (KIND = CORE_READ & (turn = 0 | turn = 1) & frame_counts[0] = 0
               & data_frames[0] > 0 & (data_frames[1] > 0 | ACTIVE = 1)
-              | KIND = CORE_WRITE & ACTIVE = 1 & turn = 0 & frame_counts[1] < PARTNER_AHEAD)
+              | KIND = CORE_WRITE & ACTIVE = 1 & turn = 1 & frame_counts[1] < PARTNER_AHEAD)
              & !(partner_drained & (rows[0].abort_core | rows[1].abort_core)))
-  -- the channel not modelled reports itself drained in S3 of a visit, possibly the visit of
-  -- its last token
-  & (settle -> !partner_drained & (KIND = CORE_READ & (turn = 7 | turn = 0)
-                                   | KIND = CORE_WRITE & ACTIVE = 1 & turn = 0))
-  & (abandon -> REGISTERS != 0 & open & abandons_left > 0 & !(s4.valid & s4.done))
-  & (ask != 0 -> REGISTERS != 0 & !open & (REGISTERS = 1 -> ask = 1))
+  & (settle -> !partner_drained & (KIND = CORE_READ & (turn = 0 | turn = 1)
+                                   | KIND = CORE_WRITE & ACTIVE = 1 & turn = 1))
+  & (abandon -> open & abandons_left > 0 & !(s5.valid & s5.done))
+  & (ask != 0 -> REGISTERS != 0 & !open & answer_wait = 0 & (REGISTERS = 1 | ACTIVE = 1 -> ask = 1))
 ==>
 var
   out: output_t;
@@ -891,18 +942,20 @@ var
   n1: stage_t;
   n2: stage_t;
   n3: stage_t;
+  n4: stage_t;
   s: stage_t;
   r: row_t;
   m: channel_t;
-  v: 0..TURNS;
+  v: 0..2;
   rs: slot_t;
   as: slot_t;
   d: desc_t;
-  restart: boolean;
   commit: boolean;
   squash: boolean;
   done_now: boolean;
   pairing: boolean;
+  pending_now: boolean;
+  rise: boolean;
   masters_next: array [channel_t] of master_t;
   load_data: array [channel_t] of boolean;
   g: channel_t;
@@ -910,56 +963,53 @@ var
   event: event_t;
   cap: capture_t;
   row: completion_t;
+  word: word_t;
   grant: boolean;
-  dropped: boolean;
   frame_inc: array [channel_t] of boolean;
+  rewound: array [channel_t] of boolean;
   cm: master_t;
   nm: master_t;
+  flags_sample: flags_t;
+  status_sample: status_t;
 begin
-  done_now := s4.valid & s4.done;
+  done_now := s5.valid & s5.done;
   progress := false;
-  out := s4;
-  clear_output(out_next);
-  restart := restart_level();
-  pairing := pair_pending();
+  rise := grants_rise();
+  pending_now := pair_pending();
+  if BUG = 6 then
+    pairing := pair_late;
+  else
+    pairing := pending_now;
+  endif;
 
-  -- S0: the visited channel's rows, flags and levels
+  -- sample register: flags and master status of the channel whose S0 is next
+  undefine flags_sample;
+  undefine status_sample;
+  v := visited((turn + 1) % TURNS);
+  if v < 2 then
+    flags_sample := flags[v];
+    status_sample := status_flops[v];
+  endif;
+
+  -- S0: rows and levels of the visited channel, flags and master status from the sample
+  -- register
   clear_stage(n1);
-  v := (turn + TURNS - first_turn()) % TURNS;
+  v := visited(turn);
   if v < 2 then
     m := v;
     n1.valid := true;
     n1.m := m;
     n1.row := rows[m];
     n1.entries := held[m];
-    if late_held.valid & late_held.m = m then
-      held[m][late_held.slot] := late_held.desc;
-      clear_output(late_held);
-    endif;
-    n1.flags := flags[m];
+    n1.flags := sample_flags;
+    n1.status := sample_status;
     n1.core := core_in_reset;
-    n1.restart := restart;
+    n1.grant := grants[m];
     n1.pair := pair_number;
-    n1.idle := !masters[m].active;
-    if masters[m].active then
-      n1.active_slot := masters[m].slot;
-    endif;
-    n1.mailbox_empty := !masters[m].mailbox_valid & (WORD_HOLD = 0 | !masters[m].word_valid);
-    n1.in_flight := masters[m].in_flight > 0;
-    n1.completed := masters[m].completed;
-    n1.halted := masters[m].halted;
-    if masters[m].halted then
-      n1.halt_slot := masters[m].halt_slot;
-    endif;
-    n1.master_drained := !masters[m].active & masters[m].in_flight = 0 & !masters[m].mailbox_valid
-                         & !masters[m].command_valid & !masters[m].stopped_owed;
-    n1.aborted := masters[m].aborted;
-    n1.unstarted := masters[m].unstarted;
-    n1.register_live := port.live & port.m = m;
-    n1.live := n1.register_live;
+    n1.live := staged & port.m = m;
   endif;
 
-  -- S1: choice, completion row of the retire slot, register fields
+  -- S1: choice, completion row of the retire slot, register fields from the port stage
   n2 := s1;
   if s1.valid then
     choose(n2);
@@ -971,69 +1021,77 @@ begin
       n2.op := port.op;
       n2.id := port.id;
     endif;
-    n2.live := s1.live & open & !abandon;
+    n2.live := s1.live & staged;
   endif;
 
-  -- S2: the descriptor table reads its array
+  -- S2: the address flop drives the table
   n3 := s2;
   if s2.valid then
-    m := s2.m;
-    r := s2.row;
-    switch s2.action
-    case A_DISPATCH:
-      n3.row0 := table0[m][slot_of(r.dispatch)];
-    case A_FETCH_RETURN:
-      n3.row2 := table2[m][slot_of(r.alloc)];
-    case A_RETIRE_TOKEN, A_WRITE_BACK, A_RELEASE:
-      n3.row1 := table1[m][slot_of(r.retire)];
-    case A_WALK_TOKEN, A_WALK_CLEAR:
-      n3.walk_next := walk_next[m];
-      n3.walk_eof := walk_eof[m];
-    case A_HALT_FINAL:
-      n3.row0 := table0[m][r.halt_slot];
-    endswitch;
-    n3.live := s2.live & open & !abandon;
+    n3.live := s2.live & staged;
   endif;
 
-  -- S3: squash or execute, rows written at the end of this cycle
+  -- S3: the table reads its array
+  n4 := s3;
+  if s3.valid then
+    m := s3.m;
+    r := s3.row;
+    switch s3.action
+    case A_DISPATCH:
+      n4.row0 := table0[m][slot_of(r.dispatch)];
+    case A_FETCH_RETURN:
+      n4.row2 := table2[m][slot_of(r.alloc)];
+    case A_RETIRE_TOKEN, A_WRITE_BACK, A_RELEASE:
+      n4.row1 := table1[m][slot_of(r.retire)];
+    case A_WALK_TOKEN, A_WALK_CLEAR:
+      n4.walk_next := walk_next[m];
+      n4.walk_eof := walk_eof[m];
+    case A_FINAL:
+      if r.halt_pending then
+        n4.row0 := table0[m][r.halt_slot];
+      elsif r.dropped then
+        n4.row0 := table0[m][slot_of(r.alloc)];
+      endif;
+    endswitch;
+    n4.live := s3.live & staged;
+  endif;
+
+  -- S4: background updates, then the action or its squash; rows written at the end of the
+  -- cycle
   commit := false;
   squash := false;
-  dropped := false;
   frame_inc[0] := false;
   frame_inc[1] := false;
-  if s3.valid then
-    s := s3;
+  rewound[0] := false;
+  rewound[1] := false;
+  clear_output(out_next);
+  if s4.valid then
+    s := s4;
     m := s.m;
     r := s.row;
     rs := slot_of(r.retire);
     as := slot_of(r.alloc);
-    squash := false;
     switch s.action
     case A_REGISTER:
-      if LIVE_COPY = 1 then
-        squash := !(s.live & open & !abandon);
-      else
-        squash := !(port.live & open & !abandon);
-      endif;
+      squash := !(s.live & staged & open);
       if BUG = 3 then
-        squash := false;
+        squash := !open;
       endif;
-      dropped := squash;
-
-      -- a request is abandoned only at the time-out, long after its bound, so a squashed
-      -- register action does not count against the waits of the other actions
-      if squash then
-        for a: action_t do
-          if waits[m][a] > 0 then
-            waits[m][a] := waits[m][a] - 1;
-          endif;
-        endfor;
-      endif;
-    case A_DISPATCH:
-      squash := frames() & core_in_reset | masters[m].halted;
-    case A_FETCH_ISSUE:
+    case A_DISPATCH, A_FETCH_ISSUE:
       squash := frames() & core_in_reset;
     endswitch;
+
+    -- a request is abandoned only at the time-out, long after its bound, so a squashed
+    -- register action does not count against the waits of the other actions
+    if squash & s.action = A_REGISTER then
+      for a: action_t do
+        if waits[m][a] > 0 then
+          waits[m][a] := waits[m][a] - 1;
+        endif;
+      endfor;
+    endif;
+    if squash & s.action != A_REGISTER & REGISTER_TURN = 1 then
+      rows[m].last_register := false;
+    endif;
 
     if !squash then
       out_next.valid := true;
@@ -1045,6 +1103,21 @@ begin
       out_next.halt_clear := false;
       out_next.done := false;
       out_next.row_late := false;
+
+      -- background updates
+      if frames() & s.pair != r.pair_taken then
+        r.pair_taken := (r.pair_taken + 1) % 8;
+        if r.events < r.starts then
+          r.events := r.events + 1;
+        endif;
+      endif;
+      if r.fetch_state = F_POLL then
+        if r.poll = 0 then
+          r.fetch_state := F_READY;
+        else
+          r.poll := r.poll - 1;
+        endif;
+      endif;
       r.last_register := s.action = A_REGISTER;
 
       switch s.action
@@ -1059,6 +1132,7 @@ begin
           if r.run then
             r.run := false;
             r.abort_stop := true;
+            r.dropped := r.dropped | r.alloc != r.dispatch;
             r.alloc := r.dispatch;
             if r.fetch_outstanding then
               r.fetch_stale := true;
@@ -1067,12 +1141,14 @@ begin
           endif;
           r.fetch_state := F_IDLE;
         case OP_NEXT:
-          assert !r.run "DMA_NEXT written while RUN is set";
-          r.fetch_pointer := expect[m];
+          if !r.run then
+            r.fetch_pointer := expect[m];
+            r.dropped := false;
+            r.halt_pending := false;
+          endif;
         case OP_START:
           r.run := true;
           r.halted := false;
-          out_next.halt_clear := true;
           r.fetch_state := F_READY;
           r.refetch_head := false;
           r.frame_start_next := true;
@@ -1083,24 +1159,19 @@ begin
           r.abort_core := true;
         else
           r.abort_halt := true;
-          r.halt_slot := s.halt_slot;
-          -- every dispatched slot after the failing one is discarded
-          for i: slot_t do
-            if (i + SLOTS - s.halt_slot) % SLOTS > 0
-               & (i + SLOTS - slot_of(r.retire)) % SLOTS < distance(r.retire, r.dispatch)
-               & (i + SLOTS - slot_of(r.retire)) % SLOTS > (s.halt_slot + SLOTS - slot_of(r.retire)) % SLOTS then
-              r.discard[i] := true;
-            endif;
-          endfor;
+          r.halt_slot := s.status.halt_slot;
+          r.halt_pending := true;
         endif;
+        r.dropped := r.dropped | r.alloc != r.dispatch;
         r.alloc := r.dispatch;
         if r.fetch_outstanding then
           r.fetch_stale := true;
         endif;
-        out_next.stop_set := frames();
+        out_next.stop_set := true;
 
       case A_REWIND:
         r.abort_core := false;
+        rewound[m] := true;
         out_next.stop_clear := true;
         if r.starts > r.events then
           d := s.entries[(r.base + r.events) % HELD];
@@ -1110,7 +1181,8 @@ begin
           r.starts := r.events + 1;
           r.fetch_state := F_READY;
         else
-          assert r.fetch_state = F_END | r.fetch_pointer = frame_head[m] "rewind target is not the frame head";
+          assert r.fetch_state = F_END | r.fetch_pointer = frame_head[m]
+                 "rewind target is not the frame head";
           r.refetch_head := false;
           r.frame_start_next := true;
           if r.fetch_state != F_END then
@@ -1127,15 +1199,19 @@ begin
         data_frames[m] := 0;
 
       case A_DISPATCH:
-        r.dispatch := step(r.dispatch);
+        if BUG != 7 then
+          r.gen[slot_of(r.dispatch)] := 1 - r.gen[slot_of(r.dispatch)];
+        endif;
         out_next.dispatch := true;
-        out_next.slot := slot_of(s.row.dispatch);
-        out_next.gen := r.gen[slot_of(s.row.dispatch)];
+        out_next.slot := slot_of(r.dispatch);
+        out_next.gen := r.gen[slot_of(r.dispatch)];
         out_next.desc := s.row0.desc;
+        r.dispatch := step(r.dispatch);
         assert s.row0.gen = memory[m][s.row0.desc].gen | !memory[m][s.row0.desc].owned
                "dispatch of a stale descriptor copy";
 
       case A_FETCH_RETURN:
+        flags[m].fetch := false;
         r.fetch_outstanding := false;
         if r.fetch_stale | aborting(r) | r.fetch_state != F_BUSY then
           r.fetch_stale := false;
@@ -1149,37 +1225,20 @@ begin
             r.poll := POLL_VISITS;
           else
             assert !occupied(r, as) "queue slot overwritten";
-            if GENERATION = 1 then
-              r.gen[as] := 1 - r.row_gen[as];
-            else
+            if BUG = 7 then
               r.gen[as] := 1 - r.gen[as];
             endif;
-            r.discard[as] := false;
             r.alloc := step(r.alloc);
             if frames() then
               if r.refetch_head then
                 r.refetch_head := false;
               elsif r.frame_start_next then
-                if BUG = 1 then
-                  late_held.valid := true;
-                  late_held.m := m;
-                  late_held.slot := (r.base + r.starts) % HELD;
-                  late_held.desc := r.fetch_pointer;
-                else
-                  held[m][(r.base + r.starts) % HELD] := r.fetch_pointer;
-                endif;
+                held[m][(r.base + r.starts) % HELD] := r.fetch_pointer;
                 r.starts := r.starts + 1;
               endif;
               r.frame_start_next := s.row2.eof;
             else
-              if BUG = 1 then
-                late_held.valid := true;
-                late_held.m := m;
-                late_held.slot := as;
-                late_held.desc := r.fetch_pointer;
-              else
-                held[m][as] := r.fetch_pointer;
-              endif;
+              held[m][as] := r.fetch_pointer;
             endif;
             if s.row2.eoc then
               r.fetch_state := F_END;
@@ -1189,7 +1248,6 @@ begin
             endif;
           endif;
         endif;
-        flags[m].fetch := false;
 
       case A_FETCH_ISSUE:
         r.fetch_outstanding := true;
@@ -1208,7 +1266,6 @@ begin
             endif;
             r.retire := step(r.retire);
             r.phase := P_ISSUED;
-            undefine dispatched[m][rs];
           else
             r.phase := P_RELEASE;
           endif;
@@ -1216,7 +1273,6 @@ begin
           assert r.phase = P_RELEASING "retire token in no write phase";
           r.retire := step(r.retire);
           r.phase := P_ISSUED;
-          undefine dispatched[m][rs];
         endif;
         progress := PROGRESS_CHECK = 1;
 
@@ -1251,10 +1307,8 @@ begin
         out_next.word := port_word(C_RELEASE, s.row1.desc, 0, CODE_OK);
 
       case A_DROP:
-        r.discard[rs] := false;
         r.retire := step(r.retire);
         r.phase := P_ISSUED;
-        undefine dispatched[m][rs];
 
       case A_WALK_START:
         r.walk_pointer := s.entries[r.base];
@@ -1272,19 +1326,28 @@ begin
         out_next.command := descriptor_command(C_WALK_CLEAR, r.walk_pointer, 0);
         out_next.word := port_word(C_WALK_CLEAR, r.walk_pointer, 0, CODE_OK);
 
-      case A_HALT_FINAL:
+      case A_FINAL:
+        if r.abort_halt then
+          r.halted := true;
+          r.fetch_state := F_STOP;
+          out_next.halt_clear := true;
+        endif;
         r.abort_halt := false;
-        r.halted := true;
-        r.fetch_pointer := s.row0.desc;
-        r.fetch_state := F_STOP;
-
-      case A_STOP_FINAL:
         r.abort_stop := false;
-        out_next.stop_clear := true;
+        out_next.stop_clear := !r.abort_core;
+        if r.halt_pending | r.dropped then
+          r.fetch_pointer := s.row0.desc;
+        endif;
+        r.halt_pending := false;
+        r.dropped := false;
       endswitch;
 
-      if GENERATION = 1 & (s.action = A_RETIRE_TOKEN | s.action = A_DROP) & r.retire != s.row.retire then
-        r.row_gen[rs] := s.completion.gen;
+      -- a retired slot takes the generation of its completion row
+      if GENERATION = 1 & r.retire != s.row.retire then
+        r.gen[rs] := s.completion.gen;
+      endif;
+      if r.retire != s.row.retire then
+        undefine dispatched[m][rs];
       endif;
 
       if BUG = 5 then
@@ -1294,25 +1357,29 @@ begin
         rows[m] := r;
       endif;
       drained_bits[m] := !r.abort_core
-                         | s.master_drained & queue_count(r) = 0 & !r.fetch_outstanding;
+                         | s.status.drained & queue_count(r) = 0 & !r.fetch_outstanding;
+      abort_bits[m] := r.abort_core;
       taken[m] := r.pair_taken;
-      if out_next.done | out_next.dispatch | out_next.mailbox | out_next.stop_set
-         | out_next.stop_clear | out_next.halt_clear | out_next.row_late then
-      else
+      if !(out_next.done | out_next.dispatch | out_next.mailbox | out_next.stop_set
+           | out_next.stop_clear | out_next.halt_clear | out_next.row_late) then
         clear_output(out_next);
       endif;
     endif;
   endif;
 
-  -- masters: command register, burst boundary, then the S4 loads at the end of the cycle
+  -- masters: command register and burst boundary
   for k: channel_t do
     cm := masters[k];
     nm := cm;
     load_data[k] := false;
-    if !cm.command_valid then
+    if !cm.command_valid & !cm.word_owed then
       if cm.mailbox_valid then
         nm.command_valid := true;
         nm.command := cm.mailbox;
+        if WORD_COPY = 1 then
+          nm.command_word := cm.mailbox_word;
+          undefine nm.mailbox_word;
+        endif;
         nm.mailbox_valid := false;
         undefine nm.mailbox;
       elsif cm.active & !cm.stop & !cm.halted & !(frames() & core_in_reset)
@@ -1335,10 +1402,12 @@ begin
         nm.command.slot := cm.slot;
         nm.command.gen := cm.gen;
         nm.command.last := cm.issued + 1 = BURSTS;
+        nm.started := true;
         nm.issued := cm.issued + 1;
         nm.in_flight := cm.in_flight + 1;
         if cm.issued + 1 = BURSTS then
           nm.active := false;
+          undefine nm.started;
           undefine nm.slot;
           undefine nm.gen;
           undefine nm.desc;
@@ -1347,15 +1416,19 @@ begin
       endif;
     endif;
 
-    -- an abort or a local halt stops the descriptor at the burst boundary
+    -- an abort or a local halt stops the descriptor at the burst boundary; one without a
+    -- burst steps the completed count at once
     if cm.active & (cm.stop | cm.halted) & !load_data[k] then
-      if cm.issued = 0 then
-        nm.unstarted[cm.slot] := true;
+      if cm.started then
+        nm.cut[cm.slot] := true;
+        nm.stopped_owed := true;
       else
-        nm.aborted[cm.slot] := true;
+        nm.discard[cm.slot] := true;
+        nm.taken[cm.slot] := false;
+        nm.completed := step(nm.completed);
       endif;
-      nm.stopped_owed := true;
       nm.active := false;
+      undefine nm.started;
       undefine nm.slot;
       undefine nm.gen;
       undefine nm.desc;
@@ -1377,7 +1450,8 @@ begin
     grant_next := 1 - g;
   endif;
 
-  -- memory executes the oldest granted command; its last word or token is on the port this cycle
+  -- memory executes the oldest granted command; its last word or token is on the port this
+  -- cycle, and a descriptor write takes its word now
   undefine cap;
   cap.valid := false;
   undefine event;
@@ -1411,9 +1485,8 @@ begin
       event.gen := served_request.command.gen;
       event.last := served_request.command.last;
       event.failed := fail;
-      event.dropped := reads(m)
-                       & (frames() & (core_in_reset | masters[m].stop)
-                          | masters[m].halted & masters[m].halt_slot != event.slot);
+      event.dropped := reads(m) & (frames() & (core_in_reset | masters[m].stop)
+                                   | masters[m].discard[event.slot]);
       if BUG = 2 then
         event.row := completion[m][event.slot];
       endif;
@@ -1421,9 +1494,15 @@ begin
         errors_left := 0;
         memory[m][d].cut := true;
         event.words := 0;
-        if !masters_next[m].halted then
+        -- a local halt discards every other slot that the master has taken
+        if !masters[m].halted & !masters[m].discard[event.slot] then
           masters_next[m].halted := true;
           masters_next[m].halt_slot := event.slot;
+          for i: slot_t do
+            if i != event.slot & masters_next[m].taken[i] then
+              masters_next[m].discard[i] := true;
+            endif;
+          endfor;
         endif;
       elsif event.dropped then
         event.words := 0;
@@ -1432,23 +1511,29 @@ begin
         memory[m][d].landed := memory[m][d].landed + 1;
       endif;
     case C_STATUS, C_RELEASE, C_WALK_CLEAR:
-      if !masters[m].word_valid then
+      if WORD_COPY = 1 then
+        word := masters[m].command_word;
+        masters_next[m].word_owed := false;
+        undefine masters_next[m].command_word;
+      else
+        word := masters[m].mailbox_word;
+      endif;
+      if isundefined(word.kind) then
         error "descriptor write without its word";
       endif;
-      if masters[m].word.kind != served_request.command.kind | masters[m].word.desc != d then
+      if word.kind != served_request.command.kind | word.desc != d then
         error "descriptor word written from another command";
       endif;
       assert memory[m][d].owned "descriptor write to a descriptor hardware does not own";
-      masters_next[m].word_valid := false;
-      undefine masters_next[m].word;
       switch served_request.command.kind
       case C_STATUS:
         assert d = dispatched[m][served_request.command.slot] "write-back out of list order";
-        assert masters[m].word.actual = memory[m][d].landed "actual bytes differ from the bursts that landed";
-        if masters[m].word.code = CODE_OK then
-          assert memory[m][d].landed = BURSTS & !memory[m][d].cut "status done before every burst landed";
-        elsif masters[m].word.code = CODE_MEMORY then
-          assert memory[m][d].cut "memory error status without a cut burst";
+        assert word.actual = memory[m][d].landed "actual bytes differ from the bursts that landed";
+        if word.code = CODE_OK then
+          assert memory[m][d].landed = BURSTS & !memory[m][d].cut
+                 "status done before every burst landed";
+        elsif word.code = CODE_MEMORY then
+          assert memory[m][d].cut "memory error status without a failed burst";
         endif;
         memory[m][d].written := true;
         flags[m].retire := true;
@@ -1479,9 +1564,14 @@ begin
     pending_count := pending_count + 1;
     masters_next[g].command_valid := false;
     undefine masters_next[g].command;
+    if WORD_COPY = 1 & masters[g].command.kind != C_DATA & masters[g].command.kind != C_FETCH
+       & masters[g].command.kind != C_WALK_READ then
+      masters_next[g].word_owed := true;
+    endif;
   endif;
 
-  -- completion unit: C2 adds the burst registered by C1 and writes its row back
+  -- completion unit: C2 adds the burst registered by C1 and writes its row back, replacing a
+  -- row of another generation
   if c1.valid then
     m := c1.m;
     if BUG = 2 then
@@ -1503,6 +1593,7 @@ begin
     masters_next[m].in_flight := masters_next[m].in_flight - 1;
     if c1.last then
       masters_next[m].completed := step(masters_next[m].completed);
+      masters_next[m].taken[c1.slot] := false;
       if KIND = CORE_READ & eof[c1.desc] & !row.failed & !row.dropped then
         data_frames[m] := data_frames[m] + 1;
       endif;
@@ -1513,6 +1604,11 @@ begin
     if masters_next[k].stopped_owed & masters_next[k].in_flight = 0 then
       masters_next[k].stopped_owed := false;
       masters_next[k].completed := step(masters_next[k].completed);
+      for i: slot_t do
+        if masters_next[k].cut[i] then
+          masters_next[k].taken[i] := false;
+        endif;
+      endfor;
     endif;
   endfor;
 
@@ -1524,7 +1620,6 @@ begin
       flags[flag_pending.m].fetch := true;
     endif;
   endif;
-  clear_output(out);
   undefine flag_pending;
   flag_pending.valid := false;
   if capture.valid then
@@ -1560,28 +1655,35 @@ begin
     capture := cap;
   endif;
 
-  -- S4: the master of the visit loads the shared buses at the end of the cycle
-  out := s4;
+  -- S5: the master of the visit loads the S4 output flops at the end of the cycle; a
+  -- locally halted master refuses a dispatch and counts it as stopped before its first burst
+  out := s5;
   if out.valid then
     m := out.m;
     if out.dispatch then
       assert !masters[m].active "dispatch to a busy master";
-      masters_next[m].active := true;
-      masters_next[m].slot := out.slot;
-      masters_next[m].gen := out.gen;
-      masters_next[m].desc := out.desc;
-      masters_next[m].issued := 0;
-      masters_next[m].aborted[out.slot] := false;
-      masters_next[m].unstarted[out.slot] := false;
       dispatched[m][out.slot] := out.desc;
+      masters_next[m].cut[out.slot] := false;
+      if masters[m].halted then
+        masters_next[m].discard[out.slot] := true;
+        masters_next[m].completed := step(masters_next[m].completed);
+      else
+        masters_next[m].discard[out.slot] := false;
+        masters_next[m].active := true;
+        masters_next[m].started := false;
+        masters_next[m].slot := out.slot;
+        masters_next[m].gen := out.gen;
+        masters_next[m].desc := out.desc;
+        masters_next[m].issued := 0;
+        masters_next[m].taken[out.slot] := true;
+      endif;
     endif;
     if out.mailbox then
       assert !masters[m].mailbox_valid "mailbox overwritten";
       masters_next[m].mailbox_valid := true;
       masters_next[m].mailbox := out.command;
       if out.command.kind != C_FETCH & out.command.kind != C_WALK_READ then
-        masters_next[m].word_valid := true;
-        masters_next[m].word := out.word;
+        masters_next[m].mailbox_word := out.word;
       endif;
     endif;
     if out.stop_set then
@@ -1598,16 +1700,25 @@ begin
       rows[m] := out.row;
     endif;
   endif;
+
+  -- status flops copy the masters, and the sample register the next channel's levels
+  for k: channel_t do
+    status_flops[k] := master_status(masters[k]);
+  endfor;
   masters := masters_next;
-  s4 := out_next;
+  sample_flags := flags_sample;
+  sample_status := status_sample;
+  s5 := out_next;
+  s4 := n4;
   s3 := n3;
   s2 := n2;
   s1 := n1;
 
-  -- engine: frame pairs, one-sided counts, restart level
+  -- engine: frame pairs, restart grants and one-sided counts. Only differences of
+  -- frame-pair numbers matter, so the model keeps the engine's number at zero and moves
+  -- every copy taken from it back by one at a pair instead.
+  pair_late := BUG = 6 & pending_now;
   if pairing then
-    -- only differences of frame-pair numbers matter, so the model keeps the engine's
-    -- number at zero and moves every copy taken from it back by one instead
     for k: channel_t do
       rows[k].pair_taken := (rows[k].pair_taken + 7) % 8;
       taken[k] := (taken[k] + 7) % 8;
@@ -1625,8 +1736,12 @@ begin
       s3.row.pair_taken := (s3.row.pair_taken + 7) % 8;
     endif;
     if s4.valid then
-      if s4.row_late then
-        s4.row.pair_taken := (s4.row.pair_taken + 7) % 8;
+      s4.pair := (s4.pair + 7) % 8;
+      s4.row.pair_taken := (s4.row.pair_taken + 7) % 8;
+    endif;
+    if s5.valid then
+      if s5.row_late then
+        s5.row.pair_taken := (s5.row.pair_taken + 7) % 8;
       endif;
     endif;
     for k: channel_t do
@@ -1638,14 +1753,21 @@ begin
     endfor;
   endif;
   for k: channel_t do
-    if restart & !restart_q then
+    if rise then
       frame_counts[k] := 0;
-    elsif pairing & frame_counts[k] > 0 then
+    elsif pending_now & frame_counts[k] > 0 then
       frame_counts[k] := frame_counts[k] - 1;
     endif;
     if frame_inc[k] then
       assert frame_counts[k] < STARTS "one-sided frame count overflows";
       frame_counts[k] := frame_counts[k] + 1;
+    endif;
+    if core_in_reset then
+      grants[k] := false;
+    elsif rise then
+      grants[k] := abort_bits[k];
+    elsif rewound[k] then
+      grants[k] := false;
     endif;
   endfor;
   if pair then
@@ -1655,12 +1777,11 @@ begin
       frame_counts[1] := frame_counts[1] + 1;
     endif;
   endif;
-  restart_q := restart;
-
-  -- the wait bounds allow one abort and one rewind, so they count from each core reset
   if settle then
     partner_drained := true;
   endif;
+
+  -- core reset; the wait bounds allow one abort and one rewind, so they count from each
   if core & !core_in_reset then
     resets_left := resets_left - 1;
     partner_drained := !(KIND = CORE_READ | ACTIVE = 1);
@@ -1672,67 +1793,66 @@ begin
   endif;
   core_in_reset := core;
 
-  -- register port: the request is staged in every cycle, with its live bit
+  -- register port: the staged request is cfg_valid and not cfg_done and not the commit
+  staged := open & !done_now & !commit;
   if open then
-    port.m := request.m;
-    port.op := request.op;
-    port.id := request.id;
-    port.live := !abandon & !served & !commit & !dropped;
-  else
-    undefine port;
-    port.live := false;
+    port := request;
   endif;
-  served := commit | served & open;
 
   -- interconnect and host
-  if done_now then
-    if !open then
-      error "cfg_done with no request open";
+  if open then
+    if done_now then
+      assert executed[request.id] "cfg_done for a request that was not executed";
+      if REGISTERS = 2 then
+        assert age <= LATENCY "register access takes longer than its bound";
+      endif;
+      if REGISTERS = 1 then
+        switch host
+        case H_RUNNING: host := H_STOPPED;
+        case H_STOPPED: host := H_NEXT_SET;
+        case H_NEXT_SET: host := H_RUNNING;
+        endswitch;
+      endif;
+      open := false;
+      undefine age;
+    elsif abandon then
+      abandons_left := abandons_left - 1;
+      open := false;
+      answer_wait := 2;
+      undefine age;
+    elsif REGISTERS = 2 then
+      if age <= LATENCY then
+        age := age + 1;
+      endif;
     endif;
-    assert executed[request.id] "cfg_done for a request that was not executed";
-    if REGISTERS = 2 then
-      assert age <= LATENCY "register access takes longer than its bound";
+  elsif answer_wait > 0 then
+    -- an abandoned block may still answer in the two cycles after cfg_valid falls
+    if done_now then
+      assert executed[request.id] "cfg_done for a request that was not executed";
+      answer_wait := 0;
+    else
+      answer_wait := answer_wait - 1;
+      if answer_wait = 0 then
+        assert !executed[request.id] "an abandoned request took effect";
+      endif;
     endif;
-    m := request.m;
-    if REGISTERS = 1 then
-      switch host[m]
-    case H_RUNNING: host[m] := H_STOPPED;
-    case H_STOPPED: host[m] := H_NEXT_SET;
-    case H_NEXT_SET: host[m] := H_RUNNING;
-      endswitch;
-    endif;
-    open := false;
-    undefine request;
-    undefine age;
-  elsif abandon then
-    assert !executed[request.id] | BUG = 3 "an abandoned request was executed";
-    abandons_left := abandons_left - 1;
-    open := false;
-    undefine request;
-    undefine age;
-  elsif open & REGISTERS = 2 then
-    if age <= LATENCY then
-      age := age + 1;
-    endif;
+  elsif done_now then
+    error "cfg_done after the answer window of its request";
   elsif ask != 0 then
-    m := ask - 1;
     open := true;
-    request.m := m;
+    request.m := ask - 1;
     request.id := next_id;
-    switch host[m]
+    switch host
     case H_RUNNING: request.op := OP_STOP;
     case H_STOPPED: request.op := OP_NEXT;
     case H_NEXT_SET: request.op := OP_START;
     endswitch;
     if REGISTERS = 2 then
       request.op := OP_NEXT;
-    endif;
-    undefine request.live;
-    executed[next_id] := false;
-    next_id := 1 - next_id;
-    if REGISTERS = 2 then
       age := 0;
     endif;
+    executed[next_id] := false;
+    next_id := 1 - next_id;
   endif;
 
   turn := (turn + 1) % TURNS;

@@ -84,8 +84,8 @@ model() {
   fi
 }
 
-# the pipeline model with the fix proposed for each of its four counterexamples against the plan
-fixes="LIVE_COPY=1 GENERATION=1 WORD_HOLD=1 PAIR_GUARD=1"
+# the pipeline model with the fix proposed for each of its counterexamples against the plan
+fixes="GENERATION=1 WORD_COPY=1 REGISTER_TURN=1"
 
 if [ $mode = check ]; then
   model dma_messages KIND=0 SHAPES=1
@@ -99,26 +99,28 @@ if [ $mode = check ]; then
   model dma_messages KIND=3
   model dma_messages KIND=3 SLOTS=4 SHAPES=3
 
-  # channel 7 alone on every list shape with a cut burst, channels 6 and 7 together on chains
+  # channel 7 alone on every list shape with a failed burst, channels 6 and 7 together on chains
   model dma_pipeline KIND=3 ACTIVE=1 SHAPES=0 ERRORS=1 $fixes
   model dma_pipeline KIND=3 ACTIVE=1 SHAPES=4 ERRORS=1 PROGRESS_CHECK=1 $fixes
   model dma_pipeline KIND=3 ACTIVE=2 SHAPES=5 ERRORS=1 $fixes
 
-  # register port: stop, DMA_NEXT and start on a running ring, and DMA_NEXT alone for the latency
-  model dma_pipeline KIND=3 ACTIVE=1 SHAPES=1 REGISTERS=1 $fixes
+  # register port: stop, DMA_NEXT and start on a running list, and DMA_NEXT alone for the latency
+  model dma_pipeline KIND=3 ACTIVE=1 SHAPES=4 REGISTERS=1 $fixes
   model dma_pipeline KIND=3 ACTIVE=0 SHAPES=5 REGISTERS=2 $fixes
 
   # channel 4 with the frames of channel 5 from the environment, then both together
   model dma_pipeline KIND=1 ACTIVE=1 SHAPES=1 $fixes
   model dma_pipeline KIND=1 ACTIVE=1 SHAPES=2 FRAMES_MASK=4 $fixes
-  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=2 FRAMES_MASK=7 $fixes
   model dma_pipeline KIND=1 ACTIVE=1 SHAPES=3 $fixes
   model dma_pipeline KIND=1 ACTIVE=1 SHAPES=4 PROGRESS_CHECK=1 $fixes
+  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=4 ERRORS=1 $fixes
   model dma_pipeline KIND=1 ACTIVE=1 SHAPES=5 $fixes
+  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=7 REGISTERS=2 $fixes
   model dma_pipeline KIND=1 ACTIVE=2 SHAPES=7 $fixes
 
-  # channels 0 and 1, with frame pairs from the tokens of channels 4 and 5
+  # channels 0 and 1, and 2 and 3, with frame pairs from the tokens of channels 4 and 5
   model dma_pipeline KIND=0 ACTIVE=1 SHAPES=1 $fixes
+  model dma_pipeline KIND=0 ACTIVE=1 SHAPES=1 READ_PAIR=2 $fixes
   model dma_pipeline KIND=0 ACTIVE=1 SHAPES=2 FRAMES_MASK=4 $fixes
   model dma_pipeline KIND=0 ACTIVE=1 SHAPES=3 $fixes
   model dma_pipeline KIND=0 ACTIVE=1 SHAPES=4 PROGRESS_CHECK=1 $fixes
@@ -135,10 +137,9 @@ else
   model dma_messages KIND=0 LIST_RULE=0 SHAPES=3
 
   # the plan as written, one proposed fix left out at a time
-  model dma_pipeline KIND=3 ACTIVE=0 SHAPES=5 REGISTERS=2 LIVE_COPY=0 GENERATION=1 WORD_HOLD=1 PAIR_GUARD=1
-  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=1 LIVE_COPY=1 GENERATION=0 WORD_HOLD=1 PAIR_GUARD=1
-  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=1 LIVE_COPY=1 GENERATION=1 WORD_HOLD=0 PAIR_GUARD=1
-  model dma_pipeline KIND=0 ACTIVE=1 SHAPES=1 LIVE_COPY=1 GENERATION=1 WORD_HOLD=1 PAIR_GUARD=0
+  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=1 GENERATION=0 WORD_COPY=1 REGISTER_TURN=1
+  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=1 GENERATION=1 WORD_COPY=0 REGISTER_TURN=1
+  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=7 REGISTERS=2 GENERATION=1 WORD_COPY=1 REGISTER_TURN=0
 
   # planted bugs of the pipeline
   model dma_pipeline KIND=3 ACTIVE=1 SHAPES=4 BUG=1 $fixes
@@ -146,6 +147,8 @@ else
   model dma_pipeline KIND=3 ACTIVE=0 SHAPES=5 REGISTERS=2 BUG=3 $fixes
   model dma_pipeline KIND=3 ACTIVE=1 SHAPES=7 BUG=4 $fixes
   model dma_pipeline KIND=3 ACTIVE=1 SHAPES=0 ERRORS=1 TURNS=4 BUG=5 $fixes
+  model dma_pipeline KIND=0 ACTIVE=1 SHAPES=1 READ_PAIR=2 BUG=6 $fixes
+  model dma_pipeline KIND=1 ACTIVE=1 SHAPES=1 BUG=7 $fixes
 fi
 
 if [ $failures -ne 0 ]; then
