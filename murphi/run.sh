@@ -61,8 +61,11 @@ model() {
   status=$?
   seconds=$(( $(date +%s) - start ))
   states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1/p' "$build/$name.log" | tail -1)
-  reason=$(grep -h -m1 'Assertion failed\|failed liveness\|deadlock\|undefined value' "$build/$name.log" \
-           | sed 's/.*[0-9]: //')
+  # the line after the trace heading names the failed assertion, error statement or read
+  reason=$(sed -n '/error trace for the error/{n;n;p;q}' "$build/$name.log" | sed 's/^[[:space:]]*//; s/.*[0-9]: //')
+  if [ -z "$reason" ]; then
+    reason=$(grep -h -m1 'violated\|deadlock' "$build/$name.log" | sed 's/^[[:space:]]*//')
+  fi
 
   if [ $status -eq 124 ]; then
     echo "FAIL $name time-out after ${seconds}s"
