@@ -1966,8 +1966,10 @@ Open points
 * A read error on a release-walk read is ignored, as in the per-channel
   design, and the ownership word is built from the words as read. The
   specification does not say what should happen.
-* The wait bounds of the actions below dispatch are derived, not proven, and
-  rely on the Murphi pipeline model to show that no action starves.
+* The wait bounds of the actions below dispatch are derived for four slots.
+  The Murphi pipeline model checks them for two slots, counted from each core
+  reset, and only with the fix of the last-register bit (Model checking).
+* Three faults found by the Murphi pipeline model are open (Model checking).
 * The minimum descriptor length under Rates is a list rule that the engine
   does not check. The round trip of 300 cycles behind it is an estimate and
   the row openings of short commands are not counted.
@@ -1989,21 +1991,92 @@ Model checking
 
 The message model (``murphi/dma_messages.m``) checks the protocol at the
 level of commands, read data and write-done tokens, which this design does not
-change, and stays valid. The pipeline model (``murphi/dma_pipeline.m``)
-models the per-channel pipeline cycle by cycle and must be rebuilt before the
-RTL of the processor is written. The new model steps the rotation with the
-five stages, one action a visit in the stated priority, the squash rules,
-the flags with their set and clear, the state row, the descriptor-table rows
-with the capture writing them, the held store, the completion rows with
-their generations and the master's completed count, and the restart level.
-It needs two channels of the kind under test to make their visits collide in
-the pipeline, the other six turns empty, and only the stalls and bypasses
-stated here, which is none of either. Its liveness properties must cover
-every action class. It must include a slot that is queued, dropped by an
-abort and then reused (R21), the restart grants with a register action taking
-a rewind visit (R22), the write-back with code 5 of an END_OF_FRAME
-descriptor (R23) and a core reset of a halted channel (R28).
+change, and stays valid.
 
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model (``murphi/dma_pipeline.m``) steps the processor cycle by
+cycle as this chapter describes it: the rotation, the sample register, S0 to
+S5 with one action a visit in the stated priority and the squash rules, the
+state row written back from the copy that travelled down the pipeline, the
+held store, the descriptor-table rows and walk row written by the capture, the
+completion rows with their generations, the input flags, the masters with
+their mailbox, command register, completed count and masks, the frame counts,
+frame-pair number and restart grants, the register port and the interconnect.
+Two channels of one kind run with the other six turns empty, and nothing
+stalls or bypasses. It checks ownership, stale copies, list order, the actual
+bytes, status and word of every descriptor write, the request that every
+commit and ``cfg_done`` belong to, the register latency, and the wait of every
+action class against the table under Scheduling and fairness, scaled to two
+slots. Its configurations, sizes and run times are in the run record Murphi
+runs of the DMA descriptor protocol.
+
+The model finds three faults in this plan. Each has a switch in the model,
+and the checks run with the fixes.
+
+.. list-table:: Faults found by the pipeline model
+   :header-rows: 1
+
+   * - Fault
+     - Proposed fix
+   * - A slot dispatched and stopped before its first burst (by a core reset,
+       a stop or a halt) keeps its flipped generation, and the next dispatch of
+       the slot flips it back to the generation of the row that the descriptor
+       before it left. C2 then adds the new bursts to the old count, and the
+       write-back reports both (``GENERATION``).
+     - A retired slot takes the generation of its completion row, which the
+       retire action reads in S1 anyway.
+   * - One word register per master is loaded with the mailbox, so a walk
+       ownership write replaces the word of a write-back that still waits in
+       the memory (``WORD_COPY``). ``dma_master.sv`` does not have this fault.
+     - A word travels with the mailbox and with the command register, and no
+       command is loaded while a descriptor word is owed, as in
+       ``dma_master.sv``.
+   * - A squash leaves the last-register bit set, so a register access gives
+       way to a squashed dispatch or fetch issue and then to the abort, and
+       ``cfg_done`` comes 22 cycles after the first cycle of ``cfg_valid``
+       (``REGISTER_TURN``).
+     - S4 clears the last-register bit also when it squashes an action.
+
+The plan of f2878b8 had three more faults, which the review amendments
+removed: the completion generation flipped at the queue (R21), a live bit that
+belonged to whichever request was staged, so a request abandoned in its S0
+cycle was executed against the next one, and a restart level that a channel
+could sample in the cycle before the frame-pair number stepped. The model
+keeps each of the old rules as a planted bug.
+
+Where the chapter leaves a choice open, the model takes these.
+
+* The cut mask of a descriptor stopped after its first burst is master
+  status, as in ``dma_master.sv``, and gives its code 5.
+* Channels that are not modelled count as drained, except channel 5 beside
+  channel 4 alone, which reports itself drained in S4 of one of its visits
+  after the core reset began. Their end-of-frame tokens come in S4 of their
+  own visits.
+* The interconnect follows the slave port rules of the interface chapter:
+  ``cfg_valid`` low for a cycle after ``cfg_done``, and two cycles in which an
+  abandoned request may still be answered.
+* A register action squashed because its request was abandoned does not count
+  against the waits of other actions, since an abandon comes only at the
+  time-out, and an abort or rewind ends a dispatch wait.
+
+Its configurations include the slot queued, dropped and reused (R21), the
+restart grants with register accesses taking the visits of channel 4 (R22),
+the END_OF_FRAME write-back with code 5, which completes no frame (R23), and
+a core reset of a halted channel (R28). A planted bug shows that the runs
+reach R21 and the third fault above shows R22. No plant shows that R23 and
+R28 are reached. It leaves out, to finish each
+configuration within five minutes: four slots and four frame starts (two
+each), more than one burst a descriptor (except one planted run), more than
+one core reset and one failed burst a run, rings on two channels at once
+(chains only), the ring of three with three one-descriptor frames, and host
+writes of OWNED outside one turn of the rotation. It does not model channel
+6 in display mode, pushed descriptors, descriptor check codes, a failed
+fetch, the count table, registers other than DMA_CONTROL and DMA_NEXT, the
+direction switch of channel 7, stream FIFO credits and stalls, or the sys
+reset with its clearing pass. The liveness property (write-backs keep coming)
+runs on the self loops only.
 
 .. list-table:: Findings of the per-channel models and their place here
    :header-rows: 1
@@ -2131,19 +2204,47 @@ a test at the ports. None of them is written yet.
      - ``lead_in_ring_channel7`` (smoke)
    * - rewind onto a descriptor being released (``REWIND_CHECK=0``)
      - ``rewind_onto_releasing_descriptor`` (smoke)
-   * - write-back before write-done (``BUG=1``, both models)
+   * - write-back before write-done (message ``BUG=1``, per-channel pipeline
+       model of cb2cca4 ``BUG=1``)
      - unit testbench, memory errors, and its write-back monitor
-   * - restart before the other channels drain (``BUG=2``), and the rewind
-       with the count after the walk (pipeline ``BUG=3``)
+   * - restart before the other channels drain (message ``BUG=2``), and the
+       rewind with the count after the walk (per-channel pipeline ``BUG=3``)
      - ``core_reset_while_frame_pair_completes``
-   * - held-slot compare one cycle late (pipeline ``BUG=2``)
+   * - held-slot compare one cycle late (per-channel pipeline ``BUG=2``)
      - ``self_loop_channel7`` (smoke)
    * - link into the middle of a held frame (``LIST_RULE=0``)
      - none, a rule for the host
-   * - walk step beside a write-back (pipeline ``WALK_ORDER=0``)
+   * - walk step beside a write-back (per-channel pipeline ``WALK_ORDER=0``)
      - ``core_reset_while_frame_pair_completes`` on seed 2
-   * - lookup answer in the first abort cycle (pipeline ``ABORT_DROP=0``)
+   * - lookup answer in the first abort cycle (per-channel pipeline
+       ``ABORT_DROP=0``)
      - ``core_reset_while_retire_lookup_answers``
+   * - dispatched slot stopped before its first burst revives the row before
+       it (``GENERATION=0``)
+     - not written. Channel 0 on a ring of six one-row descriptors, each a
+       frame. Once slot 0 has completed its first descriptor, raise
+       ``core_in_reset`` in the cycle in which master 0 loads the next
+       dispatch of slot 0 (S5 of that dispatch), hold it 64 cycles, and let
+       the channels rewind and run until slot 0 is dispatched again and
+       written back. Expected: every write-back carries the bytes of its own
+       descriptor and DMA_BYTE_COUNT grows by exactly those. The same on
+       channel 7 with RUN cleared in that cycle and set again, and on channel
+       6 with a read error on the burst before.
+   * - one word register for the mailbox and the memory (``WORD_COPY=0``)
+     - not written. Channel 4 with a frame pair completed, so that its walk
+       runs, and the memory model holding its grants for 16 cycles after the
+       command register of master 4 takes a write-back. Expected: the word at
+       0x10 of the written-back descriptor is its own status and actual
+       bytes, and the word at 0x18 of the walked descriptor its own frame tag
+       and control with OWNED clear. ``dma_master.sv`` is expected to pass.
+   * - squashed action leaves the last-register bit set (``REGISTER_TURN=0``)
+     - not written. On channel 0 with a list queued and master 0 idle, a
+       DMA_NEXT write committed in visit v, then a second register access to
+       channel 0 whose first cycle a is one cycle before S0 of visit v + 1,
+       and ``core_in_reset`` raised in S1 of visit v + 1, so that its
+       dispatch or fetch issue is squashed in S4 and visit v + 2 takes the
+       abort. Expected: ``cfg_done`` of the second access by cycle a + 21.
+       The RTL of the dma branch is expected to give a + 22.
 
 Baseline
 --------

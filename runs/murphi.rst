@@ -356,3 +356,349 @@ caught, the walk fault after 10,630 states and the abort fault after 279,506.
 The unit testbench on the fixed RTL passed 433 checks on seeds 1 and 2, with
 all six rewinds on their token and the abort on the retire answer. The check
 run was not repeated after the fix, since its configurations did not change.
+
+Pipeline model of the shared descriptor processor
+=================================================
+
+``murphi/dma_pipeline.m`` was rebuilt for the shared descriptor processor of
+the chapter DMA engine, first from the plan of f2878b8 (model adbfc2f) and
+then from the plan as amended by its design review and built on the dma
+branch (model 8a722f6). The per-channel pipeline model of the sections above
+is gone with ``dma_channel.sv``. The message model was not changed.
+
+Model
+-----
+
+Two channels of one kind share the rotation of eight turns with the six
+other turns empty: channels 0 and 1 or 2 and 3 (``KIND=0``), 4 and 5
+(``KIND=1``), or 6 and 7 (``KIND=3``, channel 6 outside display mode). Each
+cycle steps the sample register, S0 to S5, the state row, the held store, the
+descriptor-table rows written by the capture at the last word + 2 to + 4 with
+the flag a cycle later, the walk row, the completion rows with C1 and C2, the
+input flags with their set and clear, the masters (mailbox, command register,
+descriptor words, burst boundary, completed count, discard and cut masks,
+local halt), the engine's frame counts, frame-pair number and restart grants,
+the register port with its staged request and live copy, and the
+interconnect. The state row is read at S0 and written back at the end of S4
+from the copy that travelled down the pipeline, so a write from anywhere else
+would be lost, and no stall or bypass is modelled because the plan states
+none.
+
+The environment chooses in each cycle whether the memory executes its oldest
+command, whether a data burst fails, when a core reset begins, when the host
+sets OWNED again, and when a register request arrives or is abandoned. When
+only channel 4 runs, channel 5's end-of-frame tokens come from the
+environment in S4 of channel 5's visits, and for channels 0 to 3 the frame
+pairs come from the tokens of channels 4 and 5 in S4 of their visits, once the
+core has read the frame. The checks are those of the per-channel model
+(ownership, stale copies, list order, actual bytes and status against the
+bursts that landed) and, new, the word that each descriptor write takes, the
+register request that each commit and ``cfg_done`` belong to, a request
+abandoned without effect, the register latency of 21 cycles, and the wait of
+every action class against the bounds of the chapter (Scheduling and
+fairness), scaled to two slots and counted from each core reset.
+
+Sizes
+-----
+
+Every configuration finished within five minutes only after these cuts, each
+of which came from a run that did not. Those runs were of intermediate
+versions of the model between adbfc2f and 8a722f6, which were not committed.
+
+.. list-table:: Cuts and the runs that forced them
+   :header-rows: 1
+
+   * - Cut
+     - Before
+   * - rings run on one channel, the partner's frames from the environment;
+       both channels together only on chains
+     - channels 6 and 7 on the ring of two, past 14 million states at 300 s
+   * - host writes of OWNED in one turn of the rotation (the memory may still
+       execute a fetch in any later cycle, so every order is reached)
+     - the same, past 12 million
+   * - one core reset a run, ending once every running channel has recorded
+       it (a rotation at least)
+     - channel 4 on the ring of two: 60,000 states without a core reset,
+       7.5 million with one of any length
+   * - frame-pair numbers kept relative to the engine's number
+     - halved channel 4's ring of two
+   * - the ring of three with three one-descriptor frames left out
+     - 5.5 million states and 151 s with four runs at once, past 300 s
+       with registers
+   * - register traffic on short lists only (self loop, chain of one)
+     - the ring of two with stop, DMA_NEXT and start past 15 million
+
+Findings against the first plan
+-------------------------------
+
+The model of adbfc2f, run on the plan of f2878b8, found four faults. The
+amended plan of the dma branch no longer has three of them, and the fourth
+stays in its text. Plants 3, 6 and 7 put the first plan's rules back.
+
+* A register request abandoned in the cycle in which S0 samples it was
+  executed at S3 against the next request, because the live bit belonged to
+  whichever request was staged. ``cfg_valid`` was low for one cycle and the
+  next request staged in S3's cycle, so the commit test passed and
+  ``cfg_done`` ended the next request. The amended port carries a live copy
+  down the pipeline (plant 3 removes it, ``register request executed for
+  another request`` after 503 states).
+* The completion generation flipped at the queue, so a slot queued and
+  dropped by an abort, then queued again, came back to the generation of the
+  descriptor that had last run in it, and C2 added the new bursts to the old
+  count. The amended plan flips at the dispatch (plant 7 flips at the queue
+  again, ``completion row counts more than its descriptor``), which leaves the
+  case below.
+* The one word register of a master was reloaded by a walk ownership write
+  while a write-back still waited in the memory for its data (below).
+* Channel 0 sampled the restart level in the cycle after channel 4's token
+  completed a frame pair whose number stepped only at the next edge, and
+  rewound one frame early. The amended grants are set at the edge at which
+  the number steps. Plant 6 steps the number a cycle later, which channels 2
+  and 3 see in S0 (``rewind target is not the frame head``), and channels 0
+  and 1 do not, because their S0 never falls in that cycle.
+
+Findings against the amended plan
+---------------------------------
+
+The model of 8a722f6 finds three faults in the plan as amended. Each has a
+switch, 0 for the plan as written and 1 for the fix, and ``murphi/run.sh``
+checks with all three fixes and runs each fault alone among the planted runs.
+
+A slot dispatched but stopped before its first burst revives the completion
+row of the descriptor before it (``GENERATION``). Channel 4 alone, ring of
+two, descriptor 1 ending the frame, two slots:
+
+.. code-block:: text
+
+   cycle  33  master 4 takes d0 in slot 0, generation flipped to 1
+   cycle  41  d0's burst completes, row {4, 0} = generation 1, one burst
+   cycle 241  S4 dispatches d0 again into slot 0, generation flipped to 0
+   cycle 242  core_in_reset rises, master 4 loads no burst
+   cycle 251  master 4 stops d0 before its first burst (discard mask)
+   cycle 265  drop retires slot 0, row {4, 0} still generation 1
+   cycle 338  S4 dispatches d1 into slot 0, generation flipped back to 1
+   cycle 343  C2 adds d1's burst to d0's: completion row counts more than
+              its descriptor
+
+The write-back of d1 would report d0's bytes as well. The fix is that a
+retired slot takes the generation of its completion row, which the retire
+action reads in S1 anyway, so the next dispatch always differs from the row.
+The same holds after a stop or a halt of a dispatched descriptor, on every
+channel. ``dma_processor.sv`` and ``dma_completion.sv`` of the dma branch flip
+at the dispatch and replace only a row of another generation, so by reading
+they have this fault. No simulation was run.
+
+The word of a descriptor write is taken from one word register of the master
+(``WORD_COPY``). Channel 4 alone, ring of two:
+
+.. code-block:: text
+
+   cycle 121  mailbox of master 4 gets the write-back of d1, its word in the
+              word register
+   cycle 122  the command register takes it, the memory queues it behind the
+              walk read of d0
+   cycle 136  S4 of the walk clear of d0 (S0 saw the mailbox empty)
+   cycle 137  mailbox gets the ownership write of d0, its word in the word
+              register
+   cycle 138  the memory executes the write-back of d1 with d0's ownership
+              word: descriptor word written from another command
+
+The chapter (Masters) still describes one word register loaded with the
+mailbox. ``dma_master.sv`` keeps a word with the mailbox and one with the
+command register and loads no command while a descriptor word is owed, which
+is what ``WORD_COPY=1`` models and what the chapter should say.
+
+A squashed action leaves the last-register bit set, so a register access gives
+way twice (``REGISTER_TURN``). Channel 4 alone, chain of one, DMA_NEXT writes:
+
+.. code-block:: text
+
+   cycle   8  S4 commits the first request, last register set
+   cycle  11  the second request raises cfg_valid
+   cycle  12  S0 of channel 4 samples it; last register is set and fetch
+              issue is enabled, so fetch issue is chosen
+   cycle  13  core_in_reset rises
+   cycle  16  S4 squashes the fetch issue and writes nothing
+   cycle  20  S0 samples the request again with last register still set
+   cycle  21  S1 chooses the abort: an enabled action waits longer than its
+              bound
+
+The request commits in the visit after, so ``cfg_done`` comes 22 cycles after
+the first cycle of ``cfg_valid`` against the bound of 21. The fix is that S4
+writes the last-register bit (cleared) also when it squashes an action.
+``dma_processor.sv`` keeps the whole row on a squash, so by reading it has
+this fault too. The request is still far within the 4,096-cycle time-out.
+
+What the writer decided
+-----------------------
+
+* The master keeps the cut mask (a descriptor stopped after its first burst)
+  in its status, as ``dma_master.sv`` does, because the chapter does not say
+  where the abort of a running descriptor is recorded for its code 5.
+* The partner channels that are not modelled count as drained, except channel
+  5 beside channel 4, which reports itself drained in S4 of one of its visits
+  after the core reset began.
+* The interconnect keeps ``cfg_valid`` low for at least one cycle after
+  ``cfg_done`` and waits two cycles for a late answer after an abandon, as the
+  interface chapter (Register slave port) gives on main.
+* The wait bounds count a pass only while the action stays enabled, take an
+  abort or rewind as the end of a dispatch wait, and leave out passes by a
+  register action that is squashed, since a request is abandoned only at the
+  time-out.
+* A write one stage late needs no bypass: plant 5 writes the state row at the
+  end of S5 and is caught only with four turns (``TURNS=4``). With eight it
+  passes (334,343 states), which is the three cycles in hand of the chapter.
+
+Runs
+----
+
+``murphi/run.sh`` on 8a722f6 ended with ``murphi: all check runs as
+required`` after 31 min 50 s, with three place and route runs and other tests
+sharing the machine (load about 10). Times include generation and compilation
+(about 35 s for a pipeline configuration) and two verifier threads. The
+message model gave the state counts of the first section.
+
+.. list-table:: ``murphi/run.sh``, pipeline model, all three fixes
+   :header-rows: 1
+
+   * - Channels, list, other settings
+     - States
+     - Time
+   * - 7, every shape, one failed burst
+     - 331,362
+     - 54 s
+   * - 7, self loop, one failed burst, liveness
+     - 4,072
+     - 39 s
+   * - 6 and 7, chain of three, one failed burst
+     - 1,574,168
+     - 87 s
+   * - 7, self loop, stop, DMA_NEXT and start with one abandon
+     - 731,630
+     - 64 s
+   * - 6 and 7 idle, DMA_NEXT writes to both with one abandon, latency
+     - 2,716
+     - 41 s
+   * - 4, ring of two
+     - 1,908,440
+     - 107 s
+   * - 4, ring of three as one frame
+     - 1,644,183
+     - 99 s
+   * - 4, lead-in
+     - 5,414,136
+     - 200 s
+   * - 4, self loop, liveness
+     - 87,464
+     - 51 s
+   * - 4, self loop, one failed burst (a core reset of a halted channel)
+     - 105,001
+     - 38 s
+   * - 4, chain of three
+     - 1,435,623
+     - 80 s
+   * - 4, chain of one, DMA_NEXT writes with one abandon, latency
+     - 1,239,088
+     - 79 s
+   * - 4 and 5, chain of one
+     - 36,996
+     - 38 s
+   * - 0, ring of two
+     - 2,157,846
+     - 102 s
+   * - 2, ring of two
+     - 2,345,606
+     - 99 s
+   * - 0, ring of three as one frame
+     - 1,008,335
+     - 60 s
+   * - 0, lead-in
+     - 5,775,009
+     - 229 s
+   * - 0, self loop, liveness
+     - 68,725
+     - 44 s
+   * - 0 and 1, chain of one
+     - 137,910
+     - 40 s
+
+The two lead-ins are the largest, 200 and 229 s with compilation on a
+machine at load 10.
+
+``murphi/run.sh --planted`` on 81da4c7 ended with ``murphi: all planted runs
+as required`` after 7 min 52 s, all 19 caught. The nine plants of the message
+model were caught as before, in at most 9 s each. On 8a722f6 the same run had
+reported the second and third plan faults as missed, because the script took
+its reason only from assertion lines and both verifiers had stopped on error
+statements; 81da4c7 reads the line after the trace heading instead. The
+number of states explored before an error varies between runs on two
+threads.
+
+.. list-table:: Planted runs of the pipeline model
+   :header-rows: 1
+
+   * - Plant
+     - Configuration
+     - Caught by
+     - States
+   * - plan as written, ``GENERATION=0``
+     - 4, ring of two
+     - ``completion row counts more than its descriptor``
+     - 229,859
+   * - plan as written, ``WORD_COPY=0``
+     - 4, ring of two
+     - ``descriptor word written from another command``
+     - 90,413
+   * - plan as written, ``REGISTER_TURN=0``
+     - 4, chain of one, DMA_NEXT writes
+     - ``an enabled action waits longer than its bound``
+     - 5,884
+   * - held-store compare without the entry of the last queued slot
+       (``BUG=1``)
+     - 7, self loop
+     - ``descriptor run twice in one ownership period``
+     - 380
+   * - C2 reads the row a cycle before its update, the bypass removed
+       (``BUG=2``)
+     - 7, chain of one, two bursts a descriptor
+     - ``actual bytes differ from the bursts that landed``
+     - 236
+   * - register commit without the live copy, the first plan (``BUG=3``)
+     - 6 and 7 idle, DMA_NEXT writes
+     - ``register request executed for another request``
+     - 503
+   * - complete on the last burst loaded (``BUG=4``)
+     - 7, chain of one
+     - ``actual bytes differ from the bursts that landed``
+     - 218
+   * - state row written at the end of S5, a stage late (``BUG=5``), with
+       four turns
+     - 7, every shape, one failed burst
+     - ``descriptor run twice in one ownership period``
+     - 2,032
+   * - frame-pair number a cycle after the grants, the first plan
+       (``BUG=6``)
+     - 2, ring of two
+     - ``rewind target is not the frame head``
+     - 83,754
+   * - generation flipped at the queue, the first plan (``BUG=7``)
+     - 4, ring of two
+     - ``completion row counts more than its descriptor``
+     - 170,746
+
+Not checked
+-----------
+
+The pipeline model runs two queue slots and two frame starts instead of four,
+one burst a descriptor, a memory that holds two granted commands and grants
+at once, one core reset and one failed burst a run, and host writes of OWNED
+in one turn of the rotation. Rings run on one channel at a time, with the
+partner's frames or the core's from the environment, and two channels of one
+kind only on chains. The ring of three with three one-descriptor frames is
+left out. Display mode of channel 6, pushed descriptors, descriptor check
+codes, a failed fetch, the count table, registers other than DMA_CONTROL and
+DMA_NEXT, the direction switch of channel 7, stream credits and stalls, and
+the sys reset are not modelled. Liveness runs on the self loops only, and the
+wait bounds are those of two slots. No RTL test was written or run for the
+three faults, and what is said of the RTL of the dma branch comes from
+reading it.

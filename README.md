@@ -20,7 +20,7 @@ in `runs/`.
 |---|---|---|
 | `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 6.3 minutes with `-j6` on 15 cores while six place and route runs shared the machine (clean clone of 4b8e0c1) |
 | `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, crossing report | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
-| `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
+| `make model` | the Murphi models of the descriptor protocol and of the shared descriptor processor's pipeline (rumur) | 32 minutes at a machine load of about 10 (commit 8a722f6) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
 (`.ci/run` installs the Debian packages it needs first). The FPGA tools
@@ -76,9 +76,11 @@ What is met, with the commit or run record each figure comes from:
   mapping of synthesis is proved equal to the adders it replaces (1,074
   checks with 509 SAT proofs) and the color distance cell's FPGA view to its
   ASIC view (7 checks with three SAT proofs, CI on 4b8e0c1).
-- `make model` passes 15 Murphi configurations of the descriptor protocol and
-  its planted run catches 16 bugs, including the two RTL faults that the
-  rebuilt pipeline model found and that are fixed (commit cb2cca4,
+- `make model` passes 29 Murphi configurations, 10 of the message model and
+  19 of the pipeline model of the shared descriptor processor, with the fixes
+  proposed for the three faults that the pipeline model finds in the DMA plan
+  (commit 8a722f6). Its planted run catches 19 bugs: 9 in the message model,
+  the three plan faults one at a time and 7 in the pipeline (commit 81da4c7,
   `runs/murphi.rst`).
 - The five planted faults of `tests/mutation/table.csv` are all caught.
 - Out of context: median select 77.5 to 88.8 MHz (three seeds, speed grade 6)
@@ -136,4 +138,5 @@ What is open is listed below.
 | Full-size test data path | The full-size run loads frames by backdoor; clip loading through USB is covered by the short-frame run. |
 | Top-level test gaps | Not covered at the top level: channel 6 entering a list from a latched frame tag, display underruns, a held pix reset, the first VSYNC after a pix reset, the trace's underrun and core control events, its wrap marker and the cycle at which trace_trigger rises. The first cycle after the sys reset is reached by USB pin timing, not counted inside the design. |
 | Trace losses | During a frame pair the core input crossings start and stop stalling at the core's word rate, which floods the trace queue (2,119 lost events counted in one recording of the short run). The unit counts every loss in LOST_EVENTS, as its chapter specifies. |
-| Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
+| Murphi run time | The lead-ins of the pipeline model take 200 s (channel 4) and 229 s (channel 0) with generation and compilation at a machine load of about 10, against the five-minute limit. To stay within it the pipeline model runs rings on one channel at a time, two queue slots, one core reset a run, and leaves out the ring of three with three one-descriptor frames (`runs/murphi.rst`, chapter DMA engine, Model checking). |
+| DMA plan faults from the pipeline model | Three faults of the shared descriptor processor's plan are open: a slot dispatched and stopped before its first burst revives the completion count of the descriptor before it, the chapter's single descriptor word register can be reloaded while its write waits, and a squashed action keeps the last-register bit, so a register access can take 22 cycles against the stated 21. Each has a proposed fix and a test case written down but not yet written (chapter DMA engine, Model checking). By reading, the RTL of the dma branch has the first and the third, not the second; no simulation was run. |
