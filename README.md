@@ -20,7 +20,7 @@ in `runs/`.
 |---|---|---|
 | `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check | 6.3 minutes with `-j6` on 15 cores while six place and route runs shared the machine (clean clone of 4b8e0c1) |
 | `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, then the bitstream and the routed crossing report of the seed that meets every clock; the full-length rate runs have no target yet | several hours; one place and route seed routes in about 3 hours (placement 22 minutes, routing 2 h 34 min on 9c0ce0e), and the seed table fails while clk_mem and clk_sys miss (`runs/pnr-top.rst`) |
-| `make model` | the Murphi models of the descriptor protocol (rumur) | 17 minutes on a loaded machine (commit cb2cca4) |
+| `make model` | the Murphi models of the descriptor protocol and of the shared descriptor processor's pipeline (rumur) | 32 minutes at a machine load of about 10 (commit 8a722f6) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
 (`.ci/run` installs the Debian packages it needs first). The FPGA tools
@@ -103,9 +103,11 @@ What is met, with the commit or run record each figure comes from:
   mapping of synthesis is proved equal to the adders it replaces (1,074
   checks with 509 SAT proofs) and the color distance cell's FPGA view to its
   ASIC view (7 checks with three SAT proofs, CI on 4b8e0c1).
-- `make model` passes 15 Murphi configurations of the descriptor protocol and
-  its planted run catches 16 bugs, including the two RTL faults that the
-  rebuilt pipeline model found and that are fixed (commit cb2cca4,
+- `make model` passes 29 Murphi configurations, 10 of the message model and
+  19 of the pipeline model of the shared descriptor processor, with the fixes
+  proposed for the three faults that the pipeline model finds in the DMA plan
+  (commit 8a722f6). Its planted run catches 19 bugs: 9 in the message model,
+  the three plan faults one at a time and 7 in the pipeline (commit 81da4c7,
   `runs/murphi.rst`).
 - The five planted faults of `tests/mutation/table.csv` are all caught.
 - Out of context: median select 77.5 to 88.8 MHz (three seeds, speed grade 6)
@@ -171,4 +173,5 @@ What is open is listed below.
 | Display FRAME_TAG description | Resolved with the display pulse rule of the shared-processor DMA: a pulse starts a frame only when channel 6 waits at a frame boundary, and that frame is the one its FRAME_TAG names. The display chapter now says that a pulse dropped while channel 6 still fetches, such as the first one after a start from RUN, leaves FRAME_TAG naming a frame that is not shown. The display sequence checks that the frame after the second pulse is list T1, named by its tag (5f45e68). |
 | Mem reset and the DMA | Fixed in 845543a: a warm restart cuts a burst on the SDRAM bus only at a 64-bit word boundary and runs its remainder after the restart, ahead of the waiting burst, so every word moves once without an error flag and the DMA sees only a delay (`doc/memory.rst`, Warm restart). The reset sequence passes with the mem reset resume check in both views (4acdbf6, a write burst of channel 4 cut in slot 10), and `tests/unit/mem` restarts a 32-word read and write at every slot on seeds 1 to 10 in both views. A restart held longer than the display line buffer lasts still underruns the display, as the display sequence shows, because no burst moves while the restart is held. On seed 1 the restarts of the top-level runs cut a read burst of channel 0 (control sequence) and a write burst of channel 4 (reset sequence), and no display burst. With the shared-processor DMA the mem reset resume check failed again (two descriptors with 4096 actual bytes of 2048), from a completion-row fault of the DMA after the core reset step, fixed in d179f67. It passes in both views on 734a244. |
 | SDRAM status after a sys reset | Fixed in 845543a: the synchronizers of SDRAM_STATUS, SDRAM_REFRESH_COUNT and SDRAM_REFRESH_OWED_MAX are cleared by rst_control_n (power-up, button, PLL A lock) instead of rst_sys_n, so an access held through a host sys reset reads SDRAM_STATUS 1 in the first cycle after it (reset sequence, both views, 4acdbf6). The two refresh registers are not read in that cycle by any test. |
-| Murphi run time | The lead-in configuration of channels 4 and 5 takes 77 s alone and 303 s with generation and compilation on a loaded machine, at the five-minute limit. The models leave out the ring of three on channels 4 and 5 and channels 0 to 3 (`runs/murphi.rst`). |
+| Murphi run time | The lead-ins of the pipeline model take 200 s (channel 4) and 229 s (channel 0) with generation and compilation at a machine load of about 10, against the five-minute limit. To stay within it the pipeline model runs rings on one channel at a time, two queue slots, one core reset a run, and leaves out the ring of three with three one-descriptor frames (`runs/murphi.rst`, chapter DMA engine, Model checking). |
+| DMA plan faults from the pipeline model | Three faults of the shared descriptor processor's plan are open: a slot dispatched and stopped before its first burst revives the completion count of the descriptor before it, the chapter's single descriptor word register can be reloaded while its write waits, and a squashed action keeps the last-register bit, so a register access can take 22 cycles against the stated 21. Each has a proposed fix and a test case written down but not yet written (chapter DMA engine, Model checking). By reading, the RTL of the dma branch has the first and the third, not the second; no simulation was run. |
