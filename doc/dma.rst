@@ -587,6 +587,9 @@ leaving every table, flag and output as it was.
        started to abort
 
 A squashed action is chosen again at a later visit if it is still enabled.
+A squashed visit writes its state row back unchanged except that the
+last-register bit is cleared, so a register request that gave way to the
+squashed action does not give way again.
 The abort action of the next visit then drops what the squashed dispatch
 would have started. A local halt of the master is not tested here. A master
 that is halted refuses a dispatch that reaches it, sets the slot in its
@@ -2002,7 +2005,10 @@ Open points
 * The wait bounds of the actions below dispatch are derived for four slots.
   The Murphi pipeline model checks them for two slots, counted from each core
   reset, and only with the fix of the last-register bit (Model checking).
-* Three faults found by the Murphi pipeline model are open (Model checking).
+* The three faults found by the Murphi pipeline model are fixed in the RTL: a
+  retired slot takes its row's generation, a word travels with the mailbox
+  and with the command register, and a squashed visit writes its row back
+  with the last-register bit clear. The last has no RTL test of its own.
 * The minimum descriptor length under Rates is a list rule that the engine
   does not check. The round trip of 300 cycles behind it is an estimate and
   the row openings of short commands are not counted.

@@ -983,8 +983,11 @@ module dma_processor
 
     if (!s4.valid)
       squash = 1'b1;
+    // a squashed visit writes its row back unchanged but for the register
+    // turn, so a register request passed over for it is not passed over again
     if (squash) begin
       ns                     = st;
+      ns.last_register       = 1'b0;
       nc                     = ct;
       consume_fetch_returned = 1'b0;
       consume_walk_returned  = 1'b0;
@@ -1006,7 +1009,7 @@ module dma_processor
   end
 
   assign write_ok            = s4.valid && !squash;
-  assign table_write         = write_ok;
+  assign table_write         = s4.valid;
   assign table_write_channel = channel;
 
   always_comb begin
