@@ -764,11 +764,49 @@ and compared for the registered write ready (9.41 ns, 3.08 ns logic in
 fifteen levels). The memory system alone does not show it as its worst path,
 because there the routing of those levels is shorter. Commit 4e44238
 decodes the pointer into a flop of its own, as the read side already did. Its
-run (seeds 13 and 3) was started at 06:13 and is recorded below if it
-finished before the work was handed in.
+run (seeds 13 and 3) was started at 06:13 and had not finished routing
+when the work was handed in.
 
-Seed 13 of fb5f06b used the old pin of WR_N (T3), so its configuration is not
-packed. ``pnr-fb5f06b-placement.png`` is its placement, read from the routed
+Seed 3 of fb5f06b, the committed seed without a floorplan, routed in 5,128 s
+(pnr H). It meets clk_sys at 73.41 MHz, clk_core at 62.84, clk_pix at 150.26
+and clk_usb at 84.52 MHz with no hold violation, and misses clk_mem at
+104.19 MHz on another path of the memory system: the burst length read from
+the command FIFO's distributed RAM is compared in a carry chain with the
+level of the write-data FIFO for the write-room flag (9.60 ns, eleven levels,
+6.93 ns in routing across x 6 to 46). This is the path that the memory
+chapter names as the controller's worst, which the controller alone meets at
+speed grade 8. Its routed crossing report gives the same 97 registers and
+1,123 bits, all within bound or listed, the tightest again 10.04 ns of 16.00
+ns on the range table, and the TXE_N half-cycle paths take 5.03 of 8.33 ns.
+Seed 2 was stopped with 55,117 arcs left at 3,831 s.
+
+.. list-table:: Routed seeds of fb5f06b, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_mem (125)
+     - clk_sys (62.5)
+     - clk_core (50)
+     - clk_pix (71)
+     - clk_usb (60)
+     - Routing time
+   * - 13 (network quarters), pnr G
+     - 106.26
+     - 77.58
+     - 68.62
+     - 157.06
+     - 88.56
+     - 3,146 s
+   * - 3, pnr H
+     - 104.19
+     - 73.41
+     - 62.84
+     - 150.26
+     - 84.52
+     - 5,128 s
+
+Both seeds of fb5f06b used the old pin of WR_N (T3), so their configurations
+are not packed. ``pnr-fb5f06b-placement.png`` is its placement, read from the routed
 netlist. The median networks (blue and red) fill the four quarters, the DMA
 (amber) sits between them in the middle of the die, and the memory system
 (purple) lies beside it toward the SDRAM pins on the left edge.
@@ -776,10 +814,11 @@ netlist. The median networks (blue and red) fill the four quarters, the DMA
 Not done
 --------
 
-Only one seed of one netlist has routed, so the seed table of
+Two seeds of fb5f06b have routed (pnr G and H), with clk_sys and the three
+slower clocks met and clk_mem missed on both, so the seed table of
 ``flow/pnr_seeds.sh`` (the committed seed and three others) has not been
-made, and no routed figure exists for the memory fixes of e9aefec and
-868c2c5 or the DMA register stage of 7b8cb55. clk_mem and clk_sys are not
-met, so no bitstream was packed. nextpnr gives no worst hold slack figure
-when no hold path fails, so the hold result is only that none is negative
-in its model.
+made by that script and no bitstream was packed. The fix of pnr G's clk_mem
+path (4e44238) was placed but had not routed at hand-in, and pnr H's path,
+the controller's write-room compare, has no fix yet. nextpnr gives no worst
+hold slack figure when no hold path fails, so the hold result is only that
+none is negative in its model.

@@ -109,15 +109,17 @@ on the final commit (see Known issues).
   port 185.43 to 194.97 MHz (`runs/usb-rate.rst`); median select
   107.84 MHz against 67 and the whole refinement core 91.35 to 95.94 MHz
   (`runs/median-ooc.rst`, `runs/core-ooc.rst`).
-- Place and route of the whole design with the shared DMA processor (pnr G,
-  seed 13 of fb5f06b with each median network in its own quarter,
-  `runs/pnr-top.rst`): 70,988 LUT positions (84%), 56,044 flip-flops, 151
-  EBR, 76 multipliers, routed in 52 minutes. clk_sys reaches 77.58 MHz (62.5
-  required), clk_core 68.62 (50), clk_pix 157.06 (71) and clk_usb 88.56
-  (60); nextpnr reports no hold violation; the half-cycle TXE_N paths take
-  5.52 ns of 8.33; the routed crossing report finds all 97 crossing
-  registers (1,123 bits) within their bounds or listed as asynchronous.
-  clk_mem misses (known issues).
+- Place and route of the whole design with the shared DMA processor
+  (`runs/pnr-top.rst`, fb5f06b): 70,988 LUT positions (84%), 56,044
+  flip-flops, 151 EBR, 76 multipliers. Seed 13, with each median network in
+  its own quarter, routed in 52 minutes (pnr G) and seed 3, the committed
+  seed, in 85 minutes (pnr H). clk_sys is met on both (77.58 and 73.41 MHz
+  against 62.5), as are clk_core (68.62, 62.84 against 50), clk_pix (157.06,
+  150.26 against 71) and clk_usb (88.56, 84.52 against 60); nextpnr reports
+  no hold violation; the half-cycle TXE_N paths take at most 5.52 ns of
+  8.33; the routed crossing reports find all 97 crossing registers (1,123
+  bits) within their bounds or listed as asynchronous. clk_mem misses on both
+  (known issues).
 - Router congestion was read from router2 heatmaps (c4eca2d): the
   per-channel DMA held 36% of the overuse in 15% of the tiles, which the
   shared processor removed (`runs/pnr-top.rst`).
@@ -138,8 +140,8 @@ What is open is listed below.
 
 | Item | State and cause |
 |---|---|
-| clk_mem in the routed design | The one routed seed of the shared-processor design (pnr G, seed 13 of fb5f06b) reaches 106.26 MHz against 125. The path is the read-data bridge FIFO's synchronized read pointer, decoded from gray code, subtracted in a carry chain and compared for the registered write ready (9.41 ns, fifteen levels, local to x 42 to 44). Commit 4e44238 decodes the pointer into a flop of its own; its routed result is not available at this hand-off (`runs/pnr-top.rst`). Earlier attempts: pnr F (91.77 MHz, read FIFO level into the RAM write enable, fixed in e9aefec and 868c2c5). |
-| Four-seed table and bitstream | Only seed 13 of fb5f06b has routed with the shared DMA processor, and clk_mem misses on it, so the table of `flow/pnr_seeds.sh` (the committed seed and three others), the bitstream of a seed that meets every clock (listed miss `bitstream-pack`) and its routed crossing report do not exist. Seeds 3 and 2 of fb5f06b were still routing after an hour. Its configuration used the old WR_N pin (T3), which ecppack cannot pack; WR_N is now on P1. |
+| clk_mem in the routed design | Both routed seeds of the shared-processor design miss clk_mem: seed 13 (pnr G) at 106.26 MHz on the read-data bridge FIFO's synchronized read pointer, decoded from gray code, subtracted and compared for the registered write ready (9.41 ns, fifteen levels), and seed 3 (pnr H) at 104.19 MHz on the burst length read from the command FIFO and compared with the write-data FIFO's level for the controller's write-room flag (9.60 ns, eleven levels, 6.93 ns of routing across x 6 to 46). Commit 4e44238 decodes the read pointer into a flop of its own; its run had not finished routing at hand-in. The write-room path has no fix yet; the memory chapter notes that removing it changes the command schedule. Earlier attempts: pnr F (91.77 MHz, the read FIFO level into the RAM write enable, fixed in e9aefec and 868c2c5) (`runs/pnr-top.rst`). |
+| Four-seed table and bitstream | Seeds 13 and 3 of fb5f06b have routed and miss clk_mem, so the table of `flow/pnr_seeds.sh` (the committed seed and three others), the bitstream of a seed that meets every clock (listed miss `bitstream-pack`) and its routed crossing report do not exist. Seed 2 was stopped with 55,117 arcs left. Both routed configurations used the old WR_N pin (T3), which ecppack cannot pack; WR_N is now on P1. |
 | Hand-off floorplan | Seed 13 with each median network in its own quarter (`flow/floorplan_networks.py`) routed in a third of the time of the seeds without it, one sample on each side. The release flow still places without a floorplan by default (`doc/pins.rst`, Floorplan). |
 | Release runs on the final commit | Line coverage, the netlist smoke test and the four-state run were last made on d6e77a3 and 085e91a, before the shared DMA processor; `make release` has not run from a clean checkout of the final commit. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 70,988 of 83,640 LUT positions (84%, fb5f06b) against the 83% aimed at. |
