@@ -68,18 +68,18 @@ on the final commit (see Known issues).
   display sync, refresh interval and DMA resumption checked through each).
   3,867 checks pass with no listed miss on commit 734a244, and the views agree
   on outputs, cycle counts, register reads, display and trace checksums.
-- Top-level testbench at full size in both views (`make top-full`, commit
-  fe2ea12, the shared DMA processor): both refined fields bit-exact and the
-  views agree; the reset sequence failed two checks there, the DMA access
-  delay after a sys reset (44 cycles, now the specified bound) and a
-  completion count fault of the DMA, both fixed in cc49bfc.
+- Top-level testbench at full size in both views (`make top-full` on a clean
+  clone of cc49bfc, with the shared DMA processor, 34 minutes): 3,241 checks
+  pass with no listed miss, both refined fields bit-exact, and the views
+  agree on every compared entry of the full, control, display, reset and
+  rates sequences.
 - Full-length rate run in both views (rates sequence, `runs/rates.rst`):
   pairs 21 to 23 of a 24-pair clip in the specification's clip layout run
   back to back while the display scans out 1280x800 at 60 Hz. Each pair takes
   15.14 to 15.22 ms (33.3 ms allowed), the display shows four whole frames one
   refresh apart with no underrun, the top pair is loaded over USB at full size
-  (60.0 MB/s), and both refined fields are bit-exact (commit fe2ea12; five
-  frames on f159001 with the per-channel DMA). The SDRAM carries data in
+  (60.0 MB/s), and both refined fields are bit-exact (commits fe2ea12 and
+  cc49bfc; five frames on f159001 with the per-channel DMA). The SDRAM carries data in
   93.4% of its cycles while the pairs run, and 30 pairs per second with the
   display load it with 245.9 MB/s (busy 52.6% of the time) against the
   requirements' 240 MB/s of 350 MB/s.
