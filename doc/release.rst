@@ -392,6 +392,13 @@ the working tree of commit 24b21b0, passes in both views with 1,795 checks,
 the views agree on 71 and 14 entries, and the two frame pairs take 26.4 ms of
 simulated time. It ran for 9.7 minutes beside other jobs.
 
+Run top-full D, a clean clone of commit cc49bfc with the shared DMA
+processor, passes in both views with 3,241 checks and no listed miss, in 34
+minutes, and the views agree on every compared entry of the full, control,
+display, reset and rates sequences. Run top-full E on fe2ea12 had failed two
+checks of the reset sequence, which cc49bfc fixed (the DMA access delay after
+a sys reset, now the specified bound, and a completion count fault).
+
 Full-length rates
 ~~~~~~~~~~~~~~~~~
 
@@ -962,10 +969,12 @@ checks, 71 entries agreeing).
 Not run
 -------
 
-The occlusion figures were not run again for this chapter. Only one seed has
-routed, so the four-seed table of ``flow/pnr_seeds.sh`` has not run on the
-whole design, and the bitstream pack was run only by hand on pnr F, where it
-fails. Since 93da5a6 the I/O cells of the plan are packed in every ``make
-synth``, but not the routed whole design. ``make release`` has not been run from a clean checkout as a whole.
-The full-length rate runs are not part of it yet. The unit testbenches do not
-contribute to the coverage figure.
+The occlusion figures were not run again for this chapter. Two seeds of
+fb5f06b have routed (pnr G and H in the place and route record), both
+missing clk_mem, so the four-seed table of ``flow/pnr_seeds.sh`` has not run
+on the whole design, and the bitstream pack was run only by hand on pnr F,
+where it fails. Since 93da5a6 the I/O cells of the plan are packed in every
+``make synth``, but not the routed whole design. Line coverage, the netlist
+smoke test and the four-state run were not repeated with the shared DMA
+processor. ``make release`` has not been run from a clean checkout as a
+whole. The unit testbenches do not contribute to the coverage figure.
