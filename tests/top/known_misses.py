@@ -5,7 +5,7 @@ import re
 import sys
 
 RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
-NAME = re.compile(r"^[a-z0-9][a-z0-9-]*$")
+NAME = re.compile(r"^[a-z0-9][a-z0-9_-]*$")
 
 
 def read_list(path):

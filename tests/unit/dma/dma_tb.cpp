@@ -1,881 +1,4 @@
-#include "Vdma_engine.h"
-#include "Vdma_engine___024root.h"
-#include "verilated.h"
-
-#include "tally.hpp"
-
-#include <algorithm>
-#include <cstdio>
-#include <cstdlib>
-#include <deque>
-#include <functional>
-#include <map>
-#include <memory>
-#include <random>
-#include <set>
-#include <string>
-#include <vector>
-
-static constexpr int channels = 8;
-static constexpr int display_channel = 6;
-static constexpr int host_channel = 7;
-static constexpr uint32_t descriptor_region = 0x07000000;
-static constexpr uint32_t memory_bytes = 128u << 20;
-
-// descriptor control and status bits
-static constexpr uint32_t owned = 1u << 0;
-static constexpr uint32_t start_of_frame = 1u << 1;
-static constexpr uint32_t end_of_frame = 1u << 2;
-static constexpr uint32_t end_of_chain = 1u << 4;
-static constexpr uint32_t to_memory = 1u << 5;
-static constexpr uint32_t status_done = 1u << 0;
-static constexpr uint32_t status_error = 1u << 1;
-
-enum ErrorCode { bad_address = 1, zero_length = 2, bad_next = 3, memory_error = 4, aborted = 5 };
-
-// channel registers
-static constexpr uint32_t dma_control = 0x00;
-static constexpr uint32_t dma_status = 0x04;
-static constexpr uint32_t dma_next = 0x08;
-static constexpr uint32_t dma_frame_head = 0x0C;
-static constexpr uint32_t dma_desc_count = 0x10;
-static constexpr uint32_t dma_byte_count = 0x14;
-static constexpr uint32_t dma_last_status = 0x18;
-static constexpr uint32_t dma_frame_tag = 0x1C;
-static constexpr uint32_t push_read_address = 0x20;
-static constexpr uint32_t push_write_address = 0x24;
-static constexpr uint32_t push_length = 0x28;
-static constexpr uint32_t push_control = 0x2C;
-static constexpr uint32_t push_status = 0x30;
-static constexpr uint32_t push_actual = 0x34;
-static constexpr uint32_t run = 1u << 0;
-static constexpr uint32_t clear_error = 1u << 1;
-static constexpr uint32_t status_busy = 1u << 0;
-static constexpr uint32_t status_halted = 1u << 1;
-static constexpr uint32_t status_waiting = 1u << 2;
-
-template <typename Wide>
-static void put_bits(Wide& signal, int lsb, int width, uint64_t value)
-{
-    for (int bit = 0; bit < width; bit++) {
-        uint32_t& word = signal[size_t((lsb + bit) / 32)];
-        uint32_t mask = 1u << ((lsb + bit) % 32);
-        word = (value >> bit) & 1 ? word | mask : word & ~mask;
-    }
-}
-
-template <typename Wide>
-static uint64_t get_bits(const Wide& signal, int lsb, int width)
-{
-    uint64_t value = 0;
-    for (int bit = 0; bit < width; bit++)
-        if (signal[size_t((lsb + bit) / 32)] >> ((lsb + bit) % 32) & 1)
-            value |= uint64_t(1) << bit;
-    return value;
-}
-
-static uint64_t get_bits(uint64_t signal, int lsb, int width)
-{
-    return (signal >> lsb) & ((uint64_t(1) << width) - 1);
-}
-
-static bool bit(uint64_t vector, int index) { return (vector >> index) & 1; }
-
-static uint64_t fill_word(uint32_t word_address)
-{
-    uint64_t value = (uint64_t(word_address) + 0x51ED27) * 0x9E3779B97F4A7C15ull;
-    return value ^ (value >> 29);
-}
-
-struct Descriptor {
-    uint32_t read = 0, write = 0, length = 0, next = 0, tag = 0, control = owned;
-};
-
-// faults planted in the bench itself, each of which one check must catch
-struct Plants {
-    bool stream = false;     // corrupt one expected stream word
-    bool burst = false;      // allow bursts of 16 words only
-    bool token = false;      // forget that the tokens of port 4 came back
-    bool status = false;     // expect actual bytes one word short
-    bool waiting = false;    // expect WAITING clear at an unowned descriptor
-    bool release = false;    // count frame pairs one behind
-    bool gap = false;        // the memory side refuses one word in the middle of every write burst
-    bool range = false;      // forget the buffers of channel 4
-    bool hold = false;       // see the display data change under valid
-};
-
-class Bench {
-public:
-    Bench(uint32_t seed, const Plants& plants) : random_(seed), plants_(plants)
-    {
-        context_.randReset(2);
-        context_.randSeed(int(seed));
-        top_.reset(new Vdma_engine{&context_});
-        Vdma_engine& top = *top_;
-        top.clk_sys = 0;
-        top.rst_sys_n = 0;
-        top.cfg_valid = 0;
-        top.core_in_reset = 0;
-        top.eval();
-        for (int i = 0; i < 8; i++)
-            cycle();
-        top.rst_sys_n = 1;
-        for (int i = 0; i < 4; i++)
-            cycle();
-    }
-
-    ~Bench() { top_->final(); }
-
-    Vdma_engine& top() { return *top_; }
-    uint64_t now() const { return cycle_; }
-
-    // memory, by 64-bit word address
-    std::map<uint32_t, uint64_t> memory;
-    uint64_t peek(uint32_t word) const
-    {
-        auto found = memory.find(word);
-        return found != memory.end() ? found->second : fill_word(word);
-    }
-    uint32_t peek32(uint32_t byte_address) const { return uint32_t(peek(byte_address / 8) >> (32 * ((byte_address / 4) & 1))); }
-    void poke32(uint32_t byte_address, uint32_t value)
-    {
-        uint64_t word = peek(byte_address / 8);
-        int shift = 32 * ((byte_address / 4) & 1);
-        word = (word & ~(uint64_t(0xFFFFFFFF) << shift)) | (uint64_t(value) << shift);
-        memory[byte_address / 8] = word;
-    }
-
-    void put_descriptor(uint32_t address, const Descriptor& d)
-    {
-        poke32(address + 0x00, d.read);
-        poke32(address + 0x04, d.write);
-        poke32(address + 0x08, d.length);
-        poke32(address + 0x0C, d.next);
-        poke32(address + 0x10, 0);
-        poke32(address + 0x14, 0);
-        poke32(address + 0x18, d.tag);
-        poke32(address + 0x1C, d.control);
-    }
-
-    // stream ends, indexed by channel; channel 7 has both
-    std::vector<uint64_t> received[channels];
-    std::deque<uint64_t> to_send[channels];
-    double sink_stall[channels] = {0.2, 0.2, 0.2, 0.2, 0.2, 0.2, 0.2, 0.2};
-    double source_gap[channels] = {0.2, 0.2, 0.2, 0.2, 0.2, 0.2, 0.2, 0.2};
-    bool sink_held[channels] = {};
-
-    // memory responder settings
-    int read_latency_min = 6, read_latency_max = 40;
-    int token_delay_min = 2, token_delay_max = 50;
-    double command_stall = 0.2;
-    std::function<int(int port, uint32_t address, int length)> read_error;   // word index to flag, or -1
-    std::function<bool(int port, uint32_t address, int length)> write_error;
-    // a held token lets the tokens of other ports pass, while each port keeps its own order
-    std::function<bool(int port, uint32_t address)> hold_token;
-    int token_port = -1;
-    uint32_t token_address = 0;
-
-    // what the monitors saw
-    struct Command {
-        uint64_t cycle;
-        int port;
-        bool write;
-        uint32_t address;  // byte address
-        int length;        // words
-        bool token = false;
-    };
-    std::vector<Command> commands;
-    uint64_t burst_faults = 0, write_gap_faults = 0, ordering_faults = 0, reset_faults = 0, handshake_faults = 0;
-    int most_in_flight[channels] = {};
-    int in_flight[channels] = {};
-    std::function<void(const Command&)> on_command;
-
-    uint32_t reg_read(int channel, uint32_t offset, bool* error = nullptr) { return access(false, channel, offset, 0, error); }
-    void reg_write(int channel, uint32_t offset, uint32_t value, bool* error = nullptr)
-    {
-        access(true, channel, offset, value, error);
-    }
-
-    void run(uint64_t count)
-    {
-        for (uint64_t i = 0; i < count; i++)
-            cycle();
-    }
-
-    bool run_until(const std::function<bool()>& done, uint64_t limit)
-    {
-        for (uint64_t i = 0; i < limit; i++) {
-            if (done())
-                return true;
-            cycle();
-        }
-        return done();
-    }
-
-    void set_sys_reset(bool asserted) { top_->rst_sys_n = !asserted; }
-    void set_core_reset(bool asserted) { top_->core_in_reset = asserted; }
-
-    // engine state read by the race checks
-    uint8_t core_abort() const { return top_->rootp->dma_engine__DOT__core_abort; }
-    // channels whose rewind is in S4, its execution stage, in this cycle
-    uint8_t rewinding() const { return top_->rootp->dma_engine__DOT__grant_taken; }
-    // a dispatch of the channel chosen in S1, and the same visit in S2 to S4
-    bool dispatch_in(int stage, int channel) const
-    {
-        const auto* root = top_->rootp;
-        int action = stage == 1 ? root->dma_engine__DOT__u_processor__DOT__action1
-                   : stage == 2 ? root->dma_engine__DOT__u_processor__DOT__action2
-                   : stage == 3 ? root->dma_engine__DOT__u_processor__DOT__action3
-                                : root->dma_engine__DOT__u_processor__DOT__action4;
-        int turn = root->dma_engine__DOT__u_processor__DOT__turn;
-        return action == 4 && ((turn - stage) & 7) == channel;
-    }
-    bool squashed() const { return top_->rootp->dma_engine__DOT__u_processor__DOT__squash; }
-
-    void cycle()
-    {
-        Vdma_engine& top = *top_;
-        bool in_reset = !top.rst_sys_n;
-        bool core_reset = top.core_in_reset;
-
-        // stream inputs
-        uint8_t core_rd_ready = 0;
-        for (int c = 0; c < 4; c++)
-            if (!core_reset && !sink_held[c] && !chance(sink_stall[c]))
-                core_rd_ready |= uint8_t(1u << c);
-        top.core_rd_ready = core_rd_ready;
-        top.display_ready = !sink_held[display_channel] && !chance(sink_stall[display_channel]);
-        top.host_rd_ready = !sink_held[host_channel] && !chance(sink_stall[host_channel]);
-
-        uint8_t core_wr_valid = 0;
-        for (int c = 4; c < 6; c++) {
-            int index = c - 4;
-            bool keep = bit(previous_core_wr_valid_, index) && !bit(core_wr_moved_, index);
-            bool offer = !core_reset && !to_send[c].empty() && (keep || !chance(source_gap[c]));
-            if (offer) {
-                core_wr_valid |= uint8_t(1u << index);
-                put_bits(top.core_wr_data, 64 * index, 64, to_send[c].front());
-            }
-        }
-        top.core_wr_valid = core_wr_valid;
-        {
-            bool keep = previous_host_wr_valid_ && !host_wr_moved_;
-            bool offer = !to_send[host_channel].empty() && (keep || !chance(source_gap[host_channel]));
-            top.host_wr_valid = offer;
-            if (offer)
-                top.host_wr_data = to_send[host_channel].front();
-        }
-
-        // memory port inputs that do not depend on this cycle's requests
-        top.mp_rd_valid = 0;
-        top.mp_rd_last = 0;
-        top.mp_rd_error = 0;
-        top.mp_wd_valid = 0;
-        top.mp_wd_error = 0;
-        bool refuse = plants_.gap && writing_ && write_started_ && write_left_ == 1 && !refused_;
-        refused_ |= refuse;
-        top.mp_wr_ready = writing_ && !refuse ? uint8_t(1u << write_port_) : 0;
-        top.mp_cmd_ready = 0;
-        Returned returned = drive_returns();
-        top.clk_sys = 0;
-        top.eval();
-
-        // one grant a cycle, display first, then round robin
-        uint8_t cmd_valid = top.mp_cmd_valid;
-        int grant = -1;
-        if (!writing_ && !in_reset && !chance(command_stall) && reads_.size() < 16) {
-            if (bit(cmd_valid, display_channel)) {
-                grant = display_channel;
-            } else {
-                for (int step = 0; step < channels && grant < 0; step++) {
-                    int port = (round_robin_ + step) % channels;
-                    if (port != display_channel && bit(cmd_valid, port))
-                        grant = port;
-                }
-            }
-        }
-        if (grant >= 0)
-            top.mp_cmd_ready = uint8_t(1u << grant);
-        top.eval();
-
-        // sample this cycle's handshakes
-        bool write_word = writing_ && bit(top.mp_wr_valid, write_port_) && bit(top.mp_wr_ready, write_port_);
-        uint64_t write_data = write_word ? get_bits(top.mp_wr_data, 64 * write_port_, 64) : 0;
-        Command command{cycle_, grant, false, 0, 0};
-        if (grant >= 0) {
-            command.write = bit(top.mp_cmd_write, grant);
-            command.address = uint32_t(get_bits(top.mp_cmd_addr, 24 * grant, 24)) * 8;
-            command.length = int(get_bits(top.mp_cmd_len, 5 * grant, 5)) + 1;
-        }
-        uint8_t core_rd_moved = top.core_rd_valid & top.core_rd_ready;
-        uint64_t core_rd_data[4];
-        for (int c = 0; c < 4; c++)
-            core_rd_data[c] = get_bits(top.core_rd_data, 64 * c, 64);
-        core_wr_moved_ = top.core_wr_valid & top.core_wr_ready;
-        bool display_moved = top.display_valid && top.display_ready;
-        uint64_t display_data = top.display_data;
-        bool host_rd_moved = top.host_rd_valid && top.host_rd_ready;
-        uint64_t host_rd_data = top.host_rd_data;
-        host_wr_moved_ = top.host_wr_valid && top.host_wr_ready;
-        previous_core_wr_valid_ = top.core_wr_valid;
-        previous_host_wr_valid_ = top.host_wr_valid;
-
-        // stream rule on the dma outputs: valid holds with its data until the word moves
-        check_hold(0, top.core_rd_valid, core_rd_moved, core_rd_data, 4);
-        check_hold_one(4, top.display_valid, display_moved, display_data ^ (plants_.hold ? cycle_ : 0));
-        check_hold_one(5, top.host_rd_valid, host_rd_moved, host_rd_data);
-
-        // nothing moves into or out of a port whose logic is in reset
-        if (in_reset && cycle_ > 1 && (cmd_valid || top.mp_wr_valid || core_rd_moved || core_wr_moved_ || display_moved ||
-                         host_rd_moved || host_wr_moved_)) {
-            reset_faults++;
-            if (reset_faults <= 4)
-                std::printf("cycle %llu: transfer while rst_sys_n is low\n", (unsigned long long)cycle_);
-        }
-        if (core_reset && (core_wr_moved_ || top.core_rd_valid)) {
-            reset_faults++;
-            if (reset_faults <= 4)
-                std::printf("cycle %llu: core stream valid or moved while core_in_reset\n", (unsigned long long)cycle_);
-        }
-
-        bool done = top.cfg_done;
-        uint32_t rdata = top.cfg_rdata;
-        bool error = top.cfg_error;
-
-        top.clk_sys = 1;
-        top.eval();
-        cycle_++;
-
-        // streams
-        for (int c = 0; c < 4; c++)
-            if (bit(core_rd_moved, c))
-                received[c].push_back(core_rd_data[c]);
-        for (int c = 4; c < 6; c++)
-            if (bit(core_wr_moved_, c - 4))
-                to_send[c].pop_front();
-        if (display_moved)
-            received[display_channel].push_back(display_data);
-        if (host_rd_moved)
-            received[host_channel].push_back(host_rd_data);
-        if (host_wr_moved_)
-            to_send[host_channel].pop_front();
-
-        // memory responder
-        accept_write_word(write_word, write_data);
-        if (grant >= 0)
-            accept_command(command);
-        finish_returns(returned);
-
-        // register access
-        if (cfg_open_) {
-            if (done && cfg_first_cycle_) {
-                handshake_faults++;
-                std::printf("cycle %llu: cfg_done in the cycle cfg_valid rose\n", (unsigned long long)cycle_);
-            }
-            cfg_first_cycle_ = false;
-            if (done) {
-                cfg_open_ = false;
-                cfg_result_ = rdata;
-                cfg_error_ = error;
-                top.cfg_valid = 0;
-            }
-        }
-        top.clk_sys = 0;
-        top.eval();
-    }
-
-    const std::vector<Command>& all_commands() const { return commands; }
-
-    // resets of the memory responder that go with a sys reset
-    void clear_memory_port()
-    {
-        reads_.clear();
-        tokens_.clear();
-        writing_ = false;
-        for (int c = 0; c < channels; c++)
-            in_flight[c] = 0;
-    }
-
-private:
-    struct ReadBurst {
-        int port;
-        uint32_t address;
-        int length;
-        uint64_t ready;
-        int returned = 0;
-        int error_word = -1;
-    };
-    struct Token {
-        int port;
-        uint64_t ready;
-        bool error;
-        size_t command;
-    };
-    struct Returned {
-        bool read = false;
-        bool token = false;
-        size_t token_index = 0;
-    };
-
-    bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(random_) < p; }
-    int between(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random_); }
-
-    void check_hold(int slot, uint8_t valid, uint8_t moved, const uint64_t* data, int count)
-    {
-        for (int i = 0; i < count; i++)
-            check_hold_one(slot + i, bit(valid, i), bit(moved, i), data[i]);
-    }
-
-    void check_hold_one(int slot, bool valid, bool moved, uint64_t data)
-    {
-        if (hold_valid_[slot] && (!valid || data != hold_data_[slot]) && !top_->core_in_reset && top_->rst_sys_n &&
-            !(slot < 4 && previous_core_reset_)) {
-            handshake_faults++;
-            if (handshake_faults <= 4)
-                std::printf("cycle %llu: stream %d dropped or changed a word before it moved\n",
-                            (unsigned long long)cycle_, slot);
-        }
-        hold_valid_[slot] = valid && !moved;
-        hold_data_[slot] = data;
-        previous_core_reset_ = top_->core_in_reset;
-    }
-
-    Returned drive_returns()
-    {
-        Vdma_engine& top = *top_;
-        Returned returned;
-        if (!reads_.empty() && reads_.front().ready <= cycle_ && top.rst_sys_n) {
-            ReadBurst& burst = reads_.front();
-            uint32_t word = burst.address / 8 + uint32_t(burst.returned);
-            top.mp_rd_valid = uint8_t(1u << burst.port);
-            put_bits(top.mp_rd_data, 64 * burst.port, 64, peek(word));
-            top.mp_rd_last = burst.returned + 1 == burst.length ? uint8_t(1u << burst.port) : 0;
-            top.mp_rd_error = burst.returned == burst.error_word ? uint8_t(1u << burst.port) : 0;
-            returned.read = true;
-        }
-        token_port = -1;
-        uint8_t passed_ports = 0;
-        for (size_t i = 0; i < tokens_.size() && top.rst_sys_n; i++) {
-            Token& token = tokens_[i];
-            if (token.ready > cycle_)
-                break;
-            uint32_t address = commands[token.command].address;
-            if (hold_token && (bit(passed_ports, token.port) || hold_token(token.port, address))) {
-                passed_ports |= uint8_t(1u << token.port);
-                continue;
-            }
-            top.mp_wd_valid = uint8_t(1u << token.port);
-            top.mp_wd_error = token.error ? uint8_t(1u << token.port) : 0;
-            returned.token = true;
-            returned.token_index = i;
-            token_port = token.port;
-            token_address = address;
-            break;
-        }
-        return returned;
-    }
-
-    void finish_returns(const Returned& returned)
-    {
-        if (returned.read) {
-            ReadBurst& burst = reads_.front();
-            burst.returned++;
-            in_flight[burst.port]--;
-            if (burst.returned == burst.length)
-                reads_.pop_front();
-        }
-        if (returned.token) {
-            const Token& token = tokens_[returned.token_index];
-            commands[token.command].token = !(plants_.token && token.port == 4);
-            tokens_.erase(tokens_.begin() + long(returned.token_index));
-        }
-    }
-
-    void accept_command(const Command& command)
-    {
-        int port = command.port;
-        if (port != display_channel)
-            round_robin_ = (port + 1) % channels;
-        uint32_t offset = command.address % 4096;
-        int limit = plants_.burst ? 16 : 32;
-        if (command.length > limit || offset + 8 * uint32_t(command.length) > 4096 ||
-            command.address >= memory_bytes) {
-            burst_faults++;
-            if (burst_faults <= 4)
-                std::printf("cycle %llu: port %d burst of %d words at 0x%07x breaks the burst rules\n",
-                            (unsigned long long)cycle_, port, command.length, command.address);
-        }
-        commands.push_back(command);
-        size_t index = commands.size() - 1;
-        if (on_command)
-            on_command(command);
-        if (command.write) {
-            writing_ = true;
-            write_port_ = port;
-            write_address_ = command.address;
-            write_left_ = command.length;
-            write_command_ = index;
-            write_started_ = false;
-            write_wait_ = 0;
-            refused_ = false;
-        } else {
-            ReadBurst burst{port, command.address, command.length, 0};
-            uint64_t ready = cycle_ + uint64_t(between(read_latency_min, read_latency_max));
-            burst.ready = std::max(ready, reads_.empty() ? 0 : reads_.back().ready);
-            burst.error_word = read_error ? read_error(port, command.address, command.length) : -1;
-            reads_.push_back(burst);
-            in_flight[port] += command.length;
-            most_in_flight[port] = std::max(most_in_flight[port], in_flight[port]);
-        }
-    }
-
-    // a write master holds the whole burst, so after its first word one follows every cycle
-    void accept_write_word(bool word_moves, uint64_t data)
-    {
-        if (!writing_)
-            return;
-        if (!word_moves) {
-            if (write_started_ || ++write_wait_ > 2) {
-                write_gap_faults++;
-                if (write_gap_faults <= 4)
-                    std::printf("cycle %llu: port %d write burst without a word this cycle\n",
-                                (unsigned long long)cycle_, write_port_);
-            }
-            return;
-        }
-        write_started_ = true;
-        memory[write_address_ / 8] = data;
-        write_address_ += 8;
-        if (--write_left_ == 0) {
-            writing_ = false;
-            const Command& command = commands[write_command_];
-            bool error = write_error && write_error(command.port, command.address, command.length);
-            uint64_t ready = cycle_ + uint64_t(between(token_delay_min, token_delay_max));
-            ready = std::max(ready, tokens_.empty() ? 0 : tokens_.back().ready);
-            tokens_.push_back(Token{command.port, ready, error, write_command_});
-        }
-    }
-
-    uint32_t access(bool write, int channel, uint32_t offset, uint32_t value, bool* error)
-    {
-        Vdma_engine& top = *top_;
-        top.cfg_valid = 1;
-        top.cfg_write = write;
-        top.cfg_addr = uint16_t(0x100 * channel + offset);
-        top.cfg_wdata = value;
-        cfg_open_ = true;
-        cfg_first_cycle_ = true;
-        for (int i = 0; i < 5000 && cfg_open_; i++)
-            cycle();
-        if (cfg_open_) {
-            handshake_faults++;
-            std::printf("cycle %llu: no cfg_done for %s of channel %d offset 0x%02x\n", (unsigned long long)cycle_,
-                        write ? "write" : "read", channel, offset);
-            top.cfg_valid = 0;
-            cfg_open_ = false;
-            cycle();
-        }
-        if (error)
-            *error = cfg_error_;
-        else if (cfg_error_) {
-            handshake_faults++;
-            std::printf("cycle %llu: cfg error on %s of channel %d offset 0x%02x\n", (unsigned long long)cycle_,
-                        write ? "write" : "read", channel, offset);
-        }
-        return cfg_result_;
-    }
-
-    VerilatedContext context_;
-    std::unique_ptr<Vdma_engine> top_;
-    std::mt19937 random_;
-    Plants plants_;
-    uint64_t cycle_ = 0;
-
-    std::deque<ReadBurst> reads_;
-    std::deque<Token> tokens_;
-    bool writing_ = false;
-    int write_port_ = 0;
-    uint32_t write_address_ = 0;
-    int write_left_ = 0;
-    size_t write_command_ = 0;
-    bool write_started_ = false;
-    int write_wait_ = 0;
-    bool refused_ = false;
-    int round_robin_ = 0;
-
-    uint8_t previous_core_wr_valid_ = 0, core_wr_moved_ = 0;
-    bool previous_host_wr_valid_ = false, host_wr_moved_ = false;
-    bool hold_valid_[6] = {};
-    uint64_t hold_data_[6] = {};
-    bool previous_core_reset_ = false;
-
-    bool cfg_open_ = false;
-    bool cfg_first_cycle_ = false;
-    uint32_t cfg_result_ = 0;
-    bool cfg_error_ = false;
-};
-
-// lists, expected streams and the checks that read them back
-class Lists {
-public:
-    Lists(Bench& bench, uint32_t seed, const Plants& plants) : bench_(bench), random_(seed), plants_(plants)
-    {
-        bench_.on_command = [this](const Bench::Command& command) { watch(command); };
-    }
-
-    uint32_t next_descriptor = descriptor_region;
-    uint32_t next_data = 0x00100000;
-
-    uint32_t allocate_descriptor()
-    {
-        uint32_t address = next_descriptor;
-        next_descriptor += 32;
-        return address;
-    }
-
-    // data buffer at an awkward offset so bursts split at 256 bytes and at 4 KB
-    uint32_t allocate_data(uint32_t bytes)
-    {
-        uint32_t address = next_data + 8 * uint32_t(std::uniform_int_distribution<int>(1, 511)(random_));
-        next_data = (address + bytes + 0xFFFF) & ~0xFFFFu;
-        return address;
-    }
-
-    uint32_t random_length(int max_words)
-    {
-        return 8 * uint32_t(std::uniform_int_distribution<int>(1, max_words)(random_));
-    }
-
-    // builds a chain; each entry gives length and control, addresses are allocated here
-    std::vector<uint32_t> chain(int channel, const std::vector<std::pair<uint32_t, uint32_t>>& shape, bool ring,
-                                uint32_t tag_base = 0x100)
-    {
-        std::vector<uint32_t> addresses;
-        for (size_t i = 0; i < shape.size(); i++)
-            addresses.push_back(allocate_descriptor());
-        for (size_t i = 0; i < shape.size(); i++) {
-            Descriptor d;
-            d.length = shape[i].first;
-            d.control = shape[i].second;
-            bool stream_to_memory = channel == 4 || channel == 5 || (channel == host_channel && (d.control & to_memory));
-            uint32_t data = allocate_data(d.length);
-            (stream_to_memory ? d.write : d.read) = data;
-            d.next = i + 1 < shape.size() ? addresses[i + 1] : ring ? addresses[0] : allocate_descriptor();
-            d.tag = tag_base + uint32_t(i);
-            bench_.put_descriptor(addresses[i], d);
-            owner_[addresses[i]] = channel;
-        }
-        return addresses;
-    }
-
-    Descriptor read_descriptor(uint32_t address) const
-    {
-        Descriptor d;
-        d.read = bench_.peek32(address);
-        d.write = bench_.peek32(address + 4);
-        d.length = bench_.peek32(address + 8);
-        d.next = bench_.peek32(address + 12);
-        d.tag = bench_.peek32(address + 0x18);
-        d.control = bench_.peek32(address + 0x1C);
-        return d;
-    }
-    uint32_t actual(uint32_t address) const { return bench_.peek32(address + 0x10); }
-    uint32_t status(uint32_t address) const { return bench_.peek32(address + 0x14); }
-
-    std::vector<uint64_t> data_of(uint32_t address, uint32_t bytes) const
-    {
-        std::vector<uint64_t> words;
-        for (uint32_t offset = 0; offset < bytes; offset += 8)
-            words.push_back(bench_.peek((address + offset) / 8));
-        return words;
-    }
-
-    // expected stream of descriptors run in this order
-    std::vector<uint64_t> stream_of(const std::vector<uint32_t>& run) const
-    {
-        std::vector<uint64_t> words;
-        for (uint32_t address : run) {
-            Descriptor d = read_descriptor(address);
-            auto part = data_of(d.read, d.length);
-            words.insert(words.end(), part.begin(), part.end());
-        }
-        if (plants_.stream && !words.empty())
-            words[words.size() / 2] ^= 1;
-        return words;
-    }
-
-    std::vector<uint64_t> random_words(size_t count)
-    {
-        std::vector<uint64_t> words(count);
-        for (auto& word : words)
-            word = (uint64_t(random_()) << 32) | random_();
-        return words;
-    }
-
-    void start(int channel, uint32_t first)
-    {
-        bench_.reg_write(channel, dma_control, 0);
-        bench_.reg_write(channel, dma_next, first);
-        bench_.reg_write(channel, dma_control, run);
-    }
-
-    bool wait_count(int channel, uint32_t count, uint64_t limit)
-    {
-        return bench_.run_until([&] { return bench_.reg_read(channel, dma_desc_count) >= count; }, limit);
-    }
-
-    void check_done(uint32_t address, const char* what)
-    {
-        Descriptor d = read_descriptor(address);
-        uint32_t expected_actual = plants_.status ? d.length - 8 : d.length;
-        bool ok = status(address) == status_done && actual(address) == expected_actual;
-        CHECK(ok);
-        if (!ok)
-            std::printf("%s: descriptor 0x%08x status 0x%x actual %u, length %u\n", what, address, status(address),
-                        actual(address), d.length);
-    }
-
-    void check_error(uint32_t address, int code, const char* what)
-    {
-        uint32_t value = status(address);
-        bool ok = (value & status_error) && ((value >> 4) & 15) == uint32_t(code) && !(value & status_done);
-        CHECK(ok);
-        if (!ok)
-            std::printf("%s: descriptor 0x%08x status 0x%x, expected error code %d\n", what, address, value, code);
-    }
-
-    bool owned_bit(uint32_t address) const { return read_descriptor(address).control & owned; }
-
-    // frame pairs completed by channels 4 and 5, as seen from their write-backs
-    int frame_pairs() const
-    {
-        return std::min(end_of_frames_[4], end_of_frames_[5]) - (plants_.release ? 1 : 0);
-    }
-    void set_frame(uint32_t address, int frame) { frame_of_[address] = frame; }
-
-    uint64_t write_back_faults = 0, release_faults = 0, range_faults = 0;
-    std::map<uint32_t, int> write_backs;
-    std::map<uint32_t, int> releases;
-
-private:
-    // every command the engine issues, against the descriptors the bench wrote
-    void watch(const Bench::Command& command)
-    {
-        if (command.address >= descriptor_region) {
-            uint32_t offset = command.address % 32;
-            uint32_t descriptor = command.address - offset;
-            if (!command.write)
-                return;
-            if (offset == 0x10 && command.length == 1) {
-                write_backs[descriptor]++;
-                check_tokens(command, descriptor);
-                Descriptor d = read_descriptor(descriptor);
-                if ((d.control & end_of_frame) && (command.port == 4 || command.port == 5))
-                    end_of_frames_[command.port]++;
-            } else if (offset == 0x18 && command.length == 1) {
-                releases[descriptor]++;
-                check_release(command, descriptor);
-            } else {
-                range_faults++;
-                std::printf("port %d writes %d words at 0x%08x in the descriptor area\n", command.port,
-                            command.length, command.address);
-            }
-            return;
-        }
-        for (const auto& range : ranges_[command.port])
-            if (command.address >= range.first && command.address + 8 * uint32_t(command.length) <= range.second)
-                return;
-        range_faults++;
-        if (range_faults <= 4)
-            std::printf("port %d %s of %d words at 0x%08x lies outside every buffer of its descriptors\n",
-                        command.port, command.write ? "write" : "read", command.length, command.address);
-    }
-
-    // every data write of the descriptor must have its token before the write-back is issued
-    void check_tokens(const Bench::Command& write_back, uint32_t descriptor)
-    {
-        Descriptor d = read_descriptor(descriptor);
-        bool stream_to_memory = write_back.port == 4 || write_back.port == 5 ||
-                                (write_back.port == host_channel && (d.control & to_memory));
-        if (!stream_to_memory)
-            return;
-        for (const auto& command : bench_.all_commands()) {
-            if (command.port != write_back.port || !command.write || command.address >= descriptor_region)
-                continue;
-            if (command.address < d.write || command.address >= d.write + d.length)
-                continue;
-            if (!command.token) {
-                write_back_faults++;
-                std::printf("descriptor 0x%08x written back before the token of its burst at 0x%08x\n", descriptor,
-                            command.address);
-                return;
-            }
-        }
-    }
-
-    void check_release(const Bench::Command& command, uint32_t descriptor)
-    {
-        if (command.port > 5)
-            return;
-        auto frame = frame_of_.find(descriptor);
-        if (frame == frame_of_.end())
-            return;
-        if (frame->second >= frame_pairs()) {
-            release_faults++;
-            std::printf("channel %d clears ownership of 0x%08x (frame %d) after %d frame pairs\n", command.port,
-                        descriptor, frame->second, frame_pairs());
-        }
-    }
-
-public:
-    void allow(int channel, uint32_t address, uint32_t bytes)
-    {
-        if (!(plants_.range && channel == 4))
-            ranges_[channel].push_back({address, address + bytes});
-    }
-    void allow_chain(int channel, const std::vector<uint32_t>& chain)
-    {
-        for (uint32_t address : chain) {
-            Descriptor d = read_descriptor(address);
-            bool stream_to_memory = channel == 4 || channel == 5 || (channel == host_channel && (d.control & to_memory));
-            allow(channel, stream_to_memory ? d.write : d.read, d.length);
-        }
-    }
-
-private:
-    Bench& bench_;
-    std::mt19937 random_;
-    Plants plants_;
-    std::map<uint32_t, int> owner_;
-    std::map<uint32_t, int> frame_of_;
-    std::vector<std::pair<uint32_t, uint32_t>> ranges_[channels];
-    int end_of_frames_[channels] = {};
-};
-
-static void report_stream(const std::vector<uint64_t>& got, const std::vector<uint64_t>& expected, const char* what)
-{
-    if (got == expected)
-        return;
-    size_t first = 0;
-    while (first < got.size() && first < expected.size() && got[first] == expected[first])
-        first++;
-    std::printf("%s: %zu words, expected %zu, first difference at word %zu\n", what, got.size(), expected.size(), first);
-}
-
-static void check_monitors(Bench& bench, Lists& lists)
-{
-    CHECK_EQUAL(bench.burst_faults, uint64_t(0));
-    CHECK_EQUAL(bench.write_gap_faults, uint64_t(0));
-    CHECK_EQUAL(bench.reset_faults, uint64_t(0));
-    CHECK_EQUAL(bench.handshake_faults, uint64_t(0));
-    CHECK_EQUAL(lists.write_back_faults, uint64_t(0));
-    CHECK_EQUAL(lists.release_faults, uint64_t(0));
-    CHECK_EQUAL(lists.range_faults, uint64_t(0));
-
-    // each test answers for its own faults
-    bench.burst_faults = bench.write_gap_faults = bench.reset_faults = bench.handshake_faults = 0;
-    lists.write_back_faults = lists.release_faults = lists.range_faults = 0;
-}
+#include "bench.hpp"
 
 int main(int argc, char** argv)
 {
@@ -886,6 +9,8 @@ int main(int argc, char** argv)
         std::string option = argv[i];
         if (option == "--seed" && i + 1 < argc) {
             seed = uint32_t(std::stoul(argv[++i]));
+        } else if (option == "--only" && i + 1 < argc) {
+            test_filter() = argv[++i];
         } else if (option == "--fifo-words" && i + 1 < argc) {
             fifo_words = std::stoi(argv[++i]);
         } else if (option == "--plant" && i + 1 < argc) {
@@ -899,6 +24,8 @@ int main(int argc, char** argv)
             else if (name == "gap") plants.gap = true;
             else if (name == "range") plants.range = true;
             else if (name == "hold") plants.hold = true;
+            else if (name == "short") plants.short_descriptors = true;
+            else if (name == "late") plants.late_output = true;
             else {
                 std::printf("unknown plant %s\n", name.c_str());
                 return 2;
@@ -913,7 +40,7 @@ int main(int argc, char** argv)
     auto lists = std::make_unique<Lists>(*bench, seed, plants);
     std::mt19937 random(seed);
 
-    tally::run("reset values", [&] {
+    run_test("reset values", [&] {
         for (int c = 0; c < channels; c++) {
             uint32_t status = bench->reg_read(c, dma_status);
             CHECK_EQUAL(status & (status_busy | status_halted), 0u);
@@ -924,7 +51,7 @@ int main(int argc, char** argv)
     });
 
     // one frame of three descriptors on every memory-to-stream channel, ending the chain
-    tally::run("linear lists, memory to stream", [&] {
+    run_test("linear lists, memory to stream", [&] {
         std::vector<uint32_t> heads[channels];
         for (int c : {0, 1, 2, 3, 6}) {
             heads[c] = lists->chain(c, {{lists->random_length(40), owned | start_of_frame},
@@ -963,7 +90,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("linear lists, stream to memory", [&] {
+    run_test("linear lists, stream to memory", [&] {
         std::vector<uint32_t> heads[channels];
         std::vector<uint64_t> sent[channels];
         for (int c : {4, 5}) {
@@ -1008,7 +135,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("channel 7 lists in both directions", [&] {
+    run_test("channel 7 lists in both directions", [&] {
         auto head = lists->chain(host_channel, {{lists->random_length(100), owned | to_memory},
                                                 {lists->random_length(100), owned},
                                                 {lists->random_length(33), owned | to_memory | end_of_chain}},
@@ -1038,7 +165,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("unowned descriptor and resume", [&] {
+    run_test("unowned descriptor and resume", [&] {
         for (int variant = 0; variant < 4; variant++) {
             int c = variant % 2 ? host_channel : 2;
             bool through_next = variant < 2;
@@ -1094,7 +221,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("ring on channel 7", [&] {
+    run_test("ring on channel 7", [&] {
         auto ring = lists->chain(host_channel, {{lists->random_length(80), owned},
                                                 {lists->random_length(80), owned},
                                                 {lists->random_length(80), owned}},
@@ -1152,7 +279,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("self-loop on channel 7", [&] {
+    run_test("self-loop on channel 7", [&] {
         uint32_t self = lists->allocate_descriptor();
         Descriptor d;
         d.length = lists->random_length(60);
@@ -1189,7 +316,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("pushed descriptors on channel 7", [&] {
+    run_test("pushed descriptors on channel 7", [&] {
         uint32_t count = bench->reg_read(host_channel, dma_desc_count);
         size_t commands_before = bench->all_commands().size();
         bench->reg_write(host_channel, dma_control, 0);
@@ -1225,7 +352,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("descriptor errors", [&] {
+    run_test("descriptor errors", [&] {
         struct Case {
             const char* name;
             int code;
@@ -1267,7 +394,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("memory errors", [&] {
+    run_test("memory errors", [&] {
         // read word error on channel 1
         auto head = lists->chain(1, {{lists->random_length(200), owned | start_of_frame | end_of_frame},
                                      {lists->random_length(20), owned | start_of_frame | end_of_frame | end_of_chain}},
@@ -1319,7 +446,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("stalled consumer and burst credits", [&] {
+    run_test("stalled consumer and burst credits", [&] {
         std::vector<uint32_t> heads[channels];
         for (int c : {0, 1, 2, 3, 6}) {
             heads[c] = lists->chain(c, {{8 * 2048, owned | start_of_frame},
@@ -1354,7 +481,7 @@ int main(int argc, char** argv)
     });
 
     // ring of two one-frame descriptors on each of channels 0 to 5, rearmed by the host as they come back
-    tally::run("ring of two frames and rewind to stale copies", [&] {
+    run_test("ring of two frames and rewind to stale copies", [&] {
         bench = std::make_unique<Bench>(seed + 1, plants);
         lists = std::make_unique<Lists>(*bench, seed + 1, plants);
         const int frames = 5;
@@ -1439,7 +566,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("core reset in mid-frame", [&] {
+    run_test("core reset in mid-frame", [&] {
         bench = std::make_unique<Bench>(seed + 2, plants);
         lists = std::make_unique<Lists>(*bench, seed + 2, plants);
         const uint32_t band = 8 * 400;
@@ -1468,7 +595,7 @@ int main(int argc, char** argv)
             uint32_t frame_words = 3 * band / 8;
             size_t target = reset == 0 ? frame_words / 2 : frame_words + frame_words / 3;
             bench->run_until([&] { return sent[4].size() - bench->to_send[4].size() >= target; }, 400000);
-            int head_frame = lists->frame_pairs();
+            int head_frame = std::max(0, lists->frame_pairs());
             size_t display_before = bench->received[display_channel].size();
             bench->set_core_reset(true);
             bench->run(300);
@@ -1520,7 +647,7 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
-    tally::run("back-to-back resets and first-cycle access", [&] {
+    run_test("back-to-back resets and first-cycle access", [&] {
         bench = std::make_unique<Bench>(seed + 3, plants);
         lists = std::make_unique<Lists>(*bench, seed + 3, plants);
         auto head = lists->chain(0, {{8 * 300, owned | start_of_frame | end_of_frame | end_of_chain}}, false, 0x7000);
@@ -1566,7 +693,7 @@ int main(int argc, char** argv)
 
     // a stopped channel keeps the words it read while the core took none, and the next list after a core
     // reset must start with its own first word
-    tally::run("core reset of stopped channels", [&] {
+    run_test("core reset of stopped channels", [&] {
         bench = std::make_unique<Bench>(seed + 5, plants);
         lists = std::make_unique<Lists>(*bench, seed + 5, plants);
         const uint32_t length = 8 * 400;
@@ -1613,7 +740,7 @@ int main(int argc, char** argv)
 
     // read data of a stopped channel still returning after a short core reset must be dropped too, so the
     // memory answers late enough that every channel has reads in flight when the core reset falls
-    tally::run("core reset of stopped channels with reads in flight", [&] {
+    run_test("core reset of stopped channels with reads in flight", [&] {
         bench = std::make_unique<Bench>(seed + 6, plants);
         lists = std::make_unique<Lists>(*bench, seed + 6, plants);
         bench->read_latency_min = 150;
@@ -1669,7 +796,7 @@ int main(int argc, char** argv)
 
     // a descriptor that a stop ends before its first burst leaves the completion row of its slot as the
     // previous descriptor in that slot wrote it, and a later descriptor in the slot must not add to it
-    tally::run("slot reused after a stop before the first burst", [&] {
+    run_test("slot reused after a stop before the first burst", [&] {
         bench = std::make_unique<Bench>(seed + 7, plants);
         lists = std::make_unique<Lists>(*bench, seed + 7, plants);
         const uint32_t length = 256;
@@ -1725,7 +852,7 @@ int main(int argc, char** argv)
     });
 
     // each slot of channel 7 takes a write, then a read, then a write again
-    tally::run("channel 7 slots alternating direction", [&] {
+    run_test("channel 7 slots alternating direction", [&] {
         bench = std::make_unique<Bench>(seed + 8, plants);
         lists = std::make_unique<Lists>(*bench, seed + 8, plants);
         const uint32_t length = 256;
@@ -1751,7 +878,7 @@ int main(int argc, char** argv)
 
     // the last ownership token of a frame pair's release walk returns in the cycle in which its channel
     // rewinds, on all six channels, and every channel must go back to the frame that is still owned
-    tally::run("core_reset_while_frame_pair_completes", [&] {
+    run_test("core_reset_while_frame_pair_completes", [&] {
         bench = std::make_unique<Bench>(seed + 4, plants);
         lists = std::make_unique<Lists>(*bench, seed + 4, plants);
         const uint32_t frame_bytes = 8 * 64;
@@ -1889,7 +1016,7 @@ int main(int argc, char** argv)
     // a core reset that rises while the dispatch of a slot is between its choice and its
     // execution, so the dispatch is squashed and the abort drops the slot; the frame head queued into
     // that slot after the rewind must be written back to its own address
-    tally::run("core_reset_while_retire_lookup_answers", [&] {
+    run_test("core_reset_while_retire_lookup_answers", [&] {
         bench = std::make_unique<Bench>(seed + 5, plants);
         lists = std::make_unique<Lists>(*bench, seed + 5, plants);
         auto frame = lists->chain(0, {{8 * 64, owned | start_of_frame},
@@ -1939,5 +1066,9 @@ int main(int argc, char** argv)
         check_monitors(*bench, *lists);
     });
 
+    // two models alive in different contexts share their scope names, so the last one must go first
+    lists.reset();
+    bench.reset();
+    review_cases(seed, plants);
     return tally::finish();
 }
