@@ -232,8 +232,9 @@ when it breaks a target or a test without losing data.
        generation instead of adding to it, and a dispatched descriptor that
        issued no burst retires without a write-back (DMA engine, Completion
        tables).
-     - planned unit case (drop, then reuse of the slot) and the Murphi
-       pipeline model. Not yet written.
+     - tests/unit/dma ``dropped_slot_reused_after_core_reset``,
+       ``unstarted_descriptor_after_stop`` and "slot reused after a stop
+       before the first burst"; the Murphi pipeline model (plant 7).
    * - R22
      - The restart level rises at L and falls again as channel 1's fetch
        clears its drained bit. Channel 0's rewind visit at L + 8 is taken by
@@ -245,8 +246,8 @@ when it breaks a target or a test without losing data.
        rewind, or all at once by a new core reset. The rewind needs
        ``core_in_reset`` low. The one-sided frame counts are cleared once
        per restart.
-     - planned unit case (register reads across the restart) and the Murphi
-       pipeline model. Not yet written.
+     - tests/unit/dma ``register_access_takes_rewind_visit``; the grants
+       are part of the Murphi pipeline model.
    * - R23
      - A core reset while channels 4 and 5 both run the END_OF_FRAME row of
        F1 writes both back with code 5. Counting them completes the pair
@@ -255,8 +256,7 @@ when it breaks a target or a test without losing data.
      - high
      - Only END_OF_FRAME write-backs with status 0x1 count toward a frame
        pair or store a frame tag.
-     - ``core_reset_while_frame_pair_completes`` with the reset in the
-       END_OF_FRAME rows. The case is not yet added.
+     - tests/unit/dma ``core_reset_in_end_of_frame_rows``.
    * - R24
      - The display holds line 0 of the list L started by RUN until display
        line 0, so pulse P1 falls inside L and is kept. D(P1) is entered at
@@ -268,8 +268,10 @@ when it breaks a target or a test without losing data.
        with every slot retired, and is dropped otherwise. The frame shown
        after a pulse is then the one its tag names, with about 2,500 sys
        cycles of margin for the last write-back.
-     - ``display_frames_on_vblank`` (smoke) retimed to this rule. A test
-       against a display model that holds line 0 is not yet written.
+     - ``display_frames_on_vblank`` (smoke) retimed to this rule;
+       tests/unit/dma ``display_frames_against_line_zero_hold`` against a
+       display model that holds line 0. Channel 6 against the real display
+       is not run.
    * - R25
      - At 40-byte descriptors channel 0 needs one every 72 cycles, but its
        walk alone takes three visits and two memory round trips of 100 to
@@ -278,7 +280,9 @@ when it breaks a target or a test without losing data.
      - The minimum length comes from the slowest serial chain at a 300-cycle
        round trip and from the descriptor traffic: 1,024 bytes on channels
        0 to 6, a list rule for the host.
-     - planned unit case at 1,024-byte descriptors. Not yet written.
+     - tests/unit/dma ``minimum_length_descriptors_at_full_load``, with the
+       300-cycle round trip of descriptor commands that the DMA chapter
+       assumes.
    * - R26
      - After a rewind the ring count already includes the head H. If H's
        fetch return appended it again, the ring would hold H twice, the
@@ -288,8 +292,7 @@ when it breaks a target or a test without losing data.
      - The fetch return of the refetched head neither appends to the ring
        nor rewrites its held entry, and refetch head and frame start next
        are stated for the rewind.
-     - planned unit case (two frame pairs after a core reset). Not yet
-       written.
+     - tests/unit/dma ``frame_pairs_after_rewind``.
    * - R27
      - RUN = 0, DMA_NEXT = X and RUN = 1 in one transfer reach the channel
        long before its stop drains. A stop final that writes the fetch
@@ -299,8 +302,11 @@ when it breaks a target or a test without losing data.
      - Stop final changes neither RUN nor the fetch state, and sets DMA_NEXT
        to the first dropped descriptor only while DMA_NEXT has not been
        written since. A fetch error halts like a stop, with the same rule.
-     - ring on channel 7 and every ``start`` of the unit testbench (quick
-       restart). DMA_NEXT after a stop: planned unit case, not yet written.
+     - tests/unit/dma ``quick_restart_after_stop``, ``dma_next_after_stop``
+       and ``dma_next_after_fetch_error``, with the ring on channel 7 and
+       every ``start`` of the unit testbench. A stop before the first burst
+       of the running descriptor resumes past it: listed miss
+       ``resume_after_stop_before_first_burst``.
    * - R28
      - Channel 2 is in its halt abort when the core is reset, so it records
        no core abort and is never rewound. After CLEAR_ERROR it resumes
@@ -308,7 +314,8 @@ when it breaks a target or a test without losing data.
      - medium
      - A core reset is recorded beside a halt or stop. The rewind waits for
        halt final and then moves DMA_NEXT to the frame head, keeping HALTED.
-     - planned unit case (halt, then core reset). Not yet written.
+     - tests/unit/dma ``core_reset_on_halting_channel`` and
+       ``core_reset_on_halted_channel``.
    * - R29
      - The plan's timing table leaves out the 8:1 status select from the
        masters into S0, the live halt into 79 RAM write enables in S3 and
@@ -318,7 +325,8 @@ when it breaks a target or a test without losing data.
        with the action executed in S4, the masters loading from the S4
        output flops, and a master that refuses a dispatch while halted, so
        no live halt is tested. The boundary gap grows to 25 cycles.
-     - runs/dma-area.rst, out of context on seeds 1 to 3.
+     - runs/dma-area.rst, out of context on seeds 1 to 3; the refused
+       dispatch by tests/unit/dma ``dispatch_to_locally_halted_master``.
    * - R30
      - The EBR miss assumed that two FIFOs sharing a pair need alternating
        memory-side access, but all returns share one path and one write
@@ -347,4 +355,5 @@ when it breaks a target or a test without losing data.
      - low
      - Only the core reset that the host must send after a sys reset keeps
        the output out, and the hold rule is restated per channel.
-     - tests/top control sequence ("sys reset recovery").
+     - tests/top control sequence ("sys reset recovery"); tests/unit/dma
+       ``sys_reset_then_core_reset_flush``.

@@ -1990,11 +1990,21 @@ Open points
 
 * No property check (sby) proves the register latency bound of 21 cycles or
   that an abandoned request leaves every table and register unchanged. The
-  DMA unit and smoke testbenches do not abandon a request. The register bus
-  test abandons DMA_NEXT and PUSH_CONTROL writes of channel 7 given to the
-  engine from 48 cycles before the time-out to 3 after it, in every phase of
-  the rotation, and checks the bound on them (Host bridge chapter,
-  Verification), but no other register or channel.
+  register bus test abandons DMA_NEXT and PUSH_CONTROL writes of channel 7
+  from 48 cycles before the time-out to 3 after it, in every phase of the
+  rotation (Host bridge chapter, Verification). The unit testbench checks
+  the bound on every access it makes and abandons requests at every cycle
+  on quiet channels, after a sys reset and on a busy channel 7
+  (Verification). Both cover the states they reach and no more.
+* A stop that finds the running descriptor dispatched but before its first
+  burst retires it without a write-back, and stop final sets DMA_NEXT to the
+  queued descriptor dropped behind it. RUN then resumes past a descriptor
+  that never ran, which stays owned with status 0, against the rule that
+  DMA_NEXT names the first descriptor that was not run (Stopping, and
+  Interface, Where requests meet). With no queued descriptor behind it,
+  DMA_NEXT stays at the fetch pointer, which is past it as well. The unit
+  check ``resume_after_stop_before_first_burst`` fails on it and is a listed
+  miss.
 
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its
@@ -2008,7 +2018,7 @@ Open points
 * The three faults found by the Murphi pipeline model are fixed in the RTL: a
   retired slot takes its row's generation, a word travels with the mailbox
   and with the command register, and a squashed visit writes its row back
-  with the last-register bit clear. The last has no RTL test of its own.
+  with the last-register bit clear. Each has a unit case (Verification).
 * The minimum descriptor length under Rates is a list rule that the engine
   does not check. The round trip of 300 cycles behind it is an estimate and
   the row openings of short commands are not counted.
@@ -2198,11 +2208,7 @@ instead of 300, wrong from word 0), and so did the second (354 to 364
 words). The second also fails when the discard is made to end with
 ``core_in_reset``. No case reaches the burst hold of the discard, because
 a stopped channel loads no burst and a restarted one waits for its stop
-final, which comes after its reads have returned. Tests still to be written cover a register access
-withdrawn in each cycle from staging to commit, eight channels with work in
-one cycle, descriptors at the minimum
-length of Rates, and a trace recording of all eight channels checked for one
-DMA event a cycle.
+final, which comes after its reads have returned.
 
 Two cases cover the completion rows. In the first, channel 7 is stopped while
 a dispatched descriptor waits for stream room, so that it ends before its
@@ -2213,47 +2219,119 @@ DMA_BYTE_COUNT must grow by their sum. Before commit d179f67 the first case
 failed on seeds 1 to 10 (512 actual bytes of 256), and before commit 295e9fc
 the second failed on seed 1 (four descriptors with 512 of 256).
 
-Each fault found in the review of this design (Design review, R21 to R33) gets
-a test at the ports. Only R21 has one so far, the first completion-row case
-above, which stops channel 7 instead of channel 0.
+The unit testbench also watches the register port, the trace outputs and
+every descriptor word written, in every cycle of every case. An answer must
+come 6 to 21 cycles after the first cycle of its request, or by cycle 44
+after a sys reset for a request present in cycle 0, never outside a request
+and never after the cycle in which ``cfg_valid`` fell. At most one bit of
+``trace_valid`` may be high, with a code of 1 to 5 and the same code and
+payload on all eight buses, and two events of one channel must be at least
+eight cycles apart. A write-back must carry status 0x1 or an error status
+with a code of 1 to 5 and no more actual bytes than the length, and an
+ownership word must carry the frame tag and the control word of its own
+descriptor with OWNED clear.
 
-.. list-table:: Review findings as test cases
+The faults of the review of this design (Design review, R21 to R33), the
+cases left open by the plan and the counterexamples of the Murphi pipeline
+model are cases of the unit testbench, written from this chapter and the
+Interface chapter with only the ports of ``dma_engine`` and the signals of
+``dma_tb.vlt`` read. Each fails on a fault planted by reading the RTL
+(``run.sh --plants``). R30 to R32 are arithmetic and resource figures and
+have no test.
+
+.. list-table:: Review findings and open cases as unit test cases
    :header-rows: 1
+   :widths: 22 78
 
    * - Finding
      - Test case
+   * - register requests withdrawn
+     - ``register_request_withdrawn_at_every_cycle``: DMA_NEXT writes and
+       reads on quiet channels 0, 3 and 6, arriving in each of the eight
+       phases of the rotation and withdrawn after 1 cycle up to one cycle
+       past the answer. The answer must come exactly five cycles after the
+       first visit that samples the request, and a request withdrawn before
+       its commit cycle must leave DMA_NEXT unchanged and raise no
+       ``cfg_done``. The same for a write held through a sys reset and
+       withdrawn after 1 to 46 cycles (answer in cycle 44 on channel 7), and
+       for PUSH_READ_ADDRESS writes to a busy channel 7 withdrawn after 1 to
+       22 cycles.
    * - R21, a dropped slot reused
-     - channel 0 stopped with a slot queued after a completed one, restarted
-       on a list that reuses the slot, and stopped before its first burst.
-       Actual bytes and DMA_BYTE_COUNT of the new descriptor, and 0 bytes
-       for the stopped one.
+     - ``dropped_slot_reused_after_core_reset``: channel 0 completes four
+       short descriptors into its held stream FIFO, stalls on the fifth and
+       queues three more in the slots of the first three. A core reset drops
+       them, and the frame head is queued into the first dropped slot. Every
+       descriptor written back after the rewind reports its own length,
+       DMA_BYTE_COUNT is the sum of the written-back bytes and COMPLETE of
+       the head carries its own words. ``unstarted_descriptor_after_stop``:
+       the same fill on channel 1 stopped, then a list whose first
+       descriptor is dispatched into the dropped slot while the FIFO is
+       full and stopped before its first burst. It reports 0 bytes and
+       DMA_BYTE_COUNT does not grow. "slot reused after a stop before the
+       first burst" does the same on channel 7.
    * - R22, a rewind visit taken by a register access
-     - DMA_STATUS of channel 0 read in a loop across the restart. Every
-       channel rewinds and streams its frame from row 0.
+     - ``register_access_takes_rewind_visit``: channels 0 to 5 are reset
+       128 times, the core reset ending in each phase of the rotation and a
+       DMA_STATUS read of channel 0 arriving 0 to 15 cycles later. Every
+       channel must fetch its frame head first and stream it from its first
+       word. The case requires a restart in which the read executes in a
+       visit of channel 0 five cycles or more after another channel rewound.
    * - R23, aborted end-of-frame write-backs
-     - ``core_reset_while_frame_pair_completes`` with the reset timed while
-       channels 4 and 5 run their END_OF_FRAME rows. No frame pair, F1
-       redone whole.
+     - ``core_reset_in_end_of_frame_rows``: frame pair F0 complete, channels
+       4 and 5 both inside their F1 END_OF_FRAME rows at the core reset. The
+       rows are written back with code 5, DMA_FRAME_TAG and
+       ``display_frame_tag`` keep the F0 tags, every channel fetches the F1
+       head first and F1 and F2 run whole.
    * - R24, the display frame one refresh late
-     - channel 6 against a display model that holds line 0 until its
-       display line 0. The frame shown after each pulse is the one its tag
-       names.
+     - ``display_frames_against_line_zero_hold``: channel 6 against a
+       display model with a two-line buffer that holds line 0 until its
+       display line 0, started by RUN during the active lines of the
+       raster, with channel 4 changing its tag in every frame. After the list started by RUN,
+       the frame shown after each pulse is the display list its latched tag
+       names, whole and without underrun.
    * - R25, short descriptors
-     - lists of 1,024-byte descriptors on channels 0 to 6 at full load, rate
-       met.
+     - ``minimum_length_descriptors_at_full_load``: 1,024-byte descriptors on
+       channels 0 to 6 with consumers and producers paced at the full-size
+       rates of Rates and descriptor commands held 260 cycles at the
+       arbiter. No stream may fall more than 64 words behind its rate.
    * - R26, the refetched head
-     - core reset, then two frame pairs. DMA_FRAME_HEAD and the ownership of
-       every descriptor after each pair.
+     - ``frame_pairs_after_rewind``: core resets inside F0 and inside F1,
+       then three frame pairs. After each pair DMA_FRAME_HEAD moves one
+       frame and every descriptor before it has exactly one ownership write.
    * - R27, a quick restart and DMA_NEXT after a stop
-     - RUN = 0, DMA_NEXT = X and RUN = 1 back to back on a busy channel, and
-       DMA_NEXT after a stop with queued descriptors and after a fetch
-       error.
+     - ``quick_restart_after_stop``: RUN = 0, DMA_NEXT = X and RUN = 1 while
+       the write-back of the stopped descriptor is held at the memory. X is
+       not fetched before the stop drains and then runs.
+       ``dma_next_after_stop`` and ``dma_next_after_fetch_error`` with two
+       and with no queued descriptors: DMA_NEXT names the first descriptor
+       that was not run and the list resumes there. A stop before the first
+       burst of the running descriptor:
+       ``resume_after_stop_before_first_burst``, a listed miss (Open points).
    * - R28, a core reset on a halted channel
-     - channel 2 halted, then a core reset. DMA_NEXT is the frame head, and
-       after CLEAR_ERROR the channel streams with the others.
-   * - R29 to R33
-     - out-of-context timing and resource runs, no test
-
+     - ``core_reset_on_halting_channel`` (the write-back of the failing
+       descriptor held at the memory across the core reset) and
+       ``core_reset_on_halted_channel``: channel 2 fails a read in the
+       second row of F1. DMA_NEXT becomes the F1 head with HALTED and code 4
+       kept, and after CLEAR_ERROR it streams F1 and F2 like the others.
+   * - R29, no live halt in S4
+     - ``dispatch_to_locally_halted_master``: on channel 7 the read error of
+       a descriptor's last burst returns 4 to 44 cycles after its command,
+       so the next dispatch comes before, after or not at all. The next
+       descriptor is never written back, DMA_NEXT names the failing one and
+       CLEAR_ERROR runs the list again.
+   * - R33, the flush after a sys reset
+     - ``sys_reset_then_core_reset_flush``: late core words enter channel 4
+       after a sys reset, and the core reset that follows keeps them out of
+       the next list. A register write held through the reset is answered
+       once by cycle 44.
+   * - eight channels and the register port in one cycle
+     - ``eight_channels_and_register_in_one_cycle``: every master presents
+       its last burst in cycle t0 with a queued descriptor, and a read of
+       channel 3 arrives in t0 - 1. Seven DISPATCH events come one a cycle
+       in rotation order between t0 + 7 and t0 + 14, ``cfg_done`` in the
+       remaining cycle and DISPATCH of channel 3 eight cycles after it. The
+       first burst of the next descriptor is presented by t0 + 17, or
+       t0 + 25 on channel 3.
 
 .. list-table:: Counterexamples as test cases
    :header-rows: 1
@@ -2283,30 +2361,26 @@ above, which stops channel 7 instead of channel 0.
      - ``core_reset_while_retire_lookup_answers``
    * - dispatched slot stopped before its first burst revives the row before
        it (``GENERATION=0``)
-     - not written. Channel 0 on a ring of six one-row descriptors, each a
-       frame. Once slot 0 has completed its first descriptor, raise
-       ``core_in_reset`` in the cycle in which master 0 loads the next
-       dispatch of slot 0 (S5 of that dispatch), hold it 64 cycles, and let
-       the channels rewind and run until slot 0 is dispatched again and
-       written back. Expected: every write-back carries the bytes of its own
-       descriptor and DMA_BYTE_COUNT grows by exactly those. The same on
-       channel 7 with RUN cleared in that cycle and set again, and on channel
-       6 with a read error on the burst before.
+     - ``unstarted_slot_after_core_reset``: channel 0 on one frame of eight
+       descriptors, ``core_in_reset`` raised in S5 of the second dispatch of
+       slot 0 and held 64 cycles, then the rewind runs until slot 0 is
+       dispatched again. Every write-back after it carries its own length
+       and DMA_BYTE_COUNT is the sum of all written-back bytes. The stop
+       on channel 7 is "slot reused after a stop before the first burst",
+       and the halt is ``dispatch_to_locally_halted_master`` (channel 7,
+       not 6), which reuses every slot and checks every actual.
    * - one word register for the mailbox and the memory (``WORD_COPY=0``)
-     - not written. Channel 4 with a frame pair completed, so that its walk
-       runs, and the memory model holding its grants for 16 cycles after the
-       command register of master 4 takes a write-back. Expected: the word at
-       0x10 of the written-back descriptor is its own status and actual
-       bytes, and the word at 0x18 of the walked descriptor its own frame tag
-       and control with OWNED clear. ``dma_master.sv`` is expected to pass.
+     - ``descriptor_words_with_grants_held``: channels 4 and 5 on eight
+       one-descriptor frames with every descriptor command held 16 cycles
+       at the arbiter, and the testbench's check of every descriptor word
+       written. The case requires a descriptor write presented within four
+       cycles of the grant of the one before, which was in the mailbox
+       while the first waited.
    * - squashed action leaves the last-register bit set (``REGISTER_TURN=0``)
-     - not written. On channel 0 with a list queued and master 0 idle, a
-       DMA_NEXT write committed in visit v, then a second register access to
-       channel 0 whose first cycle a is one cycle before S0 of visit v + 1,
-       and ``core_in_reset`` raised in S1 of visit v + 1, so that its
-       dispatch or fetch issue is squashed in S4 and visit v + 2 takes the
-       abort. Expected: ``cfg_done`` of the second access by cycle a + 21.
-       The RTL of the dma branch is expected to give a + 22.
+     - ``register_access_after_squashed_action``: as proposed, four times,
+       with the DESCRIPTOR_FETCH event of the head giving visit v. Each
+       attempt must see the dispatch of visit v + 1 squashed in S4, and
+       ``cfg_done`` of the second access must come by cycle a + 21.
 
 Baseline
 --------

@@ -207,13 +207,21 @@ leaves out are given in the unit chapters.
        model and the two views compared
      - resets, register errors
    * - dma
-     - ``dma_engine`` against a memory responder with random latency and
-       error injection, on seeds 1 to 20: linear lists, channel 7 in both
-       directions, rings, self-loops, pushed descriptors, descriptor and
-       memory errors, burst credits under a stalled consumer, core resets in
-       mid-frame and a first-cycle access after a reset. ``--plants`` runs 9
-       planted faults.
-     - the real arbiter and SDRAM, the display vertical blanking input
+     - ``dma_engine`` in both views on seeds 1 to 10 against a memory
+       responder with random latency and error injection: linear lists,
+       channel 7 in both directions, rings, self-loops, pushed descriptors,
+       descriptor and memory errors, burst credits under a stalled consumer,
+       core resets in mid-frame and of stopped channels, a first-cycle access
+       after a reset, completion rows of reused slots, and the cases of the
+       review findings R21 to R29 and R33, withdrawn register requests,
+       eight channels with a register access in one cycle and the Murphi
+       pipeline model's counterexamples (chapter DMA engine, Verification).
+       Monitors check the register answer bounds, one DMA trace event a
+       cycle and every descriptor word written. ``--plants`` runs 11 faults
+       planted in the testbench and 16 in copies of the RTL, placed by
+       reading it.
+     - the real arbiter and SDRAM, the real display, a recording of the
+       trace unit
    * - dma_smoke
      - the three Murphi counterexample cases (lead-in ring on channel 7, a
        rewind onto a descriptor being released, a self-loop on channel 7)
@@ -1705,6 +1713,13 @@ Results
        views. The views agree on 71 and 14 compared entries.
    * - ``tests/mutation/run.py``, same run
      - 5 passed, 0 failed
+   * - ``tests/unit/dma/run.sh`` on commit 3d55bd9, both views, seeds 1
+       to 10
+     - 1,147 checks pass in each of the 20 runs (22,940 in all, 43 s), and
+       the 3 checks of the listed miss
+       ``unit-dma-resume_after_stop_before_first_burst`` fail in every run.
+       ``--plants`` on seed 1 catches all 30 planted faults: 11 in the
+       testbench and 16 copies of the RTL judged on 19 cases.
    * - ``tests/unit/trace_stalls``, ``usb_transmit`` and
        ``register_timeout``, commit a53e1a0, seeds 1 to 3
      - 1,167, 318 and 2,743 passed, 0 failed. ``--plants`` catches 3, 1
@@ -1748,3 +1763,10 @@ Not run
 The place and route of the whole design and the routed crossing report are
 recorded in the whole-design place and route record, and every I/O timing
 budget is checked against assumed device figures only.
+
+The DMA unit cases run the engine against a memory responder and stand-ins
+for the display and the core. Channel 6 is not run against the real
+display, and the trace events are checked at the engine's outputs, not in a
+recording of the trace unit. The full-load case takes the 300-cycle round
+trip of descriptor commands from the DMA chapter (Rates) as a fixed wait at
+the arbiter rather than from a model of the SDRAM.
