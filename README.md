@@ -18,7 +18,7 @@ in `runs/`.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check, a small design with every I/O cell of the pin plan routed and packed with ecppack | CI_TIME |
+| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check, a small design with every I/O cell of the pin plan routed and packed with ecppack | 12.7 minutes for `.ci/run` with `-j6` on 15 cores while two place and route runs shared the machine (clean clone of 639db32: 3,867 top-level checks, 99 crossing registers and 1,031 bits listed) |
 | `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, then the bitstream and the routed crossing report of the seed that meets every clock | several hours; one place and route seed took about 25 minutes to place and 52 minutes to route on fb5f06b, and the seed table fails while clk_mem misses (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol and of the shared descriptor processor's pipeline (rumur) | 32 minutes at a machine load of about 10 (commit 8a722f6) |
 
@@ -66,7 +66,7 @@ on the final commit (see Known issues).
   domain reset alone and the core clock stop and step in mid-traffic with the
   display running, the first cycle after each counted inside the design,
   display sync, refresh interval and DMA resumption checked through each).
-  3,867 checks pass with no listed miss on commit 734a244, and the views agree
+  3,867 checks pass with no listed miss (CI on a clean clone of 639db32), and the views agree
   on outputs, cycle counts, register reads, display and trace checksums.
 - Top-level testbench at full size in both views (`make top-full` on a clean
   clone of cc49bfc, with the shared DMA processor, 34 minutes): 3,241 checks
