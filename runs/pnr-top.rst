@@ -763,9 +763,7 @@ decoded from gray code, subtracted from the write pointer in a carry chain
 and compared for the registered write ready (9.41 ns, 3.08 ns logic in
 fifteen levels). The memory system alone does not show it as its worst path,
 because there the routing of those levels is shorter. Commit 4e44238
-decodes the pointer into a flop of its own, as the read side already did. Its
-run (seeds 13 and 3) was started at 06:13 and had not finished routing
-when the work was handed in.
+decodes the pointer into a flop of its own, as the read side already did. Its run is pnr I below.
 
 Seed 3 of fb5f06b, the committed seed without a floorplan, routed in 5,128 s
 (pnr H). It meets clk_sys at 73.41 MHz, clk_core at 62.84, clk_pix at 150.26
@@ -806,7 +804,17 @@ Seed 2 was stopped with 55,117 arcs left at 3,831 s.
      - 5,128 s
 
 Both seeds of fb5f06b used the old pin of WR_N (T3), so their configurations
-are not packed. ``pnr-fb5f06b-placement.png`` is its placement, read from the routed
+are not packed.
+
+Seed 3 of 4e44238, with the read pointer of the write side decoded into a
+flop and WR_N on P1, routed in 2,810 s (pnr I): clk_mem 112.31 MHz (104.19
+on pnr H), clk_sys 69.54, clk_core 70.48, clk_pix 157.08 and clk_usb
+93.84 MHz, no hold violation, TXE_N half-cycle paths 4.01 of 8.33 ns. The
+FIFO paths left the top of the clk_mem list. Its worst path now runs from the
+reset synchronizer of the read FIFO's write side (``read_fifo.wr_reset``)
+into the controller's command choice, 8.90 ns with 7.25 ns of routing across
+x 2 to 46. Seed 13 of 4e44238 was stopped at hand-in with 40,744 arcs left
+at 2,845 s. No crossing report or pack was made of pnr I. ``pnr-fb5f06b-placement.png`` is its placement, read from the routed
 netlist. The median networks (blue and red) fill the four quarters, the DMA
 (amber) sits between them in the middle of the die, and the memory system
 (purple) lies beside it toward the SDRAM pins on the left edge.
@@ -817,8 +825,9 @@ Not done
 Two seeds of fb5f06b have routed (pnr G and H), with clk_sys and the three
 slower clocks met and clk_mem missed on both, so the seed table of
 ``flow/pnr_seeds.sh`` (the committed seed and three others) has not been
-made by that script and no bitstream was packed. The fix of pnr G's clk_mem
-path (4e44238) was placed but had not routed at hand-in, and pnr H's path,
-the controller's write-room compare, has no fix yet. nextpnr gives no worst
+made by that script and no bitstream was packed. With the fix of pnr G's
+path (4e44238, pnr I) clk_mem reaches 112.31 MHz, and its new worst path, a
+reset synchronizer output into the controller's command choice, has no fix
+yet, nor has pnr H's write-room compare. nextpnr gives no worst
 hold slack figure when no hold path fails, so the hold result is only that
 none is negative in its model.

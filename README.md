@@ -142,7 +142,7 @@ What is open is listed below.
 
 | Item | State and cause |
 |---|---|
-| clk_mem in the routed design | Both routed seeds of the shared-processor design miss clk_mem: seed 13 (pnr G) at 106.26 MHz on the read-data bridge FIFO's synchronized read pointer, decoded from gray code, subtracted and compared for the registered write ready (9.41 ns, fifteen levels), and seed 3 (pnr H) at 104.19 MHz on the burst length read from the command FIFO and compared with the write-data FIFO's level for the controller's write-room flag (9.60 ns, eleven levels, 6.93 ns of routing across x 6 to 46). Commit 4e44238 decodes the read pointer into a flop of its own; its run had not finished routing at hand-in. The write-room path has no fix yet; the memory chapter notes that removing it changes the command schedule. Earlier attempts: pnr F (91.77 MHz, the read FIFO level into the RAM write enable, fixed in e9aefec and 868c2c5) (`runs/pnr-top.rst`). |
+| clk_mem in the routed design | Both routed seeds of the shared-processor design miss clk_mem: seed 13 (pnr G) at 106.26 MHz on the read-data bridge FIFO's synchronized read pointer, decoded from gray code, subtracted and compared for the registered write ready (9.41 ns, fifteen levels), and seed 3 (pnr H) at 104.19 MHz on the burst length read from the command FIFO and compared with the write-data FIFO's level for the controller's write-room flag (9.60 ns, eleven levels, 6.93 ns of routing across x 6 to 46). Commit 4e44238 decodes the read pointer into a flop of its own, and its seed 3 (pnr I) reaches 112.31 MHz with clk_sys at 69.54 and no hold violation; its worst path now runs from the reset synchronizer of the read FIFO's write side into the controller's command choice (8.90 ns, 7.25 ns of routing across x 2 to 46). That path and the write-room path have no fix yet; the memory chapter notes that removing it changes the command schedule. Earlier attempts: pnr F (91.77 MHz, the read FIFO level into the RAM write enable, fixed in e9aefec and 868c2c5) (`runs/pnr-top.rst`). |
 | Four-seed table and bitstream | Seeds 13 and 3 of fb5f06b have routed and miss clk_mem, so the table of `flow/pnr_seeds.sh` (the committed seed and three others), the bitstream of a seed that meets every clock (listed miss `bitstream-pack`) and its routed crossing report do not exist. Seed 2 was stopped with 55,117 arcs left. Both routed configurations used the old WR_N pin (T3), which ecppack cannot pack; WR_N is now on P1. |
 | Hand-off floorplan | Seed 13 with each median network in its own quarter (`flow/floorplan_networks.py`) routed in a third of the time of the seeds without it, one sample on each side. The release flow still places without a floorplan by default (`doc/pins.rst`, Floorplan). |
 | Release runs on the final commit | Line coverage, the netlist smoke test and the four-state run were last made on d6e77a3 and 085e91a, before the shared DMA processor; `make release` has not run from a clean checkout of the final commit. |
