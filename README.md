@@ -85,7 +85,7 @@ on the final commit (see Known issues).
   requirements' 240 MB/s of 350 MB/s.
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
-  DMA (1,147 a run on seeds 1 to 10 in both views, commit 3d55bd9, with the
+  DMA (1,147 a run on seeds 1 to 10 in both views, commit d4eaba2, with the
   cases of the review findings R21 to R29 and R33, withdrawn register
   requests, eight channels with a register access in one cycle and the
   Murphi pipeline counterexamples; one listed miss, see Known issues), memory
