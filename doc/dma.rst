@@ -1175,7 +1175,8 @@ Pushed descriptors
 
 A write of PUSH_CONTROL on channel 7 checks the pushed fields like a fetched
 descriptor. A pushed descriptor that fails sets PUSH_STATUS at once and does
-not run. It has no memory image, so it is neither held nor written back and
+not run. It leaves DMA_STATUS and DMA_DESC_COUNT unchanged and does not halt
+the channel. A pushed descriptor also runs while the channel is halted. It has no memory image, so it is neither held nor written back and
 raises no trace event. Its last burst sets the push-done flag, and the push
 complete action updates PUSH_STATUS, PUSH_ACTUAL, DMA_DESC_COUNT and
 DMA_BYTE_COUNT together.
@@ -1410,7 +1411,9 @@ against the 350 MB/s of the requirement. The row openings of the short
 commands are not counted in that figure.
 
 The list rule for the host is therefore at least 1,024 bytes a descriptor on
-channels 0 to 6, twice the chain bound. The engine does not check it. The
+channels 0 to 6, twice the chain bound. The engine does not check it.
+Shorter descriptors move their data exactly. Only the rates above need the
+rule. The
 full-size lists use one descriptor of 2,560 bytes per row.
 
 The masters issue the data bursts themselves, one command a cycle at most as

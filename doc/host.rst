@@ -371,9 +371,13 @@ crossings are reset as a whole by either reset.
        progress and its channel 7 stream.
      - The engine starts at Opcode with the first byte read after the reset.
 
-The protocol carries no framing, so after a reset that it did not request the
-host must stop sending, purge the device buffers through its driver and then
-start with a new packet. After a reset that it requested through
+The protocol carries no framing, so after a usb reset alone the host must
+stop sending, purge the device buffers through its driver and then start with
+a new packet. After a loss of PLL C lock this recovers the bridge only when
+the device holds no byte from before the loss once CLKOUT returns, for
+example when the host purges it before it sets the synchronous FIFO mode
+again. Otherwise the remaining bytes are executed as packets, and the board
+reset is needed. After a reset that it requested through
 RESET_PULSE, the host sends nothing more until the reset is over, and it
 discards the reply to that write, which can be lost.
 

@@ -835,7 +835,8 @@ Otherwise they end with an error in the cycle after they arrive.
      - range table entry i (0 to 1023), bits 7:0. Refused on write while
        FRAME_ACTIVE is set. Not cleared by reset.
 
-Offsets 0x02C to 0xFFC end with an error.
+Bits outside a field read 0 and are ignored on write. Offsets 0x02C to
+0xFFC end with an error.
 
 Where requests meet
 -------------------
@@ -884,12 +885,14 @@ block.
        apply to the next PUSH_CONTROL write.
    * - Pushed descriptor and a list on channel 7
      - The pushed descriptor runs at the next descriptor boundary, ahead of
-       queued list descriptors, whether or not RUN is set. A descriptor whose
+       queued list descriptors, whether or not RUN is set. It also runs
+       while the channel is halted. A descriptor whose
        direction differs from the previous one starts only after every data
        burst of the channel has completed.
    * - RUN cleared while a descriptor runs
      - The channel stops at the next burst boundary. The running descriptor
-       is written back with code 5 after its issued bursts complete. Queued
+       is written back with code 5 after its issued bursts complete. A
+       descriptor whose last burst has been issued completes normally. Queued
        descriptors are dropped and stay owned in memory. Once the channel
        has drained, DMA_NEXT names the first descriptor that was not run,
        unless DMA_NEXT was written in the meantime. DMA_NEXT and RUN can be
@@ -1043,4 +1046,8 @@ completes on the bus, but its reply is lost. The host recovers as follows.
    and resets.
 
 The same steps apply after a RESET_PULSE write to bit 4, whose reply can be
-lost, and after a loss of PLL C lock.
+lost. After a loss of PLL C lock the steps recover the bridge only when the
+device holds no byte from before the loss once CLKOUT returns, for example
+when the host purges it before it sets the synchronous FIFO mode again.
+Otherwise the remaining bytes are executed as packets, and the board reset is
+needed.

@@ -318,7 +318,7 @@ writes codes 0x40, 0xF0 and 0xF1 itself.
    * - 0x02
      - DISPATCH
      - the dispatcher starts the data bursts of a descriptor. Descriptor
-       address bits 26:3.
+       address bits 26:3. Not raised for a descriptor that fails its check.
    * - 0x03
      - COMPLETE
      - every burst of the descriptor in the retire stage has completed.
