@@ -392,68 +392,81 @@ Results
 
 ``flow/crossing_report.py --netlist`` classifies the crossings of a
 synthesized netlist without delays, and ``make test`` runs it on the netlist
-of its own synthesis. On commit 15c7864 it finds 96 crossing registers with
-1,031 bits, and every one of them matches a structure of this chapter. The
-synchronizer of the clock enable adds one of them with one bit. The count
-of registers moves between commits because synthesis groups some capture
-flops under other names (97 registers with 1,030 bits on commit cd521d7).
-Without the handshake table below, the registers that the table names are
-unlisted. With the core to sys row of ``u_core_control`` given the
-wrong capturing domain, the 33 bits of the acknowledge capture are unlisted
-and the report fails, and without the pix to sys row of ``u_display`` the 10
-bits of the underrun line capture are unlisted and it fails.
-
-Synthesis names a flop after any net of its cone, so a capture flop of one
-module can carry the name of another (the acknowledge capture of
-``core_control`` has been named after nets of ``u_system_registers``,
-``u_reset_control`` and ``u_refine_core`` in successive runs). A handshake
-row therefore also accepts a capture flop whose source file is the module of
-its instance, found as the file of most cells named directly under that
-instance path, provided the domains match. A register without a net name of
-its own is reported by its source file and line. The routed delays are
-reported with the release runs.
+of its own synthesis. The count of registers moves between commits because
+synthesis groups some capture flops under other names. A register without a
+net name of its own is reported by its source file and line. The routed
+delays are reported with the release runs.
 
 Handshake registers
 -------------------
 
 ``flow/crossing_report.py`` reads this table, which must stay the last
-section of the chapter. A crossing path is accepted as
-a handshake when the name of its capturing register contains the instance
-path as whole name components and the path runs between the two domains
-given. Its bound is the shorter of the two periods.
+section of the chapter. Each row gives an instance path relative to
+``flowref_system``, the launching and the capturing domain (mem, sys, core,
+pix or usb), the registers of that instance that capture the held payload or
+the request toggle, and the registers that launch it, named from
+``flowref_system``. Names are set in double back quotes and separated by
+commas. A crossing path between the two domains of a row is a handshake
+register when its capturing cell is one of the capturing registers and every
+register of the launching domain in its input cone is one of the launching
+registers. Its bound is the shorter of the two periods.
+
+Synthesis names a flop after any net of its cone, so a capture flop of one
+module can carry the name of another (the acknowledge capture of
+``core_control`` has been named after nets of ``u_system_registers``,
+``u_reset_control`` and ``u_refine_core`` in successive runs). A register is
+therefore found by the ``always_ff`` block of its module that assigns it,
+because yosys gives every flop of that block the block's first line as its
+``src`` attribute. Every other register that the block assigns is taken with
+it. An instantiated cell such as ``shadow.ram`` is found by its own name.
+Every module on the path of a register must have a single instance in the
+design, because a source line cannot tell two instances apart.
+
+The report fails when a row is in another form, when a name is neither a
+cell of the netlist nor a register whose block has flops in it, and when a
+named register captures or launches none of the crossings of its row.
 
 .. list-table:: Registers that capture a held payload or a request toggle
    :header-rows: 1
-   :widths: 34 9 9 48
+   :widths: 20 7 7 36 30
 
    * - Instance path
      - From
      - To
-     - Captured payload
+     - Capturing registers
+     - Launching registers
    * - ``u_core_control``
      - sys
      - core
-     - ``step_cycles`` into ``step_count``, ``core_clock_enable`` and
-       ``step_ack_core``
+     - ``step_count``, ``core_clock_enable``, ``step_ack_core``
+     - ``u_system_registers.step_cycles``
    * - ``u_core_control``
      - core
      - sys
-     - ``reg_ack_rdata`` and ``reg_ack_error`` into ``cfg_rdata`` and
-       ``cfg_error``
+     - ``cfg_rdata``, ``cfg_error``
+     - ``u_refine_core.registers.reg_ack_rdata``,
+       ``u_refine_core.registers.reg_ack_error``
    * - ``u_refine_core.registers``
      - sys
      - core
-     - request toggle into ``request_meta``, and the request payload into
-       the register file, the range write and the read-back copy
-   * - ``u_refine_core.core_registers``
+     - ``request_meta``
+     - ``u_core_control.reg_req_toggle``
+   * - ``u_refine_core.registers``
      - sys
      - core
-     - the same registers where synthesis names them by source file
+     - ``read_range``, ``held_value``, ``held_error``, ``frame_enable``,
+       ``width``, ``height``, ``threshold``, ``fail_factor``,
+       ``range_write``, ``range_index``, ``range_value``, ``range_zero``,
+       ``shadow.ram``
+     - ``u_core_control.reg_req_write``, ``u_core_control.reg_req_addr``,
+       ``u_core_control.reg_req_wdata``
    * - ``u_display``
      - sys
      - pix
-     - ``color_transfer`` into ``underrun_color_pix``
+     - ``underrun_color_pix``
+     - ``u_display.color_transfer``
    * - ``u_display``
      - pix
      - sys
-     - display line of an underrun into ``underrun_line``, for the trace
+     - ``underrun_line``
+     - ``u_display.u_scanout.underrun_line``

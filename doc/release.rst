@@ -329,17 +329,16 @@ taken from the ``FREQUENCY`` constraints of the LPF.
        captured anywhere on the read side
      - 2 T of the read clock
    * - handshake register
-     - capturing register inside an instance listed in the table
-       "Handshake registers" of the crossing chapter, with the same pair
-       of domains
+     - capturing register named by a row of the table "Handshake
+       registers" of the crossing chapter, with the same pair of domains,
+       launched only by registers that the row names
      - T of the faster clock
 
 Any other crossing is unlisted and fails the report, and so does a delay at
 or above its bound. Paths from the asynchronous sources are listed without a
-bound. The handshake table is a list-table whose rows give the instance path
-relative to ``flowref_system`` in double back quotes, then the launching and
-the capturing domain (mem, sys, core, pix or usb), each in its own cell. A
-crossing chapter without that table fails the report.
+bound. The crossing chapter gives the form of the handshake table and how
+its registers are found in the netlist, and a chapter without that table
+fails the report.
 
 ``flow/crossing_report.py --netlist <build-dir>`` runs the same
 classification on the synthesized ``flowref_top.json`` without delays. It

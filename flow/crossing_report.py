@@ -4,6 +4,7 @@ import collections
 import json
 import os
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -155,18 +156,73 @@ def domain_frequencies(lpf_path):
     return frequencies
 
 
-def crossings_doc(path):
-    # rows of the handshake register table: capturing instance, from, to
+def crossings_doc(path, domains):
+    # rows of the handshake register table: instance, from, to, capturing and launching registers
     if not os.path.exists(path):
         fail("missing " + path)
     text = open(path).read()
     section = re.search(r"^Handshake registers\n-+\n(.*?)(?=^\S.*\n[-=~]+\n|\Z)", text, re.M | re.S)
-    if not section:
-        fail("%s has no Handshake registers table" % path)
-    rows = re.findall(r"^   \* - ``([^`]+)``\n     - (\w+)\n     - (\w+)\n", section.group(1), re.M)
-    if not rows:
-        fail("the Handshake registers table of %s has no row in the form path, from, to" % path)
-    return rows
+    if not section or section.group(1).count(".. list-table::") != 1:
+        fail("%s has no Handshake registers table, or more than one" % path)
+    table = re.search(r"^\.\. list-table::.*\n(?:   :.*\n)*\n((?:   .*\n|\n)+)", section.group(1), re.M)
+    if not table:
+        fail("the Handshake registers section of %s has no list-table" % path)
+    rows = []
+    for line in table.group(1).rstrip("\n").split("\n"):
+        if line.startswith("   * - "):
+            rows.append([line[len("   * - "):]])
+        elif line.startswith("     - ") and rows:
+            rows[-1].append(line[len("     - "):])
+        elif line.startswith("       ") and rows:
+            rows[-1][-1] += " " + line.strip()
+        elif line.strip():
+            fail("unparsed line in the Handshake registers table: " + line.strip())
+    names = r"``[\w.]+``(?:, ``[\w.]+``)*"
+    handshakes = []
+    for row in rows[1:]:
+        if (len(row) != 5 or not re.fullmatch(r"``[\w.]+``", row[0]) or row[1] not in domains
+                or row[2] not in domains or row[1] == row[2]
+                or not re.fullmatch(names, row[3]) or not re.fullmatch(names, row[4])):
+            fail("malformed row in the Handshake registers table: " + " | ".join(row))
+        handshakes.append({"instance": row[0].strip("`"), "from": row[1], "to": row[2],
+                           "capture": re.findall(r"``([\w.]+)``", row[3]),
+                           "launch": re.findall(r"``([\w.]+)``", row[4])})
+    if not handshakes:
+        fail("the Handshake registers table of %s has no row" % path)
+    return handshakes
+
+
+def rtl_sources(root):
+    # module name -> file of the fpga view, and the text of every file
+    listing = subprocess.run([os.path.join(root, "flow", "filelist.sh"), "fpga"], capture_output=True, text=True)
+    if listing.returncode != 0 or not listing.stdout.split():
+        fail("flow/filelist.sh fpga failed: " + listing.stderr.strip())
+    modules = {}
+    texts = {}
+    for path in listing.stdout.split():
+        relative = os.path.relpath(path, root)
+        texts[relative] = open(path).read()
+        for name in re.findall(r"^module\s+(\w+)", texts[relative], re.M):
+            modules[name] = relative
+    return modules, texts
+
+
+def instantiations(text, modules):
+    statements = re.findall(r"^\s*(\w+)\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(", text, re.M)
+    return [(module, instance) for module, instance in statements if module in modules]
+
+
+def register_blocks(text, name):
+    # first lines of the always_ff blocks that assign name, as in the src of their flops
+    blocks = set()
+    start = None
+    for number, line in enumerate(text.split("\n"), 1):
+        keyword = re.match(r"\s*(always\w*|assign|initial)\b", line)
+        if keyword:
+            start = number if keyword.group(1) == "always_ff" else None
+        if start and re.search(r"(?:^|[;:)]|\bbegin|\belse)\s*" + re.escape(name) + r"\s*(?:\[[^\]]*\]\s*)?<=", line):
+            blocks.add(start)
+    return blocks
 
 
 def longest_arrivals(successors, indegree, arrivals):
@@ -201,9 +257,9 @@ def main():
     arguments = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    handshakes = crossings_doc(arguments.doc or os.path.join(root, "doc", "crossings.rst"))
     lpf_path = arguments.lpf or os.path.join(root, "constraints", "flowref.lpf")
     frequencies = domain_frequencies(lpf_path)
+    handshakes = crossings_doc(arguments.doc or os.path.join(root, "doc", "crossings.rst"), frequencies)
     seed = arguments.seed
     if arguments.netlist:
         netlist_path = os.path.join(arguments.build, "flowref_top.json")
@@ -280,13 +336,16 @@ def main():
         return "register"
 
     successors = collections.defaultdict(list)
+    predecessors = collections.defaultdict(list)
     indegree = collections.Counter()
     arrivals = collections.defaultdict(dict)
+    launchers = collections.defaultdict(set)
     unclocked = set()
     capture_points = []
 
     def launch(node, domain, delay, cell):
         key = (domain, launch_class(cell))
+        launchers[node].add((key, cell))
         previous = arrivals[node].get(key)
         if previous is None or delay > previous[0]:
             arrivals[node][key] = (delay, cell)
@@ -308,6 +367,7 @@ def main():
             for source in bits(cell, port_in):
                 for sink in bits(cell, port_out):
                     successors[source].append((sink, 0.0))
+                    predecessors[sink].append(source)
                     indegree[sink] += 1
         for cell, port, clock in captures:
             capture_points += [(cell, port, clock, bit, 0.0) for bit in bits(cell, port)]
@@ -324,6 +384,7 @@ def main():
         interconnects, sdf_arcs, checks = read_sdf(sdf_path)
         for source, sink, delay in interconnects:
             successors[source].append((sink, delay))
+            predecessors[sink].append(source)
             indegree[sink] += 1
         for cell, arcs in sdf_arcs.items():
             for pin_in, pin_out, delay in arcs:
@@ -335,6 +396,7 @@ def main():
                     launch((cell, pin_out), domain, delay, cell)
                 else:
                     successors[(cell, pin_in)].append(((cell, pin_out), delay))
+                    predecessors[(cell, pin_out)].append((cell, pin_in))
                     indegree[(cell, pin_out)] += 1
         for cell, cell_checks in checks.items():
             capture_points += [(cell, pin, clock, (cell, pin), max(setup, 0.0)) for pin, clock, setup in cell_checks]
@@ -369,30 +431,68 @@ def main():
         for (domain, klass), (arrival, launch_cell) in arrivals.get(node, {}).items():
             if domain != capture_domain:
                 delay = None if arguments.netlist else (arrival + setup) / 1000.0
-                found.append((launch_cell, domain, klass, cell, pin, capture_domain, delay))
+                found.append((launch_cell, domain, klass, cell, pin, capture_domain, delay, node))
     if not found:
         fail("no crossing found, which cannot be right for this design")
 
-    # synthesis names a flop after any net of its cone, so a handshake row
-    # also takes the flops whose source file is the module of its instance,
-    # found as the file of most cells named directly under that instance
-    def source_file(cell):
-        parts = [part for part in sources(cell).split("|") if part.startswith("rtl/") or "/rtl/" in part]
-        return os.path.basename(parts[0].split(":")[0]) if parts else ""
+    # synthesis names a flop after any net of its cone, so a register of a
+    # handshake row is found by the always_ff block that assigns it, which is
+    # the src of its flops. an instantiated cell keeps its own name.
+    modules, texts = rtl_sources(root)
+    instance_counts = collections.Counter(kind for text in texts.values() for kind, _ in instantiations(text, modules))
+    located = collections.defaultdict(set)
+    for cell in cells:
+        match = re.search(r"(?:^|/)(rtl/[^:|]+):(\d+)", sources(cell))
+        if match:
+            located[(match.group(1), int(match.group(2)))].add(cell)
 
-    row_files = {}
-    for path, _, _ in handshakes or []:
-        prefix = "u_system." + path + "."
-        files = collections.Counter(source_file(cell) for cell in cells
-                                    if cell.startswith(prefix) and "." not in cell[len(prefix):])
-        files.pop("", None)
-        if files:
-            row_files[path] = files.most_common(1)[0][0]
+    def register_cells(path):
+        if "u_system." + path in cells:
+            return {"u_system." + path}
+        parent, _, name = path.rpartition(".")
+        module = "flowref_system"
+        for instance in parent.split(".") if parent else []:
+            kinds = [kind for kind, label in instantiations(texts[modules[module]], modules) if label == instance]
+            if len(kinds) != 1:
+                fail("%s has no instance %s for %s of the Handshake registers table" % (module, instance, path))
+            module = kinds[0]
+            # a source line stands for one register only while its module has one instance
+            if instance_counts[module] != 1:
+                fail("%s has %d instances, so the flops of %s cannot be told apart"
+                     % (module, instance_counts[module], path))
+        blocks = register_blocks(texts[modules[module]], name)
+        if not blocks:
+            fail("%s is neither a cell of the netlist nor a register of %s" % (path, module))
+        matched = set().union(*(located[(modules[module], line)] for line in blocks))
+        if not matched:
+            fail("%s, assigned at %s line %s, matches no cell of the netlist"
+                 % (path, modules[module], ", ".join(map(str, sorted(blocks)))))
+        return matched
+
+    for row in handshakes:
+        row["capture"] = {name: register_cells(row["instance"] + "." + name) for name in row["capture"]}
+        row["launch"] = {name: register_cells(name) for name in row["launch"]}
+        row["capture cells"] = set().union(*row["capture"].values())
+        row["launch cells"] = set().union(*row["launch"].values())
+        row["paths"] = []
+
+    def launches_into(node, key):
+        seen = {node}
+        stack = [node]
+        origins = set()
+        while stack:
+            here = stack.pop()
+            origins |= {cell for origin, cell in launchers.get(here, ()) if origin == key}
+            for source in predecessors.get(here, ()):
+                if source not in seen:
+                    seen.add(source)
+                    stack.append(source)
+        return origins
 
     # classify and bound
     groups = collections.OrderedDict()
     failures = []
-    for launch, source_domain, klass, capture, pin, capture_domain, delay in sorted(found, key=lambda f: (f[3], f[0])):
+    for launch, source_domain, klass, capture, pin, capture_domain, delay, node in sorted(found, key=lambda f: (f[3], f[0])):
         register = register_name(capture)
         launch_register = register_name(launch)
         capture_src = sources(capture)
@@ -400,6 +500,8 @@ def main():
             fail("%s has no FREQUENCY for the %s domain" % (lpf_path, capture_domain))
         period_capture = 1000.0 / frequencies[capture_domain]
         fastest = min([period_capture] + ([1000.0 / frequencies[source_domain]] if source_domain in frequencies else []))
+        rows = [row for row in handshakes
+                if capture in row["capture cells"] and (row["from"], row["to"]) == (source_domain, capture_domain)]
         if klass == "storage":
             kind, bound = "async_fifo storage", 2 * period_capture
             register = launch_register.partition(".storage")[0] + ".storage"
@@ -407,11 +509,17 @@ def main():
             kind, bound = "reset_sync assertion", period_capture
         elif pin != "LSR" and "rtl/lib/sync_level.sv" in capture_src and register.endswith(".capture"):
             kind, bound = "sync_level", fastest
-        elif pin != "LSR" and handshakes and any((("." + register + ".").find("." + path + ".") >= 0
-                                                  or source_file(capture) == row_files.get(path))
-                                                 and (source_domain, capture_domain) == (start, end)
-                                                 for path, start, end in handshakes):
-            kind, bound = "handshake register", fastest
+        elif pin != "LSR" and rows:
+            # every register that launches into the capture must be named by the row
+            origins = launches_into(node, (source_domain, klass))
+            accepted = [row for row in rows if origins <= row["launch cells"]]
+            if accepted:
+                kind, bound = "handshake register", fastest
+                accepted[0]["paths"].append((origins, capture))
+            else:
+                kind, bound = "UNLISTED", None
+                launch = sorted(origins - rows[0]["launch cells"])[0]
+                launch_register = register_name(launch)
         else:
             kind, bound = "UNLISTED", None
         if source_domain == ASYNC or delay is None:
@@ -448,6 +556,16 @@ def main():
         ", ".join("%d %s" % (n, v) for v, n in sorted(counts.items()))))
     if not arguments.netlist:
         print("delay is the launching clock to the capturing pin plus setup, worst routed corner, in ns")
+
+    # a row that names a register outside its paths does not describe the design
+    for row in handshakes:
+        label = "row %s %s to %s" % (row["instance"], row["from"], row["to"])
+        for name, matched in row["capture"].items():
+            if not any(capture in matched for _, capture in row["paths"]):
+                failures.append("%s: %s captures none of its crossings" % (label, name))
+        for name, matched in row["launch"].items():
+            if not any(origins & matched for origins, _ in row["paths"]):
+                failures.append("%s: %s launches none of its crossings" % (label, name))
     for failure in failures:
         print("FAIL: " + failure)
     sys.exit(1 if failures else 0)
