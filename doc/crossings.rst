@@ -392,10 +392,20 @@ Results
 
 ``flow/crossing_report.py --netlist`` classifies the crossings of a
 synthesized netlist without delays, and ``make test`` runs it on the netlist
-of its own synthesis. The count of registers moves between commits because
-synthesis groups some capture flops under other names. A register without a
-net name of its own is reported by its source file and line. The routed
-delays are reported with the release runs.
+of its own synthesis. On commit 7916fe4 it finds 99 crossing registers with
+1,031 bits, and every one of them matches a structure of this chapter, 20 of
+them with 290 bits as handshake registers. The count of registers moves
+between commits because synthesis groups some capture flops under other
+names. A register without a net name of its own is reported by its source
+file and line. The routed delays are reported with the release runs.
+
+With ``u_display.u_registers.underrun_color`` as the launching register of
+the sys to pix row of ``u_display``, the 24 bits of the underrun color
+capture are unlisted and the report fails. It also fails with a capturing
+register that ``display_unit`` does not assign, with a launching register
+that launches none of the crossings of its row, with a row that lacks its
+launching registers and with the pix to sys row given the capturing domain
+core.
 
 Handshake registers
 -------------------

@@ -943,6 +943,22 @@ at 6.75 ns against 8.00 ns. The structural
 count on the same netlist is 97 registers with 1,028 bits, because routing
 and packing merge and rename some capture flops.
 
+Run crossings E, commit 7916fe4, checks the handshake rows that name their
+registers. On the synthesis of commit 406408a the structural mode gives the
+same 99 crossing registers with 1,031 bits as the report of 406408a, line
+for line. A copy of the design with two raw sys to pix paths in
+``display_unit`` was synthesized whole. One is a flop on the pix clock that
+samples ``enable`` and gates the scan-out, the other feeds ``enable`` into
+bit 0 of ``underrun_color_pix``. The report of 406408a lists both as
+handshake registers and passes, and that of 7916fe4 fails with both
+unlisted, launched by ``u_display.u_registers.enable``. The routed mode was
+run on a small design of its own with ``display_unit`` under
+``u_system.u_display``, two PLLs with the design's settings and nextpnr
+``--sdf`` on seed 1. It passes with 10 crossing registers and 65 bits, both
+display rows matched, and with the two raw paths it fails with both unlisted
+(0.94 and 1.24 ns), where the report of 406408a passes all 11 registers. No
+routed run of the whole design has been made with commit 7916fe4.
+
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
