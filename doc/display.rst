@@ -397,9 +397,9 @@ on the rising edge of the pixel clock, whatever the placement. The forwarded
 clock ``video_clk`` comes from an ODDRX1F on ``clk_pix`` with D0 = 0 and
 D1 = 1. It falls with the data change and rises half a pix period later, and
 the receiver samples on that rising edge. Every video pin is LVCMOS33. The
-LPF sets no DRIVE or SLEWRATE, so the outputs use the defaults of 8 mA and
-slow slew, which ecpunpack reads back from a bitstream packed with these
-pins. All 28 registers pack into IOLOGIC cells: the routed run pnr F
+LPF sets no DRIVE or SLEWRATE for these pins, so the outputs use the defaults
+of 8 mA and slow slew, which ecpunpack reads back from a bitstream packed with
+these pins. All 28 registers pack into IOLOGIC cells: the routed run pnr F
 (9c0ce0e, seed 3) has 86 IOLOGIC, which are the 58 of the SDRAM and these 28,
 and the USB registers of bank 8 sit in SIOLOGIC cells.
 

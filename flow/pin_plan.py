@@ -72,6 +72,15 @@ USB_PINS = [
     ("usb_oe_n", 1, (8,), {0: "CS1N"}, "oreg"),
 ]
 
+# Drive and slew of every SDRAM output. One setting for all of them keeps the
+# buffer delay of the forwarded clocks and of the lines they sample alike. The
+# setting and its adders are in the interface budget (flow/sdram_budget.py).
+SDRAM_DRIVE = "12"
+SDRAM_SLEWRATE = "FAST"
+OUTPUT_SETTINGS = {port: (SDRAM_DRIVE, SDRAM_SLEWRATE) for port, width, banks, pinned, cell in SDRAM_PINS}
+DRIVES = ("4", "8", "12", "16")
+SLEWRATES = ("SLOW", "FAST")
+
 # I/O cell features, as named in the pin table
 CELL_NAMES = {"oddr": "ODDRX1F", "oreg": "output FF", "treg": "tristate FF", "delay": "DELAYG", "ireg": "input FF"}
 
@@ -180,7 +189,11 @@ def lpf_text(rows):
             lines.append("# %s" % interface.lower())
             current = interface
         lines.append('LOCATE COMP "%s" SITE "%s";' % (name, pin["pin"]))
-        lines.append('IOBUF PORT "%s" IO_TYPE=%s;' % (name, IO_TYPE))
+        settings = OUTPUT_SETTINGS.get(name.split("[")[0])
+        if settings:
+            lines.append('IOBUF PORT "%s" IO_TYPE=%s DRIVE=%s SLEWRATE=%s;' % ((name, IO_TYPE) + settings))
+        else:
+            lines.append('IOBUF PORT "%s" IO_TYPE=%s;' % (name, IO_TYPE))
     return "\n".join(lines) + "\n"
 
 
@@ -216,7 +229,7 @@ def top_ports():
     header = re.search(r"module\s+flowref_top\s*#\s*\(.*?\)\s*\((.*?)\);", text, re.S)
     if header is None:
         sys.exit("pin_plan: cannot find the port list of flowref_top")
-    ports = []
+    ports = {}
     for declaration in header.group(1).split(","):
         declaration = re.sub(r"//.*", "", declaration).strip()
         if not declaration:
@@ -224,26 +237,30 @@ def top_ports():
         match = re.fullmatch(r"(input|output|inout)\s+(?:logic|wire)\s*(\[(\d+):(\d+)\])?\s*(\w+)", declaration)
         if match is None:
             sys.exit("pin_plan: cannot parse port declaration '%s'" % declaration)
-        name = match.group(5)
+        direction, name = match.group(1), match.group(5)
         if match.group(2):
             high, low = int(match.group(3)), int(match.group(4))
-            ports += ["%s[%d]" % (name, b) for b in range(min(high, low), max(high, low) + 1)]
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports["%s[%d]" % (name, bit)] = direction
         else:
-            ports.append(name)
+            ports[name] = direction
     return ports
 
 
+# LOCATE sites and IOBUF attributes by port
 def lpf_constraints(text):
-    located, io_types = {}, {}
+    located, buffers = {}, {}
     for line in text.splitlines():
         line = line.split("#")[0].strip()
         match = re.fullmatch(r'LOCATE COMP "([^"]+)" SITE "([^"]+)";', line)
         if match:
             located[match.group(1)] = match.group(2)
-        match = re.fullmatch(r'IOBUF PORT "([^"]+)" IO_TYPE=(\w+);', line)
+        match = re.fullmatch(r'IOBUF PORT "([^"]+)"((?:\s+\w+=\w+)+)\s*;', line)
         if match:
-            io_types[match.group(1)] = match.group(2)
-    return located, io_types
+            buffers[match.group(1)] = dict(item.split("=") for item in match.group(2).split())
+        elif line.startswith("IOBUF"):
+            sys.exit("pin_plan: cannot parse LPF line '%s'" % line)
+    return located, buffers
 
 
 class Tiles:
@@ -281,6 +298,18 @@ class Tiles:
         if len(found) != 1:
             sys.exit("pin_plan: R%dC%d PIO%s has %d tiles of type %s" % (row, col, pio, len(found), "/".join(types)))
         return found[0]
+
+    # the tile that holds the pad words of a PIO. On the left and right edges all
+    # four PIOs of a row keep them in the PIC tile one row below.
+    def pio_tile(self, row, col):
+        if col not in (0, self.last_col) or row in (0, self.last_row):
+            sys.exit("pin_plan: no pad word rule for R%dC%d, only for the left and right edges" % (row, col))
+        side = "L" if col == 0 else "R"
+        types = ("PIC%s1" % side, "PIC%s1_DQS0" % side, "PIC%s1_DQS3" % side)
+        found = [t for t in self.at[(row + 1, col)] if t[1] in types]
+        if len(found) != 1:
+            sys.exit("pin_plan: R%dC%d has %d pad tiles of type %s" % (row + 1, col, len(found), "/".join(types)))
+        return found[0][0]
 
     # configuration words of a tile type, each with its enum values (None for a bit word)
     def tile_words(self, tile_type):
@@ -330,13 +359,28 @@ def check(rows):
             failures.append("%s is not the generated text:\n%s" % (path, "\n".join(list(diff)[:20])))
 
     with open(LPF) as handle:
-        located, io_types = lpf_constraints(handle.read())
+        located, buffers = lpf_constraints(handle.read())
     ports = top_ports()
-    for port in ports:
+    driven = 0
+    for port, direction in ports.items():
         if port not in located:
             failures.append("port %s has no LOCATE" % port)
-        if io_types.get(port) != IO_TYPE:
+        attributes = buffers.get(port, {})
+        if attributes.get("IO_TYPE") != IO_TYPE:
             failures.append("port %s has no IO_TYPE=%s" % (port, IO_TYPE))
+
+        # the SDRAM budget holds only for the drive and slew it was made for
+        if port.startswith("sdram_") and direction != "input":
+            driven += 1
+            if attributes.get("DRIVE") not in DRIVES:
+                failures.append("SDRAM output %s has no DRIVE (one of %s)" % (port, ", ".join(DRIVES)))
+            if attributes.get("SLEWRATE") not in SLEWRATES:
+                failures.append("SDRAM output %s has no SLEWRATE (one of %s)" % (port, ", ".join(SLEWRATES)))
+        unknown = set(attributes) - {"IO_TYPE", "DRIVE", "SLEWRATE"}
+        if unknown:
+            failures.append("port %s has IOBUF attributes %s, which the plan does not set" % (port, ", ".join(sorted(unknown))))
+    if not driven:
+        failures.append("flowref_top has no SDRAM output")
     for name in located:
         if name not in ports:
             failures.append("LOCATE of %s names no port of flowref_top" % name)
@@ -360,8 +404,9 @@ def check(rows):
         print("pin_plan: " + failure, file=sys.stderr)
     if failures:
         return 1
-    print("pin_plan: %d ports, each with a pin and IO_TYPE=%s; %d I/O cells on pins whose tiles have their words; "
-          "generated files current" % (len(ports), IO_TYPE, registered))
+    print("pin_plan: %d ports, each with a pin and IO_TYPE=%s; %d SDRAM outputs with DRIVE and SLEWRATE; "
+          "%d I/O cells on pins whose tiles have their words; generated files current"
+          % (len(ports), IO_TYPE, driven, registered))
     return 0
 
 
@@ -383,6 +428,7 @@ def netlist_features(params):
 
 def config_tiles(path):
     found = set()
+    buffers = set()
     tile = None
     with open(path) as handle:
         for line in handle:
@@ -391,12 +437,15 @@ def config_tiles(path):
             match = re.match(r"(?:word|enum): IOLOGIC([A-D])\.", line)
             if match and tile:
                 found.add((tile, match.group(1)))
-    return found
+            match = re.match(r"enum: PIO([A-D])\.(DRIVE|SLEWRATE) (\w+)", line)
+            if match and tile:
+                buffers.add((tile, match.group(1), match.group(2), match.group(3)))
+    return found, buffers
 
 
 def check_netlist(rows, lpf_path, netlist_path, list_path, config_path):
     with open(lpf_path) as handle:
-        located, io_types = lpf_constraints(handle.read())
+        located, buffers = lpf_constraints(handle.read())
     with open(netlist_path) as handle:
         netlist = json.load(handle)
     modules = [m for m in netlist["modules"].values() if m.get("cells")]
@@ -416,6 +465,7 @@ def check_netlist(rows, lpf_path, netlist_path, list_path, config_path):
     found = {}
     listing = []
     predicted = set()
+    planned_buffers = set()
     for cell_name, cell in modules[0]["cells"].items():
         if cell["type"] not in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
             continue
@@ -434,6 +484,15 @@ def check_netlist(rows, lpf_path, netlist_path, list_path, config_path):
         listing.append("%s %s %s %s" % (port, located[port], cell["type"],
                                         " ".join("%s=%s" % item for item in sorted(params.items()))))
         if cell["type"] == "TRELLIS_IO":
+            attributes = {k: str(v).strip() for k, v in cell.get("attributes", {}).items()}
+            setting = OUTPUT_SETTINGS.get(port.split("[")[0])
+            if setting:
+                planned_buffers.add((tiles.pio_tile(row, col), pio, "DRIVE", setting[0]))
+                planned_buffers.add((tiles.pio_tile(row, col), pio, "SLEWRATE", setting[1]))
+            if (attributes.get("DRIVE"), attributes.get("SLEWRATE")) != (setting or (None, None)):
+                failures.append("%s on %s has DRIVE %s and SLEWRATE %s, the plan gives %s"
+                                % (port, located[port], attributes.get("DRIVE", "unset"),
+                                   attributes.get("SLEWRATE", "unset"), " and ".join(setting or ("none",))))
             continue
         found[port] = netlist_features(params)
         tile, tile_type = tiles.pic_tile(row, col, pio)
@@ -449,10 +508,16 @@ def check_netlist(rows, lpf_path, netlist_path, list_path, config_path):
 
     # the tile rule above against the tiles that nextpnr wrote the I/O cells to
     if config_path:
-        written = config_tiles(config_path)
+        written, buffer_words = config_tiles(config_path)
         failures += ["nextpnr wrote IOLOGIC%s words to %s, where no I/O cell was expected" % (p, t)
                      for t, p in sorted(written - predicted)]
         failures += ["nextpnr wrote no IOLOGIC%s words to %s" % (p, t) for t, p in sorted(predicted - written)]
+
+        # drive and slew words of the pads against the plan
+        failures += ["nextpnr wrote PIO%s.%s %s to %s, which the plan does not give" % (p, w, v, t)
+                     for t, p, w, v in sorted(buffer_words - planned_buffers)]
+        failures += ["nextpnr wrote no PIO%s.%s %s to %s" % (p, w, v, t)
+                     for t, p, w, v in sorted(planned_buffers - buffer_words)]
 
     # the declared use of every port must be what the packer built
     for port in sorted(set(found) | {p for p, c in declared.items() if c}):
@@ -469,8 +534,10 @@ def check_netlist(rows, lpf_path, netlist_path, list_path, config_path):
             handle.write("\n".join(sorted(listing)) + "\n")
     if failures:
         return 1
-    print("pin_plan: %d I/O cells in %s, each as planned and on a tile that has every word it sets%s"
-          % (len(found), os.path.basename(netlist_path), ", tiles as written by nextpnr" if config_path else ""))
+    print("pin_plan: %d I/O cells in %s, each as planned and on a tile that has every word it sets%s; "
+          "%d pads with DRIVE %s and SLEWRATE %s as planned"
+          % (len(found), os.path.basename(netlist_path), ", tiles as written by nextpnr" if config_path else "",
+             len(planned_buffers) // 2, SDRAM_DRIVE, SDRAM_SLEWRATE))
     return 0
 
 
