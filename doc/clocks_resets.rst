@@ -118,7 +118,7 @@ The mem_out phase is the parameter ``MEM_OUT_PHASE_STEPS`` of
 ``flowref_top`` and the usb phase is ``USB_PHASE_STEPS``, both counted in
 eighths of a VCO period, which is 11.25 degrees of mem_out and 4.5 degrees of
 usb. In the table s is MEM_OUT_PHASE_STEPS and u is USB_PHASE_STEPS. The
-memory chapter sets s = 1 from the SDRAM interface budget (CLKOS 0.25 ns
+memory chapter sets s = 3 from the SDRAM interface budget (CLKOS 0.75 ns
 after CLKOP). The host bridge budget takes its input hold from a DELAYG
 instead of a clock phase, so u is 0.
 

@@ -83,7 +83,7 @@ to fabric logic.
      - inout
      - mem
      - ODDRX1F, OFS1P3BX, DELAYG and IFS1P3DX
-     - data, with a tristate register per pin and 110 input delay steps
+     - data, with a tristate register per pin and 80 input delay steps
    * - video_clk
      - 1
      - out

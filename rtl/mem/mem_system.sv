@@ -1,7 +1,7 @@
 module mem_system #(
   parameter int INIT_CYCLES = 12500,
   parameter int REFRESH_INTERVAL = 975,
-  parameter int INPUT_DELAY_TAPS = 110
+  parameter int INPUT_DELAY_TAPS = 80
 ) (
   input  logic              clk_sys,
   input  logic              rst_sys_n,

@@ -1,5 +1,5 @@
 module sdram_phy #(
-  parameter int INPUT_DELAY_TAPS = 110
+  parameter int INPUT_DELAY_TAPS = 80
 ) (
   input  logic        clk_mem,
   input  logic        rst_mem_n,

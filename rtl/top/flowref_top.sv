@@ -1,5 +1,5 @@
 module flowref_top #(
-  parameter int MEM_OUT_PHASE_STEPS = 1,
+  parameter int MEM_OUT_PHASE_STEPS = 3,
   parameter int USB_PHASE_STEPS     = 0
 ) (
   input  logic        clk_ref,

@@ -1,7 +1,7 @@
 // fabric stand-in for the phy, for out-of-context timing only: the I/O cell
 // registers become fabric flops, so nextpnr places the design without pads
 module sdram_phy #(
-  parameter int INPUT_DELAY_TAPS = 110
+  parameter int INPUT_DELAY_TAPS = 80
 ) (
   input  logic        clk_mem,
   input  logic        rst_mem_n,
