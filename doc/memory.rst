@@ -44,7 +44,7 @@ Ports
 
 ``mem_system`` has the parameters ``INIT_CYCLES`` (12500, the 100 us
 power-up wait), ``REFRESH_INTERVAL`` (975 cycles) and ``INPUT_DELAY_TAPS``
-(110). Testbenches may shorten the first two.
+(80). Testbenches may shorten the first two.
 
 .. list-table:: mem_system ports
    :header-rows: 1
@@ -450,12 +450,47 @@ The phy launches every output on the falling edge of ``clk_mem`` through an
 ODDRX1F whose first half repeats the previous value, so each command, address
 and write data word is on the pins from half a cycle after its launch edge E
 to half a cycle after the next one. The SDRAM clocks come from PLL A CLKOS
-through ODDRX1F cells and lag CLKOP by 0.25 ns (11.25 degrees, one fine phase
-step at a VCO of 500 MHz). The drive enable is an OFS1P3BX holding the
+through ODDRX1F cells and lag CLKOP by 0.75 ns (33.75 degrees, three fine
+phase steps at a VCO of 500 MHz). The drive enable is an OFS1P3BX holding the
 inverted enable, stretched by one cycle so that the last write word keeps its
-hold time. Read data passes a DELAYG of 110 steps into an IFS1P3DX, which
+hold time. Read data passes a DELAYG of 80 steps into an IFS1P3DX, which
 captures word i of a read at edge E + 5 + i as the specification requires.
 All of these registers sit in the I/O cells on ``clk_mem``.
+
+Every SDRAM output, the two clocks included, drives 12 mA with fast slew
+(``DRIVE=12 SLEWRATE=FAST`` in the LPF). One setting on clock and data lines
+keeps the delay that the setting adds to the buffer common to both, so it
+cancels in the command and write windows and enters only the read window.
+The fast edge keeps the transition at the SDRAM inputs short. The drive is
+matched to the heaviest load, the two device inputs on every address and
+command line. On the figures below the smallest margin is 0.57 ns at 12 mA,
+0.71 ns at 16 mA and 0.16 ns at 8 mA, each at its best phase and DELAYG
+setting. At 8 mA with slow slew, its edge taken as 3 ns, the hold windows
+miss by 0.37 ns. 16 mA would gain 0.14 ns for a third more switching
+current. The cost of
+12 mA with fast edges is switching noise and overshoot. When the 32 DQ and
+24 command, address and mask outputs switch together, banks 6 and 7 see more
+ground bounce than at the default setting, and the unterminated SDRAM inputs
+see overshoot. Series resistors at the FPGA pins on the board reduce both.
+Neither has been analyzed.
+
+The timing database of Project Trellis gives one output buffer figure per
+I/O type, which does not change with drive or slew rate. It is taken as the
+buffer into the reference load of a short connection, and a setting adder
+covers the chosen drive and slew against it. The board load is lumped at the
+pin: the SDRAM inputs on the line, the line's own capacitance and its vias.
+Through the output resistance R it delays the 1.5 V crossing of a falling
+edge by ln(3.3 / 1.5) RC (load adder, 0.026 ns per pF at 33 ohm). These
+edges take longer than 1 ns, so the SDRAM's input timing is taken at its
+input levels rather than at 1.5 V. A falling edge, the slower one, must then
+reach 0.8 V, which takes a further ln(1.5 / 0.8) RC (0.021 ns per pF) plus
+0.7 V of the edge itself (0.265 ns at 1.0 ns from 10 to 90 %). These make
+the rise-time adder. Only late edges take the adders. An early edge is
+taken at the buffer figure less the same 0.7 V of the unloaded edge, because
+a rising edge leaves the low level that much before it reaches 1.5 V, and
+its load is not credited. Lumping the line is pessimistic,
+because its flight time is counted as well. The SDRAM clocks are sampled at
+1.5 V and take the load adder only.
 
 .. list-table:: Figures used (ns)
    :header-rows: 1
@@ -477,26 +512,63 @@ All of these registers sit in the I/O cells on ``clk_mem``.
      - 0.317
      - 0.258
      - same, IOLOGIC MODE=IREG
-   * - LVCMOS33 output buffer
+   * - LVCMOS33 output buffer into the reference load
      - 1.819
      - 2.193
-     - same, PIO IOTYPE=LVCMOS33, PADDO to PAD
+     - same, PIO IOTYPE=LVCMOS33, PADDO to PAD; assumed to hold for a short
+       connection at any drive and slew
+   * - DRIVE=12 SLEWRATE=FAST against that figure
+     - -0.3
+     - 0.3
+     - assumed, one setting on every SDRAM output
    * - LVCMOS33 tristate enable
      - 2.113
      - 2.542
-     - same, PADDT to PAD
+     - Project Trellis, PADDT to PAD
    * - LVCMOS33 input buffer
      - 0.921
-     - 0.970
-     - same, PAD to PADDI
-   * - DELAYG, 110 steps of 25 ps
-     - 2.475
-     - 3.025
-     - assumed, step size and a 10 % spread
+     - 0.97
+     - Project Trellis, PAD to PADDI
+   * - output edge, 10 to 90 %, DRIVE=12 SLEWRATE=FAST, reference load
+     -
+     - 1
+     - assumed
+   * - output resistance at 12 mA (ohm)
+     -
+     - 33
+     - assumed, 0.4 V low level at the rated 12 mA
+   * - DELAYG step
+     - 0.0225
+     - 0.0275
+     - assumed, 25 ps and a 10 % spread
    * - board trace, one way
      - 0.4
      - 0.8
      - assumed
+   * - trace capacitance (pF)
+     - 8
+     - 16
+     - assumed, 50 ohm line of the trace delay above
+   * - vias and pads per line (pF)
+     - 1
+     - 1
+     - assumed
+   * - SDRAM input capacitance, address, command, CKE (pF)
+     - 2.5
+     - 3.8
+     - assumed, typical 512 Mbit x16 SDR SDRAM
+   * - SDRAM input capacitance, CLK (pF)
+     - 2.5
+     - 3.5
+     - assumed, as above
+   * - SDRAM input capacitance, DQ, DQM (pF)
+     - 4
+     - 6
+     - assumed, as above
+   * - SDRAM input low and high levels (V)
+     - 0.8
+     - 2
+     - assumed, LVTTL levels
    * - CLKOP to CLKOS skew at the I/O cells, phase error included
      - -0.3
      - 0.3
@@ -508,17 +580,51 @@ All of these registers sit in the I/O cells on ``clk_mem``.
    * - SDRAM tAC (CL 3), tOH
      - 5.4
      - 2.7
-     - assumed, typical -75 grade part
+     - assumed, typical -75 grade part, at the board load
    * - SDRAM tHZ, tLZ
      - 5.4
-     - 1.0
+     - 1
      - assumed, typical -75 grade part
 
-Times below are measured from the launch edge E of a command at the I/O
-cells. A command or write word reaches the SDRAM between 6.958 ns and
-7.736 ns (half a cycle, clock to output, buffer and trace). The SDRAM clock
-edge that samples it arrives between 10.908 ns and 12.286 ns (8 ns plus the
-0.25 ns phase, clock to output, buffer and trace, and the skew).
+The published sources for the assumed device figures are the ECP5 and
+ECP5-5G Family Data Sheet (sysIO single-ended DC characteristics for the low
+level at the rated current, and the sysIO timing adders for drive and slew)
+and the data sheet of the SDRAM part (input capacitance, AC timing and its
+output load). Neither was read for this budget, and the board has not been
+laid out.
+
+.. list-table:: Output loads
+   :header-rows: 1
+
+   * - Line
+     - Load (pF)
+     - Load adder (ns)
+     - Rise-time adder (ns)
+   * - address, bank, command, CKE
+     - 14.0 to 24.6
+     - 0.64
+     - 0.78
+   * - DQ, DQM
+     - 13.0 to 23.0
+     - 0.60
+     - 0.74
+   * - CLK
+     - 11.5 to 20.5
+     - 0.53
+     - none
+
+Address, bank, command and CKE lines each carry the inputs of both devices,
+and every other line one. Times below are measured from the launch edge E of
+a command at the I/O cells. A command reaches the SDRAM inputs between
+6.693 ns and 9.152 ns (half a cycle, clock to output, buffer, adders and
+trace), and a write word between 6.693 ns and 9.077 ns. The SDRAM clock edge
+that samples them arrives between 11.408 ns and 13.319 ns (8 ns plus the
+0.75 ns phase, clock to output, buffer, the clock's load adder, trace and
+skew). A read word is valid at the DELAYG input from 36.789 ns (the latest
+clock with the setting adder, 16 ns, tAC, trace and input buffer) to
+39.129 ns (the earliest clock with the setting adder, 24 ns, tOH, trace and
+input buffer). The setting adder enters the read window in full, because the
+read data return on the SDRAM's own drivers.
 
 .. list-table:: Windows and margins (ns)
    :header-rows: 1
@@ -526,32 +632,46 @@ edge that samples it arrives between 10.908 ns and 12.286 ns (8 ns plus the
    * - Window
      - Requirement
      - Margin
-   * - command and write data setup
-     - 10.908 - 7.736 >= 1.5
-     - 1.67
-   * - command and write data hold
-     - 8 + 6.958 - 12.286 >= 0.8
-     - 1.87
+   * - command and address setup
+     - 11.408 - 9.152 >= 1.5
+     - 0.76
+   * - command and address hold
+     - 8 + 6.693 - 13.319 >= 0.8
+     - 0.57
+   * - write data setup
+     - 11.408 - 9.077 >= 1.5
+     - 0.83
+   * - write data hold
+     - 8 + 6.693 - 13.319 >= 0.8
+     - 0.57
    * - read setup at edge E + 5 (40 ns)
-     - 12.286 + 16 + 5.4 + 0.8 + 0.970 + 3.025 <= 40 - 0.317
-     - 1.20
+     - 36.789 + 2.200 <= 40 - 0.317
+     - 0.69
    * - read hold at edge E + 5
-     - 10.908 + 24 + 2.7 + 0.4 + 0.921 + 2.475 >= 40 + 0.258
-     - 1.15
+     - 39.129 + 1.800 >= 40 + 0.258
+     - 0.67
    * - read to write turnaround at the FPGA pins
-     - SDRAM off by 8N + 34.49, FPGA on from 8N + 42.88
-     - 8.39
+     - SDRAM off by 8N + 35.82, FPGA on from 8N + 42.58
+     - 6.76
    * - write to read turnaround at the SDRAM pins
-     - FPGA off by 8N + 12.1, SDRAM on from 8N + 27.9
-     - 15.8
+     - FPGA off by 8N + 12.41, SDRAM on from 8N + 28.11
+     - 15.70
 
 The read window has the same width at any phase, so the phase is set to
-balance the command window, and the DELAYG places the capture edge in the
-read window. Without the delay the read hold margin would be -1.33 ns.
-Commands launched on the rising edge by OFS1P3DX would put the centred read
-capture at E + 4, which is why the outputs leave on the falling edge. With a
-WRITE four slots after a read burst ends the driver would come on 0.39 ns
-after the SDRAM releases the bus at the FPGA pins, so five slots are used.
+balance the command window, and the DELAYG then centres the capture edge in
+the read window. Without the delay the read hold margin would be -1.13 ns.
+Commands launched on the rising edge by OFS1P3DX would move the read window
+4 ns earlier, where no capture edge can be reached with the 127 steps of the
+DELAYG. With a WRITE four slots after a read burst ends the driver would
+come on 1.24 ns before the SDRAM releases the bus at the FPGA pins, so five
+slots are used.
+
+``flow/sdram_budget.py`` derives the loads and windows above from the
+figures, and ``make synth`` runs it with ``--check``. The check fails when a
+figure, load or window of this section differs from its arithmetic, when a
+margin is negative and not listed in ``tests/known_misses.txt``, and when
+the LPF's drive and slew, ``MEM_OUT_PHASE_STEPS`` or ``INPUT_DELAY_TAPS``
+differ from the settings the budget is made for.
 
 Efficiency
 ----------
@@ -633,3 +753,11 @@ Verification status
    * - memory bring-up of ``tests/top/run.sh``, the memory system alone
        against the SDRAM model with timing checks
      - pass, 187 checks in each view
+   * - ``flow/sdram_budget.py --check`` in ``make synth``: the figures,
+       loads and windows of section Interface timing, the drive and slew
+       of the SDRAM outputs in the LPF, the clock phase and the DELAYG steps
+     - pass, smallest margin 0.57 ns (command and write data hold). It
+       fails on the tree before the drive and slew were set (58 outputs
+       without them, 1 phase step, 110 DELAYG steps, tables without loads),
+       and with 110 DELAYG steps at 3 phase steps, where the read setup
+       misses by 0.13 ns and is not listed

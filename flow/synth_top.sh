@@ -11,6 +11,7 @@ for tool in yosys nextpnr-ecp5 python3; do
 done
 
 python3 "$root/flow/pin_plan.py" --check
+python3 "$root/flow/sdram_budget.py" --check
 
 mapfile -t files < <("$root/flow/filelist.sh" fpga)
 synth_options=${SYNTH_OPTIONS--nowidelut}

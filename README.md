@@ -126,12 +126,13 @@ on the final commit (see Known issues).
   per-channel DMA held 36% of the overuse in 15% of the tiles, which the
   shared processor removed (`runs/pnr-top.rst`).
 - Every port has its pin, LVCMOS33 and, where it uses one, an I/O cell that
-  its tile supports (`flow/pin_plan.py --check`); a small design with every
-  I/O cell of the plan routes and packs with ecppack in `make synth`
-  (`runs/io-pack.rst`).
+  its tile supports, and every SDRAM output drives 12 mA with fast slew
+  (`flow/pin_plan.py --check`); a small design with every I/O cell of the
+  plan routes and packs with ecppack in `make synth` (`runs/io-pack.rst`).
 - Interface timing budgets with their assumed figures marked: SDRAM
-  (`doc/memory.rst`), USB (`doc/host.rst`), video output (`doc/display.rst`),
-  clock and reset inputs (`doc/clocks_resets.rst`).
+  (`doc/memory.rst`, arithmetic checked by `flow/sdram_budget.py` in
+  `make synth`, smallest margin 0.57 ns), USB (`doc/host.rst`), video output
+  (`doc/display.rst`), clock and reset inputs (`doc/clocks_resets.rst`).
 - Line coverage 95.2% (3,179 of 3,338 lines, d6e77a3), four-state run and
   netlist smoke test (085e91a) passed on the commits named; they were not
   repeated with the shared DMA processor.
@@ -149,7 +150,7 @@ What is open is listed below.
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 70,988 of 83,640 LUT positions (84%, fb5f06b) against the 83% aimed at. |
 | DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 (23d9710); the completion generation fixes (d179f67, 295e9fc) and the register-turn fix (c177d16) have no out-of-context run. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. A stop that finds the running descriptor dispatched but before its first burst leaves DMA_NEXT past it, so RUN skips a descriptor that never ran (listed miss `unit-dma-resume_after_stop_before_first_burst`, `doc/dma.rst`, Open points). |
 | Model checking limits | The pipeline model runs rings on one channel at a time with two queue slots and one core reset a run, and leaves out the ring of three with three one-descriptor frames, display mode, pushed descriptors, check codes, failed fetches, the count table, channel 7's direction switch and the sys reset. Its lead-ins take 200 s and 229 s against the five-minute limit (`runs/murphi.rst`). |
-| Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in the chapters. TXE_N has 0.18 ns of setup to the falling edge and WR_N 0 ns of output hold on those figures (`doc/host.rst`). |
+| Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in the chapters, and so are the SDRAM outputs' drive and slew adder, edge and output resistance and the board load they drive. Simultaneous switching and overshoot of the 58 SDRAM outputs at 12 mA with fast slew have not been analyzed (`doc/memory.rst`). TXE_N has 0.18 ns of setup to the falling edge and WR_N 0 ns of output hold on those figures (`doc/host.rst`). |
 | Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1, so after an even number of transfers since the sys reset underrun lines show 0x40_4040 while the register reads the written value (found by reading the RTL, not by a test, `doc/interface.rst`). |
 | Occlusion margins | Every held-out row meets both bars, but the visible bar of vertical_reach holds by 0.12 points (4.88%), because pixels at or beyond the eight-row reach, static pixels at the frame edge and outliers take 4.4 points that the threshold hardly moves (`runs/occlusion.rst`). |
 | Full-size test data path | At full size only the rate run loads a pair over USB (4,096,000 bytes), before the pairs start and without USB stalls; the rest is placed by backdoor (`runs/rates.rst`). |
