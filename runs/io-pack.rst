@@ -101,3 +101,77 @@ words of the whole design were not packed, only its I/O cells and PLLs. The
 skew of the primary clock between the left and bottom edges at the USB
 registers is not modelled by nextpnr and is assumed (chapter Host bridge,
 section Timing budget). Nothing was run on a board.
+
+SDRAM drive and slew
+--------------------
+
+The SDRAM budget took the Trellis PADDO-to-PAD figure for every output at
+the LPF default of 8 mA and slow slew, with no term for the edge or for the
+load of the board. The address, command and CKE lines each carry both
+devices. The pin plan now gives all 58 SDRAM outputs ``DRIVE=12
+SLEWRATE=FAST`` (568f19f), the budget gains the setting, edge and load
+adders, and the clock phase and the DELAYG are balanced again on the new
+windows (5f8299a, d9f3f2e, chapter Memory system, section Interface timing).
+
+``make synth`` on d9f3f2e passes. The pack, the I/O pack and ecppack take
+the new setting, and ecpunpack of ``io_pack.bit`` (1,927,725 bytes) reads
+back 58 pads at ``DRIVE 12`` with ``SLEWRATE FAST`` and 44 at ``DRIVE 8``
+with the default slow slew. PLL A has ``CLKOS_FPHASE 011`` and every SDRAM
+DQ cell ``DELAY.DEL_VALUE`` 80::
+
+  sdram_budget: 21 figures, 3 loads and 8 windows as in the memory chapter,
+  smallest margin 0.57 ns; DRIVE=12 SLEWRATE=FAST, 3 phase steps and 80
+  DELAYG taps as in the tree
+  pin_plan: 99 I/O cells in packed.json, each as planned and on a tile that
+  has every word it sets; 58 pads with DRIVE 12 and SLEWRATE FAST as planned
+  io_pack: I/O cells equal to the whole design's, 206 lines
+
+.. list-table:: Before and after (margins in ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 406408a
+     - d9f3f2e
+   * - SDRAM outputs
+     - 8 mA, slow slew (default)
+     - 12 mA, fast slew
+   * - CLKOS phase, DELAYG
+     - 1 step (0.25 ns), 110 steps
+     - 3 steps (0.75 ns), 80 steps
+   * - command setup, hold
+     - 1.67, 1.87 (no edge or load term)
+     - 0.76, 0.57
+   * - write data setup, hold
+     - 1.67, 1.87 (no edge or load term)
+     - 0.83, 0.57
+   * - read setup, hold at edge E + 5
+     - 1.20, 1.15 (no edge or load term)
+     - 0.69, 0.67
+   * - smallest margin on the new figures
+     - 0.26 (command setup at 1 step and 110 steps)
+     - 0.57 (command and write data hold)
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+* ``flow/pin_plan.py --check`` on the LPF of 406408a reports 116 missing
+  words, DRIVE and SLEWRATE for each of the 58 SDRAM outputs.
+* ``flow/io_pack.sh`` on that LPF fails on 58 pads whose netlist attributes
+  differ from the plan and on 116 PIO words that nextpnr did not write. With
+  ``sdram_ras_n`` left bare and ``sdram_dq[7]`` at ``DRIVE=8`` it fails on
+  exactly those two pads.
+* ``flow/sdram_budget.py --check`` on the tree of 406408a fails with 91
+  messages, with 110 DELAYG steps at 3 phase steps on the read setup miss of
+  0.13 ns that is not listed, and with one figure of the chapter edited.
+
+Not checked
+~~~~~~~~~~~
+
+Every new figure of the budget is assumed, and none comes from the device
+or SDRAM data sheet or from a board. Simultaneous switching and overshoot at
+12 mA with fast edges were not analyzed. The routed whole design with the
+new setting waits for its place and route run. The memory unit tests
+(``tests/unit/mem/run.sh``, 27 checks in each view, and
+``tests/unit/mem_smoke/run.sh``) pass with the new parameters, but they do
+not model pad or DELAYG delays.
