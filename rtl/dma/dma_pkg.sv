@@ -107,6 +107,7 @@ package dma_pkg;
     logic          abort_stop;
     logic          abort_halt;
     logic          dropped;
+    logic          next_written;
     fetch_state_t  fetch_state;
     logic [21:0]   fetch_pointer;
     logic          pointer_bad;

@@ -587,6 +587,7 @@ module dma_processor
     halted_row.abort_halt   = 1'b1;
     halted_row.fetch_state  = FETCH_STOP;
     halted_row.dropped      = row.dropped || row.alloc != row.dispatch;
+    halted_row.next_written = 1'b0;
     halted_row.alloc        = row.dispatch;
     halted_row.fetch_stale  = row.fetch_stale || row.fetch_outstanding;
   endfunction
@@ -663,6 +664,7 @@ module dma_processor
                 ns.fetch_state  = FETCH_IDLE;
                 ns.unowned_wait = 1'b0;
                 ns.dropped      = st.dropped || st.alloc != st.dispatch;
+                ns.next_written = 1'b0;
                 ns.alloc        = st.dispatch;
                 ns.fetch_stale  = st.fetch_stale || st.fetch_outstanding;
               end
@@ -674,6 +676,7 @@ module dma_processor
               ns.pointer_bad   = s4.request_wdata[31:27] != 5'd0 || s4.request_wdata[4:0] != 5'd0;
               ns.dropped       = 1'b0;
               ns.halt_pending  = 1'b0;
+              ns.next_written  = 1'b1;
             end
             REG_PUSH_CONTROL:
               push_start_now = push_check == CODE_NONE;
@@ -690,14 +693,18 @@ module dma_processor
           ns.halt_slot    = ms.halt_slot;
           ns.halt_pending = 1'b1;
         end
-        ns.dropped     = ns.dropped || ns.alloc != ns.dispatch;
-        ns.alloc       = ns.dispatch;
-        ns.fetch_stale = ns.fetch_stale || ns.fetch_outstanding;
+        ns.dropped      = ns.dropped || ns.alloc != ns.dispatch;
+        ns.next_written = 1'b0;
+        ns.alloc        = ns.dispatch;
+        ns.fetch_stale  = ns.fetch_stale || ns.fetch_outstanding;
       end
 
-      // back to the frame head, which is still owned, or on at the fetch pointer
+      // back to the frame head, which is still owned, or on at the fetch pointer; the
+      // abort's records of DMA_NEXT are cleared, because the rewind sets the fetch pointer
       ACTION_REWIND: begin
-        ns.abort_core = 1'b0;
+        ns.abort_core   = 1'b0;
+        ns.dropped      = 1'b0;
+        ns.halt_pending = 1'b0;
         if (st.run) begin
           if (ns.start_count > ns.events) begin
             ns.fetch_pointer = s4.held[ns.frame_base + ns.events[1:0]];
@@ -891,6 +898,13 @@ module dma_processor
           STEP_DROP: begin
             ns.retire       = st.retire + 3'd1;
             ns.retire_phase = RETIRE_ISSUED;
+            // the first slot that an abort drops never ran, so the final names it unless
+            // DMA_NEXT has been written since the abort began
+            if ((st.abort_core || st.abort_stop || st.abort_halt) && !st.halt_pending
+                && !st.next_written) begin
+              ns.halt_slot    = retire_slot;
+              ns.halt_pending = 1'b1;
+            end
             if (host && st.slot_write[retire_slot])
               generation_write = 1'b1;
             else
