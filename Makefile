@@ -5,10 +5,11 @@ BUILD ?= build
 # the committed seed first, then three others
 SEEDS ?= 3 1 2 4
 
-.PHONY: test release model lint model-lib model-tests unit-tests top-tests synth mutation \
-        occlusion top-full ooc pnr bitstream coverage netlist-smoke four-state crossings clean
+.PHONY: test release model lint model-lib model-tests unit-tests top-tests synth crossing-plant mutation \
+        occlusion top-full ooc pnr bitstream coverage netlist-smoke four-state crossings \
+        crossing-plant-routed clean
 
-test: lint model-tests unit-tests top-tests synth mutation
+test: lint model-tests unit-tests top-tests synth crossing-plant mutation
 	@echo "make test: all checks passed"
 
 lint:
@@ -35,6 +36,10 @@ synth:
 	grep "crossing registers" $(BUILD)/synth/crossings.txt
 	flow/io_pack.sh $(BUILD)/io_pack $(BUILD)/synth/io_cells.txt
 
+# a raw level planted in the display and in core control, which the report must reject
+crossing-plant:
+	tests/crossings/plant.sh $(BUILD)/crossing_plant
+
 mutation:
 	tests/mutation/run.py
 
@@ -42,7 +47,7 @@ model:
 	murphi/run.sh
 
 # the bitstream and the routed crossing report read the seed that pnr chose
-release: occlusion top-full ooc pnr coverage netlist-smoke four-state
+release: occlusion top-full ooc pnr coverage netlist-smoke four-state crossing-plant-routed
 	$(MAKE) bitstream crossings
 	@echo "make release: all full-size runs passed"
 
@@ -73,6 +78,9 @@ four-state:
 
 crossings:
 	flow/crossing_report.py $(BUILD)/pnr
+
+crossing-plant-routed:
+	tests/crossings/plant.sh $(BUILD)/crossing_plant_routed --routed $(firstword $(SEEDS))
 
 clean:
 	rm -rf $(BUILD)/*
