@@ -44,6 +44,9 @@ Make targets
      - ``flow/synth_top.sh``, then ``flow/crossing_report.py --netlist`` on
        its netlist and ``flow/io_pack.sh`` on its I/O cells
      - ``make test``
+   * - crossing-plant
+     - ``tests/crossings/plant.sh``
+     - ``make test``
    * - mutation
      - ``tests/mutation/run.py``
      - ``make test``
@@ -76,6 +79,9 @@ Make targets
      - ``make release``
    * - crossings
      - ``flow/crossing_report.py`` on the seed that pnr names
+     - ``make release``
+   * - crossing-plant-routed
+     - ``tests/crossings/plant.sh --routed 3``
      - ``make release``
 
 Builds go to ``build/`` (``BUILD`` in the Makefile). Several unit scripts
@@ -1686,6 +1692,60 @@ them for the constraint file.
      - display window decode of ``register_interconnect`` inverted
      - equality-negate
      - ``tests/unit/host/run.sh``
+
+Crossing plant
+--------------
+
+``tests/crossings/plant.sh`` checks that ``flow/crossing_report.py`` rejects a
+raw crossing inside an instance that has rows in the handshake register table
+of the chapter Clock crossings. It copies ``rtl/``, ``flow/``,
+``constraints/``, ``doc/pins.rst`` and ``tests/known_misses.txt`` into its
+build folder and applies ``tests/crossings/raw_levels.patch`` to the copy with
+``patch --fuzz=0``, and it fails when a hunk does not apply. The plant adds a
+single-bit level to each of two modules, sampled on the destination clock by
+one flop without a synchronizer.
+
+.. list-table:: Planted levels
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - Module
+     - ``planted_level``
+     - ``planted_capture``
+     - Output reached
+   * - ``display_unit``
+     - clk_sys, toggled by every accepted stream word
+     - clk_pix
+     - XOR into the ``enable`` input of ``u_scanout``, and from there the
+       video outputs
+   * - ``core_control``
+     - clk_sys, toggled by every issued core register access
+     - clk_core
+     - XOR into ``core_clock_enable``
+
+The copy is synthesized by its own ``flow/synth_top.sh``, and the report of
+the working tree reads the result. In the netlist mode the report runs with
+``--netlist``. With ``--routed SEED`` the copy is also placed and routed by
+``flow/pnr_top.sh`` on that seed and the report runs with ``--seed SEED``. A
+routed run that misses a clock is still reported, because its routed netlist
+and SDF are written, but a run that stops before routing fails the check.
+
+The check passes only when the report reaches its summary line, exits with 1
+and fails on nothing but the two planted crossings, each as an unlisted path
+from sys to pix or core whose launching register is ``planted_level`` or
+whose capture flop is ``planted_capture`` of the same instance. The flops are
+matched by their full names, because synthesis can name a neighbouring flop
+after a planted net. A failed synthesis or place and route, a report that
+stops before its summary, a planted crossing accepted as any structure and
+any other FAIL line all fail the check. ``REPORT_ONLY=1`` judges a finished
+build again without synthesis or routing. A miss passes only while
+``tests/known_misses.txt`` lists it as ``crossing-plant-netlist`` or
+``crossing-plant-routed``, and a listed miss that is met fails.
+
+The netlist mode took 5.5 minutes alone on commit c92e468 at a machine load
+of about 4, almost all of it synthesis and pack, so it runs in ``make test``.
+The routed mode adds one place and route of the whole design on one core to
+``make release``.
 
 Results
 -------
