@@ -23,10 +23,8 @@ done
 if [ "${REPORT_ONLY:-0}" != 1 ]; then
   # planted copy of the sources
   rm -rf "$tree"
-  mkdir -p "$tree/doc" "$tree/tests"
-  cp -R "$root/rtl" "$root/flow" "$root/constraints" "$tree/"
-  cp "$root/doc/pins.rst" "$tree/doc/"
-  cp "$root/tests/known_misses.txt" "$tree/tests/"
+  mkdir -p "$tree"
+  tar -C "$root" --exclude=./build --exclude=./.git -cf - . | tar -C "$tree" -xf -
   patch -d "$tree" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet \
     <"$root/tests/crossings/raw_levels.patch" || { echo "crossing plant: the plant does not apply to rtl/" >&2; exit 1; }
   for file in rtl/display/display_unit.sv rtl/sys/core_control.sv; do
@@ -58,9 +56,12 @@ else
   report=(--netlist)
 fi
 
-# the report of this tree on the planted build
+# the report reads the planted sources, so the current report runs inside the copy
 echo "crossing plant: flow/crossing_report.py ${report[*]}"
+[ -d "$tree/flow" ] || { echo "crossing plant: no planted copy in $tree, so the report could not run" >&2; exit 1; }
+cp "$root/flow/crossing_report.py" "$root/flow/clock_targets.py" "$tree/flow/"
+cp "$root/doc/crossings.rst" "$tree/doc/"
 status=0
-"$root/flow/crossing_report.py" "$build" "${report[@]}" >"$build/crossings.txt" 2>"$build/crossings.err" || status=$?
+"$tree/flow/crossing_report.py" "$build" "${report[@]}" >"$build/crossings.txt" 2>"$build/crossings.err" || status=$?
 python3 "$root/tests/crossings/plant_verdict.py" "$mode" "$status" "$build/crossings.txt" "$build/crossings.err" \
   "$root/tests/known_misses.txt"
