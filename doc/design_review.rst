@@ -304,9 +304,9 @@ when it breaks a target or a test without losing data.
        written since. A fetch error halts like a stop, with the same rule.
      - tests/unit/dma ``quick_restart_after_stop``, ``dma_next_after_stop``
        and ``dma_next_after_fetch_error``, with the ring on channel 7 and
-       every ``start`` of the unit testbench. A stop before the first burst
-       of the running descriptor resumes past it: listed miss
-       ``resume_after_stop_before_first_burst``.
+       every ``start`` of the unit testbench, and
+       ``resume_after_stop_before_first_burst`` for a stop before the first
+       burst of the running descriptor.
    * - R28
      - Channel 2 is in its halt abort when the core is reset, so it records
        no core abort and is never rewound. After CLEAR_ERROR it resumes

@@ -497,8 +497,9 @@ least eight cycles apart.
      - core abort recorded, the channel's restart grant set,
        ``core_in_reset`` low, and no halt or stop abort in progress
      - none (the frame head comes from the held store)
-     - fetch pointer, refetch head, frame start next, ring count, core abort
-       and restart grant cleared, master released
+     - fetch pointer, refetch head, frame start next, ring count, core
+       abort, dropped and halt pending bits and restart grant cleared, master
+       released
      - none
    * - 4
      - dispatch
@@ -543,7 +544,8 @@ least eight cycles apart.
        RELEASE and mailbox empty (release), a slot discarded by a halt or
        unstarted, with the completed count past it (drop)
      - row 1 of the retire slot for write-back and release
-     - phase step, mailbox and write word, or retire step for a dropped slot
+     - phase step, mailbox and write word, or retire step for a dropped slot,
+       the first of an abort recorded as the halt slot (Stopping)
      - COMPLETE, or WRITE_BACK, or none
    * - 9
      - walk
@@ -557,8 +559,8 @@ least eight cycles apart.
      - control
      - display frame entry (channel 6, Display channel), halt final or stop
        final once drained, push complete (channel 7)
-     - row 0 of the halt slot for a halt on a data or check error, else row
-       0 of the allocate slot when the dropped bit is set
+     - row 0 of the halt slot when halt pending is set, else row 0 of the
+       allocate slot when the dropped bit is set
      - fetch pointer (Stopping, Errors and halt), HALTED, abort cleared,
        PUSH_STATUS and PUSH_ACTUAL with the counts
      - none
@@ -665,7 +667,7 @@ Tables
 Channel state table
 ~~~~~~~~~~~~~~~~~~~
 
-One row of 122 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
+One row of 123 bits per channel in distributed RAM (31 ``TRELLIS_DPR16X4``,
 8 of 16 rows used), read asynchronously in S0 and written at the end of S4,
 one read and one write a cycle. Distributed RAM was chosen over a pair of
 ``cell_ram_sdp_512x72`` because it needs no address two cycles ahead and adds
@@ -692,6 +694,9 @@ fallback if the resource estimate is missed.
      - 1
      - an abort dropped queued slots, so row 0 of the allocate slot names
        the first descriptor that was not run (Stopping)
+   * - next written
+     - 1
+     - DMA_NEXT was written after the abort in progress began
    * - fetch state
      - 3
      - IDLE, READY, BUSY, POLL, END, STOP, FRAME
@@ -722,7 +727,9 @@ fallback if the resource estimate is missed.
        the slot is freed (read rows only on channel 7)
    * - halt slot, halt pending
      - 3
-     - the slot whose error halts the channel
+     - the slot whose row 0 names the first descriptor that was not run: the
+       slot whose error halts the channel, or the first slot that an abort
+       dropped before its first burst
    * - last register
      - 1
      - the previous visit ran a register action
@@ -1201,15 +1208,17 @@ A failing fetch, or a bad DMA_NEXT pointer, records code 4 or 3 at once in
 the fetch return or fetch issue action and starts the halt in the same action,
 without a slot and without a write-back of the failed descriptor. The master
 stops at the next burst boundary, and the running descriptor and the queued
-ones are treated as in a stop: the running one is written back with code 5
-after its issued bursts complete, and the queued ones are dropped and stay
-owned in memory.
+ones are treated as in a stop (Stopping).
 
 Once the channel has drained, the halt final action sets HALTED and sets
 DMA_NEXT to the first descriptor that was not run: the failing descriptor
-(row 0 of the halt slot) for a data or check error, else the first dropped
-descriptor (row 0 of the allocate slot) when the dropped bit is set, else the
-descriptor of the failed fetch, at which the fetch pointer still stands.
+(row 0 of the halt slot) for a data or check error, else a running
+descriptor dropped before its first burst (row 0 of the halt slot, as in a
+stop), else the first dropped queued descriptor (row 0 of the allocate slot)
+when the dropped bit is set, else the descriptor of the failed fetch, at
+which the fetch pointer still stands. The slots that a local halt discards
+are dropped after the halt has set halt pending, so they leave the halt slot
+as it is.
 CLEAR_ERROR leaves the halt, and the channel fetches again at DMA_NEXT if RUN
 is set.
 
@@ -1219,23 +1228,31 @@ Stopping
 A register write that clears RUN sets the stop abort in its own action,
 drops the queued slots (the allocate pointer goes back to the dispatch
 pointer, and the dropped bit is set when a slot was queued) and marks a fetch
-in flight stale. The master stops at the next burst boundary, the running
-descriptor is written back with code 5 once its issued bursts complete,
-queued descriptors stay owned by hardware in memory, and a fetch in flight
-is dropped when it returns. The fetch pointer only moves at a queued fetch
-return, so while a fetch is in flight it still names that descriptor.
+in flight stale. The master stops at the next burst boundary. The running
+descriptor is written back with code 5 once its issued bursts complete, but
+one that has not issued its first burst goes into the master's discard mask
+and is dropped like the queued ones. Dropped descriptors are not written back
+and stay owned by hardware in memory, and a fetch in flight is dropped when
+it returns. The fetch pointer only moves at a queued fetch return, so while a
+fetch is in flight it still names that descriptor.
 
-The stop final action ends the abort once the channel has drained. When the
-dropped bit is set it reads row 0 of the allocate slot, which is the first
-dropped slot, and sets DMA_NEXT to that descriptor. No fetch has been issued
-into the slot since the drop, because a channel with an abort in progress
-fetches nothing, so the row is still the dropped descriptor's. DMA_NEXT then
-names the first descriptor that was not run, and RUN resumes there. Stop
-final does not change RUN or the fetch state.
+The stop final action ends the abort once the channel has drained and sets
+DMA_NEXT to the first descriptor that was not run. The retire action that
+drops a slot of the discard mask records it as the halt slot and sets halt
+pending, unless halt pending is already set, so the halt slot is the first
+slot that the abort dropped. Stop final reads row 0 of the halt slot when
+halt pending is set, else row 0 of the allocate slot (the first dropped
+queued slot) when the dropped bit is set, and otherwise leaves the fetch
+pointer. No fetch has been issued into either slot since the drop, because a
+channel with an abort in progress fetches nothing, so the row is still the
+dropped descriptor's. RUN resumes there. Stop final does not change RUN or
+the fetch state.
 
 Writes of DMA_NEXT and RUN are taken while the stop is in progress. A write of
-DMA_NEXT (RUN clear) clears the dropped bit and the halt pending bit, so stop
-final and halt final leave the new pointer alone. A write that sets RUN sets
+DMA_NEXT (RUN clear) clears the dropped and halt pending bits and sets the
+next written bit, which the start of every abort clears. While it is set the
+retire action records no halt slot, so stop final and halt final leave the
+new pointer alone. A write that sets RUN sets
 fetch state READY, and the first fetch waits for stop final. A host that
 sends RUN = 0, DMA_NEXT = X and RUN = 1 in one transfer therefore restarts
 the channel at X once the stop has drained.
@@ -1263,8 +1280,9 @@ RUN set records the core abort in its abort action, drops its queued slots
 and marks the fetch in flight stale. This includes a channel that is halted,
 halting or stopping, whose core abort is recorded beside the halt or stop.
 The running descriptor is written back with code 5 after its issued bursts
-complete, and so is a descriptor that lost read data. Ownership writes of
-the release walk go on.
+complete, and so is a descriptor that lost read data. A running descriptor
+without a burst is dropped as in a stop. Ownership writes of the release walk
+go on.
 
 The restart is a set of six grant flops in the engine, one per channel, and
 the restart level is their OR. The grants are set together in the cycle in
@@ -1291,10 +1309,12 @@ because a frame covered by a pair has been fully dispatched, so the fetch
 pointer names the next descriptor.
 
 The rewind waits until a halt or stop abort of the channel has ended, so halt
-final and stop final never overwrite its fetch pointer. A halted channel is
-rewound like the others: its fetch pointer, and so DMA_NEXT, becomes the
-frame head, HALTED and the error code stay, and the failing descriptor keeps
-its error status in memory. After CLEAR_ERROR it fetches from the frame head
+final and stop final never overwrite its fetch pointer. It clears the dropped
+and halt pending bits, because it sets the fetch pointer itself and a later
+stop final must not read a slot that has been fetched into since. A halted
+channel is rewound like the others: its fetch pointer, and so DMA_NEXT,
+becomes the frame head, HALTED and the error code stay, and the failing
+descriptor keeps its error status in memory. After CLEAR_ERROR it fetches from the frame head
 with the other channels. A channel with RUN clear records no core abort and
 is not rewound.
 
@@ -1996,16 +2016,6 @@ Open points
   the bound on every access it makes and abandons requests at every cycle
   on quiet channels, after a sys reset and on a busy channel 7
   (Verification). Both cover the states they reach and no more.
-* A stop that finds the running descriptor dispatched but before its first
-  burst retires it without a write-back, and stop final sets DMA_NEXT to the
-  queued descriptor dropped behind it. RUN then resumes past a descriptor
-  that never ran, which stays owned with status 0, against the rule that
-  DMA_NEXT names the first descriptor that was not run (Stopping, and
-  Interface, Where requests meet). With no queued descriptor behind it,
-  DMA_NEXT stays at the fetch pointer, which is past it as well. The unit
-  check ``resume_after_stop_before_first_burst`` fails on it and is a listed
-  miss.
-
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its
   OWNED bit. The specification does not say what should happen.
@@ -2055,11 +2065,11 @@ their mailbox, command register, completed count and masks, the frame counts,
 frame-pair number and restart grants, the register port and the interconnect.
 Two channels of one kind run with the other six turns empty, and nothing
 stalls or bypasses. It checks ownership, stale copies, list order, the actual
-bytes, status and word of every descriptor write, the request that every
-commit and ``cfg_done`` belong to, the register latency, and the wait of every
-action class against the table under Scheduling and fairness, scaled to two
-slots. Its configurations, sizes and run times are in the run record Murphi
-runs of the DMA descriptor protocol.
+bytes, status and word of every descriptor write, DMA_NEXT after a stop
+final, the request that every commit and ``cfg_done`` belong to, the register
+latency, and the wait of every action class against the table under
+Scheduling and fairness, scaled to two slots. Its configurations, sizes and
+run times are in the run record Murphi runs of the DMA descriptor protocol.
 
 The model finds three faults in this plan. Each has a switch in the model,
 and the checks run with the fixes.
@@ -2125,7 +2135,9 @@ writes of OWNED outside one turn of the rotation. It does not model channel
 fetch, the count table, registers other than DMA_CONTROL and DMA_NEXT, the
 direction switch of channel 7, stream FIFO credits and stalls, or the sys
 reset with its clearing pass. The liveness property (write-backs keep coming)
-runs on the self loops only.
+runs on the self loops only. The stops of ``murphi/run.sh`` run on the self
+loop, on which DMA_NEXT cannot name a wrong descriptor. The ring of two with
+stops runs past five minutes and is not among them.
 
 .. list-table:: Findings of the per-channel models and their place here
    :header-rows: 1
@@ -2304,9 +2316,11 @@ have no test.
        not fetched before the stop drains and then runs.
        ``dma_next_after_stop`` and ``dma_next_after_fetch_error`` with two
        and with no queued descriptors: DMA_NEXT names the first descriptor
-       that was not run and the list resumes there. A stop before the first
-       burst of the running descriptor:
-       ``resume_after_stop_before_first_burst``, a listed miss (Open points).
+       that was not run and the list resumes there.
+       ``resume_after_stop_before_first_burst``: after a stop before the
+       first burst of the running descriptor, DMA_NEXT names that
+       descriptor, or the next one if it was written back with code 5 and
+       0 bytes, and RUN streams the list from there.
    * - R28, a core reset on a halted channel
      - ``core_reset_on_halting_channel`` (the write-back of the failing
        descriptor held at the memory across the core reset) and

@@ -889,9 +889,10 @@ block.
        burst of the channel has completed.
    * - RUN cleared while a descriptor runs
      - The channel stops at the next burst boundary. The running descriptor
-       is written back with code 5 after its issued bursts complete. Queued
-       descriptors are dropped and stay owned in memory. Once the channel
-       has drained, DMA_NEXT names the first descriptor that was not run,
+       is written back with code 5 after its issued bursts complete. If it
+       has issued no burst, it is dropped with the queued descriptors, and
+       dropped descriptors stay owned in memory. Once the channel has
+       drained, DMA_NEXT names the first descriptor that was not run,
        unless DMA_NEXT was written in the meantime. DMA_NEXT and RUN can be
        written while the stop drains, and a channel restarted then fetches
        from DMA_NEXT once it has drained.

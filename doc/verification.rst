@@ -1713,11 +1713,9 @@ Results
        views. The views agree on 71 and 14 compared entries.
    * - ``tests/mutation/run.py``, same run
      - 5 passed, 0 failed
-   * - ``tests/unit/dma/run.sh`` on commit d4eaba2, both views, seeds 1
+   * - ``tests/unit/dma/run.sh`` on commit 75b31fe, both views, seeds 1
        to 10
-     - 1,147 checks pass in each of the 20 runs (22,940 in all, 38 s), and
-       the 3 checks of the listed miss
-       ``unit-dma-resume_after_stop_before_first_burst`` fail in every run.
+     - 1,150 checks pass in each of the 20 runs (23,000 in all, 32 s).
        ``--plants`` on seed 1 catches all 30 planted faults: 11 in the
        testbench and 16 copies of the RTL judged on 19 cases.
    * - ``tests/unit/trace_stalls``, ``usb_transmit`` and
