@@ -2002,9 +2002,10 @@ Open points
   that never ran, which stays owned with status 0, against the rule that
   DMA_NEXT names the first descriptor that was not run (Stopping, and
   Interface, Where requests meet). With no queued descriptor behind it,
-  DMA_NEXT stays at the fetch pointer, which is past it as well. The unit
-  check ``resume_after_stop_before_first_burst`` fails on it and is a listed
-  miss.
+  DMA_NEXT stays at the fetch pointer, which is past it as well. A halt on a
+  failing fetch in the same state skips the descriptor in the same way. The
+  unit checks ``resume_after_stop_before_first_burst`` and
+  ``fetch_error_before_first_burst`` fail on it and are listed misses.
 
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its
@@ -2218,6 +2219,25 @@ Every descriptor must be written back with its own length and
 DMA_BYTE_COUNT must grow by their sum. Before commit d179f67 the first case
 failed on seeds 1 to 10 (512 actual bytes of 256), and before commit 295e9fc
 the second failed on seed 1 (four descriptors with 512 of 256).
+
+Three cases end a channel in another way while its second descriptor D1 is
+dispatched and waits for room for its first burst, because D0 has filled the
+stream FIFO with its 64 words and the sink is held. In
+``fetch_error_before_first_burst`` a fetch on channel 7 fails, once with no
+descriptor queued behind D1 and once with one. The halt must leave DMA_NEXT
+at D1, or at D2 when D1 has been written back with code 5 and no bytes, and
+CLEAR_ERROR must then stream the rest of the list. In
+``check_error_behind_first_burst_wait`` D2 fails its check. No halt may come
+while D1 waits, D1 must run once the sink is released, and D2 must halt the
+channel, be written back with zero bytes and code 1 and be named by
+DMA_NEXT. In ``core_reset_before_first_burst`` four short descriptors of
+channel 0 first leave rows in every slot, then a core reset empties the FIFO.
+D1 must end without a write-back or with code 5 and no bytes, DMA_NEXT must
+name the frame head until its refetch returns, and the whole frame must
+stream again and be written back once with its own bytes. The first case
+fails on commit 406408a and is a listed miss (Open points). The core reset
+case fails under the planted fault ``retired_generation`` of ``run.sh
+--plants``.
 
 The unit testbench also watches the register port, the trace outputs and
 every descriptor word written, in every cycle of every case. An answer must

@@ -401,6 +401,266 @@ void unstarted_descriptor_after_stop(uint32_t seed, const Plants& plants)
     });
 }
 
+bool dispatched(const Bench& bench, int channel, uint32_t descriptor, uint64_t from = 0)
+{
+    for (const auto& event : bench.events)
+        if (event.cycle >= from && event.source == channel && event.code == dispatch_event &&
+            event.payload == (descriptor >> 3))
+            return true;
+    return false;
+}
+
+// D0 is the 64 words of the stream FIFO, so with the sink held D1 is dispatched and waits for room for its
+// first burst; D1 to D3 are 64 to 1,024 bytes
+std::vector<uint32_t> first_burst_wait_list(Bench& bench, Lists& lists, int c, std::mt19937& random, uint32_t tag_base)
+{
+    bool frames = c < 6;
+    std::vector<std::pair<uint32_t, uint32_t>> shape = {{8 * 64, owned | (frames ? start_of_frame : 0u)}};
+    for (int i = 0; i < 3; i++)
+        shape.push_back({8 * uint32_t(8 + random() % 121), owned});
+    shape.back().second |= end_of_chain | (frames ? end_of_frame : 0u);
+    auto list = lists.chain(c, shape, false, tag_base);
+    lists.allow_chain(c, list);
+    bench.sink_held[c] = true;
+    return list;
+}
+
+// D0 in the FIFO and written back, D1 dispatched without a burst
+bool first_burst_waits(Bench& bench, Lists& lists, int c, const std::vector<uint32_t>& list)
+{
+    return lists.status(list[0]) == status_done && lists.actual(list[0]) == 8 * 64 && dispatched(bench, c, list[1]) &&
+           !burst_into(bench, lists, c, list[1]) && bench.fifo_level(c, false) == 64;
+}
+
+// a fetch fails while D1 waits for its first burst, with nothing queued behind D1 (D2 fails) or with D2
+// queued (D3 fails); the failing descriptor stays unowned until then, so its polls put the failed fetch
+// after the dispatch
+void fetch_error_before_first_burst(uint32_t seed, const Plants& plants)
+{
+    run_test("fetch_error_before_first_burst", [&] {
+        Bench bench(seed + 200, plants);
+        Lists lists(bench, seed + 200, plants);
+        std::mt19937 random(seed + 200);
+        const int c = host_channel;
+        for (int queued : {0, 1}) {
+            auto list = first_burst_wait_list(bench, lists, c, random, 0x8900 + 0x10 * uint32_t(queued));
+            uint32_t failing = list[size_t(2 + queued)];
+            bench.poke32(failing + 0x1C, lists.read_descriptor(failing).control & ~owned);
+            lists.start(c, list[0]);
+            bool waiting = bench.run_until([&] {
+                return first_burst_waits(bench, lists, c, list) && fetched(bench, c, failing);
+            }, 20000);
+            bench.run(300);
+            CHECK(waiting && first_burst_waits(bench, lists, c, list));
+
+            bool injected = false;
+            bench.read_error = [&](int port, uint32_t address, int) {
+                if (port != c || address != failing || injected)
+                    return -1;
+                injected = true;
+                return 0;
+            };
+            bool halted = bench.run_until([&] { return (bench.reg_read(c, dma_status) & status_halted) != 0; }, 20000);
+            bench.read_error = nullptr;
+            bench.run(500);
+            CHECK(injected && halted);
+            CHECK(!burst_into(bench, lists, c, list[1]));
+            uint32_t status = bench.reg_read(c, dma_status);
+            CHECK_EQUAL((status >> 8) & 0xF, uint32_t(memory_error));
+            CHECK_EQUAL(status & status_busy, 0u);
+
+            // D1 keeps its place, or is ended with code 5 and no bytes
+            auto ended = write_backs_of(lists, list[1]);
+            bool written = !ended.empty();
+            CHECK(!written || (ended.size() == 1 && ended[0].status == error_status(aborted) && ended[0].actual == 0));
+            uint32_t resume = bench.reg_read(c, dma_next);
+            uint32_t first_not_run = written ? list[2] : list[1];
+            CHECK_EQUAL(resume, first_not_run);
+            if (resume != first_not_run)
+                std::printf("fetch error with %d queued behind the waiting descriptor: D1 %s, DMA_NEXT 0x%08x, "
+                            "expected 0x%08x\n", queued, written ? "written back" : "not written back", resume,
+                            first_not_run);
+            CHECK(written ? !lists.owned_bit(list[1]) : lists.status(list[1]) == 0 && lists.owned_bit(list[1]));
+            lists.check_done(list[0], "before the fetch error");
+            CHECK(!lists.owned_bit(list[0]));
+            for (size_t i = 2; i < list.size(); i++)
+                CHECK(lists.status(list[i]) == 0 && lists.owned_bit(list[i]) == (list[i] != failing));
+
+            // the FIFO holds D0 alone
+            auto held = lists.stream_of({list[0]});
+            bench.sink_held[c] = false;
+            bench.run(2000);
+            CHECK(bench.received[c] == held);
+            report_stream(bench.received[c], held, "stream FIFO at the fetch error");
+
+            // CLEAR_ERROR resumes at DMA_NEXT
+            bench.poke32(failing + 0x1C, lists.read_descriptor(failing).control | owned);
+            bench.received[c].clear();
+            bench.reg_write(c, dma_control, run | clear_error);
+            bool finished = bench.run_until([&] { return (lists.status(list[3]) & status_done) != 0; }, 40000);
+            CHECK(finished);
+            bench.run(1000);
+            auto rest = part(list, written ? 2 : 1, list.size());
+            auto expected = lists.stream_of(rest);
+            CHECK(bench.received[c] == expected);
+            report_stream(bench.received[c], expected, "resumed after the fetch error");
+            for (uint32_t address : rest) {
+                lists.check_done(address, "resumed after the fetch error");
+                CHECK(!lists.owned_bit(address));
+            }
+            CHECK_EQUAL(uint64_t(bench.reg_read(c, dma_byte_count)), lists.bytes_written_back[c]);
+            CHECK_EQUAL(bench.reg_read(c, dma_desc_count), lists.descriptors_written_back[c]);
+            bench.reg_write(c, dma_control, 0);
+            bench.run(500);
+            bench.received[c].clear();
+        }
+        check_monitors(bench, lists);
+    });
+}
+
+// D2 fails its check while D1 waits for its first burst, and nothing may halt before D1 has run
+void check_error_behind_first_burst_wait(uint32_t seed, const Plants& plants)
+{
+    run_test("check_error_behind_first_burst_wait", [&] {
+        Bench bench(seed + 210, plants);
+        Lists lists(bench, seed + 210, plants);
+        std::mt19937 random(seed + 210);
+        const int c = host_channel;
+        auto list = first_burst_wait_list(bench, lists, c, random, 0x8A00);
+        Descriptor failing = lists.read_descriptor(list[2]);
+        failing.read += 4;
+        bench.put_descriptor(list[2], failing);
+        lists.start(c, list[0]);
+        bool waiting = bench.run_until([&] { return first_burst_waits(bench, lists, c, list) && fetched(bench, c, list[2]); },
+                                       20000);
+        bench.run(2000);
+        CHECK(waiting && first_burst_waits(bench, lists, c, list));
+        uint32_t status = bench.reg_read(c, dma_status);
+        CHECK_EQUAL(status & (status_busy | status_halted), status_busy);
+        CHECK(write_backs_of(lists, list[1]).empty() && write_backs_of(lists, list[2]).empty());
+        CHECK(!fetched(bench, c, list[3]));
+
+        bench.sink_held[c] = false;
+        bool halted = bench.run_until([&] { return (bench.reg_read(c, dma_status) & status_halted) != 0; }, 40000);
+        bench.run(500);
+        CHECK(halted);
+        status = bench.reg_read(c, dma_status);
+        CHECK_EQUAL((status >> 8) & 0xF, uint32_t(bad_address));
+        CHECK_EQUAL(status & status_busy, 0u);
+        CHECK_EQUAL(bench.reg_read(c, dma_next), list[2]);
+        auto expected = lists.stream_of(part(list, 0, 2));
+        CHECK(bench.received[c] == expected);
+        report_stream(bench.received[c], expected, "ahead of the check error");
+        lists.check_done(list[0], "ahead of the check error");
+        lists.check_done(list[1], "ahead of the check error");
+        lists.check_error(list[2], bad_address, "check error behind the waiting descriptor");
+        CHECK_EQUAL(lists.actual(list[2]), 0u);
+        CHECK(!lists.owned_bit(list[0]) && !lists.owned_bit(list[1]) && !lists.owned_bit(list[2]));
+        CHECK(lists.status(list[3]) == 0 && lists.owned_bit(list[3]) && !fetched(bench, c, list[3]));
+        CHECK_EQUAL(bench.reg_read(c, dma_byte_count), total_length(lists, list, 0, 2));
+        CHECK_EQUAL(bench.reg_read(c, dma_desc_count), 3u);
+        check_monitors(bench, lists);
+    });
+}
+
+// a core reset while D1 of channel 0 waits for its first burst; four short descriptors W0 to W3 open the
+// frame and leave their rows in every slot, and D0 is owned only once the sink has taken them and is held,
+// so D1 is dispatched into a slot with an earlier row
+void core_reset_before_first_burst(uint32_t seed, const Plants& plants)
+{
+    run_test("core_reset_before_first_burst", [&] {
+        Bench bench(seed + 220, plants);
+        Lists lists(bench, seed + 220, plants);
+        std::mt19937 random(seed + 220);
+        const int c = 0;
+        std::vector<std::pair<uint32_t, uint32_t>> shape;
+        for (int i = 0; i < 4; i++)
+            shape.push_back({8 * uint32_t(1 + random() % 12), owned | (i == 0 ? start_of_frame : 0u)});
+        shape.push_back({8 * 64, 0});
+        for (int i = 0; i < 3; i++)
+            shape.push_back({8 * uint32_t(8 + random() % 121), owned});
+        shape.back().second |= end_of_frame | end_of_chain;
+        auto list = lists.chain(c, shape, false, 0x8B00);
+        lists.allow_chain(c, list);
+        for (uint32_t address : list)
+            lists.set_frame(address, 0);
+        auto waiting_part = part(list, 4, 8);
+
+        // W0 to W3 stream out while D0 is polled
+        lists.start(c, list[0]);
+        auto opening = lists.stream_of(part(list, 0, 4));
+        bool opened = bench.run_until([&] {
+            return bench.received[c].size() == opening.size() && lists.descriptors_written_back[c] == 4 &&
+                   fetched(bench, c, list[4]);
+        }, 20000);
+        bench.sink_held[c] = true;
+        bench.poke32(list[4] + 0x1C, owned);
+        bool waiting = bench.run_until([&] { return first_burst_waits(bench, lists, c, waiting_part); }, 20000);
+        bench.run(500);
+        CHECK(opened && bench.received[c] == opening);
+        CHECK(waiting && first_burst_waits(bench, lists, c, waiting_part));
+        CHECK_EQUAL(bench.reg_read(c, dma_frame_head), list[0]);
+
+        uint64_t reset = bench.now();
+        bench.set_core_reset(true);
+        bench.sink_held[c] = false;
+        bench.run(300);
+        bench.received[c].clear();
+
+        // the refetch of the frame head stays in flight long enough to read DMA_NEXT
+        bench.read_latency_min = bench.read_latency_max = 600;
+        uint64_t restart = bench.now();
+        bench.set_core_reset(false);
+        bool refetched = bench.run_until([&] { return fetched(bench, c, list[0], restart); }, 20000);
+        uint32_t head_next = bench.reg_read(c, dma_next);
+        bench.read_latency_min = 6;
+        bench.read_latency_max = 40;
+        uint64_t refetch = 0;
+        for (const auto& command : bench.all_commands())
+            if (command.cycle >= restart && command.port == c && !command.write && command.address == list[0]) {
+                refetch = command.cycle;
+                break;
+            }
+        CHECK(refetched);
+        CHECK_EQUAL(head_next, list[0]);
+        CHECK_EQUAL(first_fetch(bench, c, reset), list[0]);
+
+        bool finished = bench.run_until([&] { return (lists.status(list.back()) & status_done) != 0; }, 40000);
+        auto expected = lists.stream_of(list);
+        bench.run_until([&] { return bench.received[c].size() >= expected.size(); }, 20000);
+        bench.run(1000);
+        CHECK(finished);
+        CHECK(bench.received[c] == expected);
+        report_stream(bench.received[c], expected, "after the core reset before the first burst");
+
+        // D1 ends with code 5 and no bytes, or without a write-back
+        auto ended = write_backs_of(lists, list[5], reset, refetch);
+        CHECK(ended.empty() || (ended.size() == 1 && ended[0].status == error_status(aborted) && ended[0].actual == 0));
+        for (size_t i = 0; i < list.size(); i++)
+            if (i != 5)
+                CHECK(write_backs_of(lists, list[i], reset, refetch).empty());
+        CHECK(write_backs_of(lists, list[6], 0, refetch).empty() && write_backs_of(lists, list[7], 0, refetch).empty());
+        int wrong = 0;
+        for (uint32_t address : list) {
+            auto again = write_backs_of(lists, address, refetch);
+            uint32_t length = lists.read_descriptor(address).length;
+            bool ok = again.size() == 1 && again[0].status == status_done && again[0].actual == length &&
+                      lists.owned_bit(address);
+            if (!ok && ++wrong <= 4)
+                std::printf("0x%08x after the rewind: %zu write-backs, actual %u of %u bytes\n", address,
+                            again.size(), again.empty() ? 0 : again[0].actual, length);
+        }
+        CHECK_EQUAL(wrong, 0);
+        uint32_t status = bench.reg_read(c, dma_status);
+        CHECK_EQUAL(status & (status_busy | status_halted | 0xF00u), 0u);
+        CHECK_EQUAL(bench.reg_read(c, dma_frame_head), list[0]);
+        CHECK_EQUAL(uint64_t(bench.reg_read(c, dma_byte_count)), lists.bytes_written_back[c]);
+        CHECK_EQUAL(bench.reg_read(c, dma_desc_count), lists.descriptors_written_back[c]);
+        CHECK_EQUAL(lists.bytes_written_back[c], uint64_t(total_length(lists, list, 0, 5) + total_length(lists, list)));
+        check_monitors(bench, lists);
+    });
+}
+
 // a register access of channel 0 takes the first visit in which its rewind is enabled; the core reset ends in
 // every phase of the rotation and the access arrives at every cycle offset after it
 void register_access_takes_rewind_visit(uint32_t seed, const Plants& plants)
@@ -1727,6 +1987,9 @@ void review_cases(uint32_t seed, const Plants& plants)
     register_request_withdrawn(seed, plants);
     dropped_slot_reused_after_core_reset(seed, plants);
     unstarted_descriptor_after_stop(seed, plants);
+    fetch_error_before_first_burst(seed, plants);
+    check_error_behind_first_burst_wait(seed, plants);
+    core_reset_before_first_burst(seed, plants);
     register_access_takes_rewind_visit(seed, plants);
     core_reset_in_end_of_frame_rows(seed, plants);
     display_frames_against_line_zero_hold(seed, plants);

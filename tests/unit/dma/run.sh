@@ -250,7 +250,7 @@ rtl_plant halt_abort core_reset_on_halting_channel,core_reset_on_halted_channel 
 
 # a slot freed after a descriptor that ended before its first burst keeps the generation of that dispatch,
 # so its next dispatch flips back to the generation of the row and adds to it
-rtl_plant retired_generation unstarted_slot_after_core_reset \
+rtl_plant retired_generation unstarted_slot_after_core_reset,core_reset_before_first_burst \
     dma_processor.sv 's/^\( *\)ns.slot_generation\[retire_slot\] = completion4\[26\];$/\1;/'
 
 # a descriptor write takes its word from the mailbox word register, which the next mailbox load overwrites
