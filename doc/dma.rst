@@ -2005,7 +2005,8 @@ Open points
   DMA_NEXT stays at the fetch pointer, which is past it as well. A halt on a
   failing fetch in the same state skips the descriptor in the same way. The
   unit checks ``resume_after_stop_before_first_burst`` and
-  ``fetch_error_before_first_burst`` fail on it and are listed misses.
+  ``fetch_error_before_first_burst`` and the checks of the top-level DMA stop
+  sequence fail on it and are listed misses.
 
 * A write-done error on a write-back or ownership write is ignored, as in
   the per-channel design, so the descriptor keeps its old status or its

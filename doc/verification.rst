@@ -431,6 +431,9 @@ state that no pin shows through ``root()``, the Verilated model.
      - each reset alone, the core clock stop and step, in mid-traffic with
        the display running, and the first cycle after each (section Reset
        sequence)
+   * - dma_stop
+     - channel 7 stopped while a dispatched descriptor waits for room for
+       its first burst, then restarted (section DMA stop sequence)
    * - standin
      - identification, a stream loop and SDRAM bring-up against
        ``tests/top/standin/flowref_system.sv``
@@ -509,7 +512,8 @@ the keys named by ``--require KEY`` (repeatable, ``output_checksum`` when
 none is given). ``run.sh`` requires the keys that each sequence registers:
 ``output_checksum``, ``trace_clip_checksum`` and ``trace_pairs_checksum`` of
 the full sequence and ``display_checksum``, ``trace_errors_checksum`` and
-``trace_default_checksum`` of the control sequence.
+``trace_default_checksum`` of the control sequence and
+``dma_stop_checksum`` and ``trace_stop_checksum`` of the DMA stop sequence.
 ``tests/top/mem_bringup.cpp`` runs ``mem_system`` alone against the SDRAM
 model first.
 
@@ -523,7 +527,8 @@ model first.
      - SDRAM model checks, trace record checks, memory bring-up, the short
        test in the FPGA view (64x24, two pairs, 8-row bands, seed 1, 20% USB
        stalls, 100 ppm drift), the control and reset sequences on one
-       pair of the same size and the display sequence on two pairs
+       pair of the same size, the display sequence on two pairs and the DMA
+       stop sequence
    * - ``tests/top/run.sh --view both``
      - the same in both views, then the view comparison
    * - ``tests/top/run.sh --full-size``
@@ -1527,6 +1532,63 @@ commit 53c864f. On a machine shared with place and route runs it took
    * - the frame tags of channel 4 left at the address of R
      - pair with a display tag fails (DMA_FRAME_TAG reads R), and the two
        display checks after it
+
+DMA stop sequence
+~~~~~~~~~~~~~~~~~
+
+``--sequence dma_stop`` runs after the shared start-up and loads no clip.
+Channel 7 gets a list D0, D1, D2, D3 of memory-to-stream descriptors, all
+owned, D3 with END_OF_CHAIN. D0 is 512 bytes, the 64 words of the stream
+FIFO toward the host, and D1 to D3 are 64 to 1,024 bytes drawn from
+``--seed``. Every buffer starts at a random word offset in its own megabyte
+from 112 MB, and the data are random words loaded over USB with the list.
+A trace recording runs from before RUN to the end.
+
+1. DMA_NEXT is written with D0 and DMA_CONTROL with 1. The host reads no
+   stream data, so D0 completes into the FIFO and D1 is dispatched and
+   waits for room for its first burst.
+2. 8 to 25 us after the reply to the RUN write (drawn from ``--seed``), D0
+   is checked through the backdoor and DMA_CONTROL is written with 0.
+3. A stream-in packet takes 64 words, and DMA_STATUS is polled until BUSY
+   is clear.
+4. DMA_CONTROL is written with 1, and a stream-in packet takes the words of
+   the descriptors from the one that DMA_NEXT named after the stop to D3.
+   A channel that skips a descriptor therefore delivers a wrong stream
+   rather than a packet that never ends.
+
+.. list-table:: Checks of the DMA stop sequence
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Passes when
+   * - stop before the first burst
+     - D0 shows status 0x1 and 512 bytes before the stop, the stop is
+       written 8 to 30 us after RUN was set, the 64 words equal D0's data,
+       and after the drain HALTED and the error code are clear, D0 is
+       returned, D2 and D3 show status 0 and are owned, DMA_DESC_COUNT and
+       DMA_BYTE_COUNT have grown by D0 and by any write-back of D1, and
+       either D1 is owned with status 0 and DMA_NEXT names it, or D1 shows
+       status 0x52 with 0 bytes, is returned and DMA_NEXT names D2
+   * - resume after the stop
+     - the words equal the data of every descriptor from the first one not
+       run to D3, each of these shows status 0x1, its length and OWNED
+       clear, and the counts have grown by exactly these descriptors
+   * - stop trace
+     - no event was lost, and before the stop packet was sent channel 7
+       had written back D0, dispatched D1 and raised one COMPLETE event,
+       for D0's 512 bytes
+
+On commit 406408a the first two checks fail in both views on the 21 of seeds
+1 to 24 that run (D1 is retired without a write-back, stays owned with
+status 0, DMA_NEXT names D2 and RUN streams D2 and D3) and are listed
+misses, and the third passes. Seeds 10, 11 and 18 stop at time 0 in an
+assertion of ``refine_core`` or its ``core_fifo`` under the initial values
+that ``+verilator+rand+reset+2`` gives them, and the control sequence stops
+in the same way on seed 10. A stop written 0.3 us after RUN fails the checks
+of D0, the stream and the trace, and one changed word of D0's expected data
+fails the stream check. The sequence does not cover a stop on channels 0 to
+6, a stop in the middle of a descriptor or a stop while D1 is being fetched.
 
 Rates sequence
 ~~~~~~~~~~~~~~

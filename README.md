@@ -147,7 +147,7 @@ What is open is listed below.
 | Hand-off floorplan | Seed 13 with each median network in its own quarter (`flow/floorplan_networks.py`) routed in a third of the time of the seeds without it, one sample on each side. The release flow still places without a floorplan by default (`doc/pins.rst`, Floorplan). |
 | Release runs on the final commit | Line coverage, the netlist smoke test and the four-state run were last made on d6e77a3 and 085e91a, before the shared DMA processor; `make release` has not run from a clean checkout of the final commit. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 70,988 of 83,640 LUT positions (84%, fb5f06b) against the 83% aimed at. |
-| DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 (23d9710); the completion generation fixes (d179f67, 295e9fc) and the register-turn fix (c177d16) have no out-of-context run. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. A stop, or a halt on a failing fetch, that finds the running descriptor dispatched but before its first burst leaves DMA_NEXT past it, so RUN or CLEAR_ERROR skips a descriptor that never ran (listed misses `unit-dma-resume_after_stop_before_first_burst` and `unit-dma-fetch_error_before_first_burst`, `doc/dma.rst`, Open points). |
+| DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 (23d9710); the completion generation fixes (d179f67, 295e9fc) and the register-turn fix (c177d16) have no out-of-context run. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. A stop, or a halt on a failing fetch, that finds the running descriptor dispatched but before its first burst leaves DMA_NEXT past it, so RUN or CLEAR_ERROR skips a descriptor that never ran (listed misses `unit-dma-resume_after_stop_before_first_burst`, `unit-dma-fetch_error_before_first_burst`, `top-dma_stop-stop-before-the-first-burst` and `top-dma_stop-resume-after-the-stop`, `doc/dma.rst`, Open points). |
 | Model checking limits | The pipeline model runs rings on one channel at a time with two queue slots and one core reset a run, and leaves out the ring of three with three one-descriptor frames, display mode, pushed descriptors, check codes, failed fetches, the count table, channel 7's direction switch and the sys reset. Its lead-ins take 200 s and 229 s against the five-minute limit (`runs/murphi.rst`). |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in the chapters. TXE_N has 0.18 ns of setup to the falling edge and WR_N 0 ns of output hold on those figures (`doc/host.rst`). |
 | Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1, so after an even number of transfers since the sys reset underrun lines show 0x40_4040 while the register reads the written value (found by reading the RTL, not by a test, `doc/interface.rst`). |
