@@ -1230,9 +1230,10 @@ A register write that clears RUN sets the stop abort in its own action,
 drops the queued slots (the allocate pointer goes back to the dispatch
 pointer, and the dropped bit is set when a slot was queued) and marks a fetch
 in flight stale. The master stops at the next burst boundary. The running
-descriptor is written back with code 5 once its issued bursts complete, but
-one that has not issued its first burst goes into the master's discard mask
-and is dropped like the queued ones. Dropped descriptors are not written back
+descriptor is written back with code 5 once its issued bursts complete, and
+a descriptor whose last burst has been issued completes normally. One that
+has not issued its first burst goes into the master's discard mask and is
+dropped like the queued ones. Dropped descriptors are not written back
 and stay owned by hardware in memory, and a fetch in flight is dropped when
 it returns. The fetch pointer only moves at a queued fetch return, so while a
 fetch is in flight it still names that descriptor.
@@ -2249,7 +2250,7 @@ channel 0 first leave rows in every slot, then a core reset empties the FIFO.
 D1 must end without a write-back or with code 5 and no bytes, DMA_NEXT must
 name the frame head until its refetch returns, and the whole frame must
 stream again and be written back once with its own bytes. The first case
-fails on commit 406408a and is a listed miss (Open points). The core reset
+fails on commit 406408a and passes from commit 75b31fe. The core reset
 case fails under the planted fault ``retired_generation`` of ``run.sh
 --plants``.
 

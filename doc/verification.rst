@@ -1587,8 +1587,9 @@ A trace recording runs from before RUN to the end.
 
 On commit 406408a the first two checks fail in both views on the 21 of seeds
 1 to 24 that run (D1 is retired without a write-back, stays owned with
-status 0, DMA_NEXT names D2 and RUN streams D2 and D3) and are listed
-misses, and the third passes. Seeds 10, 11 and 18 stop at time 0 in an
+status 0, DMA_NEXT names D2 and RUN streams D2 and D3), and the third
+passes. From commit 75b31fe all three pass in both views (seed 1: DMA_NEXT
+names D1 after the drain and RUN streams D1 to D3). Seeds 10, 11 and 18 stop at time 0 in an
 assertion of ``refine_core`` or its ``core_fifo`` under the initial values
 that ``+verilator+rand+reset+2`` gives them, and the control sequence stops
 in the same way on seed 10. A stop written 0.3 us after RUN fails the checks
