@@ -123,6 +123,7 @@ type
     abort_stop: boolean;
     abort_halt: boolean;
     dropped: boolean;
+    next_written: boolean;
     fetch_state: fetch_state_t;
     fetch_pointer: desc_t;
     fetch_outstanding: boolean;
@@ -796,6 +797,7 @@ startstate "lists"
     rows[m].abort_stop := false;
     rows[m].abort_halt := false;
     rows[m].dropped := false;
+    rows[m].next_written := false;
     rows[m].fetch_state := F_READY;
     rows[m].fetch_pointer := 0;
     rows[m].fetch_outstanding := false;
@@ -1133,6 +1135,7 @@ begin
             r.run := false;
             r.abort_stop := true;
             r.dropped := r.dropped | r.alloc != r.dispatch;
+            r.next_written := false;
             r.alloc := r.dispatch;
             if r.fetch_outstanding then
               r.fetch_stale := true;
@@ -1145,6 +1148,7 @@ begin
             r.fetch_pointer := expect[m];
             r.dropped := false;
             r.halt_pending := false;
+            r.next_written := true;
           endif;
         case OP_START:
           r.run := true;
@@ -1163,6 +1167,7 @@ begin
           r.halt_pending := true;
         endif;
         r.dropped := r.dropped | r.alloc != r.dispatch;
+        r.next_written := false;
         r.alloc := r.dispatch;
         if r.fetch_outstanding then
           r.fetch_stale := true;
@@ -1171,6 +1176,8 @@ begin
 
       case A_REWIND:
         r.abort_core := false;
+        r.dropped := false;
+        r.halt_pending := false;
         rewound[m] := true;
         out_next.stop_clear := true;
         if r.starts > r.events then
@@ -1306,9 +1313,14 @@ begin
         out_next.command := descriptor_command(C_RELEASE, s.row1.desc, rs);
         out_next.word := port_word(C_RELEASE, s.row1.desc, 0, CODE_OK);
 
+      -- the first slot that an abort drops never ran, and the final names it
       case A_DROP:
         r.retire := step(r.retire);
         r.phase := P_ISSUED;
+        if aborting(r) & !r.halt_pending & !r.next_written then
+          r.halt_slot := rs;
+          r.halt_pending := true;
+        endif;
 
       case A_WALK_START:
         r.walk_pointer := s.entries[r.base];
@@ -1338,6 +1350,8 @@ begin
         if r.halt_pending | r.dropped then
           r.fetch_pointer := s.row0.desc;
         endif;
+        assert !s.row.abort_stop | s.row.abort_halt | s.row.abort_core | r.fetch_pointer = expect[m]
+               "DMA_NEXT after a stop is not the first descriptor that was not run";
         r.halt_pending := false;
         r.dropped := false;
       endswitch;
