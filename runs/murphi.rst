@@ -702,3 +702,141 @@ the sys reset are not modelled. Liveness runs on the self loops only, and the
 wait bounds are those of two slots. No RTL test was written or run for the
 three faults, and what is said of the RTL of the dma branch comes from
 reading it.
+
+A stop before the first burst
+-----------------------------
+
+A stop that found the running descriptor dispatched but before its first
+burst let the master discard it, and the retire action dropped it without a
+write-back. Stop final then set DMA_NEXT to the queued descriptor dropped
+behind it, or left the fetch pointer, which was past it too. Commit 75b31fe
+makes the drop step record the first slot that an abort drops as the halt
+slot, unless halt pending is set or DMA_NEXT has been written since the abort
+began (a new next-written bit), and makes the rewind clear the dropped and
+halt pending bits. The model of ab7ae96 follows it and asserts at every stop
+final without a halt or core abort beside it that DMA_NEXT is the first
+descriptor that was not run, the ghost that the list-order check keeps.
+
+The stops of ``murphi/run.sh`` run on the self loop of channel 7, on which
+every descriptor is descriptor 0, so the new assertion cannot fail there.
+Other shapes with stops were run by hand with the three fixes.
+
+.. list-table:: Channel 7 with stop, DMA_NEXT and start, outside ``murphi/run.sh``
+   :header-rows: 1
+
+   * - List
+     - Drop step without the record
+     - Model of ab7ae96
+   * - ring of two
+     - fails after 416,974 states (13 s), ``DMA_NEXT after a stop is not
+       the first descriptor that was not run``
+     - no error in 49.2 million states when a time-out of 1,500 s stopped
+       it
+   * - chain of two
+     - passes, 3,265,496 states
+     - passes, 4,653,940 states, 147 s
+   * - chain of three
+     - not run
+     - no error in 9.4 million states at the time-out of 300 s
+
+The chain of two stops before a first burst only at its END_OF_CHAIN
+descriptor, at which the fetch pointer already stands, so it passes without
+the record as well. A probe assertion in the drop step showed that such a
+stop is reached (108,030 states).
+
+``murphi/run.sh`` on ab7ae96 ended with ``murphi: all check runs as
+required`` after 1,729 s, with another session's runs sharing the machine.
+The message model gave the state counts of the first section. The pipeline
+model explores fewer states on channels 0 to 5, because the rewind now
+clears the dropped and halt pending bits, and more where DMA_NEXT is
+written, because of the next-written bit. ``murphi/run.sh --planted`` on
+ab7ae96 ended with ``murphi: all planted runs as required`` after 527 s, all
+19 caught.
+
+.. list-table:: ``murphi/run.sh``, pipeline model, states
+   :header-rows: 1
+
+   * - Channels, list, other settings
+     - 8a722f6
+     - ab7ae96
+     - Time
+   * - 7, every shape, one failed burst
+     - 331,362
+     - 331,362
+     - 45 s
+   * - 7, self loop, one failed burst, liveness
+     - 4,072
+     - 4,072
+     - 33 s
+   * - 6 and 7, chain of three, one failed burst
+     - 1,574,168
+     - 1,574,168
+     - 81 s
+   * - 7, self loop, stop, DMA_NEXT and start with one abandon
+     - 731,630
+     - 755,680
+     - 51 s
+   * - 6 and 7 idle, DMA_NEXT writes to both with one abandon, latency
+     - 2,716
+     - 6,346
+     - 30 s
+   * - 4, ring of two
+     - 1,908,440
+     - 1,657,591
+     - 79 s
+   * - 4, ring of three as one frame
+     - 1,644,183
+     - 1,387,976
+     - 72 s
+   * - 4, lead-in
+     - 5,414,136
+     - 4,536,243
+     - 185 s
+   * - 4, self loop, liveness
+     - 87,464
+     - 81,083
+     - 52 s
+   * - 4, self loop, one failed burst (a core reset of a halted channel)
+     - 105,001
+     - 97,371
+     - 41 s
+   * - 4, chain of three
+     - 1,435,623
+     - 1,187,022
+     - 71 s
+   * - 4, chain of one, DMA_NEXT writes with one abandon, latency
+     - 1,239,088
+     - 1,161,117
+     - 76 s
+   * - 4 and 5, chain of one
+     - 36,996
+     - 29,850
+     - 38 s
+   * - 0, ring of two
+     - 2,157,846
+     - 1,907,111
+     - 102 s
+   * - 2, ring of two
+     - 2,345,606
+     - 2,062,220
+     - 107 s
+   * - 0, ring of three as one frame
+     - 1,008,335
+     - 873,401
+     - 66 s
+   * - 0, lead-in
+     - 5,775,009
+     - 4,942,107
+     - 211 s
+   * - 0, self loop, liveness
+     - 68,725
+     - 64,461
+     - 51 s
+   * - 0 and 1, chain of one
+     - 137,910
+     - 118,419
+     - 50 s
+
+Neither a write of DMA_NEXT while a stop drains a descriptor dropped before
+its first burst nor the rewind's clear of the two bits is reached by a run of
+``murphi/run.sh`` that would fail without it, and no unit case covers them.
