@@ -1932,7 +1932,12 @@ fe2ea12 in the same runs (7,673 against 7,674 LUT positions, 6,052 against
 flops into the table address flop on seeds 1 and 3 and from a processor flop
 into the state-table write data on seed 2, with 8.6 to 9.0 ns of routing.
 Seed 2 keeps 0.26 ns of margin. Both runs were made side by side, three
-seeds at a time, on a machine shared with other place and route runs.
+seeds at a time, on a machine shared with other place and route runs. Seed 2
+of commit 75b31fe, which adds the next-written bit and the record of a
+dropped slot, reaches 90.79 MHz (7,799 LUT positions, 6,060 flip-flops). Its
+worst path lies in master 7, from its burst address through the burst size
+into a flop beside its input FIFO, with 7.68 ns of routing. Seeds 1 and 3
+were not run on that commit.
 
 Changes of behaviour
 --------------------

@@ -721,6 +721,22 @@ delivery register of the masters, which now load from the S4 output flops,
 so the boundary gap and the master timing are unchanged by it. Register
 accesses take one cycle more.
 
+Commit 75b31fe adds a bit to the state row (next written) and the record of
+a slot that an abort drops before its first burst, both in S4 of the
+processor. ``flow/ooc.sh`` ran seed 2 alone on it, one core, beside the
+Murphi runs of ab7ae96, in 1,918 s::
+
+    clock clk_sys: 90.79 MHz achieved, 83.33 MHz constraint
+    LUT4 6597, CCU2C 601 (1202 LUT positions), LUT total 7799, FF 6060
+    placed TRELLIS_COMB 8837 of 83640, TRELLIS_FF 6060
+
+Its worst path (3.33 ns of logic, 7.68 ns of routing) runs inside master 7,
+from a flop of its burst address through the burst size into a flop beside
+its input FIFO, so no processor path is among the slowest. Synthesis alone
+gives 6,597 LUT4 and 6,060 flip-flops against 6,489 and 6,056 for its parent
+406408a (the four flip-flops are the new bit in S1 to S4). Seeds 1 and 3 were
+not run.
+
 Resources
 ---------
 

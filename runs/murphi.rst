@@ -745,7 +745,7 @@ the record as well. A probe assertion in the drop step showed that such a
 stop is reached (108,030 states).
 
 ``murphi/run.sh`` on ab7ae96 ended with ``murphi: all check runs as
-required`` after 1,729 s, with another session's runs sharing the machine.
+required`` after 1,729 s, beside a place and route run and unit tests.
 The message model gave the state counts of the first section. The pipeline
 model explores fewer states on channels 0 to 5, because the rewind now
 clears the dropped and halt pending bits, and more where DMA_NEXT is

@@ -99,13 +99,14 @@ on the final commit (see Known issues).
   view.
 - `make model` passes 29 Murphi configurations (message model and the
   pipeline model of the shared descriptor processor, with the ring of three
-  and channels 0 to 3) and its planted run catches 19 plants (commit 8a722f6
-  and 81da4c7, `runs/murphi.rst`). The three plan faults it found are fixed
+  and channels 0 to 3) and its planted run catches 19 plants (commit ab7ae96,
+  `runs/murphi.rst`). The three plan faults it found are fixed
   in the RTL (generation on retire d179f67, two word registers in the
   masters, the register turn cleared by a squash in c177d16).
 - The planted faults of `tests/mutation/table.csv` are all caught.
 - Out of context: DMA engine 88.22, 85.15 and 85.41 MHz on seeds 1 to 3
-  against the 83.33 MHz aim (commit 23d9710, `runs/dma-area.rst`); memory
+  against the 83.33 MHz aim (commit 23d9710, `runs/dma-area.rst`) and
+  90.79 MHz on seed 2 of 75b31fe; memory
   system clk_mem 144.05 to 149.59 MHz (2ac17cf, `runs/mem-ooc.rst`); SDRAM
   controller 173.19 to 201.49 MHz against 167 (speed grade 8, 9f8835d); USB
   port 185.43 to 194.97 MHz (`runs/usb-rate.rst`); median select
@@ -147,7 +148,7 @@ What is open is listed below.
 | Hand-off floorplan | Seed 13 with each median network in its own quarter (`flow/floorplan_networks.py`) routed in a third of the time of the seeds without it, one sample on each side. The release flow still places without a floorplan by default (`doc/pins.rst`, Floorplan). |
 | Release runs on the final commit | Line coverage, the netlist smoke test and the four-state run were last made on d6e77a3 and 085e91a, before the shared DMA processor; `make release` has not run from a clean checkout of the final commit. |
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 70,988 of 83,640 LUT positions (84%, fb5f06b) against the 83% aimed at. |
-| DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 (23d9710); the completion generation fixes (d179f67, 295e9fc) and the register-turn fix (c177d16) have no out-of-context run. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. |
+| DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 of 23d9710 and 0.99 ns on seed 2 of 75b31fe, which includes the completion generation fixes (d179f67, 295e9fc), the register-turn fix (c177d16) and the stop mend; seeds 1 and 3 have not been run since 23d9710. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. |
 | Model checking limits | The pipeline model runs rings on one channel at a time with two queue slots and one core reset a run, and leaves out the ring of three with three one-descriptor frames, display mode, pushed descriptors, check codes, failed fetches, the count table, channel 7's direction switch and the sys reset. Its lead-ins take 200 s and 229 s against the five-minute limit (`runs/murphi.rst`). |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in the chapters. TXE_N has 0.18 ns of setup to the falling edge and WR_N 0 ns of output hold on those figures (`doc/host.rst`). |
 | Underrun color after a pix reset | The pix copy of UNDERRUN_COLOR returns to 0x40_4040 on a pix reset and is taken again only when the crossing's request toggle is 1, so after an even number of transfers since the sys reset underrun lines show 0x40_4040 while the register reads the written value (found by reading the RTL, not by a test, `doc/interface.rst`). |
