@@ -814,20 +814,100 @@ FIFO paths left the top of the clk_mem list. Its worst path now runs from the
 reset synchronizer of the read FIFO's write side (``read_fifo.wr_reset``)
 into the controller's command choice, 8.90 ns with 7.25 ns of routing across
 x 2 to 46. Seed 13 of 4e44238 was stopped at hand-in with 40,744 arcs left
-at 2,845 s. No crossing report or pack was made of pnr I. ``pnr-fb5f06b-placement.png`` is its placement, read from the routed
-netlist. The median networks (blue and red) fill the four quarters, the DMA
-(amber) sits between them in the middle of the die, and the memory system
-(purple) lies beside it toward the SDRAM pins on the left edge.
+at 2,845 s. No crossing report or pack was made of pnr I.
+
+Commit 5623497: the four-seed table
+-----------------------------------
+
+Commit 5623497 adds three changes to 4e44238 and its successors: the DMA
+processor names a descriptor that a stop drops before its first burst (one
+state-row bit), the 58 SDRAM outputs drive 12 mA with fast slew, and the
+SDRAM clock phase and the read DELAYG become 3 steps and 80 taps. It was
+synthesized and placed and routed by ``make pnr`` (``flow/pnr_seeds.sh`` on
+seeds 3, 1, 2 and 4, static placer, router1, no floorplan, one core each,
+side by side with a fifth run of the crossing plant and the release
+simulations). Synthesis gives 71,055 LUT positions (85%), 56,078
+flip-flops, 151 EBR and 76 multipliers, 67 LUT positions more than fb5f06b.
+Each seed took 11 to 14 minutes of annealing after the static placer and
+about 24 minutes to place in all.
+
+.. list-table:: ``flow/pnr_seeds.sh`` on 5623497, MHz (pnr J)
+   :header-rows: 1
+
+   * - Seed
+     - clk_mem (125)
+     - clk_sys (62.5)
+     - clk_core (50)
+     - clk_pix (71)
+     - clk_usb (60)
+     - Routing time
+   * - 3 (committed)
+     - 119.49
+     - 70.00
+     - 71.25
+     - 154.11
+     - 83.42
+     - 4,542 s
+   * - 1
+     - 115.98
+     - 67.81
+     - 64.13
+     - 158.86
+     - 87.73
+     - 7,687 s
+   * - 2
+     - 105.61
+     - 77.07
+     - 55.41
+     - 149.52
+     - 76.10
+     - 6,560 s
+   * - 4
+     - 110.46
+     - 73.20
+     - 79.96
+     - 138.91
+     - 83.65
+     - 5,821 s
+
+No seed reports a hold violation. The TXE_N half-cycle paths take 4.82 to
+7.15 ns of 8.33 ns. clk_mem misses on every seed, so the script ends with
+"no seed meets every clock" and writes no release seed. The worst clk_mem
+path of seeds 3, 4 and 2 is the controller's write-room compare: the read
+pointer of the command FIFO addresses its LUT RAM, and the burst length read
+there is compared with the level of the write-data FIFO (8.37, 9.05 and
+9.47 ns, of which 2.66 ns is logic and 5.71 to 6.81 ns routing). Seed 1's
+is the path of pnr I, from the mem domain's reset register into the
+controller's command choice (8.62 ns, 6.97 ns of routing). Neither path was
+changed in this commit.
+
+The routed crossing report (``flow/crossing_report.py <build> --seed N``,
+with the handshake rows that name their registers) was run on all four
+seeds. Each gives 97 crossing registers and 1,123 bits, 89 within their
+bound and 8 listed asynchronous inputs. The tightest bounded crossing is
+the range table's zero flag from sys to core, 8.30 to 11.72 ns against
+16.00 ns. ``flow/pack_bitstream.sh`` packs only a seed that meets every
+clock, so ``make bitstream`` fails and ``bitstream-pack`` stays listed.
+ecppack run by hand on the configuration of each seed (not through the
+flow) wrote a bitstream of 2,277,743 bytes without an error, so the
+routing, block RAM, multiplier and slice words of the whole design do pack.
+No bitstream is kept.
+
+PLANT_RESULT
+
+``pnr-5623497-placement.png`` is the placement of seed 3, read from the
+routed netlist. The forward median networks (blue) fill the upper right and
+the bottom, the backward ones (red) run across the middle, the DMA (amber) takes the upper left corner with the trace
+(brown) beside it, and the memory system (purple) lies below the DMA toward
+the SDRAM pins on the left edge.
 
 Not done
 --------
 
-Two seeds of fb5f06b have routed (pnr G and H), with clk_sys and the three
-slower clocks met and clk_mem missed on both, so the seed table of
-``flow/pnr_seeds.sh`` (the committed seed and three others) has not been
-made by that script and no bitstream was packed. With the fix of pnr G's
-path (4e44238, pnr I) clk_mem reaches 112.31 MHz, and its new worst path, a
-reset synchronizer output into the controller's command choice, has no fix
-yet, nor has pnr H's write-room compare. nextpnr gives no worst
-hold slack figure when no hold path fails, so the hold result is only that
-none is negative in its model.
+The committed seed and the three others of 5623497 route with clk_sys,
+clk_core, clk_pix, clk_usb and hold met, and all four miss clk_mem (105.61
+to 119.49 MHz against 125). No release seed exists, so no bitstream was
+packed by the flow. The controller's write-room compare and the reset path
+into its command choice have no fix yet. nextpnr gives no worst hold slack
+figure when no hold path fails, so the hold result is only that none is
+negative in its model.

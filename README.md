@@ -18,8 +18,8 @@ in `runs/`.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist, the planted-fault check, a small design with every I/O cell of the pin plan routed and packed with ecppack | 12.7 minutes for `.ci/run` with `-j6` on 15 cores while two place and route runs shared the machine (clean clone of 639db32: 3,867 top-level checks, 99 crossing registers and 1,031 bits listed) |
-| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, then the bitstream and the routed crossing report of the seed that meets every clock | several hours; one place and route seed took about 25 minutes to place and 52 minutes to route on fb5f06b, and the seed table fails while clk_mem misses (`runs/pnr-top.rst`) |
+| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist and the SDRAM budget check, the crossing plant (two raw crossings that the netlist report must reject), the planted-fault check, a small design with every I/O cell of the pin plan routed and packed with ecppack | 13.0 minutes for `.ci/run` with `-j6` on 15 cores while five place and route runs shared the machine (clean clone of c2a190f: 4,056 top-level checks, 97 crossing registers and 1,031 bits listed, both planted crossings rejected) |
+| `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, the crossing plant placed and routed, then the bitstream and the routed crossing report of the seed that meets every clock | several hours; each place and route seed of 5623497 took about 24 minutes to place and 76 to 128 minutes to route, and the seed table fails while clk_mem misses (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol and of the shared descriptor processor's pipeline (rumur) | 32 minutes at a machine load of about 10 (commit 8a722f6) |
 
 The test command that CI runs is `make -j6 --output-sync=target test`
@@ -66,29 +66,33 @@ on the final commit (see Known issues).
   domain reset alone and the core clock stop and step in mid-traffic with the
   display running, the first cycle after each counted inside the design,
   display sync, refresh interval and DMA resumption checked through each).
-  3,867 checks pass with no listed miss (CI on a clean clone of 639db32), and the views agree
+  and the DMA stop sequence (channel 7 stopped while a dispatched
+  descriptor waits for its first burst, then restarted).
+  4,056 checks pass with no listed miss (CI on a clean clone of c2a190f), and the views agree
   on outputs, cycle counts, register reads, display and trace checksums.
 - Top-level testbench at full size in both views (`make top-full` on a clean
-  clone of cc49bfc, with the shared DMA processor, 34 minutes): 3,241 checks
+  clone of d46feba): 3,430 checks
   pass with no listed miss, both refined fields bit-exact, and the views
-  agree on every compared entry of the full, control, display, reset and
-  rates sequences.
+  agree on every compared entry of the full, control, display, reset, DMA
+  stop and rates sequences.
 - Full-length rate run in both views (rates sequence, `runs/rates.rst`):
   pairs 21 to 23 of a 24-pair clip in the specification's clip layout run
   back to back while the display scans out 1280x800 at 60 Hz. Each pair takes
   15.14 to 15.22 ms (33.3 ms allowed), the display shows four whole frames one
   refresh apart with no underrun, the top pair is loaded over USB at full size
   (60.0 MB/s), and both refined fields are bit-exact (commits fe2ea12 and
-  cc49bfc; five frames on f159001 with the per-channel DMA). The SDRAM carries data in
+  cc49bfc, the same figures on a clean clone of d46feba; five frames on f159001 with the per-channel DMA). The SDRAM carries data in
   93.4% of its cycles while the pairs run, and 30 pairs per second with the
   display load it with 245.9 MB/s (busy 52.6% of the time) against the
   requirements' 240 MB/s of 350 MB/s.
 - Unit testbenches written from the specification by engineers other than the
   designers pass: median select (285,882 checks), core in both views (43,627),
-  DMA (1,150 a run on seeds 1 to 10 in both views, commit 75b31fe, with the
+  DMA (1,266 a run on seeds 1 to 10 in both views, commit 9b21b2c, with the
   cases of the review findings R21 to R29 and R33, withdrawn register
   requests, eight channels with a register access in one cycle and the
-  Murphi pipeline counterexamples), memory
+  Murphi pipeline counterexamples and a stop, a failed fetch, a check error
+  and a core reset while a dispatched descriptor waits for its first
+  burst), memory
   system (27 on seeds 1 to 10 in both views, commit 2ac17cf, with a restart
   at every burst slot and the SDRAM pins through the power-up reset), host
   bridge (492), register bus with the time-out (2,114, both views, 734a244),
@@ -112,16 +116,17 @@ on the final commit (see Known issues).
   port 185.43 to 194.97 MHz (`runs/usb-rate.rst`); median select
   107.84 MHz against 67 and the whole refinement core 91.35 to 95.94 MHz
   (`runs/median-ooc.rst`, `runs/core-ooc.rst`).
-- Place and route of the whole design with the shared DMA processor
-  (`runs/pnr-top.rst`, fb5f06b): 70,988 LUT positions (84%), 56,044
-  flip-flops, 151 EBR, 76 multipliers. Seed 13, with each median network in
-  its own quarter, routed in 52 minutes (pnr G) and seed 3, the committed
-  seed, in 85 minutes (pnr H). clk_sys is met on both (77.58 and 73.41 MHz
-  against 62.5), as are clk_core (68.62, 62.84 against 50), clk_pix (157.06,
-  150.26 against 71) and clk_usb (88.56, 84.52 against 60); nextpnr reports
-  no hold violation; the half-cycle TXE_N paths take at most 5.52 ns of
-  8.33; the routed crossing reports find all 97 crossing registers (1,123
-  bits) within their bounds or listed as asynchronous. clk_mem misses on both
+- Place and route of the whole design on the committed seed and three others
+  (`make pnr` on 5623497, pnr J, `runs/pnr-top.rst`): 71,055 LUT positions
+  (85%), 56,078 flip-flops, 151 EBR, 76 multipliers. All four seeds route
+  (76 to 128 minutes) and meet clk_sys (67.81 to 77.07 MHz against 62.5),
+  clk_core (55.41 to 79.96 against 50), clk_pix (138.91 to 158.86 against
+  71) and clk_usb (76.10 to 87.73 against 60); nextpnr reports no hold
+  violation; the half-cycle TXE_N paths take at most 7.15 ns of 8.33. The
+  routed crossing report of every seed finds 97 crossing registers (1,123
+  bits), 89 within their bounds and 8 listed as asynchronous, the tightest
+  11.72 ns of 16.00. ecppack, run by hand on each seed's configuration,
+  packs the whole design without an error. clk_mem misses on every seed
   (known issues).
 - Router congestion was read from router2 heatmaps (c4eca2d): the
   per-channel DMA held 36% of the overuse in 15% of the tiles, which the
@@ -134,9 +139,14 @@ on the final commit (see Known issues).
   (`doc/memory.rst`, arithmetic checked by `flow/sdram_budget.py` in
   `make synth`, smallest margin 0.57 ns), USB (`doc/host.rst`), video output
   (`doc/display.rst`), clock and reset inputs (`doc/clocks_resets.rst`).
-- Line coverage 95.2% (3,179 of 3,338 lines, d6e77a3), four-state run and
-  netlist smoke test (085e91a) passed on the commits named; they were not
-  repeated with the shared DMA processor.
+- Line coverage 95.6% (3,535 of 3,696 lines), the netlist smoke test and the
+  four-state run pass on a clean clone of d46feba, whose RTL is that of
+  5623497 (`make coverage netlist-smoke four-state top-full`).
+- The crossing report names the registers of every handshake row, and the
+  crossing plant (a raw sys-to-pix level in the display and a raw sys-to-core
+  level in the core control) makes it fail in the netlist mode, both
+  planted levels reported unlisted (`tests/crossings/plant.sh`,
+  `doc/crossings.rst`). PLANT_ROUTED
 
 What is open is listed below.
 
@@ -144,11 +154,11 @@ What is open is listed below.
 
 | Item | State and cause |
 |---|---|
-| clk_mem in the routed design | Both routed seeds of the shared-processor design miss clk_mem: seed 13 (pnr G) at 106.26 MHz on the read-data bridge FIFO's synchronized read pointer, decoded from gray code, subtracted and compared for the registered write ready (9.41 ns, fifteen levels), and seed 3 (pnr H) at 104.19 MHz on the burst length read from the command FIFO and compared with the write-data FIFO's level for the controller's write-room flag (9.60 ns, eleven levels, 6.93 ns of routing across x 6 to 46). Commit 4e44238 decodes the read pointer into a flop of its own, and its seed 3 (pnr I) reaches 112.31 MHz with clk_sys at 69.54 and no hold violation; its worst path now runs from the reset synchronizer of the read FIFO's write side into the controller's command choice (8.90 ns, 7.25 ns of routing across x 2 to 46). That path and the write-room path have no fix yet; the memory chapter notes that removing it changes the command schedule. Earlier attempts: pnr F (91.77 MHz, the read FIFO level into the RAM write enable, fixed in e9aefec and 868c2c5) (`runs/pnr-top.rst`). |
-| Four-seed table and bitstream | Seeds 13 and 3 of fb5f06b have routed and miss clk_mem, so the table of `flow/pnr_seeds.sh` (the committed seed and three others), the bitstream of a seed that meets every clock (listed miss `bitstream-pack`) and its routed crossing report do not exist. Seed 2 was stopped with 55,117 arcs left. Both routed configurations used the old WR_N pin (T3), which ecppack cannot pack; WR_N is now on P1. |
+| clk_mem in the routed design | Every seed of 5623497 misses clk_mem (119.49, 115.98, 105.61 and 110.46 MHz on seeds 3, 1, 2 and 4 against 125, pnr J). On seeds 3, 4 and 2 the worst path is the controller's write-room compare, the burst length read from the command FIFO's LUT RAM compared with the level of the write-data FIFO (8.37 to 9.47 ns, 2.66 ns of logic, 5.71 to 6.81 ns of routing); on seed 1 it runs from the mem domain's reset register into the controller's command choice (8.62 ns, 6.97 ns of routing), the path that pnr I found. Neither has a fix yet; the memory chapter notes that removing the write-room flag changes the command schedule. Earlier attempts: pnr F (91.77 MHz, the read FIFO level into the RAM write enable, fixed in e9aefec and 868c2c5), pnr G and H (106.26 and 104.19 MHz, the read pointer decode, fixed in 4e44238), pnr I (112.31 MHz) (`runs/pnr-top.rst`). |
+| Four-seed table and bitstream | `make pnr` on 5623497 made the table of the committed seed and three others, and it fails because no seed meets clk_mem. No release seed exists, so `make bitstream` (listed miss `bitstream-pack`) and `make crossings` fail; the routed crossing reports were made with `--seed` on every seed, and ecppack packs each configuration by hand. |
 | Hand-off floorplan | Seed 13 with each median network in its own quarter (`flow/floorplan_networks.py`) routed in a third of the time of the seeds without it, one sample on each side. The release flow still places without a floorplan by default (`doc/pins.rst`, Floorplan). |
-| Release runs on the final commit | Line coverage, the netlist smoke test and the four-state run were last made on d6e77a3 and 085e91a, before the shared DMA processor; `make release` has not run from a clean checkout of the final commit. |
-| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 70,988 of 83,640 LUT positions (84%, fb5f06b) against the 83% aimed at. |
+| Release runs on the final commit | `make release` has not run whole from one clean checkout. Its simulation runs (coverage, netlist smoke, four-state, full size) ran on a clean clone of d46feba and its place and route on 5623497, which have the same RTL; the occlusion figures (add02a6) and the out-of-context runs (23d9710, 75b31fe and earlier) were not repeated. |
+| LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 71,055 of 83,640 LUT positions (85%, 5623497) against the 83% aimed at. |
 | DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 of 23d9710 and 0.99 ns on seed 2 of 75b31fe, which includes the completion generation fixes (d179f67, 295e9fc), the register-turn fix (c177d16) and the stop mend; seeds 1 and 3 have not been run since 23d9710. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. |
 | DMA stop and halt details | The next-written bit, which keeps a DMA_NEXT written during a drain, and the rewind's clearing of the dropped and halt pending bits are exercised by no test: with the bit removed all 1,150 DMA unit checks still pass (seeds 1 to 4, FPGA view), and the Murphi configuration that could show it (channel 7 ring of two with stops) ran 49.2 million states without an end at its 1,500 s time-out. Found by reading the RTL and not tested: a CLEAR_ERROR write while a halt drains clears halt pending and the halt abort, so no halt final runs; after END_OF_CHAIN, DMA_NEXT keeps naming the last descriptor, which has run, and the documents do not state DMA_NEXT there. |
 | Crossing report matching | A handshake register is found by the `always_ff` block that assigns it, so any other register of that block passes as the named one, for capture and for launch (the largest such blocks are in `core_control.sv`, 81 flops, and `core_registers.sv`, 113). In the routed mode the delay shown for an unlisted path from a wrong launching register is the worst from that domain, not from that register (`doc/crossings.rst`, Handshake registers). |
