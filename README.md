@@ -40,6 +40,17 @@ Icarus Verilog 13) are expected on PATH.
 | `murphi` | Murphi models of the descriptor protocol |
 | `flow`, `constraints` | synthesis, place-and-route and lint scripts, pin plan generator and LPF |
 
+Scripts of earlier place and route runs stay in `flow/` outside `make
+release` and CI. Each was last run at the commit named, and none was run
+since.
+
+| Script | Use | Last run |
+|---|---|---|
+| `flow/floorplan.py` (`FLOORPLAN=` of `flow/pnr_top.sh`) | region for the SDRAM controller, its phy and the speed bridge | seeds 1 and 2 of 16b95a3 |
+| `flow/floorplan_networks.py` | each median network in its own quarter | seed 13 of fb5f06b (pnr G) |
+| `flow/route_clocks.py` (`ROUTE_TIMING=0` of `flow/pnr_top.sh`) | routing in a second nextpnr without timing weights | e9aefec and 868c2c5 |
+| `flow/heatmap_png.py` | router2 congestion heatmaps | seed 5 of c4eca2d |
+
 ## Status
 
 What is met, with the commit or run record each figure comes from. Figures
