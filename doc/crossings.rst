@@ -394,10 +394,15 @@ Results
 synthesized netlist without delays, and ``make test`` runs it on the netlist
 of its own synthesis. On commit 7916fe4 it finds 99 crossing registers with
 1,031 bits, and every one of them matches a structure of this chapter, 20 of
-them with 290 bits as handshake registers. The count of registers moves
+them with 290 bits as handshake registers. On commit c2a190f it finds 97
+registers with the same 1,031 bits. The count of registers moves
 between commits because synthesis groups some capture flops under other
 names. A register without a net name of its own is reported by its source
-file and line. The routed delays are reported with the release runs.
+file and line. The routed delays are reported with the release runs. On
+the four routed seeds of commit 5623497 the report finds 97 crossing
+registers with 1,123 bits, 89 within their bound and 8 listed asynchronous
+inputs, the tightest the range table's zero flag at 8.30 to 11.72 ns against
+16.00 ns (run record Whole-design place and route).
 
 With ``u_display.u_registers.underrun_color`` as the launching register of
 the sys to pix row of ``u_display``, the 24 bits of the underrun color

@@ -956,8 +956,9 @@ run on a small design of its own with ``display_unit`` under
 ``u_system.u_display``, two PLLs with the design's settings and nextpnr
 ``--sdf`` on seed 1. It passes with 10 crossing registers and 65 bits, both
 display rows matched, and with the two raw paths it fails with both unlisted
-(0.94 and 1.24 ns), where the report of 406408a passes all 11 registers. No
-routed run of the whole design has been made with commit 7916fe4.
+(0.94 and 1.24 ns), where the report of 406408a passes all 11 registers.
+The routed reports of the four seeds of 5623497, which holds 7916fe4, are
+given in the run record of the whole-design place and route.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
