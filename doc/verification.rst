@@ -1761,9 +1761,8 @@ Crossing plant
 
 ``tests/crossings/plant.sh`` checks that ``flow/crossing_report.py`` rejects a
 raw crossing inside an instance that has rows in the handshake register table
-of the chapter Clock crossings. It copies ``rtl/``, ``flow/``,
-``constraints/``, ``doc/pins.rst`` and ``tests/known_misses.txt`` into its
-build folder and applies ``tests/crossings/raw_levels.patch`` to the copy with
+of the chapter Clock crossings. It copies the working tree, without
+``build/`` and ``.git``, into its build folder and applies ``tests/crossings/raw_levels.patch`` to the copy with
 ``patch --fuzz=0``, and it fails when a hunk does not apply. The plant adds a
 single-bit level to each of two modules, sampled on the destination clock by
 one flop without a synchronizer.
@@ -1786,8 +1785,9 @@ one flop without a synchronizer.
      - clk_core
      - XOR into ``core_clock_enable``
 
-The copy is synthesized by its own ``flow/synth_top.sh``, and the report of
-the working tree reads the result. In the netlist mode the report runs with
+The copy is synthesized by its own ``flow/synth_top.sh``. The report and the
+crossing chapter of the working tree are then copied into it and run there,
+because the report reads the RTL sources that the netlist was made from. In the netlist mode the report runs with
 ``--netlist``. With ``--routed SEED`` the copy is also placed and routed by
 ``flow/pnr_top.sh`` on that seed and the report runs with ``--seed SEED``. A
 routed run that misses a clock is still reported, because its routed netlist
@@ -1809,6 +1809,14 @@ The netlist mode took 5.5 minutes alone on commit c92e468 at a machine load
 of about 4, almost all of it synthesis and pack, so it runs in ``make test``.
 The routed mode adds one place and route of the whole design on one core to
 ``make release``.
+
+With the report of 406408a, whose rows are instance paths, the netlist mode
+fails: both planted captures are accepted as handshake registers. With the
+rows that name their registers (from a510e51) it passes, both planted levels
+reported unlisted (5 min 36 s on 564bd4f, and in CI on c2a190f).
+The routed mode has no result on the whole design. The planted copy was
+stopped while routing on seeds 3 and 4 of 564bd4f (run record Whole-design
+place and route).
 
 Results
 -------

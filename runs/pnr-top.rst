@@ -893,7 +893,16 @@ flow) wrote a bitstream of 2,277,743 bytes without an error, so the
 routing, block RAM, multiplier and slice words of the whole design do pack.
 No bitstream is kept.
 
-PLANT_RESULT
+The crossing plant (``tests/crossings/plant.sh --routed``, the RTL of
+5623497 with the two planted levels, commit 564bd4f) was placed and routed
+on seed 3 beside the four seeds, and on seed 4 from the time the seed table
+ended. Seed 4 was stopped with 58,490 arcs left after 3,312 s of routing.
+Seed 3 routed far more slowly than seed 3 of the unplanted design, with
+9,640 arcs left after 14,764 s, and it was stopped at hand-in. The two planted flops do not
+explain the difference, and no cause was read from the logs. The routed
+mode of the plant therefore has no result on the whole design. On a small
+routed design with the display unit the routed report rejects the same kind
+of raw level (release chapter, crossing report).
 
 ``pnr-5623497-placement.png`` is the placement of seed 3, read from the
 routed netlist. The forward median networks (blue) fill the upper right and
