@@ -1814,8 +1814,8 @@ With the report of 406408a, whose rows are instance paths, the netlist mode
 fails: both planted captures are accepted as handshake registers. With the
 rows that name their registers (from a510e51) it passes, both planted levels
 reported unlisted (5 min 36 s on 564bd4f, and in CI on c2a190f).
-The routed mode has no result on the whole design. The planted copy was
-stopped while routing on seeds 3 and 4 of 564bd4f (run record Whole-design
+The routed mode on seed 3 of 564bd4f passes, both planted levels reported
+unlisted beside 89 bounded and 8 listed crossings (run record Whole-design
 place and route).
 
 Results

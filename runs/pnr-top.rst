@@ -893,16 +893,15 @@ flow) wrote a bitstream of 2,277,743 bytes without an error, so the
 routing, block RAM, multiplier and slice words of the whole design do pack.
 No bitstream is kept.
 
-The crossing plant (``tests/crossings/plant.sh --routed``, the RTL of
+The crossing plant (``tests/crossings/plant.sh --routed 3``, the RTL of
 5623497 with the two planted levels, commit 564bd4f) was placed and routed
-on seed 3 beside the four seeds, and on seed 4 from the time the seed table
-ended. Seed 4 was stopped with 58,490 arcs left after 3,312 s of routing.
-Seed 3 routed far more slowly than seed 3 of the unplanted design, with
-9,640 arcs left after 14,764 s, and it was stopped at hand-in. The two planted flops do not
-explain the difference, and no cause was read from the logs. The routed
-mode of the plant therefore has no result on the whole design. On a small
-routed design with the display unit the routed report rejects the same kind
-of raw level (release chapter, crossing report).
+on seed 3 beside the four seeds. Its routing took 15,824 s, three and a half
+times that of the unplanted seed 3, and stalled twice near 20,000 and
+12,000 arcs; no cause was read from the log. The routed report fails with
+exactly the two planted levels unlisted, sys to core in 1.33 ns and sys to
+pix in 2.03 ns, beside 89 crossings within their bound and 8 listed (99
+registers, 1,125 bits), so the check passes. A second planted run on seed 4
+was stopped with 58,490 arcs left after 3,312 s once seed 3 had routed.
 
 ``pnr-5623497-placement.png`` is the placement of seed 3, read from the
 routed netlist. The forward median networks (blue) fill the upper right and

@@ -158,10 +158,8 @@ on the final commit (see Known issues).
   level in the core control) makes it fail in the netlist mode, both
   planted levels reported unlisted (`tests/crossings/plant.sh`,
   `doc/crossings.rst`).
-  Its routed mode has no result on the whole design: the planted copy was
-  stopped while routing on seeds 3 and 4 (`runs/pnr-top.rst`); on a small
-  routed design with the display unit the routed report rejects such a
-  level (`doc/release.rst`).
+  The routed mode rejects both as well on seed 3 of the planted copy of
+  5623497 (commit 564bd4f, `runs/pnr-top.rst`).
 
 What is open is listed below.
 
@@ -176,7 +174,7 @@ What is open is listed below.
 | LUT estimates | Measured against the requirement's estimates: the two sorter units take about 43,500 LUT positions against 26,000 (153 cells of 62 LUT positions per network, `doc/median.rst`; listed out-of-context miss `ooc-median-luts`); the DMA 7,649 against 7,200 with 20 EBRs against 12 (synthesized alone, commit 83593e4); the two weight generators about 4,360 against 4,000 (`doc/core.rst`); the trace 3,029 against 2,000 (fc56591, `doc/trace.rst`). The estimates are not changed. The whole design packs into 71,055 of 83,640 LUT positions (85%, 5623497) against the 83% aimed at. |
 | DMA timing margin and checks | Out of context the DMA meets 83.33 MHz with 0.26 ns to spare on seed 2 of 23d9710 and 0.99 ns on seed 2 of 75b31fe, which includes the completion generation fixes (d179f67, 295e9fc), the register-turn fix (c177d16) and the stop mend; seeds 1 and 3 have not been run since 23d9710. No property check proves the register access bound (21 cycles, 44 after a sys reset); the DMA unit testbench checks it on every access it makes and the register bus test on channel 7. |
 | DMA stop and halt details | The next-written bit, which keeps a DMA_NEXT written during a drain, and the rewind's clearing of the dropped and halt pending bits are exercised by no test: with the bit removed all 1,150 DMA unit checks still pass (seeds 1 to 4, FPGA view), and the Murphi configuration that could show it (channel 7 ring of two with stops) ran 49.2 million states without an end at its 1,500 s time-out. Found by reading the RTL and not tested: a CLEAR_ERROR write while a halt drains clears halt pending and the halt abort, so no halt final runs; after END_OF_CHAIN, DMA_NEXT keeps naming the last descriptor, which has run, and the documents do not state DMA_NEXT there. |
-| Crossing report matching | A handshake register is found by the `always_ff` block that assigns it, so any other register of that block passes as the named one, for capture and for launch (the largest such blocks are in `core_control.sv`, 81 flops, and `core_registers.sv`, 113). In the routed mode the delay shown for an unlisted path from a wrong launching register is the worst from that domain, not from that register (`doc/crossings.rst`, Handshake registers). The routed mode of the crossing plant has no result on the whole design, because the planted copy did not finish routing on seeds 3 and 4 of 564bd4f. |
+| Crossing report matching | A handshake register is found by the `always_ff` block that assigns it, so any other register of that block passes as the named one, for capture and for launch (the largest such blocks are in `core_control.sv`, 81 flops, and `core_registers.sv`, 113). In the routed mode the delay shown for an unlisted path from a wrong launching register is the worst from that domain, not from that register (`doc/crossings.rst`, Handshake registers). |
 | Random initial values | Under `+verilator+rand+reset+2`, seeds 10, 11 and 18 of the DMA stop sequence and seed 10 of the control sequence stop at time 0 in the pop-from-empty assertion of `core_fifo`, whose check is not gated by the reset (read in the RTL; the cause at time 0 was not traced further). The top-level runs use seed 1 (`doc/verification.rst`, DMA stop sequence). |
 | Model checking limits | The pipeline model runs rings on one channel at a time with two queue slots and one core reset a run, and leaves out the ring of three with three one-descriptor frames, display mode, pushed descriptors, check codes, failed fetches, the count table, channel 7's direction switch and the sys reset. Its lead-ins take 200 s and 229 s against the five-minute limit (`runs/murphi.rst`). |
 | Interface timing figures | The ECP5 I/O register and pad figures, the FT232H-class device figures, the -75 grade SDRAM figures, the video receiver's setup and hold, the clock skews and board traces, the oscillator and the PLL limits are assumed and marked as such in the chapters, and so are the SDRAM outputs' drive and slew adder, edge and output resistance and the board load they drive. Simultaneous switching and overshoot of the 58 SDRAM outputs at 12 mA with fast slew have not been analyzed (`doc/memory.rst`). TXE_N has 0.18 ns of setup to the falling edge and WR_N 0 ns of output hold on those figures (`doc/host.rst`). |
