@@ -18,7 +18,7 @@ in `runs/`.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist and the SDRAM budget check, the crossing plant (two raw crossings that the netlist report must reject), the planted-fault check, a small design with every I/O cell of the pin plan routed and packed with ecppack | 13.0 minutes for `.ci/run` with `-j6` on 15 cores while five place and route runs shared the machine (clean clone of c2a190f: 4,056 top-level checks, 97 crossing registers and 1,031 bits listed, both planted crossings rejected) |
+| `make test` | the CI set: lint in both views, model tests, unit testbenches, the short-frame top-level test in both views with the view comparison, whole-design synthesis and pack with the crossing report of its netlist and the SDRAM budget check, the crossing plant (two raw crossings that the netlist report must reject), the planted-fault check, a small design with every I/O cell of the pin plan routed and packed with ecppack | 15.0 minutes for `.ci/run` with `-j6` on 15 cores while two place and route runs shared the machine (clean clone of 3de6acf: 4,056 top-level checks, 97 crossing registers and 1,031 bits listed, both planted crossings rejected) |
 | `make release` | every full-size run: occlusion figures, 640x400 frame pairs in both views with the full-length rate run, out-of-context timing, place and route on four seeds, line coverage, netlist smoke test, four-state run, the crossing plant placed and routed, then the bitstream and the routed crossing report of the seed that meets every clock | several hours; each place and route seed of 5623497 took about 24 minutes to place and 76 to 128 minutes to route, and the seed table fails while clk_mem misses (`runs/pnr-top.rst`) |
 | `make model` | the Murphi models of the descriptor protocol and of the shared descriptor processor's pipeline (rumur) | 32 minutes at a machine load of about 10 (commit 8a722f6) |
 
@@ -79,7 +79,7 @@ on the final commit (see Known issues).
   display sync, refresh interval and DMA resumption checked through each).
   and the DMA stop sequence (channel 7 stopped while a dispatched
   descriptor waits for its first burst, then restarted).
-  4,056 checks pass with no listed miss (CI on a clean clone of c2a190f), and the views agree
+  4,056 checks pass with no listed miss (CI on clean clones of c2a190f and 3de6acf), and the views agree
   on outputs, cycle counts, register reads, display and trace checksums.
 - Top-level testbench at full size in both views (`make top-full` on a clean
   clone of d46feba): 3,430 checks
