@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import clock_targets
+import rst_table
 
 CLOCK_PIN = re.compile(r"^(CLK|CLKA|CLKB|CLKW|CLKR|WCK|SCLK|ECLK|CLK[0-3])$")
 CLOCK_NET = re.compile(r"(?:^|[.$])(clk_(?:mem_out|mem|sys|core|pix|usb|ref)|usb_clkout)$")
@@ -164,19 +165,10 @@ def crossings_doc(path, domains):
     section = re.search(r"^Handshake registers\n-+\n(.*?)(?=^\S.*\n[-=~]+\n|\Z)", text, re.M | re.S)
     if not section or section.group(1).count(".. list-table::") != 1:
         fail("%s has no Handshake registers table, or more than one" % path)
-    table = re.search(r"^\.\. list-table::.*\n(?:   :.*\n)*\n((?:   .*\n|\n)+)", section.group(1), re.M)
-    if not table:
-        fail("the Handshake registers section of %s has no list-table" % path)
-    rows = []
-    for line in table.group(1).rstrip("\n").split("\n"):
-        if line.startswith("   * - "):
-            rows.append([line[len("   * - "):]])
-        elif line.startswith("     - ") and rows:
-            rows[-1].append(line[len("     - "):])
-        elif line.startswith("       ") and rows:
-            rows[-1][-1] += " " + line.strip()
-        elif line.strip():
-            fail("unparsed line in the Handshake registers table: " + line.strip())
+    try:
+        rows = rst_table.list_table_rows(section.group(1)[section.group(1).index(".. list-table::"):])
+    except rst_table.TableError as error:
+        fail("the Handshake registers table of %s: %s" % (path, error))
     names = r"``[\w.]+``(?:, ``[\w.]+``)*"
     handshakes = []
     for row in rows[1:]:

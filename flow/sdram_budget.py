@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rst_table
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DOC = os.path.join(ROOT, "doc", "memory.rst")
 LPF = os.path.join(ROOT, "constraints", "flowref.lpf")
@@ -164,25 +167,6 @@ def print_budget(result):
         print("  %-45s %-48s %6.2f" % (window, arithmetic, margin))
 
 
-# list-table rows of one table of the chapter, each a list of cells
-def doc_table(text, title):
-    start = text.find(".. list-table:: %s" % title)
-    if start < 0:
-        return None
-    rows = []
-    for line in text[start:].splitlines()[1:]:
-        if line and not line.startswith(" "):
-            break
-        stripped = line.strip()
-        if stripped.startswith("* - "):
-            rows.append([stripped[4:]])
-        elif (stripped == "-" or stripped.startswith("- ")) and rows:
-            rows[-1].append(stripped[2:])
-        elif stripped and rows and not stripped.startswith(":"):
-            rows[-1][-1] += " " + stripped
-    return rows[1:]
-
-
 def settings_in_tree():
     problems = []
     with open(LPF) as handle:
@@ -217,10 +201,14 @@ def check(result):
     failures = settings_in_tree()
     tables = {}
     for title in ("Figures used (ns)", "Output loads", "Windows and margins (ns)"):
-        rows = doc_table(text, title)
+        try:
+            rows = rst_table.titled_rows(text, title)
+        except rst_table.TableError as error:
+            failures.append("%s, table '%s': %s" % (DOC, title, error))
+            rows = []
         if rows is None:
             failures.append("%s has no table '%s'" % (DOC, title))
-        tables[title] = {row[0]: row for row in rows or []}
+        tables[title] = {row[0]: row for row in (rows or [])[1:]}
 
     documented = tables["Figures used (ns)"]
     for key, label, low, high, source in FIGURES:

@@ -59,7 +59,7 @@ fi
 # the report reads the planted sources, so the current report runs inside the copy
 echo "crossing plant: flow/crossing_report.py ${report[*]}"
 [ -d "$tree/flow" ] || { echo "crossing plant: no planted copy in $tree, so the report could not run" >&2; exit 1; }
-cp "$root/flow/crossing_report.py" "$root/flow/clock_targets.py" "$tree/flow/"
+cp "$root/flow/crossing_report.py" "$root/flow/clock_targets.py" "$root/flow/rst_table.py" "$tree/flow/"
 cp "$root/doc/crossings.rst" "$tree/doc/"
 status=0
 "$tree/flow/crossing_report.py" "$build" "${report[@]}" >"$build/crossings.txt" 2>"$build/crossings.err" || status=$?
