@@ -369,8 +369,10 @@ Run times
      - 8 to 12 min with one nextpnr at a time, of which 7 min is the median
        select
    * - pnr
-     - 7 to 8 min synthesis and pack, 15 to 22 min placement and 2 h 34 min
-       routing on the one seed that finished (pnr F)
+     - 7 to 8 min synthesis and pack, then for each seed of the four-seed
+       table about 24 min placement and 76 to 128 min routing, the four
+       seeds side by side on one core each (pnr J, run record Whole-design
+       place and route)
    * - crossings
      - 7 s in the structural mode
 
@@ -397,6 +399,11 @@ minutes, and the views agree on every compared entry of the full, control,
 display, reset and rates sequences. Run top-full E on fe2ea12 had failed two
 checks of the reset sequence, which cc49bfc fixed (the DMA access delay after
 a sys reset, now the specified bound, and a completion count fault).
+
+Run top-full F, a clean clone of commit d46feba, whose RTL is that of
+5623497, passes in both views with 3,430 checks and no listed miss, and the
+views agree on every compared entry of the control, DMA stop, full, rates
+and reset sequences (17, 10, 71, 17 and 11 entries).
 
 Full-length rates
 ~~~~~~~~~~~~~~~~~
@@ -425,6 +432,12 @@ minutes. Its rates sequence gave the same figures in both views.
      - 4,096,000 bytes at 60.0 MB/s, intact
    * - refined fields
      - bit-exact with the model
+
+In top-full F, with the shared DMA processor, the rates sequence gives
+15.22, 15.14 and 15.14 ms for pairs 21 to 23, 467.0 MB/s with data in 93.4%
+of the mem cycles and busy in 100.0%, the same load at 30 pairs per second
+and the USB load at 60.0 MB/s. The display shows four whole frames one
+refresh apart, where top-full C shows five.
 
 The run record of the full-length rate run gives the planted faults that
 each check failed on and what the run leaves out.
@@ -460,6 +473,9 @@ Four-state run
      - 16b95a3
      - Passes with the same figures as B (135,794 samples, none unknown),
        with the trace sources and the DMA fixes in place.
+   * - four-state E
+     - d46feba, clean clone
+     - Passes with the same figures as B, with the shared DMA processor.
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -605,7 +621,11 @@ control log of this run with an empty list, report the miss as unlisted. The FPG
 evaluated only at elaboration for the cell's INIT parameters. The memory
 system is now at 100% of 518 lines and the trace unit at 98.5%. Run coverage
 D, on a clean clone of 085e91a with the memory and DMA register changes, gives
-95.2% again (3,172 of 3,331 lines) with the same listed miss.
+95.2% again (3,172 of 3,331 lines) with the same listed miss. Run coverage
+E, on a clean clone of d46feba with the shared DMA processor, gives 95.6%
+(3,535 of 3,696 lines) with no listed miss. Its least covered files are the
+FPGA color distance cell (0 of 22, as above), the flow color coder (71.3%)
+and the two true dual-port RAM cells of the ASIC view (80.0%).
 
 Out-of-context units
 ~~~~~~~~~~~~~~~~~~~~
@@ -790,8 +810,9 @@ No hold violation is reported, and every crossing path is within the period
 of its destination clock. The causes of the two misses are read in the run
 record of the whole-design place and route. Other seeds of 9c0ce0e, e9aefec
 and 868c2c5 were stopped after up to four hours of routing with 15,000 to
-37,000 arcs left, so the table of ``flow/pnr_seeds.sh`` has no four seeds
-and the script has not passed.
+37,000 arcs left. The later runs, the four-seed table among them, are in
+the run record Whole-design place and route, and ``flow/pnr_seeds.sh`` has
+not passed.
 
 The scripts of 66b7e5f were run with ``REPORT_ONLY=1`` on a copy of the files
 of pnr F. The table gives the same Fmax figures, "no interior path" for
@@ -980,17 +1001,21 @@ netlist and passes as well: 207 checks on the netlist, 71 entries agreeing
 with the RTL, FRAME_CYCLES 4,171 and STALL_CYCLES 1,931. It took 30 minutes
 with other runs sharing the machine. Run netlist D, on a clean clone of
 085e91a with the memory and DMA register changes, passes in the same way (207
-checks, 71 entries agreeing).
+checks, 71 entries agreeing). Run netlist E, on a clean clone of d46feba
+with the shared DMA processor, passes with 209 checks on the netlist and on
+the RTL, 71 entries agreeing, FRAME_CYCLES 4,167 and STALL_CYCLES 1,927.
 
 Not run
 -------
 
-The occlusion figures were not run again for this chapter. Two seeds of
-fb5f06b have routed (pnr G and H in the place and route record), both
-missing clk_mem, so the four-seed table of ``flow/pnr_seeds.sh`` has not run
-on the whole design, and the bitstream pack was run only by hand on pnr F,
-where it fails. Since 93da5a6 the I/O cells of the plan are packed in every
-``make synth``, but not the routed whole design. Line coverage, the netlist
-smoke test and the four-state run were not repeated with the shared DMA
-processor. ``make release`` has not been run from a clean checkout as a
-whole. The unit testbenches do not contribute to the coverage figure.
+The occlusion figures were not run again for this chapter. The four-seed
+table of ``flow/pnr_seeds.sh`` has run on the whole design (run record
+Whole-design place and route) and fails on clk_mem, so the flow has packed
+no bitstream. ecppack run by hand packs the configuration of each of its
+seeds. Since 93da5a6 every ``make synth`` also packs the I/O cells of the
+plan in a design of their own (run record I/O pack). Line coverage, the
+netlist smoke test, the four-state run and the full-size pairs ran with the
+shared DMA processor on d46feba (top-full F, four-state E, coverage E and
+netlist E), which has the RTL of the routed 5623497. ``make release`` has not been
+run from a clean checkout as a whole. The unit testbenches do not contribute
+to the coverage figure.
