@@ -84,8 +84,8 @@ on the final commit (see Known issues).
 - Top-level testbench at full size in both views (`make top-full` on a clean
   clone of d46feba): 3,430 checks
   pass with no listed miss, both refined fields bit-exact, and the views
-  agree on every compared entry of the full, control, display, reset, DMA
-  stop and rates sequences.
+  agree on every compared entry of the full, control, reset, DMA stop and
+  rates sequences.
 - Full-length rate run in both views (rates sequence, `runs/rates.rst`):
   pairs 21 to 23 of a 24-pair clip in the specification's clip layout run
   back to back while the display scans out 1280x800 at 60 Hz. Each pair takes
