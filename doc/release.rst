@@ -764,10 +764,10 @@ of 83,640 (108%), 58,750 flip-flops (70%), 149 EBR (72%), 76 multipliers
 earlier run on the working tree at 463cbc0 packed 94,115 LUT4 and carry
 cells (113%), and its placement of seeds 1 and 2 was stopped. Run pnr B,
 commit 8afac53, packs 85,131 LUT4 and carry cells (102%) and 54,322
-flip-flops (65%), and was also stopped after packing. No seed has been
-routed, so the Fmax and hold table has no entry yet. The table itself
-was checked on report files made up for three seeds, where a seed below
-125 MHz on clk_mem and a seed with three hold violations each fail.
+flip-flops (65%), and was also stopped after packing. Neither run routed a
+seed, so neither has Fmax or hold figures. The table itself was checked
+on report files made up for three seeds, where a seed below 125 MHz on
+clk_mem and a seed with three hold violations each fail.
 
 Runs pnr C, D and E, on commits bd10efd, 7ebd050 and 16b95a3, are recorded
 in the run record of the whole-design place and route. The design packed to
@@ -1016,6 +1016,6 @@ seeds. Since 93da5a6 every ``make synth`` also packs the I/O cells of the
 plan in a design of their own (run record I/O pack). Line coverage, the
 netlist smoke test, the four-state run and the full-size pairs ran with the
 shared DMA processor on d46feba (top-full F, four-state E, coverage E and
-netlist E), which has the RTL of the routed 5623497. ``make release`` has not been
-run from a clean checkout as a whole. The unit testbenches do not contribute
-to the coverage figure.
+netlist E), which has the RTL of the routed 5623497. ``make release`` has
+not been run from a clean checkout as a whole. The unit testbenches do not
+contribute to the coverage figure.
