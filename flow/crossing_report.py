@@ -163,10 +163,11 @@ def crossings_doc(path, domains):
         fail("missing " + path)
     text = open(path).read()
     section = re.search(r"^Handshake registers\n-+\n(.*?)(?=^\S.*\n[-=~]+\n|\Z)", text, re.M | re.S)
-    if not section or section.group(1).count(".. list-table::") != 1:
+    body = section.group(1) if section else ""
+    if body.count(".. list-table::") != 1:
         fail("%s has no Handshake registers table, or more than one" % path)
     try:
-        rows = rst_table.list_table_rows(section.group(1)[section.group(1).index(".. list-table::"):])
+        rows = rst_table.list_table_rows(body[body.index(".. list-table::"):])
     except rst_table.TableError as error:
         fail("the Handshake registers table of %s: %s" % (path, error))
     names = r"``[\w.]+``(?:, ``[\w.]+``)*"
